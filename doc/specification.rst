@@ -1,0 +1,716 @@
+basilisk-scan specification
+===========================
+
+basilisk-scan stitches scan chains on placed ASAP7 blocks of 25,000 to
+45,000 cells. It takes the place of the stock OpenROAD stitching step at two
+points of the flow. After global placement, ``basilisk stitch`` builds chains
+to a test plan, balanced to within one flop, with a lockup latch wherever a
+chain changes clock domain or clock edge, and orders each chain along short
+routes around the SRAM macros. After clock-tree synthesis,
+``basilisk reorder`` reorders the chains with the real clock latencies, so
+that the stock hold repair has little left to fix on scan paths.
+
+The engine is a Python package (``basilisk/``) that runs under
+``openroad -python``. It reads the database and asks OpenROAD's timer for
+latencies and delays, and it never edits the database it reads. Everything it
+wants changed is written as a change list, a Tcl file that the flow's own
+OpenROAD session replays through the change-list library (``tcl/``). Python
+decides and Tcl applies.
+
+This document is written for two readers: the block owner, who runs the tool
+and reads its reports, and the verification engineer, who checks what it
+produced. The limits that verification needs are stated once, here.
+
+
+Place in the flow
+-----------------
+
+Both flows start from one frozen database. Synthesis, the floorplan, the scan
+cell swap and global placement are common to both, and so is everything after
+stitching except the reorder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Baseline flow
+     - Tool flow
+   * - Synthesis, floorplan
+     - common
+     - common
+   * - Scan cell swap (DFFHQN to SDFH, DFFLQN to SDFL), in the floorplan hook
+     - common
+     - common
+   * - Global placement, frozen as the start
+     - common
+     - common
+   * - Stitching
+     - the stock method: per clock domain, by location, no lockups
+     - ``basilisk stitch``, change list replayed in the hook
+   * - Detailed placement, clock-tree synthesis
+     - stock
+     - stock, same settings
+   * - Reorder after the tree
+     - none
+     - ``basilisk reorder``, change list replayed before repair
+   * - Timing and hold repair, each mode
+     - stock, until shift hold is closed
+     - stock, same settings
+   * - Global and detailed routing, extraction
+     - stock
+     - stock, same settings
+
+The scan swap runs before global placement, so that the start's timing and
+utilization are those of the scan cells that both flows stitch. The swap is an
+odb script, because ``scan_replace`` crashes on asap7. It fails unless every
+flop has a scan master or is excluded by the test plan with a reason, and it
+compares the flop counts before and after the swap. DFFHQx4 and DFFLQx4 have no
+scan twin, so both are kept out of synthesis through ``DONT_USE_CELLS`` on
+make's command line, where the platform's own setting cannot overwrite them.
+
+
+Commands
+--------
+
+Every command runs as ``bin/basilisk COMMAND [options]``, which starts
+``openroad -python`` on the engine. All paths are files; the engine never
+writes to an input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Reads
+     - Writes
+   * - ``stitch``
+     - ``--db`` placed .odb, ``--plan`` test plan, ``--liberty`` (repeated),
+       ``--sdc`` shift-mode SDC, ``--netlist`` Verilog (optional cross-check)
+     - ``--out DIR``: ``changes.tcl``, ``chains.scandef``, ``chains.json``,
+       ``chains.txt``, ``plan.json`` (the chain plan)
+   * - ``reorder``
+     - ``--db`` clock-built .odb, ``--plan``, ``--chains`` the chain plan of
+       the stitch, ``--liberty-slow``, ``--liberty-fast``, ``--sdc`` (shift),
+       ``--sdc-func``, ``--spef`` (optional)
+     - the same five files, for the reordered chains
+   * - ``trace``
+     - ``--db`` or ``--netlist`` with ``--liberty``, ``--scandef``,
+       ``--chains``, ``--plan``
+     - ``--out FILE`` (text); a summary on standard output
+   * - ``holdcheck``
+     - ``--db``, ``--chains``, the shift SDC, Liberty for both corners,
+       ``--spef-slow`` and ``--spef-fast``
+     - ``--out FILE``: every open shift hold path with its reason
+   * - ``count-hold-buffers``
+     - ``--netlist`` final Verilog or ``--db``, ``--chains`` or ``--scandef``,
+       ``--since`` the stitched netlist, ``--repair-log`` (repeated)
+     - ``--out FILE`` (JSON); the total on standard output
+   * - ``drop``
+     - a chain plan and a new netlist (second release; not built yet)
+     - a chain plan for the new netlist
+
+Every command takes ``--dry-run``, which reads and checks all inputs, runs the
+algorithm and prints a summary, and writes nothing.
+
+Exit codes are the same for every command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - success; for ``trace`` and ``holdcheck``, the check passed
+   * - 1
+     - the check ran and failed (``trace`` mismatch, ``holdcheck`` found an
+       open path with no written reason)
+   * - 2
+     - bad or unsupported input; one message on standard error names the
+       object at fault, and nothing was written
+   * - 3
+     - an internal error (a bug); nothing was written
+
+On exit code 2 or 3 no output file exists afterwards, because outputs are
+written to a temporary folder and moved into place only at the end.
+
+
+Test plan
+---------
+
+The test plan is a TOML file. It is read and checked completely before any
+other work. Unknown keys are an error.
+
+.. code-block:: toml
+
+   [chains]
+   count = 24                        # chains, one scan-in and one scan-out each
+   max_length = 200                  # most scan cells on one chain
+   scan_in = "scan_in[{index}]"      # port names; {index} runs 0 .. count-1
+   scan_out = "scan_out[{index}]"
+   scan_enable = "scan_en"           # input port, active high
+   test_mode = "test_mode"           # input port, active high
+
+   [cells]
+   lockup_open_high = "DHLx1_ASAP7_75t_R"   # transparent while CLK is high
+   lockup_open_low = "DLLx1_ASAP7_75t_R"    # transparent while CLK is low
+   buffer = "BUFx2_ASAP7_75t_R"             # for new scan-out drivers
+
+   [[cells.scan]]                    # scan swap map: functional master -> scan master
+   from = "DFFHQNx1_ASAP7_75t_R"
+   to = "SDFHx1_ASAP7_75t_R"
+
+   [[exclude]]                       # flops kept out of the chains
+   cells = ["u_sync/*_meta"]         # instance names, * matches any run of characters
+   reason = "synchronizer first stage, kept functional"
+
+   [[fixed_segment]]                 # cells that must stay in this order on one chain
+   name = "cfg_shadow"
+   cells = ["u_cfg/shadow_reg_0_", "u_cfg/shadow_reg_1_"]
+
+   [[dont_touch]]                    # cells whose connections the tool must not change
+   cells = ["u_bist/state_reg_*"]
+   reason = "hand-stitched test logic"
+
+   [[synchronizer]]                  # optional; synchronizers are also found by structure
+   stages = ["u_fifo/wptr_meta_reg_3_", "u_fifo/wptr_sync_reg_3_"]
+
+Plan checks:
+
+* ``count`` and ``max_length`` are positive integers, and every port named by
+  ``scan_in``, ``scan_out``, ``scan_enable`` and ``test_mode`` exists with the
+  right direction.
+* Every master in ``[cells]`` exists in the Liberty and the LEF, and each
+  lockup master is a latch with the stated open phase.
+* Every name pattern in ``exclude``, ``fixed_segment``, ``dont_touch`` and
+  ``synchronizer`` matches at least one instance, and every
+  ``fixed_segment`` cell is a scan cell that is not excluded.
+* The plan's digest (SHA-256 of the file's bytes) goes into every output, so
+  a later step can tell which plan the chains were built for.
+
+
+Data model
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Holds
+   * - Scan cell
+     - instance, master, SI, SE and output pins, output inversion, clock pin,
+       clock source (a clock of the shift SDC), effective edge after every
+       inverter on the clock path, clock gate if any, location, dont-touch
+       flag, synchronizer stage if any
+   * - Segment
+     - an ordered run of scan cells that moves as one unit: entry pin, exit
+       pin, length, inversion parity, edge class at each end. A free cell is
+       a segment of length one.
+   * - Chain
+     - scan-in port, scan-out port, ordered segments, lockup latches between
+       them, length in shift cycles
+   * - Chain plan
+     - the chains, the digest of the test plan, and the digest of the netlist
+       they refer to
+   * - Change
+     - one edit, with the state it expects before the edit
+
+The chain plan is the single source of truth. SCANDEF, the chain report and
+the change list are rendered from it, and the stitched netlist is written by
+OpenROAD from the database after the change list has been replayed. A chain's
+length counts scan cells only, because a lockup latch adds no shift cycle.
+
+The netlist digest is the SHA-256 of the sorted lines ``instance master`` for
+every instance, followed by the sorted lines ``instance/pin net`` for every
+connected signal pin. The change list carries it, and replay refuses a
+database whose digest differs.
+
+Edge classes
+~~~~~~~~~~~~
+
+The edge class of a scan cell is its clock source together with its effective
+edge at the clock pin. The effective edge is the cell's own edge (SDFH
+captures on the rising edge of CLK, SDFL on the falling edge) inverted once
+for every inverter between the clock source and the pin. Buffers and clock
+gates keep the phase. A class is written ``CLOCK:rise`` or ``CLOCK:fall``, for
+example ``clk_fft:rise``.
+
+A clock gate keeps its flops in their master's class. The usual mapping ties
+the gate's SE pin low, and in shift mode such a gate would stop its flops, so
+the tool connects every constant SE to the test-mode port as a recorded
+change. A gate whose SE is driven by logic, or a dont-touch gate whose SE is
+not already on the test-mode port, stops the tool with an error that names it.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+A synchronizer is a run of two or more flops in one class where each stage
+but the last drives the next stage's D pin and nothing else. They are found
+from the plan's ``[[synchronizer]]`` entries and by structure: a flop whose D
+pin is driven straight by a flop of another clock, and whose output drives
+only the D pin of one flop of its own class. The stages of every synchronizer
+form one fixed segment in stage order. The only scan load on any stage but the
+last is then the next stage's SI pin, so scan never hangs a long wire on a
+metastable node, and no stage but the last can end a class run or a chain.
+
+Segments
+~~~~~~~~
+
+Fixed segments come from the plan and from synchronizers. A dont-touch scan
+cell keeps every connection it has: if its SI is driven by another scan
+cell's output, the two join one segment, and a dont-touch cell whose SI is
+tied or unconnected stays out of the chains and is listed in the chain report
+with the reason "dont-touch, not stitched". A segment that holds a rise-to-fall
+change (see below) is an error.
+
+
+Building the chains
+-------------------
+
+Sizing
+~~~~~~
+
+With F scan cells and N chains, every chain gets floor(F/N) or ceil(F/N)
+cells. If ceil(F/N) is above ``max_length``, or if a fixed segment is longer
+than ceil(F/N), the plan cannot be met and the tool stops with an error that
+names the figures or the segment.
+
+Partition
+~~~~~~~~~
+
+Each edge class of C cells gets floor(C/L) whole chains of its own, where L is
+the length that its chains get from the sizing, and its cells are split among
+them by recursive bisection of the placement with exact counts (cut along the
+longer side of the bounding box, at the position that gives each side its
+exact share). The cells left over in every class form the remainders. The
+remainders are packed into the mixed chains, ordered so that each mixed chain
+changes class as few times as possible: classes are taken whole where they
+fit, and a class is split between two mixed chains only when it must be.
+
+Order inside a mixed chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mixed chain holds every falling-edge class, of any clock, ahead of every
+rising-edge class. The reason is the latch table below: a rising-edge cell
+can never feed a falling-edge cell on one chain.
+
+Ordering
+~~~~~~~~
+
+Each chain is an asymmetric path from its scan-in port, through all its
+segments (each traversed from entry to exit), to its scan-out port. The cost
+of a hop is the rectilinear distance from the driving pin to the receiving
+pin around macros and hard placement blockages, each grown by its halo. The
+distance is the shortest rectilinear path on the visibility graph of the
+obstacle corners, so a hop never assumes a wire straight through an SRAM. A
+greedy nearest-neighbour start is improved by Or-opt (moving runs of one to
+three segments) and 2-opt moves. A 2-opt move reverses a stretch of the order,
+which keeps each segment's own direction because segments are traversed from
+entry to exit whatever their position. Moves never mix the class runs of a
+mixed chain.
+
+Ports
+~~~~~
+
+Chains are matched to scan-in and scan-out ports by least total distance (an
+assignment problem solved exactly), with the scan-in port next to the chain's
+first cell and the scan-out port next to its last.
+
+
+Lockup latches
+--------------
+
+The shift clocks run in phase with period T, rising at 0 and falling at T/2.
+Every class change in a chain gets exactly one latch, placed beside the
+launching cell and clocked from the launching cell's own clock net. The latch
+is transparent during the half period that ends at the receiving cell's
+capture edge, so it adds no shift cycle, and it holds its output for half a
+period after that edge, which gives the receiving cell half a period of hold
+margin against any skew between the two trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launching edge
+     - Receiving edge
+     - Latch open during
+     - Latch on a net in phase with the source
+     - Latch on an inverted net
+   * - fall
+     - fall (other clock)
+     - T to 3T/2 (clock high)
+     - DHL
+     - DLL
+   * - rise
+     - rise (other clock)
+     - T/2 to T (clock low)
+     - DLL
+     - DHL
+   * - fall
+     - rise (same or other clock)
+     - T/2 to T (clock low)
+     - DLL
+     - DHL
+   * - rise
+     - fall
+     - none works; never occurs
+     - error
+     - error
+
+Cycle by cycle, for fall to fall: A launches bit b at T/2. The DHL is closed
+from T/2 to T and still holds the bit A launched one period earlier, so B,
+capturing at T/2, takes that older bit with half a period of margin. The DHL
+opens at T and passes b, and B captures b at 3T/2: one shift cycle per cell.
+
+For rise to rise: A launches b at 0, the DLL is closed from 0 to T/2 and holds
+the previous bit until T/2, opens at T/2 and passes b, and B captures b at T.
+
+For fall to rise: A launches b at T/2, the DLL opens at T/2 and passes b, and
+B captures it at T. The latch closes at T and holds b until 3T/2, when A
+launches the next bit, so B's hold margin at T is half a period.
+
+For rise to fall: A launches b at 0 and B captures at T/2. A DHL passes b at
+once and B takes the bit of the same cycle, so the chain shifts one cycle less
+than it has cells. A DLL opens at T/2, exactly at B's capture edge, and races
+it. No latch works, so a mixed chain puts every falling class ahead of every
+rising class, and a fixed segment that holds a rise-to-fall change, or
+segments that would force one, stop the tool with an error that names them.
+
+The phase of a clock net is the parity of the inverters between the clock
+source and that net; clock gates and buffers keep it. The latch type is
+chosen from the phase of the net the latch is actually on, so a latch on a
+net behind a cloned clock inverter gets the other type. The reorder chooses
+it again every time it moves a latch.
+
+
+Change list
+-----------
+
+The change list is a Tcl file of change-list commands, one per line, which a
+plain ``openroad`` session replays after ``source tcl/basilisk.tcl``. The
+commands follow the usual OpenROAD conventions: one verb each, single-dash
+options, names as the database spells them.
+
+.. code-block:: tcl
+
+   basilisk::begin -design fft_engine -stage stitch -netlist_digest 3f2a... -plan_digest 91c0...
+   basilisk::add_net -net bsk_si_0_1
+   basilisk::disconnect -inst u_core/x_reg -pin SI -net zero_net_12
+   basilisk::connect -inst u_core/x_reg -pin SI -net bsk_si_0_1
+   basilisk::add_inst -inst bsk_lockup_3 -master DLLx1_ASAP7_75t_R -location {12.345 67.890}
+   basilisk::commit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Expects before the edit
+     - Does
+   * - ``begin -design D -stage S -netlist_digest H -plan_digest P``
+     - the block is named D and its netlist digest is H
+     - opens the list
+   * - ``add_net -net N``
+     - no net N
+     - creates signal net N
+   * - ``remove_net -net N``
+     - net N exists and has no pin and no port
+     - deletes N
+   * - ``add_inst -inst I -master M -location {x y}``
+     - no instance I; master M exists
+     - creates I, placed (status PLACED, orientation from the row) at x, y in
+       microns; the legalizer moves it later
+   * - ``remove_inst -inst I``
+     - I exists and none of its signal pins is connected
+     - deletes I
+   * - ``connect -inst I -pin P -net N``
+     - I/P exists and is unconnected; net N exists
+     - connects I/P to N
+   * - ``disconnect -inst I -pin P -net N``
+     - I/P is connected to N
+     - disconnects I/P
+   * - ``swap_master -inst I -from M -to M2``
+     - I has master M; M2 has the same signal pins
+     - changes the master in place
+   * - ``place_inst -inst I -from {x y} -to {x y}``
+     - I is at the first location
+     - moves I
+   * - ``commit``
+     - every change above holds in order
+     - applies all changes, or none
+
+Replay is two passes. The first pass runs every command against a shadow
+copy of the state it touches, so a change may rely on an earlier one (a
+``connect`` after a ``disconnect`` of the same pin), and fails at the first
+change whose expectation does not hold, with a message that gives the line,
+the change and what was found. Nothing is edited then. Only when all changes
+hold does the second pass edit the database. ``basilisk::replay FILE`` does
+both passes; ``basilisk::replay FILE -dry_run`` does only the first.
+
+
+SCANDEF
+-------
+
+The tool writes the SCANCHAINS section of DEF 5.8 and nothing else of the
+DEF, with the DEF header lines that a reader needs (``VERSION``,
+``DIVIDERCHAR``, ``BUSBITCHARS``, ``DESIGN``, ``END DESIGN``).
+
+.. code-block:: text
+
+   SCANCHAINS 24 ;
+   - chain_0
+     + PARTITION clk_fft_rise MAXBITS 200
+     + START PIN scan_in[0]
+     + ORDERED
+       u_a/x_reg ( IN SI ) ( OUT QN )
+       u_a/y_reg ( IN SI ) ( OUT QN )
+       bsk_lockup_3 ( IN D ) ( OUT Q ) ( BITS 0 )
+       u_b/z_reg ( IN SI ) ( OUT QN )
+     + STOP PIN scan_out[0] ;
+   END SCANCHAINS
+
+Every chain is one ORDERED list, in shift order from scan-in to scan-out, with
+each lockup latch in its place and ``BITS 0``. The tool reorders the chains
+itself after the tree, so the SCANDEF records exactly the stitched order for
+the trace and the pattern generator, rather than offering floating cells to a
+later tool. The partition name is the chain's class signature, the classes
+joined by ``__`` with ``:`` written ``_`` (a single-class chain has one), and
+MAXBITS is the plan's ``max_length``.
+
+
+Chain report
+------------
+
+The chain report is written twice: ``chains.json`` for the pattern generator
+and ``chains.txt`` as a table for people. Both come from the chain plan.
+
+.. code-block:: json
+
+   {
+     "format": "basilisk-chains",
+     "version": 1,
+     "design": "fft_engine",
+     "stage": "stitch",
+     "netlist_digest": "3f2a...",
+     "plan_digest": "91c0...",
+     "scan_enable": {"port": "scan_en", "active": 1},
+     "test_mode": {"port": "test_mode", "active": 1},
+     "clocks": [{"name": "clk_fft", "port": "clk_fft"}],
+     "max_length": 200,
+     "chains": [
+       {
+         "name": "chain_0",
+         "scan_in": "scan_in[0]",
+         "scan_out": "scan_out[0]",
+         "length": 190,
+         "scan_out_inverted": false,
+         "classes": ["clk_adc:fall", "clk_fft:rise"],
+         "elements": [
+           {"kind": "cell", "instance": "u_a/x_reg", "master": "SDFLx1_ASAP7_75t_R",
+            "in": "SI", "out": "QN", "clock": "clk_adc", "edge": "fall",
+            "position": 0, "inverted": false},
+           {"kind": "lockup", "instance": "bsk_lockup_3", "master": "DLLx1_ASAP7_75t_R",
+            "in": "D", "out": "Q", "clock": "clk_adc", "clock_net": "clknet_3_1",
+            "open": "low"}
+         ]
+       }
+     ],
+     "clock_gates": [{"instance": "u_g/icg", "pin": "SE", "was": "constant 0", "now": "test_mode"}],
+     "unstitched": [{"instance": "u_x/sync_meta_reg", "reason": "synchronizer first stage"}]
+   }
+
+``position`` counts scan cells from the scan-in end, starting at 0; latches
+have none. A cell's state is the value it captured at its D or SI pin, as the
+functional netlist sees it. After ``length`` shift cycles, the bit applied at
+scan-in in shift cycle k (counting from 0) is held in the cell at position
+``length - 1 - k``. ``inverted`` is true when that cell's state is the
+complement of the bit applied at scan-in, and ``scan_out_inverted`` is true
+when scan-out shows the complement of a bit applied at scan-in ``length``
+cycles earlier. Every SDFH and SDFL output (QN) is the complement of the
+state and the latches do not invert, so on a chain of plain scan cells
+``inverted`` alternates from cell to cell, starting at false, and
+``scan_out_inverted`` is the parity of ``length``.
+
+The text report gives a table with a row for each chain (name, ports, length,
+classes, lockups, scan-out inversion) and a table of every cell (chain,
+position, instance, class, inversion).
+
+
+Checks
+------
+
+Trace
+~~~~~
+
+``basilisk trace`` follows every chain structurally from its scan-in port, in
+a database or a netlist, with scan enable and test mode at 1. From each pin it
+follows the net to the single SI pin of a scan cell, the D pin of a latch or
+the scan-out port, passing through buffers and inverters (each inverter flips
+the running inversion). Any other fanout on the shift path (a second scan
+load, a gate that is not a buffer or inverter) is an error. It then counts the
+chain's shift cycles by a zero-delay simulation of the chain's storage
+elements over half periods, with each flop capturing on its effective edge and
+each latch transparent in its effective open phase: the count is the number of
+periods a bit takes from scan-in to scan-out. It compares, chain by chain, the
+order, the ports, the length, the cycle count, the lockups and the inversions
+with the SCANDEF, the chain report and the plan (count, lengths within one,
+none above ``max_length``). Any difference fails the trace (exit code 1).
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``tests/shiftsim`` generates a Verilator bench from the chain report for a
+netlist, with cell models read from the kit's Liberty. The bench holds scan
+enable and test mode at 1, runs every clock at the shift period in phase,
+shifts a random pattern of ``length`` bits into every chain, then shifts it
+out while shifting a second pattern in, and compares every bit at scan-out
+with the expected value, inversions included. It ends with ``SHIFT PASS`` or
+names the first chain and bit that differ.
+
+Hold paths left open
+~~~~~~~~~~~~~~~~~~~~
+
+``basilisk holdcheck`` lists every shift-mode hold violation after routing and
+extraction at the slow and fast corners, each with a written reason and the
+figures that support it. A violation with no reason fails. It also fails if
+any scan cell on a chain has no clock arrival at its clock pin, or if any
+chained SI pin or lockup latch D pin has no hold check, at either corner,
+because a missing check would read as zero violations.
+
+
+Reorder after the tree
+----------------------
+
+The engine loads the slow and fast RVT Liberty, the shift-mode SDC with its 5%
+early and late derates and the built tree, and reads the clock arrival at
+every scan cell's clock pin at both corners. The hop cost adds to the
+distance a penalty for the hold shortfall that the stock repair would buffer:
+
+.. code-block:: text
+
+   shortfall = max(0, M + t_hold + L_capture,late - L_launch,early - CRPR - d_hop,min)
+
+where M is the repair's hold margin (``HOLD_SLACK_MARGIN``), ``t_hold`` the
+receiving pin's hold requirement, ``L`` the clock arrivals with derates,
+``CRPR`` the common path pessimism removal between the two clock pins, and
+``d_hop,min`` the early clock-to-output plus wire delay of the hop, all at the
+worse of the two corners. A penalty that started at zero slack would miss the
+band between zero and M that the repair still buffers: at the fast corner an
+SDFH clock-to-output is about 45 ps and the SI hold about 7 ps, so with a
+25 ps margin a hop with more than 13 ps of skew is buffered although its slack
+is positive.
+
+``d_hop,min`` comes from a linear model (clock-to-output plus a delay per
+micron of hop length and per fanout) fitted against the timer on the current
+hops; the fit is checked against ``report_checks`` on a sample of 200 hops
+and the engine stops if the median error exceeds 5 ps. Cells may move between
+chains of one edge class as long as the lengths stay within one and no class
+run is emptied, because two latches in series would add a shift cycle. Every
+changed chain gets its latches derived again, each hung on the leaf clock net
+of its launching cell with its type chosen from that net's phase. The
+functional setup slack of each driver is read too, and a hop is not hung on a
+driver whose functional setup slack is below 10% of the period.
+
+Not built yet: the reorder is specified here so that the chain plan, the
+change list and the outputs already carry what it needs.
+
+
+Counting hold buffers on scan paths
+-----------------------------------
+
+One counting command (``basilisk count-hold-buffers``) is run on the final
+netlist of both flows. From every chained SI pin, every lockup latch D pin and
+every scan-out port it walks back through the buffers and delay cells that are
+not in the stitched netlist (cells added after stitching), and counts each
+such cell whose whole fanout reaches only scan inputs (SI pins, lockup D pins,
+scan-out ports, or other such cells). A buffer that also feeds a functional
+pin is not counted, because the repair placed it for the functional path. The
+buffer that drives a scan-out port directly is left out too, because the
+flow's port buffering puts it there in both flows. Every cell on a walked
+path is counted once, so a run of three buffers in front of one SI counts
+three.
+
+The total is checked against the hold repair's own log lines (``Inserted N
+hold buffers``): the count on scan paths may not exceed the repair's total,
+and a command that finds no repair log line fails.
+
+
+Errors
+------
+
+Every error below stops the command with exit code 2, one message that names
+the object at fault, and no output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Message names
+   * - a scan-in, scan-out, scan-enable or test-mode port missing or of the
+       wrong direction
+     - the port and the plan key
+   * - the plan cannot balance: ceil(F/N) above ``max_length``, or a fixed
+       segment longer than ceil(F/N)
+     - F, N, the maximum, or the segment
+   * - a fixed segment that holds a rise-to-fall change, or segments that
+       force one
+     - the segment and the two cells
+   * - a flop with no scan master that the plan does not exclude
+     - the instance and its master
+   * - a lockup master that is unknown or not a latch of the stated phase
+     - the master
+   * - a clock gate whose SE is driven by logic, or a dont-touch gate
+     - the gate and the driver
+   * - a scan cell with no clock source in the shift SDC
+     - the instance and its clock pin
+   * - a plan pattern that matches nothing
+     - the pattern and its table
+   * - a change list that does not match the database
+     - the line, the change and what was found
+
+
+Modes, corners and judging
+--------------------------
+
+Each block has two SDC modes. The functional mode holds scan enable and test
+mode at 0 by case analysis. The shift mode holds scan enable at 1 and runs
+every clock port at one shift period, in phase, so hops between domains are
+timed. The shift mode does not hold test mode at 1 by case analysis, in the
+flow or at sign-off: OpenSTA passes no rising edge through an ICG whose SE is
+held at 1, and the flops behind every gate would lose their clock and their
+hold checks with it. Test mode is instead left free; the gate's enable is then
+timed as a gating check and its flops keep their clock. ``holdcheck`` fails if
+any chained SI pin lacks a hold check.
+
+Both modes are timed at the slow and fast RVT corners with 5% early and late
+derates. The bars are judged on the whole block after routing and extraction,
+in a fresh process.
+
+Baseline runs and the reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three complete baseline runs are made from the start; they differ in the
+stock stitch's chain-to-port assignment and in ``OR_SEED``. The reference
+run is fixed by this rule before any tool result exists: among the runs that
+close shift hold, the one with the fewest hold buffers on scan paths, and on a
+tie the one with the better functional setup WNS at the slow corner. The
+hold-buffer bar is judged against the reference run. For the functional bars,
+the rerun noise of a figure is the spread (largest less smallest) of that
+figure over the three runs, and the tool's figure may be worse than the
+reference's by at most that spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bar
+     - Judged by
+   * - Shift-mode hold
+     - ``signoff run --only timing``, shift mode, both corners, after routing
+       and extraction; ``basilisk holdcheck`` for the reasons of open paths
+   * - Chain integrity
+     - ``basilisk trace`` on the final database against SCANDEF and the plan,
+       and the shift simulation of the routed netlist
+   * - Hold buffers on scan paths
+     - ``basilisk count-hold-buffers`` on both final netlists: at least 40%
+       fewer than the reference run
+   * - Functional mode
+     - signoff timing (functional mode), routing and drc, within the rerun
+       noise; cell area within 2% of the reference; signoff equiv with scan
+       enable and test mode held at 0
