@@ -245,6 +245,8 @@ class FixedSegmentSpec:
 
 @dataclass
 class TestPlan:
+    __test__ = False                    # not a pytest class despite its name
+
     path: str
     digest: str
     count: int
