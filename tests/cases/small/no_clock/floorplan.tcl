@@ -1,0 +1,10 @@
+die 24 20
+
+cell a0_reg 4 6
+cell a1_reg 10 6
+cell a2_reg 16 6
+cell orphan_reg 10 12
+
+port {scan_in[0]} 0 8
+port {scan_out[0]} 24 8
+other_ports
