@@ -84,7 +84,9 @@ writes to an input.
      - Writes
    * - ``stitch``
      - ``--db`` placed .odb, ``--plan`` test plan, ``--liberty`` (repeated),
-       ``--sdc`` shift-mode SDC, ``--netlist`` Verilog (optional cross-check)
+       ``--sdc`` shift-mode SDC, ``--halo`` macro halo in microns (default
+       2, or the halo stored on the instance if larger), ``--netlist``
+       Verilog (optional cross-check of instances and masters)
      - ``--out DIR``: ``changes.tcl``, ``chains.scandef``, ``chains.json``,
        ``chains.txt``, ``plan.json`` (the chain plan)
    * - ``reorder``
@@ -101,15 +103,19 @@ writes to an input.
        ``--spef-slow`` and ``--spef-fast``
      - ``--out FILE``: every open shift hold path with its reason
    * - ``count-hold-buffers``
-     - ``--netlist`` final Verilog or ``--db``, ``--chains`` or ``--scandef``,
-       ``--since`` the stitched netlist, ``--repair-log`` (repeated)
-     - ``--out FILE`` (JSON); the total on standard output
+     - ``--netlist`` final Verilog with ``--liberty``, or ``--db``;
+       ``--chains`` or ``--scandef``; ``--since`` the stitched netlist;
+       ``--repair-log`` (repeated)
+     - ``--out FILE`` (JSON); the total as the first figure of the first
+       line on standard output
    * - ``drop``
      - a chain plan and a new netlist (second release; not built yet)
      - a chain plan for the new netlist
 
 Every command takes ``--dry-run``, which reads and checks all inputs, runs the
-algorithm and prints a summary, and writes nothing.
+algorithm and prints a summary, and writes nothing. Without it, ``--out`` is
+required. ``plan.json`` holds the whole chain plan (format
+``basilisk-chain-plan``, version 1), which ``reorder`` and ``drop`` read back.
 
 Exit codes are the same for every command.
 
@@ -130,7 +136,9 @@ Exit codes are the same for every command.
      - an internal error (a bug); nothing was written
 
 On exit code 2 or 3 no output file exists afterwards, because outputs are
-written to a temporary folder and moved into place only at the end.
+written to a temporary folder and moved into place only at the end. A crash
+inside OpenROAD itself kills the process with a signal, so the shell sees 128
+plus the signal number instead of 3; that too leaves no output.
 
 
 Test plan
@@ -220,7 +228,8 @@ length counts scan cells only, because a lockup latch adds no shift cycle.
 
 The netlist digest is the SHA-256 of the sorted lines ``instance master`` for
 every instance, followed by the sorted lines ``instance/pin net`` for every
-connected signal pin. The change list carries it, and replay refuses a
+connected signal pin (any pin that is not a supply pin of its cell). Lines
+are UTF-8, each ends in a newline, and they are sorted by code point. The change list carries it, and replay refuses a
 database whose digest differs.
 
 Edge classes
@@ -235,9 +244,11 @@ example ``clk_fft:rise``.
 
 A clock gate keeps its flops in their master's class. The usual mapping ties
 the gate's SE pin low, and in shift mode such a gate would stop its flops, so
-the tool connects every constant SE to the test-mode port as a recorded
-change. A gate whose SE is driven by logic, or a dont-touch gate whose SE is
-not already on the test-mode port, stops the tool with an error that names it.
+the tool connects every SE that is tied low or left unconnected to the
+test-mode port as a recorded change. An SE tied high already keeps the gate
+open and is left alone, and so is an SE on the test-mode or scan-enable port.
+A gate whose SE is driven by logic, or a dont-touch gate whose SE is not
+already on the test-mode port, stops the tool with an error that names it.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -310,9 +321,10 @@ mixed chain.
 Ports
 ~~~~~
 
-Chains are matched to scan-in and scan-out ports by least total distance (an
-assignment problem solved exactly), with the scan-in port next to the chain's
-first cell and the scan-out port next to its last.
+Port k of the plan is the pair ``scan_in[k]`` and ``scan_out[k]``, and the
+chain on it is named ``chain_k``. Chains are matched to port pairs by least
+total distance (an assignment problem solved exactly) from the scan-in port
+to the chain's first cell and from its last cell to the scan-out port.
 
 
 Lockup latches
@@ -392,11 +404,18 @@ options, names as the database spells them.
 .. code-block:: tcl
 
    basilisk::begin -design fft_engine -stage stitch -netlist_digest 3f2a... -plan_digest 91c0...
-   basilisk::add_net -net bsk_si_0_1
    basilisk::disconnect -inst u_core/x_reg -pin SI -net zero_net_12
-   basilisk::connect -inst u_core/x_reg -pin SI -net bsk_si_0_1
-   basilisk::add_inst -inst bsk_lockup_3 -master DLLx1_ASAP7_75t_R -location {12.345 67.890}
+   basilisk::connect -inst u_core/x_reg -pin SI -net u_core/w_reg_qn
+   basilisk::add_inst -inst bsk_lockup_0_1 -master DLLx1_ASAP7_75t_R -location {12.345 67.890}
+   basilisk::add_net -net bsk_lockup_0_1_q
    basilisk::commit
+
+Each SI pin is connected to the net that the previous element's output
+already drives, so the first cell's output net now feeds both its functional
+loads and the next SI. New nets appear only at a lockup latch's output and
+where an output pin had no net. A tie cell left without a load is removed
+with its net. A lockup latch is placed with its lower-left corner within
+5 microns of the launching cell.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +567,12 @@ load, a gate that is not a buffer or inverter) is an error. It then counts the
 chain's shift cycles by a zero-delay simulation of the chain's storage
 elements over half periods, with each flop capturing on its effective edge and
 each latch transparent in its effective open phase: the count is the number of
-periods a bit takes from scan-in to scan-out. It compares, chain by chain, the
+periods a bit takes from scan-in to scan-out. As on a tester, scan-in is
+applied and scan-out strobed just before each rising edge of the shift clock.
+The trace also checks that scan enable reaches every SE pin at 1, that every
+clock gate on a chained cell's clock is open in shift mode, that each lockup
+is clocked by its launching cell's clock, and that every scan cell is either
+on a chain or listed as unstitched. It compares, chain by chain, the
 order, the ports, the length, the cycle count, the lockups and the inversions
 with the SCANDEF, the chain report and the plan (count, lengths within one,
 none above ``max_length``). Any difference fails the trace (exit code 1).
@@ -617,19 +641,23 @@ Counting hold buffers on scan paths
 
 One counting command (``basilisk count-hold-buffers``) is run on the final
 netlist of both flows. From every chained SI pin, every lockup latch D pin and
-every scan-out port it walks back through the buffers and delay cells that are
-not in the stitched netlist (cells added after stitching), and counts each
-such cell whose whole fanout reaches only scan inputs (SI pins, lockup D pins,
+every scan-out port it walks back through every buffer and delay cell, and
+counts each one that is not in the stitched netlist (added after stitching)
+and whose whole fanout reaches only scan inputs (SI pins, lockup D pins,
 scan-out ports, or other such cells). A buffer that also feeds a functional
 pin is not counted, because the repair placed it for the functional path. The
-buffer that drives a scan-out port directly is left out too, because the
-flow's port buffering puts it there in both flows. Every cell on a walked
-path is counted once, so a run of three buffers in front of one SI counts
-three.
+buffer that drives a scan-out port is passed through but never counted,
+because the flow's port buffering puts it there in both flows. Every cell on
+a walked path is counted once, so a run of three buffers in front of one SI
+counts three. Inverters end the walk.
 
-The total is checked against the hold repair's own log lines (``Inserted N
-hold buffers``): the count on scan paths may not exceed the repair's total,
-and a command that finds no repair log line fails.
+The total is checked against the hold repair's own log lines: the count on
+scan paths may not exceed the sum of ``Inserted N hold buffers.`` over the
+logs given, a log that says ``No hold violations found.`` counts as zero, and
+the command fails when a log holds neither line. The baseline's chains are not
+in a chain report, so ``--scan-out GLOB`` takes the chained SI pins from the
+structure instead (every SI pin of a scan flop on a net that is not a
+constant).
 
 
 Errors
@@ -662,6 +690,16 @@ the object at fault, and no output.
      - the instance and its clock pin
    * - a plan pattern that matches nothing
      - the pattern and its table
+   * - fewer scan cells than chains, or fixed segments that cannot fill
+       chains of exactly floor(F/N) and ceil(F/N) cells
+     - the figures or the segments
+   * - an SE pin of a scan cell on a net driven by logic
+     - the cell and the driver
+   * - a scan-out port driven by logic, or whose net has other loads
+     - the port
+   * - a dont-touch cell whose kept scan connection would need a lockup
+       latch
+     - the two cells
    * - a change list that does not match the database
      - the line, the change and what was found
 
