@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was broken by working concrete cases through it. Each row gives the
+failing case, its severity, the fix that is now in the specification, and the
+test or run that covers it. A row names a test or run only once it exists and
+passes; until then it says what is missing.
+
+Shift clocks below run in phase with period T, rising at 0 and falling at
+T/2.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A rising-edge cell feeds a falling-edge cell on a mixed chain. A DHL
+       passes the bit of the same cycle, so the chain shifts L-1 cycles for L
+       cells; a DLL opens exactly at the capture edge and races it.
+     - high
+     - Every falling class precedes every rising class in a mixed chain. The
+       latch is open during the half period that ends at the receiver's
+       capture edge. Rise to fall never occurs, and segments that hold or
+       force one are an error.
+     - missing: unit tests of the latch table and ordering, the black-box R1
+       case, and the shift simulation of a chain with each allowed change
+   * - A DLL hung on an inverted leaf clock net opens from 0 to T/2, so the
+       next cell gets the bit a cycle late. STA and a trace that counts
+       cells both miss it.
+     - high
+     - The latch type follows the required open phase and the phase of the
+       actual net, again at every re-hang. The trace counts shift cycles from
+       edges and latch phases.
+     - missing: the black-box R2 case with an inverted leaf net and the
+       trace's cycle count on it
+   * - With only DFFHQx4 barred, Yosys maps every falling-edge flop to
+       DFFLQx4, which has no scan twin, and every check still passes on
+       chains with no falling edge.
+     - high
+     - DFFHQx4 and DFFLQx4 are in DONT_USE_CELLS on make's command line. The
+       swap fails unless every flop has a scan master or a written exclusion,
+       and compares flop counts.
+     - missing: the start's recorded figures (falling classes not empty) and
+       the swap failing on a netlist with DFFLQx4
+   * - The reorder's hold penalty starts at zero slack while the repair
+       buffers every hop below its margin, so hops with 8 to 37 ps of skew
+       cost nothing and still get buffers.
+     - high
+     - The penalty uses the repair's hold margin, early launch and late
+       capture with CRPR and derates, and its delay model is checked against
+       report_checks.
+     - not built yet: the reorder
+   * - The hold-buffer count counts buffered hops, not buffers. Three buffers
+       in series before one SI count as one, and a real 75% cut reads as
+       37.5%.
+     - high
+     - Walk back from every SI, lockup input and scan-out port through added
+       buffers and delay cells, and count each one whose whole fanout reaches
+       only scan inputs. Totals are checked against the repair log.
+     - missing: the counter's unit test and its agreement with the repair
+       log on the baseline
+   * - Rerun noise from OR_SEED alone measures only detailed routing, so the
+       functional bar passes or fails on noise.
+     - high
+     - The noise is the spread over three complete baseline runs that differ
+       in the stock stitch's chain-to-port assignment and in OR_SEED.
+     - missing: the three baseline runs
+   * - A reorder move empties a one-cell class run, leaving a DHL and a DLL
+       in series, which act as a flop and add a shift cycle.
+     - medium
+     - The reorder never empties a class run and re-derives the latches of
+       every chain it changes.
+     - not built yet: the reorder
+   * - A synchronizer's first stage ends a class run or a chain, so in
+       functional mode it drives a lockup or a scan-out port, which breaks
+       the crossings rule.
+     - medium
+     - Synchronizer stages are found from the plan and by structure, and no
+       stage but the last may end a class run or a chain.
+     - missing: the black-box R8 case and signoff crossings on the tool
+       result
+   * - The clock period was set on the routed baseline, where each probe is a
+       full run and the band is narrower than the run-to-run change.
+     - medium
+     - The WNS band applies to the frozen start at the slow corner after
+       global placement.
+     - missing: the start's recorded figures
+   * - The usual clock-gate mapping ties the ICG's SE low, so a tool that
+       stops on every gate not driven by a test port stops on every gated
+       flop.
+     - medium
+     - The tool connects a constant SE to the test-mode port as a recorded
+       change. Only an SE driven by logic, or a dont-touch gate, is an error.
+     - missing: the black-box R10 case and signoff equiv with test mode at 0
+   * - With the platform's 10 um halos, twelve SRAMs do not fit a core sized
+       by a utilization that counts them.
+     - low
+     - Utilization is standard-cell area over the core left free by the
+       macros and their halos, with halos chosen for the block.
+     - missing: the start's recorded figures
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With test mode held at 1 by case analysis, OpenSTA passes no rising
+       edge through the ICGs, so 500 gated flops have no capture clock,
+       their SI hold checks vanish, and sign-off reports zero violations.
+     - high
+     - The shift mode leaves test mode free, in the flow and at sign-off, so
+       gated flops keep their clock. ``basilisk holdcheck`` fails if any
+       chained SI pin or lockup input lacks a hold check at either corner.
+     - missing: holdcheck, and its failing case on a gated bank under a
+       test-mode case analysis
+   * - The order s1, x, s2 is legal when only the end of a class run is
+       ruled out, so a long scan wire can load a synchronizer's metastable
+       node, and MTBF falls by orders of magnitude while every check passes.
+     - medium
+     - The stages of every synchronizer form one fixed segment in stage
+       order, so the only scan load on any stage but the last is the next
+       stage's SI pin.
+     - missing: the black-box synchronizer case
+   * - Three baseline runs are made but the reference is not fixed, so the
+       40% bar passes or fails with the choice between the best, the mean and
+       the worst run.
+     - medium
+     - Before any run, the reference is fixed as the run with the fewest
+       hold buffers on scan paths among those that close shift hold, ties to
+       the better functional WNS. The spread of the three runs is only the
+       functional noise allowance.
+     - the rule is in the specification; missing: the three baseline runs
+   * - The start's WNS window is measured before the scan swap, on plain
+       flops, so the real start with scan multiplexers can fall outside the
+       window and above the planned utilization.
+     - medium
+     - The swap runs in the floorplan stage, before global placement, and the
+       period, WNS window and utilization are set on that scan-cell
+       database.
+     - missing: the start's recorded figures

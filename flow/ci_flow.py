@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+"""The reduced block through the tool flow, with the chain checks on the routed result."""
+
+from __future__ import annotations
+
+import argparse
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def step(name: str, command: list[str]) -> None:
+    started = time.time()
+    print(f"[ci_flow] {name}: {' '.join(command)}", flush=True)
+    result = subprocess.run(command, cwd=ROOT)
+    took = time.time() - started
+    if result.returncode != 0:
+        print(f"[ci_flow] FAIL {name} (exit {result.returncode}, {took:.0f} s)", flush=True)
+        sys.exit(1)
+    print(f"[ci_flow] ok {name} ({took:.0f} s)", flush=True)
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--block", default="fft")
+    parser.add_argument("--cores", type=int, default=8)
+    args = parser.parse_args()
+
+    block = args.block
+    work = ROOT / "build" / f"{block}_reduced"
+    results = work / "results" / "asap7" / block / "tool"
+    plan = ROOT / "tests" / "cases" / block / "plan_reduced.toml"
+    platform = Path("/opt/orfs/flow/platforms/asap7")
+    liberty = [str(p) for p in sorted((platform / "lib" / "NLDM").glob("*_RVT_SS_*"))]
+    liberty.append(str(platform / "lib" / "NLDM" / "fakeram7_256x32.lib"))
+    scan = results / "scan_stitch"
+
+    step("bench", ["bash", f"tests/cases/{block}/bench/run.sh", "reduced"])
+    step("tool flow", [sys.executable, "flow/run.py", block, "reduced", "tool",
+                       "--cores", str(args.cores)])
+
+    liberty_args = [arg for lib in liberty for arg in ("--liberty", lib)]
+    step("trace on the routed database",
+         ["bin/basilisk", "trace", "--db", str(results / "6_final.odb"),
+          "--scandef", str(scan / "chains.scandef"), "--chains", str(scan / "chains.json"),
+          "--plan", str(plan), "--out", str(results / "trace.txt")] + liberty_args)
+    step("shift simulation of the routed netlist",
+         [sys.executable, "tests/shiftsim/run_shiftsim.py",
+          "--netlist", str(results / "6_final.v"), "--chains", str(scan / "chains.json"),
+          "--work", str(work / "shiftsim")])
+    print("[ci_flow] all steps passed", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+"""Runs a test block through OpenROAD-flow-scripts, one stage at a time.
+
+A stage is redone only when the content of its inputs changes. Each stage's
+key is a digest of the previous stage's key and of the files and settings the
+stage reads, and is stored beside the stage's database.
+"""
+
+from __future__ import annotations
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+
+# Both bars of the kit: DFFHQx4 and DFFLQx4 have no scan twin, and the
+# platform's own list is kept. On make's command line so that the platform
+# cannot overwrite it.
+DONT_USE = ("*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* "
+            "DFFHQx4_ASAP7_75t_R DFFLQx4_ASAP7_75t_R")
+
+START_STAGES = [
+    ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], "1_synth.odb"),
+    ("floorplan", ["do-floorplan"], "2_floorplan.odb"),
+    ("place_gp", ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
+     "3_3_place_gp.odb"),
+]
+
+VARIANT_STAGES = [
+    ("stitch_resize", ["do-3_4_place_resized"], "3_4_place_resized.odb"),
+    ("detail_place", ["do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb"),
+    ("cts", ["do-4_1_cts", "do-4_cts"], "4_cts.odb"),
+    ("grt", ["do-5_1_grt"], "5_1_grt.odb"),
+    ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+     "5_route.odb"),
+    ("final", ["do-finish", "do-gds"], "6_final.odb"),
+]
+
+# files whose content each stage reads, on top of what the stage before it read
+STAGE_INPUTS = {
+    "synth": ["tests/cases/{block}/rtl", "tests/cases/{block}/constraints",
+              "tests/cases/{block}/flow"],
+    "floorplan": ["tests/cases/{block}/plan_{size}.toml", "tcl/hooks/scan_swap.tcl",
+                  "flow/plan_tcl.py"],
+}
+VARIANT_INPUTS = {
+    "stock": ["tcl/hooks/stitch_stock.tcl", "tcl/hooks/post_cts.tcl",
+              "tcl/hooks/shift_hold.tcl"],
+    "basilisk": ["tcl/hooks/stitch_basilisk.tcl", "tcl/hooks/post_cts.tcl",
+                 "tcl/hooks/shift_hold.tcl", "tcl/basilisk.tcl", "basilisk", "bin"],
+}
+
+
+# Utilization is standard-cell area over the core left free by the macros and
+# their halos, after the scan swap, which grows every flop by the scan mux.
+TARGET_UTILIZATION = 0.65
+SCAN_SWAP_GROWTH_UM2 = 0.3645 - 0.2916
+CORE_MARGIN_UM = 2.16
+
+
+def floorplan_size(stat_file: Path, halo: tuple[float, float]) -> dict:
+    """Core and die from the synthesized areas, for the target utilization."""
+    macro_size = {"fakeram7_256x32": (8.36, 42.0)}
+    total = None
+    macros = {}
+    flops = 0
+    for line in stat_file.read_text().splitlines():
+        fields = line.split()
+        if line.strip().startswith("Chip area for module"):
+            total = float(fields[-1])
+        elif len(fields) == 3 and fields[0].isdigit() and fields[1] != "-":
+            count, area, cell = int(fields[0]), float(fields[1]), fields[2]
+            if cell in macro_size:
+                macros[cell] = (count, area)
+            elif cell.startswith(("DFFHQN", "DFFLQN")):
+                flops += count
+    if total is None:
+        sys.exit(f"run.py: no chip area in {stat_file}")
+    macro_area = sum(area for count, area in macros.values())
+    cells = total - macro_area + flops * SCAN_SWAP_GROWTH_UM2
+    blocked = sum(count * (macro_size[name][0] + 2 * halo[0]) * (macro_size[name][1] + 2 * halo[1])
+                  for name, (count, area) in macros.items())
+    side = ((cells / TARGET_UTILIZATION + blocked) ** 0.5)
+    side = round(side / 0.27) * 0.27
+    core = f"{CORE_MARGIN_UM} {CORE_MARGIN_UM} {CORE_MARGIN_UM + side:.3f} {CORE_MARGIN_UM + side:.3f}"
+    die_side = side + 2 * CORE_MARGIN_UM
+    return {"CORE_AREA": core, "DIE_AREA": f"0 0 {die_side:.3f} {die_side:.3f}",
+            "cell_area_um2": round(cells, 1), "macro_blocked_um2": round(blocked, 1)}
+
+
+def digest_paths(paths: list[Path]) -> str:
+    hasher = hashlib.sha256()
+    for path in paths:
+        files = sorted(p for p in path.rglob("*") if p.is_file()) if path.is_dir() else [path]
+        for file in files:
+            if "__pycache__" in file.parts:
+                continue
+            hasher.update(str(file.relative_to(ROOT)).encode())
+            hasher.update(file.read_bytes())
+    return hasher.hexdigest()
+
+
+def stage_key(previous: str, settings: dict, inputs: list[Path]) -> str:
+    hasher = hashlib.sha256(previous.encode())
+    hasher.update(json.dumps(settings, sort_keys=True).encode())
+    hasher.update(digest_paths(inputs).encode())
+    return hasher.hexdigest()[:16]
+
+
+class Flow:
+    def __init__(self, block: str, size: str, cores: int):
+        self.block = block
+        self.size = size
+        self.cores = cores
+        self.work = ROOT / "build" / f"{block}_{size}"
+        self.config = ROOT / "tests" / "cases" / block / "flow" / "config.mk"
+        self.plan = ROOT / "tests" / "cases" / block / f"plan_{size}.toml"
+        if not self.config.exists():
+            sys.exit(f"run.py: no flow configuration {self.config}")
+        if not self.plan.exists():
+            sys.exit(f"run.py: no test plan {self.plan}")
+
+    def results(self, variant: str) -> Path:
+        return self.work / "results" / "asap7" / self.block / variant
+
+    def logs(self, variant: str) -> Path:
+        return self.work / "logs" / "asap7" / self.block / variant
+
+    def make(self, variant: str, targets: list[str], extra: dict) -> None:
+        settings = {
+            "DESIGN_CONFIG": str(self.config),
+            "WORK_HOME": str(self.work),
+            "FLOW_VARIANT": variant,
+            "DESIGN_NICKNAME": self.block,
+            "BLOCK_SIZE": self.size,
+            "PROJECT_ROOT": str(ROOT),
+            "TEST_PLAN": str(self.plan),
+            "NUM_CORES": str(self.cores),
+            "DONT_USE_CELLS": DONT_USE,
+        }
+        settings.update(extra)
+        command = ["make", "-f", str(FLOW_HOME / "Makefile")]
+        command += [f"{name}={value}" for name, value in settings.items()]
+        command += targets
+        env = dict(os.environ, TMPDIR="/tmp")
+        print(f"[run.py] {variant}: make {' '.join(targets)}", flush=True)
+        result = subprocess.run(command, cwd=FLOW_HOME, env=env)
+        if result.returncode != 0:
+            sys.exit(f"run.py: {variant}: make {' '.join(targets)} failed "
+                     f"(exit {result.returncode}); logs in {self.logs(variant)}")
+
+    def run_stages(self, variant: str, stages, first_key: str, inputs: list[Path],
+                   extra: dict) -> str:
+        results = self.results(variant)
+        results.mkdir(parents=True, exist_ok=True)
+        key = first_key
+        for name, targets, product in stages:
+            own = [ROOT / p.format(block=self.block, size=self.size)
+                   for p in STAGE_INPUTS.get(name, [])]
+            key = stage_key(key, extra, inputs + own)
+            stamp = results / f".stage_{name}"
+            if stamp.exists() and stamp.read_text().strip() == key and (results / product).exists():
+                print(f"[run.py] {variant}: {name} is up to date ({key})", flush=True)
+                continue
+            started = time.time()
+            self.make(variant, targets, extra)
+            if not (results / product).exists():
+                sys.exit(f"run.py: {variant}: {name} left no {product}")
+            stamp.write_text(key + "\n")
+            print(f"[run.py] {variant}: {name} done in {time.time() - started:.0f} s", flush=True)
+        return key
+
+    def start(self) -> str:
+        inputs: list[Path] = []
+        key = self.run_stages("start", START_STAGES[:1], "start", inputs, {})
+        stat = self.work / "reports" / "asap7" / self.block / "start" / "synth_stat.txt"
+        halo = re.search(r"^export MACRO_PLACE_HALO\s*=\s*(\S+)\s+(\S+)", self.config.read_text(), re.M)
+        if not halo:
+            sys.exit(f"run.py: {self.config} sets no MACRO_PLACE_HALO")
+        size = floorplan_size(stat, (float(halo.group(1)), float(halo.group(2))))
+        (self.results("start") / "floorplan_size.json").write_text(json.dumps(size, indent=1) + "\n")
+        extra = {"CORE_AREA": size["CORE_AREA"], "DIE_AREA": size["DIE_AREA"]}
+        return self.run_stages("start", START_STAGES[1:], key, inputs, extra)
+
+    def variant(self, variant: str, stitch: str, seed: int, port_shift: int) -> str:
+        start_key = self.start()
+        results = self.results(variant)
+        start = self.results("start")
+        inputs = [ROOT / p for p in VARIANT_INPUTS[stitch]]
+        extra = {"STITCH": stitch, "OR_SEED": str(seed), "STOCK_PORT_SHIFT": str(port_shift)}
+        first = stage_key(start_key, extra, inputs)
+        copied = results / ".copied_from_start"
+        if not copied.exists() or copied.read_text().strip() != start_key:
+            if results.exists():
+                shutil.rmtree(results)
+            shutil.copytree(start, results, ignore=shutil.ignore_patterns(".stage_*"))
+            copied.write_text(start_key + "\n")
+        return self.run_stages(variant, VARIANT_STAGES, first, inputs, extra)
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("block")
+    parser.add_argument("size", choices=["full", "reduced"])
+    parser.add_argument("target", help="start, baseline1, baseline2, baseline3 or tool")
+    parser.add_argument("--cores", type=int, default=os.cpu_count() or 4)
+    args = parser.parse_args()
+
+    flow = Flow(args.block, args.size, args.cores)
+    # The three baseline runs differ in the stock stitch's chain-to-port
+    # assignment and in OR_SEED, so that their spread covers every step from
+    # stitching onward.
+    variants = {
+        "baseline1": ("stock", 1, 0),
+        "baseline2": ("stock", 2, 1),
+        "baseline3": ("stock", 3, 2),
+        "tool": ("basilisk", 1, 0),
+    }
+    if args.target == "start":
+        flow.start()
+    elif args.target in variants:
+        stitch, seed, shift = variants[args.target]
+        flow.variant(args.target, stitch, seed, shift)
+    else:
+        parser.error(f"unknown target {args.target}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,15 @@
+# Both flows, after clock-tree synthesis (POST_CTS_TCL with SKIP_CTS_REPAIR_TIMING = 1).
+# Port budgets follow the built tree, so the SDC is read again before repair.
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+source $::env(PROJECT_ROOT)/tcl/hooks/shift_hold.tcl
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
