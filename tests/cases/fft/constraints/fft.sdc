@@ -1,0 +1,123 @@
+# fft_engine constraints (ps, fF), one file for the flow and both sign-off modes
+#
+# fft_mode (set by fft_func.sdc and fft_shift.sdc) or SIGNOFF_MODE selects the
+# mode: func (scan enable and test mode at 0), shift (scan enable at 1, every
+# clock at the shift period in phase), or, when neither is set, the flow's own
+# mode, which is func with scan enable and test mode left free so that scan
+# paths get hold repair as well.
+
+if {[info exists fft_mode]} {
+  # A wrapper's choice holds for this read only
+  set mode $fft_mode
+  unset fft_mode
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {flow func shift}} {
+  error "fft.sdc: unknown mode $mode"
+}
+
+source /opt/signoff/sdc.tcl
+
+# Periods
+set adc_period 1000
+set fft_period 800
+set host_period 1100
+set shift_period 2000
+
+# Clocks
+if {$mode eq "shift"} {
+  # One shift clock on every port, in phase, so that hops between domains are timed
+  foreach port {clk_adc clk_fft clk_host} {
+    create_clock -name $port -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports $port]
+  }
+} else {
+  create_clock -name clk_adc -period $adc_period [get_ports clk_adc]
+  create_clock -name clk_fft -period $fft_period [get_ports clk_fft]
+  create_clock -name clk_host -period $host_period [get_ports clk_host]
+}
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+# Scan and test mode
+if {$mode eq "func"} {
+  # Mission mode: scan and the clock gates' test enable are off
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift: the scan multiplexers select SI. Test mode is left free, because
+  # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+  # would leave every gated flop without a clock and without hold checks.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Loads and drivers
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Derates, 5% on cells and nets, 10% on the SRAM, which has only a typical view
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+
+# Port budgets, against each clock's mean arrival at its registers
+proc fft_port_budget {clock period inputs outputs} {
+  set outside [at_mean_arrival $clock]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max [expr {0.30 * $period}] $inputs
+    set_input_delay {*}$outside -min [expr {0.02 * $period}] $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max [expr {0.30 * $period}] $outputs
+    set_output_delay {*}$outside -min [expr {0.0 * $period}] $outputs
+  }
+}
+
+if {$mode eq "shift"} {
+  set adc_budget $shift_period
+  set fft_budget $shift_period
+  set host_budget $shift_period
+} else {
+  set adc_budget $adc_period
+  set fft_budget $fft_period
+  set host_budget $host_period
+}
+fft_port_budget clk_adc $adc_budget \
+  [get_ports {rst_adc in_valid in_data*}] [get_ports {in_ready in_reset_active}]
+fft_port_budget clk_fft $fft_budget [get_ports rst_fft] {}
+fft_port_budget clk_host $host_budget \
+  [get_ports {rst_host out_ready cfg_valid cfg_addr* cfg_data*}] \
+  [get_ports {out_valid out_data* out_last out_reset_active cfg_ready}]
+
+# Scan ports are shifted on clk_fft, which runs in phase with the others in shift mode
+if {$mode eq "func"} {
+  # Scan data carries nothing in mission mode: scan_in reaches only SI pins,
+  # which scan enable at 0 deselects, and scan_out is read only by the tester
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+} else {
+  fft_port_budget clk_fft $fft_budget [get_ports scan_in*] [get_ports scan_out*]
+}
+if {$mode ne "func"} {
+  fft_port_budget clk_fft $fft_budget [get_ports test_mode] {}
+}
+if {$mode eq "flow"} {
+  fft_port_budget clk_fft $fft_budget [get_ports scan_en] {}
+}
+
+# Clock domain crossings
+if {$mode ne "shift"} {
+  # Gray pointers, the configuration handshake and the reset handshakes cross
+  # through two-flop synchronizers: bound the delay, no hold relation
+  foreach from {clk_adc clk_fft clk_host} {
+    foreach to {clk_adc clk_fft clk_host} {
+      if {$from eq $to} continue
+      set bound [expr {min([set [string range $from 4 end]_period], [set [string range $to 4 end]_period])}]
+      set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] $bound
+      set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
