@@ -123,8 +123,9 @@ Second review
      - The shift mode leaves test mode free, in the flow and at sign-off, so
        gated flops keep their clock. ``basilisk holdcheck`` fails if any
        chained SI pin or lockup input lacks a hold check at either corner.
-     - missing: holdcheck, and its failing case on a gated bank under a
-       test-mode case analysis
+     - ``tests/test_holdcheck_command.py``: a gated bank timed with test
+       mode at 1 fails naming its SI pins, and passes with test mode free;
+       missing: holdcheck on the routed blocks
    * - The order s1, x, s2 is legal when only the end of a class run is
        ruled out, so a long scan wire can load a synchronizer's metastable
        node, and MTBF falls by orders of magnitude while every check passes.

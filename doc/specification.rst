@@ -99,9 +99,14 @@ writes to an input.
        ``--chains``, ``--plan``
      - ``--out FILE`` (text); a summary on standard output
    * - ``holdcheck``
-     - ``--db``, ``--chains``, the shift SDC, Liberty for both corners,
-       ``--spef-slow`` and ``--spef-fast``
-     - ``--out FILE``: every open shift hold path with its reason
+     - ``--db``, ``--chains`` (or ``--scan-out GLOB`` for chains with no
+       report), ``--sdc`` shift mode, ``--liberty-slow`` and
+       ``--liberty-fast``, ``--spef-slow`` and ``--spef-fast`` (both or
+       neither; without them no wire parasitics are used, and the report
+       says so), ``--reasons`` written reasons (TOML), ``--sdc-var
+       NAME=VALUE``
+     - ``--out FILE``: every open shift hold path with its reason, written
+       on exit 1 too
    * - ``count-hold-buffers``
      - ``--netlist`` final Verilog with ``--liberty``, or ``--db``;
        ``--chains`` or ``--scandef``; ``--since`` the stitched netlist;
@@ -593,10 +598,20 @@ Hold paths left open
 
 ``basilisk holdcheck`` lists every shift-mode hold violation after routing and
 extraction at the slow and fast corners, each with a written reason and the
-figures that support it. A violation with no reason fails. It also fails if
-any scan cell on a chain has no clock arrival at its clock pin, or if any
-chained SI pin or lockup latch D pin has no hold check, at either corner,
-because a missing check would read as zero violations.
+figures that support it. Each corner is timed in a process of its own, with
+only that corner's Liberty loaded. A violation with no reason fails, on scan
+endpoints and on any other endpoint that shift mode times. It also fails if
+any scan cell on a chain has no arrival of the clock edge it captures on at
+its clock pin (both edges for a lockup latch), or if any chained SI pin,
+lockup latch D pin or scan-out port has no hold check, at either corner,
+because a missing check would read as zero violations. The edge matters: with
+test mode held at 1 by case analysis the gated flops still see the falling
+edge, so a check for any arrival at all would pass.
+
+A reason is an ``[[open_path]]`` entry of the reasons file with ``endpoint``
+(``*`` is the only wildcard), ``reason``, ``figures`` (a table of the numbers
+that support it) and optionally ``corners`` and ``worst_slack_ps``, beyond
+which the reason no longer covers the path.
 
 
 Reorder after the tree
