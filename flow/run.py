@@ -47,7 +47,8 @@ VARIANT_STAGES = [
 
 # files whose content each stage reads, on top of what the stage before it read
 STAGE_INPUTS = {
-    "synth": ["tests/cases/{block}/rtl", "tests/cases/{block}/constraints",
+    "synth": ["tests/cases/{block}/rtl", "tests/cases/{block}/constraints/{block}.sdc",
+              "tests/cases/{block}/constraints/periods_{size}.tcl",
               "tests/cases/{block}/flow"],
     "floorplan": ["tests/cases/{block}/plan_{size}.toml", "tcl/hooks/scan_swap.tcl",
                   "flow/plan_tcl.py"],

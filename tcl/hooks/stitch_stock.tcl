@@ -63,19 +63,37 @@ foreach inst [$block getInsts] {
   lappend bucket($source,$edge) [$inst getName]
 }
 
-# Chains per bucket, filled in name order
+# Chains per bucket, filled in name order. The method gives every bucket its
+# own chains, so with more buckets than the plan allows at its maximum length
+# the length is raised until the chains fit the plan's ports.
+proc stock_chain_count { max_length } {
+  upvar 1 bucket bucket
+  set total 0
+  foreach domain [array names bucket] {
+    set bits [llength $bucket($domain)]
+    incr total [expr {($bits + $max_length - 1) / $max_length}]
+  }
+  return $total
+}
+if { [array size bucket] > $plan_chain_count } {
+  error "stock stitch: [array size bucket] clock and edge buckets need as many chains, the test plan has $plan_chain_count scan ports"
+}
+set stock_max_length $plan_max_length
+while { [stock_chain_count $stock_max_length] > $plan_chain_count } {
+  incr stock_max_length
+}
+if { $stock_max_length != $plan_max_length } {
+  puts "stock stitch: maximum length raised from $plan_max_length to $stock_max_length to fit $plan_chain_count ports"
+}
 set chains {}
 foreach domain [lsort [array names bucket]] {
   set cells [lsort $bucket($domain)]
   set bits [llength $cells]
-  set count [expr {($bits + $plan_max_length - 1) / $plan_max_length}]
+  set count [expr {($bits + $stock_max_length - 1) / $stock_max_length}]
   set length [expr {($bits + $count - 1) / $count}]
   for {set i 0} {$i < $count} {incr i} {
     lappend chains [list $domain [lrange $cells [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]]
   }
-}
-if { [llength $chains] > $plan_chain_count } {
-  error "stock stitch: [llength $chains] chains needed, the test plan has $plan_chain_count scan ports"
 }
 
 proc stock_origin { block name } {

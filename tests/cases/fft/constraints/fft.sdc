@@ -21,11 +21,18 @@ if {$mode ni {flow func shift}} {
 
 source /opt/signoff/sdc.tcl
 
-# Periods
-set adc_period 1000
-set fft_period 800
-set host_period 1100
-set shift_period 2000
+# Periods, fixed for each configuration before its start was frozen
+if {[info exists ::env(BLOCK_SIZE)]} {
+  set size $::env(BLOCK_SIZE)
+} else {
+  set size full
+}
+# The flow reads a copy of this file from its results folder
+set sdc_dir [file dirname [file normalize [info script]]]
+if {![file exists [file join $sdc_dir periods_$size.tcl]] && [info exists ::env(PROJECT_ROOT)]} {
+  set sdc_dir [file join $::env(PROJECT_ROOT) tests cases fft constraints]
+}
+source [file join $sdc_dir periods_$size.tcl]
 
 # Clocks
 if {$mode eq "shift"} {
@@ -121,3 +128,14 @@ if {$mode ne "shift"} {
     }
   }
 }
+
+# Shift mode times the scan paths. With scan enable at 1 a scan flop's next
+# state is its SI whatever D holds (proved from the kit's Liberty functions in
+# the unit tests), so every path into a D pin is false here, crossings too.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+  if {[llength $scan_flops]} {
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+  }
+}
+
