@@ -7,6 +7,7 @@ import json
 import re
 from typing import Optional
 
+from basilisk.extract import Connectivity
 from basilisk.model import (OUTPUT, BasiliskError, Chain, ChainPlan, Lockup, Netlist,
                             ScanCell)
 
@@ -398,9 +399,25 @@ def _rewire_si(edits: _Edits, cell: ScanCell, net: str):
     edits.move_pin(cell.instance, cell.si_pin, net)
 
 
+_connectivity: dict[int, Connectivity] = {}
+
+
+def _buffered_from(netlist: Netlist, net: Optional[str], source: str) -> bool:
+    # The flow buffers the high-fanout scan-enable net, so an SE pin may sit
+    # behind a tree of buffers that starts at the port
+    key = id(netlist)
+    if key not in _connectivity:
+        _connectivity.clear()
+        _connectivity[key] = Connectivity(netlist)
+    reached, inverted = _connectivity[key].through_buffers(net)
+    return reached == source and not inverted
+
+
 def _tie_scan_enable(edits: _Edits, netlist: Netlist, cell: ScanCell, scan_enable_net: str):
     current = edits.net_of(cell.instance, cell.se_pin)
     if current == scan_enable_net or cell.dont_touch:
+        return
+    if current is not None and _buffered_from(netlist, current, scan_enable_net):
         return
     if not _is_constant(netlist, current):
         raise BasiliskError(f"scan enable pin {cell.instance}/{cell.se_pin} is driven by net "

@@ -54,10 +54,9 @@ STAGE_INPUTS = {
                   "flow/plan_tcl.py"],
 }
 VARIANT_INPUTS = {
-    "stock": ["tcl/hooks/stitch_stock.tcl", "tcl/hooks/post_cts.tcl",
-              "tcl/hooks/shift_hold.tcl"],
-    "basilisk": ["tcl/hooks/stitch_basilisk.tcl", "tcl/hooks/post_cts.tcl",
-                 "tcl/hooks/shift_hold.tcl", "tcl/basilisk.tcl", "basilisk", "bin"],
+    "stock": ["tcl/hooks/stitch_stock.tcl", "tcl/hooks/pre_cts.tcl", "tcl/hooks/post_cts.tcl"],
+    "basilisk": ["tcl/hooks/stitch_basilisk.tcl", "tcl/hooks/pre_cts.tcl",
+                 "tcl/hooks/post_cts.tcl", "tcl/basilisk.tcl", "basilisk", "bin"],
 }
 
 
@@ -65,6 +64,9 @@ VARIANT_INPUTS = {
 # their halos, after the scan swap, which grows every flop by the scan mux.
 TARGET_UTILIZATION = 0.65
 SCAN_SWAP_GROWTH_UM2 = 0.3645 - 0.2916
+# Repair in the floorplan stage, port buffers and timing-driven placement
+# added 7% to the reduced block's cell area before the start was frozen
+PLACEMENT_GROWTH = 1.07
 CORE_MARGIN_UM = 2.16
 
 
@@ -87,7 +89,7 @@ def floorplan_size(stat_file: Path, halo: tuple[float, float]) -> dict:
     if total is None:
         sys.exit(f"run.py: no chip area in {stat_file}")
     macro_area = sum(area for count, area in macros.values())
-    cells = total - macro_area + flops * SCAN_SWAP_GROWTH_UM2
+    cells = (total - macro_area + flops * SCAN_SWAP_GROWTH_UM2) * PLACEMENT_GROWTH
     blocked = sum(count * (macro_size[name][0] + 2 * halo[0]) * (macro_size[name][1] + 2 * halo[1])
                   for name, (count, area) in macros.items())
     side = ((cells / TARGET_UTILIZATION + blocked) ** 0.5)

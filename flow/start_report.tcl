@@ -59,7 +59,7 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   puts [format "FIGURE period_%s_ps %.1f" $name [get_property $clock period]]
 }
-puts [format "FIGURE setup_wns_ps %.1f" [sta::worst_slack_cmd max]]
+puts [format "FIGURE setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 1 -format end

@@ -6,7 +6,6 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
-source $::env(PROJECT_ROOT)/tcl/hooks/shift_hold.tcl
 
 detailed_placement
 check_placement -verbose

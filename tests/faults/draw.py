@@ -1,0 +1,110 @@
+#!/usr/bin/python3
+"""Draws planted faults into tests/faults/table.tsv."""
+
+from __future__ import annotations
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from mutate import OPERATORS, Row, builds, read_table, replace_line, sites, write_table
+
+ROOT = Path(__file__).resolve().parents[2]
+TABLE = Path(__file__).resolve().parent / "table.tsv"
+SEED = 7411
+
+PYTEST = "/usr/bin/python3 -m pytest -q"
+
+# group: files, live rows wanted, and the check that must catch a fault in each file
+GROUPS = {
+    "engine": (2, {
+        "basilisk/lockup.py": f"{PYTEST} tests/test_lockup_*.py",
+        "basilisk/partition.py": f"{PYTEST} tests/test_partition_*.py",
+        "basilisk/extract.py": f"{PYTEST} tests/test_extract_*.py",
+        "basilisk/outputs.py": f"{PYTEST} tests/test_outputs_*.py",
+    }),
+    "library": (1, {
+        "tcl/basilisk.tcl": f"{PYTEST} tests/test_changes_*.py",
+    }),
+    "constraints": (2, {
+        "tests/cases/fft/constraints/fft.sdc": "/usr/bin/python3 tests/faults/check_sdc.py",
+    }),
+    "flow": (1, {
+        "tcl/hooks/scan_swap.tcl": "/usr/bin/python3 tests/faults/check_swap.py",
+    }),
+}
+
+
+def draw_row(group: str, rows: list[Row], root: Path, seed: int) -> Row:
+    _, files = GROUPS[group]
+    taken = {(row.file, row.line) for row in rows}
+    texts = {path: (root / path).read_text() for path in files}
+    by_line: dict[tuple[str, int], list] = {}
+    for path, text in texts.items():
+        for site in sites(path, text):
+            key = (path, site.line)
+            if key not in taken:
+                by_line.setdefault(key, []).append(site)
+    if not by_line:
+        raise SystemExit(f"draw.py: no candidate line left in group {group}")
+
+    # the row's own generator, so that adding rows never changes earlier ones
+    rng = random.Random(f"{seed}/{group}/{len(rows)}")
+    lines = sorted(by_line)
+    while lines:
+        path, number = lines.pop(rng.randrange(len(lines)))
+        candidates = by_line[(path, number)]
+        operators = sorted({site.operator for site in candidates}, key=OPERATORS.index)
+        while operators:
+            operator = operators.pop(rng.randrange(len(operators)))
+            choices = [site for site in candidates if site.operator == operator]
+            rng.shuffle(choices)
+            for site in choices:
+                text = texts[path]
+                if builds(path, replace_line(text, number, site.mutated)):
+                    original = text.split("\n")[number - 1]
+                    return Row(id=f"F{len(rows) + 1:02d}", group=group, file=path, line=number,
+                               operator=operator, original=original, mutated=site.mutated,
+                               check=files[path], status="drawn")
+    raise SystemExit(f"draw.py: every candidate of group {group} fails to build")
+
+
+def top_up(rows: list[Row], root: Path, seed: int) -> list[Row]:
+    added = []
+    for group, (quota, _) in GROUPS.items():
+        while sum(1 for row in rows if row.group == group and row.live) < quota:
+            row = draw_row(group, rows, root, seed)
+            rows.append(row)
+            added.append(row)
+    return added
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--add", action="store_true",
+                        help="keep the table and draw successors for rows that are no longer live")
+    parser.add_argument("--table", type=Path, default=TABLE)
+    parser.add_argument("--root", type=Path, default=ROOT)
+    parser.add_argument("--seed", type=int, default=SEED)
+    args = parser.parse_args()
+
+    if args.add:
+        rows = read_table(args.table)
+    elif args.table.exists():
+        print(f"draw.py: {args.table} exists; rows are only ever added (--add)", file=sys.stderr)
+        return 2
+    else:
+        rows = []
+
+    added = top_up(rows, args.root, args.seed)
+    write_table(args.table, rows)
+    for row in added:
+        print(f"{row.id} {row.group:12} {row.file}:{row.line} {row.operator}")
+    if not added:
+        print("draw.py: every group has its live rows, nothing drawn")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

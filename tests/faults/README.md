@@ -1,0 +1,118 @@
+# Planted faults
+
+CI plants faults in copies of the repository and fails unless a check catches each one. A fault is one line of the engine, the change-list library, the FFT block's constraints or a flow hook, changed by one operator from a fixed list. The lines are drawn by `draw.py` into `table.tsv`, which is committed before it is run, and `run.py` plants every row and runs its check.
+
+## Targets and checks
+
+| Group | Files | Live rows | Check that must fail |
+|---|---|---|---|
+| engine | `basilisk/lockup.py`, `partition.py`, `extract.py`, `outputs.py` | 2 | the module's unit tests, `tests/test_<module>_*.py` |
+| library | `tcl/basilisk.tcl` | 1 | `tests/test_changes_*.py` |
+| constraints | `tests/cases/fft/constraints/fft.sdc` | 2 | `check_sdc.py` |
+| flow | `tcl/hooks/scan_swap.tcl` | 1 | `check_swap.py` |
+
+A live row is one whose status is `drawn` or `caught`.
+
+## Operators
+
+| Operator | Applies to | Fault |
+|---|---|---|
+| `flip-comparison` | `<`, `<=`, `>`, `>=`, `==`, `!=`, and Tcl's `eq`, `ne` | the comparison is negated (`<` becomes `>=`, `==` becomes `!=`) |
+| `swap-and-or` | `and`, `or`, `&&`, `\|\|` | swapped |
+| `negate-condition` | the condition of an `if`, `elif`, `elseif` or `while` that fits on its line | wrapped in `not (...)` or `!(...)`, or a leading `not`/`!` is removed |
+| `off-by-one` | an integer literal | one more or one less |
+| `swap-name` | a string naming a cell, pin, edge or port | replaced by its partner: DHLx1 and DLLx1, SDFHx1 and SDFLx1, DFFHQNx1 and DFFLQNx1, SE and SI, rise and fall, scan_en and test_mode, and clk_adc to clk_fft to clk_host to clk_adc |
+| `delete-line` | a whole statement on one line | replaced by `pass` in Python, emptied in Tcl |
+| `scale-constant` | a decimal constant other than 0 and 1 | a factor between 0.5 and 2 becomes 1.0 (0.95 and 1.05 lose their margin), any other becomes 0.0 (0.05, 0.30) |
+
+Only code is a candidate. Comments, blank lines, docstrings, f-strings and Tcl message strings (a quoted string that holds a space) are left out, and a Tcl line inside a braced list is data, so it is never deleted. A fault must build (the Python file compiles, the Tcl file is complete for `tclsh`), otherwise another one is drawn.
+
+## Drawing
+
+```
+/usr/bin/python3 tests/faults/draw.py          # a new table; refuses to overwrite one
+/usr/bin/python3 tests/faults/draw.py --add    # successors for rows that are no longer live
+```
+
+Each group is filled up to its live rows. For a row, a line is drawn uniformly among the group's candidate lines that are not yet in the table, then an operator among those that apply to it, then the place on the line. The generator of each row is seeded from the fixed seed, the group and the number of rows already drawn, so the draw is repeatable and adding rows never changes earlier ones.
+
+## The table
+
+`table.tsv` is tab-separated with a header line. Its columns are the row's `id`, `group`, `file` and `line`, the `operator`, the `original` and `mutated` text of the line, the `check` command and the `status`.
+
+| Status | Meaning |
+|---|---|
+| `drawn` | not yet recorded as caught |
+| `caught` | recorded by `run.py --record` after its check failed on the fault |
+| `equivalent: REASON` | shown to change no behaviour; the reason is required |
+| `not built` | the fault no longer builds; the row is no longer run |
+| `line gone` | the line's text is no longer in the file; the row is no longer run |
+
+Rows are never removed or rewritten, and later draws only add rows. A row leaves the run only as `not built` or `line gone`, and a fault shown to be equivalent stays listed with its reason. In all three cases `draw.py --add` draws its successor.
+
+## Running
+
+```
+/usr/bin/python3 tests/faults/run.py --jobs 8
+```
+
+For every row, the files that git lists (tracked, and untracked ones it does not ignore) are copied to `build/faults/run/<id>/`, the fault is planted, and the row's check is run in the copy. Every check is also run once on an unfaulted copy. A copy has its own `build/` folder with a link to the original `build/fft_reduced`, and `FAULTS_ORIGIN` names the original checkout, so a check reads the reduced block's results from there and writes only into the copy.
+
+The fault is planted at the row's line. When that line has changed, the row's text is looked for in the whole file, and a single match is used and reported as moved. No match or several matches make the row `line gone`.
+
+| Outcome | Verdict |
+|---|---|
+| the check fails on the fault and passes on the unfaulted copy | caught, passed |
+| the check passes on a fault marked equivalent | passed |
+| the check passes on any other fault | failed |
+| the check fails on the unfaulted copy too | failed, because it proves nothing |
+| the check times out (600 s) | failed |
+| the fault does not build, or its line is gone | failed until the row is marked and a successor drawn |
+
+One line is printed for each row, and the last line is `N passed, M failed`. The exit status is 1 when anything failed. With `--record`, the outcome goes into the status column (`caught`, `not built`, `line gone`). Logs and copies stay in `build/faults/run/`.
+
+## The constraint check
+
+`check_sdc.py` reads the block's SDC in OpenSTA on a stand-in netlist that has the reduced block's ports and a plain and a scan register on each clock, and writes it back with `write_sdc`, so that every figure is compared as the timer holds it. It reads each configuration (full, and reduced with `BLOCK_SIZE=reduced`) through `fft_func.sdc` and `fft_shift.sdc` with a conflicting `SIGNOFF_MODE` (the wrapper must win), through `fft.sdc` with `SIGNOFF_MODE` set as sign-off does, and through `fft.sdc` alone for the flow's own mode. It also reads a copy of `fft.sdc` in a results folder, as the flow does, and requires an unknown mode or size to stop with an error. After each read `fft_mode` must be unset again.
+
+The figures it holds the constraints to:
+
+| Figure | Source |
+|---|---|
+| periods of each clock, and the shift period | `periods_full.tcl`, `periods_reduced.tcl` |
+| clock uncertainty, port budgets in percent of the period, driver and load | `signoff/fft.limits.toml` |
+| derates: 0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAM's cell delay | sign-off's rule for a kit with only a typical SRAM view |
+| case analysis: scan enable and test mode at 0 (func), scan enable at 1 (shift), none (flow) | the specification, section "Modes, corners and judging" |
+| crossings (func and flow): every ordered pair of clocks bounded by the shorter period with `-ignore_clock_latency`, and no hold relation | the block's constraints |
+| scan ports false in func, timed on clk_fft in shift and flow, and the D pins of scan flops false in shift | the block's constraints |
+
+The constraints are written at the limits, so the check requires each figure to equal its limit and sees a change in either direction. Periods must also stay within the limits' `period_ns`, and every `set_max_delay` within `max_delay_ns`. The check judges constraints as written and not the paths they match, and it does not hold the crossing bounds to the path-specific bounds of the block document.
+
+Where `signoff/fft_reduced.toml` and the reduced block's placed database (`build/fft_reduced/results/asap7/fft/start/3_3_place_gp.odb` in the original checkout) both exist, `signoff run signoff/fft_reduced.toml --early DB` is run as well and must end in `SIGNOFF PARTIAL`. Otherwise the check prints that sign-off was not run and why.
+
+## The swap check
+
+`check_swap.py` synthesizes a small RTL module with Yosys (`dfflibmap` on the RVT Liberty, with the x4 flops barred as in the flow) into five rising-edge flops (one behind an ICGx1), two falling-edge flops, six flops with asynchronous set and reset, one SDFHx1 already in place and a fakeram7_256x32. Each case floorplans it in OpenROAD, gives every instance its own location, orientation and status, sources `tcl/hooks/scan_swap.tcl` as the flow does, and compares the database before and after.
+
+| Case | Expected |
+|---|---|
+| swap, with the asynchronous flops excluded | DFFHQNx1 to SDFHx1 and DFFLQNx1 to SDFLx1 under the same names, places and nets, SE on the scan-enable net, SI open, everything else untouched, and the summary 7 swapped, 8 scan, 6 excluded, 14 in all |
+| scan enable without a net | the hook makes the net on the port; 7, 7, 0, 7 |
+| only excluded flops | 0, 0, 6, 6 |
+| no flops | 0, 0, 0, 0 |
+| flops with no scan master, half of them excluded, one such flop | an error giving the count and naming at most five of them, database untouched |
+| unknown scan master, no scan-enable port | an error naming it, database untouched |
+| scan master without the flop's QN | an error naming the master, the pin and the flop |
+| scan map to a master without SE | an error |
+
+## Tests
+
+`test_faults_mutate.py`, `test_faults_run.py` and `test_faults_checks.py` test the operators, the draw's rules, every verdict of `run.py` on a small repository, and both checks passing on the repository and failing on a bad input. They run with the other unit tests.
+
+## History of the table
+
+F03 (the library's digest of a block with no instance) escaped
+`tests/test_changes_replay.py` on the first run. A test of that digest was
+added in `tests/test_changes_digest_empty.py`, and the library group's check
+was widened to every `tests/test_changes_*.py` file, for F03 and every later
+row.
