@@ -20,10 +20,12 @@ model = ["tests/cases/fft/model/fakeram7_256x32.v"]
 [[mode]]
 name = "func"
 sdc = ["tests/cases/fft/constraints/fft_func.sdc"]
+vars = { BLOCK_SIZE = "$size" }
 
 [[mode]]
 name = "shift"
 sdc = ["tests/cases/fft/constraints/fft_shift.sdc"]
+vars = { BLOCK_SIZE = "$size" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

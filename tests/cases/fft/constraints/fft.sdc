@@ -100,14 +100,7 @@ fft_port_budget clk_host $host_budget \
   [get_ports {out_valid out_data* out_last out_reset_active cfg_ready}]
 
 # Scan ports are shifted on clk_fft, which runs in phase with the others in shift mode
-if {$mode eq "func"} {
-  # Scan data carries nothing in mission mode: scan_in reaches only SI pins,
-  # which scan enable at 0 deselects, and scan_out is read only by the tester
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
-} else {
-  fft_port_budget clk_fft $fft_budget [get_ports scan_in*] [get_ports scan_out*]
-}
+fft_port_budget clk_fft $fft_budget [get_ports scan_in*] [get_ports scan_out*]
 if {$mode ne "func"} {
   fft_port_budget clk_fft $fft_budget [get_ports test_mode] {}
 }
@@ -124,18 +117,24 @@ if {$mode ne "shift"} {
       if {$from eq $to} continue
       set bound [expr {min([set [string range $from 4 end]_period], [set [string range $to 4 end]_period])}]
       set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] $bound
-      set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+      # Ports keep their hold checks, so the hold cut starts at the registers
+      set_false_path -hold -from [all_registers -clock $from] -to [get_clocks $to]
     }
   }
+  # The output FIFO's word is read into the falling-edge output bank half a
+  # clk_host period after the read pointer moves
+  set_max_delay -ignore_clock_latency -from [get_clocks clk_fft] -fall_to [get_clocks clk_host] \
+    [expr {$host_period / 2}]
 }
 
-# Shift mode times the scan paths. With scan enable at 1 a scan flop's next
-# state is its SI whatever D holds (proved from the kit's Liberty functions in
-# the unit tests), so every path into a D pin is false here, crossings too.
+# Shift mode times the scan paths for hold. With scan enable at 1 a scan
+# flop's next state is its SI whatever D holds (proved from the kit's Liberty
+# functions in the unit tests), so no hold path from a register into a D pin
+# is real here. Ports keep their hold checks, and setup stays timed at the
+# shift period, which bounds the crossings.
 if {$mode eq "shift"} {
   set scan_flops [get_cells -filter "ref_name =~ SDF*"]
   if {[llength $scan_flops]} {
-    set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+    set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
   }
 }
-
