@@ -100,8 +100,9 @@ class Connectivity:
             net = self.netlist.instances[driver[0]].pins.get(master.input_pin)
         return net, inverted
 
-    def loads_through_buffers(self, net: Optional[str]) -> list[tuple[Optional[str], str]]:
-        """Loads of a net, with every buffer replaced by the loads of its output."""
+    def loads_through_buffers(self, net: Optional[str],
+                              inverters: bool = False) -> list[tuple[Optional[str], str]]:
+        """Loads of a net, with every buffer (and inverter if asked) replaced by the loads of its output."""
         found = []
         stack = [net] if net is not None else []
         seen = set()
@@ -114,7 +115,8 @@ class Connectivity:
                 instance_name, pin = load
                 if instance_name is not None:
                     master = self.master(instance_name)
-                    if master.kind == "buffer" and pin == master.input_pin:
+                    passes = master.kind == "buffer" or (inverters and master.kind == "inverter")
+                    if passes and pin == master.input_pin:
                         out = self.netlist.instances[instance_name].pins.get(master.output_pin)
                         if out is not None:
                             stack.append(out)
@@ -410,7 +412,9 @@ class _Extractor:
         loads = []
         for pin, master_pin in master.pins.items():
             if master_pin.direction == OUTPUT and instance.pins.get(pin) is not None:
-                loads.extend(self.connectivity.loads_through_buffers(instance.pins[pin]))
+                # The kit's flops have only an inverted output, so synthesis puts
+                # an inverter between the stages of a synchronizer
+                loads.extend(self.connectivity.loads_through_buffers(instance.pins[pin], inverters=True))
         return loads
 
     def next_stage(self, name: str) -> Optional[str]:
@@ -433,7 +437,7 @@ class _Extractor:
     def data_source_flop(self, name: str) -> Optional[str]:
         instance = self.netlist.instances[name]
         master = self.master(instance)
-        net, _ = self.connectivity.through_buffers(instance.pins.get(master.data_pin))
+        net, _ = self.connectivity.through_buffers(instance.pins.get(master.data_pin), inverters=True)
         driver = self.connectivity.driver(net)
         if driver is None or driver[0] is None:
             return None

@@ -99,8 +99,10 @@ def test_synchronizers_found_by_structure(tmp_path):
     design = sync_run(tmp_path)
     segments = {segment.name: [cell.instance for cell in segment.cells] for segment in design.segments
                 if segment.fixed}
-    # t1 reaches t2 through a buffer; x1 also feeds logic, and v1 is fed by logic
-    assert segments == {"synchronizer s1": ["s1", "s2"], "synchronizer t1": ["t1", "t2", "t3"]}
+    # t1 reaches t2 through a buffer, w1 reaches w2 through an inverter; x1 also
+    # feeds logic, and v1 is fed by logic
+    assert segments == {"synchronizer s1": ["s1", "s2"], "synchronizer t1": ["t1", "t2", "t3"],
+                        "synchronizer w1": ["w1", "w2"]}
     assert [(design.cells[n].sync_group, design.cells[n].sync_stage) for n in ("s1", "s2", "t3")] == [
         ("s1", 0), ("s1", 1), ("t1", 2)]
     assert design.cells["x1"].sync_group is None and design.cells["v1"].sync_group is None
