@@ -28,8 +28,10 @@ First review
        latch is open during the half period that ends at the receiver's
        capture edge. Rise to fall never occurs, and segments that hold or
        force one are an error.
-     - missing: unit tests of the latch table and ordering, the black-box R1
-       case, and the shift simulation of a chain with each allowed change
+     - ``tests/test_lockup_table.py`` (every edge pair and the refused one),
+       ``tests/blackbox/test_edge_classes.py`` (order, latches, refused
+       segment), ``tests/test_shiftsim_bench.py`` (a chain with both latch
+       types shifts; a wrong latch fails)
    * - A DLL hung on an inverted leaf clock net opens from 0 to T/2, so the
        next cell gets the bit a cycle late. STA and a trace that counts
        cells both miss it.
@@ -37,8 +39,9 @@ First review
      - The latch type follows the required open phase and the phase of the
        actual net, again at every re-hang. The trace counts shift cycles from
        edges and latch phases.
-     - missing: the black-box R2 case with an inverted leaf net and the
-       trace's cycle count on it
+     - ``tests/blackbox/test_edge_classes.py``: cells behind the inverter
+       join the falling class, the latch on that net is the other type, and
+       the trace counts the extra cycle of a wrong latch
    * - With only DFFHQx4 barred, Yosys maps every falling-edge flop to
        DFFLQx4, which has no scan twin, and every check still passes on
        chains with no falling edge.
@@ -46,8 +49,9 @@ First review
      - DFFHQx4 and DFFLQx4 are in DONT_USE_CELLS on make's command line. The
        swap fails unless every flop has a scan master or a written exclusion,
        and compares flop counts.
-     - missing: the start's recorded figures (falling classes not empty) and
-       the swap failing on a netlist with DFFLQx4
+     - ``tests/test_flow_scan_swap.py`` (the swap stops on DFFLQx4), and the
+       full start's figures in ``runs/``: 64 clk_adc and 65 clk_host
+       falling-edge scan cells
    * - The reorder's hold penalty starts at zero slack while the repair
        buffers every hop below its margin, so hops with 8 to 37 ps of skew
        cost nothing and still get buffers.
@@ -63,8 +67,9 @@ First review
      - Walk back from every SI, lockup input and scan-out port through added
        buffers and delay cells, and count each one whose whole fanout reaches
        only scan inputs. Totals are checked against the repair log.
-     - missing: the counter's unit test and its agreement with the repair
-       log on the baseline
+     - ``tests/test_holdbuf_count.py`` (three buffers in series count three,
+       a shared functional buffer counts none); missing: agreement with the
+       repair log on the full-size runs
    * - Rerun noise from OR_SEED alone measures only detailed routing, so the
        functional bar passes or fails on noise.
      - high
@@ -83,8 +88,8 @@ First review
      - medium
      - Synchronizer stages are found from the plan and by structure, and no
        stage but the last may end a class run or a chain.
-     - missing: the black-box R8 case and signoff crossings on the tool
-       result
+     - ``tests/blackbox/test_synchronizer.py``; missing: signoff crossings
+       on the full-size tool result
    * - The clock period was set on the routed baseline, where each probe is a
        full run and the band is narrower than the run-to-run change.
      - medium
@@ -97,7 +102,8 @@ First review
      - medium
      - The tool connects a constant SE to the test-mode port as a recorded
        change. Only an SE driven by logic, or a dont-touch gate, is an error.
-     - missing: the black-box R10 case and signoff equiv with test mode at 0
+     - ``tests/blackbox/test_clock_gate.py``; missing: signoff equiv with
+       test mode at 0 on the full-size tool result
    * - With the platform's 10 um halos, twelve SRAMs do not fit a core sized
        by a utilization that counts them.
      - low
@@ -133,7 +139,9 @@ Second review
      - The stages of every synchronizer form one fixed segment in stage
        order, so the only scan load on any stage but the last is the next
        stage's SI pin.
-     - missing: the black-box synchronizer case
+     - ``tests/blackbox/test_synchronizer.py`` (the first stage drives only
+       the second stage's SI and D) and ``tests/test_extract_segments.py``
+       (stages joined by buffers or inverters become one segment)
    * - Three baseline runs are made but the reference is not fixed, so the
        40% bar passes or fails with the choice between the best, the mean and
        the worst run.

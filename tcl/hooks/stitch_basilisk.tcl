@@ -21,3 +21,6 @@ puts "basilisk stitch took [expr {([clock milliseconds] - $started) / 1000.0}] s
 
 basilisk::replay $scan_dir/changes.tcl
 file delete $snapshot
+
+# The netlist as stitched, before any repair, for counting the buffers added later
+write_verilog $::env(RESULTS_DIR)/3_4_stitched.v

@@ -227,3 +227,6 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 close $report
 puts "stock stitch: $chain_count chains, lengths [lmap c $chains {llength [lindex $c 1]}]"
+
+# The netlist as stitched, before any repair, for counting the buffers added later
+write_verilog $::env(RESULTS_DIR)/3_4_stitched.v

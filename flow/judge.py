@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Judges a finished flow run of a test block on the bars, in fresh processes.
+
+Runs sign-off (timing in both modes at both corners, placement, routing, drc,
+equiv), the hold-buffer count, and for the tool flow the trace, the shift
+simulation and holdcheck. Writes build/<block>_<size>/judge/<run>/summary.json.
+"""
+
+from __future__ import annotations
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
+
+
+def liberty(corner: str) -> list[str]:
+    files = sorted(str(p) for p in (PLATFORM / "lib" / "NLDM").glob(f"*_RVT_{corner}_*"))
+    return files + [str(PLATFORM / "lib" / "NLDM" / "fakeram7_256x32.lib")]
+
+
+def step(name: str, command: list[str], log: Path, env: dict | None = None) -> int:
+    started = time.time()
+    with log.open("w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, env=env)
+    print(f"[judge] {name}: exit {result.returncode} in {time.time() - started:.0f} s, log {log}",
+          flush=True)
+    return result.returncode
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("block")
+    parser.add_argument("size", choices=["full", "reduced"])
+    parser.add_argument("run", help="baseline1, baseline2, baseline3 or tool")
+    parser.add_argument("--cores", type=int, default=8)
+    parser.add_argument("--skip-signoff", action="store_true",
+                        help="reuse the sign-off folder of an earlier judge run")
+    args = parser.parse_args()
+
+    import os
+    tool = args.run == "tool"
+    stitch = "basilisk" if tool else "stock"
+    work = ROOT / "build" / f"{args.block}_{args.size}"
+    results = work / "results" / "asap7" / args.block / args.run
+    logs = work / "logs" / "asap7" / args.block / args.run
+    out = work / "judge" / args.run
+    out.mkdir(parents=True, exist_ok=True)
+    plan = ROOT / "tests" / "cases" / args.block / f"plan_{args.size}.toml"
+    shift_sdc = ROOT / "tests" / "cases" / args.block / "constraints" / f"{args.block}_shift.sdc"
+    env = dict(os.environ, BLOCK_SIZE=args.size, PROJECT_ROOT=str(ROOT))
+    summary: dict = {"block": args.block, "size": args.size, "run": args.run}
+    if not (results / "6_final.odb").exists():
+        sys.exit(f"judge.py: {results / '6_final.odb'} does not exist")
+
+    # Sign-off in a fresh process, its own folder
+    signoff_out = out / "signoff"
+    if not args.skip_signoff:
+        step("signoff", ["signoff", "run", f"signoff/{args.block}.toml", "-D", f"size={args.size}",
+                         "-D", f"run={args.run}", "-D", f"stitch={stitch}", "-j", str(args.cores),
+                         "--out", str(signoff_out),
+                         "--only", "timing,placement,routing,drc,equiv,crossings"],
+             out / "signoff.log")
+    report = signoff_out / "report.json"
+    summary["signoff_report"] = str(report)
+    if report.exists():
+        data = json.loads(report.read_text())
+        summary["signoff_verdict"] = data.get("verdict")
+        summary["signoff_figures"] = data.get("figures")
+
+    # Hold buffers on scan paths
+    repair_logs = [str(p) for p in (logs / "4_1_cts.log", logs / "5_1_grt.log") if p.exists()]
+    count = ["bin/basilisk", "count-hold-buffers", "--netlist", str(results / "6_final.v"),
+             "--since", str(results / "3_4_stitched.v"), "--out", str(out / "hold_buffers.json")]
+    count += [arg for lib in liberty("TT") for arg in ("--liberty", lib)]
+    count += [arg for log in repair_logs for arg in ("--repair-log", log)]
+    if tool:
+        count += ["--chains", str(results / "scan_stitch" / "chains.json")]
+    else:
+        count += ["--scan-out", "scan_out*"]
+    summary["hold_buffers_exit"] = step("count-hold-buffers", count, out / "hold_buffers.log", env)
+    if (out / "hold_buffers.json").exists():
+        summary["hold_buffers"] = json.loads((out / "hold_buffers.json").read_text()).get("total")
+
+    # Chains
+    if tool:
+        scan = results / "scan_stitch"
+        trace = ["bin/basilisk", "trace", "--db", str(results / "6_final.odb"),
+                 "--scandef", str(scan / "chains.scandef"), "--chains", str(scan / "chains.json"),
+                 "--plan", str(plan), "--out", str(out / "trace.txt")]
+        trace += [arg for lib in liberty("TT") for arg in ("--liberty", lib)]
+        summary["trace_exit"] = step("trace", trace, out / "trace.log", env)
+        summary["shiftsim_exit"] = step(
+            "shift simulation",
+            [sys.executable, "tests/shiftsim/run_shiftsim.py", "--netlist", str(results / "6_final.v"),
+             "--chains", str(scan / "chains.json"), "--work", str(out / "shiftsim")],
+            out / "shiftsim.log", env)
+
+    # Open shift hold paths, on sign-off's own parasitics
+    spef = {corner: next(iter(sorted(signoff_out.glob(f"parasitics/*{corner}*.spef"))), None)
+            for corner in ("SS", "FF")}
+    hold = ["bin/basilisk", "holdcheck", "--db", str(results / "6_final.odb"), "--sdc", str(shift_sdc),
+            "--sdc-var", f"BLOCK_SIZE={args.size}", "--sdc-var", "clock_tree_built=1",
+            "--out", str(out / "holdcheck.txt")]
+    hold += [arg for lib in liberty("SS") for arg in ("--liberty-slow", lib)]
+    hold += [arg for lib in liberty("FF") for arg in ("--liberty-fast", lib)]
+    if spef["SS"] and spef["FF"]:
+        hold += ["--spef-slow", str(spef["SS"]), "--spef-fast", str(spef["FF"])]
+    hold += ["--chains", str(results / "scan_stitch" / "chains.json")] if tool else ["--scan-out", "scan_out*"]
+    summary["holdcheck_exit"] = step("holdcheck", hold, out / "holdcheck.log", env)
+    summary["holdcheck_parasitics"] = {k: str(v) if v else None for k, v in spef.items()}
+
+    (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    print(json.dumps({k: v for k, v in summary.items() if k != "signoff_figures"}, indent=1))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
