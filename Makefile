@@ -4,17 +4,21 @@ PYTHON ?= /usr/bin/python3
 CORES ?= $(shell nproc)
 BLOCK ?= fft
 
-.PHONY: test unit blackbox ci-flow full start baselines tool signoff-full clean-ci
+.PHONY: test unit blackbox ci-flow faults full start baselines tool judge-full
 
-# The README's test command: unit tests, black-box tests and the reduced
-# block through the tool flow with its checks
-test: unit blackbox ci-flow
+# The README's test command: unit tests, black-box tests, the reduced block
+# through the tool flow with its checks, and the planted faults. The tests run
+# beside the flow (make -j3), and the faults need the flow's databases.
+test: unit blackbox ci-flow faults
+
+faults: ci-flow
+	$(PYTHON) tests/faults/run.py --jobs 8
 
 unit:
-	$(PYTHON) -m pytest -q tests --ignore=tests/blackbox
+	$(PYTHON) -m pytest -q tests --ignore=tests/blackbox -p no:cacheprovider
 
 blackbox:
-	$(PYTHON) -m pytest -q tests/blackbox
+	$(PYTHON) -m pytest -q tests/blackbox -p no:cacheprovider
 
 ci-flow:
 	$(PYTHON) flow/ci_flow.py --block $(BLOCK) --cores $(CORES)
@@ -31,4 +35,13 @@ baselines: start
 tool: start
 	$(PYTHON) flow/run.py $(BLOCK) full tool --cores $(CORES)
 
-full: baselines tool signoff-full
+judge-full:
+	$(PYTHON) flow/judge.py $(BLOCK) full baseline1 --cores $(CORES)
+	$(PYTHON) flow/judge.py $(BLOCK) full baseline2 --cores $(CORES)
+	$(PYTHON) flow/judge.py $(BLOCK) full baseline3 --cores $(CORES)
+	$(PYTHON) flow/judge.py $(BLOCK) full tool --cores $(CORES)
+
+# Every full-size result from committed files: start, three baselines, the
+# tool flow, and the judging of each
+full: baselines tool
+	$(MAKE) judge-full

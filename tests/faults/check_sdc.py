@@ -20,8 +20,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CONSTRAINTS = Path("tests/cases/fft/constraints")
 LIMITS = Path("signoff/fft.limits.toml")
-SIGNOFF_CONFIG = Path("signoff/fft_reduced.toml")
-PLACED_DB = Path("build/fft_reduced/results/asap7/fft/start/3_3_place_gp.odb")
+SIGNOFF_CONFIG = Path("signoff/fft.toml")
+SIGNOFF_VARS = ["-D", "size=reduced", "-D", "run=tool", "-D", "stitch=basilisk"]
+# Early sign-off judges scan ports, so it reads the stitched reduced block
+PLACED_DB = Path("build/fft_reduced/results/asap7/fft/tool/3_4_place_resized.odb")
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 
 CLOCKS = ("clk_adc", "clk_fft", "clk_host")
@@ -533,7 +535,8 @@ def signoff_early(root: Path, origin: Path) -> tuple[bool | None, str]:
         return None, f"not run: {SIGNOFF_CONFIG} is missing"
     if not database.exists():
         return None, f"not run: the placed database {database} is missing"
-    command = ["signoff", "run", str(SIGNOFF_CONFIG), "--early", str(database)]
+    command = ["signoff", "run", str(SIGNOFF_CONFIG), *SIGNOFF_VARS,
+               "--out", str(Path(tempfile.mkdtemp(prefix="check_sdc_signoff."))), "--early", str(database)]
     try:
         result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=600)
     except FileNotFoundError:
@@ -563,6 +566,9 @@ def main() -> int:
     parser.add_argument("--work", type=Path, help="folder for the stand-in and OpenSTA logs")
     parser.add_argument("--no-signoff", action="store_true",
                         help="judge with OpenSTA only, even where signoff could run")
+    parser.add_argument("--require-signoff", action="store_true",
+                        default=bool(os.environ.get("FAULTS_ORIGIN")),
+                        help="fail when signoff --early cannot run (the default under the fault runner)")
     args = parser.parse_args()
 
     try:
@@ -604,7 +610,7 @@ def main() -> int:
     else:
         passed, message = signoff_early(args.root, args.origin)
         print(f"check_sdc: signoff --early {message}")
-        if passed is False:
+        if passed is False or (passed is None and args.require_signoff):
             failed = True
 
     if args.work is None:
