@@ -123,8 +123,8 @@ if {$mode ne "shift"} {
   }
   # The output FIFO's word is read into the falling-edge output bank half a
   # clk_host period after the read pointer moves
-  set_max_delay -ignore_clock_latency -from [get_clocks clk_fft] -fall_to [get_clocks clk_host] \
-    [expr {$host_period / 2}]
+  set_max_delay -ignore_clock_latency -from [get_clocks clk_fft] \
+    -to [all_registers -fall_clock clk_host -cells] [expr {$host_period / 2}]
 }
 
 # Shift mode times the scan paths for hold. With scan enable at 1 a scan
