@@ -67,6 +67,10 @@ Test blocks
      - The brief asks for a few thousand. Each lane keeps its own delay
        lines, window RAM and reorder RAM so that every feature stays, and
        LOG2N of 5 would save only 2,000 cells. CI takes longer for it.
+   * - The reduced configuration is not near its clock limit
+     - It serves CI only. Its clk_fft period (1,600 ps) leaves about 10% of
+       slack after placement, so that the stock repair steps stay short in
+       CI; at 1,360 ps the start was 7% short and CI took far longer.
    * - No four-state simulation of the block
      - The bench runs in Verilator, which is two-state, so a flop left out
        of reset would not show there.

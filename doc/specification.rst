@@ -767,3 +767,30 @@ reference's by at most that spread.
      - signoff timing (functional mode), routing and drc, within the rerun
        noise; cell area within 2% of the reference; signoff equiv with scan
        enable and test mode held at 0
+
+Sizes and margins
+-----------------
+
+The FFT block has 6,094 scan cells after the swap (5,965 rising-edge, 129
+falling-edge) and 24 scan ports, so every chain holds 253 or 254 cells. The
+plan's ``max_length`` of 260 leaves room for a netlist drop that adds up to
+about 140 flops before a port must be added. The reduced configuration has
+1,212 scan cells on 4 ports: 303 each, against a ``max_length`` of 310.
+
+The shift period is 4 ns, longer than any functional period (the longest is
+clk_fft's 2.5 ns), so shift setup has margin everywhere and shift hold is the
+only closure problem. A lockup latch holds its output for half a shift period
+after the receiving cell's capture edge, which gives 2 ns of hold margin
+against the skew between two clock trees; the trees of this block differ by
+far less (tens of picoseconds at the fast corner).
+
+The flow's hold margin ``HOLD_SLACK_MARGIN`` is 20 ps. It covers the
+difference between the flow's placement and global-route parasitics and
+sign-off's extraction, and it is the M of the reorder's cost. With SDFHx1's
+fast-corner clock-to-output of about 45 ps and SI hold of about 7 ps, a hop
+needs no buffer while its net skew (late capture less early launch, after
+CRPR) stays below about 18 ps plus its wire delay.
+
+Port budgets are 30% of the clock period for the outside logic on both
+sides, with a minimum of 2% of the period on inputs, against each clock's
+mean arrival at its registers.

@@ -68,7 +68,7 @@ PORT_CLOCKS = {
                  "out_data", "out_last", "out_reset_active", "cfg_ready"},
 }
 # Scan and test ports are timed on clk_fft in these modes only
-TEST_PORT_MODES = {"scan_in": {"shift", "flow"}, "scan_out": {"shift", "flow"},
+TEST_PORT_MODES = {"scan_in": {"shift", "flow", "func"}, "scan_out": {"shift", "flow", "func"},
                    "test_mode": {"shift", "flow"}, "scan_en": {"flow"}}
 
 TOLERANCE = 0.01
@@ -397,24 +397,25 @@ def expected(mode: str, size: str, figures: Figures) -> dict:
         for edge, path in itertools.product(("-rise", "-fall"), ("-clock", "-data")):
             derates[((f"{SRAM_CELL}/{SRAM_CELL}",), "-cell_delay", f"-{side}", edge, path)] = value
 
-    # Crossings are bounded by the shorter period and have no hold relation
+    # Crossings are bounded by the shorter period, clk_fft to clk_host by half
+    # of clk_host's for the falling-edge output bank, and have no hold relation
     exceptions = set()
     if mode != "shift":
         for start, end in itertools.permutations(CLOCKS, 2):
             bound = min(periods[start], periods[end])
+            if (start, end) == ("clk_fft", "clk_host"):
+                bound = periods["clk_host"] / 2
             exceptions.add(("set_max_delay", ("-ignore_clock_latency",), ("clock", start), (),
                             ("clock", end), bound))
             exceptions.add(("set_false_path", ("-hold",), ("clock", start), (), ("clock", end), None))
-    # With scan enable at 1 the D pins of scan flops carry nothing
+    # With scan enable at 1 no hold path from a register into a scan flop's D
+    # pin is real; ports keep their hold checks
     if mode == "shift":
-        for name, *_ in SCAN_FLOPS:
-            exceptions.add(("set_false_path", (), ("any", "*"), (), ("pin", f"{name}/D"), None))
-    if mode == "func":
-        for bit, name, _ in bits():
-            if name == "scan_in":
-                exceptions.add(("set_false_path", (), ("port", bit), (), ("any", "*"), None))
-            if name == "scan_out":
-                exceptions.add(("set_false_path", (), ("any", "*"), (), ("port", bit), None))
+        registers = [f"r_{clock[4:]}" for clock in CLOCKS] + [name for name, *_ in SCAN_FLOPS]
+        for register in registers:
+            for name, *_ in SCAN_FLOPS:
+                exceptions.add(("set_false_path", ("-hold",), ("cell", register), (),
+                                ("pin", f"{name}/D"), None))
 
     return {
         "clocks": clocks,

@@ -111,20 +111,22 @@ if {$mode eq "flow"} {
 # Clock domain crossings
 if {$mode ne "shift"} {
   # Gray pointers, the configuration handshake and the reset handshakes cross
-  # through two-flop synchronizers: bound the delay, no hold relation
+  # through two-flop synchronizers: bound the delay, no hold relation. The
+  # output FIFO's word is read into the falling-edge output bank half a
+  # clk_host period after the read pointer moves, so clk_fft to clk_host gets
+  # half that period. The bounds name clocks only, because the scan swap makes
+  # every flop anew and would leave a bound on its old instance dangling.
   foreach from {clk_adc clk_fft clk_host} {
     foreach to {clk_adc clk_fft clk_host} {
       if {$from eq $to} continue
       set bound [expr {min([set [string range $from 4 end]_period], [set [string range $to 4 end]_period])}]
+      if {$from eq "clk_fft" && $to eq "clk_host"} {
+        set bound [expr {$host_period / 2}]
+      }
       set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] $bound
-      # Ports keep their hold checks, so the hold cut starts at the registers
-      set_false_path -hold -from [all_registers -clock $from] -to [get_clocks $to]
+      set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
   }
-  # The output FIFO's word is read into the falling-edge output bank half a
-  # clk_host period after the read pointer moves
-  set_max_delay -ignore_clock_latency -from [get_clocks clk_fft] \
-    -to [all_registers -fall_clock clk_host -cells] [expr {$host_period / 2}]
 }
 
 # Shift mode times the scan paths for hold. With scan enable at 1 a scan

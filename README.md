@@ -2,65 +2,78 @@
 
 basilisk-scan is a placement-aware scan stitching tool for ASAP7 blocks of
 25,000 to 45,000 cells, written in Python and Tcl on top of OpenROAD. At
-placement it builds chains to a test plan, balanced to within one flop, with a
-lockup latch wherever a chain changes clock domain or edge, ordered along
-short routes around the SRAM macros. After clock-tree synthesis it is meant to
+placement it builds chains to a test plan, balanced to within one flop, with
+a lockup latch wherever a chain changes clock domain or edge, ordered along
+short routes around the SRAM macros. After clock-tree synthesis it is to
 reorder the chains with the real clock latencies, so that shift-mode hold
-closes with few added cells. Everything it changes is written as a change
-list that the flow's own OpenROAD session replays.
+closes with few added cells (not built yet). Everything it changes is written
+as a change list that the flow's own OpenROAD session replays, and it writes
+SCANDEF and a chain report for the pattern generator.
 
-The design is described in `doc/specification.rst`, and the review of that
-design, with the test or run that covers each finding, in
-`doc/design_review.rst`.
+The design is in `doc/specification.rst`, the review of that design with
+the test or run that covers each finding in `doc/design_review.rst`, and
+what is open in `doc/known_issues.rst`.
 
 ## Layout
 
 | Path | Holds |
 |---|---|
-| `basilisk/` | the engine (runs under `openroad -python`) and its command line |
+| `basilisk/` | the engine, run under `openroad -python` |
 | `bin/basilisk` | the command: `stitch`, `trace`, `count-hold-buffers`, `holdcheck` |
 | `tcl/basilisk.tcl` | the change-list library |
-| `tcl/hooks/` | the flow hooks: scan swap, both stitchers, clock-tree settings and post-tree repair |
-| `flow/` | the stage runner for the test blocks and the CI flow |
-| `tests/` | unit tests, black-box tests from the specification, the shift-simulation bench generator and planted faults |
-| `tests/cases/fft/` | the streaming FFT test block: RTL, bench, model, constraints, flow settings and test plans |
-| `runs/` | figures and a short record of each run that decided something |
+| `tcl/hooks/` | flow hooks: scan swap, the stock and the basilisk stitch, clock-tree settings, post-tree repair |
+| `flow/` | the stage runner, the CI flow, the judging of a finished run, start figures and pictures |
+| `signoff/` | sign-off configuration of the FFT block, for either flow |
+| `tests/` | unit tests, black-box tests written from the specification, the shift-simulation bench generator, planted faults |
+| `tests/cases/fft/` | the streaming FFT test block: RTL, model, bench, constraints, flow settings, test plans |
+| `runs/` | a short record and the figures of each run that decided something |
 
 ## Running
 
 The tools come from the machine: OpenROAD 26Q2, OpenROAD-flow-scripts in
-`$FLOW_HOME` with the asap7 platform, Yosys, Verilator and `signoff`. The
-tests also need pytest for the system Python (`apt-get install
-python3-pytest`), which `.ci/run` installs.
+`$FLOW_HOME` with the asap7 platform, Yosys, Verilator, KLayout and
+`signoff`. The tests also need pytest for the system Python (`apt-get
+install python3-pytest`), which `.ci/run` installs.
 
-Make `build/` a link to a folder under `/var/cache` first, so that stage
-databases survive a fresh checkout:
+`build/` should be a link to a folder under `/var/cache`, so that stage
+databases outlive a fresh checkout (a stage is redone only when the content
+of its inputs changes):
 
     ln -s /var/cache/basilisk-build build
 
 The test command, which CI runs:
 
-    make test
+    make -j3 test
 
-It runs the unit tests, the black-box tests, and the reduced FFT
-configuration through the tool flow (stitching, the stock tree, repair and
-routing) with the trace and the shift simulation on the routed result.
+It runs the unit tests and the black-box tests beside the reduced FFT
+configuration's tool flow (stitching, the stock tree, repair and routing,
+then the trace and the shift simulation of the routed netlist), and then
+plants the faults of `tests/faults/table.tsv`.
 
-Stitching a placed database by hand:
+Stitching a placed database by hand, then replaying the change list in the
+session that owns the database:
 
     bin/basilisk stitch --db placed.odb --plan plan.toml --sdc shift.sdc \
-        --liberty cells_ss.lib ... --out scan/
-    openroad -exit replay.tcl    # source tcl/basilisk.tcl; read_db placed.odb; basilisk::replay scan/changes.tcl
+        --liberty cells.lib ... --out scan/
+    # in openroad: source tcl/basilisk.tcl; basilisk::replay scan/changes.tcl
 
-The full-size runs are one make target each, outside CI: `make start`,
-`make baselines`, `make tool`, or `make full` for all of them.
+The full-size runs are make targets outside CI: `make start`, `make
+baselines`, `make tool`, `make judge-full`, or `make full` for all of them.
 
 ## Status
 
-Figures below come from the commit named with them. Nothing has been
-measured at full size yet.
+Figures name the run record they come from. At this commit:
 
 Met:
-- none of the bars has been judged yet.
+- The engine stitches the reduced FFT configuration in the flow: 4 chains of
+  303 cells, five edge classes, 4 lockup latches, 30 clock gates tied to test
+  mode, 24 synchronizers kept as fixed segments (`runs/2026-12-20-reduced-tool`).
+- Unit, black-box and planted-fault tests as listed in the record of the CI
+  run.
 
-Open, with reasons, in `doc/known_issues.rst`.
+Open (reasons in `doc/known_issues.rst`):
+- Every bar on the full-size FFT block: the start is frozen, but neither the
+  three baseline runs nor the tool flow have finished at full size.
+- `basilisk reorder` and `basilisk drop` are not built.
+- CI takes longer than twenty minutes, mostly in detailed routing of the
+  reduced block.
