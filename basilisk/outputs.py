@@ -371,7 +371,7 @@ def render_changes(plan: ChainPlan, netlist: Netlist, buffer_master: str) -> str
         edits.move_pin(gate.instance, gate.pin, test_mode_net)
 
     for index, chain in enumerate(plan.chains):
-        driver_net = _port_net(netlist, chain.scan_in, "scan-in")
+        driver_net = _scan_in_net(edits, netlist, chain, index, buffer_master)
         position = 0
         for element in chain.elements:
             if element.kind == "lockup":
@@ -447,6 +447,47 @@ def _hang_lockup(edits: _Edits, latch: Lockup, driver_net: str) -> str:
     return net
 
 
+def _buffer(netlist: Netlist, buffer_master: str):
+    if buffer_master not in netlist.masters:
+        raise BasiliskError(f"buffer master {buffer_master} is not in the Liberty")
+    master = netlist.masters[buffer_master]
+    if master.kind != "buffer" or not master.input_pin:
+        raise BasiliskError(f"buffer master {buffer_master} is not a buffer")
+    return master
+
+
+def _scan_in_net(edits: _Edits, netlist: Netlist, chain: Chain, index: int,
+                 buffer_master: str) -> str:
+    """The net that feeds the chain's first SI: a port buffer's output, made if need be.
+
+    Every port that switches gets a buffer, as the flow's port buffering gives
+    the functional ones, so the first SI never hangs on the port net itself."""
+    port_net = _port_net(netlist, chain.scan_in, "scan-in")
+    drivers = _drivers(netlist, port_net)
+    loads = [p for p in netlist.nets[port_net].pins if p not in drivers]
+    if len(loads) == 1:
+        instance, pin = loads[0]
+        master = netlist.masters[netlist.instances[instance].master]
+        if master.kind == "buffer" and pin == master.input_pin:
+            out = edits.net_of(instance, master.output_pin)
+            if out is not None:
+                return out
+    if loads:
+        names = ", ".join(f"{i}/{p}" for i, p in loads)
+        raise BasiliskError(f"scan-in port {chain.scan_in} already drives {names}")
+    master = _buffer(netlist, buffer_master)
+    name = f"bsk_scan_in_buf_{index}"
+    port = netlist.ports[chain.scan_in]
+    x, y = _inside_core(netlist, port.x - master.width / 2, port.y - master.height / 2,
+                        master.width, master.height)
+    net = edits.fresh_net(f"bsk_scan_in_{index}")
+    edits.add_net(net)
+    edits.add_inst(name, buffer_master, x, y)
+    edits.connect(name, master.input_pin, port_net)
+    edits.connect(name, _output_pin(netlist, buffer_master), net)
+    return net
+
+
 def _drive_scan_out(edits: _Edits, netlist: Netlist, chain: Chain, index: int,
                     driver_net: str, buffer_master: str):
     port_net = _port_net(netlist, chain.scan_out, "scan-out")
@@ -485,11 +526,7 @@ def _drive_scan_out(edits: _Edits, netlist: Netlist, chain: Chain, index: int,
         if not inst.dont_touch and all(edits.net_of(instance, p) is None for p in inst.pins):
             edits.remove_inst(instance)
 
-    if buffer_master not in netlist.masters:
-        raise BasiliskError(f"buffer master {buffer_master} is not in the Liberty")
-    master = netlist.masters[buffer_master]
-    if master.kind != "buffer" or not master.input_pin:
-        raise BasiliskError(f"buffer master {buffer_master} is not a buffer")
+    master = _buffer(netlist, buffer_master)
     name = f"bsk_scan_out_{index}"
     port = netlist.ports[chain.scan_out]
     x, y = _inside_core(netlist, port.x - master.width / 2, port.y - master.height / 2,

@@ -67,10 +67,12 @@ Test blocks
      - The brief asks for a few thousand. Each lane keeps its own delay
        lines, window RAM and reorder RAM so that every feature stays, and
        LOG2N of 5 would save only 2,000 cells. CI takes longer for it.
-   * - The reduced configuration is not near its clock limit
+   * - The reduced configuration is not near its clock limit, nor at 65%
      - It serves CI only. Its clk_fft period (1,600 ps) leaves about 10% of
-       slack after placement, so that the stock repair steps stay short in
-       CI; at 1,360 ps the start was 7% short and CI took far longer.
+       slack after placement and its core is sized for 50% utilization, so
+       that repair and detailed routing stay short in CI. At 1,360 ps and
+       70% its detailed routing alone took 36 minutes
+       (``runs/2026-12-20-reduced-tool``).
    * - No four-state simulation of the block
      - The bench runs in Verilator, which is two-state, so a flop left out
        of reset would not show there.

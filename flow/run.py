@@ -62,7 +62,9 @@ VARIANT_INPUTS = {
 
 # Utilization is standard-cell area over the core left free by the macros and
 # their halos, after the scan swap, which grows every flop by the scan mux.
-TARGET_UTILIZATION = 0.65
+# A reduced configuration serves CI only and gets more room, which keeps its
+# detailed routing short.
+TARGET_UTILIZATION = {"full": 0.65, "reduced": 0.50}
 SCAN_SWAP_GROWTH_UM2 = 0.3645 - 0.2916
 # Repair in the floorplan stage, port buffers and timing-driven placement
 # added 7% to the reduced block's cell area before the start was frozen
@@ -70,7 +72,7 @@ PLACEMENT_GROWTH = 1.07
 CORE_MARGIN_UM = 2.16
 
 
-def floorplan_size(stat_file: Path, halo: tuple[float, float]) -> dict:
+def floorplan_size(stat_file: Path, halo: tuple[float, float], utilization: float) -> dict:
     """Core and die from the synthesized areas, for the target utilization."""
     macro_size = {"fakeram7_256x32": (8.36, 42.0)}
     total = None
@@ -92,7 +94,7 @@ def floorplan_size(stat_file: Path, halo: tuple[float, float]) -> dict:
     cells = (total - macro_area + flops * SCAN_SWAP_GROWTH_UM2) * PLACEMENT_GROWTH
     blocked = sum(count * (macro_size[name][0] + 2 * halo[0]) * (macro_size[name][1] + 2 * halo[1])
                   for name, (count, area) in macros.items())
-    side = ((cells / TARGET_UTILIZATION + blocked) ** 0.5)
+    side = ((cells / utilization + blocked) ** 0.5)
     side = round(side / 0.27) * 0.27
     core = f"{CORE_MARGIN_UM} {CORE_MARGIN_UM} {CORE_MARGIN_UM + side:.3f} {CORE_MARGIN_UM + side:.3f}"
     die_side = side + 2 * CORE_MARGIN_UM
@@ -189,7 +191,8 @@ class Flow:
         halo = re.search(r"^export MACRO_PLACE_HALO\s*=\s*(\S+)\s+(\S+)", self.config.read_text(), re.M)
         if not halo:
             sys.exit(f"run.py: {self.config} sets no MACRO_PLACE_HALO")
-        size = floorplan_size(stat, (float(halo.group(1)), float(halo.group(2))))
+        size = floorplan_size(stat, (float(halo.group(1)), float(halo.group(2))),
+                              TARGET_UTILIZATION[self.size])
         (self.results("start") / "floorplan_size.json").write_text(json.dumps(size, indent=1) + "\n")
         extra = {"CORE_AREA": size["CORE_AREA"], "DIE_AREA": size["DIE_AREA"]}
         return self.run_stages("start", START_STAGES[1:], key, inputs, extra)

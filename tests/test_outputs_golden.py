@@ -61,7 +61,11 @@ GOLDEN_CHANGES = """\
 basilisk::begin -design toy -stage stitch -netlist_digest 3f2a000000000000000000000000000000000000000000000000000000000000 -plan_digest 91c0000000000000000000000000000000000000000000000000000000000000
 basilisk::disconnect -inst u_g/icg -pin SE -net n_gate_se
 basilisk::connect -inst u_g/icg -pin SE -net test_mode
-basilisk::connect -inst u_a/x_reg -pin SI -net {scan_in[0]}
+basilisk::add_net -net bsk_scan_in_0
+basilisk::add_inst -inst bsk_scan_in_buf_0 -master BUFx2_ASAP7_75t_R -location {1.000 4.865}
+basilisk::connect -inst bsk_scan_in_buf_0 -pin A -net {scan_in[0]}
+basilisk::connect -inst bsk_scan_in_buf_0 -pin Y -net bsk_scan_in_0
+basilisk::connect -inst u_a/x_reg -pin SI -net bsk_scan_in_0
 basilisk::connect -inst u_a/x_reg -pin SE -net scan_en
 basilisk::connect -inst u_a/y_reg -pin SI -net u_a/x_reg_q
 basilisk::disconnect -inst u_a/y_reg -pin SE -net n_se_hi
@@ -75,7 +79,11 @@ basilisk::connect -inst u_c/q_reg -pin SI -net bsk_lockup_0_0_q
 basilisk::connect -inst u_c/q_reg -pin SE -net scan_en
 basilisk::disconnect -inst so_buf_0 -pin A -net n_tie_so_0
 basilisk::connect -inst so_buf_0 -pin A -net u_c/q_reg_q
-basilisk::connect -inst {u_b/z_reg[3]} -pin SI -net {scan_in[1]}
+basilisk::add_net -net bsk_scan_in_1
+basilisk::add_inst -inst bsk_scan_in_buf_1 -master BUFx2_ASAP7_75t_R -location {1.000 14.865}
+basilisk::connect -inst bsk_scan_in_buf_1 -pin A -net {scan_in[1]}
+basilisk::connect -inst bsk_scan_in_buf_1 -pin Y -net bsk_scan_in_1
+basilisk::connect -inst {u_b/z_reg[3]} -pin SI -net bsk_scan_in_1
 basilisk::connect -inst {u_b/z_reg[3]} -pin SE -net scan_en
 basilisk::connect -inst u_b/w_reg -pin SI -net {u_b/z_reg[3]_q}
 basilisk::connect -inst u_b/w_reg -pin SE -net scan_en

@@ -184,7 +184,24 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set scan_out [string map [list "{index}" $port] $plan_scan_out]
   set order [stock_order $block $cells]
 
-  set net [stock_port_net $block $scan_in]
+  # The first SI hangs on the scan-in port's buffer, made if the flow's port
+  # buffering left the unread port without one
+  set in_net [stock_port_net $block $scan_in]
+  set net ""
+  set loads [lmap iterm [$in_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if { [llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]] } {
+    set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  if { $net == "" || $net == "NULL" } {
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $buffer_master "stock_scan_in_buf_$port"]
+    set net [odb::dbNet_create $block "stock_scan_in_$port"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $net
+    lassign [stock_origin $block [lindex $order 0]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
   foreach name $order {
     set inst [$block findInst $name]
     set si [$inst findITerm SI]

@@ -129,14 +129,7 @@ if {$mode ne "shift"} {
   }
 }
 
-# Shift mode times the scan paths for hold. With scan enable at 1 a scan
-# flop's next state is its SI whatever D holds (proved from the kit's Liberty
-# functions in the unit tests), so no hold path from a register into a D pin
-# is real here. Ports keep their hold checks, and setup stays timed at the
-# shift period, which bounds the crossings.
+# Shift mode's scope: which hold paths it leaves out, and why
 if {$mode eq "shift"} {
-  set scan_flops [get_cells -filter "ref_name =~ SDF*"]
-  if {[llength $scan_flops]} {
-    set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-  }
+  source [file join $sdc_dir fft_shift_scope.tcl]
 }
