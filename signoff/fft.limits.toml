@@ -34,3 +34,19 @@ input_pct = [2, 30]
 output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Clock domain crossings, as the block's specification lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_reset.acknowledge", "u_adc_reset.request", "u_cfg_bridge.fft_acknowledge", "u_cfg_bridge.host_request", "u_host_reset.acknowledge", "u_host_reset.request", "u_in_fifo.read_gray", "u_in_fifo.write_gray", "u_out_fifo.read_gray", "u_out_fifo.write_gray", "u_reset_hub.hub_reset"]
+reason = "Gray pointers of the two FIFOs and the request and acknowledge toggles of the reset and configuration handshakes, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.g_entry[*].entry_q", "u_out_fifo.g_entry[*].entry_q"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.write_data", "u_cfg_bridge.write_address"]
+reason = "configuration address and data, held from the request until the synchronized acknowledge returns"
