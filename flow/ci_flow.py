@@ -38,7 +38,8 @@ def main() -> int:
     liberty.append(str(platform / "lib" / "NLDM" / "fakeram7_256x32.lib"))
     scan = results / "scan_stitch"
 
-    step("bench", ["bash", f"tests/cases/{block}/bench/run.sh", "reduced"])
+    for test in ("smoke", "stalls", "resets"):
+        step(f"bench {test}", ["bash", f"tests/cases/{block}/bench/run.sh", "reduced", test])
     step("tool flow", [sys.executable, "flow/run.py", block, "reduced", "tool",
                        "--cores", str(args.cores)])
 
