@@ -189,7 +189,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set in_net [stock_port_net $block $scan_in]
   set net ""
   set loads [lmap iterm [$in_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if { [llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]] } {
+  if { [llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
   if { $net == "" || $net == "NULL" } {
