@@ -9,10 +9,15 @@ if {[llength $scan_flops]} {
   set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 }
 
-# The SRAMs hold no scan state and nothing reads them while the chains shift,
-# so paths from registers into their inputs carry no hold relation here
+# The SRAMs run on clk_fft, hold no scan state and are not read while the
+# chains shift. Data that crosses into them from the other clocks (the
+# configuration bridge's held word, for one) is bounded for setup and has no
+# hold relation in mission mode, and none here either. Paths from clk_fft's
+# own registers keep their hold checks.
 set srams [get_cells -filter "ref_name == fakeram7_256x32"]
 if {[llength $srams]} {
-  set_false_path -hold -from [all_registers] \
-    -to [get_pins -of_objects $srams -filter "direction == input && lib_pin_name != clk"]
+  set sram_inputs [get_pins -of_objects $srams -filter "direction == input && lib_pin_name != clk"]
+  foreach clock {clk_adc clk_host} {
+    set_false_path -hold -from [all_registers -clock $clock] -to $sram_inputs
+  }
 }

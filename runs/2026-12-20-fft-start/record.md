@@ -55,3 +55,22 @@ macro placer along three sides, the standard cells in grey.
 - OpenSTA wrote a crossing bound on the clk_host falling-edge registers that
   it could not read back, and a bound on register instances that the scan swap
   had destroyed; the crossings now name clocks only.
+
+## Constraints before routing
+
+`signoff run signoff/fft.toml -D size=full -D run=tool -D stitch=basilisk
+--early` on the tool flow's stitched database (3_4_place_resized.odb, the
+start with its chains), both modes, every corner:
+
+    PASS  placement    2 of 2 items passed, 15 s
+    PASS  exceptions   3 of 3 items passed, 88 s
+            note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at tests/cases/fft/constraints/fft_shift_scope.tcl:9
+    PASS  constrained  19 of 19 items passed, 88 s
+    PASS  sdc          24 of 24 items passed, 88 s
+    SIGNOFF PARTIAL fft-full-tool (not signed off): 4 passed
+
+The false path the note names (shift mode, register to scan-flop D pins) is
+proved by `tests/test_fft_sdc_proof.py` from the Liberty functions of every
+SDFH and SDFL cell at both corners. A first version also cut hold into the
+SRAM inputs inside clk_fft, with no proof; it now cuts only the paths from
+clk_adc and clk_host registers.
