@@ -69,7 +69,7 @@ PORT_CLOCKS = {
 }
 # Scan and test ports are timed on clk_fft in these modes only
 TEST_PORT_MODES = {"scan_in": {"shift", "flow", "func"}, "scan_out": {"shift", "flow", "func"},
-                   "test_mode": {"shift", "flow"}, "scan_en": {"flow"}}
+                   "test_mode": {"shift"}, "scan_en": set()}
 
 TOLERANCE = 0.01
 
@@ -408,6 +408,10 @@ def expected(mode: str, size: str, figures: Figures) -> dict:
             exceptions.add(("set_max_delay", ("-ignore_clock_latency",), ("clock", start), (),
                             ("clock", end), bound))
             exceptions.add(("set_false_path", ("-hold",), ("clock", start), (), ("clock", end), None))
+    # The flow leaves scan enable and test mode free but times no path from them
+    if mode == "flow":
+        for held in ("scan_en", "test_mode"):
+            exceptions.add(("set_false_path", (), ("port", held), (), ("any", "*"), None))
     # With scan enable at 1 no hold path from a register into a scan flop's D
     # pin is real; ports keep their hold checks
     if mode == "shift":

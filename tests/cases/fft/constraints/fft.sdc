@@ -101,11 +101,15 @@ fft_port_budget clk_host $host_budget \
 
 # Scan ports are shifted on clk_fft, which runs in phase with the others in shift mode
 fft_port_budget clk_fft $fft_budget [get_ports scan_in*] [get_ports scan_out*]
-if {$mode ne "func"} {
+if {$mode eq "shift"} {
   fft_port_budget clk_fft $fft_budget [get_ports test_mode] {}
 }
 if {$mode eq "flow"} {
-  fft_port_budget clk_fft $fft_budget [get_ports scan_en] {}
+  # Scan enable and test mode are left free here only so that the flow times
+  # the scan paths. Both hold still through every shift and every capture, so
+  # the flow does not time paths from them: timed against one clock they
+  # would stand as crossings into every domain's SE pins and clock gates.
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Clock domain crossings
