@@ -12,6 +12,10 @@ from basilisk.model import Rect, Segment
 
 NEIGHBOURS = 8
 IMPROVE_ROUNDS = 4
+# Cost of a hop between cells behind different clock gates, in microns of
+# wire: about the length at which the wire's own delay covers the skew between
+# two gated branches of the stock tree at the fast corner.
+GATE_CHANGE_COST_UM = 20.0
 EPSILON = 1e-7
 
 
@@ -388,6 +392,10 @@ class ChainPath:
         self.in_y = [s.entry.y for s in segments] + [start[1], end[1]]
         self.out_x = [s.exit.x for s in segments] + [start[0], end[0]]
         self.out_y = [s.exit.y for s in segments] + [start[1], end[1]]
+        # clock gate of each end, numbered; the ports belong to none
+        gate_ids: dict = {}
+        self.in_gate = [gate_ids.setdefault(s.entry.gate, len(gate_ids)) for s in segments] + [-1, -1]
+        self.out_gate = [gate_ids.setdefault(s.exit.gate, len(gate_ids)) for s in segments] + [-1, -1]
         self.in_clear = router.clearance(self.in_x, self.in_y)
         self.out_clear = router.clearance(self.out_x, self.out_y)
         self.movable = [False] * (count + 2)
@@ -405,9 +413,14 @@ class ChainPath:
     def _hop_function(self):
         in_x, in_y, out_x, out_y = self.in_x, self.in_y, self.out_x, self.out_y
         in_clear, out_clear = self.in_clear, self.out_clear
+        in_gate, out_gate = self.in_gate, self.out_gate
         distance = self.router.distance
 
         def d(a: int, b: int) -> float:
+            # A hop between cells behind different clock gates crosses two
+            # branches of the tree, whose skew the hold repair later buffers
+            change = GATE_CHANGE_COST_UM if (out_gate[a] != in_gate[b] and out_gate[a] >= 0
+                                             and in_gate[b] >= 0) else 0.0
             # a hop shorter than either pin's clearance cannot meet an obstacle
             ax = out_x[a]
             ay = out_y[a]
@@ -417,8 +430,8 @@ class ChainPath:
             dy = ay - by if ay > by else by - ay
             clear = out_clear[a] if out_clear[a] > in_clear[b] else in_clear[b]
             if dx < clear and dy < clear:
-                return dx + dy
-            return distance(ax, ay, bx, by)
+                return dx + dy + change
+            return distance(ax, ay, bx, by) + change
         return d
 
     def _build_neighbours(self):

@@ -13,7 +13,7 @@ import numpy as np
 from basilisk.lockup import lockup_between
 from basilisk.model import (BasiliskError, Chain, ChainElement, ChainPlan, ClockGateChange,
                             ScanDesign, Segment)
-from basilisk.order import ChainPath, assign, router_for
+from basilisk.order import GATE_CHANGE_COST_UM, ChainPath, assign, router_for
 from basilisk.partition import ChainBin, partition, segment_classes
 
 PORT_ROUNDS = 3
@@ -30,6 +30,7 @@ class StitchSummary:
     clock_gates: int = 0
     unstitched: int = 0
     wire_length: float = 0.0
+    gate_changes: int = 0
 
     def lines(self) -> list[str]:
         return [
@@ -40,6 +41,7 @@ class StitchSummary:
             f"clock gates tied  {self.clock_gates}",
             f"not stitched      {self.unstitched}",
             f"scan wire length  {self.wire_length:.1f} um (estimated, routed around obstacles)",
+            f"clock-gate changes {self.gate_changes} (hops between cells behind different gates)",
         ]
 
 
@@ -204,11 +206,16 @@ def build_chain_plan(design: ScanDesign, stage: str = "stitch") -> tuple[ChainPl
         unstitched=list(design.unstitched))
 
     classes = sorted({str(cell.edge_class) for cell in design.cells.values()})
+    gate_changes = 0
+    for chain in chains:
+        cells = chain.cells
+        gate_changes += sum(1 for a, b in zip(cells, cells[1:]) if a.gate != b.gate)
     summary = StitchSummary(
         chains=len(chains), shortest=min(lengths), longest=max(lengths), classes=classes,
         mixed_chains=sum(1 for b in bins if len(b.runs) > 1),
         lockups=sum(len(c.lockups) for c in chains), clock_gates=len(design.gate_fixes),
-        unstitched=len(design.unstitched), wire_length=sum(o.cost for o in orders))
+        unstitched=len(design.unstitched), gate_changes=gate_changes,
+        wire_length=sum(o.cost for o in orders) - gate_changes * GATE_CHANGE_COST_UM)
     return chain_plan, summary
 
 
