@@ -62,18 +62,34 @@ baselines`, `make tool`, `make judge-full`, or `make full` for all of them.
 
 ## Status
 
-Figures name the run record they come from. At this commit:
+Figures name the run record they come from; the records name their commits.
 
-Met:
-- The engine stitches the reduced FFT configuration in the flow: 4 chains of
-  303 cells, five edge classes, 4 lockup latches, 30 clock gates tied to test
-  mode, 24 synchronizers kept as fixed segments (`runs/2026-12-20-reduced-tool`).
-- Unit, black-box and planted-fault tests as listed in the record of the CI
-  run.
+Met, as far as it has been run:
+- The engine stitches both the reduced and the full FFT block in the flow.
+  Full size: 24 chains of 253 to 254 cells from 6,094 scan cells in five edge
+  classes, 4 lockup latches, 43 clock gates tied to test mode, 24
+  synchronizers kept as fixed segments, in about 20 s
+  (`runs/2026-12-20-fft-first-cts`).
+- The frozen full-size start: 48,027 cells, 12 SRAMs, 63.2% utilization,
+  slow-corner setup WNS -205 ps at a 2.5 ns clk_fft period, 8.2% of it
+  (`runs/2026-12-20-fft-start`). It was made again, with the same RTL,
+  period and plan, after the flow stopped timing paths from scan enable.
+- Both modes' constraints pass early sign-off at full size
+  (`runs/2026-12-20-fft-start`).
+- On the reduced block, sign-off's equivalence check passes with scan enable
+  and test mode at 0, and functional hold is met at every corner
+  (`runs/2026-12-20-reduced-tool`).
+- CI: unit tests, black-box tests written from the specification, the block's
+  bench, the reduced tool flow with trace and shift simulation, and the
+  planted faults of `tests/faults/table.tsv`, every live row caught.
 
 Open (reasons in `doc/known_issues.rst`):
-- Every bar on the full-size FFT block: the start is frozen, but neither the
-  three baseline runs nor the tool flow have finished at full size.
+- Every bar on the full-size FFT block: no full-size run has reached routing
+  yet, and the three baseline runs that give the reference and the rerun
+  noise are not done.
+- Hold buffers on scan paths: the first post-tree repair put 5,047 hold
+  buffers into the tool flow against 3,085 in the baseline (all hold
+  buffers, not only scan paths); the ordering now keeps cells behind one
+  clock gate together, but no run has measured the effect yet.
 - `basilisk reorder` and `basilisk drop` are not built.
-- CI takes longer than twenty minutes, mostly in detailed routing of the
-  reduced block.
+- CI takes longer than twenty minutes.
