@@ -36,3 +36,21 @@ hop between gates, which on the start cut such hops to 719 for 19% more scan
 wire (`bin/basilisk stitch --dry-run` on the start database). Whether that
 closes the gap to the baseline, let alone the 40% bar, needs the new runs;
 the specification's reorder with real latencies is the planned answer.
+
+## The tool flow's stitch on the full block
+
+From the resize stage's log of the tool run (before the gate-aware cost):
+
+    basilisk stitch: fft_engine, 6094 scan cells
+      chains            24, lengths 253 to 254
+      edge classes      5 (clk_adc:fall, clk_adc:rise, clk_fft:rise, clk_host:fall, clk_host:rise), 1 mixed chains
+      lockup latches    4
+      clock gates tied  43
+      not stitched      0
+      scan wire length  12680.4 um (estimated, routed around obstacles)
+      written to .../tool/scan_stitch (19.8 s)
+
+And the stock stitch of the baseline run:
+
+    stock stitch: maximum length raised from 260 to 283 to fit 24 ports
+    stock stitch: 24 chains, lengths 64 266 266 283 283 283 283 283 283 283 283 283 283 283 283 283 283 283 283 283 283 272 65 67
