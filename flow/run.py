@@ -157,6 +157,10 @@ class Flow:
         command += [f"{name}={value}" for name, value in settings.items()]
         command += targets
         env = dict(os.environ, TMPDIR="/tmp")
+        # The do- targets name no order among themselves, so a parallel make
+        # above this one (make -j3 test) must not pass its job server down
+        for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES"):
+            env.pop(name, None)
         print(f"[run.py] {variant}: make {' '.join(targets)}", flush=True)
         result = subprocess.run(command, cwd=FLOW_HOME, env=env)
         if result.returncode != 0:
