@@ -1,10 +1,11 @@
 # Full-size FFT block: the frozen start
 
-`make start` (flow/run.py fft full start) on commit 2729696 took the block
+`make start` (flow/run.py fft full start) on commit e7e3138 took the block
 through synthesis, the floorplan with the scan swap, and global placement.
 Its result, `build/fft_full/results/asap7/fft/start/3_3_place_gp.odb`
-(SHA-256 58bfbec1576ec7d2...), is the start of every full-size run, stitched
-by neither flow yet. Its sources, flow settings (`tests/cases/fft/flow/config.mk`,
+(SHA-256 e0b5c1bb2f2c6857...), is the start of every full-size run, stitched
+by neither flow yet. It replaces a start made on commit 2729696 (figures at
+the end), whose flow constraints timed paths from the scan-enable port. Its sources, flow settings (`tests/cases/fft/flow/config.mk`,
 `tests/cases/fft/constraints/`) and test plan (`tests/cases/fft/plan_full.toml`)
 are frozen from this commit on; a change to any of them makes a new start, and
 the baseline runs are then redone.
@@ -15,7 +16,7 @@ the start database).
 
 | Figure | Value |
 |---|---|
-| Cells (standard cells, no taps or fill) | 48,027 |
+| Cells (standard cells, no taps or fill) | 47,915 |
 | Logic cells (no flops, buffers or ties) | 36,542 |
 | Scan cells after the swap | 6,094 |
 | clk_adc:fall / clk_adc:rise | 64 / 532 |
@@ -27,14 +28,14 @@ the start database).
 | Flops left out of scan | none |
 | SRAMs (fakeram7_256x32) | 12 |
 | Core, and what the SRAMs with 6 x 4 um halos block | 22,536 um2, 12,216 um2 |
-| Standard-cell area | 6,517.6 um2 |
-| Utilization (cells over the core left free) | 63.2% |
+| Standard-cell area | 6,506.5 um2 |
+| Utilization (cells over the core left free) | 63.0% |
 | Periods: clk_adc, clk_fft, clk_host, shift | 1,000, 2,500, 1,100, 4,000 ps |
-| Setup WNS, slow corner, functional | -205.0 ps (8.2% of clk_fft's period) |
-| Setup TNS | -8,134 ps |
+| Setup WNS, slow corner, functional | -174.1 ps (7.0% of clk_fft's period) |
 
     scan swap: 6094 flops swapped, 6094 scan flops, 0 excluded by the test plan, 6094 flops in all
-    u_core.g_stage[1].g_rotator.u_rotator.data_out[27]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 2447.10 2652.13 -205.03 (VIOLATED)
+    u_core.g_stage[1].g_rotator.u_rotator.data_out[6]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 2439.18 2613.29 -174.10 (VIOLATED)
+    out_data[63] (output)                 750.00  754.77   -4.77 (VIOLATED)
 
 The worst path is the twiddle rotator of the second stage pair, a single-cycle
 16 x 14 complex multiply. The period was set from that path's delay after
@@ -46,6 +47,10 @@ RTL with the final constraints.
 macro placer along three sides, the standard cells in grey.
 
 ## Earlier attempts
+
+- The start of commit 2729696 had 48,027 cells, 63.2% utilization and a WNS
+  of -205.0 ps (8.2%); its flow constraints timed the scan-enable port as a
+  crossing into every domain (`runs/2026-12-20-fft-first-cts`).
 
 - A period of 800 ps, taken from the RTL's first estimate, left the start
   1.8 ns short; the synthesized critical path set 2,500 ps.
