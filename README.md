@@ -70,10 +70,9 @@ Met, as far as it has been run:
   classes, 4 lockup latches, 43 clock gates tied to test mode, 24
   synchronizers kept as fixed segments, in about 20 s
   (`runs/2026-12-20-fft-first-cts`).
-- The frozen full-size start: 48,027 cells, 12 SRAMs, 63.2% utilization,
-  slow-corner setup WNS -205 ps at a 2.5 ns clk_fft period, 8.2% of it
-  (`runs/2026-12-20-fft-start`). It was made again, with the same RTL,
-  period and plan, after the flow stopped timing paths from scan enable.
+- The frozen full-size start: 47,915 cells, 12 SRAMs, 63.0% utilization,
+  slow-corner setup WNS -174 ps at a 2.5 ns clk_fft period, 7.0% of it
+  (`runs/2026-12-20-fft-start`).
 - Both modes' constraints pass early sign-off at full size
   (`runs/2026-12-20-fft-start`).
 - On the reduced block, sign-off's equivalence check passes with scan enable
