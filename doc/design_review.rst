@@ -50,8 +50,8 @@ First review
        swap fails unless every flop has a scan master or a written exclusion,
        and compares flop counts.
      - ``tests/test_flow_scan_swap.py`` (the swap stops on DFFLQx4), and the
-       full start's figures in ``runs/``: 64 clk_adc and 65 clk_host
-       falling-edge scan cells
+       full start's figures in ``runs/2026-12-20-fft-start``: 64 clk_adc and
+       65 clk_host falling-edge scan cells
    * - The reorder's hold penalty starts at zero slack while the repair
        buffers every hop below its margin, so hops with 8 to 37 ps of skew
        cost nothing and still get buffers.
@@ -95,7 +95,7 @@ First review
      - medium
      - The WNS band applies to the frozen start at the slow corner after
        global placement.
-     - missing: the start's recorded figures
+     - ``runs/2026-12-20-fft-start``: -174 ps at 2.5 ns, 7.0%
    * - The usual clock-gate mapping ties the ICG's SE low, so a tool that
        stops on every gate not driven by a test port stops on every gated
        flop.
@@ -109,7 +109,7 @@ First review
      - low
      - Utilization is standard-cell area over the core left free by the
        macros and their halos, with halos chosen for the block.
-     - missing: the start's recorded figures
+     - ``runs/2026-12-20-fft-start``: 63.0% with 6 x 4 um halos
 
 Second review
 -------------
@@ -158,4 +158,5 @@ Second review
      - The swap runs in the floorplan stage, before global placement, and the
        period, WNS window and utilization are set on that scan-cell
        database.
-     - missing: the start's recorded figures
+     - ``runs/2026-12-20-fft-start`` (the swap's log line and the figures
+       measured on the scan cells)
