@@ -434,10 +434,13 @@ def compare_report(report: ChainPlan, chains: dict[str, TracedChain], plan: Test
                 latch = element.lockup
                 have = by_name.get(plain(latch.instance))
                 if have is not None and have.kind == "lockup":
+                    # The tree hangs a latch on one of its leaf nets, so the net's
+                    # name changes after stitching; its clock and its phase may not,
+                    # and the cycle count checks the phase
                     wanted = {"master": latch.master, "in": latch.in_pin, "out": latch.out_pin,
-                              "clock": latch.clock, "clock_net": latch.clock_net, "open": latch.open_phase}
+                              "clock": latch.clock, "open": latch.open_phase}
                     actual = {"master": have.master, "in": have.in_pin, "out": have.out_pin,
-                              "clock": have.clock, "clock_net": have.clock_net, "open": have.master_open}
+                              "clock": have.clock, "open": have.master_open}
                     for key in wanted:
                         if wanted[key] != actual[key]:
                             found.append(f"{label}: lockup {latch.instance} {key} is {wanted[key]} in the "
