@@ -22,11 +22,21 @@ Bars not yet judged
        chain integrity, hold buffers or functional mode exists yet, so none
        of these bars is claimed.
    * - Hold buffers on scan paths, at least 40% fewer than the reference
-     - Expected to be missed until the reorder exists. Stitching orders each
-       chain by placement alone, as the stock method does, so the hops it
-       makes see the same tree skew; on the reduced block the post-tree
-       repair still found 429 hold endpoints and inserted 611 buffers
-       (``runs/2026-12-20-reduced-tool``).
+     - Not judged. After the tree, the stock repair put 2,120 hold buffers
+       into the tool flow against 3,132 into baseline1, 32% fewer, but those
+       are all hold buffers, functional ones too, before routing
+       (``runs/2026-12-20-fft-second-cts``). The scan-path count needs the
+       routed runs, and the reorder with real latencies is not built.
+   * - Functional mode times SI pins
+     - The kit's scan flops have unconditional setup and hold arcs on SI, so
+       with scan enable at 0 OpenSTA still times scan hops, and a hop from a
+       scan-in port or from another clock's cell stands as a crossing: the
+       worst functional setup paths of both flows after the tree end at SI
+       pins (``runs/2026-12-20-fft-second-cts``). The functional mode needs a
+       false path into SI pins, proved from the Liberty functions as the
+       shift mode's cut into D pins is. It was found after the start was
+       frozen, and the stage keys make any edit of ``fft.sdc`` a new start,
+       so the fix waits for the next start, with the three baseline runs.
 
 Not built yet
 -------------
