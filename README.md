@@ -86,9 +86,11 @@ Open (reasons in `doc/known_issues.rst`):
 - Every bar on the full-size FFT block: no full-size run has reached routing
   yet, and the three baseline runs that give the reference and the rerun
   noise are not done.
-- Hold buffers on scan paths: the first post-tree repair put 5,047 hold
-  buffers into the tool flow against 3,085 in the baseline (all hold
-  buffers, not only scan paths); the ordering now keeps cells behind one
-  clock gate together, but no run has measured the effect yet.
+- Hold buffers on scan paths: after the tree, the stock repair put 2,120
+  hold buffers into the tool flow against 3,132 into baseline1, 32% fewer
+  (all hold buffers, before routing; `runs/2026-12-20-fft-second-cts`).
+  The scan-path count after routing, against the reference run, is not done.
+- Functional mode times SI pins, whose arcs the kit's scan flops keep with
+  scan enable at 0; the false path that fixes it waits for the next start.
 - `basilisk reorder` and `basilisk drop` are not built.
 - CI takes longer than twenty minutes.
