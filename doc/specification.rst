@@ -320,9 +320,9 @@ obstacle corners, so a hop never assumes a wire straight through an SRAM. A
 hop between two cells behind different clock gates (or between a gated and an
 ungated cell) costs 20 microns more: it crosses two branches of the tree that
 is not built yet, and their skew is what the stock hold repair buffers. On the
-full FFT block this cut such hops from 2,785 of 5,556 to 719, for 19% more
-scan wire, and the first post-tree repair, before the cost existed, had put
-5,047 hold buffers into the tool flow against 3,085 in the baseline. A
+full FFT block this cut such hops from 2,785 of 5,556 to 780, for 19% more
+scan wire, and the post-tree repair's hold buffers in the tool flow from
+5,047 to 2,120, where the stock stitch needs about 3,100. A
 greedy nearest-neighbour start is improved by Or-opt (moving runs of one to
 three segments) and 2-opt moves. A 2-opt move reverses a stretch of the order,
 which keeps each segment's own direction because segments are traversed from
