@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Judges a finished flow run of a test block on the bars, in fresh processes.
-
-Runs sign-off (timing in both modes at both corners, placement, routing, drc,
-equiv), the hold-buffer count, and for the tool flow the trace, the shift
-simulation and holdcheck. Writes build/<block>_<size>/judge/<run>/summary.json.
-"""
+"""Judges a finished flow run of a test block on the bars, in fresh processes."""
 
 from __future__ import annotations
 

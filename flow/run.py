@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Runs a test block through OpenROAD-flow-scripts, one stage at a time.
-
-A stage is redone only when the content of its inputs changes. Each stage's
-key is a digest of the previous stage's key and of the files and settings the
-stage reads, and is stored beside the stage's database.
-"""
+"""Runs a test block through OpenROAD-flow-scripts, one stage at a time."""
 
 from __future__ import annotations
 
@@ -114,6 +109,8 @@ def digest_paths(paths: list[Path]) -> str:
     return hasher.hexdigest()
 
 
+# A stage is redone only when the content of what it reads changes: its key
+# digests the previous stage's key, its settings and its input files.
 def stage_key(previous: str, settings: dict, inputs: list[Path]) -> str:
     hasher = hashlib.sha256(previous.encode())
     hasher.update(json.dumps(settings, sort_keys=True).encode())

@@ -1,7 +1,4 @@
-"""Scan cells of a start database by edge class, with gated flops and synchronizers.
-
-openroad -python -exit flow/start_classes.py DB PLAN SDC LIBERTY...
-"""
+"""Scan cells of a start database by edge class: openroad -python -exit THIS DB PLAN SDC LIB..."""
 
 import collections
 import os
