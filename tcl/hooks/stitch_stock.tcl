@@ -1,5 +1,5 @@
-# Baseline flow: stock stitching after global placement (PRE_RESIZE_TCL)
-
+# Baseline flow: stock stitching after global placement (PRE_RESIZE_TCL).
+#
 # execute_dft_plan takes no ASAP7 scan cell as one (DFT-0007: the Liberty has
 # no test_cell groups), so this is a copy of its documented method. Cells are
 # bucketed by clock and edge, each bucket gets ceil(bits / max_length) chains
