@@ -313,7 +313,7 @@ module fft_tb;
     if (idle_host_cycles > watchdog_limit) fail("watchdog: no output for too long");
   end
 
-  // Sequencing helpers
+  // Sequencing tasks
   task automatic configure(input logic [11:0] address, input logic [31:0] data);
     cfg_queue.push_back({address, data});
     cfg_busy = 1'b1;

@@ -1,4 +1,4 @@
-"""Shared helpers of the unit tests that run OpenROAD, Yosys or Verilator."""
+"""Common code of the unit tests that run OpenROAD, Yosys or Verilator."""
 
 from __future__ import annotations
 

@@ -31,7 +31,6 @@ exist`). The stage runner now clears the parent make's flags.
 
 ## Second run, commit b0594fb
 
-The outcome is below, filled in from its log.
 
 Passed (exit 0):
 
