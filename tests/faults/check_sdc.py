@@ -363,7 +363,8 @@ def facts(text: str) -> dict:
 
 # What each mode must show
 
-def expected(mode: str, size: str, figures: Figures) -> dict:
+def expected(mode: str, size: str, figures: Figures, wrapper: bool = False) -> dict:
+    """What a read must give; wrapper: read through fft_func.sdc or fft_shift.sdc."""
     periods = {clock: figures.periods[size]["shift" if mode == "shift" else clock]
                for clock in CLOCKS}
     clocks = {clock: (period, (0.0, period / 2), (clock,)) for clock, period in periods.items()}
@@ -420,6 +421,11 @@ def expected(mode: str, size: str, figures: Figures) -> dict:
             for name, *_ in SCAN_FLOPS:
                 exceptions.add(("set_false_path", ("-hold",), ("cell", register), (),
                                 ("pin", f"{name}/D"), None))
+    # With scan enable at 0 no path into a scan flop's SI pin is real; the
+    # functional wrapper reads this cut, fft.sdc alone does not
+    if mode == "func" and wrapper:
+        for name, *_ in SCAN_FLOPS:
+            exceptions.add(("set_false_path", (), ("any", "*"), (), ("pin", f"{name}/SI"), None))
 
     return {
         "clocks": clocks,
@@ -443,8 +449,8 @@ def close(a, b) -> bool:
     return a == b
 
 
-def compare(mode: str, size: str, found: dict, figures: Figures) -> list[str]:
-    want = expected(mode, size, figures)
+def compare(mode: str, size: str, found: dict, figures: Figures, wrapper: bool = False) -> list[str]:
+    want = expected(mode, size, figures, wrapper)
     problems = []
     for group in ("clocks", "uncertainty", "delays", "case", "derates", "loads", "drivers"):
         have, need = found[group], want[group]
@@ -527,7 +533,8 @@ def check_read(read: Read, root: Path, work: Path, figures: Figures) -> list[str
         problems.append("fft_mode is still set after the read, so a later read in the same "
                         "session would take this mode")
     try:
-        problems.extend(compare(read.mode, read.size, facts(written.read_text()), figures))
+        problems.extend(compare(read.mode, read.size, facts(written.read_text()), figures,
+                                read.file != "fft.sdc"))
     except (Unreadable, IndexError, KeyError, ValueError, TypeError) as error:
         problems.append(f"write_sdc output not understood: {error}")
     return problems
