@@ -32,11 +32,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the clock gates' test enable are added after synthesis"
-
-# The register that ends a chain depends on the stitch, and the scan-out
-# ports are timed against clk_fft
-[[crossing]]
-scheme = "static"
-from = ["*"]
-to = ["scan_out"]
-reason = "scan-out ports are read only in shift mode, where every clock runs at the shift period in phase"

@@ -274,7 +274,7 @@ def options(parts: list, flags: set[str], valued: set[str]) -> tuple[dict, list]
 
 def facts(text: str) -> dict:
     found = {"clocks": {}, "uncertainty": {}, "delays": {}, "case": {}, "derates": {},
-             "exceptions": set(), "loads": {}, "drivers": {}}
+             "exceptions": set(), "disabled": set(), "loads": {}, "drivers": {}}
     for command in commands(text):
         parts = words(command)
         verb, arguments = parts[0], parts[1:]
@@ -343,6 +343,12 @@ def facts(text: str) -> dict:
             through = tuple(sorted(given.get("-through") or []))
             for start, end in itertools.product(starts, ends):
                 found["exceptions"].add((verb, flags, start, through, end, value))
+        elif verb == "set_disable_timing":
+            given, rest = options(arguments, set(), {"-from", "-to"})
+            if "-from" not in given or "-to" not in given:
+                raise Unreadable(f"a disabled arc without -from and -to: {command}")
+            for kind, name in rest[0]:
+                found["disabled"].add((kind, name.split("/")[-1], given["-from"], given["-to"]))
         elif verb == "set_load":
             given, rest = options(arguments, {"-pin_load", "-wire_load", "-subtract_pin_load",
                                               "-min", "-max", "-rise", "-fall"}, set())
@@ -421,11 +427,12 @@ def expected(mode: str, size: str, figures: Figures, wrapper: bool = False) -> d
             for name, *_ in SCAN_FLOPS:
                 exceptions.add(("set_false_path", ("-hold",), ("cell", register), (),
                                 ("pin", f"{name}/D"), None))
-    # With scan enable at 0 no path into a scan flop's SI pin is real; the
-    # functional wrapper reads this cut, fft.sdc alone does not
+    # With scan enable at 0 no check at a scan flop's SI pin is real; the
+    # functional wrapper disables them, fft.sdc alone does not
+    disabled = set()
     if mode == "func" and wrapper:
-        for name, *_ in SCAN_FLOPS:
-            exceptions.add(("set_false_path", (), ("any", "*"), (), ("pin", f"{name}/SI"), None))
+        disabled = {("lib_cell", f"SDF{edge}x{drive}_ASAP7_75t_R", "CLK", "SI")
+                    for edge in "HL" for drive in range(1, 5)}
 
     return {
         "clocks": clocks,
@@ -434,6 +441,7 @@ def expected(mode: str, size: str, figures: Figures, wrapper: bool = False) -> d
         "case": CASE[mode],
         "derates": derates,
         "exceptions": exceptions,
+        "disabled": disabled,
         "loads": {bit: float(port["load_ff"]) for bit, _, direction in bits()
                   if direction == "output"},
         "drivers": {bit: (port["driver"], "Y") for bit, _, direction in bits()
@@ -468,6 +476,10 @@ def compare(mode: str, size: str, found: dict, figures: Figures, wrapper: bool =
     for item in sorted(have - need, key=str):
         if not any(close(item, other) for other in need):
             problems.append(f"exceptions: {item} is not expected")
+    for item in sorted(want["disabled"] - found["disabled"]):
+        problems.append(f"disabled arcs: {item} missing")
+    for item in sorted(found["disabled"] - want["disabled"]):
+        problems.append(f"disabled arcs: {item} is not expected")
 
     # The periods files must keep to the limits, which bound the longest period and delay
     for clock, (period, _, _) in found["clocks"].items():
