@@ -314,6 +314,24 @@ def unannotated_drivers(report: str) -> list[str]:
     return found
 
 
+def _drives_a_load(block, name: str) -> bool:
+    """False for an output with no net or a net with nothing else on it.
+
+    The tree's dummy loads (clkload*) leave their outputs open, and the timer
+    still lists them as drivers without parasitics."""
+    instance_name, _, pin_name = name.rpartition("/")
+    instance = block.findInst(instance_name)
+    if instance is None:
+        return True
+    term = instance.findITerm(pin_name)
+    net = term.getNet() if term is not None else None
+    if net is None:
+        return term is None
+    others = [t for t in net.getITerms() if not (t.getInst().getName() == instance_name
+                                                 and t.getMTerm().getName() == pin_name)]
+    return bool(others) or bool(net.getBTerms())
+
+
 def _seconds_to_ps(value: float) -> float:
     return round(value * 1e12, 3)
 
@@ -337,7 +355,8 @@ def time_corner(request: dict) -> dict:
         return {"status": "bad input", "message": text or answer}
     result: dict = {"status": "ok", "clocks": text.split(), "unannotated": []}
     if request["spef"]:
-        result["unannotated"] = unannotated_drivers(design.evalTclString("basilisk_holdcheck_annotation"))
+        listed = unannotated_drivers(design.evalTclString("basilisk_holdcheck_annotation"))
+        result["unannotated"] = [name for name in listed if _drives_a_load(block, name)]
 
     # A full update comes first, because getEndpointSlacks before any search crashes OpenROAD 26Q2
     timing = Timing(design)
