@@ -1,0 +1,235 @@
+#!/usr/bin/env python3
+"""Picks the reference among the judged baseline runs and holds the tool run to the bars."""
+
+from __future__ import annotations
+
+import argparse
+import json
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BASELINES = ("baseline1", "baseline2", "baseline3")
+HOLD_BUFFER_CUT = 0.40
+AREA_MARGIN = 0.02
+
+# Functional figures judged against the rerun noise: name, sign (+1 where
+# larger is better), the sign-off figure it comes from
+FUNCTIONAL = [
+    ("func_setup_ss_ns", +1, "setup_slack_func_SS_ns"),
+    ("func_setup_ff_ns", +1, "setup_slack_func_FF_ns"),
+    ("func_hold_ss_ns", +1, "hold_slack_func_SS_ns"),
+    ("func_hold_ff_ns", +1, "hold_slack_func_FF_ns"),
+    ("drc_violations", -1, "drc_violations"),
+    ("router_violations", -1, "router_violations"),
+]
+
+
+class Unjudged(Exception):
+    pass
+
+
+def _figure(figures: dict, name: str, run: str) -> float:
+    if name not in figures or figures[name] is None:
+        raise Unjudged(f"{run}: sign-off gives no figure {name}")
+    return float(figures[name])
+
+
+def _chain_lengths(results: Path, run: str) -> list[int]:
+    chains = results / "scan_stitch" / "chains.json"
+    stock = results / "stock_chains.txt"
+    if chains.exists():
+        return [int(chain["length"]) for chain in json.loads(chains.read_text())["chains"]]
+    if stock.exists():
+        lengths = []
+        for line in stock.read_text().splitlines():
+            fields = line.split(maxsplit=5)
+            if len(fields) < 5 or not fields[4].isdigit():
+                raise Unjudged(f"{run}: {stock} has a line that is not a chain: {line[:80]!r}")
+            lengths.append(int(fields[4]))
+        return lengths
+    raise Unjudged(f"{run}: neither {chains} nor {stock} exists")
+
+
+def read_run(judge: Path, results: Path, run: str) -> dict:
+    """The figures of one judged run, from its summary, sign-off report and chains."""
+    summary_file = judge / run / "summary.json"
+    if not summary_file.exists():
+        raise Unjudged(f"{run}: {summary_file} does not exist; run flow/judge.py first")
+    summary = json.loads(summary_file.read_text())
+    report_file = Path(summary.get("signoff_report") or judge / run / "signoff" / "report.json")
+    if not report_file.exists():
+        raise Unjudged(f"{run}: the sign-off report {report_file} does not exist")
+    report = json.loads(report_file.read_text())
+    figures = report.get("figures") or {}
+    checks = report.get("checks") or {}
+
+    hold_file = judge / run / "hold_buffers.json"
+    if summary.get("hold_buffers_exit") != 0 or not hold_file.exists():
+        raise Unjudged(f"{run}: the hold-buffer count failed or is missing")
+    hold = json.loads(hold_file.read_text())
+
+    shift_items = {item["name"]: item["status"] for item in checks.get("slack", {}).get("items", [])
+                   if item["name"].startswith("hold/shift/")}
+    if not shift_items:
+        raise Unjudged(f"{run}: sign-off's slack check has no shift-mode hold item")
+
+    found = {
+        "run": run,
+        "verdict": report.get("verdict"),
+        "shift_hold_ss_ns": _figure(figures, "hold_slack_shift_SS_ns", run),
+        "shift_hold_ff_ns": _figure(figures, "hold_slack_shift_FF_ns", run),
+        "shift_hold_items": shift_items,
+        "hold_buffers": int(hold["total"]),
+        "repair_hold_buffers": int(hold["repair_total"]),
+        "cell_area_um2": _figure(figures, "cell_area_um2", run),
+        "placed_cells": int(_figure(figures, "placed_cells", run)),
+        "utilisation_pct": _figure(figures, "utilisation_pct", run),
+        "equiv": checks.get("equiv", {}).get("status", "not run"),
+        "chains": _chain_lengths(results / run, run),
+        "trace_exit": summary.get("trace_exit"),
+        "shiftsim_exit": summary.get("shiftsim_exit"),
+        "holdcheck_exit": summary.get("holdcheck_exit"),
+        "checks": {name: check.get("status") for name, check in checks.items()},
+    }
+    for name, _, source in FUNCTIONAL:
+        found[name] = _figure(figures, source, run)
+    found["shift_hold_closed"] = (found["shift_hold_ss_ns"] >= 0 and found["shift_hold_ff_ns"] >= 0
+                                  and all(status == "pass" for status in shift_items.values()))
+    return found
+
+
+def pick_reference(baselines: list[dict]) -> dict | None:
+    """Fewest scan hold buffers among the runs that close shift hold; ties to the better setup WNS."""
+    closed = [run for run in baselines if run["shift_hold_closed"]]
+    if not closed:
+        return None
+    return min(closed, key=lambda run: (run["hold_buffers"], -run["func_setup_ss_ns"]))
+
+
+def noise_band(baselines: list[dict]) -> dict:
+    return {name: max(run[name] for run in baselines) - min(run[name] for run in baselines)
+            for name, _, _ in FUNCTIONAL + [("cell_area_um2", -1, None), ("hold_buffers", -1, None)]}
+
+
+def judge_tool(tool: dict, reference: dict, noise: dict, plan: dict) -> list[tuple[str, bool, str]]:
+    """Each bar of the specification, met or not, with the figures that decide it."""
+    bars = []
+    bars.append(("shift-mode hold, both corners", tool["shift_hold_closed"],
+                 f"{tool['shift_hold_ss_ns'] * 1000:.1f} ps slow, {tool['shift_hold_ff_ns'] * 1000:.1f} ps fast"))
+
+    lengths = tool["chains"]
+    count_ok = len(lengths) == plan["count"]
+    balance_ok = bool(lengths) and max(lengths) - min(lengths) <= 1 and max(lengths) <= plan["max_length"]
+    structure_ok = tool["trace_exit"] == 0 and tool["shiftsim_exit"] == 0
+    bars.append(("chain integrity", count_ok and balance_ok and structure_ok,
+                 f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} "
+                 f"(plan {plan['count']}, at most {plan['max_length']}), trace exit {tool['trace_exit']}, "
+                 f"shift simulation exit {tool['shiftsim_exit']}"))
+
+    limit = (1 - HOLD_BUFFER_CUT) * reference["hold_buffers"]
+    cut = 1 - tool["hold_buffers"] / reference["hold_buffers"] if reference["hold_buffers"] else 0.0
+    bars.append(("hold buffers on scan paths", tool["hold_buffers"] <= limit,
+                 f"{tool['hold_buffers']} against {reference['hold_buffers']} ({cut:.0%} fewer, "
+                 f"at least {HOLD_BUFFER_CUT:.0%} needed)"))
+
+    for name, sign, _ in FUNCTIONAL:
+        worse = (reference[name] - tool[name]) * sign
+        bars.append((name, worse <= noise[name] + 1e-12,
+                     f"{tool[name]:g} against {reference[name]:g}, noise {noise[name]:g}"))
+
+    area_ratio = tool["cell_area_um2"] / reference["cell_area_um2"] - 1
+    bars.append(("cell area", area_ratio <= AREA_MARGIN,
+                 f"{tool['cell_area_um2']:.1f} um2 against {reference['cell_area_um2']:.1f} um2 "
+                 f"({area_ratio:+.1%}, at most +{AREA_MARGIN:.0%})"))
+    bars.append(("equivalence, scan enable and test mode at 0", tool["equiv"] == "pass", tool["equiv"]))
+    return bars
+
+
+def table(rows: list[list[str]]) -> str:
+    widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
+    lines = ["| " + " | ".join(cell.ljust(width) for cell, width in zip(row, widths)) + " |" for row in rows]
+    lines.insert(1, "|" + "|".join("-" * (width + 2) for width in widths) + "|")
+    return "\n".join(lines)
+
+
+def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | None) -> str:
+    names = [run["run"] for run in runs]
+    rows = [["Figure", *names, "Noise"]]
+
+    def row(label, key, fmt, with_noise=True):
+        rows.append([label, *(fmt(run[key]) for run in runs),
+                     fmt(noise[key]) if with_noise and key in noise else ""])
+
+    row("Shift hold, slow (ps)", "shift_hold_ss_ns", lambda v: f"{v * 1000:.1f}", False)
+    row("Shift hold, fast (ps)", "shift_hold_ff_ns", lambda v: f"{v * 1000:.1f}", False)
+    row("Hold buffers on scan paths", "hold_buffers", str)
+    row("Hold buffers inserted (repair logs)", "repair_hold_buffers", str, False)
+    row("Functional setup WNS, slow (ps)", "func_setup_ss_ns", lambda v: f"{v * 1000:.1f}")
+    row("Functional setup WNS, fast (ps)", "func_setup_ff_ns", lambda v: f"{v * 1000:.1f}")
+    row("Functional hold WNS, slow (ps)", "func_hold_ss_ns", lambda v: f"{v * 1000:.1f}")
+    row("Functional hold WNS, fast (ps)", "func_hold_ff_ns", lambda v: f"{v * 1000:.1f}")
+    row("DRC violations", "drc_violations", lambda v: f"{v:g}")
+    row("Router violations", "router_violations", lambda v: f"{v:g}")
+    row("Cell area (um2)", "cell_area_um2", lambda v: f"{v:.1f}")
+    row("Placed cells", "placed_cells", str, False)
+    rows.append(["Chains, lengths", *(f"{len(r['chains'])}, {min(r['chains'])} to {max(r['chains'])}"
+                                      for r in runs), ""])
+    row("Equivalence", "equiv", str, False)
+    row("Sign-off verdict", "verdict", str, False)
+    text = [table(rows), ""]
+    if reference is None:
+        text.append("No baseline run closes shift hold, so there is no reference run.")
+    else:
+        text.append(f"Reference run: {reference['run']} (fewest hold buffers on scan paths among the "
+                    f"runs that close shift hold).")
+    if bars:
+        text += ["", table([["Bar", "Met", "Figures"]] + [[name, "yes" if met else "no", detail]
+                                                          for name, met, detail in bars])]
+    return "\n".join(text) + "\n"
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("block")
+    parser.add_argument("size", choices=["full", "reduced"])
+    parser.add_argument("--build", type=Path, default=ROOT / "build",
+                        help="folder that holds BLOCK_SIZE/judge and BLOCK_SIZE/results")
+    parser.add_argument("--plan", type=Path, help="test plan (default: the block's plan of that size)")
+    parser.add_argument("--out", type=Path, help="write the figures and bars as JSON here")
+    args = parser.parse_args()
+
+    work = args.build / f"{args.block}_{args.size}"
+    judge = work / "judge"
+    results = work / "results" / "asap7" / args.block
+    plan_file = args.plan or ROOT / "tests" / "cases" / args.block / f"plan_{args.size}.toml"
+    try:
+        with plan_file.open("rb") as handle:
+            plan = tomllib.load(handle)["chains"]
+        baselines = [read_run(judge, results, run) for run in BASELINES]
+        tool = read_run(judge, results, "tool") if (judge / "tool").exists() else None
+    except (Unjudged, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"compare.py: {error}", file=sys.stderr)
+        return 2
+
+    reference = pick_reference(baselines)
+    noise = noise_band(baselines)
+    bars = judge_tool(tool, reference, noise, plan) if tool and reference else None
+    runs = baselines + ([tool] if tool else [])
+    print(render(runs, reference, noise, bars), end="")
+    if args.out:
+        args.out.write_text(json.dumps({
+            "runs": runs, "reference": reference["run"] if reference else None, "noise": noise,
+            "bars": [{"bar": name, "met": met, "figures": detail} for name, met, detail in bars or []],
+        }, indent=1) + "\n")
+    if tool is None:
+        print("compare.py: the tool run is not judged yet", file=sys.stderr)
+        return 1
+    if reference is None:
+        return 1
+    return 0 if all(met for _, met, _ in bars) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
