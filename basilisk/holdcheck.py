@@ -645,7 +645,7 @@ def render(outcome: Outcome, design: str, inputs: dict[str, str], targets: ScanT
 
     for corner in outcome.corners:
         if corner.spef:
-            parasitics = f"SPEF {corner.spef}, every driver annotated"
+            parasitics = f"SPEF {corner.spef}, every driver of a loaded net annotated"
         else:
             parasitics = "none, no wire parasitics (no SPEF given)"
         lines.append(f"{corner.name} corner: clocks {' '.join(corner.clocks) or 'none'}; "

@@ -116,8 +116,11 @@ def noise_band(baselines: list[dict]) -> dict:
 def judge_tool(tool: dict, reference: dict, noise: dict, plan: dict) -> list[tuple[str, bool, str]]:
     """Each bar of the specification, met or not, with the figures that decide it."""
     bars = []
-    bars.append(("shift-mode hold, both corners", tool["shift_hold_closed"],
-                 f"{tool['shift_hold_ss_ns'] * 1000:.1f} ps slow, {tool['shift_hold_ff_ns'] * 1000:.1f} ps fast"))
+    # holdcheck also fails a chained SI pin that has no hold check at all
+    bars.append(("shift-mode hold, both corners",
+                 tool["shift_hold_closed"] and tool["holdcheck_exit"] == 0,
+                 f"{tool['shift_hold_ss_ns'] * 1000:.1f} ps slow, {tool['shift_hold_ff_ns'] * 1000:.1f} ps fast, "
+                 f"holdcheck exit {tool['holdcheck_exit']}"))
 
     lengths = tool["chains"]
     count_ok = len(lengths) == plan["count"]
@@ -140,7 +143,8 @@ def judge_tool(tool: dict, reference: dict, noise: dict, plan: dict) -> list[tup
                      f"{tool[name]:g} against {reference[name]:g}, noise {noise[name]:g}"))
 
     area_ratio = tool["cell_area_um2"] / reference["cell_area_um2"] - 1
-    bars.append(("cell area", area_ratio <= AREA_MARGIN,
+    area_met = tool["cell_area_um2"] <= reference["cell_area_um2"] * (1 + AREA_MARGIN) + 1e-9
+    bars.append(("cell area", area_met,
                  f"{tool['cell_area_um2']:.1f} um2 against {reference['cell_area_um2']:.1f} um2 "
                  f"({area_ratio:+.1%}, at most +{AREA_MARGIN:.0%})"))
     bars.append(("equivalence, scan enable and test mode at 0", tool["equiv"] == "pass", tool["equiv"]))

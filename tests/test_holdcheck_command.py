@@ -57,6 +57,48 @@ def placed(tmp_path_factory):
     return folder, db, spef
 
 
+# Two dummy loads on clk_a as the clock tree leaves them: clkload0 with no net
+# on its output, clkload1 on a net of its own
+DUMMY_LOADS = """
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
+foreach {name x y} {clkload0 5.994 8.1 clkload1 11.988 8.1} {
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect [$block findNet clk_a]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+[[$block findInst clkload1] findITerm Y] connect [odb::dbNet_create $block clkload1_y]
+"""
+
+
+@pytest.fixture(scope="module")
+def dummy_loads(placed):
+    """The placed chain with the tree's dummy loads added, and a SPEF written after them."""
+    folder, db, _ = placed
+    loaded = folder / "dummy_loads.odb"
+    spef = folder / "dummy_loads.spef"
+    typical = sorted(NLDM.glob("asap7sc7p5t_*_RVT_TT_nldm_2*.lib*"))
+    script = folder / "dummy_loads.tcl"
+    script.write_text(f"read_db {db}\n"
+                      + "".join(f"read_liberty {path}\n" for path in typical)
+                      + DUMMY_LOADS
+                      + f"write_db {loaded}\n"
+                      + "source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl\n"
+                      + f"estimate_parasitics -placement -spef_file {spef}\n"
+                      + f"read_spef {spef}\nreport_parasitic_annotation -report_unannotated\n")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], cwd=folder,
+                            env=dict(os.environ, FLOW_HOME=str(FLOW_HOME)), capture_output=True, text=True,
+                            timeout=300)
+    if result.returncode != 0 or not loaded.exists() or not spef.exists():
+        raise AssertionError(f"dummy load build failed:\n{result.stdout[-3000:]}\n{result.stderr[-3000:]}")
+    # the timer must list both outputs as drivers without parasitics, or the tests below prove nothing
+    listed = result.stdout[result.stdout.index("Found 2 unannotated drivers."):].splitlines()
+    assert [line.strip() for line in listed[1:3]] == ["clkload0/Y", "clkload1/Y"], result.stdout[-2000:]
+    return folder, loaded, spef
+
+
 def holdcheck(db: Path, *arguments, env: dict | None = None) -> subprocess.CompletedProcess:
     command = [str(ROOT / "bin" / "basilisk"), "holdcheck", "--db", str(db)]
     for corner, tag in (("slow", "SS"), ("fast", "FF")):
@@ -128,7 +170,7 @@ def test_spef_is_read_at_both_corners(placed):
                        "--spef-slow", spef, "--spef-fast", spef, "--out", wired)
     assert result.returncode == 0, result.stderr
     report = wired.read_text()
-    assert report.count(f"parasitics SPEF {spef}, every driver annotated") == 2
+    assert report.count(f"parasitics SPEF {spef}, every driver of a loaded net annotated") == 2
     # wire delay on the hops shows in the slack
     for corner in ("slow", "fast"):
         assert summary(report)[corner]["worst scan slack (ps)"] != \
@@ -148,6 +190,36 @@ def test_a_spef_that_misses_a_net_is_refused(placed):
     assert result.returncode == 2
     message = failure(result)
     assert "slow corner" in message and "1 drivers" in message and "r0/QN" in message
+    assert not out.exists()
+
+
+def test_open_outputs_of_the_tree_dummy_loads_are_not_refused(dummy_loads):
+    folder, db, spef = dummy_loads
+    out = folder / "dummy_loads.txt"
+    result = holdcheck(db, "--chains", CASE / "chains.json", "--sdc", CASE / "shift.sdc",
+                       "--spef-slow", spef, "--spef-fast", spef, "--out", out)
+    assert result.returncode == 0, result.stderr
+    report = out.read_text()
+    for row in summary(report).values():
+        assert row["scan endpoints"] == "9" and row["no hold check"] == "0"
+        assert row["scan violations"] == "0" and row["non-scan violations"] == "0"
+    assert report.rstrip().splitlines()[-1].startswith("PASS")
+
+
+def test_a_real_driver_without_parasitics_is_refused_beside_dummy_loads(dummy_loads):
+    folder, db, spef = dummy_loads
+    text = spef.read_text()
+    start = text.index("*D_NET r0_qn ")
+    end = text.index("*END", start) + len("*END")
+    partial = folder / "dummy_loads_partial.spef"
+    partial.write_text(text[:start] + text[end:])
+    out = folder / "dummy_loads_partial.txt"
+    result = holdcheck(db, "--chains", CASE / "chains.json", "--sdc", CASE / "shift.sdc",
+                       "--spef-slow", spef, "--spef-fast", partial, "--out", out)
+    assert result.returncode == 2
+    message = failure(result)
+    assert "fast corner" in message and "1 drivers" in message and "r0/QN" in message
+    assert "clkload" not in message
     assert not out.exists()
 
 

@@ -1,0 +1,371 @@
+"""flow/compare.py on made-up judged runs: the reference run, the rerun noise and the bars."""
+
+from __future__ import annotations
+
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+COMPARE = ROOT / "flow" / "compare.py"
+BLOCK = "blk"
+SIZE = "full"
+
+# Made-up figures, in the units of the sign-off report. baseline2 closes shift
+# hold with the fewest hold buffers, so it is the reference. It is the best
+# baseline on no functional figure, so that a bar measured from the best run
+# instead of the reference gives a different answer.
+BASELINES = {
+    "baseline1": {"hold_buffers": 1250, "setup_SS": -0.045, "setup_FF": 0.031, "hold_SS": 0.012,
+                  "hold_FF": 0.006, "drc": 3, "router": 0, "area": 5021.5},
+    "baseline2": {"hold_buffers": 1000, "setup_SS": -0.052, "setup_FF": 0.024, "hold_SS": 0.010,
+                  "hold_FF": 0.004, "drc": 4, "router": 2, "area": 5000.0},
+    "baseline3": {"hold_buffers": 1100, "setup_SS": -0.063, "setup_FF": 0.019, "hold_SS": 0.009,
+                  "hold_FF": 0.001, "drc": 5, "router": 5, "area": 4987.25},
+}
+
+# Spread over the three baselines, and the figure in the report each comes from
+FUNCTIONAL = {
+    "setup_SS": ("setup_slack_func_SS_ns", 0.018),
+    "setup_FF": ("setup_slack_func_FF_ns", 0.012),
+    "hold_SS": ("hold_slack_func_SS_ns", 0.003),
+    "hold_FF": ("hold_slack_func_FF_ns", 0.005),
+    "drc": ("drc_violations", 2),
+    "router": ("router_violations", 5),
+}
+
+PLAN = '[chains]\ncount = 3\nmax_length = 10\nscan_in = "scan_in[{index}]"\nscan_out = "scan_out[{index}]"\n'
+
+
+def run(**changes) -> dict:
+    """One run's inputs to the judge's files, every check passing unless changed."""
+    values = {"hold_buffers": 500, "setup_SS": -0.052, "setup_FF": 0.024, "hold_SS": 0.010, "hold_FF": 0.004,
+              "drc": 4, "router": 2, "area": 5050.0, "shift_SS": 0.008, "shift_FF": 0.002,
+              "shift_items": {"SS": "pass", "FF": "pass", "TT": "pass"}, "equiv": "pass",
+              "chains": [10, 10, 9], "stock": False, "trace_exit": 0, "shiftsim_exit": 0}
+    values.update(changes)
+    return values
+
+
+def runs(**tool_changes) -> dict:
+    found = {name: run(**figures, stock=True, trace_exit=None, shiftsim_exit=None, chains=[12, 8, 9])
+             for name, figures in BASELINES.items()}
+    found["tool"] = run(**tool_changes)
+    return found
+
+
+def write_run(build: Path, name: str, values: dict) -> None:
+    judge = build / f"{BLOCK}_{SIZE}" / "judge" / name
+    results = build / f"{BLOCK}_{SIZE}" / "results" / "asap7" / BLOCK / name
+    (judge / "signoff").mkdir(parents=True)
+    results.mkdir(parents=True)
+
+    figures = {
+        "hold_slack_shift_SS_ns": values["shift_SS"], "hold_slack_shift_FF_ns": values["shift_FF"],
+        "drc_violations": values["drc"], "router_violations": values["router"],
+        "cell_area_um2": values["area"], "placed_cells": 48000, "utilisation_pct": 64.8,
+    }
+    for key, (figure, _) in FUNCTIONAL.items():
+        figures[figure] = values[key]
+    for figure in values.get("drop_figures", []):
+        del figures[figure]
+    items = [{"name": f"hold/shift/{corner}", "status": status, "text": f"{corner} shift hold"}
+             for corner, status in values["shift_items"].items()]
+    items += [{"name": "setup/func/SS", "status": "pass", "text": "functional setup"}]
+    checks = {"slack": {"status": "pass", "items": items}}
+    if values["equiv"] is not None:
+        checks["equiv"] = {"status": values["equiv"], "items": []}
+    report = judge / "signoff" / "report.json"
+    report.write_text(json.dumps({"verdict": "pass", "figures": figures, "checks": checks}))
+
+    summary = {"signoff_report": str(report), "hold_buffers_exit": values.get("hold_buffers_exit", 0),
+               "holdcheck_exit": 0}
+    for key in ("trace_exit", "shiftsim_exit"):
+        if values[key] is not None:
+            summary[key] = values[key]
+    (judge / "summary.json").write_text(json.dumps(summary))
+    (judge / "hold_buffers.json").write_text(json.dumps({"total": values["hold_buffers"],
+                                                          "repair_total": values["hold_buffers"] + 40}))
+
+    if values["stock"]:
+        lines = [f"chain_{k} scan_in[{k}] scan_out[{k}] clk_a,rise {length} "
+                 + " ".join(f"c{k}_{m}" for m in range(length)) for k, length in enumerate(values["chains"])]
+        (results / "stock_chains.txt").write_text("\n".join(lines) + "\n")
+    else:
+        (results / "scan_stitch").mkdir()
+        chains = [{"name": f"chain_{k}", "length": length} for k, length in enumerate(values["chains"])]
+        (results / "scan_stitch" / "chains.json").write_text(json.dumps({"chains": chains}))
+
+
+def write_runs(tmp_path: Path, all_runs: dict) -> Path:
+    build = tmp_path / "build"
+    for name, values in all_runs.items():
+        write_run(build, name, values)
+    return build
+
+
+def run_compare(tmp_path: Path, build: Path) -> tuple[subprocess.CompletedProcess, dict | None]:
+    plan = tmp_path / "plan.toml"
+    plan.write_text(PLAN)
+    out = tmp_path / "compare.json"
+    result = subprocess.run([sys.executable, str(COMPARE), BLOCK, SIZE, "--build", str(build),
+                             "--plan", str(plan), "--out", str(out)],
+                            capture_output=True, text=True, timeout=60)
+    return result, json.loads(out.read_text()) if out.exists() else None
+
+
+def compare(tmp_path: Path, all_runs: dict) -> tuple[subprocess.CompletedProcess, dict | None]:
+    return run_compare(tmp_path, write_runs(tmp_path, all_runs))
+
+
+def unmet(figures: dict) -> list[str]:
+    return [bar["bar"] for bar in figures["bars"] if not bar["met"]]
+
+
+def only_unmet(tmp_path: Path, all_runs: dict, word: str) -> None:
+    """Exit 1 with exactly one bar unmet, the one whose name holds word."""
+    result, figures = compare(tmp_path, all_runs)
+    assert result.returncode == 1, result.stdout + result.stderr
+    failed = unmet(figures)
+    assert len(failed) == 1 and word in failed[0].lower(), failed
+
+
+# Every bar met
+
+def test_a_tool_run_that_meets_every_bar(tmp_path):
+    result, figures = compare(tmp_path, runs())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert figures["reference"] == "baseline2"
+    assert [entry["run"] for entry in figures["runs"]] == ["baseline1", "baseline2", "baseline3", "tool"]
+    assert figures["bars"] and not unmet(figures)
+    tool = figures["runs"][3]
+    assert tool["hold_buffers"] == 500 and tool["chains"] == [10, 10, 9]
+    assert figures["runs"][0]["chains"] == [12, 8, 9]
+
+
+def test_the_output_holds_the_noise_and_the_bars(tmp_path):
+    result, figures = compare(tmp_path, runs())
+    assert result.returncode == 0, result.stderr
+    noise = figures["noise"]
+    expected = {"func_setup_ss_ns": 0.018, "func_setup_ff_ns": 0.012, "func_hold_ss_ns": 0.003,
+                "func_hold_ff_ns": 0.005, "drc_violations": 2, "router_violations": 5,
+                "hold_buffers": 250, "cell_area_um2": 34.25}
+    for name, spread in expected.items():
+        assert noise[name] == pytest.approx(spread, abs=1e-9), name
+    for bar in figures["bars"]:
+        assert bar["met"] is True and bar["figures"], bar
+    assert "baseline2" in result.stdout
+    for bar in figures["bars"]:
+        assert bar["bar"] in result.stdout
+
+
+# The reference run
+
+def test_fewer_buffers_without_shift_hold_closed_is_never_the_reference(tmp_path):
+    # baseline3 has the fewest buffers, but its fast-corner shift hold is negative
+    all_runs = runs(hold_buffers=480)
+    all_runs["baseline3"].update(hold_buffers=800, shift_FF=-0.001)
+    result, figures = compare(tmp_path, all_runs)
+    assert figures["reference"] == "baseline2"
+    # 480 passes against baseline2's 1000 but would fail against 800
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_a_failing_shift_hold_item_keeps_a_run_from_the_reference(tmp_path):
+    all_runs = runs()
+    all_runs["baseline1"].update(hold_buffers=700, shift_items={"SS": "pass", "FF": "pass", "TT": "fail"})
+    result, figures = compare(tmp_path, all_runs)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert figures["reference"] == "baseline2"
+
+
+def test_a_shift_hold_slack_of_exactly_zero_closes(tmp_path):
+    all_runs = runs(hold_buffers=420)
+    all_runs["baseline1"].update(hold_buffers=700, shift_SS=0.0, shift_FF=0.0)
+    result, figures = compare(tmp_path, all_runs)
+    assert figures["reference"] == "baseline1"
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("better", ["baseline2", "baseline3"])
+def test_a_tie_goes_to_the_better_slow_setup_wns(tmp_path, better):
+    all_runs = runs()
+    all_runs["baseline3"]["hold_buffers"] = 1000
+    other = "baseline3" if better == "baseline2" else "baseline2"
+    all_runs[better]["setup_SS"] = -0.050
+    all_runs[other]["setup_SS"] = -0.058
+    _, figures = compare(tmp_path, all_runs)
+    assert figures["reference"] == better
+
+
+def test_no_baseline_closing_shift_hold_leaves_no_reference(tmp_path):
+    all_runs = runs()
+    all_runs["baseline1"]["shift_SS"] = -0.002
+    all_runs["baseline2"]["shift_items"] = {"SS": "pass", "FF": "fail", "TT": "pass"}
+    all_runs["baseline3"]["shift_FF"] = -0.0005
+    result, figures = compare(tmp_path, all_runs)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert figures["reference"] is None
+    assert not any(bar["met"] for bar in figures["bars"])
+
+
+def test_an_unjudged_tool_run_is_not_a_pass(tmp_path):
+    all_runs = runs()
+    del all_runs["tool"]
+    result, figures = compare(tmp_path, all_runs)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert figures["reference"] == "baseline2"
+    assert "tool" not in [entry["run"] for entry in figures["runs"]]
+
+
+# Hold buffers: at least 40% fewer than the reference's 1000
+
+def test_sixty_percent_of_the_reference_buffers_passes(tmp_path):
+    result, _ = compare(tmp_path, runs(hold_buffers=600))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_one_buffer_more_than_sixty_percent_fails(tmp_path):
+    only_unmet(tmp_path, runs(hold_buffers=601), "hold buffer")
+
+
+# Functional figures within the rerun noise of the reference
+
+@pytest.mark.parametrize("key", list(FUNCTIONAL))
+def test_a_functional_figure_at_the_edge_of_the_noise_passes(tmp_path, key):
+    reference = BASELINES["baseline2"][key]
+    spread = FUNCTIONAL[key][1]
+    worse = reference + spread if key in ("drc", "router") else round(reference - spread, 6)
+    result, _ = compare(tmp_path, runs(**{key: worse}))
+    assert result.returncode == 0, (key, worse, result.stdout + result.stderr)
+
+
+@pytest.mark.parametrize("key", list(FUNCTIONAL))
+def test_a_functional_figure_one_step_past_the_noise_fails(tmp_path, key):
+    # one violation for a count, one picosecond for a slack
+    reference = BASELINES["baseline2"][key]
+    spread = FUNCTIONAL[key][1]
+    worse = reference + spread + 1 if key in ("drc", "router") else round(reference - spread - 0.001, 6)
+    result, figures = compare(tmp_path, runs(**{key: worse}))
+    assert result.returncode == 1, (key, worse, result.stdout + result.stderr)
+    assert len(unmet(figures)) == 1, unmet(figures)
+
+
+def test_the_noise_is_not_counted_from_the_best_baseline(tmp_path):
+    # worse than every baseline, and by more than the spread from the best one,
+    # but within the spread of the reference
+    result, _ = compare(tmp_path, runs(setup_SS=-0.070, drc=6))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_better_functional_figures_pass(tmp_path):
+    result, _ = compare(tmp_path, runs(setup_SS=0.010, hold_FF=0.030, drc=0, router=0))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+# Cell area within 2% of the reference's 5000 um2
+
+def test_two_percent_more_area_passes(tmp_path):
+    result, _ = compare(tmp_path, runs(area=5100.0))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_more_than_two_percent_more_area_fails(tmp_path):
+    only_unmet(tmp_path, runs(area=5105.0), "area")
+
+
+# Equivalence
+
+def test_failed_equivalence_fails(tmp_path):
+    only_unmet(tmp_path, runs(equiv="fail"), "equivalence")
+
+
+def test_equivalence_that_was_not_run_is_not_a_pass(tmp_path):
+    result, _ = compare(tmp_path, runs(equiv=None))
+    assert result.returncode != 0, result.stdout
+
+
+# Shift hold of the tool run
+
+@pytest.mark.parametrize("changes", [
+    {"shift_SS": -0.001},
+    {"shift_FF": -0.0004},
+    {"shift_items": {"SS": "pass", "FF": "fail", "TT": "pass"}},
+])
+def test_open_shift_hold_on_the_tool_run_fails(tmp_path, changes):
+    only_unmet(tmp_path, runs(**changes), "shift")
+
+
+# Chain integrity against the plan (3 chains, at most 10)
+
+@pytest.mark.parametrize("changes", [
+    {"chains": [10, 10]},
+    {"chains": [10, 10, 10, 10]},
+    {"chains": [10, 10, 8]},
+    {"chains": [11, 11, 11]},
+    {"trace_exit": 1},
+    {"shiftsim_exit": 1},
+])
+def test_chain_integrity(tmp_path, changes):
+    only_unmet(tmp_path, runs(**changes), "chain")
+
+
+@pytest.mark.parametrize("step", ["trace_exit", "shiftsim_exit"])
+def test_a_trace_or_shift_simulation_that_did_not_run_is_not_a_pass(tmp_path, step):
+    result, _ = compare(tmp_path, runs(**{step: None}))
+    assert result.returncode != 0, result.stdout
+
+
+# A judged run that lacks a file or a figure
+
+@pytest.mark.parametrize("run_name, case, changes", [
+    ("baseline2", "no summary", {}),
+    ("tool", "no hold-buffer count", {}),
+    ("baseline1", "no report", {}),
+    ("baseline3", "no chains", {}),
+    ("tool", "no chains", {}),
+    ("baseline2", "figure", {"drop_figures": ["hold_slack_shift_FF_ns"]}),
+    ("tool", "figure", {"drop_figures": ["setup_slack_func_SS_ns"]}),
+    ("baseline1", "figure", {"drop_figures": ["cell_area_um2"]}),
+    ("tool", "figure", {"drop_figures": ["drc_violations"]}),
+    ("baseline3", "no shift item", {"shift_items": {}}),
+    ("baseline1", "count failed", {"hold_buffers_exit": 1}),
+])
+def test_a_missing_file_or_figure_exits_2(tmp_path, run_name, case, changes):
+    all_runs = runs()
+    all_runs[run_name].update(changes)
+    build = write_runs(tmp_path, all_runs)
+    judge = build / f"{BLOCK}_{SIZE}" / "judge" / run_name
+    results = build / f"{BLOCK}_{SIZE}" / "results" / "asap7" / BLOCK / run_name
+    if case == "no summary":
+        (judge / "summary.json").unlink()
+    elif case == "no hold-buffer count":
+        (judge / "hold_buffers.json").unlink()
+    elif case == "no report":
+        (judge / "signoff" / "report.json").unlink()
+    elif case == "no chains":
+        for path in results.rglob("*"):
+            if path.is_file():
+                path.unlink()
+    result, _ = run_compare(tmp_path, build)
+    assert result.returncode == 2, (case, result.stdout + result.stderr)
+    assert run_name in result.stderr
+
+
+@pytest.mark.parametrize("line", [
+    "chain_1 scan_in[1] scan_out[1] clk_a,rise",
+    "chain_1 scan_in[1] scan_out[1] clk_a,rise ten c0 c1",
+    "stock stitch: 3 chains",
+])
+def test_a_stock_chains_line_that_is_not_a_chain_exits_2(tmp_path, line):
+    build = write_runs(tmp_path, runs())
+    stock = build / f"{BLOCK}_{SIZE}" / "results" / "asap7" / BLOCK / "baseline2" / "stock_chains.txt"
+    lines = stock.read_text().splitlines()
+    lines[1] = line
+    stock.write_text("\n".join(lines) + "\n")
+    result, _ = run_compare(tmp_path, build)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "baseline2" in result.stderr
