@@ -364,11 +364,15 @@ def render_changes(plan: ChainPlan, netlist: Netlist, buffer_master: str) -> str
     edits.emit("begin", design=plan.design, stage=plan.stage,
                netlist_digest=plan.netlist_digest, plan_digest=plan.plan_digest)
     scan_enable_net = _port_net(netlist, plan.scan_enable, "scan-enable")
-    test_mode_net = _port_net(netlist, plan.test_mode, "test-mode")
+    _port_net(netlist, plan.test_mode, "test-mode")
 
     # clock gates to test mode
-    for gate in plan.clock_gates:
-        edits.move_pin(gate.instance, gate.pin, test_mode_net)
+    if plan.clock_gates:
+        gate_net = _port_buffer_net(edits, netlist, plan.test_mode, "test-mode",
+                                    "bsk_test_mode_buf", "bsk_test_mode", buffer_master,
+                                    shared=True)
+        for gate in plan.clock_gates:
+            edits.move_pin(gate.instance, gate.pin, gate_net)
 
     for index, chain in enumerate(plan.chains):
         driver_net = _scan_in_net(edits, netlist, chain, index, buffer_master)
@@ -458,11 +462,21 @@ def _buffer(netlist: Netlist, buffer_master: str):
 
 def _scan_in_net(edits: _Edits, netlist: Netlist, chain: Chain, index: int,
                  buffer_master: str) -> str:
-    """The net that feeds the chain's first SI: a port buffer's output, made if need be.
+    return _port_buffer_net(edits, netlist, chain.scan_in, "scan-in", f"bsk_scan_in_buf_{index}",
+                            f"bsk_scan_in_{index}", buffer_master)
+
+
+def _port_buffer_net(edits: _Edits, netlist: Netlist, port_name: str, role: str,
+                     buffer_name: str, net_stem: str, buffer_master: str,
+                     shared: bool = False) -> str:
+    """The net behind an input port's buffer, made if need be.
 
     Every port that switches gets a buffer, as the flow's port buffering gives
-    the functional ones, so the first SI never hangs on the port net itself."""
-    port_net = _port_net(netlist, chain.scan_in, "scan-in")
+    the functional ones, so no new load hangs on the port net itself. The
+    flow buffers ports before the stitch, when the scan-in and test-mode ports
+    still have no load. A shared port (test mode) that already drives logic
+    without a buffer takes the new loads on its own net."""
+    port_net = _port_net(netlist, port_name, role)
     drivers = _drivers(netlist, port_net)
     loads = [p for p in netlist.nets[port_net].pins if p not in drivers]
     if len(loads) == 1:
@@ -472,19 +486,20 @@ def _scan_in_net(edits: _Edits, netlist: Netlist, chain: Chain, index: int,
             out = edits.net_of(instance, master.output_pin)
             if out is not None:
                 return out
+    if loads and shared:
+        return port_net
     if loads:
         names = ", ".join(f"{i}/{p}" for i, p in loads)
-        raise BasiliskError(f"scan-in port {chain.scan_in} already drives {names}")
+        raise BasiliskError(f"{role} port {port_name} already drives {names}")
     master = _buffer(netlist, buffer_master)
-    name = f"bsk_scan_in_buf_{index}"
-    port = netlist.ports[chain.scan_in]
+    port = netlist.ports[port_name]
     x, y = _inside_core(netlist, port.x - master.width / 2, port.y - master.height / 2,
                         master.width, master.height)
-    net = edits.fresh_net(f"bsk_scan_in_{index}")
+    net = edits.fresh_net(net_stem)
     edits.add_net(net)
-    edits.add_inst(name, buffer_master, x, y)
-    edits.connect(name, master.input_pin, port_net)
-    edits.connect(name, _output_pin(netlist, buffer_master), net)
+    edits.add_inst(buffer_name, buffer_master, x, y)
+    edits.connect(buffer_name, master.input_pin, port_net)
+    edits.connect(buffer_name, _output_pin(netlist, buffer_master), net)
     return net
 
 

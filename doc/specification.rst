@@ -165,7 +165,7 @@ other work. Unknown keys are an error.
    [cells]
    lockup_open_high = "DHLx1_ASAP7_75t_R"   # transparent while CLK is high
    lockup_open_low = "DLLx1_ASAP7_75t_R"    # transparent while CLK is low
-   buffer = "BUFx2_ASAP7_75t_R"             # for new scan-out drivers
+   buffer = "BUFx2_ASAP7_75t_R"             # for new port buffers
 
    [[cells.scan]]                    # scan swap map: functional master -> scan master
    from = "DFFHQNx1_ASAP7_75t_R"
@@ -250,8 +250,14 @@ example ``clk_fft:rise``.
 A clock gate keeps its flops in their master's class. The usual mapping ties
 the gate's SE pin low, and in shift mode such a gate would stop its flops, so
 the tool connects every SE that is tied low or left unconnected to the
-test-mode port as a recorded change. An SE tied high already keeps the gate
-open and is left alone, and so is an SE on the test-mode or scan-enable port.
+test-mode port as a recorded change. The gates hang on the output of the
+port's buffer, as every other load of a switching port does. That is the
+flow's own buffer when the port already drives exactly one buffer, and
+otherwise a new buffer of the plan's ``[cells]`` table, named
+``bsk_test_mode_buf`` on net ``bsk_test_mode`` and placed at the port. Only
+when the port already drives other logic directly do the gates join it on the
+port net. An SE tied high already keeps the gate open and is left alone, and
+so is an SE on the test-mode or scan-enable port or behind a buffer of either.
 A gate whose SE is driven by logic, or a dont-touch gate whose SE is not
 already on the test-mode port, stops the tool with an error that names it.
 
@@ -729,7 +735,12 @@ Modes, corners and judging
 --------------------------
 
 Each block has two SDC modes. The functional mode holds scan enable and test
-mode at 0 by case analysis. The shift mode holds scan enable at 1 and runs
+mode at 0 by case analysis. Because the kit's scan flops keep unconditional
+setup and hold arcs on SI, the functional mode also disables the check arcs
+from CLK to SI of every scan master; with scan enable at 0 the next state does
+not depend on SI, which the unit tests prove from the Liberty functions. A
+false path would do the same for the checks but leave the scan hops between
+clocks without the delay bound that every crossing must keep. The shift mode holds scan enable at 1 and runs
 every clock port at one shift period, in phase, so hops between domains are
 timed. The shift mode does not hold test mode at 1 by case analysis, in the
 flow or at sign-off: OpenSTA passes no rising edge through an ICG whose SE is
@@ -754,6 +765,19 @@ hold-buffer bar is judged against the reference run. For the functional bars,
 the rerun noise of a figure is the spread (largest less smallest) of that
 figure over the three runs, and the tool's figure may be worse than the
 reference's by at most that spread.
+
+``flow/compare.py BLOCK SIZE`` applies this rule to runs that
+``flow/judge.py`` has judged. A run closes shift hold when sign-off's shift
+hold slack is not negative at the slow and the fast corner and every shift
+hold item of its slack check passes; the tool run's shift-hold bar also needs
+``basilisk holdcheck`` to pass, which fails a chained SI pin without a hold
+check. Cell area passes up to exactly 2% above the reference. The functional figures are sign-off's
+setup and hold WNS at both corners, its DRC count and the router's violation
+count. The command prints the figures of every run with the spread, the
+reference, and each bar of the table below with the figures that decide it.
+It exits 0 only when every bar is met, 1 when a bar is unmet, no baseline run
+closes shift hold or the tool run is not judged, and 2 when a judged run lacks
+a file or figure that it needs.
 
 .. list-table::
    :header-rows: 1

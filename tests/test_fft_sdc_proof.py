@@ -1,10 +1,6 @@
-"""Proof of the shift mode's false paths into the scan flops' D pins.
+"""Liberty proofs behind the SDC's cuts at the scan flops' D and SI pins."""
 
-With scan enable at 1, the next state of every scan flop of the kit must not
-depend on D. Checked on the Liberty function of every SDFH and SDFL cell, at
-every corner the flow loads, for every value of the other inputs.
-"""
-
+import functools
 import itertools
 import os
 from pathlib import Path
@@ -12,6 +8,15 @@ from pathlib import Path
 from basilisk.liberty import evaluate, parse_function, parse_liberty_file, variables
 
 LIB_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
+CORNERS = ("SS", "FF")
+
+# SDFH and SDFL at four drive strengths, at each corner
+SCAN_CELLS_PER_CORNER = 8
+
+
+@functools.cache
+def library(corner):
+    return parse_liberty_file(str(LIB_DIR / f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib"))
 
 
 def scan_cells(library):
@@ -20,31 +25,68 @@ def scan_cells(library):
             yield cell
 
 
+def ff_group(cell):
+    groups = cell.children("ff")
+    assert len(groups) == 1, f"{cell.args[0]} has {len(groups)} ff groups"
+    return groups[0]
+
+
 def next_state_of(cell):
-    for group in cell.groups:
-        if group.name == "ff":
-            return parse_function(group.attributes["next_state"])
-    raise AssertionError(f"{cell.args[0]} has no ff group")
+    return parse_function(ff_group(cell).attributes["next_state"])
+
+
+def ignores(tree, pin, fixed):
+    """True if the function never changes with pin, whatever the inputs not in fixed hold."""
+    others = sorted(variables(tree) - {pin} - set(fixed))
+    for values in itertools.product((0, 1), repeat=len(others)):
+        point = dict(zip(others, values), **fixed)
+        if evaluate(tree, dict(point, **{pin: 0})) != evaluate(tree, dict(point, **{pin: 1})):
+            return False
+    return True
 
 
 def test_scan_enable_at_one_makes_d_irrelevant():
     checked = 0
-    for corner in ("SS", "FF"):
-        library = parse_liberty_file(str(LIB_DIR / f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib"))
-        for cell in scan_cells(library):
+    for corner in CORNERS:
+        for cell in scan_cells(library(corner)):
             tree = next_state_of(cell)
-            others = sorted(variables(tree) - {"D", "SE"})
-            assert "SI" in others, cell.args[0]
-            for values in itertools.product((0, 1), repeat=len(others)):
-                point = dict(zip(others, values), SE=1)
-                assert evaluate(tree, dict(point, D=0)) == evaluate(tree, dict(point, D=1)), cell.args[0]
+            assert {"D", "SI", "SE"} <= variables(tree), cell.args[0]
+            assert ignores(tree, "D", {"SE": 1}), f"{cell.args[0]} at {corner}"
             checked += 1
-    assert checked == 16
+    assert checked == SCAN_CELLS_PER_CORNER * len(CORNERS)
 
 
 def test_scan_enable_at_zero_keeps_d():
-    library = parse_liberty_file(str(LIB_DIR / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"))
-    for cell in scan_cells(library):
+    for cell in scan_cells(library("SS")):
         tree = next_state_of(cell)
         for si in (0, 1):
             assert evaluate(tree, {"D": 0, "SE": 0, "SI": si}) != evaluate(tree, {"D": 1, "SE": 0, "SI": si})
+
+
+def test_scan_enable_at_zero_makes_si_irrelevant():
+    checked = 0
+    for corner in CORNERS:
+        for cell in scan_cells(library(corner)):
+            tree = next_state_of(cell)
+            assert {"D", "SI", "SE"} <= variables(tree), cell.args[0]
+            assert ignores(tree, "SI", {"SE": 0}), f"{cell.args[0]} at {corner}"
+            # and SI does matter in shift, or the check above proves nothing
+            assert not ignores(tree, "SI", {"SE": 1}), f"{cell.args[0]} at {corner}"
+            checked += 1
+    assert checked == SCAN_CELLS_PER_CORNER * len(CORNERS)
+
+
+def test_scan_cells_are_clocked_on_clk():
+    checked = 0
+    for corner in CORNERS:
+        for cell in scan_cells(library(corner)):
+            name = cell.args[0]
+            clocks = [pin.args[0] for pin in cell.children("pin")
+                      if pin.attributes.get("clock") == "true"]
+            assert clocks == ["CLK"], f"{name} at {corner} has clock pins {clocks}"
+            clocked_on = parse_function(ff_group(cell).attributes["clocked_on"])
+            rising = ("var", "CLK")
+            assert clocked_on == (rising if name.startswith("SDFH") else ("not", rising)), (
+                f"{name} at {corner} is clocked on {ff_group(cell).attributes['clocked_on']!r}")
+            checked += 1
+    assert checked == SCAN_CELLS_PER_CORNER * len(CORNERS)

@@ -9,7 +9,7 @@ from basilisk.model import (FALL, RISE, BasiliskError, Chain, ChainElement, Chai
                             ClockGateChange, Net)
 from basilisk.report import read_chains
 
-from test_stitch_support import DHL, DLL, ICG, TIEHI, TIELO, Builder
+from test_stitch_support import AND2, BUF, DHL, DLL, ICG, TIEHI, TIELO, Builder
 
 
 def golden_plan():
@@ -59,8 +59,12 @@ def golden_plan():
 
 GOLDEN_CHANGES = """\
 basilisk::begin -design toy -stage stitch -netlist_digest 3f2a000000000000000000000000000000000000000000000000000000000000 -plan_digest 91c0000000000000000000000000000000000000000000000000000000000000
+basilisk::add_net -net bsk_test_mode
+basilisk::add_inst -inst bsk_test_mode_buf -master BUFx2_ASAP7_75t_R -location {1.000 10.865}
+basilisk::connect -inst bsk_test_mode_buf -pin A -net test_mode
+basilisk::connect -inst bsk_test_mode_buf -pin Y -net bsk_test_mode
 basilisk::disconnect -inst u_g/icg -pin SE -net n_gate_se
-basilisk::connect -inst u_g/icg -pin SE -net test_mode
+basilisk::connect -inst u_g/icg -pin SE -net bsk_test_mode
 basilisk::add_net -net bsk_scan_in_0
 basilisk::add_inst -inst bsk_scan_in_buf_0 -master BUFx2_ASAP7_75t_R -location {1.000 4.865}
 basilisk::connect -inst bsk_scan_in_buf_0 -pin A -net {scan_in[0]}
@@ -138,6 +142,25 @@ END DESIGN
 def test_golden_change_list():
     plan, build = golden_plan()
     assert outputs.render_changes(plan, build.netlist, build.plan.buffer) == GOLDEN_CHANGES
+
+
+@pytest.mark.parametrize("loads, gate_net", [
+    ({"tm_buf": (BUF, {"A": "test_mode", "Y": "n_tm_buf"})}, "n_tm_buf"),
+    ({"u_h/icg": (ICG, {"CLK": "clk_fft", "ENA": "en", "SE": "test_mode", "GCLK": "hclk"})},
+     "test_mode"),
+    ({"tm_buf": (BUF, {"A": "test_mode", "Y": "n_tm_buf"}),
+      "u_and": (AND2, {"A": "test_mode", "B": "en", "Y": "n_and"})}, "test_mode"),
+], ids=["one_buffer", "gate", "buffer_and_logic"])
+def test_gates_reuse_what_the_test_mode_port_drives(loads, gate_net):
+    plan, build = golden_plan()
+    for name, (master, pins) in loads.items():
+        build.instance(name, master, 2, 11, **pins)
+    text = outputs.render_changes(plan, build.netlist, build.plan.buffer)
+    assert f"basilisk::connect -inst u_g/icg -pin SE -net {gate_net}\n" in text
+    assert "bsk_test_mode" not in text, "a new test-mode buffer"
+    port_loads = [line for line in text.splitlines() if line.endswith(" -net test_mode")]
+    joined = ["basilisk::connect -inst u_g/icg -pin SE -net test_mode"]
+    assert port_loads == (joined if gate_net == "test_mode" else []), "a new load on the port net"
 
 
 def test_golden_scandef():

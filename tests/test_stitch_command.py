@@ -178,7 +178,10 @@ def test_stitch_writes_the_five_outputs(block):
         ("DHLx1_ASAP7_75t_R", "clk_a"), ("DHLx1_ASAP7_75t_R", "clk_b_n")]
 
     changes = (out / "changes.tcl").read_text()
-    assert "basilisk::connect -inst u_icg -pin SE -net test_mode" in changes
+    # test_mode drives nothing yet, so the gate hangs on a new port buffer
+    assert "basilisk::add_inst -inst bsk_test_mode_buf -master BUFx2_ASAP7_75t_R" in changes
+    assert "basilisk::connect -inst bsk_test_mode_buf -pin A -net test_mode" in changes
+    assert "basilisk::connect -inst u_icg -pin SE -net bsk_test_mode" in changes
     assert "-master BUFx2_ASAP7_75t_R" in changes
 
 

@@ -7,6 +7,8 @@ GOOD_CASES = [
     ("inverted_clock", "free.toml"),
     ("synchronizer", "plan.toml"),
     ("clock_gate", "plan.toml"),
+    ("clock_gate_port_buffer", "plan.toml"),
+    ("clock_gate_shared_port", "plan.toml"),
     ("balance", "plan.toml"),
     ("balance", "fixed_segment.toml"),
     ("balance", "dont_touch_unstitched.toml"),

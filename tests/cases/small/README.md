@@ -18,6 +18,8 @@ and `FLOW_HOME` set. They build in `build/tests`.
 | `synchronizer` | a two-stage synchronizer from clk_a into clk_b, found by structure, and a pair named by the plan | `plan.toml` |
 | `clock_gate` | an ICG with SE tied low by a TIELO, gated and ungated flops | `plan.toml`; `dont_touch_gate.toml` makes the gate dont-touch |
 | `clock_gate_logic` | the same gate with SE driven by an AND2 | `plan.toml` |
+| `clock_gate_port_buffer` | a tied-low ICG, and an ICG whose SE is on the flow's own buffer of `test_mode` | `plan.toml` |
+| `clock_gate_shared_port` | a tied-low ICG, and an ICG whose SE is on `test_mode` itself | `plan.toml` |
 | `balance` | seven cells on one clock for three chains | `plan.toml`, and one plan for each plan check and error |
 | `dont_touch` | a dont-touch cell already shifting from its neighbour, and one with SI tied low | `plan.toml` |
 | `no_scan_master` | SDFL cells and a DFFHQNx1 the swap left in | `plan.toml` maps only DFFLQNx1 |
