@@ -4,6 +4,7 @@
 from __future__ import annotations
 
 import argparse
+import ast
 import hashlib
 import json
 import os
@@ -48,10 +49,15 @@ STAGE_INPUTS = {
     "floorplan": ["tests/cases/{block}/plan_{size}.toml", "tcl/hooks/scan_swap.tcl",
                   "flow/plan_tcl.py"],
 }
+# The tool flow reads the engine modules that `basilisk stitch` imports, not
+# the checks (trace, holdcheck, the hold-buffer count), so that mending a
+# check does not redo a full-size run from stitching.
+ENGINE_ENTRIES = ["basilisk/__init__.py", "basilisk/__main__.py", "basilisk/cli.py",
+                  "basilisk/stitch.py"]
 VARIANT_INPUTS = {
     "stock": ["tcl/hooks/stitch_stock.tcl", "tcl/hooks/pre_cts.tcl", "tcl/hooks/post_cts.tcl"],
     "basilisk": ["tcl/hooks/stitch_basilisk.tcl", "tcl/hooks/pre_cts.tcl",
-                 "tcl/hooks/post_cts.tcl", "tcl/basilisk.tcl", "basilisk", "bin"],
+                 "tcl/hooks/post_cts.tcl", "tcl/basilisk.tcl", "bin"],
 }
 
 
@@ -95,6 +101,34 @@ def floorplan_size(stat_file: Path, halo: tuple[float, float], utilization: floa
     die_side = side + 2 * CORE_MARGIN_UM
     return {"CORE_AREA": core, "DIE_AREA": f"0 0 {die_side:.3f} {die_side:.3f}",
             "cell_area_um2": round(cells, 1), "macro_blocked_um2": round(blocked, 1)}
+
+
+def engine_modules(entries: list[str]) -> list[str]:
+    """The basilisk modules that the entries import, at any depth, the entries included."""
+    found = set()
+    queue = list(entries)
+    while queue:
+        name = queue.pop()
+        if name in found:
+            continue
+        found.add(name)
+        tree = ast.parse((ROOT / name).read_text(), filename=name)
+        for node in ast.walk(tree):
+            modules = []
+            if isinstance(node, ast.ImportFrom) and node.module and node.level == 0:
+                if node.module == "basilisk":
+                    modules = [f"basilisk.{alias.name}" for alias in node.names]
+                elif node.module.startswith("basilisk."):
+                    modules = [node.module]
+            elif isinstance(node, ast.Import):
+                modules = [alias.name for alias in node.names if alias.name.startswith("basilisk.")]
+            for module in modules:
+                path = module.replace(".", "/")
+                if (ROOT / f"{path}.py").exists():
+                    queue.append(f"{path}.py")
+                elif (ROOT / path / "__init__.py").exists():
+                    queue.append(f"{path}/__init__.py")
+    return sorted(found)
 
 
 def digest_paths(paths: list[Path]) -> str:
@@ -203,6 +237,8 @@ class Flow:
         results = self.results(variant)
         start = self.results("start")
         inputs = [ROOT / p for p in VARIANT_INPUTS[stitch]]
+        if stitch == "basilisk":
+            inputs += [ROOT / p for p in engine_modules(ENGINE_ENTRIES)]
         extra = {"STITCH": stitch, "OR_SEED": str(seed), "STOCK_PORT_SHIFT": str(port_shift)}
         first = stage_key(start_key, extra, inputs)
         copied = results / ".copied_from_start"
