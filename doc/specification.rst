@@ -805,7 +805,7 @@ The FFT block has 6,094 scan cells after the swap (5,965 rising-edge, 129
 falling-edge) and 24 scan ports, so every chain holds 253 or 254 cells. The
 plan's ``max_length`` of 260 leaves room for a netlist drop that adds up to
 about 140 flops before a port must be added. The reduced configuration has
-1,212 scan cells on 4 ports: 303 each, against a ``max_length`` of 310.
+612 scan cells on 4 ports: 153 each, against a ``max_length`` of 160.
 
 The shift period is 4 ns, longer than any functional period (the longest is
 clk_fft's 2.5 ns), so shift setup has margin everywhere and shift hold is the

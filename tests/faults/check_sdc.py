@@ -43,10 +43,10 @@ CASE = {
 # Ports of the reduced block: name, direction, width (0 for a scalar)
 PORTS = [
     ("clk_adc", "input", 0), ("rst_adc", "input", 0), ("in_valid", "input", 0),
-    ("in_ready", "output", 0), ("in_data", "input", 32), ("in_reset_active", "output", 0),
+    ("in_ready", "output", 0), ("in_data", "input", 12), ("in_reset_active", "output", 0),
     ("clk_fft", "input", 0), ("rst_fft", "input", 0),
     ("clk_host", "input", 0), ("rst_host", "input", 0), ("out_valid", "output", 0),
-    ("out_ready", "input", 0), ("out_data", "output", 32), ("out_last", "output", 0),
+    ("out_ready", "input", 0), ("out_data", "output", 12), ("out_last", "output", 0),
     ("out_reset_active", "output", 0), ("cfg_valid", "input", 0), ("cfg_ready", "output", 0),
     ("cfg_addr", "input", 12), ("cfg_data", "input", 32),
     ("scan_in", "input", 4), ("scan_out", "output", 4), ("scan_en", "input", 0),

@@ -13,7 +13,7 @@ rtl=${FFT_RTL_DIR:-$fft/rtl}
 
 case "$config" in
   full)    params=(LANES=2 LOG2N=9 DW=16 TW=14 SRAM_MIN_DELAY=64 SCAN_CHAINS=24); frames=${4:-40} ;;
-  reduced) params=(LANES=1 LOG2N=6 DW=8 TW=8 SRAM_MIN_DELAY=32 SCAN_CHAINS=4); frames=${4:-48} ;;
+  reduced) params=(LANES=1 LOG2N=4 DW=6 TW=6 SRAM_MIN_DELAY=8 SCAN_CHAINS=4); frames=${4:-48} ;;
   *) echo "run.sh: unknown configuration '$config' (full or reduced)" >&2; exit 2 ;;
 esac
 

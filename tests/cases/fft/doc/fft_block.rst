@@ -18,18 +18,24 @@ Parameters
 ----------
 
 The RTL defaults are the full size. The reduced size is used in CI and is selected
-with ``VERILOG_TOP_PARAMS = LANES 1 LOG2N 6 DW 8 TW 8 SRAM_MIN_DELAY 32 SCAN_CHAINS 4``.
+with ``VERILOG_TOP_PARAMS = LANES 1 LOG2N 4 DW 6 TW 6 SRAM_MIN_DELAY 8 SCAN_CHAINS 4``.
 
 ================== ===== ======= ===================================================
 Parameter          Full  Reduced Meaning
 ================== ===== ======= ===================================================
 ``LANES``          2     1       channels per sample (1, 2, 4 or 8)
-``LOG2N``          9     6       frame of ``2**LOG2N`` samples, at most 9
-``DW``             16    8       bits of the real and of the imaginary part
-``TW``             14    8       twiddle bits, at most 16
-``SRAM_MIN_DELAY`` 64    32      delay lines at least this long use a RAM macro
+``LOG2N``          9     4       frame of ``2**LOG2N`` samples, at most 9
+``DW``             16    6       bits of the real and of the imaginary part
+``TW``             14    6       twiddle bits, at most 16
+``SRAM_MIN_DELAY`` 64    8       delay lines at least this long use a RAM macro
 ``SCAN_CHAINS``    24    4       width of ``scan_in`` and ``scan_out``
 ================== ===== ======= ===================================================
+
+The reduced size keeps every structure that the stitcher has to handle (three clocks,
+both edges, the clock gates, every synchronizer and three SRAMs) in about 5,000 cells,
+because detailed routing takes most of the time of a CI run and grows with the cell
+count. Its ``SRAM_MIN_DELAY`` is half a frame, so the delay line of the first stage
+still sits in a RAM macro.
 
 ``rtl/fft_engine.f`` lists the RTL files in compile order. ``rtl/fft_twiddle_rom.sv``
 is written by ``model/gen_twiddle.py`` and must not be edited by hand.
@@ -242,15 +248,15 @@ is a ``DFFHQNx1`` or ``DFFLQNx1``.
 ==================================== =========== ==========
 Cells and flops                      Full        Reduced
 ==================================== =========== ==========
-Standard cells after synthesis       44,837      10,647
-ICGx1 clock gates                    43          30
+Standard cells after synthesis       44,837      4,947
+ICGx1 clock gates                    43          25
 fakeram7_256x32 macros               12          3
-clk_adc, falling edge                64          16
-clk_adc, rising edge, gated          512         128
+clk_adc, falling edge                64          12
+clk_adc, rising edge, gated          512         96
 clk_adc, rising edge, not gated      20          20
-clk_fft, rising edge, gated          5,064       792
-clk_fft, rising edge, not gated      302         172
-clk_host, falling edge               65          17
+clk_fft, rising edge, gated          5,064       272
+clk_fft, rising edge, not gated      302         132
+clk_host, falling edge               65          13
 clk_host, rising edge, not gated     67          67
 ==================================== =========== ==========
 

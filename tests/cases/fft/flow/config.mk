@@ -15,7 +15,7 @@ export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 ifeq ($(BLOCK_SIZE),reduced)
-export VERILOG_TOP_PARAMS = LANES 1 LOG2N 6 DW 8 TW 8 SRAM_MIN_DELAY 32 SCAN_CHAINS 4
+export VERILOG_TOP_PARAMS = LANES 1 LOG2N 4 DW 6 TW 6 SRAM_MIN_DELAY 8 SCAN_CHAINS 4
 endif
 
 # Constraints: the flow's own mode times scan paths with scan enable left free
