@@ -769,7 +769,7 @@ reference's by at most that spread.
 ``flow/compare.py BLOCK SIZE`` applies this rule to runs that
 ``flow/judge.py`` has judged. A run closes shift hold when sign-off's shift
 hold slack is not negative at the slow and the fast corner and every shift
-hold item of its slack check passes; the tool run's shift-hold bar also needs
+hold item of its slack check passes, hold at the scan-out ports included; the tool run's shift-hold bar also needs
 ``basilisk holdcheck`` to pass, which fails a chained SI pin without a hold
 check. Cell area passes up to exactly 2% above the reference. The functional figures are sign-off's
 setup and hold WNS at both corners, its DRC count and the router's violation

@@ -71,7 +71,7 @@ def read_run(judge: Path, results: Path, run: str) -> dict:
     hold = json.loads(hold_file.read_text())
 
     shift_items = {item["name"]: item["status"] for item in checks.get("slack", {}).get("items", [])
-                   if item["name"].startswith("hold/shift/")}
+                   if item["name"].startswith(("hold/shift/", "output_hold/shift/"))}
     if not shift_items:
         raise Unjudged(f"{run}: sign-off's slack check has no shift-mode hold item")
 

@@ -44,7 +44,8 @@ def run(**changes) -> dict:
     """One run's inputs to the judge's files, every check passing unless changed."""
     values = {"hold_buffers": 500, "setup_SS": -0.052, "setup_FF": 0.024, "hold_SS": 0.010, "hold_FF": 0.004,
               "drc": 4, "router": 2, "area": 5050.0, "shift_SS": 0.008, "shift_FF": 0.002,
-              "shift_items": {"SS": "pass", "FF": "pass", "TT": "pass"}, "equiv": "pass",
+              "shift_items": {"SS": "pass", "FF": "pass", "TT": "pass"},
+              "output_hold_items": {"SS": "pass", "FF": "pass", "TT": "pass"}, "equiv": "pass",
               "chains": [10, 10, 9], "stock": False, "trace_exit": 0, "shiftsim_exit": 0}
     values.update(changes)
     return values
@@ -74,6 +75,8 @@ def write_run(build: Path, name: str, values: dict) -> None:
         del figures[figure]
     items = [{"name": f"hold/shift/{corner}", "status": status, "text": f"{corner} shift hold"}
              for corner, status in values["shift_items"].items()]
+    items += [{"name": f"output_hold/shift/{corner}", "status": status, "text": f"{corner} scan-out hold"}
+              for corner, status in values["output_hold_items"].items()]
     items += [{"name": "setup/func/SS", "status": "pass", "text": "functional setup"}]
     checks = {"slack": {"status": "pass", "items": items}}
     if values["equiv"] is not None:
@@ -180,6 +183,20 @@ def test_a_failing_shift_hold_item_keeps_a_run_from_the_reference(tmp_path):
     result, figures = compare(tmp_path, all_runs)
     assert result.returncode == 0, result.stdout + result.stderr
     assert figures["reference"] == "baseline2"
+
+
+def test_a_failing_output_hold_item_keeps_a_run_from_the_reference(tmp_path):
+    # baseline1 has the fewest buffers and only fails hold at the scan-out ports;
+    # the tool's 500 would fail against its 700
+    all_runs = runs()
+    all_runs["baseline1"].update(hold_buffers=700,
+                                 output_hold_items={"SS": "pass", "FF": "fail", "TT": "pass"})
+    result, figures = compare(tmp_path, all_runs)
+    assert figures["reference"] == "baseline2"
+    baseline1 = figures["runs"][0]
+    assert baseline1["shift_hold_items"]["output_hold/shift/FF"] == "fail"
+    assert baseline1["shift_hold_closed"] is False
+    assert result.returncode == 0, result.stdout + result.stderr
 
 
 def test_a_shift_hold_slack_of_exactly_zero_closes(tmp_path):
@@ -299,6 +316,10 @@ def test_open_shift_hold_on_the_tool_run_fails(tmp_path, changes):
     only_unmet(tmp_path, runs(**changes), "shift")
 
 
+def test_a_failing_output_hold_item_on_the_tool_run_fails(tmp_path):
+    only_unmet(tmp_path, runs(output_hold_items={"SS": "fail", "FF": "pass", "TT": "pass"}), "shift")
+
+
 # Chain integrity against the plan (3 chains, at most 10)
 
 @pytest.mark.parametrize("changes", [
@@ -331,7 +352,7 @@ def test_a_trace_or_shift_simulation_that_did_not_run_is_not_a_pass(tmp_path, st
     ("tool", "figure", {"drop_figures": ["setup_slack_func_SS_ns"]}),
     ("baseline1", "figure", {"drop_figures": ["cell_area_um2"]}),
     ("tool", "figure", {"drop_figures": ["drc_violations"]}),
-    ("baseline3", "no shift item", {"shift_items": {}}),
+    ("baseline3", "no shift item", {"shift_items": {}, "output_hold_items": {}}),
     ("baseline1", "count failed", {"hold_buffers_exit": 1}),
 ])
 def test_a_missing_file_or_figure_exits_2(tmp_path, run_name, case, changes):
