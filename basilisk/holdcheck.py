@@ -315,11 +315,18 @@ def unannotated_drivers(report: str) -> list[str]:
 
 
 def _drives_a_load(block, name: str) -> bool:
-    """False for an output with no net or a net with nothing else on it.
+    """False for an output or input port with no net or a net with nothing else on it.
 
-    The tree's dummy loads (clkload*) leave their outputs open, and the timer
-    still lists them as drivers without parasitics."""
+    The tree's dummy loads (clkload*) leave their outputs open, an unused
+    input port (test mode in a flow that ties the clock gates) drives nothing,
+    and the timer still lists them as drivers without parasitics."""
     instance_name, _, pin_name = name.rpartition("/")
+    if not instance_name:
+        port = block.findBTerm(name)
+        net = port.getNet() if port is not None else None
+        if port is None:
+            return True
+        return net is not None and (bool(net.getITerms()) or len(net.getBTerms()) > 1)
     instance = block.findInst(instance_name)
     if instance is None:
         return True

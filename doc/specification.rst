@@ -620,6 +620,13 @@ because a missing check would read as zero violations. The edge matters: with
 test mode held at 1 by case analysis the gated flops still see the falling
 edge, so a check for any arrival at all would pass.
 
+Given a SPEF for a corner, holdcheck fails unless every driver of a loaded
+net is annotated, because a net without parasitics would be timed as an
+ideal wire. A driver with nothing to drive is left out: an output pin with no
+net or alone on its net (the tree's dummy loads), and an input port whose net
+reaches no instance pin and no other port (a test-mode port in a flow that
+leaves its clock gates tied).
+
 A reason is an ``[[open_path]]`` entry of the reasons file with ``endpoint``
 (``*`` is the only wildcard), ``reason``, ``figures`` (a table of the numbers
 that support it) and optionally ``corners`` and ``worst_slack_ps``, beyond

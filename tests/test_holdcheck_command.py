@@ -73,30 +73,58 @@ foreach {name x y} {clkload0 5.994 8.1 clkload1 11.988 8.1} {
 """
 
 
-@pytest.fixture(scope="module")
-def dummy_loads(placed):
-    """The placed chain with the tree's dummy loads added, and a SPEF written after them."""
+# An input port on a net of its own, as test mode is left when the flow ties
+# the clock gates' test enable
+UNUSED_PORT = """
+set block [ord::get_db_block]
+[odb::dbBTerm_create [odb::dbNet_create $block spare_in] spare_in] setIoType INPUT
+place_pin -pin_name spare_in -layer M4 -location {0 10}
+"""
+
+
+def edit_placed(placed, name: str, edit: str) -> tuple[Path, Path, str]:
+    """Apply an odb edit to the placed chain, write a SPEF after it and report what the SPEF leaves out."""
     folder, db, _ = placed
-    loaded = folder / "dummy_loads.odb"
-    spef = folder / "dummy_loads.spef"
+    edited = folder / f"{name}.odb"
+    spef = folder / f"{name}.spef"
     typical = sorted(NLDM.glob("asap7sc7p5t_*_RVT_TT_nldm_2*.lib*"))
-    script = folder / "dummy_loads.tcl"
+    script = folder / f"{name}.tcl"
     script.write_text(f"read_db {db}\n"
                       + "".join(f"read_liberty {path}\n" for path in typical)
-                      + DUMMY_LOADS
-                      + f"write_db {loaded}\n"
+                      + edit
+                      + f"write_db {edited}\n"
                       + "source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl\n"
                       + f"estimate_parasitics -placement -spef_file {spef}\n"
                       + f"read_spef {spef}\nreport_parasitic_annotation -report_unannotated\n")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], cwd=folder,
                             env=dict(os.environ, FLOW_HOME=str(FLOW_HOME)), capture_output=True, text=True,
                             timeout=300)
-    if result.returncode != 0 or not loaded.exists() or not spef.exists():
-        raise AssertionError(f"dummy load build failed:\n{result.stdout[-3000:]}\n{result.stderr[-3000:]}")
+    if result.returncode != 0 or not edited.exists() or not spef.exists():
+        raise AssertionError(f"{name} build failed:\n{result.stdout[-3000:]}\n{result.stderr[-3000:]}")
+    return edited, spef, result.stdout
+
+
+@pytest.fixture(scope="module")
+def dummy_loads(placed):
+    """The placed chain with the tree's dummy loads added, and a SPEF written after them."""
+    loaded, spef, log = edit_placed(placed, "dummy_loads", DUMMY_LOADS)
     # the timer must list both outputs as drivers without parasitics, or the tests below prove nothing
-    listed = result.stdout[result.stdout.index("Found 2 unannotated drivers."):].splitlines()
-    assert [line.strip() for line in listed[1:3]] == ["clkload0/Y", "clkload1/Y"], result.stdout[-2000:]
-    return folder, loaded, spef
+    listed = log[log.index("Found 2 unannotated drivers."):].splitlines()
+    assert [line.strip() for line in listed[1:3]] == ["clkload0/Y", "clkload1/Y"], log[-2000:]
+    return placed[0], loaded, spef
+
+
+@pytest.fixture(scope="module")
+def unused_port(placed):
+    """The placed chain with an input port that drives nothing, and a SPEF written after it."""
+    extended, spef, log = edit_placed(placed, "unused_port", UNUSED_PORT)
+    # the timer must list the port as a driver without parasitics, or the tests below prove nothing
+    listed = log[log.index("Found 1 unannotated drivers."):].splitlines()
+    assert [line.strip() for line in listed[:3]] == ["Found 1 unannotated drivers.", "spare_in",
+                                                     "Found 0 partially unannotated drivers."], log[-2000:]
+    text = spef.read_text()
+    assert "*D_NET spare_in " not in text and "*D_NET scan_in[0] " in text
+    return placed[0], extended, spef
 
 
 def holdcheck(db: Path, *arguments, env: dict | None = None) -> subprocess.CompletedProcess:
@@ -220,6 +248,36 @@ def test_a_real_driver_without_parasitics_is_refused_beside_dummy_loads(dummy_lo
     message = failure(result)
     assert "fast corner" in message and "1 drivers" in message and "r0/QN" in message
     assert "clkload" not in message
+    assert not out.exists()
+
+
+def test_an_input_port_that_drives_nothing_is_not_refused(unused_port):
+    folder, db, spef = unused_port
+    out = folder / "unused_port.txt"
+    result = holdcheck(db, "--chains", CASE / "chains.json", "--sdc", CASE / "shift.sdc",
+                       "--spef-slow", spef, "--spef-fast", spef, "--out", out)
+    assert result.returncode == 0, result.stderr
+    report = out.read_text()
+    assert report.count(f"parasitics SPEF {spef}, every driver of a loaded net annotated") == 2
+    for row in summary(report).values():
+        assert row["scan endpoints"] == "9" and row["no hold check"] == "0"
+        assert row["scan violations"] == "0" and row["non-scan violations"] == "0"
+    assert report.rstrip().splitlines()[-1].startswith("PASS")
+
+
+def test_an_input_port_that_drives_a_load_without_parasitics_is_refused(unused_port):
+    folder, db, spef = unused_port
+    text = spef.read_text()
+    start = text.index("*D_NET scan_in[0] ")
+    end = text.index("*END", start) + len("*END")
+    partial = folder / "unused_port_partial.spef"
+    partial.write_text(text[:start] + text[end:])
+    out = folder / "unused_port_partial.txt"
+    result = holdcheck(db, "--chains", CASE / "chains.json", "--sdc", CASE / "shift.sdc",
+                       "--spef-slow", partial, "--spef-fast", spef, "--out", out)
+    assert result.returncode == 2
+    assert failure(result) == (f"basilisk: error: slow corner: the SPEF {partial} leaves 1 drivers of "
+                               "holdchain without parasitics: scan_in[0]")
     assert not out.exists()
 
 
