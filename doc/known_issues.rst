@@ -27,16 +27,6 @@ Bars not yet judged
        are all hold buffers, functional ones too, before routing
        (``runs/2026-12-20-fft-second-cts``). The scan-path count needs the
        routed runs, and the reorder with real latencies is not built.
-   * - Functional mode times SI pins
-     - The kit's scan flops have unconditional setup and hold arcs on SI, so
-       with scan enable at 0 OpenSTA still times scan hops, and a hop from a
-       scan-in port or from another clock's cell stands as a crossing: the
-       worst functional setup paths of both flows after the tree end at SI
-       pins (``runs/2026-12-20-fft-second-cts``). The functional mode needs a
-       false path into SI pins, proved from the Liberty functions as the
-       shift mode's cut into D pins is. It was found after the start was
-       frozen, and the stage keys make any edit of ``fft.sdc`` a new start,
-       so the fix waits for the next start, with the three baseline runs.
 
 Not built yet
 -------------
@@ -61,12 +51,17 @@ Not built yet
        mode are free, so every scan hop inside one clock is repaired. A hop
        between clocks (lockup latch to the next cell) is not timed for hold
        in that SDC, because the functional crossings carry a hold false path;
-       the lockup latch gives it half a shift period of margin instead.
-       Whether shift hold closes is judged after routing in the shift mode.
+       the lockup latch gives it half a shift period of margin instead. The
+       same false path hides the hop from a chain's last cell into its
+       scan-out port whenever that cell is not on clk_fft, the port's budget
+       clock: see the scan-out row under Flow and start.
    * - Rerun noise and the reference run
-     - The rule that picks the reference among the three baseline runs is
-       fixed in the specification (Baseline runs and the reference), but the
-       runs themselves are not done.
+     - The rule is fixed in the specification (Baseline runs and the
+       reference) and ``flow/compare.py`` applies it. Baseline1 is routed
+       and judged (``runs/2026-12-20-fft-baseline1``); baseline2 and
+       baseline3 reached global routing, and their detailed routing was not
+       run in this session (see Flow and start), so there is no spread and
+       no reference yet.
 
 Baseline
 --------
@@ -91,6 +86,63 @@ Baseline
        283 for the chains to fit the ports, and the chains then hold 64 to
        283 cells. The reduced configuration, with five buckets and four
        ports, has no baseline at all.
+   * - The stock stitch's scan-out buffer misses the slew limit
+     - ``stock_scan_out_buf_8`` (BUFx2) drives its port at 0.336 ns, above
+       the 0.32 ns limit, at the slow corner in both modes, so baseline1
+       fails sign-off's electrical check (``runs/2026-12-20-fft-baseline1``).
+       The flow's repair left it over the limit.
+
+Flow and start
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Issue
+     - Reason and consequence
+   * - Shift hold at scan-out ports is repaired by neither flow
+     - The scan-out ports are budgeted on clk_fft. In the flow's own mode a
+       path from a chain's last cell on another clock into its port is a
+       crossing with a hold false path, so the repair never sees it, while
+       shift mode, with every clock in phase, times it. Baseline1 misses
+       hold at the three ports whose chains end on a rising-edge clk_adc or
+       clk_host cell, by up to 95.6 ps at the slow corner
+       (``runs/2026-12-20-fft-baseline1``); the tool flow has three chains
+       that end the same way. The flow's constraints need hold budgets on
+       the scan-out ports against every clock, which makes a new start.
+   * - Row slivers beside the SRAMs reach no ground strap
+     - The full start's floorplan leaves rows between the right-hand SRAMs'
+       halos and the core edge whose VSS rails touch no strap. They hold 128
+       fill cells and 64 end caps, and no logic. Sign-off's grid check fails
+       ``connected/VSS`` on them and the flow's own IR estimate stopped the
+       final report (PSM-0069), so the final stage skips that estimate. The
+       next start must cut those rows or reach them with the grid.
+   * - The SRAMs stay on the stock clock tree's macro tree
+     - The kit notes for the stock flow report that moving the SRAMs' clock
+       pins onto the register tree after the tree is built, with the clock
+       wire setting, halved the hold buffers on another block. The frozen
+       settings here use the wire setting only. Both flows share the tree,
+       so the comparison is fair, but the baseline may carry more
+       functional hold buffers into SRAM inputs than the best stock setting
+       would. It is to be tried with the next start.
+   * - Full-size detailed routing needs about 16 GB and 2.7 hours
+     - Baseline1's router peaked at 16.4 GB and took 2 h 43 min on four
+       threads, so no more than two full-size routes fit this machine's
+       48 GB beside the other work. Baseline2 and baseline3 were stopped at
+       detailed routing to let the tool flow route, and were not routed.
+   * - The full start's content key changed with the reduced configuration
+     - The reduced parameters live in the same ``config.mk`` as the full
+       settings, so the smaller reduced block (commit 4b113b0) changed the
+       full start's key, though not a line that the full size reads. The
+       full-size runs recorded here ran from the start built before that
+       commit; ``make full`` on a later commit rebuilds it from synthesis.
+   * - A lockup latch reads as zero functional setup slack
+     - In functional mode the path into a lockup latch's D pin is timed,
+       and the latch borrows time, so its slack reads exactly 0. On a block
+       whose functional paths all meet, that hides the real margin
+       (``runs/2026-12-20-reduced-signoff``); on the full block the real
+       WNS is negative and shows.
 
 Test blocks and CI
 ------------------
@@ -101,20 +153,19 @@ Test blocks and CI
 
    * - Issue
      - Reason and consequence
-   * - The reduced FFT configuration has about 10,600 cells
-     - The brief asks for a few thousand. Each lane keeps its own delay
-       lines, window RAM and reorder RAM so that every feature stays, and
-       LOG2N of 5 would save only 2,000 cells.
    * - The reduced configuration is not near its clock limit, nor at 65%
-     - It serves CI only. Its clk_fft period (1,600 ps) leaves about 10% of
-       slack after placement and its core is sized for 50% utilization, so
-       that repair and detailed routing stay short in CI. At 1,360 ps and
-       70% its detailed routing alone took 36 minutes
-       (``runs/2026-12-20-reduced-tool``).
-   * - CI takes longer than twenty minutes
+     - It serves CI only. Its clk_fft period (1,600 ps) leaves 8.3% of slack
+       after placement and its core is sized for 50% utilization, so that
+       repair and detailed routing stay short in CI. At 1,360 ps and 70% the
+       earlier, larger configuration's detailed routing alone took 36
+       minutes (``runs/2026-12-20-reduced-tool``).
+   * - CI takes about twenty-five minutes on a loaded machine
      - The reduced block's flow from synthesis to routing takes most of it,
-       detailed routing above all; the unit and black-box tests run beside
-       it. The time of the last CI run is in its record.
+       and detailed routing most of the flow (896 s of 1,449 s in the last
+       check), even at 4,947 cells: the router's time follows the die, which
+       the three SRAMs and their halos set. The unit and black-box tests run
+       beside it. CI has not been timed on an idle machine
+       (``runs/2026-12-20-ci-small-reduced``).
    * - The full block's critical path is a single-cycle complex multiply
      - The twiddle rotator is not pipelined, so clk_fft runs at 2.5 ns at
        the slow RVT corner. The block is still near its own limit (the start
