@@ -421,9 +421,11 @@ def compare_report(report: ChainPlan, chains: dict[str, TracedChain], plan: Test
                 cell = element.cell
                 have = by_name.get(plain(cell.instance))
                 if have is not None and have.kind == "cell":
-                    wanted = {"master": cell.master, "in": cell.si_pin, "out": cell.out_pin,
+                    # Masters are not compared: the repair may resize a cell or
+                    # a latch, and its pins, edge or phase and inversion are
+                    wanted = {"in": cell.si_pin, "out": cell.out_pin,
                               "clock": cell.clock, "edge": cell.edge, "inverted": inverted}
-                    actual = {"master": have.master, "in": have.in_pin, "out": have.out_pin,
+                    actual = {"in": have.in_pin, "out": have.out_pin,
                               "clock": have.clock, "edge": have.edge, "inverted": have.inverted}
                     for key in wanted:
                         if wanted[key] != actual[key]:
@@ -437,9 +439,9 @@ def compare_report(report: ChainPlan, chains: dict[str, TracedChain], plan: Test
                     # The tree hangs a latch on one of its leaf nets, so the net's
                     # name changes after stitching; its clock and its phase may not,
                     # and the cycle count checks the phase
-                    wanted = {"master": latch.master, "in": latch.in_pin, "out": latch.out_pin,
+                    wanted = {"in": latch.in_pin, "out": latch.out_pin,
                               "clock": latch.clock, "open": latch.open_phase}
-                    actual = {"master": have.master, "in": have.in_pin, "out": have.out_pin,
+                    actual = {"in": have.in_pin, "out": have.out_pin,
                               "clock": have.clock, "open": have.master_open}
                     for key in wanted:
                         if wanted[key] != actual[key]:

@@ -592,7 +592,10 @@ is clocked by its launching cell's clock, and that every scan cell is either
 on a chain or listed as unstitched. It compares, chain by chain, the
 order, the ports, the length, the cycle count, the lockups and the inversions
 with the SCANDEF, the chain report and the plan (count, lengths within one,
-none above ``max_length``). Any difference fails the trace (exit code 1).
+none above ``max_length``). A cell is compared by its pins, clock, edge and
+inversion and a lockup by its pins, clock and open phase, not by master name,
+because the flow's repair may resize either (a DLLx1 becomes a DLLx2) without
+changing what it does. Any difference fails the trace (exit code 1).
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
