@@ -68,14 +68,17 @@ First review
        buffers and delay cells, and count each one whose whole fanout reaches
        only scan inputs. Totals are checked against the repair log.
      - ``tests/test_holdbuf_count.py`` (three buffers in series count three,
-       a shared functional buffer counts none); missing: agreement with the
-       repair log on the full-size runs
+       a shared functional buffer counts none);
+       ``runs/2026-12-20-fft-baseline1`` (2,735 on scan paths within the
+       3,399 of the repair logs); missing: baseline2 and baseline3
    * - Rerun noise from OR_SEED alone measures only detailed routing, so the
        functional bar passes or fails on noise.
      - high
      - The noise is the spread over three complete baseline runs that differ
        in the stock stitch's chain-to-port assignment and in OR_SEED.
-     - missing: the three baseline runs
+     - ``tests/test_flow_compare.py`` (the spread and the bar at its edge);
+       missing: baseline2 and baseline3 routed and judged (baseline1 is,
+       ``runs/2026-12-20-fft-baseline1``)
    * - A reorder move empties a one-cell class run, leaving a DHL and a DLL
        in series, which act as a flop and add a shift cycle.
      - medium
@@ -88,8 +91,8 @@ First review
      - medium
      - Synchronizer stages are found from the plan and by structure, and no
        stage but the last may end a class run or a chain.
-     - ``tests/blackbox/test_synchronizer.py``; missing: signoff crossings
-       on the full-size tool result
+     - ``tests/blackbox/test_synchronizer.py``; ``runs/2026-12-21-fft-tool``
+       (sign-off crossings, 6 of 6)
    * - The clock period was set on the routed baseline, where each probe is a
        full run and the band is narrower than the run-to-run change.
      - medium
@@ -102,8 +105,8 @@ First review
      - medium
      - The tool connects a constant SE to the test-mode port as a recorded
        change. Only an SE driven by logic, or a dont-touch gate, is an error.
-     - ``tests/blackbox/test_clock_gate.py``; missing: signoff equiv with
-       test mode at 0 on the full-size tool result
+     - ``tests/blackbox/test_clock_gate.py``; ``runs/2026-12-21-fft-tool``
+       (sign-off equiv with scan enable and test mode at 0, 6 of 6)
    * - With the platform's 10 um halos, twelve SRAMs do not fit a core sized
        by a utilization that counts them.
      - low
@@ -150,7 +153,9 @@ Second review
        hold buffers on scan paths among those that close shift hold, ties to
        the better functional WNS. The spread of the three runs is only the
        functional noise allowance.
-     - the rule is in the specification; missing: the three baseline runs
+     - the rule is in the specification and ``tests/test_flow_compare.py``
+       applies it; missing: baseline2 and baseline3, and a baseline that
+       closes shift hold (baseline1 misses it at three scan-out ports)
    * - The start's WNS window is measured before the scan swap, on plain
        flops, so the real start with scan multiplexers can fall outside the
        window and above the planned utilization.

@@ -5,8 +5,11 @@ Every bar that is not met, every test that fails, every part not yet built
 and every weakness found so far is listed here with its reason. A row leaves
 this list only when the test or run that shows the fix exists and passes.
 
-Bars not yet judged
--------------------
+Bars not met or not yet judged
+------------------------------
+
+The full-size figures come from ``runs/2026-12-21-fft-tool`` and
+``runs/2026-12-20-fft-baseline1``.
 
 .. list-table::
    :header-rows: 1
@@ -14,19 +17,30 @@ Bars not yet judged
 
    * - Bar
      - State
-   * - All four bars on the full-size FFT block
-     - The start is frozen (``runs/2026-12-20-fft-start``). The first
-       baseline run and the tool flow were started from it but had not
-       reached routing when this commit was made, and the second and third
-       baseline runs were not started. No full-size figure of shift hold,
-       chain integrity, hold buffers or functional mode exists yet, so none
-       of these bars is claimed.
+   * - Shift-mode hold, zero violations after routing
+     - Not met. Every register hop of the tool flow meets shift hold at
+       every corner, but two scan-out ports miss (scan_out[6] by 85.3 ps at
+       the slow corner, scan_out[11] by 8.8 ps at the fast one). The cause
+       is in the flow's constraints, not the chains (Flow and start), and
+       baseline1 misses at three ports the same way.
    * - Hold buffers on scan paths, at least 40% fewer than the reference
-     - Not judged. After the tree, the stock repair put 2,120 hold buffers
-       into the tool flow against 3,132 into baseline1, 32% fewer, but those
-       are all hold buffers, functional ones too, before routing
-       (``runs/2026-12-20-fft-second-cts``). The scan-path count needs the
-       routed runs, and the reorder with real latencies is not built.
+     - Not judged. The tool flow has 1,774 against baseline1's 2,735, 35.1%
+       fewer, so the bar is not met against baseline1 either. The reference
+       needs baseline2 and baseline3, and a baseline that closes shift
+       hold. The reorder with the real latencies, which is meant to close
+       the gap, is not built.
+   * - Functional setup, hold and DRC within the rerun noise
+     - Not judged: no spread without baseline2 and baseline3. The tool
+       flow's slow-corner setup WNS is -230.5 ps against baseline1's
+       -142.6 ps on the same rotator path; hold (+35.7 and +12.2 ps against
+       +39.2 and +15.2 ps) and DRC (0 and 0) are close.
+   * - Cell area within 2% of the reference, equivalence
+     - Not judged against a reference. Cell area is 1.0% below baseline1's,
+       and sign-off's equiv passes with scan enable and test mode at 0.
+   * - Chain integrity
+     - Met on the full block: 24 chains of 253 to 254 cells, none above
+       260, the trace equal to SCANDEF and the chain report, and the shift
+       simulation of the routed netlist bit-exact.
 
 Not built yet
 -------------

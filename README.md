@@ -63,34 +63,50 @@ baselines`, `make tool`, `make judge-full`, or `make full` for all of them.
 ## Status
 
 Figures name the run record they come from; the records name their commits.
+The full-size runs below ran from the start frozen at commit e7e3138, with
+the stages after it on the commits their records name, and were judged with
+the constraints and sign-off configuration of commit 68ce949, which have not
+changed since.
 
 Met, as far as it has been run:
-- The engine stitches both the reduced and the full FFT block in the flow.
-  Full size: 24 chains of 253 to 254 cells from 6,094 scan cells in five edge
-  classes, 4 lockup latches, 43 clock gates tied to test mode, 24
-  synchronizers kept as fixed segments, in about 20 s
-  (`runs/2026-12-20-fft-first-cts`).
+- The tool flow on the full FFT block, routed and judged in a fresh process
+  (`runs/2026-12-21-fft-tool`): 24 chains of 253 to 254 cells from 6,094
+  scan cells in five edge classes, 4 lockup latches, 43 clock gates behind
+  the test-mode port's buffer; the trace of the routed database equals
+  SCANDEF, the chain report and the plan, and the shift simulation of the
+  routed netlist passes bit for bit (24 chains, 508 cycles). Sign-off passes
+  drc, routing, placement, equiv with scan enable and test mode at 0,
+  crossings, electrical, clocks and the constraint checks; every register
+  hop meets shift hold at every corner. The engine took 18.6 s in the flow
+  (22.1 s and 559 MB peak in a separate run).
+- Baseline1, the stock flow on the full block, routed and judged
+  (`runs/2026-12-20-fft-baseline1`): 2,735 hold buffers on scan paths of
+  the 3,399 that its repair inserted; the count agrees with the repair logs.
 - The frozen full-size start: 47,915 cells, 12 SRAMs, 63.0% utilization,
   slow-corner setup WNS -174 ps at a 2.5 ns clk_fft period, 7.0% of it
   (`runs/2026-12-20-fft-start`).
-- Both modes' constraints pass early sign-off at full size
-  (`runs/2026-12-20-fft-start`).
-- On the reduced block, sign-off's equivalence check passes with scan enable
-  and test mode at 0, and functional hold is met at every corner
-  (`runs/2026-12-20-reduced-tool`).
-- CI: unit tests, black-box tests written from the specification, the block's
-  bench, the reduced tool flow with trace and shift simulation, and the
-  planted faults of `tests/faults/table.tsv`, every live row caught.
+- CI on a clean checkout: unit tests, black-box tests written from the
+  specification, the block's bench, the reduced tool flow (now 4,947 cells)
+  with trace and shift simulation, and the planted faults, every live row
+  caught, in 1,266 s on a loaded machine (`runs/2026-12-20-ci-small-reduced`).
 
 Open (reasons in `doc/known_issues.rst`):
-- Every bar on the full-size FFT block: no full-size run has reached routing
-  yet, and the three baseline runs that give the reference and the rerun
-  noise are not done.
-- Hold buffers on scan paths: after the tree, the stock repair put 2,120
-  hold buffers into the tool flow against 3,132 into baseline1, 32% fewer
-  (all hold buffers, before routing; `runs/2026-12-20-fft-second-cts`).
-  The scan-path count after routing, against the reference run, is not done.
-- Functional mode times SI pins, whose arcs the kit's scan flops keep with
-  scan enable at 0; the false path that fixes it waits for the next start.
+- Shift-mode hold at the scan-out ports: both flows miss it where a chain
+  ends on a rising-edge clk_adc or clk_host cell (tool: 2 ports, worst
+  -85.3 ps; baseline1: 3 ports, worst -95.6 ps), because the flow's
+  constraints hide those port paths from the repair. The fix needs a new
+  start.
+- Hold buffers on scan paths: the tool flow has 1,774 against baseline1's
+  2,735, 35.1% fewer; the bar is 40% fewer than the reference run, which
+  needs baseline2 and baseline3 (routed to global routing, not further) and
+  a baseline that closes shift hold. `basilisk reorder` is not built.
+- Functional mode: the tool flow's setup WNS is -230.5 ps against
+  baseline1's -142.6 ps on the same rotator path; without the three
+  baseline runs there is no noise band to judge it against. Cell area is
+  1.0% below baseline1's, DRC clean in both.
+- The start's floorplan leaves row slivers beside the SRAMs whose VSS rails
+  reach no strap (fill and end caps only); sign-off's grid check fails on
+  them.
 - `basilisk reorder` and `basilisk drop` are not built.
-- CI takes longer than twenty minutes.
+- CI has not been timed on an idle machine; on a loaded one it takes about
+  21 minutes.
