@@ -4,7 +4,7 @@ PYTHON ?= /usr/bin/python3
 CORES ?= $(shell nproc)
 BLOCK ?= fft
 
-.PHONY: test unit blackbox ci-flow faults full start baselines tool judge-full
+.PHONY: test unit blackbox ci-flow faults full start baselines tool judge-full compare-full
 
 # The README's test command: unit tests, black-box tests, the reduced block
 # through the tool flow with its checks, and the planted faults. The tests run
@@ -41,7 +41,12 @@ judge-full:
 	$(PYTHON) flow/judge.py $(BLOCK) full baseline3 --cores $(CORES)
 	$(PYTHON) flow/judge.py $(BLOCK) full tool --cores $(CORES)
 
+# The reference run, the rerun noise and the bars, from the judged runs
+compare-full:
+	$(PYTHON) flow/compare.py $(BLOCK) full --out build/$(BLOCK)_full/judge/compare.json
+
 # Every full-size result from committed files: start, three baselines, the
-# tool flow, and the judging of each
+# tool flow, the judging of each and the comparison
 full: baselines tool
 	$(MAKE) judge-full
+	$(MAKE) compare-full

@@ -22,7 +22,7 @@ what is open in `doc/known_issues.rst`.
 | `bin/basilisk` | the command: `stitch`, `trace`, `count-hold-buffers`, `holdcheck` |
 | `tcl/basilisk.tcl` | the change-list library |
 | `tcl/hooks/` | flow hooks: scan swap, the stock and the basilisk stitch, clock-tree settings, post-tree repair |
-| `flow/` | the stage runner, the CI flow, the judging of a finished run, start figures and pictures |
+| `flow/` | the stage runner, the CI flow, the judging of a finished run, the comparison of judged runs, start figures and pictures |
 | `signoff/` | sign-off configuration of the FFT block, for either flow |
 | `tests/` | unit tests, black-box tests written from the specification, the shift-simulation bench generator, planted faults |
 | `tests/cases/fft/` | the streaming FFT test block: RTL, model, bench, constraints, flow settings, test plans |
@@ -58,7 +58,10 @@ session that owns the database:
     # in openroad: source tcl/basilisk.tcl; basilisk::replay scan/changes.tcl
 
 The full-size runs are make targets outside CI: `make start`, `make
-baselines`, `make tool`, `make judge-full`, or `make full` for all of them.
+baselines`, `make tool`, `make judge-full`, `make compare-full` (the
+reference run, the rerun noise and each bar), or `make full` for all of
+them. A full-size detailed route needs about 16 GB, so no more than two
+should run side by side on a 48 GB machine.
 
 ## Status
 

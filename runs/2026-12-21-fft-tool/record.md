@@ -5,8 +5,7 @@
 then the same stock tree, repair and routing as the baseline runs. The
 stitch ran from a working tree whose engine modules, bin/ and tcl/ equal
 those of commit 3a6b4cd (the test-mode port buffer), and none of them has
-changed since. The
-final report stopped on the start's row slivers as baseline1's did, and
+changed since. The final report stopped on the start's row slivers as baseline1's did, and
 `make do-gds` wrote the GDS with the same settings. `flow/judge.py fft full
 tool --cores 4` judged it in fresh processes; the trace ran again after its
 fix below.
@@ -23,9 +22,10 @@ fix below.
       clock-gate changes 780 (hops between cells behind different gates)
     basilisk stitch took 18.567 s
 
-A separate run of the same command on the start database, under
-`/usr/bin/time -v`, gave the same chains in 22.1 s of wall time with a peak
-resident size of 559 MB. `placement.png` shows the chain plan (red, straight
+A separate run of the command on the start database, under
+`/usr/bin/time -v` and with commit 2185d69's engine (before the test-mode
+port buffer, which does not touch the chains), gave the same chains and scan
+wire length in 22.1 s of wall time with a peak resident size of 559 MB. `placement.png` shows the chain plan (red, straight
 lines between consecutive cells) over the routed block and its SRAMs
 (blue).
 
