@@ -173,12 +173,12 @@ Test blocks and CI
        repair and detailed routing stay short in CI. At 1,360 ps and 70% the
        earlier, larger configuration's detailed routing alone took 36
        minutes (``runs/2026-12-20-reduced-tool``).
-   * - CI takes about twenty-five minutes on a loaded machine
-     - The reduced block's flow from synthesis to routing takes most of it,
-       and detailed routing most of the flow (896 s of 1,449 s in the last
-       check), even at 4,947 cells: the router's time follows the die, which
-       the three SRAMs and their halos set. The unit and black-box tests run
-       beside it. CI has not been timed on an idle machine
+   * - CI takes about 23 minutes
+     - On this machine alone it passed in 1,361 s, over the twenty minutes
+       it aims at. The reduced block's flow takes most of it, and detailed
+       routing most of the flow (792 s of 1,250 s), even at 4,947 cells: the
+       router's time follows the die, which the three SRAMs and their halos
+       set. The unit and black-box tests run beside it
        (``runs/2026-12-20-ci-small-reduced``).
    * - The full block's critical path is a single-cycle complex multiply
      - The twiddle rotator is not pipelined, so clk_fft runs at 2.5 ns at

@@ -91,7 +91,8 @@ Met, as far as it has been run:
 - CI on a clean checkout: unit tests, black-box tests written from the
   specification, the block's bench, the reduced tool flow (now 4,947 cells)
   with trace and shift simulation, and the planted faults, every live row
-  caught, in 1,266 s on a loaded machine (`runs/2026-12-20-ci-small-reduced`).
+  caught, in 1,361 s on an otherwise idle machine
+  (`runs/2026-12-20-ci-small-reduced`).
 
 Open (reasons in `doc/known_issues.rst`):
 - Shift-mode hold at the scan-out ports: both flows miss it where a chain
@@ -111,5 +112,5 @@ Open (reasons in `doc/known_issues.rst`):
   reach no strap (fill and end caps only); sign-off's grid check fails on
   them.
 - `basilisk reorder` and `basilisk drop` are not built.
-- CI has not been timed on an idle machine; on a loaded one it takes about
-  21 minutes.
+- CI takes about 23 minutes, over the twenty it aims at; detailed routing
+  of the reduced block is more than half of it.

@@ -24,7 +24,19 @@ instead of 50% utilization gave no gain (1,292 instead of 1,373 violations
 after the first pass, 5,821 instead of 4,216 CPU seconds). CI has not been
 timed on an idle machine, so whether it meets twenty minutes there is open.
 
-The tests and flow changes committed after 4b113b0 (the engine key's tests,
-the final stage without the IR estimate, the comparison and holdcheck
-fixes) were run on their own, not in a second clean CI run before this
-record was written.
+## Second run, commit d4528eb
+
+The same command on a fresh clone of commit d4528eb (the engine key's tests,
+the final stage without the IR estimate, the comparison, holdcheck and trace
+fixes) ran with nothing else on the machine and passed in 1,361 s:
+
+    218 passed in 259.89s (0:04:19)          (black-box tests)
+    473 passed in 451.35s (0:07:31)          (unit tests)
+    [ci_flow] ok tool flow (1250 s)
+    traced 4 chains, lengths 153 to 153, 4 lockups: PASS
+    SHIFT PASS 4 chains, 306 cycles
+    7 passed, 0 failed                       (planted faults)
+    Took 792 seconds: detailed_route ...
+
+So CI takes about 23 minutes on this machine alone, over the twenty it aims
+at, and detailed routing of the reduced block is more than half of it.
