@@ -91,9 +91,12 @@ writes to an input.
        ``chains.txt``, ``plan.json`` (the chain plan)
    * - ``reorder``
      - ``--db`` clock-built .odb, ``--plan``, ``--chains`` the chain plan of
-       the stitch, ``--liberty-slow``, ``--liberty-fast``, ``--sdc`` (shift),
-       ``--sdc-func``, ``--spef`` (optional)
-     - the same five files, for the reordered chains
+       the stitch, ``--liberty-slow`` and ``--liberty-fast`` (repeated),
+       ``--sdc`` shift mode, ``--sdc-func`` functional mode, ``--sdc-var
+       NAME=VALUE``, ``--rc-script`` Tcl for placement parasitics,
+       ``--spef-slow`` and ``--spef-fast`` (both or neither), ``--margin``
+       ps, ``--weight`` microns per ps, ``--halo``
+     - ``--out DIR``: the same five files, for the reordered chains
    * - ``trace``
      - ``--db`` or ``--netlist`` with ``--liberty``, ``--scandef``,
        ``--chains``, ``--plan``
@@ -639,38 +642,104 @@ which the reason no longer covers the path.
 Reorder after the tree
 ----------------------
 
-The engine loads the slow and fast RVT Liberty, the shift-mode SDC with its 5%
-early and late derates and the built tree, and reads the clock arrival at
-every scan cell's clock pin at both corners. The hop cost adds to the
-distance a penalty for the hold shortfall that the stock repair would buffer:
+Once the tree is built, the skew between two scan cells is known, and it is
+what the stock hold repair buffers on a scan hop. ``basilisk reorder`` runs
+between clock-tree synthesis and repair. It reorders the cells inside each
+chain so that hops which the repair would buffer become hops it leaves alone,
+at a bounded cost in scan wire, and writes a change list that the flow's
+session replays before repair.
+
+Timing data
+~~~~~~~~~~~
+
+The engine times the clock-built database at the slow and the fast corner,
+each in an OpenROAD process of its own with only that corner's Liberty loaded,
+as holdcheck does. It reads the shift-mode SDC (with ``clock_tree_built`` set,
+so that port budgets follow the tree), propagates every clock, and takes wire
+parasitics from ``--spef-slow`` and ``--spef-fast`` when given and otherwise
+from placement estimates after ``--rc-script`` (the flow's own layer and
+clock-wire settings). From each corner it reads:
+
+* the early and late arrival of the working edge at the clock pin of every
+  chained scan cell and lockup latch, and at every pin of the clock tree on
+  the way there, which gives the common path of two clock pins and its CRPR
+  (late less early arrival at the last common pin);
+* the SI hold requirement of every chained scan cell;
+* the early arrival at the SI pin and the hold slack of every current hop;
+* the functional setup slack of every scan cell's output, from a second read
+  with ``--sdc-func``, at the slow corner only.
+
+The early delay of a hop, from the driving cell's clock pin to the receiving
+SI pin, is fitted at each corner by least squares as ``a + b * length + c *
+fanout`` over the current hops, where ``length`` is the hop's rectilinear
+distance around obstacles and ``fanout`` the number of loads on the driver's
+output net. The fit is checked against the timer on 200 hops chosen evenly
+along the chains (every hop when there are fewer): if the median absolute
+error exceeds 5 ps at either corner, reorder stops with exit code 2 and
+names the corner and the error.
+
+Hop cost
+~~~~~~~~
+
+A hop from cell A to cell B is short of hold by
 
 .. code-block:: text
 
-   shortfall = max(0, M + t_hold + L_capture,late - L_launch,early - CRPR - d_hop,min)
+   shortfall = max(0, M + t_hold(B) + L_late(B) - L_early(A) - CRPR(A, B) - d_hop(A, B))
 
-where M is the repair's hold margin (``HOLD_SLACK_MARGIN``), ``t_hold`` the
-receiving pin's hold requirement, ``L`` the clock arrivals with derates,
-``CRPR`` the common path pessimism removal between the two clock pins, and
-``d_hop,min`` the early clock-to-output plus wire delay of the hop, all at the
-worse of the two corners. A penalty that started at zero slack would miss the
-band between zero and M that the repair still buffers: at the fast corner an
-SDFH clock-to-output is about 45 ps and the SI hold about 7 ps, so with a
-25 ps margin a hop with more than 13 ps of skew is buffered although its slack
-is positive.
+at each corner, with ``M`` the repair's hold margin (``--margin``, 20 ps by
+default, the flow's ``HOLD_SLACK_MARGIN``), ``t_hold`` the SI hold
+requirement, ``L`` the clock arrivals with derates and ``d_hop`` the fitted
+early delay. A penalty that started at zero slack would miss the band between
+zero and ``M`` that the repair still buffers: at the fast corner an SDFH
+clock-to-output is about 45 ps and the SI hold about 7 ps, so a hop with more
+than about 18 ps of skew plus its wire delay is buffered although its slack is
+positive. The hop's cost is its length in microns plus ``W`` times the larger
+of the two corners' shortfalls, with ``W`` (``--weight``) 2 microns per
+picosecond by default. One hold buffer in the fast corner gives about 10 to
+15 ps, so the default trades one buffer for 20 to 30 microns of scan wire,
+a few times the median hop on the full FFT block.
 
-``d_hop,min`` comes from a linear model (clock-to-output plus a delay per
-micron of hop length and per fanout) fitted against the timer on the current
-hops; the fit is checked against ``report_checks`` on a sample of 200 hops
-and the engine stops if the median error exceeds 5 ps. Cells may move between
-chains of one edge class as long as the lengths stay within one and no class
-run is emptied, because two latches in series would add a shift cycle. Every
-changed chain gets its latches derived again, each hung on the leaf clock net
-of its launching cell with its type chosen from that net's phase. The
-functional setup slack of each driver is read too, and a hop is not hung on a
-driver whose functional setup slack is below 10% of the period.
+Moves
+~~~~~
 
-Not built yet: the reorder is specified here so that the chain plan, the
-change list and the outputs already carry what it needs.
+Cells stay in their chain, and each chain keeps its class runs, its lockup
+latches, its ports and its length. Inside each class run, the first and the
+last element stay where they are, because they face a port or a lockup latch
+and carry the rule on synchronizer stages. The elements between them are
+reordered as segments, each still traversed from entry to exit, by the moves
+of the stitch (Or-opt of one to three segments and 2-opt) on the hop cost,
+starting from the stitched order. A cell whose output has functional setup
+slack below 10% of its clock's period at the slow corner must not drive a
+longer hop than it did, because the extra scan wire loads a path that is
+already short. A chain whose total cost does not fall keeps its order
+exactly.
+
+The chains of the stitch are read from its chain plan (``--chains``), and the
+database must still hold them: each chain is followed from its scan-in port
+as the trace does, through any buffers that repair put on the scan nets
+before the tree, and must meet the plan's elements in the plan's order. A
+chain that differs is an error (exit code 2) naming the chain and the first
+element that differs.
+
+Outputs
+~~~~~~~
+
+The same five files as the stitch, with stage ``reorder``: the change list
+(``-stage reorder``, with the clock-built database's netlist digest), SCANDEF,
+the chain report and the chain plan for the new order, which ``trace`` and the
+shift simulation then read. For each moved hop the change list disconnects
+the receiving SI pin from the net it is on and connects it to the net of its
+new driver's output. A buffer that repair had put on a scan net and that is
+left with no load is removed with its output net. The summary names, over all
+chains and at the worse corner, the hops with a shortfall before and after,
+the sum of the shortfalls, and the scan wire, and the chain report's text
+gives the same figures for each chain.
+
+The engine moves no cell between chains. The architecture allows moves
+between chains of one edge class, which would reach more of the skew, but a
+move between chains also moves lockup latches and synchronizer rules, and is
+left for a later version.
 
 
 Counting hold buffers on scan paths

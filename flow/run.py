@@ -53,7 +53,8 @@ STAGE_SETTINGS = {
 STAGE_INPUTS = {
     "synth": ["tests/cases/{block}/rtl", "tests/cases/{block}/constraints/{block}.sdc",
               "tests/cases/{block}/constraints/periods_{size}.tcl",
-              "tests/cases/{block}/flow"],
+              "tests/cases/{block}/flow/config.mk",
+              "tests/cases/{block}/flow/size_{size}.mk"],
     "floorplan": ["tests/cases/{block}/plan_{size}.toml", "tcl/hooks/scan_swap.tcl",
                   "flow/plan_tcl.py"],
 }
@@ -66,10 +67,14 @@ STAGE_INPUTS = {
 ENGINE_ENTRIES = ["basilisk/__init__.py", "basilisk/__main__.py", "basilisk/cli.py",
                   "basilisk/stitch.py"]
 VARIANT_INPUTS = {
-    "stock": ["tcl/hooks/stitch_stock.tcl", "tcl/hooks/pre_cts.tcl", "tcl/hooks/post_cts.tcl"],
+    "stock": ["tcl/hooks/stitch_stock.tcl", "tcl/hooks/pre_cts.tcl", "tcl/hooks/post_cts.tcl",
+              "tcl/hooks/post_cts_stock.tcl"],
     "basilisk": ["tcl/hooks/stitch_basilisk.tcl", "tcl/hooks/pre_cts.tcl",
-                 "tcl/hooks/post_cts.tcl", "tcl/basilisk.tcl", "bin"],
+                 "tcl/hooks/post_cts.tcl", "tcl/hooks/post_cts_basilisk.tcl", "tcl/basilisk.tcl",
+                 "bin"],
 }
+# the block's own settings for every stage after the start
+BLOCK_VARIANT_INPUTS = ["tests/cases/{block}/flow/variant.mk"]
 
 
 # Utilization is standard-cell area over the core left free by the macros and
@@ -244,11 +249,13 @@ class Flow:
         extra = {"CORE_AREA": size["CORE_AREA"], "DIE_AREA": size["DIE_AREA"]}
         return self.run_stages("start", START_STAGES[1:], key, inputs, extra)
 
-    def variant(self, variant: str, stitch: str, seed: int, port_shift: int) -> str:
+    def variant(self, variant: str, stitch: str, seed: int, port_shift: int,
+                through: str | None = None) -> str:
         start_key = self.start()
         results = self.results(variant)
         start = self.results("start")
         inputs = [ROOT / p for p in VARIANT_INPUTS[stitch]]
+        inputs += [ROOT / p.format(block=self.block) for p in BLOCK_VARIANT_INPUTS]
         if stitch == "basilisk":
             inputs += [ROOT / p for p in engine_modules(ENGINE_ENTRIES)]
         extra = {"STITCH": stitch, "OR_SEED": str(seed), "STOCK_PORT_SHIFT": str(port_shift)}
@@ -259,7 +266,11 @@ class Flow:
                 shutil.rmtree(results)
             shutil.copytree(start, results, ignore=shutil.ignore_patterns(".stage_*"))
             copied.write_text(start_key + "\n")
-        return self.run_stages(variant, VARIANT_STAGES, first, inputs, extra)
+        stages = VARIANT_STAGES
+        if through is not None:
+            names = [name for name, _, _ in VARIANT_STAGES]
+            stages = VARIANT_STAGES[:names.index(through) + 1]
+        return self.run_stages(variant, stages, first, inputs, extra)
 
 
 def main() -> int:
@@ -268,6 +279,9 @@ def main() -> int:
     parser.add_argument("size", choices=["full", "reduced"])
     parser.add_argument("target", help="start, baseline1, baseline2, baseline3 or tool")
     parser.add_argument("--cores", type=int, default=os.cpu_count() or 4)
+    parser.add_argument("--through", choices=[name for name, _, _ in VARIANT_STAGES],
+                        help="stop a run after this stage; its databases are kept, and a "
+                             "later run without it goes on from there")
     args = parser.parse_args()
 
     flow = Flow(args.block, args.size, args.cores)
@@ -284,7 +298,7 @@ def main() -> int:
         flow.start()
     elif args.target in variants:
         stitch, seed, shift = variants[args.target]
-        flow.variant(args.target, stitch, seed, shift)
+        flow.variant(args.target, stitch, seed, shift, args.through)
     else:
         parser.error(f"unknown target {args.target}")
     return 0

@@ -394,6 +394,12 @@ def expected(mode: str, size: str, figures: Figures, wrapper: bool = False) -> d
         for side, edge in itertools.product(("min", "max"), ("rise", "fall")):
             value = round(budgets[direction][side] / 100 * periods[clock], 4)
             delays[(bit, direction, side, edge)] = [(clock, value, ())]
+            # The flow's own mode gives the scan ports a hold budget against
+            # the other clocks too, moved by the difference of mean arrivals,
+            # which is 0 here, before any tree
+            if mode == "flow" and name in ("scan_in", "scan_out") and side == "min":
+                delays[(bit, direction, side, edge)] += [
+                    (other, value, ()) for other in CLOCKS if other != clock]
 
     derates = {}
     for side, value in DERATE.items():
@@ -462,6 +468,10 @@ def compare(mode: str, size: str, found: dict, figures: Figures, wrapper: bool =
     problems = []
     for group in ("clocks", "uncertainty", "delays", "case", "derates", "loads", "drivers"):
         have, need = found[group], want[group]
+        if group == "delays":
+            # a port's delays against several clocks come in no fixed order
+            have = {key: sorted(value, key=str) for key, value in have.items()}
+            need = {key: sorted(value, key=str) for key, value in need.items()}
         for key in sorted(set(have) | set(need), key=str):
             if key not in have:
                 problems.append(f"{group}: {key} missing, expected {need[key]}")

@@ -105,6 +105,37 @@ if {$mode eq "shift"} {
   fft_port_budget clk_fft $fft_budget [get_ports test_mode] {}
 }
 if {$mode eq "flow"} {
+  # In shift mode every clock runs in phase and the scan ports' budgets count
+  # from clk_fft's mean arrival, so hold is timed from a scan-in port into a
+  # chain's first cell, and from its last cell into the scan-out port, on
+  # whichever clock the cell is. Here the other clocks are not clk_fft, and
+  # the crossings below carry hold false paths, so the flow would repair
+  # neither hop. Each scan port therefore gets a hold budget against the
+  # other clocks as well, moved by the difference between clk_fft's mean
+  # arrival and theirs, so that it asks what shift mode asks (the move is 0
+  # before the tree). With several corners the move is the one that leaves
+  # the least hold slack.
+  proc fft_arrival_offsets {reference clock} {
+    lassign [::clock_arrival::measure $reference] - - reference_means
+    lassign [::clock_arrival::measure $clock] - - clock_means
+    set offsets {}
+    dict for {corner time} $reference_means {
+      if {[dict exists $clock_means $corner]} {
+        lappend offsets [sta::time_sta_ui [expr {$time - [dict get $clock_means $corner]}]]
+      }
+    }
+    if {![llength $offsets]} { return {0.0 0.0} }
+    return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+  foreach clock {clk_adc clk_host} {
+    lassign [fft_arrival_offsets clk_fft $clock] earliest latest
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -min -add_delay [expr {0.02 * $fft_budget + $earliest}] \
+      [get_ports scan_in*]
+    set_output_delay {*}$outside -min -add_delay [expr {0.0 * $fft_budget - $latest}] \
+      [get_ports scan_out*]
+  }
+
   # Scan enable and test mode are left free here only so that the flow times
   # the scan paths. Both hold still through every shift and every capture, so
   # the flow does not time paths from them: timed against one clock they

@@ -1,5 +1,11 @@
 # fft_engine on asap7, shared by the baseline and the tool flow.
 # flow/run.py sets BLOCK_SIZE, PROJECT_ROOT, TEST_PLAN, STITCH, CORE_AREA and DIE_AREA.
+#
+# This file holds what the start reads (synthesis, floorplan, global
+# placement); size_$(BLOCK_SIZE).mk holds what differs between the sizes, and
+# variant.mk what the runs read after the start. flow/run.py keys each stage
+# on the files it reads, so a change to the reduced size or to the later
+# stages does not make a new full-size start.
 
 export PLATFORM = asap7
 export DESIGN_NAME = fft_engine
@@ -14,9 +20,7 @@ export CORNER = WC
 # The stock adder map and ABC's default script give slow RVT adders on asap7
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-ifeq ($(BLOCK_SIZE),reduced)
-export VERILOG_TOP_PARAMS = LANES 1 LOG2N 4 DW 6 TW 6 SRAM_MIN_DELAY 8 SCAN_CHAINS 4
-endif
+include $(BLOCK_DIR)/flow/size_$(BLOCK_SIZE).mk
 
 # Constraints: the flow's own mode times scan paths with scan enable left free
 export SDC_FILE = $(BLOCK_DIR)/constraints/fft.sdc
@@ -34,6 +38,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 # The platform ships no layout of the SRAM, only its abstract
 export GDS_ALLOW_EMPTY = fakeram7.*
 export MACRO_PLACE_HALO = 6 4
+# Rows stop where the placement halo does. With the platform's 2 um, rows of
+# 4 um stood between an SRAM's halo and the core edge, where no ground strap
+# reached their rails and only fill and end caps could go.
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 4
 
 # Floorplan: the scan swap runs before global placement, so the start's
 # timing and utilization are those of the scan cells
@@ -42,16 +51,6 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/tcl/hooks/scan_swap.tcl
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 
-# Stitching after global placement
-ifneq ($(STITCH),)
-export PRE_RESIZE_TCL = $(PROJECT_ROOT)/tcl/hooks/stitch_$(STITCH).tcl
-endif
-
-# Clock tree and repair: the SDC is read again once the tree exists
-export PRE_CTS_TCL = $(PROJECT_ROOT)/tcl/hooks/pre_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/tcl/hooks/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
-export TNS_END_PERCENT = 100
-
 export SKIP_REPORT_METRICS = 1
+
+include $(BLOCK_DIR)/flow/variant.mk

@@ -1,0 +1,1 @@
+# fft_engine at full size: the RTL's default parameters.
