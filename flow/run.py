@@ -41,13 +41,8 @@ VARIANT_STAGES = [
     ("final", ["do-finish", "do-gds"], "6_final.gds"),
 ]
 
-# The full start's floorplan leaves row slivers between an SRAM's halo and the
-# core edge whose rails reach no strap; they hold only fill and end caps, and
-# the flow's own IR estimate stops on them (PSM-0069) before the GDS is
-# written. Sign-off judges the grid and the drop, so the estimate is skipped.
-STAGE_SETTINGS = {
-    "final": {"PWR_NETS_VOLTAGES": "", "GND_NETS_VOLTAGES": ""},
-}
+# settings of a single stage, on top of the variant's
+STAGE_SETTINGS: dict[str, dict[str, str]] = {}
 
 # files whose content each stage reads, on top of what the stage before it read
 STAGE_INPUTS = {
