@@ -115,42 +115,48 @@ Flow and start
 
    * - Issue
      - Reason and consequence
-   * - Shift hold at scan-out ports is repaired by neither flow
-     - The scan-out ports are budgeted on clk_fft. In the flow's own mode a
-       path from a chain's last cell on another clock into its port is a
-       crossing with a hold false path, so the repair never sees it, while
-       shift mode, with every clock in phase, times it. Baseline1 misses
-       hold at the three ports whose chains end on a rising-edge clk_adc or
-       clk_host cell, by up to 95.6 ps at the slow corner
-       (``runs/2026-12-20-fft-baseline1``); the tool flow has three chains
-       that end the same way. The flow's constraints need hold budgets on
-       the scan-out ports against every clock, which makes a new start.
-   * - Row slivers beside the SRAMs reach no ground strap
-     - The full start's floorplan leaves rows between the right-hand SRAMs'
-       halos and the core edge whose VSS rails touch no strap. They hold 128
-       fill cells and 64 end caps, and no logic. Sign-off's grid check fails
-       ``connected/VSS`` on them and the flow's own IR estimate stopped the
-       final report (PSM-0069), so the final stage skips that estimate. The
-       next start must cut those rows or reach them with the grid.
+   * - Shift hold at scan-out ports was repaired by neither flow
+     - In the first start's constraints the scan ports were budgeted on
+       clk_fft only, and the crossings carry hold false paths, so a chain
+       that ended on a clk_adc or clk_host cell got no hold repair at its
+       scan-out port. Baseline1 missed at three ports by up to 95.6 ps
+       (``runs/2026-12-20-fft-baseline1``) and the tool flow at two. The
+       flow's mode now gives every scan port a hold budget against the
+       other clocks too, moved by the difference of mean clock arrivals,
+       and leaves the scan ports' setup to shift mode, because the crossing
+       bounds left a scan-out hop too little setup slack for the hold delay
+       it needs (``runs/2026-12-21-fft-start``). Not yet judged after
+       routing.
+   * - Row slivers beside the SRAMs reached no ground strap
+     - The first start left 4 um rows between the right-hand SRAMs' halos
+       and the core edge, and sign-off's grid check failed connected/VSS
+       on their fill and end caps. The second start cuts rows to the
+       placement halo, and ``check_power_grid`` finds every VSS and VDD
+       shape connected after detailed placement. Sign-off's grid check
+       after routing has not been run on it yet.
    * - The SRAMs stay on the stock clock tree's macro tree
-     - The kit notes for the stock flow report that moving the SRAMs' clock
-       pins onto the register tree after the tree is built, with the clock
-       wire setting, halved the hold buffers on another block. The frozen
-       settings here use the wire setting only. Both flows share the tree,
-       so the comparison is fair, but the baseline may carry more
-       functional hold buffers into SRAM inputs than the best stock setting
-       would. It is to be tried with the next start.
+     - The kit notes for the stock flow report that moving the SRAMs'
+       clock pins onto the register tree after the tree is built, with the
+       clock wire setting, halved the hold buffers on another block. The
+       frozen settings use the wire setting only; the move was not tried
+       here. Both flows share the tree, and the SRAMs are on no chain, so
+       the scan-path figures do not depend on it, but both flows may carry
+       more functional hold buffers into and out of the SRAMs than the best
+       stock setting would.
    * - Full-size detailed routing needs about 16 GB and 2.7 hours
      - Baseline1's router peaked at 16.4 GB and took 2 h 43 min on four
        threads, so no more than two full-size routes fit this machine's
-       48 GB beside the other work. Baseline2 and baseline3 were stopped at
-       detailed routing to let the tool flow route, and were not routed.
-   * - The full start's content key changed with the reduced configuration
-     - The reduced parameters live in the same ``config.mk`` as the full
-       settings, so the smaller reduced block (commit 4b113b0) changed the
-       full start's key, though not a line that the full size reads. The
-       full-size runs recorded here ran from the start built before that
-       commit; ``make full`` on a later commit rebuilds it from synthesis.
+       48 GB beside the other work. The router is slow on the reduced
+       block too (792 s for 4,947 cells). The likely cause, not yet
+       tested, is the platform's power grid: its M1 and M2 followpins are
+       joined by vias all along every row, which gives the router 471,718
+       V1 shapes to check on the reduced block's 80 x 80 um core.
+   * - The reduced parameters shared the file of the full start's settings
+     - The smaller reduced block (commit 4b113b0) changed the first full
+       start's content key, though not a line that the full size reads.
+       The flow settings are now split: ``config.mk`` holds what the start
+       reads, ``size_full.mk`` and ``size_reduced.mk`` the sizes, and
+       ``variant.mk`` the stages after the start, each keyed on its own.
    * - A lockup latch reads as zero functional setup slack
      - In functional mode the path into a lockup latch's D pin is timed,
        and the latch borrows time, so its slack reads exactly 0. On a block

@@ -425,6 +425,12 @@ def expected(mode: str, size: str, figures: Figures, wrapper: bool = False) -> d
     if mode == "flow":
         for held in ("scan_en", "test_mode"):
             exceptions.add(("set_false_path", (), ("port", held), (), ("any", "*"), None))
+        # and leaves the scan ports' setup to shift mode
+        for bit, name, direction in bits():
+            if name == "scan_in":
+                exceptions.add(("set_false_path", ("-setup",), ("port", bit), (), ("any", "*"), None))
+            elif name == "scan_out":
+                exceptions.add(("set_false_path", ("-setup",), ("any", "*"), (), ("port", bit), None))
     # With scan enable at 1 no hold path from a register into a scan flop's D
     # pin is real; ports keep their hold checks
     if mode == "shift":

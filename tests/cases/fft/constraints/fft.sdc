@@ -136,6 +136,14 @@ if {$mode eq "flow"} {
       [get_ports scan_out*]
   }
 
+  # Setup on the scan ports belongs to shift mode, at the shift period. Timed
+  # here against the functional clocks, a chain that begins or ends on
+  # clk_adc or clk_host meets the crossing bounds below, which the scan-in
+  # budget alone exceeds, and a scan-out hop keeps too little setup slack for
+  # repair to add the hold delay it needs.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+
   # Scan enable and test mode are left free here only so that the flow times
   # the scan paths. Both hold still through every shift and every capture, so
   # the flow does not time paths from them: timed against one clock they

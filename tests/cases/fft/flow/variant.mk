@@ -13,4 +13,6 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/tcl/hooks/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/tcl/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
+# The functional mode, for the tool flow's reorder after the tree
+export FUNC_SDC = $(BLOCK_DIR)/constraints/fft_func.sdc
 export TNS_END_PERCENT = 100
