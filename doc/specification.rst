@@ -828,6 +828,21 @@ hold checks with it. Test mode is instead left free; the gate's enable is then
 timed as a gating check and its flops keep their clock. ``holdcheck`` fails if
 any chained SI pin lacks a hold check.
 
+Both flows repair with a third reading of the constraints, the flow's own
+mode: the functional clocks with scan enable and test mode free, so that one
+repair covers the functional paths and the scan hops inside each clock. Three
+things keep it close to shift mode on the scan ports. No path from scan
+enable or test mode is timed, since both hold still through a whole shift or
+capture. Every scan port gets a hold budget against every clock, not only the
+clock of its shift-mode budget, moved by the difference between the two
+clocks' mean arrivals (the largest at any corner), so that a chain that
+begins or ends on another clock is repaired as shift mode times it. The scan
+ports' setup is left to shift mode by setup false paths, because against the
+functional clocks a chain's first or last hop on another clock meets a
+crossing bound: on the FFT block that left a scan-out hop 118 ps of setup
+slack where it needed about 120 ps of hold delay, and the repair does not
+trade setup for hold. Neither exception reaches the two sign-off modes.
+
 Both modes are timed at the slow and fast RVT corners with 5% early and late
 derates. The bars are judged on the whole block after routing and extraction,
 in a fresh process.
