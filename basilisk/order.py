@@ -4,7 +4,7 @@ from __future__ import annotations
 
 import math
 from dataclasses import dataclass
-from typing import Optional, Sequence
+from typing import Callable, Optional, Sequence
 
 import numpy as np
 
@@ -17,6 +17,9 @@ IMPROVE_ROUNDS = 4
 # two gated branches of the stock tree at the fast corner.
 GATE_CHANGE_COST_UM = 20.0
 EPSILON = 1e-7
+
+# (from index, to index, length in microns) -> cost of the hop
+HopCost = Callable[[int, int, float], float]
 
 
 # Distance around obstacles
@@ -370,8 +373,10 @@ class ChainPath:
     """
 
     def __init__(self, runs: list[list[Segment]], pinned: list[list[Segment]],
-                 start: tuple[float, float], end: tuple[float, float], router: Router):
+                 start: tuple[float, float], end: tuple[float, float], router: Router,
+                 hop_cost: Optional[HopCost] = None, neighbour_count: int = NEIGHBOURS):
         self.router = router
+        self.neighbour_count = neighbour_count
         segments: list[Segment] = []
         self.run_of: list[int] = []
         self.members: list[list[int]] = []
@@ -402,26 +407,39 @@ class ChainPath:
         for members in self.members:
             for k in members:
                 self.movable[k] = True
-        self.asymmetric = [k for k in range(count)
-                           if (self.in_x[k], self.in_y[k]) != (self.out_x[k], self.out_y[k])]
+        # A cost hook may price A to B differently from B to A, so every hop
+        # is then asymmetric
+        if hop_cost is None:
+            self.asymmetric = [k for k in range(count)
+                               if (self.in_x[k], self.in_y[k]) != (self.out_x[k], self.out_y[k])]
+        else:
+            self.asymmetric = list(range(count))
         self.near: list[list[int]] = [[] for _ in range(count)]
         self.near_distance: list[list[float]] = [[] for _ in range(count)]
         self._build_neighbours()
-        self.d = self._hop_function()
+        self.length = self._length_function()
+        self.d = self._hop_function() if hop_cost is None else self._hook_function(hop_cost)
         self.touched: list[int] = []
 
     def _hop_function(self):
-        in_x, in_y, out_x, out_y = self.in_x, self.in_y, self.out_x, self.out_y
-        in_clear, out_clear = self.in_clear, self.out_clear
         in_gate, out_gate = self.in_gate, self.out_gate
-        distance = self.router.distance
+        length = self.length
 
         def d(a: int, b: int) -> float:
             # A hop between cells behind different clock gates crosses two
             # branches of the tree, whose skew the hold repair later buffers
-            change = GATE_CHANGE_COST_UM if (out_gate[a] != in_gate[b] and out_gate[a] >= 0
-                                             and in_gate[b] >= 0) else 0.0
-            # a hop shorter than either pin's clearance cannot meet an obstacle
+            if out_gate[a] != in_gate[b] and out_gate[a] >= 0 and in_gate[b] >= 0:
+                return length(a, b) + GATE_CHANGE_COST_UM
+            return length(a, b)
+        return d
+
+    def _length_function(self):
+        # a hop shorter than either pin's clearance cannot meet an obstacle
+        in_x, in_y, out_x, out_y = self.in_x, self.in_y, self.out_x, self.out_y
+        in_clear, out_clear = self.in_clear, self.out_clear
+        distance = self.router.distance
+
+        def length(a: int, b: int) -> float:
             ax = out_x[a]
             ay = out_y[a]
             bx = in_x[b]
@@ -430,8 +448,15 @@ class ChainPath:
             dy = ay - by if ay > by else by - ay
             clear = out_clear[a] if out_clear[a] > in_clear[b] else in_clear[b]
             if dx < clear and dy < clear:
-                return dx + dy + change
-            return distance(ax, ay, bx, by) + change
+                return dx + dy
+            return distance(ax, ay, bx, by)
+        return length
+
+    def _hook_function(self, hop_cost: HopCost):
+        length = self.length
+
+        def d(a: int, b: int) -> float:
+            return hop_cost(a, b, length(a, b))
         return d
 
     def _build_neighbours(self):
@@ -440,7 +465,7 @@ class ChainPath:
                 continue
             x = (np.array([self.in_x[k] for k in members]) + [self.out_x[k] for k in members]) / 2
             y = (np.array([self.in_y[k] for k in members]) + [self.out_y[k] for k in members]) / 2
-            lists = neighbours(x, y, NEIGHBOURS)
+            lists = neighbours(x, y, self.neighbour_count)
             width = max(len(near) for near in lists)
             table = np.array([near + [local] * (width - len(near))
                               for local, near in enumerate(lists)], dtype=np.int64)
@@ -736,17 +761,25 @@ class ChainPath:
 
 def order_chain(runs: list[list[Segment]], start: tuple[float, float], end: tuple[float, float],
                 router: Router, pinned: Optional[list[list[Segment]]] = None,
-                improve: bool = True, initial: Optional[list[Segment]] = None) -> OrderedChain:
+                improve: bool = True, initial: Optional[list[Segment]] = None,
+                hop_cost: Optional[HopCost] = None,
+                neighbour_count: int = NEIGHBOURS) -> OrderedChain:
     """Order a chain from its scan-in point to its scan-out point.
 
     runs holds the movable segments of each class run in chain order; pinned holds
     the segments that must close each run (segments whose exit is in another
     class). Runs never mix, and every segment keeps its own direction. An initial
     order (for new ports, say) replaces the greedy start.
+
+    hop_cost, if given, prices every hop instead of the wire length and the
+    clock-gate change: it gets the two ends as path indices (segments in the
+    order of runs and pinned, then the start and the end point) and the hop's
+    length in microns, and must never return less than that length, because
+    the neighbour search prunes on distance.
     """
     if pinned is None:
         pinned = [[] for _ in runs]
-    path = ChainPath(runs, pinned, start, end, router)
+    path = ChainPath(runs, pinned, start, end, router, hop_cost, neighbour_count)
     if initial is None:
         path.nearest_neighbour()
     else:

@@ -581,6 +581,74 @@ def _remove_orphan_ties(edits: _Edits, netlist: Netlist):
         edits.remove_net(net)
 
 
+def render_reorder_changes(plan: ChainPlan, netlist: Netlist) -> tuple[str, int, int]:
+    """The change list that puts a reordered plan into the netlist it was planned on.
+
+    Every SI pin that its chain predecessor does not already reach through
+    buffers moves onto the predecessor's output net. A buffer or inverter left
+    without a load is taken out with its output net, and so is the one before
+    it. Returns the list, the SI pins moved and the cells removed."""
+    edits = _Edits(netlist)
+    edits.emit("begin", design=plan.design, stage=plan.stage,
+               netlist_digest=plan.netlist_digest, plan_digest=plan.plan_digest)
+    connectivity = Connectivity(netlist)
+    moved = 0
+    left: list[str] = []
+    for chain in plan.chains:
+        driver_net = None
+        for element in chain.elements:
+            if element.kind == "lockup":
+                latch = element.lockup
+                driver_net = edits.net_of(latch.instance, latch.out_pin)
+                continue
+            cell = element.cell
+            current = edits.net_of(cell.instance, cell.si_pin)
+            if driver_net is not None:
+                root, inverted = connectivity.through_buffers(current, inverters=True)
+                if root != driver_net or inverted:
+                    _rewire_si(edits, cell, driver_net)
+                    moved += 1
+                    if current is not None:
+                        left.append(current)
+            driver_net = edits.net_of(cell.instance, cell.out_pin)
+            if driver_net is None:
+                raise BasiliskError(f"scan cell {cell.instance} has no net on {cell.out_pin}")
+    removed = _remove_unloaded(edits, netlist, left)
+    edits.emit("commit")
+    return "\n".join(edits.lines) + "\n", moved, removed
+
+
+def _remove_unloaded(edits: _Edits, netlist: Netlist, nets: list[str]) -> int:
+    removed = 0
+    queue = list(dict.fromkeys(nets))
+    while queue:
+        net = queue.pop(0)
+        found = netlist.nets.get(net)
+        if found is None or found.ports or found.constant is not None:
+            continue
+        pins = edits.pins_of(net)
+        drivers = [(i, p) for i, p in pins
+                   if netlist.masters[netlist.instances[i].master].pins[p].direction == OUTPUT]
+        if len(drivers) != 1 or len(pins) != 1:
+            continue
+        instance, pin = drivers[0]
+        inst = netlist.instances[instance]
+        master = netlist.masters[inst.master]
+        if (master.kind not in ("buffer", "inverter") or pin != master.output_pin or inst.dont_touch
+                or instance in edits.removed):
+            continue
+        source = edits.net_of(instance, master.input_pin)
+        for other in inst.pins:
+            if edits.net_of(instance, other) is not None:
+                edits.disconnect(instance, other)
+        edits.remove_inst(instance)
+        edits.remove_net(net)
+        removed += 1
+        if source is not None:
+            queue.append(source)
+    return removed
+
+
 def render_all(plan: ChainPlan, netlist: Netlist, buffer_master: str) -> dict[str, str]:
     """The five output files by name. Everything is rendered before anything is
     written, so a bad input stops the command with no file written."""

@@ -27,8 +27,13 @@ The full-size figures come from ``runs/2026-12-21-fft-tool`` and
      - Not judged. The tool flow has 1,774 against baseline1's 2,735, 35.1%
        fewer, so the bar is not met against baseline1 either. The reference
        needs baseline2 and baseline3, and a baseline that closes shift
-       hold. The reorder with the real latencies, which is meant to close
-       the gap, is not built.
+       hold. Those figures predate the reorder with the real latencies,
+       which is meant to close the gap; it has not been run at full size
+       through routing yet. Run by hand through the post-tree repair from
+       the first start's placed tool database, its first version cut the
+       hold buffers on scan paths from 1,615 to 734 and the repair's total
+       from 1,958 to 1,058, for 11% more scan wire by the engine's estimate
+       (``runs/2026-12-21-reorder-development``).
    * - Functional setup, hold and DRC within the rerun noise
      - Not judged: no spread without baseline2 and baseline3. The tool
        flow's slow-corner setup WNS is -230.5 ps against baseline1's
@@ -51,11 +56,6 @@ Not built yet
 
    * - Part
      - State
-   * - ``basilisk reorder``
-     - Specified (Reorder after the tree) but not written. The chain plan,
-       ``plan.json`` and the change list already carry what it needs. Until
-       it exists the tool flow stitches once, at placement, and the hold
-       cost of the specification is not used.
    * - ``basilisk drop``
      - Second release.
    * - The soft-decision FEC decoder test block
@@ -221,3 +221,24 @@ Weaknesses found
    * - The placement picture draws straight lines between consecutive
        cells, not the routed or estimated paths around macros
      - ``flow/picture.py``
+   * - The reorder's buffer weights are set from the kit and the block's
+       mean hop, not from a judged run
+     - A first cost, linear at 2 um per ps of shortfall, priced the many
+       hops that are short by a few picoseconds at a few microns, though the
+       repair buffers each of them; on the reduced block it left 80 hold
+       buffers on scan paths against 104 without the reorder
+       (``runs/2026-12-21-reorder-development``). The cost now counts the
+       buffers a hop needs (25 um each, 15 ps each), but no full-size run
+       with it has been routed and judged.
+   * - The reorder prices every hop as a plain wire, so on a database
+       that hold repair has already buffered it takes the buffers out
+     - Run by hand on the first full start's tool database after the
+       post-tree repair, it found 1,211 hops behind buffers, moved 4,571 SI
+       pins and removed 1,499 buffers, leaving 473 hops short of hold by
+       the timer where there had been 2. The flow runs it before that
+       repair, where no scan hop was buffered on either block.
+   * - OpenROAD 26Q2's Python ``Timing.getPinArrival`` gives the late
+       arrival for early and late alike
+     - The reorder reads its arrivals from the timer's pin properties in
+       Tcl instead. ``holdcheck`` uses it only to see that an arrival
+       exists, which is unaffected.

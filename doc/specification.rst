@@ -95,7 +95,7 @@ writes to an input.
        ``--sdc`` shift mode, ``--sdc-func`` functional mode, ``--sdc-var
        NAME=VALUE``, ``--rc-script`` Tcl for placement parasitics,
        ``--spef-slow`` and ``--spef-fast`` (both or neither), ``--margin``
-       ps, ``--weight`` microns per ps, ``--halo``
+       ps, ``--weight`` microns per buffer, ``--buffer-delay`` ps, ``--halo``
      - ``--out DIR``: the same five files, for the reordered chains
    * - ``trace``
      - ``--db`` or ``--netlist`` with ``--liberty``, ``--scandef``,
@@ -661,22 +661,48 @@ from placement estimates after ``--rc-script`` (the flow's own layer and
 clock-wire settings). From each corner it reads:
 
 * the early and late arrival of the working edge at the clock pin of every
-  chained scan cell and lockup latch, and at every pin of the clock tree on
-  the way there, which gives the common path of two clock pins and its CRPR
-  (late less early arrival at the last common pin);
-* the SI hold requirement of every chained scan cell;
-* the early arrival at the SI pin and the hold slack of every current hop;
-* the functional setup slack of every scan cell's output, from a second read
-  with ``--sdc-func``, at the slow corner only.
+  chained scan cell and lockup latch (for a latch, the edge that closes it),
+  and at every driver output of the clock tree on the way there, which gives
+  the common path of two clock pins and its CRPR (late less early arrival at
+  the last common pin);
+* the early arrival at the SI pin, the required time and the hold slack of
+  every current hop, from the worst hold path into each SI pin;
+* the functional setup slack of every scan cell's output, at the slow corner
+  only, from a third process that reads ``--sdc-func`` instead of the shift
+  SDC, and the period of every functional clock.
+
+The hold requirement of a receiving cell B is the required time of its
+current hop less B's late clock arrival, plus the CRPR of that hop. It holds
+the library's hold time and the clock's hold uncertainty, and it stays with B
+whatever its new driver. A chained cell with no arrival of its working edge,
+or a hop whose worst hold path does not start at the chain predecessor, stops
+the reorder with exit code 2.
 
 The early delay of a hop, from the driving cell's clock pin to the receiving
 SI pin, is fitted at each corner by least squares as ``a + b * length + c *
 fanout`` over the current hops, where ``length`` is the hop's rectilinear
 distance around obstacles and ``fanout`` the number of loads on the driver's
-output net. The fit is checked against the timer on 200 hops chosen evenly
-along the chains (every hop when there are fewer): if the median absolute
-error exceeds 5 ps at either corner, reorder stops with exit code 2 and
-names the corner and the error.
+output net. A hop whose SI pin sits behind a buffer is left out of the fit,
+because every new hop is a plain wire. The fit is checked against the timer
+on 200 hops chosen evenly along the chains (every hop when there are fewer):
+if the median absolute error exceeds 5 ps at either corner, reorder stops
+with exit code 2 and names the corner and the error.
+
+That check cannot see an error in the CRPR or the hold requirement: the hold
+requirement is derived from the current hop's own path, so an error in either
+cancels there, and only a hop between a new pair of cells shows it. Nor can
+it see a slope that the current hops do not fix, which happens when they all
+have about the same length. So the new hops are checked as well. Each shift
+corner is timed again on a copy of the database in memory with the change
+list replayed, and the predicted hold slack of 200 new hops chosen evenly
+along the chains (every one when there are fewer) must match the timer's
+within a median of 5 ps at both corners. After a first miss the fit is made
+again over the current and the new hops together, the chains are reordered
+again from the stitched order, and the check is repeated; a second miss
+stops reorder with exit code 2, naming the corner and the error. The last
+timing also gives the hops short of hold after the reorder by the timer,
+which the summary reports beside the model's figure. When nothing moves,
+this timing is skipped.
 
 Hop cost
 ~~~~~~~~
@@ -694,11 +720,15 @@ early delay. A penalty that started at zero slack would miss the band between
 zero and ``M`` that the repair still buffers: at the fast corner an SDFH
 clock-to-output is about 45 ps and the SI hold about 7 ps, so a hop with more
 than about 18 ps of skew plus its wire delay is buffered although its slack is
-positive. The hop's cost is its length in microns plus ``W`` times the larger
-of the two corners' shortfalls, with ``W`` (``--weight``) 2 microns per
-picosecond by default. One hold buffer in the fast corner gives about 10 to
-15 ps, so the default trades one buffer for 20 to 30 microns of scan wire,
-a few times the median hop on the full FFT block.
+positive. The repair buffers a hop short by 1 ps as surely as one short by
+10 ps, so the penalty counts buffers, not picoseconds. The hop's cost is its
+length in microns plus ``W`` times ``ceil(S / D)``, where ``S`` is the larger
+of the two corners' shortfalls, ``D`` (``--buffer-delay``, 15 ps by default)
+the hold delay of one repair buffer at the fast corner (the kit's fast
+Liberty gives a BUFx2 driving 1 to 3 fF 13 to 17 ps), and ``W``
+(``--weight``, 25 microns by default) the scan wire that one buffer is
+worth. The mean hop on the full FFT block is about 2.6 microns, so
+the default accepts a detour of about ten hops' wire to save one buffer.
 
 Moves
 ~~~~~
@@ -712,8 +742,14 @@ of the stitch (Or-opt of one to three segments and 2-opt) on the hop cost,
 starting from the stitched order. A cell whose output has functional setup
 slack below 10% of its clock's period at the slow corner must not drive a
 longer hop than it did, because the extra scan wire loads a path that is
-already short. A chain whose total cost does not fall keeps its order
-exactly.
+already short. The period is that of the functional clock on the cell's
+clock port (the shortest, if there are several). A chain whose total cost
+does not fall keeps its order exactly.
+
+The segments are those of the stitch, found again from the chain plan and the
+test plan: a plan's fixed segment, the stages of a synchronizer, and a
+dont-touch cell with the cell that drives its SI pin. A segment whose cells
+change class, with a lockup latch inside it, closes its run.
 
 The chains of the stitch are read from its chain plan (``--chains``), and the
 database must still hold them: each chain is followed from its scan-in port
@@ -730,11 +766,14 @@ The same five files as the stitch, with stage ``reorder``: the change list
 the chain report and the chain plan for the new order, which ``trace`` and the
 shift simulation then read. For each moved hop the change list disconnects
 the receiving SI pin from the net it is on and connects it to the net of its
-new driver's output. A buffer that repair had put on a scan net and that is
-left with no load is removed with its output net. The summary names, over all
-chains and at the worse corner, the hops with a shortfall before and after,
-the sum of the shortfalls, and the scan wire, and the chain report's text
-gives the same figures for each chain.
+new driver's output. A buffer (or inverter) that repair had put on a scan net
+and that is left with no load is removed with its output net, and so is the
+one before it if that too is left without a load. The summary names, over
+all chains and at the worse corner, the hops with a shortfall before and
+after (by the model, and by the timer from the check above), the sum of the
+shortfalls, and the scan wire, and the chain report's text gives the same
+figures for each chain. The hops counted are those between two scan cells
+with no lockup latch between them, because no other hop can change.
 
 The engine moves no cell between chains. The architecture allows moves
 between chains of one edge class, which would reach more of the skew, but a

@@ -23,6 +23,12 @@ def step(name: str, command: list[str]) -> None:
     print(f"[ci_flow] ok {name} ({took:.0f} s)", flush=True)
 
 
+def scan_folder(results: Path) -> Path:
+    """Where the chains are: the reorder's outputs when it ran, or else the stitch's."""
+    reordered = results / "scan_reorder"
+    return reordered if (reordered / "chains.json").exists() else results / "scan_stitch"
+
+
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--block", default="fft")
@@ -36,12 +42,12 @@ def main() -> int:
     platform = Path("/opt/orfs/flow/platforms/asap7")
     liberty = [str(p) for p in sorted((platform / "lib" / "NLDM").glob("*_RVT_SS_*"))]
     liberty.append(str(platform / "lib" / "NLDM" / "fakeram7_256x32.lib"))
-    scan = results / "scan_stitch"
 
     for test in ("smoke", "stalls", "resets"):
         step(f"bench {test}", ["bash", f"tests/cases/{block}/bench/run.sh", "reduced", test])
     step("tool flow", [sys.executable, "flow/run.py", block, "reduced", "tool",
                        "--cores", str(args.cores)])
+    scan = scan_folder(results)
 
     liberty_args = [arg for lib in liberty for arg in ("--liberty", lib)]
     step("trace on the routed database",

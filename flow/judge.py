@@ -20,6 +20,12 @@ def liberty(corner: str) -> list[str]:
     return files + [str(PLATFORM / "lib" / "NLDM" / "fakeram7_256x32.lib")]
 
 
+def scan_folder(results: Path) -> Path:
+    """Where the chains are: the reorder's outputs when it ran, or else the stitch's."""
+    reordered = results / "scan_reorder"
+    return reordered if (reordered / "chains.json").exists() else results / "scan_stitch"
+
+
 def step(name: str, command: list[str], log: Path, env: dict | None = None) -> int:
     started = time.time()
     with log.open("w") as handle:
@@ -51,6 +57,9 @@ def main() -> int:
     shift_sdc = ROOT / "tests" / "cases" / args.block / "constraints" / f"{args.block}_shift.sdc"
     env = dict(os.environ, BLOCK_SIZE=args.size, PROJECT_ROOT=str(ROOT))
     summary: dict = {"block": args.block, "size": args.size, "run": args.run}
+    scan = scan_folder(results)
+    if tool:
+        summary["chains"] = str(scan)
     if not (results / "6_final.odb").exists():
         sys.exit(f"judge.py: {results / '6_final.odb'} does not exist")
 
@@ -76,7 +85,7 @@ def main() -> int:
     count += [arg for lib in liberty("TT") for arg in ("--liberty", lib)]
     count += [arg for log in repair_logs for arg in ("--repair-log", log)]
     if tool:
-        count += ["--chains", str(results / "scan_stitch" / "chains.json")]
+        count += ["--chains", str(scan / "chains.json")]
     else:
         count += ["--scan-out", "scan_out*"]
     summary["hold_buffers_exit"] = step("count-hold-buffers", count, out / "hold_buffers.log", env)
@@ -85,7 +94,6 @@ def main() -> int:
 
     # Chains
     if tool:
-        scan = results / "scan_stitch"
         trace = ["bin/basilisk", "trace", "--db", str(results / "6_final.odb"),
                  "--scandef", str(scan / "chains.scandef"), "--chains", str(scan / "chains.json"),
                  "--plan", str(plan), "--out", str(out / "trace.txt")]
@@ -107,7 +115,7 @@ def main() -> int:
     hold += [arg for lib in liberty("FF") for arg in ("--liberty-fast", lib)]
     if spef["SS"] and spef["FF"]:
         hold += ["--spef-slow", str(spef["SS"]), "--spef-fast", str(spef["FF"])]
-    hold += ["--chains", str(results / "scan_stitch" / "chains.json")] if tool else ["--scan-out", "scan_out*"]
+    hold += ["--chains", str(scan / "chains.json")] if tool else ["--scan-out", "scan_out*"]
     summary["holdcheck_exit"] = step("holdcheck", hold, out / "holdcheck.log", env)
     summary["holdcheck_parasitics"] = {k: str(v) if v else None for k, v in spef.items()}
 

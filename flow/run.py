@@ -53,14 +53,14 @@ STAGE_INPUTS = {
     "floorplan": ["tests/cases/{block}/plan_{size}.toml", "tcl/hooks/scan_swap.tcl",
                   "flow/plan_tcl.py"],
 }
-# The tool flow is keyed on the engine modules that the stitch command's code
-# imports, not on the checks (trace, holdcheck, the hold-buffer count), so
+# The tool flow is keyed on the engine modules that the stitch and reorder
+# commands import, not on the checks (trace, holdcheck, the hold-buffer count), so
 # that mending a check does not redo a full-size run from stitching. The
 # command line still loads every command's module to build its options, so a
 # check that fails to import stops stitch without changing this key; CI's
 # stitch of the reduced block shows that.
 ENGINE_ENTRIES = ["basilisk/__init__.py", "basilisk/__main__.py", "basilisk/cli.py",
-                  "basilisk/stitch.py"]
+                  "basilisk/stitch.py", "basilisk/reorder.py"]
 VARIANT_INPUTS = {
     "stock": ["tcl/hooks/stitch_stock.tcl", "tcl/hooks/pre_cts.tcl", "tcl/hooks/post_cts.tcl",
               "tcl/hooks/post_cts_stock.tcl"],

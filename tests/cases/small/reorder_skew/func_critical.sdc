@@ -1,0 +1,9 @@
+# A period far below any register-to-register delay, so every scan cell's
+# output has setup slack below 10% of its period
+create_clock -name clk_a -period 20 [get_ports clk_a]
+create_clock -name clk_b -period 20 [get_ports clk_b]
+create_clock -name clk_c -period 20 [get_ports clk_c]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

@@ -27,3 +27,4 @@ and `FLOW_HOME` set. They build in `build/tests`.
 | `no_clock` | one scan cell on a clock the SDC leaves out | `plan.toml` |
 | `partition` | two columns of four cells either side of an SRAM, scan ports crossed over | `plan.toml` |
 | `holdbuf` | stitched and final netlists, SCANDEF and chain report for the hold-buffer count | written by `make_files.py` |
+| `reorder_skew` | a falling clk_b run, a lockup and ten clk_a cells in a column with a fixed segment on one chain, fourteen clk_c cells in a line on the other, each group a functional ring; `build_tree.tcl` builds the tree and the test puts every odd clk_a cell behind four buffers | `plan.toml`; `func.sdc`, `func_critical.sdc` (every cell critical) and `shift_loaded.sdc` (a load that breaks the hop model) for the reorder |
