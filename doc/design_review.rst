@@ -59,7 +59,9 @@ First review
      - The penalty uses the repair's hold margin, early launch and late
        capture with CRPR and derates, and its delay model is checked against
        report_checks.
-     - not built yet: the reorder
+     - ``tests/blackbox/test_reorder.py`` (hops short of hold under the
+       20 ps margin fall on a skewed tree, the check of the delay model
+       stops a poor fit); ``runs/2026-12-21-reorder-development``
    * - The hold-buffer count counts buffered hops, not buffers. Three buffers
        in series before one SI count as one, and a real 75% cut reads as
        37.5%.
@@ -82,9 +84,11 @@ First review
    * - A reorder move empties a one-cell class run, leaving a DHL and a DLL
        in series, which act as a flop and add a shift cycle.
      - medium
-     - The reorder never empties a class run and re-derives the latches of
-       every chain it changes.
-     - not built yet: the reorder
+     - The reorder moves cells only inside a class run and keeps the first
+       and the last element of every run, so no run is emptied and every
+       latch keeps its launching and receiving cell.
+     - ``tests/blackbox/test_reorder.py`` (chains keep their cells, ports,
+       class runs, lockups and run ends; the trace passes after replay)
    * - A synchronizer's first stage ends a class run or a chain, so in
        functional mode it drives a lockup or a scan-out port, which breaks
        the crossings rule.

@@ -4,9 +4,9 @@ basilisk-scan is a placement-aware scan stitching tool for ASAP7 blocks of
 25,000 to 45,000 cells, written in Python and Tcl on top of OpenROAD. At
 placement it builds chains to a test plan, balanced to within one flop, with
 a lockup latch wherever a chain changes clock domain or edge, ordered along
-short routes around the SRAM macros. After clock-tree synthesis it is to
-reorder the chains with the real clock latencies, so that shift-mode hold
-closes with few added cells (not built yet). Everything it changes is written
+short routes around the SRAM macros. After clock-tree synthesis it reorders
+the chains with the real clock latencies, before the stock repair, so that
+shift-mode hold closes with few added cells. Everything it changes is written
 as a change list that the flow's own OpenROAD session replays, and it writes
 SCANDEF and a chain report for the pattern generator.
 
@@ -19,9 +19,9 @@ what is open in `doc/known_issues.rst`.
 | Path | Holds |
 |---|---|
 | `basilisk/` | the engine, run under `openroad -python` |
-| `bin/basilisk` | the command: `stitch`, `trace`, `count-hold-buffers`, `holdcheck` |
+| `bin/basilisk` | the command: `stitch`, `reorder`, `trace`, `count-hold-buffers`, `holdcheck` |
 | `tcl/basilisk.tcl` | the change-list library |
-| `tcl/hooks/` | flow hooks: scan swap, the stock and the basilisk stitch, clock-tree settings, post-tree repair |
+| `tcl/hooks/` | flow hooks: scan swap, the stock and the basilisk stitch, clock-tree settings, the reorder and the post-tree repair |
 | `flow/` | the stage runner, the CI flow, the judging of a finished run, the comparison of judged runs, start figures and pictures |
 | `signoff/` | sign-off configuration of the FFT block, for either flow |
 | `tests/` | unit tests, black-box tests written from the specification, the shift-simulation bench generator, planted faults |
@@ -56,6 +56,14 @@ session that owns the database:
     bin/basilisk stitch --db placed.odb --plan plan.toml --sdc shift.sdc \
         --liberty cells.lib ... --out scan/
     # in openroad: source tcl/basilisk.tcl; basilisk::replay scan/changes.tcl
+
+Reordering after the tree, before repair, from the stitch's chain plan (the
+flow's hook `tcl/hooks/post_cts_basilisk.tcl` does this):
+
+    bin/basilisk reorder --db clock_built.odb --plan plan.toml \
+        --chains scan/plan.json --sdc shift.sdc --sdc-func func.sdc \
+        --liberty-slow slow.lib ... --liberty-fast fast.lib ... \
+        --rc-script rc.tcl --out reorder/
 
 The full-size runs are make targets outside CI: `make start`, `make
 baselines`, `make tool`, `make judge-full`, `make compare-full` (the
