@@ -115,18 +115,21 @@ Flow and start
 
    * - Issue
      - Reason and consequence
-   * - Shift hold at scan-out ports was repaired by neither flow
-     - In the first start's constraints the scan ports were budgeted on
-       clk_fft only, and the crossings carry hold false paths, so a chain
-       that ended on a clk_adc or clk_host cell got no hold repair at its
-       scan-out port. Baseline1 missed at three ports by up to 95.6 ps
-       (``runs/2026-12-20-fft-baseline1``) and the tool flow at two. The
-       flow's mode now gives every scan port a hold budget against the
-       other clocks too, moved by the difference of mean clock arrivals,
-       and leaves the scan ports' setup to shift mode, because the crossing
-       bounds left a scan-out hop too little setup slack for the hold delay
-       it needs (``runs/2026-12-21-fft-start``). Not yet judged after
-       routing.
+   * - Shift hold at scan-out ports, and the scan ports' budget clock
+     - With every scan port budgeted on clk_fft, a chain that ended on a
+       clk_adc or clk_host cell crossed clocks into its port, and the flow's
+       repair never saw its shift hold: baseline1 of the first start missed
+       it at three ports by up to 95.6 ps (``runs/2026-12-20-fft-baseline1``).
+       The start of commit aadd0ee added hold budgets against every clock,
+       moved by the difference of mean arrivals, and setup false paths on
+       the scan ports in the flow's mode. Its repair then closed shift hold
+       at the ports, but put about 800 ps of slow-corner delay on a port
+       whose chain ends on clk_host, and the functional mode's crossing
+       bound into that port fails by about 600 ps (placement parasitics,
+       after the tree, ``runs/2026-12-21-fft-baselines-aadd0ee``). The
+       constraints now budget each scan port on the clock of the register
+       at its end of the chain, in every mode, which needs a third start;
+       it is not built yet.
    * - Row slivers beside the SRAMs reached no ground strap
      - The first start left 4 um rows between the right-hand SRAMs' halos
        and the core edge, and sign-off's grid check failed connected/VSS

@@ -869,18 +869,25 @@ any chained SI pin lacks a hold check.
 
 Both flows repair with a third reading of the constraints, the flow's own
 mode: the functional clocks with scan enable and test mode free, so that one
-repair covers the functional paths and the scan hops inside each clock. Three
-things keep it close to shift mode on the scan ports. No path from scan
-enable or test mode is timed, since both hold still through a whole shift or
-capture. Every scan port gets a hold budget against every clock, not only the
-clock of its shift-mode budget, moved by the difference between the two
-clocks' mean arrivals (the largest at any corner), so that a chain that
-begins or ends on another clock is repaired as shift mode times it. The scan
-ports' setup is left to shift mode by setup false paths, because against the
-functional clocks a chain's first or last hop on another clock meets a
-crossing bound: on the FFT block that left a scan-out hop 118 ps of setup
-slack where it needed about 120 ps of hold delay, and the repair does not
-trade setup for hold. Neither exception reaches the two sign-off modes.
+repair covers the functional paths and the scan hops inside each clock. No
+path from scan enable or test mode is timed, since both hold still through a
+whole shift or capture.
+
+In all three modes a scan port is budgeted on the clock of the register at
+its end of the chain (the first cell for a scan-in port, the last for a
+scan-out port), found through any buffers and inverters, so that the hop
+between a port and its chain stays inside one clock. A port that reaches no
+register, as before stitching, is budgeted on the block's main clock. The
+constraints are read again once the chains and the tree exist, so the flow
+repairs each port against its own clock's mean arrival. Two earlier
+readings of this rule failed on the FFT block. With every scan port on
+clk_fft, a chain that ended on clk_host, whose tree is about 170 ps shorter,
+crossed clocks into its port, so the repair never saw its shift hold
+(baseline1 missed it by up to 95.6 ps). With hold budgets against every
+clock, moved by the difference of mean arrivals, the repair put about
+800 ps of slow-corner delay on such a port to meet hold at the fast corner,
+and the functional mode's crossing bound into the port then failed by
+600 ps.
 
 Both modes are timed at the slow and fast RVT corners with 5% early and late
 derates. The bars are judged on the whole block after routing and extraction,

@@ -67,7 +67,10 @@ PORT_CLOCKS = {
     "clk_host": {"rst_host", "out_ready", "cfg_valid", "cfg_addr", "cfg_data", "out_valid",
                  "out_data", "out_last", "out_reset_active", "cfg_ready"},
 }
-# Scan and test ports are timed on clk_fft in these modes only
+# A scan port is timed on the clock of the register at its end of the chain,
+# and on clk_fft when it reaches none
+SCAN_PORT_CLOCKS = {port: clock for _, _, clock, _, si, qn in SCAN_FLOPS for port in (si, qn)}
+# Scan and test ports are timed in these modes only
 TEST_PORT_MODES = {"scan_in": {"shift", "flow", "func"}, "scan_out": {"shift", "flow", "func"},
                    "test_mode": {"shift"}, "scan_en": set()}
 
@@ -159,14 +162,21 @@ def standin_netlist() -> str:
     for name, direction, width in PORTS:
         vector = f"[{width - 1}:0] " if width else ""
         declarations.append(f"  {direction} {vector}{name};")
-    # a plain register and a scan register on each clock, one of them on the falling edge
+    # a plain register and a scan register on each clock, one of them on the
+    # falling edge; scan_in[0] and scan_out[2] reach theirs through buffers,
+    # as port buffering and repair leave them
+    buffered = {"scan_in[0]": "scan_in_0_buffered", "scan_out[2]": "scan_out_2_buffered"}
     body = [
-        "  wire q_adc, q_fft, q_host;",
+        "  wire q_adc, q_fft, q_host, scan_in_0_buffered, scan_out_2_buffered, scan_out_2_middle;",
         "  DFFHQNx1_ASAP7_75t_R r_adc (.CLK(clk_adc), .D(in_valid), .QN(q_adc));",
         "  DFFHQNx1_ASAP7_75t_R r_fft (.CLK(clk_fft), .D(rst_fft), .QN(q_fft));",
         "  DFFHQNx1_ASAP7_75t_R r_host (.CLK(clk_host), .D(out_ready), .QN(q_host));",
-        *(f"  {master} {name} (.CLK({clock}), .D({data}), .SE(scan_en), .SI({scan_in}), "
-          f".QN({scan_out}));" for name, master, clock, data, scan_in, scan_out in SCAN_FLOPS),
+        *(f"  {master} {name} (.CLK({clock}), .D({data}), .SE(scan_en), "
+          f".SI({buffered.get(scan_in, scan_in)}), .QN({buffered.get(scan_out, scan_out)}));"
+          for name, master, clock, data, scan_in, scan_out in SCAN_FLOPS),
+        "  BUFx2_ASAP7_75t_R b_scan_in_0 (.A(scan_in[0]), .Y(scan_in_0_buffered));",
+        "  BUFx2_ASAP7_75t_R b_scan_out_2a (.A(scan_out_2_buffered), .Y(scan_out_2_middle));",
+        "  BUFx2_ASAP7_75t_R b_scan_out_2b (.A(scan_out_2_middle), .Y(scan_out[2]));",
         "  assign in_ready = q_adc;",
         "  assign out_valid = q_host;",
     ]
@@ -388,18 +398,12 @@ def expected(mode: str, size: str, figures: Figures, wrapper: bool = False) -> d
     for bit, name, direction in bits():
         clock = next((clock for clock, members in PORT_CLOCKS.items() if name in members), None)
         if name in TEST_PORT_MODES and mode in TEST_PORT_MODES[name]:
-            clock = "clk_fft"
+            clock = SCAN_PORT_CLOCKS.get(bit, "clk_fft")
         if clock is None:
             continue
         for side, edge in itertools.product(("min", "max"), ("rise", "fall")):
             value = round(budgets[direction][side] / 100 * periods[clock], 4)
             delays[(bit, direction, side, edge)] = [(clock, value, ())]
-            # The flow's own mode gives the scan ports a hold budget against
-            # the other clocks too, moved by the difference of mean arrivals,
-            # which is 0 here, before any tree
-            if mode == "flow" and name in ("scan_in", "scan_out") and side == "min":
-                delays[(bit, direction, side, edge)] += [
-                    (other, value, ()) for other in CLOCKS if other != clock]
 
     derates = {}
     for side, value in DERATE.items():
@@ -425,12 +429,6 @@ def expected(mode: str, size: str, figures: Figures, wrapper: bool = False) -> d
     if mode == "flow":
         for held in ("scan_en", "test_mode"):
             exceptions.add(("set_false_path", (), ("port", held), (), ("any", "*"), None))
-        # and leaves the scan ports' setup to shift mode
-        for bit, name, direction in bits():
-            if name == "scan_in":
-                exceptions.add(("set_false_path", ("-setup",), ("port", bit), (), ("any", "*"), None))
-            elif name == "scan_out":
-                exceptions.add(("set_false_path", ("-setup",), ("any", "*"), (), ("port", bit), None))
     # With scan enable at 1 no hold path from a register into a scan flop's D
     # pin is real; ports keep their hold checks
     if mode == "shift":

@@ -99,51 +99,55 @@ fft_port_budget clk_host $host_budget \
   [get_ports {rst_host out_ready cfg_valid cfg_addr* cfg_data*}] \
   [get_ports {out_valid out_data* out_last out_reset_active cfg_ready}]
 
-# Scan ports are shifted on clk_fft, which runs in phase with the others in shift mode
-fft_port_budget clk_fft $fft_budget [get_ports scan_in*] [get_ports scan_out*]
+# Scan ports: each is budgeted on the clock of the register at its end of the
+# chain, so that a chain's first and last hop stay inside one clock in every
+# mode. Budgeted on one clock for all, a chain that ended on clk_host, whose
+# tree is shorter than clk_fft's, needed hold delay at its scan-out port that
+# the functional crossing bound into that port could not take. Before
+# stitching a scan port reaches no register and takes clk_fft.
+proc fft_scan_port_clock {port registers} {
+  set input [expr {[get_property $port direction] eq "input"}]
+  set toward [expr {$input ? "input" : "output"}]
+  set away [expr {$input ? "output" : "input"}]
+  set term [[sta::find_pin [get_full_name $port]] term]
+  set net [expr {$term eq "NULL" ? "NULL" : [$term net]}]
+
+  # through the port buffers and any repair buffers to the register
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set next "NULL"
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne $toward} continue
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $registers [get_full_name $cell]]} {
+        return [dict get $registers [get_full_name $cell]]
+      }
+      set master [get_lib_cells -of_objects $cell]
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        set next [[lindex [get_pins -of_objects $cell -filter "direction == $away"] 0] net]
+      }
+    }
+    set net $next
+  }
+  return clk_fft
+}
+set fft_registers {}
+foreach clock {clk_adc clk_fft clk_host} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set fft_registers [get_full_name $cell] $clock
+  }
+}
+foreach port [get_ports {scan_in* scan_out*}] {
+  set clock [fft_scan_port_clock $port $fft_registers]
+  if {[get_property $port direction] eq "input"} {
+    fft_port_budget $clock [set [string range $clock 4 end]_budget] $port {}
+  } else {
+    fft_port_budget $clock [set [string range $clock 4 end]_budget] {} $port
+  }
+}
 if {$mode eq "shift"} {
   fft_port_budget clk_fft $fft_budget [get_ports test_mode] {}
 }
 if {$mode eq "flow"} {
-  # In shift mode every clock runs in phase and the scan ports' budgets count
-  # from clk_fft's mean arrival, so hold is timed from a scan-in port into a
-  # chain's first cell, and from its last cell into the scan-out port, on
-  # whichever clock the cell is. Here the other clocks are not clk_fft, and
-  # the crossings below carry hold false paths, so the flow would repair
-  # neither hop. Each scan port therefore gets a hold budget against the
-  # other clocks as well, moved by the difference between clk_fft's mean
-  # arrival and theirs, so that it asks what shift mode asks (the move is 0
-  # before the tree). With several corners the move is the one that leaves
-  # the least hold slack.
-  proc fft_arrival_offsets {reference clock} {
-    lassign [::clock_arrival::measure $reference] - - reference_means
-    lassign [::clock_arrival::measure $clock] - - clock_means
-    set offsets {}
-    dict for {corner time} $reference_means {
-      if {[dict exists $clock_means $corner]} {
-        lappend offsets [sta::time_sta_ui [expr {$time - [dict get $clock_means $corner]}]]
-      }
-    }
-    if {![llength $offsets]} { return {0.0 0.0} }
-    return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-  }
-  foreach clock {clk_adc clk_host} {
-    lassign [fft_arrival_offsets clk_fft $clock] earliest latest
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -min -add_delay [expr {0.02 * $fft_budget + $earliest}] \
-      [get_ports scan_in*]
-    set_output_delay {*}$outside -min -add_delay [expr {0.0 * $fft_budget - $latest}] \
-      [get_ports scan_out*]
-  }
-
-  # Setup on the scan ports belongs to shift mode, at the shift period. Timed
-  # here against the functional clocks, a chain that begins or ends on
-  # clk_adc or clk_host meets the crossing bounds below, which the scan-in
-  # budget alone exceeds, and a scan-out hop keeps too little setup slack for
-  # repair to add the hold delay it needs.
-  set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -to [get_ports scan_out*]
-
   # Scan enable and test mode are left free here only so that the flow times
   # the scan paths. Both hold still through every shift and every capture, so
   # the flow does not time paths from them: timed against one clock they
