@@ -74,51 +74,49 @@ should run side by side on a 48 GB machine.
 ## Status
 
 Figures name the run record they come from; the records name their commits.
-The full-size runs below ran from the start frozen at commit e7e3138, with
-the stages after it on the commits their records name, and were judged with
-the constraints and sign-off configuration of commit 68ce949, which have not
-changed since.
+
+The full-size start is frozen at commit f60bce6 (`runs/2026-12-21-fft-start`):
+48,007 cells, 6,094 scan cells in five edge classes, 12 SRAMs, 63.1%
+utilization and a slow-corner setup WNS of -211.1 ps at a 2.5 ns clk_fft
+period (8.4% of it). No run from it has been made yet. The full-size figures
+below come from two earlier starts whose constraints had faults, so they
+show what the flows do but decide no bar.
 
 Met, as far as it has been run:
-- The tool flow on the full FFT block, routed and judged in a fresh process
-  (`runs/2026-12-21-fft-tool`): 24 chains of 253 to 254 cells from 6,094
-  scan cells in five edge classes, 4 lockup latches, 43 clock gates behind
-  the test-mode port's buffer; the trace of the routed database equals
-  SCANDEF, the chain report and the plan, and the shift simulation of the
-  routed netlist passes bit for bit (24 chains, 508 cycles). Sign-off passes
-  drc, routing, placement, equiv with scan enable and test mode at 0,
-  crossings, electrical, clocks and the constraint checks; every register
-  hop meets shift hold at every corner. The engine took 18.6 s in the flow
-  (22.1 s and 559 MB peak in a separate run).
-- Baseline1, the stock flow on the full block, routed and judged
-  (`runs/2026-12-20-fft-baseline1`): 2,735 hold buffers on scan paths of
-  the 3,399 that its repair inserted; the count agrees with the repair logs.
-- The frozen full-size start: 47,915 cells, 12 SRAMs, 63.0% utilization,
-  slow-corner setup WNS -174 ps at a 2.5 ns clk_fft period, 7.0% of it
-  (`runs/2026-12-20-fft-start`).
+- `basilisk reorder` is built and runs in the tool flow after the tree,
+  before repair. From the start of commit aadd0ee, the tool flow's
+  post-tree and global-route repairs inserted 1,519 hold buffers in all,
+  against 3,398, 3,420 and 3,410 in the three baselines (55% fewer), and
+  every flow met hold in its own mode before routing
+  (`runs/2026-12-21-fft-baselines-aadd0ee`); the tool run was not routed.
+- From the first start, the tool flow routed and judged
+  (`runs/2026-12-21-fft-tool`, without the reorder): 24 chains of 253 to
+  254 cells, 4 lockup latches, trace and bit-exact shift simulation of the
+  routed netlist, drc, routing, equiv, crossings and electrical pass, and
+  every register hop meets shift hold at every corner.
 - CI on a clean checkout: unit tests, black-box tests written from the
-  specification, the block's bench, the reduced tool flow (now 4,947 cells)
-  with trace and shift simulation, and the planted faults, every live row
-  caught, in 1,361 s on an otherwise idle machine
-  (`runs/2026-12-20-ci-small-reduced`).
+  specification (the reorder's among them), the block's bench, the reduced
+  tool flow with the reorder, trace and shift simulation, and the planted
+  faults, every live row caught. It passed on commit 60f174c in 2,334 s
+  while two full-size routes ran beside it (`runs/2026-12-21-ci`).
 
 Open (reasons in `doc/known_issues.rst`):
-- Shift-mode hold at the scan-out ports: both flows miss it where a chain
-  ends on a rising-edge clk_adc or clk_host cell (tool: 2 ports, worst
-  -85.3 ps; baseline1: 3 ports, worst -95.6 ps), because the flow's
-  constraints hide those port paths from the repair. The fix needs a new
-  start.
-- Hold buffers on scan paths: the tool flow has 1,774 against baseline1's
-  2,735, 35.1% fewer; the bar is 40% fewer than the reference run, which
-  needs baseline2 and baseline3 (routed to global routing, not further) and
-  a baseline that closes shift hold. `basilisk reorder` is not built.
-- Functional mode: the tool flow's setup WNS is -230.5 ps against
-  baseline1's -142.6 ps on the same rotator path; without the three
-  baseline runs there is no noise band to judge it against. Cell area is
-  1.0% below baseline1's, DRC clean in both.
-- The start's floorplan leaves row slivers beside the SRAMs whose VSS rails
-  reach no strap (fill and end caps only); sign-off's grid check fails on
-  them.
-- `basilisk reorder` and `basilisk drop` are not built.
-- CI takes about 23 minutes, over the twenty it aims at; detailed routing
-  of the reduced block is more than half of it.
+- Every bar of the tool at full size waits for the three baselines and the
+  tool flow from the frozen start, routed and judged. A full-size route
+  takes about two hours on seven threads and 16 GB, so two fit this
+  machine at once.
+- Hold buffers on scan paths, 40% fewer than the reference: not judged.
+  The first start's tool run without the reorder had 35.1% fewer than
+  baseline1.
+- Shift-mode hold at the scan ports: the first start's flows missed it at
+  the scan-out ports of chains that end on clk_adc or clk_host; the
+  per-port budget clock of the frozen start is meant to close it, not yet
+  shown after routing.
+- Functional setup within the rerun noise: not judged. In the first start
+  the tool flow's WNS was -230.5 ps against baseline1's -142.6 ps; in the
+  aadd0ee start the tool flow entered the post-tree repair at -307 ps
+  against -292 to -296 ps in the baselines, and left it at -227 ps against
+  -172 to -193 ps, on the same rotator paths (placement parasitics).
+- `basilisk drop` is not built.
+- CI aims at twenty minutes; it took about 23 on an idle machine before the
+  reorder was added, and has not been timed on an idle machine since.
