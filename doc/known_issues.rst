@@ -8,8 +8,11 @@ this list only when the test or run that shows the fix exists and passes.
 Bars not met or not yet judged
 ------------------------------
 
-The full-size figures come from ``runs/2026-12-21-fft-tool`` and
-``runs/2026-12-20-fft-baseline1``.
+The full-size start is frozen at commit f60bce6 (``runs/2026-12-21-fft-start``)
+and no run from it has been made, so every full-size bar waits for the three
+baselines and the tool flow from it. The figures below come from the two
+earlier starts (``runs/2026-12-20-fft-baseline1``, ``runs/2026-12-21-fft-tool``
+and ``runs/2026-12-21-fft-baselines-aadd0ee``) and decide nothing.
 
 .. list-table::
    :header-rows: 1
@@ -18,34 +21,37 @@ The full-size figures come from ``runs/2026-12-21-fft-tool`` and
    * - Bar
      - State
    * - Shift-mode hold, zero violations after routing
-     - Not met. Every register hop of the tool flow meets shift hold at
-       every corner, but two scan-out ports miss (scan_out[6] by 85.3 ps at
-       the slow corner, scan_out[11] by 8.8 ps at the fast one). The cause
-       is in the flow's constraints, not the chains (Flow and start), and
-       baseline1 misses at three ports the same way.
+     - Not judged from the frozen start. In the first start both flows
+       missed it at scan-out ports (tool: 85.3 ps, baseline1: 95.6 ps);
+       in the start of commit aadd0ee both routed baselines met it at every
+       port and register, but at the cost of the functional fault below.
    * - Hold buffers on scan paths, at least 40% fewer than the reference
-     - Not judged. The tool flow has 1,774 against baseline1's 2,735, 35.1%
-       fewer, so the bar is not met against baseline1 either. The reference
-       needs baseline2 and baseline3, and a baseline that closes shift
-       hold. Those figures predate the reorder with the real latencies,
-       which is meant to close the gap; it has not been run at full size
-       through routing yet. Run by hand through the post-tree repair from
-       the first start's placed tool database, its first version cut the
-       hold buffers on scan paths from 1,615 to 734 and the repair's total
-       from 1,958 to 1,058, for 11% more scan wire by the engine's estimate
-       (``runs/2026-12-21-reorder-development``).
+     - Not judged. From the first start, without the reorder, the tool flow
+       had 1,774 against baseline1's 2,735 (35.1% fewer). From the start of
+       commit aadd0ee the tool flow with the reorder inserted 1,519 hold
+       buffers in its two repairs against 3,398 to 3,420 in the three
+       baselines (55% fewer in all, functional ones included); the routed
+       baselines had 2,859 and 2,943 on scan paths, and the tool run was
+       not routed.
    * - Functional setup, hold and DRC within the rerun noise
-     - Not judged: no spread without baseline2 and baseline3. The tool
-       flow's slow-corner setup WNS is -230.5 ps against baseline1's
-       -142.6 ps on the same rotator path; hold (+35.7 and +12.2 ps against
-       +39.2 and +15.2 ps) and DRC (0 and 0) are close.
+     - Not judged. In the first start the tool flow's slow-corner setup WNS
+       was -230.5 ps against baseline1's -142.6 ps on the same rotator
+       path. From the start of commit aadd0ee the three baselines left the
+       post-tree repair at -172 to -193 ps and the tool flow at -227 ps
+       (placement parasitics), and the routed baselines read -193.0 and
+       -204.3 ps at sign-off on the rotator, with their scan-out ports
+       failing as described under Flow and start. The tool flow loses about
+       30 to 50 ps here in both starts; the cause is not found.
    * - Cell area within 2% of the reference, equivalence
-     - Not judged against a reference. Cell area is 1.0% below baseline1's,
-       and sign-off's equiv passes with scan enable and test mode at 0.
+     - Not judged against a reference. In the first start the tool flow's
+       cell area was 1.0% below baseline1's; equiv passed in every judged
+       run with scan enable and test mode at 0.
    * - Chain integrity
-     - Met on the full block: 24 chains of 253 to 254 cells, none above
-       260, the trace equal to SCANDEF and the chain report, and the shift
-       simulation of the routed netlist bit-exact.
+     - Met on the full block from the first start (without the reorder):
+       24 chains of 253 to 254 cells, none above 260, the trace equal to
+       SCANDEF and the chain report, and the shift simulation of the routed
+       netlist bit-exact. With the reorder it is shown on the reduced block
+       only.
 
 Not built yet
 -------------
@@ -60,22 +66,20 @@ Not built yet
      - Second release.
    * - The soft-decision FEC decoder test block
      - Second release.
-   * - Shift-mode hold repair in the flow
+   * - Shift-mode hold repair across clocks in the flow
      - Both flows repair hold with one SDC in which scan enable and test
-       mode are free, so every scan hop inside one clock is repaired. A hop
-       between clocks (lockup latch to the next cell) is not timed for hold
-       in that SDC, because the functional crossings carry a hold false path;
-       the lockup latch gives it half a shift period of margin instead. The
-       same false path hides the hop from a chain's last cell into its
-       scan-out port whenever that cell is not on clk_fft, the port's budget
-       clock: see the scan-out row under Flow and start.
+       mode are free, so every scan hop inside one clock is repaired, and
+       the scan ports are budgeted on the clock at their end of the chain.
+       A hop between clocks (lockup latch to the next cell) is not timed for
+       hold in that SDC, because the functional crossings carry a hold false
+       path; the lockup latch gives it half a shift period of margin
+       instead.
    * - Rerun noise and the reference run
      - The rule is fixed in the specification (Baseline runs and the
-       reference) and ``flow/compare.py`` applies it. Baseline1 is routed
-       and judged (``runs/2026-12-20-fft-baseline1``); baseline2 and
-       baseline3 reached global routing, and their detailed routing was not
-       run in this session (see Flow and start), so there is no spread and
-       no reference yet.
+       reference) and ``flow/compare.py`` applies it. No baseline from the
+       frozen start exists yet. A full-size detailed route took 2 h 03 on
+       seven threads and 16.4 GB, so two routes fit this machine at once,
+       and the four runs take two rounds.
 
 Baseline
 --------
@@ -146,14 +150,16 @@ Flow and start
        the scan-path figures do not depend on it, but both flows may carry
        more functional hold buffers into and out of the SRAMs than the best
        stock setting would.
-   * - Full-size detailed routing needs about 16 GB and 2.7 hours
-     - Baseline1's router peaked at 16.4 GB and took 2 h 43 min on four
-       threads, so no more than two full-size routes fit this machine's
-       48 GB beside the other work. The router is slow on the reduced
-       block too (792 s for 4,947 cells). The likely cause, not yet
-       tested, is the platform's power grid: its M1 and M2 followpins are
-       joined by vias all along every row, which gives the router 471,718
-       V1 shapes to check on the reduced block's 80 x 80 um core.
+   * - Full-size detailed routing needs about 16 GB and two hours
+     - Baseline1 and baseline2 of the start of commit aadd0ee each took
+       2 h 03 on seven threads, at 15.9 and 16.4 GB, so no more than two
+       full-size routes fit this machine's 48 GB. The router is slow on the
+       reduced block too (792 s for 4,947 cells). The platform's power grid
+       joins its M1 and M2 followpins with vias all along every row, which
+       was the first suspect: on the reduced block, removing those vias
+       (156,267 V1 shapes down to 9,327) shortened the router's first pass
+       only from 12 min 6 s to 11 min 4 s on three threads, with the same
+       violations, so the cause lies elsewhere and is not found.
    * - The reduced parameters shared the file of the full start's settings
      - The smaller reduced block (commit 4b113b0) changed the first full
        start's content key, though not a line that the full size reads.
@@ -245,3 +251,12 @@ Weaknesses found
      - The reorder reads its arrivals from the timer's pin properties in
        Tcl instead. ``holdcheck`` uses it only to see that an arrival
        exists, which is unaffected.
+   * - The reorder's hop model is optimistic on the hops it picks
+     - The moves favour the hops that the fitted model judges best, and so
+       its errors near the repair's margin: from the start of commit
+       aadd0ee the model left 366 hops short of hold where the timer,
+       after the change list, counted 543
+       (``runs/2026-12-21-fft-baselines-aadd0ee``), though the median
+       error of the new hops was 1.5 ps at the slow corner. A margin on the
+       model's side, or a second pass on the timer's own slacks, is not
+       tried.
