@@ -1,0 +1,39 @@
+# CI with the reorder, on two commits
+
+`.ci/run` ran in fresh clones with an empty home and a build folder of its
+own under /var/cache.
+
+## Commit 60f174c, beside two full-size routes
+
+The first CI run with `basilisk reorder` in the reduced tool flow and its
+black-box tests, on 8 cores, while baseline1 and baseline2 of the start of
+commit aadd0ee were in detailed routing (14 threads) and the tool flow was
+in its tree. It passed in 2,334 s.
+
+    261 passed in 501.44s (0:08:21)          (black-box tests)
+    473 passed in 634.15s (0:10:34)          (unit tests)
+      hops short of hold  121 before, 31 after by the model, 122 before, 59 after by the timer, of 604 hops between scan cells (worse corner, margin 20 ps)
+    basilisk reorder took 38.835 s
+    Took 1589 seconds: detailed_route ...
+    traced 4 chains, lengths 153 to 153, 4 lockups: PASS
+    SHIFT PASS 4 chains, 306 cycles
+    7 passed, 0 failed                       (planted faults)
+
+## Commit 2bee23a, the frozen constraints
+
+The constraints with the per-port budget clock, CI on 12 cores. The two
+full-size judge runs (6 cores each) shared the machine for its first 15
+minutes, and nothing else ran after. It passed in 1,276 s (21.3 minutes).
+
+    261 passed in 416.88s (0:06:56)          (black-box tests)
+    473 passed in 491.06s (0:08:11)          (unit tests)
+    [INFO RSZ-0032] Inserted 151 hold buffers.   (post-tree repair of the reduced block)
+    Took 689 seconds: detailed_route ...
+    traced 4 chains, lengths 153 to 153, 4 lockups: PASS
+    SHIFT PASS 4 chains, 306 cycles
+    [ci_flow] all steps passed
+    7 passed, 0 failed                       (planted faults)
+
+The commits after 2bee23a change run records, the README and the known
+issues only. CI has not been timed on an otherwise idle machine with the
+reorder in it; the router still takes more than half of the run.
