@@ -97,8 +97,9 @@ Met, as far as it has been run:
 - CI on a clean checkout: unit tests, black-box tests written from the
   specification (the reorder's among them), the block's bench, the reduced
   tool flow with the reorder, trace and shift simulation, and the planted
-  faults, every live row caught. It passed on commit 60f174c in 2,334 s
-  while two full-size routes ran beside it (`runs/2026-12-21-ci`).
+  faults, every live row caught. It passed on commit 2bee23a in 1,276 s,
+  with two full-size judge runs beside it for its first 15 minutes
+  (`runs/2026-12-21-ci`).
 
 Open (reasons in `doc/known_issues.rst`):
 - Every bar of the tool at full size waits for the three baselines and the
@@ -118,5 +119,5 @@ Open (reasons in `doc/known_issues.rst`):
   against -292 to -296 ps in the baselines, and left it at -227 ps against
   -172 to -193 ps, on the same rotator paths (placement parasitics).
 - `basilisk drop` is not built.
-- CI aims at twenty minutes; it took about 23 on an idle machine before the
-  reorder was added, and has not been timed on an idle machine since.
+- CI aims at twenty minutes and took 21.3 on commit 2bee23a, not on an
+  idle machine; the reduced block's router is more than half of it.
