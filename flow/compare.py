@@ -37,7 +37,10 @@ def _figure(figures: dict, name: str, run: str) -> float:
 
 
 def _chain_lengths(results: Path, run: str) -> list[int]:
-    chains = results / "scan_stitch" / "chains.json"
+    # the reorder's report, where there is one, is the chains as routed
+    chains = results / "scan_reorder" / "chains.json"
+    if not chains.exists():
+        chains = results / "scan_stitch" / "chains.json"
     stock = results / "stock_chains.txt"
     if chains.exists():
         return [int(chain["length"]) for chain in json.loads(chains.read_text())["chains"]]
@@ -158,7 +161,8 @@ def table(rows: list[list[str]]) -> str:
     return "\n".join(lines)
 
 
-def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | None) -> str:
+def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | None,
+           noise_runs: int) -> str:
     names = [run["run"] for run in runs]
     rows = [["Figure", *names, "Noise"]]
 
@@ -183,6 +187,9 @@ def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | N
     row("Equivalence", "equiv", str, False)
     row("Sign-off verdict", "verdict", str, False)
     text = [table(rows), ""]
+    if noise_runs < len(BASELINES):
+        text.append(f"The noise band comes from {noise_runs} of the {len(BASELINES)} baseline runs, "
+                    f"so the functional bars are provisional.")
     if reference is None:
         text.append("No baseline run closes shift hold, so there is no reference run.")
     else:
@@ -202,7 +209,14 @@ def main() -> int:
                         help="folder that holds BLOCK_SIZE/judge and BLOCK_SIZE/results")
     parser.add_argument("--plan", type=Path, help="test plan (default: the block's plan of that size)")
     parser.add_argument("--out", type=Path, help="write the figures and bars as JSON here")
+    parser.add_argument("--baselines", nargs="+", choices=BASELINES, default=list(BASELINES),
+                        help="judge against these baseline runs only; with fewer than all three "
+                             "the result is provisional and the exit status is 1")
     args = parser.parse_args()
+
+    if len(set(args.baselines)) != len(args.baselines):
+        print("compare.py: a baseline is named twice in --baselines", file=sys.stderr)
+        return 2
 
     work = args.build / f"{args.block}_{args.size}"
     judge = work / "judge"
@@ -211,7 +225,7 @@ def main() -> int:
     try:
         with plan_file.open("rb") as handle:
             plan = tomllib.load(handle)["chains"]
-        baselines = [read_run(judge, results, run) for run in BASELINES]
+        baselines = [read_run(judge, results, run) for run in args.baselines]
         tool = read_run(judge, results, "tool") if (judge / "tool").exists() else None
     except (Unjudged, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"compare.py: {error}", file=sys.stderr)
@@ -221,16 +235,20 @@ def main() -> int:
     noise = noise_band(baselines)
     bars = judge_tool(tool, reference, noise, plan) if tool and reference else None
     runs = baselines + ([tool] if tool else [])
-    print(render(runs, reference, noise, bars), end="")
+    print(render(runs, reference, noise, bars, len(baselines)), end="")
     if args.out:
         args.out.write_text(json.dumps({
             "runs": runs, "reference": reference["run"] if reference else None, "noise": noise,
+            "noise_runs": len(baselines),
             "bars": [{"bar": name, "met": met, "figures": detail} for name, met, detail in bars or []],
         }, indent=1) + "\n")
     if tool is None:
         print("compare.py: the tool run is not judged yet", file=sys.stderr)
         return 1
     if reference is None:
+        return 1
+    if len(baselines) < len(BASELINES):
+        print(f"compare.py: provisional, {len(baselines)} of {len(BASELINES)} baselines judged", file=sys.stderr)
         return 1
     return 0 if all(met for _, met, _ in bars) else 1
 

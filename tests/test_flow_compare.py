@@ -390,3 +390,234 @@ def test_a_stock_chains_line_that_is_not_a_chain_exits_2(tmp_path, line):
     result, _ = run_compare(tmp_path, build)
     assert result.returncode == 2, result.stdout + result.stderr
     assert "baseline2" in result.stderr
+
+
+# Judging against some of the baselines only
+
+def run_compare_with(tmp_path: Path, build: Path, *options: str) -> tuple[subprocess.CompletedProcess, dict | None]:
+    plan = tmp_path / "plan.toml"
+    plan.write_text(PLAN)
+    out = tmp_path / "compare.json"
+    result = subprocess.run([sys.executable, str(COMPARE), BLOCK, SIZE, "--build", str(build),
+                             "--plan", str(plan), "--out", str(out), *options],
+                            capture_output=True, text=True, timeout=60)
+    return result, json.loads(out.read_text()) if out.exists() else None
+
+
+def compare_with(tmp_path: Path, all_runs: dict, *options: str) -> tuple[subprocess.CompletedProcess, dict | None]:
+    return run_compare_with(tmp_path, write_runs(tmp_path, all_runs), *options)
+
+
+NOISE_FIGURES = ["func_setup_ss_ns", "func_setup_ff_ns", "func_hold_ss_ns", "func_hold_ff_ns",
+                 "drc_violations", "router_violations", "cell_area_um2", "hold_buffers"]
+
+
+def test_one_named_baseline_needs_no_other_judge_folder(tmp_path):
+    all_runs = runs()
+    del all_runs["baseline1"], all_runs["baseline3"]
+    result, figures = compare_with(tmp_path, all_runs, "--baselines", "baseline2")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert [entry["run"] for entry in figures["runs"]] == ["baseline2", "tool"]
+    assert figures["reference"] == "baseline2"
+    assert figures["noise_runs"] == 1
+
+
+def test_one_named_baseline_gives_no_noise(tmp_path):
+    result, figures = compare_with(tmp_path, runs(), "--baselines", "baseline2")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert sorted(figures["noise"]) == sorted(NOISE_FIGURES)
+    for name in NOISE_FIGURES:
+        assert figures["noise"][name] == 0, name
+
+
+def test_fewer_baselines_are_provisional_with_every_bar_met(tmp_path):
+    result, figures = compare_with(tmp_path, runs(), "--baselines", "baseline2")
+    assert figures["bars"] and not unmet(figures), unmet(figures)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "provisional" in result.stderr
+    assert "noise band comes from 1 of the 3 baseline runs" in result.stdout
+    assert "functional bars are provisional" in result.stdout
+
+
+def test_two_named_baselines_say_two_of_three(tmp_path):
+    result, figures = compare_with(tmp_path, runs(), "--baselines", "baseline2", "baseline3")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert figures["noise_runs"] == 2
+    assert "noise band comes from 2 of the 3 baseline runs" in result.stdout
+    assert "provisional" in result.stderr
+
+
+def test_an_unnamed_baseline_changes_neither_reference_nor_noise(tmp_path):
+    # baseline1 on disk closes shift hold with the fewest buffers and the best
+    # slow setup, so reading it would make it the reference and widen the band
+    all_runs = runs()
+    all_runs["baseline1"].update(hold_buffers=700, setup_SS=0.020, drc=0)
+    result, figures = compare_with(tmp_path, all_runs, "--baselines", "baseline2", "baseline3")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert figures["reference"] == "baseline2"
+    assert [entry["run"] for entry in figures["runs"]] == ["baseline2", "baseline3", "tool"]
+    expected = {"func_setup_ss_ns": 0.011, "func_setup_ff_ns": 0.005, "func_hold_ss_ns": 0.001,
+                "func_hold_ff_ns": 0.003, "drc_violations": 1, "router_violations": 3,
+                "hold_buffers": 100, "cell_area_um2": 12.75}
+    for name, spread in expected.items():
+        assert figures["noise"][name] == pytest.approx(spread, abs=1e-9), name
+    assert "baseline1" not in result.stdout
+
+
+def test_the_reference_is_picked_among_the_named_baselines(tmp_path):
+    result, figures = compare_with(tmp_path, runs(), "--baselines", "baseline1", "baseline3")
+    assert figures["reference"] == "baseline3"
+    assert result.returncode == 1, result.stdout + result.stderr
+
+
+def test_no_named_baseline_closing_shift_hold_leaves_no_reference(tmp_path):
+    all_runs = runs()
+    all_runs["baseline3"]["shift_FF"] = -0.0005
+    result, figures = compare_with(tmp_path, all_runs, "--baselines", "baseline3")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert figures["reference"] is None
+
+
+def test_the_narrower_band_of_two_baselines_fails_a_figure(tmp_path):
+    # 15 ps below the reference's slow setup is inside the 18 ps spread of all
+    # three baselines but outside the 11 ps of baseline2 and baseline3
+    tool_runs = runs(setup_SS=-0.067)
+    result, figures = compare_with(tmp_path, tool_runs, "--baselines", "baseline2", "baseline3")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert unmet(figures) == ["func_setup_ss_ns"]
+
+    everything = tmp_path / "all"
+    everything.mkdir()
+    result, figures = compare_with(everything, runs(setup_SS=-0.067))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("key, worse, bar", [
+    ("setup_FF", 0.023, "func_setup_ff_ns"),
+    ("hold_SS", 0.009, "func_hold_ss_ns"),
+    ("drc", 5, "drc_violations"),
+])
+def test_with_one_baseline_any_worse_figure_fails(tmp_path, key, worse, bar):
+    # one picosecond or one violation worse than baseline2
+    result, figures = compare_with(tmp_path, runs(**{key: worse}), "--baselines", "baseline2")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert unmet(figures) == [bar]
+
+
+def test_a_missing_judge_folder_of_a_named_baseline_exits_2(tmp_path):
+    all_runs = runs()
+    del all_runs["baseline3"]
+    result, _ = compare_with(tmp_path, all_runs, "--baselines", "baseline2", "baseline3")
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "baseline3" in result.stderr
+
+
+@pytest.mark.parametrize("names", [["baseline4"], ["baseline2", "tool"], []])
+def test_an_unknown_or_missing_baseline_name_is_refused(tmp_path, names):
+    result, figures = compare_with(tmp_path, runs(), "--baselines", *names)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "--baselines" in result.stderr
+    assert figures is None
+
+
+@pytest.mark.parametrize("options", [[], ["--baselines", "baseline1", "baseline2", "baseline3"]])
+def test_all_three_baselines_are_not_provisional(tmp_path, options):
+    result, figures = compare_with(tmp_path, runs(), *options)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert figures["noise_runs"] == 3
+    assert figures["reference"] == "baseline2"
+    assert figures["noise"]["func_setup_ss_ns"] == pytest.approx(0.018, abs=1e-9)
+    assert "provisional" not in result.stdout + result.stderr
+
+
+def test_all_three_named_baselines_still_fail_an_unmet_bar(tmp_path):
+    result, figures = compare_with(tmp_path, runs(area=5105.0),
+                                   "--baselines", "baseline1", "baseline2", "baseline3")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert figures["noise_runs"] == 3
+    assert len(unmet(figures)) == 1 and "area" in unmet(figures)[0]
+
+
+# Chain lengths from the reorder's report
+
+def results_of(build: Path, name: str) -> Path:
+    return build / f"{BLOCK}_{SIZE}" / "results" / "asap7" / BLOCK / name
+
+
+def write_chains(build: Path, name: str, step: str, lengths: list[int]) -> None:
+    folder = results_of(build, name) / step
+    folder.mkdir(exist_ok=True)
+    chains = [{"name": f"chain_{k}", "length": length} for k, length in enumerate(lengths)]
+    (folder / "chains.json").write_text(json.dumps({"chains": chains}))
+
+
+def tool_of(figures: dict) -> dict:
+    return next(entry for entry in figures["runs"] if entry["run"] == "tool")
+
+
+@pytest.mark.parametrize("lengths", [[11, 10, 10], [10, 10], [10, 10, 8]])
+def test_a_bad_reorder_report_beside_a_good_stitch_report_fails(tmp_path, lengths):
+    build = write_runs(tmp_path, runs())
+    write_chains(build, "tool", "scan_reorder", lengths)
+    result, figures = run_compare(tmp_path, build)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert tool_of(figures)["chains"] == lengths
+    failed = unmet(figures)
+    assert len(failed) == 1 and "chain" in failed[0], failed
+
+
+def test_a_good_reorder_report_beside_a_bad_stitch_report_passes(tmp_path):
+    build = write_runs(tmp_path, runs(chains=[12, 10, 8]))
+    write_chains(build, "tool", "scan_reorder", [10, 9, 10])
+    result, figures = run_compare(tmp_path, build)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert tool_of(figures)["chains"] == [10, 9, 10]
+    assert "3, 9 to 10" in result.stdout
+
+
+def test_an_empty_reorder_folder_falls_back_to_the_stitch_report(tmp_path):
+    build = write_runs(tmp_path, runs(chains=[11, 10, 10]))
+    (results_of(build, "tool") / "scan_reorder").mkdir()
+    result, figures = run_compare(tmp_path, build)
+    assert tool_of(figures)["chains"] == [11, 10, 10]
+    only = unmet(figures)
+    assert result.returncode == 1 and len(only) == 1 and "chain" in only[0], only
+
+
+def test_the_reorder_report_comes_before_the_stock_chains(tmp_path):
+    # a baseline with a reorder report and the stock list, and no stitch report
+    build = write_runs(tmp_path, runs())
+    write_chains(build, "baseline1", "scan_reorder", [7, 7, 6])
+    result, figures = run_compare(tmp_path, build)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert figures["runs"][0]["chains"] == [7, 7, 6]
+    assert figures["runs"][1]["chains"] == [12, 8, 9]
+
+
+def test_the_stitch_report_comes_before_the_stock_chains(tmp_path):
+    build = write_runs(tmp_path, runs())
+    write_chains(build, "baseline3", "scan_stitch", [5, 5, 5])
+    result, figures = run_compare(tmp_path, build)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert figures["runs"][2]["chains"] == [5, 5, 5]
+
+
+@pytest.mark.parametrize("text", ["{not json", '{"chains": [{"name": "chain_0"}]}', '{"lengths": [10]}'])
+def test_an_unreadable_reorder_report_is_not_replaced_by_the_stitch_report(tmp_path, text):
+    build = write_runs(tmp_path, runs())
+    (results_of(build, "tool") / "scan_reorder").mkdir()
+    (results_of(build, "tool") / "scan_reorder" / "chains.json").write_text(text)
+    result, figures = run_compare(tmp_path, build)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert figures is None
+
+
+@pytest.mark.parametrize("names", [["baseline2", "baseline2", "baseline2"], ["baseline1", "baseline3", "baseline3"]])
+def test_a_repeated_baseline_name_is_not_another_run(tmp_path, names):
+    # a repeated name adds no rerun, so the band still comes from fewer than three
+    result, figures = compare_with(tmp_path, runs(), "--baselines", *names)
+    assert result.returncode in (1, 2), result.stdout + result.stderr
+    if result.returncode == 1:
+        assert "provisional" in result.stderr
+        assert figures["noise_runs"] == len(set(names))
+        assert [entry["run"] for entry in figures["runs"]] == sorted(set(names)) + ["tool"]
