@@ -673,7 +673,7 @@ class Workspace:
         """The TT Liberty of the kit, unpacked once into a cache shared by sessions."""
         kit = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
         target = BUILD / "liberty-tt"
-        target.mkdir(exist_ok=True)
+        target.mkdir(parents=True, exist_ok=True)
         files = []
         for name in LIBERTY_NAMES:
             source = kit / name
