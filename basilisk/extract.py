@@ -4,7 +4,7 @@ from __future__ import annotations
 
 import hashlib
 from dataclasses import dataclass
-from typing import Optional
+from typing import Callable, Optional
 
 from basilisk import plan as plans
 from basilisk.model import (FALL, INOUT, INPUT, OUTPUT, RISE, BasiliskError, ClockGateFix, Instance, Master,
@@ -122,6 +122,36 @@ class Connectivity:
                             stack.append(out)
                             continue
                 found.append(load)
+        return found
+
+    def scan_loads(self, net: Optional[str], scan_outs: set[str],
+                   is_lockup: Callable[[str], bool]) -> list[tuple[str, Optional[str], str, bool]]:
+        """(kind, instance, pin or port, inverted) of every scan load reached from net.
+
+        The walk passes buffers and inverters. A latch's D pin is a scan load
+        only when is_lockup accepts the latch."""
+        found = []
+        stack = [(net, False)] if net is not None else []
+        seen = set()
+        while stack:
+            current, inverted = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in self.loads.get(current, []):
+                if instance is None:
+                    if pin in scan_outs:
+                        found.append(("port", None, pin, inverted))
+                    continue
+                master = self.master(instance)
+                if master.kind == "flop" and master.scan_enable_pin and pin == master.scan_in_pin:
+                    found.append(("cell", instance, pin, inverted))
+                elif master.kind == "latch" and pin == master.data_pin and is_lockup(instance):
+                    found.append(("lockup", instance, pin, inverted))
+                elif master.kind in ("buffer", "inverter") and pin == master.input_pin:
+                    out = self.netlist.instances[instance].pins.get(master.output_pin)
+                    if out is not None:
+                        stack.append((out, inverted != (master.kind == "inverter")))
         return found
 
 

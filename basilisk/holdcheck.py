@@ -3,11 +3,8 @@
 from __future__ import annotations
 
 import argparse
-import json
 import os
 import re
-import shutil
-import subprocess
 import sys
 import tempfile
 import time
@@ -20,6 +17,7 @@ if __name__ == "__main__":
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from basilisk.model import BasiliskError, CheckFailed  # noqa: E402
+from basilisk.timing import corner_main, run_requests, sdc_variables, tcl_word  # noqa: E402
 
 CORNERS = ("slow", "fast")
 SHOWN = 10
@@ -77,19 +75,6 @@ def _existing(path: Optional[str], what: str) -> str:
     if not os.path.isfile(path):
         raise BasiliskError(f"cannot read {what} {path}")
     return os.path.abspath(path)
-
-
-_VARIABLE = re.compile(r"[A-Za-z_][A-Za-z0-9_]*\Z")
-
-
-def sdc_variables(items: list[str]) -> dict[str, str]:
-    found = {}
-    for item in items:
-        name, equals, value = item.partition("=")
-        if not equals or not _VARIABLE.match(name):
-            raise BasiliskError(f"--sdc-var {item!r} is not NAME=VALUE with a plain variable name")
-        found[name] = value
-    return found
 
 
 # Written reasons
@@ -226,10 +211,6 @@ def scan_targets(netlist, inputs) -> ScanTargets:
 
 # One corner, inside its own OpenROAD process
 
-def _tcl_word(text: str) -> str:
-    return re.sub(r"([^A-Za-z0-9_./-])", r"\\\1", text) if text else "{}"
-
-
 _SETUP_TCL = r"""
 proc basilisk_holdcheck_setup {sdc spef} {
   if {[catch {read_sdc $sdc} message]} {
@@ -355,8 +336,8 @@ def time_corner(request: dict) -> dict:
     for name in request["variables"]:
         design.evalTclString(f"set ::{name} $::env({name})")
     design.evalTclString(_SETUP_TCL)
-    answer = design.evalTclString(f"basilisk_holdcheck_setup {_tcl_word(request['sdc'])} "
-                                  f"{_tcl_word(request['spef'] or '')}")
+    answer = design.evalTclString(f"basilisk_holdcheck_setup {tcl_word(request['sdc'])} "
+                                  f"{tcl_word(request['spef'] or '')}")
     status, _, text = answer.partition("\t")
     if status != "done":
         return {"status": "bad input", "message": text or answer}
@@ -450,19 +431,6 @@ def time_corner(request: dict) -> dict:
     return result
 
 
-def corner_main(argv: list[str]) -> int:
-    request_path = argv[0]
-    with open(request_path, encoding="utf-8") as stream:
-        request = json.load(stream)
-    try:
-        result = time_corner(request)
-    except BasiliskError as error:
-        result = {"status": "bad input", "message": str(error)}
-    with open(request["result"], "w", encoding="utf-8") as stream:
-        json.dump(result, stream)
-    return 0
-
-
 # Both corners
 
 @dataclass
@@ -523,66 +491,6 @@ def corner_result(name: str, liberty: list[str], spef: Optional[str], answer: di
                   for entry in answer["violations"]]
     return CornerResult(name, liberty, spef, answer["clocks"], answer["endpoints"],
                         answer["unannotated"], scan_slacks, sorted(unclocked), violations)
-
-
-def _log_errors(log: str, last: bool = True) -> str:
-    """The timer's error lines from a corner's log, or else its last line if asked."""
-    try:
-        with open(log, encoding="utf-8", errors="replace") as stream:
-            lines = [line.strip() for line in stream if line.strip()]
-    except OSError:
-        return ""
-    errors = [line for line in lines if line.startswith("[ERROR") or line.startswith("Error")]
-    others = [line for line in lines if not line.startswith("[WARNING")]
-    return " ".join(errors[:3]) or (others[-1] if others and last else "")
-
-
-def run_corners(requests: dict[str, dict], folder: str) -> dict[str, dict]:
-    """Start one OpenROAD process for each corner, side by side, and collect their answers."""
-    openroad = shutil.which("openroad")
-    if openroad is None:
-        raise BasiliskError("openroad is not on PATH, so the corners cannot be timed")
-    started = {}
-    for name, request in requests.items():
-        request_path = os.path.join(folder, f"{name}.request.json")
-        request["result"] = os.path.join(folder, f"{name}.result.json")
-        with open(request_path, "w", encoding="utf-8") as stream:
-            json.dump(request, stream)
-        log_path = os.path.join(folder, f"{name}.log")
-        log = open(log_path, "w", encoding="utf-8")
-        process = subprocess.Popen([openroad, "-python", "-no_init", "-no_splash", "-exit",
-                                    os.path.abspath(__file__), request_path],
-                                   stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
-        started[name] = (process, log, log_path)
-
-    answers = {}
-    problems = []
-    try:
-        for name, (process, log, log_path) in started.items():
-            status = process.wait()
-            log.close()
-            result_path = requests[name]["result"]
-            if status != 0 or not os.path.isfile(result_path):
-                how = f"signal {-status}" if status < 0 else f"status {status}"
-                problems.append(f"the {name} corner's timer process ended with {how} and no answer "
-                                f"({_log_errors(log_path) or 'an empty log'})")
-                continue
-            with open(result_path, encoding="utf-8") as stream:
-                answers[name] = json.load(stream)
-    finally:
-        # an interrupted run leaves no timer behind
-        for process, log, _ in started.values():
-            if process.poll() is None:
-                process.kill()
-                process.wait()
-            log.close()
-    if problems:
-        raise RuntimeError("; ".join(problems))
-    for name, answer in answers.items():
-        if answer["status"] != "ok":
-            detail = _log_errors(os.path.join(folder, f"{name}.log"), last=False)
-            raise BasiliskError(f"{name} corner: {answer['message']}" + (f" ({detail})" if detail else ""))
-    return answers
 
 
 # Judging
@@ -763,7 +671,8 @@ def run(args) -> int:
             "clock_pins": sorted(list(key) for key in targets.clock_pins),
         }
     with tempfile.TemporaryDirectory(prefix="basilisk-holdcheck-") as folder:
-        answers = run_corners(requests, folder)
+        answers = run_requests(requests, folder, __file__,
+                               process_name="the {} corner's timer process", answer_name="{} corner")
     corners = [corner_result(corner, liberty[corner], spef[corner], answers[corner], targets)
                for corner in CORNERS]
     for corner in corners:
@@ -806,4 +715,4 @@ def _write(path: str, text: str) -> None:
 
 
 if __name__ == "__main__":
-    sys.exit(corner_main(sys.argv[1:]))
+    sys.exit(corner_main(sys.argv[1:], time_corner))

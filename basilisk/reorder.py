@@ -93,29 +93,7 @@ class ChainFollower:
         self.scan_outs = scan_outs
 
     def loads(self, net: Optional[str]) -> list[tuple[str, Optional[str], str, bool]]:
-        found = []
-        stack = [(net, False)] if net is not None else []
-        seen = set()
-        while stack:
-            current, inverted = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for instance, pin in self.connectivity.loads.get(current, []):
-                if instance is None:
-                    if pin in self.scan_outs:
-                        found.append(("port", None, pin, inverted))
-                    continue
-                master = self.connectivity.master(instance)
-                if master.kind == "flop" and master.scan_enable_pin and pin == master.scan_in_pin:
-                    found.append(("cell", instance, pin, inverted))
-                elif master.kind == "latch" and instance in self.lockups and pin == master.data_pin:
-                    found.append(("lockup", instance, pin, inverted))
-                elif master.kind in ("buffer", "inverter") and pin == master.input_pin:
-                    out = self.netlist.instances[instance].pins.get(master.output_pin)
-                    if out is not None:
-                        stack.append((out, inverted != (master.kind == "inverter")))
-        return found
+        return self.connectivity.scan_loads(net, self.scan_outs, lambda instance: instance in self.lockups)
 
     def check(self, chain: Chain, db: str) -> None:
         """The chain must run from its scan-in port through the plan's elements in order to its scan-out."""

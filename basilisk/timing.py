@@ -1,4 +1,4 @@
-"""Timing of a clock-built database for the reorder, one OpenROAD process for each corner and mode."""
+"""OpenROAD timer processes, one for each corner and mode, and the reorder's timing of a clock-built database."""
 
 from __future__ import annotations
 
@@ -14,7 +14,7 @@ if __name__ == "__main__":
     # OpenROAD runs this file as a script for each corner, so the package root is put on the path by hand
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from typing import Optional  # noqa: E402
+from typing import Callable, Optional  # noqa: E402
 
 from basilisk.model import BasiliskError  # noqa: E402
 
@@ -120,7 +120,7 @@ def sdc_variables(items: list[str]) -> dict[str, str]:
     return found
 
 
-def _tcl_word(text: str) -> str:
+def tcl_word(text: str) -> str:
     return re.sub(r"([^A-Za-z0-9_./-])", r"\\\1", text) if text else "{}"
 
 
@@ -141,7 +141,7 @@ def time_corner(request: dict) -> dict:
     if request.get("changes"):
         # A copy in memory only, to time the hops of a change list before the flow replays it
         library = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tcl", "basilisk.tcl")
-        script = f"source {_tcl_word(library)}; basilisk::replay {_tcl_word(request['changes'])}"
+        script = f"source {tcl_word(library)}; basilisk::replay {tcl_word(request['changes'])}"
         answer = design.evalTclString(f"if {{[catch {{{script}}} message]}} {{set message}} else {{list done}}")
         if answer != "done":
             return {"status": "internal", "message": f"replaying {request['changes']} failed: {answer}"}
@@ -151,8 +151,8 @@ def time_corner(request: dict) -> dict:
     design.evalTclString("set ::clock_tree_built 1")
     design.evalTclString(_SETUP_TCL)
     answer = design.evalTclString(
-        f"basilisk_timing_setup {_tcl_word(request['rc_script'] or '')} {_tcl_word(request['sdc'])} "
-        f"{_tcl_word(request['spef'] or '')}")
+        f"basilisk_timing_setup {tcl_word(request['rc_script'] or '')} {tcl_word(request['sdc'])} "
+        f"{tcl_word(request['spef'] or '')}")
     if answer != "done":
         return {"status": "bad input", "message": answer.partition("\t")[2] or answer}
 
@@ -164,7 +164,7 @@ def time_corner(request: dict) -> dict:
     unit = float(design.evalTclString("sta::time_ui_sta 1"))
 
     def properties(names: list[str], wanted: list[str]) -> list[list[Optional[float]]]:
-        words = " ".join(_tcl_word(name) for name in names)
+        words = " ".join(tcl_word(name) for name in names)
         answer = design.evalTclString(f"basilisk_timing_properties [list {words}] [list {' '.join(wanted)}]")
         status, _, text = answer.partition("\t")
         if status != "done":
@@ -214,7 +214,7 @@ def time_corner(request: dict) -> dict:
     names = [f"{instance_name}/{pin}" for instance_name, pin in request["hold_pins"]]
     text = ""
     if names:
-        answer = design.evalTclString(f"basilisk_timing_hold_ends [list {' '.join(_tcl_word(n) for n in names)}]")
+        answer = design.evalTclString(f"basilisk_timing_hold_ends [list {' '.join(tcl_word(n) for n in names)}]")
         status, _, text = answer.partition("\t")
         if status != "done":
             return {"status": "bad input", "message": text or answer}
@@ -230,11 +230,11 @@ def time_corner(request: dict) -> dict:
     return result
 
 
-def corner_main(argv: list[str]) -> int:
+def corner_main(argv: list[str], work: Callable[[dict], dict] = time_corner) -> int:
     with open(argv[0], encoding="utf-8") as stream:
         request = json.load(stream)
     try:
-        result = time_corner(request)
+        result = work(request)
     except BasiliskError as error:
         result = {"status": "bad input", "message": str(error)}
     with open(request["result"], "w", encoding="utf-8") as stream:
@@ -245,6 +245,7 @@ def corner_main(argv: list[str]) -> int:
 # In the engine's process
 
 def _log_errors(path: str, last: bool = True) -> str:
+    """The timer's error lines from a process's log, or else its last line if asked."""
     try:
         with open(path, encoding="utf-8", errors="replace") as stream:
             lines = [line.strip() for line in stream if line.strip()]
@@ -255,8 +256,13 @@ def _log_errors(path: str, last: bool = True) -> str:
     return " ".join(errors[:3]) or (others[-1] if others and last else "")
 
 
-def run_requests(requests: dict[str, dict], folder: str) -> dict[str, dict]:
-    """Start one OpenROAD process for each request, side by side, and collect their answers."""
+def run_requests(requests: dict[str, dict], folder: str, script: str = __file__,
+                 process_name: str = "the {} timer process", answer_name: str = "{} timing") -> dict[str, dict]:
+    """Start one OpenROAD process for each request, side by side, and collect their answers.
+
+    Each process runs script, which answers the request whose file it is
+    given. Messages name a process and its answer by formatting process_name
+    and answer_name with the request's name."""
     openroad = shutil.which("openroad")
     if openroad is None:
         raise BasiliskError("openroad is not on PATH, so the corners cannot be timed")
@@ -270,7 +276,7 @@ def run_requests(requests: dict[str, dict], folder: str) -> dict[str, dict]:
             log_path = os.path.join(folder, f"{name}.log")
             log = open(log_path, "w", encoding="utf-8")
             process = subprocess.Popen([openroad, "-python", "-no_init", "-no_splash", "-exit",
-                                        os.path.abspath(__file__), request_path],
+                                        os.path.abspath(script), request_path],
                                        stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
             started[name] = (process, log, log_path)
 
@@ -282,7 +288,7 @@ def run_requests(requests: dict[str, dict], folder: str) -> dict[str, dict]:
             result_path = requests[name]["result"]
             if status != 0 or not os.path.isfile(result_path):
                 how = f"signal {-status}" if status < 0 else f"status {status}"
-                problems.append(f"the {name} timer process ended with {how} and no answer "
+                problems.append(f"{process_name.format(name)} ended with {how} and no answer "
                                 f"({_log_errors(log_path) or 'an empty log'})")
                 continue
             with open(result_path, encoding="utf-8") as stream:
@@ -298,10 +304,11 @@ def run_requests(requests: dict[str, dict], folder: str) -> dict[str, dict]:
         raise RuntimeError("; ".join(problems))
     for name, answer in answers.items():
         if answer["status"] == "internal":
-            raise RuntimeError(f"{name} timing: {answer['message']}")
+            raise RuntimeError(f"{answer_name.format(name)}: {answer['message']}")
         if answer["status"] != "ok":
             detail = _log_errors(os.path.join(folder, f"{name}.log"), last=False)
-            raise BasiliskError(f"{name} timing: {answer['message']}" + (f" ({detail})" if detail else ""))
+            raise BasiliskError(f"{answer_name.format(name)}: {answer['message']}"
+                                + (f" ({detail})" if detail else ""))
     return answers
 
 

@@ -104,30 +104,7 @@ class Tracer:
     # scan loads of a net, through buffers and inverters
 
     def scan_loads(self, net: Optional[str]) -> list[tuple[str, Optional[str], str, bool]]:
-        """(kind, instance, pin or port, inverted) of every scan load reached from net."""
-        found = []
-        stack = [(net, False)] if net is not None else []
-        seen = set()
-        while stack:
-            current, inverted = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for instance, pin in self.connectivity.loads.get(current, []):
-                if instance is None:
-                    if pin in self.scan_outs:
-                        found.append(("port", None, pin, inverted))
-                    continue
-                master = self.master(instance)
-                if master.kind == "flop" and master.scan_enable_pin and pin == master.scan_in_pin:
-                    found.append(("cell", instance, pin, inverted))
-                elif master.kind == "latch" and pin == master.data_pin and self.latch_on_path(instance):
-                    found.append(("lockup", instance, pin, inverted))
-                elif master.kind in ("buffer", "inverter") and pin == master.input_pin:
-                    out = self.netlist.instances[instance].pins.get(master.output_pin)
-                    if out is not None:
-                        stack.append((out, inverted != (master.kind == "inverter")))
-        return found
+        return self.connectivity.scan_loads(net, self.scan_outs, self.latch_on_path)
 
     def latch_on_path(self, instance: str) -> bool:
         if instance not in self.latch_memo:

@@ -509,10 +509,9 @@ proc ::basilisk::check_add_inst {given} {
 
 proc ::basilisk::check_remove_inst {given} {
     variable shadow
-    set inst [dict get $given -inst]
-    load_inst $inst
-    if {!$shadow(inst,$inst)} {
-        return "instance $inst does not exist"
+    lassign [check_inst $given] found inst
+    if {$found ne ""} {
+        return $found
     }
     foreach pin [pin_names $inst] {
         set net [pin_net $inst $pin]
@@ -527,28 +526,39 @@ proc ::basilisk::check_remove_inst {given} {
     return ""
 }
 
-proc ::basilisk::check_pin {inst pin} {
+# The instance of a change must exist. Returns the problem found, or "" and
+# the instance.
+proc ::basilisk::check_inst {given} {
     variable shadow
+    set inst [dict get $given -inst]
     load_inst $inst
     if {!$shadow(inst,$inst)} {
-        return "instance $inst does not exist"
+        return [list "instance $inst does not exist"]
     }
+    return [list "" $inst]
+}
+
+# The pin of a connect or disconnect must exist. Returns the problem found, or
+# "" and the instance, pin and net of the change and the pin's net before it.
+proc ::basilisk::check_pin {given} {
+    variable shadow
+    lassign [check_inst $given] found inst
+    if {$found ne ""} {
+        return [list $found]
+    }
+    set pin [dict get $given -pin]
     if {[lsearch -exact [pin_names $inst] $pin] < 0} {
-        return "master $shadow(master,$inst) of $inst has no signal pin $pin"
+        return [list "master $shadow(master,$inst) of $inst has no signal pin $pin"]
     }
-    return ""
+    return [list "" $inst $pin [dict get $given -net] [pin_net $inst $pin]]
 }
 
 proc ::basilisk::check_connect {given} {
     variable shadow
-    set inst [dict get $given -inst]
-    set pin [dict get $given -pin]
-    set net [dict get $given -net]
-    set found [check_pin $inst $pin]
+    lassign [check_pin $given] found inst pin net now
     if {$found ne ""} {
         return $found
     }
-    set now [pin_net $inst $pin]
     if {$now ne ""} {
         return "pin $inst/$pin is connected to net $now"
     }
@@ -561,14 +571,10 @@ proc ::basilisk::check_connect {given} {
 }
 
 proc ::basilisk::check_disconnect {given} {
-    set inst [dict get $given -inst]
-    set pin [dict get $given -pin]
-    set net [dict get $given -net]
-    set found [check_pin $inst $pin]
+    lassign [check_pin $given] found inst pin net now
     if {$found ne ""} {
         return $found
     }
-    set now [pin_net $inst $pin]
     if {$now eq ""} {
         return "pin $inst/$pin is unconnected"
     }
@@ -581,13 +587,12 @@ proc ::basilisk::check_disconnect {given} {
 
 proc ::basilisk::check_swap_master {given} {
     variable shadow
-    set inst [dict get $given -inst]
+    lassign [check_inst $given] found inst
+    if {$found ne ""} {
+        return $found
+    }
     set from [dict get $given -from]
     set to [dict get $given -to]
-    load_inst $inst
-    if {!$shadow(inst,$inst)} {
-        return "instance $inst does not exist"
-    }
     if {$shadow(master,$inst) ne $from} {
         return "instance $inst has master $shadow(master,$inst)"
     }
@@ -606,10 +611,9 @@ proc ::basilisk::check_swap_master {given} {
 
 proc ::basilisk::check_place_inst {given} {
     variable shadow
-    set inst [dict get $given -inst]
-    load_inst $inst
-    if {!$shadow(inst,$inst)} {
-        return "instance $inst does not exist"
+    lassign [check_inst $given] found inst
+    if {$found ne ""} {
+        return $found
     }
     set expected [to_dbu [dict get $given -from]]
     if {$shadow(location,$inst) ne $expected} {
@@ -660,28 +664,24 @@ proc ::basilisk::revert {} {
     return "every earlier edit was undone"
 }
 
-proc ::basilisk::block_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        error "net $name not found"
+# Object that a lookup found, or an error naming what it looked for
+proc ::basilisk::must_exist {object what} {
+    if {$object eq "NULL"} {
+        error "$what not found"
     }
-    return $net
+    return $object
+}
+
+proc ::basilisk::block_net {name} {
+    return [must_exist [[ord::get_db_block] findNet $name] "net $name"]
 }
 
 proc ::basilisk::block_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "instance $name not found"
-    }
-    return $inst
+    return [must_exist [[ord::get_db_block] findInst $name] "instance $name"]
 }
 
 proc ::basilisk::block_iterm {inst pin} {
-    set iterm [[block_inst $inst] findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "pin $inst/$pin not found"
-    }
-    return $iterm
+    return [must_exist [[block_inst $inst] findITerm $pin] "pin $inst/$pin"]
 }
 
 proc ::basilisk::apply_begin {given} {
