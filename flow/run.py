@@ -53,6 +53,9 @@ STAGE_INPUTS = {
     "floorplan": ["tests/cases/{block}/plan_{size}.toml", "tcl/hooks/scan_swap.tcl",
                   "flow/plan_tcl.py"],
 }
+# A size's settings may name hook scripts of its own, which are keyed with them
+SIZE_SETTINGS = "tests/cases/{block}/flow/size_{size}.mk"
+
 # The tool flow is keyed on the engine modules that the stitch and reorder
 # commands import, not on the checks (trace, holdcheck, the hold-buffer count), so
 # that mending a check does not redo a full-size run from stitching. The
@@ -142,6 +145,15 @@ def engine_modules(entries: list[str]) -> list[str]:
     return sorted(found)
 
 
+def named_files(settings: Path) -> list[Path]:
+    """Project files that a settings file names, such as a size's own hook scripts."""
+    named = [ROOT / path for path in re.findall(r"\$\(PROJECT_ROOT\)/(\S+)", settings.read_text())]
+    for path in named:
+        if not path.exists():
+            sys.exit(f"run.py: {settings} names {path}, which does not exist")
+    return named
+
+
 def digest_paths(paths: list[Path]) -> str:
     hasher = hashlib.sha256()
     for path in paths:
@@ -217,6 +229,9 @@ class Flow:
         for name, targets, product in stages:
             own = [ROOT / p.format(block=self.block, size=self.size)
                    for p in STAGE_INPUTS.get(name, [])]
+            size_settings = ROOT / SIZE_SETTINGS.format(block=self.block, size=self.size)
+            if size_settings in own:
+                own += named_files(size_settings)
             settings = dict(extra, **STAGE_SETTINGS.get(name, {}))
             key = stage_key(key, settings, inputs + own)
             stamp = results / f".stage_{name}"
