@@ -35,16 +35,9 @@ output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Clock domain crossings, as the block's specification lists them
-# First, so that the entries below do not take a path into a scan-out port:
-# the register that ends a chain depends on the stitch, and may launch a
-# listed crossing
-[[crossing]]
-scheme = "static"
-from = ["*"]
-to = ["scan_out"]
-reason = "scan-out ports are read only in shift mode, where every clock runs at the shift period in phase"
-
+# Clock domain crossings, as the block's specification lists them. A scan-out
+# port is budgeted on the clock of the register that ends its chain, so no
+# path into one crosses clocks and none is listed.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_adc_reset.acknowledge", "u_adc_reset.request", "u_cfg_bridge.fft_acknowledge", "u_cfg_bridge.host_request", "u_host_reset.acknowledge", "u_host_reset.request", "u_in_fifo.read_gray", "u_in_fifo.write_gray", "u_out_fifo.read_gray", "u_out_fifo.write_gray", "u_reset_hub.hub_reset"]
