@@ -386,7 +386,7 @@ def render_changes(plan: ChainPlan, netlist: Netlist, buffer_master: str) -> str
             _tie_scan_enable(edits, netlist, cell, scan_enable_net)
             driver_net = _output_net(edits, cell, f"bsk_scan_{index}_{position}")
             position += 1
-        _drive_scan_out(edits, netlist, chain, index, driver_net, buffer_master)
+        _drive_scan_out(edits, netlist, chain, index, driver_net, buffer_master, cell)
 
     _remove_orphan_ties(edits, netlist)
     edits.emit("commit")
@@ -504,7 +504,7 @@ def _port_buffer_net(edits: _Edits, netlist: Netlist, port_name: str, role: str,
 
 
 def _drive_scan_out(edits: _Edits, netlist: Netlist, chain: Chain, index: int,
-                    driver_net: str, buffer_master: str):
+                    driver_net: str, buffer_master: str, last: ScanCell):
     port_net = _port_net(netlist, chain.scan_out, "scan-out")
     if driver_net == port_net:
         return
@@ -541,10 +541,11 @@ def _drive_scan_out(edits: _Edits, netlist: Netlist, chain: Chain, index: int,
         if not inst.dont_touch and all(edits.net_of(instance, p) is None for p in inst.pins):
             edits.remove_inst(instance)
 
+    # Beside the last cell, so that the wire to the port hangs on the buffer
+    # and not on the cell's functional output net
     master = _buffer(netlist, buffer_master)
     name = f"bsk_scan_out_{index}"
-    port = netlist.ports[chain.scan_out]
-    x, y = _inside_core(netlist, port.x - master.width / 2, port.y - master.height / 2,
+    x, y = _inside_core(netlist, last.x - master.width / 2, last.y - master.height / 2,
                         master.width, master.height)
     edits.add_inst(name, buffer_master, x, y)
     edits.connect(name, master.input_pin, driver_net)

@@ -346,6 +346,22 @@ chain on it is named ``chain_k``. Chains are matched to port pairs by least
 total distance (an assignment problem solved exactly) from the scan-in port
 to the chain's first cell and from its last cell to the scan-out port.
 
+Each port switches in shift mode, so each gets a buffer, as the flow's port
+buffering gives the functional ports. A scan-in port with no load gets a new
+buffer of the plan's ``[cells]`` table, ``bsk_scan_in_buf_k`` on net
+``bsk_scan_in_k``, placed at the port, and a port that already drives exactly
+one buffer keeps it. A scan-out port that is undriven or driven by a tie
+cell gets a new buffer, ``bsk_scan_out_k``, placed beside the chain's last
+cell rather than at the port. The last cell's output also drives its functional loads, and a chain
+can end tens of microns from its port, so the long wire must hang on the
+buffer and not on that net (a flop's QN at the slow corner misses the slew
+limit behind 80 um of wire). A scan-out port that the flow already drives
+through a buffer from a constant keeps that buffer where it is, and the
+buffer's input moves to the chain. A new port buffer is given the location
+that centres it on the port or on the last cell's centre, moved inside the
+core where it would stand outside, and the flow's detailed placement then
+puts it on a legal site.
+
 
 Lockup latches
 --------------

@@ -95,7 +95,7 @@ basilisk::add_net -net bsk_scan_1_1
 basilisk::connect -inst u_b/w_reg -pin QN -net bsk_scan_1_1
 basilisk::disconnect -inst tie_so_1 -pin L -net {scan_out[1]}
 basilisk::remove_inst -inst tie_so_1
-basilisk::add_inst -inst bsk_scan_out_1 -master BUFx2_ASAP7_75t_R -location {38.676 14.865}
+basilisk::add_inst -inst bsk_scan_out_1 -master BUFx2_ASAP7_75t_R -location {9.838 14.865}
 basilisk::connect -inst bsk_scan_out_1 -pin A -net bsk_scan_1_1
 basilisk::connect -inst bsk_scan_out_1 -pin Y -net {scan_out[1]}
 basilisk::disconnect -inst tie_gate -pin L -net n_gate_se

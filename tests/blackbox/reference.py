@@ -13,6 +13,10 @@ MASTERS = {"fa0_reg": "SDFLx1_ASAP7_75t_R", "fa1_reg": "SDFLx1_ASAP7_75t_R"}
 
 
 def change_list(netlist_digest, plan_digest, latch):
+    # bsk_scan_out_0 is centred on rb1_reg, which the floorplan puts at
+    # (29.97, 15.93) on the site grid (the integer division there truncates).
+    # With an SDFHx1 of 1.35 x 0.27 um and a BUFx2 of 0.27 x 0.27 um, the
+    # buffer's corner comes to (30.51, 15.93).
     return f"""basilisk::begin -design {CASE} -stage stitch -netlist_digest {netlist_digest} -plan_digest {plan_digest}
 basilisk::connect -inst fa0_reg -pin SI -net {{scan_in[0]}}
 basilisk::connect -inst fa1_reg -pin SI -net {{dout[0]}}
@@ -25,7 +29,7 @@ basilisk::connect -inst bsk_lockup_0 -pin D -net {{dout[3]}}
 basilisk::connect -inst bsk_lockup_0 -pin Q -net bsk_lockup_0_q
 basilisk::connect -inst rb0_reg -pin SI -net bsk_lockup_0_q
 basilisk::connect -inst rb1_reg -pin SI -net {{dout[4]}}
-basilisk::add_inst -inst bsk_scan_out_0 -master BUFx2_ASAP7_75t_R -location {{36.0 14.04}}
+basilisk::add_inst -inst bsk_scan_out_0 -master BUFx2_ASAP7_75t_R -location {{30.51 15.93}}
 basilisk::connect -inst bsk_scan_out_0 -pin A -net {{dout[5]}}
 basilisk::connect -inst bsk_scan_out_0 -pin Y -net {{scan_out[0]}}
 basilisk::commit
