@@ -72,15 +72,18 @@ First review
      - ``tests/test_holdbuf_count.py`` (three buffers in series count three,
        a shared functional buffer counts none);
        ``runs/2026-12-20-fft-baseline1`` (2,735 on scan paths within the
-       3,399 of the repair logs); missing: baseline2 and baseline3
+       3,399 of the repair logs); ``runs/2026-12-21-fft-frozen-runs``
+       (baseline2 2,595 within 3,397, the tool flow 1,007 within 1,721);
+       missing: baseline1 and baseline3 of the frozen start
    * - Rerun noise from OR_SEED alone measures only detailed routing, so the
        functional bar passes or fails on noise.
      - high
      - The noise is the spread over three complete baseline runs that differ
        in the stock stitch's chain-to-port assignment and in OR_SEED.
      - ``tests/test_flow_compare.py`` (the spread and the bar at its edge);
-       missing: baseline2 and baseline3 routed and judged (baseline1 is,
-       ``runs/2026-12-20-fft-baseline1``)
+       missing: baseline1 and baseline3 of the frozen start routed and
+       judged (baseline2 is, ``runs/2026-12-21-fft-frozen-runs``; baseline1
+       stopped in global routing)
    * - A reorder move empties a one-cell class run, leaving a DHL and a DLL
        in series, which act as a flop and add a shift cycle.
      - medium
@@ -138,7 +141,8 @@ Second review
        chained SI pin or lockup input lacks a hold check at either corner.
      - ``tests/test_holdcheck_command.py``: a gated bank timed with test
        mode at 1 fails naming its SI pins, and passes with test mode free;
-       missing: holdcheck on the routed blocks
+       ``runs/2026-12-21-fft-frozen-runs`` (the routed tool run: 6,122 scan
+       endpoints, every one with a hold check at both corners)
    * - The order s1, x, s2 is legal when only the end of a class run is
        ruled out, so a long scan wire can load a synchronizer's metastable
        node, and MTBF falls by orders of magnitude while every check passes.
@@ -158,8 +162,9 @@ Second review
        the better functional WNS. The spread of the three runs is only the
        functional noise allowance.
      - the rule is in the specification and ``tests/test_flow_compare.py``
-       applies it; missing: baseline2 and baseline3, and a baseline that
-       closes shift hold (baseline1 misses it at three scan-out ports)
+       applies it; baseline2 of the frozen start closes shift hold
+       (``runs/2026-12-21-fft-frozen-runs``); missing: baseline1 and
+       baseline3 of the frozen start
    * - The start's WNS window is measured before the scan swap, on plain
        flops, so the real start with scan multiplexers can fall outside the
        window and above the planned utilization.

@@ -8,11 +8,12 @@ this list only when the test or run that shows the fix exists and passes.
 Bars not met or not yet judged
 ------------------------------
 
-The full-size start is frozen at commit f60bce6 (``runs/2026-12-21-fft-start``)
-and no run from it has been made, so every full-size bar waits for the three
-baselines and the tool flow from it. The figures below come from the two
-earlier starts (``runs/2026-12-20-fft-baseline1``, ``runs/2026-12-21-fft-tool``
-and ``runs/2026-12-21-fft-baselines-aadd0ee``) and decide nothing.
+From the frozen start of commit f60bce6 (``runs/2026-12-21-fft-start``),
+the tool flow and baseline2 are routed and judged
+(``runs/2026-12-21-fft-frozen-runs``). Baseline1 stopped in global
+routing and baseline3's detailed route is not finished, so there is one
+judged baseline, no noise band yet, and every bar below that needs them is
+provisional.
 
 .. list-table::
    :header-rows: 1
@@ -21,37 +22,47 @@ and ``runs/2026-12-21-fft-baselines-aadd0ee``) and decide nothing.
    * - Bar
      - State
    * - Shift-mode hold, zero violations after routing
-     - Not judged from the frozen start. In the first start both flows
-       missed it at scan-out ports (tool: 85.3 ps, baseline1: 95.6 ps);
-       in the start of commit aadd0ee both routed baselines met it at every
-       port and register, but at the cost of the functional fault below.
+     - Met by the tool run at both corners: +42.6 ps at the slow and
+       +8.7 ps at the fast corner, the output ports included, and
+       ``holdcheck`` finds a hold check on each of the 6,122 scan endpoints
+       with no violation. Baseline2 closes it too (+38.2 and +8.9 ps).
    * - Hold buffers on scan paths, at least 40% fewer than the reference
-     - Not judged. From the first start, without the reorder, the tool flow
-       had 1,774 against baseline1's 2,735 (35.1% fewer). From the start of
-       commit aadd0ee the tool flow with the reorder inserted 1,519 hold
-       buffers in its two repairs against 3,398 to 3,420 in the three
-       baselines (55% fewer in all, functional ones included); the routed
-       baselines had 2,859 and 2,943 on scan paths, and the tool run was
-       not routed.
+     - Met against baseline2, provisionally: 1,007 against 2,595 (61%
+       fewer). The reference is the baseline with the fewest among those
+       that close shift hold, so it can still change when baseline1 and
+       baseline3 are judged.
    * - Functional setup, hold and DRC within the rerun noise
-     - Not judged. In the first start the tool flow's slow-corner setup WNS
-       was -230.5 ps against baseline1's -142.6 ps on the same rotator
-       path. From the start of commit aadd0ee the three baselines left the
-       post-tree repair at -172 to -193 ps and the tool flow at -227 ps
-       (placement parasitics), and the routed baselines read -193.0 and
-       -204.3 ps at sign-off on the rotator, with their scan-out ports
-       failing as described under Flow and start. The tool flow loses about
-       30 to 50 ps here in both starts; the cause is not found.
+     - Not judged, since the noise band needs three baselines. Against
+       baseline2 alone: slow-corner setup -196.3 ps against -210.4 ps,
+       hold 0.2 ps worse at both corners, DRC and router violations 0 in
+       both. The output port out_data[10] misses setup by 4.3 ps where
+       baseline2's worst port passes by 0.6 ps. The fast-corner setup WNS
+       reads 0 ps on lockup latch bsk_lockup_2_1, which borrows time and
+       whose output reaches only an SI pin that functional mode does not
+       check (see Weaknesses found); the next endpoint has +110.5 ps
+       against baseline2's +100.2 ps. The earlier starts' 30 to 50 ps
+       setup loss of the tool flow after the post-tree repair did not come
+       back from the frozen start, where it entered that repair 20 to 45 ps
+       ahead of the baselines and left it within their spread.
    * - Cell area within 2% of the reference, equivalence
-     - Not judged against a reference. In the first start the tool flow's
-       cell area was 1.0% below baseline1's; equiv passed in every judged
-       run with scan enable and test mode at 0.
+     - Met against baseline2, provisionally: 7,010.7 um2 against
+       7,136.1 um2 (-1.8%); equiv passes on both with scan enable and test
+       mode at 0.
    * - Chain integrity
-     - Met on the full block from the first start (without the reorder):
-       24 chains of 253 to 254 cells, none above 260, the trace equal to
-       SCANDEF and the chain report, and the shift simulation of the routed
-       netlist bit-exact. With the reorder it is shown on the reduced block
-       only.
+     - Met by the tool run: 24 chains of 253 to 254 cells with 4 lockup
+       latches, the trace equal to SCANDEF and the chain report, and the
+       shift simulation of the routed netlist bit-exact over 508 cycles.
+   * - Sign-off's electrical check
+     - Both routed runs miss the slew limit at one scan-out buffer at the
+       slow corner: the tool run at bsk_scan_out_23/A (0.3221 ns against
+       0.32), baseline2 at stock_scan_out_buf_10/Y (0.3413 ns). The tool's
+       buffer stood at its port, 80 um from the chain's last cell, so the
+       wire hung on that flop's functional output. The stitch now places a
+       new scan-out buffer beside the last cell (specification, Ports); no
+       full-size run has it yet.
+   * - Sign-off's grid, ir, power, antenna and lvs groups
+     - Not run on any routed full-size block. The judge runs timing,
+       placement, routing, drc, equiv and crossings.
 
 Not built yet
 -------------
@@ -76,10 +87,10 @@ Not built yet
        instead.
    * - Rerun noise and the reference run
      - The rule is fixed in the specification (Baseline runs and the
-       reference) and ``flow/compare.py`` applies it. No baseline from the
-       frozen start exists yet. A full-size detailed route took 2 h 03 on
-       seven threads and 16.4 GB, so two routes fit this machine at once,
-       and the four runs take two rounds.
+       reference) and ``flow/compare.py`` applies it; ``--baselines`` judges
+       against fewer runs, provisionally. From the frozen start only
+       baseline2 is judged. A full-size detailed route took 1 h 30 on seven
+       threads and up to 15.7 GB, so two routes fit this machine at once.
 
 Baseline
 --------
@@ -104,11 +115,28 @@ Baseline
        283 for the chains to fit the ports, and the chains then hold 64 to
        283 cells. The reduced configuration, with five buckets and four
        ports, has no baseline at all.
+   * - Baseline1 of the frozen start stops in global routing
+     - After the global-route repair's 236 hold buffers, the incremental
+       route left congestion and the stock script stopped with GRT-0116.
+       A rerun of the stage with that one call allowed to leave congestion
+       stopped at the next incremental route, so the failure repeats. Where
+       the overflow lies is not known, since neither run wrote a congestion
+       report or a database. Baseline2 and baseline3 and the tool flow
+       passed the same step (``runs/2026-12-21-fft-frozen-runs``). The
+       next step is a rerun that writes the database with the congestion
+       allowed, to find the overflow, and then a decision, recorded, on
+       whether baseline1 is routed from there or replaced by a fourth seed.
+   * - The stock stitch can end a chain on a synchronizer's first stage
+     - Baseline2 of the frozen start ends chain 21 on
+       u_in_fifo.write_gray_meta[0], the first stage of a two-flop
+       synchronizer, and sign-off's crossings check fails it. The method
+       orders each bucket by nearest neighbour and knows no fixed segments.
    * - The stock stitch's scan-out buffer misses the slew limit
      - ``stock_scan_out_buf_8`` (BUFx2) drives its port at 0.336 ns, above
        the 0.32 ns limit, at the slow corner in both modes, so baseline1
        fails sign-off's electrical check (``runs/2026-12-20-fft-baseline1``).
-       The flow's repair left it over the limit.
+       The flow's repair left it over the limit. Baseline2 of the frozen
+       start fails the same way at ``stock_scan_out_buf_10`` (0.3413 ns).
 
 Flow and start
 --------------
@@ -150,16 +178,20 @@ Flow and start
        the scan-path figures do not depend on it, but both flows may carry
        more functional hold buffers into and out of the SRAMs than the best
        stock setting would.
-   * - Full-size detailed routing needs about 16 GB and two hours
-     - Baseline1 and baseline2 of the start of commit aadd0ee each took
-       2 h 03 on seven threads, at 15.9 and 16.4 GB, so no more than two
-       full-size routes fit this machine's 48 GB. The router is slow on the
-       reduced block too (792 s for 4,947 cells). The platform's power grid
-       joins its M1 and M2 followpins with vias all along every row, which
-       was the first suspect: on the reduced block, removing those vias
-       (156,267 V1 shapes down to 9,327) shortened the router's first pass
-       only from 12 min 6 s to 11 min 4 s on three threads, with the same
-       violations, so the cause lies elsewhere and is not found.
+   * - Full-size detailed routing needs about 16 GB and an hour and a half
+     - The tool flow and baseline2 of the frozen start took 5,415 and
+       5,388 s on seven threads each, at 15.4 and 15.7 GB, so no more than
+       two full-size routes fit this machine's 48 GB. On the reduced block
+       a probe (``runs/2026-12-21-router-probe``) found about 40% of the
+       router's first pass in windows reached by several short clock
+       roots, each carrying the tree's double-spacing rule, and 15% in the
+       platform's track grids above M7. The reduced configuration now
+       removes both before routing (``tcl/hooks/pre_detail_route.tcl``),
+       which halved its route. The full-size settings, which all four
+       runs share, do not use the hook, because the runs from the frozen
+       start had begun without it. The full block has 104 root nets with a
+       rule, 66 of them spanning less than 20 um; what the hook would gain
+       there is not measured, and nor is its effect on timing.
    * - The reduced parameters shared the file of the full start's settings
      - The smaller reduced block (commit 4b113b0) changed the first full
        start's content key, though not a line that the full size reads.
@@ -170,8 +202,14 @@ Flow and start
      - In functional mode the path into a lockup latch's D pin is timed,
        and the latch borrows time, so its slack reads exactly 0. On a block
        whose functional paths all meet, that hides the real margin
-       (``runs/2026-12-20-reduced-signoff``); on the full block the real
-       WNS is negative and shows.
+       (``runs/2026-12-20-reduced-signoff``). On the full block it is the
+       fast corner's functional setup WNS of the routed tool run (0 ps at
+       bsk_lockup_2_1, +110.5 ps at the next endpoint), so the comparison
+       with the baselines reads it as a loss of 100 ps. The latch's output
+       reaches only an SI pin, whose checks functional mode disables, so a
+       false path to the lockup latches' D pins in functional mode would
+       be exact; it needs the structural proof that every latch of the
+       block is a lockup on a scan hop, and is not made yet.
 
 Test blocks and CI
 ------------------
@@ -237,8 +275,10 @@ Weaknesses found
        repair buffers each of them; on the reduced block it left 80 hold
        buffers on scan paths against 104 without the reorder
        (``runs/2026-12-21-reorder-development``). The cost now counts the
-       buffers a hop needs (25 um each, 15 ps each), but no full-size run
-       with it has been routed and judged.
+       buffers a hop needs (25 um each, 15 ps each). With it the routed
+       full block had 1,007 hold buffers on scan paths against baseline2's
+       2,595 (``runs/2026-12-21-fft-frozen-runs``); other weights were not
+       tried at full size.
    * - The reorder prices every hop as a plain wire, so on a database
        that hold repair has already buffered it takes the buffers out
      - Run by hand on the first full start's tool database after the
@@ -253,10 +293,10 @@ Weaknesses found
        exists, which is unaffected.
    * - The reorder's hop model is optimistic on the hops it picks
      - The moves favour the hops that the fitted model judges best, and so
-       its errors near the repair's margin: from the start of commit
-       aadd0ee the model left 366 hops short of hold where the timer,
-       after the change list, counted 543
-       (``runs/2026-12-21-fft-baselines-aadd0ee``), though the median
-       error of the new hops was 1.5 ps at the slow corner. A margin on the
+       its errors near the repair's margin: from the frozen start the
+       model left 366 hops short of hold where the timer, after the change
+       list, counted 557 (``runs/2026-12-21-fft-frozen-runs``; 543 from the
+       start of commit aadd0ee), though the median error of the new hops
+       was 1.65 ps at the slow corner. A margin on the
        model's side, or a second pass on the timer's own slacks, is not
        tried.

@@ -78,46 +78,38 @@ Figures name the run record they come from; the records name their commits.
 The full-size start is frozen at commit f60bce6 (`runs/2026-12-21-fft-start`):
 48,007 cells, 6,094 scan cells in five edge classes, 12 SRAMs, 63.1%
 utilization and a slow-corner setup WNS of -211.1 ps at a 2.5 ns clk_fft
-period (8.4% of it). No run from it has been made yet. The full-size figures
-below come from two earlier starts whose constraints had faults, so they
-show what the flows do but decide no bar.
+period (8.4% of it). From it, the tool flow and baseline2 ran on commit
+dbde9bf to the routed block and were judged (`runs/2026-12-21-fft-frozen-runs`).
+Baseline1 stopped in global routing and baseline3 is not routed yet, so the
+comparison below is against one baseline and is provisional.
 
-Met, as far as it has been run:
-- `basilisk reorder` is built and runs in the tool flow after the tree,
-  before repair. From the start of commit aadd0ee, the tool flow's
-  post-tree and global-route repairs inserted 1,519 hold buffers in all,
-  against 3,398, 3,420 and 3,410 in the three baselines (55% fewer), and
-  every flow met hold in its own mode before routing
-  (`runs/2026-12-21-fft-baselines-aadd0ee`); the tool run was not routed.
-- From the first start, the tool flow routed and judged
-  (`runs/2026-12-21-fft-tool`, without the reorder): 24 chains of 253 to
-  254 cells, 4 lockup latches, trace and bit-exact shift simulation of the
-  routed netlist, drc, routing, equiv, crossings and electrical pass, and
-  every register hop meets shift hold at every corner.
+Met by the routed tool run, as far as it has been judged:
+- Shift-mode hold at both corners: +42.6 ps slow, +8.7 ps fast, the output
+  ports included, and a hold check on every one of the 6,122 scan endpoints.
+- Chain integrity: 24 chains of 253 to 254 cells (plan: 24, at most 260),
+  4 lockup latches, the trace equal to SCANDEF and the chain report, and
+  bit-exact shift simulation of the routed netlist.
+- Hold buffers on scan paths: 1,007 against baseline2's 2,595 (61% fewer;
+  the bar is 40%).
+- Cell area 1.8% below baseline2's, equiv with scan enable and test mode at
+  0, no DRC or router violation.
 - CI on a clean checkout: unit tests, black-box tests written from the
-  specification (the reorder's among them), the block's bench, the reduced
-  tool flow with the reorder, trace and shift simulation, and the planted
-  faults, every live row caught. It passed on commit 2bee23a in 1,276 s,
-  with two full-size judge runs beside it for its first 15 minutes
-  (`runs/2026-12-21-ci`).
+  specification, the block's bench, the reduced tool flow with the reorder,
+  trace and shift simulation, and the planted faults, every live row
+  caught (`runs/2026-12-21-ci`).
 
 Open (reasons in `doc/known_issues.rst`):
-- Every bar of the tool at full size waits for the three baselines and the
-  tool flow from the frozen start, routed and judged. A full-size route
-  takes about two hours on seven threads and 16 GB, so two fit this
-  machine at once.
-- Hold buffers on scan paths, 40% fewer than the reference: not judged.
-  The first start's tool run without the reorder had 35.1% fewer than
-  baseline1.
-- Shift-mode hold at the scan ports: the first start's flows missed it at
-  the scan-out ports of chains that end on clk_adc or clk_host; the
-  per-port budget clock of the frozen start is meant to close it, not yet
-  shown after routing.
-- Functional setup within the rerun noise: not judged. In the first start
-  the tool flow's WNS was -230.5 ps against baseline1's -142.6 ps; in the
-  aadd0ee start the tool flow entered the post-tree repair at -307 ps
-  against -292 to -296 ps in the baselines, and left it at -227 ps against
-  -172 to -193 ps, on the same rotator paths (placement parasitics).
-- `basilisk drop` is not built.
-- CI aims at twenty minutes and took 21.3 on commit 2bee23a, not on an
-  idle machine; the reduced block's router is more than half of it.
+- The rerun noise and the reference need baseline1 and baseline3 routed and
+  judged. Baseline1's global routing stopped with congestion after its
+  repair; the cause is not located.
+- Functional setup and hold within the noise: not judged. Against
+  baseline2 the slow-corner setup WNS is 14.1 ps better (-196.3 ps), hold
+  is 0.2 ps worse at both corners, one output port misses setup by 4.3 ps,
+  and the fast-corner setup WNS reads 0 ps on a lockup latch that borrows
+  time (+110.5 ps at the next endpoint against +100.2 ps).
+- Sign-off's electrical check fails both routed runs on one scan-out
+  buffer's slew at the slow corner; the stitch now places that buffer
+  beside the chain's last cell, not yet run at full size.
+- Sign-off's grid, ir, power, antenna and lvs groups have not been run at
+  full size.
+- `basilisk drop` and the second test block belong to the second release.
