@@ -226,13 +226,12 @@ Test blocks and CI
        repair and detailed routing stay short in CI. At 1,360 ps and 70% the
        earlier, larger configuration's detailed routing alone took 36
        minutes (``runs/2026-12-20-reduced-tool``).
-   * - CI takes about 23 minutes
-     - On this machine alone it passed in 1,361 s, over the twenty minutes
-       it aims at. The reduced block's flow takes most of it, and detailed
-       routing most of the flow (792 s of 1,250 s), even at 4,947 cells: the
-       router's time follows the die, which the three SRAMs and their halos
-       set. The unit and black-box tests run beside it
-       (``runs/2026-12-20-ci-small-reduced``).
+   * - CI time depends on the machine's load
+     - CI passed in 892 s on commit 9b1376d beside a full-size route at low
+       priority, and in 1,276 to 1,361 s before the reduced block's router
+       hook (``runs/2026-12-21-ci``). It has not been timed on an idle
+       machine since the hook. The reduced block's detailed route is still
+       the largest single step (332 s).
    * - The full block's critical path is a single-cycle complex multiply
      - The twiddle rotator is not pipelined, so clk_fft runs at 2.5 ns at
        the slow RVT corner. The block is still near its own limit (the start

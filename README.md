@@ -96,7 +96,8 @@ Met by the routed tool run, as far as it has been judged:
 - CI on a clean checkout: unit tests, black-box tests written from the
   specification, the block's bench, the reduced tool flow with the reorder,
   trace and shift simulation, and the planted faults, every live row
-  caught (`runs/2026-12-21-ci`).
+  caught. It passed on commit 9b1376d in 892 s, beside a full-size route
+  (`runs/2026-12-21-ci`).
 
 Open (reasons in `doc/known_issues.rst`):
 - The rerun noise and the reference need baseline1 and baseline3 routed and

@@ -1,4 +1,4 @@
-# CI with the reorder, on two commits
+# CI with the reorder, on three commits
 
 `.ci/run` ran in fresh clones with an empty home and a build folder of its
 own under /var/cache.
@@ -37,3 +37,24 @@ minutes, and nothing else ran after. It passed in 1,276 s (21.3 minutes).
 The commits after 2bee23a change run records, the README and the known
 issues only. CI has not been timed on an otherwise idle machine with the
 reorder in it; the router still takes more than half of the run.
+
+## Commit 9b1376d, with the router hook on the reduced block
+
+The reduced configuration now drops the unused track grids and the short
+clock roots' spacing rule before detailed routing
+(`runs/2026-12-21-router-probe`). CI ran in a fresh clone on 12 cores,
+beside a full-size detailed route of 10 threads at nice 15. It passed in
+892 s (14.9 minutes), and the reduced block's route took 332 s where it had
+taken 689 s on commit 2bee23a.
+
+    264 passed in 395.06s (0:06:35)          (black-box tests)
+    526 passed in 461.57s (0:07:41)          (unit tests)
+    pre_detail_route: non-default rule taken off 60 nets shorter than 20 um
+    Took 332 seconds: detailed_route ...
+    traced 4 chains, lengths 153 to 153, 4 lockups: PASS
+    SHIFT PASS 4 chains, 306 cycles
+    7 passed, 0 failed                       (planted faults)
+
+An earlier clean-clone run on commit 8757a73 passed too, at nice 19 beside
+two full-size routes and a judge run, in about 40 minutes; it was a check
+of the merged engine changes, not a timing.
