@@ -9,11 +9,10 @@ Bars not met or not yet judged
 ------------------------------
 
 From the frozen start of commit f60bce6 (``runs/2026-12-21-fft-start``),
-the tool flow and baseline2 are routed and judged
+the tool flow, baseline2 and baseline3 are routed and judged
 (``runs/2026-12-21-fft-frozen-runs``). Baseline1 stopped in global
-routing and baseline3's detailed route is not finished, so there is one
-judged baseline, no noise band yet, and every bar below that needs them is
-provisional.
+routing, so the noise band comes from two runs and every bar below that
+needs it is provisional. Baseline3 is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -27,16 +26,18 @@ provisional.
        ``holdcheck`` finds a hold check on each of the 6,122 scan endpoints
        with no violation. Baseline2 closes it too (+38.2 and +8.9 ps).
    * - Hold buffers on scan paths, at least 40% fewer than the reference
-     - Met against baseline2, provisionally: 1,007 against 2,595 (61%
-       fewer). The reference is the baseline with the fewest among those
-       that close shift hold, so it can still change when baseline1 and
-       baseline3 are judged.
+     - Met, provisionally: 1,007 against baseline3's 2,589 (61% fewer;
+       baseline2 has 2,595). The reference can still change when baseline1
+       is judged.
    * - Functional setup, hold and DRC within the rerun noise
-     - Not judged, since the noise band needs three baselines. Against
-       baseline2 alone: slow-corner setup -196.3 ps against -210.4 ps,
-       hold 0.2 ps worse at both corners, DRC and router violations 0 in
-       both. The output port out_data[10] misses setup by 4.3 ps where
-       baseline2's worst port passes by 0.6 ps. The fast-corner setup WNS
+     - Provisional, with a two-run noise band. Slow-corner setup is
+       within it (-196.3 ps against baseline3's -195.0 ps, spread 15.5 ps),
+       DRC and router violations are 0 in every run, and functional hold
+       is 5.3 ps worse at the slow and 5.0 ps worse at the fast corner,
+       0.2 ps beyond the spread of 5.1 and 4.8 ps, so it is not met as the
+       figures stand. The output port out_data[10] misses setup by 4.3 ps;
+       baseline3 misses at out_data[7] by 3.5 ps and baseline2 passes by
+       0.6 ps. The fast-corner setup WNS
        reads 0 ps on lockup latch bsk_lockup_2_1, which borrows time and
        whose output reaches only an SI pin that functional mode does not
        check (see Weaknesses found); the next endpoint has +110.5 ps
@@ -45,16 +46,16 @@ provisional.
        back from the frozen start, where it entered that repair 20 to 45 ps
        ahead of the baselines and left it within their spread.
    * - Cell area within 2% of the reference, equivalence
-     - Met against baseline2, provisionally: 7,010.7 um2 against
-       7,136.1 um2 (-1.8%); equiv passes on both with scan enable and test
-       mode at 0.
+     - Met, provisionally: 7,010.7 um2 against baseline3's 7,117.1 um2
+       (-1.5%); equiv passes on every run with scan enable and test mode
+       at 0.
    * - Chain integrity
      - Met by the tool run: 24 chains of 253 to 254 cells with 4 lockup
        latches, the trace equal to SCANDEF and the chain report, and the
        shift simulation of the routed netlist bit-exact over 508 cycles.
    * - Sign-off's electrical check
-     - Both routed runs miss the slew limit at one scan-out buffer at the
-       slow corner: the tool run at bsk_scan_out_23/A (0.3221 ns against
+     - The tool run and baseline2 miss the slew limit at one scan-out
+       buffer at the slow corner (baseline3 passes): the tool run at bsk_scan_out_23/A (0.3221 ns against
        0.32), baseline2 at stock_scan_out_buf_10/Y (0.3413 ns). The tool's
        buffer stood at its port, 80 um from the chain's last cell, so the
        wire hung on that flop's functional output. The stitch now places a
@@ -88,8 +89,8 @@ Not built yet
    * - Rerun noise and the reference run
      - The rule is fixed in the specification (Baseline runs and the
        reference) and ``flow/compare.py`` applies it; ``--baselines`` judges
-       against fewer runs, provisionally. From the frozen start only
-       baseline2 is judged. A full-size detailed route took 1 h 30 on seven
+       against fewer runs, provisionally. From the frozen start baseline2
+       and baseline3 are judged. A full-size detailed route took 1 h 30 on seven
        threads and up to 15.7 GB, so two routes fit this machine at once.
 
 Baseline
@@ -119,16 +120,18 @@ Baseline
      - After the global-route repair's 236 hold buffers, the incremental
        route left congestion and the stock script stopped with GRT-0116.
        A rerun of the stage with that one call allowed to leave congestion
-       stopped at the next incremental route, so the failure repeats. Where
-       the overflow lies is not known, since neither run wrote a congestion
-       report or a database. Baseline2 and baseline3 and the tool flow
+       stopped at the next incremental route, and a second with all three
+       incremental routes allowed to stopped at the parasitics estimate
+       (EST-0005, no global route to estimate from), so the failure
+       repeats. Where the overflow lies is not known, since no run wrote a
+       congestion report or a database. Baseline2 and baseline3 and the tool flow
        passed the same step (``runs/2026-12-21-fft-frozen-runs``). The
        next step is a rerun that writes the database with the congestion
        allowed, to find the overflow, and then a decision, recorded, on
        whether baseline1 is routed from there or replaced by a fourth seed.
    * - The stock stitch can end a chain on a synchronizer's first stage
-     - Baseline2 of the frozen start ends chain 21 on
-       u_in_fifo.write_gray_meta[0], the first stage of a two-flop
+     - Baseline2 and baseline3 of the frozen start end a chain (on
+       scan_out[21] and scan_out[22]) on u_in_fifo.write_gray_meta[0], the first stage of a two-flop
        synchronizer, and sign-off's crossings check fails it. The method
        orders each bucket by nearest neighbour and knows no fixed segments.
    * - The stock stitch's scan-out buffer misses the slew limit

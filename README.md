@@ -78,10 +78,11 @@ Figures name the run record they come from; the records name their commits.
 The full-size start is frozen at commit f60bce6 (`runs/2026-12-21-fft-start`):
 48,007 cells, 6,094 scan cells in five edge classes, 12 SRAMs, 63.1%
 utilization and a slow-corner setup WNS of -211.1 ps at a 2.5 ns clk_fft
-period (8.4% of it). From it, the tool flow and baseline2 ran on commit
-dbde9bf to the routed block and were judged (`runs/2026-12-21-fft-frozen-runs`).
-Baseline1 stopped in global routing and baseline3 is not routed yet, so the
-comparison below is against one baseline and is provisional.
+period (8.4% of it). From it, the tool flow, baseline2 and baseline3 ran on
+commit dbde9bf to the routed block and were judged
+(`runs/2026-12-21-fft-frozen-runs`). Baseline1 stopped in global routing,
+so the noise band comes from two runs and the comparison is provisional;
+baseline3 is the reference.
 
 Met by the routed tool run, as far as it has been judged:
 - Shift-mode hold at both corners: +42.6 ps slow, +8.7 ps fast, the output
@@ -89,10 +90,11 @@ Met by the routed tool run, as far as it has been judged:
 - Chain integrity: 24 chains of 253 to 254 cells (plan: 24, at most 260),
   4 lockup latches, the trace equal to SCANDEF and the chain report, and
   bit-exact shift simulation of the routed netlist.
-- Hold buffers on scan paths: 1,007 against baseline2's 2,595 (61% fewer;
+- Hold buffers on scan paths: 1,007 against baseline3's 2,589 (61% fewer;
   the bar is 40%).
-- Cell area 1.8% below baseline2's, equiv with scan enable and test mode at
-  0, no DRC or router violation.
+- Cell area 1.5% below baseline3's, equiv with scan enable and test mode at
+  0, no DRC or router violation, and slow-corner setup within the two-run
+  noise.
 - CI on a clean checkout: unit tests, black-box tests written from the
   specification, the block's bench, the reduced tool flow with the reorder,
   trace and shift simulation, and the planted faults, every live row
@@ -100,17 +102,16 @@ Met by the routed tool run, as far as it has been judged:
   (`runs/2026-12-21-ci`).
 
 Open (reasons in `doc/known_issues.rst`):
-- The rerun noise and the reference need baseline1 and baseline3 routed and
-  judged. Baseline1's global routing stopped with congestion after its
-  repair; the cause is not located.
-- Functional setup and hold within the noise: not judged. Against
-  baseline2 the slow-corner setup WNS is 14.1 ps better (-196.3 ps), hold
-  is 0.2 ps worse at both corners, one output port misses setup by 4.3 ps,
-  and the fast-corner setup WNS reads 0 ps on a lockup latch that borrows
-  time (+110.5 ps at the next endpoint against +100.2 ps).
-- Sign-off's electrical check fails both routed runs on one scan-out
-  buffer's slew at the slow corner; the stitch now places that buffer
-  beside the chain's last cell, not yet run at full size.
+- The three-run noise band needs baseline1, whose global routing stopped
+  with congestion after its repair; the cause is not located.
+- Functional hold is 5.3 ps (slow) and 5.0 ps (fast) worse than baseline3's,
+  0.2 ps beyond the two-run spread, one output port misses setup by 4.3 ps
+  (baseline3 misses another by 3.5 ps), and the fast-corner setup WNS reads
+  0 ps on a lockup latch that borrows time (+110.5 ps at the next endpoint
+  against +100.5 ps).
+- Sign-off's electrical check fails the tool run on one scan-out buffer's
+  slew at the slow corner; the stitch now places that buffer beside the
+  chain's last cell, not yet run at full size.
 - Sign-off's grid, ir, power, antenna and lvs groups have not been run at
   full size.
 - `basilisk drop` and the second test block belong to the second release.

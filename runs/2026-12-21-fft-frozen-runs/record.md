@@ -54,8 +54,11 @@ as in every run, but the incremental route after the repair's 236 hold
 buffers left congestion, and the stock script stops there. A rerun of the
 stage on four threads, with only that call given `-allow_congestion` in a
 scratch copy of the flow's script, left congestion too and stopped at the
-next incremental route, so the failure is repeatable. Where the overflow
-lies was not found: neither run wrote a congestion report or a database. The
+next incremental route. A second rerun with all three incremental routes
+allowed to leave congestion stopped at `estimate_parasitics
+-global_routing` (EST-0005, no global route to estimate from). So the
+failure is repeatable, and where the overflow lies was not found: no run
+wrote a congestion report or a database. The
 baselines carry about 1,600 more hold buffers than the tool flow into global
 routing, and their incremental routes took 3 to 5 times as long as the tool
 flow's, but one failure in three baselines shows no more than that the
@@ -123,6 +126,31 @@ Sign-off found three faults:
   puts the buffer beside the last cell (commit 5bb66ce), not yet run at
   full size.
 
+## Baseline3, judged at the end
+
+Baseline3's detailed route was started once baseline2's had finished, on
+ten threads (3,997 s, 0 violations, peak 16.3 GB), and judged with
+`--cores 12`. `flow/compare.py fft full --baselines baseline2 baseline3`:
+
+| | baseline2 | baseline3 | tool | Spread of the two |
+|---|---|---|---|---|
+| Shift hold, slow / fast | +38.2 / +8.9 ps | +35.1 / +12.8 ps | +42.6 / +8.7 ps | |
+| Hold buffers on scan paths | 2,595 | 2,589 | 1,007 | 6 |
+| Functional setup WNS, slow | -210.4 ps | -195.0 ps | -196.3 ps | 15.5 ps |
+| Functional hold WNS, slow / fast | +34.9 / +8.9 ps | +40.0 / +13.7 ps | +34.7 / +8.7 ps | 5.1 / 4.8 ps |
+| Cell area | 7,136.1 um2 | 7,117.1 um2 | 7,010.7 um2 | 19.0 um2 |
+| crossings, electrical | fail, fail | fail, pass | pass, fail | |
+
+Baseline3 becomes the reference (fewest hold buffers on scan paths among
+the runs that close shift hold), so the tool run has 61% fewer (1,007
+against 2,589) and 1.5% less cell area. Against the two-run spread its
+slow-corner setup is within the noise, and its functional hold is 5.3 ps
+worse at the slow and 5.0 ps worse at the fast corner, 0.2 ps beyond the
+spread in both; with two baselines that spread is itself uncertain.
+Baseline3's crossings check fails on the same synchronizer stage as
+baseline2's (its chain to scan_out[22] ends there), and its output port out_data[7] misses setup by 3.5 ps, like
+the tool run's out_data[10] by 4.3 ps.
+
 ## The engine alone
 
 Rerun outside the flow on the same inputs, with `/usr/bin/time -v`, the
@@ -140,6 +168,6 @@ and the standard cells (grey).
 
 ## Not run
 
-Baseline1 past global routing; baseline3's detailed route (started at the
-end of this session); sign-off's grid, ir, power, antenna and lvs groups on
-either routed block; the noise band and the final comparison.
+Baseline1 past global routing, so the three-run noise band and the final
+comparison; sign-off's grid, ir, power, antenna and lvs groups on any
+routed block.
