@@ -73,6 +73,10 @@ VARIANT_INPUTS = {
 }
 # the block's own settings for every stage after the start
 BLOCK_VARIANT_INPUTS = ["tests/cases/{block}/flow/variant.mk"]
+# The tool flow's stitch and reorder read the block's shift and functional
+# constraints (SHIFT_SDC, FUNC_SDC and the files they source); the stock flow
+# reads only the flow SDC, which the start keys.
+STITCH_BLOCK_INPUTS = {"basilisk": ["tests/cases/{block}/constraints"], "stock": []}
 
 
 # Utilization is standard-cell area over the core left free by the macros and
@@ -266,6 +270,7 @@ class Flow:
         start = self.results("start")
         inputs = [ROOT / p for p in VARIANT_INPUTS[stitch]]
         inputs += [ROOT / p.format(block=self.block) for p in BLOCK_VARIANT_INPUTS]
+        inputs += [ROOT / p.format(block=self.block) for p in STITCH_BLOCK_INPUTS[stitch]]
         if stitch == "basilisk":
             inputs += [ROOT / p for p in engine_modules(ENGINE_ENTRIES)]
         extra = {"STITCH": stitch, "OR_SEED": str(seed), "STOCK_PORT_SHIFT": str(port_shift)}
@@ -287,7 +292,7 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("block")
     parser.add_argument("size", choices=["full", "reduced"])
-    parser.add_argument("target", help="start, baseline1, baseline2, baseline3 or tool")
+    parser.add_argument("target", help="start, baseline1 to baseline4 or tool")
     parser.add_argument("--cores", type=int, default=os.cpu_count() or 4)
     parser.add_argument("--through", choices=[name for name, _, _ in VARIANT_STAGES],
                         help="stop a run after this stage; its databases are kept, and a "
@@ -295,13 +300,15 @@ def main() -> int:
     args = parser.parse_args()
 
     flow = Flow(args.block, args.size, args.cores)
-    # The three baseline runs differ in the stock stitch's chain-to-port
+    # The baseline runs differ in the stock stitch's chain-to-port
     # assignment and in OR_SEED, so that their spread covers every step from
-    # stitching onward.
+    # stitching onward. The full-size baseline1 stops in global routing
+    # (GRT-0116), so baseline4 gives the noise band its third complete run.
     variants = {
         "baseline1": ("stock", 1, 0),
         "baseline2": ("stock", 2, 1),
         "baseline3": ("stock", 3, 2),
+        "baseline4": ("stock", 4, 3),
         "tool": ("basilisk", 1, 0),
     }
     if args.target == "start":
