@@ -27,23 +27,28 @@ ci-flow:
 start:
 	$(PYTHON) flow/run.py $(BLOCK) full start --cores $(CORES)
 
+# baseline1 stops in global routing (GRT-0116) and is kept as a recorded
+# failure, so its error does not stop the others; baseline4 takes its place
+# in the noise band.
 baselines: start
-	$(PYTHON) flow/run.py $(BLOCK) full baseline1 --cores $(CORES)
+	-$(PYTHON) flow/run.py $(BLOCK) full baseline1 --cores $(CORES)
 	$(PYTHON) flow/run.py $(BLOCK) full baseline2 --cores $(CORES)
 	$(PYTHON) flow/run.py $(BLOCK) full baseline3 --cores $(CORES)
+	$(PYTHON) flow/run.py $(BLOCK) full baseline4 --cores $(CORES)
 
 tool: start
 	$(PYTHON) flow/run.py $(BLOCK) full tool --cores $(CORES)
 
 judge-full:
-	$(PYTHON) flow/judge.py $(BLOCK) full baseline1 --cores $(CORES)
 	$(PYTHON) flow/judge.py $(BLOCK) full baseline2 --cores $(CORES)
 	$(PYTHON) flow/judge.py $(BLOCK) full baseline3 --cores $(CORES)
+	$(PYTHON) flow/judge.py $(BLOCK) full baseline4 --cores $(CORES)
 	$(PYTHON) flow/judge.py $(BLOCK) full tool --cores $(CORES)
 
 # The reference run, the rerun noise and the bars, from the judged runs
 compare-full:
-	$(PYTHON) flow/compare.py $(BLOCK) full --out build/$(BLOCK)_full/judge/compare.json
+	$(PYTHON) flow/compare.py $(BLOCK) full --baselines baseline2 baseline3 baseline4 \
+	  --out build/$(BLOCK)_full/judge/compare.json
 
 # Every full-size result from committed files: start, three baselines, the
 # tool flow, the judging of each and the comparison

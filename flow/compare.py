@@ -10,7 +10,9 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BASELINES = ("baseline1", "baseline2", "baseline3")
+BASELINES = ("baseline1", "baseline2", "baseline3", "baseline4")
+# The noise band needs this many complete baseline runs
+NOISE_RUNS = 3
 HOLD_BUFFER_CUT = 0.40
 AREA_MARGIN = 0.02
 
@@ -187,8 +189,8 @@ def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | N
     row("Equivalence", "equiv", str, False)
     row("Sign-off verdict", "verdict", str, False)
     text = [table(rows), ""]
-    if noise_runs < len(BASELINES):
-        text.append(f"The noise band comes from {noise_runs} of the {len(BASELINES)} baseline runs, "
+    if noise_runs < NOISE_RUNS:
+        text.append(f"The noise band comes from {noise_runs} of the {NOISE_RUNS} baseline runs, "
                     f"so the functional bars are provisional.")
     if reference is None:
         text.append("No baseline run closes shift hold, so there is no reference run.")
@@ -209,9 +211,9 @@ def main() -> int:
                         help="folder that holds BLOCK_SIZE/judge and BLOCK_SIZE/results")
     parser.add_argument("--plan", type=Path, help="test plan (default: the block's plan of that size)")
     parser.add_argument("--out", type=Path, help="write the figures and bars as JSON here")
-    parser.add_argument("--baselines", nargs="+", choices=BASELINES, default=list(BASELINES),
-                        help="judge against these baseline runs only; with fewer than all three "
-                             "the result is provisional and the exit status is 1")
+    parser.add_argument("--baselines", nargs="+", choices=BASELINES, default=list(BASELINES[:NOISE_RUNS]),
+                        help="the baseline runs to judge against (default: the first three); with "
+                             "fewer than three the result is provisional and the exit status is 1")
     args = parser.parse_args()
 
     if len(set(args.baselines)) != len(args.baselines):
@@ -247,8 +249,8 @@ def main() -> int:
         return 1
     if reference is None:
         return 1
-    if len(baselines) < len(BASELINES):
-        print(f"compare.py: provisional, {len(baselines)} of {len(BASELINES)} baselines judged", file=sys.stderr)
+    if len(baselines) < NOISE_RUNS:
+        print(f"compare.py: provisional, {len(baselines)} of {NOISE_RUNS} baselines judged", file=sys.stderr)
         return 1
     return 0 if all(met for _, met, _ in bars) else 1
 

@@ -39,7 +39,7 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("block")
     parser.add_argument("size", choices=["full", "reduced"])
-    parser.add_argument("run", help="baseline1, baseline2, baseline3 or tool")
+    parser.add_argument("run", help="baseline1 to baseline4 or tool")
     parser.add_argument("--cores", type=int, default=8)
     parser.add_argument("--skip-signoff", action="store_true",
                         help="reuse the sign-off folder of an earlier judge run")

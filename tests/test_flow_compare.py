@@ -512,7 +512,7 @@ def test_a_missing_judge_folder_of_a_named_baseline_exits_2(tmp_path):
     assert "baseline3" in result.stderr
 
 
-@pytest.mark.parametrize("names", [["baseline4"], ["baseline2", "tool"], []])
+@pytest.mark.parametrize("names", [["baseline5"], ["baseline2", "tool"], []])
 def test_an_unknown_or_missing_baseline_name_is_refused(tmp_path, names):
     result, figures = compare_with(tmp_path, runs(), "--baselines", *names)
     assert result.returncode == 2, result.stdout + result.stderr
