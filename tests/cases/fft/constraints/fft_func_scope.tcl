@@ -32,8 +32,9 @@ proc fft_lockup_si_only {latch scan_masters} {
   while {[llength $queue]} {
     set pin [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    # an unconnected pin gives the net NULL rather than an empty list
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} {
+    if {![llength $net] || $net eq "NULL"} {
       error "fft_func_scope: [get_full_name $pin] of [get_full_name $latch] drives no net"
     }
     if {[llength [get_ports -quiet -of_objects $net]]} {
