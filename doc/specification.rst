@@ -874,7 +874,18 @@ setup and hold arcs on SI, the functional mode also disables the check arcs
 from CLK to SI of every scan master; with scan enable at 0 the next state does
 not depend on SI, which the unit tests prove from the Liberty functions. A
 false path would do the same for the checks but leave the scan hops between
-clocks without the delay bound that every crossing must keep. The shift mode holds scan enable at 1 and runs
+clocks without the delay bound that every crossing must keep.
+
+The functional mode also cuts the path into each lockup latch's D pin. A
+lockup latch drives only the next cell's SI pin, through buffers and
+inverters at most, so with scan enable at 0 nothing it captures reaches a
+register's next state or a port. Left timed, the latch borrows time and its
+setup slack reads exactly 0, which hides the block's real margin. The
+constraints walk every latch's fanout (``bsk_lockup_*``) when they are read
+and stop with an error if a branch ends on anything but an SI pin of a scan
+flop, so the cut holds for the netlist that is timed.
+
+The shift mode holds scan enable at 1 and runs
 every clock port at one shift period, in phase, so hops between domains are
 timed. The shift mode does not hold test mode at 1 by case analysis, in the
 flow or at sign-off: OpenSTA passes no rising edge through an ICG whose SE is

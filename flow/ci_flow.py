@@ -43,7 +43,7 @@ def main() -> int:
     liberty = [str(p) for p in sorted((platform / "lib" / "NLDM").glob("*_RVT_SS_*"))]
     liberty.append(str(platform / "lib" / "NLDM" / "fakeram7_256x32.lib"))
 
-    for test in ("smoke", "stalls", "resets"):
+    for test in ("smoke", "stalls", "resets", "workload"):
         step(f"bench {test}", ["bash", f"tests/cases/{block}/bench/run.sh", "reduced", test])
     step("tool flow", [sys.executable, "flow/run.py", block, "reduced", "tool",
                        "--cores", str(args.cores)])

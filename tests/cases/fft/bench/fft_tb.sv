@@ -1,24 +1,25 @@
-// Self-checking testbench of fft_engine against the reference model's vectors
+// Self-checking testbench of fft_engine against a bit-exact copy of the reference model
 
 `timescale 1ps / 1ps
 
-`ifndef FFT_LANES
+// A reduced configuration sets every FFT_* size. Without them the DUT keeps its own
+// defaults, which are the full configuration, and the bench takes the same values.
+`ifdef FFT_LANES
+  `define FFT_DUT fft_engine #( \
+    .LANES          (`FFT_LANES), \
+    .LOG2N          (`FFT_LOG2N), \
+    .DW             (`FFT_DW), \
+    .TW             (`FFT_TW), \
+    .SRAM_MIN_DELAY (`FFT_SRAM_MIN_DELAY), \
+    .SCAN_CHAINS    (`FFT_SCAN_CHAINS) \
+  )
+`else
   `define FFT_LANES 2
-`endif
-`ifndef FFT_LOG2N
   `define FFT_LOG2N 9
-`endif
-`ifndef FFT_DW
   `define FFT_DW 16
-`endif
-`ifndef FFT_TW
   `define FFT_TW 14
-`endif
-`ifndef FFT_SRAM_MIN_DELAY
-  `define FFT_SRAM_MIN_DELAY 64
-`endif
-`ifndef FFT_SCAN_CHAINS
   `define FFT_SCAN_CHAINS 24
+  `define FFT_DUT fft_engine
 `endif
 `ifndef FFT_FRAMES
   `define FFT_FRAMES 16
@@ -35,13 +36,25 @@ module fft_tb;
   localparam int N = 1 << LOG2N;
   localparam int WIDTH = LANES * 2 * DW;
 
-  // Clocks at unrelated periods, picked from the seed
+  // Clocks, started once the main sequence has set their periods
   logic clk_adc = 1'b0, clk_fft = 1'b0, clk_host = 1'b0;
   int   adc_half, fft_half, host_half;
+  bit   clocks_on = 1'b0;
 
-  always #(adc_half) clk_adc = !clk_adc;
-  always #(fft_half) clk_fft = !clk_fft;
-  always #(host_half) clk_host = !clk_host;
+  always begin
+    wait (clocks_on);
+    #(adc_half) clk_adc = !clk_adc;
+  end
+
+  always begin
+    wait (clocks_on);
+    #(fft_half) clk_fft = !clk_fft;
+  end
+
+  always begin
+    wait (clocks_on);
+    #(host_half) clk_host = !clk_host;
+  end
 
   // Device under test
   logic                   rst_adc = 1'b1, rst_fft = 1'b1, rst_host = 1'b1;
@@ -54,14 +67,7 @@ module fft_tb;
   logic [31:0]            cfg_data = '0;
   logic [SCAN_CHAINS-1:0] scan_in = '0, scan_out;
 
-  fft_engine #(
-    .LANES          (LANES),
-    .LOG2N          (LOG2N),
-    .DW             (DW),
-    .TW             (TW),
-    .SRAM_MIN_DELAY (`FFT_SRAM_MIN_DELAY),
-    .SCAN_CHAINS    (SCAN_CHAINS)
-  ) dut (
+  `FFT_DUT dut (
     .clk_adc          (clk_adc),
     .rst_adc          (rst_adc),
     .in_valid         (in_valid),
@@ -108,6 +114,269 @@ module fft_tb;
              next_frame, send_sample, sent_frames.size(), in_epoch, out_epoch, receive_sample);
     $display("BENCH FAIL: %s at %0t ps", message, $time);
     $fatal(1, "%s", message);
+  endtask
+
+  // Reference model: the arithmetic of model/fft_model.py, bit for bit, on one lane
+  // of one frame in lane_re and lane_im
+  localparam int     LOG2N_MAX = 9;
+  localparam int     TABLE_SIZE = 1 << LOG2N_MAX;
+  localparam int     QUARTER = TABLE_SIZE / 4;
+  localparam int     EIGHTH = TABLE_SIZE / 8;
+  localparam int     ROM_BITS = 16;
+  localparam real    PI = 3.141592653589793;
+  localparam longint HIGH = (longint'(1) << (DW - 1)) - 1;
+  localparam longint LOW = -(longint'(1) << (DW - 1));
+
+  longint           twiddle_re [TABLE_SIZE], twiddle_im [TABLE_SIZE];
+  longint           eighth_cosine;
+  longint           lane_re [N], lane_im [N];
+  logic [WIDTH-1:0] model_plain [N], model_window [N];
+
+  // The model's loop bounds are variables set by the main sequence. Verilator
+  // unrolls loops with constant bounds and inlines every task, and the unrolled
+  // full-size transform did not compile in half an hour.
+  int sample_count, stage_count, lane_count, frame_count;
+
+  function automatic longint saturate(input longint value);
+    return value > HIGH ? HIGH : value < LOW ? LOW : value;
+  endfunction
+
+  function automatic longint rounded(input longint product);
+    return saturate((product + (longint'(1) << (TW - 2))) >>> (TW - 1));
+  endfunction
+
+  function automatic longint quantize(input real value);
+    longint code;
+    code = longint'($floor(value * real'(longint'(1) << (ROM_BITS - 1)) + 0.5));
+    if (code > (longint'(1) << (ROM_BITS - 1)) - 1) return (longint'(1) << (ROM_BITS - 1)) - 1;
+    if (code < -(longint'(1) << (ROM_BITS - 1))) return -(longint'(1) << (ROM_BITS - 1));
+    return code;
+  endfunction
+
+  // A table code rounded down to TW bits, as the RTL does at elaboration
+  function automatic longint narrow(input longint code);
+    longint result;
+    if (TW >= ROM_BITS) return code;
+    result = (code + (longint'(1) << (ROM_BITS - TW - 1))) >>> (ROM_BITS - TW);
+    return result < (longint'(1) << (TW - 1)) - 1 ? result : (longint'(1) << (TW - 1)) - 1;
+  endfunction
+
+  // W**index of a TABLE_SIZE point transform, unfolded from the first octant
+  task automatic build_twiddles();
+    longint octant_cosine [EIGHTH+1], octant_sine [EIGHTH+1];
+    for (int index = 0; index <= EIGHTH; index++) begin
+      real angle;
+      angle = 2.0 * PI * index / TABLE_SIZE;
+      octant_cosine[index] = quantize($cos(angle));
+      octant_sine[index]   = quantize($sin(angle));
+    end
+    for (int index = 0; index < TABLE_SIZE; index++) begin
+      int rest;
+      longint real_part, imag_part, swap;
+      rest = index % QUARTER;
+      if (rest <= EIGHTH) begin
+        real_part = narrow(octant_cosine[rest]);
+        imag_part = -narrow(octant_sine[rest]);
+      end else begin
+        real_part = narrow(octant_sine[QUARTER-rest]);
+        imag_part = -narrow(octant_cosine[QUARTER-rest]);
+      end
+      for (int turn = 0; turn < (index / QUARTER) % 4; turn++) begin
+        swap = real_part;
+        real_part = imag_part;
+        imag_part = -swap;
+      end
+      twiddle_re[index] = real_part;
+      twiddle_im[index] = imag_part;
+    end
+    eighth_cosine = narrow(octant_cosine[EIGHTH]);
+  endtask
+
+  // Rotation after the pair that ends with this stage; element m of each block of
+  // 4*delay takes W(N)**(e*j*N/(4*delay)), with j = m mod delay and e = 0, 2, 1, 3
+  task automatic rotate(input int stage);
+    int delay, shift;
+    delay = sample_count >> (stage + 1);
+    shift = LOG2N_MAX - stage_count + stage - 1;
+    for (int index = 0; index < sample_count; index++) begin
+      int quarter, step;
+      longint re, im, first, second;
+      quarter = (index % (4 * delay)) / delay;
+      step = (quarter == 1 ? 2 : quarter == 2 ? 1 : quarter) * (index % delay);
+      re = lane_re[index];
+      im = lane_im[index];
+      if (delay == 2) begin
+        // W8 powers: 1, W8, -j and W8**3 from one constant
+        if (step == 2) begin
+          lane_re[index] = im;
+          lane_im[index] = saturate(-re);
+        end else if (step != 0) begin
+          first  = step == 3 ? im - re : re + im;
+          second = step == 3 ? -(re + im) : im - re;
+          lane_re[index] = rounded(first * eighth_cosine);
+          lane_im[index] = rounded(second * eighth_cosine);
+        end
+      end else begin
+        lane_re[index] = rounded(re * twiddle_re[step << shift] - im * twiddle_im[step << shift]);
+        lane_im[index] = rounded(re * twiddle_im[step << shift] + im * twiddle_re[step << shift]);
+      end
+    end
+  endtask
+
+  // Halving butterflies of every stage and -j inside each pair; the result is left
+  // in bit-reversed order
+  task automatic transform();
+    for (int stage = 0; stage < stage_count; stage++) begin
+      int delay;
+      delay = sample_count >> (stage + 1);
+      for (int base = 0; base < sample_count; base += 2 * delay) begin
+        for (int j = 0; j < delay; j++) begin
+          longint a_re, a_im, b_re, b_im, diff_re, diff_im;
+          a_re = lane_re[base+j];
+          a_im = lane_im[base+j];
+          b_re = lane_re[base+delay+j];
+          b_im = lane_im[base+delay+j];
+          diff_re = saturate((a_re - b_re + 1) >>> 1);
+          diff_im = saturate((a_im - b_im + 1) >>> 1);
+          lane_re[base+j] = (a_re + b_re + 1) >>> 1;
+          lane_im[base+j] = (a_im + b_im + 1) >>> 1;
+          if (stage % 2 == 0 && stage + 1 < stage_count && j >= delay / 2) begin
+            lane_re[base+delay+j] = diff_im;
+            lane_im[base+delay+j] = saturate(-diff_re);
+          end else begin
+            lane_re[base+delay+j] = diff_re;
+            lane_im[base+delay+j] = diff_im;
+          end
+        end
+      end
+      if (stage % 2 == 1 && delay >= 2) rotate(stage);
+    end
+  endtask
+
+  // Both results of one frame, with the window off and on, into model_plain and
+  // model_window. The window is symmetric, so sample n takes word n or N-1-n of the
+  // lane's N/2.
+  task automatic model_frame(input int frame);
+    for (int pass = 0; pass < 2 * lane_count; pass++) begin
+      int lane;
+      lane = pass / 2;
+      for (int n = 0; n < sample_count; n++) begin
+        longint re, im, weight;
+        re = longint'($signed(stimulus[frame*N+n][lane*2*DW +: DW]));
+        im = longint'($signed(stimulus[frame*N+n][lane*2*DW+DW +: DW]));
+        weight = longint'(window_words[lane*N/2 + (n < N / 2 ? n : N - 1 - n)]);
+        lane_re[n] = pass % 2 ? (re * weight + (longint'(1) << 15)) >>> 16 : re;
+        lane_im[n] = pass % 2 ? (im * weight + (longint'(1) << 15)) >>> 16 : im;
+      end
+      transform();
+      for (int k = 0; k < sample_count; k++) begin
+        logic [LOG2N-1:0] position, reversed;
+        position = LOG2N'(k);
+        reversed = {<<{position}};
+        if (pass % 2) model_window[k][lane*2*DW +: 2*DW] = {lane_im[reversed][DW-1:0], lane_re[reversed][DW-1:0]};
+        else          model_plain[k][lane*2*DW +: 2*DW] = {lane_im[reversed][DW-1:0], lane_re[reversed][DW-1:0]};
+      end
+    end
+  endtask
+
+  // Stimulus from the seed, with the kinds of frame that model/gen_vectors.py makes:
+  // full-scale random, quarter-scale, tone, impulse, constant, small and range edges
+  task automatic make_lane(input int kind);
+    longint full;
+    full = longint'(1) << (DW - 1);
+    for (int n = 0; n < sample_count; n++) begin
+      lane_re[n] = 0;
+      lane_im[n] = 0;
+    end
+    case (kind)
+      0: for (int n = 0; n < sample_count; n++) begin
+        lane_re[n] = longint'(random_below(int'(2 * full))) - full;
+        lane_im[n] = longint'(random_below(int'(2 * full))) - full;
+      end
+      1: for (int n = 0; n < sample_count; n++) begin
+        lane_re[n] = longint'(random_below(int'(full / 2))) - full / 4;
+        lane_im[n] = longint'(random_below(int'(full / 2))) - full / 4;
+      end
+      2: begin
+        int  tone_bin;
+        real phase, angle;
+        tone_bin = random_below(N);
+        phase = 0.001 * random_below(6283);
+        for (int n = 0; n < sample_count; n++) begin
+          angle = 2.0 * PI * tone_bin * n / N + phase;
+          lane_re[n] = longint'($floor(real'(full - 2) * $cos(angle) + 0.5));
+          lane_im[n] = longint'($floor(real'(full - 2) * $sin(angle) + 0.5));
+        end
+      end
+      3: begin
+        int spot;
+        spot = random_below(N);
+        lane_re[spot] = longint'(random_below(int'(2 * full))) - full;
+        lane_im[spot] = longint'(random_below(int'(2 * full))) - full;
+      end
+      4: begin
+        longint level;
+        level = random_below(2) ? -full : full - 1;
+        for (int n = 0; n < sample_count; n++) begin
+          lane_re[n] = level;
+          lane_im[n] = -full;
+        end
+      end
+      5: for (int n = 0; n < sample_count; n++) begin
+        lane_re[n] = longint'(random_below(32)) - 16;
+        lane_im[n] = longint'(random_below(32)) - 16;
+      end
+      // Largest value in the first half, smallest in the second, the one case in
+      // which a halved difference would leave the range
+      default: for (int n = 0; n < sample_count; n++) begin
+        lane_re[n] = n < N / 2 ? full - 1 : -full;
+        lane_im[n] = N - 1 - n < N / 2 ? full - 1 : -full;
+      end
+    endcase
+  endtask
+
+  // Window words (a Hann window on lane 0, random words on the others), then the
+  // frames; frames 0 and 1 are full-scale random and range edges on every lane
+  task automatic make_vectors();
+    for (int word = 0; word < lane_count * N / 2; word++) begin
+      window_words[word] = word < N / 2
+        ? 16'($floor(65535.0 * (0.5 - 0.5 * $cos(2.0 * PI * (word + 0.5) / N)) + 0.5))
+        : 16'(random_below(1 << 16));
+    end
+    for (int frame = 0; frame < frame_count; frame++) begin
+      for (int lane = 0; lane < lane_count; lane++) begin
+        make_lane(frame < 2 ? 6 * frame : int'(random_below(7)));
+        for (int n = 0; n < sample_count; n++) stimulus[frame*N+n][lane*2*DW +: 2*DW] = {lane_im[n][DW-1:0], lane_re[n][DW-1:0]};
+      end
+    end
+  endtask
+
+  // Vectors written by model/gen_vectors.py
+  task automatic read_vectors(input string folder);
+    $readmemh({folder, "/stimulus.hex"}, stimulus);
+    $readmemh({folder, "/expected_window.hex"}, expected_window);
+    $readmemh({folder, "/expected_plain.hex"}, expected_plain);
+    $readmemh({folder, "/window.hex"}, window_words);
+    if ($isunknown(stimulus[FRAMES*N-1]) || $isunknown(expected_plain[FRAMES*N-1]) ||
+        $isunknown(window_words[LANES*N/2-1])) fail("vector files missing or short");
+  endtask
+
+  // Expected results of every frame; vectors that were read must agree with them
+  task automatic expect_frames(input bit from_files);
+    for (int frame = 0; frame < frame_count; frame++) begin
+      model_frame(frame);
+      for (int k = 0; k < sample_count; k++) begin
+        if (!from_files) begin
+          expected_plain[frame*N+k]  = model_plain[k];
+          expected_window[frame*N+k] = model_window[k];
+        end else if (model_plain[k] !== expected_plain[frame*N+k] || model_window[k] !== expected_window[frame*N+k]) begin
+          $display("frame %0d sample %0d: bench model %h %h, vectors %h %h", frame, k, model_plain[k],
+                   model_window[k], expected_plain[frame*N+k], expected_window[frame*N+k]);
+          fail("the bench's model differs from the vectors");
+        end
+      end
+    end
+    if (from_files) $display("fft_tb: the bench's model matches the vectors in %0d frames", frame_count);
   endtask
 
   // Test state shared by the domain processes
@@ -223,7 +492,11 @@ module fft_tb;
   always @(posedge clk_host) begin
     if ((rst_host || out_reset_active) && out_valid) fail("out_valid high while the output side is in reset");
     if ((rst_host || out_reset_active) && cfg_ready) fail("cfg_ready high while the host side is in reset");
+`ifdef FFT_SCAN_OUT_TIED
+    // Only the RTL and the netlist before stitching tie scan_out low; after it the
+    // chains drive scan_out even with scan_en low
     if (scan_out !== '0) fail("scan_out is not tied low");
+`endif
 
     // Output epoch ends when the output side enters reset; a partial frame is cut
     if (out_reset_active && !out_reset_seen) begin
@@ -371,10 +644,10 @@ module fft_tb;
     string which;
     int    seed;
     int    order [3];
+    real   fft_period_ns;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("vectors=%s", vectors)) vectors = ".";
     if (test_name == "stalls") begin
       // Slow consumer, so both FIFOs fill and the pipeline stalls
       stall_percent = 10;
@@ -383,22 +656,45 @@ module fft_tb;
     random_state = 64'h9e3779b97f4a7c15 ^ longint'(seed);
     void'(random_below(2));
 
-    adc_half  = (10000 + int'(random_below(1500))) / 2;
-    host_half = (7000 + int'(random_below(1500))) / 2;
-    fft_half  = (7000 / LANES + int'(random_below(600))) / 2;
+    if (test_name == "workload") begin
+      // The block's own periods (clk_fft's may be given as period_ns), and neither
+      // side stalls
+      if (!$value$plusargs("period_ns=%f", fft_period_ns)) fft_period_ns = 2.5;
+      adc_half  = 500;
+      host_half = 550;
+      fft_half  = int'(fft_period_ns * 500.0);
+      stall_percent = 0;
+      out_stall_percent = 0;
+    end else begin
+      // Unrelated periods, picked from the seed
+      adc_half  = (10000 + int'(random_below(1500))) / 2;
+      host_half = (7000 + int'(random_below(1500))) / 2;
+      fft_half  = (7000 / LANES + int'(random_below(600))) / 2;
+    end
     watchdog_limit = 40 * N * LANES;
     $display("fft_tb: test %s seed %0d, LANES=%0d LOG2N=%0d DW=%0d TW=%0d FRAMES=%0d, periods adc %0d fft %0d host %0d ps",
              test_name, seed, LANES, LOG2N, DW, TW, FRAMES, 2 * adc_half, 2 * fft_half, 2 * host_half);
 
-    $readmemh({vectors, "/stimulus.hex"}, stimulus);
-    $readmemh({vectors, "/expected_window.hex"}, expected_window);
-    $readmemh({vectors, "/expected_plain.hex"}, expected_plain);
-    $readmemh({vectors, "/window.hex"}, window_words);
-    if ($isunknown(stimulus[FRAMES*N-1]) || $isunknown(expected_plain[FRAMES*N-1]) ||
-        $isunknown(window_words[LANES*N/2-1])) fail("vector files missing or short");
+    sample_count = N;
+    stage_count = LOG2N;
+    lane_count = LANES;
+    frame_count = FRAMES;
+    build_twiddles();
+    if ($value$plusargs("vectors=%s", vectors)) begin
+      read_vectors(vectors);
+      expect_frames(1'b1);
+    end else begin
+      make_vectors();
+      expect_frames(1'b0);
+    end
 
-    // Power-up: all resets together, then released in their own domains
-    repeat (20) @(posedge clk_adc);
+    // Power-up: all resets for 20 cycles of every clock, then released in their own domains
+    clocks_on = 1'b1;
+    fork
+      repeat (20) @(posedge clk_adc);
+      repeat (20) @(posedge clk_fft);
+      repeat (20) @(posedge clk_host);
+    join
     fork
       begin @(posedge clk_adc); rst_adc <= 1'b0; end
       begin @(posedge clk_fft); rst_fft <= 1'b0; end
@@ -424,6 +720,11 @@ module fft_tb;
         while (next_frame < 2 * FRAMES / 3) @(posedge clk_adc);
         drain();
         set_window(1'b0);
+        finish_traffic();
+      end
+      "workload": begin
+        // Windowed frames back to back at full rate
+        set_window(1'b1);
         finish_traffic();
       end
       "resets": begin

@@ -31,9 +31,12 @@ vectors=$work/vectors_s$seed
 python3 "$fft/model/gen_vectors.py" --lanes "${value[LANES]}" --log2n "${value[LOG2N]}" \
   --dw "${value[DW]}" --tw "${value[TW]}" --frames "$frames" --seed "$seed" --output "$vectors"
 
-defines=()
-for p in "${params[@]}"; do defines+=("+define+FFT_${p}"); done
-defines+=("+define+FFT_FRAMES=$frames")
+# The full size takes the DUT's own defaults, as sign-off's runs do. scan_out is
+# tied low in the RTL only, so the bench checks it here
+defines=("+define+FFT_FRAMES=$frames" "+define+FFT_SCAN_OUT_TIED")
+if [ "$config" != full ]; then
+  for p in "${params[@]}"; do defines+=("+define+FFT_${p}"); done
+fi
 
 sources=()
 while read -r file; do sources+=("$rtl/$file"); done < "$fft/rtl/fft_engine.f"

@@ -285,7 +285,7 @@ is enabled only on that lane's steps, so it relies on ``rd_out`` holding while
 Verification
 ------------
 
-``bench/run.sh [full|reduced] [smoke|stalls|resets] [seed]`` checks the generated
+``bench/run.sh [full|reduced] [smoke|stalls|resets|workload] [seed]`` checks the generated
 table against its generator, checks the model against numpy, generates vectors for
 the seed under ``build/rtl_work/``, builds the testbench with Verilator and runs it.
 Vectors are never committed. Frame 0 is random at full scale, and frame 1 holds the
@@ -295,6 +295,15 @@ at unrelated periods picked from the seed, loads the window through the configur
 port, stalls both streams at random and compares every result with the model. It
 reads nothing inside the DUT and prints ``BENCH PASS`` or ``BENCH FAIL``.
 
+The testbench also holds a bit-exact copy of the model's arithmetic. Given vectors
+(``+vectors=DIR``, as ``run.sh`` passes them) it first checks that its copy gives
+every expected frame. Without vectors, as in sign-off's gate-level runs, it makes the
+window and the frames from the seed and takes the expected results from its copy.
+The ``FFT_*`` size defines select the reduced configuration. Without them the DUT
+keeps its own parameter defaults, which are the full configuration, so no parameter
+is overridden. The check that ``scan_out`` is tied low needs ``FFT_SCAN_OUT_TIED``,
+which ``run.sh`` sets, because a stitched netlist drives ``scan_out`` from its chains.
+
 ================ ==============================================================================
 Test             What it does
 ================ ==============================================================================
@@ -302,6 +311,9 @@ Test             What it does
 ``stalls``       a slow consumer, so both FIFOs fill and ``in_ready`` falls
 ``resets``       each domain reset alone in mid-traffic, twice, in a seeded order, each followed
                  by a transfer attempt on every port in the first cycle after the reset ends
+``workload``     windowed frames back to back with neither side stalling, every clock at the
+                 block's own period (clk_adc 1.0 ns, clk_fft 2.5 ns or ``+period_ns``,
+                 clk_host 1.1 ns); sign-off's power and ir checks take its activity
 ================ ==============================================================================
 
 The resets test checks that no port accepts a transfer while its side is in reset,
