@@ -73,17 +73,18 @@ First review
        a shared functional buffer counts none);
        ``runs/2026-12-20-fft-baseline1`` (2,735 on scan paths within the
        3,399 of the repair logs); ``runs/2026-12-21-fft-frozen-runs``
-       (baseline2 2,595 within 3,397, baseline3 2,589 within 3,384, the tool
-       flow 1,007 within 1,721); missing: baseline1 of the frozen start
+       (baseline2 2,595 within 3,397, baseline3 2,589 within 3,384);
+       ``runs/2026-12-21-fft-noise-band`` (baseline4 2,635 within 3,397, the
+       tool flow 928 within 1,726)
    * - Rerun noise from OR_SEED alone measures only detailed routing, so the
        functional bar passes or fails on noise.
      - high
      - The noise is the spread over three complete baseline runs that differ
        in the stock stitch's chain-to-port assignment and in OR_SEED.
      - ``tests/test_flow_compare.py`` (the spread and the bar at its edge);
-       missing: baseline1 of the frozen start routed and judged (baseline2
-       and baseline3 are, ``runs/2026-12-21-fft-frozen-runs``; baseline1
-       stopped in global routing)
+       ``runs/2026-12-21-fft-noise-band`` (baseline2, baseline3 and
+       baseline4 of the frozen start routed and judged; baseline1 stopped in
+       global routing and is kept as a recorded failure)
    * - A reorder move empties a one-cell class run, leaving a DHL and a DLL
        in series, which act as a flop and add a shift cycle.
      - medium
@@ -162,10 +163,9 @@ Second review
        the better functional WNS. The spread of the three runs is only the
        functional noise allowance.
      - the rule is in the specification and ``tests/test_flow_compare.py``
-       applies it; baseline2 and baseline3 of the frozen start close shift
-       hold, and baseline3 is the reference so far
-       (``runs/2026-12-21-fft-frozen-runs``); missing: baseline1 of the
-       frozen start
+       applies it; baseline2, baseline3 and baseline4 of the frozen start
+       close shift hold, and baseline3 is the reference
+       (``runs/2026-12-21-fft-noise-band``)
    * - The start's WNS window is measured before the scan swap, on plain
        flops, so the real start with scan multiplexers can fall outside the
        window and above the planned utilization.

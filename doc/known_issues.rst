@@ -9,61 +9,27 @@ Bars not met or not yet judged
 ------------------------------
 
 From the frozen start of commit f60bce6 (``runs/2026-12-21-fft-start``),
-the tool flow, baseline2 and baseline3 are routed and judged
-(``runs/2026-12-21-fft-frozen-runs``). Baseline1 stopped in global
-routing, so the noise band comes from two runs and every bar below that
-needs it is provisional. Baseline3 is the reference.
+the tool flow and baseline2 to baseline4 are routed and judged, and the
+noise band comes from the three baselines (``runs/2026-12-21-fft-noise-band``).
+Baseline3 is the reference. Every bar of the specification is met by the
+tool run of commit 54bb0b0; the rows below are what sign-off still fails or
+has not judged.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Bar
+   * - Check
      - State
-   * - Shift-mode hold, zero violations after routing
-     - Met by the tool run at both corners: +42.6 ps at the slow and
-       +8.7 ps at the fast corner, the output ports included, and
-       ``holdcheck`` finds a hold check on each of the 6,122 scan endpoints
-       with no violation. Baseline2 closes it too (+38.2 and +8.9 ps).
-   * - Hold buffers on scan paths, at least 40% fewer than the reference
-     - Met, provisionally: 1,007 against baseline3's 2,589 (61% fewer;
-       baseline2 has 2,595). The reference can still change when baseline1
-       is judged.
-   * - Functional setup, hold and DRC within the rerun noise
-     - Provisional, with a two-run noise band. Slow-corner setup is
-       within it (-196.3 ps against baseline3's -195.0 ps, spread 15.5 ps),
-       DRC and router violations are 0 in every run, and functional hold
-       is 5.3 ps worse at the slow and 5.0 ps worse at the fast corner,
-       0.2 ps beyond the spread of 5.1 and 4.8 ps, so it is not met as the
-       figures stand. The output port out_data[10] misses setup by 4.3 ps;
-       baseline3 misses at out_data[7] by 3.5 ps and baseline2 passes by
-       0.6 ps. The fast-corner setup WNS
-       reads 0 ps on lockup latch bsk_lockup_2_1, which borrows time and
-       whose output reaches only an SI pin that functional mode does not
-       check (see Weaknesses found); the next endpoint has +110.5 ps
-       against baseline2's +100.2 ps. The earlier starts' 30 to 50 ps
-       setup loss of the tool flow after the post-tree repair did not come
-       back from the frozen start, where it entered that repair 20 to 45 ps
-       ahead of the baselines and left it within their spread.
-   * - Cell area within 2% of the reference, equivalence
-     - Met, provisionally: 7,010.7 um2 against baseline3's 7,117.1 um2
-       (-1.5%); equiv passes on every run with scan enable and test mode
-       at 0.
-   * - Chain integrity
-     - Met by the tool run: 24 chains of 253 to 254 cells with 4 lockup
-       latches, the trace equal to SCANDEF and the chain report, and the
-       shift simulation of the routed netlist bit-exact over 508 cycles.
-   * - Sign-off's electrical check
-     - The tool run and baseline2 miss the slew limit at one scan-out
-       buffer at the slow corner (baseline3 passes): the tool run at bsk_scan_out_23/A (0.3221 ns against
-       0.32), baseline2 at stock_scan_out_buf_10/Y (0.3413 ns). The tool's
-       buffer stood at its port, 80 um from the chain's last cell, so the
-       wire hung on that flop's functional output. The stitch now places a
-       new scan-out buffer beside the last cell (specification, Ports); no
-       full-size run has it yet.
-   * - Sign-off's grid, ir, power, antenna and lvs groups
-     - Not run on any routed full-size block. The judge runs timing,
-       placement, routing, drc, equiv and crossings.
+   * - Sign-off's verdict on the full block
+     - FAIL in every run, on slow-corner functional setup (-206.2 ps in the
+       tool run, -195.0 to -210.4 ps in the baselines), which the start was
+       set to miss and no flow closes. The tool run also misses output setup
+       at out_data[7] by 0.09 ps, inside the noise of the setup WNS.
+   * - Sign-off's coverage and mutants groups
+     - Not run at full size. Design, bench, gatesim, power, ir, macros, grid,
+       lvs and structure were run on the tool run and on baseline3; antenna
+       does not apply to the kit.
 
 Not built yet
 -------------
@@ -86,12 +52,6 @@ Not built yet
        hold in that SDC, because the functional crossings carry a hold false
        path; the lockup latch gives it half a shift period of margin
        instead.
-   * - Rerun noise and the reference run
-     - The rule is fixed in the specification (Baseline runs and the
-       reference) and ``flow/compare.py`` applies it; ``--baselines`` judges
-       against fewer runs, provisionally. From the frozen start baseline2
-       and baseline3 are judged. A full-size detailed route took 1 h 30 on seven
-       threads and up to 15.7 GB, so two routes fit this machine at once.
 
 Baseline
 --------
@@ -117,21 +77,19 @@ Baseline
        283 cells. The reduced configuration, with five buckets and four
        ports, has no baseline at all.
    * - Baseline1 of the frozen start stops in global routing
-     - After the global-route repair's 236 hold buffers, the incremental
-       route left congestion and the stock script stopped with GRT-0116.
-       A rerun of the stage with that one call allowed to leave congestion
-       stopped at the next incremental route, and a second with all three
-       incremental routes allowed to stopped at the parasitics estimate
-       (EST-0005, no global route to estimate from), so the failure
-       repeats. Where the overflow lies is not known, since no run wrote a
-       congestion report or a database. Baseline2 and baseline3 and the tool flow
-       passed the same step (``runs/2026-12-21-fft-frozen-runs``). The
-       next step is a rerun that writes the database with the congestion
-       allowed, to find the overflow, and then a decision, recorded, on
-       whether baseline1 is routed from there or replaced by a fourth seed.
+     - The incremental global route after the global-route repair reports
+       overflow (GRT-0116) in every rerun. Its layer table shows M4 to M6
+       demands that exceed a complete route's by whole multiples of 65,536,
+       which reads as wrapped usage counters in the router, and three real
+       M2 GCells one track over, on one setup-repair net's new guide. A
+       complete global route of the same database has no overflow
+       (``runs/2026-12-21-fft-noise-band``). The stock flow is not changed
+       around it: baseline1 is a recorded failure, and baseline4 takes its
+       place in the noise band. ``make baselines`` still runs it and goes on
+       past its error.
    * - The stock stitch can end a chain on a synchronizer's first stage
-     - Baseline2 and baseline3 of the frozen start end a chain (on
-       scan_out[21] and scan_out[22]) on u_in_fifo.write_gray_meta[0], the first stage of a two-flop
+     - Baseline2, baseline3 and baseline4 of the frozen start end a chain (on
+       scan_out[21], scan_out[22] and scan_out[23]) on u_in_fifo.write_gray_meta[0], the first stage of a two-flop
        synchronizer, and sign-off's crossings check fails it. The method
        orders each bucket by nearest neighbour and knows no fixed segments.
    * - The stock stitch's scan-out buffer misses the slew limit
@@ -140,6 +98,12 @@ Baseline
        fails sign-off's electrical check (``runs/2026-12-20-fft-baseline1``).
        The flow's repair left it over the limit. Baseline2 of the frozen
        start fails the same way at ``stock_scan_out_buf_10`` (0.3413 ns).
+   * - The stock flow leaves test mode unread
+     - The stock method ties the clock gates' test enable, so test_mode
+       drives nothing and sign-off's structure check fails baseline2,
+       baseline3 and baseline4 on an unread input
+       (``runs/2026-12-21-fft-noise-band``). The tool run connects it and
+       passes.
 
 Flow and start
 --------------
@@ -201,18 +165,6 @@ Flow and start
        The flow settings are now split: ``config.mk`` holds what the start
        reads, ``size_full.mk`` and ``size_reduced.mk`` the sizes, and
        ``variant.mk`` the stages after the start, each keyed on its own.
-   * - A lockup latch reads as zero functional setup slack
-     - In functional mode the path into a lockup latch's D pin is timed,
-       and the latch borrows time, so its slack reads exactly 0. On a block
-       whose functional paths all meet, that hides the real margin
-       (``runs/2026-12-20-reduced-signoff``). On the full block it is the
-       fast corner's functional setup WNS of the routed tool run (0 ps at
-       bsk_lockup_2_1, +110.5 ps at the next endpoint), so the comparison
-       with the baselines reads it as a loss of 100 ps. The latch's output
-       reaches only an SI pin, whose checks functional mode disables, so a
-       false path to the lockup latches' D pins in functional mode would
-       be exact; it needs the structural proof that every latch of the
-       block is a lockup on a scan hop, and is not made yet.
 
 Test blocks and CI
 ------------------
@@ -243,11 +195,17 @@ Test blocks and CI
    * - No four-state simulation of the block
      - The bench runs in Verilator, which is two-state, so a flop left out
        of reset would not show there.
-   * - signoff's function group is not run on the block
-     - The bench reads vectors that ``tests/cases/fft/bench/run.sh``
-       generates into the build folder, which signoff's own bench runs do
-       not make. The bench is run by ``run.sh`` in CI instead; coverage,
-       mutants and gate simulation of the block are not judged.
+   * - signoff's coverage and mutants groups are not run on the block
+     - The bench now builds in sign-off's own runs: it takes the DUT's
+       default (full) parameters, checks a bit-exact copy of the model inside
+       it, and has a workload run at the block's periods. On baseline3 of
+       the frozen start, design, bench, gatesim, power and ir pass
+       (``runs/2026-12-21-fft-noise-band``). Coverage and mutants have not
+       been run.
+   * - The resets test fails at full size with 16 frames
+     - ``run.sh full resets`` with 16 frames counts 16 port accesses after
+       the six resets, below its floor of 18, and passes with the script's
+       default of 40 frames. The test is not among design.json's runs.
 
 Weaknesses found
 ----------------

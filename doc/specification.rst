@@ -924,7 +924,10 @@ Baseline runs and the reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three complete baseline runs are made from the start; they differ in the
-stock stitch's chain-to-port assignment and in ``OR_SEED``. The reference
+stock stitch's chain-to-port assignment and in ``OR_SEED``. A baseline that
+the stock flow cannot take to the routed block is kept as a recorded failure
+and replaced by one more seed; on the FFT block baseline4 replaces baseline1,
+whose global routing stops. The reference
 run is fixed by this rule before any tool result exists: among the runs that
 close shift hold, the one with the fewest hold buffers on scan paths, and on a
 tie the one with the better functional setup WNS at the slow corner. The

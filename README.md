@@ -78,40 +78,33 @@ Figures name the run record they come from; the records name their commits.
 The full-size start is frozen at commit f60bce6 (`runs/2026-12-21-fft-start`):
 48,007 cells, 6,094 scan cells in five edge classes, 12 SRAMs, 63.1%
 utilization and a slow-corner setup WNS of -211.1 ps at a 2.5 ns clk_fft
-period (8.4% of it). From it, the tool flow, baseline2 and baseline3 ran on
-commit dbde9bf to the routed block and were judged
-(`runs/2026-12-21-fft-frozen-runs`). Baseline1 stopped in global routing,
-so the noise band comes from two runs and the comparison is provisional;
-baseline3 is the reference.
+period (8.4% of it). From it, baseline2, baseline3 and baseline4 are the
+three complete baseline runs and baseline3 is the reference; baseline1
+stops in global routing and is kept as a recorded failure. The tool flow of
+commit 54bb0b0 was routed and judged against them
+(`runs/2026-12-21-fft-noise-band`), and `make compare-full` meets every bar:
 
-Met by the routed tool run, as far as it has been judged:
-- Shift-mode hold at both corners: +42.6 ps slow, +8.7 ps fast, the output
-  ports included, and a hold check on every one of the 6,122 scan endpoints.
-- Chain integrity: 24 chains of 253 to 254 cells (plan: 24, at most 260),
-  4 lockup latches, the trace equal to SCANDEF and the chain report, and
-  bit-exact shift simulation of the routed netlist.
-- Hold buffers on scan paths: 1,007 against baseline3's 2,589 (61% fewer;
-  the bar is 40%).
-- Cell area 1.5% below baseline3's, equiv with scan enable and test mode at
-  0, no DRC or router violation, and slow-corner setup within the two-run
-  noise.
-- CI on a clean checkout: unit tests, black-box tests written from the
-  specification, the block's bench, the reduced tool flow with the reorder,
-  trace and shift simulation, and the planted faults, every live row
-  caught. It passed on commit 9b1376d in 892 s, beside a full-size route
-  (`runs/2026-12-21-ci`).
+| Bar | Tool run | Reference (baseline3) and noise |
+|---|---|---|
+| Shift-mode hold, zero violations | +49.3 ps slow, +15.7 ps fast, a hold check on each of 6,122 scan endpoints | |
+| Chain integrity | 24 chains of 253 to 254 (plan 24, at most 260), 4 lockups, trace equal to SCANDEF, bit-exact shift of the routed netlist | |
+| Hold buffers on scan paths, at least 40% fewer | 928 | 2,589 (64% fewer) |
+| Functional setup WNS, slow / fast | -206.2 / +112.3 ps | -195.0 / +100.5 ps, noise 15.5 / 3.3 ps |
+| Functional hold WNS, slow / fast | +40.0 / +16.1 ps | +40.0 / +13.7 ps, noise 5.1 / 4.8 ps |
+| DRC and router violations | 0 | 0 |
+| Cell area, within 2% | 7,001.3 um2 | 7,117.1 um2 (-1.6%) |
+| Equivalence, scan enable and test mode at 0 | pass | pass |
+
+The engine's stitch took 24 s and its reorder 428 s in that run.
+CI on a clean checkout runs the unit tests, the black-box tests written from
+the specification, the block's bench, the reduced tool flow with the
+reorder, trace and shift simulation, and the planted faults, every live row
+caught (`runs/2026-12-21-ci`).
 
 Open (reasons in `doc/known_issues.rst`):
-- The three-run noise band needs baseline1, whose global routing stopped
-  with congestion after its repair; the cause is not located.
-- Functional hold is 5.3 ps (slow) and 5.0 ps (fast) worse than baseline3's,
-  0.2 ps beyond the two-run spread, one output port misses setup by 4.3 ps
-  (baseline3 misses another by 3.5 ps), and the fast-corner setup WNS reads
-  0 ps on a lockup latch that borrows time (+110.5 ps at the next endpoint
-  against +100.5 ps).
-- Sign-off's electrical check fails the tool run on one scan-out buffer's
-  slew at the slow corner; the stitch now places that buffer beside the
-  chain's last cell, not yet run at full size.
-- Sign-off's grid, ir, power, antenna and lvs groups have not been run at
-  full size.
+- Sign-off's verdict is FAIL for every run on slow-corner functional setup,
+  which the start was set to miss; the tool run also misses one output port
+  by 0.09 ps. Coverage and mutants have not been run at full size.
+- Baseline1's global routing stops on the incremental route after repair,
+  whose layer table reads as wrapped usage counters in the router.
 - `basilisk drop` and the second test block belong to the second release.
