@@ -182,11 +182,11 @@ Test blocks and CI
        earlier, larger configuration's detailed routing alone took 36
        minutes (``runs/2026-12-20-reduced-tool``).
    * - CI time depends on the machine's load
-     - CI passed in 892 s on commit 9b1376d beside a full-size route at low
-       priority, and in 1,276 to 1,361 s before the reduced block's router
-       hook (``runs/2026-12-21-ci``). It has not been timed on an idle
-       machine since the hook. The reduced block's detailed route is still
-       the largest single step (332 s).
+     - CI passed in 958 s on commit 73db2b9, beside a sign-off run for its
+       first six minutes, in 892 s on commit 9b1376d beside a full-size
+       route at low priority, and in 1,276 to 1,361 s before the reduced
+       block's router hook (``runs/2026-12-21-ci``). The reduced block's
+       detailed route is still the largest single step (363 s).
    * - The full block's critical path is a single-cycle complex multiply
      - The twiddle rotator is not pipelined, so clk_fft runs at 2.5 ns at
        the slow RVT corner. The block is still near its own limit (the start
@@ -257,6 +257,7 @@ Weaknesses found
        model left 366 hops short of hold where the timer, after the change
        list, counted 557 (``runs/2026-12-21-fft-frozen-runs``; 543 from the
        start of commit aadd0ee), though the median error of the new hops
-       was 1.65 ps at the slow corner. A margin on the
-       model's side, or a second pass on the timer's own slacks, is not
-       tried.
+       was 1.65 ps at the slow corner. The second tool run from that start
+       gave 358 against 540 (``runs/2026-12-21-fft-noise-band``). A margin
+       on the model's side, or a second pass on the timer's own slacks, is
+       not tried.

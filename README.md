@@ -99,7 +99,7 @@ The engine's stitch took 24 s and its reorder 428 s in that run.
 CI on a clean checkout runs the unit tests, the black-box tests written from
 the specification, the block's bench, the reduced tool flow with the
 reorder, trace and shift simulation, and the planted faults, every live row
-caught (`runs/2026-12-21-ci`).
+caught. It passed on commit 73db2b9 in 958 s (`runs/2026-12-21-ci`).
 
 Open (reasons in `doc/known_issues.rst`):
 - Sign-off's verdict is FAIL for every run on slow-corner functional setup,

@@ -58,3 +58,20 @@ taken 689 s on commit 2bee23a.
 An earlier clean-clone run on commit 8757a73 passed too, at nice 19 beside
 two full-size routes and a judge run, in about 40 minutes; it was a check
 of the merged engine changes, not a timing.
+
+## Commit 73db2b9, with the workload bench and the lockup tests
+
+CI ran in a fresh clone (`CI=true`, an empty HOME) on 12 cores, beside a
+sign-off run of three jobs for its first six minutes and alone after that.
+It passed in 958 s (16.0 minutes). The bench now has a fourth test
+(workload), and the unit tests include the walk of the lockup latches'
+fanout.
+
+    264 passed in 432.66s (0:07:12)          (black-box tests)
+    544 passed in 518.66s (0:08:38)          (unit tests)
+    [ci_flow] ok bench workload (2 s)
+    pre_detail_route: non-default rule taken off 60 nets shorter than 20 um
+    Took 363 seconds: detailed_route ...
+    traced 4 chains, lengths 153 to 153, 4 lockups: PASS
+    SHIFT PASS 4 chains, 306 cycles
+    7 passed, 0 failed                       (planted faults)
