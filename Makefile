@@ -3,8 +3,9 @@
 PYTHON ?= /usr/bin/python3
 CORES ?= $(shell nproc)
 BLOCK ?= fft
+BASELINES = baseline1 baseline2 baseline3 baseline4
 
-.PHONY: test unit blackbox ci-flow faults full start baselines tool judge-full compare-full
+.PHONY: test unit blackbox ci-flow faults full start baselines $(BASELINES) tool judge-full compare-full
 
 # The README's test command: unit tests, black-box tests, the reduced block
 # through the tool flow with its checks, and the planted faults. The tests run
@@ -27,14 +28,19 @@ ci-flow:
 start:
 	$(PYTHON) flow/run.py $(BLOCK) full start --cores $(CORES)
 
+# Each baseline is a target of its own, so that make -j3 full runs them side
+# by side; flow/run.py lets no more than two detailed routes run at once.
 # baseline1 stops in global routing (GRT-0116) and is kept as a recorded
 # failure, so its error does not stop the others; baseline4 takes its place
 # in the noise band.
-baselines: start
-	-$(PYTHON) flow/run.py $(BLOCK) full baseline1 --cores $(CORES)
-	$(PYTHON) flow/run.py $(BLOCK) full baseline2 --cores $(CORES)
-	$(PYTHON) flow/run.py $(BLOCK) full baseline3 --cores $(CORES)
-	$(PYTHON) flow/run.py $(BLOCK) full baseline4 --cores $(CORES)
+
+baselines: $(BASELINES)
+
+baseline1: start
+	-$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
+
+baseline2 baseline3 baseline4: start
+	$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
 
 tool: start
 	$(PYTHON) flow/run.py $(BLOCK) full tool --cores $(CORES)
@@ -50,8 +56,9 @@ compare-full:
 	$(PYTHON) flow/compare.py $(BLOCK) full --baselines baseline2 baseline3 baseline4 \
 	  --out build/$(BLOCK)_full/judge/compare.json
 
-# Every full-size result from committed files: start, three baselines, the
-# tool flow, the judging of each and the comparison
-full: baselines tool
+# Every full-size result from committed files: the start, the baselines and
+# the tool flow, the judging of each and the comparison. With make -j3 the
+# tool flow goes first, beside baseline2 and baseline1.
+full: tool baseline2 baseline1 baseline3 baseline4
 	$(MAKE) judge-full
 	$(MAKE) compare-full

@@ -702,8 +702,9 @@ def run(args) -> int:
     from basilisk.liberty import read_liberty
     from basilisk.report import read_chains
     from basilisk.stitch import _write_folder
+    from basilisk.usage import Steps
 
-    started = time.monotonic()
+    steps = Steps()
     if not args.dry_run and not args.out:
         raise BasiliskError("--out is required unless --dry-run is given")
     if args.out and os.path.exists(args.out) and not os.path.isdir(args.out):
@@ -763,20 +764,24 @@ def run(args) -> int:
     current = refresh_plan(stitched, netlist, connectivity, db)
     pairs = fixed_pairs(test_plan, netlist)
     layouts = [layout(chain, pairs) for chain in current.chains]
+    steps.mark("reading")
 
     # timing at both corners
     model = TimingModel(args.margin, router_for(netlist.obstacles))
     requests, tree_pins = timing_requests(args, current, netlist, connectivity, liberty, spef, variables, model)
+    steps.mark("timer requests")
     timer_started = time.monotonic()
     with tempfile.TemporaryDirectory(prefix="basilisk-reorder-") as folder:
         answers = timing.run_requests(requests, folder)
     timer_seconds = time.monotonic() - timer_started
+    steps.mark("timer")
     buffered = set()
     for chain in current.chains:
         for a, b in hops(chain):
             if netlist.instances[b.instance].pins.get(b.si_pin) != netlist.instances[a.instance].pins.get(a.out_pin):
                 buffered.add((a.instance, b.instance))
     guard = read_timing(answers, current, model, tree_pins, SETUP_GUARD, buffered)
+    steps.mark("hop fit")
 
     # Reorder, and time the new hops on a copy with the change list replayed. The
     # current hops may span too few lengths to pin down the fit's slope, so after
@@ -795,6 +800,7 @@ def run(args) -> int:
             if sorted(c.instance for c in before.cells) != sorted(c.instance for c in after.cells):
                 raise AssertionError(f"chain {before.name} lost or gained cells in the reorder")
         changes, moved, removed = outputs.render_reorder_changes(result, netlist)
+        steps.mark("ordering")
         if not moved:
             for f in figures:
                 f.timer_after = f.timer_short
@@ -806,6 +812,7 @@ def run(args) -> int:
                 stream.write(changes)
             answers = timing.run_requests(check_requests(requests, result, path), folder)
         timer_seconds += time.monotonic() - check_started
+        steps.mark("timer")
         within, short, extra = check_new_hops(answers, current, result, model)
         for f in figures:
             f.timer_after = short[f.name]
@@ -818,6 +825,7 @@ def run(args) -> int:
                                 f"misses the timer by a median of {worst.check_error:.1f} ps, above the "
                                 f"{FIT_LIMIT_PS:g} ps limit, also after a second fit over the new hops")
         model.fit(model.measured + extra)
+        steps.mark("hop fit")
 
     files = {
         "changes.tcl": changes,
@@ -859,8 +867,13 @@ def run(args) -> int:
     print(f"  scan wire           {total.wire_before:.1f} um before, {total.wire_after:.1f} um after")
     print(f"  change list         {moved} SI pins moved, {removed} cells left without a load removed")
     if args.dry_run:
-        print(f"  dry run, nothing written ({time.monotonic() - started:.1f} s)")
+        for line in steps.lines("timer process"):
+            print(f"  {line}")
+        print(f"  dry run, nothing written ({steps.total():.1f} s)")
         return 0
     _write_folder(args.out, files)
-    print(f"  written to {args.out} ({time.monotonic() - started:.1f} s)")
+    steps.mark("writing")
+    for line in steps.lines("timer process"):
+        print(f"  {line}")
+    print(f"  written to {args.out} ({steps.total():.1f} s)")
     return 0

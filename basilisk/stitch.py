@@ -5,7 +5,6 @@ from __future__ import annotations
 import os
 import shutil
 import tempfile
-import time
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -258,7 +257,9 @@ def _cross_check(netlist, path: str, masters) -> None:
 
 
 def run(args) -> int:
-    started = time.monotonic()
+    from basilisk.usage import Steps
+
+    steps = Steps()
     if not args.dry_run and not args.out:
         raise BasiliskError("--out is required unless --dry-run is given")
     _need_file(args.db, "database")
@@ -284,22 +285,31 @@ def run(args) -> int:
     if args.netlist:
         _cross_check(netlist, args.netlist, netlist.masters)
     clocks = sdc.read_clocks(design, args.sdc)
+    steps.mark("reading")
     scan_design = extract.extract(netlist, test_plan, clocks)
+    steps.mark("extraction")
 
     chain_plan, summary = build_chain_plan(scan_design)
+    steps.mark("ordering")
 
     from basilisk import outputs
 
     rendered = outputs.render_all(chain_plan, netlist, test_plan.buffer)
+    steps.mark("rendering")
 
     print(f"basilisk stitch: {netlist.design}, {len(scan_design.cells)} scan cells")
     for line in summary.lines():
         print(f"  {line}")
     if args.dry_run:
-        print(f"  dry run, nothing written ({time.monotonic() - started:.1f} s)")
+        for line in steps.lines():
+            print(f"  {line}")
+        print(f"  dry run, nothing written ({steps.total():.1f} s)")
         return 0
     _write_folder(args.out, rendered)
-    print(f"  written to {args.out} ({time.monotonic() - started:.1f} s)")
+    steps.mark("writing")
+    for line in steps.lines():
+        print(f"  {line}")
+    print(f"  written to {args.out} ({steps.total():.1f} s)")
     return 0
 
 

@@ -5,6 +5,7 @@ from __future__ import annotations
 
 import argparse
 import ast
+import fcntl
 import hashlib
 import json
 import os
@@ -50,9 +51,12 @@ STAGE_INPUTS = {
               "tests/cases/{block}/constraints/periods_{size}.tcl",
               "tests/cases/{block}/flow/config.mk",
               "tests/cases/{block}/flow/size_{size}.mk"],
-    "floorplan": ["tests/cases/{block}/plan_{size}.toml", "tcl/hooks/scan_swap.tcl",
-                  "flow/plan_tcl.py"],
+    "floorplan": ["tcl/hooks/scan_swap.tcl", "flow/plan_tcl.py"],
 }
+# The scan swap and the stock stitch read the test plan only through
+# plan_tcl.py, so the start is keyed on what that prints, and a fixed
+# segment or a dont-touch entry added to the plan leaves the start alone
+PLAN_VIEW_STAGES = {"floorplan"}
 # A size's settings may name hook scripts of its own, which are keyed with them
 SIZE_SETTINGS = "tests/cases/{block}/flow/size_{size}.mk"
 
@@ -76,7 +80,13 @@ BLOCK_VARIANT_INPUTS = ["tests/cases/{block}/flow/variant.mk"]
 # The tool flow's stitch and reorder read the block's shift and functional
 # constraints (SHIFT_SDC, FUNC_SDC and the files they source); the stock flow
 # reads only the flow SDC, which the start keys.
-STITCH_BLOCK_INPUTS = {"basilisk": ["tests/cases/{block}/constraints"], "stock": []}
+STITCH_BLOCK_INPUTS = {"basilisk": ["tests/cases/{block}/constraints",
+                                     "tests/cases/{block}/plan_{size}.toml"], "stock": []}
+
+# A full-size detailed route takes about 16 GB, so no more than this many run
+# at once on one build folder, however many runs make starts side by side
+ROUTE_STAGES = {"route"}
+ROUTE_SLOTS = int(os.environ.get("BASILISK_ROUTE_SLOTS", "2"))
 
 
 # Utilization is standard-cell area over the core left free by the macros and
@@ -172,11 +182,52 @@ def digest_paths(paths: list[Path]) -> str:
 
 # A stage is redone only when the content of what it reads changes: its key
 # digests the previous stage's key, its settings and its input files.
-def stage_key(previous: str, settings: dict, inputs: list[Path]) -> str:
+def stage_key(previous: str, settings: dict, inputs: list[Path], view: str = "") -> str:
     hasher = hashlib.sha256(previous.encode())
     hasher.update(json.dumps(settings, sort_keys=True).encode())
     hasher.update(digest_paths(inputs).encode())
+    if view:
+        hasher.update(view.encode())
     return hasher.hexdigest()[:16]
+
+
+def plan_view(plan: Path) -> str:
+    result = subprocess.run([sys.executable, str(ROOT / "flow" / "plan_tcl.py"), str(plan)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"run.py: plan_tcl.py cannot read {plan}: {result.stderr.strip()}")
+    return result.stdout
+
+
+class RouteSlot:
+    """One of ROUTE_SLOTS lock files under the build folder, held while a route runs."""
+
+    def __init__(self, folder: Path, variant: str):
+        self.folder = folder
+        self.variant = variant
+        self.handle = None
+
+    def __enter__(self):
+        self.folder.mkdir(parents=True, exist_ok=True)
+        waited = False
+        while True:
+            for slot in range(ROUTE_SLOTS):
+                handle = open(self.folder / f"route_slot_{slot}.lock", "w")
+                try:
+                    fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+                except BlockingIOError:
+                    handle.close()
+                    continue
+                self.handle = handle
+                print(f"[run.py] {self.variant}: route slot {slot} taken", flush=True)
+                return self
+            if not waited:
+                print(f"[run.py] {self.variant}: waiting for one of {ROUTE_SLOTS} route slots", flush=True)
+                waited = True
+            time.sleep(60)
+
+    def __exit__(self, *exception):
+        self.handle.close()
 
 
 class Flow:
@@ -237,13 +288,18 @@ class Flow:
             if size_settings in own:
                 own += named_files(size_settings)
             settings = dict(extra, **STAGE_SETTINGS.get(name, {}))
-            key = stage_key(key, settings, inputs + own)
+            view = plan_view(self.plan) if name in PLAN_VIEW_STAGES else ""
+            key = stage_key(key, settings, inputs + own, view)
             stamp = results / f".stage_{name}"
             if stamp.exists() and stamp.read_text().strip() == key and (results / product).exists():
                 print(f"[run.py] {variant}: {name} is up to date ({key})", flush=True)
                 continue
             started = time.time()
-            self.make(variant, targets, settings)
+            if name in ROUTE_STAGES and self.size == "full":
+                with RouteSlot(self.work / "route_slots", variant):
+                    self.make(variant, targets, settings)
+            else:
+                self.make(variant, targets, settings)
             if not (results / product).exists():
                 sys.exit(f"run.py: {variant}: {name} left no {product}")
             stamp.write_text(key + "\n")
@@ -259,7 +315,11 @@ class Flow:
             sys.exit(f"run.py: {self.config} sets no MACRO_PLACE_HALO")
         size = floorplan_size(stat, (float(halo.group(1)), float(halo.group(2))),
                               TARGET_UTILIZATION[self.size])
-        (self.results("start") / "floorplan_size.json").write_text(json.dumps(size, indent=1) + "\n")
+        # runs that start side by side all pass here, so an unchanged file is left alone
+        size_file = self.results("start") / "floorplan_size.json"
+        size_text = json.dumps(size, indent=1) + "\n"
+        if not size_file.exists() or size_file.read_text() != size_text:
+            size_file.write_text(size_text)
         extra = {"CORE_AREA": size["CORE_AREA"], "DIE_AREA": size["DIE_AREA"]}
         return self.run_stages("start", START_STAGES[1:], key, inputs, extra)
 
@@ -270,7 +330,7 @@ class Flow:
         start = self.results("start")
         inputs = [ROOT / p for p in VARIANT_INPUTS[stitch]]
         inputs += [ROOT / p.format(block=self.block) for p in BLOCK_VARIANT_INPUTS]
-        inputs += [ROOT / p.format(block=self.block) for p in STITCH_BLOCK_INPUTS[stitch]]
+        inputs += [ROOT / p.format(block=self.block, size=self.size) for p in STITCH_BLOCK_INPUTS[stitch]]
         if stitch == "basilisk":
             inputs += [ROOT / p for p in engine_modules(ENGINE_ENTRIES)]
         extra = {"STITCH": stitch, "OR_SEED": str(seed), "STOCK_PORT_SHIFT": str(port_shift)}
