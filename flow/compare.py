@@ -5,6 +5,8 @@ from __future__ import annotations
 
 import argparse
 import json
+import math
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -15,17 +17,39 @@ BASELINES = ("baseline1", "baseline2", "baseline3", "baseline4")
 NOISE_RUNS = 3
 HOLD_BUFFER_CUT = 0.40
 AREA_MARGIN = 0.02
+CORNERS = ("SS", "FF")
 
-# Functional figures judged against the rerun noise: name, sign (+1 where
-# larger is better), the sign-off figure it comes from
+# Functional figures judged against the rerun noise: name and sign (+1 where
+# larger is better)
 FUNCTIONAL = [
-    ("func_setup_ss_ns", +1, "setup_slack_func_SS_ns"),
-    ("func_setup_ff_ns", +1, "setup_slack_func_FF_ns"),
-    ("func_hold_ss_ns", +1, "hold_slack_func_SS_ns"),
-    ("func_hold_ff_ns", +1, "hold_slack_func_FF_ns"),
-    ("drc_violations", -1, "drc_violations"),
-    ("router_violations", -1, "router_violations"),
+    ("func_setup_ss_ns", +1), ("func_setup_ff_ns", +1), ("func_hold_ss_ns", +1), ("func_hold_ff_ns", +1),
+    ("func_setup_tns_ss_ns", +1), ("func_setup_tns_ff_ns", +1),
+    ("func_hold_tns_ss_ns", +1), ("func_hold_tns_ff_ns", +1),
+    ("func_setup_violating_ss", -1), ("func_setup_violating_ff", -1),
+    ("func_hold_violating_ss", -1), ("func_hold_violating_ff", -1),
+    ("drc_violations", -1), ("router_violations", -1),
+    ("slew_violations_ss", -1), ("slew_violations_ff", -1),
+    ("capacitance_violations_ss", -1), ("capacitance_violations_ff", -1),
 ]
+FANOUT = [("fanout_violations_ss", -1), ("fanout_violations_ff", -1)]
+
+# Sign-off's figures behind the WNS and violation counts
+SIGNOFF_FIGURES = {
+    "func_setup_ss_ns": "setup_slack_func_SS_ns",
+    "func_setup_ff_ns": "setup_slack_func_FF_ns",
+    "func_hold_ss_ns": "hold_slack_func_SS_ns",
+    "func_hold_ff_ns": "hold_slack_func_FF_ns",
+    "drc_violations": "drc_violations",
+    "router_violations": "router_violations",
+}
+
+# Check roles of sta.tsv slack rows, by side
+SIDES = {"max": ("setup", "output setup"), "min": ("hold", "output hold")}
+
+# Sign-off leaves out the fanout item and notes this when no limit exists
+NO_FANOUT_LIMIT = "neither Liberty nor the SDC limits fanout"
+FANOUT_REASON = ("neither the Liberty nor the SDC sets a fanout limit, so sign-off's electrical check has no "
+                 f"fanout item to count (its note reads \"{NO_FANOUT_LIMIT}\")")
 
 
 class Unjudged(Exception):
@@ -36,6 +60,67 @@ def _figure(figures: dict, name: str, run: str) -> float:
     if name not in figures or figures[name] is None:
         raise Unjudged(f"{run}: sign-off gives no figure {name}")
     return float(figures[name])
+
+
+def _endpoint_slacks(path: Path, run: str) -> dict[str, dict[str, float]]:
+    """Worst slack of each endpoint, max side (setup) and min side (hold)."""
+    if not path.exists():
+        raise Unjudged(f"{run}: {path} does not exist")
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise Unjudged(f"{run}: {path} does not close with its end line, so the timer did not finish it")
+
+    worst: dict[str, dict[str, float]] = {side: {} for side in SIDES}
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        try:
+            _, side, role, at_port, value, endpoint, _ = fields
+            slack = float(value)
+        except ValueError:
+            raise Unjudged(f"{run}: {path}:{number} is not a slack row: {line[:120]!r}") from None
+        if side not in SIDES or role not in SIDES[side] or at_port not in ("0", "1") or not endpoint \
+                or not math.isfinite(slack):
+            raise Unjudged(f"{run}: {path}:{number} is not a slack row: {line[:120]!r}")
+        # an endpoint reached in two path groups has a row in each
+        worst[side][endpoint] = min(slack, worst[side].get(endpoint, slack))
+
+    for side, slacks in worst.items():
+        if not slacks:
+            raise Unjudged(f"{run}: {path} has no {SIDES[side][0]} endpoint")
+    return worst
+
+
+def _timing_totals(signoff: Path, run: str) -> dict:
+    found = {}
+    for corner in CORNERS:
+        worst = _endpoint_slacks(signoff / "timing" / "func" / corner / "sta.tsv", run)
+        for side, check in (("max", "setup"), ("min", "hold")):
+            missing = [slack for slack in worst[side].values() if slack < 0]
+            found[f"func_{check}_tns_{corner.lower()}_ns"] = round(sum(missing, 0.0), 6)
+            found[f"func_{check}_violating_{corner.lower()}"] = len(missing)
+    return found
+
+
+def _electrical(checks: dict, run: str) -> dict:
+    section = checks.get("electrical")
+    if not isinstance(section, dict) or not isinstance(section.get("items"), list):
+        raise Unjudged(f"{run}: sign-off's report has no electrical check with items")
+    items = {item.get("name"): str(item.get("text") or "") for item in section["items"] if isinstance(item, dict)}
+    found = {}
+    for kind in ("slew", "capacitance", "fanout"):
+        for corner in CORNERS:
+            name = f"{kind}/func/{corner}"
+            if name not in items:
+                if kind == "fanout" and NO_FANOUT_LIMIT in section.get("notes", []):
+                    continue
+                raise Unjudged(f"{run}: sign-off's electrical check has no item {name}")
+            count = re.match(r"(\d+) pins over\b", items[name])
+            if not count:
+                raise Unjudged(f"{run}: sign-off's electrical item {name} gives no pin count: {items[name][:80]!r}")
+            found[f"{kind}_violations_{corner.lower()}"] = int(count[1])
+    return found
 
 
 def _chain_lengths(results: Path, run: str) -> list[int]:
@@ -63,7 +148,11 @@ def read_run(judge: Path, results: Path, run: str) -> dict:
     if not summary_file.exists():
         raise Unjudged(f"{run}: {summary_file} does not exist; run flow/judge.py first")
     summary = json.loads(summary_file.read_text())
-    report_file = Path(summary.get("signoff_report") or judge / run / "signoff" / "report.json")
+    # The judge folder comes first, because the summary holds the path it was
+    # judged under, which a build folder read elsewhere does not share
+    report_file = judge / run / "signoff" / "report.json"
+    if not report_file.exists() and summary.get("signoff_report"):
+        report_file = Path(summary["signoff_report"])
     if not report_file.exists():
         raise Unjudged(f"{run}: the sign-off report {report_file} does not exist")
     report = json.loads(report_file.read_text())
@@ -98,8 +187,10 @@ def read_run(judge: Path, results: Path, run: str) -> dict:
         "holdcheck_exit": summary.get("holdcheck_exit"),
         "checks": {name: check.get("status") for name, check in checks.items()},
     }
-    for name, _, source in FUNCTIONAL:
+    for name, source in SIGNOFF_FIGURES.items():
         found[name] = _figure(figures, source, run)
+    found.update(_timing_totals(report_file.parent, run))
+    found.update(_electrical(checks, run))
     found["shift_hold_closed"] = (found["shift_hold_ss_ns"] >= 0 and found["shift_hold_ff_ns"] >= 0
                                   and all(status == "pass" for status in shift_items.values()))
     return found
@@ -113,12 +204,29 @@ def pick_reference(baselines: list[dict]) -> dict | None:
     return min(closed, key=lambda run: (run["hold_buffers"], -run["func_setup_ss_ns"]))
 
 
-def noise_band(baselines: list[dict]) -> dict:
+def fanout_judged(runs: list[dict]) -> tuple[list[tuple[str, int]], list[str]]:
+    """The fanout figures that every run has a limit for, and those that no run has."""
+    judged, unlimited = [], []
+    for name, sign in FANOUT:
+        limited = [run["run"] for run in runs if name in run]
+        if len(limited) == len(runs):
+            judged.append((name, sign))
+        elif not limited:
+            unlimited.append(name)
+        else:
+            others = [run["run"] for run in runs if name not in run]
+            raise Unjudged(f"{', '.join(limited)} {'has' if len(limited) == 1 else 'have'} a fanout limit for "
+                           f"{name} and {', '.join(others)} {'has' if len(others) == 1 else 'have'} none")
+    return judged, unlimited
+
+
+def noise_band(baselines: list[dict], judged: list[tuple[str, int]]) -> dict:
     return {name: max(run[name] for run in baselines) - min(run[name] for run in baselines)
-            for name, _, _ in FUNCTIONAL + [("cell_area_um2", -1, None), ("hold_buffers", -1, None)]}
+            for name, _ in judged + [("cell_area_um2", -1), ("hold_buffers", -1)]}
 
 
-def judge_tool(tool: dict, reference: dict, noise: dict, plan: dict) -> list[tuple[str, bool, str]]:
+def judge_tool(tool: dict, reference: dict, noise: dict, plan: dict,
+               judged: list[tuple[str, int]]) -> list[tuple[str, bool, str]]:
     """Each bar of the specification, met or not, with the figures that decide it."""
     bars = []
     # holdcheck also fails a chained SI pin that has no hold check at all
@@ -142,7 +250,7 @@ def judge_tool(tool: dict, reference: dict, noise: dict, plan: dict) -> list[tup
                  f"{tool['hold_buffers']} against {reference['hold_buffers']} ({cut:.0%} fewer, "
                  f"at least {HOLD_BUFFER_CUT:.0%} needed)"))
 
-    for name, sign, _ in FUNCTIONAL:
+    for name, sign in judged:
         worse = (reference[name] - tool[name]) * sign
         bars.append((name, worse <= noise[name] + 1e-12,
                      f"{tool[name]:g} against {reference[name]:g}, noise {noise[name]:g}"))
@@ -164,7 +272,7 @@ def table(rows: list[list[str]]) -> str:
 
 
 def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | None,
-           noise_runs: int) -> str:
+           noise_runs: int, unlimited: list[str]) -> str:
     names = [run["run"] for run in runs]
     rows = [["Figure", *names, "Noise"]]
 
@@ -180,8 +288,21 @@ def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | N
     row("Functional setup WNS, fast (ps)", "func_setup_ff_ns", lambda v: f"{v * 1000:.1f}")
     row("Functional hold WNS, slow (ps)", "func_hold_ss_ns", lambda v: f"{v * 1000:.1f}")
     row("Functional hold WNS, fast (ps)", "func_hold_ff_ns", lambda v: f"{v * 1000:.1f}")
+    for check in ("setup", "hold"):
+        for corner, word in (("ss", "slow"), ("ff", "fast")):
+            row(f"Functional {check} TNS, {word} (ns)", f"func_{check}_tns_{corner}_ns", lambda v: f"{v:.4f}")
+    for check in ("setup", "hold"):
+        for corner, word in (("ss", "slow"), ("ff", "fast")):
+            row(f"Functional {check} violating endpoints, {word}", f"func_{check}_violating_{corner}", str)
     row("DRC violations", "drc_violations", lambda v: f"{v:g}")
     row("Router violations", "router_violations", lambda v: f"{v:g}")
+    for kind in ("slew", "capacitance", "fanout"):
+        for corner, word in (("ss", "slow"), ("ff", "fast")):
+            name = f"{kind}_violations_{corner}"
+            if name in unlimited:
+                rows.append([f"Pins over the {kind} limit, {word}", *("no limit" for _ in runs), ""])
+            else:
+                row(f"Pins over the {kind} limit, {word}", name, str)
     row("Cell area (um2)", "cell_area_um2", lambda v: f"{v:.1f}")
     row("Placed cells", "placed_cells", str, False)
     rows.append(["Chains, lengths", *(f"{len(r['chains'])}, {min(r['chains'])} to {max(r['chains'])}"
@@ -192,14 +313,19 @@ def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | N
     if noise_runs < NOISE_RUNS:
         text.append(f"The noise band comes from {noise_runs} of the {NOISE_RUNS} baseline runs, "
                     f"so the functional bars are provisional.")
+    if unlimited:
+        corners = " and ".join(name[-2:].upper() for name in unlimited)
+        text.append(f"Fanout is not judged at the {corners} {'corners' if len(unlimited) > 1 else 'corner'}, "
+                    f"because {FANOUT_REASON}.")
     if reference is None:
         text.append("No baseline run closes shift hold, so there is no reference run.")
     else:
         text.append(f"Reference run: {reference['run']} (fewest hold buffers on scan paths among the "
                     f"runs that close shift hold).")
     if bars:
-        text += ["", table([["Bar", "Met", "Figures"]] + [[name, "yes" if met else "no", detail]
-                                                          for name, met, detail in bars])]
+        text += ["", table([["Bar", "Met", "Figures"]]
+                           + [[name, "yes" if met else "no", detail] for name, met, detail in bars]
+                           + [[name, "not judged", "no fanout limit is set"] for name in unlimited])]
     return "\n".join(text) + "\n"
 
 
@@ -229,20 +355,23 @@ def main() -> int:
             plan = tomllib.load(handle)["chains"]
         baselines = [read_run(judge, results, run) for run in args.baselines]
         tool = read_run(judge, results, "tool") if (judge / "tool").exists() else None
+        fanout, unlimited = fanout_judged(baselines + ([tool] if tool else []))
     except (Unjudged, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"compare.py: {error}", file=sys.stderr)
         return 2
 
     reference = pick_reference(baselines)
-    noise = noise_band(baselines)
-    bars = judge_tool(tool, reference, noise, plan) if tool and reference else None
+    judged = FUNCTIONAL + fanout
+    noise = noise_band(baselines, judged)
+    bars = judge_tool(tool, reference, noise, plan, judged) if tool and reference else None
     runs = baselines + ([tool] if tool else [])
-    print(render(runs, reference, noise, bars, len(baselines)), end="")
+    print(render(runs, reference, noise, bars, len(baselines), unlimited), end="")
     if args.out:
         args.out.write_text(json.dumps({
             "runs": runs, "reference": reference["run"] if reference else None, "noise": noise,
             "noise_runs": len(baselines),
             "bars": [{"bar": name, "met": met, "figures": detail} for name, met, detail in bars or []],
+            "not_judged": [{"figure": name, "reason": FANOUT_REASON} for name in unlimited],
         }, indent=1) + "\n")
     if tool is None:
         print("compare.py: the tool run is not judged yet", file=sys.stderr)

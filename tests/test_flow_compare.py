@@ -37,6 +37,11 @@ FUNCTIONAL = {
     "router": ("router_violations", 5),
 }
 
+# Endpoint slacks of sign-off's sta.tsv at each corner, all met, and the
+# electrical items' pin counts over the limit, none; no fanout limit is set
+ENDPOINTS = [("max", "setup", 0, 0.120, "r1/D", "r0/QN"), ("max", "output setup", 1, 0.200, "out", "r1/QN"),
+             ("min", "hold", 0, 0.030, "r1/D", "r0/QN"), ("min", "output hold", 1, 0.045, "out", "r1/QN")]
+
 PLAN = '[chains]\ncount = 3\nmax_length = 10\nscan_in = "scan_in[{index}]"\nscan_out = "scan_out[{index}]"\n'
 
 
@@ -46,7 +51,8 @@ def run(**changes) -> dict:
               "drc": 4, "router": 2, "area": 5050.0, "shift_SS": 0.008, "shift_FF": 0.002,
               "shift_items": {"SS": "pass", "FF": "pass", "TT": "pass"},
               "output_hold_items": {"SS": "pass", "FF": "pass", "TT": "pass"}, "equiv": "pass",
-              "chains": [10, 10, 9], "stock": False, "trace_exit": 0, "shiftsim_exit": 0}
+              "chains": [10, 10, 9], "stock": False, "trace_exit": 0, "shiftsim_exit": 0,
+              "endpoints": ENDPOINTS, "electrical": {}}
     values.update(changes)
     return values
 
@@ -79,6 +85,21 @@ def write_run(build: Path, name: str, values: dict) -> None:
               for corner, status in values["output_hold_items"].items()]
     items += [{"name": "setup/func/SS", "status": "pass", "text": "functional setup"}]
     checks = {"slack": {"status": "pass", "items": items}}
+    electrical = []
+    for kind in ("slew", "capacitance"):
+        for corner in ("SS", "FF", "TT"):
+            over = values["electrical"].get(f"{kind}/{corner}", 0)
+            electrical.append({"name": f"{kind}/func/{corner}", "status": "pass" if over == 0 else "fail",
+                               "text": f"{over} pins over; worst r1/Q"})
+    checks["electrical"] = {"status": "pass", "items": electrical,
+                            "notes": ["neither Liberty nor the SDC limits fanout"]}
+    for corner in ("SS", "FF"):
+        timing = judge / "signoff" / "timing" / "func" / corner
+        timing.mkdir(parents=True)
+        rows = ["sdc\tcreate_clock\t-name\tclk_a"]
+        rows += ["\t".join(["slack", side, role, str(port), f"{slack:.6f}", end, start])
+                 for side, role, port, slack, end, start in values["endpoints"]]
+        (timing / "sta.tsv").write_text("\n".join(rows + ["end"]) + "\n")
     if values["equiv"] is not None:
         checks["equiv"] = {"status": values["equiv"], "items": []}
     report = judge / "signoff" / "report.json"
@@ -409,7 +430,11 @@ def compare_with(tmp_path: Path, all_runs: dict, *options: str) -> tuple[subproc
 
 
 NOISE_FIGURES = ["func_setup_ss_ns", "func_setup_ff_ns", "func_hold_ss_ns", "func_hold_ff_ns",
-                 "drc_violations", "router_violations", "cell_area_um2", "hold_buffers"]
+                 "func_setup_tns_ss_ns", "func_setup_tns_ff_ns", "func_hold_tns_ss_ns", "func_hold_tns_ff_ns",
+                 "func_setup_violating_ss", "func_setup_violating_ff", "func_hold_violating_ss",
+                 "func_hold_violating_ff", "drc_violations", "router_violations", "slew_violations_ss",
+                 "slew_violations_ff", "capacitance_violations_ss", "capacitance_violations_ff",
+                 "cell_area_um2", "hold_buffers"]
 
 
 def test_one_named_baseline_needs_no_other_judge_folder(tmp_path):
