@@ -26,6 +26,11 @@ has not judged.
        tool run, -195.0 to -210.4 ps in the baselines), which the start was
        set to miss and no flow closes. The tool run also misses output setup
        at out_data[7] by 0.09 ps, inside the noise of the setup WNS.
+   * - Fanout in the functional bar
+     - Not judged. Neither the kit's Liberty files (``default_fanout_load``
+       only) nor the FFT block's SDCs set a fanout limit, so sign-off's
+       electrical check has no fanout item and ``flow/compare.py`` says so
+       in place of a count. Slew and capacitance are judged.
    * - Sign-off's coverage and mutants groups
      - Not run at full size. Design, bench, gatesim, power, ir, macros, grid,
        lvs and structure were run on the tool run and on baseline3; antenna

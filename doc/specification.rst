@@ -941,13 +941,12 @@ reference's by at most that spread.
 hold slack is not negative at the slow and the fast corner and every shift
 hold item of its slack check passes, hold at the scan-out ports included; the tool run's shift-hold bar also needs
 ``basilisk holdcheck`` to pass, which fails a chained SI pin without a hold
-check. Cell area passes up to exactly 2% above the reference. The functional figures are sign-off's
-setup and hold WNS at both corners, its DRC count and the router's violation
-count. The command prints the figures of every run with the spread, the
-reference, and each bar of the table below with the figures that decide it.
+check. Cell area passes up to exactly 2% above the reference. The command
+prints the figures of every run with the spread, the reference, and each bar
+of the table below with the figures that decide it.
 It exits 0 only when every bar is met, 1 when a bar is unmet, no baseline run
 closes shift hold or the tool run is not judged, and 2 when a judged run lacks
-a file or figure that it needs.
+a file, section or figure that it needs or holds one that does not parse.
 
 .. list-table::
    :header-rows: 1
@@ -964,9 +963,105 @@ a file or figure that it needs.
      - ``basilisk count-hold-buffers`` on both final netlists: at least 40%
        fewer than the reference run
    * - Functional mode
-     - signoff timing (functional mode), routing and drc, within the rerun
-       noise; cell area within 2% of the reference; signoff equiv with scan
-       enable and test mode held at 0
+     - signoff timing (functional mode, slow and fast corners: setup and hold
+       WNS, TNS and violating endpoints, pins over the slew and capacitance
+       limits), routing and drc, each within the rerun noise; cell area
+       within 2% of the reference; signoff equiv with scan enable and test
+       mode held at 0
+
+Functional figures
+~~~~~~~~~~~~~~~~~~
+
+One worst path says little on its own. Every run misses slow-corner setup by
+about 200 ps, so the functional bar also counts how much and how widely each
+run misses. Every figure below is read in the functional mode at the slow
+(SS) and the fast (FF) corner, from the run's sign-off folder
+``judge/RUN/signoff`` under the build folder (the report path in the run's
+summary is used only when that folder holds no ``report.json``). The typical
+corner and the shift mode's items are not read. Each figure is a bar of its
+own, named as in the first column, and is judged against the reference
+within its rerun noise as above. ``C`` stands for the corner, in lower case
+in the names (``func_setup_tns_ss_ns``) and in upper case in sign-off's
+figures, folders and items (``timing/func/SS/sta.tsv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Figure
+     - Source
+     - Better when
+   * - ``func_setup_C_ns``, ``func_hold_C_ns`` (WNS)
+     - figures ``setup_slack_func_C_ns`` and ``hold_slack_func_C_ns`` of
+       ``report.json``
+     - larger
+   * - ``func_setup_tns_C_ns``, ``func_hold_tns_C_ns`` (TNS)
+     - sum of the negative endpoint slacks in ``timing/func/C/sta.tsv``
+     - larger
+   * - ``func_setup_violating_C``, ``func_hold_violating_C``
+     - number of endpoints with a negative slack in the same file
+     - smaller
+   * - ``drc_violations``, ``router_violations``
+     - figures of the same names in ``report.json``
+     - smaller
+   * - ``slew_violations_C``, ``capacitance_violations_C``
+     - the count N of "N pins over" that begins the text of items
+       ``slew/func/C`` and ``capacitance/func/C`` of the electrical check
+     - smaller
+   * - ``fanout_violations_C``
+     - the same, from item ``fanout/func/C``, where a fanout limit is set
+     - smaller
+
+Sign-off's timer writes one ``slack`` row for each endpoint and path group
+into ``sta.tsv``, with seven tab-separated fields: ``slack``, the side
+(``max`` or ``min``), the check role, 1 for a port endpoint or 0, the slack in
+ns, the endpoint and the startpoint. Setup rows have side ``max`` and role
+``setup`` or ``output setup``. Hold rows have side ``min`` and role ``hold`` or
+``output hold``. Register and output-port endpoints are added into one TNS
+and one count for each check and corner. Sign-off's slack items give the two
+parts apart (on the FFT tool run, "63 of 6637 endpoints miss" for registers
+and "1 of 94" for the output ports at the slow corner, 64 here). An endpoint that is reached in two path groups has a row in each and
+counts once, at its worse slack. On the FFT block 400 setup endpoints have
+two rows, one from a register and one from the rst_fft port. A slack of
+exactly 0 is met. TNS is rounded to six decimals in ns, the resolution of the
+file, and is 0 when no endpoint fails. Rows of other kinds are not read.
+
+A figure that is equal in all three baselines has no noise, so any worsening
+fails it. For example, the FFT
+baselines have no fast-corner hold violation, so a single failing hold
+endpoint at FF fails ``func_hold_violating_ff`` and ``func_hold_tns_ff_ns``.
+
+Fanout is not judged on the FFT block. The kit's Liberty files, the SRAM's
+included, set ``default_fanout_load`` but no ``max_fanout`` or
+``default_max_fanout``, and the block's SDCs have no ``set_max_fanout``, so the timer's fanout report is
+empty and sign-off's electrical check writes no fanout item. It notes
+"neither Liberty nor the SDC limits fanout" instead. When no compared run has
+a fanout item at a corner, the command prints that fanout is not judged there
+and why, writes a "not judged" row in its bar table, and lists the figure with
+its reason under ``not_judged`` in the JSON output. It never reports 0
+violations for it. When every compared run has the item, the figure is judged
+like the others.
+
+The comparison stops with exit 2 and writes no JSON output, naming the run
+and the file, line or item, when any of these holds for a run that it reads:
+
+* ``timing/func/SS/sta.tsv`` or ``timing/func/FF/sta.tsv`` is missing, or its
+  last line is not ``end`` (the timer did not finish it);
+* a ``slack`` row has other than seven fields, a role other than the four
+  above (``recovery``, for example) or on the other side, a port field other
+  than 0 or 1, an empty endpoint, or a slack that is not a finite number;
+* the file has no setup row or no hold row;
+* the report has no electrical check with items, lacks a slew or capacitance
+  item of either corner, or has an item whose text does not begin with a pin
+  count;
+* a fanout item of a corner is missing and the electrical check does not
+  carry the note above;
+* some compared runs have a fanout item at a corner and others do not.
+
+The JSON output of ``--out`` holds every run's figures under the names above,
+the reference, the noise of each judged figure, the number of baseline runs
+in the band, the bars (name, met, and the figures that decide it) and the
+list ``not_judged``.
 
 Sizes and margins
 -----------------

@@ -91,11 +91,17 @@ commit 54bb0b0 was routed and judged against them
 | Hold buffers on scan paths, at least 40% fewer | 928 | 2,589 (64% fewer) |
 | Functional setup WNS, slow / fast | -206.2 / +112.3 ps | -195.0 / +100.5 ps, noise 15.5 / 3.3 ps |
 | Functional hold WNS, slow / fast | +40.0 / +16.1 ps | +40.0 / +13.7 ps, noise 5.1 / 4.8 ps |
+| Functional setup TNS, slow (violating endpoints) | -7.305 ns (64) | -7.607 ns (65), noise 0.282 ns (2) |
+| Functional setup TNS at fast, hold TNS at both corners | 0, no violating endpoint | 0, noise 0 |
+| Pins over the slew and capacitance limits | 0 | 0, noise 1 (slew, slow) and 0 |
 | DRC and router violations | 0 | 0 |
 | Cell area, within 2% | 7,001.3 um2 | 7,117.1 um2 (-1.6%) |
 | Equivalence, scan enable and test mode at 0 | pass | pass |
 
-The engine's stitch took 24 s and its reorder 428 s in that run.
+The TNS, endpoint and electrical rows come from the comparison of commit
+2ceed06 on the same judged runs (`runs/2026-12-21-fft-functional-totals`).
+Fanout is not judged, because no fanout limit is set. The engine's stitch
+took 24 s and its reorder 428 s in the tool run.
 CI on a clean checkout runs the unit tests, the black-box tests written from
 the specification, the block's bench, the reduced tool flow with the
 reorder, trace and shift simulation, and the planted faults, every live row
