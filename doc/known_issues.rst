@@ -256,14 +256,6 @@ Weaknesses found
      - The reorder reads its arrivals from the timer's pin properties in
        Tcl instead. ``holdcheck`` uses it only to see that an arrival
        exists, which is unaffected.
-   * - When some compared runs have a fanout item at a corner and others
-       do not, ``flow/compare.py`` stops with exit 2 but names the figure
-       (``fanout_violations_ss``) in place of sign-off's item
-       (``fanout/func/SS``)
-     - The three cases of ``test_a_fanout_item_on_some_runs_only_stops``
-       fail on the message alone. The exit status, the missing JSON output
-       and the runs named are as the specification's Functional figures
-       section gives them.
    * - The reorder's hop model is optimistic on the hops it picks
      - The moves favour the hops that the fitted model judges best, and so
        its errors near the repair's margin: from the frozen start the

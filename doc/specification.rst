@@ -977,7 +977,8 @@ about 200 ps, so the functional bar also counts how much and how widely each
 run misses. Every figure below is read in the functional mode at the slow
 (SS) and the fast (FF) corner, from the run's sign-off folder
 ``judge/RUN/signoff`` under the build folder (the report path in the run's
-summary is used only when that folder holds no ``report.json``). The typical
+summary is used only when that folder holds no ``report.json``, and the
+``timing`` folder is then read beside that report). The typical
 corner and the shift mode's items are not read. Each figure is a bar of its
 own, named as in the first column, and is judged against the reference
 within its rerun noise as above. ``C`` stands for the corner, in lower case
@@ -1046,14 +1047,16 @@ The comparison stops with exit 2 and writes no JSON output, naming the run
 and the file, line or item, when any of these holds for a run that it reads:
 
 * ``timing/func/SS/sta.tsv`` or ``timing/func/FF/sta.tsv`` is missing, or its
-  last line is not ``end`` (the timer did not finish it);
+  last line is not ``end`` (the timer did not finish it; nothing, not even a
+  blank line, may follow it);
 * a ``slack`` row has other than seven fields, a role other than the four
   above (``recovery``, for example) or on the other side, a port field other
   than 0 or 1, an empty endpoint, or a slack that is not a finite number;
 * the file has no setup row or no hold row;
 * the report has no electrical check with items, lacks a slew or capacitance
-  item of either corner, or has an item whose text does not begin with a pin
-  count;
+  item of either corner, or one of the functional SS and FF slew,
+  capacitance and fanout items has a text that does not begin with a pin
+  count (the other items, such as ``port_buffers``, are not read);
 * a fanout item of a corner is missing and the electrical check does not
   carry the note above;
 * some compared runs have a fanout item at a corner and others do not.

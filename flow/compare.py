@@ -215,8 +215,9 @@ def fanout_judged(runs: list[dict]) -> tuple[list[tuple[str, int]], list[str]]:
             unlimited.append(name)
         else:
             others = [run["run"] for run in runs if name not in run]
-            raise Unjudged(f"{', '.join(limited)} {'has' if len(limited) == 1 else 'have'} a fanout limit for "
-                           f"{name} and {', '.join(others)} {'has' if len(others) == 1 else 'have'} none")
+            item = f"fanout/func/{name[-2:].upper()}"
+            raise Unjudged(f"{', '.join(limited)} {'has' if len(limited) == 1 else 'have'} the electrical item "
+                           f"{item} and {', '.join(others)} {'has' if len(others) == 1 else 'have'} none")
     return judged, unlimited
 
 
