@@ -106,7 +106,8 @@ First review
      - medium
      - The WNS band applies to the frozen start at the slow corner after
        global placement.
-     - ``runs/2026-12-20-fft-start``: -174 ps at 2.5 ns, 7.0%
+     - ``runs/2026-12-21-release-1.0``: -211.1 ps at 2.5 ns, 8.4%, on the
+       start that reproduced the frozen one byte for byte
    * - The usual clock-gate mapping ties the ICG's SE low, so a tool that
        stops on every gate not driven by a test port stops on every gated
        flop.
@@ -120,7 +121,7 @@ First review
      - low
      - Utilization is standard-cell area over the core left free by the
        macros and their halos, with halos chosen for the block.
-     - ``runs/2026-12-20-fft-start``: 63.0% with 6 x 4 um halos
+     - ``runs/2026-12-21-release-1.0``: 63.1% with 6 x 4 um halos
 
 Second review
 -------------
@@ -173,5 +174,5 @@ Second review
      - The swap runs in the floorplan stage, before global placement, and the
        period, WNS window and utilization are set on that scan-cell
        database.
-     - ``runs/2026-12-20-fft-start`` (the swap's log line and the figures
-       measured on the scan cells)
+     - ``runs/2026-12-21-release-1.0`` (the swap's log line, 6,094 flops
+       swapped, and the figures measured on the scan cells)

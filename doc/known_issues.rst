@@ -195,7 +195,7 @@ Test blocks and CI
    * - The full block's critical path is a single-cycle complex multiply
      - The twiddle rotator is not pipelined, so clk_fft runs at 2.5 ns at
        the slow RVT corner. The block is still near its own limit (the start
-       is 8.2% short), which is what the bars need, but it is slower than a
+       is 8.4% short, ``runs/2026-12-21-release-1.0``), which is what the bars need, but it is slower than a
        production FFT of this size would be.
    * - No four-state simulation of the block
      - The bench runs in Verilator, which is two-state, so a flop left out
