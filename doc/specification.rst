@@ -91,11 +91,12 @@ writes to an input.
        ``chains.txt``, ``plan.json`` (the chain plan)
    * - ``reorder``
      - ``--db`` clock-built .odb, ``--plan``, ``--chains`` the chain plan of
-       the stitch, ``--liberty-slow`` and ``--liberty-fast`` (repeated),
-       ``--sdc`` shift mode, ``--sdc-func`` functional mode, ``--sdc-var
-       NAME=VALUE``, ``--rc-script`` Tcl for placement parasitics,
-       ``--spef-slow`` and ``--spef-fast`` (both or neither), ``--margin``
-       ps, ``--weight`` microns per buffer, ``--buffer-delay`` ps, ``--halo``
+       the stitch or the drop, ``--liberty-slow`` and ``--liberty-fast``
+       (repeated), ``--sdc`` shift mode, ``--sdc-func`` functional mode,
+       ``--sdc-var NAME=VALUE``, ``--rc-script`` Tcl for placement
+       parasitics, ``--spef-slow`` and ``--spef-fast`` (both or neither),
+       ``--margin`` ps, ``--weight`` microns per buffer, ``--buffer-delay``
+       ps, ``--halo``
      - ``--out DIR``: the same five files, for the reordered chains
    * - ``trace``
      - ``--db`` or ``--netlist`` with ``--liberty``, ``--scandef``,
@@ -117,8 +118,16 @@ writes to an input.
      - ``--out FILE`` (JSON); the total as the first figure of the first
        line on standard output
    * - ``drop``
-     - a chain plan and a new netlist (second release; not built yet)
-     - a chain plan for the new netlist
+     - ``--chains`` the released chain plan (``plan.json``),
+       ``--released-db`` the database whose digest that plan records,
+       ``--released-plan`` the test plan it was built for (default
+       ``--plan``), ``--db`` the new placed .odb, ``--plan`` the test plan
+       for the new netlist, ``--liberty`` (repeated), ``--sdc`` shift mode,
+       ``--rename`` rename map (optional), ``--move-cost`` microns (default
+       25), ``--halo``, ``--netlist`` (optional cross-check). Second
+       release, not built yet.
+     - ``--out DIR``: the five files of the stitch for the new design, and
+       ``drop.json`` and ``drop.txt`` (the drop report)
 
 Every command takes ``--dry-run``, which reads and checks all inputs, runs the
 algorithm and prints a summary, and writes nothing. Without it, ``--out`` is
@@ -767,10 +776,11 @@ test plan: a plan's fixed segment, the stages of a synchronizer, and a
 dont-touch cell with the cell that drives its SI pin. A segment whose cells
 change class, with a lockup latch inside it, closes its run.
 
-The chains of the stitch are read from its chain plan (``--chains``), and the
-database must still hold them: each chain is followed from its scan-in port
-as the trace does, through any buffers that repair put on the scan nets
-before the tree, and must meet the plan's elements in the plan's order. A
+The chains of the stitch, or of a netlist drop, are read from its chain plan
+(``--chains``), and the database must still hold them: each chain is
+followed from its scan-in port as the trace does, through any buffers that
+repair put on the scan nets before the tree, and must meet the plan's
+elements in the plan's order. A
 chain that differs is an error (exit code 2) naming the chain and the first
 element that differs.
 
@@ -796,6 +806,531 @@ between chains of one edge class, which would reach more of the skew, but a
 move between chains also moves lockup latches and synchronizer rules, and is
 left for a later version.
 
+
+Netlist drop
+------------
+
+A netlist that arrives after the chains were released goes through synthesis,
+the scan swap and global placement as before, and then ``basilisk drop`` takes
+the place of the stitch. Instead of building chains from nothing, it carries
+the released chain plan onto the new placed database. Every flop that survives
+keeps its chain, and its place in that chain, wherever the new netlist allows,
+so SCANDEF and the chain report change only where cells were added, removed or
+had to move. The drop writes the five files of the stitch for the new design
+and a drop report of what changed. After the tree, the reorder runs on the
+chain plan of the drop exactly as it does after a stitch.
+
+The drop reads the same kind of database as the stitch (scan cells swapped,
+every SI pin tied or unconnected, no lockup latch) and never edits it. It
+reads no timing.
+
+Inputs
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Option
+     - Holds
+   * - Released chain plan
+     - ``--chains``
+     - the ``plan.json`` that went out with the released chains, written by
+       the reorder (the usual case), the stitch or an earlier drop. It
+       records the digest of the test plan it was built for and the netlist
+       digest of the database that the command which wrote it read.
+   * - Released database
+     - ``--released-db``
+     - the database whose netlist digest the released plan records (the
+       clock-built database for a plan of the reorder, the placed database
+       for one of the stitch or a drop)
+   * - Released test plan
+     - ``--released-plan``
+     - the test plan that the released chains were built for, ``--plan``
+       when omitted
+   * - New placed database
+     - ``--db``
+     - the new netlist after the scan swap and global placement
+   * - Test plan
+     - ``--plan``
+     - the test plan for the new netlist
+   * - Liberty and shift-mode SDC
+     - ``--liberty`` (repeated), ``--sdc``
+     - as for the stitch
+   * - Rename map
+     - ``--rename``
+     - optional, the flops whose names changed (format below)
+   * - Move cost
+     - ``--move-cost``
+     - the scan wire in microns that a move must save before the
+       improvement makes it, 25 by default
+   * - Halo and netlist
+     - ``--halo``, ``--netlist``
+     - as for the stitch
+
+The new test plan may differ from the released one in ``[cells]``, in
+``max_length`` and in its lists (``[[exclude]]``, ``[[dont_touch]]``,
+``[[synchronizer]]`` and ``[[fixed_segment]]``), because a new clock crossing
+or a renamed segment needs a new entry or pattern. Its ``count``, port
+patterns, scan enable and test mode must equal the released plan's, because
+they define the chains that are carried. The new plan is checked against the
+new database exactly as the stitch checks it, and its digest is the one that
+the outputs of the drop carry.
+
+Which netlist a plan belongs to
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new database's netlist digest always differs from the released one, so
+digests alone cannot show that the released plan belongs to the block being
+dropped. The drop checks instead that the released plan, the released
+database and the released test plan belong together:
+
+* the netlist digest of the released database, computed as the data model
+  defines it, equals the released plan's netlist digest;
+* every scan cell on a released chain is an instance of the released
+  database with the master that the plan gives it;
+* the SHA-256 of the released test plan equals the released plan's plan
+  digest;
+* the released plan and both databases name the same design.
+
+A failure of any of these means that the plan was built for another netlist
+or another test plan, and the drop stops. Past these checks the drop relates
+the new netlist to the released one by instance names and the rename map
+alone. It cannot prove that one descends from the other. A new database in
+which no cell of the released chains finds a stitchable match is refused as
+another netlist, since a drop that keeps nothing is a stitch.
+
+Rename map
+~~~~~~~~~~
+
+The rename map is a UTF-8 text file with one rename on each line, the
+released name first and the new name second, separated by spaces or tabs.
+Names are spelled as the databases spell them, escapes included, and hold no
+wildcard. Blank lines and lines whose first non-blank character is ``#`` are
+ignored. The FFT block's flop names end in the cell type that synthesis
+inferred, so a flop that gains or loses an enable is renamed although
+nothing else about it changed:
+
+.. code-block:: text
+
+   # released name                         new name
+   u_core.windowed_q\[3\]$_DFF_P_           u_core.windowed_q\[3\]$_DFFE_PP_
+   u_cfg_bridge.write_data\[0\]$_DFFE_PP_   u_cfg_bridge.write_data\[0\]$_DFF_P_
+
+Every released name must be an instance of the released database, and every
+new name an instance of the new database. Each released name and each new
+name may appear once, so the map is one to one. A line that names the same
+instance twice is allowed and changes nothing. A line whose released name is
+on no chain still claims its new name, so that name matches nothing else. The
+SHA-256 of the file goes into the drop report.
+
+Matching
+~~~~~~~~
+
+Each scan cell on a released chain is matched to at most one instance of the
+new database. The rename map is applied first. A released name that the map
+lists matches its new name and nothing else, and a new name that the map
+lists is reached only through the map. Every other released cell matches the
+new instance of the same name, if there is one. The map must come first
+because renames can swap names. With ``a`` renamed to ``b`` and ``b`` to
+``a``, matching equal names first would pair each cell with the other flop,
+and the map could no longer be applied.
+
+A released cell is then carried, removed or picked up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The match
+     - Outcome
+   * - none
+     - removed
+   * - an instance that the new design does not stitch (not a scan cell,
+       excluded by the new test plan, or a dont-touch cell left out)
+     - removed, with the reason
+   * - a scan cell of the same edge class
+     - carried. A different master of that class (SDFHx2 for SDFHx1, say)
+       changes nothing.
+   * - a scan cell of another edge class
+     - carried, but picked up and placed again as an added cell would be,
+       because it no longer fits its class run
+
+A stitched scan cell of the new design that no released cell matches is
+added. That includes a cell that the released plan lists as not stitched.
+
+Segments of the new design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The segments of the new design are found exactly as the stitch finds them:
+fixed segments from the new test plan, synchronizers from the plan and by
+structure, and every dont-touch cell with the cell that drives its SI pin.
+Removed cells are closed up and cells whose class changed are picked up
+first. A segment of two or more cells then stays where it is when all its
+cells are still there, next to each other and in the segment's order on one
+chain. Otherwise all its carried cells are picked up, and the segment is
+placed again as a whole. A synchronizer that appears is handled this way,
+so no stage but the last ends a class run or a chain, whatever the released
+order was. A dont-touch cell likewise keeps every connection that it has in
+the new database. It stays in place while its SI pin is still driven by the
+cell that it followed on the released chain, moves with the cell that now
+drives that pin, and leaves the chains as removed ("dont-touch, not
+stitched") when the pin is tied.
+
+A fixed segment that both test plans list, by name, must come through the
+drop whole. Its released cells are those that the released test plan's
+patterns match in the released database. Every one of them must be carried,
+and their matches must stand in the new test plan's segment of the same name,
+in the same order, so a pattern generator that loads the segment as one run
+of bits still finds its bits in order. A cell that is removed, or that a
+rename takes out of the segment or out of its order, stops the drop. On the
+FFT block, renaming the flops of cfg_write_data from ``$_DFFE_PP_`` to
+``$_DFF_P_`` needs a new pattern in the new test plan and a line for each
+flop in the rename map, and the segment then comes through whole. The
+segment may gain cells, and it is then placed again as a whole. A segment
+that the new test plan no longer lists leaves its cells as free cells, in
+place.
+
+Carrying the chains
+~~~~~~~~~~~~~~~~~~~
+
+Each released chain keeps its name, and so its port pair. Its carried cells
+that were not picked up stay in the released order, and every removed cell is
+closed up. Its predecessor then drives its successor, the scan-in buffer
+drives a new first cell, and a new last cell drives the scan-out buffer,
+which is placed beside it. A class run that loses all its cells disappears,
+and the runs on either side of it meet. Removing cells cannot put a rising
+class ahead of a falling one, so the carried chains keep the order that the
+lockup table needs.
+
+The remaining steps place the added and picked-up segments, restore the
+balance and improve the wire. They measure wire with the hop cost of the
+stitch (the rectilinear distance around obstacles, plus 20 microns for a hop
+between cells behind different clock gates), written d below. A lockup latch
+stands beside its launching cell, so it adds no wire of its own. A gap is the
+place between two neighbouring elements of a chain, ports included and latches
+ignored, that is not inside a segment. Putting segment s into the gap between
+p and n adds d(p, s) + d(s, n) - d(p, n) of wire (with d(p, s) measured to the
+segment's entry and d(s, n) from its exit), and taking it out saves as much.
+That difference is the segment's detour.
+
+Placing added cells
+~~~~~~~~~~~~~~~~~~~
+
+Added segments and picked-up segments are placed one at a time, longest
+first, then in the natural order of the first cell's name. Each goes to the
+gap, on any chain, that adds the fewest class changes and, among those, the
+least wire. A gap in a run of the segment's class, or at either end of that
+run, adds no class change. A chain without such a run can take the segment as
+a new run, in a gap between two runs or at either end of the chain, wherever
+every falling run stays ahead of every rising run. That adds one class change
+and so one lockup latch. A segment whose cells change class goes only where
+the run of its entry class ends and that of its exit class begins, either of
+them possibly new, as in the stitch. This step ignores chain lengths, which
+the balance puts right.
+
+A new edge class never needs a port of its own, because a mixed chain takes
+it behind a lockup latch. The plan's chains can fail to take the new netlist
+only by its size, which the sizing of the stitch checks with F the new
+design's stitched scan cells.
+
+Balance
+~~~~~~~
+
+With F scan cells and N chains, every chain must end with q = floor(F/N) or
+q + 1 cells, exactly r = F - qN of them with q + 1. A transfer takes one
+segment from its chain into a gap of another, under the rules for placing
+added cells. For chain lengths c, the fewest cells that transfers must carry
+is
+
+.. code-block:: text
+
+   T = sum over chains of max(0, c - q - 1)  +  max(0, a - r)
+
+where a counts the chains with at least q + 1 cells. The balance makes
+transfers one at a time, each among those that lower T by exactly the
+segment's length, until T is zero. The one chosen adds the fewest class
+changes, then takes a cell that is already out of its released place (an
+added or picked-up cell) rather than one still in it, then changes the wire
+least (the wire added at the new gap less the wire saved at the old). Which
+chains end with q + 1 is therefore decided with the transfers, by cost, and
+not fixed beforehand. If T is above zero and no transfer lowers it, because
+the chains that must give hold only segments longer than what they must
+give, the drop stops with the sizing error of the stitch and names the chain.
+
+A move is a carried cell that ends out of place (defined under the drop
+report). With k the carried cells left on each chain after the pick-ups, and
+a counting the chains with at least q + 1 of them, the least number of moves
+that balance needs is the same formula over k. The report gives it beside the
+number of cells that the balance took from their released places. The two
+differ only where taking an added or picked-up cell instead would have added
+a class change, or where such a segment was too long to leave, as in the
+examples below.
+
+Improvement
+~~~~~~~~~~~
+
+The balance makes the fewest transfers and no others, so it can leave long
+hops: a donor far from the chain it filled, or a carried cell that placement
+put far from its chain neighbours. The improvement then makes moves that pay
+for themselves. The price of a cell is ``--move-cost`` microns of wire if
+the move takes it out of its released place, and nothing for an added cell or
+one already out of place, and the price of a candidate is the sum over the
+cells it moves. The default of 25 microns is about ten mean hops of the full
+FFT block.
+
+Segments are visited once each, in decreasing order of their detour after the
+balance. When its turn comes, a segment's detour is taken again, and the
+segment is passed over if that is no more than its own price, because taking
+it out saves no more. For each other segment two candidates are priced, and
+the one whose saving less its price is larger is taken if that is above
+zero:
+
+* relocation to the cheapest gap of its class run on its own chain;
+* for a one-cell segment, a cycle. The cell goes into the cheapest gap of a
+  run of its class on the chain B, other than its own, where that gap is
+  cheapest. B then passes one cell on along the cheapest path of transfers
+  that leads back to the cell's own chain, so every chain keeps its length.
+  The path is found with Dijkstra's algorithm over the chains. The cost from
+  chain i to chain j is the least, over the one-cell segments of i that have
+  a run of their class on j, of the cell's price plus the wire change of its
+  transfer into the cheapest gap of that run, taken as zero where it is
+  negative. The cycle's real saving and price are computed before it is
+  taken.
+
+The improvement adds no class change, splits no segment and moves no cell
+twice. A transfer may empty a class run, which removes a class change. A
+move cost larger than every detour turns the improvement off, and the drop
+then makes only the moves that class changes, segments and balance force.
+
+Lockup latches and ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the order is final, lockup latches are derived for every chain as the
+stitch derives them. Each class change gets one, placed beside its launching
+cell, clocked from that cell's clock net in the new database, and of the type
+that the phase of that net needs. The class changes of a chain are matched
+with those of its released chain in order, so the n-th change from class P to
+class Q keeps the name of the released n-th change from P to Q, even when its
+launching cell is another one. Every other change gets the name
+``bsk_lockup_K_N``, for chain K, with the lowest N above every number that the
+chain has used. A released latch whose change is gone is removed. Every
+latch's master comes from the new test plan's ``[cells]``, whatever repair
+made of the released one (two of the FFT block's released latches are DLLx2).
+Because the drop derives every latch again from the final order, an emptied
+class run can never leave two latches in series.
+
+Every chain keeps its port pair. Port buffers are made or reused as in the
+stitch, and the scan-out buffer is placed beside the chain's new last cell.
+Clock gates whose SE pin is tied are connected to the test-mode port as in the
+stitch, from what the new database holds.
+
+Outputs of the drop
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+   * - ``changes.tcl``
+     - the change list, ``-stage drop``, with the new database's netlist
+       digest and the new test plan's digest. The new database holds no
+       chains, so the list stitches the new chains into it from the start,
+       as the list of a stitch does.
+   * - ``chains.scandef``, ``chains.json``, ``chains.txt``
+     - SCANDEF and the chain report of the new chains, stage ``drop``
+   * - ``plan.json``
+     - the chain plan of the drop, which the reorder reads
+   * - ``drop.json``, ``drop.txt``
+     - the drop report
+
+The change list, SCANDEF, the chain report and the chain plan are rendered
+from the chain plan of the drop as the stitch renders its own, so they agree
+with each other and with the database once the list is replayed, and
+``basilisk trace`` checks them there as after a stitch. The summary on
+standard output gives the report's counts.
+
+Drop report
+~~~~~~~~~~~
+
+The report compares the new chains with the released ones. A carried cell
+is in place when it is on its released chain and the cells in place on that
+chain appear in the same order in the released and in the new chain. For
+every chain the drop names as in place a largest such set of cells (a longest
+common subsequence of the two orders, with cells compared by identity, so a
+renamed cell counts as itself). Among several, it takes the one that keeps
+most of the cells that the drop never picked up. Every other carried cell is
+a move, either on its own chain or to another chain. Added cells, removed
+cells and latches do not count, so no cell loses its place because a
+neighbour was removed or a cell was added ahead of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field of ``drop.json``
+     - Holds
+   * - ``format``, ``version``
+     - ``basilisk-drop``, 1
+   * - ``design``
+     - the block name
+   * - ``released``
+     - the stage, netlist digest and plan digest of the released chain plan
+   * - ``netlist_digest``, ``plan_digest``
+     - those of the new database and the new test plan, as in the drop's
+       chain plan
+   * - ``rename_map``
+     - the map's SHA-256, its number of lines with a rename, and how many
+       of those name a cell on a released chain; null without a map
+   * - ``move_cost``
+     - the price of a move in microns
+   * - ``counts``
+     - scan cells on the released and on the new chains; cells in place,
+       moved on their chain, moved to another chain, added, removed and
+       renamed; lockup latches kept, added and removed; cells transferred
+       by the balance, those among them that left their released place, and
+       the least number that balance needs; moves made by the improvement
+   * - ``wire``
+     - scan wire in microns of the carried chains before anything is placed
+       (the released order on the new placement), of the new chains, and of
+       the chains that the stitch would build from nothing on the new
+       database; the longest hop of the new chains and its two ends
+   * - ``cells``
+     - every cell that is not in place under its own name: its new name,
+       its released name, status, chain, released chain and reason
+   * - ``lockups``
+     - every latch of either plan: name, status (kept, added or removed),
+       chain, the class change it serves, its launching cell in each plan,
+       and its master
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status of a cell
+     - Reasons
+   * - ``in_place`` (listed only when renamed)
+     - renamed
+   * - ``moved_on_chain``, ``moved_to_chain``
+     - class changed, segment changed, balance, improvement
+   * - ``added``
+     - new, not stitched in the released plan (with that reason), renamed
+       from a cell on no released chain
+   * - ``removed``
+     - no match, name taken by a rename, not a scan cell, excluded (with
+       the plan's reason), dont-touch and not stitched
+
+The counts must add up. The released chain cells are those in place, moved and
+removed, and the new chain cells those in place, moved and added. The released
+latches are those kept and removed, and the new latches those kept and added.
+The wire of a stitch from nothing is there to judge the drop by. A drop whose
+wire is far above it has paid for stability with wire, and the block owner may
+prefer a stitch. ``drop.txt`` gives the same counts as a table, then the cells
+and latches as tables in chain order.
+
+After the drop
+~~~~~~~~~~~~~~
+
+In the flow the drop runs in the stitch hook when the block's settings name
+a released chain plan, and its change list is replayed there. Detailed
+placement and the tree then run as usual, and ``basilisk reorder`` reads the
+drop's ``plan.json`` with ``--chains`` and the new test plan with ``--plan``.
+It makes the checks that it makes after a stitch (the plan digest, the
+design, and every chain followed through the clock-built database) and needs
+nothing of the released plan. The reorder keeps every chain's cells, class
+runs, latches, ports and length, so the chain membership, balance and latches
+that the drop set reach routing unchanged, and only the order inside class
+runs can change. The figures of the drop report for chains therefore still
+hold after the reorder, while its places describe the order that the drop
+left. The trace, the shift simulation and holdcheck then read the outputs of
+the reorder, as after a stitch.
+
+Examples
+~~~~~~~~
+
+The examples start from the FFT block's released chains: 24 chains of 254
+cells, except chain_2 and chain_15 with 253. Chain_2 is the only mixed chain,
+with runs of clk_adc:fall (64 cells), clk_host:fall (65), clk_adc:rise (24),
+clk_fft:rise (33) and clk_host:rise (67) and the latches ``bsk_lockup_2_0``
+to ``bsk_lockup_2_3`` between them. Chain_6 and chain_14 hold clk_adc:rise
+and the others clk_fft:rise.
+
+*Two renames that swap names.* Synthesis swaps the names of two clk_fft:rise
+cells a and b of chain_5, and the map holds ``a b`` and ``b a``. The released
+a matches the new b, which is the same flop, and the released b matches the
+new a. Both stay in place and are listed as renamed. A map that holds only
+``a b`` leaves the released b with no match, because its name now belongs to
+the rename of a, and the new a with no match either. The report then shows b
+removed and a added, which points at the missing line. The result is still
+legal, at the price of one cell placed again.
+
+*A removed cell next to a lockup latch.* The new netlist loses
+``out_data\[62\]$_DFF_N_``, the last clk_host:fall cell of chain_2, which
+launches ``bsk_lockup_2_1`` into the clk_adc:rise run. The change from
+clk_host:fall to clk_adc:rise remains, so the latch keeps its name. Its
+launching cell is now ``out_data\[63\]$_DFF_N_``, the run's new last cell,
+which the latch is placed beside and whose clock net in the new database
+sets its type (a DLL on a net in phase with clk_host). Chain_2 has 252
+cells, and F = 6,093 gives q = 253 and r = 21, so T = 1. Chain_2 is the
+only chain that may take, and one cell moves to it from a chain of 254, a
+clk_fft:rise or clk_adc:rise cell that joins the run of its own class,
+chosen by wire. Had the removed cell been the first clk_adc:rise cell, the
+latch would simply feed the next one.
+
+*An edge class that vanishes.* The new netlist loses all 65 clk_host:fall
+cells. The clk_adc:fall and clk_adc:rise runs of chain_2 meet, so
+``bsk_lockup_2_0`` and ``bsk_lockup_2_1`` are removed, and one new latch,
+``bsk_lockup_2_4``, serves the change from clk_adc:fall to clk_adc:rise (a
+DLL on a net in phase with clk_adc). Chain_2 keeps 188 cells. F = 6,029 gives
+q = 251 and r = 5, so T = 63. Every chain of 254 gives two or three cells and
+chain_15 gives two, and all 63 join chain_2's clk_fft:rise or clk_adc:rise
+run. That is also the least number of moves, because no cell was added. The
+donors are spread over the die, so the improvement may trade the longest of
+these insertions for cycles through the chains between.
+
+*An edge class that appears.* Twenty clk_dbg:rise flops arrive on a new
+clock, which the shift SDC must define, or the drop stops as the stitch
+would. The first of them finds no run of its class and opens one where that
+adds the least wire after every falling run, say at the end of chain_12,
+behind a new latch ``bsk_lockup_12_0`` (a DLL on a net in phase with
+clk_fft). The other 19 join that run, since any other gap adds a class
+change. Chain_12 then holds 274 cells, and F = 6,114 gives q = 254, r = 18
+and T = 19. A clk_dbg:rise cell leaving chain_12 would open its class on a
+second chain, so 19 clk_fft:rise cells of chain_12 go to the chains that may
+take one. The report gives 19 balance
+moves against a least of 0, which buy one latch instead of as many as twenty.
+
+*A chain that would fall below the balance.* Three cells of chain_15 are
+removed and nothing is added. F = 6,091 gives q = 253 and r = 19, chain_15
+holds 250, and T = 3. Three of the 22 chains of 254 must end with 253, and
+the balance chooses them together with the cells, by wire, so the cells come
+from chain_15's neighbours. Fixing beforehand which chains end short (by
+index, say) would take them from wherever those chains lie.
+
+*An added synchronizer.* The new netlist adds a two-stage synchronizer on
+clk_host, whose first stage the test plan does not exclude. Extraction finds
+it by structure and makes it one segment. The only clk_host:rise run is on
+chain_2, so the segment goes into that run with no class change, possibly at
+its end before ``scan_out[2]``, which is allowed because the last stage then
+ends the chain. Chain_2 holds 255 cells, and F = 6,096 gives q = 254, r = 0
+and T = 1. The segment of two cannot leave, since no chain may take two
+cells, so one clk_fft:rise cell of chain_2 moves to chain_15, the only chain
+below 254. When a carried cell becomes the first stage of a new synchronizer
+whose second stage is added, the two are picked up and placed as one segment.
+The gap where the first stage stood is usually the cheapest, and the cell is
+then in place again. If it used to end its class run, the new last stage now
+launches the latch instead.
+
+*A renamed cell that also moves across the die.* A clk_fft:rise cell of
+chain_9 is renamed, and global placement puts the new cell among the cells
+of chain_20, 150 microns from its chain neighbours. Carried in place, it
+would receive and drive hops of about 150 microns, and a QN output misses the
+slow-corner slew limit behind 80. Its detour of nearly 300 microns brings it
+early in the improvement. Relocation on chain_9 saves little, since no part
+of chain_9 is near. A cycle puts it into chain_20 for a few microns, and
+chain_20 passes one cell on through a chain between, back to chain_9. With
+three moves, the price is 75 microns against a saving near 280, so the
+cycle is taken, and the cell is listed as moved to another chain by the
+improvement and as renamed. Had its class changed as well, it would have
+been picked up at once and placed like an added cell.
 
 Counting hold buffers on scan paths
 -----------------------------------
