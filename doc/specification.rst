@@ -1371,8 +1371,10 @@ the object at fault, and no output.
        wrong direction
      - the port and the plan key
    * - the plan cannot balance: ceil(F/N) above ``max_length``, or a fixed
-       segment longer than ceil(F/N)
-     - F, N, the maximum, or the segment
+       segment longer than ceil(F/N); in a drop, F counts the new design's
+       scan cells, and a chain that can give only segments longer than its
+       surplus also stops it
+     - F, N, the maximum, the segment, or the chain
    * - a fixed segment that holds a rise-to-fall change, or segments that
        force one
      - the segment and the two cells
@@ -1398,6 +1400,38 @@ the object at fault, and no output.
      - the two cells
    * - a change list that does not match the database
      - the line, the change and what was found
+   * - a drop's released chain plan that is not a chain plan of version 1
+     - the file and the format it holds
+   * - a drop's released database whose netlist digest is not the released
+       plan's, or that lacks a cell of the released chains or holds it with
+       another master (the plan was built for another netlist)
+     - both digests, or the cell and both masters
+   * - a drop's released test plan whose digest is not the released plan's
+       plan digest (the plan was built for another test plan)
+     - both digests
+   * - a drop whose released plan and two databases name different designs
+     - the three names
+   * - a drop's new test plan with another chain count, port pattern, scan
+       enable or test mode than the released test plan
+     - the key and both values
+   * - a rename map line that does not hold exactly two names
+     - the file and the line number
+   * - a rename map name that does not exist (a released name missing from
+       the released database, or a new name missing from the new database)
+     - the line number and the name
+   * - a rename map that maps two released cells to one new name, or one
+       released name twice
+     - both line numbers and the name
+   * - a cell of a fixed segment that both test plans of a drop list, which
+       the drop removes
+     - the segment, the cell and why (no match, not a scan cell, excluded)
+   * - a cell of a fixed segment that both test plans of a drop list, which a
+       rename takes out of the segment or out of its order
+     - the segment and the two cells
+   * - a new database in which no cell of the released chains finds a
+       stitchable match (another netlist, or every name changed with no
+       rename map)
+     - the number of released chain cells and the new design's scan cells
 
 
 Modes, corners and judging
