@@ -41,7 +41,9 @@ Not built yet
    * - Part
      - State
    * - ``basilisk drop``
-     - Second release.
+     - Second release. Specified in the specification's section Netlist
+       drop, not built yet. Its design has not had the review that later
+       architecture work gets, and it needs that review before code.
    * - The soft-decision FEC decoder test block
      - Second release.
    * - Shift-mode hold repair across clocks in the flow
