@@ -821,7 +821,8 @@ and a drop report of what changed. After the tree, the reorder runs on the
 chain plan of the drop exactly as it does after a stitch.
 
 The drop reads the same kind of database as the stitch (scan cells swapped,
-every SI pin tied or unconnected, no lockup latch) and never edits it. It
+no lockup latch, and every SI pin tied or unconnected except where a
+dont-touch cell keeps a hand-stitched connection) and never edits it. It
 reads no timing.
 
 Inputs
@@ -971,18 +972,24 @@ chain. Otherwise all its carried cells are picked up, and the segment is
 placed again as a whole. A synchronizer that appears is handled this way,
 so no stage but the last ends a class run or a chain, whatever the released
 order was. A dont-touch cell likewise keeps every connection that it has in
-the new database. It stays in place while its SI pin is still driven by the
-cell that it followed on the released chain, moves with the cell that now
-drives that pin, and leaves the chains as removed ("dont-touch, not
-stitched") when the pin is tied.
+the new database, and it is stitched only behind a scan cell that the new
+design stitches. It stays in place while its SI pin is still driven by the
+cell that it followed on the released chain, and moves with the cell that
+now drives that pin. When the pin is tied or unconnected, the cell leaves the
+chains as removed ("dont-touch, not stitched"), and so does every dont-touch
+cell behind it on a hand-stitched run, because their SI pins hang on a cell
+that no chain holds. An SI pin driven by logic, or by a flop that the new
+design does not stitch (one that the new test plan excludes, say), stops the
+drop as it stops the stitch.
 
 A fixed segment that both test plans list, by name, must come through the
 drop whole. Its released cells are those that the released test plan's
 patterns match in the released database. Every one of them must be carried,
 and their matches must stand in the new test plan's segment of the same name,
 in the same order, so a pattern generator that loads the segment as one run
-of bits still finds its bits in order. A cell that is removed, or that a
-rename takes out of the segment or out of its order, stops the drop. On the
+of bits still finds its bits in order. A cell that is removed stops the
+drop, and so does a match that the new segment does not list or lists out of
+order, whether a rename moved it or the new pattern left it out. On the
 FFT block, renaming the flops of cfg_write_data from ``$_DFFE_PP_`` to
 ``$_DFF_P_`` needs a new pattern in the new test plan and a line for each
 flop in the rename map, and the segment then comes through whole. The
@@ -996,11 +1003,10 @@ Carrying the chains
 Each released chain keeps its name, and so its port pair. Its carried cells
 that were not picked up stay in the released order, and every removed cell is
 closed up. Its predecessor then drives its successor, the scan-in buffer
-drives a new first cell, and a new last cell drives the scan-out buffer,
-which is placed beside it. A class run that loses all its cells disappears,
-and the runs on either side of it meet. Removing cells cannot put a rising
-class ahead of a falling one, so the carried chains keep the order that the
-lockup table needs.
+drives a new first cell, and a new last cell drives the scan-out buffer. A
+class run that loses all its cells disappears, and the runs on either side
+of it meet. Removing cells cannot put a rising class ahead of a falling one,
+so the carried chains keep the order that the lockup table needs.
 
 The remaining steps place the added and picked-up segments, restore the
 balance and improve the wire. They measure wire with the hop cost of the
@@ -1025,8 +1031,14 @@ a new run, in a gap between two runs or at either end of the chain, wherever
 every falling run stays ahead of every rising run. That adds one class change
 and so one lockup latch. A segment whose cells change class goes only where
 the run of its entry class ends and that of its exit class begins, either of
-them possibly new, as in the stitch. This step ignores chain lengths, which
-the balance puts right.
+them possibly new. That rule alone would allow a rise-to-fall change next to
+the segment, so every gap is also held to the order of the lockup table: after
+the insertion, every falling run of the chain must still stand ahead of every
+rising run. A segment from clk_adc:fall to clk_fft:rise can go on chain_2
+between the clk_host:fall and clk_adc:rise runs, or at the start of a
+clk_fft:rise chain, but not at the end of chain_2's clk_adc:fall run, where
+its clk_fft:rise cell would feed the clk_host:fall run. This step ignores
+chain lengths, which the balance puts right.
 
 A new edge class never needs a port of its own, because a mixed chain takes
 it behind a lockup latch. The plan's chains can fail to take the new netlist
@@ -1046,16 +1058,25 @@ is
 
    T = sum over chains of max(0, c - q - 1)  +  max(0, a - r)
 
-where a counts the chains with at least q + 1 cells. The balance makes
-transfers one at a time, each among those that lower T by exactly the
-segment's length, until T is zero. The one chosen adds the fewest class
-changes, then takes a cell that is already out of its released place (an
-added or picked-up cell) rather than one still in it, then changes the wire
-least (the wire added at the new gap less the wire saved at the old). Which
-chains end with q + 1 is therefore decided with the transfers, by cost, and
-not fixed beforehand. If T is above zero and no transfer lowers it, because
-the chains that must give hold only segments longer than what they must
-give, the drop stops with the sizing error of the stitch and names the chain.
+where a counts the chains with at least q + 1 cells. T is zero exactly when
+the chains are balanced. The balance makes transfers one at a time until T is
+zero. Each is chosen among the transfers that lower T by exactly the
+segment's length, or, only when there is none, among those that lower T at
+all. The one chosen adds the fewest class changes, then takes a cell that is
+already out of its released place (an added or picked-up cell) rather than
+one still in it, then changes the wire least (the wire added at the new gap
+less the wire saved at the old). Which chains end with q + 1 is therefore
+decided with the transfers, by cost, and not fixed beforehand.
+
+The second choice is needed where segments are longer than the steps of the
+balance. With q = 4 and r = 0, a chain of six cells made of three segments of
+two, beside two chains of three, gives T = 2, and no transfer lowers T by
+two, because a chain of three that takes a segment holds five. The chain of
+six gives a segment anyway, which lowers T by one, and the receiver then
+passes a single cell on to the other chain of three. Every transfer lowers T,
+so the balance ends. If T is above zero and no transfer lowers it at all, the
+drop stops with the sizing error of the stitch and names the chain with the
+most cells.
 
 A move is a carried cell that ends out of place (defined under the drop
 report). With k the carried cells left on each chain after the pick-ups, and
@@ -1063,20 +1084,23 @@ a counting the chains with at least q + 1 of them, the least number of moves
 that balance needs is the same formula over k. The report gives it beside the
 number of cells that the balance took from their released places. The two
 differ only where taking an added or picked-up cell instead would have added
-a class change, or where such a segment was too long to leave, as in the
-examples below.
+a class change, where such a segment was too long to leave, or where a
+segment carried more cells than T fell by, as in the examples below.
 
 Improvement
 ~~~~~~~~~~~
 
-The balance makes the fewest transfers and no others, so it can leave long
-hops: a donor far from the chain it filled, or a carried cell that placement
-put far from its chain neighbours. The improvement then makes moves that pay
-for themselves. The price of a cell is ``--move-cost`` microns of wire if
-the move takes it out of its released place, and nothing for an added cell or
-one already out of place, and the price of a candidate is the sum over the
-cells it moves. The default of 25 microns is about ten mean hops of the full
-FFT block.
+The balance makes only the transfers that the lengths need, so it can leave
+long hops: a donor far from the chain it filled, or a carried cell that
+placement put far from its chain neighbours. The improvement then makes
+moves that pay for themselves. The price of a cell is ``--move-cost``
+microns of wire if the move takes it out of its released place, as the drop
+report judges place, and nothing otherwise. An added cell or one already
+out of place costs nothing, and so does a relocation that leaves a cell
+between the same two cells in place on its released chain (past an added
+cell, say), because the report still counts it in place. The price of a
+candidate is the sum over the cells it moves. The default of 25 microns is
+about ten mean hops of the full FFT block.
 
 Segments are visited once each, in decreasing order of their detour after the
 balance. When its turn comes, a segment's detour is taken again, and the
@@ -1098,9 +1122,11 @@ zero:
   taken.
 
 The improvement adds no class change, splits no segment and moves no cell
-twice. A transfer may empty a class run, which removes a class change. A
-move cost larger than every detour turns the improvement off, and the drop
-then makes only the moves that class changes, segments and balance force.
+twice, though it may move a cell that the placing or the balance moved
+before. A transfer may empty a class run, which removes a class change. A
+move cost larger than every detour leaves the improvement only the cells that
+cost nothing, and the drop then makes only the moves that class changes,
+segments and balance force.
 
 Lockup latches and ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1120,7 +1146,9 @@ Because the drop derives every latch again from the final order, an emptied
 class run can never leave two latches in series.
 
 Every chain keeps its port pair. Port buffers are made or reused as in the
-stitch, and the scan-out buffer is placed beside the chain's new last cell.
+stitch. A scan-out buffer that the drop makes is placed beside the chain's
+last cell, and one that the flow already put on the port stays where it is
+and takes its input from that cell.
 Clock gates whose SE pin is tied are connected to the test-mode port as in the
 stitch, from what the new database holds.
 
@@ -1159,9 +1187,14 @@ chain appear in the same order in the released and in the new chain. For
 every chain the drop names as in place a largest such set of cells (a longest
 common subsequence of the two orders, with cells compared by identity, so a
 renamed cell counts as itself). Among several, it takes the one that keeps
-most of the cells that the drop never picked up. Every other carried cell is
-a move, either on its own chain or to another chain. Added cells, removed
-cells and latches do not count, so no cell loses its place because a
+most of the cells that no step of the drop moved (picked up, transferred by
+the balance or moved by the improvement), and among those the one whose
+cells stand earliest in the released order, compared from the scan-in end.
+A relocation that puts a cell just past its neighbour therefore makes the
+relocated cell the move, never the neighbour that nothing touched. Every
+other carried cell is a move, either on its own chain or to another chain,
+and its reason is the step that first took it out of place. Added cells,
+removed cells and latches do not count, so no cell loses its place because a
 neighbour was removed or a cell was added ahead of it.
 
 .. list-table::
@@ -1195,8 +1228,10 @@ neighbour was removed or a cell was added ahead of it.
        the chains that the stitch would build from nothing on the new
        database; the longest hop of the new chains and its two ends
    * - ``cells``
-     - every cell that is not in place under its own name: its new name,
-       its released name, status, chain, released chain and reason
+     - every cell that is not in place under its own name, and every carried
+       cell that a step moved although it ends in place: its new name, its
+       released name, status, chain, released chain, reason, and the steps
+       that moved it (pick-up, balance, improvement) in order
    * - ``lockups``
      - every latch of either plan: name, status (kept, added or removed),
        chain, the class change it serves, its launching cell in each plan,
@@ -1207,8 +1242,8 @@ neighbour was removed or a cell was added ahead of it.
 
    * - Status of a cell
      - Reasons
-   * - ``in_place`` (listed only when renamed)
-     - renamed
+   * - ``in_place`` (listed only when renamed or moved back into place)
+     - renamed, moved back into place
    * - ``moved_on_chain``, ``moved_to_chain``
      - class changed, segment changed, balance, improvement
    * - ``added``
@@ -1221,6 +1256,12 @@ neighbour was removed or a cell was added ahead of it.
 The counts must add up. The released chain cells are those in place, moved and
 removed, and the new chain cells those in place, moved and added. The released
 latches are those kept and removed, and the new latches those kept and added.
+The other counts follow from the tables. The cells transferred by the balance
+are the rows whose steps include the balance, those that left their released
+place are the moves whose reason is the balance, and the moves made by the
+improvement are those whose reason is the improvement. The k of a chain, for
+the least number that balance needs, is its released length less its removed
+cells and less the rows that name it as released chain and list a pick-up.
 The wire of a stitch from nothing is there to judge the drop by. A drop whose
 wire is far above it has paid for stability with wire, and the block owner may
 prefer a stitch. ``drop.txt`` gives the same counts as a table, then the cells
@@ -1281,10 +1322,11 @@ cells. The clk_adc:fall and clk_adc:rise runs of chain_2 meet, so
 ``bsk_lockup_2_4``, serves the change from clk_adc:fall to clk_adc:rise (a
 DLL on a net in phase with clk_adc). Chain_2 keeps 188 cells. F = 6,029 gives
 q = 251 and r = 5, so T = 63. Every chain of 254 gives two or three cells and
-chain_15 gives two, and all 63 join chain_2's clk_fft:rise or clk_adc:rise
-run. That is also the least number of moves, because no cell was added. The
-donors are spread over the die, so the improvement may trade the longest of
-these insertions for cycles through the chains between.
+chain_15 one or two, as the wire decides which five chains end with 252, and
+all 63 join chain_2's clk_fft:rise or clk_adc:rise run. That is also the
+least number of moves, because no cell was added. The donors are spread over
+the die, so the improvement may trade the longest of these insertions for
+cycles through the chains between.
 
 *An edge class that appears.* Twenty clk_dbg:rise flops arrive on a new
 clock, which the shift SDC must define, or the drop stops as the stitch
@@ -1316,8 +1358,8 @@ cells, so one clk_fft:rise cell of chain_2 moves to chain_15, the only chain
 below 254. When a carried cell becomes the first stage of a new synchronizer
 whose second stage is added, the two are picked up and placed as one segment.
 The gap where the first stage stood is usually the cheapest, and the cell is
-then in place again. If it used to end its class run, the new last stage now
-launches the latch instead.
+then in place again, listed as moved back into place. If it used to end its
+class run, the new last stage now launches the latch instead.
 
 *A renamed cell that also moves across the die.* A clk_fft:rise cell of
 chain_9 is renamed, and global placement puts the new cell among the cells
@@ -1372,8 +1414,7 @@ the object at fault, and no output.
      - the port and the plan key
    * - the plan cannot balance: ceil(F/N) above ``max_length``, or a fixed
        segment longer than ceil(F/N); in a drop, F counts the new design's
-       scan cells, and a chain that can give only segments longer than its
-       surplus also stops it
+       scan cells, and a balance that no transfer brings closer also stops it
      - F, N, the maximum, the segment, or the chain
    * - a fixed segment that holds a rise-to-fall change, or segments that
        force one
@@ -1398,6 +1439,9 @@ the object at fault, and no output.
    * - a dont-touch cell whose kept scan connection would need a lockup
        latch
      - the two cells
+   * - a dont-touch cell whose SI pin is driven by logic, or by a flop that
+       is not stitched
+     - the cell and the driver
    * - a change list that does not match the database
      - the line, the change and what was found
    * - a drop's released chain plan that is not a chain plan of version 1
@@ -1425,9 +1469,9 @@ the object at fault, and no output.
    * - a cell of a fixed segment that both test plans of a drop list, which
        the drop removes
      - the segment, the cell and why (no match, not a scan cell, excluded)
-   * - a cell of a fixed segment that both test plans of a drop list, which a
-       rename takes out of the segment or out of its order
-     - the segment and the two cells
+   * - a cell of a fixed segment that both test plans of a drop list, whose
+       match the new test plan's segment does not list or lists out of order
+     - the segment and the cell, or the two cells
    * - a new database in which no cell of the released chains finds a
        stitchable match (another netlist, or every name changed with no
        rename map)
