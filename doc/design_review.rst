@@ -175,3 +175,113 @@ Second review
        database.
      - ``runs/2026-12-20-fft-start`` (the swap's log line and the figures
        measured on the scan cells)
+
+Review of the netlist drop
+--------------------------
+
+The drop was reviewed from the requirements and the specification alone,
+before any of it was built. We worked the drops of the specification's
+examples through the text and recomputed every count of the drop report:
+two renames that swap names in chain_5 (with both map lines, 6,094 cells in
+place and 2 renamed; with one line, 1 removed and 1 added), the loss of the
+cell that launches ``bsk_lockup_2_1`` or of the one it feeds (F = 6,093,
+q = 253, r = 21, T = 1, the latch kept), the loss of clk_host:fall (T = 63,
+two latches removed and one added) and the arrival of clk_dbg:rise (T = 19
+against a least of 0), three cells lost from chain_15 (T = 3), an added
+synchronizer with new stages or with an old first stage (T = 1 against a
+least of 0), and a renamed cell placed 150 microns away (a cycle of three
+moves priced at 75 microns against a saving near 280). These agree with the
+text, apart from the rows below. Every fix is now in the specification's
+section Netlist drop or its error table. The drop has no code yet, so every
+test below is still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A new fixed segment runs from clk_adc:fall to clk_fft:rise. The end of
+       chain_2's clk_adc:fall run meets the placing rule (its entry run ends
+       there and its exit run may begin there as a new one), but the
+       segment's clk_fft:rise cell then feeds the clk_host:fall run. That is
+       a rise-to-fall change, which no latch can serve, so the drop builds a
+       chain that shifts a cycle short or stops on a legal input.
+     - medium
+     - Every gap, for placing, balance and improvement alike, must leave
+       every falling run of its chain ahead of every rising run. The segment
+       goes between chain_2's clk_host:fall and clk_adc:rise runs, or at the
+       start of a clk_fft:rise chain.
+     - to be written: a drop test that adds this segment next to chain_2's
+       falling runs and checks the order, the latches and the trace
+   * - The dont-touch cells ``u_bist/state_reg_0`` to ``_3`` form a
+       hand-stitched run, and the new netlist ties the SI pin of the first.
+       It leaves the chains, but ``state_reg_1`` is still driven by the cell
+       it followed, so by the text it stays in place, behind a cell that no
+       chain holds, and its chain breaks there.
+     - medium
+     - A dont-touch cell is stitched only behind a scan cell that the new
+       design stitches. A tied head takes the whole run out as "dont-touch,
+       not stitched", as the stitch's extraction does, and an SI pin driven
+       by logic or by an unstitched flop stops the drop (new row in the
+       error table). The database that the drop reads may hold these
+       hand-stitched SI connections.
+     - to be written: a drop test with the run's head tied in the new
+       netlist (four cells removed with that reason, the trace passes) and
+       one with the head behind an excluded flop (exit code 2)
+   * - On chain_9 the improvement moves an in-place cell x past an added
+       cell only. It pays 25 microns and counts one move, but x still stands
+       in order among the cells in place, so the report lists nothing. Moved
+       past its in-place neighbour n instead, x and n tie for the common
+       subsequence, and the report may name n as moved by the improvement.
+       A synchronizer's first stage that is picked up and put back is in
+       place and not listed, so the k of its chain, and the least number of
+       balance moves, cannot be recomputed from the report.
+     - medium
+     - The common subsequence keeps most cells that no step moved, then the
+       cells earliest in the released order. A move is priced as the report
+       judges place. The cells table lists every cell that a step moved,
+       also when it ends in place, with its steps, and every count is
+       defined from the tables.
+     - to be written: a drop test that recomputes every count of
+       ``drop.json`` from its tables for the worked examples, with one
+       relocation past an added cell and one past an untouched neighbour
+   * - With q = 4 and r = 0, a chain of six cells in three segments of two
+       beside two chains of three gives T = 2. No transfer lowers T by its
+       segment's length, yet one lowers it by one, so the text neither
+       chooses a transfer nor stops. Read as a stop, the drop refuses chains
+       that three moved cells would balance.
+     - low
+     - A transfer that lowers T by its full length is taken first, and
+       otherwise one that lowers T at all. The drop stops only when no
+       transfer lowers T, naming the chain with the most cells.
+     - to be written: a balance unit test on this case (balanced after
+       three cells) and on one that cannot balance (exit code 2)
+   * - ``cfg_shadow`` is in both test plans, and the new pattern leaves out
+       ``shadow_reg_1_``, which is still a scan cell. The text stops the
+       drop, but the error table named only removals and renames, so the
+       drop could carry the segment without that cell and without a message.
+     - low
+     - A match that the new segment does not list, or lists out of order,
+       stops the drop whatever the cause, and the error table says so.
+     - to be written: a drop test with that new plan (exit code 2, the
+       message names the segment and the cell)
+   * - ``scan_out[3]`` is driven by the flow's buffer from a tie cell. The
+       stitch keeps that buffer at the port and moves its input to the
+       chain, while the drop's text placed it beside the chain's last cell,
+       so one netlist gives a different change list after a drop.
+     - low
+     - A scan-out buffer that the drop makes is placed beside the last cell,
+       and the flow's own buffer stays where it is, as in the stitch.
+     - to be written: a drop test with a flow-buffered scan-out port (the
+       change list moves the buffer's input, not the buffer)
+   * - When clk_host:fall vanishes, q = 251 and r = 5. Chain_15 (253 cells)
+       lowers T whether it gives one cell or two, yet the example said it
+       gives two.
+     - low
+     - The example says one or two, as the wire decides which five chains
+       end with 252.
+     - to be written: the vanishing-class drop test checks T = 63, five
+       chains of 252 and nineteen of 251, and all 63 cells on chain_2
