@@ -42,8 +42,10 @@ Not built yet
      - State
    * - ``basilisk drop``
      - Second release. Specified in the specification's section Netlist
-       drop, not built yet. Its design has not had the review that later
-       architecture work gets, and it needs that review before code.
+       drop, not built yet. Its design has been reviewed (the design
+       review's part Review of the netlist drop) and the faults found are
+       fixed in the specification. The tests that cover them are written
+       with the code.
    * - The soft-decision FEC decoder test block
      - Second release.
    * - Shift-mode hold repair across clocks in the flow
