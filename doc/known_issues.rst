@@ -46,7 +46,11 @@ Not built yet
    * - Part
      - State
    * - ``basilisk drop``
-     - Second release.
+     - Second release. Specified in the specification's section Netlist
+       drop, not built yet. Its design has been reviewed (the design
+       review's part Review of the netlist drop) and the faults found are
+       fixed in the specification. The tests that cover them are written
+       with the code.
    * - The soft-decision FEC decoder test block
      - Second release.
    * - Shift-mode hold repair across clocks in the flow
