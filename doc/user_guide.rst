@@ -1,0 +1,1461 @@
+basilisk-scan user guide
+========================
+
+basilisk-scan stitches the scan chains of a placed ASAP7 block for you. You
+write a test plan that gives the number of chains, their longest allowed
+length and the ports they use. After global placement the tool builds chains
+that differ in length by one flop at most, puts a lockup latch wherever a chain
+passes from one clock domain or clock edge to another, and orders every chain
+along short routes around the SRAM macros. After clock-tree synthesis it
+reorders the cells inside each chain with the real clock latencies, so that
+the stock hold repair finds few scan hops to buffer. Both steps run inside
+the OpenROAD-flow-scripts flow through its hook scripts, and both can be run
+by hand on a database.
+
+The tool never edits the database it reads. Each step writes a change list,
+a Tcl file that the flow's own OpenROAD session replays, together with
+SCANDEF, a chain report for the pattern generator and the chain plan that the
+next step reads back. The change list carries a digest of the netlist it was
+made for, and replay refuses any other netlist, so a stale list cannot be
+applied by mistake.
+
+The specification holds the algorithms and every figure that verification
+uses, and they are not repeated here. The reduced FFT configuration that CI
+runs serves as the example throughout.
+
+
+What the block must provide
+---------------------------
+
+Scan ports
+~~~~~~~~~~
+
+The scan ports are declared in the RTL and left unconnected there. The tool
+connects them, and the test plan names them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Plan key
+     - In the RTL
+   * - one scan-in per chain (``scan_in[k]``)
+     - input
+     - ``chains.scan_in``
+     - unread
+   * - one scan-out per chain (``scan_out[k]``)
+     - output
+     - ``chains.scan_out``
+     - tied low
+   * - scan enable (``scan_en``), active high
+     - input
+     - ``chains.scan_enable``
+     - unread
+   * - test mode (``test_mode``), active high
+     - input
+     - ``chains.test_mode``
+     - unread
+
+The FFT block declares them with the number of chains as a parameter:
+
+.. code-block:: systemverilog
+
+   input  logic [SCAN_CHAINS-1:0] scan_in,
+   output logic [SCAN_CHAINS-1:0] scan_out,
+   input  logic                   scan_en,
+   input  logic                   test_mode
+   ...
+   assign scan_out = '0;
+
+The flow's port buffering may put a buffer on a port before stitching. A
+scan-in port that drives exactly one buffer keeps it and the chain starts
+behind it, and a scan-out port driven by a buffer from a constant keeps the
+buffer, whose input moves to the chain. A scan-in port that drives anything
+else, or a scan-out port that is driven by logic or shares its net, stops the
+tool. Both enables must be active high, which is the only level that the
+chain report's ``active`` field takes.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate between a clock port and a scan flop must be an integrated
+clock gate with a test enable pin (SE on the kit's ICGx1). In shift mode every
+gate must pass the clock, and the usual mapping ties SE low, as the FFT
+block's own gate does:
+
+.. code-block:: systemverilog
+
+   // SE is tied low here and connected to test mode by the scan tool
+   ICGx1_ASAP7_75t_R u_icg (.CLK(clk), .ENA(enable), .SE(1'b0), .GCLK(gated_clk));
+
+The tool connects every SE that is tied low or left unconnected to the
+test-mode port, behind that port's buffer, and lists each gate in the chain
+report under ``clock_gates``. An SE tied high, or already on the scan-enable
+or test-mode port, is left alone. A gate whose SE is driven by logic, or a
+dont-touch gate whose SE is not on the test-mode port, stops the tool. The
+path from a clock port to a scan flop may hold buffers, inverters and clock
+gates only, and every clock port needs one clock in the shift-mode SDC.
+
+The scan swap
+~~~~~~~~~~~~~
+
+Synthesis maps every flop to a plain master. The floorplan hook
+(``tcl/hooks/scan_swap.tcl``) then swaps each one to its scan master by the
+plan's ``[[cells.scan]]`` map, in odb, because ``scan_replace`` crashes on
+asap7. Each flop keeps its name, location and connections, and its SE pin goes
+on the scan-enable port. The swap runs before global placement, so the start's
+timing and area are those of the scan cells. For the kit's RVT cells the map
+is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional master
+     - Scan master
+     - Captures on
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - ``SDFHx1_ASAP7_75t_R``
+     - rising edge
+   * - ``DFFLQNx1_ASAP7_75t_R``
+     - ``SDFLx1_ASAP7_75t_R``
+     - falling edge
+
+The swap checks every flop before its first edit and stops unless each has a
+scan master or is excluded by the plan with a reason. Flops with an
+asynchronous set or reset (``DFFASRHQNx1``) have no scan master, so they must
+be excluded. The swap also stops when the number of flops after it differs
+from the number before.
+
+Dont-use cells
+~~~~~~~~~~~~~~
+
+``flow/run.py`` passes this list as ``DONT_USE_CELLS`` on make's command line:
+
+.. code-block:: text
+
+   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R DFFLQx4_ASAP7_75t_R
+
+The first four entries are the platform's own list, kept as they are. The
+platform assigns ``DONT_USE_CELLS`` with ``=``, which overwrites a design
+configuration's value, so only the command line can add to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Why they are kept from synthesis and repair
+   * - ``SDF*``
+     - Scan cells enter the netlist only through the swap, where the plan's
+       map and the flop count are checked, and repair never changes a scan
+       cell to another master.
+   * - ``ICG*``
+     - Every clock gate in the netlist is one that the RTL instantiates, with
+       its SE pin as the RTL left it, and repair does not resize it.
+   * - ``DFFHQx4``, ``DFFLQx4``
+     - These flops have a Q output and no scan twin in the kit. Yosys prefers
+       them (DFFLQx4 for every falling-edge flop), so without the bar the
+       swap would stop on them.
+
+
+The test plan
+-------------
+
+The test plan is a TOML file, read and checked completely before any other
+work. Unknown keys are an error. The plan of the reduced FFT configuration
+shows the two tables that every plan needs:
+
+.. code-block:: toml
+
+   [chains]
+   count = 4
+   max_length = 160
+   scan_in = "scan_in[{index}]"
+   scan_out = "scan_out[{index}]"
+   scan_enable = "scan_en"
+   test_mode = "test_mode"
+
+   [cells]
+   lockup_open_high = "DHLx1_ASAP7_75t_R"
+   lockup_open_low = "DLLx1_ASAP7_75t_R"
+   buffer = "BUFx2_ASAP7_75t_R"
+
+   [[cells.scan]]
+   from = "DFFHQNx1_ASAP7_75t_R"
+   to = "SDFHx1_ASAP7_75t_R"
+
+   [[cells.scan]]
+   from = "DFFLQNx1_ASAP7_75t_R"
+   to = "SDFLx1_ASAP7_75t_R"
+
+The other tables are optional and may be repeated. Their ``cells`` and
+``stages`` entries are instance name patterns, in which ``*`` matches any run
+of characters and every other character stands for itself, including the
+backslashes and dollar signs of names that Yosys writes. Use TOML's literal
+strings (single quotes) for such names, so that the backslashes stay, as the
+full-size plan does:
+
+.. code-block:: toml
+
+   [[fixed_segment]]
+   name = "cfg_write_data"
+   cells = ['u_cfg_bridge.write_data\[*\]$_DFFE_PP_']
+
+Every pattern must match at least one instance, and the matches of one
+pattern are taken in natural order (``reg_2`` before ``reg_10``).
+
+``[chains]``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Holds
+     - Refused when
+   * - ``count``
+     - the number of chains, one scan-in and one scan-out port each
+     - not a positive integer, or more chains than scan cells
+   * - ``max_length``
+     - the most scan cells on one chain
+     - not a positive integer, or below ceil(F/N) for F scan cells on N
+       chains
+   * - ``scan_in``, ``scan_out``
+     - port names, with ``{index}`` running from 0 to ``count`` - 1
+     - any field other than ``{index}``, no ``{index}`` when ``count`` is
+       above 1, or a port that does not exist with that direction
+   * - ``scan_enable``, ``test_mode``
+     - input ports, active high
+     - a missing port, an output, or one port named for both
+
+With F scan cells on N chains every chain gets floor(F/N) or ceil(F/N) cells,
+so ``max_length`` only bounds the plan. Leave some room above ceil(F/N) for a
+later netlist drop that adds flops.
+
+``[cells]`` and ``[[cells.scan]]``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lockup_open_high`` and ``lockup_open_low`` are the latches that join two
+edge classes, transparent while their clock is high and low. ``buffer`` is the
+master of every port buffer the tool adds. Each must exist in the Liberty and
+in the LEF, each lockup master must be a latch of the stated phase, and the
+buffer must be a buffer.
+
+Each ``[[cells.scan]]`` entry maps a functional master (``from``) to its scan
+master (``to``). The swap uses it, and the engine names the expected scan
+master when it finds a flop that was not swapped. A map is refused when
+``from`` is no flop, ``to`` is no flop with a scan input and a scan enable,
+the two capture on different edges, or one master is mapped twice.
+
+``[[exclude]]``
+~~~~~~~~~~~~~~~
+
+.. code-block:: toml
+
+   [[exclude]]
+   cells = ["u_status.error_flag*"]
+   reason = "asynchronous set, no scan master"
+
+Excluded flops are not stitched, and the chain report lists each under
+``unstitched`` with its reason. Both keys are required, and the reason may not
+be empty. An excluded cell may not be part of a fixed segment, and a
+synchronizer whose stitched stage would feed an excluded stage is refused,
+because its chain would end on a metastable node.
+
+Note that the swap leaves an excluded flop as it is only when its master has
+no entry in the map. An excluded flop whose master has a scan twin is swapped
+like any other (the swap counts it as swapped, not as excluded), and then
+stays off the chains with its SI pin unconnected.
+
+The swap reads these patterns through ``flow/plan_tcl.py`` and matches them
+with Tcl's ``string match``, where ``?``, brackets and backslashes are special,
+and ``plan_tcl.py`` refuses a pattern with a backslash. Write exclude patterns
+with ``*`` and plain characters only, so that the swap and the engine match
+the same cells.
+
+``[[fixed_segment]]``
+~~~~~~~~~~~~~~~~~~~~~
+
+A fixed segment is a run of scan cells that must stay together and in the
+listed order on one chain, for example a register that a pattern generator
+loads as one word. The stitch and the reorder move it as one unit and never
+change its inside. A segment may pass from a falling-edge class to a
+rising-edge class (it then holds a lockup latch), but never the other way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Refused when
+     - Because
+   * - a cell is not a scan cell, or is excluded
+     - only stitched scan cells can be held in order
+   * - a cell is listed twice, or in two segments
+     - the order would be ambiguous
+   * - a rising-edge cell comes before a falling-edge cell
+     - no lockup latch keeps one shift cycle per cell across that change
+   * - the segment is longer than ceil(F/N)
+     - it cannot fit on one chain
+   * - the segments cannot fill chains of exactly floor(F/N) and ceil(F/N)
+       cells, or force the classes into contradictory orders
+     - the chains could not be balanced to within one flop
+
+``[[dont_touch]]``
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: toml
+
+   [[dont_touch]]
+   cells = ["u_bist.state*"]
+   reason = "hand-stitched test logic"
+
+The tool changes no connection of a dont-touch cell. The database's own
+dont-touch flag counts as well. A dont-touch scan cell whose SI pin is driven
+by another scan cell's output (through buffers or inverters) keeps that
+driver, and the two join one segment, so a stretch of chain that was stitched
+by hand stays as it is and is built into a chain like a fixed segment. A
+dont-touch scan cell whose SI is tied or unconnected stays out of the chains,
+with the reason "dont-touch, not stitched" in the chain report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Refused when
+     - Because
+   * - the SI pin is driven by anything but a scan cell's output
+     - the kept connection is not a chain hop
+   * - the SI driver is not stitched (excluded, or not a scan cell)
+     - the segment would start off the chain
+   * - the driver is in another edge class
+     - the kept hop would need a lockup latch between the two cells
+   * - a cell left out of the chains is held in place by a fixed segment or
+       synchronizer
+     - the two entries contradict each other
+   * - a dont-touch clock gate's SE is not on the test-mode port
+     - the gate would stop its flops in shift mode
+   * - a dont-touch buffer drives a scan-out port
+     - its input would have to move to the chain
+
+``[[synchronizer]]``
+~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: toml
+
+   [[synchronizer]]
+   stages = ["u_fifo.write_pointer_meta*", "u_fifo.write_pointer_sync*"]
+
+A synchronizer's stages form one fixed segment in stage order, so the only
+scan load on any stage but the last is the next stage's SI pin, and no stage
+but the last can end a class run or a chain. The tool also finds synchronizers
+by structure (a flop whose D pin is driven straight by a flop of another
+clock, and whose output drives only the D pin of one flop of its own class),
+so an entry is needed only for one that the structure does not show. A stage
+pattern may match a bus. Every stage must then match the same number of
+flops, and the n-th match of each stage forms the n-th synchronizer. An entry
+is refused when its stages match different numbers, a stage is not a flop,
+the stages are in different edge classes, a stage does not drive the next
+stage's D pin, or a stitched stage feeds one that is not stitched.
+
+
+Running in the flow
+-------------------
+
+The flow runs the tool through hook scripts that OpenROAD-flow-scripts
+sources at fixed points. The hooks take a snapshot of the database, run
+``bin/basilisk`` on it in a process of its own, and replay the change list in
+the flow's session. If the engine fails, the hook fails with it and the stage
+stops with the database unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hook
+     - Set by
+     - Runs
+   * - ``tcl/hooks/scan_swap.tcl``
+     - ``POST_FLOORPLAN_TCL``
+     - the scan swap, at the end of the floorplan
+   * - ``tcl/hooks/stitch_basilisk.tcl``
+     - ``PRE_RESIZE_TCL``
+     - ``basilisk stitch`` after global placement, the replay, and the
+       stitched netlist ``3_4_stitched.v``
+   * - ``tcl/hooks/pre_cts.tcl``
+     - ``PRE_CTS_TCL``
+     - the clock wire setting (M5) before the tree is built
+   * - ``tcl/hooks/post_cts.tcl``
+     - ``POST_CTS_TCL``, with ``SKIP_CTS_REPAIR_TIMING = 1``
+     - after the tree: the flow's own step from ``POST_CTS_STITCH_TCL``, the
+       SDC read again, setup and hold repair, detailed placement
+   * - ``tcl/hooks/post_cts_basilisk.tcl``
+     - ``POST_CTS_STITCH_TCL``
+     - ``basilisk reorder`` between the tree and repair, the replay, and the
+       reordered netlist ``4_1_reordered.v``
+   * - ``tcl/hooks/pre_detail_route.tcl``
+     - ``PRE_DETAIL_ROUTE_TCL`` (reduced size only)
+     - removes the track grids above the top routing layer and the
+       non-default rule of short clock roots before detailed routing
+
+The baseline flow sets ``STITCH=stock`` instead, which selects
+``stitch_stock.tcl`` (the stock method) and ``post_cts_stock.tcl`` (nothing).
+The FFT block's settings are split by stage. ``config.mk`` holds what the
+start reads:
+
+.. code-block:: make
+
+   export SDC_FILE = $(BLOCK_DIR)/constraints/fft.sdc
+   export FLOW_SDC = $(BLOCK_DIR)/constraints/fft.sdc
+   export SHIFT_SDC = $(BLOCK_DIR)/constraints/fft_shift.sdc
+   export CORNERS = slow fast
+   export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+   export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+   export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/tcl/hooks/scan_swap.tcl
+
+and ``variant.mk`` what the runs read after it:
+
+.. code-block:: make
+
+   ifneq ($(STITCH),)
+   export PRE_RESIZE_TCL = $(PROJECT_ROOT)/tcl/hooks/stitch_$(STITCH).tcl
+   export POST_CTS_STITCH_TCL = $(PROJECT_ROOT)/tcl/hooks/post_cts_$(STITCH).tcl
+   endif
+   export PRE_CTS_TCL = $(PROJECT_ROOT)/tcl/hooks/pre_cts.tcl
+   export SKIP_CTS_REPAIR_TIMING = 1
+   export POST_CTS_TCL = $(PROJECT_ROOT)/tcl/hooks/post_cts.tcl
+   export HOLD_SLACK_MARGIN = 20
+   export FUNC_SDC = $(BLOCK_DIR)/constraints/fft_func.sdc
+
+``size_reduced.mk`` adds the reduced parameters and ``PRE_DETAIL_ROUTE_TCL``.
+``flow/run.py`` sets the rest on make's command line: ``PROJECT_ROOT``,
+``TEST_PLAN``, ``BLOCK_SIZE``, ``STITCH``, ``DONT_USE_CELLS``, the core and die
+areas, ``OR_SEED`` and ``STOCK_PORT_SHIFT``. The hooks read
+``TEST_PLAN``, ``SHIFT_SDC``, ``FUNC_SDC``, ``SLOW_LIB_FILES``,
+``FAST_LIB_FILES``, ``HOLD_SLACK_MARGIN`` (the reorder's ``--margin``),
+``BLOCK_SIZE`` and ``PROJECT_ROOT`` (passed to the SDC as ``--sdc-var``), and
+the flow's own ``RESULTS_DIR`` and ``PLATFORM_DIR``. A new block sets the same
+variables in its own configuration.
+
+The stitch writes its outputs to ``$RESULTS_DIR/scan_stitch`` and the reorder
+to ``$RESULTS_DIR/scan_reorder``. The later checks read the reorder's folder
+when it exists.
+
+
+Running by hand
+---------------
+
+Every command runs as ``bin/basilisk COMMAND [options]``, which starts
+``openroad -python`` on the engine. Every command takes ``--dry-run``, which
+reads and checks every input, runs the whole algorithm, prints its summary
+and writes nothing. Without it, ``--out`` is required. Outputs are written
+beside ``--out`` under a temporary name and moved into place at the end, so a
+command that stops with an error (exit code 2 or 3) leaves no output behind.
+
+Stitch
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Gives
+   * - ``--db FILE``
+     - the placed database
+   * - ``--plan FILE``
+     - the test plan
+   * - ``--liberty FILE``
+     - a Liberty file, repeated for every library (the slow corner's, as the
+       flow passes them)
+   * - ``--sdc FILE``
+     - the shift-mode SDC, from which the stitch takes the clocks and their
+       sources
+   * - ``--netlist FILE``
+     - optional Verilog netlist, checked to hold the same instances and
+       masters as the database
+   * - ``--halo UM``
+     - halo around macros for the routing estimate, in microns; the larger
+       of this (default 2) and the halo stored on the instance is used
+   * - ``--out DIR``
+     - the output folder
+
+The SDC is read by OpenROAD, so an SDC that takes settings from the
+environment gets them from the shell (the FFT block's reads ``BLOCK_SIZE``
+and ``PROJECT_ROOT``).
+
+Reorder
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Gives
+   * - ``--db FILE``
+     - the clock-built database, before repair
+   * - ``--plan FILE``
+     - the test plan the stitch used (its digest is checked)
+   * - ``--chains FILE``
+     - the stitch's chain plan (``plan.json``); the chain report will not do
+   * - ``--liberty-slow FILE``, ``--liberty-fast FILE``
+     - the Liberty of each corner, repeated
+   * - ``--sdc FILE``, ``--sdc-func FILE``
+     - the shift-mode and the functional-mode SDC
+   * - ``--sdc-var NAME=VALUE``
+     - a Tcl global and environment variable set before each SDC is read,
+       repeated
+   * - ``--rc-script FILE``
+     - Tcl sourced before the SDC for placement parasitics (the flow writes
+       one with the platform's ``setRC.tcl`` and the clock wire setting)
+   * - ``--spef-slow FILE``, ``--spef-fast FILE``
+     - parasitics of each corner, both or neither; without them placement
+       estimates are used
+   * - ``--margin PS``
+     - the repair's hold margin (default 20, the flow's ``HOLD_SLACK_MARGIN``)
+   * - ``--weight UM``
+     - the scan wire that one hold buffer is worth (default 25)
+   * - ``--buffer-delay PS``
+     - the hold delay of one repair buffer at the fast corner (default 15)
+   * - ``--halo UM``
+     - as for the stitch
+   * - ``--out DIR``
+     - the output folder
+
+The reorder follows each chain of the chain plan from its scan-in port in the
+database and stops if any chain differs, so it must run on the database that
+the stitch's change list was replayed on, after the tree and before the hold
+repair. It times both corners and the functional mode in OpenROAD processes
+of its own, which is most of its run time.
+
+Replaying a change list
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change list is replayed in a plain ``openroad`` session that holds the
+database it was made for:
+
+.. code-block:: tcl
+
+   read_db placed.odb
+   source tcl/basilisk.tcl
+   basilisk::replay scan/changes.tcl -dry_run
+   basilisk::replay scan/changes.tcl
+   write_db stitched.odb
+   write_verilog stitched.v
+
+``basilisk::replay FILE`` works in two passes. The first checks every change
+against a shadow copy of the database, in order, and the second makes the
+edits only when every change holds. With ``-dry_run`` only the first pass
+runs. The first line of every list is ``basilisk::begin``, which names the
+design and the netlist digest. The digest covers every instance with its
+master and every connected signal pin with its net, so any edit since the
+list was written (a repair step, another replay) changes it. A list that does
+not match stops at its first line with the digest that the database has, and
+nothing is edited. The file is read in a safe interpreter that knows only the
+change-list commands, so any other command in it is an error too. Sourcing a
+list directly also works, and applies it at ``basilisk::commit`` after the
+same check.
+
+Each line of a list is one change with the state it expects:
+
+.. code-block:: tcl
+
+   basilisk::add_inst -inst bsk_lockup_2_0 -master DHLx1_ASAP7_75t_R -location {4.793 16.756}
+   basilisk::connect -inst bsk_lockup_2_0 -pin CLK -net clk_adc
+   basilisk::connect -inst bsk_lockup_2_0 -pin D -net _0500_
+
+The specification lists every command of the library with what it expects.
+
+
+What the tool writes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+   * - ``changes.tcl``
+     - the change list, to replay as above
+   * - ``chains.scandef``
+     - the SCANCHAINS section of DEF 5.8, every chain one ORDERED list in
+       shift order, lockup latches in place with ``BITS 0``
+   * - ``chains.json``
+     - the chain report for the pattern generator
+   * - ``chains.txt``
+     - the same report as tables, one row per chain and one per cell; the
+       reorder adds its hold and wire figures for each chain
+   * - ``plan.json``
+     - the chain plan, which ``reorder`` reads back
+   * - stitched netlist
+     - written by OpenROAD after the replay (``write_verilog``); the flow
+       writes ``3_4_stitched.v`` and ``4_1_reordered.v``
+
+The change list, both chain reports and the chain plan carry the stage
+(``stitch`` or ``reorder``) and the digests of the test plan and of the
+netlist they were made for.
+
+Reading the chain report
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pattern generator needs from ``chains.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``scan_enable``, ``test_mode``
+     - the ports to hold at ``active`` (always 1) while shifting
+   * - ``clocks``
+     - each clock and its port; in shift mode every clock port runs at the
+       shift period of the block's shift-mode SDC, in phase
+   * - ``chains[].scan_in``, ``scan_out``
+     - the chain's ports
+   * - ``chains[].length``
+     - scan cells on the chain, which is also its number of shift cycles;
+       lockup latches add none
+   * - ``chains[].elements``
+     - cells and lockup latches in shift order from scan-in; a cell has its
+       ``position`` (0 at the scan-in end), clock, edge and ``inverted``, and a
+       latch its clock net and open phase
+   * - ``chains[].scan_out_inverted``
+     - true when scan-out shows the complement of the bit applied at scan-in
+       ``length`` cycles earlier
+   * - ``unstitched``
+     - flops kept out of the chains, each with its reason
+   * - ``clock_gates``
+     - every gate whose SE the tool connected, and what it was before
+
+Scan-in is applied and scan-out strobed just before each rising edge of the
+shift clock. After ``length`` shift cycles, the bit applied in cycle k
+(counting from 0) sits in the cell at position ``length - 1 - k``. A cell's
+state is the value it captured, as the functional netlist sees it, and
+``inverted`` says whether that state is the complement of the bit applied at
+scan-in. The kit's scan flops drive SI of the next cell from QN, so on a
+chain of plain scan cells ``inverted`` alternates from cell to cell, and a
+chain of odd length shows its bits inverted at scan-out.
+
+The trace
+~~~~~~~~~
+
+``basilisk trace`` follows every chain of a database (``--db``) or a netlist
+(``--netlist``, with ``--liberty``) from its scan-in port, with scan enable
+and test mode at 1, and counts its shift cycles from the edges and latch
+phases it meets. It then compares, chain by chain, the order, ports, lengths,
+cycle counts, lockups and inversions with ``--scandef`` and ``--chains``
+(either or both) and with the plan's count and lengths. A cell is compared by
+its pins, clock, edge and inversion and a latch by its pins, clock and open
+phase, so repair may resize either. ``--out`` gets every difference, and
+standard output a summary. Any difference exits with code 1. Without
+``--chains`` the clock names come from ``--sdc``.
+
+Holdcheck
+~~~~~~~~~
+
+``basilisk holdcheck`` times the shift mode of the routed database at the
+slow and the fast corner, each in a process of its own with only that
+corner's Liberty (``--liberty-slow``, ``--liberty-fast``) and parasitics
+(``--spef-slow`` and ``--spef-fast``, without which no wire parasitics are
+used, as the report then says). The shift-mode SDC (``--sdc``) is read as it is, with
+``--sdc-var NAME=VALUE`` for the variables it needs. The chained pins come from ``--chains``, or for a
+run with no chain report from the structure with ``--scan-out GLOB``. It
+fails when any shift-mode hold violation has no written reason, when a
+chained scan cell or latch has no arrival of the clock edge it works on, or
+when a chained SI pin, latch D pin or scan-out port has no hold check, since
+a missing check would read as zero violations. ``--out`` gets every open
+path with its reason, on failure too.
+
+Reasons are written in a TOML file given with ``--reasons``, one
+``[[open_path]]`` table each:
+
+.. code-block:: toml
+
+   [[open_path]]
+   endpoint = "u_core/x_reg/SI"     # INSTANCE/PIN or a port; * matches any run
+   corners = ["fast"]               # optional, both corners by default
+   reason = "why it cannot be fixed"
+   figures = { skew_ps = 48.0, hold_ps = 7.1 }
+   worst_slack_ps = -6.0            # optional: a worse slack is not covered
+
+``reason`` and at least one figure are required. A reason covers a violation
+at its endpoint and corners down to ``worst_slack_ps``, so a path that gets
+worse later is open again.
+
+Counting hold buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+``basilisk count-hold-buffers`` counts the buffers and delay cells that were
+added on scan paths after stitching. From every chained SI pin, lockup D pin
+and scan-out port it walks back through buffers, and counts each cell that is
+not in the stitched netlist (``--since``) and whose whole fanout reaches only
+scan inputs. The buffer that drives a scan-out port is never counted. The
+chained pins come from ``--chains``, ``--scandef`` or, for the baseline,
+``--scan-out GLOB``. The total may not exceed the sum of ``Inserted N hold
+buffers.`` over the ``--repair-log`` files, and each log must hold a hold
+repair line. In the flow these are ``4_1_cts.log`` and ``5_1_grt.log``. The JSON
+report (``--out``) gives the total, the figure for each chain and every cell
+counted.
+
+
+Worked example: the reduced FFT block
+-------------------------------------
+
+The reduced FFT configuration is the block that CI runs: the FFT engine with
+one lane, 16-point frames and four scan chains, about 5,000 cells with three
+clocks, both clock edges, 25 clock gates and three SRAMs. Its test plan is the
+one shown in the test plan section. The excerpts below come from running
+these commands in a clean checkout whose build folder was empty, on four
+cores of a machine that full-size runs were sharing, with the flow started
+as ``make ci-flow`` starts it. Liberty warnings of the kit (STA-1212) are left
+out.
+
+The flow
+~~~~~~~~
+
+The build folder should be a link to a folder of your own under
+``/var/cache``, so that the stage databases outlive the checkout. The folder
+must exist before the first run:
+
+.. code-block:: shell
+
+   mkdir -p /var/cache/basilisk-$USER
+   ln -s /var/cache/basilisk-$USER build
+   make ci-flow CORES=4
+
+``make ci-flow`` runs ``/usr/bin/python3 flow/ci_flow.py --block fft --cores
+4``. Without ``CORES`` it takes every core of the machine. It runs the block's
+bench, then the tool flow from synthesis to the routed block through
+``flow/run.py``, then the trace and the shift simulation of the routed
+netlist. The run took 20 minutes, 664 s of it in detailed routing. Each stage
+is kept in ``build/fft_reduced`` under a key of the content it reads, so a
+second run redoes only the stages whose inputs changed.
+
+.. code-block:: text
+
+   [ci_flow] ok bench workload (2 s)
+   [ci_flow] tool flow: /usr/bin/python3 flow/run.py fft reduced tool --cores 4
+   [run.py] start: make do-yosys-canonicalize do-yosys do-1_synth
+   ...
+   scan swap: 612 flops swapped, 612 scan flops, 0 excluded by the test plan, 612 flops in all
+   ...
+   [run.py] tool: make do-3_4_place_resized
+   ...
+   basilisk stitch: fft_engine, 612 scan cells
+     chains            4, lengths 153 to 153
+     edge classes      5 (clk_adc:fall, clk_adc:rise, clk_fft:rise, clk_host:fall, clk_host:rise), 2 mixed chains
+     lockup latches    4
+     clock gates tied  25
+     not stitched      0
+     scan wire length  1730.8 um (estimated, routed around obstacles)
+     clock-gate changes 97 (hops between cells behind different gates)
+     run time            6.7 s (reading 6.1 s, extraction 0.2 s, ordering 0.2 s, rendering 0.2 s, writing 0.0 s)
+     peak memory         297 MB in this process
+     written to /work/dev3/build/fft_reduced/results/asap7/fft/tool/scan_stitch (6.7 s)
+   basilisk stitch took 8.702 s
+   basilisk: changes.tcl applied, 797 changes
+
+The swap found a scan master for every flop. The stitch put the 612 scan
+cells in five edge classes on four chains of 153, which is ceil(612/4), well
+under the plan's 160. Two chains hold a single class and two are mixed, with
+a lockup latch at each of their four class changes. The 25 clock gates had SE tied low, and
+their SE pins now hang on the test-mode port's buffer. The last line is the
+replay in the flow's session. After the tree, the reorder runs in the same
+way, just before repair:
+
+.. code-block:: text
+
+   basilisk reorder: fft_engine, 612 scan cells on 4 chains
+     timing              slow and fast corners, placement estimates after /work/dev3/build/fft_reduced/results/asap7/fft/tool/4_1_reorder_rc.tcl, 27 s
+     hop delay, slow     67.6 ps + 1.145 ps/um + 4.80 ps/load, median error 2.21 ps on 200 hops; new hops' hold slack within 2.37 ps of the timer (median of 200)
+     hop delay, fast     31.2 ps + 0.567 ps/um + 2.36 ps/load, median error 1.06 ps on 200 hops; new hops' hold slack within 1.17 ps of the timer (median of 200)
+     setup guard         21 cells below 10% of their clock's period
+     chains reordered    4 of 4
+     hops short of hold  83 before, 26 after by the model, 92 before, 57 after by the timer, of 604 hops between scan cells (worse corner, margin 20 ps)
+     shortfall sum       374.6 ps before, 164.0 ps after
+     scan wire           1744.6 um before, 1865.6 um after
+     change list         324 SI pins moved, 0 cells left without a load removed
+   ...
+   basilisk: changes.tcl applied, 648 changes
+   ...
+   [INFO RSZ-0032] Inserted 149 hold buffers.
+
+Of the 604 hops between two scan cells of one class, the timer found 92 short
+of the repair's 20 ps hold margin before the reorder and 57 after it, for
+121 um more scan wire (7%). The hop model's two checks, on the current hops
+and on the new ones, stayed within 2.4 ps, well inside their 5 ps limit. The
+model counts fewer short hops than the timer (26 against 57), because the
+moves favour the hops that it judges best, so the timer's figure is the one
+to trust. The post-tree repair then inserted 149 hold buffers, scan and
+functional paths together, and global routing's repair 5 more. The run ends
+with the checks on the routed block:
+
+.. code-block:: text
+
+   [ci_flow] ok tool flow (1165 s)
+   [ci_flow] trace on the routed database: bin/basilisk trace --db .../6_final.odb --scandef .../scan_reorder/chains.scandef --chains .../scan_reorder/chains.json --plan .../plan_reduced.toml --out .../trace.txt --liberty ...
+   traced 4 chains, lengths 153 to 153, 4 lockups: PASS
+   [ci_flow] ok trace on the routed database (4 s)
+   [ci_flow] shift simulation of the routed netlist: ...
+   SHIFT PASS 4 chains, 306 cycles
+   [ci_flow] ok shift simulation of the routed netlist (25 s)
+   [ci_flow] all steps passed
+
+The shift simulation shifted two patterns of 153 bits through every chain of
+the routed netlist and compared every bit at scan-out.
+
+The chains
+~~~~~~~~~~
+
+Everything below sits in ``build/fft_reduced/results/asap7/fft/tool``, the
+stitch's files in ``scan_stitch`` and the reorder's in ``scan_reorder``. The
+chain table of ``scan_reorder/chains.txt``:
+
+.. code-block:: text
+
+   chain    scan-in     scan-out     length  classes                                               lockups  scan-out inverted
+   -------  ----------  -----------  ------  ----------------------------------------------------  -------  -----------------
+   chain_0  scan_in[0]  scan_out[0]  153     clk_fft:rise                                          0        yes
+   chain_1  scan_in[1]  scan_out[1]  153     clk_fft:rise                                          0        yes
+   chain_2  scan_in[2]  scan_out[2]  153     clk_adc:fall clk_host:fall clk_adc:rise clk_fft:rise  3        yes
+   chain_3  scan_in[3]  scan_out[3]  153     clk_fft:rise clk_host:rise                            1        yes
+
+Chain 2 shows the ordering rule: both falling-edge classes come first and the
+rising-edge classes after them, with one latch at each of the three class
+changes. Every chain has 153 cells, an odd number, so every one shows its
+bits inverted at scan-out. The first latch of chain 2 joins two falling-edge
+classes of different clocks, so it is open while its clock is high (DHL). In
+SCANDEF it stands in its place with ``BITS 0``:
+
+.. code-block:: text
+
+   - chain_2
+     + PARTITION clk_adc_fall__clk_host_fall__clk_adc_rise__clk_fft_rise MAXBITS 160
+     + START PIN scan_in[2]
+     + ORDERED
+       in_capture\[0\]$_DFF_N_ ( IN SI ) ( OUT QN )
+       ...
+       in_capture\[5\]$_DFF_N_ ( IN SI ) ( OUT QN )
+       bsk_lockup_2_0 ( IN D ) ( OUT Q ) ( BITS 0 )
+       out_last$_DFF_N_ ( IN SI ) ( OUT QN )
+
+and in ``chains.json`` it sits between the two cells it joins, re-hung by the
+reorder on the leaf net of the built tree:
+
+.. code-block:: text
+
+   {"kind": "cell", "instance": "in_capture\\[5\\]$_DFF_N_", "master": "SDFLx1_ASAP7_75t_R", "in": "SI", "out": "QN", "clock": "clk_adc", "edge": "fall", "position": 11, "inverted": true}
+   {"kind": "lockup", "instance": "bsk_lockup_2_0", "master": "DHLx1_ASAP7_75t_R", "in": "D", "out": "Q", "clock": "clk_adc", "clock_net": "clknet_2_2__leaf_clk_adc_regs", "open": "high"}
+   {"kind": "cell", "instance": "out_last$_DFF_N_", "master": "SDFLx1_ASAP7_75t_R", "in": "SI", "out": "QN", "clock": "clk_host", "edge": "fall", "position": 12, "inverted": false}
+
+A pattern generator loads the bit for ``out_last`` (position 12) in shift
+cycle 153 - 1 - 12 = 140 of chain 2, and its value appears there as applied,
+since ``inverted`` is false. The reorder also appends its hold and wire
+figures for each chain to ``chains.txt``:
+
+.. code-block:: text
+
+   chain    hops  short before  short after  timer before  timer after  shortfall before (ps)  shortfall after (ps)  wire before (um)  wire after (um)  reordered
+   -------  ----  ------------  -----------  ------------  -----------  ---------------------  --------------------  ----------------  ---------------  ---------
+   chain_0  152   8             2            10            8            65.4                   15.5                  298.5             318.9            yes
+   chain_1  152   9             3            7             5            53.1                   17.0                  352.4             351.0            yes
+   chain_2  149   44            16           50            33           182.7                  99.1                  604.5             682.6            yes
+   chain_3  151   22            5            25            11           73.4                   32.4                  489.2             513.1            yes
+
+Stitching and replaying by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stitch can be run by hand on the start's placed database, with the kit's
+slow-corner Liberty as the flow passes it. The FFT block's SDC reads the
+block size from the environment:
+
+.. code-block:: shell
+
+   lib=/opt/orfs/flow/platforms/asap7/lib/NLDM
+   for f in $lib/asap7sc7p5t_*_RVT_SS_nldm_2[12]* $lib/fakeram7_256x32.lib; do
+     liberty="$liberty --liberty $f"; liberty_slow="$liberty_slow --liberty-slow $f"
+   done
+   for f in $lib/asap7sc7p5t_*_RVT_FF_nldm_2[12]* $lib/fakeram7_256x32.lib; do
+     liberty_fast="$liberty_fast --liberty-fast $f"
+   done
+   export BLOCK_SIZE=reduced PROJECT_ROOT=$PWD
+   run=build/fft_reduced/results/asap7/fft
+   mkdir -p build/hand
+   bin/basilisk stitch --db $run/start/3_3_place_gp.odb --plan tests/cases/fft/plan_reduced.toml \
+       --sdc tests/cases/fft/constraints/fft_shift.sdc $liberty --out build/hand/scan_stitch
+
+.. code-block:: text
+
+   basilisk stitch: fft_engine, 612 scan cells
+     chains            4, lengths 153 to 153
+     ...
+     run time            7.5 s (reading 7.0 s, extraction 0.2 s, ordering 0.2 s, rendering 0.1 s, writing 0.0 s)
+     peak memory         297 MB in this process
+     written to build/hand/scan_stitch (7.5 s)
+
+The five files are byte for byte those of the flow's ``scan_stitch`` (``cmp``
+finds no difference). With ``--dry-run`` instead of ``--out`` it prints the
+same summary and ends with ``dry run, nothing written``. The list is then replayed on the same database
+by a Tcl file (``build/hand/replay.tcl``, run with ``openroad -no_splash -exit
+build/hand/replay.tcl``):
+
+.. code-block:: tcl
+
+   read_db build/fft_reduced/results/asap7/fft/start/3_3_place_gp.odb
+   source tcl/basilisk.tcl
+   basilisk::replay build/hand/scan_stitch/changes.tcl -dry_run
+   basilisk::replay build/hand/scan_stitch/changes.tcl
+   write_db build/hand/stitched.odb
+   write_verilog build/hand/stitched.v
+   basilisk::replay build/hand/scan_stitch/changes.tcl
+
+.. code-block:: text
+
+   basilisk: changes.tcl holds 797 changes that match the database (dry run, nothing edited)
+   basilisk: changes.tcl applied, 797 changes
+   Error: replay.tcl, 7 basilisk: changes.tcl line 1: begin -design fft_engine -stage stitch -netlist_digest 8ec0773d8b755befafd959fe07e64498a68efb44dce8965af71e73c6b3229caa -plan_digest 486dad12fa4580c8209fc54a887b1a9d3e9a0db88382b5133b2b732ec2e95bdb: the netlist digest of the database is fe2dc64136150998763a0e0aefa339ce01cf82f278fa587a83ed4bc3b8651bda; nothing was edited
+
+The stitched netlist is the same as the flow's ``3_4_stitched.v``. The second
+replay of the same list is refused, since the database is stitched now and
+its digest has changed.
+
+A plan that cannot be met stops before anything is written. With
+``max_length = 150`` in a copy of the plan:
+
+.. code-block:: text
+
+   basilisk: error: the plan cannot balance: 612 scan cells in 4 chains need chains of 153 cells, above max_length 150
+
+The command exits with code 2 and no output folder exists. A name pattern
+written without the backslashes that Yosys puts in bus names matches nothing:
+
+.. code-block:: text
+
+   basilisk: error: pattern 'u_cfg_bridge.write_data[*]$_DFFE_PP_' in [[fixed_segment]] cfg_write_data matches no instance
+
+Written as the TOML literal string ``'u_cfg_bridge.write_data\[*\]$_DFFE_PP_'``,
+the same segment is accepted.
+
+The reorder needs the clock-built database before repair, which the flow
+keeps only while its hook runs, so the example does not run it by hand. On
+such a database it is run as the hook runs it, with the flow's parasitics
+script and the block's SDC variables:
+
+.. code-block:: shell
+
+   bin/basilisk reorder --db clock_built.odb --plan tests/cases/fft/plan_reduced.toml \
+       --chains $run/tool/scan_stitch/plan.json \
+       --sdc tests/cases/fft/constraints/fft_shift.sdc \
+       --sdc-func tests/cases/fft/constraints/fft_func.sdc \
+       --sdc-var BLOCK_SIZE=reduced --sdc-var PROJECT_ROOT=$PWD \
+       --rc-script rc.tcl --margin 20 $liberty_slow $liberty_fast --out build/hand/scan_reorder
+
+where ``rc.tcl`` sources the platform's ``setRC.tcl`` and sets
+``set_wire_rc -clock -layer M5``.
+
+Checks on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace compares the routed database with the outputs of the last step that
+changed the chains, here the reorder:
+
+.. code-block:: shell
+
+   scan=$run/tool/scan_reorder
+   bin/basilisk trace --db $run/tool/6_final.odb --plan tests/cases/fft/plan_reduced.toml \
+       --scandef $scan/chains.scandef --chains $scan/chains.json $liberty --out build/hand/trace.txt
+
+.. code-block:: text
+
+   traced 4 chains, lengths 153 to 153, 4 lockups: PASS
+
+``trace.txt`` holds a table of the traced chains with their cell and cycle
+counts, which agree for every chain. Given the stitch's files instead, the
+same trace fails (exit code 1), because the reorder changed the order:
+
+.. code-block:: text
+
+   traced 4 chains, lengths 153 to 153, 4 lockups: FAIL, 1038 differences
+     SCANDEF chain chain_0 element 2: cell u_in_fifo.write_gray_meta\[0\]$_DFF_P_; the netlist has cell u_reset_hub.adc_request_meta$_DFF_P_
+     ...
+   basilisk: check failed: trace found 1038 differences (listed in build/hand/trace_stitch.txt)
+
+The hold buffers on scan paths are counted against the two repair logs:
+
+.. code-block:: shell
+
+   logs=build/fft_reduced/logs/asap7/fft/tool
+   bin/basilisk count-hold-buffers --netlist $run/tool/6_final.v $liberty \
+       --since $run/tool/3_4_stitched.v --chains $scan/chains.json \
+       --repair-log $logs/4_1_cts.log --repair-log $logs/5_1_grt.log --out build/hand/hold_buffers.json
+
+.. code-block:: text
+
+   hold buffers on scan paths: 64 (repair logs: 154 hold buffers inserted; 620 scan inputs from chains)
+
+The 620 scan inputs are the 612 SI pins, the four lockup D pins and the four
+scan-out ports. Of the 154 hold buffers that repair inserted, 64 sit on scan
+paths (11, 5, 35 and 13 on chains 0 to 3, in ``hold_buffers.json``).
+
+Holdcheck times the routed block in shift mode. The flow writes one SPEF
+(``6_final.spef``, from the platform's extraction rules), which is given here
+for both corners. Sign-off extracts each corner on its own, and the bar is
+judged on those:
+
+.. code-block:: shell
+
+   bin/basilisk holdcheck --db $run/tool/6_final.odb --chains $scan/chains.json \
+       --sdc tests/cases/fft/constraints/fft_shift.sdc \
+       --sdc-var BLOCK_SIZE=reduced --sdc-var clock_tree_built=1 \
+       $liberty_slow $liberty_fast \
+       --spef-slow $run/tool/6_final.spef --spef-fast $run/tool/6_final.spef --out build/hand/holdcheck.txt
+
+.. code-block:: text
+
+   slow: 620 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 49.39 ps, 0 non-scan violations
+   fast: 620 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 17.74 ps, 0 non-scan violations
+   PASS
+
+No path is open, so no reason is needed. ``holdcheck.txt`` lists the
+database, the SDC and its variables, the parasitics of each corner and the
+figures above, then every open path under its reason.
+
+Fixed segments, dont-touch cells and blockages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   Placeholder, to be filled in once the reduced configuration carries them.
+   The reduced plan and flow settings are gaining a fixed segment, a
+   pre-stitched dont-touch segment and a hard placement blockage, with their
+   checks in ``flow/ci_flow.py``. This part will show the plan entries, the
+   stitch summary and chain report with the segments in place, and a chain
+   routed around the blockage.
+
+
+Errors and exit codes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - success; for ``trace``, ``holdcheck`` and ``count-hold-buffers`` the
+       check passed
+   * - 1
+     - the check ran and failed (a trace difference, an open hold path with
+       no reason, more buffers counted than the repair logs report)
+   * - 2
+     - bad or unsupported input; one message on standard error names the
+       object at fault (``basilisk: error: ...``), and nothing was written
+   * - 3
+     - an internal error, a bug; nothing was written
+
+A crash inside OpenROAD ends the process with a signal, so the shell sees 128
+plus the signal number instead of 3, and nothing is written either.
+
+Every error of exit code 2 is one line, ``basilisk: error:`` and a message
+that names the object at fault. The tables below give the messages by the
+words they start with or contain, grouped by what they concern, with the
+usual cause and the remedy.
+
+Test plan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Message
+     - Cause
+     - Remedy
+   * - ``test plan P: unknown key``, ``has no``, ``must be a positive
+       integer``, ``must be a non-empty string``, ``not valid TOML``
+     - a key is misspelt, missing or of the wrong type
+     - correct the key that the message names
+   * - ``test plan P: chains.scan_in = ...: the only field allowed is
+       {index}`` or ``must contain {index}``
+     - the port pattern has another field, or lacks ``{index}`` with more
+       than one chain
+     - write the pattern with ``{index}`` and nothing else in braces
+   * - ``port N (plan key K) does not exist`` or ``is an output port; it
+       must be an input``
+     - the plan's port names or directions differ from the block's
+     - declare the port in the RTL, or correct the pattern
+   * - ``port N is both chains.scan_enable and chains.test_mode``
+     - one port named for both
+     - give test mode a port of its own
+   * - ``master M (plan key K) is not in the Liberty`` or ``is not in the
+       LEF``
+     - a ``[cells]`` or ``[[cells.scan]]`` master is unknown
+     - pass the Liberty that holds it (``--liberty``), or correct the name
+   * - ``master M (plan key K) is not a latch``, ``is transparent while its
+       clock is ...``, ``is not a buffer``, ``is not a flop``, ``is not a
+       scan flop``; ``cells.scan maps ... edge``
+     - a master of the wrong kind, phase or edge
+     - choose DHL for ``lockup_open_high``, DLL for ``lockup_open_low``, a
+       buffer, and scan twins of the same edge
+   * - ``pattern 'P' in [[T]] matches no instance``
+     - the pattern does not match the names as the database spells them
+     - copy the name from the netlist or ``chains.txt``; keep Yosys's
+       backslashes in a TOML literal string
+   * - ``fixed segment S lists X twice``, ``X is in fixed segments A and
+       B``, ``fixed segment S is defined twice``
+     - overlapping segment entries
+     - list each cell in one segment, once
+   * - ``fixed segment S: X (M) is not a scan cell``, ``is excluded by the
+       plan``, ``is not stitched``
+     - a segment cell that cannot be on a chain
+     - remove the cell from the segment or from ``[[exclude]]``
+   * - ``[[synchronizer]] ...: the stages match different numbers of
+       instances``
+     - stage patterns of a bus that differ in width
+     - make every stage pattern match one flop per bit
+
+Scan cells, clocks and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Message
+     - Cause
+     - Remedy
+   * - ``flop X (M) has no scan master; the scan swap should have made it
+       S``
+     - the database was not swapped (or predates the swap)
+     - stitch the database of the flow's floorplan stage or later
+   * - ``flop X (M) has no scan master; exclude it in the test plan with a
+       reason``
+     - a master with no map entry, such as a flop with asynchronous set or
+       reset
+     - add a ``[[cells.scan]]`` entry, or an ``[[exclude]]`` with a reason
+   * - ``scan cell X: clock pin CLK has no clock source in the shift SDC``
+       (with the reason found on the way)
+     - the clock path meets a cell other than a buffer, inverter or clock
+       gate, an unconnected pin, or a port with no clock
+     - define the clock on that port in the shift-mode SDC, or exclude the
+       flop
+   * - ``clock C has N sources``, ``no clock with a source``, ``clocks A
+       and B are both on S``, ``clock C: its source S is not in D``
+     - the shift-mode SDC does not give one clock per clock port
+     - write one ``create_clock`` on each clock port in shift mode
+   * - ``clock gate G (M) has no test enable pin``
+     - a gate master without SE
+     - use an integrated clock gate with a test enable
+   * - ``clock gate G: its SE pin is driven by ..., not by the test-mode
+       port or a constant``
+     - logic drives the test enable
+     - tie SE low in the RTL (the tool connects it) or drive it from
+       ``test_mode``
+   * - ``clock gate G is dont-touch and its SE pin is ...``
+     - a dont-touch gate that the tool would have to rewire
+     - connect its SE to ``test_mode`` in the RTL, or drop the dont-touch
+   * - ``scan enable pin X/SE is driven by net N, not by a constant or the
+       scan-enable port``
+     - something rewired SE after the swap
+     - keep SE on the scan-enable port (the swap connects it)
+   * - ``N has no scan cell to stitch``
+     - every flop is excluded or dont-touch and unstitched
+     - check the plan's exclusions
+
+Segments and balance
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Message
+     - Cause
+     - Remedy
+   * - ``F scan cells cannot fill N chains``
+     - fewer scan cells than chains
+     - lower ``count``
+   * - ``the plan cannot balance: F scan cells in N chains need chains of C
+       cells, above max_length M``
+     - ceil(F/N) is above ``max_length``
+     - raise ``max_length`` or ``count``
+   * - ``the plan cannot balance: segment S holds L cells, more than the
+       C of the longest chain``
+     - a fixed segment (or synchronizer, or dont-touch run) longer than a
+       chain
+     - shorten or split the segment, or use fewer chains
+   * - ``the fixed segments cannot be packed into chains of exactly A and B
+       cells``
+     - segment lengths that no split into floor(F/N) and ceil(F/N) can hold
+     - change the segment lengths or ``count``
+   * - ``segment S holds a rise-to-fall change``; ``fixed segments force A
+       ahead of B, a rise-to-fall change``; ``... in contradictory orders``
+     - a segment puts a rising-edge cell before a falling-edge one, directly
+       or through the order of classes that the segments imply
+     - put the falling-edge cells first, or split the segment at the change
+   * - ``X must be followed by both A and B``, ``must follow both``,
+       ``would follow itself``, ``the fixed order of ... forms a loop``
+     - fixed segments, synchronizers and dont-touch cells that ask for
+       different orders
+     - make the entries agree
+   * - ``synchronizer stage X is not a flop``, ``stages are not in one edge
+       class``, ``stage A does not drive the D pin of B``
+     - a ``[[synchronizer]]`` entry that is not a synchronizer
+     - correct the stage patterns, or drop the entry
+   * - ``synchronizer G: stage A is stitched but the next stage B is not``
+     - part of a synchronizer excluded or dont-touch
+     - exclude every stage or none
+   * - ``dont-touch scan cell X: its SI pin is driven by ..., which is not a
+       scan cell output`` or ``which is not stitched``
+     - a dont-touch cell's kept scan input comes from logic or from a cell
+       off the chains
+     - fix the hand-stitched connection, or drop the dont-touch
+   * - ``dont-touch scan cell X keeps its scan input from S, but ... the
+       change needs a lockup latch``; ``dont-touch cell X takes its scan
+       input from ..., so a lockup latch would be needed``
+     - a kept hop between two edge classes
+     - put a lockup latch into the hand-stitched segment, or drop the
+       dont-touch
+   * - ``X is dont-touch, not stitched but is also held in place``,
+       ``dont-touch cell X would need its SI pin moved``, ``dont-touch cell
+       X has no net on QN``
+     - a dont-touch cell that other entries or the chain need to change
+     - make the entries agree
+
+Ports and the database
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Message
+     - Cause
+     - Remedy
+   * - ``scan-in port P already drives ...``
+     - the scan-in port drives logic
+     - leave scan-in unread in the RTL
+   * - ``scan-out port P shares net N with ...``, ``is driven by X/Y, not by
+       a constant``, ``is driven by buffer B from net N, not from a
+       constant``, ``is driven by dont-touch buffer B``
+     - the scan-out port is driven by logic or shares its net
+     - tie scan-out low in the RTL
+   * - ``scan-in port P is not on a net``
+     - a port with no net in the database
+     - check the port's connection in the floorplan
+   * - ``instance I already exists; the database looks stitched already``
+     - the database already holds the tool's cells
+     - stitch the database from before the replay
+   * - ``cannot read database``, ``database D has no block``, ``netlist P:
+       instance X is not in the database``
+     - a wrong or damaged file, or a ``--netlist`` from another run
+     - give the matching files
+   * - ``--out D exists and is not a folder``, ``--out is required unless
+       --dry-run is given``, ``... does not exist``
+     - a wrong option
+     - correct the option
+
+Reordering
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Message
+     - Cause
+     - Remedy
+   * - ``--chains F is a chain report; the reorder needs the chain plan``
+     - ``chains.json`` given for ``--chains``
+     - give the stitch's ``plan.json``
+   * - ``--chains F was built for another test plan``, ``is for design
+       D``, ``holds N chains, the test plan asks for M``
+     - the chain plan and the test plan or database do not belong together
+     - give the plan and database of the same stitch
+   * - ``chain C in DB differs from the chain plan at ...``, ``scan cell X
+       is not in``, ``lockup latch L is not in``, ``is a M in DB``
+     - the database is not the one the stitch's list was replayed on, or
+       something rewired the chains
+     - run on the clock-built database of the same flow run, before repair
+   * - ``chained clock pins have no arrival of the edge they work on``,
+       ``X/SI has no hold check in shift mode``
+     - the shift-mode SDC stops a clock, for example by holding test mode at
+       1 by case analysis
+     - leave test mode free in the shift-mode SDC (the specification explains
+       why)
+   * - ``the worst hold path into X/SI starts at Y, not at its chain
+       predecessor``
+     - another path into the SI pin
+     - check the shift-mode SDC and the netlist around that pin
+   * - ``the functional SDC defines no clock on port P``
+     - ``--sdc-func`` lacks a clock that a scan cell uses
+     - give the block's functional-mode SDC
+   * - ``the hop delay model ... misses the timer by a median of E ps``, or
+       ``the predicted hold slack of N new hops misses the timer``
+     - the fitted delays do not follow the timer, usually because the
+       parasitics differ from the flow's
+     - give the flow's ``--rc-script``, or the SPEF of both corners
+   * - ``give both --spef-slow and --spef-fast, or neither``,
+       ``--liberty-slow is needed``, ``--margin``, ``--weight``,
+       ``--buffer-delay`` or ``--halo`` out of range, ``--sdc-var ... is not
+       NAME=VALUE``, ``openroad is not on PATH``
+     - a missing or wrong option
+     - correct the option
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Message
+     - Cause
+     - Remedy
+   * - ``trace found N differences`` (exit 1)
+     - the database or netlist differs from SCANDEF, the chain report or
+       the plan
+     - compare with the outputs of the last step that changed the chains;
+       ``--out`` lists every difference
+   * - ``N shift-mode hold violations on scan endpoints have no written
+       reason`` (exit 1), and the same for non-scan endpoints
+     - open shift hold paths
+     - fix them, or write a reason with its figures in ``--reasons``
+   * - ``scan endpoints have no hold check``, ``chained clock pins have no
+       clock arrival`` (exit 1)
+     - the shift-mode SDC hides checks
+     - correct the SDC; a missing check never counts as a pass
+   * - ``the SPEF S leaves N drivers ... without parasitics``
+     - a SPEF of another database
+     - give the SPEF extracted from the database that is checked
+   * - ``reasons file R: ...``
+     - a reason without ``reason`` or figures, an unknown key or corner
+     - correct the entry the message names
+   * - ``N buffers counted on scan paths but the repair logs report only M
+       hold buffers`` (exit 1)
+     - logs of the wrong run, or a log missing
+     - give every hold repair log of the run
+   * - ``repair log L has no hold repair line``, ``no --repair-log given``
+     - a log without ``Inserted N hold buffers.`` or ``No hold violations
+       found.``
+     - give the logs of the repair steps (``4_1_cts.log``,
+       ``5_1_grt.log``)
+   * - ``give exactly one of --db and --netlist``, ``give exactly one of
+       --chains and --scan-out``, ``give --scandef or --chains``, ``no
+       chained SI pin was found``, ``no output port matches --scan-out``
+     - missing or conflicting options
+     - correct the options
+
+The flow's hooks
+~~~~~~~~~~~~~~~~
+
+The hooks stop their stage with a Tcl error. The stitch and the reorder hook
+pass on the engine's own message and exit code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Message
+     - Cause
+     - Remedy
+   * - ``scan swap: N flops have no scan master and no exclusion in the test
+       plan, for example ...``
+     - flops whose master has no ``[[cells.scan]]`` entry, such as
+       DFFHQx4 or DFFLQx4 when ``DONT_USE_CELLS`` lost its command-line
+       value, or flops with asynchronous set or reset
+     - run the flow through ``flow/run.py``, add a map entry, or exclude the
+       flops with a reason
+   * - ``scan swap: scan master S of the test plan is not in the library``,
+       ``no scan-enable port P``
+     - the plan names a master or port that the design lacks
+     - correct the plan
+   * - ``scan swap: B flops before the swap and A after``, ``... scan flops
+       and ... excluded flops, but N flops``
+     - the swap lost or gained a flop
+     - report it as a bug, with the floorplan log
+   * - ``plan_tcl.py: ... has unbalanced braces or a backslash``, ``an
+       exclude entry of P has no reason``
+     - an exclude pattern or plan string that the hooks cannot pass to Tcl
+     - write the pattern with ``*`` in place of the escaped characters
+   * - ``pre_detail_route: CLOCK_NDR_MIN_SPAN is not set``, ``... is no
+       routing layer of the technology``
+     - the reduced size's routing hook without its settings
+     - set ``CLOCK_NDR_MIN_SPAN`` and ``MAX_ROUTING_LAYER`` with
+       ``PRE_DETAIL_ROUTE_TCL``
+
+Replay
+~~~~~~
+
+Replay errors are Tcl errors in the OpenROAD session. Each names the file, the
+line and the change, and every one raised by the check pass ends with
+``nothing was edited``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Message
+     - Cause
+     - Remedy
+   * - ``the netlist digest of the database is H``, ``the block is named D``
+     - the list was made for another database, or the database changed since
+     - make the list again from the database at hand
+   * - ``net N already exists``, ``instance I already exists``, ``pin I/P is
+       connected to net N``, ``pin I/P is unconnected``, ``instance I is at
+       {x y}``, ``instance I has master M``
+     - a change whose expected state does not hold (with a matching digest
+       this means an edited list)
+     - make the list again; never edit one by hand
+   * - ``not a change-list command``, ``change after commit``, ``ends
+       without commit``, ``holds no change list``, ``unfinished command``,
+       ``options must come in pairs``, ``unknown option``, ``missing
+       option``
+     - a damaged or hand-edited file
+     - make the list again
+   * - ``the edit failed (...) after the check pass``
+     - OpenROAD refused an edit that the check accepted
+     - the library takes back the edits it made and says so; report it as a
+       bug
+
+
+Limits
+------
+
+The tool stitches, orders and reorders. It does not do the rest of the scan
+job, and some cases are outside what it handles. Open items and their figures
+are kept in the known issues list.
+
+* It inserts no scan cells. The swap is a flow hook for masters that have a
+  scan twin in the kit, and the engine stops on a flop that was not swapped
+  and is not excluded.
+* It repairs no timing. The reorder lowers what the stock hold repair has to
+  buffer, and holdcheck reports what is left open. Neither adds a cell for
+  hold.
+* The reorder moves cells only inside their own chain and class run. The
+  first and last element of each run, the lockup latches, the ports and the
+  lengths stay. Moves between chains are left for a later version.
+* The reorder must run before the post-tree hold repair. It prices every hop
+  as a plain wire, so on a repaired database it would take repair's buffers
+  out again.
+* The reorder's hop model is optimistic on the hops it picks, so it counts
+  fewer hops short of hold than the timer does afterwards. Both figures are
+  printed, and the timer's is the true one.
+* The ordering uses nearest-neighbour starts improved by Or-opt and 2-opt
+  moves, which can settle in a local optimum that crosses a macro more often
+  than needed. The routing estimate around obstacles grows with the square of
+  the number of obstacle corners, which is fine for a dozen SRAMs and has not
+  been measured with hundreds of blockages.
+* A chain never passes from a rising-edge cell to a falling-edge cell, since
+  no lockup latch keeps one shift cycle per cell there. Every mixed chain
+  puts its falling-edge classes first, and segments that would need the other
+  order are refused.
+* Hops between clocks (a lockup latch to the next cell) are not repaired for
+  hold in the flow, because the functional crossings carry a hold false
+  path in the SDC that repair reads. The latch gives them half a shift
+  period of margin instead.
+* Scan enable and test mode must be active high, each chain has exactly one
+  scan-in and one scan-out port, and the netlists that trace and the
+  hold-buffer counter read must be flat Verilog.
+* Exclude patterns must use ``*`` and plain characters only (see
+  ``[[exclude]]``).
+* ``basilisk drop``, which maps a chain plan onto a new netlist after a
+  netlist drop, is not built yet. Until it is, a changed netlist is stitched
+  again from its placed database.
+* New cells (lockup latches, port buffers) are given a location beside the
+  cell or port they serve, and the flow's detailed placement legalizes them.
