@@ -27,6 +27,7 @@ what is open in `doc/known_issues.rst`.
 | `tests/` | unit tests, black-box tests written from the specification, the shift-simulation bench generator, planted faults |
 | `tests/cases/fft/` | the streaming FFT test block: RTL, model, bench, constraints, flow settings, test plans |
 | `runs/` | a short record and the figures of each run that decided something |
+| `doc/user_guide.rst` | the user guide: preparing a block, the test plan, running the tool and reading its outputs, worked through on the reduced FFT block |
 
 ## Running
 
