@@ -99,9 +99,11 @@ writes to an input.
        ps, ``--halo``
      - ``--out DIR``: the same five files, for the reordered chains
    * - ``trace``
-     - ``--db`` or ``--netlist`` with ``--liberty``, ``--scandef``,
-       ``--chains``, ``--plan``
-     - ``--out FILE`` (text); a summary on standard output
+     - ``--db`` or ``--netlist``, ``--liberty``, ``--plan``, and
+       ``--scandef`` or ``--chains`` or both; ``--sdc`` for the clock names
+       when there is no ``--chains``
+     - ``--out FILE`` (text), written on exit 1 too; a summary on standard
+       output
    * - ``holdcheck``
      - ``--db``, ``--chains`` (or ``--scan-out GLOB`` for chains with no
        report), ``--sdc`` shift mode, ``--liberty-slow`` and
@@ -113,10 +115,11 @@ writes to an input.
        on exit 1 too
    * - ``count-hold-buffers``
      - ``--netlist`` final Verilog with ``--liberty``, or ``--db``;
-       ``--chains`` or ``--scandef``; ``--since`` the stitched netlist;
-       ``--repair-log`` (repeated)
-     - ``--out FILE`` (JSON); the total as the first figure of the first
-       line on standard output
+       ``--chains`` or ``--scandef`` (or ``--scan-out GLOB`` for chains with
+       no report); ``--since`` the stitched netlist; ``--repair-log``
+       (repeated)
+     - ``--out FILE`` (JSON), written on exit 1 too; the total as the first
+       figure of the first line on standard output
    * - ``drop``
      - ``--chains`` the released chain plan (``plan.json``),
        ``--released-db`` the database whose digest that plan records,
@@ -142,20 +145,35 @@ Exit codes are the same for every command.
    * - Code
      - Meaning
    * - 0
-     - success; for ``trace`` and ``holdcheck``, the check passed
+     - success; for ``trace``, ``holdcheck`` and ``count-hold-buffers``, the
+       check passed
    * - 1
-     - the check ran and failed (``trace`` mismatch, ``holdcheck`` found an
-       open path with no written reason)
+     - the check ran and failed: ``trace`` found a difference, ``holdcheck``
+       found an open path with no written reason, a chained cell with no
+       clock arrival or a scan endpoint with no hold check, or
+       ``count-hold-buffers`` counted more buffers on scan paths than the
+       repair logs report
    * - 2
-     - bad or unsupported input; one message on standard error names the
-       object at fault, and nothing was written
+     - bad or unsupported input, an option that the command line refuses, or
+       a command that is not built yet; one message on standard error names
+       the object at fault, and nothing was written
    * - 3
-     - an internal error (a bug); nothing was written
+     - an internal error (a bug), or a timer process of ``reorder`` or
+       ``holdcheck`` that ended without an answer; nothing was written
 
-On exit code 2 or 3 no output file exists afterwards, because outputs are
-written to a temporary folder and moved into place only at the end. A crash
-inside OpenROAD itself kills the process with a signal, so the shell sees 128
-plus the signal number instead of 3; that too leaves no output.
+On exit code 1, ``trace``, ``holdcheck`` and ``count-hold-buffers`` still
+write their ``--out`` report, so that the differences, open paths or counted
+buffers can be read; with ``--dry-run`` they write nothing. On exit code 2
+or 3 nothing is written, because every output is rendered in full before the
+first one is written, and each is written under a temporary name beside its
+target and moved into place at the end. Files that an earlier run left at
+``--out`` stay as they were, which is why the flow's stitch and reorder hooks
+delete their output folder before they start the engine. A crash inside
+OpenROAD itself kills the process with a signal, so the shell sees 128 plus
+the signal number instead of 3, and nothing is written then either. A crash
+of one of the timer processes that ``reorder`` and ``holdcheck`` start gives
+exit code 3, with the process, its exit status and the error lines of its
+log in the message.
 
 
 Test plan
@@ -1401,81 +1419,545 @@ constant).
 Errors
 ------
 
-Every error below stops the command with exit code 2, one message that names
-the object at fault, and no output.
+Each error stops the command with one message on standard error that names
+the object at fault, ``basilisk: error:`` for exit code 2 and ``basilisk:
+check failed:`` for exit code 1. The tables below give each case, what its
+message names and its exit code, grouped by what the error concerns. A
+bug is exit code 3 and is not listed. The change-list library and the flow's
+hooks report their errors as Tcl errors instead, and an ``openroad`` script
+that meets one stops with status 1, so the flow's stage stops with it.
+
+Command line and input files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 55 35 10
 
    * - Case
      - Message names
+     - Exit
+   * - an option that the command line refuses: unknown, a required one
+       missing, or a value of the wrong type
+     - the option
+     - 2
+   * - a command that is not built yet (``drop``)
+     - the command
+     - 2
+   * - no ``--out`` without ``--dry-run``, or an ``--out`` of ``stitch`` or
+       ``reorder`` that exists and is not a folder
+     - the option and the path
+     - 2
+   * - an input file that is missing or cannot be read (database, test
+       plan, SDC, Liberty, netlist, chain file, SCANDEF, reasons file,
+       SPEF, parasitics script, repair log), or a file option of
+       ``reorder`` or ``holdcheck`` that is needed and not given
+     - the option or the kind of file, and the path
+     - 2
+   * - a database that OpenROAD cannot read or that holds no block
+     - the file and OpenROAD's message
+     - 2
+   * - a Liberty file that does not parse (a group not closed, a brace,
+       parenthesis or word out of place, no library group), or a bus with an
+       unknown ``bus_type``
+     - the file and line, or the bus
+     - 2
+   * - a Verilog netlist (``--netlist``, ``--since``) that is not a flat
+       gate-level netlist: a syntax error, parameters, a statement other
+       than declarations, assigns and instances, connections by position, a
+       constant with x or z, an instance of a module, no top module or
+       several (for ``--since``, no module of the final design's name), a
+       port without a direction, an assign to a constant
+     - the file and line, and the construct
+     - 2
+   * - a netlist instance whose cell is not in the Liberty, that is declared
+       twice, or that connects a pin the cell lacks or a bus of another width
+     - the file and line, the instance, and the cell or pin
+     - 2
+   * - a SCANDEF that is not a DEF 5.8 SCANCHAINS section in the form given
+       under SCANDEF: another ``VERSION``, a header statement missing or
+       repeated, a statement or clause out of place, an element without
+       ``IN`` and ``OUT``, a chain without ``START``, ``ORDERED`` and
+       ``STOP``, a chain count that differs from the chains that follow, a
+       chain defined twice
+     - the file and line, what was expected and what was found
+     - 2
+   * - a chain file (``--chains``) that is not JSON, has another format than
+       ``basilisk-chains`` or ``basilisk-chain-plan`` or another version
+       than 1, or a field that is missing, unknown or of the wrong type, or
+       a chain report whose positions, lengths, classes or inversions do not
+       agree with its cells, or whose enables are not active high
+     - the file, the place in it (``chains[2].elements[5]``) and the field
+     - 2
+   * - an ``--sdc-var`` that is not NAME=VALUE with a plain variable name
+     - the value given
+     - 2
+   * - only one of ``--spef-slow`` and ``--spef-fast``, or no
+       ``--liberty-slow`` or ``--liberty-fast`` (``reorder``,
+       ``holdcheck``)
+     - the options
+     - 2
+   * - ``openroad`` not on the PATH, so that ``reorder`` and ``holdcheck``
+       cannot start their timer processes
+     - the program
+     - 2
+
+Test plan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
+   * - a plan that is not valid TOML, or has an unknown key, a missing table
+       or key, or a value of the wrong kind (``count`` or ``max_length`` not
+       a positive integer, an empty string or list, a ``[[synchronizer]]``
+       of fewer than two stages)
+     - the file and the key
+     - 2
+   * - a ``scan_in`` or ``scan_out`` pattern with a field other than
+       ``{index}``, or without ``{index}`` when ``count`` is above 1
+     - the key and the pattern
+     - 2
+   * - a functional master mapped twice in ``[[cells.scan]]``, or a fixed
+       segment name defined twice
+     - the master or the segment
+     - 2
    * - a scan-in, scan-out, scan-enable or test-mode port missing or of the
-       wrong direction
+       wrong direction, in every command that reads a plan and a design, or
+       one port named for both scan enable and test mode
      - the port and the plan key
+     - 2
+   * - a ``[cells]`` or ``[[cells.scan]]`` master that is not in the Liberty
+       or the LEF, a lockup master that is not a latch of the stated phase,
+       a buffer master that is not a buffer, or a scan map whose ``from`` is
+       no flop, whose ``to`` has no scan input and scan enable, or whose two
+       masters capture on different edges
+     - the master and the plan key, and the edges
+     - 2
+   * - a plan pattern that matches nothing
+     - the pattern and its table
+     - 2
+   * - a fixed segment cell that is not a scan cell, is excluded, or is
+       listed twice in one segment or in two segments
+     - the segment and the cell
+     - 2
+   * - a ``[[synchronizer]]`` entry whose stage patterns match different
+       numbers of flops, a stage that is not a flop, stages in different
+       edge classes, or a stage that does not drive the next stage's D pin
+     - the stages with their match counts or classes, or the two stages
+     - 2
+
+Scan cells, clocks and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
+   * - a flop with no scan master that the plan does not exclude
+     - the instance and its master, and the scan master of the plan's map
+       when it has one
+     - 2
+   * - a scan cell with no clock source in the shift SDC (the path back from
+       its clock pin meets a cell other than a buffer, inverter or clock
+       gate, an unconnected pin, a net with no driver or several, a port
+       that is no clock, or a loop)
+     - the instance, its clock pin and where the path stopped
+     - 2
+   * - a shift SDC that does not give one clock to each clock source:
+       ``read_sdc`` fails on it, a clock has several sources, no clock has
+       a source, two clocks share a port, pin or net, or a clock's source is
+       not in the design or not connected
+     - the file, the clocks and the source, or the timer's message
+     - 2
+   * - a clock gate on a scan cell's clock path whose master has no test
+       enable pin
+     - the gate and its master
+     - 2
+   * - a clock gate whose SE is driven by logic, or a dont-touch gate whose
+       SE is not on the test-mode port
+     - the gate and its SE pin's driver or state
+     - 2
+   * - an SE pin of a scan cell on a net driven by logic
+     - the pin and its net
+     - 2
+   * - a design with no scan cell left to stitch (every flop excluded, or
+       dont-touch and not stitched)
+     - the design
+     - 2
+
+Segments and balance
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
    * - the plan cannot balance: ceil(F/N) above ``max_length``, or a fixed
        segment longer than ceil(F/N); in a drop, F counts the new design's
        scan cells, and a balance that no transfer brings closer also stops it
      - F, N, the maximum, the segment, or the chain
-   * - a fixed segment that holds a rise-to-fall change, or segments that
-       force one
-     - the segment and the two cells
-   * - a flop with no scan master that the plan does not exclude
-     - the instance and its master
-   * - a lockup master that is unknown or not a latch of the stated phase
-     - the master
-   * - a clock gate whose SE is driven by logic, or a dont-touch gate
-     - the gate and the driver
-   * - a scan cell with no clock source in the shift SDC
-     - the instance and its clock pin
-   * - a plan pattern that matches nothing
-     - the pattern and its table
+     - 2
    * - fewer scan cells than chains, or fixed segments that cannot fill
        chains of exactly floor(F/N) and ceil(F/N) cells
-     - the figures or the segments
-   * - an SE pin of a scan cell on a net driven by logic
-     - the cell and the driver
-   * - a scan-out port driven by logic, or whose net has other loads
-     - the port
-   * - a dont-touch cell whose kept scan connection would need a lockup
-       latch
-     - the two cells
+     - the figures, or the chain lengths and the segment lengths
+     - 2
+   * - a fixed segment, synchronizer or dont-touch run that holds a
+       rise-to-fall change, or segments that ask for the classes in
+       contradictory orders
+     - the segment and the two cells with their classes, or the classes
+     - 2
+   * - fixed segments, synchronizers and dont-touch cells that ask for
+       different orders: a cell that must be followed by two cells or
+       follow two, a cell that would follow itself, a fixed order that
+       forms a loop
+     - the cells and the entry behind each order
+     - 2
+   * - a synchronizer, listed or found by structure, whose stitched stage
+       feeds a stage that is not stitched
+     - the synchronizer, both stages and why the later one is not stitched
+     - 2
    * - a dont-touch cell whose SI pin is driven by logic, or by a flop that
        is not stitched
      - the cell and the driver
-   * - a change list that does not match the database
+     - 2
+   * - a dont-touch cell whose kept scan connection would need a lockup
+       latch
+     - the two cells and their classes
+     - 2
+   * - a dont-touch cell left out of the chains (its hand-stitched run
+       starts at a tied or unconnected SI) that a fixed segment or
+       synchronizer holds in place
+     - the cell and the entry
+     - 2
+   * - a dont-touch cell whose SI pin the change list would have to move
+       (its kept driver reaches it through a buffer or inverter), or whose
+       output has no net
+     - the cell, the pin and its nets
+     - 2
+
+Ports and the database
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
+   * - a scan-in port that already drives logic (anything but exactly one
+       buffer)
+     - the port and its loads
+     - 2
+   * - a scan-out port driven by logic or by a buffer from a net that is not
+       constant, driven by a dont-touch buffer, or whose net has other loads
+       or ports
+     - the port, and the driver or the other loads
+     - 2
+   * - a scan-in, scan-out, scan-enable or test-mode port on no net
+     - the port
+     - 2
+   * - a new instance whose name the database already holds (a lockup
+       latch or port buffer of an earlier stitch, so the database is
+       stitched already)
+     - the instance
+     - 2
+   * - a ``--netlist`` that does not hold the database's instances with the
+       same masters
+     - the netlist, the instance and both masters
+     - 2
+
+Reorder
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
+   * - ``--margin`` or ``--weight`` negative, ``--buffer-delay`` not
+       positive, or ``--halo`` negative (``stitch`` too)
+     - the option and its value
+     - 2
+   * - a ``--chains`` that is a chain report rather than a chain plan
+     - the file
+     - 2
+   * - a chain plan built for another test plan or another design, or with
+       another number of chains than the plan's ``count``
+     - the file, and both digests, designs or counts
+     - 2
+   * - a chain of the chain plan that the database does not hold as
+       planned: its scan-in port on no net, a net that reaches another scan
+       load than the next element, a cell or latch missing, a cell whose
+       master lacks the plan's pins or that is now in another clock or edge,
+       a latch of another open phase
+     - the chain, the element and what the database holds there
+     - 2
+   * - a corner or mode that cannot be timed: the parasitics script, the
+       SDC or a SPEF does not read, or placement parasitics cannot be
+       estimated
+     - the corner or mode and the timer's message
+     - 2
+   * - chained clock pins with no arrival of the edge they work on
+     - the corner, their number and the first of them
+     - 2
+   * - a hop whose SI pin has no hold check in shift mode, or whose worst
+       hold path does not start at its chain predecessor
+     - the corner, the SI pin and the launching cell
+     - 2
+   * - a scan cell's clock port with no clock in the functional SDC
+     - the port, the clock and the cell
+     - 2
+   * - a hop delay model that misses the timer by a median of more than
+       5 ps, on the current hops or on the new hops after the second fit
+     - the corner, the fit and the error
+     - 2
+
+Trace
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
+   * - neither ``--scandef`` nor ``--chains``, not exactly one of ``--db``
+       and ``--netlist``, or no ``--liberty``
+     - the options
+     - 2
+   * - a clock of the chain report whose port is not in the design
+     - the clock and the port
+     - 2
+   * - a ``create_clock`` in ``--sdc`` that the reader cannot follow
+       without a timer: a source other than ``get_ports``, a ``get_ports``
+       that finds no port, a variable that is not set, unbalanced braces,
+       brackets or quotes, an option without its value
+     - the file and line, and the word
+     - 2
+   * - any difference between the traced chains and SCANDEF, the chain
+       report or the plan
+     - the number of differences (``--out`` lists them)
+     - 1
+
+Holdcheck
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
+   * - not exactly one of ``--chains`` and ``--scan-out``
+     - the options
+     - 2
+   * - a reasons file that is not valid TOML or has an unknown key, an
+       entry without an endpoint, a reason or figures, a figure that is
+       neither a number nor text, a corner other than slow and fast, or a
+       ``worst_slack_ps`` that is not a number
+     - the file, the entry and the key
+     - 2
+   * - no chained SI pin, or a chained pin on a cell that is neither a flop
+       nor a latch
+     - the pin and its master
+     - 2
+   * - a corner that cannot be timed: the SDC or the SPEF does not read
+     - the corner and the timer's message
+     - 2
+   * - a SPEF that leaves a driver of a loaded net without parasitics
+     - the corner, the SPEF, the number of drivers and the first of them
+     - 2
+   * - a chained scan cell or latch with no clock arrival at an edge it
+       works on, at either corner
+     - the corner, their number and the first of them
+     - 1
+   * - a chained SI pin, lockup D pin or scan-out port with no hold check,
+       at either corner
+     - the corner, their number and the first of them
+     - 1
+   * - a shift-mode hold violation, on a scan endpoint or any other, that no
+       written reason covers
+     - their number, and each endpoint with its corner and slack
+     - 1
+
+Counting hold buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
+   * - both ``--chains`` and ``--scandef``, not exactly one of ``--netlist``
+       and ``--db``, a netlist without ``--liberty``, or none of
+       ``--chains``, ``--scandef`` and ``--scan-out``
+     - the options
+     - 2
+   * - a chained instance, pin or scan-out port of ``--chains`` or
+       ``--scandef`` that the final netlist lacks, or a scan-out port that
+       is not an output (``holdcheck`` too, on its database)
+     - the file and the instance, pin or port
+     - 2
+   * - no output port that matches ``--scan-out`` (``holdcheck`` too)
+     - the pattern
+     - 2
+   * - no ``--repair-log``, or a log with neither ``Inserted N hold
+       buffers.`` nor ``No hold violations found.``
+     - the log
+     - 2
+   * - more buffers counted on scan paths than the repair logs report
+       inserted (the JSON report is still written)
+     - both figures
+     - 1
+
+Change-list replay
+~~~~~~~~~~~~~~~~~~
+
+Every error of the check pass names the file, the line and the change, and
+ends with "nothing was edited". Nothing is edited after any error in this
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
+   * - a change list made for another database: another block name or
+       another netlist digest in ``begin``
+     - the line, the change and the name or digest that the database has
+     - Tcl error
+   * - a change whose expected state does not hold: a net or instance that
+       exists or is missing, a net that still has pins or a port, an
+       instance with a pin still connected, a pin that the master lacks, a
+       pin on another net or unconnected, another master, a master with
+       other signal pins, another location, an unknown master
      - the line, the change and what was found
+     - Tcl error
+   * - a file that is not a change list: a command other than the
+       library's, a change after ``commit``, an unfinished command, no
+       ``begin`` or no ``commit``, a second ``begin``, a change before
+       ``begin``, options not in pairs, an unknown, repeated or missing
+       option, a location that is not {x y}
+     - the file, the line and the command
+     - Tcl error
+   * - ``basilisk::replay`` with no file, more than one, an unknown option or
+       a file it cannot read, while a sourced list is still open, or with no
+       design loaded
+     - the call or the file
+     - Tcl error
+
+Flow hooks
+~~~~~~~~~~
+
+The stitch and reorder hooks run the engine with ``exec``, so an engine that
+exits with a code other than 0 stops the hook with a Tcl error, its own
+message printed just above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
+   * - scan swap: flops whose master has no scan master in the plan's map
+       and that the plan does not exclude
+     - their number and the first five, with their masters
+     - Tcl error
+   * - scan swap: a scan master of the plan that the library lacks, no
+       scan-enable port, or a scan master that lacks a pin of the flop it
+       replaces
+     - the master, the port, or the master, pin and flop
+     - Tcl error
+   * - the plan as the hooks read it (``flow/plan_tcl.py``): a port
+       pattern, scan map entry, exclude pattern or reason with unbalanced
+       braces or a backslash, or an exclude entry without a reason
+     - the text or the plan
+     - Tcl error
+   * - stock stitch: a scan cell with no clock source, more clock and edge
+       buckets than scan ports, or a scan port missing
+     - the cell, both counts, or the port
+     - Tcl error
+   * - routing hook: ``CLOCK_NDR_MIN_SPAN`` not set, or a
+       ``MAX_ROUTING_LAYER`` that is no routing layer
+     - the variable or the layer
+     - Tcl error
+
+Netlist drop
+~~~~~~~~~~~~
+
+The drop stops on every error of the stitch above, and on these of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 35 10
+
+   * - Case
+     - Message names
+     - Exit
    * - a drop's released chain plan that is not a chain plan of version 1
      - the file and the format it holds
+     - 2
    * - a drop's released database whose netlist digest is not the released
        plan's, or that lacks a cell of the released chains or holds it with
        another master (the plan was built for another netlist)
      - both digests, or the cell and both masters
+     - 2
    * - a drop's released test plan whose digest is not the released plan's
        plan digest (the plan was built for another test plan)
      - both digests
+     - 2
    * - a drop whose released plan and two databases name different designs
      - the three names
+     - 2
    * - a drop's new test plan with another chain count, port pattern, scan
        enable or test mode than the released test plan
      - the key and both values
+     - 2
    * - a rename map line that does not hold exactly two names
      - the file and the line number
+     - 2
    * - a rename map name that does not exist (a released name missing from
        the released database, or a new name missing from the new database)
      - the line number and the name
+     - 2
    * - a rename map that maps two released cells to one new name, or one
        released name twice
      - both line numbers and the name
+     - 2
    * - a cell of a fixed segment that both test plans of a drop list, which
        the drop removes
      - the segment, the cell and why (no match, not a scan cell, excluded)
+     - 2
    * - a cell of a fixed segment that both test plans of a drop list, whose
        match the new test plan's segment does not list or lists out of order
      - the segment and the cell, or the two cells
+     - 2
    * - a new database in which no cell of the released chains finds a
        stitchable match (another netlist, or every name changed with no
        rename map)
      - the number of released chain cells and the new design's scan cells
+     - 2
 
 
 Modes, corners and judging
