@@ -216,6 +216,53 @@ Test blocks and CI
        the six resets, below its floor of 18, and passes with the script's
        default of 40 frames. The test is not among design.json's runs.
 
+Faults in files that key the full-size runs
+-------------------------------------------
+
+The floorplan stage of the start is keyed on ``tcl/hooks/scan_swap.tcl`` and
+``flow/plan_tcl.py``, and the tool flow from stitching on the engine modules
+that ``stitch`` and ``reorder`` import. Changing any of them starts the
+full-size runs again from that stage, so the faults below are fixed once
+those runs are done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Reason and consequence
+   * - The scan swap swaps an excluded flop whose master has a scan twin
+     - The swap looks a flop's master up in the plan's ``[[cells.scan]]``
+       map before it looks at the exclusions, so only an excluded flop
+       without a map entry is left as it is. An excluded flop with one is
+       made a scan cell, which the engine then keeps off the chains as the
+       plan asks, with its SI pin unconnected and its SE pin on the
+       scan-enable port, so in shift mode it captures a floating input. The
+       swap counts it as swapped and not as excluded. The specification's
+       example of an exclusion, a synchronizer's first stage kept
+       functional, needs the flop to stay a plain flop, so the swap must
+       check the exclusions first. The stock stitch takes every SDF cell,
+       so in the baseline such a flop would even be stitched. Neither FFT
+       plan excludes a flop, so no run so far is affected.
+   * - The swap matches exclude patterns by other rules than the engine
+     - In a plan pattern only ``*`` is a wildcard, and the engine takes every
+       other character as itself. The swap matches exclude patterns with
+       Tcl's ``string match``, where ``?``, brackets and backslashes are
+       special, and ``flow/plan_tcl.py``, which hands the plan to the hooks,
+       refuses any string with a backslash. An exclusion written with
+       Yosys's escaped names (``u_in_fifo.write_gray_meta\[0\]$_DFF_P_``)
+       therefore stops the floorplan stage, and a pattern with ``?`` can
+       match other flops in the swap than in the engine. Until the fix, the
+       user guide asks for exclude patterns of ``*`` and plain characters
+       only.
+   * - The help text of ``--halo`` does not say what the engine does
+     - ``basilisk stitch --help`` and ``basilisk reorder --help`` say that
+       the halo applies where the database has none. Both commands take, on
+       each side of a macro, the larger of ``--halo`` and the halo stored on
+       the instance, as the specification gives it. Only the help text is
+       wrong. It is in ``stitch.py`` and ``reorder.py``, which key the tool
+       flow.
+
 Weaknesses found
 ----------------
 
