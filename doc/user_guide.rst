@@ -265,7 +265,8 @@ because its chain would end on a metastable node.
 Note that the swap leaves an excluded flop as it is only when its master has
 no entry in the map. An excluded flop whose master has a scan twin is swapped
 like any other (the swap counts it as swapped, not as excluded), and then
-stays off the chains with its SI pin unconnected.
+stays off the chains with its SI pin unconnected. This is a known issue, to
+be fixed in the swap.
 
 The swap reads these patterns through ``flow/plan_tcl.py`` and matches them
 with Tcl's ``string match``, where ``?``, brackets and backslashes are special,
@@ -446,7 +447,9 @@ Every command runs as ``bin/basilisk COMMAND [options]``, which starts
 reads and checks every input, runs the whole algorithm, prints its summary
 and writes nothing. Without it, ``--out`` is required. Outputs are written
 beside ``--out`` under a temporary name and moved into place at the end, so a
-command that stops with an error (exit code 2 or 3) leaves no output behind.
+command that stops with an error (exit code 2 or 3) writes nothing. Files
+that an earlier run left at ``--out`` stay as they were, so remove an old
+``--out`` before you run a command again, as the flow's hooks do.
 
 Stitch
 ~~~~~~
@@ -1041,12 +1044,16 @@ Errors and exit codes
        check passed
    * - 1
      - the check ran and failed (a trace difference, an open hold path with
-       no reason, more buffers counted than the repair logs report)
+       no reason, a chained cell with no clock arrival or a scan endpoint
+       with no hold check, more buffers counted than the repair logs
+       report); the ``--out`` report is still written
    * - 2
-     - bad or unsupported input; one message on standard error names the
-       object at fault (``basilisk: error: ...``), and nothing was written
+     - bad or unsupported input, or an option that the command line
+       refuses; one message on standard error names the object at fault
+       (``basilisk: error: ...``), and nothing was written
    * - 3
-     - an internal error, a bug; nothing was written
+     - an internal error, a bug, or a timer process of ``reorder`` or
+       ``holdcheck`` that ended without an answer; nothing was written
 
 A crash inside OpenROAD ends the process with a signal, so the shell sees 128
 plus the signal number instead of 3, and nothing is written either.

@@ -36,11 +36,15 @@ The tools come from the machine: OpenROAD 26Q2, OpenROAD-flow-scripts in
 `signoff`. The tests also need pytest for the system Python (`apt-get
 install python3-pytest`), which `.ci/run` installs.
 
-`build/` should be a link to a folder under `/var/cache`, so that stage
-databases outlive a fresh checkout (a stage is redone only when the content
-of its inputs changes):
+`build/` should be a link to a folder of your own under `/var/cache`, so
+that stage databases outlive a fresh checkout (a stage is redone only when
+the content of its inputs changes). Runs of other checkouts may be reading
+the folders already there, so never link to one that is not yours. Make the
+folder before the link, because a link to a missing folder stops
+`flow/run.py` with FileExistsError:
 
-    ln -s /var/cache/basilisk-build build
+    mkdir -p /var/cache/basilisk-$USER
+    ln -s /var/cache/basilisk-$USER build
 
 The test command, which CI runs:
 
@@ -50,6 +54,17 @@ It runs the unit tests and the black-box tests beside the reduced FFT
 configuration's tool flow (stitching, the stock tree, repair and routing,
 then the trace and the shift simulation of the routed netlist), and then
 plants the faults of `tests/faults/table.tsv`.
+
+`CORES` sets the threads of the flow's OpenROAD steps, in `make -j3 test`,
+`make ci-flow` and the full-size targets alike, and defaults to every core
+of the machine (`nproc`). On a machine that other runs share, give it on the
+command line:
+
+    make -j3 test CORES=4
+    make ci-flow CORES=4
+
+With `-j3` the unit and black-box tests run beside the flow, and the planted
+faults run eight checks at a time whatever `CORES` is.
 
 Stitching a placed database by hand, then replaying the change list in the
 session that owns the database:
