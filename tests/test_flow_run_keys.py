@@ -1,0 +1,574 @@
+"""Stage keys of the full-size runs, their route slots and the make targets that start them."""
+
+from __future__ import annotations
+
+import fcntl
+import importlib.util
+import json
+import os
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+from types import SimpleNamespace
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+BLOCK = "fft"
+START = ["synth", "floorplan", "place_gp"]
+VARIANT = ["stitch_resize", "detail_place", "cts", "grt", "route", "final"]
+
+# The full-size plan excludes no flop, so the copies get an exclusion to edit
+EXCLUDE = '\n[[exclude]]\ncells = ["u_sync/*_meta"]\nreason = "synchronizer first stage, kept functional"\n'
+
+# Synthesis figures in the form of Yosys's stat report, two SRAMs and some flops
+STAT = """
+    44837 9.93E+03 cells
+     2023  176.972   AND2x2_ASAP7_75t_R
+        2    702.2   fakeram7_256x32
+     5000   1458.0   DFFHQNx1_ASAP7_75t_R
+      800    233.3   DFFLQNx1_ASAP7_75t_R
+   Chip area for module '\\fft_engine': {area}
+"""
+
+
+@pytest.fixture
+def copy(tmp_path, monkeypatch):
+    for name in ["flow", "tcl", "bin", "basilisk", f"tests/cases/{BLOCK}"]:
+        shutil.copytree(ROOT / name, tmp_path / name, ignore=shutil.ignore_patterns("__pycache__"))
+    (tmp_path / f"tests/cases/{BLOCK}/plan_full.toml").write_text(
+        (ROOT / f"tests/cases/{BLOCK}/plan_full.toml").read_text() + EXCLUDE)
+    monkeypatch.delenv("BASILISK_ROUTE_SLOTS", raising=False)
+    return tmp_path
+
+
+class Runner:
+    """run.py loaded from a copy, with make replaced by a stub that leaves each stage's product.
+
+    Only make's process is replaced: Flow.make, the stage keys, plan_tcl.py and
+    the route slots are the real ones.
+    """
+
+    def __init__(self, copy: Path, size: str = "full", fail: dict | None = None):
+        spec = importlib.util.spec_from_file_location("run_of_copy", copy / "flow" / "run.py")
+        self.run = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(self.run)
+        assert self.run.ROOT == copy
+        self.copy = copy
+        self.size = size
+        self.work = copy / "build" / f"{BLOCK}_{size}"
+        self.made: list[tuple[str, str]] = []
+        self.held: dict[tuple[str, str], int] = {}
+        self.sleeps: list[float] = []
+        self.fail = fail or {}
+        self.on_make = None
+        self.on_sleep = None
+        self.area = 9931.5
+        stages = self.run.START_STAGES + self.run.VARIANT_STAGES
+        assert [name for name, _, _ in stages] == START + VARIANT
+        self.products = {tuple(targets): (name, product) for name, targets, product in stages}
+        self.run.subprocess = SimpleNamespace(run=self.process, CompletedProcess=subprocess.CompletedProcess)
+        self.run.time = SimpleNamespace(time=time.time, sleep=self.sleep)
+
+    def process(self, command, *args, **kwargs):
+        if command[0] != "make":
+            return subprocess.run(command, *args, **kwargs)
+        settings = dict(item.split("=", 1) for item in command[3:] if "=" in item)
+        targets = tuple(item for item in command[3:] if "=" not in item)
+        name, product = self.products[targets]
+        variant = settings["FLOW_VARIANT"]
+        assert settings["WORK_HOME"] == str(self.work)
+        self.made.append((variant, name))
+        self.held[(variant, name)] = len(held_slots(self.copy))
+        if self.on_make:
+            self.on_make(variant, name)
+        failure = self.fail.get(name)
+        if isinstance(failure, BaseException):
+            raise failure
+        if failure:
+            return subprocess.CompletedProcess(command, failure)
+        results = self.work / "results" / "asap7" / BLOCK / variant
+        (results / product).write_text("")
+        if name == "synth":
+            stat = self.work / "reports" / "asap7" / BLOCK / "start" / "synth_stat.txt"
+            stat.parent.mkdir(parents=True, exist_ok=True)
+            stat.write_text(STAT.format(area=self.area))
+        return subprocess.CompletedProcess(command, 0)
+
+    def sleep(self, seconds):
+        self.sleeps.append(seconds)
+        if len(self.sleeps) > 20:
+            raise TimeoutError("the route still waits after 20 polls")
+        if self.on_sleep:
+            self.on_sleep(len(self.sleeps))
+
+    # as make's targets call it
+    def main(self, target: str, through: str | None = None, monkeypatch=None) -> int:
+        argv = ["run.py", BLOCK, self.size, target, "--cores", "1"]
+        if through:
+            argv += ["--through", through]
+        monkeypatch.setattr(sys, "argv", argv)
+        return self.run.main()
+
+    def results(self, variant: str) -> Path:
+        return self.work / "results" / "asap7" / BLOCK / variant
+
+    def keys(self, variant: str) -> dict[str, str]:
+        stamps = sorted(self.results(variant).glob(".stage_*"))
+        return {stamp.name[len(".stage_"):]: stamp.read_text().strip() for stamp in stamps}
+
+    def plan(self) -> Path:
+        return self.copy / "tests" / "cases" / BLOCK / f"plan_{self.size}.toml"
+
+
+def held_slots(copy: Path) -> list[Path]:
+    """Lock files under any size's route_slots folder that someone holds."""
+    held = []
+    for path in sorted((copy / "build").glob("*/route_slots/*")):
+        with open(path, "a") as handle:
+            try:
+                fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+            except BlockingIOError:
+                held.append(path)
+            else:
+                fcntl.flock(handle, fcntl.LOCK_UN)
+    return held
+
+
+def hold(folder: Path, count: int) -> list:
+    folder.mkdir(parents=True, exist_ok=True)
+    handles = []
+    for slot in range(count):
+        handle = open(folder / f"route_slot_{slot}.lock", "w")
+        fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+        handles.append(handle)
+    return handles
+
+
+def edit_plan(plan: Path, old: str, new: str) -> None:
+    text = plan.read_text()
+    assert text.count(old) == 1, old
+    plan.write_text(text.replace(old, new))
+
+
+# The start keys the plan as plan_tcl.py prints it
+
+ADDED_OUTSIDE_THE_VIEW = {
+    "fixed segment": '\n[[fixed_segment]]\nname = "twiddle"\ncells = ["u_twiddle/addr_reg_0_", "u_twiddle/addr_reg_1_"]\n',
+    "dont touch": '\n[[dont_touch]]\ncells = ["u_bist/state_reg_*"]\nreason = "hand-stitched test logic"\n',
+    "comment": "\n# chains balanced over the three clocks\n",
+}
+
+
+@pytest.mark.parametrize("entry", sorted(ADDED_OUTSIDE_THE_VIEW))
+def test_entries_that_the_hooks_do_not_read_keep_the_start(copy, monkeypatch, entry):
+    runner = Runner(copy)
+    runner.main("start", monkeypatch=monkeypatch)
+    keys = runner.keys("start")
+    assert sorted(keys) == sorted(START) and runner.made == [("start", name) for name in START]
+
+    plan = runner.plan()
+    plan.write_text(plan.read_text() + ADDED_OUTSIDE_THE_VIEW[entry])
+    runner.main("start", monkeypatch=monkeypatch)
+
+    assert runner.keys("start") == keys
+    assert len(runner.made) == len(START)
+
+
+PLAN_VIEW_EDITS = {
+    "chain count": ("count = 24", "count = 23"),
+    "maximum length": ("max_length = 260", "max_length = 280"),
+    "scan-in port": ('scan_in = "scan_in[{index}]"', 'scan_in = "si[{index}]"'),
+    "scan-out port": ('scan_out = "scan_out[{index}]"', 'scan_out = "so[{index}]"'),
+    "scan-enable port": ('scan_enable = "scan_en"', 'scan_enable = "se"'),
+    "test-mode port": ('test_mode = "test_mode"', 'test_mode = "tm"'),
+    "scan map": ('to = "SDFLx1_ASAP7_75t_R"', 'to = "SDFLx2_ASAP7_75t_R"'),
+    "exclusion pattern": ('cells = ["u_sync/*_meta"]', 'cells = ["u_sync/*_meta", "u_sync/*_hold"]'),
+    "exclusion reason": ('reason = "synchronizer first stage, kept functional"',
+                         'reason = "synchronizer first stage"'),
+    "second exclusion": ('[[exclude]]', '[[exclude]]\ncells = ["u_dbg/*"]\nreason = "debug port"\n\n[[exclude]]'),
+}
+
+
+@pytest.mark.parametrize("edit", sorted(PLAN_VIEW_EDITS))
+def test_what_the_hooks_read_redoes_the_start_from_the_floorplan(copy, monkeypatch, edit):
+    runner = Runner(copy)
+    runner.main("start", monkeypatch=monkeypatch)
+    keys = runner.keys("start")
+
+    edit_plan(runner.plan(), *PLAN_VIEW_EDITS[edit])
+    runner.main("start", monkeypatch=monkeypatch)
+    changed = runner.keys("start")
+
+    assert changed["synth"] == keys["synth"]
+    assert changed["floorplan"] != keys["floorplan"]
+    assert changed["place_gp"] != keys["place_gp"]
+    assert runner.made[len(START):] == [("start", "floorplan"), ("start", "place_gp")]
+
+
+BAD_PLANS = {
+    "exclusion without a reason": ('reason = "synchronizer first stage, kept functional"\n', ""),
+    "exclusion with a blank reason": ('reason = "synchronizer first stage, kept functional"',
+                                      'reason = "  "'),
+    "port name with a stray brace": ('scan_enable = "scan_en"', 'scan_enable = "scan_en}"'),
+    "chain count missing": ("count = 24\n", ""),
+    "broken TOML": ("max_length = 260", "max_length = "),
+}
+
+
+@pytest.mark.parametrize("fault", sorted(BAD_PLANS))
+def test_a_plan_that_plan_tcl_cannot_read_stops_the_start(copy, monkeypatch, fault):
+    runner = Runner(copy)
+    runner.main("start", monkeypatch=monkeypatch)
+    keys = runner.keys("start")
+
+    edit_plan(runner.plan(), *BAD_PLANS[fault])
+    with pytest.raises(SystemExit) as stop:
+        runner.main("start", monkeypatch=monkeypatch)
+
+    message = str(stop.value.code)
+    assert str(runner.plan()) in message and "plan_tcl.py" in message, message
+    if "reason" in fault:
+        assert "reason" in message, message
+    assert runner.made == [("start", name) for name in START]
+    assert runner.keys("start") == keys
+
+
+def test_a_bad_plan_stops_a_fresh_start_before_the_floorplan(copy, monkeypatch):
+    runner = Runner(copy)
+    edit_plan(runner.plan(), *BAD_PLANS["exclusion without a reason"])
+
+    with pytest.raises(SystemExit) as stop:
+        runner.main("tool", monkeypatch=monkeypatch)
+
+    assert "reason" in str(stop.value.code)
+    assert runner.made == [("start", "synth")]
+    assert sorted(runner.keys("start")) == ["synth"]
+    assert not runner.results("tool").exists()
+
+
+# The tool flow keys its own size's whole plan, the stock flow only the start
+
+# edit of the full-size plan, or of the reduced one, and which runs it redoes
+VARIANT_PLAN_EDITS = {
+    "fixed segment": ("full", ADDED_OUTSIDE_THE_VIEW["fixed segment"], {"tool"}),
+    "dont touch": ("full", ADDED_OUTSIDE_THE_VIEW["dont touch"], {"tool"}),
+    "comment": ("full", ADDED_OUTSIDE_THE_VIEW["comment"], {"tool"}),
+    "reduced plan": ("reduced", ADDED_OUTSIDE_THE_VIEW["fixed segment"], set()),
+}
+
+
+@pytest.mark.parametrize("edit", sorted(VARIANT_PLAN_EDITS))
+def test_the_tool_flow_alone_keys_the_whole_plan(copy, monkeypatch, edit):
+    runner = Runner(copy)
+    for target in ("tool", "baseline2"):
+        runner.main(target, monkeypatch=monkeypatch)
+    before = {variant: runner.keys(variant) for variant in ("start", "tool", "baseline2")}
+    assert sorted(before["tool"]) == sorted(VARIANT) and sorted(before["baseline2"]) == sorted(VARIANT)
+    made = len(runner.made)
+
+    size, text, redone = VARIANT_PLAN_EDITS[edit]
+    plan = copy / "tests" / "cases" / BLOCK / f"plan_{size}.toml"
+    plan.write_text(plan.read_text() + text)
+    for target in ("tool", "baseline2"):
+        runner.main(target, monkeypatch=monkeypatch)
+
+    assert runner.keys("start") == before["start"]
+    assert runner.made[made:] == [(variant, name) for variant in sorted(redone) for name in VARIANT]
+    for variant in ("tool", "baseline2"):
+        after = runner.keys(variant)
+        if variant in redone:
+            assert all(after[name] != before[variant][name] for name in VARIANT), variant
+        else:
+            assert after == before[variant], variant
+
+
+def test_a_change_that_the_hooks_read_redoes_every_run(copy, monkeypatch):
+    runner = Runner(copy)
+    for target in ("tool", "baseline2"):
+        runner.main(target, monkeypatch=monkeypatch)
+    before = {variant: runner.keys(variant) for variant in ("tool", "baseline2")}
+    made = len(runner.made)
+
+    edit_plan(runner.plan(), *PLAN_VIEW_EDITS["chain count"])
+    for target in ("tool", "baseline2"):
+        runner.main(target, monkeypatch=monkeypatch)
+
+    redone = [("start", "floorplan"), ("start", "place_gp")]
+    redone += [(variant, name) for variant in ("tool", "baseline2") for name in VARIANT]
+    assert runner.made[made:] == redone
+
+    # Both variants' keys are built on the start's
+    for variant in ("tool", "baseline2"):
+        after = runner.keys(variant)
+        assert all(after[name] != before[variant][name] for name in VARIANT), variant
+
+
+# Route slots
+
+def test_a_full_route_holds_one_slot_while_its_make_runs(copy, monkeypatch):
+    runner = Runner(copy)
+    runner.main("baseline2", monkeypatch=monkeypatch)
+
+    assert [name for _, name in runner.made] == START + VARIANT
+    assert {stage: count for stage, count in runner.held.items() if count} == {("baseline2", "route"): 1}
+    slots = sorted((copy / "build" / f"{BLOCK}_full" / "route_slots").iterdir())
+    assert len(slots) == 1
+    assert held_slots(copy) == []
+    assert runner.sleeps == []
+
+
+def test_a_reduced_route_takes_no_slot(copy, monkeypatch):
+    runner = Runner(copy, "reduced")
+    runner.main("baseline2", monkeypatch=monkeypatch)
+
+    assert ("baseline2", "route") in runner.made
+    assert all(count == 0 for count in runner.held.values()), runner.held
+    assert not (copy / "build" / f"{BLOCK}_reduced" / "route_slots").exists()
+
+
+def test_a_reduced_route_does_not_wait_when_every_slot_is_taken(copy, monkeypatch):
+    handles = [hold(copy / "build" / f"{BLOCK}_{size}" / "route_slots", 2) for size in ("full", "reduced")]
+    runner = Runner(copy, "reduced")
+    try:
+        runner.main("baseline2", monkeypatch=monkeypatch)
+    finally:
+        for handle in sum(handles, []):
+            handle.close()
+
+    assert ("baseline2", "route") in runner.made
+    assert runner.sleeps == []
+
+
+HOLDER = """
+import fcntl, sys
+handles = [open(path, "w") for path in sys.argv[1:]]
+for handle in handles:
+    fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+print("held", flush=True)
+sys.stdin.read()
+"""
+
+
+def test_a_third_route_waits_for_a_slot_held_by_another_process(copy, monkeypatch):
+    folder = copy / "build" / f"{BLOCK}_full" / "route_slots"
+    folder.mkdir(parents=True)
+    holder = subprocess.Popen([sys.executable, "-c", HOLDER] + [str(folder / f"route_slot_{slot}.lock")
+                                                                for slot in range(2)],
+                              stdin=subprocess.PIPE, stdout=subprocess.PIPE, text=True)
+    try:
+        assert holder.stdout.readline().strip() == "held"
+        runner = Runner(copy)
+        waited = {}
+
+        def release(polls):
+            if polls == 3:
+                holder.stdin.close()
+                holder.wait(timeout=10)
+
+        def record(variant, name):
+            waited[name] = len(runner.sleeps)
+
+        runner.on_sleep = release
+        runner.on_make = record
+        runner.main("baseline2", through="route", monkeypatch=monkeypatch)
+    finally:
+        holder.kill()
+        holder.wait()
+
+    assert waited == {name: 0 for name in START + VARIANT[:4]} | {"route": 3}
+    assert runner.sleeps == [60, 60, 60]
+    assert runner.held[("baseline2", "route")] == 1
+    assert held_slots(copy) == []
+
+
+# setting of BASILISK_ROUTE_SLOTS, slots held by others, and whether the route waits
+SLOT_SETTINGS = [(None, 1, False), (None, 2, True), ("3", 2, False), ("1", 1, True), ("1", 0, False)]
+
+
+@pytest.mark.parametrize("setting, taken, waits", SLOT_SETTINGS)
+def test_the_number_of_slots_follows_the_setting(copy, monkeypatch, setting, taken, waits):
+    if setting is not None:
+        monkeypatch.setenv("BASILISK_ROUTE_SLOTS", setting)
+    handles = hold(copy / "build" / f"{BLOCK}_full" / "route_slots", taken)
+    runner = Runner(copy)
+    waited = []
+
+    def release(polls):
+        for handle in handles:
+            handle.close()
+
+    def record(variant, name):
+        if name == "route":
+            waited.append(len(runner.sleeps))
+
+    runner.on_sleep = release
+    runner.on_make = record
+    try:
+        runner.main("baseline3", through="route", monkeypatch=monkeypatch)
+    finally:
+        release(0)
+
+    assert waited == [1 if waits else 0]
+    assert runner.sleeps == ([60] if waits else [])
+    assert runner.held[("baseline3", "route")] == (1 if waits else taken + 1)
+    assert held_slots(copy) == []
+
+
+FAILURES = {
+    "make exits 2": 2,
+    "make cannot start": FileNotFoundError("make"),
+    "make interrupted": KeyboardInterrupt(),
+}
+
+
+@pytest.mark.parametrize("failure", sorted(FAILURES))
+def test_a_failing_route_releases_its_slot(copy, monkeypatch, failure):
+    runner = Runner(copy, fail={"route": FAILURES[failure]})
+
+    # The exception is kept, with its frames, while the slots are checked
+    expected = SystemExit if isinstance(FAILURES[failure], int) else type(FAILURES[failure])
+    with pytest.raises(expected) as stop:
+        runner.main("baseline2", monkeypatch=monkeypatch)
+
+    if expected is SystemExit:
+        assert "do-5_2_route" in str(stop.value.code) and "exit 2" in str(stop.value.code)
+    assert runner.made[-1] == ("baseline2", "route")
+    assert runner.held[("baseline2", "route")] == 1
+    assert held_slots(copy) == []
+    assert "route" not in runner.keys("baseline2")
+
+    # Both slots are free again for two routes of other runs
+    handles = hold(copy / "build" / f"{BLOCK}_full" / "route_slots", 2)
+    for handle in handles:
+        handle.close()
+
+
+# Floorplan size file
+
+def test_the_floorplan_size_is_written_only_when_its_content_changes(copy, monkeypatch):
+    runner = Runner(copy)
+    runner.main("start", monkeypatch=monkeypatch)
+    size_file = runner.results("start") / "floorplan_size.json"
+    first = size_file.read_text()
+    assert set(json.loads(first)) >= {"CORE_AREA", "DIE_AREA"}
+    old = 1_000_000_000 * 10**9
+    os.utime(size_file, ns=(old, old))
+
+    # Runs started side by side all pass through the start
+    for target in ("start", "baseline2", "tool"):
+        runner.main(target, through="stitch_resize", monkeypatch=monkeypatch)
+    assert size_file.stat().st_mtime_ns == old
+    assert size_file.read_text() == first
+
+    # A stale file is put right even though the synthesis is unchanged
+    size_file.write_text("{}\n")
+    os.utime(size_file, ns=(old, old))
+    runner.main("start", monkeypatch=monkeypatch)
+    assert size_file.read_text() == first
+    assert size_file.stat().st_mtime_ns != old
+
+    # New synthesis areas give a new size, and so a new floorplan
+    keys = runner.keys("start")
+    os.utime(size_file, ns=(old, old))
+    stat = runner.work / "reports" / "asap7" / BLOCK / "start" / "synth_stat.txt"
+    stat.write_text(STAT.format(area=12000.0))
+    runner.main("start", monkeypatch=monkeypatch)
+    assert size_file.read_text() != first
+    assert size_file.stat().st_mtime_ns != old
+    assert runner.keys("start")["floorplan"] != keys["floorplan"]
+
+
+# Full-size make targets
+
+def make_env() -> dict:
+    env = dict(os.environ)
+    for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES"):
+        env.pop(name, None)
+    return env
+
+
+def dry_run(target: str) -> list[str]:
+    result = subprocess.run(["make", "-n", "--no-print-directory", "-C", str(ROOT), target, "CORES=1"],
+                            capture_output=True, text=True, env=make_env())
+    assert result.returncode == 0, result.stderr
+    return result.stdout.splitlines()
+
+
+def run_targets(lines: list[str]) -> list[str]:
+    return [line.split()[4] for line in lines if "flow/run.py" in line]
+
+
+def test_full_runs_the_tool_flow_and_the_baselines_in_order_before_judging():
+    lines = dry_run("full")
+    runs = [index for index, line in enumerate(lines) if "flow/run.py" in line]
+    judged = [index for index, line in enumerate(lines) if "flow/judge.py" in line or "flow/compare.py" in line]
+
+    assert run_targets(lines) == ["start", "tool", "baseline2", "baseline1", "baseline3", "baseline4"]
+    assert len(judged) == 5 and min(judged) > max(runs)
+
+
+@pytest.mark.parametrize("baseline", ["baseline1", "baseline2", "baseline3", "baseline4"])
+def test_each_baseline_is_a_target_after_the_start(baseline):
+    assert run_targets(dry_run(baseline)) == ["start", baseline]
+
+
+def test_baselines_names_all_four():
+    assert run_targets(dry_run("baselines")) == ["start", "baseline1", "baseline2", "baseline3", "baseline4"]
+
+
+FAKE_PYTHON = """#!/bin/sh
+echo "begin $4" >> "$FAKE_LOG"
+sleep 0.5
+echo "end $4" >> "$FAKE_LOG"
+[ "$4" != "$FAKE_FAIL" ]
+"""
+
+
+def fake_make(tmp_path: Path, target: str, failing: str) -> tuple[int, list[str]]:
+    shutil.copy2(ROOT / "Makefile", tmp_path / "Makefile")
+    python = tmp_path / "fake_python"
+    python.write_text(FAKE_PYTHON)
+    python.chmod(0o755)
+    log = tmp_path / "make.log"
+    env = make_env() | {"FAKE_LOG": str(log), "FAKE_FAIL": failing}
+    result = subprocess.run(["make", "-j3", "--no-print-directory", "-C", str(tmp_path), target,
+                             f"PYTHON={python}", "CORES=1"], capture_output=True, text=True, env=env,
+                            timeout=120)
+    return result.returncode, log.read_text().splitlines()
+
+
+def test_make_j3_runs_the_baselines_side_by_side_after_the_start(tmp_path):
+    status, log = fake_make(tmp_path, "baselines", "none")
+
+    assert status == 0
+    assert log[:2] == ["begin start", "end start"]
+    first_end = next(index for index, line in enumerate(log) if index > 1 and line.startswith("end"))
+    assert sorted(log[2:first_end]) == ["begin baseline1", "begin baseline2", "begin baseline3"]
+    assert sorted(log) == sorted(f"{step} {target}" for step in ("begin", "end")
+                                 for target in ("start", "baseline1", "baseline2", "baseline3", "baseline4"))
+
+
+def test_make_j3_full_starts_the_tool_flow_beside_baseline2_and_baseline1(tmp_path):
+    status, log = fake_make(tmp_path, "full", "none")
+
+    assert status == 0
+    assert log[:2] == ["begin start", "end start"]
+    assert sorted(log[2:5]) == ["begin baseline1", "begin baseline2", "begin tool"]
+
+
+def test_baseline1_error_is_ignored(tmp_path):
+    status, log = fake_make(tmp_path, "baselines", "baseline1")
+
+    assert status == 0
+    assert {"end baseline1", "end baseline2", "end baseline3", "end baseline4"} <= set(log)
+
+
+@pytest.mark.parametrize("baseline", ["baseline2", "baseline3", "baseline4", "start"])
+def test_other_errors_stop_make(tmp_path, baseline):
+    status, log = fake_make(tmp_path, "baselines", baseline)
+
+    assert status != 0
+    assert f"end {baseline}" in log
