@@ -1,0 +1,1 @@
+# fec_decoder at full size: the RTL's default parameters.

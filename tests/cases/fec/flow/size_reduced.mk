@@ -1,0 +1,3 @@
+# fec_decoder's reduced configuration, for CI: every feature of the full block
+# (two clocks, both edges, clock gates, two SRAMs) in a few thousand cells.
+export VERILOG_TOP_PARAMS = K 5 G0 19 G1 29 SOFT_BITS 3 MAX_STEPS 64 WORD_BITS 8 SCAN_CHAINS 4
