@@ -38,6 +38,7 @@ module fec_acs_array #(
     return {30'd0, ^(register & G1), ^(register & G0)};
   endfunction
 
+  // Path metrics, one clock gate for every GATE_STATES states
   logic [METRIC_BITS-1:0] metric [STATES];
   logic [GATES-1:0]       metric_clk;
 
