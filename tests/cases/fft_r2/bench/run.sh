@@ -1,0 +1,60 @@
+#!/bin/bash
+# Build and run the revision 2 testbench: run.sh [full|reduced] [test] [seed] [frames]
+set -euo pipefail
+
+config=${1:-reduced}
+test=${2:-smoke}
+seed=${3:-1}
+
+here=$(cd "$(dirname "$0")" && pwd)
+block=$(dirname "$here")
+repo=$(cd "$block/../../.." && pwd)
+fft=$repo/tests/cases/fft
+# A copy of the RTL tree with a planted error can stand in for the checkout
+rtl_root=${FFT_RTL_ROOT:-$repo}
+
+case "$config" in
+  full)    params=(LANES=2 LOG2N=9 DW=16 TW=14 SRAM_MIN_DELAY=64 SCAN_CHAINS=24); frames=${4:-40} ;;
+  reduced) params=(LANES=1 LOG2N=4 DW=6 TW=6 SRAM_MIN_DELAY=8 SCAN_CHAINS=4); frames=${4:-48} ;;
+  *) echo "run.sh: unknown configuration '$config' (full or reduced)" >&2; exit 2 ;;
+esac
+
+work=${FFT_WORK_DIR:-$repo/build/rtl_work/r2_sim_$config}
+mkdir -p "$work"
+
+# The arithmetic is that of the first revision, so its table, model and vectors apply
+python3 "$fft/model/gen_twiddle.py" --check --output "$rtl_root/tests/cases/fft/rtl/fft_twiddle_rom.sv"
+declare -A value
+for p in "${params[@]}"; do value[${p%%=*}]=${p#*=}; done
+python3 "$fft/model/fft_model.py" --log2n "${value[LOG2N]}" --dw "${value[DW]}" --tw "${value[TW]}" --frames 50
+
+vectors=$work/vectors_s$seed
+python3 "$fft/model/gen_vectors.py" --lanes "${value[LANES]}" --log2n "${value[LOG2N]}" \
+  --dw "${value[DW]}" --tw "${value[TW]}" --frames "$frames" --seed "$seed" --output "$vectors"
+
+defines=("+define+FFT_FRAMES=$frames" "+define+FFT_SCAN_OUT_TIED")
+if [ "$config" != full ]; then
+  for p in "${params[@]}"; do defines+=("+define+FFT_${p}"); done
+fi
+
+sources=()
+while read -r file; do sources+=("$rtl_root/$file"); done < "$block/rtl/fft_engine.f"
+sources+=("$fft/model/ICGx1_ASAP7_75t_R.v" "$fft/model/fakeram7_256x32.v" "$fft/bench/fft_tb.sv"
+          "$here/fft_r2_tb.sv")
+
+build=$work/obj_f$frames
+verilator --binary --timing -j 4 -O2 --top-module fft_r2_tb -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir "$build" -o fft_r2_tb "${defines[@]}" "${sources[@]}" > "$work/build.log" 2>&1 \
+  || { tail -30 "$work/build.log"; echo "BENCH FAIL: build"; exit 1; }
+
+log=$work/${test}_s$seed.log
+set +e
+"$build/fft_r2_tb" +verilator+quiet "+test=$test" "+seed=$seed" "+vectors=$vectors" 2>&1 \
+  | sed '/: Verilog \$finish$/d' | tee "$log"
+status=${PIPESTATUS[0]}
+set -e
+# Both verdicts are needed: the first revision's bench and the status check
+if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS$' "$log" || ! grep -q '^STATUS PASS$' "$log"; then
+  echo "run.sh: $config $test seed $seed failed (status $status), log in $log" >&2
+  exit 1
+fi
