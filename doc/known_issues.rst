@@ -42,6 +42,12 @@ Not built yet
      - State
    * - ``basilisk drop``
      - Second release.
+   * - Flow and sign-off of the FFT block's revision 2
+     - Revision 2 (``tests/cases/fft_r2``) is synthesized and simulated at
+       both sizes only. It has no test plan of its own (the full-size plan's
+       fixed segment keeps its names), and sign-off's crossing list still
+       names the reset agents' flops by their revision 1 instances.
+       Its frame count's wrap at 256 is not reached by any test.
    * - The soft-decision FEC decoder test block
      - Second release.
    * - Shift-mode hold repair across clocks in the flow

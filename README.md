@@ -26,6 +26,7 @@ what is open in `doc/known_issues.rst`.
 | `signoff/` | sign-off configuration of the FFT block, for either flow |
 | `tests/` | unit tests, black-box tests written from the specification, the shift-simulation bench generator, planted faults |
 | `tests/cases/fft/` | the streaming FFT test block: RTL, model, bench, constraints, flow settings, test plans |
+| `tests/cases/fft_r2/` | revision 2 of the FFT block, the netlist drop: the files that differ and its change note |
 | `runs/` | a short record and the figures of each run that decided something |
 
 ## Running
