@@ -82,9 +82,9 @@ module fft_sdf_stage #(
 
   assign result = butterfly ? {sum_im[DW:1], sum_re[DW:1]} : leaving;
 
-  // Output register. The gate and the register stay outside a generate block, so
-  // that registered stages keep the instance names of the first revision; without
-  // OUTPUT_REGISTER nothing reads them and synthesis removes both.
+  // Output register. The gate and the register stay outside a generate block, so that
+  // the registered stages keep their revision 1 instance names. Without OUTPUT_REGISTER
+  // nothing reads them, and synthesis removes both.
   fft_clock_gate u_gate (
     .clk       (clk),
     .enable    (step),
