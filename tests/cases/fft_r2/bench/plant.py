@@ -14,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[4]
 RUN = ROOT / "tests/cases/fft_r2/bench/run.sh"
 
-# file, text, replacement, size, test, seed
+# label, file, text and its replacement, then the size, test and seed of the run that must fail
 ERRORS = [
     ("lag of the unregistered stage",
      "tests/cases/fft_r2/rtl/fft_core.sv",
