@@ -58,7 +58,10 @@ Not built yet
        names the reset agents' flops by their revision 1 instances.
        Its frame count's wrap at 256 is not reached by any test.
    * - The soft-decision FEC decoder test block
-     - Second release.
+     - Second release. Its RTL, specification, model and bench are in
+       ``tests/cases/fec`` (23,363 cells after synthesis at full size), and
+       its bench passes at both sizes. Its constraints, test plans, flow
+       settings and start are not written yet, and CI does not run it.
    * - Shift-mode hold repair across clocks in the flow
      - Both flows repair hold with one SDC in which scan enable and test
        mode are free, so every scan hop inside one clock is repaired, and
