@@ -24,6 +24,10 @@ def add_arguments(parser) -> None:
     parser.add_argument("--scandef", help="SCANDEF to compare with")
     parser.add_argument("--chains", help="chain report (chains.json) to compare with")
     parser.add_argument("--sdc", help="shift-mode SDC, for the clock names when --chains is not given")
+    parser.add_argument("--before", help="database (.odb) or Verilog netlist before stitching; every "
+                        "connection of the dont-touch cells is compared with it")
+    parser.add_argument("--blockages", type=int, help="number of hard placement blockages that --db must "
+                        "hold; every hop's route estimate is checked against them")
     parser.add_argument("--out", help="text report with every difference")
 
 
@@ -482,6 +486,82 @@ def check_plan_counts(chains: dict[str, TracedChain], plan: TestPlan) -> list[st
     return found
 
 
+def check_fixed_segments(netlist: Netlist, plan: TestPlan, chains: dict[str, TracedChain], scandef,
+                         report: Optional[ChainPlan]) -> tuple[list[str], list[str]]:
+    """Each fixed segment of the plan, contiguous and in plan order on one traced chain.
+
+    Positions count scan cells from scan-in, from 0, and only lockup latches
+    may sit between two cells of a segment. SCANDEF and the chain report must
+    give the same positions."""
+    from basilisk.plan import match_pattern
+
+    names = {plain(name): name for name in netlist.instances}
+    where: dict[str, tuple[str, int]] = {}
+    for scan_in, chain in chains.items():
+        for cell in chain.cells:
+            where[plain(cell.instance)] = (scan_in, cell.position)
+    listed = {}
+    if scandef is not None:
+        for chain in scandef.chains:
+            cells = [element.instance for element in chain.elements if element.bits != 0]
+            listed[("SCANDEF", chain.start_pin)] = {plain(name): index for index, name in enumerate(cells)}
+    if report is not None:
+        for chain in report.chains:
+            listed[("chain report", chain.scan_in)] = {
+                plain(cell.instance): index for index, cell in enumerate(chain.cells)}
+    titles = {chain.start_pin: chain.name for chain in scandef.chains} if scandef else {}
+    if report is not None:
+        titles.update({chain.scan_in: chain.name for chain in report.chains})
+
+    lines = []
+    found = []
+    for segment in plan.fixed_segments:
+        label = f"fixed segment {segment.name}"
+        cells: list[str] = []
+        for pattern in segment.cells:
+            matched = match_pattern(plain(pattern), names)
+            if not matched:
+                found.append(f"{label}: pattern {pattern} matches no instance of the netlist")
+            cells += [name for name in matched if name not in cells]
+        if not cells:
+            lines.append(f"{label}: no cell found")
+            continue
+        missing = [name for name in cells if name not in where]
+        if missing:
+            found.append(f"{label}: {len(missing)} of its {len(cells)} cells are on no traced chain, "
+                         f"first {missing[0]}")
+            lines.append(f"{label}: not on one chain")
+            continue
+        scan_ins = {where[name][0] for name in cells}
+        if len(scan_ins) > 1:
+            found.append(f"{label}: its cells are on {len(scan_ins)} chains "
+                         f"({', '.join(titles.get(s, s) for s in sorted(scan_ins))})")
+            lines.append(f"{label}: not on one chain")
+            continue
+        scan_in = scan_ins.pop()
+        positions = [where[name][1] for name in cells]
+        chain_name = titles.get(scan_in, f"the chain from {scan_in}")
+        wanted = list(range(positions[0], positions[0] + len(cells)))
+        if positions != wanted:
+            first = next(index for index, (have, want) in enumerate(zip(positions, wanted)) if have != want)
+            found.append(f"{label}: on {chain_name} its cells are not contiguous in plan order: "
+                         f"{cells[first]} is at position {positions[first]}, not {wanted[first]} "
+                         f"after {cells[first - 1]}")
+        for (source, start), table in listed.items():
+            if start != scan_in:
+                continue
+            stated = [table.get(name) for name in cells]
+            if stated != positions:
+                index = next(i for i, (a, b) in enumerate(zip(stated, positions)) if a != b)
+                found.append(f"{label}: {source} puts {cells[index]} at position {stated[index]}, the netlist "
+                             f"at {positions[index]}")
+        agree = " and ".join(source for source, start in listed if start == scan_in)
+        span = (f"positions {positions[0]} to {positions[-1]}" if positions == wanted
+                else f"positions {', '.join(str(p) for p in positions)}, NOT contiguous in plan order")
+        lines.append(f"{label}: {chain_name}, {span} ({len(cells)} cells)" + (f", as in {agree}" if agree else ""))
+    return lines, found
+
+
 def unchained_cells(tracer: Tracer, chains: dict[str, TracedChain]) -> list[str]:
     """Without a chain report: scan cells whose SI is driven but that no chain reaches."""
     found = []
@@ -498,18 +578,48 @@ def unchained_cells(tracer: Tracer, chains: dict[str, TracedChain]) -> list[str]
 
 # Command
 
-def load_netlist(args) -> Netlist:
-    from basilisk.liberty import read_liberty
+def load_netlist(args, masters) -> tuple[Netlist, object]:
+    """The netlist to trace, and its odb block when it comes from a database."""
     if bool(args.db) == bool(args.netlist):
         raise BasiliskError("give exactly one of --db and --netlist")
-    if not args.liberty:
-        raise BasiliskError("--liberty is needed to know the cells")
-    masters = read_liberty(args.liberty)
     if args.netlist:
         from basilisk.verilog import read_verilog
-        return read_verilog(args.netlist, masters)
+        return read_verilog(args.netlist, masters), None
     from basilisk import odbread
-    return odbread.read_block(odbread.open_database(args.db), masters=masters)
+    block = odbread.open_database(args.db)
+    return odbread.read_block(block, masters=masters), block
+
+
+def check_dont_touch(args, plan: TestPlan, netlist: Netlist, masters, chains: dict[str, TracedChain],
+                     titles: dict[str, str]) -> tuple[list[str], list[str]]:
+    from basilisk import connections
+    before = connections.read_before(args.before, masters)
+    cells = connections.dont_touch_cells(plan, before)
+    connections.require_cells(cells, args.before)
+    results, found = connections.compare(before, netlist, cells)
+    where = {plain(cell.instance): (titles.get(scan_in, scan_in), cell.position)
+             for scan_in, chain in chains.items() for cell in chain.cells}
+    lines = []
+    for result in results:
+        place = where.get(plain(result.name))
+        lines.append(result.line() + (f", {place[0]} position {place[1]}" if place else ", on no chain"))
+    return lines, found
+
+
+def check_blockages(args, netlist: Netlist, block, chains: dict[str, TracedChain],
+                    titles: dict[str, str]) -> tuple[list[str], list[str]]:
+    from basilisk import blockages
+    from basilisk.order import router_for
+    hops = []
+    for scan_in, chain in chains.items():
+        hops += blockages.chain_hops(netlist, titles.get(scan_in, scan_in), scan_in,
+                                     [element.instance for element in chain.elements], chain.scan_out)
+    rects = blockages.hard_blockages(block)
+    figures, found = blockages.check_hops(hops, rects, args.blockages, router_for(netlist.obstacles),
+                                          netlist.obstacles)
+    lines = [f"{len(hops)} hops checked against {len(rects)} hard placement blockages"]
+    lines += [blockages.describe(figure) for figure in figures]
+    return lines, found
 
 
 def check_ports(netlist: Netlist, plan: TestPlan) -> None:
@@ -588,6 +698,7 @@ def render(netlist: Netlist, source: str, references: list[str], clock_source: s
 
 
 def run(args) -> int:
+    from basilisk.liberty import read_liberty
     from basilisk.plan import read_plan
     from basilisk.report import read_chains
     from basilisk.scandef import read_scandef
@@ -596,14 +707,37 @@ def run(args) -> int:
         raise BasiliskError("give --scandef or --chains (or both) to compare the trace with")
     if not args.out and not args.dry_run:
         raise BasiliskError("--out is needed unless --dry-run is given")
+    if not args.liberty:
+        raise BasiliskError("--liberty is needed to know the cells")
+    if args.blockages is not None and not args.db:
+        raise BasiliskError("--blockages needs --db, because a netlist holds no blockage")
+    if args.blockages is not None and args.blockages < 1:
+        raise BasiliskError(f"--blockages must be at least 1, not {args.blockages}")
     plan = read_plan(args.plan)
     scandef = read_scandef(args.scandef) if args.scandef else None
     report = read_chains(args.chains) if args.chains else None
-    netlist = load_netlist(args)
+    masters = read_liberty(args.liberty)
+    netlist, block = load_netlist(args, masters)
     clocks, clock_source = clock_sources(args, netlist, report)
     clock_names_known = report is not None or bool(args.sdc)
 
     chains, differences = trace_design(netlist, plan, scandef, report, clocks, clock_names_known)
+    names = {chain.start_pin: chain.name for chain in scandef.chains} if scandef else {}
+    if report is not None:
+        names.update({chain.scan_in: chain.name for chain in report.chains})
+
+    checks = []
+    segment_lines, found = check_fixed_segments(netlist, plan, chains, scandef, report)
+    checks += segment_lines
+    differences += found
+    if args.before:
+        touch_lines, found = check_dont_touch(args, plan, netlist, masters, chains, names)
+        checks += touch_lines
+        differences += found
+    if args.blockages is not None:
+        blockage_lines, found = check_blockages(args, netlist, block, chains, names)
+        checks += blockage_lines
+        differences += found
 
     references = [f"test plan {args.plan}"]
     if scandef is not None:
@@ -615,9 +749,7 @@ def run(args) -> int:
         notes.append("SCANDEF partition names were not compared: the clock names need --chains or --sdc.")
     if report is None:
         notes.append("Without a chain report, inversions, lockup masters and unstitched cells were not compared.")
-    names = {chain.start_pin: chain.name for chain in scandef.chains} if scandef else {}
-    if report is not None:
-        names.update({chain.scan_in: chain.name for chain in report.chains})
+    notes += checks
     text = render(netlist, args.db or args.netlist, references, clock_source, chains, names,
                   differences, notes)
 
@@ -625,6 +757,8 @@ def run(args) -> int:
     print(f"traced {len(chains)} chains, lengths {min(lengths)} to {max(lengths)}, "
           f"{sum(1 for c in chains.values() for e in c.elements if e.kind == 'lockup')} lockups: "
           + ("PASS" if not differences else f"FAIL, {len(differences)} differences"))
+    for line in checks:
+        print(line)
     for difference in differences[:10]:
         print(f"  {difference}")
     if len(differences) > 10:
