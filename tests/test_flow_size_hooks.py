@@ -143,3 +143,19 @@ def test_a_missing_named_hook_stops_the_stage(copy, fault):
     assert str(missing) in message and "size_reduced.mk" in message, message
     assert start.made == []
     assert not start.stamp().exists()
+
+
+# The reduced size's blockage and hand-stitched segment, made in the start
+
+@pytest.mark.parametrize("hook", ["tests/cases/fft/flow/scan_blockage.tcl",
+                                  "tests/cases/fft/flow/hand_stitch.tcl"])
+def test_the_reduced_start_is_keyed_on_its_test_hooks(copy, hook):
+    run = load_run(copy)
+    assert copy / hook in run.named_files(copy / SETTINGS / "size_reduced.mk")
+    reduced = Start(copy, "reduced")
+    full = Start(copy, "full")
+    reduced_key, full_key = reduced.key(), full.key()
+
+    edit(copy / hook)
+    assert reduced.key() != reduced_key
+    assert full.key() == full_key
