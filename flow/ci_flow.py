@@ -10,6 +10,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+# hard placement blockages that each block's reduced floorplan holds
+BLOCKAGES = {"fft": 1}
 
 
 def step(name: str, command: list[str]) -> None:
@@ -49,11 +51,16 @@ def main() -> int:
                        "--cores", str(args.cores)])
     scan = scan_folder(results)
 
+    # The trace also holds the plan's fixed segments to their order, the
+    # dont-touch cells to their connections before the stitch, and every hop's
+    # route estimate to the reduced floorplan's one hard placement blockage
     liberty_args = [arg for lib in liberty for arg in ("--liberty", lib)]
     step("trace on the routed database",
          ["bin/basilisk", "trace", "--db", str(results / "6_final.odb"),
           "--scandef", str(scan / "chains.scandef"), "--chains", str(scan / "chains.json"),
-          "--plan", str(plan), "--out", str(results / "trace.txt")] + liberty_args)
+          "--plan", str(plan), "--before", str(results / "3_3_place_gp.odb"),
+          "--blockages", str(BLOCKAGES[block]),
+          "--out", str(results / "trace.txt")] + liberty_args)
     step("shift simulation of the routed netlist",
          [sys.executable, "tests/shiftsim/run_shiftsim.py",
           "--netlist", str(results / "6_final.v"), "--chains", str(scan / "chains.json"),
