@@ -261,3 +261,25 @@ Weaknesses found
        gave 358 against 540 (``runs/2026-12-21-fft-noise-band``). A margin
        on the model's side, or a second pass on the timer's own slacks, is
        not tried.
+   * - The reduced block's hand-stitched cells are dont-touch only in the
+       test plan, which the stock repair does not read
+     - The clock tree builder stops (ODB-0370) on a flop flagged dont-touch
+       in the database, so the flag cannot be set before the tree, and the
+       hooks between the tree and repair are shared by every size. The repair may resize
+       the cells, which the trace's connection check allows and reports. The
+       nets between them are dont-touch in the database, so the repair can
+       neither buffer the segment's scan hops nor fix their hold. In the CI
+       run of this change they kept 24.8 to 32.7 ps of shift hold slack at
+       the fast corner (placement parasitics, no derate); ``holdcheck`` is
+       not run on the reduced block.
+   * - Global placement leaves cells over the reduced block's hard blockage
+     - At the end of global placement, 23 cells overlap the bar and 7 have
+       their centre inside it (none a scan cell); detailed placement moves
+       them out. The stitch runs on the global placement, where the router
+       moves a pin inside an obstacle to its nearest free edge and charges
+       the move.
+   * - The blockage check holds the route estimate, not the routed wire
+     - Hops run between cell centres, as the engine measures them, and a
+       placement blockage does not stop the router's wires, so the check
+       says that the engine's estimates go round the blockage, not that the
+       scan nets do.

@@ -99,7 +99,9 @@ writes to an input.
      - ``--out DIR``: the same five files, for the reordered chains
    * - ``trace``
      - ``--db`` or ``--netlist`` with ``--liberty``, ``--scandef``,
-       ``--chains``, ``--plan``
+       ``--chains``, ``--plan``; optionally ``--before`` the database or
+       Verilog netlist before stitching, and ``--blockages N`` (with
+       ``--db``)
      - ``--out FILE`` (text); a summary on standard output
    * - ``holdcheck``
      - ``--db``, ``--chains`` (or ``--scan-out GLOB`` for chains with no
@@ -616,6 +618,58 @@ inversion and a lockup by its pins, clock and open phase, not by master name,
 because the flow's repair may resize either (a DLLx1 becomes a DLLx2) without
 changing what it does. Any difference fails the trace (exit code 1).
 
+Fixed segments are checked on the traced chains. The cells of each
+``[[fixed_segment]]`` are found as the stitch finds them, with each pattern
+matched against the names without their backslash escapes, and they must sit
+on one chain at consecutive positions in plan order. Only lockup latches may
+stand between two of them. SCANDEF and the chain report must give the same
+positions. The trace prints one line for each segment, for example::
+
+   fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
+
+The shift simulation compares every cell's output with its position in the
+chain report, so once the trace has tied the report to the plan, the
+simulation covers the segment's order as well.
+
+Given ``--before``, the database or netlist as it was before stitching, the
+trace compares every connection of the dont-touch cells (the plan's
+``[[dont_touch]]`` cells and the instances flagged dont-touch in that
+database) with what it was then. The clock tree and repair put buffers on
+clock and data nets, and the stitch adds loads to a cell's output, so a
+connection counts as unchanged when:
+
+* an input pin has the same source once buffers and inverters are passed on
+  both sides, that is the same cell and output pin, the same port or the
+  same constant, with the same inversion;
+* an SI pin that another scan cell's output drove directly, as hand-stitched
+  test logic does, is on the same net with the same driver and no cell
+  between them;
+* an output pin still reaches every load that it reached before, through
+  buffers and inverters with the same inversion, and may reach more;
+* a pin that was open is still open.
+
+A cell that the repair resized to a master with the same pins still passes,
+and the line for it says so, because a cell that only the plan marks cannot
+be kept from the repair. A dont-touch cell that is missing, or whose new
+master has other pins, fails. The trace prints one line for each cell with
+its chain and position, and without any dont-touch cell it stops with exit
+code 2.
+
+Given ``--blockages N``, the trace reads the hard placement blockages of
+``--db`` (not soft, with no density limit), which must number exactly N and
+must each be among the obstacles that the engine reads, and holds every hop
+of the traced chains to them. The hops run from the scan-in port to the
+first element, from element to element (lockup latches included) and from
+the last element to the scan-out port, between cell centres as the stitch
+measures them. A hop fails when either end lies inside a blockage, or when
+the engine's route estimate (the router of the stitch and the reorder, with
+the obstacles it reads from the database) is shorter than the shortest
+rectilinear route that keeps out of every blockage. The check finds that
+route by itself, on the grid of the blockages' edges and the hop's two ends,
+so a blockage that the router missed shows as an estimate that is too
+short. The summary gives the number of hops checked and, for each blockage,
+how many hops span it and how much longer their routes round it are.
+
 Shift simulation
 ~~~~~~~~~~~~~~~~
 
@@ -994,3 +1048,61 @@ CRPR) stays below about 18 ps plus its wire delay.
 Port budgets are 30% of the clock period for the outside logic on both
 sides, with a minimum of 2% of the period on inputs, against each clock's
 mean arrival at its registers.
+
+
+The reduced configuration in CI
+-------------------------------
+
+CI runs the reduced FFT configuration through the whole tool flow, and its
+plan and floorplan carry the three features that the small unit cases
+otherwise cover alone: a fixed segment, a segment of dont-touch cells and a
+hard placement blockage. The trace on the routed database checks all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feature
+     - Made by
+     - Checked by
+   * - Fixed segment ``cfg_write_data``: the 32 bits of the configuration
+       bridge's ``write_data`` register, in bit order
+     - the reduced test plan
+     - the trace's line for the segment, and the shift simulation
+   * - Hand-stitched segment: ``u_core.sample_q[0]`` to ``[11]``, one gated
+       clk_fft branch, each bit's SI on the previous bit's output net, bits 1
+       to 11 dont-touch
+     - the reduced size's hook after global placement
+       (``POST_GLOBAL_PLACE_TCL``), and the plan's ``[[dont_touch]]`` table
+     - the trace with ``--before`` the global placement database
+   * - Hard placement blockage, 2 um wide, from x = 17 to 19 um and from the
+       core's lower edge up to y = 14 um
+     - the reduced size's hook after the power grid (``POST_PDN_TCL``)
+     - the trace with ``--blockages 1``
+
+The write_data bits are spread over the core, so the segment holds the
+engine to an order that it would never choose. In the global placement of
+the reduced block they span 36 by 55 um, and their hops in bit order add up
+to 425 um, where the median distance from a scan cell to its nearest scan
+neighbour is 0.68 um.
+
+The hand-stitched cells are marked for the engine through the plan's
+``[[dont_touch]]`` table and not through the database's dont-touch flag. The
+clock tree builder stops with ODB-0370 on a flop flagged dont-touch, because
+it must move the clock pin onto the tree, and the only hooks between the
+tree and repair are the ones that every size shares, so the flag could not
+be set again there for this block alone. The plan
+keeps the engine off every connection of the cells, but the stock repair
+does not read it, so the hook also flags the 11 nets between the bits
+dont-touch in the database. The repair then never buffers the segment's own
+scan connections, and the last bit's output net stays free, because the
+stitch must connect the next element of the chain to it. Bit 0 is not
+dont-touch. Its SI stays open, so the stitch joins the segment to a chain
+through it, whereas a dont-touch cell with an open SI would keep the whole
+segment out of the chains. The repair may still resize the cells, which the
+connection check allows.
+
+The blockage stands in the strip under the SRAMs, between the input FIFO
+and the configuration bridge, where the chains run from the scan ports at
+the lower-left corner. On the same placement, a stitch that did not see the
+blockage gave 19 hops whose box spans the bar, and 11 of them had no
+staircase route clear of it.

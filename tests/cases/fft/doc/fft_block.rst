@@ -282,6 +282,16 @@ output register as the last stage. Its address counter wraps at ``D-2`` and the 
 is enabled only on that lane's steps, so it relies on ``rd_out`` holding while
 ``ce_in`` is low.
 
+The reduced size's flow settings add two things that the RTL does not have, so that
+CI stitches around them. After the power grid, a hard placement blockage 2 um wide
+stands on the core's lower edge between x = 17 and 19 um, up to y = 14 um, across the
+strip under the SRAMs where the chains run. After global placement, the twelve bits of
+``u_core.sample_q`` are stitched by hand in bit order, each bit's ``SI`` on the
+previous bit's output net, as test logic stitched in the RTL would be. The reduced
+test plan marks bits 1 to 11 dont-touch and keeps the configuration bridge's
+``write_data`` register in bit order as a fixed segment. The specification's section
+on the reduced configuration gives the reasons and the checks.
+
 Verification
 ------------
 

@@ -48,7 +48,9 @@ The test command, which CI runs:
 It runs the unit tests and the black-box tests beside the reduced FFT
 configuration's tool flow (stitching, the stock tree, repair and routing,
 then the trace and the shift simulation of the routed netlist), and then
-plants the faults of `tests/faults/table.tsv`.
+plants the faults of `tests/faults/table.tsv`. The reduced configuration
+carries a fixed segment, a hand-stitched dont-touch segment and a hard
+placement blockage, and the trace checks all three on the routed database.
 
 Stitching a placed database by hand, then replaying the change list in the
 session that owns the database:
