@@ -54,7 +54,9 @@ The test command, which CI runs:
 It runs the unit tests and the black-box tests beside the reduced FFT
 configuration's tool flow (stitching, the stock tree, repair and routing,
 then the trace and the shift simulation of the routed netlist), and then
-plants the faults of `tests/faults/table.tsv`.
+plants the faults of `tests/faults/table.tsv`. The reduced configuration
+carries a fixed segment, a hand-stitched dont-touch segment and a hard
+placement blockage, and the trace checks all three on the routed database.
 
 `CORES` sets the threads of the flow's OpenROAD steps, in `make -j3 test`,
 `make ci-flow` and the full-size targets alike, and defaults to every core
