@@ -124,8 +124,7 @@ writes to an input.
        ``--plan``), ``--db`` the new placed .odb, ``--plan`` the test plan
        for the new netlist, ``--liberty`` (repeated), ``--sdc`` shift mode,
        ``--rename`` rename map (optional), ``--move-cost`` microns (default
-       25), ``--halo``, ``--netlist`` (optional cross-check). Second
-       release, not built yet.
+       25), ``--halo``, ``--netlist`` (optional cross-check)
      - ``--out DIR``: the five files of the stitch for the new design, and
        ``drop.json`` and ``drop.txt`` (the drop report)
 
@@ -1037,8 +1036,10 @@ the insertion, every falling run of the chain must still stand ahead of every
 rising run. A segment from clk_adc:fall to clk_fft:rise can go on chain_2
 between the clk_host:fall and clk_adc:rise runs, or at the start of a
 clk_fft:rise chain, but not at the end of chain_2's clk_adc:fall run, where
-its clk_fft:rise cell would feed the clk_host:fall run. This step ignores
-chain lengths, which the balance puts right.
+its clk_fft:rise cell would feed the clk_host:fall run. No gap splits a run
+of another class, and a tie in wire goes to the chain with the lower index,
+then to the earlier gap. This step ignores chain lengths, which the balance
+puts right.
 
 A new edge class never needs a port of its own, because a mixed chain takes
 it behind a lockup latch. The plan's chains can fail to take the new netlist
@@ -1062,11 +1063,15 @@ where a counts the chains with at least q + 1 cells. T is zero exactly when
 the chains are balanced. The balance makes transfers one at a time until T is
 zero. Each is chosen among the transfers that lower T by exactly the
 segment's length, or, only when there is none, among those that lower T at
-all. The one chosen adds the fewest class changes, then takes a cell that is
-already out of its released place (an added or picked-up cell) rather than
-one still in it, then changes the wire least (the wire added at the new gap
-less the wire saved at the old). Which chains end with q + 1 is therefore
-decided with the transfers, by cost, and not fixed beforehand.
+all. The one chosen adds the fewest class changes, counted on both chains, so
+a transfer that empties a class run is credited with the change it removes.
+Then it takes a cell that is already out of its released place (an added or
+picked-up cell) rather than one still in it, which for a segment means the
+fewest carried cells that no step has moved yet. Then it changes the wire
+least (the wire added at the new gap less the wire saved at the old), and a
+tie goes to the lower donor chain, the earlier segment and the lower
+receiving chain. Which chains end with q + 1 is therefore decided with the
+transfers, by cost, and not fixed beforehand.
 
 The second choice is needed where segments are longer than the steps of the
 balance. With q = 4 and r = 0, a chain of six cells made of three segments of
@@ -1104,8 +1109,9 @@ about ten mean hops of the full FFT block.
 
 Segments are visited once each, in decreasing order of their detour after the
 balance. When its turn comes, a segment's detour is taken again, and the
-segment is passed over if that is no more than its own price, because taking
-it out saves no more. For each other segment two candidates are priced, and
+segment is passed over if that is no more than its own price (the move cost
+for each of its cells that is in place now), because taking it out saves no
+more. For each other segment two candidates are priced, and
 the one whose saving less its price is larger is taken if that is above
 zero:
 
@@ -1118,8 +1124,10 @@ zero:
   chain i to chain j is the least, over the one-cell segments of i that have
   a run of their class on j, of the cell's price plus the wire change of its
   transfer into the cheapest gap of that run, taken as zero where it is
-  negative. The cycle's real saving and price are computed before it is
-  taken.
+  negative. Here a cell's price is the move cost when it is in place now and
+  nothing otherwise, and the cell's own chain is looked at without the cell,
+  which has left it by then. The cycle's real saving and price are computed
+  on the chains as the cycle leaves them before it is taken.
 
 The improvement adds no class change, splits no segment and moves no cell
 twice, though it may move a cell that the placing or the balance moved
@@ -1197,6 +1205,23 @@ and its reason is the step that first took it out of place. Added cells,
 removed cells and latches do not count, so no cell loses its place because a
 neighbour was removed or a cell was added ahead of it.
 
+Place is judged after the placing, after the balance and after the
+improvement, and a move's reason is the step after which it first stood out
+of place: its pick-up reason for the placing, otherwise ``balance`` or
+``improvement``. A cell that no step moved can still lose its place when
+moved cells cross it and the longest common order runs through them (with
+released order b, a, c, placing the new segment a, c ahead of b leaves a and c
+in place and b out). Its reason is then the step after which that happened,
+and for the placing it is the pick-up reason of the first crossing cell in the
+released order.
+
+The report's wire figures are in the hop cost d of the steps above, so they
+include the 20 microns of every hop between cells behind different clock
+gates. The carried wire takes every carried cell, picked up or not, in its
+released order on the new placement. The wire of a stitch from nothing is
+null when the stitch would stop on the new database (a fixed segment that its
+partition cannot pack, say), and the text report then gives its message.
+
 .. list-table::
    :header-rows: 1
 
@@ -1207,51 +1232,81 @@ neighbour was removed or a cell was added ahead of it.
    * - ``design``
      - the block name
    * - ``released``
-     - the stage, netlist digest and plan digest of the released chain plan
+     - ``stage``, ``netlist_digest`` and ``plan_digest`` of the released
+       chain plan
    * - ``netlist_digest``, ``plan_digest``
      - those of the new database and the new test plan, as in the drop's
        chain plan
    * - ``rename_map``
-     - the map's SHA-256, its number of lines with a rename, and how many
-       of those name a cell on a released chain; null without a map
+     - ``sha256`` of the map, ``renames`` (its lines with a rename, so not
+       a line that names one instance twice) and ``on_chains`` (those of
+       them whose released name is on a released chain); null without a map
    * - ``move_cost``
      - the price of a move in microns
    * - ``counts``
-     - scan cells on the released and on the new chains; cells in place,
-       moved on their chain, moved to another chain, added, removed and
-       renamed; lockup latches kept, added and removed; cells transferred
-       by the balance, those among them that left their released place, and
-       the least number that balance needs; moves made by the improvement
+     - the counts below
    * - ``wire``
-     - scan wire in microns of the carried chains before anything is placed
-       (the released order on the new placement), of the new chains, and of
-       the chains that the stitch would build from nothing on the new
-       database; the longest hop of the new chains and its two ends
+     - ``carried`` (before anything is placed), ``new`` (the new chains)
+       and ``stitch`` (the chains that the stitch would build from nothing
+       on the new database), in microns, and ``longest_hop`` of the new
+       chains with its ``length``, ``from`` and ``to`` (instance or port)
+   * - ``chains``
+     - for every chain: ``name``, ``released_length``, ``kept`` (its
+       carried cells left after the pick-ups), ``length`` and ``lockups``
    * - ``cells``
-     - every cell that is not in place under its own name, and every carried
-       cell that a step moved although it ends in place: its new name, its
-       released name, status, chain, released chain, reason, and the steps
-       that moved it (pick-up, balance, improvement) in order
+     - a row for every cell that is not in place under its own name, and for
+       every cell that a step moved although it ends in place: ``name`` (in
+       the new design, null when removed), ``released_name`` (null for a new
+       cell, and for an added cell the name it descends from), ``status``,
+       ``chain`` (null when removed), ``released_chain`` (null when added),
+       ``reason``, ``renamed`` (true or false) and ``steps``, the steps that
+       moved it in order (``pick-up``, ``balance``, ``improvement``)
    * - ``lockups``
-     - every latch of either plan: name, status (kept, added or removed),
-       chain, the class change it serves, its launching cell in each plan,
-       and its master
+     - a row for every latch of either plan: ``name``, ``status`` (``kept``,
+       ``added`` or ``removed``), ``chain``, ``change`` (``from`` and ``to``
+       class), ``launching_cell`` (``released`` and ``new``, null where the
+       plan has no such latch) and ``master`` (the drop's, or the released
+       one for a removed latch)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key of ``counts``
+     - Counts
+   * - ``released_cells``, ``new_cells``
+     - scan cells on the released and on the new chains
+   * - ``in_place``, ``moved_on_chain``, ``moved_to_chain``, ``added``,
+       ``removed``
+     - cells of each status
+   * - ``renamed``
+     - carried cells whose name changed, in place or not
+   * - ``lockups_kept``, ``lockups_added``, ``lockups_removed``
+     - latches of each status
+   * - ``balance_transfers``
+     - cells transferred by the balance
+   * - ``balance_moves``
+     - those among them that left their released place
+   * - ``balance_least``
+     - the least number of moves that balance needs
+   * - ``improvement_moves``
+     - moves made by the improvement
 
 .. list-table::
    :header-rows: 1
 
    * - Status of a cell
-     - Reasons
+     - Reasons, spelled as the report spells them (REASON is the written reason
+       of the plan)
    * - ``in_place`` (listed only when renamed or moved back into place)
-     - renamed, moved back into place
+     - ``renamed``, ``moved back into place``, or both joined by a comma
    * - ``moved_on_chain``, ``moved_to_chain``
-     - class changed, segment changed, balance, improvement
+     - ``class changed``, ``segment changed``, ``balance``, ``improvement``
    * - ``added``
-     - new, not stitched in the released plan (with that reason), renamed
-       from a cell on no released chain
+     - ``new``, ``not stitched in the released plan (REASON)``,
+       ``renamed from a cell on no released chain``
    * - ``removed``
-     - no match, name taken by a rename, not a scan cell, excluded (with
-       the plan's reason), dont-touch and not stitched
+     - ``no match``, ``name taken by a rename``, ``not a scan cell``,
+       ``excluded (REASON)``, ``dont-touch, not stitched``
 
 The counts must add up. The released chain cells are those in place, moved and
 removed, and the new chain cells those in place, moved and added. The released
@@ -1261,7 +1316,8 @@ are the rows whose steps include the balance, those that left their released
 place are the moves whose reason is the balance, and the moves made by the
 improvement are those whose reason is the improvement. The k of a chain, for
 the least number that balance needs, is its released length less its removed
-cells and less the rows that name it as released chain and list a pick-up.
+cells and less the rows that name it as released chain and list a pick-up,
+and the chains table gives it as ``kept``.
 The wire of a stitch from nothing is there to judge the drop by. A drop whose
 wire is far above it has paid for stability with wire, and the block owner may
 prefer a stitch. ``drop.txt`` gives the same counts as a table, then the cells
