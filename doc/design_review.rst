@@ -193,8 +193,10 @@ synchronizer with new stages or with an old first stage (T = 1 against a
 least of 0), and a renamed cell placed 150 microns away (a cycle of three
 moves priced at 75 microns against a saving near 280). These agree with the
 text, apart from the rows below. Every fix is now in the specification's
-section Netlist drop or its error table. The drop has no code yet, so every
-test below is still to be written.
+section Netlist drop or its error table. The in-memory tests build chains
+shaped like the FFT block's released ones (24 chains of 254, chain_2 and
+chain_15 of 253, chain_2 with its five runs) on a synthetic placement, and
+the end-to-end tests use the small case ``tests/cases/small/drop``.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +217,11 @@ test below is still to be written.
        every falling run of its chain ahead of every rising run. The segment
        goes between chain_2's clk_host:fall and clk_adc:rise runs, or at the
        start of a clk_fft:rise chain.
-     - to be written: a drop test that adds this segment next to chain_2's
-       falling runs and checks the order, the latches and the trace
+     - ``tests/test_drop_report.py`` (a clk_a:fall to clk_a:rise segment
+       beside a clk_a:fall and a clk_b:fall run goes between the falling
+       and rising runs, one latch per class change) and
+       ``tests/test_drop_command.py`` (the same on the small case, replayed
+       and traced)
    * - The dont-touch cells ``u_bist/state_reg_0`` to ``_3`` form a
        hand-stitched run, and the new netlist ties the SI pin of the first.
        It leaves the chains, but ``state_reg_1`` is still driven by the cell
@@ -229,9 +234,10 @@ test below is still to be written.
        by logic or by an unstitched flop stops the drop (new row in the
        error table). The database that the drop reads may hold these
        hand-stitched SI connections.
-     - to be written: a drop test with the run's head tied in the new
-       netlist (four cells removed with that reason, the trace passes) and
-       one with the head behind an excluded flop (exit code 2)
+     - ``tests/test_drop_command.py``: the small case ties the head of a
+       hand-stitched pair, both cells are removed as "dont-touch, not
+       stitched" and the trace and shift simulation pass; with the head
+       behind an excluded flop the drop exits with code 2 and names both
    * - On chain_9 the improvement moves an in-place cell x past an added
        cell only. It pays 25 microns and counts one move, but x still stands
        in order among the cells in place, so the report lists nothing. Moved
@@ -246,9 +252,12 @@ test below is still to be written.
        judges place. The cells table lists every cell that a step moved,
        also when it ends in place, with its steps, and every count is
        defined from the tables.
-     - to be written: a drop test that recomputes every count of
-       ``drop.json`` from its tables for the worked examples, with one
-       relocation past an added cell and one past an untouched neighbour
+     - every in-memory drop in ``tests/test_drop_*.py`` recomputes each
+       count of the report from its tables, the worked examples included;
+       ``tests/test_drop_report.py`` has a relocation by the improvement
+       past untouched neighbours (the relocated cell is the move), and
+       checks the place rule for a cell moved past an added cell only
+       (still in place), but not through an improvement move
    * - With q = 4 and r = 0, a chain of six cells in three segments of two
        beside two chains of three gives T = 2. No transfer lowers T by its
        segment's length, yet one lowers it by one, so the text neither
@@ -258,8 +267,9 @@ test below is still to be written.
      - A transfer that lowers T by its full length is taken first, and
        otherwise one that lowers T at all. The drop stops only when no
        transfer lowers T, naming the chain with the most cells.
-     - to be written: a balance unit test on this case (balanced after
-       three cells) and on one that cannot balance (exit code 2)
+     - ``tests/test_drop_balance.py``: this case balances after three
+       cells, and six cells in segments of two on two chains stop the drop
+       with the sizing error that exits with code 2
    * - ``cfg_shadow`` is in both test plans, and the new pattern leaves out
        ``shadow_reg_1_``, which is still a scan cell. The text stops the
        drop, but the error table named only removals and renames, so the
@@ -267,8 +277,8 @@ test below is still to be written.
      - low
      - A match that the new segment does not list, or lists out of order,
        stops the drop whatever the cause, and the error table says so.
-     - to be written: a drop test with that new plan (exit code 2, the
-       message names the segment and the cell)
+     - ``tests/test_drop_command.py`` (exit code 2, the message names the
+       segment and the cell, no output) and ``tests/test_drop_match.py``
    * - ``scan_out[3]`` is driven by the flow's buffer from a tie cell. The
        stitch keeps that buffer at the port and moves its input to the
        chain, while the drop's text placed it beside the chain's last cell,
@@ -276,13 +286,13 @@ test below is still to be written.
      - low
      - A scan-out buffer that the drop makes is placed beside the last cell,
        and the flow's own buffer stays where it is, as in the stitch.
-     - to be written: a drop test with a flow-buffered scan-out port (the
-       change list moves the buffer's input, not the buffer)
+     - ``tests/test_drop_command.py``: the small case's ``scan_out[1]``
+       keeps the flow's buffer, whose input moves to the chain
    * - When clk_host:fall vanishes, q = 251 and r = 5. Chain_15 (253 cells)
        lowers T whether it gives one cell or two, yet the example said it
        gives two.
      - low
      - The example says one or two, as the wire decides which five chains
        end with 252.
-     - to be written: the vanishing-class drop test checks T = 63, five
-       chains of 252 and nineteen of 251, and all 63 cells on chain_2
+     - ``tests/test_drop_examples.py`` checks T = 63, five chains of 252
+       and nineteen of 251, all 63 cells on chain_2, and the latches

@@ -45,12 +45,20 @@ Not built yet
 
    * - Part
      - State
-   * - ``basilisk drop``
-     - Second release. Specified in the specification's section Netlist
-       drop, not built yet. Its design has been reviewed (the design
-       review's part Review of the netlist drop) and the faults found are
-       fixed in the specification. The tests that cover them are written
-       with the code.
+   * - ``basilisk drop`` in the flow
+     - Second release. The command is built and tested on in-memory designs
+       shaped like the FFT block's chains and end to end on the small drop
+       case, where the trace, the shift simulation and the reorder take its
+       outputs. The stitch hook does not yet run it when the block's settings
+       name a released chain plan (the specification's section After the
+       drop), so no flow run has used it, and it has not run on the FFT
+       block, which has no new netlist yet. ``basilisk reorder --help``
+       still calls ``--chains`` the stitch's chain plan, although the
+       reorder takes the drop's as well.
+   * - The drop's move past an added cell
+     - The rule that such a move leaves a cell in place, and so costs
+       nothing, is tested on the report's place rule alone. The placing puts
+       an added cell where the move never pays, so no small drop makes it.
    * - The soft-decision FEC decoder test block
      - Second release.
    * - Shift-mode hold repair across clocks in the flow

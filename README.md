@@ -19,7 +19,7 @@ what is open in `doc/known_issues.rst`.
 | Path | Holds |
 |---|---|
 | `basilisk/` | the engine, run under `openroad -python` |
-| `bin/basilisk` | the command: `stitch`, `reorder`, `trace`, `count-hold-buffers`, `holdcheck` |
+| `bin/basilisk` | the command: `stitch`, `reorder`, `trace`, `count-hold-buffers`, `holdcheck`, `drop` |
 | `tcl/basilisk.tcl` | the change-list library |
 | `tcl/hooks/` | flow hooks: scan swap, the stock and the basilisk stitch, clock-tree settings, the reorder and the post-tree repair |
 | `flow/` | the stage runner, the CI flow, the judging of a finished run, the comparison of judged runs, start figures and pictures |
@@ -64,6 +64,14 @@ flow's hook `tcl/hooks/post_cts_basilisk.tcl` does this):
         --chains scan/plan.json --sdc shift.sdc --sdc-func func.sdc \
         --liberty-slow slow.lib ... --liberty-fast fast.lib ... \
         --rc-script rc.tcl --out reorder/
+
+Carrying released chains onto a new netlist after its scan swap and global
+placement, with a map of the flops whose names changed; the outputs are those
+of the stitch and a drop report of what moved:
+
+    bin/basilisk drop --chains released/plan.json --released-db released.odb \
+        --db placed.odb --plan plan.toml --sdc shift.sdc --liberty cells.lib ... \
+        --rename rename.map --out drop/
 
 The full-size runs are make targets outside CI: `make start`, `make
 baselines`, `make tool`, `make judge-full`, `make compare-full` (the
@@ -113,4 +121,6 @@ Open (reasons in `doc/known_issues.rst`):
   by 0.09 ps. Coverage and mutants have not been run at full size.
 - Baseline1's global routing stops on the incremental route after repair,
   whose layer table reads as wrapped usage counters in the router.
-- `basilisk drop` and the second test block belong to the second release.
+- `basilisk drop` is built and tested on small cases, but the flow's stitch
+  hook does not run it yet. It and the second test block belong to the second
+  release.

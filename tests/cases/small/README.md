@@ -27,4 +27,5 @@ and `FLOW_HOME` set. They build in `build/tests`.
 | `no_clock` | one scan cell on a clock the SDC leaves out | `plan.toml` |
 | `partition` | two columns of four cells either side of an SRAM, scan ports crossed over | `plan.toml` |
 | `holdbuf` | stitched and final netlists, SCANDEF and chain report for the hold-buffer count | written by `make_files.py` |
+| `drop` | a released and a new netlist of one block (`drop_block`), each in its own folder with its floorplan: both edges of two clocks, a gated pair, a fixed segment and a hand-stitched dont-touch pair; the new one renames three flops (two of them swapped), loses two, adds two and a synchronizer, moves one to the other clock and ties the dont-touch head, and its flops form functional rings for the reorder | `plan.toml` for both netlists, `bridge.toml` with a new falling-to-rising segment, and one plan for each drop error; `rename.map`; `func.sdc` and `rc.tcl` for the reorder |
 | `reorder_skew` | a falling clk_b run, a lockup and ten clk_a cells in a column with a fixed segment on one chain, fourteen clk_c cells in a line on the other, each group a functional ring; `build_tree.tcl` builds the tree and the test puts every odd clk_a cell behind four buffers | `plan.toml`; `func.sdc`, `func_critical.sdc` (every cell critical) and `shift_loaded.sdc` (a load that breaks the hop model) for the reorder |
