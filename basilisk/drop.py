@@ -26,6 +26,7 @@ DEFAULT_MOVE_COST_UM = 25.0
 REPORT_FORMAT = "basilisk-drop"
 VERSION = 1
 EPSILON = 1e-6
+BOUND_CELLS = 500_000
 
 PICK_UP = "pick-up"
 BALANCE = "balance"
@@ -435,6 +436,11 @@ class Layout:
     def gap_bounds(self, pieces: list[Piece], table: GapTable) -> tuple[np.ndarray, np.ndarray]:
         """For many pieces at once, the class changes of each one's best gap (-1 when it
         has none) and a lower bound of the wire that gap adds (Manhattan hops)."""
+        # in slices, so that the pieces-by-gaps arrays stay a few MB
+        step = max(1, BOUND_CELLS // max(1, len(table.px)))
+        if len(pieces) > step:
+            parts = [self.gap_bounds(pieces[k:k + step], table) for k in range(0, len(pieces), step)]
+            return np.concatenate([p[0] for p in parts]), np.concatenate([p[1] for p in parts])
         count = len(table.px)
         gaps = np.arange(count)[None, :]
         entry = np.array([piece.entry for piece in pieces], dtype=float).reshape(-1, 4)
@@ -765,6 +771,21 @@ class _Drop:
         def removal(piece: Piece, chain: int):
             return self.removal(piece)
 
+        # bounds of every piece against a receiver stay good until the receiver changes
+        bounds_of: dict[int, tuple[int, dict[int, tuple[int, float]]]] = {}
+
+        def bounds_against(chain: int, pieces: list[Piece]) -> dict[int, tuple[int, float]]:
+            found = bounds_of.get(chain)
+            if found is None or found[0] != layout.version[chain]:
+                found = (layout.version[chain], {})
+                bounds_of[chain] = found
+            missing = [piece for piece in pieces if piece.ident not in found[1]]
+            if missing:
+                least, lowest = layout.gap_bounds(missing, layout.table(chain))
+                for piece, changes, low in zip(missing, least.tolist(), lowest.tolist()):
+                    found[1][piece.ident] = (changes, low)
+            return found[1]
+
         self.balance_transfers = 0
         while True:
             lengths = layout.lengths()
@@ -795,8 +816,9 @@ class _Drop:
                     if piece.length == size)
             bounds = []
             for j, items in receivers.items():
-                least, wire = layout.gap_bounds([piece for _, _, piece in items], layout.table(j))
-                for (i, position, piece), changes, lowest in zip(items, least.tolist(), wire.tolist()):
+                known = bounds_against(j, [piece for _, _, piece in items])
+                for i, position, piece in items:
+                    changes, lowest = known[piece.ident]
                     if changes < 0:
                         continue
                     removed_changes, removed_wire = removal(piece, i)
@@ -978,6 +1000,12 @@ class _Drop:
                 return cost, piece
         return None
 
+    def least_price(self, chain: int, excluded: Piece) -> float:
+        """The least price of a cell that a chain could pass on, a bound on every edge from it."""
+        prices = [self.approximate_price(piece) for piece in self.layout.chains[chain]
+                  if piece.length == 1 and piece.ident not in self.improved and piece is not excluded]
+        return min(prices, default=math.inf)
+
     def cycle(self, piece: Piece, detour: float, own: float, beaten: float):
         layout = self.layout
         home, _ = layout.position(piece)
@@ -994,32 +1022,41 @@ class _Drop:
         if bound <= EPSILON:
             return None
 
-        # cheapest path of one-cell transfers from the receiving chain back home
+        # Cheapest path of one-cell transfers from the receiving chain back home.
+        # An edge is first queued at the least price of a cell on its chain and
+        # priced in full only when it comes up, so that edges which cannot beat
+        # the bound are never priced.
         start = target[0]
         distance = {start: 0.0}
         previous: dict[int, tuple[int, Piece]] = {}
-        heap = [(0.0, start)]
+        heap = [(0.0, start, -1)]
         done = set()
         while heap:
-            cost, node = heapq.heappop(heap)
+            cost, node, source = heapq.heappop(heap)
             if node in done:
+                continue
+            if source >= 0:
+                step = self.edge(source, node, piece)
+                if step is not None:
+                    total = distance[source] + step[0]
+                    if total < distance.get(node, math.inf) - EPSILON:
+                        distance[node] = total
+                        previous[node] = (source, step[1])
+                        heapq.heappush(heap, (total, node, -1))
+                continue
+            if cost > distance.get(node, math.inf) + EPSILON:
                 continue
             done.add(node)
             if node == home:
                 break
             if cost >= bound:
                 return None
+            least = self.least_price(node, piece)
             for other in range(len(layout.chains)):
                 if other == node or other in done:
                     continue
-                step = self.edge(node, other, piece)
-                if step is None:
-                    continue
-                total = cost + step[0]
-                if total < distance.get(other, math.inf) - EPSILON:
-                    distance[other] = total
-                    previous[other] = (node, step[1])
-                    heapq.heappush(heap, (total, other))
+                if cost + least < min(bound, distance.get(other, math.inf)) - EPSILON:
+                    heapq.heappush(heap, (cost + least, other, node))
         if home not in done:
             return None
         path = []
