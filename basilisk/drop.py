@@ -200,7 +200,7 @@ def check_fixed_segments(released_fixed: dict[str, list[str]], fates: list[Fate]
             if previous is not None and where[new] < where[previous[0]]:
                 raise BasiliskError(f"fixed segment {spec.name}: the new test plan's segment lists "
                                     f"{shown} ahead of {previous[1]}, against the released order")
-            previous = (new, new if new == old else f"{new} (released as {old})")
+            previous = (new, shown)
 
 
 # Geometry of the chains

@@ -296,9 +296,17 @@ def test_every_drop_error_stops_with_its_message_and_no_output(case, name):
     assert not any(path.name.startswith(".basilisk-") for path in case["folder"].iterdir())
 
 
-def test_the_error_check_itself_fails_on_a_good_drop(case):
-    # the same check on a good input must see exit code 0, so it can fail
+def test_the_same_options_without_a_fault_succeed(case):
+    # so that each error above comes from its own fault, not from the harness
     out = case["folder"] / "good_again"
     result = basilisk("drop", *drop_args(case, out))
-    assert result.returncode == 0
+    assert result.returncode == 0, result.stdout + result.stderr
     shutil.rmtree(out)
+
+
+def test_the_netlist_cross_check(case):
+    good = basilisk("drop", *drop_args(case, None), "--netlist", CASE / "new" / "netlist.v", "--dry-run")
+    assert good.returncode == 0, good.stdout + good.stderr
+    bad = basilisk("drop", *drop_args(case, None), "--netlist", CASE / "released" / "netlist.v",
+                   "--dry-run")
+    assert bad.returncode == 2 and "is not in the database" in bad.stderr, bad.stderr

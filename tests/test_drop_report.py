@@ -5,8 +5,8 @@ import pytest
 from basilisk.drop import in_place, render_drop_text
 from basilisk.model import FALL, RISE
 
-from test_drop_support import (cell_orders, column, ports_below_and_above, released_plan,
-                               run_drop)
+from test_drop_support import (cell_orders, check_counts, column, ports_below_and_above,
+                               released_plan, run_drop)
 from test_drop_match import Map
 from test_stitch_support import DLL, Builder
 
@@ -213,3 +213,19 @@ def test_the_counts_add_up_for_small_drops(skip):
     new = ports_below_and_above(Builder(1, width=20, height=40), [10])
     mixed_chain(new, skip=skip)
     run_drop(released, new)
+
+
+def test_the_recount_fails_on_a_report_that_does_not_add_up():
+    old = ports_below_and_above(Builder(1, width=20, height=40), [10])
+    released = released_plan(old, [mixed_chain(old)])
+    new = ports_below_and_above(Builder(1, width=20, height=40), [10])
+    mixed_chain(new, skip={"bf0_reg"})
+    result = run_drop(released, new)
+    for change in (lambda report: report["counts"].update(in_place=report["counts"]["in_place"] + 1),
+                   lambda report: report["cells"].pop(0),
+                   lambda report: report["lockups"].pop(),
+                   lambda report: report["counts"].update(balance_least=5)):
+        report = json.loads(json.dumps(result.report))
+        change(report)
+        with pytest.raises(AssertionError):
+            check_counts(report, released, result.chain_plan)
