@@ -198,6 +198,16 @@ def test_the_reorder_takes_the_drops_chain_plan(case, dropped):
         assert old["name"] == new["name"] and old["length"] == new["length"]
         assert sorted(e["instance"] for e in old["elements"]) == sorted(e["instance"] for e in new["elements"])
 
+    # the usual released plan is the reorder's, with the clock-built database
+    again = folder / "drop_after_reorder"
+    result = basilisk("drop", *drop_args(case, again, **{
+        "--chains": reordered / "plan.json", "--released-db": clocked, "--rename": None}))
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    report = json.loads((again / "drop.json").read_text())
+    assert report["released"]["stage"] == "reorder"
+    assert report["counts"]["removed"] == report["counts"]["added"] == 0
+    assert report["counts"]["new_cells"] == 20
+
 
 def test_a_segment_from_falling_to_rising_is_placed_where_the_chain_stays_legal(case):
     out = case["folder"] / "bridge_out"
