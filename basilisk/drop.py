@@ -20,6 +20,7 @@ from basilisk.model import (FALL, RISE, BasiliskError, Chain, ChainElement, Chai
                             ClockGateChange, EdgeClass, Lockup, ScanCell, ScanDesign, Segment,
                             TestPlan)
 from basilisk.order import GATE_CHANGE_COST_UM, router_for
+from basilisk.outputs import _table
 from basilisk.partition import chain_sizes
 
 DEFAULT_MOVE_COST_UM = 25.0
@@ -1386,15 +1387,6 @@ def summary_lines(report: dict, stitch_problem: str = "") -> list[str]:
               f"{'scan wire, new chains':<42} {wire['new']:.1f} um",
               f"{'scan wire, stitch from nothing':<42} {stitch}",
               f"{'longest hop':<42} {hop['length']:.1f} um, {hop['from']} to {hop['to']}"]
-    return lines
-
-
-def _table(header: list[str], rows: list[list[str]]) -> list[str]:
-    widths = [max(len(str(v)) for v in column) for column in zip(header, *rows)]
-    lines = ["  ".join(str(v).ljust(w) for v, w in zip(header, widths)).rstrip(),
-             "  ".join("-" * w for w in widths)]
-    for row in rows:
-        lines.append("  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip())
     return lines
 
 
