@@ -1,0 +1,24 @@
+# The released placement without the clk_b flops, and with p1_reg moved above
+# the end of the mixed column
+die 64 44
+
+cell p0_reg 8 8
+cell p1_reg 58 32
+cell p2_reg 8 24
+cell p3_reg 8 32
+
+cell q0_reg 30 8
+cell q1_reg 30 13
+cell q2_reg 30 18
+cell q3_reg 30 23
+
+cell fa0_reg 56 6
+cell ra0_reg 56 24
+
+port {scan_in[0]} 56 0
+port {scan_out[0]} 56 44
+port {scan_in[1]} 8 0
+port {scan_out[1]} 8 44
+port {scan_in[2]} 30 0
+port {scan_out[2]} 30 44
+other_ports
