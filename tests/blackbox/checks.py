@@ -7,7 +7,7 @@ import math
 import re
 
 from support import (CHANGE_VERBS, Netlist, ReplayResult, StitchResult, begin_options,
-                     change_lines, file_digest, latch_open_level, load_plan, port_names,
+                     change_lines, file_digest, is_buffer, latch_open_level, load_plan, port_names,
                      required_latch, shift_cycles, trace_chain)
 
 # Distance within which a lockup latch counts as beside its launching cell
@@ -41,7 +41,7 @@ def chained_cells(report: dict) -> list[str]:
 
 # Chain report
 
-def check_report(stitched: StitchResult, netlist: Netlist):
+def check_report(stitched: StitchResult, netlist: Netlist, split_runs: bool = False):
     report = stitched.report
     plan = load_plan(stitched.plan)
     settings = plan["chains"]
@@ -71,7 +71,7 @@ def check_report(stitched: StitchResult, netlist: Netlist):
 
     clock_ports = {clock["name"]: clock["port"] for clock in report["clocks"]}
     for chain in chains:
-        check_chain(chain, netlist, plan, clock_ports)
+        check_chain(chain, netlist, plan, clock_ports, split_runs)
 
     # every cell once, balanced to within one
     placed = chained_cells(report)
@@ -97,7 +97,8 @@ def check_report(stitched: StitchResult, netlist: Netlist):
         f"extra {sorted(set(placed) - expected)}")
 
 
-def check_chain(chain: dict, netlist: Netlist, plan: dict, clock_ports: dict[str, str]):
+def check_chain(chain: dict, netlist: Netlist, plan: dict, clock_ports: dict[str, str],
+                split_runs: bool = False):
     name = chain["name"]
     elements = chain["elements"]
     cells = cells_of(chain)
@@ -129,8 +130,14 @@ def check_chain(chain: dict, netlist: Netlist, plan: dict, clock_ports: dict[str
             assert element.get("clock_net"), f"{instance}: no clock_net"
 
     classes = [class_of(cell) for cell in cells]
-    assert chain["classes"] == runs(classes), f"{name}: classes {chain['classes']} vs order {runs(classes)}"
-    assert len(chain["classes"]) == len(set(chain["classes"])), f"{name}: a class run is split"
+    if split_runs:
+        # a drop may place a segment that changes class as a second run of one
+        # of its classes, and the report may list each run or each class once
+        assert chain["classes"] in (runs(classes), list(dict.fromkeys(classes))), \
+            f"{name}: classes {chain['classes']} vs order {runs(classes)}"
+    else:
+        assert chain["classes"] == runs(classes), f"{name}: classes {chain['classes']} vs order {runs(classes)}"
+        assert len(chain["classes"]) == len(set(chain["classes"])), f"{name}: a class run is split"
     edges = [cls.rsplit(":", 1)[1] for cls in chain["classes"]]
     assert edges == sorted(edges, key=lambda edge: edge != "fall"), \
         f"{name}: a rising class comes ahead of a falling one: {chain['classes']}"
@@ -262,11 +269,16 @@ def check_replayed(stitched: StitchResult, replayed: ReplayResult):
                 f"{hop.instance} is {distance:.1f} um from its launching cell {launch.instance}"
             assert after.instances[hop.instance].status == "PLACED"
 
-    # what may change: chained SI pins, fixed clock-gate SE pins, new latches
-    # and buffers, and tie cells left without a load
+    # what may change: chained SI pins, fixed clock-gate SE pins, the input of
+    # the flow's own scan-out buffer, new latches and buffers, and tie cells
+    # left without a load
     chained = set(chained_cells(report))
     free_pins = {(cell, "SI") for cell in chained}
     free_pins |= {(gate["instance"], gate["pin"]) for gate in report["clock_gates"]}
+    for port in scan_outs:
+        for driver in before.drivers(before.ports[port][1]):
+            if driver[0] == "pin" and is_buffer(before.master(driver[1])):
+                free_pins.add((driver[1], "A"))
     after_connections = after.connections()
     for key, net in before.connections().items():
         if key[0] not in after.instances or key in free_pins:

@@ -311,7 +311,7 @@ def check_drop_files(result: DropResult, netlist: Netlist):
     """Chain report, SCANDEF, text report, change list and chain plan of the drop."""
     result.require_success()
     view = result.as_stitch()
-    check_report(view, netlist)
+    check_report(view, netlist, split_runs=True)
     check_scandef(view, netlist)
     check_text_report(view)
 

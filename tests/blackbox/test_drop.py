@@ -34,6 +34,9 @@ GOOD_DROPS = {
     "keep-free": dict(case="drop_keep", variant="new_kept", plan="plan_free.toml", rename="keep.rename"),
     "keep-tied": dict(case="drop_keep", variant="new_tied"),
     "keep-added": dict(case="drop_keep", variant="new_added"),
+    "cross": dict(case="drop_vanish", variant="new_cross", plan="plan_cross.toml"),
+    "pairs": dict(case="drop_columns", variant="new_pairs", plan="plan_pairs.toml"),
+    "port-buffer": dict(case="drop_swap", variant="new_port_buffer", rename="swap.rename"),
 }
 
 # A pick-up leaves the carried wire before placing open to two readings
@@ -221,6 +224,21 @@ def test_free_moves_straighten_the_swap(drops):
     assert (counts.in_place, counts.moved_on_chain, counts.improvement_moves) == (7, 1, 1)
 
 
+def test_flow_scan_out_buffer_stays_where_it_is(drops):
+    result = good(drops, "port-buffer").require_success()
+    # the flow drives scan_out[1] through port_buffer_1 from a tie cell; the
+    # drop moves the buffer's input to t3_reg and makes no buffer of its own
+    assert cell_names(result.report, "chain_1") == SWAP_RELEASED["chain_1"]
+    lines = change_lines(result.changes)
+    made = [line for line in lines if re.search(r"add_inst .*-inst bsk_scan_out_1\b", line)]
+    moved = [line for line in lines if re.search(r"place_inst .*-inst port_buffer_1\b", line)]
+    assert not made and not moved, f"the change list replaces or moves the flow's buffer: {made + moved}"
+    replay = drops.replayed(result)
+    assert replay.after.instances["port_buffer_1"].box == replay.before.instances["port_buffer_1"].box
+    assert replay.after.net_of("port_buffer_1", "A") == replay.after.net_of("t3_reg", "QN")
+    assert "scan_out_tie_cell" not in replay.after.instances, "the tie cell left without a load stays"
+
+
 # A removed cell next to a lockup latch
 
 LOCKUP_RELEASED = {"chain_0": ["fa0_reg", "fa1_reg", "bsk_lockup_0_0", "rm0_reg", "rm1_reg"],
@@ -355,6 +373,58 @@ def test_vanished_class_leaves_one_new_latch(drops):
     counts = read_counts(drop)
     assert (counts.removed, counts.lockups_kept, counts.lockups_added, counts.lockups_removed) == (2, 0, 1, 2)
     assert (counts.balance_cells, counts.balance_least) == (1, 1)
+
+
+def test_class_changing_segment_keeps_falling_runs_first(drops):
+    result = good(drops, "cross").require_success()
+    # the new segment xf_reg (clk_a falling) to xr_reg (clk_a rising) stands
+    # between fa0_reg and fb0_reg, where 1 um of wire would put its rising cell
+    # ahead of the clk_b falling run. The legal gaps are between fb1_reg and
+    # ra0_reg (21 um) and the start of chain_2 (59 um), each one class change.
+    # Chain_0 then holds 6 with F = 14 (q = 4, r = 2, T = 1), and ra0_reg, the
+    # only cell that leaves without a class change, goes to the end of chain_2
+    report = result.report
+    names = element_names(report, "chain_0")
+    cells = cell_names(report, "chain_0")
+    assert cells == ["fa0_reg", "fb0_reg", "fb1_reg", "xf_reg", "xr_reg"], names
+    assert chain_of(report, "chain_0")["classes"] in (["clk_a:fall", "clk_b:fall", "clk_a:fall", "clk_a:rise"],
+                                                      ["clk_a:fall", "clk_b:fall", "clk_a:rise"])
+    latches = [name for name in names if name.startswith("bsk_lockup_")]
+    assert latches[0] == "bsk_lockup_0_0" and sorted(latches[1:]) == ["bsk_lockup_0_2", "bsk_lockup_0_3"], \
+        f"latches of chain_0: {latches}"
+    assert cell_names(report, "chain_2")[-1] == "ra0_reg"
+    drop = result.drop
+    check_balance_move(drop, "ra0_reg", "chain_2", "chain_0")
+    assert lockup_row(drop, "bsk_lockup_0_1").status == "removed"
+    counts = read_counts(drop)
+    assert (counts.added, counts.lockups_kept, counts.lockups_added, counts.lockups_removed) == (2, 1, 2, 1)
+    assert (counts.balance_cells, counts.balance_moves, counts.balance_least) == (1, 1, 0)
+
+
+def test_segments_longer_than_the_steps_still_balance(drops):
+    result = good(drops, "pairs").require_success()
+    check_released(result, COLUMNS)
+    # chain_0 holds two pairs and the new pair, 6 cells, chain_1 and chain_2
+    # hold 3: F = 18 on 5 chains, q = 4, r = 0, T = 2. No pair lowers T by
+    # two, so the added pair goes to chain_1 (32 um against 72 um) for one,
+    # and chain_1 then passes a single cell to chain_2
+    report = result.report
+    assert lengths(report) == {name: 4 for name in COLUMNS}
+    assert cell_names(report, "chain_0") == COLUMNS["chain_0"]
+    names = cell_names(report, "chain_1")
+    assert "x0_reg" in names and names[names.index("x0_reg") + 1] == "x1_reg", f"chain_1 is {names}"
+    drop = result.drop
+    moved = moved_rows(drop)
+    assert len(moved) == 1 and moved[0].released_chain == "chain_1", \
+        f"moves: {[(row.released_name, row.released_chain, row.chain) for row in moved]}"
+    check_balance_move(drop, moved[0].released_name, "chain_2", "chain_1")
+    for cell in ("x0_reg", "x1_reg"):
+        row = rows_by_new(drop)[cell]
+        assert (row.status, row.chain, row.steps) == ("added", "chain_1", ["balance"]), \
+            (cell, row.status, row.chain, row.steps)
+    counts = read_counts(drop)
+    assert (counts.added, counts.removed) == (2, 2)
+    assert (counts.balance_cells, counts.balance_moves, counts.balance_least) == (3, 1, 0)
 
 
 # Added flops and synchronizers
@@ -600,6 +670,16 @@ def other_released_db(drops, options, folder):
     return [released, drops.work.dump(other).digest_candidates()]
 
 
+def released_db_variant(variant, *cell_names):
+    """A released database that does not hold the released chains: its digest, or the cell, is named."""
+    def change(drops, options, folder):
+        released = drops.released("drop_swap").report["netlist_digest"]
+        other = drops.database("drop_swap", variant)
+        options["--released-db"] = [other]
+        return [([released, drops.work.dump(other).digest_candidates()], list(cell_names))]
+    return change
+
+
 def other_released_plan(drops, options, folder):
     source = Path(options["--released-plan"][0])
     copy = in_tmp(folder, source, "released_plan.toml", lambda text: text + "# kept for the record\n")
@@ -637,6 +717,9 @@ SWAP_FAULTS = {
     "plan-version-2": plan_version_2,
     "chain-report-as-plan": chain_report_as_plan,
     "released-db-other": other_released_db,
+    "released-db-resized": released_db_variant("released_resized", "s1_reg", "SDFHx1_ASAP7_75t_R",
+                                               "SDFHx2_ASAP7_75t_R"),
+    "released-db-lost": released_db_variant("released_lost", "s1_reg"),
     "released-plan-other": other_released_plan,
     "other-design": other_design,
     "count": new_plan("plan_count.toml", "count", "figure:2", "figure:1"),
@@ -663,7 +746,18 @@ def check_message(message: str, names: list, options: dict):
             if isinstance(value, Path):
                 text = text.replace(str(value), " ")
     for name in names:
-        if isinstance(name, set):
+        if isinstance(name, tuple):
+            # either group of names, as the error table allows
+            failures = []
+            for group in name:
+                try:
+                    check_message(message, group, options)
+                    break
+                except AssertionError as failure:
+                    failures.append(str(failure))
+            else:
+                raise AssertionError(" and ".join(failures))
+        elif isinstance(name, set):
             assert any(value in message for value in name), f"the message names none of {sorted(name)}: {message!r}"
         elif isinstance(name, str) and name.startswith(("figure:", "line:")):
             figure = name.split(":", 1)[1]

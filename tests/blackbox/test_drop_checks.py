@@ -263,3 +263,37 @@ def test_dont_touch_check_fails_on_a_moved_pin(work):
     moved = ReplayResult(0, "", work.dump(database), work.dump(edited), None, Run(["by hand"], 0, "", ""))
     with pytest.raises(AssertionError, match="bist_d0_reg/SI"):
         check_dont_touch_kept(result, moved)
+
+
+# A segment from clk_a falling to clk_a rising placed into drop_vanish's mixed chain
+
+CROSS_LOCKUPS = {"bsk_lockup_0_0": "DHLx1_ASAP7_75t_R", "bsk_lockup_0_2": "DHLx1_ASAP7_75t_R",
+                 "bsk_lockup_0_3": "DLLx1_ASAP7_75t_R"}
+CROSS_OTHERS = {"chain_1": ["p0_reg", "p1_reg", "p2_reg", "p3_reg"],
+                "chain_2": ["q0_reg", "q1_reg", "q2_reg", "q3_reg", "ra0_reg"]}
+
+
+def cross_drop(work, name: str, chain_0: list[str]) -> DropResult:
+    bench = DropBench(work)
+    database = bench.database("drop_vanish", "new_cross")
+    plan = CASES / "drop_vanish" / "plan_cross.toml"
+    folder = work.folder(f"hand-cross-{name}") / "out"
+    write_hand_drop(folder, work.dump(database), plan, dict(CROSS_OTHERS, chain_0=chain_0), CROSS_LOCKUPS,
+                    {"design": "drop_vanish", "counts": {}, "cells": [], "lockups": []})
+    return DropResult("drop_vanish", "new_cross", plan, CASES / "drop_vanish" / "shift.sdc", database, None, None,
+                      folder, Run(["by hand"], 0, "", ""), {}, {})
+
+
+def test_split_class_runs_pass_and_rise_to_fall_fails(work):
+    legal = cross_drop(work, "legal", ["fa0_reg", "bsk_lockup_0_0", "fb0_reg", "fb1_reg", "bsk_lockup_0_2",
+                                       "xf_reg", "bsk_lockup_0_3", "xr_reg"])
+    check_drop_files(legal, work.dump(legal.database))
+    replayed = work.replay(legal.database, legal.out / "changes.tcl", name="replay-hand-cross")
+    assert replayed.status == 0, replayed.message
+    check_replayed(legal.as_stitch(), replayed)
+
+    # the segment between fa0_reg and fb0_reg: xr_reg, rising, feeds the clk_b falling run
+    illegal = cross_drop(work, "illegal", ["fa0_reg", "xf_reg", "bsk_lockup_0_3", "xr_reg", "bsk_lockup_0_2",
+                                           "fb0_reg", "fb1_reg"])
+    with pytest.raises(AssertionError, match="rising class comes ahead"):
+        check_drop_files(illegal, work.dump(illegal.database))
