@@ -202,6 +202,7 @@ class CellRow:
 
 
 def cell_rows(report: dict) -> list[CellRow]:
+    """The cells table, with an empty name or chain read as none."""
     rows = []
     table = find(report, "the cells table", [("cells",)], leaves=False)
     assert isinstance(table, list), f"drop.json cells is {type(table).__name__}, not a list"
@@ -211,13 +212,13 @@ def cell_rows(report: dict) -> list[CellRow]:
         assert status in STATUSES, f"{label}: status {status!r} is none of {sorted(STATUSES)}"
         rows.append(CellRow(
             new_name=find(raw, f"the new name of {label}", [("new",), ("name",), ("instance",)],
-                          avoid=("released", "chain", "status", "reason", "step")),
+                          avoid=("released", "chain", "status", "reason", "step")) or None,
             released_name=find(raw, f"the released name of {label}",
                                [("released", "name"), ("released", "instance"), ("released",)],
-                               avoid=("chain",)),
+                               avoid=("chain",)) or None,
             status=status,
-            chain=find(raw, f"the chain of {label}", [("chain",)], avoid=("released",)),
-            released_chain=find(raw, f"the released chain of {label}", [("released", "chain")]),
+            chain=find(raw, f"the chain of {label}", [("chain",)], avoid=("released",)) or None,
+            released_chain=find(raw, f"the released chain of {label}", [("released", "chain")]) or None,
             reason=words_of(find(raw, f"the reason of {label}", [("reason",)])),
             steps=step_names(find(raw, f"the steps of {label}", [("step",)])),
             raw=raw))
@@ -236,6 +237,7 @@ class LockupRow:
 
 
 def lockup_rows(report: dict) -> list[LockupRow]:
+    """The lockups table, with an empty launching cell read as none."""
     rows = []
     table = find(report, "the lockups table", [("lockup",), ("latch",)], leaves=False)
     assert isinstance(table, list), f"drop.json lockups is {type(table).__name__}, not a list"
@@ -249,8 +251,9 @@ def lockup_rows(report: dict) -> list[LockupRow]:
             status=status,
             chain=find(raw, f"the chain of {label}", [("chain",)], avoid=("released", "launch")),
             master=find(raw, f"the master of {label}", [("master",)]),
-            launch_released=find(raw, f"the released launching cell of {label}", [("launch", "released")]),
-            launch_new=find(raw, f"the new launching cell of {label}", [("launch", "new")]),
+            launch_released=find(raw, f"the released launching cell of {label}",
+                                 [("launch", "released")]) or None,
+            launch_new=find(raw, f"the new launching cell of {label}", [("launch", "new")]) or None,
             raw=raw))
     return rows
 
