@@ -193,8 +193,9 @@ synchronizer with new stages or with an old first stage (T = 1 against a
 least of 0), and a renamed cell placed 150 microns away (a cycle of three
 moves priced at 75 microns against a saving near 280). These agree with the
 text, apart from the rows below. Every fix is now in the specification's
-section Netlist drop or its error table. The drop has no code yet, so every
-test below is still to be written.
+section Netlist drop or its error table. The drop has no code yet. The
+black-box tests named below are written on small cases from the
+specification, and they fail until the drop is built, so no row is closed.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +216,11 @@ test below is still to be written.
        every falling run of its chain ahead of every rising run. The segment
        goes between chain_2's clk_host:fall and clk_adc:rise runs, or at the
        start of a clk_fft:rise chain.
-     - to be written: a drop test that adds this segment next to chain_2's
-       falling runs and checks the order, the latches and the trace
+     - written, failing until the drop is built: ``tests/blackbox/test_drop.py``
+       (a clk_a falling-to-rising segment placed beside the first falling
+       run goes between the clk_b falling and clk_a rising runs, with its
+       latches and the trace); ``tests/blackbox/test_drop_checks.py`` shows
+       the chain checks refuse the faulty gap
    * - The dont-touch cells ``u_bist/state_reg_0`` to ``_3`` form a
        hand-stitched run, and the new netlist ties the SI pin of the first.
        It leaves the chains, but ``state_reg_1`` is still driven by the cell
@@ -229,9 +233,10 @@ test below is still to be written.
        by logic or by an unstitched flop stops the drop (new row in the
        error table). The database that the drop reads may hold these
        hand-stitched SI connections.
-     - to be written: a drop test with the run's head tied in the new
-       netlist (four cells removed with that reason, the trace passes) and
-       one with the head behind an excluded flop (exit code 2)
+     - written, failing until the drop is built: ``tests/blackbox/test_drop.py``
+       (a run of two dont-touch cells with its head tied, both removed with
+       that reason and the trace passing; the head behind an excluded flop,
+       exit code 2)
    * - On chain_9 the improvement moves an in-place cell x past an added
        cell only. It pays 25 microns and counts one move, but x still stands
        in order among the cells in place, so the report lists nothing. Moved
@@ -246,9 +251,13 @@ test below is still to be written.
        judges place. The cells table lists every cell that a step moved,
        also when it ends in place, with its steps, and every count is
        defined from the tables.
-     - to be written: a drop test that recomputes every count of
-       ``drop.json`` from its tables for the worked examples, with one
-       relocation past an added cell and one past an untouched neighbour
+     - written, failing until the drop is built: ``tests/blackbox/test_drop.py``
+       recomputes every count of ``drop.json`` from the chains, the rename
+       map and the tables for each small drop; ``tests/blackbox/test_drop_checks.py``
+       shows the recomputation refusing a neighbour named as the move, the
+       later of two moved cells kept in place and a set in place that is not
+       the largest. Missing: a drop whose improvement relocates a cell past
+       an added cell only
    * - With q = 4 and r = 0, a chain of six cells in three segments of two
        beside two chains of three gives T = 2. No transfer lowers T by its
        segment's length, yet one lowers it by one, so the text neither
@@ -258,8 +267,12 @@ test below is still to be written.
      - A transfer that lowers T by its full length is taken first, and
        otherwise one that lowers T at all. The drop stops only when no
        transfer lowers T, naming the chain with the most cells.
-     - to be written: a balance unit test on this case (balanced after
-       three cells) and on one that cannot balance (exit code 2)
+     - written, failing until the drop is built: ``tests/blackbox/test_drop.py``
+       (two fixed pairs and a new pair on one chain beside two short chains,
+       balanced after three cells with a least of 0). Missing: an input that
+       no transfer brings closer although some order would balance it.
+       Every such input found cannot be balanced at all, and the error
+       table then allows two messages
    * - ``cfg_shadow`` is in both test plans, and the new pattern leaves out
        ``shadow_reg_1_``, which is still a scan cell. The text stops the
        drop, but the error table named only removals and renames, so the
@@ -267,8 +280,9 @@ test below is still to be written.
      - low
      - A match that the new segment does not list, or lists out of order,
        stops the drop whatever the cause, and the error table says so.
-     - to be written: a drop test with that new plan (exit code 2, the
-       message names the segment and the cell)
+     - written, failing until the drop is built: ``tests/blackbox/test_drop.py``
+       (the new pattern leaves out a cell that is still a scan cell, exit
+       code 2 naming the segment and the cell)
    * - ``scan_out[3]`` is driven by the flow's buffer from a tie cell. The
        stitch keeps that buffer at the port and moves its input to the
        chain, while the drop's text placed it beside the chain's last cell,
@@ -276,13 +290,16 @@ test below is still to be written.
      - low
      - A scan-out buffer that the drop makes is placed beside the last cell,
        and the flow's own buffer stays where it is, as in the stitch.
-     - to be written: a drop test with a flow-buffered scan-out port (the
-       change list moves the buffer's input, not the buffer)
+     - written, failing until the drop is built: ``tests/blackbox/test_drop.py``
+       (the buffer keeps its place, its input moves to the chain and its tie
+       cell goes)
    * - When clk_host:fall vanishes, q = 251 and r = 5. Chain_15 (253 cells)
        lowers T whether it gives one cell or two, yet the example said it
        gives two.
      - low
      - The example says one or two, as the wire decides which five chains
        end with 252.
-     - to be written: the vanishing-class drop test checks T = 63, five
-       chains of 252 and nineteen of 251, and all 63 cells on chain_2
+     - written, failing until the drop is built, on a small case only:
+       ``tests/blackbox/test_drop.py`` (a falling class vanishes from a mixed
+       chain, two latches go and one comes, T = 1). Missing: the figures of
+       the full FFT block, which needs a drop of the full block

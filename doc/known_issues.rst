@@ -49,8 +49,11 @@ Not built yet
      - Second release. Specified in the specification's section Netlist
        drop, not built yet. Its design has been reviewed (the design
        review's part Review of the netlist drop) and the faults found are
-       fixed in the specification. The tests that cover them are written
-       with the code.
+       fixed in the specification. Its black-box tests
+       (``tests/blackbox/test_drop.py``, on the small ``drop_*`` cases) are
+       written from the specification and all fail until it is built: the
+       command line refuses the drop's options. The checks they use pass on
+       drops written by hand (``tests/blackbox/test_drop_checks.py``).
    * - The soft-decision FEC decoder test block
      - Second release.
    * - Shift-mode hold repair across clocks in the flow
@@ -225,6 +228,17 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
+   * - The specification lets a drop put a segment that changes class into
+       a chain that already holds its entry class, so one class stands in
+       two runs, but it does not say whether ``classes`` in the chain report
+       lists each run or each class once. ``basilisk trace`` takes each
+       class once and refuses a report that lists the runs.
+     - A drop of ``drop_vanish`` with its new segment; the drop tests
+       accept either listing, so the trace decides
+   * - The fields of ``drop.json`` inside ``counts``, ``wire``, ``cells``,
+       ``lockups`` and ``rename_map`` are named in prose only
+     - The drop tests find each field by the specification's words for it
+       and fail, listing the keys found, when no key or more than one fits
    * - 2-opt and Or-opt can settle in a local optimum that crosses a macro
        more often than needed; longer moves (3-opt) are not made
      - Ordering; no test shows a case where this costs wire

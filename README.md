@@ -114,3 +114,4 @@ Open (reasons in `doc/known_issues.rst`):
 - Baseline1's global routing stops on the incremental route after repair,
   whose layer table reads as wrapped usage counters in the router.
 - `basilisk drop` and the second test block belong to the second release.
+  The drop's black-box tests are written and fail until it is built.
