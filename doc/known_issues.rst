@@ -289,6 +289,17 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
+   * - The specification lets a drop put a segment that changes class into
+       a chain that already holds its entry class, so one class stands in
+       two runs, but it does not say whether ``classes`` in the chain report
+       lists each run or each class once. ``basilisk trace`` takes each
+       class once and refuses a report that lists the runs.
+     - A drop of ``drop_vanish`` with its new segment; the drop tests
+       accept either listing, so the trace decides
+   * - The fields of ``drop.json`` inside ``counts``, ``wire``, ``cells``,
+       ``lockups`` and ``rename_map`` are named in prose only
+     - The drop tests find each field by the specification's words for it
+       and fail, listing the keys found, when no key or more than one fits
    * - 2-opt and Or-opt can settle in a local optimum that crosses a macro
        more often than needed; longer moves (3-opt) are not made
      - Ordering; no test shows a case where this costs wire
