@@ -47,6 +47,12 @@ folder before the link, because a link to a missing folder stops
     mkdir -p /var/cache/basilisk-$USER
     ln -s /var/cache/basilisk-$USER build
 
+Check that `$USER` is set first. A shell that a job runner or a container
+starts often has it empty, and the lines above would then make and share
+`/var/cache/basilisk-`. In such a shell, write a name of your own in its
+place (`/var/cache/basilisk-jdoe`, for example), and use that name again
+with the next checkout.
+
 The test command, which CI runs:
 
     make -j3 test
