@@ -163,7 +163,7 @@ The test plan
 
 The test plan is a TOML file, read and checked completely before any other
 work. Unknown keys are an error. The plan of the reduced FFT configuration
-shows the two tables that every plan needs:
+begins with the two tables that every plan needs:
 
 .. code-block:: toml
 
@@ -315,7 +315,12 @@ by another scan cell's output (through buffers or inverters) keeps that
 driver, and the two join one segment, so a stretch of chain that was stitched
 by hand stays as it is and is built into a chain like a fixed segment. A
 dont-touch scan cell whose SI is tied or unconnected stays out of the chains,
-with the reason "dont-touch, not stitched" in the chain report.
+with the reason "dont-touch, not stitched" in the chain report, and so does
+every dont-touch cell stitched behind it, since their kept hops would start
+off the chain. To put a hand-stitched run on a chain, leave the SI pin of its
+first cell open and that cell out of the dont-touch table, as the reduced FFT
+block does (see the worked example). A run whose first cell is excluded
+instead is refused, as the table below says.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +429,14 @@ and ``variant.mk`` what the runs read after it:
    export HOLD_SLACK_MARGIN = 20
    export FUNC_SDC = $(BLOCK_DIR)/constraints/fft_func.sdc
 
-``size_reduced.mk`` adds the reduced parameters and ``PRE_DETAIL_ROUTE_TCL``.
+``size_reduced.mk`` adds the reduced parameters, ``PRE_DETAIL_ROUTE_TCL``
+with its ``CLOCK_NDR_MIN_SPAN``, and two hooks that only CI's reduced run
+carries: ``POST_PDN_TCL`` runs ``tests/cases/fft/flow/scan_blockage.tcl``,
+which adds a hard placement blockage after the power grid, and
+``POST_GLOBAL_PLACE_TCL`` runs ``tests/cases/fft/flow/hand_stitch.tcl``, which
+stitches the sample register by hand after global placement. Both run in the
+start, so every run of that size, and a stitch by hand on its placed
+database, sees them. The worked example shows what they do.
 ``flow/run.py`` sets the rest on make's command line: ``PROJECT_ROOT``,
 ``TEST_PLAN``, ``BLOCK_SIZE``, ``STITCH``, ``DONT_USE_CELLS``, the core and die
 areas, ``OR_SEED`` and ``STOCK_PORT_SHIFT``. The hooks read
@@ -481,6 +493,11 @@ Stitch
 The SDC is read by OpenROAD, so an SDC that takes settings from the
 environment gets them from the shell (the FFT block's reads ``BLOCK_SIZE``
 and ``PROJECT_ROOT``).
+
+The summary's scan wire length is the route estimate of the hops that the
+stitch chose, between the ports, the segments and the single cells. The hops
+inside fixed segments and hand-stitched runs, which the stitch cannot change,
+are left out of it, whereas the reorder's scan wire figures count every hop.
 
 Reorder
 ~~~~~~~
@@ -646,7 +663,20 @@ cycle counts, lockups and inversions with ``--scandef`` and ``--chains``
 its pins, clock, edge and inversion and a latch by its pins, clock and open
 phase, so repair may resize either. ``--out`` gets every difference, and
 standard output a summary. Any difference exits with code 1. Without
-``--chains`` the clock names come from ``--sdc``.
+``--chains`` the clock names come from ``--sdc``. Given a plan with fixed
+segments, the trace also checks that each segment's cells sit in plan order
+at consecutive positions of one chain, with only lockup latches between them,
+and prints one line for each segment.
+
+Two checks run only when asked for. ``--before`` names the database or
+netlist before stitching (in the flow, the global placement database), and
+the trace then compares every connection of the dont-touch cells with what it
+was there, passing through the buffers and inverters that the tree and repair
+added, and prints one line for each cell. A plan and a database without any
+dont-touch cell stop this check with exit code 2. ``--blockages N`` (with
+``--db``) checks that the database holds exactly N hard placement blockages
+and that the route estimate of every hop keeps out of them, and prints one
+line for each blockage. The specification gives both rules in full.
 
 Holdcheck
 ~~~~~~~~~
@@ -655,9 +685,16 @@ Holdcheck
 slow and the fast corner, each in a process of its own with only that
 corner's Liberty (``--liberty-slow``, ``--liberty-fast``) and parasitics
 (``--spef-slow`` and ``--spef-fast``, without which no wire parasitics are
-used, as the report then says). The shift-mode SDC (``--sdc``) is read as it is, with
-``--sdc-var NAME=VALUE`` for the variables it needs. The chained pins come from ``--chains``, or for a
-run with no chain report from the structure with ``--scan-out GLOB``. It
+used, as the report then says). The shift-mode SDC (``--sdc``) is read as it
+is, with ``--sdc-var NAME=VALUE`` for the variables it needs. The FFT
+block's SDC budgets its ports with sign-off's ``at_mean_arrival``, which
+propagates the clocks and follows the built tree only when the Tcl global
+``clock_tree_built`` is 1, as the flow's post-tree hook sets it. On a routed
+database of such a block, give ``--sdc-var clock_tree_built=1``. Without it
+the clocks stay ideal, and holdcheck fails with hold violations, behind the
+scan-in ports and on functional paths, that the timed tree does not have. The
+chained pins come from ``--chains``, or for a run with no chain report from
+the structure with ``--scan-out GLOB``. It
 fails when any shift-mode hold violation has no written reason, when a
 chained scan cell or latch has no arrival of the clock edge it works on, or
 when a chained SI pin, latch D pin or scan-out port has no hold check, since
