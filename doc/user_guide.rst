@@ -738,12 +738,14 @@ Worked example: the reduced FFT block
 
 The reduced FFT configuration is the block that CI runs: the FFT engine with
 one lane, 16-point frames and four scan chains, about 5,000 cells with three
-clocks, both clock edges, 25 clock gates and three SRAMs. Its test plan is the
-one shown in the test plan section. The excerpts below come from running
-these commands in a clean checkout whose build folder was empty, on four
-cores of a machine that full-size runs were sharing, with the flow started
-as ``make ci-flow`` starts it. Liberty warnings of the kit (STA-1212) are left
-out.
+clocks, both clock edges, 25 clock gates and three SRAMs. Its test plan
+begins with the tables shown in the test plan section and adds a fixed
+segment and a dont-touch table, and its floorplan holds a hard placement
+blockage. The last part of this example shows those three. The excerpts
+below come from running these commands in a clean checkout whose build
+folder was empty, on four cores of a machine that full-size runs were
+sharing, with the flow started as ``make ci-flow`` starts it. Liberty
+warnings of the kit (STA-1212) are left out.
 
 The flow
 ~~~~~~~~
@@ -758,13 +760,19 @@ must exist before the first run:
    ln -s /var/cache/basilisk-$USER build
    make ci-flow CORES=4
 
+Check that ``$USER`` is set. Where it is empty, as in a shell that a job
+runner starts, these lines would make ``/var/cache/basilisk-``, which every
+such shell shares, so write a name of your own in its place.
+
 ``make ci-flow`` runs ``/usr/bin/python3 flow/ci_flow.py --block fft --cores
 4``. Without ``CORES`` it takes every core of the machine. It runs the block's
-bench, then the tool flow from synthesis to the routed block through
-``flow/run.py``, then the trace and the shift simulation of the routed
-netlist. The run took 20 minutes, 664 s of it in detailed routing. Each stage
-is kept in ``build/fft_reduced`` under a key of the content it reads, so a
-second run redoes only the stages whose inputs changed.
+four bench tests (smoke, stalls, resets and workload), then the tool flow from
+synthesis to the routed block through ``flow/run.py``, then the trace and the
+shift simulation of the routed netlist. The run took 1,663 s (28 minutes),
+865 s of it in detailed routing, with the machine's load average near 22 on
+its 15 cores. Each stage is kept in ``build/fft_reduced`` under a key of the
+content it reads, so a second run redoes only the stages whose inputs
+changed.
 
 .. code-block:: text
 
@@ -782,58 +790,66 @@ second run redoes only the stages whose inputs changed.
      lockup latches    4
      clock gates tied  25
      not stitched      0
-     scan wire length  1730.8 um (estimated, routed around obstacles)
-     clock-gate changes 97 (hops between cells behind different gates)
-     run time            6.7 s (reading 6.1 s, extraction 0.2 s, ordering 0.2 s, rendering 0.2 s, writing 0.0 s)
-     peak memory         297 MB in this process
-     written to /work/dev3/build/fft_reduced/results/asap7/fft/tool/scan_stitch (6.7 s)
-   basilisk stitch took 8.702 s
-   basilisk: changes.tcl applied, 797 changes
+     scan wire length  1624.4 um (estimated, routed around obstacles)
+     clock-gate changes 124 (hops between cells behind different gates)
+     run time            9.2 s (reading 8.6 s, extraction 0.2 s, ordering 0.2 s, rendering 0.1 s, writing 0.0 s)
+     peak memory         294 MB in this process
+     written to /var/cache/basilisk-newuser/src/build/fft_reduced/results/asap7/fft/tool/scan_stitch (9.2 s)
+   basilisk stitch took 10.897 s
+   basilisk: changes.tcl applied, 786 changes
 
 The swap found a scan master for every flop. The stitch put the 612 scan
 cells in five edge classes on four chains of 153, which is ceil(612/4), well
 under the plan's 160. Two chains hold a single class and two are mixed, with
-a lockup latch at each of their four class changes. The 25 clock gates had SE tied low, and
-their SE pins now hang on the test-mode port's buffer. The last line is the
-replay in the flow's session. After the tree, the reorder runs in the same
-way, just before repair:
+a lockup latch at each of their four class changes. The 25 clock gates had
+SE tied low, and their SE pins now hang on the test-mode port's buffer. The
+last line is the replay in the flow's session. After the tree, the reorder
+runs in the same way, just before repair:
 
 .. code-block:: text
 
    basilisk reorder: fft_engine, 612 scan cells on 4 chains
-     timing              slow and fast corners, placement estimates after /work/dev3/build/fft_reduced/results/asap7/fft/tool/4_1_reorder_rc.tcl, 27 s
-     hop delay, slow     67.6 ps + 1.145 ps/um + 4.80 ps/load, median error 2.21 ps on 200 hops; new hops' hold slack within 2.37 ps of the timer (median of 200)
-     hop delay, fast     31.2 ps + 0.567 ps/um + 2.36 ps/load, median error 1.06 ps on 200 hops; new hops' hold slack within 1.17 ps of the timer (median of 200)
+     timing              slow and fast corners, placement estimates after /var/cache/basilisk-newuser/src/build/fft_reduced/results/asap7/fft/tool/4_1_reorder_rc.tcl, 36 s
+     hop delay, slow     68.1 ps + 1.151 ps/um + 4.58 ps/load, median error 2.53 ps on 200 hops; new hops' hold slack within 2.06 ps of the timer (median of 200)
+     hop delay, fast     31.3 ps + 0.588 ps/um + 2.29 ps/load, median error 1.12 ps on 200 hops; new hops' hold slack within 1.31 ps of the timer (median of 200)
      setup guard         21 cells below 10% of their clock's period
      chains reordered    4 of 4
-     hops short of hold  83 before, 26 after by the model, 92 before, 57 after by the timer, of 604 hops between scan cells (worse corner, margin 20 ps)
-     shortfall sum       374.6 ps before, 164.0 ps after
-     scan wire           1744.6 um before, 1865.6 um after
-     change list         324 SI pins moved, 0 cells left without a load removed
+     hops short of hold  118 before, 31 after by the model, 118 before, 63 after by the timer, of 604 hops between scan cells (worse corner, margin 20 ps)
+     shortfall sum       494.9 ps before, 178.5 ps after
+     scan wire           2145.1 um before, 2362.4 um after
+     change list         333 SI pins moved, 0 cells left without a load removed
    ...
-   basilisk: changes.tcl applied, 648 changes
+   basilisk: changes.tcl applied, 666 changes
    ...
-   [INFO RSZ-0032] Inserted 149 hold buffers.
+   [INFO RSZ-0032] Inserted 164 hold buffers.
 
-Of the 604 hops between two scan cells of one class, the timer found 92 short
-of the repair's 20 ps hold margin before the reorder and 57 after it, for
-121 um more scan wire (7%). The hop model's two checks, on the current hops
-and on the new ones, stayed within 2.4 ps, well inside their 5 ps limit. The
-model counts fewer short hops than the timer (26 against 57), because the
-moves favour the hops that it judges best, so the timer's figure is the one
-to trust. The post-tree repair then inserted 149 hold buffers, scan and
-functional paths together, and global routing's repair 5 more. The run ends
-with the checks on the routed block:
+Of the 604 hops between two scan cells of one class, the timer found 118
+short of the repair's 20 ps hold margin before the reorder and 63 after it,
+for 217 um more scan wire (10%). The hop model's two checks, on the current
+hops and on the new ones, stayed within 2.6 ps, well inside their 5 ps
+limit. The model counts fewer short hops than the timer (31 against 63),
+because the moves favour the hops that it judges best, so the timer's figure
+is the one to trust. The reorder's 2,145 um of scan wire before its moves is
+well above the stitch's 1,624 um, mostly because the stitch's figure leaves
+out the hops inside the two segments (see the last part of this example).
+The post-tree repair then inserted 164 hold buffers, scan and functional
+paths together, and global routing's repair 10 more. The run ends with the
+checks on the routed block:
 
 .. code-block:: text
 
-   [ci_flow] ok tool flow (1165 s)
-   [ci_flow] trace on the routed database: bin/basilisk trace --db .../6_final.odb --scandef .../scan_reorder/chains.scandef --chains .../scan_reorder/chains.json --plan .../plan_reduced.toml --out .../trace.txt --liberty ...
+   [ci_flow] ok tool flow (1603 s)
+   [ci_flow] trace on the routed database: bin/basilisk trace --db .../6_final.odb --scandef .../scan_reorder/chains.scandef --chains .../scan_reorder/chains.json --plan .../plan_reduced.toml --before .../3_3_place_gp.odb --blockages 1 --out .../trace.txt --liberty ...
    traced 4 chains, lengths 153 to 153, 4 lockups: PASS
-   [ci_flow] ok trace on the routed database (4 s)
+   fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
+   dont-touch u_core.sample_q[1]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0089_, chain_2 position 142
+   ...
+   620 hops checked against 1 hard placement blockages
+   blockage (17.000, 2.160) to (19.000, 14.000): 19 hops span it, 11 of them go round it, 41.5 um longer in all
+   [ci_flow] ok trace on the routed database (5 s)
    [ci_flow] shift simulation of the routed netlist: ...
    SHIFT PASS 4 chains, 306 cycles
-   [ci_flow] ok shift simulation of the routed netlist (25 s)
+   [ci_flow] ok shift simulation of the routed netlist (30 s)
    [ci_flow] all steps passed
 
 The shift simulation shifted two patterns of 153 bits through every chain of
@@ -851,27 +867,27 @@ chain table of ``scan_reorder/chains.txt``:
    chain    scan-in     scan-out     length  classes                                               lockups  scan-out inverted
    -------  ----------  -----------  ------  ----------------------------------------------------  -------  -----------------
    chain_0  scan_in[0]  scan_out[0]  153     clk_fft:rise                                          0        yes
-   chain_1  scan_in[1]  scan_out[1]  153     clk_fft:rise                                          0        yes
-   chain_2  scan_in[2]  scan_out[2]  153     clk_adc:fall clk_host:fall clk_adc:rise clk_fft:rise  3        yes
-   chain_3  scan_in[3]  scan_out[3]  153     clk_fft:rise clk_host:rise                            1        yes
+   chain_1  scan_in[1]  scan_out[1]  153     clk_fft:rise clk_host:rise                            1        yes
+   chain_2  scan_in[2]  scan_out[2]  153     clk_fft:rise                                          0        yes
+   chain_3  scan_in[3]  scan_out[3]  153     clk_adc:fall clk_host:fall clk_adc:rise clk_fft:rise  3        yes
 
-Chain 2 shows the ordering rule: both falling-edge classes come first and the
+Chain 3 shows the ordering rule: both falling-edge classes come first and the
 rising-edge classes after them, with one latch at each of the three class
 changes. Every chain has 153 cells, an odd number, so every one shows its
-bits inverted at scan-out. The first latch of chain 2 joins two falling-edge
+bits inverted at scan-out. The first latch of chain 3 joins two falling-edge
 classes of different clocks, so it is open while its clock is high (DHL). In
 SCANDEF it stands in its place with ``BITS 0``:
 
 .. code-block:: text
 
-   - chain_2
+   - chain_3
      + PARTITION clk_adc_fall__clk_host_fall__clk_adc_rise__clk_fft_rise MAXBITS 160
-     + START PIN scan_in[2]
+     + START PIN scan_in[3]
      + ORDERED
-       in_capture\[0\]$_DFF_N_ ( IN SI ) ( OUT QN )
+       in_capture\[11\]$_DFF_N_ ( IN SI ) ( OUT QN )
        ...
-       in_capture\[5\]$_DFF_N_ ( IN SI ) ( OUT QN )
-       bsk_lockup_2_0 ( IN D ) ( OUT Q ) ( BITS 0 )
+       in_capture\[9\]$_DFF_N_ ( IN SI ) ( OUT QN )
+       bsk_lockup_3_0 ( IN D ) ( OUT Q ) ( BITS 0 )
        out_last$_DFF_N_ ( IN SI ) ( OUT QN )
 
 and in ``chains.json`` it sits between the two cells it joins, re-hung by the
@@ -879,12 +895,12 @@ reorder on the leaf net of the built tree:
 
 .. code-block:: text
 
-   {"kind": "cell", "instance": "in_capture\\[5\\]$_DFF_N_", "master": "SDFLx1_ASAP7_75t_R", "in": "SI", "out": "QN", "clock": "clk_adc", "edge": "fall", "position": 11, "inverted": true}
-   {"kind": "lockup", "instance": "bsk_lockup_2_0", "master": "DHLx1_ASAP7_75t_R", "in": "D", "out": "Q", "clock": "clk_adc", "clock_net": "clknet_2_2__leaf_clk_adc_regs", "open": "high"}
+   {"kind": "cell", "instance": "in_capture\\[9\\]$_DFF_N_", "master": "SDFLx1_ASAP7_75t_R", "in": "SI", "out": "QN", "clock": "clk_adc", "edge": "fall", "position": 11, "inverted": true}
+   {"kind": "lockup", "instance": "bsk_lockup_3_0", "master": "DHLx1_ASAP7_75t_R", "in": "D", "out": "Q", "clock": "clk_adc", "clock_net": "clknet_2_3__leaf_clk_adc_regs", "open": "high"}
    {"kind": "cell", "instance": "out_last$_DFF_N_", "master": "SDFLx1_ASAP7_75t_R", "in": "SI", "out": "QN", "clock": "clk_host", "edge": "fall", "position": 12, "inverted": false}
 
 A pattern generator loads the bit for ``out_last`` (position 12) in shift
-cycle 153 - 1 - 12 = 140 of chain 2, and its value appears there as applied,
+cycle 153 - 1 - 12 = 140 of chain 3, and its value appears there as applied,
 since ``inverted`` is false. The reorder also appends its hold and wire
 figures for each chain to ``chains.txt``:
 
@@ -892,20 +908,22 @@ figures for each chain to ``chains.txt``:
 
    chain    hops  short before  short after  timer before  timer after  shortfall before (ps)  shortfall after (ps)  wire before (um)  wire after (um)  reordered
    -------  ----  ------------  -----------  ------------  -----------  ---------------------  --------------------  ----------------  ---------------  ---------
-   chain_0  152   8             2            10            8            65.4                   15.5                  298.5             318.9            yes
-   chain_1  152   9             3            7             5            53.1                   17.0                  352.4             351.0            yes
-   chain_2  149   44            16           50            33           182.7                  99.1                  604.5             682.6            yes
-   chain_3  151   22            5            25            11           73.4                   32.4                  489.2             513.1            yes
+   chain_0  152   12            6            12            12           86.0                   36.1                  356.5             361.2            yes
+   chain_1  151   51            8            50            16           193.9                  39.8                  815.1             934.7            yes
+   chain_2  152   5             2            5             6            36.0                   29.6                  370.9             355.2            yes
+   chain_3  149   50            15           51            29           179.0                  72.9                  602.7             711.3            yes
 
 Stitching and replaying by hand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stitch can be run by hand on the start's placed database, with the kit's
 slow-corner Liberty as the flow passes it. The FFT block's SDC reads the
-block size from the environment:
+block size from the environment. The first line empties the option lists, so
+that the lines can be run again in the same shell:
 
 .. code-block:: shell
 
+   liberty= liberty_slow= liberty_fast=
    lib=/opt/orfs/flow/platforms/asap7/lib/NLDM
    for f in $lib/asap7sc7p5t_*_RVT_SS_nldm_2[12]* $lib/fakeram7_256x32.lib; do
      liberty="$liberty --liberty $f"; liberty_slow="$liberty_slow --liberty-slow $f"
@@ -924,14 +942,15 @@ block size from the environment:
    basilisk stitch: fft_engine, 612 scan cells
      chains            4, lengths 153 to 153
      ...
-     run time            7.5 s (reading 7.0 s, extraction 0.2 s, ordering 0.2 s, rendering 0.1 s, writing 0.0 s)
-     peak memory         297 MB in this process
-     written to build/hand/scan_stitch (7.5 s)
+     run time            10.5 s (reading 9.8 s, extraction 0.2 s, ordering 0.3 s, rendering 0.2 s, writing 0.0 s)
+     peak memory         294 MB in this process
+     written to build/hand/scan_stitch (10.5 s)
 
 The five files are byte for byte those of the flow's ``scan_stitch`` (``cmp``
 finds no difference). With ``--dry-run`` instead of ``--out`` it prints the
-same summary and ends with ``dry run, nothing written``. The list is then replayed on the same database
-by a Tcl file (``build/hand/replay.tcl``, run with ``openroad -no_splash -exit
+same summary and ends with ``dry run, nothing written`` and its run time. The
+list is then replayed on the same database by a Tcl file
+(``build/hand/replay.tcl``, run with ``openroad -no_splash -exit
 build/hand/replay.tcl``):
 
 .. code-block:: tcl
@@ -946,13 +965,13 @@ build/hand/replay.tcl``):
 
 .. code-block:: text
 
-   basilisk: changes.tcl holds 797 changes that match the database (dry run, nothing edited)
-   basilisk: changes.tcl applied, 797 changes
-   Error: replay.tcl, 7 basilisk: changes.tcl line 1: begin -design fft_engine -stage stitch -netlist_digest 8ec0773d8b755befafd959fe07e64498a68efb44dce8965af71e73c6b3229caa -plan_digest 486dad12fa4580c8209fc54a887b1a9d3e9a0db88382b5133b2b732ec2e95bdb: the netlist digest of the database is fe2dc64136150998763a0e0aefa339ce01cf82f278fa587a83ed4bc3b8651bda; nothing was edited
+   basilisk: changes.tcl holds 786 changes that match the database (dry run, nothing edited)
+   basilisk: changes.tcl applied, 786 changes
+   Error: replay.tcl, 7 basilisk: changes.tcl line 1: begin -design fft_engine -stage stitch -netlist_digest abc4330f83d1065be448737ccc5719c16df3e1ef8a850a2c6e7adf751c6bb3e3 -plan_digest df03d868b81c6733f3077d4fe94efb2b7a25cc1f193b7c48d9845ccb701fb7e5: the netlist digest of the database is e1fdef0913e0709bd730fc525f616006d7673a99d2382e34889ecd41467ec52c; nothing was edited
 
 The stitched netlist is the same as the flow's ``3_4_stitched.v``. The second
 replay of the same list is refused, since the database is stitched now and
-its digest has changed.
+its digest has changed, and ``openroad`` exits with code 1.
 
 A plan that cannot be met stops before anything is written. With
 ``max_length = 150`` in a copy of the plan:
@@ -986,7 +1005,12 @@ script and the block's SDC variables:
        --rc-script rc.tcl --margin 20 $liberty_slow $liberty_fast --out build/hand/scan_reorder
 
 where ``rc.tcl`` sources the platform's ``setRC.tcl`` and sets
-``set_wire_rc -clock -layer M5``.
+``set_wire_rc -clock -layer M5``. Given the reorder's ``chains.json`` in
+place of the stitch's ``plan.json``, it stops at once:
+
+.. code-block:: text
+
+   basilisk: error: --chains build/fft_reduced/results/asap7/fft/tool/scan_reorder/chains.json is a chain report; the reorder needs the chain plan (plan.json), which keeps every cell's pins and clock
 
 Checks on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1003,17 +1027,33 @@ changed the chains, here the reorder:
 .. code-block:: text
 
    traced 4 chains, lengths 153 to 153, 4 lockups: PASS
+   fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
 
 ``trace.txt`` holds a table of the traced chains with their cell and cycle
-counts, which agree for every chain. Given the stitch's files instead, the
-same trace fails (exit code 1), because the reorder changed the order:
+counts, which agree for every chain. The dont-touch and blockage checks need
+``--before`` and ``--blockages``, as CI gives them, and the last part of this
+example shows their lines. Given the stitch's files instead, the same trace
+fails (exit code 1), because the reorder changed the order:
 
 .. code-block:: text
 
-   traced 4 chains, lengths 153 to 153, 4 lockups: FAIL, 1038 differences
-     SCANDEF chain chain_0 element 2: cell u_in_fifo.write_gray_meta\[0\]$_DFF_P_; the netlist has cell u_reset_hub.adc_request_meta$_DFF_P_
+   traced 4 chains, lengths 153 to 153, 4 lockups: FAIL, 1096 differences
+   fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
+     SCANDEF chain chain_0 element 1: cell u_core.g_stage\[2\].u_stage.g_lane\[0\].u_delay.data_out\[3\]$_DFF_P_; the netlist has cell u_core.g_stage\[1\].g_rotator.u_rotator.data_out\[9\]$_DFF_P_
      ...
-   basilisk: check failed: trace found 1038 differences (listed in build/hand/trace_stitch.txt)
+     ... and 1086 more in build/hand/trace_stitch.txt
+   basilisk: check failed: trace found 1096 differences (listed in build/hand/trace_stitch.txt)
+
+Note that the segment's line names SCANDEF and the chain report here too,
+although the stitch's files put the segment at positions 111 to 142. That
+line names the files that were compared, not a match. The position
+difference is counted among the 1096, and ``trace_stitch.txt`` lists it at
+its end:
+
+.. code-block:: text
+
+   fixed segment cfg_write_data: SCANDEF puts u_cfg_bridge.write_data[0]$_DFFE_PP_ at position 111, the netlist at 110
+   fixed segment cfg_write_data: chain report puts u_cfg_bridge.write_data[0]$_DFFE_PP_ at position 111, the netlist at 110
 
 The hold buffers on scan paths are counted against the two repair logs:
 
@@ -1026,11 +1066,18 @@ The hold buffers on scan paths are counted against the two repair logs:
 
 .. code-block:: text
 
-   hold buffers on scan paths: 64 (repair logs: 154 hold buffers inserted; 620 scan inputs from chains)
+   hold buffers on scan paths: 69 (repair logs: 174 hold buffers inserted; 620 scan inputs from chains)
 
 The 620 scan inputs are the 612 SI pins, the four lockup D pins and the four
-scan-out ports. Of the 154 hold buffers that repair inserted, 64 sit on scan
-paths (11, 5, 35 and 13 on chains 0 to 3, in ``hold_buffers.json``).
+scan-out ports. Of the 174 hold buffers that repair inserted, 69 sit on scan
+paths (11, 19, 7 and 32 on chains 0 to 3, in ``hold_buffers.json``, which
+also lists the eight port buffers that were left out and why). Given only
+``5_1_grt.log``, the count fails, because 69 buffers cannot come from a log
+of 10:
+
+.. code-block:: text
+
+   basilisk: check failed: 69 buffers counted on scan paths but the repair logs report only 10 hold buffers
 
 Holdcheck times the routed block in shift mode. The flow writes one SPEF
 (``6_final.spef``, from the platform's extraction rules), which is given here
@@ -1047,25 +1094,148 @@ judged on those:
 
 .. code-block:: text
 
-   slow: 620 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 49.39 ps, 0 non-scan violations
-   fast: 620 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 17.74 ps, 0 non-scan violations
+   slow: 620 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 49.50 ps, 0 non-scan violations
+   fast: 620 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 18.93 ps, 0 non-scan violations
    PASS
 
 No path is open, so no reason is needed. ``holdcheck.txt`` lists the
 database, the SDC and its variables, the parasitics of each corner and the
-figures above, then every open path under its reason.
+figures above, then every open path under its reason. Without
+``--sdc-var clock_tree_built=1`` the same command fails (exit code 1) with
+three scan violations at each corner, on the first cell behind three scan-in
+ports, and 26 and 8 on functional endpoints, because the clocks are then
+ideal (see Holdcheck above):
+
+.. code-block:: text
+
+   slow: 620 scan endpoints, 0 without a hold check, 0 unclocked, 3 scan violations, worst scan slack -125.48 ps, 26 non-scan violations
+   fast: 620 scan endpoints, 0 without a hold check, 0 unclocked, 3 scan violations, worst scan slack -43.00 ps, 8 non-scan violations
+   FAIL, 2 problems
 
 Fixed segments, dont-touch cells and blockages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. note::
+The reduced plan keeps the 32 bits of the configuration bridge's
+``write_data`` register together in bit order, so that a pattern generator
+loads a configuration word as one run of bits, and marks bits 1 to 11 of the
+sample register dont-touch:
 
-   Placeholder, to be filled in once the reduced configuration carries them.
-   The reduced plan and flow settings are gaining a fixed segment, a
-   pre-stitched dont-touch segment and a hard placement blockage, with their
-   checks in ``flow/ci_flow.py``. This part will show the plan entries, the
-   stitch summary and chain report with the segments in place, and a chain
-   routed around the blockage.
+.. code-block:: toml
+
+   [[fixed_segment]]
+   name = "cfg_write_data"
+   cells = ['u_cfg_bridge.write_data\[*\]$_DFFE_PP_']
+
+   [[dont_touch]]
+   cells = ['u_core.sample_q\[1\]$_SDFF_PN0_',
+            'u_core.sample_q\[2\]$_SDFF_PN0_',
+            ...
+            'u_core.sample_q\[11\]$_SDFF_PN0_']
+   reason = "hand-stitched test logic"
+
+The other two features come from the reduced size's hooks in the start. After
+the power grid, ``scan_blockage.tcl`` puts a hard placement blockage 2 um
+wide on the core's lower edge, in the strip under the SRAMs that the chains
+from the scan ports in the lower-left corner run through. After global
+placement, ``hand_stitch.tcl`` connects each bit's SI pin to the previous
+bit's QN net and flags the 11 nets between them dont-touch, so that repair
+cannot buffer them. Bit 0 keeps its SI pin open and stays out of the
+dont-touch table, so the stitch joins the run to a chain through it. The
+specification's section on the reduced configuration in CI explains why the
+cells are dont-touch in the plan and not in the database. The hooks print
+one line each, in the start's ``2_4_floorplan_pdn.log`` and
+``3_3_place_gp.log``:
+
+.. code-block:: text
+
+   scan blockage: hard placement blockage at 17.0 2.16 19.0 14.0 um
+   hand stitch: 12 cells of u_core.sample_q\[0\]$_SDFF_PN0_ onward on clock net u_core.sample_clk, 11 SI pins stitched
+
+The stitch summary shown with the flow above has no line for the segments.
+Its ``not stitched 0`` says that the hand-stitched run went onto a chain
+rather than out of it, and its scan wire length of 1,624 um covers only the
+hops that the stitch chose. The 31 hops inside ``write_data`` (425 um from
+cell centre to cell centre on this placement, since its bits are spread over
+the core) and the 11 inside the sample register (46 um) are fixed and left
+out. The segments show in ``chains.txt`` as runs of consecutive positions,
+here in the reorder's file:
+
+.. code-block:: text
+
+   chain    position  instance                                                                          class          inverted
+   chain_1  109       u_cfg_bridge.host_request$_SDFFE_PP0P_                                            clk_host:rise  yes
+   chain_1  110       u_cfg_bridge.write_data\[0\]$_DFFE_PP_                                            clk_host:rise  no
+   chain_1  111       u_cfg_bridge.write_data\[1\]$_DFFE_PP_                                            clk_host:rise  yes
+   ...
+   chain_1  141       u_cfg_bridge.write_data\[31\]$_DFFE_PP_                                           clk_host:rise  yes
+   chain_1  142       u_host_reset.held_reset$_DFF_P_                                                   clk_host:rise  no
+   ...
+   chain_2  140       u_reset_hub.state\[0\]$_SDFF_PP1_                                                 clk_fft:rise   no
+   chain_2  141       u_core.sample_q\[0\]$_SDFF_PN0_                                                   clk_fft:rise   yes
+   chain_2  142       u_core.sample_q\[1\]$_SDFF_PN0_                                                   clk_fft:rise   no
+   ...
+   chain_2  152       u_core.sample_q\[11\]$_SDFF_PN0_                                                  clk_fft:rise   no
+
+The stitch had put ``write_data`` at positions 111 to 142 of chain 1. The
+reorder moved one cell of the same class run (``u_host_reset.request``) from
+ahead of the segment to behind it and left the segment's inside as it was,
+so the segment now starts at 110. A pattern generator loads bit i of the word
+in shift cycle 153 - 1 - (110 + i) = 42 - i of chain 1, from bit 31 in cycle
+11 to bit 0 in cycle 42, and inverts the bits whose ``inverted`` is true
+(bit 0 is not, bit 31 is). The sample register ends chain 2, from bit 0 at
+position 141 to bit 11 at 152, next to scan-out.
+
+The trace in CI checks all three. Its lines, from the run above:
+
+.. code-block:: text
+
+   fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
+   dont-touch u_core.sample_q[1]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0089_, chain_2 position 142
+   dont-touch u_core.sample_q[2]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0090_, chain_2 position 143
+   ...
+   dont-touch u_core.sample_q[11]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0099_, chain_2 position 152
+   620 hops checked against 1 hard placement blockages
+   blockage (17.000, 2.160) to (19.000, 14.000): 19 hops span it, 11 of them go round it, 41.5 um longer in all
+
+The segment's line says that the 32 cells sit in plan order at consecutive
+positions of one chain in the routed database. Each dont-touch line says that
+the cell's five pins (D, SI, SE, CLK and QN) have the same sources, and at
+least the same loads, as in the global placement database once the tree's
+buffers are passed, and that its SI pin is still on the previous bit's net
+with no cell between. The 620 hops run from each scan-in port through every
+cell and latch to its scan-out port. The boxes of 19 of them reach into the
+bar. For 11 of those the shortest route clear of it is longer than the
+Manhattan distance, by 41.5 um in all, and no hop's route estimate was
+shorter than its route clear of the bar, or the trace would have failed. The trace gives
+these counts but does not name the hops. The same lines come from a trace by
+hand with ``--before $run/start/3_3_place_gp.odb --blockages 1`` added to
+the trace command above.
+
+The repair could not buffer the hand-stitched hops, since their nets are
+dont-touch: ``hold_buffers.json`` lists no buffer in front of a
+``sample_q`` SI pin, but two inside ``write_data`` (in front of bits 12 and
+22). Holdcheck above times all 11 of those SI pins with the rest and finds
+no violation at either corner.
+
+A plan that breaks these rules stops the stitch with exit code 2. With
+bit 0 excluded in a copy of the plan (reason "kept out of the chains"), the
+hand-stitched run would start off the chain:
+
+.. code-block:: text
+
+   basilisk: error: dont-touch scan cell u_core.sample_q\[1\]$_SDFF_PN0_: its SI pin is driven by u_core.sample_q\[0\]$_SDFF_PN0_, which is not stitched (kept out of the chains)
+
+and a second fixed segment that lists bit 2 ahead of bit 1 contradicts the
+hand-stitched order:
+
+.. code-block:: text
+
+   basilisk: error: u_core.sample_q\[1\]$_SDFF_PN0_ must follow both u_core.sample_q\[2\]$_SDFF_PN0_ (fixed segment sample_reversed) and u_core.sample_q\[0\]$_SDFF_PN0_ (dont-touch u_core.sample_q\[1\]$_SDFF_PN0_ keeps its scan input)
+
+With bit 0 added to the dont-touch table instead, the stitch does not stop.
+Bit 0 keeps its open SI, so the whole run of 12 stays off the chains, each
+cell with the reason ``dont-touch, not stitched``, and the summary shows
+``not stitched 12`` and chains of 150.
 
 
 Errors and exit codes
