@@ -1668,8 +1668,10 @@ are kept in the known issues list.
   hold-buffer counter read must be flat Verilog.
 * Exclude patterns must use ``*`` and plain characters only (see
   ``[[exclude]]``).
-* ``basilisk drop``, which maps a chain plan onto a new netlist after a
-  netlist drop, is not built yet. Until it is, a changed netlist is stitched
-  again from its placed database.
+* ``basilisk drop``, which carries a released chain plan onto a new netlist
+  after a netlist drop, is built and tested on small cases, but the flow's
+  stitch hook does not run it yet, and this guide does not cover it. The
+  specification's section Netlist drop gives its options and report. In the
+  flow, a changed netlist is still stitched again from its placed database.
 * New cells (lockup latches, port buffers) are given a location beside the
   cell or port they serve, and the flow's detailed placement legalizes them.
