@@ -459,9 +459,11 @@ Every command runs as ``bin/basilisk COMMAND [options]``, which starts
 reads and checks every input, runs the whole algorithm, prints its summary
 and writes nothing. Without it, ``--out`` is required. Outputs are written
 beside ``--out`` under a temporary name and moved into place at the end, so a
-command that stops with an error (exit code 2 or 3) writes nothing. Files
-that an earlier run left at ``--out`` stay as they were, so remove an old
-``--out`` before you run a command again, as the flow's hooks do.
+command that stops with an error (exit code 2 or 3) writes nothing. The
+files that an earlier run left at ``--out`` then stay as they were and can be
+taken for the new run's output, so remove an old ``--out`` before you run a
+command again, as the flow's hooks do. A run that succeeds replaces its own
+files there and leaves any other file in the folder alone.
 
 Stitch
 ~~~~~~
