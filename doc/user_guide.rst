@@ -1208,10 +1208,10 @@ with no cell between. The 620 hops run from each scan-in port through every
 cell and latch to its scan-out port. The boxes of 19 of them reach into the
 bar. For 11 of those the shortest route clear of it is longer than the
 Manhattan distance, by 41.5 um in all, and no hop's route estimate was
-shorter than its route clear of the bar, or the trace would have failed. The trace gives
-these counts but does not name the hops. The same lines come from a trace by
-hand with ``--before $run/start/3_3_place_gp.odb --blockages 1`` added to
-the trace command above.
+shorter than its route clear of the bar, or the trace would have failed. The
+trace gives these counts but does not name the hops. The same lines come
+from a trace by hand with ``--before $run/start/3_3_place_gp.odb
+--blockages 1`` added to the trace command above.
 
 The repair could not buffer the hand-stitched hops, since their nets are
 dont-touch: ``hold_buffers.json`` lists no buffer in front of a
