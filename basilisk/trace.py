@@ -547,6 +547,7 @@ def check_fixed_segments(netlist: Netlist, plan: TestPlan, chains: dict[str, Tra
             found.append(f"{label}: on {chain_name} its cells are not contiguous in plan order: "
                          f"{cells[first]} is at position {positions[first]}, not {wanted[first]} "
                          f"after {cells[first - 1]}")
+        agreeing = []
         for (source, start), table in listed.items():
             if start != scan_in:
                 continue
@@ -555,7 +556,9 @@ def check_fixed_segments(netlist: Netlist, plan: TestPlan, chains: dict[str, Tra
                 index = next(i for i, (a, b) in enumerate(zip(stated, positions)) if a != b)
                 found.append(f"{label}: {source} puts {cells[index]} at position {stated[index]}, the netlist "
                              f"at {positions[index]}")
-        agree = " and ".join(source for source, start in listed if start == scan_in)
+            else:
+                agreeing.append(source)
+        agree = " and ".join(agreeing)
         span = (f"positions {positions[0]} to {positions[-1]}" if positions == wanted
                 else f"positions {', '.join(str(p) for p in positions)}, NOT contiguous in plan order")
         lines.append(f"{label}: {chain_name}, {span} ({len(cells)} cells)" + (f", as in {agree}" if agree else ""))

@@ -289,6 +289,22 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
+   * - The stitch summary's scan wire length leaves out the hops inside
+       fixed segments
+     - It sums the hop costs between segments only. On the reduced block
+       the hops inside the two segments add 470.7 um by cell-centre
+       distance (425.2 um in ``write_data``), so the stitch reports 1,624 um
+       where the reorder's "before" figure is 2,145 um. The stitch module is
+       keyed by the release runs, so the summary is left as it is.
+   * - A dont-touch entry can take scan cells off the chains with no warning
+     - A hand-stitched run whose first cell is itself listed dont-touch, with
+       its SI open, leaves the chains whole, as the specification says, and
+       only the summary's ``not stitched`` count shows it. A mistaken entry
+       is easy to miss there.
+   * - The trace's blockage line gives counts only
+     - It names no hop or chain that spans or goes round a blockage, in the
+       summary or in the report, so a block owner cannot find them from the
+       trace alone.
    * - The specification lets a drop put a segment that changes class into
        a chain that already holds its entry class, so one class stands in
        two runs, but it does not say whether ``classes`` in the chain report
@@ -354,8 +370,10 @@ Weaknesses found
        nets between them are dont-touch in the database, so the repair can
        neither buffer the segment's scan hops nor fix their hold. In the CI
        run of this change they kept 24.8 to 32.7 ps of shift hold slack at
-       the fast corner (placement parasitics, no derate); ``holdcheck`` is
-       not run on the reduced block.
+       the fast corner (placement parasitics, no derate). ``holdcheck`` on
+       the routed reduced block, run by hand while the user guide was tried,
+       passed with a worst scan slack of 18.93 ps at the fast corner, on the
+       flow's one SPEF for both corners; CI does not run it.
    * - Global placement leaves cells over the reduced block's hard blockage
      - At the end of global placement, 23 cells overlap the bar and 7 have
        their centre inside it (none a scan cell); detailed placement moves

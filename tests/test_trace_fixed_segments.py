@@ -105,8 +105,10 @@ def test_chain_report_that_disagrees_fails(masters, tmp_path):
     cells = [element for element in elements if element["kind"] == "cell"]
     cells[1]["instance"], cells[2]["instance"] = cells[2]["instance"], cells[1]["instance"]
     plan = plan_with(tmp_path, ("tail", ["c1", "c2"]))
-    _, found = check(masters, plan, report=report)
+    lines, found = check(masters, plan, report=report)
     assert found == ["fixed segment tail: chain report puts c1 at position 2, the netlist at 1"]
+    # the segment's line names only the files that agree with the netlist
+    assert lines == ["fixed segment tail: chain_1, positions 1 to 2 (2 cells), as in SCANDEF"]
 
 
 def test_scandef_that_disagrees_fails(masters, tmp_path):
