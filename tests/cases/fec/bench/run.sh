@@ -19,6 +19,19 @@ esac
 frames=${4:-48}
 extra=("${@:5}")
 
+# The workload runs at the configuration's own periods unless they are given
+if [ "$test" = workload ] && ! printf '%s\n' "${extra[@]}" | grep -q '^+core_period_ns='; then
+  periods=$fec/constraints/periods_$config.tcl
+  io_ps=$(awk '$1 == "set" && $2 == "io_period" {print $3}' "$periods")
+  core_ps=$(awk '$1 == "set" && $2 == "core_period" {print $3}' "$periods")
+  if [ -z "$io_ps" ] || [ -z "$core_ps" ]; then
+    echo "run.sh: no io_period or core_period in $periods" >&2
+    exit 2
+  fi
+  extra+=("+io_period_ns=$(awk -v ps="$io_ps" 'BEGIN {print ps / 1000}')"
+          "+core_period_ns=$(awk -v ps="$core_ps" 'BEGIN {print ps / 1000}')")
+fi
+
 work=${FEC_WORK_DIR:-$repo/build/rtl_work/fec_sim_$config}
 mkdir -p "$work"
 

@@ -1,4 +1,4 @@
 # Clock periods of the full-size configuration (ps)
-set io_period 1200
-set core_period 1000
+set io_period 1500
+set core_period 1210
 set shift_period 4000

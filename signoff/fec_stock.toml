@@ -1,0 +1,1 @@
+# Stock stitching adds nothing that sign-off must be told of
