@@ -52,7 +52,12 @@ Not built yet
        fixed in the specification. The tests that cover them are written
        with the code.
    * - The soft-decision FEC decoder test block
-     - Second release.
+     - Second release. Its RTL, bench, constraints, test plans and flow
+       settings are written and its full-size start is frozen
+       (``runs/2026-12-21-fec-start``). The reduced block passes the tool
+       flow with the trace and the shift simulation. The baselines, the
+       full-size tool flow and sign-off after routing have not been run,
+       and ``make test`` runs the FFT block only.
    * - Shift-mode hold repair across clocks in the flow
      - Both flows repair hold with one SDC in which scan enable and test
        mode are free, so every scan hop inside one clock is repaired, and
@@ -201,6 +206,20 @@ Test blocks and CI
        the slow RVT corner. The block is still near its own limit (the start
        is 8.4% short, ``runs/2026-12-21-release-1.0``), which is what the bars need, but it is slower than a
        production FFT of this size would be.
+   * - The FEC start is at 67.4% utilization, not 65%
+     - ``flow/run.py`` sizes every core with a 7% allowance for growth
+       during placement, measured on the reduced FFT block. The FEC block
+       grows by about 11%, mostly through the buffers that timing-driven
+       placement puts on the ACS array's wide fanout, and the halos do not
+       change the ratio (``runs/2026-12-21-fec-start``). A per-block
+       allowance needs a change to ``flow/run.py``, which keys the FFT
+       block's full-size runs.
+   * - The reduced FEC block runs at its full size's clk_core period
+     - Sign-off's limits hold every configuration to the specification's
+       1.21 ns, so the reduced block has only 2.9% of setup slack after
+       placement, where the reduced FFT block has 8.3%. Its tool flow took
+       1,118 s on four threads beside three full-size routes, 679 s of it
+       in detailed routing.
    * - No four-state simulation of the block
      - The bench runs in Verilator, which is two-state, so a flop left out
        of reset would not show there.

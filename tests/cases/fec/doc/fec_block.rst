@@ -282,8 +282,257 @@ The synthesis settings are in ``flow/config.mk`` and ``flow/size_*.mk``. They ca
 run alone, from the flow's own folder, with ``DESIGN_CONFIG`` set to
 ``flow/config.mk``, ``BLOCK_SIZE`` and ``PROJECT_ROOT`` as ``flow/run.py`` sets them,
 ``DONT_USE_CELLS`` as above, and the targets ``do-yosys-canonicalize do-yosys
-do-1_synth``. ``constraints/fec_synth.sdc`` declares the two clocks for synthesis
-only, and its periods are placeholders.
+do-1_synth``. Synthesis takes no delay target from the constraints, so the counts
+above do not depend on the periods.
+
+Constraints
+-----------
+
+The constraints are one file, ``constraints/fec.sdc``, read in three modes. The flow
+reads it as it is, in its own mode. Sign-off reads it through ``fec_func.sdc`` and
+``fec_shift.sdc``, which set the mode for that one read, or by itself with
+``SIGNOFF_MODE`` set. ``BLOCK_SIZE`` selects the periods of ``periods_full.tcl`` or
+``periods_reduced.tcl``.
+
+========== ===================================== ============================ ==========================
+Mode       Clocks                                Case analysis                Read by
+========== ===================================== ============================ ==========================
+flow       functional periods                    none                         every stage of the flow
+func       functional periods                    ``scan_en``, ``test_mode``   sign-off, the reorder
+                                                 at 0
+shift      both at the shift period, in phase    ``scan_en`` at 1             sign-off, the stitch and
+                                                                              the reorder
+========== ===================================== ============================ ==========================
+
+The flow's mode leaves scan enable and test mode free, so that one repair covers the
+functional paths and the scan hops inside each clock. The shift mode leaves test
+mode free too, because OpenSTA passes no rising edge through an ICG whose ``SE`` is
+held at 1, and the gated flops would lose their clock and their hold checks.
+
+Clocks and periods
+~~~~~~~~~~~~~~~~~~
+
+============ ======== ======== ====================================================
+Clock        Full     Reduced  Set by
+============ ======== ======== ====================================================
+``clk_core`` 1,210 ps 1,210 ps the start's setup WNS at full size
+``clk_io``   1,500 ps 1,500 ps the core's throughput
+shift        4,000 ps 4,000 ps longer than either functional period
+============ ======== ======== ====================================================
+
+The full block must run near its clock limit, which the project takes as a setup WNS
+at the slow corner, after global placement, between 5% and 10% of the period below
+zero. The worst paths are the ACS update, from the symbol register through a branch
+metric, the two 9-bit additions of the candidates, their 9-bit difference and the
+select into ``metric_q``. With placement parasitics they need about 1,310 ps, setup
+time and uncertainty included, so at 1,210 ps the start misses by 100.2 ps, 8.3% of
+the period. At 1,100 ps it missed by
+204.2 ps (18.6%). The reduced block keeps the same period, because sign-off holds
+every configuration to the specification's limit. With 8-bit metrics and 16 states it
+needs about 1,175 ps, and the period leaves it 34.8 ps (2.9%) of slack after placement.
+
+``clk_io`` takes at most one symbol per cycle, and the core needs ``L + 1`` cycles
+for a frame of ``L`` steps, so ``clk_io`` must be slower than ``clk_core`` for the
+input to flow without back-pressure. At 1,500 ps it is 24% slower. Its tightest own
+path is the falling-edge output bank to ``out_data``, which gets the 20% of the
+period left by the output budget (300 ps) and needs about 175 ps after placement.
+
+The shift period of 4 ns is longer than either functional period, so shift setup has
+margin everywhere and shift hold is the only closure problem. A lockup latch holds
+its output for half a shift period after the receiving edge, which is 2 ns of hold
+margin against the skew between the two trees.
+
+Every clock has 20 ps of setup and 5 ps of hold uncertainty. Cells and nets are
+derated by 5% early and late, and the SRAM's cell delays by 10%, because the kit
+has only its typical view.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every stream and reset port is budgeted on its clock with 30% of the period outside
+the block on both sides, and at least 2% on inputs. Budgets count
+from the clock's mean arrival at its registers, so they follow the built tree once the
+flow reads the constraints again after clock-tree synthesis. Outputs drive 10 fF and
+inputs are driven by ``BUFx4_ASAP7_75t_R``. ``in_data`` and ``in_last`` are captured
+on the falling edge and ``out_data`` and ``out_last`` launched on it, so each has 20%
+of the ``clk_io`` period inside the block. In the shift mode the budgets are taken
+from the shift period and ``test_mode`` is budgeted on ``clk_core``.
+
+A scan port is budgeted on the clock of the register at its end of the chain (the
+first cell for ``scan_in``, the last for ``scan_out``), found through buffers and
+inverters, so the hop between a port and its chain stays inside one clock in every
+mode. Before stitching a scan port reaches no register and takes ``clk_core``.
+
+Crossings
+~~~~~~~~~
+
+In the flow's mode and the functional mode every path between the clocks has a
+maximum delay without clock latency and no hold check. The bounds name the clocks
+only, because the scan swap makes every flop anew and would leave a bound on an
+instance dangling.
+
+============ ============ ============== ==================================================
+From         To           Bound, full    Paths
+============ ============ ============== ==================================================
+``clk_io``   ``clk_core`` 1,210 ps       input FIFO words into the symbol register, the
+                                         input write and output read pointers, the reset
+                                         request and acknowledge
+``clk_core`` ``clk_io``   750 ps         output FIFO words into the falling-edge output
+                                         bank, the input read and output write pointers,
+                                         ``hub_reset``
+============ ============ ============== ==================================================
+
+The first bound is the shorter period, ``min(clk_io, clk_core)``, and the second is half
+a ``clk_io`` period, because the output bank reads the FIFO word half a cycle after the
+read pointer moves. The synchronizers' first stages need far less than either. In the
+shift mode both clocks are one clock in phase and the crossings are timed as ordinary
+paths at the shift period.
+
+Exceptions
+~~~~~~~~~~
+
+The constraints have no multicycle path. Every exception other than the crossings is
+listed here with what shows it to be safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 10 55
+
+   * - Exception
+     - Mode
+     - Shown by
+   * - Check arcs from ``CLK`` to ``SI`` of every SDFH and SDFL disabled
+     - func
+     - With ``SE`` at 0 the next state of every SDFH and SDFL ignores ``SI``, proved
+       from the kit's Liberty functions at both corners in
+       ``tests/test_fft_sdc_proof.py``
+   * - Paths into each lockup latch's ``D`` pin (``bsk_lockup_*``)
+     - func
+     - ``fec_func_scope.tcl`` walks every latch's fanout when it is read and stops
+       unless the latch reaches only ``SI`` pins through buffers and inverters.
+       ``tests/test_fec_constraints.py`` shows it stopping on each bad fanout.
+   * - Hold from every register into a scan flop's ``D`` pin
+     - shift
+     - With ``SE`` at 1 the next state ignores ``D``, proved in the same unit tests
+   * - Every path from ``scan_en`` and ``test_mode``
+     - flow
+     - Both hold still through every shift and capture. Timed against one clock they
+       would stand as crossings into the other domain.
+
+The ``SI`` arcs are disabled rather than cut by a false path, so that a scan hop from
+the other clock keeps its crossing bound. Ports, the SRAM inputs and the clock gates'
+enables keep their hold checks in the shift mode. No path runs from a ``clk_io``
+register into an SRAM (the start database has none), so unlike the FFT block the
+shift mode needs no cut there.
+
+Test plans
+----------
+
+The plans are ``plan_full.toml`` and ``plan_reduced.toml``. They were fixed before any
+run of the block.
+
+=========================== ============ ============
+Entry                       Full         Reduced
+=========================== ============ ============
+Chains (scan ports)         8            4
+Scan cells after the swap   2,067        543
+Cells per chain             258 or 259   135 or 136
+``max_length``              272          144
+=========================== ============ ============
+
+``max_length`` leaves room for a netlist drop that adds 104 flops at full size before
+a port must be added (32 at the reduced size). The scan map swaps ``DFFHQNx1`` to
+``SDFHx1`` and ``DFFLQNx1`` to ``SDFLx1``, the only flops that synthesis leaves here.
+Lockup latches are ``DHLx1`` and ``DLLx1`` and port buffers ``BUFx2``. No flop has an
+asynchronous set or reset, so none is excluded, and no cell is dont-touch. The
+synchronizers are found by structure (19 at either size), so the plans list none.
+
+Two fixed segments keep a received symbol in the bit order of ``in_data`` and
+``in_last`` (r0 from its low bit, then r1, then the last flag), so that one run of
+pattern bits loads a symbol into either register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 15 10 10
+
+   * - Segment
+     - Cells, in shift order
+     - Class
+     - Full
+     - Reduced
+   * - ``symbol_capture``
+     - ``in_capture[0]`` to ``in_capture[2*SOFT_BITS]``
+     - clk_io, falling
+     - 9
+     - 7
+   * - ``symbol_register``
+     - ``u_core.soft0``, ``u_core.soft1`` (each from bit 0), ``u_core.symbol_last``
+     - clk_core, rising
+     - 9
+     - 7
+
+Flow settings
+-------------
+
+The settings are split by what reads them, and ``flow/run.py`` keys each stage on the
+files it reads, so a change to the reduced size or to a stage after the start does not
+make a new full-size start.
+
+==================== ====================================================================
+File                 Holds
+==================== ====================================================================
+``config.mk``        what the start reads: synthesis (Slang, ``-noabc``, no adder map, no
+                     ABC delay target), the three SDCs, both corners' Liberty, the SRAM
+                     views, the macro halos, the scan swap after the floorplan and the
+                     placement density
+``size_full.mk``     nothing, the RTL's defaults are the full size
+``size_reduced.mk``  the reduced parameters, and the hook that takes the short clock roots'
+                     spacing rule and the unused track grids away before detailed routing
+``variant.mk``       what the runs read after the start: each flow's stitch and post-tree
+                     hooks, the clock wire setting, the SDC read again after the tree, the
+                     20 ps hold margin of repair and the functional SDC of the reorder
+==================== ====================================================================
+
+``flow/run.py`` passes the cells not to use on make's command line, where the
+platform cannot overwrite them, and the block adds none. It also sizes the core for
+65% utilization (50% reduced) from the synthesized area, with an allowance for the
+scan swap and 7% for growth during placement. This block grows by about 11%, mostly
+through the 1,200 buffers that timing-driven placement puts on the wide fanout of the
+ACS array (the symbol bits, ``first_step`` and ``forced`` reach every state), so the
+full start sits at 67.4%.
+
+The eight SRAMs of the full size are placed by the flow's macro placer with halos of
+6 um to the left and right and 4 um above and below. Rows stop where the halo does, so
+that no sliver of rows is left beside an SRAM out of reach of the ground straps. The
+placer sets the SRAMs in two rows of four, on the right of the core, with only their
+halos between them. The standard cells fill a strip on the left and a band between
+the two rows. Every SRAM's pins lie along one of its long sides and face a halo,
+which carries wires but no cells.
+
+The start
+---------
+
+The full-size start (``build/fec_full/results/asap7/fec/start/3_3_place_gp.odb``) is
+the one that the files of commit cac4e15 make, and it is recorded in
+``runs/2026-12-21-fec-start``. The block's sources, constraints, flow settings
+(``config.mk``, ``size_full.mk`` and ``variant.mk``) and test plans are frozen from that
+commit on. A change to any of them makes a new start, and every run from the old one
+is then redone.
+
+===================================== ============================================
+Figure                                Full-size start
+===================================== ============================================
+Cells (standard cells, no taps)       26,923
+Scan cells                            2,067
+clk_core:rise (gated)                 1,934 (1,809)
+clk_io:rise (gated) / clk_io:fall     107 (72) / 26
+Clock gates with ``SE`` tied low      57
+SRAMs                                 8
+Standard-cell area                    3,344.8 um2
+Core, and what the SRAMs block        13,105.7 um2, 8,144.0 um2
+Utilization                           67.4%
+Setup WNS, slow corner, functional    -100.2 ps (8.3% of ``clk_core``'s period)
+===================================== ============================================
 
 Verification
 ------------
@@ -317,7 +566,8 @@ Test             What it does
                  unless ``in_ready`` held the input back
 ``resets``       each domain reset alone in mid-traffic, three times, in a seeded order
 ``workload``     frames back to back with neither side stalling, at the periods given as
-                 ``+io_period_ns`` and ``+core_period_ns``, which it requires
+                 ``+io_period_ns`` and ``+core_period_ns``, which it requires; ``run.sh``
+                 passes the configuration's own periods unless they are given
 ================ ==============================================================================
 
 Throughout, the testbench fails if ``in_ready`` or ``out_valid`` is high while

@@ -23,9 +23,10 @@ what is open in `doc/known_issues.rst`.
 | `tcl/basilisk.tcl` | the change-list library |
 | `tcl/hooks/` | flow hooks: scan swap, the stock and the basilisk stitch, clock-tree settings, the reorder and the post-tree repair |
 | `flow/` | the stage runner, the CI flow, the judging of a finished run, the comparison of judged runs, start figures and pictures |
-| `signoff/` | sign-off configuration of the FFT block, for either flow |
+| `signoff/` | sign-off configurations of the FFT and FEC blocks, for either flow |
 | `tests/` | unit tests, black-box tests written from the specification, the shift-simulation bench generator, planted faults |
 | `tests/cases/fft/` | the streaming FFT test block: RTL, model, bench, constraints, flow settings, test plans |
+| `tests/cases/fec/` | the soft-decision FEC decoder test block, the same parts |
 | `runs/` | a short record and the figures of each run that decided something |
 | `doc/user_guide.rst` | the user guide: preparing a block, the test plan, running the tool and reading its outputs, worked through on the reduced FFT block |
 
@@ -118,6 +119,14 @@ The TNS, endpoint and electrical rows come from the comparison of commit
 2ceed06 on the same judged runs (`runs/2026-12-21-fft-functional-totals`).
 Fanout is not judged, because no fanout limit is set. The engine's stitch
 took 24 s and its reorder 428 s in the tool run.
+The FEC block's full-size start is frozen at commit cac4e15
+(`runs/2026-12-21-fec-start`): 26,923 cells, 2,067 scan cells in three edge
+classes, 8 SRAMs, 67.4% utilization and a slow-corner setup WNS of
+-100.2 ps at a 1,210 ps clk_core period (8.3% of it). Its reduced block
+passes the tool flow with the trace and the shift simulation
+(`flow/ci_flow.py --block fec`), which `make test` does not run. Its
+baselines and full-size tool flow have not been run.
+
 CI on a clean checkout runs the unit tests, the black-box tests written from
 the specification, the block's bench, the reduced tool flow with the
 reorder, trace and shift simulation, and the planted faults, every live row
@@ -129,4 +138,6 @@ Open (reasons in `doc/known_issues.rst`):
   by 0.09 ps. Coverage and mutants have not been run at full size.
 - Baseline1's global routing stops on the incremental route after repair,
   whose layer table reads as wrapped usage counters in the router.
-- `basilisk drop` and the second test block belong to the second release.
+- `basilisk drop` and the FEC block's full-size runs belong to the second
+  release. The FEC start sits at 67.4% utilization, above the 65% that the
+  core is sized for.
