@@ -192,10 +192,13 @@ class DropBench:
             return stitched
 
     def options(self, case: str, variant: str = "new", plan: str = "plan.toml",
-                released_plan: str | None = None, sdc: str = "shift.sdc", rename: str | None = None,
+                released_plan: str = "plan.toml", sdc: str = "shift.sdc", rename: str | None = None,
                 move_cost: float | None = None) -> dict[str, list]:
-        """Options of a full drop call, by option, so that a test can drop or change one."""
-        released = self.released(case, released_plan or plan)
+        """Options of a full drop call, by option, so that a test can drop or change one.
+
+        The released chains are always stitched with the released test plan, never
+        with the new one, so that a new plan that differs is seen as a change."""
+        released = self.released(case, released_plan)
         case_dir = CASES / case
         options = {
             "--chains": [released.out / "plan.json"],
