@@ -303,10 +303,13 @@ COLUMNS = {f"chain_{index}": [f"{column}{row}_reg" for row in range(4)] for inde
 def test_short_chain_is_filled_from_its_neighbours(drops):
     result = good(drops, "columns-short").require_success()
     check_released(result, COLUMNS)
-    # F = 17 on 5 chains: q = 3, r = 2, and chain_2 holds 1, so T = 2. A cell of
-    # chain_1 or chain_3 costs about 40 um in chain_2, one of chain_0 or
-    # chain_4 about 80 um, so the neighbours give one each; a choice by index
-    # would take chain_0 and chain_1
+    # F = 17 on 5 chains: q = 3, r = 2, and chain_2 holds 1, so T = 2. Each
+    # transfer is priced on the chains as the one before left them. A cell of
+    # chain_3, whose column now stands 10 um from chain_2's, costs about 20 um
+    # there and one of chain_1 about 40 um. With d0_reg on chain_2, a cell of
+    # chain_1 still costs about 40 um, one of chain_4 60 um and one of chain_0
+    # 80 um, so the neighbours give one each; a choice by index would take
+    # chain_0 and chain_1
     assert lengths(result.report) == {"chain_0": 4, "chain_1": 3, "chain_2": 3, "chain_3": 3, "chain_4": 4}
     drop = result.drop
     moved = moved_rows(drop)
@@ -378,11 +381,13 @@ def test_vanished_class_leaves_one_new_latch(drops):
 def test_class_changing_segment_keeps_falling_runs_first(drops):
     result = good(drops, "cross").require_success()
     # the new segment xf_reg (clk_a falling) to xr_reg (clk_a rising) stands
-    # between fa0_reg and fb0_reg, where 1 um of wire would put its rising cell
+    # between fa0_reg and fb0_reg, where 2 um of wire would put its rising cell
     # ahead of the clk_b falling run. The legal gaps are between fb1_reg and
-    # ra0_reg (21 um) and the start of chain_2 (59 um), each one class change.
-    # Chain_0 then holds 6 with F = 14 (q = 4, r = 2, T = 1), and ra0_reg, the
-    # only cell that leaves without a class change, goes to the end of chain_2
+    # ra0_reg (22 um) and the start of chain_2 (58 um), each one class change.
+    # Chain_0 then holds 6 with F = 14 (q = 4, r = 2, T = 1). Two cells leave
+    # it without adding a class change: ra0_reg, and fa0_reg, which empties
+    # its run and is credited with the change it removes. Ra0_reg costs about
+    # 29 um at the end of chain_2 and fa0_reg about 52 um at its start
     report = result.report
     names = element_names(report, "chain_0")
     cells = cell_names(report, "chain_0")
@@ -577,13 +582,17 @@ def test_tied_head_takes_the_hand_stitched_run_out(drops):
         assert {"instance": cell, "reason": "dont-touch, not stitched"} in report["unstitched"], \
             f"{cell} is not listed as unstitched: {report['unstitched']}"
         assert all(cell not in cell_names(report, chain["name"]) for chain in report["chains"])
-    assert cell_names(report, "chain_0")[1:4] == ["cfg0_dffe_reg", "cfg1_dffe_reg", "cfg2_dffe_reg"]
+    # F = 8 gives 4 and 4; one free cell of the lower row goes up. F0_reg and
+    # f1_reg, one at each end of the segment, cost the same 64 um there, so
+    # either may go, and the segment stays whole on chain_0
+    names = cell_names(report, "chain_0")
+    start = names.index("cfg0_dffe_reg")
+    assert names[start:start + 3] == ["cfg0_dffe_reg", "cfg1_dffe_reg", "cfg2_dffe_reg"], names
     drop = result.drop
     rows = rows_by_released(drop)
     for cell in ("bist_d0_reg", "bist_d1_reg"):
         assert rows[cell].status == "removed"
         assert "dont touch" in rows[cell].reason and "not stitched" in rows[cell].reason, rows[cell].reason
-    # F = 8 gives 4 and 4; one free cell of the lower row goes up
     moved = moved_rows(drop)
     assert len(moved) == 1 and moved[0].released_name in ("f0_reg", "f1_reg")
     check_balance_move(drop, moved[0].released_name, "chain_1", "chain_0")

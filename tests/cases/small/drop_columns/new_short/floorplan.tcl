@@ -1,4 +1,5 @@
-# The released placement without c0_reg, c1_reg and c3_reg
+# The released placement without c0_reg, c1_reg and c3_reg, and with the
+# fourth column 10 um nearer the middle one, so that no two donors tie in wire
 die 100 30
 
 cell a0_reg 10 8
@@ -13,10 +14,10 @@ cell b3_reg 30 20
 
 cell c2_reg 50 16
 
-cell d0_reg 70 8
-cell d1_reg 70 12
-cell d2_reg 70 16
-cell d3_reg 70 20
+cell d0_reg 60 8
+cell d1_reg 60 12
+cell d2_reg 60 16
+cell d3_reg 60 20
 
 cell e0_reg 90 8
 cell e1_reg 90 12

@@ -1,5 +1,6 @@
 # The released placement, with the new segment between fa0_reg and fb0_reg,
-# where its rising cell would feed the clk_b falling run
+# where its rising cell would feed the clk_b falling run, and ra0_reg moved
+# 6 um towards the q column
 die 64 44
 
 cell p0_reg 8 8
@@ -15,7 +16,7 @@ cell q3_reg 30 23
 cell fa0_reg 56 6
 cell fb0_reg 56 12
 cell fb1_reg 56 18
-cell ra0_reg 56 24
+cell ra0_reg 50 24
 
 cell xf_reg 58 8
 cell xr_reg 58 10

@@ -42,8 +42,8 @@ micron. A new design whose shift SDC differs keeps it in its own folder.
 |---|---|---|---|
 | `drop_swap` | two rows of four clk_a cells, spare ports for other scan ports | `new` swaps the names of s1_reg and s2_reg; `new_port_buffer` adds the flow's buffer from a tie cell on scan_out[1]; `new_renamed_all` renames every flop and loses one; `new_other_design` is `new` under another module name; `released_resized` and `released_lost` are released databases that resize or lose s1_reg | `swap.rename`, `one_line.rename`, and one map for each rename-map error; `plan_*.toml` change one plan key each, or lower `max_length` |
 | `drop_lockup` | a mixed chain (two falling clk_a cells, a latch, two rising clk_b cells) beside two columns of clk_b cells | `new_launch` loses the latch's launching cell, `new_receive` the cell it feeds; both move p2_reg next to the end of the mixed chain | `plan.toml` |
-| `drop_columns` | five columns of four clk_a cells | `new_short` leaves one cell in the middle column; `new_class` adds three clk_c cells above the last column, with its own SDC; `new_pairs` adds a pair above the first column and loses b3_reg and c3_reg | `plan.toml`; `plan_pairs.toml` makes the first column two fixed pairs and the new cells a third |
+| `drop_columns` | five columns of four clk_a cells | `new_short` leaves one cell in the middle column and moves the fourth column 10 um nearer it; `new_class` adds three clk_c cells above the last column, with its own SDC; `new_pairs` adds a pair above the first column and loses b3_reg and c3_reg | `plan.toml`; `plan_pairs.toml` makes the first column two fixed pairs and the new cells a third |
 | `drop_added` | a clk_a column and two clk_b columns | `new_flop` adds a clk_b flop beside the clk_a column; `new_sync` adds a two-stage synchronizer above the last column; `new_stage` turns n1_reg into a first stage with a new second stage beside it | `plan.toml` |
-| `drop_vanish` | a mixed chain of clk_a falling, clk_b falling and clk_a rising, beside two columns | `new` loses the clk_b cells and moves p1_reg above the mixed chain; `new_cross` adds a falling and a rising clk_a flop beside fa0_reg | `plan.toml`; `plan_cross.toml` makes the two new flops a fixed segment |
+| `drop_vanish` | a mixed chain of clk_a falling, clk_b falling and clk_a rising, beside two columns | `new` loses the clk_b cells and moves p1_reg above the mixed chain; `new_cross` adds a falling and a rising clk_a flop beside fa0_reg and moves ra0_reg 6 um left | `plan.toml`; `plan_cross.toml` makes the two new flops a fixed segment |
 | `drop_move` | three chains of four end to end along one line | `new` renames a1_reg to a1_q_reg and places it among the last chain's cells | `move.rename` |
 | `drop_keep` | a fixed segment `cfg`, a hand-stitched run of two dont-touch cells behind bist_head_reg, four free cells | `new_kept` renames the segment and loses f1_reg; `new_added` adds a free flop; `new_tied` ties the run's first SI; `new_lost` loses cfg1_dffe_reg; `new_logic` makes it a buffer | `plan_kept.toml` with `keep.rename`, `plan_free.toml` without the segment, and one plan for each segment error |
