@@ -611,6 +611,13 @@ state and the latches do not invert, so on a chain of plain scan cells
 ``inverted`` alternates from cell to cell, starting at false, and
 ``scan_out_inverted`` is the parity of ``length``.
 
+``classes`` lists the edge classes of the chain's cells in shift order, each
+class once, where it first appears. A chain of the drop can hold one class in
+two runs, when a segment that changes class is placed further along than a
+run of its entry class, and that class is still listed once. The list then
+always matches the SCANDEF partition name and what ``basilisk trace``
+derives from the cells, and the runs themselves are read from the elements.
+
 The text report gives a table with a row for each chain (name, ports, length,
 classes, lockups, scan-out inversion) and a table of every cell (chain,
 position, instance, class, inversion).

@@ -132,15 +132,15 @@ def check_chain(chain: dict, netlist: Netlist, plan: dict, clock_ports: dict[str
     classes = [class_of(cell) for cell in cells]
     if split_runs:
         # a drop may place a segment that changes class as a second run of one
-        # of its classes, and the report may list each run or each class once
-        assert chain["classes"] in (runs(classes), list(dict.fromkeys(classes))), \
-            f"{name}: classes {chain['classes']} vs order {runs(classes)}"
+        # of its classes; the report still lists each class once, where it first appears
+        assert chain["classes"] == list(dict.fromkeys(classes)), \
+            f"{name}: classes {chain['classes']}, each class once in order is {list(dict.fromkeys(classes))}"
     else:
         assert chain["classes"] == runs(classes), f"{name}: classes {chain['classes']} vs order {runs(classes)}"
         assert len(chain["classes"]) == len(set(chain["classes"])), f"{name}: a class run is split"
-    edges = [cls.rsplit(":", 1)[1] for cls in chain["classes"]]
+    edges = [cls.rsplit(":", 1)[1] for cls in runs(classes)]
     assert edges == sorted(edges, key=lambda edge: edge != "fall"), \
-        f"{name}: a rising class comes ahead of a falling one: {chain['classes']}"
+        f"{name}: a rising class comes ahead of a falling one: {runs(classes)}"
 
     # exactly one latch at each class change, none anywhere else
     assert elements[0]["kind"] == "cell" and elements[-1]["kind"] == "cell", \

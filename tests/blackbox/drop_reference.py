@@ -41,7 +41,7 @@ def chain_report(netlist: Netlist, plan_path: Path, orders: dict[str, list[str]]
             elements.append({"kind": "cell", "instance": instance, "master": netlist.master(instance),
                              "in": "SI", "out": "QN", "clock": port, "edge": edge, "position": position,
                              "inverted": position % 2 == 1})
-            if not classes or classes[-1] != f"{port}:{edge}":
+            if f"{port}:{edge}" not in classes:
                 classes.append(f"{port}:{edge}")
             position += 1
             previous = instance

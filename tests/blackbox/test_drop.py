@@ -392,8 +392,8 @@ def test_class_changing_segment_keeps_falling_runs_first(drops):
     names = element_names(report, "chain_0")
     cells = cell_names(report, "chain_0")
     assert cells == ["fa0_reg", "fb0_reg", "fb1_reg", "xf_reg", "xr_reg"], names
-    assert chain_of(report, "chain_0")["classes"] in (["clk_a:fall", "clk_b:fall", "clk_a:fall", "clk_a:rise"],
-                                                      ["clk_a:fall", "clk_b:fall", "clk_a:rise"])
+    # clk_a:fall stands in two runs and is listed once
+    assert chain_of(report, "chain_0")["classes"] == ["clk_a:fall", "clk_b:fall", "clk_a:rise"]
     latches = [name for name in names if name.startswith("bsk_lockup_")]
     assert latches[0] == "bsk_lockup_0_0" and sorted(latches[1:]) == ["bsk_lockup_0_2", "bsk_lockup_0_3"], \
         f"latches of chain_0: {latches}"

@@ -3,6 +3,8 @@ passes every check, and each fault put into it fails the check that covers it.""
 
 from __future__ import annotations
 
+import json
+
 import pytest
 
 from checks import check_replayed
@@ -284,9 +286,12 @@ def cross_drop(work, name: str, chain_0: list[str]) -> DropResult:
                       folder, Run(["by hand"], 0, "", ""), {}, {})
 
 
+CROSS_LEGAL = ["fa0_reg", "bsk_lockup_0_0", "fb0_reg", "fb1_reg", "bsk_lockup_0_2", "xf_reg", "bsk_lockup_0_3",
+               "xr_reg"]
+
+
 def test_split_class_runs_pass_and_rise_to_fall_fails(work):
-    legal = cross_drop(work, "legal", ["fa0_reg", "bsk_lockup_0_0", "fb0_reg", "fb1_reg", "bsk_lockup_0_2",
-                                       "xf_reg", "bsk_lockup_0_3", "xr_reg"])
+    legal = cross_drop(work, "legal", CROSS_LEGAL)
     check_drop_files(legal, work.dump(legal.database))
     replayed = work.replay(legal.database, legal.out / "changes.tcl", name="replay-hand-cross")
     assert replayed.status == 0, replayed.message
@@ -297,3 +302,14 @@ def test_split_class_runs_pass_and_rise_to_fall_fails(work):
                                            "fb0_reg", "fb1_reg"])
     with pytest.raises(AssertionError, match="rising class comes ahead"):
         check_drop_files(illegal, work.dump(illegal.database))
+
+
+def test_a_split_class_listed_once_for_each_run_fails(work):
+    result = cross_drop(work, "runs-listed", CROSS_LEGAL)
+    path = result.out / "chains.json"
+    report = json.loads(path.read_text())
+    assert report["chains"][0]["classes"] == ["clk_a:fall", "clk_b:fall", "clk_a:rise"]
+    report["chains"][0]["classes"] = ["clk_a:fall", "clk_b:fall", "clk_a:fall", "clk_a:rise"]
+    path.write_text(json.dumps(report, indent=2) + "\n")
+    with pytest.raises(AssertionError, match="each class once"):
+        check_drop_files(result, work.dump(result.database))
