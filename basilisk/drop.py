@@ -1486,11 +1486,8 @@ def compare_plans(new: TestPlan, old: TestPlan) -> None:
 def check_released(released: ChainPlan, path: str, netlist, db: str) -> None:
     from basilisk.extract import netlist_digest
 
-    digest = netlist_digest(netlist)
-    if digest != released.netlist_digest:
-        raise BasiliskError(f"released database {db} has netlist digest {digest}, but the released "
-                            f"chain plan {path} records {released.netlist_digest}: the plan was built "
-                            f"for another netlist")
+    # The chain cells go first, because a resized or missing cell names the cause
+    # that a digest alone hides (a routed database given for the clock-built one).
     for chain in released.chains:
         for cell in chain.cells:
             instance = netlist.instances.get(cell.instance)
@@ -1501,6 +1498,11 @@ def check_released(released: ChainPlan, path: str, netlist, db: str) -> None:
                 raise BasiliskError(f"released chain plan {path}: {cell.instance} of {chain.name} is "
                                     f"{cell.master} there and {instance.master} in the released "
                                     f"database {db}")
+    digest = netlist_digest(netlist)
+    if digest != released.netlist_digest:
+        raise BasiliskError(f"released database {db} has netlist digest {digest}, but the released "
+                            f"chain plan {path} records {released.netlist_digest}: the plan was built "
+                            f"for another netlist")
 
 
 def run(args) -> int:

@@ -964,16 +964,21 @@ digests alone cannot show that the released plan belongs to the block being
 dropped. The drop checks instead that the released plan, the released
 database and the released test plan belong together:
 
-* the netlist digest of the released database, computed as the data model
-  defines it, equals the released plan's netlist digest;
 * every scan cell on a released chain is an instance of the released
   database with the master that the plan gives it;
+* the netlist digest of the released database, computed as the data model
+  defines it, equals the released plan's netlist digest;
 * the SHA-256 of the released test plan equals the released plan's plan
   digest;
 * the released plan and both databases name the same design.
 
 A failure of any of these means that the plan was built for another netlist
-or another test plan, and the drop stops. Past these checks the drop relates
+or another test plan, and the drop stops. A database that lacks a chain cell,
+or holds one with another master, always has another digest as well, and the
+drop then names the cell rather than the digests, because the cell points at
+the cause (a routed database given in place of the clock-built one, whose
+repair resized a flop, say). The digests are compared only when every chain
+cell is there with its master. Past these checks the drop relates
 the new netlist to the released one by instance names and the rename map
 alone. It cannot prove that one descends from the other. A new database in
 which no cell of the released chains finds a stitchable match is refused as
@@ -2035,10 +2040,11 @@ The drop stops on every error of the stitch above, and on these of its own.
    * - a drop's released chain plan that is not a chain plan of version 1
      - the file and the format it holds
      - 2
-   * - a drop's released database whose netlist digest is not the released
-       plan's, or that lacks a cell of the released chains or holds it with
-       another master (the plan was built for another netlist)
-     - both digests, or the cell and both masters
+   * - a drop's released database that lacks a cell of the released chains
+       or holds it with another master, or, with every chain cell there,
+       whose netlist digest is not the released plan's (the plan was built
+       for another netlist)
+     - the cell (and both masters), or both digests
      - 2
    * - a drop's released test plan whose digest is not the released plan's
        plan digest (the plan was built for another test plan)

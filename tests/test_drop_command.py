@@ -247,6 +247,19 @@ def set_master(data):
     cell["master"] = "SDFHx2_ASAP7_75t_R" if cell["master"].startswith("SDFH") else "SDFLx2_ASAP7_75t_R"
 
 
+def with_spare_cell(case) -> Path:
+    """The released database with one more buffer: every chain cell is there, the digest differs."""
+    edited = case["folder"] / "released_spare.odb"
+    if not edited.exists():
+        script = case["folder"] / "spare_cell.tcl"
+        script.write_text(f"read_db {case['released']}\n"
+                          f"odb::dbInst_create [ord::get_db_block] "
+                          f"[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] spare_buf\n"
+                          f"write_db {edited}\n")
+        openroad(script)
+    return edited
+
+
 def error_cases(case):
     folder = case["folder"]
     maps = {}
@@ -256,7 +269,10 @@ def error_cases(case):
         maps[name].write_text(text)
     return {
         "chain report": ({"--chains": case["report"]}, ["chains.json", "basilisk-chains"]),
-        "another netlist": ({"--released-db": case["new"]}, ["released database", "netlist digest"]),
+        # the new netlist lacks released chain cells, which are named before the digests
+        "another netlist": ({"--released-db": case["new"]}, ["not in the released database"]),
+        "another digest": ({"--released-db": with_spare_cell(case)}, ["released database", "netlist digest",
+                                                                        "another netlist"]),
         "edited master": ({"--chains": edit_json(case["chains"], folder / "master.json", set_master)},
                           ["x2_ASAP7_75t_R", "x1_ASAP7_75t_R"]),
         "another test plan": ({"--released-plan": CASE / "bridge.toml"}, ["bridge.toml", "digest"]),
@@ -286,7 +302,7 @@ def error_cases(case):
     }
 
 
-ERRORS = ["chain report", "another netlist", "edited master", "another test plan", "design names",
+ERRORS = ["chain report", "another netlist", "another digest", "edited master", "another test plan", "design names",
           "chain count", "port roles", "map line", "map name", "map twice", "segment removed",
           "segment not listed", "segment out of order", "no stitchable match",
           "dont-touch behind an excluded flop"]

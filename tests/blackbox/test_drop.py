@@ -680,12 +680,11 @@ def other_released_db(drops, options, folder):
 
 
 def released_db_variant(variant, *cell_names):
-    """A released database that does not hold the released chains: its digest, or the cell, is named."""
+    """A released database that does not hold the released chains. Its digest differs too, and the
+    cell, which points at the cause, is named rather than the digests."""
     def change(drops, options, folder):
-        released = drops.released("drop_swap").report["netlist_digest"]
-        other = drops.database("drop_swap", variant)
-        options["--released-db"] = [other]
-        return [([released, drops.work.dump(other).digest_candidates()], list(cell_names))]
+        options["--released-db"] = [drops.database("drop_swap", variant)]
+        return list(cell_names)
     return change
 
 
