@@ -9,11 +9,12 @@ from pathlib import Path
 
 from checks import cells_of, class_of, check_report, check_scandef, check_text_report
 from drop_support import DropResult
-from support import Netlist, ReplayResult, begin_options, change_lines, file_digest, load_plan
+from support import Netlist, ReplayResult, Run, begin_options, change_lines, file_digest, load_plan
 
 STATUSES = {"in_place", "moved_on_chain", "moved_to_chain", "added", "removed"}
 MOVED = {"moved_on_chain", "moved_to_chain"}
-STEPS = {"pickup", "balance", "improvement"}
+# steps as drop.json spells them, and as these checks name them
+STEPS = {"pick-up": "pickup", "balance": "balance", "improvement": "improvement"}
 
 # Wire figures are compared with pin-to-pin distances read here, which may
 # differ from the engine's pin points by a fraction of a micron on each hop
@@ -21,50 +22,38 @@ WIRE_SLACK_UM_PER_HOP = 1.0
 WIRE_SLACK_RATIO = 0.02
 
 
-# Finding fields by the specification's words
-#
-# The drop report's fields are named in prose only, so each one is found by
-# the words that the specification uses for it. A field that no key or more
-# than one key fits fails the check and lists the keys that were found.
+# Fields of drop.json, by the names of the specification's section Drop report
 
-def _tokens(path: tuple[str, ...]) -> list[str]:
-    words = []
-    for key in path:
-        words += [word for word in re.split(r"[^a-z0-9]+", str(key).lower()) if word]
-    return words
-
-
-def _leaves(value, path=()):
-    if isinstance(value, dict):
-        for key, inner in value.items():
-            yield from _leaves(inner, path + (key,))
-    else:
-        yield path, value
+REPORT_KEYS = {"format", "version", "design", "released", "netlist_digest", "plan_digest", "rename_map",
+               "move_cost", "counts", "wire", "chains", "cells", "lockups"}
+RELEASED_KEYS = {"stage", "netlist_digest", "plan_digest"}
+RENAME_KEYS = {"sha256", "renames", "on_chains"}
+COUNT_KEYS = {"released_cells", "new_cells", "in_place", "moved_on_chain", "moved_to_chain", "added", "removed",
+              "renamed", "lockups_kept", "lockups_added", "lockups_removed", "balance_transfers", "balance_moves",
+              "balance_least", "improvement_moves"}
+WIRE_KEYS = {"carried", "new", "stitch", "longest_hop"}
+HOP_KEYS = {"length", "from", "to"}
+CHAIN_KEYS = {"name", "released_length", "kept", "length", "lockups"}
+CELL_KEYS = {"name", "released_name", "status", "chain", "released_chain", "reason", "renamed", "steps"}
+LOCKUP_KEYS = {"name", "status", "chain", "change", "launching_cell", "master"}
+CHANGE_KEYS = {"from", "to"}
+LAUNCH_KEYS = {"released", "new"}
 
 
-def _fits(words: list[str], want: tuple[str, ...], avoid: tuple[str, ...]) -> bool:
-    def has(stem):
-        return any(word.startswith(stem) for word in words)
-    return all(has(stem) for stem in want) and not any(has(stem) for stem in avoid)
-
-
-def find(mapping: dict, label: str, choices: list[tuple[str, ...]], avoid: tuple[str, ...] = (),
-         leaves: bool = True):
-    """The one value under mapping whose key path holds every word stem of one of the choices."""
+def fields(mapping, keys: set[str], label: str) -> dict:
+    """A table of drop.json that holds exactly the fields the specification names."""
     assert isinstance(mapping, dict), f"{label}: expected a table, found {mapping!r}"
-    if leaves:
-        entries = list(_leaves(mapping))
-    else:
-        entries = [((key,), value) for key, value in mapping.items()]
-    found = {}
-    for path, value in entries:
-        words = _tokens(path)
-        if any(_fits(words, want, avoid) for want in choices):
-            found[".".join(map(str, path))] = value
-    keys = [".".join(map(str, path)) for path, _value in entries]
-    assert found, f"no field for {label} among {keys}"
-    assert len(found) == 1, f"more than one field could be {label}: {sorted(found)}"
-    return next(iter(found.values()))
+    missing = sorted(keys - set(mapping))
+    extra = sorted(set(mapping) - keys)
+    assert not missing, f"{label}: no field {', '.join(missing)} among {sorted(mapping)}"
+    assert not extra, f"{label}: fields {', '.join(extra)} are not in the specification"
+    return mapping
+
+
+def part(report: dict, key: str):
+    """One top-level field of drop.json; check_drop_report holds the whole set to the specification."""
+    assert isinstance(report, dict) and key in report, f"drop.json: no field {key} among {sorted(report)}"
+    return report[key]
 
 
 def number(value, label: str) -> float:
@@ -73,21 +62,23 @@ def number(value, label: str) -> float:
     return value
 
 
+def name_or_none(value, label: str) -> str | None:
+    assert value is None or (isinstance(value, str) and value), f"{label} is {value!r}, not a name or null"
+    return value
+
+
 def words_of(value) -> str:
-    """Text of a reason or a step list, lower case, with any separators as spaces."""
+    """Text of a reason, lower case, with any separators as spaces."""
     if value is None:
         return ""
-    if isinstance(value, (list, tuple)):
-        return " ".join(words_of(item) for item in value)
     return re.sub(r"[^a-z0-9]+", " ", str(value).lower()).strip()
 
 
 def step_names(value) -> list[str]:
     assert isinstance(value, list), f"steps {value!r} are not a list"
-    names = [re.sub(r"[^a-z]", "", str(step).lower()) for step in value]
-    unknown = [name for name in names if name not in STEPS]
+    unknown = [step for step in value if step not in STEPS]
     assert not unknown, f"steps {value!r} hold other than pick-up, balance and improvement"
-    return names
+    return [STEPS[step] for step in value]
 
 
 # Rename map
@@ -197,30 +188,31 @@ class CellRow:
     chain: str | None
     released_chain: str | None
     reason: str
+    renamed: bool
     steps: list[str]
     raw: dict
 
 
 def cell_rows(report: dict) -> list[CellRow]:
-    """The cells table, with an empty name or chain read as none."""
+    """The cells table."""
     rows = []
-    table = find(report, "the cells table", [("cells",)], leaves=False)
+    table = part(report, "cells")
     assert isinstance(table, list), f"drop.json cells is {type(table).__name__}, not a list"
     for raw in table:
         label = f"cells row {raw}"
-        status = find(raw, f"the status of {label}", [("status",)])
-        assert status in STATUSES, f"{label}: status {status!r} is none of {sorted(STATUSES)}"
+        fields(raw, CELL_KEYS, label)
+        assert raw["status"] in STATUSES, f"{label}: status {raw['status']!r} is none of {sorted(STATUSES)}"
+        assert isinstance(raw["renamed"], bool), f"{label}: renamed is not true or false"
+        assert isinstance(raw["reason"], str) and raw["reason"], f"{label}: no reason"
         rows.append(CellRow(
-            new_name=find(raw, f"the new name of {label}", [("new",), ("name",), ("instance",)],
-                          avoid=("released", "chain", "status", "reason", "step")) or None,
-            released_name=find(raw, f"the released name of {label}",
-                               [("released", "name"), ("released", "instance"), ("released",)],
-                               avoid=("chain",)) or None,
-            status=status,
-            chain=find(raw, f"the chain of {label}", [("chain",)], avoid=("released",)) or None,
-            released_chain=find(raw, f"the released chain of {label}", [("released", "chain")]) or None,
-            reason=words_of(find(raw, f"the reason of {label}", [("reason",)])),
-            steps=step_names(find(raw, f"the steps of {label}", [("step",)])),
+            new_name=name_or_none(raw["name"], f"{label}: name"),
+            released_name=name_or_none(raw["released_name"], f"{label}: released_name"),
+            status=raw["status"],
+            chain=name_or_none(raw["chain"], f"{label}: chain"),
+            released_chain=name_or_none(raw["released_chain"], f"{label}: released_chain"),
+            reason=words_of(raw["reason"]),
+            renamed=raw["renamed"],
+            steps=step_names(raw["steps"]),
             raw=raw))
     return rows
 
@@ -233,27 +225,29 @@ class LockupRow:
     master: str | None
     launch_released: str | None
     launch_new: str | None
+    change: tuple[str, str]
     raw: dict
 
 
 def lockup_rows(report: dict) -> list[LockupRow]:
-    """The lockups table, with an empty launching cell read as none."""
+    """The lockups table."""
     rows = []
-    table = find(report, "the lockups table", [("lockup",), ("latch",)], leaves=False)
+    table = part(report, "lockups")
     assert isinstance(table, list), f"drop.json lockups is {type(table).__name__}, not a list"
     for raw in table:
         label = f"lockups row {raw}"
-        status = find(raw, f"the status of {label}", [("status",)])
-        assert status in ("kept", "added", "removed"), f"{label}: status {status!r}"
+        fields(raw, LOCKUP_KEYS, label)
+        assert raw["status"] in ("kept", "added", "removed"), f"{label}: status {raw['status']!r}"
+        change = fields(raw["change"], CHANGE_KEYS, f"{label}: change")
+        launching = fields(raw["launching_cell"], LAUNCH_KEYS, f"{label}: launching_cell")
         rows.append(LockupRow(
-            name=find(raw, f"the name of {label}", [("name",), ("instance",), ("lockup",), ("latch",)],
-                      avoid=("launch", "released", "new", "class", "change", "chain", "status", "master")),
-            status=status,
-            chain=find(raw, f"the chain of {label}", [("chain",)], avoid=("released", "launch")),
-            master=find(raw, f"the master of {label}", [("master",)]),
-            launch_released=find(raw, f"the released launching cell of {label}",
-                                 [("launch", "released")]) or None,
-            launch_new=find(raw, f"the new launching cell of {label}", [("launch", "new")]) or None,
+            name=raw["name"],
+            status=raw["status"],
+            chain=raw["chain"],
+            master=raw["master"],
+            launch_released=name_or_none(launching["released"], f"{label}: launching_cell.released"),
+            launch_new=name_or_none(launching["new"], f"{label}: launching_cell.new"),
+            change=(change["from"], change["to"]),
             raw=raw))
     return rows
 
@@ -278,34 +272,15 @@ class Counts:
 
 
 def read_counts(report: dict) -> Counts:
-    counts = find(report, "the counts", [("counts",)], leaves=False)
-    cell_words = ("lockup", "latch", "balance", "improvement", "least", "need")
-
-    def count(label, choices, avoid=()):
-        return number(find(counts, label, choices, avoid), label)
-
-    def latch_count(label, verb):
-        return count(label, [("lockup", verb), ("latch", verb)])
-
+    counts = fields(part(report, "counts"), COUNT_KEYS, "drop.json counts")
+    value = {key: number(counts[key], f"counts.{key}") for key in COUNT_KEYS}
     return Counts(
-        released=count("the released chain cells", [("released",)], cell_words),
-        new=count("the new chain cells", [("new",)], cell_words),
-        in_place=count("cells in place", [("in", "place"), ("inplace",)], cell_words),
-        moved_on_chain=count("cells moved on their chain", [("moved", "on"), ("move", "on")], cell_words),
-        moved_to_chain=count("cells moved to another chain", [("moved", "to"), ("move", "to")], cell_words),
-        added=count("added cells", [("added",)], cell_words),
-        removed=count("removed cells", [("removed",)], cell_words),
-        renamed=count("renamed cells", [("renamed",)], cell_words),
-        lockups_kept=latch_count("lockups kept", "kept"),
-        lockups_added=latch_count("lockups added", "added"),
-        lockups_removed=latch_count("lockups removed", "removed"),
-        balance_cells=count("cells transferred by the balance",
-                            [("balance", "transfer"), ("balance", "cell")], ("left", "least", "need", "mov")),
-        balance_moves=count("balance transfers that left their released place",
-                            [("balance", "left"), ("balance", "mov")], ("least", "need", "minimum")),
-        balance_least=count("the least number that balance needs",
-                            [("least",), ("balance", "need"), ("minimum",)]),
-        improvement_moves=count("moves made by the improvement", [("improvement",)]))
+        released=value["released_cells"], new=value["new_cells"], in_place=value["in_place"],
+        moved_on_chain=value["moved_on_chain"], moved_to_chain=value["moved_to_chain"], added=value["added"],
+        removed=value["removed"], renamed=value["renamed"], lockups_kept=value["lockups_kept"],
+        lockups_added=value["lockups_added"], lockups_removed=value["lockups_removed"],
+        balance_cells=value["balance_transfers"], balance_moves=value["balance_moves"],
+        balance_least=value["balance_least"], improvement_moves=value["improvement_moves"])
 
 
 # Form of the outputs
@@ -376,28 +351,28 @@ def check_drop_report(result: DropResult, netlist: Netlist):
     dropped = result.report
     rename_lines = read_rename_map(result.rename)
 
-    assert drop.get("format") == "basilisk-drop" and drop.get("version") == 1, \
-        f"drop.json is {drop.get('format')!r} version {drop.get('version')!r}"
-    assert drop.get("design") == netlist.design
-    origin = find(drop, "the released plan's summary", [("released",)], leaves=False)
-    assert find(origin, "the released stage", [("stage",)]) == released["stage"]
-    assert find(origin, "the released netlist digest", [("netlist",)]) == released["netlist_digest"]
-    assert find(origin, "the released plan digest", [("plan",)]) == released["plan_digest"]
-    assert drop.get("netlist_digest") == dropped["netlist_digest"], "drop.json netlist_digest"
-    assert drop.get("plan_digest") == dropped["plan_digest"], "drop.json plan_digest"
+    fields(drop, REPORT_KEYS, "drop.json")
+    assert drop["format"] == "basilisk-drop" and drop["version"] == 1, \
+        f"drop.json is {drop['format']!r} version {drop['version']!r}"
+    assert drop["design"] == netlist.design
+    origin = fields(drop["released"], RELEASED_KEYS, "drop.json released")
+    assert origin["stage"] == released["stage"]
+    assert origin["netlist_digest"] == released["netlist_digest"]
+    assert origin["plan_digest"] == released["plan_digest"]
+    assert drop["netlist_digest"] == dropped["netlist_digest"], "drop.json netlist_digest"
+    assert drop["plan_digest"] == dropped["plan_digest"], "drop.json plan_digest"
 
-    rename = drop.get("rename_map", "missing")
-    assert rename != "missing", "drop.json has no rename_map"
+    rename = drop["rename_map"]
     if result.rename is None:
         assert rename is None, f"rename_map is {rename!r} without a map"
     else:
-        assert find(rename, "the map's SHA-256", [("sha",), ("digest",)]) == file_digest(result.rename)
+        fields(rename, RENAME_KEYS, "drop.json rename_map")
+        assert rename["sha256"] == file_digest(result.rename)
         on_chains = sum(1 for _line, old, new in rename_lines if old != new and old in
                         {cell["instance"] for chain in released["chains"] for cell in cells_of(chain)})
-        assert number(find(rename, "lines with a rename", [("line",), ("rename",)], avoid=("chain",)),
-                      "rename lines") == sum(1 for _line, old, new in rename_lines if old != new)
-        assert number(find(rename, "renames of released chain cells", [("chain",)]),
-                      "renames on chains") == on_chains
+        assert number(rename["renames"], "rename_map.renames") == \
+            sum(1 for _line, old, new in rename_lines if old != new)
+        assert number(rename["on_chains"], "rename_map.on_chains") == on_chains
 
     move_cost = number(drop.get("move_cost"), "move_cost")
     given = result.run.command
@@ -438,6 +413,9 @@ def check_counts(drop: dict, released: dict, dropped: dict, netlist: Netlist,
                 f"{row.released_name}: released chain {row.released_chain}"
         else:
             assert not row.released_chain, f"{row.new_name} was on no released chain, listed {row.released_chain}"
+        if row.status not in ("added", "removed"):
+            assert row.renamed == (row.new_name != row.released_name), \
+                f"{row.released_name}: renamed is {row.renamed} for the new name {row.new_name}"
     for cell in expected.removed:
         assert cell in by_released and by_released[cell].status == "removed", \
             f"{cell} has no match on the new chains and is not listed as removed"
@@ -526,6 +504,7 @@ def check_counts(drop: dict, released: dict, dropped: dict, netlist: Netlist,
         picked = sum(1 for row in rows if row.released_chain == name and "pickup" in row.steps)
         lengths.append(len(old) - removed - picked)
     figures["balance_least"] = balance_need(lengths, new_total, chain_count)
+    check_chains_table(drop, released, dropped, dict(zip(old_chains, lengths)))
     assert released_total == figures["in_place"] + moved_on + moved_to + figures["removed"], \
         "released cells are not those in place, moved and removed"
     assert new_total == figures["in_place"] + moved_on + moved_to + figures["added"], \
@@ -538,6 +517,8 @@ def check_counts(drop: dict, released: dict, dropped: dict, netlist: Netlist,
     old_launch = launching_cells(released)
     new_launch = launching_cells(dropped)
     new_masters = {element["instance"]: element["master"] for chain in dropped["chains"]
+                   for element in chain["elements"] if element["kind"] == "lockup"}
+    old_masters = {element["instance"]: element["master"] for chain in released["chains"]
                    for element in chain["elements"] if element["kind"] == "lockup"}
     names = [row.name for row in latches]
     assert len(names) == len(set(names)), "a lockup is listed twice"
@@ -559,6 +540,27 @@ def check_counts(drop: dict, released: dict, dropped: dict, netlist: Netlist,
                 f"{row.name}: released launching cell {row.launch_released}, it was {old_launch[row.name][1]}"
         else:
             assert not row.launch_released, f"added {row.name} has a released launching cell"
+        chain, _launcher, before, after = new_launch.get(row.name) or old_launch[row.name]
+        assert row.change == (before, after), f"{row.name}: change {row.change}, the latch serves {before} to {after}"
+        if row.status == "removed":
+            assert row.chain == chain, f"removed {row.name}: chain {row.chain}, it was on {chain}"
+            assert row.master == old_masters[row.name], f"removed {row.name}: master {row.master}"
+
+
+def check_chains_table(drop: dict, released: dict, dropped: dict, kept: dict[str, int]):
+    """The chains table: released length, carried cells kept after the pick-ups, length and latches."""
+    table = part(drop, "chains")
+    assert isinstance(table, list), f"drop.json chains is {type(table).__name__}, not a list"
+    rows = {row["name"]: row for row in (fields(raw, CHAIN_KEYS, f"chains row {raw}") for raw in table)}
+    old = {chain["name"]: chain for chain in released["chains"]}
+    new = {chain["name"]: chain for chain in dropped["chains"]}
+    assert len(rows) == len(table) and sorted(rows) == sorted(new), \
+        f"the chains table lists {[raw['name'] for raw in table]}, the chains are {sorted(new)}"
+    for name, row in rows.items():
+        figures = {"released_length": old[name]["length"], "kept": kept[name], "length": new[name]["length"],
+                   "lockups": sum(1 for element in new[name]["elements"] if element["kind"] == "lockup")}
+        wrong = {key: (row[key], figure) for key, figure in figures.items() if row[key] != figure}
+        assert not wrong, f"chains row {name} differs from the chains (reported, recomputed): {wrong}"
 
 
 def best_in_place(positions: list[int], still: list[bool]) -> list[int]:
@@ -607,42 +609,44 @@ def wire_matches(reported: float, hops: list, label: str):
 
 
 def longest_hop(wire: dict) -> tuple[float, list[str]]:
-    """Length and the two ends of the longest hop, from the fields under wire that name it."""
-    longest = {".".join(map(str, path)): value for path, value in _leaves(wire)
-               if any(word.startswith("longest") for word in _tokens(path))}
-    lengths = [value for value in longest.values() if isinstance(value, (int, float))]
-    ends = []
-    for value in longest.values():
-        if isinstance(value, str):
-            ends.append(value)
-        elif isinstance(value, list):
-            ends += [item for item in value if isinstance(item, str)]
-    assert len(lengths) == 1 and len(ends) == 2, \
-        f"the longest hop should give one length and two ends, found {longest}"
-    return lengths[0], ends
+    """Length and the two ends of the longest hop."""
+    hop = fields(fields(wire, WIRE_KEYS, "drop.json wire")["longest_hop"], HOP_KEYS, "drop.json wire.longest_hop")
+    return number(hop["length"], "longest_hop.length"), [hop["from"], hop["to"]]
 
 
-def check_wire(result: DropResult, points: dict, stitch_report: dict | None):
-    """The wire of the new chains, its longest hop, and the stitch from nothing."""
+def check_wire(result: DropResult, points: dict):
+    """The wire of the new chains and its longest hop."""
     drop = result.drop
-    wire = find(drop, "the wire", [("wire",)], leaves=False)
+    wire = fields(part(drop, "wire"), WIRE_KEYS, "drop.json wire")
     hops = chain_hops(result.report, points)
-    wire_matches(number(find(wire, "the wire of the new chains", [("new",)], avoid=("longest", "stitch")),
-                        "new wire"), hops, "the wire of the new chains")
+    wire_matches(number(wire["new"], "new wire"), hops, "the wire of the new chains")
 
     length, ends = longest_hop(wire)
     pairs = {(driver, receiver): length for driver, receiver, length in hops}
-    pair = tuple(ends) if tuple(ends) in pairs else tuple(reversed(ends))
-    assert pair in pairs, f"the longest hop {ends} is not a hop of the new chains"
+    pair = tuple(ends)
+    assert pair in pairs, f"the longest hop from {ends[0]} to {ends[1]} is not a hop of the new chains"
     longest_found = max(length for _driver, _receiver, length in hops)
     assert pairs[pair] >= longest_found - 2 * WIRE_SLACK_UM_PER_HOP, \
         f"the longest hop is named {pair} ({pairs[pair]:.2f} um), but a hop of {longest_found:.2f} um exists"
     assert abs(length - pairs[pair]) <= 2 * WIRE_SLACK_UM_PER_HOP, \
         f"the longest hop is given as {length} um, {pair} measures {pairs[pair]:.2f} um"
 
-    if stitch_report is not None:
-        wire_matches(number(find(wire, "the wire of a stitch from nothing", [("stitch",)]), "stitch wire"),
-                     chain_hops(stitch_report, points), "the wire of the stitch from nothing")
+
+
+def check_stitch_wire(result: DropResult, points: dict, stitch: Run, stitch_report: dict | None):
+    """The wire of the stitch from nothing, or null with the stitch's message where it stops."""
+    wire = fields(part(result.drop, "wire"), WIRE_KEYS, "drop.json wire")
+    if stitch.returncode == 0:
+        wire_matches(number(wire["stitch"], "stitch wire"), chain_hops(stitch_report, points),
+                     "the wire of the stitch from nothing")
+        return
+    messages = [line.split("error:", 1)[1].strip() for line in stitch.stderr.splitlines()
+                if line.startswith("basilisk: error:")]
+    assert stitch.returncode == 2 and len(messages) == 1, f"the stitch from nothing crashed\n{stitch.describe()}"
+    assert wire["stitch"] is None, \
+        f"the stitch from nothing stops ({messages[0]}), yet the drop gives its wire as {wire['stitch']}"
+    text = (result.out / "drop.txt").read_text()
+    assert messages[0] in text, f"drop.txt does not give the message of the stitch from nothing: {messages[0]}"
 
 
 def check_carried_wire(result: DropResult, points: dict, netlist: Netlist):
@@ -657,7 +661,6 @@ def check_carried_wire(result: DropResult, points: dict, netlist: Netlist):
         cells = [{"kind": "cell", "instance": expected.carried[cell["instance"]]}
                  for cell in cells_of(chain) if cell["instance"] in expected.carried]
         carried["chains"].append(dict(chain, elements=cells))
-    wire = find(drop, "the wire", [("wire",)], leaves=False)
-    wire_matches(number(find(wire, "the wire of the carried chains", [("carried",), ("before",), ("released",)]),
-                        "carried wire"),
+    wire = fields(part(drop, "wire"), WIRE_KEYS, "drop.json wire")
+    wire_matches(number(wire["carried"], "carried wire"),
                  chain_hops(carried, points), "the wire of the carried chains before placing")

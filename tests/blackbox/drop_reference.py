@@ -106,11 +106,11 @@ def drop_text(drop: dict) -> str:
     rows = [f"Netlist drop of {drop['design']}", ""]
     rows += [f"{name:<24} {value}" for name, value in drop["counts"].items()]
     rows += ["", "new name  released name  status  chain  released chain  reason  steps"]
-    rows += [f"{row['new_name']}  {row['released_name']}  {row['status']}  {row['chain']}  "
+    rows += [f"{row.get('name')}  {row.get('released_name')}  {row['status']}  {row['chain']}  "
              f"{row['released_chain']}  {row['reason']}  {','.join(row['steps'])}" for row in drop["cells"]]
     rows += ["", "lockup  status  chain  change  launching (released, new)  master"]
-    rows += [f"{row['name']}  {row['status']}  {row['chain']}  {row['change']}  "
-             f"{row['launching']['released']}, {row['launching']['new']}  {row['master']}"
+    rows += [f"{row['name']}  {row['status']}  {row['chain']}  {row['change']['from']} to {row['change']['to']}  "
+             f"{row['launching_cell']['released']}, {row['launching_cell']['new']}  {row['master']}"
              for row in drop["lockups"]]
     return "\n".join(rows) + "\n"
 

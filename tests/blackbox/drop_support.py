@@ -259,8 +259,9 @@ class DropBench:
                 self._points[database] = pin_points(self.work, database)
             return self._points[database]
 
-    def fresh(self, result: DropResult) -> dict:
-        """The chain report of a stitch from nothing on the drop's new database and plan."""
+    def fresh_run(self, result: DropResult) -> tuple[Run, dict | None]:
+        """A stitch from nothing on the drop's new database and plan, with its chain report
+        when it succeeds."""
         key = (result.database, result.plan, result.sdc)
         with self._once(("fresh",) + key):
             if key not in self._fresh:
@@ -269,9 +270,17 @@ class DropBench:
                            *self.work.liberty_args(), "--sdc", result.sdc, "--out", folder / "out"]
                 fresh = run(command, cwd=folder)
                 (folder / "stitch.log").write_text(fresh.describe())
-                assert fresh.returncode == 0, f"the stitch from nothing failed\n{fresh.describe()}"
-                self._fresh[key] = json.loads((folder / "out" / "chains.json").read_text())
+                report = None
+                if fresh.returncode == 0:
+                    report = json.loads((folder / "out" / "chains.json").read_text())
+                self._fresh[key] = (fresh, report)
             return self._fresh[key]
+
+    def fresh(self, result: DropResult) -> dict:
+        """The chain report of a stitch from nothing, which must succeed."""
+        fresh, report = self.fresh_run(result)
+        assert fresh.returncode == 0, f"the stitch from nothing failed\n{fresh.describe()}"
+        return report
 
     def replayed(self, result: DropResult) -> ReplayResult:
         result.require_success()

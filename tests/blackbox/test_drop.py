@@ -10,7 +10,7 @@ import pytest
 
 from checks import cells_of, check_replayed
 from drop_checks import (cell_rows, chain_hops, check_carried_wire, check_dont_touch_kept, check_drop_files,
-                         check_drop_report, check_wire, find, longest_hop, lockup_rows, read_counts)
+                         check_drop_report, check_stitch_wire, check_wire, longest_hop, lockup_rows, read_counts)
 from drop_support import DropBench, DropResult
 from support import CASES, assert_bad_input, change_lines, error_lines, file_digest, load_plan
 
@@ -57,7 +57,7 @@ def drops(work) -> DropBench:
                     for name in GOOD_DROPS])
     bench.prefetch([lambda name=name: good(bench, name) for name in GOOD_DROPS])
     bench.prefetch([lambda name=name: bench.traced(good(bench, name)) for name in GOOD_DROPS] +
-                   [lambda name=name: bench.fresh(good(bench, name)) for name in GOOD_DROPS] +
+                   [lambda name=name: bench.fresh_run(good(bench, name)) for name in GOOD_DROPS] +
                    [lambda name=name: bench.points(good(bench, name).database) for name in GOOD_DROPS])
     return bench
 
@@ -147,7 +147,29 @@ def test_report_counts(drops, name):
 @pytest.mark.parametrize("name", sorted(GOOD_DROPS))
 def test_report_wire(drops, name):
     result = good(drops, name).require_success()
-    check_wire(result, drops.points(result.database), drops.fresh(result))
+    check_wire(result, drops.points(result.database))
+
+
+@pytest.mark.parametrize("name", sorted(GOOD_DROPS))
+def test_report_stitch_wire(drops, name):
+    result = good(drops, name).require_success()
+    check_stitch_wire(result, drops.points(result.database), *drops.fresh_run(result))
+
+
+# The stitch orders the falling classes of a mixed chain by clock name, so it puts
+# the segment's clk_a:fall run ahead of clk_b:fall and stops. The partition keys
+# the full-size runs, and the fault is listed under that heading in the known issues.
+@pytest.mark.xfail(strict=True, reason="the stitch puts a clk_a:fall to clk_a:rise segment ahead of "
+                                       "clk_b:fall and stops")
+def test_stitch_takes_the_cross_segment_behind_every_other_falling_class(drops):
+    # the stitch from nothing on the new database of the cross drop: fa0_reg
+    # and xf_reg (clk_a:fall) can follow fb0_reg and fb1_reg (clk_b:fall), so
+    # xr_reg (clk_a:rise) feeds only rising cells and the plan is legal
+    report = drops.fresh(good(drops, "cross").require_success())
+    for chain in report["chains"]:
+        names = [cell["instance"] for cell in cells_of(chain)]
+        if "xf_reg" in names:
+            assert names[names.index("xf_reg") + 1] == "xr_reg", names
 
 
 @pytest.mark.parametrize("name", sorted(set(GOOD_DROPS) - PICKED_UP))
@@ -534,8 +556,8 @@ def test_high_move_cost_keeps_the_far_cell_in_place(drops):
     assert (row.status, row.steps) == ("in_place", []) and "renamed" in row.reason
     assert moved_rows(drop) == []
     # its hop from a0_reg, about 98 um, is the longest; the next is about 78 um
-    _length, ends = longest_hop(find(drop, "the wire", [("wire",)], leaves=False))
-    assert sorted(ends) == ["a0_reg", "a1_q_reg"], f"the longest hop is given as {ends}"
+    _length, ends = longest_hop(drop["wire"])
+    assert ends == ["a0_reg", "a1_q_reg"], f"the longest hop is given from {ends[0]} to {ends[1]}"
 
 
 # Fixed segments and dont-touch cells
@@ -624,8 +646,7 @@ def test_drop_of_a_drop_keeps_everything(drops):
         [element_names(first.report, chain["name"]) for chain in first.report["chains"]]
     drop = second.drop
     assert cell_rows(drop) == [], f"a drop onto its own database lists {cell_rows(drop)}"
-    origin = find(drop, "the released plan's summary", [("released",)], leaves=False)
-    assert find(origin, "the released stage", [("stage",)]) == "drop"
+    assert drop["released"]["stage"] == "drop"
     counts = read_counts(drop)
     assert (counts.in_place, counts.lockups_kept, counts.balance_cells) == (13, 1, 0)
 

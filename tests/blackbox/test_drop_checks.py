@@ -9,7 +9,7 @@ import pytest
 
 from checks import check_replayed
 from drop_checks import (chain_hops, check_carried_wire, check_counts, check_dont_touch_kept, check_drop_files,
-                         check_drop_report, check_wire)
+                         check_drop_report, check_stitch_wire, check_wire)
 from drop_reference import write_hand_drop
 from drop_support import DropBench, DropResult
 from support import CASES, ReplayResult, Run, file_digest
@@ -32,11 +32,14 @@ CARRIED = {"chains": [{"name": "chain_0", "scan_in": "scan_in[0]", "scan_out": "
                       {"name": "chain_2", "scan_in": "scan_in[2]", "scan_out": "scan_out[2]",
                        "elements": [{"kind": "cell", "instance": f"q{index}_reg"} for index in range(5)]}]}
 LOCKUPS = {"bsk_lockup_0_0": "DLLx1_ASAP7_75t_R"}
+# chain lengths of the released stitch, and the carried cells each keeps once fa1_reg is removed
+RELEASED_LENGTHS = {"chain_0": 4, "chain_1": 5, "chain_2": 5}
+KEPT = {"chain_0": 3, "chain_1": 5, "chain_2": 5}
 
 
 def row(new, old, status, chain, released_chain, reason, steps):
-    return {"new_name": new, "released_name": old, "status": status, "chain": chain,
-            "released_chain": released_chain, "reason": reason, "steps": steps}
+    return {"name": new, "released_name": old, "status": status, "chain": chain,
+            "released_chain": released_chain, "reason": reason, "renamed": False, "steps": steps}
 
 
 class HandDrops:
@@ -49,9 +52,10 @@ class HandDrops:
         self.points = self.bench.points(self.database)
         probe = DropResult(CASE, VARIANT, PLAN, SDC, self.database, self.released, None, work.folder("hand-probe"),
                            Run(["by hand"], 0, "", ""), {}, {})
+        self.fresh_run = self.bench.fresh_run(probe)
         self.fresh = self.bench.fresh(probe)
 
-    def drop_table(self, carried, new, fresh, longest) -> dict:
+    def drop_table(self, carried, new, fresh, longest, orders) -> dict:
         released = self.released.report
         return {
             "format": "basilisk-drop", "version": 1, "design": self.netlist.design,
@@ -59,18 +63,21 @@ class HandDrops:
                          "plan_digest": released["plan_digest"]},
             "netlist_digest": self.netlist.digest(), "plan_digest": file_digest(PLAN),
             "rename_map": None, "move_cost": 25,
-            "counts": {"released": 14, "new": 13, "in_place": 12, "moved_on_chain": 0, "moved_to_chain": 1,
-                       "added": 0, "removed": 1, "renamed": 0,
-                       "lockups": {"kept": 1, "added": 0, "removed": 0},
-                       "balance": {"transferred": 1, "left_place": 1, "least": 1},
-                       "improvement_moves": 0},
+            "counts": {"released_cells": 14, "new_cells": 13, "in_place": 12, "moved_on_chain": 0,
+                       "moved_to_chain": 1, "added": 0, "removed": 1, "renamed": 0, "lockups_kept": 1,
+                       "lockups_added": 0, "lockups_removed": 0, "balance_transfers": 1, "balance_moves": 1,
+                       "balance_least": 1, "improvement_moves": 0},
             "wire": {"carried": carried, "new": new, "stitch": fresh,
-                     "longest_hop": {"length": longest[0], "ends": longest[1]}},
+                     "longest_hop": {"length": longest[0], "from": longest[1][0], "to": longest[1][1]}},
+            "chains": [{"name": name, "released_length": RELEASED_LENGTHS[name], "kept": KEPT[name],
+                        "length": sum(1 for cell in cells if cell not in LOCKUPS),
+                        "lockups": sum(1 for cell in cells if cell in LOCKUPS)} for name, cells in orders.items()],
             "cells": [row(None, "fa1_reg", "removed", None, "chain_0", "no match", []),
                       row("p2_reg", "p2_reg", "moved_to_chain", "chain_0", "chain_1", "balance", ["balance"])],
             "lockups": [{"name": "bsk_lockup_0_0", "status": "kept", "chain": "chain_0",
-                         "change": "clk_a:fall -> clk_b:rise",
-                         "launching": {"released": "fa1_reg", "new": "fa0_reg"}, "master": "DLLx1_ASAP7_75t_R"}],
+                         "change": {"from": "clk_a:fall", "to": "clk_b:rise"},
+                         "launching_cell": {"released": "fa1_reg", "new": "fa0_reg"},
+                         "master": "DLLx1_ASAP7_75t_R"}],
         }
 
     def good_table(self, orders=ORDERS) -> dict:
@@ -82,7 +89,8 @@ class HandDrops:
         longest = max(hops, key=lambda hop: hop[2])
         carried = sum(hop[2] for hop in chain_hops(CARRIED, self.points))
         fresh = sum(hop[2] for hop in chain_hops(self.fresh, self.points))
-        return self.drop_table(carried, sum(hop[2] for hop in hops), fresh, (longest[2], [longest[0], longest[1]]))
+        return self.drop_table(carried, sum(hop[2] for hop in hops), fresh, (longest[2], [longest[0], longest[1]]),
+                               orders)
 
     def result(self, name: str, orders: dict, drop: dict, wired_orders=None) -> DropResult:
         folder = self.work.folder(f"hand-drop-{name}") / "out"
@@ -113,35 +121,46 @@ def test_checks_pass_a_hand_drop(hand):
                                    PLAN, name="trace-hand-drop")
     assert traced.returncode == 0, traced.describe()
     check_drop_report(result, hand.netlist)
-    check_wire(result, hand.points, hand.fresh)
+    check_wire(result, hand.points)
+    check_stitch_wire(result, hand.points, *hand.fresh_run)
     check_carried_wire(result, hand.points, hand.netlist)
     expect_launching_cell_removed(result)
 
 
 def change_counts(**values):
     def change(drop):
-        for key, value in values.items():
-            if "." in key:
-                outer, inner = key.split(".")
-                drop["counts"][outer][inner] = value
-            else:
-                drop["counts"][key] = value
+        drop["counts"].update(values)
+    return change
+
+
+def rename_field(table: str, old: str, new: str):
+    def change(drop):
+        rows = drop[table] if isinstance(drop[table], list) else [drop[table]]
+        for found in rows:
+            found[new] = found.pop(old)
     return change
 
 
 REPORT_FAULTS = {
     "in-place-count": (change_counts(in_place=11), "counts differ"),
-    "least-balance": (change_counts(**{"balance.least": 0}), "counts differ"),
-    "lockup-kept-count": (change_counts(**{"lockups.kept": 0, "lockups.added": 1}), "counts differ"),
+    "least-balance": (change_counts(balance_least=0), "counts differ"),
+    "lockup-kept-count": (change_counts(lockups_kept=0, lockups_added=1), "counts differ"),
     "moved-cell-unlisted": (lambda drop: drop["cells"].pop(1), "not listed"),
     "removed-cell-unlisted": (lambda drop: drop["cells"].pop(0), "not listed as removed"),
     "moved-on-own-chain": (lambda drop: drop["cells"][1].update(status="moved_on_chain"), "status"),
     "lockup-status": (lambda drop: drop["lockups"][0].update(status="added"), "status"),
-    "lockup-launching-cell": (lambda drop: drop["lockups"][0]["launching"].update(new="fa1_reg"),
+    "lockup-launching-cell": (lambda drop: drop["lockups"][0]["launching_cell"].update(new="fa1_reg"),
                               "launching cell"),
+    "lockup-change": (lambda drop: drop["lockups"][0]["change"].update(to="clk_a:rise"), "change"),
     "released-digest": (lambda drop: drop["released"].update(netlist_digest="0" * 64), ""),
     "move-cost": (lambda drop: drop.update(move_cost=20), "move_cost"),
-    "unnamed-count": (lambda drop: drop["counts"].pop("renamed"), "no field for renamed"),
+    "unnamed-count": (lambda drop: drop["counts"].pop("renamed"), "no field renamed"),
+    "count-named-otherwise": (rename_field("counts", "balance_transfers", "balance_cells"),
+                              "no field balance_transfers"),
+    "cell-field-named-otherwise": (rename_field("cells", "name", "new_name"), "no field name"),
+    "step-spelled-otherwise": (lambda drop: drop["cells"][1].update(steps=["transfer"]), "steps"),
+    "chain-kept": (lambda drop: drop["chains"][0].update(kept=4), "chains row chain_0"),
+    "cell-renamed-flag": (lambda drop: drop["cells"][1].update(renamed=True), "renamed is True"),
 }
 
 
@@ -203,17 +222,34 @@ def test_in_place_choice_takes_the_largest_set(hand):
 def test_wire_check_fails_on_a_hand_fault(hand):
     result = hand.good("wire-new", change=lambda drop: drop["wire"].update(new=drop["wire"]["new"] + 20))
     with pytest.raises(AssertionError, match="the wire of the new chains"):
-        check_wire(result, hand.points, hand.fresh)
+        check_wire(result, hand.points)
 
     result = hand.good("wire-stitch", change=lambda drop: drop["wire"].update(stitch=drop["wire"]["new"] * 3))
     with pytest.raises(AssertionError, match="stitch from nothing"):
-        check_wire(result, hand.points, hand.fresh)
+        check_stitch_wire(result, hand.points, *hand.fresh_run)
+
+    result = hand.good("wire-stitch-null", change=lambda drop: drop["wire"].update(stitch=None))
+    with pytest.raises(AssertionError, match="not a number"):
+        check_stitch_wire(result, hand.points, *hand.fresh_run)
+    stopped = Run(["by hand"], 2, "", "basilisk: error: segment cfg fits no chain\n")
+    with pytest.raises(AssertionError, match="drop.txt does not give the message"):
+        check_stitch_wire(result, hand.points, stopped, None)
+    result = hand.good("wire-stitch-kept", change=lambda drop: drop["wire"].update(stitch=100.0))
+    with pytest.raises(AssertionError, match="yet the drop gives its wire"):
+        check_stitch_wire(result, hand.points, stopped, None)
 
     def not_a_hop(drop):
-        drop["wire"]["longest_hop"]["ends"] = ["p0_reg", "q4_reg"]
+        drop["wire"]["longest_hop"].update({"from": "p0_reg", "to": "q4_reg"})
     result = hand.good("wire-longest", change=not_a_hop)
     with pytest.raises(AssertionError, match="not a hop"):
-        check_wire(result, hand.points, hand.fresh)
+        check_wire(result, hand.points)
+
+    def reversed_hop(drop):
+        hop = drop["wire"]["longest_hop"]
+        hop.update({"from": hop["to"], "to": hop["from"]})
+    result = hand.good("wire-longest-reversed", change=reversed_hop)
+    with pytest.raises(AssertionError, match="not a hop"):
+        check_wire(result, hand.points)
 
     result = hand.good("wire-carried", change=lambda drop: drop["wire"].update(carried=drop["wire"]["new"]))
     with pytest.raises(AssertionError, match="carried chains"):
