@@ -196,7 +196,11 @@ text, apart from the rows below. Every fix is now in the specification's
 section Netlist drop or its error table. The in-memory tests build chains
 shaped like the FFT block's released ones (24 chains of 254, chain_2 and
 chain_15 of 253, chain_2 with its five runs) on a synthetic placement, and
-the end-to-end tests use the small case ``tests/cases/small/drop``.
+the end-to-end tests use the small case ``tests/cases/small/drop``. The
+black-box tests in ``tests/blackbox/test_drop.py`` were written from the
+specification alone, on the small ``drop_*`` cases, and every drop that they
+run is replayed, traced and recounted from its tables. They are named below
+beside the unit tests where they pass.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +225,13 @@ the end-to-end tests use the small case ``tests/cases/small/drop``.
        beside a clk_a:fall and a clk_b:fall run goes between the falling
        and rising runs, one latch per class change) and
        ``tests/test_drop_command.py`` (the same on the small case, replayed
-       and traced)
+       and traced); black-box ``test_class_changing_segment_keeps_falling_runs_first``
+       and ``test_replay_and_trace[cross]`` (the segment behind the clk_b
+       falling run, clk_a:fall left in two runs, replayed and traced), and
+       ``test_split_class_runs_pass_and_rise_to_fall_fails`` (the chain
+       checks refuse the faulty gap). The stitch from nothing stops on the
+       same input, which the known issues list as the stitch's fault with a
+       segment that changes class beside another falling class
    * - The dont-touch cells ``u_bist/state_reg_0`` to ``_3`` form a
        hand-stitched run, and the new netlist ties the SI pin of the first.
        It leaves the chains, but ``state_reg_1`` is still driven by the cell
@@ -237,7 +247,11 @@ the end-to-end tests use the small case ``tests/cases/small/drop``.
      - ``tests/test_drop_command.py``: the small case ties the head of a
        hand-stitched pair, both cells are removed as "dont-touch, not
        stitched" and the trace and shift simulation pass; with the head
-       behind an excluded flop the drop exits with code 2 and names both
+       behind an excluded flop the drop exits with code 2 and names both.
+       Black-box ``test_tied_head_takes_the_hand_stitched_run_out`` and
+       ``test_replay_and_trace[keep-tied]`` (the same on ``drop_keep``, the
+       SI pins left as they were) and
+       ``test_bad_segment_in_a_drop[dont-touch-behind-excluded]``
    * - On chain_9 the improvement moves an in-place cell x past an added
        cell only. It pays 25 microns and counts one move, but x still stands
        in order among the cells in place, so the report lists nothing. Moved
@@ -257,7 +271,15 @@ the end-to-end tests use the small case ``tests/cases/small/drop``.
        ``tests/test_drop_report.py`` has a relocation by the improvement
        past untouched neighbours (the relocated cell is the move), and
        checks the place rule for a cell moved past an added cell only
-       (still in place), but not through an improvement move
+       (still in place), but not through an improvement move. Black-box
+       ``test_report_counts`` recomputes every count, the cells in place
+       and the chains table of each small drop from the chains and the
+       rename map, ``test_free_moves_straighten_the_swap`` has a relocation
+       by the improvement, and ``tests/blackbox/test_drop_checks.py`` shows
+       the recount refusing a neighbour named as the move, the later of two
+       moved cells kept in place and a set in place that is not the largest.
+       No drop yet makes an improvement move past an added cell only, which
+       the known issues keep open as the drop's move past an added cell
    * - With q = 4 and r = 0, a chain of six cells in three segments of two
        beside two chains of three gives T = 2. No transfer lowers T by its
        segment's length, yet one lowers it by one, so the text neither
@@ -269,7 +291,10 @@ the end-to-end tests use the small case ``tests/cases/small/drop``.
        transfer lowers T, naming the chain with the most cells.
      - ``tests/test_drop_balance.py``: this case balances after three
        cells, and six cells in segments of two on two chains stop the drop
-       with the sizing error that exits with code 2
+       with the sizing error that exits with code 2. Black-box
+       ``test_segments_longer_than_the_steps_still_balance`` (two fixed
+       pairs and a new pair on one chain beside two short chains, balanced
+       after three cells with a least of 0)
    * - ``cfg_shadow`` is in both test plans, and the new pattern leaves out
        ``shadow_reg_1_``, which is still a scan cell. The text stops the
        drop, but the error table named only removals and renames, so the
@@ -278,7 +303,10 @@ the end-to-end tests use the small case ``tests/cases/small/drop``.
      - A match that the new segment does not list, or lists out of order,
        stops the drop whatever the cause, and the error table says so.
      - ``tests/test_drop_command.py`` (exit code 2, the message names the
-       segment and the cell, no output) and ``tests/test_drop_match.py``
+       segment and the cell, no output) and ``tests/test_drop_match.py``;
+       black-box ``test_bad_segment_in_a_drop`` with the cell left out of
+       the new pattern, lost, excluded, made a buffer or listed out of
+       order
    * - ``scan_out[3]`` is driven by the flow's buffer from a tie cell. The
        stitch keeps that buffer at the port and moves its input to the
        chain, while the drop's text placed it beside the chain's last cell,
@@ -287,7 +315,9 @@ the end-to-end tests use the small case ``tests/cases/small/drop``.
      - A scan-out buffer that the drop makes is placed beside the last cell,
        and the flow's own buffer stays where it is, as in the stitch.
      - ``tests/test_drop_command.py``: the small case's ``scan_out[1]``
-       keeps the flow's buffer, whose input moves to the chain
+       keeps the flow's buffer, whose input moves to the chain; black-box
+       ``test_flow_scan_out_buffer_stays_where_it_is`` (the buffer keeps its
+       place and its input moves to the chain's last cell)
    * - When clk_host:fall vanishes, q = 251 and r = 5. Chain_15 (253 cells)
        lowers T whether it gives one cell or two, yet the example said it
        gives two.
@@ -295,4 +325,8 @@ the end-to-end tests use the small case ``tests/cases/small/drop``.
      - The example says one or two, as the wire decides which five chains
        end with 252.
      - ``tests/test_drop_examples.py`` checks T = 63, five chains of 252
-       and nineteen of 251, all 63 cells on chain_2, and the latches
+       and nineteen of 251, all 63 cells on chain_2, and the latches;
+       black-box ``test_vanished_class_leaves_one_new_latch`` does the same
+       on a small mixed chain (two latches removed, one added, T = 1). The
+       full block's figures need a drop of the full block, which the known
+       issues keep open with the drop in the flow

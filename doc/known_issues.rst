@@ -49,10 +49,13 @@ Not built yet
      - Second release. The command is built and tested on in-memory designs
        shaped like the FFT block's chains and end to end on the small drop
        case, where the trace, the shift simulation and the reorder take its
-       outputs. The stitch hook does not yet run it when the block's settings
-       name a released chain plan (the specification's section After the
-       drop), so no flow run has used it, and it has not run on the FFT
-       block, which has no new netlist yet. ``basilisk reorder --help``
+       outputs. Its black-box tests, written from the specification alone,
+       pass on the small ``drop_*`` cases, except the one stitch test below
+       under Faults in files that key the full-size runs. The stitch hook
+       does not yet run it when the block's settings name a released chain
+       plan (the specification's section After the drop), so no flow run has
+       used it, and it has not run on the FFT block, which has no new
+       netlist yet. ``basilisk reorder --help``
        still calls ``--chains`` the stitch's chain plan, although the
        reorder takes the drop's as well.
    * - The drop's move past an added cell
@@ -279,6 +282,22 @@ those runs are done.
        the instance, as the specification gives it. Only the help text is
        wrong. It is in ``stitch.py`` and ``reorder.py``, which key the tool
        flow.
+   * - The stitch stops on a segment that changes class beside another
+       falling class
+     - The partition orders the falling classes of a mixed chain by clock
+       name and keeps a segment's own class change only as an order between
+       its two classes, not as a rule that they stand next to each other.
+       With a fixed segment from clk_a:fall to clk_a:rise and a clk_b:fall
+       class on the same mixed chain, it puts the clk_a:fall run first, so
+       the segment's rising cell would feed clk_b:fall, and the stitch stops
+       with a rise-to-fall error on a legal input (clk_b:fall ahead of
+       clk_a:fall serves it). The drop places such a segment correctly, but
+       its report then gives the wire of a stitch from nothing as null with
+       that message. The black-box test
+       ``test_stitch_takes_the_cross_segment_behind_every_other_falling_class``
+       shows it on the new database of the cross drop and is marked as an
+       expected failure (strict, so it fails once the stitch is fixed).
+       Neither FFT plan has such a segment, so no run so far is affected.
 
 Weaknesses found
 ----------------
@@ -289,17 +308,6 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
-   * - The specification lets a drop put a segment that changes class into
-       a chain that already holds its entry class, so one class stands in
-       two runs, but it does not say whether ``classes`` in the chain report
-       lists each run or each class once. ``basilisk trace`` takes each
-       class once and refuses a report that lists the runs.
-     - A drop of ``drop_vanish`` with its new segment; the drop tests
-       accept either listing, so the trace decides
-   * - The fields of ``drop.json`` inside ``counts``, ``wire``, ``cells``,
-       ``lockups`` and ``rename_map`` are named in prose only
-     - The drop tests find each field by the specification's words for it
-       and fail, listing the keys found, when no key or more than one fits
    * - 2-opt and Or-opt can settle in a local optimum that crosses a macro
        more often than needed; longer moves (3-opt) are not made
      - Ordering; no test shows a case where this costs wire

@@ -143,3 +143,7 @@ Open (reasons in `doc/known_issues.rst`):
 - `basilisk drop` is built and tested on small cases, but the flow's stitch
   hook does not run it yet. It and the second test block belong to the second
   release.
+- The stitch stops on a legal plan whose fixed segment runs from one falling
+  class into a rising class while another falling class shares its mixed
+  chain; its black-box test is marked as an expected failure until the
+  partition, which keys the full-size runs, is fixed.
