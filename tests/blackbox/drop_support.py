@@ -196,8 +196,8 @@ class DropBench:
                 move_cost: float | None = None) -> dict[str, list]:
         """Options of a full drop call, by option, so that a test can drop or change one.
 
-        The released chains are always stitched with the released test plan, never
-        with the new one, so that a new plan that differs is seen as a change."""
+        The released chains are stitched with the released test plan (plan.toml unless
+        given), not with the new one, so that a new plan that differs is seen as a change."""
         released = self.released(case, released_plan)
         case_dir = CASES / case
         options = {
