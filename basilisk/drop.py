@@ -1288,7 +1288,8 @@ class _Drop:
         latches.sort(key=lambda item: (order[item["chain"]], item["status"] == "removed",
                                        latch_order.get(item["name"], 0), item["name"]))
 
-        wire_new = sum(layout.wire(k) for k in range(len(layout.chains)))
+        # every hop, those inside segments included, which the steps never price
+        wire_new = 0.0
         longest = None
         for chain in chain_plan.chains:
             k = order[chain.name]
@@ -1297,6 +1298,7 @@ class _Drop:
             ends.append((chain.scan_out, layout.stops[k]))
             for (a_name, a), (b_name, b) in zip(ends, ends[1:]):
                 length = layout.hop(a, b)
+                wire_new += length
                 if longest is None or length > longest[0] + EPSILON:
                     longest = (length, a_name, b_name)
 
@@ -1484,11 +1486,8 @@ def compare_plans(new: TestPlan, old: TestPlan) -> None:
 def check_released(released: ChainPlan, path: str, netlist, db: str) -> None:
     from basilisk.extract import netlist_digest
 
-    digest = netlist_digest(netlist)
-    if digest != released.netlist_digest:
-        raise BasiliskError(f"released database {db} has netlist digest {digest}, but the released "
-                            f"chain plan {path} records {released.netlist_digest}: the plan was built "
-                            f"for another netlist")
+    # The chain cells go first, because a resized or missing cell names the cause
+    # that a digest alone hides (a routed database given for the clock-built one).
     for chain in released.chains:
         for cell in chain.cells:
             instance = netlist.instances.get(cell.instance)
@@ -1499,6 +1498,11 @@ def check_released(released: ChainPlan, path: str, netlist, db: str) -> None:
                 raise BasiliskError(f"released chain plan {path}: {cell.instance} of {chain.name} is "
                                     f"{cell.master} there and {instance.master} in the released "
                                     f"database {db}")
+    digest = netlist_digest(netlist)
+    if digest != released.netlist_digest:
+        raise BasiliskError(f"released database {db} has netlist digest {digest}, but the released "
+                            f"chain plan {path} records {released.netlist_digest}: the plan was built "
+                            f"for another netlist")
 
 
 def run(args) -> int:

@@ -10,7 +10,7 @@ import pytest
 
 from checks import cells_of, check_replayed
 from drop_checks import (cell_rows, chain_hops, check_carried_wire, check_dont_touch_kept, check_drop_files,
-                         check_drop_report, check_wire, find, longest_hop, lockup_rows, read_counts)
+                         check_drop_report, check_stitch_wire, check_wire, longest_hop, lockup_rows, read_counts)
 from drop_support import DropBench, DropResult
 from support import CASES, assert_bad_input, change_lines, error_lines, file_digest, load_plan
 
@@ -57,7 +57,7 @@ def drops(work) -> DropBench:
                     for name in GOOD_DROPS])
     bench.prefetch([lambda name=name: good(bench, name) for name in GOOD_DROPS])
     bench.prefetch([lambda name=name: bench.traced(good(bench, name)) for name in GOOD_DROPS] +
-                   [lambda name=name: bench.fresh(good(bench, name)) for name in GOOD_DROPS] +
+                   [lambda name=name: bench.fresh_run(good(bench, name)) for name in GOOD_DROPS] +
                    [lambda name=name: bench.points(good(bench, name).database) for name in GOOD_DROPS])
     return bench
 
@@ -147,7 +147,29 @@ def test_report_counts(drops, name):
 @pytest.mark.parametrize("name", sorted(GOOD_DROPS))
 def test_report_wire(drops, name):
     result = good(drops, name).require_success()
-    check_wire(result, drops.points(result.database), drops.fresh(result))
+    check_wire(result, drops.points(result.database))
+
+
+@pytest.mark.parametrize("name", sorted(GOOD_DROPS))
+def test_report_stitch_wire(drops, name):
+    result = good(drops, name).require_success()
+    check_stitch_wire(result, drops.points(result.database), *drops.fresh_run(result))
+
+
+# The stitch orders the falling classes of a mixed chain by clock name, so it puts
+# the segment's clk_a:fall run ahead of clk_b:fall and stops. The partition keys
+# the full-size runs, and the fault is listed under that heading in the known issues.
+@pytest.mark.xfail(strict=True, reason="the stitch puts a clk_a:fall to clk_a:rise segment ahead of "
+                                       "clk_b:fall and stops")
+def test_stitch_takes_the_cross_segment_behind_every_other_falling_class(drops):
+    # the stitch from nothing on the new database of the cross drop: fa0_reg
+    # and xf_reg (clk_a:fall) can follow fb0_reg and fb1_reg (clk_b:fall), so
+    # xr_reg (clk_a:rise) feeds only rising cells and the plan is legal
+    report = drops.fresh(good(drops, "cross").require_success())
+    for chain in report["chains"]:
+        names = [cell["instance"] for cell in cells_of(chain)]
+        if "xf_reg" in names:
+            assert names[names.index("xf_reg") + 1] == "xr_reg", names
 
 
 @pytest.mark.parametrize("name", sorted(set(GOOD_DROPS) - PICKED_UP))
@@ -303,10 +325,13 @@ COLUMNS = {f"chain_{index}": [f"{column}{row}_reg" for row in range(4)] for inde
 def test_short_chain_is_filled_from_its_neighbours(drops):
     result = good(drops, "columns-short").require_success()
     check_released(result, COLUMNS)
-    # F = 17 on 5 chains: q = 3, r = 2, and chain_2 holds 1, so T = 2. A cell of
-    # chain_1 or chain_3 costs about 40 um in chain_2, one of chain_0 or
-    # chain_4 about 80 um, so the neighbours give one each; a choice by index
-    # would take chain_0 and chain_1
+    # F = 17 on 5 chains: q = 3, r = 2, and chain_2 holds 1, so T = 2. Each
+    # transfer is priced on the chains as the one before left them. A cell of
+    # chain_3, whose column now stands 10 um from chain_2's, costs about 20 um
+    # there and one of chain_1 about 40 um. With d0_reg on chain_2, a cell of
+    # chain_1 still costs about 40 um, one of chain_4 60 um and one of chain_0
+    # 80 um, so the neighbours give one each; a choice by index would take
+    # chain_0 and chain_1
     assert lengths(result.report) == {"chain_0": 4, "chain_1": 3, "chain_2": 3, "chain_3": 3, "chain_4": 4}
     drop = result.drop
     moved = moved_rows(drop)
@@ -378,17 +403,19 @@ def test_vanished_class_leaves_one_new_latch(drops):
 def test_class_changing_segment_keeps_falling_runs_first(drops):
     result = good(drops, "cross").require_success()
     # the new segment xf_reg (clk_a falling) to xr_reg (clk_a rising) stands
-    # between fa0_reg and fb0_reg, where 1 um of wire would put its rising cell
+    # between fa0_reg and fb0_reg, where 2 um of wire would put its rising cell
     # ahead of the clk_b falling run. The legal gaps are between fb1_reg and
-    # ra0_reg (21 um) and the start of chain_2 (59 um), each one class change.
-    # Chain_0 then holds 6 with F = 14 (q = 4, r = 2, T = 1), and ra0_reg, the
-    # only cell that leaves without a class change, goes to the end of chain_2
+    # ra0_reg (22 um) and the start of chain_2 (58 um), each one class change.
+    # Chain_0 then holds 6 with F = 14 (q = 4, r = 2, T = 1). Two cells leave
+    # it without adding a class change: ra0_reg, and fa0_reg, which empties
+    # its run and is credited with the change it removes. Ra0_reg costs about
+    # 29 um at the end of chain_2 and fa0_reg about 52 um at its start
     report = result.report
     names = element_names(report, "chain_0")
     cells = cell_names(report, "chain_0")
     assert cells == ["fa0_reg", "fb0_reg", "fb1_reg", "xf_reg", "xr_reg"], names
-    assert chain_of(report, "chain_0")["classes"] in (["clk_a:fall", "clk_b:fall", "clk_a:fall", "clk_a:rise"],
-                                                      ["clk_a:fall", "clk_b:fall", "clk_a:rise"])
+    # clk_a:fall stands in two runs and is listed once
+    assert chain_of(report, "chain_0")["classes"] == ["clk_a:fall", "clk_b:fall", "clk_a:rise"]
     latches = [name for name in names if name.startswith("bsk_lockup_")]
     assert latches[0] == "bsk_lockup_0_0" and sorted(latches[1:]) == ["bsk_lockup_0_2", "bsk_lockup_0_3"], \
         f"latches of chain_0: {latches}"
@@ -529,8 +556,8 @@ def test_high_move_cost_keeps_the_far_cell_in_place(drops):
     assert (row.status, row.steps) == ("in_place", []) and "renamed" in row.reason
     assert moved_rows(drop) == []
     # its hop from a0_reg, about 98 um, is the longest; the next is about 78 um
-    _length, ends = longest_hop(find(drop, "the wire", [("wire",)], leaves=False))
-    assert sorted(ends) == ["a0_reg", "a1_q_reg"], f"the longest hop is given as {ends}"
+    _length, ends = longest_hop(drop["wire"])
+    assert ends == ["a0_reg", "a1_q_reg"], f"the longest hop is given from {ends[0]} to {ends[1]}"
 
 
 # Fixed segments and dont-touch cells
@@ -577,13 +604,17 @@ def test_tied_head_takes_the_hand_stitched_run_out(drops):
         assert {"instance": cell, "reason": "dont-touch, not stitched"} in report["unstitched"], \
             f"{cell} is not listed as unstitched: {report['unstitched']}"
         assert all(cell not in cell_names(report, chain["name"]) for chain in report["chains"])
-    assert cell_names(report, "chain_0")[1:4] == ["cfg0_dffe_reg", "cfg1_dffe_reg", "cfg2_dffe_reg"]
+    # F = 8 gives 4 and 4; one free cell of the lower row goes up. F0_reg and
+    # f1_reg, one at each end of the segment, cost the same 64 um there, so
+    # either may go, and the segment stays whole on chain_0
+    names = cell_names(report, "chain_0")
+    start = names.index("cfg0_dffe_reg")
+    assert names[start:start + 3] == ["cfg0_dffe_reg", "cfg1_dffe_reg", "cfg2_dffe_reg"], names
     drop = result.drop
     rows = rows_by_released(drop)
     for cell in ("bist_d0_reg", "bist_d1_reg"):
         assert rows[cell].status == "removed"
         assert "dont touch" in rows[cell].reason and "not stitched" in rows[cell].reason, rows[cell].reason
-    # F = 8 gives 4 and 4; one free cell of the lower row goes up
     moved = moved_rows(drop)
     assert len(moved) == 1 and moved[0].released_name in ("f0_reg", "f1_reg")
     check_balance_move(drop, moved[0].released_name, "chain_1", "chain_0")
@@ -615,8 +646,7 @@ def test_drop_of_a_drop_keeps_everything(drops):
         [element_names(first.report, chain["name"]) for chain in first.report["chains"]]
     drop = second.drop
     assert cell_rows(drop) == [], f"a drop onto its own database lists {cell_rows(drop)}"
-    origin = find(drop, "the released plan's summary", [("released",)], leaves=False)
-    assert find(origin, "the released stage", [("stage",)]) == "drop"
+    assert drop["released"]["stage"] == "drop"
     counts = read_counts(drop)
     assert (counts.in_place, counts.lockups_kept, counts.balance_cells) == (13, 1, 0)
 
@@ -671,12 +701,11 @@ def other_released_db(drops, options, folder):
 
 
 def released_db_variant(variant, *cell_names):
-    """A released database that does not hold the released chains: its digest, or the cell, is named."""
+    """A released database that does not hold the released chains. Its digest differs too, and the
+    cell, which points at the cause, is named rather than the digests."""
     def change(drops, options, folder):
-        released = drops.released("drop_swap").report["netlist_digest"]
-        other = drops.database("drop_swap", variant)
-        options["--released-db"] = [other]
-        return [([released, drops.work.dump(other).digest_candidates()], list(cell_names))]
+        options["--released-db"] = [drops.database("drop_swap", variant)]
+        return list(cell_names)
     return change
 
 
