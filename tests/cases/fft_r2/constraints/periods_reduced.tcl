@@ -1,0 +1,1 @@
+../../fft/constraints/periods_reduced.tcl

@@ -1,0 +1,1 @@
+../../fft/flow/size_full.mk

@@ -1,0 +1,1 @@
+../../fft/flow/variant.mk
