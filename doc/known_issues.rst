@@ -60,11 +60,16 @@ Not built yet
        nothing, is tested on the report's place rule alone. The placing puts
        an added cell where the move never pays, so no small drop makes it.
    * - Flow and sign-off of the FFT block's revision 2
-     - Revision 2 (``tests/cases/fft_r2``) is synthesized and simulated at
-       both sizes only. It has no test plan of its own (the full-size plan's
-       fixed segment keeps its names), and sign-off's crossing list still
-       names the reset agents' flops by their revision 1 instances.
-       Its frame count's wrap at 256 is not reached by any test.
+     - Revision 2 (``tests/cases/fft_r2``) is simulated at both sizes and
+       its full-size start is frozen (``runs/2026-12-21-fft-r2-start``), with
+       the first revision's settings and test plans by link. The reduced
+       block is stitched with its plan, and the full-size plan passes the
+       stitch's dry run on the start. Nothing after that has been run.
+       Sign-off has its own configuration, with the reset agents' new names
+       in the crossing list, but its design check fails on the bench, which
+       reads ``status`` inside the design because the first revision's bench
+       leaves that port unconnected. The frame count's wrap at 256 is not
+       reached by any test.
    * - The soft-decision FEC decoder test block
      - Second release. Its RTL, bench, constraints, test plans and flow
        settings are written and its full-size start is frozen
@@ -187,6 +192,15 @@ Flow and start
        start had begun without it. The full block has 104 root nets with a
        rule, 66 of them spanning less than 20 um; what the hook would gain
        there is not measured, and nor is its effect on timing.
+   * - Revision 2's clk_host output ports miss their budget at the start
+     - The I/O placer put revision 2's ``out_data`` pins on the top edge and
+       its ``status`` pins on the right, up to 60 um from their falling-edge
+       banks. After global placement 15 of the 16 ``status`` bits and 25 of
+       the 64 ``out_data`` bits miss their output budget, the worst
+       (``status[2]``) by 58.6 ps, where the first revision's start missed
+       two bits by up to 6.1 ps (``runs/2026-12-21-fft-r2-start``). The start
+       is frozen with them, so sign-off after routing is likely to fail
+       these ports in both of revision 2's flows.
    * - The reduced parameters shared the file of the full start's settings
      - The smaller reduced block (commit 4b113b0) changed the first full
        start's content key, though not a line that the full size reads.
@@ -288,6 +302,14 @@ those runs are done.
        match other flops in the swap than in the engine. Until the fix, the
        user guide asks for exclude patterns of ``*`` and plain characters
        only.
+   * - Revision 2's start is keyed on its own folder only
+     - ``flow/run.py`` keys a block's synthesis on the files under its own
+       ``tests/cases`` folder. Revision 2 also reads, through its file list
+       and its included settings, the first revision's unchanged RTL,
+       ``config.mk`` and constraints, so a change to them would leave
+       revision 2's start up to date. Both blocks are frozen, so no run is
+       affected. A fix needs ``flow/run.py`` to key the files that a file
+       list names and the settings that a configuration includes.
    * - The help text of ``--halo`` does not say what the engine does
      - ``basilisk stitch --help`` and ``basilisk reorder --help`` say that
        the halo applies where the database has none. Both commands take, on

@@ -109,8 +109,8 @@ into the output register of the rotator after stage 1, which the change does not
 touch. Its gates differ between the two netlists, so the 31 ps it lost come from how
 synthesis mapped unchanged logic whose counters it also named anew (next section),
 not from the change's own paths. The ``status`` port has the same slack as
-``out_data``. The full-size flow was not run on revision 2, so no placed figure exists
-yet.
+``out_data``. After global placement both ports look different, because the pins moved
+(section Frozen start).
 
 Item 3: renames
 ~~~~~~~~~~~~~~~
@@ -151,6 +151,46 @@ within one flop of each other means 24 chains of 254. The fixed segment of the
 full-size test plan (``u_cfg_bridge.write_data``) keeps its names, so that plan still
 applies to revision 2.
 
+Frozen start
+------------
+
+Revision 2 runs through the flow as a block of its own (``flow/run.py fft_r2 full
+start``) with the first revision's flow settings, periods, macro halos, utilization
+target and test plans. ``flow/config.mk`` includes the first revision's and sets only
+this revision's file list and constraints. The periods, the size and stage settings
+and both test plans are links to the first revision's files, so the stage keys of
+``flow/run.py`` follow their content. ``flow/run.py`` sizes the core from the halo
+written in the block's own ``config.mk``, so the 6 by 4 um halo is repeated there, and
+make stops if the two values ever differ. The test plans fit revision 2 as they stand:
+the fixed segment ``cfg_write_data`` and the reduced plan's hand-stitched cells keep
+their names, and 6,096 cells make 24 chains of 254 against a maximum of 260.
+
+The full-size start was made from commit 5d2e830, and revision 2's sources,
+constraints, flow settings and test plans are frozen from that commit on. Its figures,
+beside the first revision's frozen start (slow corner, functional mode, placement
+parasitics):
+
+============================================== ===================== =====================
+Figure                                         Revision 1            Revision 2
+============================================== ===================== =====================
+Cells (no taps or fill)                        48,007                48,003
+Scan cells                                     6,094                 6,096
+clk_fft:rise / clk_host:fall / clk_host:rise   5,366 / 65 / 67       5,334 / 81 / 85
+Utilization (cells over the core left free)    63.1%                 63.2%
+Setup WNS (share of clk_fft's 2.5 ns)          -211.1 ps (8.4%)      -141.4 ps (5.7%)
+Worst clk_host port                            ``out_data[10]``,     ``status[2]``,
+                                               -6.1 ps               -58.6 ps
+Output ports that miss their budget            2 of 64               40 of 80
+============================================== ===================== =====================
+
+The setup WNS lies inside the specification's window of 5% to 10% of the period, on
+the same path as before, from a position counter into the stage-1 rotator's output
+register. Nothing was adjusted to move it. The I/O placer put the ``out_data`` pins on
+the top edge, where revision 1 had them on the bottom, and the ``status`` pins on the
+right edge, so the falling-edge output banks now drive their ports over up to 60 um of
+wire. Both of this revision's flows share that start, and the run record of the start
+has the details.
+
 Files
 -----
 
@@ -163,13 +203,20 @@ File                           Contents
 ``rtl/fft_sdf_stage.sv``       ``OUTPUT_REGISTER`` (changed)
 ``rtl/fft_host_status.sv``     status bank (new)
 ``rtl/fft_engine.f``           compile order of both folders' files, from the repository root
-``constraints/``               ``status`` budget on top of the first revision's constraints
+``constraints/``               ``status`` budget on top of the first revision's constraints, and
+                               links to its periods
 ``flow/config.mk``             first revision's settings with this file list and constraints
+``flow/size_*.mk``,            links to the first revision's size and stage settings
+``flow/variant.mk``
 ``flow/flop_changes.py``       synthesizes both revisions and writes the lists below
 ``flow/timing_check.tcl``      setup figures of a synthesized netlist before placement
 ``bench/fft_r2_tb.sv``         first revision's testbench with the status check around it
 ``bench/run.sh``               builds and runs the testbench
 ``bench/plant.py``             plants errors in copies of the RTL and expects the bench to fail
+``plan_full.toml``,            links to the first revision's test plans
+``plan_reduced.toml``
+``design.json``                the design for sign-off (``signoff/fft_r2.toml``), with
+                               ``fft_r2_tb`` as its bench
 ============================== ==================================================================
 
 Verification
@@ -232,9 +279,15 @@ differs outside the reorder point are all errors. It then writes the section bel
 Not covered yet:
 
 - The frame count's wrap at 256, because no test delivers that many frames.
-- The flow after synthesis, sign-off and a gate-level run of revision 2.
-- Sign-off's crossing list names the reset agents' flops by their first-revision
-  instances and needs the new names before revision 2 is signed off.
+- The flow after the start, apart from the reduced block's stitch, and sign-off after
+  routing, so its crossings check has not yet seen the reset agents' new names.
+- A gate-level run of revision 2.
+- Sign-off's design check fails on the testbench, because ``fft_r2_tb`` reads
+  ``status`` as ``bench.dut.status``: the first revision's bench leaves that port
+  unconnected, and sign-off allows no reference inside the design. Its bench check
+  passes both runs, but it reads only ``BENCH PASS``, which comes before the status
+  verdict. A status mismatch stops the run with ``BENCH FAIL``, whereas a run that
+  never exercised a count prints only ``STATUS FAIL``, which sign-off does not read.
 
 Flop changes
 ------------

@@ -23,10 +23,10 @@ what is open in `doc/known_issues.rst`.
 | `tcl/basilisk.tcl` | the change-list library |
 | `tcl/hooks/` | flow hooks: scan swap, the stock and the basilisk stitch, clock-tree settings, the reorder and the post-tree repair |
 | `flow/` | the stage runner, the CI flow, the judging of a finished run, the comparison of judged runs, start figures and pictures |
-| `signoff/` | sign-off configurations of the FFT and FEC blocks, for either flow |
+| `signoff/` | sign-off configurations of the FFT block, its revision 2 and the FEC block, for either flow |
 | `tests/` | unit tests, black-box tests written from the specification, the shift-simulation bench generator, planted faults |
 | `tests/cases/fft/` | the streaming FFT test block: RTL, model, bench, constraints, flow settings, test plans |
-| `tests/cases/fft_r2/` | revision 2 of the FFT block, the netlist drop: the files that differ and its change note |
+| `tests/cases/fft_r2/` | revision 2 of the FFT block, the netlist drop: the files that differ, links to the frozen block's settings and test plans, and its change note |
 | `tests/cases/fec/` | the soft-decision FEC decoder test block, the same parts |
 | `runs/` | a short record and the figures of each run that decided something |
 | `doc/user_guide.rst` | the user guide: preparing a block, the test plan, running the tool and reading its outputs, worked through on the reduced FFT block |
@@ -144,6 +144,13 @@ passes the tool flow with the trace and the shift simulation
 (`flow/ci_flow.py --block fec`), which `make test` does not run. Its
 baselines and full-size tool flow have not been run.
 
+Revision 2 of the FFT block, the netlist drop, has its full-size start
+frozen at commit 5d2e830 (`runs/2026-12-21-fft-r2-start`), made with the
+frozen block's settings and test plans: 48,003 cells, 6,096 scan cells,
+63.2% utilization and a slow-corner setup WNS of -141.4 ps at the same
+2.5 ns clk_fft period (5.7% of it). Its reduced block stitches to its plan.
+Nothing after the start has been run on it.
+
 CI on a clean checkout runs the unit tests, the black-box tests written from
 the specification, the block's bench, the reduced tool flow with the
 reorder, trace and shift simulation, and the planted faults, every live row
@@ -155,6 +162,10 @@ Open (reasons in `doc/known_issues.rst`):
   by 0.09 ps. Coverage and mutants have not been run at full size.
 - Baseline1's global routing stops on the incremental route after repair,
   whose layer table reads as wrapped usage counters in the router.
+- Revision 2's start misses the output budget at 40 of its 80 clk_host
+  output ports (worst `status[2]`, -58.6 ps), where the I/O placer moved
+  the pins away from their banks. Sign-off's design check fails on its
+  bench, which reads the new `status` port inside the design.
 - `basilisk drop` is built and tested on small cases, but the flow's stitch
   hook does not run it yet. It and the FEC block's full-size runs belong to
   the second release. The FEC start sits at 67.4% utilization, above the 65%
