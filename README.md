@@ -109,6 +109,17 @@ should run side by side on a 48 GB machine.
 
 Figures name the run record they come from; the records name their commits.
 
+Release 1.0's full-size runs are under way from a clean checkout of commit
+745ba78 with an empty build folder (`runs/2026-12-21-release-1.0`). Its full-size
+plan adds a fixed segment of 32 configuration-register bits, which the tool
+flow keeps in bit order. The start reproduced the frozen start byte for byte,
+baseline1 failed in global routing as before, and baseline2 matched its
+earlier databases byte for byte up to global routing. The detailed routes,
+the judging and the comparison are not done yet, so the bars below still
+come from the earlier tool run. In the release run the stitch took 17.1 s
+and 549 MB, and the reorder 411.4 s (389.5 s of it in the timer's two
+processes) and 992 MB, with timer processes of up to 917 MB beside it.
+
 The full-size start is frozen at commit f60bce6 (`runs/2026-12-21-fft-start`):
 48,007 cells, 6,094 scan cells in five edge classes, 12 SRAMs, 63.1%
 utilization and a slow-corner setup WNS of -211.1 ps at a 2.5 ns clk_fft
@@ -135,7 +146,7 @@ commit 54bb0b0 was routed and judged against them
 The TNS, endpoint and electrical rows come from the comparison of commit
 2ceed06 on the same judged runs (`runs/2026-12-21-fft-functional-totals`).
 Fanout is not judged, because no fanout limit is set. The engine's stitch
-took 24 s and its reorder 428 s in the tool run.
+took 24 s and its reorder 428 s in that tool run.
 The FEC block's full-size start is frozen at commit cac4e15
 (`runs/2026-12-21-fec-start`): 26,923 cells, 2,067 scan cells in three edge
 classes, 8 SRAMs, 67.4% utilization and a slow-corner setup WNS of
