@@ -353,9 +353,9 @@ Weaknesses found
        stitched hops and once on the new hops), 13.6 s in the ordering and
        7.0 s in reading; it peaked at 992 MB beside timer processes of up to
        917 MB (``runs/2026-12-21-release-1.0``, on a machine running three
-       flows). The timer processes read their arrivals pin by pin in Tcl,
-       which is where a faster reorder would start. The stitch took 17.1 s
-       and 549 MB.
+       flows). How the time splits inside the timer processes (reading,
+       parasitics, the queries of each hop) was not measured. The stitch
+       took 17.1 s and 549 MB.
    * - The stitch summary's scan wire length leaves out the hops inside
        fixed segments
      - It sums the hop costs between segments only. On the reduced block
