@@ -165,7 +165,10 @@ Nothing after the start has been run on it.
 CI on a clean checkout runs the unit tests, the black-box tests written from
 the specification, the block's bench, the reduced tool flow with the
 reorder, trace and shift simulation, and the planted faults, every live row
-caught. It passed on commit 73db2b9 in 958 s (`runs/2026-12-21-ci`).
+caught. It also checks the reduced block's fixed segment, its hand-stitched
+dont-touch cells and its hard placement blockage on the routed result, and
+runs the drop's tests. It passed on commit 27744f3 in 1,302 s on a machine
+shared with two full-size routes (`runs/2026-12-21-ci`).
 
 Open (reasons in `doc/known_issues.rst`):
 - Sign-off's verdict is FAIL for every run on slow-corner functional setup,

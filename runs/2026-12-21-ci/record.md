@@ -75,3 +75,33 @@ fanout.
     traced 4 chains, lengths 153 to 153, 4 lockups: PASS
     SHIFT PASS 4 chains, 306 cycles
     7 passed, 0 failed                       (planted faults)
+
+## Commit 27744f3, the reduced block's segments and blockage and the drop
+
+CI with the reduced configuration's fixed segment, hand-stitched dont-touch
+segment and hard placement blockage, and with the drop's unit and black-box
+tests, on 12 cores. Two full-size detailed routes (5 threads each), a
+full-size tree repair and two reduced flows of other work shared the machine
+for its whole run, at a load average of 21 to 26 on 15 cores. It passed in
+1,302 s (21.7 minutes).
+
+    490 passed, 1 xfailed in 1138.70s (0:18:58)   (black-box tests)
+    888 passed in 1130.22s (0:18:50)              (unit tests)
+    basilisk stitch took 9.43 s
+      hops short of hold  118 before, 31 after by the model, 118 before, 63 after by the timer, of 604 hops between scan cells (worse corner, margin 20 ps)
+    basilisk reorder took 31.721 s
+    Took 558 seconds: detailed_route ...
+    traced 4 chains, lengths 153 to 153, 4 lockups: PASS
+    fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
+    dont-touch u_core.sample_q[1]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0089_, chain_2 position 142
+    620 hops checked against 1 hard placement blockages
+    blockage (17.000, 2.160) to (19.000, 14.000): 19 hops span it, 11 of them go round it, 41.5 um longer in all
+    SHIFT PASS 4 chains, 306 cycles
+    7 passed, 0 failed                            (planted faults)
+
+The expected failure is the stitch's fault with a class-changing fixed
+segment, listed in the known issues. The unit and black-box tests now take
+about as long as the reduced flow, so on a loaded machine they, not the
+router, set the run's length. CI has not been timed on an idle machine
+since the drop's tests came in.
+
