@@ -102,8 +102,10 @@ of the stitch and a drop report of what moved:
 The full-size runs are make targets outside CI: `make start`, `make
 baselines`, `make tool`, `make judge-full`, `make compare-full` (the
 reference run, the rerun noise and each bar), or `make full` for all of
-them. A full-size detailed route needs about 16 GB, so no more than two
-should run side by side on a 48 GB machine.
+them. `make -j3 full` runs the tool flow and the baselines three at a
+time. A full-size detailed route needs about 16 GB, so `flow/run.py` lets no
+more than two of them run at once on one build folder (a third waits for a
+slot; `BASILISK_ROUTE_SLOTS` sets the number).
 
 ## Status
 

@@ -45,8 +45,12 @@ and after global routing (`4_cts.odb`, `5_1_grt.odb`) are byte for byte
 those of the earlier baseline2, and baseline1's after the tree is too.
 Baseline1 stopped again in global routing with GRT-0116, after the same
 3,073 post-tree and 236 global-route hold buffers as before, so it stays a
-recorded failure of the stock flow. Baseline2 was in detailed routing and
-baseline3 after its tree at this landing; baseline4 had not started.
+recorded failure of the stock flow. Baseline3 finished its tree and was
+then stopped by hand as its global routing began, so that the two detailed
+routes under way (the tool flow and baseline2) had the cores before this
+session's stop, which would have ended that stage anyway. Its finished
+stages are kept and make goes on from its global routing. Baseline4 had not
+started.
 
 ## The tool flow
 
