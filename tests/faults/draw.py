@@ -4,6 +4,7 @@
 from __future__ import annotations
 
 import argparse
+import ast
 import random
 import sys
 from pathlib import Path
@@ -33,7 +34,54 @@ GROUPS = {
     "flow": (1, {
         "tcl/hooks/scan_swap.tcl": "/usr/bin/python3 tests/faults/check_swap.py",
     }),
+    "trace": (2, {
+        "basilisk/trace.py": f"{PYTEST} tests/test_trace_fixed_segments.py",
+        "basilisk/connections.py": f"{PYTEST} tests/test_trace_dont_touch.py",
+        "basilisk/blockages.py": f"{PYTEST} tests/test_trace_blockages.py",
+    }),
+    "compare": (2, {
+        "flow/compare.py": f"{PYTEST} tests/test_flow_compare.py tests/test_flow_compare_functional.py",
+    }),
+    # test_drop_command.py is left out because it takes over a minute and a half
+    "drop": (2, {
+        "basilisk/drop.py": f"{PYTEST} tests/test_drop_balance.py tests/test_drop_match.py "
+                            f"tests/test_drop_report.py tests/test_drop_support.py "
+                            f"tests/test_drop_examples.py",
+    }),
 }
+
+# Files of which only some top-level functions and tables are targets
+SCOPES = {
+    "basilisk/trace.py": ("check_fixed_segments",),
+    "flow/compare.py": ("FUNCTIONAL", "FANOUT", "SIGNOFF_FIGURES", "_endpoint_slacks",
+                        "_timing_totals", "_electrical", "read_run", "fanout_judged",
+                        "noise_band", "judge_tool"),
+}
+
+
+def scope_lines(path: str, text: str) -> set[int] | None:
+    names = SCOPES.get(path)
+    if names is None:
+        return None
+    lines = set()
+    found = set()
+    for node in ast.parse(text).body:
+        if isinstance(node, (ast.FunctionDef, ast.ClassDef)):
+            defined = {node.name}
+        elif isinstance(node, (ast.Assign, ast.AnnAssign)):
+            targets = node.targets if isinstance(node, ast.Assign) else [node.target]
+            defined = {target.id for target in targets if isinstance(target, ast.Name)}
+        else:
+            continue
+        if defined & set(names):
+            found |= defined & set(names)
+            lines.update(range(node.lineno, node.end_lineno + 1))
+
+    # a renamed function must not silently shrink the targets
+    missing = sorted(set(names) - found)
+    if missing:
+        raise SystemExit(f"draw.py: {path} defines no {', '.join(missing)}")
+    return lines
 
 
 def draw_row(group: str, rows: list[Row], root: Path, seed: int) -> Row:
@@ -42,9 +90,10 @@ def draw_row(group: str, rows: list[Row], root: Path, seed: int) -> Row:
     texts = {path: (root / path).read_text() for path in files}
     by_line: dict[tuple[str, int], list] = {}
     for path, text in texts.items():
+        scope = scope_lines(path, text)
         for site in sites(path, text):
             key = (path, site.line)
-            if key not in taken:
+            if key not in taken and (scope is None or site.line in scope):
                 by_line.setdefault(key, []).append(site)
     if not by_line:
         raise SystemExit(f"draw.py: no candidate line left in group {group}")

@@ -2,6 +2,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import draw  # noqa: E402
@@ -124,16 +126,30 @@ def test_the_draw_is_seeded_and_only_adds():
     assert [(r.file, r.line, r.operator, r.mutated) for r in first] == \
            [(r.file, r.line, r.operator, r.mutated) for r in second]
     quotas = {group: quota for group, (quota, _) in draw.GROUPS.items()}
-    assert len(first) == sum(quotas.values()) == 6
+    count = len(first)
+    assert count == sum(quotas.values()) == 12
     assert {r.group for r in first} == set(quotas)
     for r in first:
         text = (ROOT / r.file).read_text()
         assert text.split("\n")[r.line - 1] == r.original
         assert mutate.builds(r.file, mutate.replace_line(text, r.line, r.mutated))
+        scope = draw.scope_lines(r.file, text)
+        assert scope is None or r.line in scope
 
     first[0].status = "equivalent: shown by hand"
     before = [(r.id, r.line) for r in first]
     added = draw.top_up(first, ROOT, 11)
-    assert len(added) == 1 and added[0].group == first[0].group and added[0].id == "F07"
-    assert [(r.id, r.line) for r in first[:6]] == before
-    assert (added[0].file, added[0].line) not in {(r.file, r.line) for r in first[:6]}
+    assert len(added) == 1 and added[0].group == first[0].group and added[0].id == f"F{count + 1:02d}"
+    assert [(r.id, r.line) for r in first[:count]] == before
+    assert (added[0].file, added[0].line) not in {(r.file, r.line) for r in first[:count]}
+
+
+def test_a_scope_keeps_to_its_functions_and_fails_on_a_missing_one(monkeypatch):
+    text = "LIMIT = 3\n\n\ndef kept(a):\n    return a < LIMIT\n\n\ndef other(a):\n    return a > 1\n"
+    monkeypatch.setitem(draw.SCOPES, "lib.py", ("LIMIT", "kept"))
+    assert draw.scope_lines("lib.py", text) == {1, 4, 5}
+    assert draw.scope_lines("other.py", text) is None
+
+    monkeypatch.setitem(draw.SCOPES, "lib.py", ("kept", "renamed"))
+    with pytest.raises(SystemExit, match="defines no renamed"):
+        draw.scope_lines("lib.py", text)

@@ -10,8 +10,13 @@ CI plants faults in copies of the repository and fails unless a check catches ea
 | library | `tcl/basilisk.tcl` | 1 | `tests/test_changes_*.py` |
 | constraints | `tests/cases/fft/constraints/fft.sdc` | 2 | `check_sdc.py` |
 | flow | `tcl/hooks/scan_swap.tcl` | 1 | `check_swap.py` |
+| trace | `basilisk/trace.py` (the fixed segment check only), `connections.py`, `blockages.py` | 2 | `tests/test_trace_fixed_segments.py`, `test_trace_dont_touch.py` and `test_trace_blockages.py` in that order |
+| compare | `flow/compare.py` (the functional and electrical figures, their reading and judging) | 2 | `tests/test_flow_compare.py` and `test_flow_compare_functional.py` |
+| drop | `basilisk/drop.py` | 2 | every `tests/test_drop_*.py` except `test_drop_command.py` |
 
 A live row is one whose status is `drawn` or `caught`.
+
+In `basilisk/trace.py` only the lines of `check_fixed_segments` are candidates, and in `flow/compare.py` only those of the figure tables (`FUNCTIONAL`, `FANOUT`, `SIGNOFF_FIGURES`) and of `_endpoint_slacks`, `_timing_totals`, `_electrical`, `read_run`, `fanout_judged`, `noise_band` and `judge_tool`. These scopes are listed in `draw.py`, which stops if a listed name is no longer defined. The drop's check leaves out `test_drop_command.py` because it takes over a minute and a half on its own, so a fault that only the command's tests would see is not caught by this group's check.
 
 ## Operators
 
