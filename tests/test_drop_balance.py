@@ -1,6 +1,8 @@
+from types import SimpleNamespace
+
 import pytest
 
-from basilisk.drop import imbalance
+from basilisk.drop import BALANCE, _Drop, imbalance
 from basilisk.model import RISE, BasiliskError
 
 from test_drop_support import cell_orders, column, ports_below_and_above, released_plan, run_drop
@@ -119,3 +121,21 @@ def test_which_chains_end_long_is_chosen_by_wire_with_the_cells():
     donors = {row["released_chain"] for row in result.report["cells"] if row["reason"] == "balance"}
     assert donors <= {"chain_1", "chain_3"}
     assert result.report["counts"]["balance_least"] == 2
+
+
+def test_a_moved_segment_has_no_cell_left_in_place_for_the_balance():
+    # The balance breaks ties on a cached count of cells still in place, and a
+    # segment that it moves twice must not keep its count from before the first move.
+    drop = _Drop(released=None, design=SimpleNamespace(plan=None), rename=None, released_fixed={},
+                 released_names=None, move_cost=1.0, stitch_wire=None)
+    drop.carried = {"a_reg": None, "b_reg": None, "c_reg": None}
+    moved = SimpleNamespace(ident=0, cells=[SimpleNamespace(instance="a_reg"),
+                                            SimpleNamespace(instance="b_reg")])
+    kept = SimpleNamespace(ident=1, cells=[SimpleNamespace(instance="c_reg"),
+                                           SimpleNamespace(instance="new_reg")])
+    assert drop.still_in_place(moved) == 2
+    assert drop.still_in_place(kept) == 1
+
+    drop.mark(moved, BALANCE)
+    assert drop.still_in_place(moved) == 0
+    assert drop.still_in_place(kept) == 1

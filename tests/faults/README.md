@@ -10,7 +10,7 @@ CI plants faults in copies of the repository and fails unless a check catches ea
 | library | `tcl/basilisk.tcl` | 1 | `tests/test_changes_*.py` |
 | constraints | `tests/cases/fft/constraints/fft.sdc` | 2 | `check_sdc.py` |
 | flow | `tcl/hooks/scan_swap.tcl` | 1 | `check_swap.py` |
-| trace | `basilisk/trace.py` (the fixed segment check only), `connections.py`, `blockages.py` | 2 | `tests/test_trace_fixed_segments.py`, `test_trace_dont_touch.py` and `test_trace_blockages.py` in that order |
+| trace | `basilisk/trace.py` (the fixed segment check only), `connections.py`, `blockages.py` | 2 | for each file in turn, `tests/test_trace_fixed_segments.py`, `test_trace_dont_touch.py` or `test_trace_blockages.py` |
 | compare | `flow/compare.py` (the functional and electrical figures, their reading and judging) | 2 | `tests/test_flow_compare.py` and `test_flow_compare_functional.py` |
 | drop | `basilisk/drop.py` | 2 | every `tests/test_drop_*.py` except `test_drop_command.py` |
 
@@ -121,3 +121,12 @@ F03 (the library's digest of a block with no instance) escaped
 added in `tests/test_changes_digest_empty.py`, and the library group's check
 was widened to every `tests/test_changes_*.py` file, for F03 and every later
 row.
+
+F13 (the drop's mark of a moved segment, which must drop the segment's
+cached count of cells still in place) escaped every `tests/test_drop_*.py`
+file on its first run, `test_drop_command.py` included. With the line
+deleted, a segment that the balance moves a second time keeps the count from
+before its first move, so it can lose a tie on changes that it should win.
+No drop case moves a segment twice in such a tie. A test of the count after a
+move was added to `tests/test_drop_balance.py`, which is part of the drop
+group's check.
