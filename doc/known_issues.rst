@@ -265,6 +265,14 @@ Test blocks and CI
      - ``run.sh full resets`` with 16 frames counts 16 port accesses after
        the six resets, below its floor of 18, and passes with the script's
        default of 40 frames. The test is not among design.json's runs.
+   * - The drop's planted faults are checked without ``test_drop_command.py``
+     - The command's tests take about 100 s on their own, so the drop
+       group's check runs the other drop tests (about 30 s). A planted
+       fault in the mark of a moved segment, which must drop the balance's
+       cached count of cells still in place, passed every drop test, the
+       command's included. The count is now tested directly, but no drop
+       case moves a segment twice in a tie on changes, so the tie-break is
+       covered only by that test and not by a whole drop.
 
 Faults in files that key the full-size runs
 -------------------------------------------
