@@ -86,8 +86,9 @@ segments as units:
 The post-tree repair found 857 hold endpoints and inserted 1,483 hold
 buffers (868 and 1,514 in the tool run of `runs/2026-12-21-fft-noise-band`),
 and global routing's repair 211. Its setup repair ran 4,786 s, against
-1,016 s before, beside two other flows. The tool flow was in detailed
-routing at this landing.
+1,016 s before, beside two other flows. When this record was written the
+tool flow was in its detailed route's second pass (started at 21:27 UTC,
+five threads) and baseline2 in its third (started at 20:34).
 
 `placement.png` shows the tool run after the tree, with every reordered
 chain as a line.
