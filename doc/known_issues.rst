@@ -21,6 +21,13 @@ has not judged.
 
    * - Check
      - State
+   * - Functional setup TNS and violating endpoints in release 1.0's tool run
+     - Missed on the figures so far: -8.421 ns and 68 endpoints at the slow
+       corner against the reference's -7.607 ns and 65 (noise 0.282 ns and
+       2), with the WNS 5.9 ps better (``runs/2026-12-21-release-1.0``). The
+       earlier tool run gave -7.305 ns and 64. The release's baselines and
+       comparison are not finished, and the cause of the tool runs' spread
+       is not found.
    * - Sign-off's verdict on the full block
      - FAIL in every run, on slow-corner functional setup (-206.2 ps in the
        tool run, -195.0 to -210.4 ps in the baselines), which the start was

@@ -116,9 +116,14 @@ Release 1.0's full-size runs are under way from a clean checkout of commit
 plan adds a fixed segment of 32 configuration-register bits, which the tool
 flow keeps in bit order. The start reproduced the frozen start byte for byte,
 baseline1 failed in global routing as before, and baseline2 matched its
-earlier databases byte for byte up to global routing. The detailed routes,
-the judging and the comparison are not done yet, so the bars below still
-come from the earlier tool run. In the release run the stitch took 17.1 s
+earlier databases byte for byte through routing. The tool flow routed
+with no violation, and sign-off, the hold-buffer count and the trace judged
+it: shift hold +42.6 / +15.2 ps, 925 hold buffers on scan paths, the fixed
+segment in order, but slow-corner setup TNS -8.421 ns with 68 violating
+endpoints against the reference's -7.607 ns and 65, beyond the noise, so
+those two bars are missed on these figures. Baseline3 and baseline4, the
+rest of the judging and the comparison are not done yet, so the table below
+still comes from the earlier tool run. In the release run the stitch took 17.1 s
 and 549 MB, and the reorder 411.4 s (389.5 s of it in the timer's two
 processes) and 992 MB, with timer processes of up to 917 MB beside it.
 

@@ -93,10 +93,41 @@ five threads) and baseline2 in its third (started at 20:34).
 `placement.png` shows the tool run after the tree, with every reordered
 chain as a line.
 
+## The routed tool run, judged in part
+
+Both routes finished before this session's stop: baseline2 at 23:10 with
+databases byte for byte those of the earlier baseline2 (`5_route.odb`,
+`6_final.v`), the tool flow at 23:27 with no router violation. `flow/judge.py
+fft full tool` of the landing commit then ran sign-off, the hold-buffer count
+and the trace; its shift simulation and holdcheck were stopped unfinished at
+the session's stop.
+
+| Figure | Tool, release run | Tool, earlier run | Reference (baseline3) and noise |
+|---|---|---|---|
+| Shift hold, slow / fast (ps) | +42.6 / +15.2 | +49.3 / +15.7 | |
+| Hold buffers on scan paths | 925 | 928 | 2,589 |
+| Functional setup WNS, slow / fast (ps) | -189.1 / +110.6 | -206.2 / +112.3 | -195.0 / +100.5, noise 15.5 / 3.3 |
+| Functional setup TNS, slow (ns), violating endpoints | -8.421, 68 | -7.305, 64 | -7.607, 65, noise 0.282, 2 |
+| Functional hold WNS, slow / fast (ps) | +37.5 / +16.5 | +40.0 / +16.1 | +40.0 / +13.7, noise 5.1 / 4.8 |
+| Cell area (um2) | 6,983.2 | 7,001.3 | 7,117.1 |
+| DRC, router violations; equivalence; crossings; electrical | 0, 0; pass; pass; pass | same | |
+
+    traced 24 chains, lengths 253 to 254, 4 lockups: PASS
+    fixed segment cfg_write_data: chain_2, positions 206 to 237 (32 cells), as in SCANDEF and chain report
+
+Against the earlier baselines, which this release run reproduces byte for
+byte so far, the slow-corner setup TNS is 0.81 ns worse than the reference
+and the violating endpoints 3 more, both beyond the three-run noise, while
+the WNS is 5.9 ps better. These two bars are missed on these figures until
+the release's comparison says otherwise. The two tool runs differ by 1.1 ns
+of TNS with the same engine and only the fixed segment between them, which
+is far more than the baselines' spread; the global-route setup repair ran
+4,786 s in this run against 1,016 s before. The cause is not found yet.
+
 ## Not done yet
 
-The detailed routes of the tool flow, baseline2, baseline3 and baseline4,
-the judging of each, the sign-off groups that the judge leaves out, and the
+The detailed routes of baseline3 and baseline4, the judging of every run
+(the tool run's shift simulation and holdcheck included), the sign-off groups that the judge leaves out, and the
 comparison. The trace of the routed tool run checks the fixed segment
 against SCANDEF and the chain report, and the shift simulation checks every
 scan cell's output at its position; neither has run on this release yet.
