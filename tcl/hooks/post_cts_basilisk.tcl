@@ -34,7 +34,9 @@ exec $::env(PROJECT_ROOT)/bin/basilisk reorder \
 puts "basilisk reorder took [expr {([clock milliseconds] - $started) / 1000.0}] s"
 
 basilisk::replay $scan_dir/changes.tcl
-file delete $snapshot $rc_script
+# The snapshot is kept: scan_reorder/plan.json records its netlist digest, so
+# a later netlist drop names it as the released database
+file delete $rc_script
 
 # The netlist as reordered, before repair
 write_verilog $::env(RESULTS_DIR)/4_1_reordered.v
