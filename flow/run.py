@@ -77,6 +77,12 @@ VARIANT_INPUTS = {
 }
 # the block's own settings for every stage after the start
 BLOCK_VARIANT_INPUTS = ["tests/cases/{block}/flow/variant.mk"]
+# A block whose settings name a released chain plan gets basilisk drop in the
+# stitch hook, so its tool flow is keyed on the released files and on the
+# drop's modules as well. The settings are read through make, as the hook
+# gets them.
+RELEASED_SETTINGS = ["RELEASED_CHAIN_PLAN", "RELEASED_DB", "RELEASED_TEST_PLAN", "RENAME_MAP"]
+DROP_ENTRIES = ["basilisk/drop.py"]
 # The tool flow's stitch and reorder read the block's shift and functional
 # constraints (SHIFT_SDC, FUNC_SDC and the files they source); the stock flow
 # reads only the flow SDC, which the start keys.
@@ -175,7 +181,8 @@ def digest_paths(paths: list[Path]) -> str:
         for file in files:
             if "__pycache__" in file.parts:
                 continue
-            hasher.update(str(file.relative_to(ROOT)).encode())
+            name = file.relative_to(ROOT) if file.is_relative_to(ROOT) else file
+            hasher.update(str(name).encode())
             hasher.update(file.read_bytes())
     return hasher.hexdigest()
 
@@ -249,7 +256,7 @@ class Flow:
     def logs(self, variant: str) -> Path:
         return self.work / "logs" / "asap7" / self.block / variant
 
-    def make(self, variant: str, targets: list[str], extra: dict) -> None:
+    def make_settings(self, variant: str, extra: dict) -> dict:
         settings = {
             "DESIGN_CONFIG": str(self.config),
             "WORK_HOME": str(self.work),
@@ -262,19 +269,50 @@ class Flow:
             "DONT_USE_CELLS": DONT_USE,
         }
         settings.update(extra)
+        return settings
+
+    def make_command(self, variant: str, targets: list[str], extra: dict) -> tuple[list[str], dict]:
         command = ["make", "-f", str(FLOW_HOME / "Makefile")]
-        command += [f"{name}={value}" for name, value in settings.items()]
+        command += [f"{name}={value}" for name, value in self.make_settings(variant, extra).items()]
         command += targets
         env = dict(os.environ, TMPDIR="/tmp")
         # The do- targets name no order among themselves, so a parallel make
         # above this one (make -j3 test) must not pass its job server down
         for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES"):
             env.pop(name, None)
+        return command, env
+
+    def make(self, variant: str, targets: list[str], extra: dict) -> None:
+        command, env = self.make_command(variant, targets, extra)
         print(f"[run.py] {variant}: make {' '.join(targets)}", flush=True)
         result = subprocess.run(command, cwd=FLOW_HOME, env=env)
         if result.returncode != 0:
             sys.exit(f"run.py: {variant}: make {' '.join(targets)} failed "
                      f"(exit {result.returncode}); logs in {self.logs(variant)}")
+
+    def released_inputs(self, variant: str, extra: dict) -> list[Path]:
+        """The files of a netlist drop that the block's settings name, none for a stitch."""
+        command, env = self.make_command(variant, [f"print-{name}" for name in RELEASED_SETTINGS], extra)
+        result = subprocess.run(command, cwd=FLOW_HOME, env=env, capture_output=True, text=True)
+        values = {}
+        for line in result.stdout.splitlines():
+            name, colon, value = line.partition(":")
+            if colon and name in RELEASED_SETTINGS:
+                values[name] = value.strip()
+        if result.returncode != 0 or sorted(values) != sorted(RELEASED_SETTINGS):
+            sys.exit(f"run.py: {variant}: make cannot print {', '.join(RELEASED_SETTINGS)} from "
+                     f"{self.config}: {result.stderr.strip()}")
+        if not values["RELEASED_CHAIN_PLAN"]:
+            return []
+        files = []
+        for name in RELEASED_SETTINGS:
+            if not values[name]:
+                continue
+            path = Path(values[name])
+            if not path.is_file():
+                sys.exit(f"run.py: {variant}: {name} names {path}, which is not a file")
+            files.append(path)
+        return files
 
     def run_stages(self, variant: str, stages, first_key: str, inputs: list[Path],
                    extra: dict) -> str:
@@ -325,6 +363,8 @@ class Flow:
 
     def variant(self, variant: str, stitch: str, seed: int, port_shift: int,
                 through: str | None = None) -> str:
+        extra = {"STITCH": stitch, "OR_SEED": str(seed), "STOCK_PORT_SHIFT": str(port_shift)}
+        released = self.released_inputs(variant, extra) if stitch == "basilisk" else []
         start_key = self.start()
         results = self.results(variant)
         start = self.results("start")
@@ -332,8 +372,9 @@ class Flow:
         inputs += [ROOT / p.format(block=self.block) for p in BLOCK_VARIANT_INPUTS]
         inputs += [ROOT / p.format(block=self.block, size=self.size) for p in STITCH_BLOCK_INPUTS[stitch]]
         if stitch == "basilisk":
-            inputs += [ROOT / p for p in engine_modules(ENGINE_ENTRIES)]
-        extra = {"STITCH": stitch, "OR_SEED": str(seed), "STOCK_PORT_SHIFT": str(port_shift)}
+            entries = ENGINE_ENTRIES + (DROP_ENTRIES if released else [])
+            inputs += [ROOT / p for p in engine_modules(entries)]
+            inputs += released
         first = stage_key(start_key, extra, inputs)
         copied = results / ".copied_from_start"
         if not copied.exists() or copied.read_text().strip() != start_key:

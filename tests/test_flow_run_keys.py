@@ -73,7 +73,8 @@ class Runner:
         self.run.time = SimpleNamespace(time=time.time, sleep=self.sleep)
 
     def process(self, command, *args, **kwargs):
-        if command[0] != "make":
+        # print- targets only read the settings, so the real make answers them
+        if command[0] != "make" or all(item.startswith("print-") for item in command[3:] if "=" not in item):
             return subprocess.run(command, *args, **kwargs)
         settings = dict(item.split("=", 1) for item in command[3:] if "=" in item)
         targets = tuple(item for item in command[3:] if "=" not in item)
@@ -304,6 +305,87 @@ def test_a_change_that_the_hooks_read_redoes_every_run(copy, monkeypatch):
     for variant in ("tool", "baseline2"):
         after = runner.keys(variant)
         assert all(after[name] != before[variant][name] for name in VARIANT), variant
+
+
+# A netlist drop's released inputs
+
+RELEASED = {"RELEASED_CHAIN_PLAN": "released/plan.json", "RELEASED_DB": "released/4_1_reorder_input.odb",
+            "RELEASED_TEST_PLAN": "released/plan_full.toml", "RENAME_MAP": "released/rename.map"}
+
+
+def name_released_inputs(copy: Path, settings: dict[str, str] = RELEASED) -> dict[str, Path]:
+    """Files for every released input, named in the block's variant settings as
+    paths under PROJECT_ROOT, as a block of a netlist drop names them."""
+    files = {}
+    lines = []
+    for name, path in settings.items():
+        files[name] = copy / path
+        files[name].parent.mkdir(parents=True, exist_ok=True)
+        files[name].write_text(f"{name} of the released block\n")
+        lines.append(f"export {name} = $(PROJECT_ROOT)/{path}")
+    variant = copy / "tests" / "cases" / BLOCK / "flow" / "variant.mk"
+    variant.write_text(variant.read_text() + "\n".join(lines) + "\n")
+    return files
+
+
+def test_a_drop_keys_the_tool_flow_on_each_released_file(copy, monkeypatch):
+    files = name_released_inputs(copy)
+    runner = Runner(copy)
+    for target in ("tool", "baseline2"):
+        runner.main(target, monkeypatch=monkeypatch)
+    for name, path in files.items():
+        before = {variant: runner.keys(variant) for variant in ("start", "tool", "baseline2")}
+        made = len(runner.made)
+        path.write_text(path.read_text() + "changed\n")
+        for target in ("tool", "baseline2"):
+            runner.main(target, monkeypatch=monkeypatch)
+
+        assert runner.made[made:] == [("tool", stage) for stage in VARIANT], name
+        after = runner.keys("tool")
+        assert all(after[stage] != before["tool"][stage] for stage in VARIANT), name
+        assert runner.keys("start") == before["start"] and runner.keys("baseline2") == before["baseline2"]
+
+
+# settings of the block: none, a blank chain plan (a stitch), or every released input
+DROP_SETTINGS = {"none": None, "blank": {"RELEASED_CHAIN_PLAN": ""}, "named": RELEASED}
+
+
+@pytest.mark.parametrize("settings", sorted(DROP_SETTINGS))
+def test_the_drops_modules_key_only_a_drop(copy, monkeypatch, settings):
+    if settings == "blank":
+        variant = copy / "tests" / "cases" / BLOCK / "flow" / "variant.mk"
+        variant.write_text(variant.read_text() + "export RELEASED_CHAIN_PLAN =\n")
+    elif settings == "named":
+        name_released_inputs(copy)
+    runner = Runner(copy)
+    runner.main("tool", monkeypatch=monkeypatch)
+    before = runner.keys("tool")
+    made = len(runner.made)
+
+    module = copy / "basilisk" / "drop.py"
+    module.write_text(module.read_text() + "\n# changed\n")
+    runner.main("tool", monkeypatch=monkeypatch)
+
+    if settings == "named":
+        assert runner.made[made:] == [("tool", stage) for stage in VARIANT]
+        assert all(runner.keys("tool")[stage] != before[stage] for stage in VARIANT)
+    else:
+        assert runner.keys("tool") == before and len(runner.made) == made
+
+
+@pytest.mark.parametrize("name", sorted(RELEASED))
+def test_a_missing_released_file_stops_the_tool_flow_before_make(copy, monkeypatch, name):
+    files = name_released_inputs(copy)
+    files[name].unlink()
+    runner = Runner(copy)
+    with pytest.raises(SystemExit) as stop:
+        runner.main("tool", monkeypatch=monkeypatch)
+    assert str(stop.value.code) == f"run.py: tool: {name} names {files[name]}, which is not a file"
+    assert runner.made == []
+
+    # the stock flow reads none of them
+    runner.main("baseline2", through="stitch_resize", monkeypatch=monkeypatch)
+    assert runner.made[-1] == ("baseline2", "stitch_resize")
 
 
 # Route slots
