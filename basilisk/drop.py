@@ -1288,7 +1288,8 @@ class _Drop:
         latches.sort(key=lambda item: (order[item["chain"]], item["status"] == "removed",
                                        latch_order.get(item["name"], 0), item["name"]))
 
-        wire_new = sum(layout.wire(k) for k in range(len(layout.chains)))
+        # every hop, those inside segments included, which the steps never price
+        wire_new = 0.0
         longest = None
         for chain in chain_plan.chains:
             k = order[chain.name]
@@ -1297,6 +1298,7 @@ class _Drop:
             ends.append((chain.scan_out, layout.stops[k]))
             for (a_name, a), (b_name, b) in zip(ends, ends[1:]):
                 length = layout.hop(a, b)
+                wire_new += length
                 if longest is None or length > longest[0] + EPSILON:
                     longest = (length, a_name, b_name)
 

@@ -188,6 +188,27 @@ def test_a_renamed_cell_far_from_its_chain_travels_in_a_cycle():
     assert [len(order) for order in orders] == [6, 6]
 
 
+# Wire figures
+
+def test_the_wire_of_the_new_chains_counts_the_hops_inside_segments():
+    # a fixed segment of three cells 10 um apart on a straight chain: the new
+    # chains run 40 um from port to port, 20 of them inside the segment
+    def design():
+        build = ports_below_and_above(Builder(1, width=20, height=40), [10])
+        cells = [build.scan_cell(f"s{k}_reg", "clk_a", RISE, 10, 10 + 10 * k, segment=False)
+                 for k in range(3)]
+        build.fixed("cfg", cells)
+        return build
+
+    old = design()
+    released = released_plan(old, [["s0_reg", "s1_reg", "s2_reg"]])
+    result = run_drop(released, design())
+    wire = result.report["wire"]
+    assert wire["new"] == pytest.approx(40.0)
+    assert wire["carried"] == pytest.approx(40.0)
+    assert wire["longest_hop"]["length"] == pytest.approx(10.0)
+
+
 # Report files
 
 def test_the_text_report_gives_the_counts_cells_and_latches():
