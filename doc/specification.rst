@@ -1399,9 +1399,52 @@ After the drop
 ~~~~~~~~~~~~~~
 
 In the flow the drop runs in the stitch hook when the block's settings name
-a released chain plan, and its change list is replayed there. Detailed
-placement and the tree then run as usual, and ``basilisk reorder`` reads the
-drop's ``plan.json`` with ``--chains`` and the new test plan with ``--plan``.
+a released chain plan, and its change list is replayed there. The settings
+are make variables of the block's flow configuration, which the hook reads
+from its environment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Drop option
+     - Names
+   * - ``RELEASED_CHAIN_PLAN``
+     - ``--chains``
+     - the released chain plan. The hook drops when this is set and
+       stitches when it is not.
+   * - ``RELEASED_DB``
+     - ``--released-db``
+     - the released database, required with a chain plan
+   * - ``RELEASED_TEST_PLAN``
+     - ``--released-plan``
+     - the released test plan, required with a chain plan
+   * - ``RENAME_MAP``
+     - ``--rename``
+     - the rename map, optional
+
+A setting that is empty or blank counts as not set. The hook checks the
+settings before it writes or edits anything. Released inputs named without
+``RELEASED_CHAIN_PLAN``, a chain plan without ``RELEASED_DB`` or
+``RELEASED_TEST_PLAN``, and a setting that names a file that does not exist
+(or a folder) each stop it with a Tcl error that names the setting and the
+path. Every other input is the one the stitch gets: the snapshot of the
+placed database as ``--db``, ``TEST_PLAN`` as ``--plan``, ``SHIFT_SDC`` and
+the slow corner's Liberty. The drop writes into ``scan_stitch``, the folder
+of the stitch, and the hook replays its change list and writes
+``3_4_stitched.v`` as after a stitch, so no later stage or check needs to
+know which of the two ran.
+
+The reorder hook keeps the clock-built database that it read,
+``4_1_reorder_input.odb`` beside the stage's results, because the reorder's
+chain plan records that database's netlist digest. A released run of the
+tool flow therefore holds both files that a drop needs, ``scan_reorder/plan.json``
+and ``4_1_reorder_input.odb``. The stitch's own snapshot is not kept, since
+its netlist is that of ``3_3_place_gp.odb``.
+
+Detailed placement and the tree then run as usual, and ``basilisk reorder``
+reads the drop's ``plan.json`` with ``--chains`` and the new test plan with
+``--plan``.
 It makes the checks that it makes after a stitch (the plan digest, the
 design, and every chain followed through the clock-built database) and needs
 nothing of the released plan. The reorder keeps every chain's cells, class
@@ -2011,6 +2054,15 @@ message printed just above.
    * - routing hook: ``CLOCK_NDR_MIN_SPAN`` not set, or a
        ``MAX_ROUTING_LAYER`` that is no routing layer
      - the variable or the layer
+     - Tcl error
+   * - stitch hook: ``RELEASED_DB``, ``RELEASED_TEST_PLAN`` or
+       ``RENAME_MAP`` set without ``RELEASED_CHAIN_PLAN``, or a chain plan
+       without ``RELEASED_DB`` or ``RELEASED_TEST_PLAN``
+     - the settings that are set, or the one that is missing
+     - Tcl error
+   * - stitch hook: a released input's setting that names a file that does
+       not exist, or a folder
+     - the setting and the path
      - Tcl error
 
 Netlist drop

@@ -450,6 +450,82 @@ The stitch writes its outputs to ``$RESULTS_DIR/scan_stitch`` and the reorder
 to ``$RESULTS_DIR/scan_reorder``. The later checks read the reorder's folder
 when it exists.
 
+A netlist drop in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a block's netlist changes after its chains went out, we want the new
+chains to keep the released ones wherever the new netlist allows, rather
+than be stitched again from nothing. ``basilisk drop`` does that, and the
+stitch hook runs it in place of the stitch when the block's settings name a
+released chain plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Names
+   * - ``RELEASED_CHAIN_PLAN``
+     - the released chain plan, ``scan_reorder/plan.json`` of the released
+       run; set, it makes the hook drop instead of stitch
+   * - ``RELEASED_DB``
+     - the database that plan was made from, ``4_1_reorder_input.odb`` of
+       the same run, which the reorder hook keeps for this (required)
+   * - ``RELEASED_TEST_PLAN``
+     - the test plan of the released run (required)
+   * - ``RENAME_MAP``
+     - the flops whose names changed, one ``released new`` pair a line
+       (optional)
+
+The FFT block's revision 2 is set up this way, in
+``tests/cases/fft_r2/flow/drop.mk``, which its ``config.mk`` includes. The
+released run is revision 1's tool flow of the same size in the same build
+folder, so that run must be made first:
+
+.. code-block:: make
+
+   RELEASED_RUN = $(PROJECT_ROOT)/build/fft_$(BLOCK_SIZE)/results/asap7/fft/tool
+   export RELEASED_CHAIN_PLAN = $(RELEASED_RUN)/scan_reorder/plan.json
+   export RELEASED_DB = $(RELEASED_RUN)/4_1_reorder_input.odb
+   export RELEASED_TEST_PLAN = $(PROJECT_ROOT)/tests/cases/fft/plan_$(BLOCK_SIZE).toml
+   export RENAME_MAP = $(PROJECT_ROOT)/tests/cases/fft_r2/rename_$(BLOCK_SIZE).map
+
+Everything else is as for a stitch. The hook passes the new placed database,
+``TEST_PLAN``, ``SHIFT_SDC`` and ``SLOW_LIB_FILES``, the drop writes its files
+into ``scan_stitch`` (the stitch's five and the drop report ``drop.json`` and
+``drop.txt``), and the hook replays the change list and writes
+``3_4_stitched.v``. The reorder then takes the drop's ``plan.json`` and the
+rest of the flow, the trace and the shift simulation run unchanged:
+
+.. code-block:: console
+
+   $ flow/run.py fft reduced tool --cores 4
+   $ flow/ci_flow.py --block fft_r2 --cores 4
+
+``flow/run.py`` reads the four settings through make before it starts a run
+of the tool flow. When a chain plan is named, the run is keyed on the content
+of every named file and on the drop's own modules as well, so a new released
+run or an edited rename map redoes the run from the stitch. A named file that
+is missing stops ``flow/run.py`` at once, before the start, and an empty
+setting counts as not set. The stock flow reads none of them.
+
+The drop report tells how much of the released chains survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cells
+   * - ``in_place``
+     - on their released chain, in the released order (renamed ones too)
+   * - ``moved_on_chain``, ``moved_to_chain``
+     - moved, with the step that moved them (class changed, segment
+       changed, balance, improvement)
+   * - ``added``, ``removed``
+     - new in, or gone from, the chains, each with its reason
+
+The specification's section Netlist drop defines every field, and how the
+drop places added cells and restores the balance.
+
 
 Running by hand
 ---------------
@@ -1594,6 +1670,17 @@ pass on the engine's own message and exit code.
      - the reduced size's routing hook without its settings
      - set ``CLOCK_NDR_MIN_SPAN`` and ``MAX_ROUTING_LAYER`` with
        ``PRE_DETAIL_ROUTE_TCL``
+   * - ``stitch hook: RELEASED_DB, ... set without RELEASED_CHAIN_PLAN``,
+       ``RELEASED_CHAIN_PLAN is set, but RELEASED_DB is not`` (or
+       ``RELEASED_TEST_PLAN``)
+     - a drop's settings given in part
+     - set the chain plan, the released database and the released test plan
+       together, or none of them for a stitch
+   * - ``stitch hook: S names P, which does not exist``, ``... which is not a
+       file``; ``run.py: tool: S names P, which is not a file``
+     - a released input that is not there, usually because the released
+       run has not been made in this build folder
+     - make the released run first, or correct the setting
 
 Replay
 ~~~~~~
@@ -1670,10 +1757,9 @@ are kept in the known issues list.
   hold-buffer counter read must be flat Verilog.
 * Exclude patterns must use ``*`` and plain characters only (see
   ``[[exclude]]``).
-* ``basilisk drop``, which carries a released chain plan onto a new netlist
-  after a netlist drop, is built and tested on small cases, but the flow's
-  stitch hook does not run it yet, and this guide does not cover it. The
-  specification's section Netlist drop gives its options and report. In the
-  flow, a changed netlist is still stitched again from its placed database.
+* A netlist drop needs the released run's chain plan and database, which
+  are build files that the repository does not keep, so the released run
+  must be made in the same build folder before the drop's run (see A netlist
+  drop in the flow).
 * New cells (lockup latches, port buffers) are given a location beside the
   cell or port they serve, and the flow's detailed placement legalizes them.
