@@ -83,6 +83,11 @@ BLOCK_VARIANT_INPUTS = ["tests/cases/{block}/flow/variant.mk"]
 # gets them.
 RELEASED_SETTINGS = ["RELEASED_CHAIN_PLAN", "RELEASED_DB", "RELEASED_TEST_PLAN", "RENAME_MAP"]
 DROP_ENTRIES = ["basilisk/drop.py"]
+# The drop's settings are a makefile of their own, which make reads as well in
+# every stage after the start. They name the released run's files, which are
+# chosen after the new netlist's start is frozen, so its configuration stays
+# as it was frozen.
+DROP_SETTINGS = "tests/cases/{block}/flow/drop.mk"
 # The tool flow's stitch and reorder read the block's shift and functional
 # constraints (SHIFT_SDC, FUNC_SDC and the files they source); the stock flow
 # reads only the flow SDC, which the start keys.
@@ -245,6 +250,7 @@ class Flow:
         self.work = ROOT / "build" / f"{block}_{size}"
         self.config = ROOT / "tests" / "cases" / block / "flow" / "config.mk"
         self.plan = ROOT / "tests" / "cases" / block / f"plan_{size}.toml"
+        self.drop_settings = ROOT / DROP_SETTINGS.format(block=block)
         if not self.config.exists():
             sys.exit(f"run.py: no flow configuration {self.config}")
         if not self.plan.exists():
@@ -273,6 +279,8 @@ class Flow:
 
     def make_command(self, variant: str, targets: list[str], extra: dict) -> tuple[list[str], dict]:
         command = ["make", "-f", str(FLOW_HOME / "Makefile")]
+        if variant != "start" and self.drop_settings.exists():
+            command += ["-f", str(self.drop_settings)]
         command += [f"{name}={value}" for name, value in self.make_settings(variant, extra).items()]
         command += targets
         env = dict(os.environ, TMPDIR="/tmp")
@@ -290,8 +298,8 @@ class Flow:
             sys.exit(f"run.py: {variant}: make {' '.join(targets)} failed "
                      f"(exit {result.returncode}); logs in {self.logs(variant)}")
 
-    def released_inputs(self, variant: str, extra: dict) -> list[Path]:
-        """The files of a netlist drop that the block's settings name, none for a stitch."""
+    def released_settings(self, variant: str, extra: dict) -> dict[str, str]:
+        """The drop's settings as make gives them to the stitch hook, empty where unset."""
         command, env = self.make_command(variant, [f"print-{name}" for name in RELEASED_SETTINGS], extra)
         result = subprocess.run(command, cwd=FLOW_HOME, env=env, capture_output=True, text=True)
         values = {}
@@ -300,8 +308,13 @@ class Flow:
             if colon and name in RELEASED_SETTINGS:
                 values[name] = value.strip()
         if result.returncode != 0 or sorted(values) != sorted(RELEASED_SETTINGS):
-            sys.exit(f"run.py: {variant}: make cannot print {', '.join(RELEASED_SETTINGS)} from "
-                     f"{self.config}: {result.stderr.strip()}")
+            sys.exit(f"run.py: {variant}: make cannot print {', '.join(RELEASED_SETTINGS)} for "
+                     f"{self.block}: {result.stderr.strip()}")
+        return values
+
+    def released_inputs(self, variant: str, extra: dict) -> list[Path]:
+        """The files of a netlist drop that the block's settings name, none for a stitch."""
+        values = self.released_settings(variant, extra)
         if not values["RELEASED_CHAIN_PLAN"]:
             return []
         files = []
@@ -374,6 +387,8 @@ class Flow:
         if stitch == "basilisk":
             entries = ENGINE_ENTRIES + (DROP_ENTRIES if released else [])
             inputs += [ROOT / p for p in engine_modules(entries)]
+            if self.drop_settings.exists():
+                inputs.append(self.drop_settings)
             inputs += released
         first = stage_key(start_key, extra, inputs)
         copied = results / ".copied_from_start"

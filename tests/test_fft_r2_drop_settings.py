@@ -2,7 +2,6 @@
 
 from __future__ import annotations
 
-import subprocess
 import sys
 from pathlib import Path
 
@@ -10,34 +9,39 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT / "flow"))
 
+import run  # noqa: E402
 from basilisk.drop import read_rename_map  # noqa: E402
 from basilisk.model import BasiliskError  # noqa: E402
 
 CONFIG = ROOT / "tests" / "cases" / "fft_r2" / "flow" / "config.mk"
 
 
-def make_value(name: str, size: str, config: Path = CONFIG) -> str:
-    result = subprocess.run(["make", "--no-print-directory", "-f", str(config), f"PROJECT_ROOT={ROOT}",
-                             f"BLOCK_SIZE={size}", "--eval", f"show: ; @echo '$({name})'", "show"],
-                            capture_output=True, text=True)
-    assert result.returncode == 0, result.stderr
-    return result.stdout.strip()
+def settings(block: str, size: str, variant: str = "tool") -> dict[str, str]:
+    """The drop's settings as flow/run.py has make give them to the stitch hook."""
+    return run.Flow(block, size, 1).released_settings(variant, {"STITCH": "basilisk"})
 
 
 @pytest.mark.parametrize("size", ["full", "reduced"])
 def test_the_settings_name_revision_1s_tool_run_of_the_same_size(size):
-    run = ROOT / "build" / f"fft_{size}" / "results" / "asap7" / "fft" / "tool"
-    assert make_value("RELEASED_CHAIN_PLAN", size) == str(run / "scan_reorder" / "plan.json")
-    assert make_value("RELEASED_DB", size) == str(run / "4_1_reorder_input.odb")
-    assert make_value("RELEASED_TEST_PLAN", size) == str(ROOT / "tests" / "cases" / "fft" / f"plan_{size}.toml")
-    assert make_value("RENAME_MAP", size) == str(ROOT / "tests" / "cases" / "fft_r2" / f"rename_{size}.map")
+    released = ROOT / "build" / f"fft_{size}" / "results" / "asap7" / "fft" / "tool"
+    assert settings("fft_r2", size) == {
+        "RELEASED_CHAIN_PLAN": str(released / "scan_reorder" / "plan.json"),
+        "RELEASED_DB": str(released / "4_1_reorder_input.odb"),
+        "RELEASED_TEST_PLAN": str(ROOT / "tests" / "cases" / "fft" / f"plan_{size}.toml"),
+        "RENAME_MAP": str(ROOT / "tests" / "cases" / "fft_r2" / f"rename_{size}.map")}
 
 
-def test_the_first_revision_names_no_released_chains():
-    config = ROOT / "tests" / "cases" / "fft" / "flow" / "config.mk"
-    for name in ("RELEASED_CHAIN_PLAN", "RELEASED_DB", "RELEASED_TEST_PLAN", "RENAME_MAP"):
-        assert make_value(name, "reduced", config) == ""
+def test_the_start_and_the_first_revision_see_none():
+    empty = dict.fromkeys(run.RELEASED_SETTINGS, "")
+    assert settings("fft_r2", "reduced", variant="start") == empty
+    assert settings("fft", "reduced") == empty
+
+
+def test_the_frozen_configuration_names_no_released_file():
+    # the start of revision 2 was frozen with its config.mk, which the drop leaves alone
+    assert "RELEASED" not in CONFIG.read_text() and "drop.mk" not in CONFIG.read_text()
 
 
 def map_names(path: Path) -> tuple[set[str], set[str]]:

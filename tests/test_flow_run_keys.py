@@ -60,6 +60,7 @@ class Runner:
         self.size = size
         self.work = copy / "build" / f"{BLOCK}_{size}"
         self.made: list[tuple[str, str]] = []
+        self.makefiles: list[tuple[str, list[str]]] = []
         self.held: dict[tuple[str, str], int] = {}
         self.sleeps: list[float] = []
         self.fail = fail or {}
@@ -73,11 +74,17 @@ class Runner:
         self.run.time = SimpleNamespace(time=time.time, sleep=self.sleep)
 
     def process(self, command, *args, **kwargs):
-        # print- targets only read the settings, so the real make answers them
-        if command[0] != "make" or all(item.startswith("print-") for item in command[3:] if "=" not in item):
+        if command[0] != "make":
             return subprocess.run(command, *args, **kwargs)
-        settings = dict(item.split("=", 1) for item in command[3:] if "=" in item)
-        targets = tuple(item for item in command[3:] if "=" not in item)
+        words = command[1:]
+        makefiles = [words[k + 1] for k, word in enumerate(words) if word == "-f"]
+        words = [word for k, word in enumerate(words) if word != "-f" and (k == 0 or words[k - 1] != "-f")]
+        settings = dict(item.split("=", 1) for item in words if "=" in item)
+        targets = tuple(item for item in words if "=" not in item)
+        # print- targets only read the settings, so the real make answers them
+        if all(target.startswith("print-") for target in targets):
+            return subprocess.run(command, *args, **kwargs)
+        self.makefiles.append((settings["FLOW_VARIANT"], makefiles))
         name, product = self.products[targets]
         variant = settings["FLOW_VARIANT"]
         assert settings["WORK_HOME"] == str(self.work)
@@ -313,8 +320,12 @@ RELEASED = {"RELEASED_CHAIN_PLAN": "released/plan.json", "RELEASED_DB": "release
             "RELEASED_TEST_PLAN": "released/plan_full.toml", "RENAME_MAP": "released/rename.map"}
 
 
+def drop_settings(copy: Path) -> Path:
+    return copy / "tests" / "cases" / BLOCK / "flow" / "drop.mk"
+
+
 def name_released_inputs(copy: Path, settings: dict[str, str] = RELEASED) -> dict[str, Path]:
-    """Files for every released input, named in the block's variant settings as
+    """Files for every released input, named in the block's drop settings as
     paths under PROJECT_ROOT, as a block of a netlist drop names them."""
     files = {}
     lines = []
@@ -323,9 +334,36 @@ def name_released_inputs(copy: Path, settings: dict[str, str] = RELEASED) -> dic
         files[name].parent.mkdir(parents=True, exist_ok=True)
         files[name].write_text(f"{name} of the released block\n")
         lines.append(f"export {name} = $(PROJECT_ROOT)/{path}")
-    variant = copy / "tests" / "cases" / BLOCK / "flow" / "variant.mk"
-    variant.write_text(variant.read_text() + "\n".join(lines) + "\n")
+    drop_settings(copy).write_text("\n".join(lines) + "\n")
     return files
+
+
+def test_drop_settings_reach_every_stage_after_the_start_and_leave_the_start_alone(copy, monkeypatch):
+    runner = Runner(copy)
+    for target in ("tool", "baseline2"):
+        runner.main(target, monkeypatch=monkeypatch)
+    before = {variant: runner.keys(variant) for variant in ("start", "tool", "baseline2")}
+    assert all(makefiles == [str(runner.run.FLOW_HOME / "Makefile")] for _, makefiles in runner.makefiles)
+    made = len(runner.made)
+
+    name_released_inputs(copy)
+    runner.makefiles.clear()
+    for target in ("start", "tool", "baseline2"):
+        runner.main(target, monkeypatch=monkeypatch)
+
+    assert runner.keys("start") == before["start"] and runner.keys("baseline2") == before["baseline2"]
+    assert runner.made[made:] == [("tool", stage) for stage in VARIANT]
+    assert runner.makefiles == [("tool", [str(runner.run.FLOW_HOME / "Makefile"), str(drop_settings(copy))])
+                                for _ in VARIANT]
+
+    # a fresh start reads the frozen settings alone
+    runner.makefiles.clear()
+    runner.area = 12000.0
+    stat = runner.work / "reports" / "asap7" / BLOCK / "start" / "synth_stat.txt"
+    stat.write_text(STAT.format(area=runner.area))
+    runner.main("start", monkeypatch=monkeypatch)
+    assert [variant for variant, _ in runner.makefiles] == ["start", "start"]
+    assert all(len(makefiles) == 1 for _, makefiles in runner.makefiles)
 
 
 def test_a_drop_keys_the_tool_flow_on_each_released_file(copy, monkeypatch):
@@ -353,8 +391,7 @@ DROP_SETTINGS = {"none": None, "blank": {"RELEASED_CHAIN_PLAN": ""}, "named": RE
 @pytest.mark.parametrize("settings", sorted(DROP_SETTINGS))
 def test_the_drops_modules_key_only_a_drop(copy, monkeypatch, settings):
     if settings == "blank":
-        variant = copy / "tests" / "cases" / BLOCK / "flow" / "variant.mk"
-        variant.write_text(variant.read_text() + "export RELEASED_CHAIN_PLAN =\n")
+        drop_settings(copy).write_text("export RELEASED_CHAIN_PLAN =\n")
     elif settings == "named":
         name_released_inputs(copy)
     runner = Runner(copy)

@@ -17,6 +17,3 @@ export MACRO_PLACE_HALO = 6 4
 ifneq ($(first_revision_halo),$(MACRO_PLACE_HALO))
 $(error fft_r2 config.mk: MACRO_PLACE_HALO is $(MACRO_PLACE_HALO), the first revision's is $(first_revision_halo))
 endif
-
-# After the start: revision 1's released chains, dropped onto this netlist
-include $(PROJECT_ROOT)/tests/cases/fft_r2/flow/drop.mk

@@ -1,6 +1,7 @@
 # fft_engine revision 2 is a netlist drop: the stitch hook carries revision 1's
-# released chains onto it. The released run is revision 1's tool flow of the
-# same size in this build folder, which must be made first.
+# released chains onto it. flow/run.py gives make this file in every stage
+# after the start. The released run is revision 1's tool flow of the same
+# size in this build folder, which must be made first.
 
 RELEASED_RUN = $(PROJECT_ROOT)/build/fft_$(BLOCK_SIZE)/results/asap7/fft/tool
 export RELEASED_CHAIN_PLAN = $(RELEASED_RUN)/scan_reorder/plan.json
