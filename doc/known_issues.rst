@@ -45,16 +45,18 @@ Not built yet
 
    * - Part
      - State
-   * - ``basilisk drop`` in the flow
-     - Second release. The command is built and tested on in-memory designs
-       shaped like the FFT block's chains and end to end on the small drop
-       case, where the trace, the shift simulation and the reorder take its
-       outputs. The stitch hook does not yet run it when the block's settings
-       name a released chain plan (the specification's section After the
-       drop), so no flow run has used it, and it has not run on the FFT
-       block, which has no new netlist yet. ``basilisk reorder --help``
-       still calls ``--chains`` the stitch's chain plan, although the
-       reorder takes the drop's as well.
+   * - ``basilisk drop`` at full size
+     - Second release. The stitch hook runs the drop when the block's
+       settings name a released chain plan, and the reduced FFT block's
+       revision 2 went through the tool flow that way, with the trace and
+       the shift simulation passing on the routed result
+       (``runs/2026-12-21-fft-r2-drop``). The full-size revision 2 has not
+       been dropped, routed or judged, and ``make test`` runs revision 1
+       only, so CI covers the hook's drop on the small case alone. The
+       released files are build files of revision 1's run, so that run must
+       exist in the same build folder. ``basilisk reorder --help`` still
+       calls ``--chains`` the stitch's chain plan, although the reorder
+       takes the drop's as well.
    * - The drop's move past an added cell
      - The rule that such a move leaves a cell in place, and so costs
        nothing, is tested on the report's place rule alone. The placing puts

@@ -1400,8 +1400,10 @@ After the drop
 
 In the flow the drop runs in the stitch hook when the block's settings name
 a released chain plan, and its change list is replayed there. The settings
-are make variables of the block's flow configuration, which the hook reads
-from its environment:
+are make variables, which the hook reads from its environment. A block keeps
+them in its own ``flow/drop.mk``, which ``flow/run.py`` gives make in every
+stage after the start and never in the start, so that a frozen start's
+configuration is not touched when a drop is set up.
 
 .. list-table::
    :header-rows: 1

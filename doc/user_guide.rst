@@ -476,10 +476,14 @@ released chain plan:
      - the flops whose names changed, one ``released new`` pair a line
        (optional)
 
-The FFT block's revision 2 is set up this way, in
-``tests/cases/fft_r2/flow/drop.mk``, which its ``config.mk`` includes. The
-released run is revision 1's tool flow of the same size in the same build
-folder, so that run must be made first:
+A block keeps these settings in ``tests/cases/BLOCK/flow/drop.mk``, beside
+its ``config.mk``. ``flow/run.py`` gives make that file as well in every
+stage after the start, and not in the start, because the released files are
+chosen after the new netlist's start is frozen and its configuration must
+stay as it was frozen.
+The FFT block's revision 2 is set up this way. Its released run is revision
+1's tool flow of the same size in the same build folder, so that run must be
+made first:
 
 .. code-block:: make
 
@@ -502,11 +506,13 @@ rest of the flow, the trace and the shift simulation run unchanged:
    $ flow/ci_flow.py --block fft_r2 --cores 4
 
 ``flow/run.py`` reads the four settings through make before it starts a run
-of the tool flow. When a chain plan is named, the run is keyed on the content
-of every named file and on the drop's own modules as well, so a new released
-run or an edited rename map redoes the run from the stitch. A named file that
-is missing stops ``flow/run.py`` at once, before the start, and an empty
-setting counts as not set. The stock flow reads none of them.
+of the tool flow. When a chain plan is named, the run is keyed on
+``drop.mk``, on the content of every named file and on the drop's own modules
+as well, so a new released run or an edited rename map redoes the run from
+the stitch. A named file that is missing stops ``flow/run.py`` at once,
+before the start, and an empty setting counts as not set. The stock flow's
+hook reads none of them. A block run by make without ``flow/run.py`` can set
+the same variables in its own configuration.
 
 The drop report tells how much of the released chains survived:
 

@@ -93,7 +93,9 @@ flow's hook `tcl/hooks/post_cts_basilisk.tcl` does this):
 
 Carrying released chains onto a new netlist after its scan swap and global
 placement, with a map of the flops whose names changed; the outputs are those
-of the stitch and a drop report of what moved:
+of the stitch and a drop report of what moved. In the flow, the stitch hook
+does this when the block's settings name the released files (the user
+guide's section A netlist drop in the flow):
 
     bin/basilisk drop --chains released/plan.json --released-db released.odb \
         --db placed.odb --plan plan.toml --sdc shift.sdc --liberty cells.lib ... \
@@ -155,7 +157,9 @@ Open (reasons in `doc/known_issues.rst`):
   by 0.09 ps. Coverage and mutants have not been run at full size.
 - Baseline1's global routing stops on the incremental route after repair,
   whose layer table reads as wrapped usage counters in the router.
-- `basilisk drop` is built and tested on small cases, but the flow's stitch
-  hook does not run it yet. It and the FEC block's full-size runs belong to
-  the second release. The FEC start sits at 67.4% utilization, above the 65%
+- `basilisk drop` runs in the flow's stitch hook when a block's settings
+  name a released chain plan. The reduced FFT block's revision 2 passes the
+  tool flow that way, with the trace and the shift simulation
+  (`runs/2026-12-21-fft-r2-drop`); its full-size drop and the FEC block's
+  full-size runs belong to the second release. The FEC start sits at 67.4% utilization, above the 65%
   that the core is sized for.
