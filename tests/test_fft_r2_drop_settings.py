@@ -54,14 +54,22 @@ def map_names(path: Path) -> tuple[set[str], set[str]]:
     return released, new
 
 
-def test_the_reduced_map_is_one_to_one_with_44_renames():
-    path = ROOT / "tests" / "cases" / "fft_r2" / "rename_reduced.map"
+# renames of the change note at each size, and the gather register's at full size
+RENAMES = {"reduced": (44, 0), "full": (169, 32)}
+
+
+@pytest.mark.parametrize("size", sorted(RENAMES))
+def test_each_map_is_one_to_one_with_the_change_notes_renames(size):
+    path = ROOT / "tests" / "cases" / "fft_r2" / f"rename_{size}.map"
     released, new = map_names(path)
     mapping = read_rename_map(str(path), released, new)
-    assert mapping.renames == 44
-    # the reset agents' ten flops and the position and lane counters, nothing else
+    renames, gathered = RENAMES[size]
+    assert mapping.renames == renames
+    # the reset agents' ten flops, the gather register and the position and lane counters
     assert sum(name.startswith(("u_adc_reset.", "u_host_reset.")) for name in mapping.pairs) == 10
-    assert all(name.startswith(("u_adc_reset.", "u_host_reset.", "u_core.position\\[", "u_core.lane\\["))
+    assert sum(".held\\[" in name for name in mapping.pairs) == gathered
+    assert all(name.startswith(("u_adc_reset.", "u_host_reset.", "u_core.position\\[", "u_core.lane\\[",
+                                "u_core.g_gather\\["))
                for name in mapping.pairs)
 
 
