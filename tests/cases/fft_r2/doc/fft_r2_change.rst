@@ -209,6 +209,11 @@ File                           Contents
 ``flow/size_*.mk``,            links to the first revision's size and stage settings
 ``flow/variant.mk``
 ``flow/flop_changes.py``       synthesizes both revisions and writes the lists below
+``flow/drop.mk``               the drop's settings (revision 1's released tool run of the same
+                               size and the rename map), which make reads after the start only
+``flow/rename_map.py``         writes the rename maps from ``flop_changes.py``'s pairs
+``rename_full.map``,           the rename maps of the drop, generated
+``rename_reduced.map``
 ``flow/timing_check.tcl``      setup figures of a synthesized netlist before placement
 ``bench/fft_r2_tb.sv``         first revision's testbench with the status check around it
 ``bench/run.sh``               builds and runs the testbench
