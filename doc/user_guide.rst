@@ -382,7 +382,8 @@ stops with the database unchanged.
      - the scan swap, at the end of the floorplan
    * - ``tcl/hooks/stitch_basilisk.tcl``
      - ``PRE_RESIZE_TCL``
-     - ``basilisk stitch`` after global placement, the replay, and the
+     - ``basilisk stitch`` after global placement (or ``basilisk drop``
+       when the block names a released chain plan), the replay, and the
        stitched netlist ``3_4_stitched.v``
    * - ``tcl/hooks/pre_cts.tcl``
      - ``PRE_CTS_TCL``
@@ -394,7 +395,8 @@ stops with the database unchanged.
    * - ``tcl/hooks/post_cts_basilisk.tcl``
      - ``POST_CTS_STITCH_TCL``
      - ``basilisk reorder`` between the tree and repair, the replay, and the
-       reordered netlist ``4_1_reordered.v``
+       reordered netlist ``4_1_reordered.v``; keeps the database it read as
+       ``4_1_reorder_input.odb``
    * - ``tcl/hooks/pre_detail_route.tcl``
      - ``PRE_DETAIL_ROUTE_TCL`` (reduced size only)
      - removes the track grids above the top routing layer and the
@@ -443,8 +445,9 @@ areas, ``OR_SEED`` and ``STOCK_PORT_SHIFT``. The hooks read
 ``TEST_PLAN``, ``SHIFT_SDC``, ``FUNC_SDC``, ``SLOW_LIB_FILES``,
 ``FAST_LIB_FILES``, ``HOLD_SLACK_MARGIN`` (the reorder's ``--margin``),
 ``BLOCK_SIZE`` and ``PROJECT_ROOT`` (passed to the SDC as ``--sdc-var``), and
-the flow's own ``RESULTS_DIR`` and ``PLATFORM_DIR``. A new block sets the same
-variables in its own configuration.
+the flow's own ``RESULTS_DIR`` and ``PLATFORM_DIR``, and the stitch hook the
+drop's settings below. A new block sets the same variables in its own
+configuration.
 
 The stitch writes its outputs to ``$RESULTS_DIR/scan_stitch`` and the reorder
 to ``$RESULTS_DIR/scan_reorder``. The later checks read the reorder's folder
