@@ -50,13 +50,16 @@ Not built yet
        settings name a released chain plan, and the reduced FFT block's
        revision 2 went through the tool flow that way, with the trace and
        the shift simulation passing on the routed result
-       (``runs/2026-12-21-fft-r2-drop``). The full-size revision 2 has not
-       been dropped, routed or judged, and ``make test`` runs revision 1
-       only, so CI covers the hook's drop on the small case alone. The
-       released files are build files of revision 1's run, so that run must
-       exist in the same build folder. ``basilisk reorder --help`` still
-       calls ``--chains`` the stitch's chain plan, although the reorder
-       takes the drop's as well.
+       (``runs/2026-12-21-fft-r2-drop``). The command's black-box tests,
+       written from the specification alone, pass on the small ``drop_*``
+       cases, except the one stitch test below under Faults in files that
+       key the full-size runs. The full-size revision 2 has not been
+       dropped, routed or judged, and ``make test`` runs revision 1 only, so
+       CI covers the hook's drop on the small case alone. The released files
+       are build files of revision 1's run, so that run must exist in the
+       same build folder. ``basilisk reorder --help`` still calls
+       ``--chains`` the stitch's chain plan, although the reorder takes the
+       drop's as well.
    * - The drop's move past an added cell
      - The rule that such a move leaves a cell in place, and so costs
        nothing, is tested on the report's place rule alone. The placing puts
@@ -322,6 +325,22 @@ those runs are done.
        the instance, as the specification gives it. Only the help text is
        wrong. It is in ``stitch.py`` and ``reorder.py``, which key the tool
        flow.
+   * - The stitch stops on a segment that changes class beside another
+       falling class
+     - The partition orders the falling classes of a mixed chain by clock
+       name and keeps a segment's own class change only as an order between
+       its two classes, not as a rule that they stand next to each other.
+       With a fixed segment from clk_a:fall to clk_a:rise and a clk_b:fall
+       class on the same mixed chain, it puts the clk_a:fall run first, so
+       the segment's rising cell would feed clk_b:fall, and the stitch stops
+       with a rise-to-fall error on a legal input (clk_b:fall ahead of
+       clk_a:fall serves it). The drop places such a segment correctly, but
+       its report then gives the wire of a stitch from nothing as null with
+       that message. The black-box test
+       ``test_stitch_takes_the_cross_segment_behind_every_other_falling_class``
+       shows it on the new database of the cross drop and is marked as an
+       expected failure (strict, so it fails once the stitch is fixed).
+       Neither FFT plan has such a segment, so no run so far is affected.
 
 Weaknesses found
 ----------------
@@ -332,6 +351,16 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
+   * - The reorder runs for about seven minutes on the full block, against
+       the aim of a few minutes per block
+     - In the release run it took 411.4 s, of which 389.5 s were spent in
+       the timer's two OpenROAD processes (one per corner, run once on the
+       stitched hops and once on the new hops), 13.6 s in the ordering and
+       7.0 s in reading; it peaked at 992 MB beside timer processes of up to
+       917 MB (``runs/2026-12-21-release-1.0``, on a machine running three
+       flows). How the time splits inside the timer processes (reading,
+       parasitics, the queries of each hop) was not measured. The stitch
+       took 17.1 s and 549 MB.
    * - The stitch summary's scan wire length leaves out the hops inside
        fixed segments
      - It sums the hop costs between segments only. On the reduced block
@@ -348,17 +377,6 @@ Weaknesses found
      - It names no hop or chain that spans or goes round a blockage, in the
        summary or in the report, so a block owner cannot find them from the
        trace alone.
-   * - The specification lets a drop put a segment that changes class into
-       a chain that already holds its entry class, so one class stands in
-       two runs, but it does not say whether ``classes`` in the chain report
-       lists each run or each class once. ``basilisk trace`` takes each
-       class once and refuses a report that lists the runs.
-     - A drop of ``drop_vanish`` with its new segment; the drop tests
-       accept either listing, so the trace decides
-   * - The fields of ``drop.json`` inside ``counts``, ``wire``, ``cells``,
-       ``lockups`` and ``rename_map`` are named in prose only
-     - The drop tests find each field by the specification's words for it
-       and fail, listing the keys found, when no key or more than one fits
    * - 2-opt and Or-opt can settle in a local optimum that crosses a macro
        more often than needed; longer moves (3-opt) are not made
      - Ordering; no test shows a case where this costs wire

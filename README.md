@@ -104,12 +104,25 @@ guide's section A netlist drop in the flow):
 The full-size runs are make targets outside CI: `make start`, `make
 baselines`, `make tool`, `make judge-full`, `make compare-full` (the
 reference run, the rerun noise and each bar), or `make full` for all of
-them. A full-size detailed route needs about 16 GB, so no more than two
-should run side by side on a 48 GB machine.
+them. `make -j3 full` runs the tool flow and the baselines three at a
+time. A full-size detailed route needs about 16 GB, so `flow/run.py` lets no
+more than two of them run at once on one build folder (a third waits for a
+slot; `BASILISK_ROUTE_SLOTS` sets the number).
 
 ## Status
 
 Figures name the run record they come from; the records name their commits.
+
+Release 1.0's full-size runs are under way from a clean checkout of commit
+745ba78 with an empty build folder (`runs/2026-12-21-release-1.0`). Its full-size
+plan adds a fixed segment of 32 configuration-register bits, which the tool
+flow keeps in bit order. The start reproduced the frozen start byte for byte,
+baseline1 failed in global routing as before, and baseline2 matched its
+earlier databases byte for byte up to global routing. The detailed routes,
+the judging and the comparison are not done yet, so the bars below still
+come from the earlier tool run. In the release run the stitch took 17.1 s
+and 549 MB, and the reorder 411.4 s (389.5 s of it in the timer's two
+processes) and 992 MB, with timer processes of up to 917 MB beside it.
 
 The full-size start is frozen at commit f60bce6 (`runs/2026-12-21-fft-start`):
 48,007 cells, 6,094 scan cells in five edge classes, 12 SRAMs, 63.1%
@@ -137,7 +150,7 @@ commit 54bb0b0 was routed and judged against them
 The TNS, endpoint and electrical rows come from the comparison of commit
 2ceed06 on the same judged runs (`runs/2026-12-21-fft-functional-totals`).
 Fanout is not judged, because no fanout limit is set. The engine's stitch
-took 24 s and its reorder 428 s in the tool run.
+took 24 s and its reorder 428 s in that tool run.
 The FEC block's full-size start is frozen at commit cac4e15
 (`runs/2026-12-21-fec-start`): 26,923 cells, 2,067 scan cells in three edge
 classes, 8 SRAMs, 67.4% utilization and a slow-corner setup WNS of
@@ -156,7 +169,10 @@ Nothing after the start has been run on it.
 CI on a clean checkout runs the unit tests, the black-box tests written from
 the specification, the block's bench, the reduced tool flow with the
 reorder, trace and shift simulation, and the planted faults, every live row
-caught. It passed on commit 73db2b9 in 958 s (`runs/2026-12-21-ci`).
+caught. It also checks the reduced block's fixed segment, its hand-stitched
+dont-touch cells and its hard placement blockage on the routed result, and
+runs the drop's tests. It passed on commit 27744f3 in 1,302 s on a machine
+shared with two full-size routes (`runs/2026-12-21-ci`).
 
 Open (reasons in `doc/known_issues.rst`):
 - Sign-off's verdict is FAIL for every run on slow-corner functional setup,
@@ -174,3 +190,7 @@ Open (reasons in `doc/known_issues.rst`):
   (`runs/2026-12-21-fft-r2-drop`); its full-size drop and the FEC block's
   full-size runs belong to the second release. The FEC start sits at 67.4%
   utilization, above the 65% that the core is sized for.
+- The stitch stops on a legal plan whose fixed segment runs from one falling
+  class into a rising class while another falling class shares its mixed
+  chain; its black-box test is marked as an expected failure until the
+  partition, which keys the full-size runs, is fixed.
