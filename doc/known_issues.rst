@@ -52,19 +52,21 @@ Not built yet
 
    * - Part
      - State
-   * - ``basilisk drop`` in the flow
-     - Second release. The command is built and tested on in-memory designs
-       shaped like the FFT block's chains and end to end on the small drop
-       case, where the trace, the shift simulation and the reorder take its
-       outputs. Its black-box tests, written from the specification alone,
-       pass on the small ``drop_*`` cases, except the one stitch test below
-       under Faults in files that key the full-size runs. The stitch hook
-       does not yet run it when the block's settings name a released chain
-       plan (the specification's section After the drop), so no flow run has
-       used it, and it has not run on the FFT block, which has no new
-       netlist yet. ``basilisk reorder --help``
-       still calls ``--chains`` the stitch's chain plan, although the
-       reorder takes the drop's as well.
+   * - ``basilisk drop`` at full size
+     - Second release. The stitch hook runs the drop when the block's
+       settings name a released chain plan, and the reduced FFT block's
+       revision 2 went through the tool flow that way, with the trace and
+       the shift simulation passing on the routed result
+       (``runs/2026-12-21-fft-r2-drop``). The command's black-box tests,
+       written from the specification alone, pass on the small ``drop_*``
+       cases, except the one stitch test below under Faults in files that
+       key the full-size runs. The full-size revision 2 has not been
+       dropped, routed or judged, and ``make test`` runs revision 1 only, so
+       CI covers the hook's drop on the small case alone. The released files
+       are build files of revision 1's run, so that run must exist in the
+       same build folder. ``basilisk reorder --help`` still calls
+       ``--chains`` the stitch's chain plan, although the reorder takes the
+       drop's as well.
    * - The drop's move past an added cell
      - The rule that such a move leaves a cell in place, and so costs
        nothing, is tested on the report's place rule alone. The placing puts
@@ -74,7 +76,10 @@ Not built yet
        its full-size start is frozen (``runs/2026-12-21-fft-r2-start``), with
        the first revision's settings and test plans by link. The reduced
        block is stitched with its plan, and the full-size plan passes the
-       stitch's dry run on the start. Nothing after that has been run.
+       stitch's dry run on the start. The reduced block also passes the tool
+       flow with the drop from revision 1's chains, the trace and the shift
+       simulation (``runs/2026-12-21-fft-r2-drop``). Nothing after the start
+       has been run at full size.
        Sign-off has its own configuration, with the reset agents' new names
        in the crossing list, but its design check fails on the bench, which
        reads ``status`` inside the design because the first revision's bench

@@ -93,7 +93,9 @@ flow's hook `tcl/hooks/post_cts_basilisk.tcl` does this):
 
 Carrying released chains onto a new netlist after its scan swap and global
 placement, with a map of the flops whose names changed; the outputs are those
-of the stitch and a drop report of what moved:
+of the stitch and a drop report of what moved. In the flow, the stitch hook
+does this when the block's settings name the released files (the user
+guide's section A netlist drop in the flow):
 
     bin/basilisk drop --chains released/plan.json --released-db released.odb \
         --db placed.odb --plan plan.toml --sdc shift.sdc --liberty cells.lib ... \
@@ -187,10 +189,12 @@ Open (reasons in `doc/known_issues.rst`):
   output ports (worst `status[2]`, -58.6 ps), where the I/O placer moved
   the pins away from their banks. Sign-off's design check fails on its
   bench, which reads the new `status` port inside the design.
-- `basilisk drop` is built and tested on small cases, but the flow's stitch
-  hook does not run it yet. It and the FEC block's full-size runs belong to
-  the second release. The FEC start sits at 67.4% utilization, above the 65%
-  that the core is sized for.
+- `basilisk drop` runs in the flow's stitch hook when a block's settings
+  name a released chain plan. The reduced FFT block's revision 2 passes the
+  tool flow that way, with the trace and the shift simulation
+  (`runs/2026-12-21-fft-r2-drop`); its full-size drop and the FEC block's
+  full-size runs belong to the second release. The FEC start sits at 67.4%
+  utilization, above the 65% that the core is sized for.
 - The stitch stops on a legal plan whose fixed segment runs from one falling
   class into a rising class while another falling class shares its mixed
   chain; its black-box test is marked as an expected failure until the
