@@ -486,11 +486,12 @@ chosen after the new netlist's start is frozen and its configuration must
 stay as it was frozen.
 The FFT block's revision 2 is set up this way. Its released run is revision
 1's tool flow of the same size in the same build folder, so that run must be
-made first:
+made first, unless ``RELEASED_RUN`` in the environment names a folder that
+holds a release's ``scan_reorder`` and ``4_1_reorder_input.odb``:
 
 .. code-block:: make
 
-   RELEASED_RUN = $(PROJECT_ROOT)/build/fft_$(BLOCK_SIZE)/results/asap7/fft/tool
+   RELEASED_RUN ?= $(PROJECT_ROOT)/build/fft_$(BLOCK_SIZE)/results/asap7/fft/tool
    export RELEASED_CHAIN_PLAN = $(RELEASED_RUN)/scan_reorder/plan.json
    export RELEASED_DB = $(RELEASED_RUN)/4_1_reorder_input.odb
    export RELEASED_TEST_PLAN = $(PROJECT_ROOT)/tests/cases/fft/plan_$(BLOCK_SIZE).toml
@@ -507,6 +508,10 @@ rest of the flow, the trace and the shift simulation run unchanged:
 
    $ flow/run.py fft reduced tool --cores 4
    $ flow/ci_flow.py --block fft_r2 --cores 4
+
+At full size, ``make full BLOCK=fft_r2`` runs revision 1's tool flow through
+the tree first (``make released``), which it skips when ``RELEASED_RUN`` is
+set, then revision 2's start, tool flow and baselines.
 
 ``flow/run.py`` reads the four settings through make before it starts a run
 of the tool flow. When a chain plan is named, the run is keyed on
