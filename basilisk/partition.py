@@ -75,37 +75,94 @@ def check_segment(segment: Segment) -> None:
                 f"({before.edge_class}) to {after.instance} ({after.edge_class})")
 
 
+def _class_key(edge_class: EdgeClass):
+    return (0 if edge_class.edge == FALL else 1, edge_class.clock)
+
+
+def _join_blocks(classes: set[EdgeClass], changes: set[tuple[EdgeClass, EdgeClass]]):
+    """Join the two classes of each segment's class change into blocks that stay
+    next to each other, where a class can keep one neighbour on each side."""
+    successor: dict[EdgeClass, EdgeClass] = {}
+    predecessor: dict[EdgeClass, EdgeClass] = {}
+
+    def block_of(edge_class: EdgeClass) -> list[EdgeClass]:
+        head = edge_class
+        while head in predecessor:
+            head = predecessor[head]
+        block = [head]
+        while block[-1] in successor:
+            block.append(successor[block[-1]])
+        return block
+
+    def mixed(block: list[EdgeClass]) -> bool:
+        return len({c.edge for c in block}) > 1
+
+    for first, second in sorted(changes, key=lambda pair: (_class_key(pair[0]), _class_key(pair[1]))):
+        if first in successor or second in predecessor:
+            continue
+        before, after = block_of(first), block_of(second)
+        if before[0] == after[0]:
+            continue
+        joined = before + after
+        edges = [c.edge for c in joined]
+        if edges != sorted(edges, key=lambda edge: edge != FALL):
+            continue
+        others = {tuple(block_of(c)) for c in classes} - {tuple(before), tuple(after)}
+        if mixed(joined) and any(mixed(list(block)) for block in others):
+            continue
+        successor[first] = second
+        predecessor[second] = first
+
+    heads = [c for c in classes if c not in predecessor]
+    return [block_of(head) for head in heads]
+
+
 def class_order(segments: list[Segment]) -> list[EdgeClass]:
-    """Every falling class ahead of every rising class, by clock name, and each
-    segment's own class changes kept in their direction."""
+    """Every falling class ahead of every rising class, a segment's own class
+    changes kept in their direction and, where they can be, next to each other."""
     classes: set[EdgeClass] = set()
-    after: dict[EdgeClass, set[EdgeClass]] = {}
+    changes: set[tuple[EdgeClass, EdgeClass]] = set()
     for segment in segments:
         runs = segment_classes(segment)
         classes.update(runs)
-        for first, second in zip(runs, runs[1:]):
-            after.setdefault(first, set()).add(second)
+        changes.update(zip(runs, runs[1:]))
 
-    def key(edge_class: EdgeClass):
-        return (0 if edge_class.edge == FALL else 1, edge_class.clock)
+    # blocks of falling classes, then the one that goes from falling to rising,
+    # then rising classes
+    blocks = _join_blocks(classes, changes)
+    block_index = {c: k for k, block in enumerate(blocks) for c in block}
+    place = {c: block.index(c) for block in blocks for c in block}
 
-    # falling before rising is itself an ordering constraint
-    waiting = {c: 0 for c in classes}
-    for first, seconds in after.items():
+    def key(k: int):
+        edges = {c.edge for c in blocks[k]}
+        kind = 1 if len(edges) > 1 else (0 if FALL in edges else 2)
+        return (kind, blocks[k][0].clock)
+
+    after: dict[int, set[int]] = {}
+    contradicted: set[EdgeClass] = set()
+    for first, second in changes:
+        if block_index[first] != block_index[second]:
+            after.setdefault(block_index[first], set()).add(block_index[second])
+        elif place[first] > place[second]:
+            contradicted.update(blocks[block_index[first]])
+    waiting = {k: 0 for k in range(len(blocks))}
+    for seconds in after.values():
         for second in seconds:
             waiting[second] += 1
-    ready = [(key(c), c) for c in classes if waiting[c] == 0]
+    ready = [(key(k), k) for k in waiting if waiting[k] == 0]
     heapq.heapify(ready)
     order: list[EdgeClass] = []
+    done = 0
     while ready:
-        _, edge_class = heapq.heappop(ready)
-        order.append(edge_class)
-        for second in after.get(edge_class, ()):
+        _, k = heapq.heappop(ready)
+        order.extend(blocks[k])
+        done += 1
+        for second in after.get(k, ()):
             waiting[second] -= 1
             if waiting[second] == 0:
                 heapq.heappush(ready, (key(second), second))
-    if len(order) != len(classes):
-        stuck = sorted(str(c) for c in classes if c not in order)
+    if done != len(blocks) or contradicted:
+        stuck = sorted(str(c) for c in classes if c not in order or c in contradicted)
         raise BasiliskError(f"fixed segments ask for the classes {', '.join(stuck)} in "
                             f"contradictory orders")
     for first, second in zip(order, order[1:]):

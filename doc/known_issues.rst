@@ -59,10 +59,9 @@ Not built yet
        the shift simulation passing on the routed result
        (``runs/2026-12-21-fft-r2-drop``). The command's black-box tests,
        written from the specification alone, pass on the small ``drop_*``
-       cases, except the one stitch test below under Faults in files that
-       key the full-size runs. The full-size revision 2 has not been
-       dropped, routed or judged, and ``make test`` runs revision 1 only, so
-       CI covers the hook's drop on the small case alone. The released files
+       cases. The full-size revision 2 has not been dropped, routed or
+       judged, and ``make test`` runs revision 1 only, so CI covers the
+       hook's drop on the small case alone. The released files
        are build files of revision 1's run, so that run must exist in the
        same build folder. ``basilisk reorder --help`` still calls
        ``--chains`` the stitch's chain plan, although the reorder takes the
@@ -340,22 +339,6 @@ those runs are done.
        the instance, as the specification gives it. Only the help text is
        wrong. It is in ``stitch.py`` and ``reorder.py``, which key the tool
        flow.
-   * - The stitch stops on a segment that changes class beside another
-       falling class
-     - The partition orders the falling classes of a mixed chain by clock
-       name and keeps a segment's own class change only as an order between
-       its two classes, not as a rule that they stand next to each other.
-       With a fixed segment from clk_a:fall to clk_a:rise and a clk_b:fall
-       class on the same mixed chain, it puts the clk_a:fall run first, so
-       the segment's rising cell would feed clk_b:fall, and the stitch stops
-       with a rise-to-fall error on a legal input (clk_b:fall ahead of
-       clk_a:fall serves it). The drop places such a segment correctly, but
-       its report then gives the wire of a stitch from nothing as null with
-       that message. The black-box test
-       ``test_stitch_takes_the_cross_segment_behind_every_other_falling_class``
-       shows it on the new database of the cross drop and is marked as an
-       expected failure (strict, so it fails once the stitch is fixed).
-       Neither FFT plan has such a segment, so no run so far is affected.
 
 Weaknesses found
 ----------------
@@ -392,6 +375,14 @@ Weaknesses found
      - It names no hop or chain that spans or goes round a blockage, in the
        summary or in the report, so a block owner cannot find them from the
        trace alone.
+   * - The partition keeps only one falling-to-rising segment's classes
+       together
+     - A fixed segment's two classes stand next to each other on a mixed
+       chain, but only one block of classes may go from falling to rising.
+       With two such segments of different classes, the packing can put both
+       on one mixed chain, and the stitch then stops with a rise-to-fall
+       error where another packing would serve. No test block has such
+       segments.
    * - 2-opt and Or-opt can settle in a local optimum that crosses a macro
        more often than needed; longer moves (3-opt) are not made
      - Ordering; no test shows a case where this costs wire

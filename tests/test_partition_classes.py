@@ -200,3 +200,53 @@ def test_a_segment_as_long_as_the_longest_chain_gets_that_chain(corner):
     check_bins(bins, build, 3)
     holder = [b for b in bins if any(s.name == "kept_order" for _, ss in b.runs for s in ss)]
     assert len(holder) == 1 and holder[0].length == 3
+
+
+def test_a_class_change_inside_a_segment_keeps_its_two_classes_together():
+    # clk_a:fall first by name would leave the segment's clk_a:rise cell
+    # feeding clk_b:fall
+    build = Builder(1)
+    entry = build.scan_cell("xf_reg", "clk_a", FALL, 10, 10, segment=False)
+    exit_cell = build.scan_cell("xr_reg", "clk_a", RISE, 12, 10, segment=False)
+    build.fixed("cross", [entry, exit_cell])
+    build.scan_cell("fa0_reg", "clk_a", FALL, 14, 10)
+    build.scan_cell("fb0_reg", "clk_b", FALL, 16, 10)
+    build.scan_cell("fb1_reg", "clk_b", FALL, 18, 10)
+    build.scan_cell("rb0_reg", "clk_b", RISE, 20, 10)
+    assert [str(c) for c in class_order(build.segments)] == [
+        "clk_b:fall", "clk_a:fall", "clk_a:rise", "clk_b:rise"]
+    bins = partition(build.segments, 1, 100)
+    check_bins(bins, build, 1)
+
+
+def test_falling_joins_stay_next_to_each_other_too():
+    build = Builder(1)
+    entry = build.scan_cell("c0", "clk_c", FALL, 10, 10, segment=False)
+    exit_cell = build.scan_cell("a0", "clk_a", FALL, 12, 10, segment=False)
+    build.fixed("c_then_a", [entry, exit_cell])
+    build.scan_cell("b0", "clk_b", FALL, 14, 10)
+    order = [str(c) for c in class_order(build.segments)]
+    assert order == ["clk_b:fall", "clk_c:fall", "clk_a:fall"]
+
+
+def test_a_second_falling_to_rising_join_is_kept_as_an_order_only():
+    build = Builder(1)
+    for clock, x in (("clk_a", 10), ("clk_b", 20)):
+        entry = build.scan_cell(f"{clock}_f", clock, FALL, x, 10, segment=False)
+        exit_cell = build.scan_cell(f"{clock}_r", clock, RISE, x + 2, 10, segment=False)
+        build.fixed(f"cross_{clock}", [entry, exit_cell])
+    order = [str(c) for c in class_order(build.segments)]
+    # only clk_a's join makes a block; clk_b:fall still leads clk_b:rise
+    assert order == ["clk_b:fall", "clk_a:fall", "clk_a:rise", "clk_b:rise"]
+
+
+def test_joins_that_contradict_each_other_are_refused():
+    build = Builder(1)
+    first = build.scan_cell("a0", "clk_a", FALL, 10, 10, segment=False)
+    second = build.scan_cell("b0", "clk_b", FALL, 12, 10, segment=False)
+    build.fixed("a_then_b", [first, second])
+    third = build.scan_cell("b1", "clk_b", FALL, 14, 10, segment=False)
+    fourth = build.scan_cell("a1", "clk_a", FALL, 16, 10, segment=False)
+    build.fixed("b_then_a", [third, fourth])
+    with pytest.raises(BasiliskError, match="contradictory orders"):
+        class_order(build.segments)

@@ -153,3 +153,23 @@ class _Classes:
 
 def _bins_of(chain_plan):
     return [_Classes(chain) for chain in chain_plan.chains]
+
+
+def test_a_segment_from_falling_to_rising_follows_the_other_falling_class():
+    build = Builder(2, width=40, height=20)
+    entry = build.scan_cell("xf_reg", "clk_a", FALL, 10, 10, segment=False)
+    exit_cell = build.scan_cell("xr_reg", "clk_a", RISE, 12, 10, segment=False)
+    build.fixed("cross", [entry, exit_cell])
+    build.scan_cell("fa0_reg", "clk_a", FALL, 8, 10)
+    build.scan_cell("fb0_reg", "clk_b", FALL, 30, 15)
+    build.scan_cell("fb1_reg", "clk_b", FALL, 32, 15)
+    for k in range(5):
+        build.scan_cell(f"ra{k}_reg", "clk_a", RISE, 5 + 3 * k, 5)
+    design = build.design()
+    chain_plan, _ = build_chain_plan(design)
+    check_plan(chain_plan, design)
+    for chain in chain_plan.chains:
+        names = [c.instance for c in chain.cells]
+        if "xf_reg" in names:
+            assert names[names.index("xf_reg") + 1] == "xr_reg"
+

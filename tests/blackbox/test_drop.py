@@ -156,11 +156,6 @@ def test_report_stitch_wire(drops, name):
     check_stitch_wire(result, drops.points(result.database), *drops.fresh_run(result))
 
 
-# The stitch orders the falling classes of a mixed chain by clock name, so it puts
-# the segment's clk_a:fall run ahead of clk_b:fall and stops. The partition keys
-# the full-size runs, and the fault is listed under that heading in the known issues.
-@pytest.mark.xfail(strict=True, reason="the stitch puts a clk_a:fall to clk_a:rise segment ahead of "
-                                       "clk_b:fall and stops")
 def test_stitch_takes_the_cross_segment_behind_every_other_falling_class(drops):
     # the stitch from nothing on the new database of the cross drop: fa0_reg
     # and xf_reg (clk_a:fall) can follow fb0_reg and fb1_reg (clk_b:fall), so

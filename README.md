@@ -195,7 +195,3 @@ Open (reasons in `doc/known_issues.rst`):
   (`runs/2026-12-21-fft-r2-drop`); its full-size drop and the FEC block's
   full-size runs belong to the second release. The FEC start sits at 67.4%
   utilization, above the 65% that the core is sized for.
-- The stitch stops on a legal plan whose fixed segment runs from one falling
-  class into a rising class while another falling class shares its mixed
-  chain; its black-box test is marked as an expected failure until the
-  partition, which keys the full-size runs, is fixed.
