@@ -8,7 +8,7 @@ from typing import Callable, Optional, Sequence
 
 import numpy as np
 
-from basilisk.model import Rect, Segment
+from basilisk.model import Chain, ChainElement, Netlist, Rect, Segment
 
 NEIGHBOURS = 8
 IMPROVE_ROUNDS = 4
@@ -274,6 +274,22 @@ def router_for(obstacles: Sequence[Rect]) -> Router:
 
 
 # Neighbour lists
+
+def element_centre(element: ChainElement, netlist: Netlist) -> tuple[float, float]:
+    if element.kind == "cell":
+        return element.cell.x, element.cell.y
+    latch = element.lockup
+    master = netlist.masters[latch.master]
+    return latch.x + master.width / 2, latch.y + master.height / 2
+
+
+def scan_wire(chain: Chain, netlist: Netlist, router: Router) -> float:
+    """Route estimate of every hop of a chain, port to port through every cell and latch."""
+    points = [(netlist.ports[chain.scan_in].x, netlist.ports[chain.scan_in].y)]
+    points += [element_centre(element, netlist) for element in chain.elements]
+    points.append((netlist.ports[chain.scan_out].x, netlist.ports[chain.scan_out].y))
+    return sum(router.distance(*a, *b) for a, b in zip(points, points[1:]))
+
 
 def neighbours(x: np.ndarray, y: np.ndarray, count: int) -> list[list[int]]:
     """The nearest points of every point by Manhattan distance, nearest first.

@@ -16,7 +16,7 @@ import numpy as np
 from basilisk.extract import ClockTracer, Connectivity, flip
 from basilisk.model import (FALL, RISE, BasiliskError, Chain, ChainElement, ChainPlan, Netlist, ScanCell,
                             Segment)
-from basilisk.order import Router, order_chain, router_for
+from basilisk.order import Router, order_chain, router_for, scan_wire
 
 CORNERS = ("slow", "fast")
 DEFAULT_MARGIN_PS = 20.0
@@ -632,21 +632,6 @@ def reorder_chain(chain_layout: Layout, model: TimingModel, weight: float,
         elements.extend(item.elements if isinstance(item, Unit) else [item])
     return Chain(chain_layout.chain.name, chain_layout.chain.scan_in, chain_layout.chain.scan_out,
                  elements), True
-
-
-def _centre(element: ChainElement, netlist: Netlist) -> tuple[float, float]:
-    if element.kind == "cell":
-        return element.cell.x, element.cell.y
-    latch = element.lockup
-    master = netlist.masters[latch.master]
-    return latch.x + master.width / 2, latch.y + master.height / 2
-
-
-def scan_wire(chain: Chain, netlist: Netlist, router: Router) -> float:
-    points = [(netlist.ports[chain.scan_in].x, netlist.ports[chain.scan_in].y)]
-    points += [_centre(element, netlist) for element in chain.elements]
-    points.append((netlist.ports[chain.scan_out].x, netlist.ports[chain.scan_out].y))
-    return sum(router.distance(*a, *b) for a, b in zip(points, points[1:]))
 
 
 def chain_figures(before: Chain, after: Chain, changed: bool, model: TimingModel, netlist: Netlist) -> ChainFigures:

@@ -12,7 +12,7 @@ import numpy as np
 from basilisk.lockup import lockup_between
 from basilisk.model import (BasiliskError, Chain, ChainElement, ChainPlan, ClockGateChange,
                             ScanDesign, Segment)
-from basilisk.order import GATE_CHANGE_COST_UM, ChainPath, assign, router_for
+from basilisk.order import ChainPath, assign, router_for, scan_wire
 from basilisk.partition import ChainBin, partition, segment_classes
 
 PORT_ROUNDS = 3
@@ -214,7 +214,7 @@ def build_chain_plan(design: ScanDesign, stage: str = "stitch") -> tuple[ChainPl
         mixed_chains=sum(1 for b in bins if len(b.runs) > 1),
         lockups=sum(len(c.lockups) for c in chains), clock_gates=len(design.gate_fixes),
         unstitched=len(design.unstitched), gate_changes=gate_changes,
-        wire_length=sum(o.cost for o in orders) - gate_changes * GATE_CHANGE_COST_UM)
+        wire_length=sum(scan_wire(chain, netlist, router) for chain in chains))
     return chain_plan, summary
 
 

@@ -359,13 +359,6 @@ Weaknesses found
        flows). How the time splits inside the timer processes (reading,
        parasitics, the queries of each hop) was not measured. The stitch
        took 17.1 s and 549 MB.
-   * - The stitch summary's scan wire length leaves out the hops inside
-       fixed segments
-     - It sums the hop costs between segments only. On the reduced block
-       the hops inside the two segments add 470.7 um by cell-centre
-       distance (425.2 um in ``write_data``), so the stitch reports 1,624 um
-       where the reorder's "before" figure is 2,145 um. The stitch module is
-       keyed by the release runs, so the summary is left as it is.
    * - A dont-touch entry can take scan cells off the chains with no warning
      - A hand-stitched run whose first cell is itself listed dont-touch, with
        its SI open, leaves the chains whole, as the specification says, and

@@ -453,9 +453,7 @@ hops inside fixed segments and hand-stitched runs count like any other. A
 hop runs between cell centres, and a port is taken at its location. The 20
 microns that the ordering adds to a hop between clock gates are not part of
 it. This is the sum that the reorder gives as its scan wire before its
-moves, so on the same placement the two figures are equal. On the reduced
-FFT block the hops inside the two fixed segments alone add about 470 um by
-cell centres.
+moves, so on the same placement the two figures are equal.
 
 A dont-touch scan cell that stays out of the chains, because its hand-stitched
 run starts at a tied or unconnected SI pin, is easy to miss when the entry

@@ -925,9 +925,13 @@ for 217 um more scan wire (10%). The hop model's two checks, on the current
 hops and on the new ones, stayed within 2.6 ps, well inside their 5 ps
 limit. The model counts fewer short hops than the timer (31 against 63),
 because the moves favour the hops that it judges best, so the timer's figure
-is the one to trust. The reorder's 2,145 um of scan wire before its moves is
-well above the stitch's 1,624 um, mostly because the stitch's figure leaves
-out the hops inside the two segments (see the last part of this example).
+is the one to trust. The stitch of this run gave 1,624 um of scan wire,
+because its summary then counted only the hops between segments. The stitch
+now counts every hop, as the reorder does, and a dry run on the same start
+and plan gives 2,172.8 um for the same chains. The hops inside the two
+segments add 546.3 um of it, routed round the SRAMs, and the four lockup
+latches 2.1 um. The reorder's 2,145 um before its moves is measured after
+detailed placement, which moves the cells a little.
 The post-tree repair then inserted 164 hold buffers, scan and functional
 paths together, and global routing's repair 10 more. The run ends with the
 checks on the routed block:
@@ -1249,12 +1253,11 @@ one line each, in the start's ``2_4_floorplan_pdn.log`` and
 
 The stitch summary shown with the flow above has no line for the segments.
 Its ``not stitched 0`` says that the hand-stitched run went onto a chain
-rather than out of it, and its scan wire length of 1,624 um covers only the
-hops that the stitch chose. The 31 hops inside ``write_data`` (425 um from
-cell centre to cell centre on this placement, since its bits are spread over
-the core) and the 11 inside the sample register (46 um) are fixed and left
-out. The segments show in ``chains.txt`` as runs of consecutive positions,
-here in the reorder's file:
+rather than out of it. The 31 hops inside ``write_data`` (425 um from cell
+centre to cell centre on this placement, since its bits are spread over the
+core) and the 11 inside the sample register (46 um) are fixed, and the scan
+wire length counts them with the others. The segments show in ``chains.txt``
+as runs of consecutive positions, here in the reorder's file:
 
 .. code-block:: text
 

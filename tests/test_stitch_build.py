@@ -173,3 +173,20 @@ def test_a_segment_from_falling_to_rising_follows_the_other_falling_class():
         if "xf_reg" in names:
             assert names[names.index("xf_reg") + 1] == "xr_reg"
 
+
+def test_the_summary_scan_wire_counts_the_hops_inside_segments():
+    # one chain on a row at y = 50 between ports at x = 0 and x = 100, with no
+    # obstacle, so every hop is its Manhattan length; the segment's two cells
+    # stand 60 um apart, a hop that the ordering cannot change
+    build = Builder(1)
+    first = build.scan_cell("s0_reg", "clk", RISE, 20, 50, segment=False)
+    second = build.scan_cell("s1_reg", "clk", RISE, 80, 50, segment=False)
+    build.fixed("spread", [first, second])
+    build.scan_cell("r0_reg", "clk", RISE, 90, 50)
+    build.scan_cell("r1_reg", "clk", RISE, 10, 50)
+    design = build.design()
+    chain_plan, summary = build_chain_plan(design)
+    names = [c.instance for c in chain_plan.chains[0].cells]
+    assert names == ["r1_reg", "s0_reg", "s1_reg", "r0_reg"]
+    # 10 + 10 + 60 + 10 + 10 from scan-in to scan-out
+    assert summary.wire_length == pytest.approx(100.0)
