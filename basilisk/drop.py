@@ -19,6 +19,7 @@ from basilisk.lockup import lockup_between
 from basilisk.model import (FALL, RISE, BasiliskError, Chain, ChainElement, ChainPlan,
                             ClockGateChange, EdgeClass, Lockup, ScanCell, ScanDesign, Segment,
                             TestPlan)
+from basilisk.odbread import HALO_HELP
 from basilisk.order import GATE_CHANGE_COST_UM, router_for
 from basilisk.outputs import _table
 from basilisk.partition import chain_sizes
@@ -1446,8 +1447,7 @@ def add_arguments(parser) -> None:
     parser.add_argument("--rename", help="rename map, released name and new name on each line")
     parser.add_argument("--move-cost", dest="move_cost", type=float, default=DEFAULT_MOVE_COST_UM,
                         help=f"scan wire in microns that a move must save (default {DEFAULT_MOVE_COST_UM:g})")
-    parser.add_argument("--halo", type=float, default=None,
-                        help="halo around macros in microns, where the database has none (default 2)")
+    parser.add_argument("--halo", type=float, default=None, help=HALO_HELP)
     parser.add_argument("--netlist", help="Verilog netlist to cross-check against the new database")
     parser.add_argument("--out", help="output folder (required unless --dry-run)")
 

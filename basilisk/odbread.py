@@ -16,6 +16,8 @@ _PLACED = {"PLACED", "FIRM", "LOCKED", "COVER"}
 _IO = {"INPUT": INPUT, "OUTPUT": OUTPUT, "INOUT": INOUT}
 
 DEFAULT_HALO_UM = 2.0
+HALO_HELP = (f"halo around every macro in microns; each side of a macro is grown by the larger of "
+             f"this (default {DEFAULT_HALO_UM:g}) and the halo stored on the instance")
 
 
 def read_block(block, halo_um: float = DEFAULT_HALO_UM,

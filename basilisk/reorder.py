@@ -16,6 +16,7 @@ import numpy as np
 from basilisk.extract import ClockTracer, Connectivity, flip
 from basilisk.model import (FALL, RISE, BasiliskError, Chain, ChainElement, ChainPlan, Netlist, ScanCell,
                             Segment)
+from basilisk.odbread import HALO_HELP
 from basilisk.order import Router, order_chain, router_for, scan_wire
 
 CORNERS = ("slow", "fast")
@@ -48,7 +49,7 @@ def add_arguments(parser) -> None:
     parser.formatter_class = argparse.RawDescriptionHelpFormatter
     parser.add_argument("--db", required=True, help="clock-built database (.odb)")
     parser.add_argument("--plan", required=True, help="test plan (TOML)")
-    parser.add_argument("--chains", required=True, help="chain plan of the stitch (plan.json)")
+    parser.add_argument("--chains", required=True, help="chain plan (plan.json) of the stitch or the drop")
     parser.add_argument("--liberty-slow", dest="liberty_slow", action="append", default=[],
                         help="Liberty file of the slow corner, repeated")
     parser.add_argument("--liberty-fast", dest="liberty_fast", action="append", default=[],
@@ -70,8 +71,7 @@ def add_arguments(parser) -> None:
                         default=DEFAULT_BUFFER_DELAY_PS,
                         help=f"hold delay of one repair buffer in ps "
                              f"(default {DEFAULT_BUFFER_DELAY_PS:g})")
-    parser.add_argument("--halo", type=float, default=None,
-                        help="halo around macros in microns, where the database has none (default 2)")
+    parser.add_argument("--halo", type=float, default=None, help=HALO_HELP)
     parser.add_argument("--out", help="output folder (required unless --dry-run)")
 
 

@@ -12,6 +12,7 @@ import numpy as np
 from basilisk.lockup import lockup_between
 from basilisk.model import (BasiliskError, Chain, ChainElement, ChainPlan, ClockGateChange,
                             ScanDesign, Segment)
+from basilisk.odbread import HALO_HELP
 from basilisk.order import ChainPath, assign, router_for, scan_wire
 from basilisk.partition import ChainBin, partition, segment_classes
 
@@ -228,9 +229,7 @@ def add_arguments(parser) -> None:
     parser.add_argument("--sdc", required=True, help="shift-mode SDC")
     parser.add_argument("--netlist", help="Verilog netlist to cross-check against the database")
     parser.add_argument("--out", help="output folder (required unless --dry-run)")
-    parser.add_argument("--halo", type=float, default=None,
-                        help="halo around macros in microns, where the database has none "
-                             "(default 2)")
+    parser.add_argument("--halo", type=float, default=None, help=HALO_HELP)
 
 
 def _need_file(path: str, what: str):

@@ -63,9 +63,7 @@ Not built yet
        judged, and ``make test`` runs revision 1 only, so CI covers the
        hook's drop on the small case alone. The released files
        are build files of revision 1's run, so that run must exist in the
-       same build folder. ``basilisk reorder --help`` still calls
-       ``--chains`` the stitch's chain plan, although the reorder takes the
-       drop's as well.
+       same build folder.
    * - The drop's move past an added cell
      - The rule that such a move leaves a cell in place, and so costs
        nothing, is tested on the report's place rule alone. The placing puts
@@ -289,10 +287,9 @@ Faults in files that key the full-size runs
 -------------------------------------------
 
 The floorplan stage of the start is keyed on ``tcl/hooks/scan_swap.tcl`` and
-``flow/plan_tcl.py``, and the tool flow from stitching on the engine modules
-that ``stitch`` and ``reorder`` import. Changing any of them starts the
-full-size runs again from that stage, so the faults below are fixed once
-those runs are done.
+``flow/plan_tcl.py``, and the FFT block's full-size runs also on
+``flow/run.py``. Changing any of them would build the frozen starts again,
+so the faults below stay until those starts are rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -332,13 +329,6 @@ those runs are done.
        revision 2's start up to date. Both blocks are frozen, so no run is
        affected. A fix needs ``flow/run.py`` to key the files that a file
        list names and the settings that a configuration includes.
-   * - The help text of ``--halo`` does not say what the engine does
-     - ``basilisk stitch --help`` and ``basilisk reorder --help`` say that
-       the halo applies where the database has none. Both commands take, on
-       each side of a macro, the larger of ``--halo`` and the halo stored on
-       the instance, as the specification gives it. Only the help text is
-       wrong. It is in ``stitch.py`` and ``reorder.py``, which key the tool
-       flow.
 
 Weaknesses found
 ----------------
