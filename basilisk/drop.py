@@ -8,13 +8,14 @@ import json
 import math
 import os
 import re
+import sys
 from dataclasses import dataclass
 from typing import Optional
 
 import numpy as np
 
 from basilisk import plan as plans
-from basilisk.extract import NOT_STITCHED
+from basilisk.extract import NOT_STITCHED, dont_touch_warning
 from basilisk.lockup import lockup_between
 from basilisk.model import (FALL, RISE, BasiliskError, Chain, ChainElement, ChainPlan,
                             ClockGateChange, EdgeClass, Lockup, ScanCell, ScanDesign, Segment,
@@ -1589,11 +1590,16 @@ def run(args) -> int:
     files["drop.txt"] = render_drop_text(result.report, stitch_problem)
     steps.mark("rendering")
 
+    warning = dont_touch_warning(scan_design.unstitched)
+    if warning:
+        print(f"basilisk: warning: {warning}", file=sys.stderr)
     lengths = [chain.length for chain in result.chain_plan.chains]
     print(f"basilisk drop: {netlist.design}, {len(scan_design.cells)} scan cells on {len(lengths)} "
           f"chains of {min(lengths)} to {max(lengths)}")
     for line in result.summary:
         print(f"  {line}")
+    not_stitched = sum(1 for _, reason in scan_design.unstitched if reason == NOT_STITCHED)
+    print(f"  {'dont-touch, not stitched':<42} {not_stitched}")
     if args.dry_run:
         for line in steps.lines():
             print(f"  {line}")

@@ -11,6 +11,23 @@ from basilisk.model import (FALL, INOUT, INPUT, OUTPUT, RISE, BasiliskError, Clo
                             Netlist, ScanCell, ScanDesign, Segment, TestPlan)
 
 NOT_STITCHED = "dont-touch, not stitched"
+WARNING_NAMES = 5
+
+
+def dont_touch_warning(unstitched: list[tuple[str, str]]) -> Optional[str]:
+    """The warning for dont-touch scan cells that stay off the chains, or None."""
+    names = sorted((name for name, reason in unstitched if reason == NOT_STITCHED),
+                   key=plans.natural_key)
+    if not names:
+        return None
+    shown = ", ".join(names[:WARNING_NAMES])
+    if len(names) > WARNING_NAMES:
+        shown += f" and {len(names) - WARNING_NAMES} more"
+    if len(names) == 1:
+        return (f"1 dont-touch scan cell is not stitched, because its hand-stitched run starts at "
+                f"a tied or unconnected SI pin: {shown}")
+    return (f"{len(names)} dont-touch scan cells are not stitched, because their hand-stitched run "
+            f"starts at a tied or unconnected SI pin: {shown}")
 
 
 def netlist_digest(netlist: Netlist) -> str:

@@ -4,11 +4,13 @@ from __future__ import annotations
 
 import os
 import shutil
+import sys
 import tempfile
 from dataclasses import dataclass, field
 
 import numpy as np
 
+from basilisk.extract import NOT_STITCHED, dont_touch_warning
 from basilisk.lockup import lockup_between
 from basilisk.model import (BasiliskError, Chain, ChainElement, ChainPlan, ClockGateChange,
                             ScanDesign, Segment)
@@ -29,17 +31,21 @@ class StitchSummary:
     lockups: int = 0
     clock_gates: int = 0
     unstitched: int = 0
+    dont_touch_unstitched: int = 0
     wire_length: float = 0.0
     gate_changes: int = 0
 
     def lines(self) -> list[str]:
+        unstitched = str(self.unstitched)
+        if self.dont_touch_unstitched:
+            unstitched += f" ({self.dont_touch_unstitched} dont-touch, see the warning)"
         return [
             f"chains            {self.chains}, lengths {self.shortest} to {self.longest}",
             f"edge classes      {len(self.classes)} ({', '.join(self.classes)}), "
             f"{self.mixed_chains} mixed chains",
             f"lockup latches    {self.lockups}",
             f"clock gates tied  {self.clock_gates}",
-            f"not stitched      {self.unstitched}",
+            f"not stitched      {unstitched}",
             f"scan wire length  {self.wire_length:.1f} um (estimated, routed around obstacles)",
             f"clock-gate changes {self.gate_changes} (hops between cells behind different gates)",
         ]
@@ -214,7 +220,9 @@ def build_chain_plan(design: ScanDesign, stage: str = "stitch") -> tuple[ChainPl
         chains=len(chains), shortest=min(lengths), longest=max(lengths), classes=classes,
         mixed_chains=sum(1 for b in bins if len(b.runs) > 1),
         lockups=sum(len(c.lockups) for c in chains), clock_gates=len(design.gate_fixes),
-        unstitched=len(design.unstitched), gate_changes=gate_changes,
+        unstitched=len(design.unstitched),
+        dont_touch_unstitched=sum(1 for _, reason in design.unstitched if reason == NOT_STITCHED),
+        gate_changes=gate_changes,
         wire_length=sum(scan_wire(chain, netlist, router) for chain in chains))
     return chain_plan, summary
 
@@ -296,6 +304,9 @@ def run(args) -> int:
     rendered = outputs.render_all(chain_plan, netlist, test_plan.buffer)
     steps.mark("rendering")
 
+    warning = dont_touch_warning(scan_design.unstitched)
+    if warning:
+        print(f"basilisk: warning: {warning}", file=sys.stderr)
     print(f"basilisk stitch: {netlist.design}, {len(scan_design.cells)} scan cells")
     for line in summary.lines():
         print(f"  {line}")

@@ -349,11 +349,6 @@ Weaknesses found
        flows). How the time splits inside the timer processes (reading,
        parasitics, the queries of each hop) was not measured. The stitch
        took 17.1 s and 549 MB.
-   * - A dont-touch entry can take scan cells off the chains with no warning
-     - A hand-stitched run whose first cell is itself listed dont-touch, with
-       its SI open, leaves the chains whole, as the specification says, and
-       only the summary's ``not stitched`` count shows it. A mistaken entry
-       is easy to miss there.
    * - The trace's blockage line gives counts only
      - It names no hop or chain that spans or goes round a blockage, in the
        summary or in the report, so a block owner cannot find them from the

@@ -2,6 +2,7 @@
 
 import json
 import os
+import re
 import shutil
 import subprocess
 from pathlib import Path
@@ -107,6 +108,11 @@ def test_the_drop_writes_its_seven_files(dropped):
     out, result = dropped
     assert sorted(os.listdir(out)) == OUTPUTS
     assert "basilisk drop: drop_block, 20 scan cells on 2 chains of 10 to 10" in result.stdout
+    # the tied head of the hand-stitched run keeps both cells off the chains
+    warnings = [line for line in result.stderr.splitlines() if line.startswith("basilisk: warning:")]
+    assert warnings == ["basilisk: warning: 2 dont-touch scan cells are not stitched, because their "
+                        "hand-stitched run starts at a tied or unconnected SI pin: bist0_reg, bist1_reg"]
+    assert re.search(r"^  dont-touch, not stitched +2$", result.stdout, re.M), result.stdout
     plan = json.loads((out / "plan.json").read_text())
     assert plan["format"] == "basilisk-chain-plan" and plan["stage"] == "drop"
     report = json.loads((out / "chains.json").read_text())

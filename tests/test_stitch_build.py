@@ -190,3 +190,16 @@ def test_the_summary_scan_wire_counts_the_hops_inside_segments():
     assert names == ["r1_reg", "s0_reg", "s1_reg", "r0_reg"]
     # 10 + 10 + 60 + 10 + 10 from scan-in to scan-out
     assert summary.wire_length == pytest.approx(100.0)
+
+
+def test_the_summary_counts_the_dont_touch_cells_left_off():
+    build = Builder(1)
+    for k in range(3):
+        build.scan_cell(f"r{k}_reg", "clk", RISE, 10 + 10 * k, 50)
+    build.unstitched = [("h0_reg", "dont-touch, not stitched"), ("h1_reg", "dont-touch, not stitched"),
+                        ("m_reg", "synchronizer first stage")]
+    _, summary = build_chain_plan(build.design())
+    assert "not stitched      3 (2 dont-touch, see the warning)" in summary.lines()
+    build.unstitched = build.unstitched[2:]
+    _, summary = build_chain_plan(build.design())
+    assert "not stitched      1" in summary.lines()

@@ -89,6 +89,13 @@ from = "DFFLQNx1_ASAP7_75t_R"
 to = "SDFLx1_ASAP7_75t_R"
 """
 
+# ra0_reg's SI is open, so a dont-touch entry keeps it off the chains
+KEPT = """
+[[dont_touch]]
+cells = ["ra0_reg"]
+reason = "hand-stitched test logic"
+"""
+
 BUILD = """\
 foreach lef {{{lef}}} {{ read_lef $lef }}
 foreach lib {{{liberty}}} {{ read_liberty $lib }}
@@ -131,6 +138,7 @@ def block(tmp_path_factory):
     (folder / "shift.sdc").write_text(SDC)
     (folder / "plan.toml").write_text(PLAN.format(max_length=4))
     (folder / "tight.toml").write_text(PLAN.format(max_length=3))
+    (folder / "kept.toml").write_text(PLAN.format(max_length=4) + KEPT)
     script = BUILD.format(lef=" ".join(map(str, LEF)), liberty=" ".join(map(str, LIBERTY)),
                           netlist=folder / "toy.v", platform=PLATFORM,
                           cells=tcl_items(PLACEMENT), ports=tcl_items(PORTS),
@@ -164,6 +172,8 @@ def test_stitch_writes_the_five_outputs(block):
     assert "chains            2, lengths 3 to 4" in result.stdout
     assert "lockup latches    2" in result.stdout
     assert "clock gates tied  1" in result.stdout
+    assert "not stitched      0\n" in result.stdout
+    assert "warning" not in result.stderr
 
     report = json.loads((out / "chains.json").read_text())
     assert sorted(c["length"] for c in report["chains"]) == [3, 4]
@@ -241,3 +251,13 @@ def test_an_unbalanced_plan_stops_with_no_output(block):
     assert "max_length 3" in result.stderr
     assert not out.exists()
     assert not any(p.name.startswith(".basilisk-") for p in block.iterdir())
+
+
+def test_a_dont_touch_cell_left_off_the_chains_is_warned_about(block):
+    result = stitch(block, block / "kept", "kept.toml", "--dry-run")
+    assert result.returncode == 0, result.stderr[-3000:]
+    warnings = [line for line in result.stderr.splitlines() if line.startswith("basilisk: warning:")]
+    assert warnings == ["basilisk: warning: 1 dont-touch scan cell is not stitched, because its "
+                        "hand-stitched run starts at a tied or unconnected SI pin: ra0_reg"]
+    assert "not stitched      1 (1 dont-touch, see the warning)" in result.stdout
+    assert "chains            2, lengths 3 to 3" in result.stdout

@@ -214,3 +214,17 @@ def test_builder_makes_a_consistent_design():
         assert instance.pins["CLK"] == cell.clock_net
         assert not any(o.x0 < cell.x < o.x1 and o.y0 < cell.y < o.y1
                        for o in design.netlist.obstacles)
+
+
+def test_the_dont_touch_warning_names_the_first_five_in_natural_order():
+    from basilisk.extract import NOT_STITCHED, dont_touch_warning
+
+    assert dont_touch_warning([("u_sync/meta_reg", "synchronizer first stage")]) is None
+    assert dont_touch_warning([("q_reg", NOT_STITCHED)]) == (
+        "1 dont-touch scan cell is not stitched, because its hand-stitched run starts at a tied "
+        "or unconnected SI pin: q_reg")
+    cells = [(f"q_reg[{k}]", NOT_STITCHED) for k in (11, 2, 10, 0, 1, 3, 9)]
+    cells.append(("u_x/kept_reg", "kept out of the chains"))
+    assert dont_touch_warning(cells) == (
+        "7 dont-touch scan cells are not stitched, because their hand-stitched run starts at a "
+        "tied or unconnected SI pin: q_reg[0], q_reg[1], q_reg[2], q_reg[3], q_reg[9] and 2 more")
