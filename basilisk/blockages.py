@@ -112,8 +112,18 @@ class BlockageFigures:
     detour: float = 0.0                 # by how much in all, um
 
 
+@dataclass
+class SpanningHop:
+    hop: Hop
+    rect: Rect
+    manhattan: float
+    estimate: float
+    clear: Optional[float]              # shortest route clear of every blockage; None with an end inside
+    route: str                          # goes round, passes by, runs through, end inside
+
+
 def check_hops(hops: list[Hop], blockages: list[Rect], expected: int, router,
-               obstacles: Sequence[Rect]) -> tuple[list[BlockageFigures], list[str]]:
+               obstacles: Sequence[Rect]) -> tuple[list[BlockageFigures], list[SpanningHop], list[str]]:
     """Hold every hop's route estimate to the hard blockages.
 
     A hop's estimate runs through a blockage when one of its ends lies inside
@@ -127,30 +137,39 @@ def check_hops(hops: list[Hop], blockages: list[Rect], expected: int, router,
         if not any(_same(rect, obstacle) for obstacle in obstacles):
             found.append(f"blockage {_text(rect)} is not among the obstacles that the engine reads")
     figures = [BlockageFigures(rect) for rect in blockages]
+    spanning = []
     for hop in hops:
+        crossed = [figure for figure in figures if in_the_way(figure.rect, hop.a, hop.b)]
+        if not crossed:
+            continue
         label = f"{hop.chain}: hop {hop.source} to {hop.target}"
+        manhattan = abs(hop.a[0] - hop.b[0]) + abs(hop.a[1] - hop.b[1])
+        estimate = router.distance(*hop.a, *hop.b)
         ends = [(name, point) for name, point in ((hop.source, hop.a), (hop.target, hop.b))
                 if any(inside(rect, *point) for rect in blockages)]
         for name, point in ends:
             found.append(f"{label}: {name} at ({point[0]:.3f}, {point[1]:.3f}) lies inside a blockage")
         if ends:
+            for figure in crossed:
+                figure.hops += 1
+                spanning.append(SpanningHop(hop, figure.rect, manhattan, estimate, None, "end inside"))
             continue
-        crossed = [figure for figure in figures if in_the_way(figure.rect, hop.a, hop.b)]
-        if not crossed:
-            continue
-        estimate = router.distance(*hop.a, *hop.b)
+
         reference = route_around(blockages, hop.a, hop.b)
-        if estimate < reference - TOLERANCE_UM:
+        through = estimate < reference - TOLERANCE_UM
+        if through:
             found.append(f"{label}: the engine estimates {estimate:.3f} um, shorter than the "
                          f"{reference:.3f} um of the shortest route around the blockages, so its "
                          "route runs through one")
-        manhattan = abs(hop.a[0] - hop.b[0]) + abs(hop.a[1] - hop.b[1])
+        detoured = reference > manhattan + TOLERANCE_UM
         for figure in crossed:
             figure.hops += 1
-            if reference > manhattan + TOLERANCE_UM:
+            if detoured:
                 figure.detoured += 1
                 figure.detour += reference - manhattan
-    return figures, found
+            route = "runs through" if through else "goes round" if detoured else "passes by"
+            spanning.append(SpanningHop(hop, figure.rect, manhattan, estimate, reference, route))
+    return figures, spanning, found
 
 
 def _same(first: Rect, second: Rect) -> bool:
@@ -165,3 +184,22 @@ def _text(rect: Rect) -> str:
 def describe(figure: BlockageFigures) -> str:
     return (f"blockage {_text(figure.rect)}: {figure.hops} hops span it, {figure.detoured} of them "
             f"go round it, {figure.detour:.1f} um longer in all")
+
+
+def spanning_table(spanning: list[SpanningHop]) -> list[str]:
+    """The report's table of every hop that spans a blockage."""
+    if not spanning:
+        return ["No hop spans a hard placement blockage."]
+    rows = [("chain", "from", "to", "blockage", "manhattan", "estimate", "clear route", "route")]
+    for item in spanning:
+        rows.append((item.hop.chain, item.hop.source, item.hop.target, _text(item.rect),
+                     f"{item.manhattan:.3f}", f"{item.estimate:.3f}",
+                     "-" if item.clear is None else f"{item.clear:.3f}", item.route))
+    widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
+    numbers = {4, 5, 6}
+    lines = []
+    for row in rows:
+        cells = [text.rjust(width) if i in numbers else text.ljust(width)
+                 for i, (text, width) in enumerate(zip(row, widths))]
+        lines.append("  ".join(cells).rstrip())
+    return lines

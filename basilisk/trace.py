@@ -610,7 +610,7 @@ def check_dont_touch(args, plan: TestPlan, netlist: Netlist, masters, chains: di
 
 
 def check_blockages(args, netlist: Netlist, block, chains: dict[str, TracedChain],
-                    titles: dict[str, str]) -> tuple[list[str], list[str]]:
+                    titles: dict[str, str]) -> tuple[list[str], list[str], list[str]]:
     from basilisk import blockages
     from basilisk.order import router_for
     hops = []
@@ -618,11 +618,12 @@ def check_blockages(args, netlist: Netlist, block, chains: dict[str, TracedChain
         hops += blockages.chain_hops(netlist, titles.get(scan_in, scan_in), scan_in,
                                      [element.instance for element in chain.elements], chain.scan_out)
     rects = blockages.hard_blockages(block)
-    figures, found = blockages.check_hops(hops, rects, args.blockages, router_for(netlist.obstacles),
-                                          netlist.obstacles)
+    figures, spanning, found = blockages.check_hops(hops, rects, args.blockages,
+                                                    router_for(netlist.obstacles), netlist.obstacles)
     lines = [f"{len(hops)} hops checked against {len(rects)} hard placement blockages"]
     lines += [blockages.describe(figure) for figure in figures]
-    return lines, found
+    table = ["", "Hops that span a hard placement blockage", ""] + blockages.spanning_table(spanning)
+    return lines, table, found
 
 
 def check_ports(netlist: Netlist, plan: TestPlan) -> None:
@@ -677,7 +678,7 @@ def trace_design(netlist: Netlist, plan: TestPlan, scandef, report: Optional[Cha
 
 def render(netlist: Netlist, source: str, references: list[str], clock_source: str,
            chains: dict[str, TracedChain], names: dict[str, str], differences: list[str],
-           notes: list[str]) -> str:
+           notes: list[str], tables: list[str] = ()) -> str:
     lines = [f"basilisk trace of {netlist.design} ({source})",
              f"compared with: {', '.join(references)}",
              f"clock names from {clock_source}", ""]
@@ -692,6 +693,9 @@ def render(netlist: Netlist, source: str, references: list[str], clock_source: s
         lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     lines.append("")
     lines += notes
+    lines += tables
+    if tables:
+        lines.append("")
     if differences:
         lines.append(f"FAIL: {len(differences)} differences")
         lines += [f"  {text}" for text in differences]
@@ -737,8 +741,9 @@ def run(args) -> int:
         touch_lines, found = check_dont_touch(args, plan, netlist, masters, chains, names)
         checks += touch_lines
         differences += found
+    tables = []
     if args.blockages is not None:
-        blockage_lines, found = check_blockages(args, netlist, block, chains, names)
+        blockage_lines, tables, found = check_blockages(args, netlist, block, chains, names)
         checks += blockage_lines
         differences += found
 
@@ -754,7 +759,7 @@ def run(args) -> int:
         notes.append("Without a chain report, inversions, lockup masters and unstitched cells were not compared.")
     notes += checks
     text = render(netlist, args.db or args.netlist, references, clock_source, chains, names,
-                  differences, notes)
+                  differences, notes, tables)
 
     lengths = [chain.length for chain in chains.values()]
     print(f"traced {len(chains)} chains, lengths {min(lengths)} to {max(lengths)}, "

@@ -349,10 +349,6 @@ Weaknesses found
        flows). How the time splits inside the timer processes (reading,
        parasitics, the queries of each hop) was not measured. The stitch
        took 17.1 s and 549 MB.
-   * - The trace's blockage line gives counts only
-     - It names no hop or chain that spans or goes round a blockage, in the
-       summary or in the report, so a block owner cannot find them from the
-       trace alone.
    * - The partition keeps only one falling-to-rising segment's classes
        together
      - A fixed segment's two classes stand next to each other on a mixed

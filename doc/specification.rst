@@ -817,7 +817,7 @@ row for each hop and blockage that it spans, in chain order:
    * - ``route``
      - ``goes round`` or ``passes by`` as above; ``runs through`` when the
        estimate is shorter than the clear route, and ``end inside`` when an
-       end lies inside the blockage, both of which also fail the trace
+       end lies inside a blockage, both of which also fail the trace
 
 With a bar from (10, 0) to (12, 20) and a hop of chain_0 from cell a at
 (5, 5) to cell b at (15, 5), the shortest clear route runs down round the

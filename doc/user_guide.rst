@@ -1308,9 +1308,23 @@ Manhattan distance, by 41.5 um in all, and no hop's route estimate was
 shorter than its route clear of the bar, or the trace would have failed.
 The report (``trace.txt``) names each of the 19 hops in a table, with its
 chain, its two ends, the three distances and whether it goes round the bar
-or passes by. The same lines come
-from a trace by hand with ``--before $run/start/3_3_place_gp.odb
---blockages 1`` added to the trace command above.
+or passes by. Run again with this engine on the same routed database, it
+gives for instance:
+
+.. code-block:: text
+
+   chain    from                                           to                                                                     blockage                             manhattan  estimate  clear route  route
+   ...
+   chain_1  u_cfg_bridge.write_data\[5\]$_DFFE_PP_         u_cfg_bridge.write_data\[6\]$_DFFE_PP_                                 (17.000, 2.160) to (19.000, 14.000)     63.990    63.990       63.990  passes by
+   chain_1  u_cfg_bridge.write_data\[8\]$_DFFE_PP_         u_cfg_bridge.write_data\[9\]$_DFFE_PP_                                 (17.000, 2.160) to (19.000, 14.000)      5.346    11.476       11.476  goes round
+   chain_2  u_core.sample_q\[0\]$_SDFF_PN0_                u_core.sample_q\[1\]$_SDFF_PN0_                                        (17.000, 2.160) to (19.000, 14.000)      5.022    15.012       15.012  goes round
+   ...
+
+The short hops between neighbouring bits of ``write_data`` and of the
+sample register go round the bar, while most of the long hops pass by it,
+because a route of Manhattan length fits beside it. A trace by hand with
+``--before $run/start/3_3_place_gp.odb --blockages 1`` added to the trace
+command above prints the same lines.
 
 The repair could not buffer the hand-stitched hops, since their nets are
 dont-touch: ``hold_buffers.json`` lists no buffer in front of a

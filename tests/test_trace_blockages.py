@@ -59,37 +59,57 @@ def hop(a, b, source="x", target="y"):
 
 def test_hops_round_the_bar_pass():
     hops = [hop((5.0, 5.0), (15.0, 5.0)), hop((5.0, 25.0), (15.0, 25.0)), hop((1.0, 1.0), (2.0, 2.0))]
-    figures, found = blockages.check_hops(hops, [BAR], 1, Router([BAR]), [BAR])
+    figures, spanning, found = blockages.check_hops(hops, [BAR], 1, Router([BAR]), [BAR])
     assert found == []
     assert len(figures) == 1
     assert (figures[0].hops, figures[0].detoured, figures[0].detour) == (1, 1, pytest.approx(10.0))
     assert blockages.describe(figures[0]) == ("blockage (10.000, 0.000) to (12.000, 20.000): 1 hops span it, "
                                               "1 of them go round it, 10.0 um longer in all")
+    # only the first hop's box reaches into the bar, and it goes round the lower end
+    assert blockages.spanning_table(spanning) == [
+        "chain    from  to  blockage                             manhattan  estimate  clear route  route",
+        "chain_0  x     y   (10.000, 0.000) to (12.000, 20.000)     10.000    20.000       20.000  goes round"]
+
+
+def test_a_hop_beside_the_bar_passes_by():
+    # the box reaches into the bar, but a route of Manhattan length runs above it
+    hops = [hop((5.0, 25.0), (15.0, 15.0))]
+    figures, spanning, found = blockages.check_hops(hops, [BAR], 1, Router([BAR]), [BAR])
+    assert found == []
+    assert (figures[0].hops, figures[0].detoured) == (1, 0)
+    assert [(s.manhattan, s.clear, s.route) for s in spanning] == [(20.0, 20.0, "passes by")]
+    assert blockages.spanning_table([]) == ["No hop spans a hard placement blockage."]
 
 
 def test_an_estimate_through_the_bar_fails():
     # an engine that does not know the bar estimates the hop straight through it
     hops = [hop((5.0, 5.0), (15.0, 5.0), "a", "b")]
-    _, found = blockages.check_hops(hops, [BAR], 1, Router([]), [BAR])
+    figures, spanning, found = blockages.check_hops(hops, [BAR], 1, Router([]), [BAR])
     assert found == ["chain_0: hop a to b: the engine estimates 10.000 um, shorter than the 20.000 um of the "
                      "shortest route around the blockages, so its route runs through one"]
+    assert [(s.estimate, s.clear, s.route) for s in spanning] == [(10.0, 20.0, "runs through")]
 
 
 def test_a_cell_inside_the_bar_fails():
     hops = [hop((5.0, 5.0), (11.0, 5.0), "a", "b"), hop((11.0, 5.0), (15.0, 5.0), "b", "c")]
-    _, found = blockages.check_hops(hops, [BAR], 1, Router([BAR]), [BAR])
+    figures, spanning, found = blockages.check_hops(hops, [BAR], 1, Router([BAR]), [BAR])
     assert found == ["chain_0: hop a to b: b at (11.000, 5.000) lies inside a blockage",
                      "chain_0: hop b to c: b at (11.000, 5.000) lies inside a blockage"]
+    assert [(s.hop.source, s.clear, s.route) for s in spanning] == [("a", None, "end inside"),
+                                                                     ("b", None, "end inside")]
+    assert figures[0].hops == 2 and figures[0].detoured == 0
+    assert blockages.spanning_table(spanning)[1] == (
+        "chain_0  a     b   (10.000, 0.000) to (12.000, 20.000)      6.000     6.000            -  end inside")
 
 
 def test_a_missing_blockage_fails():
     hops = [hop((5.0, 5.0), (15.0, 5.0))]
-    _, found = blockages.check_hops(hops, [], 1, Router([]), [])
+    _, _, found = blockages.check_hops(hops, [], 1, Router([]), [])
     assert found == ["the database holds 0 hard placement blockages; 1 were expected"]
 
 
 def test_a_blockage_the_engine_does_not_read_fails():
-    _, found = blockages.check_hops([], [BAR], 1, Router([]), [])
+    _, _, found = blockages.check_hops([], [BAR], 1, Router([]), [])
     assert found == ["blockage (10.000, 0.000) to (12.000, 20.000) is not among the obstacles that the engine reads"]
 
 
@@ -141,6 +161,14 @@ def test_command_line_across_a_hop(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "13 hops checked against 1 hard placement blockages" in result.stdout
     assert "6 hops span it, 5 of them go round it" in result.stdout
+    report = (tmp_path / "trace.txt").read_text().splitlines()
+    start = report.index("Hops that span a hard placement blockage")
+    rows = [line.split() for line in report[start + 3:start + 9]]
+    assert report[start + 2].split()[:3] == ["chain", "from", "to"]
+    assert [row[-2:] for row in rows].count(["goes", "round"]) == 5
+    assert [row[-2:] for row in rows].count(["passes", "by"]) == 1
+    assert ["chain_0", "a0", "bsk_lockup_0_0"] in [row[:3] for row in rows]
+    assert report[start + 9] == ""
 
     # the same database, where two blockages are expected
     result = trace(tmp_path, db, "--blockages", "2")
@@ -153,7 +181,10 @@ def test_command_line_with_a_cell_in_the_blockage(tmp_path):
     result = trace(tmp_path, db, "--blockages", "1")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "chain_0: hop scan_in[0] to a0: a0 at" in result.stdout
-    assert "lies inside a blockage" in (tmp_path / "trace.txt").read_text()
+    report = (tmp_path / "trace.txt").read_text()
+    assert "lies inside a blockage" in report
+    assert any(line.startswith("chain_0") and "scan_in[0]" in line and line.endswith("end inside")
+               for line in report.splitlines())
 
 
 def test_command_line_needs_a_database(tmp_path):
