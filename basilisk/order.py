@@ -273,7 +273,7 @@ def router_for(obstacles: Sequence[Rect]) -> Router:
     return router
 
 
-# Neighbour lists
+# Scan wire
 
 def element_centre(element: ChainElement, netlist: Netlist) -> tuple[float, float]:
     if element.kind == "cell":
@@ -290,6 +290,8 @@ def scan_wire(chain: Chain, netlist: Netlist, router: Router) -> float:
     points.append((netlist.ports[chain.scan_out].x, netlist.ports[chain.scan_out].y))
     return sum(router.distance(*a, *b) for a, b in zip(points, points[1:]))
 
+
+# Neighbour lists
 
 def neighbours(x: np.ndarray, y: np.ndarray, count: int) -> list[list[int]]:
     """The nearest points of every point by Manhattan distance, nearest first.

@@ -367,8 +367,9 @@ name would leave clk_a:rise feeding clk_b:fall, a rise-to-fall change.
 Two segments that would join one class to two others (clk_a:fall to
 clk_a:rise and clk_a:fall to clk_b:rise, say), or two others to one, cannot
 both keep their classes together, and neither can two blocks that each go
-from falling to rising. Only the first such join, taken in the order of the
-entry classes' clock names and edges (falling first), makes a block. The
+from falling to rising. Only the first such join makes a block, with the
+joins taken by their entry class (falling classes first, then by clock
+name) and then by their exit class in the same order. The
 others keep their classes only in the segment's direction, as an order.
 When the packing then puts two such segments on one mixed chain, the stitch
 can still stop with a rise-to-fall error on an input that another packing
