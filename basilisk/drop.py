@@ -8,17 +8,19 @@ import json
 import math
 import os
 import re
+import sys
 from dataclasses import dataclass
 from typing import Optional
 
 import numpy as np
 
 from basilisk import plan as plans
-from basilisk.extract import NOT_STITCHED
+from basilisk.extract import NOT_STITCHED, dont_touch_warning
 from basilisk.lockup import lockup_between
 from basilisk.model import (FALL, RISE, BasiliskError, Chain, ChainElement, ChainPlan,
                             ClockGateChange, EdgeClass, Lockup, ScanCell, ScanDesign, Segment,
                             TestPlan)
+from basilisk.odbread import HALO_HELP
 from basilisk.order import GATE_CHANGE_COST_UM, router_for
 from basilisk.outputs import _table
 from basilisk.partition import chain_sizes
@@ -1446,8 +1448,7 @@ def add_arguments(parser) -> None:
     parser.add_argument("--rename", help="rename map, released name and new name on each line")
     parser.add_argument("--move-cost", dest="move_cost", type=float, default=DEFAULT_MOVE_COST_UM,
                         help=f"scan wire in microns that a move must save (default {DEFAULT_MOVE_COST_UM:g})")
-    parser.add_argument("--halo", type=float, default=None,
-                        help="halo around macros in microns, where the database has none (default 2)")
+    parser.add_argument("--halo", type=float, default=None, help=HALO_HELP)
     parser.add_argument("--netlist", help="Verilog netlist to cross-check against the new database")
     parser.add_argument("--out", help="output folder (required unless --dry-run)")
 
@@ -1589,11 +1590,16 @@ def run(args) -> int:
     files["drop.txt"] = render_drop_text(result.report, stitch_problem)
     steps.mark("rendering")
 
+    warning = dont_touch_warning(scan_design.unstitched)
+    if warning:
+        print(f"basilisk: warning: {warning}", file=sys.stderr)
     lengths = [chain.length for chain in result.chain_plan.chains]
     print(f"basilisk drop: {netlist.design}, {len(scan_design.cells)} scan cells on {len(lengths)} "
           f"chains of {min(lengths)} to {max(lengths)}")
     for line in result.summary:
         print(f"  {line}")
+    not_stitched = sum(1 for _, reason in scan_design.unstitched if reason == NOT_STITCHED)
+    print(f"  {'dont-touch, not stitched':<42} {not_stitched}")
     if args.dry_run:
         for line in steps.lines():
             print(f"  {line}")

@@ -153,3 +153,53 @@ class _Classes:
 
 def _bins_of(chain_plan):
     return [_Classes(chain) for chain in chain_plan.chains]
+
+
+def test_a_segment_from_falling_to_rising_follows_the_other_falling_class():
+    build = Builder(2, width=40, height=20)
+    entry = build.scan_cell("xf_reg", "clk_a", FALL, 10, 10, segment=False)
+    exit_cell = build.scan_cell("xr_reg", "clk_a", RISE, 12, 10, segment=False)
+    build.fixed("cross", [entry, exit_cell])
+    build.scan_cell("fa0_reg", "clk_a", FALL, 8, 10)
+    build.scan_cell("fb0_reg", "clk_b", FALL, 30, 15)
+    build.scan_cell("fb1_reg", "clk_b", FALL, 32, 15)
+    for k in range(5):
+        build.scan_cell(f"ra{k}_reg", "clk_a", RISE, 5 + 3 * k, 5)
+    design = build.design()
+    chain_plan, _ = build_chain_plan(design)
+    check_plan(chain_plan, design)
+    for chain in chain_plan.chains:
+        names = [c.instance for c in chain.cells]
+        if "xf_reg" in names:
+            assert names[names.index("xf_reg") + 1] == "xr_reg"
+
+
+def test_the_summary_scan_wire_counts_the_hops_inside_segments():
+    # one chain on a row at y = 50 between ports at x = 0 and x = 100, with no
+    # obstacle, so every hop is its Manhattan length; the segment's two cells
+    # stand 60 um apart, a hop that the ordering cannot change
+    build = Builder(1)
+    first = build.scan_cell("s0_reg", "clk", RISE, 20, 50, segment=False)
+    second = build.scan_cell("s1_reg", "clk", RISE, 80, 50, segment=False)
+    build.fixed("spread", [first, second])
+    build.scan_cell("r0_reg", "clk", RISE, 90, 50)
+    build.scan_cell("r1_reg", "clk", RISE, 10, 50)
+    design = build.design()
+    chain_plan, summary = build_chain_plan(design)
+    names = [c.instance for c in chain_plan.chains[0].cells]
+    assert names == ["r1_reg", "s0_reg", "s1_reg", "r0_reg"]
+    # 10 + 10 + 60 + 10 + 10 from scan-in to scan-out
+    assert summary.wire_length == pytest.approx(100.0)
+
+
+def test_the_summary_counts_the_dont_touch_cells_left_off():
+    build = Builder(1)
+    for k in range(3):
+        build.scan_cell(f"r{k}_reg", "clk", RISE, 10 + 10 * k, 50)
+    build.unstitched = [("h0_reg", "dont-touch, not stitched"), ("h1_reg", "dont-touch, not stitched"),
+                        ("m_reg", "synchronizer first stage")]
+    _, summary = build_chain_plan(build.design())
+    assert "not stitched      3 (2 dont-touch, see the warning)" in summary.lines()
+    build.unstitched = build.unstitched[2:]
+    _, summary = build_chain_plan(build.design())
+    assert "not stitched      1" in summary.lines()
