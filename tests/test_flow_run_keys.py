@@ -604,14 +604,15 @@ def test_the_floorplan_size_is_written_only_when_its_content_changes(copy, monke
 
 def make_env() -> dict:
     env = dict(os.environ)
-    for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES"):
+    # a kept release named in the caller's shell would change what a drop block runs
+    for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "RELEASED_RUN"):
         env.pop(name, None)
     return env
 
 
-def dry_run(target: str) -> list[str]:
-    result = subprocess.run(["make", "-n", "--no-print-directory", "-C", str(ROOT), target, "CORES=1"],
-                            capture_output=True, text=True, env=make_env())
+def dry_run(target: str, *settings: str, env: dict | None = None) -> list[str]:
+    result = subprocess.run(["make", "-n", "--no-print-directory", "-C", str(ROOT), target, "CORES=1",
+                             *settings], capture_output=True, text=True, env=make_env() | (env or {}))
     assert result.returncode == 0, result.stderr
     return result.stdout.splitlines()
 
@@ -691,3 +692,238 @@ def test_other_errors_stop_make(tmp_path, baseline):
 
     assert status != 0
     assert f"end {baseline}" in log
+
+
+# Full-size targets of any block
+
+# the blocks, and whether make full runs baseline1 beside the three noise baselines
+FULL_BLOCKS = {"fft": True, "fec": False}
+NOISE_BASELINES = ["baseline2", "baseline3", "baseline4"]
+JUDGED = NOISE_BASELINES + ["tool"]
+RELEASED_FLOW = "fft full tool --through cts"
+
+
+def calls(lines: list[str], script: str) -> list[str]:
+    """The arguments of each call of a flow script in make's dry run, without --cores."""
+    found = []
+    for line in lines:
+        words = line.rstrip("\\").split()
+        if len(words) < 2 or words[1] != f"flow/{script}":
+            continue
+        if "--cores" in words:
+            at = words.index("--cores")
+            del words[at:at + 2]
+        found.append(" ".join(words[2:]))
+    return found
+
+
+def full_runs(block: str) -> list[str]:
+    targets = ["start", "tool"] + NOISE_BASELINES + (["baseline1"] if FULL_BLOCKS[block] else [])
+    return [f"{block} full {target}" for target in targets]
+
+
+@pytest.mark.parametrize("block", sorted(FULL_BLOCKS))
+def test_full_runs_judges_and_compares_the_blocks_own_runs(block):
+    lines = dry_run("full", f"BLOCK={block}")
+
+    runs = calls(lines, "run.py")
+    assert sorted(runs) == sorted(full_runs(block))
+    assert runs[0] == f"{block} full start"
+    assert sorted(calls(lines, "judge.py")) == sorted(f"{block} full {variant}" for variant in JUDGED)
+    assert calls(lines, "compare.py") == [f"{block} full --baselines {' '.join(NOISE_BASELINES)}"]
+    assert f"--out build/{block}_full/judge/compare.json" in "\n".join(lines)
+
+    def where(script):
+        return [index for index, line in enumerate(lines) if f"flow/{script}" in line]
+
+    assert max(where("run.py")) < min(where("judge.py"))
+    assert max(where("judge.py")) < min(where("compare.py"))
+
+
+@pytest.mark.parametrize("block", sorted(FULL_BLOCKS) + ["fft_r2"])
+def test_judge_full_judges_the_noise_baselines_and_the_tool_run(block):
+    lines = dry_run("judge-full", f"BLOCK={block}")
+
+    assert sorted(calls(lines, "judge.py")) == sorted(f"{block} full {variant}" for variant in JUDGED)
+    assert calls(lines, "run.py") == [] and calls(lines, "compare.py") == []
+
+
+# A netlist drop's released run
+
+@pytest.mark.parametrize("block", sorted(FULL_BLOCKS) + ["fft_r2"])
+def test_only_a_drop_blocks_tool_flow_makes_the_released_run(block):
+    runs = calls(dry_run("tool", f"BLOCK={block}"), "run.py")
+
+    expected = [f"{block} full start", f"{block} full tool"]
+    if block == "fft_r2":
+        expected.append(RELEASED_FLOW)
+    assert sorted(runs) == sorted(expected)
+    assert runs[-1] == f"{block} full tool"
+
+
+@pytest.mark.parametrize("baseline", NOISE_BASELINES)
+def test_a_drop_blocks_baselines_do_not_make_the_released_run(baseline):
+    runs = calls(dry_run(baseline, "BLOCK=fft_r2"), "run.py")
+    assert runs == ["fft_r2 full start", f"fft_r2 full {baseline}"]
+
+
+def test_full_of_a_drop_block_makes_the_released_run_once_before_its_tool_flow():
+    lines = dry_run("full", "BLOCK=fft_r2")
+    runs = calls(lines, "run.py")
+
+    assert [run for run in runs if not run.startswith("fft_r2 ")] == [RELEASED_FLOW]
+    assert {f"fft_r2 full {target}" for target in ["start", "tool"] + NOISE_BASELINES} <= set(runs)
+    assert runs.index(RELEASED_FLOW) < runs.index("fft_r2 full tool")
+    assert sorted(calls(lines, "judge.py")) == sorted(f"fft_r2 full {variant}" for variant in JUDGED)
+    assert calls(lines, "compare.py") == [f"fft_r2 full --baselines {' '.join(NOISE_BASELINES)}"]
+
+
+def test_a_released_run_named_in_the_environment_is_not_made(tmp_path):
+    kept = {"RELEASED_RUN": str(tmp_path / "kept")}
+    assert calls(dry_run("released", "BLOCK=fft_r2"), "run.py") == [RELEASED_FLOW]
+    assert calls(dry_run("released", "BLOCK=fft_r2", env=kept), "run.py") == []
+
+    runs = calls(dry_run("full", "BLOCK=fft_r2", env=kept), "run.py")
+    assert all(run.startswith("fft_r2 full ") for run in runs)
+    assert {f"fft_r2 full {target}" for target in ["start", "tool"] + NOISE_BASELINES} <= set(runs)
+
+
+def tree_flow(block: str):
+    spec = importlib.util.spec_from_file_location("run_of_tree", ROOT / "flow" / "run.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.Flow(block, "full", 1)
+
+
+# RELEASED_RUN in the environment: unset, set but empty, or naming a kept folder
+KEPT_RELEASES = {"unset": None, "empty": "", "kept folder": "kept"}
+
+
+@pytest.mark.parametrize("setting", sorted(KEPT_RELEASES))
+def test_the_drop_settings_and_make_full_agree_on_the_released_run(tmp_path, monkeypatch, setting):
+    value = KEPT_RELEASES[setting]
+    monkeypatch.delenv("RELEASED_RUN", raising=False)
+    env = {}
+    if value is not None:
+        value = str(tmp_path / value) if value else ""
+        env = {"RELEASED_RUN": value}
+        monkeypatch.setenv("RELEASED_RUN", value)
+
+    # An empty setting names no folder, so the tree's own released run is meant
+    folder = Path(value) if value else ROOT / "build" / "fft_full" / "results" / "asap7" / "fft" / "tool"
+    settings = tree_flow("fft_r2").released_settings("tool", {"STITCH": "basilisk"})
+    assert settings == {
+        "RELEASED_CHAIN_PLAN": str(folder / "scan_reorder" / "plan.json"),
+        "RELEASED_DB": str(folder / "4_1_reorder_input.odb"),
+        "RELEASED_TEST_PLAN": str(ROOT / "tests" / "cases" / "fft" / "plan_full.toml"),
+        "RENAME_MAP": str(ROOT / "tests" / "cases" / "fft_r2" / "rename_full.map")}
+
+    made = RELEASED_FLOW in calls(dry_run("full", "BLOCK=fft_r2", env=env), "run.py")
+    assert made == (not value)
+
+
+# make -j3 on the full-size targets, with every flow script replaced
+
+FAKE_FLOW = """#!/bin/sh
+step="$(basename "$1" .py) $2 $4"
+if [ "$5" = "--through" ]; then step="$step $6"; fi
+echo "begin $step" >> "$FAKE_LOG"
+if [ "$step" = "$FAKE_SLOW" ]; then sleep 2; else sleep 0.5; fi
+echo "end $step" >> "$FAKE_LOG"
+[ "$step" != "$FAKE_FAIL" ]
+"""
+
+RELEASED_STEP = "run fft tool cts"
+
+
+def fake_flow(folder: Path, target: str, block: str, fail: str = "none", slow: str = "none",
+              env: dict | None = None) -> tuple[int, list[str]]:
+    folder.mkdir(parents=True, exist_ok=True)
+    shutil.copy2(ROOT / "Makefile", folder / "Makefile")
+    for settings in ROOT.glob("tests/cases/*/flow/drop.mk"):
+        copied = folder / settings.relative_to(ROOT)
+        copied.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(settings, copied)
+    python = folder / "fake_python"
+    python.write_text(FAKE_FLOW)
+    python.chmod(0o755)
+    log = folder / "make.log"
+    env = make_env() | {"FAKE_LOG": str(log), "FAKE_FAIL": fail, "FAKE_SLOW": slow} | (env or {})
+    result = subprocess.run(["make", "-j3", "--no-print-directory", "-C", str(folder), target,
+                             f"BLOCK={block}", f"PYTHON={python}", "CORES=1"], capture_output=True,
+                            text=True, env=env, timeout=120)
+    return result.returncode, log.read_text().splitlines()
+
+
+def position(log: list[str], line: str) -> int:
+    assert line in log, line
+    return log.index(line)
+
+
+@pytest.mark.parametrize("block", sorted(FULL_BLOCKS))
+def test_make_j3_full_judges_every_run_side_by_side_and_then_compares(tmp_path, block):
+    status, log = fake_flow(tmp_path, "full", block)
+
+    assert status == 0
+    runs = [f"run {block} {run.split()[-1]}" for run in full_runs(block)]
+    assert sorted(line for line in log if line.startswith("end run ")) == sorted(f"end {run}" for run in runs)
+
+    judges = [f"judge {block} {variant}" for variant in JUDGED]
+    first_judge = min(position(log, f"begin {judge}") for judge in judges)
+    assert all(position(log, f"end {run}") < first_judge for run in runs)
+    first_end = min(position(log, f"end {judge}") for judge in judges)
+    assert sum(position(log, f"begin {judge}") < first_end for judge in judges) == 3
+
+    compare = position(log, f"begin compare {block} --baselines")
+    assert all(position(log, f"end {judge}") < compare for judge in judges)
+    assert log[-1] == f"end compare {block} --baselines"
+
+
+@pytest.mark.parametrize("variant", JUDGED)
+def test_a_failing_judge_stops_make_before_the_comparison(tmp_path, variant):
+    for target in ("full", "judge-full"):
+        status, log = fake_flow(tmp_path / target, target, "fft", fail=f"judge fft {variant}")
+
+        assert status != 0, target
+        assert f"end judge fft {variant}" in log, target
+        assert not any(line.startswith("begin compare") for line in log), target
+
+
+def test_baseline1_error_does_not_stop_full(tmp_path):
+    status, log = fake_flow(tmp_path, "full", "fft", fail="run fft baseline1")
+
+    assert status == 0
+    assert "end run fft baseline1" in log
+    assert log[-1] == "end compare fft --baselines"
+
+
+def test_make_j3_full_of_a_drop_block_holds_only_its_tool_flow_for_the_released_run(tmp_path):
+    status, log = fake_flow(tmp_path, "full", "fft_r2", slow=RELEASED_STEP)
+
+    assert status == 0
+    assert log.count(f"begin {RELEASED_STEP}") == 1
+    released = position(log, f"end {RELEASED_STEP}")
+    assert position(log, "begin run fft_r2 tool") > released
+    assert any(position(log, f"begin run fft_r2 {baseline}") < released for baseline in NOISE_BASELINES)
+    assert all(position(log, f"begin run fft_r2 {baseline}") > position(log, "end run fft_r2 start")
+               for baseline in NOISE_BASELINES)
+    assert log[-1] == "end compare fft_r2 --baselines"
+
+
+def test_a_failing_released_run_stops_the_drop_blocks_tool_flow(tmp_path):
+    status, log = fake_flow(tmp_path, "full", "fft_r2", fail=RELEASED_STEP)
+
+    assert status != 0
+    assert f"end {RELEASED_STEP}" in log
+    assert "begin run fft_r2 tool" not in log
+    assert not any(line.startswith(("begin judge", "begin compare")) for line in log)
+
+
+def test_a_kept_release_lets_the_drop_blocks_tool_flow_go_first(tmp_path):
+    status, log = fake_flow(tmp_path, "full", "fft_r2", env={"RELEASED_RUN": str(tmp_path / "kept")})
+
+    assert status == 0
+    assert all(line.split()[2] == "fft_r2" for line in log), log
+    assert log[:2] == ["begin run fft_r2 start", "end run fft_r2 start"]
+    assert "begin run fft_r2 tool" in log[2:5]
+    assert log[-1] == "end compare fft_r2 --baselines"
