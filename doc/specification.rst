@@ -96,7 +96,7 @@ writes to an input.
        ``--sdc-var NAME=VALUE``, ``--rc-script`` Tcl for placement
        parasitics, ``--spef-slow`` and ``--spef-fast`` (both or neither),
        ``--margin`` ps, ``--weight`` microns per buffer, ``--buffer-delay``
-       ps, ``--halo``
+       ps, ``--halo`` as for the stitch
      - ``--out DIR``: the same five files, for the reordered chains
    * - ``trace``
      - ``--db`` or ``--netlist``, ``--liberty``, ``--plan``, and
@@ -137,6 +137,13 @@ Every command takes ``--dry-run``, which reads and checks all inputs, runs the
 algorithm and prints a summary, and writes nothing. Without it, ``--out`` is
 required. ``plan.json`` holds the whole chain plan (format
 ``basilisk-chain-plan``, version 1), which ``reorder`` and ``drop`` read back.
+
+``bin/basilisk COMMAND --help`` describes every option as the table above
+does. For ``--halo`` of the stitch, the reorder and the drop it says that
+each macro is grown by the larger of the option (2 microns when it is not
+given) and the halo stored on the instance, and for ``--chains`` of the
+reorder that the file is the chain plan (``plan.json``) of the stitch or of
+the drop.
 
 Exit codes are the same for every command.
 
@@ -345,6 +352,28 @@ A mixed chain holds every falling-edge class, of any clock, ahead of every
 rising-edge class. The reason is the latch table below: a rising-edge cell
 can never feed a falling-edge cell on one chain.
 
+A fixed segment whose cells change class closes the run of its entry class,
+and the run of its exit class follows at once, so the segment's two classes
+stand next to each other in the class order of every chain that holds both.
+The classes are therefore ordered in blocks, each block being a class together
+with the classes that segments join to it. Blocks of falling classes only come
+first, then a block that goes from falling to rising, then blocks of rising
+classes only, and blocks of one kind follow the clock name of their first
+class. With a segment from clk_a:fall to clk_a:rise and a clk_b:fall class on
+the same mixed chain, the order is clk_b:fall, clk_a:fall, clk_a:rise, so the
+segment's rising cell feeds only rising cells. Putting clk_a:fall first by
+name would leave clk_a:rise feeding clk_b:fall, a rise-to-fall change.
+
+Two segments that would join one class to two others (clk_a:fall to
+clk_a:rise and clk_a:fall to clk_b:rise, say), or two others to one, cannot
+both keep their classes together, and neither can two blocks that each go
+from falling to rising. Only the first such join, taken in the order of the
+entry classes' clock names and edges (falling first), makes a block. The
+others keep their classes only in the segment's direction, as an order.
+When the packing then puts two such segments on one mixed chain, the stitch
+can still stop with a rise-to-fall error on an input that another packing
+would serve.
+
 Ordering
 ~~~~~~~~
 
@@ -389,6 +418,67 @@ buffer's input moves to the chain. A new port buffer is given the location
 that centres it on the port or on the last cell's centre, moved inside the
 core where it would stand outside, and the flow's detailed placement then
 puts it on a legal site.
+
+Stitch summary
+~~~~~~~~~~~~~~
+
+The stitch prints a summary on standard output, one line for each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Gives
+   * - ``chains``
+     - the number of chains and their shortest and longest length
+   * - ``edge classes``
+     - the classes of the scan cells and the number of mixed chains
+   * - ``lockup latches``
+     - the latches on all chains
+   * - ``clock gates tied``
+     - the clock gates whose SE pin the change list moves to test mode
+   * - ``not stitched``
+     - the scan cells left off the chains, and how many of them are
+       dont-touch cells that are not stitched
+   * - ``scan wire length``
+     - the route estimate of every hop of every chain, in microns
+   * - ``clock-gate changes``
+     - the hops between cells behind different clock gates
+
+The scan wire length sums, over every chain, the rectilinear distance around
+obstacles (the router of the ordering, halos included) of each hop: from the
+scan-in port to the first element, from each element to the next, and from
+the last element to the scan-out port. Lockup latches are elements, and the
+hops inside fixed segments and hand-stitched runs count like any other. A
+hop runs between cell centres, and a port is taken at its location. The 20
+microns that the ordering adds to a hop between clock gates are not part of
+it. This is the sum that the reorder gives as its scan wire before its
+moves, so on the same placement the two figures are equal. On the reduced
+FFT block the hops inside the two fixed segments alone add about 470 um by
+cell centres.
+
+A dont-touch scan cell that stays out of the chains, because its hand-stitched
+run starts at a tied or unconnected SI pin, is easy to miss when the entry
+that made it dont-touch was a mistake. The stitch therefore prints one line
+on standard error once the chains are built, before the summary, whenever
+there is such a cell::
+
+   basilisk: warning: 12 dont-touch scan cells are not stitched, because their hand-stitched run starts at a tied or unconnected SI pin: u_core.sample_q\[0\]$_SDFF_PN0_, u_core.sample_q\[1\]$_SDFF_PN0_, u_core.sample_q\[2\]$_SDFF_PN0_, u_core.sample_q\[3\]$_SDFF_PN0_, u_core.sample_q\[4\]$_SDFF_PN0_ and 7 more
+
+The line gives the number of such cells and the first five of them in the
+natural order of their names (numbers compared as numbers), as the
+database spells them, followed by ``and K more`` when there are more than
+five. For a single cell it reads ``1 dont-touch scan cell is not stitched,
+because its hand-stitched run starts at a tied or unconnected SI pin: NAME``.
+The cells are the chain report's ``unstitched`` entries with the reason
+``dont-touch, not stitched``, whether the test plan's ``[[dont_touch]]``
+table or the database's flag made them dont-touch. The summary's line then
+reads ``not stitched      14 (12 dont-touch, see the warning)``, where 14
+counts every unstitched cell, and without such a cell it gives the count
+alone (``not stitched      2``). The warning does not change the exit code.
+The drop prints the same warning for the new design and adds the line
+``dont-touch, not stitched`` with their number to its summary on standard
+output.
 
 
 Lockup latches
@@ -700,8 +790,47 @@ the obstacles it reads from the database) is shorter than the shortest
 rectilinear route that keeps out of every blockage. The check finds that
 route by itself, on the grid of the blockages' edges and the hop's two ends,
 so a blockage that the router missed shows as an estimate that is too
-short. The summary gives the number of hops checked and, for each blockage,
-how many hops span it and how much longer their routes round it are.
+short.
+
+A hop spans a blockage when the box of its two ends, a line or a point
+included, reaches into the blockage's interior. The summary on standard
+output and the report give the number of hops checked and, for each
+blockage, how many hops span it, how many of them go round it and how much
+longer their routes round it are in all. A hop goes round a blockage when the
+shortest route clear of every blockage is longer than the Manhattan distance
+of its ends, and it passes by when a route of Manhattan length stays clear.
+The report then names every hop that spans a blockage, in a table with one
+row for each hop and blockage that it spans, in chain order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Gives
+   * - ``chain``
+     - the chain, by its name in SCANDEF or the chain report
+   * - ``from``, ``to``
+     - the hop's two ends, each an instance (a cell or a latch) or a port
+   * - ``blockage``
+     - the blockage's lower-left and upper-right corners in microns
+   * - ``manhattan``, ``estimate``, ``clear route``
+     - the Manhattan distance of the ends, the engine's route estimate and
+       the shortest route clear of every blockage, in microns
+   * - ``route``
+     - ``goes round`` or ``passes by`` as above; ``runs through`` when the
+       estimate is shorter than the clear route, and ``end inside`` when an
+       end lies inside the blockage, both of which also fail the trace
+
+With a bar from (10, 0) to (12, 20) and a hop of chain_0 from cell a at
+(5, 5) to cell b at (15, 5), the shortest clear route runs down round the
+bar's lower end, 5 + 10 + 5 = 20 um against a Manhattan distance of 10 um,
+and the row reads::
+
+   chain    from  to  blockage                            manhattan  estimate  clear route  route
+   chain_0  a     b   (10.000, 0.000) to (12.000, 20.000)    10.000    20.000       20.000  goes round
+
+A hop with an end inside has no clear route, which is then given as ``-``.
+When no hop spans a blockage, the report says so in place of the table.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~

@@ -586,10 +586,18 @@ The SDC is read by OpenROAD, so an SDC that takes settings from the
 environment gets them from the shell (the FFT block's reads ``BLOCK_SIZE``
 and ``PROJECT_ROOT``).
 
-The summary's scan wire length is the route estimate of the hops that the
-stitch chose, between the ports, the segments and the single cells. The hops
-inside fixed segments and hand-stitched runs, which the stitch cannot change,
-are left out of it, whereas the reorder's scan wire figures count every hop.
+The summary's scan wire length is the route estimate of every hop of every
+chain, from each scan-in port through every cell and latch to its scan-out
+port, between cell centres. It counts the hops inside fixed segments and
+hand-stitched runs as well, and it is the same sum as the reorder's scan
+wire before its moves, so the two can be compared directly.
+
+A dont-touch scan cell whose hand-stitched run starts at a tied or
+unconnected SI pin stays off the chains. The stitch and the drop then print
+a warning on standard error with the number of such cells and the first
+five names, and the summary's ``not stitched`` line gives how many of the
+unstitched cells are dont-touch. The run still succeeds, so check the
+warning against the plan's ``[[dont_touch]]`` table.
 
 Reorder
 ~~~~~~~
@@ -604,7 +612,8 @@ Reorder
    * - ``--plan FILE``
      - the test plan the stitch used (its digest is checked)
    * - ``--chains FILE``
-     - the stitch's chain plan (``plan.json``); the chain report will not do
+     - the chain plan (``plan.json``) of the stitch or of the drop; the chain
+       report will not do
    * - ``--liberty-slow FILE``, ``--liberty-fast FILE``
      - the Liberty of each corner, repeated
    * - ``--sdc FILE``, ``--sdc-func FILE``
@@ -1298,8 +1307,10 @@ with no cell between. The 620 hops run from each scan-in port through every
 cell and latch to its scan-out port. The boxes of 19 of them reach into the
 bar. For 11 of those the shortest route clear of it is longer than the
 Manhattan distance, by 41.5 um in all, and no hop's route estimate was
-shorter than its route clear of the bar, or the trace would have failed. The
-trace gives these counts but does not name the hops. The same lines come
+shorter than its route clear of the bar, or the trace would have failed.
+The report (``trace.txt``) names each of the 19 hops in a table, with its
+chain, its two ends, the three distances and whether it goes round the bar
+or passes by. The same lines come
 from a trace by hand with ``--before $run/start/3_3_place_gp.odb
 --blockages 1`` added to the trace command above.
 
@@ -1326,8 +1337,10 @@ hand-stitched order:
 
 With bit 0 added to the dont-touch table instead, the stitch does not stop.
 Bit 0 keeps its open SI, so the whole run of 12 stays off the chains, each
-cell with the reason ``dont-touch, not stitched``, and the summary shows
-``not stitched 12`` and chains of 150.
+cell with the reason ``dont-touch, not stitched``. The stitch warns on
+standard error with the count and the first five names, and the summary
+shows ``not stitched 12 (12 dont-touch, see the warning)`` and chains of
+150.
 
 
 Errors and exit codes
