@@ -15,6 +15,10 @@ GOOD_CASES = [
     ("dont_touch", "plan.toml"),
     ("async_flop", "exclude.toml"),
     ("partition", "plan.toml"),
+    ("dont_touch_run", "plan.toml"),
+    ("dont_touch_run", "five.toml"),
+    ("dont_touch_run", "free.toml"),
+    ("blockage_hops", "plan.toml"),
 ]
 
 GOOD_IDS = [f"{case}-{plan.removesuffix('.toml')}" for case, plan in GOOD_CASES]

@@ -2,7 +2,6 @@
 
 from __future__ import annotations
 
-import fnmatch
 import math
 import re
 
@@ -30,8 +29,14 @@ def runs(classes: list[str]) -> list[str]:
     return compressed
 
 
+def plan_match(instance: str, pattern: str) -> bool:
+    """A test plan's name pattern, where only * is special, so that a
+    backslash-escaped bus bit is matched as the database spells it."""
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), instance) is not None
+
+
 def excluded(plan: dict, instance: str) -> bool:
-    return any(fnmatch.fnmatchcase(instance, pattern)
+    return any(plan_match(instance, pattern)
                for entry in plan.get("exclude", []) for pattern in entry["cells"])
 
 
@@ -88,7 +93,7 @@ def check_report(stitched: StitchResult, netlist: Netlist, split_runs: bool = Fa
                 for pattern in entry["cells"]]
     for entry in report["unstitched"]:
         assert entry.get("reason"), f"unstitched {entry} has no reason"
-        assert any(fnmatch.fnmatchcase(entry["instance"], pattern) for pattern in kept_out), \
+        assert any(plan_match(entry["instance"], pattern) for pattern in kept_out), \
             f"{entry['instance']} is left out although the plan neither excludes it nor keeps it untouched"
     expected = {cell for cell in netlist.scan_cells()
                 if not excluded(plan, cell) and cell not in unstitched}

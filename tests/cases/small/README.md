@@ -22,6 +22,8 @@ and `FLOW_HOME` set. They build in `build/tests`.
 | `clock_gate_shared_port` | a tied-low ICG, and an ICG whose SE is on `test_mode` itself | `plan.toml` |
 | `balance` | seven cells on one clock for three chains | `plan.toml`, and one plan for each plan check and error |
 | `dont_touch` | a dont-touch cell already shifting from its neighbour, and one with SI tied low | `plan.toml` |
+| `dont_touch_run` | a hand-stitched run of twelve cells, `run_q[1]_reg` to `run_q[12]_reg`, whose first SI is tied low, four free cells and one flop to exclude | `plan.toml` makes the whole run dont-touch, `five.toml` its first five cells, `free.toml` none |
+| `blockage_hops` | two rows of three cells far apart, for blockages that the tests add across their hops | `plan.toml` |
 | `no_scan_master` | SDFL cells and a DFFHQNx1 the swap left in | `plan.toml` maps only DFFLQNx1 |
 | `async_flop` | SDFH cells and a DFFASRHQNx1 | `plan.toml`; `exclude.toml` excludes the flop |
 | `no_clock` | one scan cell on a clock the SDC leaves out | `plan.toml` |
