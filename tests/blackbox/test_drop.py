@@ -624,6 +624,22 @@ def test_tied_head_takes_the_hand_stitched_run_out(drops):
     assert replay.after.net_of("bist_d1_reg", "SI") == "bist_d0_q"
 
 
+@pytest.mark.xfail(strict=True, reason="the warning on unstitched dont-touch cells is not built yet")
+def test_tied_head_warns_and_counts_the_run_in_the_summary(drops):
+    result = good(drops, "keep-tied").require_success()
+    warnings = [line.strip() for line in result.run.stderr.splitlines()
+                if line.startswith("basilisk: warning:") and "not stitched, because" in line]
+    assert warnings == ["basilisk: warning: 2 dont-touch scan cells are not stitched, because their hand-stitched "
+                        "run starts at a tied or unconnected SI pin: bist_d0_reg, bist_d1_reg"], result.run.describe()
+    assert re.search(r"^\s*dont-touch, not stitched:?\s+2\s*$", result.run.stdout, re.MULTILINE), \
+        f"the drop's summary does not count the two cells\n{result.run.stdout}"
+
+    # with the head of the run open, the run is stitched and nothing is said
+    result = good(drops, "keep-added").require_success()
+    assert not [line for line in result.run.stderr.splitlines() if "not stitched, because" in line], \
+        result.run.describe()
+
+
 def test_added_free_flop_leaves_the_segment_whole(drops):
     result = good(drops, "keep-added").require_success()
     names = [element["instance"] for chain in result.report["chains"] for element in chain["elements"]]

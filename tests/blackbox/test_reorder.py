@@ -583,6 +583,18 @@ def test_summary_names_the_shortfall_and_the_wire(bench):
     assert "shortfall" in text, "chains.txt gives no shortfall figures"
 
 
+@pytest.mark.xfail(strict=True, reason="the stitch summary still leaves out hops that the stitch cannot change")
+def test_stitch_and_reorder_sum_the_same_scan_wire_on_one_placement(bench):
+    # the tree adds buffers but moves no scan cell, latch or port
+    stitch = re.search(r"^\s*scan wire length\s+([\d,]+(?:\.\d+)?) um", bench.stitched.run.stdout, re.MULTILINE)
+    assert stitch, f"the stitch summary has no scan wire length\n{bench.stitched.run.stdout}"
+    result = bench.standard("clocked", database="clocked").require_success()
+    reorder = re.search(r"^\s*scan wire\s+([\d,]+(?:\.\d+)?) um before", result.run.stdout, re.MULTILINE)
+    assert reorder, f"the reorder summary has no scan wire before its moves\n{result.run.stdout}"
+    before, stitched = (float(match.group(1).replace(",", "")) for match in (reorder, stitch))
+    assert abs(before - stitched) <= 0.11, f"stitch {stitched} um, reorder {before} um before its moves"
+
+
 @pytest.mark.parametrize("database", ["skewed", "clocked"])
 def test_chains_keep_cells_ports_runs_and_lockups(bench, database):
     result = bench.standard(database, database=database).require_success()
