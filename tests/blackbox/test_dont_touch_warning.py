@@ -2,8 +2,6 @@
 
 import re
 
-import pytest
-
 from support import BASILISK, CASES, run
 
 RUN_CASE = "dont_touch_run"
@@ -51,20 +49,17 @@ def dont_touch_entries(report: dict) -> list[str]:
     return [entry["instance"] for entry in report["unstitched"] if entry["reason"] == "dont-touch, not stitched"]
 
 
-@pytest.mark.xfail(strict=True, reason="the warning on unstitched dont-touch cells is not built yet")
 def test_a_run_of_twelve_names_the_first_five_in_natural_order(work):
     stitched = work.stitch(RUN_CASE).require_success()
     check_warned(stitched.run, RUN, 13)
     assert sorted(dont_touch_entries(stitched.report)) == sorted(RUN)
 
 
-@pytest.mark.xfail(strict=True, reason="the warning on unstitched dont-touch cells is not built yet")
 def test_a_run_of_five_names_them_all(work):
     stitched = work.stitch(RUN_CASE, "five.toml").require_success()
     check_warned(stitched.run, RUN[:5], 6)
 
 
-@pytest.mark.xfail(strict=True, reason="the warning on unstitched dont-touch cells is not built yet")
 def test_a_single_cell_reads_in_the_singular(work):
     stitched = work.stitch("dont_touch").require_success()
     check_warned(stitched.run, ["keep_alone_reg"], 1)
@@ -79,7 +74,6 @@ def test_no_such_cell_no_warning(work):
     check_quiet(work.stitch("async_flop", "exclude.toml").require_success().run, 1)
 
 
-@pytest.mark.xfail(strict=True, reason="the warning on unstitched dont-touch cells is not built yet")
 def test_the_databases_own_flag_warns_as_well(work, tmp_path):
     database = work.edit_database(work.database(RUN_CASE), """
 foreach inst [$block getInsts] {

@@ -619,7 +619,6 @@ def test_tied_head_takes_the_hand_stitched_run_out(drops):
     assert replay.after.net_of("bist_d1_reg", "SI") == "bist_d0_q"
 
 
-@pytest.mark.xfail(strict=True, reason="the warning on unstitched dont-touch cells is not built yet")
 def test_tied_head_warns_and_counts_the_run_in_the_summary(drops):
     result = good(drops, "keep-tied").require_success()
     warnings = [line.strip() for line in result.run.stderr.splitlines()

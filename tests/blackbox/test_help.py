@@ -26,7 +26,6 @@ def option_help(command: str, option: str) -> str:
     return " ".join(" ".join(text).split()).lower()
 
 
-@pytest.mark.xfail(strict=True, reason="the help texts are not updated yet")
 @pytest.mark.parametrize("command", ["stitch", "reorder", "drop"])
 def test_halo_help_gives_the_larger_of_the_option_and_the_instances_halo(command):
     text = option_help(command, "--halo")
@@ -35,7 +34,6 @@ def test_halo_help_gives_the_larger_of_the_option_and_the_instances_halo(command
     assert re.search(r"\b2\b", text) and "micron" in text, f"{command} --halo gives no default of 2 microns: {text}"
 
 
-@pytest.mark.xfail(strict=True, reason="the help texts are not updated yet")
 def test_reorder_chains_help_names_the_stitch_and_the_drop():
     text = option_help("reorder", "--chains")
     assert "plan.json" in text and "stitch" in text and "drop" in text, text

@@ -583,7 +583,6 @@ def test_summary_names_the_shortfall_and_the_wire(bench):
     assert "shortfall" in text, "chains.txt gives no shortfall figures"
 
 
-@pytest.mark.xfail(strict=True, reason="the stitch summary still leaves out hops that the stitch cannot change")
 def test_stitch_and_reorder_sum_the_same_scan_wire_on_one_placement(bench):
     # the tree adds buffers but moves no scan cell, latch or port
     stitch = re.search(r"^\s*scan wire length\s+([\d,]+(?:\.\d+)?) um", bench.stitched.run.stdout, re.MULTILINE)

@@ -9,10 +9,10 @@ import pytest
 # and clock gates
 SUMMED = [
     ("balance", "plan.toml"),
-    pytest.param("balance", "fixed_segment.toml", marks=pytest.mark.xfail(strict=True, reason="the summary still leaves out hops that the stitch cannot change")),
-    pytest.param("inverted_clock", "plan.toml", marks=pytest.mark.xfail(strict=True, reason="the summary still leaves out hops that the stitch cannot change")),
-    pytest.param("dont_touch", "plan.toml", marks=pytest.mark.xfail(strict=True, reason="the summary still leaves out hops that the stitch cannot change")),
-    pytest.param("mixed_edges", "plan.toml", marks=pytest.mark.xfail(strict=True, reason="the summary still leaves out hops that the stitch cannot change")),
+    ("balance", "fixed_segment.toml"),
+    ("inverted_clock", "plan.toml"),
+    ("dont_touch", "plan.toml"),
+    ("mixed_edges", "plan.toml"),
     ("clock_gate", "plan.toml"),
     ("blockage_hops", "plan.toml"),
 ]

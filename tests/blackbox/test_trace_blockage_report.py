@@ -6,8 +6,6 @@ import heapq
 import re
 from dataclasses import dataclass
 
-import pytest
-
 from support import BASILISK, run
 
 CASE = "blockage_hops"
@@ -231,7 +229,6 @@ if {{[$block getDbUnitsPerMicron] != 1000}} {{ error "expected 1000 database uni
     return result, out, expected, checked
 
 
-@pytest.mark.xfail(strict=True, reason="the trace report does not name the hops yet")
 def test_rows_name_each_hop_that_spans_a_blockage(work):
     result, out, expected, checked = blocked_trace(work, "spanned", BLOCKAGES)
 
@@ -250,7 +247,6 @@ def test_rows_name_each_hop_that_spans_a_blockage(work):
     check_counts(result.stdout, expected, checked, BLOCKAGES)
 
 
-@pytest.mark.xfail(strict=True, reason="the trace report does not name the hops yet")
 def test_the_specifications_example_row(work):
     result, out, expected, _checked = blocked_trace(work, "example", BLOCKAGES[:1])
     assert result.returncode == 0, result.describe()
@@ -267,7 +263,6 @@ def test_the_specifications_example_row(work):
     assert abs(float(row["clear"]) - clear) <= REPORT_UM
 
 
-@pytest.mark.xfail(strict=True, reason="the trace report does not name the hops yet")
 def test_an_end_inside_fails_the_trace_and_has_no_clear_route(work):
     result, out, expected, checked = blocked_trace(work, "end-inside", END_INSIDE)
     assert [row.route for row in expected] == ["end inside", "end inside"]
@@ -282,7 +277,6 @@ def test_an_end_inside_fails_the_trace_and_has_no_clear_route(work):
     assert len(spans_line) == 1 and spans_line[0][4] == "2", spans_line
 
 
-@pytest.mark.xfail(strict=True, reason="the trace report does not name the hops yet")
 def test_a_blockage_that_no_hop_spans_gives_no_table(work):
     result, out, expected, checked = blocked_trace(work, "unspanned", UNSPANNED)
     assert expected == []
