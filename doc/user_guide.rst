@@ -491,7 +491,7 @@ holds a release's ``scan_reorder`` and ``4_1_reorder_input.odb``:
 
 .. code-block:: make
 
-   RELEASED_RUN ?= $(PROJECT_ROOT)/build/fft_$(BLOCK_SIZE)/results/asap7/fft/tool
+   RELEASED_RUN := $(or $(RELEASED_RUN),$(PROJECT_ROOT)/build/fft_$(BLOCK_SIZE)/results/asap7/fft/tool)
    export RELEASED_CHAIN_PLAN = $(RELEASED_RUN)/scan_reorder/plan.json
    export RELEASED_DB = $(RELEASED_RUN)/4_1_reorder_input.odb
    export RELEASED_TEST_PLAN = $(PROJECT_ROOT)/tests/cases/fft/plan_$(BLOCK_SIZE).toml
@@ -509,9 +509,10 @@ rest of the flow, the trace and the shift simulation run unchanged:
    $ flow/run.py fft reduced tool --cores 4
    $ flow/ci_flow.py --block fft_r2 --cores 4
 
-At full size, ``make full BLOCK=fft_r2`` runs revision 1's tool flow through
-the tree first (``make released``), which it skips when ``RELEASED_RUN`` is
-set, then revision 2's start, tool flow and baselines.
+At full size, ``make full BLOCK=fft_r2`` runs revision 2's start, then its
+baselines beside revision 1's tool flow through the tree (``make
+released``), and revision 2's tool flow once that has finished. A
+non-empty ``RELEASED_RUN`` skips the released run.
 
 ``flow/run.py`` reads the four settings through make before it starts a run
 of the tool flow. When a chain plan is named, the run is keyed on
