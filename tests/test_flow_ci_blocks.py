@@ -1,0 +1,70 @@
+"""CI's reduced blocks: where each one stops and what its checks read."""
+
+from __future__ import annotations
+
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "flow"))
+import ci_flow  # noqa: E402
+
+
+def test_every_ci_block_has_its_blockage_count():
+    for block in ("fft", "fft_r2", "fec"):
+        assert ci_flow.blockage_count(block) >= 0
+
+
+def test_a_block_without_a_blockage_count_stops(capsys):
+    with pytest.raises(SystemExit) as stop:
+        ci_flow.blockage_count("other")
+    assert stop.value.code == 1
+    assert "[ci_flow] FAIL other:" in capsys.readouterr().out
+
+
+def chain_folders(results: Path, *names: str) -> Path:
+    for name in names:
+        (results / name).mkdir(parents=True)
+        (results / name / "chains.json").write_text("{}")
+    return results
+
+
+def test_the_stitch_checkpoint_reads_the_stitch_outputs_even_after_a_reorder(tmp_path):
+    results = chain_folders(tmp_path, "scan_stitch", "scan_reorder")
+    assert ci_flow.scan_folder(results, "stitch_resize") == results / "scan_stitch"
+    assert ci_flow.scan_folder(results, "cts") == results / "scan_reorder"
+    assert ci_flow.scan_folder(results, "final") == results / "scan_reorder"
+
+
+def test_without_a_reorder_the_stitch_outputs_are_read(tmp_path):
+    results = chain_folders(tmp_path, "scan_stitch")
+    assert ci_flow.scan_folder(results, "final") == results / "scan_stitch"
+
+
+def test_every_checkpoint_is_a_stage_of_the_runner():
+    import run
+    stages = {name: product for name, _, product in run.VARIANT_STAGES}
+    for stage, (database, netlist) in ci_flow.CHECKPOINTS.items():
+        assert stage in stages
+        assert database.endswith(".odb") and netlist.endswith(".v")
+    assert sorted(ci_flow.RESULT_NAMES) == sorted(ci_flow.CHECKPOINTS)
+
+
+def test_a_failing_step_stops_the_run(capsys):
+    ci_flow.step("true", ["true"])
+    with pytest.raises(SystemExit) as stop:
+        ci_flow.step("false", ["false"])
+    assert stop.value.code == 1
+    assert "[ci_flow] FAIL false (exit 1" in capsys.readouterr().out
+
+
+def test_only_a_plan_with_dont_touch_cells_gets_the_connection_check(tmp_path):
+    assert ci_flow.has_dont_touch(ROOT / "tests" / "cases" / "fft" / "plan_reduced.toml")
+    assert ci_flow.has_dont_touch(ROOT / "tests" / "cases" / "fft_r2" / "plan_reduced.toml")
+    assert not ci_flow.has_dont_touch(ROOT / "tests" / "cases" / "fec" / "plan_reduced.toml")
+    broken = tmp_path / "plan.toml"
+    broken.write_text("[[dont_touch]\n")
+    with pytest.raises(Exception):
+        ci_flow.has_dont_touch(broken)
