@@ -1,3 +1,4 @@
+import os
 import sys
 from pathlib import Path
 
@@ -13,6 +14,11 @@ from support import CASES, Workspace  # noqa: E402
 @pytest.fixture(scope="session")
 def work() -> Workspace:
     workspace = Workspace.create()
+    # Under pytest-xdist each worker has a session of its own, and a prefetch
+    # in each would run every stitch once per worker, so a worker builds only
+    # what its own tests ask for
+    if "PYTEST_XDIST_WORKER" in os.environ:
+        return workspace
     cases = sorted(path.name for path in CASES.iterdir() if (path / "floorplan.tcl").exists())
     workspace.prefetch(cases, ALL_STITCHES, GOOD_CASES)
     return workspace
