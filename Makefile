@@ -5,24 +5,54 @@ CORES ?= $(shell nproc)
 BLOCK ?= fft
 BASELINES = baseline1 baseline2 baseline3 baseline4
 
-.PHONY: test unit blackbox ci-flow faults full start baselines $(BASELINES) tool judge-full compare-full
+.PHONY: test unit blackbox ci-flow ci-fft ci-fft-tree ci-fft-r2 ci-fft-r2-start ci-fec faults \
+	full start baselines $(BASELINES) tool judge-full compare-full
 
-# The README's test command: unit tests, black-box tests, the reduced block
-# through the tool flow with its checks, and the planted faults. The tests run
-# beside the flow (make -j3), and the faults need the flow's databases.
+# The README's test command: unit and black-box tests, the reduced blocks
+# through the tool flow with their checks, and the planted faults. With make
+# -j everything that does not wait for a database runs side by side.
 test: unit blackbox ci-flow faults
 
-faults: ci-flow
-	$(PYTHON) tests/faults/run.py --jobs 8
+# pytest-xdist processes for each of the two test runs. Files go to the
+# processes whole, so that a module's shared results are built only once.
+TEST_JOBS ?= 2
+PYTEST = $(PYTHON) -m pytest -q -p no:cacheprovider -n $(TEST_JOBS) --dist loadfile
 
 unit:
-	$(PYTHON) -m pytest -q tests --ignore=tests/blackbox -p no:cacheprovider
+	$(PYTEST) tests --ignore=tests/blackbox
 
 blackbox:
-	$(PYTHON) -m pytest -q tests/blackbox -p no:cacheprovider
+	$(PYTEST) tests/blackbox
 
-ci-flow:
-	$(PYTHON) flow/ci_flow.py --block $(BLOCK) --cores $(CORES)
+# The faults read the reduced FFT block's stitched database only
+faults: ci-fft-tree
+	$(PYTHON) tests/faults/run.py --jobs $(FAULT_JOBS)
+FAULT_JOBS ?= 4
+
+# CI's reduced blocks share CORES. The FFT block is routed and checked in
+# full. Revision 2 drops the FFT run's released chains once that run has
+# its tree, and goes through its own tree, as does the FEC block. Each of
+# those two gets one core, and the FFT block the rest.
+ci-flow: ci-fft ci-fft-r2 ci-fec
+
+at_least_one = $(shell n=$$(( $(1) )); [ $$n -ge 1 ] && echo $$n || echo 1)
+FFT_TREE_CORES = $(call at_least_one,$(CORES) - 2)
+FFT_ROUTE_CORES = $(call at_least_one,$(CORES) - 1)
+
+ci-fft-tree:
+	$(PYTHON) flow/run.py fft reduced tool --through cts --cores $(FFT_TREE_CORES)
+
+ci-fft: ci-fft-tree
+	$(PYTHON) flow/ci_flow.py --block fft --cores $(FFT_ROUTE_CORES)
+
+ci-fft-r2-start:
+	$(PYTHON) flow/run.py fft_r2 reduced start --cores 1
+
+ci-fft-r2: ci-fft-tree ci-fft-r2-start
+	$(PYTHON) flow/ci_flow.py --block fft_r2 --through cts --cores 1
+
+ci-fec:
+	$(PYTHON) flow/ci_flow.py --block fec --through cts --cores 1
 
 # Full-size runs, outside CI
 start:
