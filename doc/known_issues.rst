@@ -61,12 +61,13 @@ Not built yet
        written from the specification alone, pass on the small ``drop_*``
        cases, except the one stitch test below under Faults in files that
        key the full-size runs. The full-size revision 2 has not been
-       dropped, routed or judged, and ``make test`` runs revision 1 only, so
-       CI covers the hook's drop on the small case alone. The released files
-       are build files of revision 1's run, so that run must exist in the
-       same build folder. ``basilisk reorder --help`` still calls
-       ``--chains`` the stitch's chain plan, although the reorder takes the
-       drop's as well.
+       dropped, routed or judged. CI runs the reduced revision 2 with the
+       drop through its tree and checks it there, but does not route it.
+       The released files are build files of revision 1's run, so that run
+       must exist in the same build folder, and CI starts the drop only
+       when revision 1's reduced run has its tree. ``basilisk reorder
+       --help`` still calls ``--chains`` the stitch's chain plan, although
+       the reorder takes the drop's as well.
    * - The drop's move past an added cell
      - The rule that such a move leaves a cell in place, and so costs
        nothing, is tested on the report's place rule alone. The placing puts
@@ -89,9 +90,10 @@ Not built yet
      - Second release. Its RTL, bench, constraints, test plans and flow
        settings are written and its full-size start is frozen
        (``runs/2026-12-21-fec-start``). The reduced block passes the tool
-       flow with the trace and the shift simulation. The baselines, the
-       full-size tool flow and sign-off after routing have not been run,
-       and ``make test`` runs the FFT block only.
+       flow with the trace, the shift simulation and holdcheck on the routed
+       result (``runs/2026-12-22-ci``). CI runs it through its tree only.
+       The baselines, the full-size tool flow and sign-off after routing
+       have not been run.
    * - Shift-mode hold repair across clocks in the flow
      - Both flows repair hold with one SDC in which scan enable and test
        mode are free, so every scan hop inside one clock is repaired, and
@@ -238,12 +240,24 @@ Test blocks and CI
        repair and detailed routing stay short in CI. At 1,360 ps and 70% the
        earlier, larger configuration's detailed routing alone took 36
        minutes (``runs/2026-12-20-reduced-tool``).
-   * - CI time depends on the machine's load
-     - CI passed in 958 s on commit 73db2b9, beside a sign-off run for its
-       first six minutes, in 892 s on commit 9b1376d beside a full-size
-       route at low priority, and in 1,276 to 1,361 s before the reduced
-       block's router hook (``runs/2026-12-21-ci``). The reduced block's
-       detailed route is still the largest single step (363 s).
+   * - CI takes 28 minutes beside full-size runs, not twenty
+     - With the reduced FEC block and revision 2 beside the FFT block, CI
+       passed on commit d77725e in 1,655 s, on five cores for the three
+       flows, at a load average of 18 to 35 on 15 cores
+       (``runs/2026-12-22-ci``). The FFT block's own flow is the whole
+       length: 553 s for its start, of which the macro placer takes 220 s,
+       and 680 s in detailed routing on four threads. Everything else ends
+       more than ten minutes earlier. On twelve cores and the FFT block
+       alone, CI took 892 to 1,302 s (``runs/2026-12-21-ci``). CI has not
+       been timed on an idle machine with the three blocks.
+   * - CI routes only the FFT block
+     - Revision 2 and the FEC block stop after their trees in CI, so their
+       routing, holdcheck and the shift simulation of their routed netlists
+       run outside it. Each route would be as long as the FFT block's or
+       longer: the reduced FEC block's detailed routing took 2,805 s on two
+       threads under the same kind of load. Both blocks pass all of
+       ``flow/ci_flow.py``, holdcheck included, on their routed results
+       outside CI (``runs/2026-12-22-ci``).
    * - The full block's critical path is a single-cycle complex multiply
      - The twiddle rotator is not pipelined, so clk_fft runs at 2.5 ns at
        the slow RVT corner. The block is still near its own limit (the start
@@ -446,10 +460,10 @@ Weaknesses found
        nets between them are dont-touch in the database, so the repair can
        neither buffer the segment's scan hops nor fix their hold. In the CI
        run of this change they kept 24.8 to 32.7 ps of shift hold slack at
-       the fast corner (placement parasitics, no derate). ``holdcheck`` on
-       the routed reduced block, run by hand while the user guide was tried,
-       passed with a worst scan slack of 18.93 ps at the fast corner, on the
-       flow's one SPEF for both corners; CI does not run it.
+       the fast corner (placement parasitics, no derate). CI runs
+       ``holdcheck`` on the routed reduced block, with the flow's one SPEF
+       for both corners, and its worst scan slack at the fast corner is
+       18.93 ps (``runs/2026-12-22-ci``).
    * - Global placement leaves cells over the reduced block's hard blockage
      - At the end of global placement, 23 cells overlap the bar and 7 have
        their centre inside it (none a scan cell); detailed placement moves

@@ -2372,7 +2372,8 @@ The reduced configuration in CI
 CI runs the reduced FFT configuration through the whole tool flow, and its
 plan and floorplan carry the three features that the small unit cases
 otherwise cover alone: a fixed segment, a segment of dont-touch cells and a
-hard placement blockage. The trace on the routed database checks all three.
+hard placement blockage. The trace on the routed database checks all three,
+and holdcheck times its shift mode at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -2422,3 +2423,29 @@ and the configuration bridge, where the chains run from the scan ports at
 the lower-left corner. On the same placement, a stitch that did not see the
 blockage gave 19 hops whose box spans the bar, and 11 of them had no
 staircase route clear of it.
+
+Two more reduced blocks run beside the FFT block in CI, each through its
+clock tree, the reorder and the post-tree repair, with the trace on the
+clock-built database and the shift simulation of a netlist written from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - What it adds to CI
+     - Left out of CI
+   * - Revision 2 of the FFT block
+     - ``basilisk drop`` in the stitch hook, from the chains that the
+       reduced FFT run's reorder released, with the rename map; the three
+       features above after the drop
+     - routing, holdcheck, the shift simulation of the routed netlist
+   * - FEC decoder
+     - a second design with two clocks in three edge classes, one mixed
+       chain with two lockup latches, and two fixed segments, one of which
+       opens the mixed chain
+     - routing, holdcheck, the shift simulation of the routed netlist
+
+The FEC block's plan holds no dont-touch cells and its floorplan no
+blockage, so its trace checks the chains and the fixed segments only. The
+routing is left out because the FFT block's route already sets CI's length
+and each of the other two would add another as long.

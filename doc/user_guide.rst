@@ -823,7 +823,7 @@ counted.
 Worked example: the reduced FFT block
 -------------------------------------
 
-The reduced FFT configuration is the block that CI runs: the FFT engine with
+The reduced FFT configuration is the block that CI routes: the FFT engine with
 one lane, 16-point frames and four scan chains, about 5,000 cells with three
 clocks, both clock edges, 25 clock gates and three SRAMs. Its test plan
 begins with the tables shown in the test plan section and adds a fixed
@@ -831,8 +831,7 @@ segment and a dont-touch table, and its floorplan holds a hard placement
 blockage. The last part of this example shows those three. The excerpts
 below come from running these commands in a clean checkout whose build
 folder was empty, on four cores of a machine that full-size runs were
-sharing, with the flow started as ``make ci-flow`` starts it. Liberty
-warnings of the kit (STA-1212) are left out.
+sharing. Liberty warnings of the kit (STA-1212) are left out.
 
 The flow
 ~~~~~~~~
@@ -845,17 +844,19 @@ must exist before the first run:
 
    mkdir -p /var/cache/basilisk-$USER
    ln -s /var/cache/basilisk-$USER build
-   make ci-flow CORES=4
+   /usr/bin/python3 flow/ci_flow.py --block fft --cores 4
 
 Check that ``$USER`` is set. Where it is empty, as in a shell that a job
 runner starts, these lines would make ``/var/cache/basilisk-``, which every
 such shell shares, so write a name of your own in its place.
 
-``make ci-flow`` runs ``/usr/bin/python3 flow/ci_flow.py --block fft --cores
-4``. Without ``CORES`` it takes every core of the machine. It runs the block's
-four bench tests (smoke, stalls, resets and workload), then the tool flow from
-synthesis to the routed block through ``flow/run.py``, then the trace and the
-shift simulation of the routed netlist. The run took 1,663 s (28 minutes),
+``flow/ci_flow.py`` runs the block's four bench tests (smoke, stalls, resets
+and workload), then the tool flow from synthesis to the routed block through
+``flow/run.py``, then the trace and the shift simulation of the routed
+netlist. Since this run it also runs holdcheck on the routed block (see
+Holdcheck below). ``make ci-flow`` runs it for this block beside the reduced
+FEC block and revision 2, which stop after their clock trees, and shares
+``CORES`` between them, as the README describes. The run took 1,663 s (28 minutes),
 865 s of it in detailed routing, with the machine's load average near 22 on
 its 15 cores. Each stage is kept in ``build/fft_reduced`` under a key of the
 content it reads, so a second run redoes only the stages whose inputs

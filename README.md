@@ -35,8 +35,9 @@ what is open in `doc/known_issues.rst`.
 
 The tools come from the machine: OpenROAD 26Q2, OpenROAD-flow-scripts in
 `$FLOW_HOME` with the asap7 platform, Yosys, Verilator, KLayout and
-`signoff`. The tests also need pytest for the system Python (`apt-get
-install python3-pytest`), which `.ci/run` installs.
+`signoff`. The tests also need pytest and pytest-xdist for the system
+Python (`apt-get install python3-pytest python3-pytest-xdist`), which
+`.ci/run` installs.
 
 `build/` should be a link to a folder of your own under `/var/cache`, so
 that stage databases outlive a fresh checkout (a stage is redone only when
@@ -56,25 +57,43 @@ with the next checkout.
 
 The test command, which CI runs:
 
-    make -j3 test
+    make -j8 test
 
-It runs the unit tests and the black-box tests beside the reduced FFT
-configuration's tool flow (stitching, the stock tree, repair and routing,
-then the trace and the shift simulation of the routed netlist), and then
-plants the faults of `tests/faults/table.tsv`. The reduced configuration
-carries a fixed segment, a hand-stitched dont-touch segment and a hard
-placement blockage, and the trace checks all three on the routed database.
+It runs the unit tests and the black-box tests, each in two pytest-xdist
+processes, beside three reduced blocks in the tool flow, and plants the
+faults of `tests/faults/table.tsv` once the FFT block has its clock tree.
+Each block goes through `flow/ci_flow.py`, which runs the block's bench, the
+tool flow and then the chain checks on the last database that the flow made:
 
-`CORES` sets the threads of the flow's OpenROAD steps, in `make -j3 test`,
-`make ci-flow` and the full-size targets alike, and defaults to every core
-of the machine (`nproc`). On a machine that other runs share, give it on the
-command line:
+| Block | Tool flow in CI | Checks on the result |
+|---|---|---|
+| Reduced FFT (`fft`) | stitch, tree, reorder, repair, routing | trace with the fixed segment, the hand-stitched dont-touch segment and the hard placement blockage; shift simulation of the routed netlist; holdcheck at both corners on the flow's extraction |
+| Reduced FFT revision 2 (`fft_r2`) | `basilisk drop` from the FFT run's released chains, tree, reorder, repair | the drop report's figures; trace with the same three features; shift simulation of the clock-built netlist |
+| Reduced FEC (`fec`) | stitch, tree, reorder, repair | trace with its two fixed segments; shift simulation of the clock-built netlist |
 
-    make -j3 test CORES=4
-    make ci-flow CORES=4
+Revision 2 drops the chains that the FFT run's reorder wrote, so make
+starts its tool flow when the FFT block has its tree. Its start and the FEC
+block run beside the FFT block from the beginning.
 
-With `-j3` the unit and black-box tests run beside the flow, and the planted
-faults run eight checks at a time whatever `CORES` is.
+CI leaves out the routing of revision 2 and of the FEC block, and with it
+their holdcheck and the shift simulation of their routed netlists. The
+reduced FFT block's route alone sets the length of CI, and each of the other
+two would add a route as long as that (`runs/2026-12-22-ci`). Both pass the
+whole of `flow/ci_flow.py` outside CI, the FEC block with `--block fec` and
+revision 2 with `--block fft_r2`.
+
+`CORES` sets the threads of the flow's OpenROAD steps and defaults to every
+core of the machine (`nproc`). In `make test` and `make ci-flow` the three
+reduced blocks share it: revision 2 and the FEC block get one core each, and
+the FFT block gets `CORES` less two up to its tree and `CORES` less one
+after it. On a machine that other runs share, give it on the command line:
+
+    make -j8 test CORES=5
+    make ci-flow CORES=5
+
+`.ci/run` gives five, or `CI_CORES` where that is set. `TEST_JOBS` sets the
+pytest-xdist processes of each test set (2) and `FAULT_JOBS` the faults'
+checks that run at a time (4).
 
 Stitching a placed database by hand, then replaying the change list in the
 session that owns the database:
@@ -160,9 +179,10 @@ The FEC block's full-size start is frozen at commit cac4e15
 (`runs/2026-12-21-fec-start`): 26,923 cells, 2,067 scan cells in three edge
 classes, 8 SRAMs, 67.4% utilization and a slow-corner setup WNS of
 -100.2 ps at a 1,210 ps clk_core period (8.3% of it). Its reduced block
-passes the tool flow with the trace and the shift simulation
-(`flow/ci_flow.py --block fec`), which `make test` does not run. Its
-baselines and full-size tool flow have not been run.
+passes the tool flow with the trace, the shift simulation and holdcheck on
+the routed result (`flow/ci_flow.py --block fec`), and CI runs it through
+its tree (`runs/2026-12-22-ci`). Its baselines and full-size tool flow have
+not been run.
 
 Revision 2 of the FFT block, the netlist drop, has its full-size start
 frozen at commit 5d2e830 (`runs/2026-12-21-fft-r2-start`), made with the
@@ -172,14 +192,17 @@ frozen block's settings and test plans: 48,003 cells, 6,096 scan cells,
 Nothing after the start has been run on it.
 
 CI on a clean checkout runs the unit tests, the black-box tests written from
-the specification, the block's bench, the reduced tool flow with the
-reorder, trace and shift simulation, and the planted faults, every live row
-caught. It also checks the reduced block's fixed segment, its hand-stitched
-dont-touch cells and its hard placement blockage on the routed result, and
-runs the drop's tests. It passed on commit 27744f3 in 1,302 s on a machine
-shared with two full-size routes (`runs/2026-12-21-ci`).
+the specification, the blocks' benches, the three reduced blocks in the tool
+flow with their checks, and the planted faults, every live row caught. It
+passed on commit d77725e in 1,655 s (27.6 minutes), on five cores for the
+flows beside four full-size runs at a load average of 18 to 35 on 15 cores
+(`runs/2026-12-22-ci`), so it misses the twenty-minute aim on such a
+machine. The reduced FFT block's own flow sets that length, and everything
+else ends more than ten minutes before it.
 
 Open (reasons in `doc/known_issues.rst`):
+- CI takes about 28 minutes on five cores beside full-size runs, against
+  the aim of twenty, and routes only the FFT block.
 - Sign-off's verdict is FAIL for every run on slow-corner functional setup,
   which the start was set to miss; the tool run also misses one output port
   by 0.09 ps. Coverage and mutants have not been run at full size.
@@ -192,7 +215,8 @@ Open (reasons in `doc/known_issues.rst`):
 - `basilisk drop` runs in the flow's stitch hook when a block's settings
   name a released chain plan. The reduced FFT block's revision 2 passes the
   tool flow that way, with the trace and the shift simulation
-  (`runs/2026-12-21-fft-r2-drop`); its full-size drop and the FEC block's
+  (`runs/2026-12-21-fft-r2-drop`), and CI runs it through the drop and its
+  tree; its full-size drop and the FEC block's
   full-size runs belong to the second release. The FEC start sits at 67.4%
   utilization, above the 65% that the core is sized for.
 - The stitch stops on a legal plan whose fixed segment runs from one falling
