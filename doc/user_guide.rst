@@ -853,12 +853,12 @@ such shell shares, so write a name of your own in its place.
 ``flow/ci_flow.py`` runs the block's four bench tests (smoke, stalls, resets
 and workload), then the tool flow from synthesis to the routed block through
 ``flow/run.py``, then the trace and the shift simulation of the routed
-netlist. Since this run it also runs holdcheck on the routed block (see
-Holdcheck below). ``make ci-flow`` runs it for this block beside the reduced
-FEC block and revision 2, which stop after their clock trees, and shares
-``CORES`` between them, as the README describes. The run took 1,663 s (28 minutes),
-865 s of it in detailed routing, with the machine's load average near 22 on
-its 15 cores. Each stage is kept in ``build/fft_reduced`` under a key of the
+netlist. Since this run it also runs holdcheck on the routed block, as in
+Checks on the routed block below. ``make ci-flow`` runs it for this block
+beside the reduced FEC block and revision 2, which stop after their clock
+trees, and shares ``CORES`` between them, as the README describes. The run
+took 1,663 s (28 minutes), 865 s of it in detailed routing, with the
+machine's load average near 22 on its 15 cores. Each stage is kept in ``build/fft_reduced`` under a key of the
 content it reads, so a second run redoes only the stages whose inputs
 changed.
 
