@@ -91,7 +91,8 @@ after it. On a machine that other runs share, give it on the command line:
     make -j8 test CORES=5
     make ci-flow CORES=5
 
-`.ci/run` gives five, or `CI_CORES` where that is set. `TEST_JOBS` sets the
+`.ci/run` gives the cores that the load average leaves idle, from five to
+twelve, or `CI_CORES` where that is set. `TEST_JOBS` sets the
 pytest-xdist processes of each test set (2) and `FAULT_JOBS` the faults'
 checks that run at a time (4).
 
