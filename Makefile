@@ -24,8 +24,9 @@ unit:
 blackbox:
 	$(PYTEST) tests/blackbox
 
-# The faults read the reduced FFT block's stitched database only
-faults: ci-fft-tree
+# The constraint checks of the faults read the stitched databases of the
+# reduced FFT and FEC blocks
+faults: ci-fft-tree ci-fec
 	$(PYTHON) tests/faults/run.py --jobs $(FAULT_JOBS)
 FAULT_JOBS ?= 4
 

@@ -90,6 +90,11 @@ def test_a_target_that_reads_the_fft_tree_waits_for_it(target, words):
     assert position(lines, *words) > position(lines, "run.py", "fft", "reduced", "tool", "--through", "cts")
 
 
+def test_the_faults_wait_for_the_fec_block_too():
+    lines = make_lines("faults", "CORES=5")
+    assert position(lines, "tests/faults/run.py") > position(lines, "ci_flow.py", "fec", "--through", "cts")
+
+
 def test_revision_2_starts_beside_the_released_run():
     lines = make_lines("ci-fft-r2", "CORES=5")
     assert position(lines, "ci_flow.py", "fft_r2") > position(lines, "run.py", "fft_r2", "reduced", "start")

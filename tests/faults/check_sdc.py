@@ -467,8 +467,8 @@ def close(a, b) -> bool:
     return a == b
 
 
-def compare(mode: str, size: str, found: dict, figures: Figures, wrapper: bool = False) -> list[str]:
-    want = expected(mode, size, figures, wrapper)
+def differences(found: dict, want: dict) -> list[str]:
+    """Every figure of a read that is missing, unexpected or other than wanted."""
     problems = []
     for group in ("clocks", "uncertainty", "delays", "case", "derates", "loads", "drivers"):
         have, need = found[group], want[group]
@@ -494,6 +494,11 @@ def compare(mode: str, size: str, found: dict, figures: Figures, wrapper: bool =
         problems.append(f"disabled arcs: {item} missing")
     for item in sorted(found["disabled"] - want["disabled"]):
         problems.append(f"disabled arcs: {item} is not expected")
+    return problems
+
+
+def compare(mode: str, size: str, found: dict, figures: Figures, wrapper: bool = False) -> list[str]:
+    problems = differences(found, expected(mode, size, figures, wrapper))
 
     # The periods files must keep to the limits, which bound the longest period and delay
     for clock, (period, _, _) in found["clocks"].items():
@@ -566,14 +571,15 @@ def check_read(read: Read, root: Path, work: Path, figures: Figures) -> list[str
     return problems
 
 
-def signoff_early(root: Path, origin: Path) -> tuple[bool | None, str]:
-    config = root / SIGNOFF_CONFIG
-    database = origin / PLACED_DB
+def signoff_early(root: Path, origin: Path, config_path: Path = SIGNOFF_CONFIG,
+                  placed: Path = PLACED_DB, variables: list[str] = SIGNOFF_VARS) -> tuple[bool | None, str]:
+    config = root / config_path
+    database = origin / placed
     if not config.exists():
-        return None, f"not run: {SIGNOFF_CONFIG} is missing"
+        return None, f"not run: {config_path} is missing"
     if not database.exists():
         return None, f"not run: the placed database {database} is missing"
-    command = ["signoff", "run", str(SIGNOFF_CONFIG), *SIGNOFF_VARS,
+    command = ["signoff", "run", str(config_path), *variables,
                "--out", str(Path(tempfile.mkdtemp(prefix="check_sdc_signoff."))), "--early", str(database)]
     try:
         result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=600)
