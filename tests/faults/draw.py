@@ -48,19 +48,51 @@ GROUPS = {
                             f"tests/test_drop_report.py tests/test_drop_support.py "
                             f"tests/test_drop_examples.py",
     }),
+    "fec-constraints": (2, {
+        f"tests/cases/fec/constraints/{name}": "/usr/bin/python3 tests/faults/check_fec_sdc.py"
+        for name in ("fec.sdc", "fec_func.sdc", "fec_shift.sdc", "fec_func_scope.tcl",
+                     "fec_shift_scope.tcl", "periods_full.tcl", "periods_reduced.tcl")
+    }),
+    "partition": (2, {
+        "basilisk/partition.py": f"{PYTEST} tests/test_partition_*.py tests/test_stitch_build.py",
+    }),
+    # The black-box files run in one xdist worker (-n 1), where the session builds only the
+    # cases that their own tests ask for
+    "scan-wire": (2, {
+        "basilisk/order.py": f"{PYTEST} tests/test_stitch_build.py && "
+                             f"{PYTEST} -n 1 tests/blackbox/test_scan_wire.py",
+        "basilisk/stitch.py": f"{PYTEST} tests/test_stitch_build.py && "
+                              f"{PYTEST} -n 1 tests/blackbox/test_scan_wire.py",
+    }),
+    "blockage-table": (2, {
+        "basilisk/blockages.py": f"{PYTEST} tests/test_trace_blockages.py && "
+                                 f"{PYTEST} -n 1 tests/blackbox/test_trace_blockage_report.py",
+        "basilisk/trace.py": f"{PYTEST} tests/test_trace_blockages.py && "
+                             f"{PYTEST} -n 1 tests/blackbox/test_trace_blockage_report.py",
+    }),
+    "ci-flow": (2, {
+        "flow/ci_flow.py": f"{PYTEST} tests/test_flow_ci_blocks.py tests/test_flow_ci_drop_check.py",
+    }),
 }
 
-# Files of which only some top-level functions and tables are targets
+# Files of which a group draws only from some top-level functions and tables
 SCOPES = {
-    "basilisk/trace.py": ("check_fixed_segments",),
-    "flow/compare.py": ("FUNCTIONAL", "FANOUT", "SIGNOFF_FIGURES", "_endpoint_slacks",
-                        "_timing_totals", "_electrical", "read_run", "fanout_judged",
-                        "noise_band", "judge_tool"),
+    "trace": {"basilisk/trace.py": ("check_fixed_segments",)},
+    "compare": {"flow/compare.py": ("FUNCTIONAL", "FANOUT", "SIGNOFF_FIGURES", "_endpoint_slacks",
+                                    "_timing_totals", "_electrical", "read_run", "fanout_judged",
+                                    "noise_band", "judge_tool")},
+    "partition": {"basilisk/partition.py": ("_class_key", "_join_blocks", "class_order")},
+    "scan-wire": {"basilisk/order.py": ("element_centre", "scan_wire"),
+                  "basilisk/stitch.py": ("StitchSummary",)},
+    "blockage-table": {"basilisk/blockages.py": ("SpanningHop", "check_hops", "spanning_table"),
+                       "basilisk/trace.py": ("check_blockages",)},
+    "ci-flow": {"flow/ci_flow.py": ("BLOCKAGES", "CHECKPOINTS", "RESULT_NAMES", "scan_folder",
+                                    "check_drop", "blockage_count", "has_dont_touch")},
 }
 
 
-def scope_lines(path: str, text: str) -> set[int] | None:
-    names = SCOPES.get(path)
+def scope_lines(group: str, path: str, text: str) -> set[int] | None:
+    names = SCOPES.get(group, {}).get(path)
     if names is None:
         return None
     lines = set()
@@ -80,7 +112,7 @@ def scope_lines(path: str, text: str) -> set[int] | None:
     # a renamed function must not silently shrink the targets
     missing = sorted(set(names) - found)
     if missing:
-        raise SystemExit(f"draw.py: {path} defines no {', '.join(missing)}")
+        raise SystemExit(f"draw.py: {path} defines no {', '.join(missing)} (group {group})")
     return lines
 
 
@@ -90,7 +122,7 @@ def draw_row(group: str, rows: list[Row], root: Path, seed: int) -> Row:
     texts = {path: (root / path).read_text() for path in files}
     by_line: dict[tuple[str, int], list] = {}
     for path, text in texts.items():
-        scope = scope_lines(path, text)
+        scope = scope_lines(group, path, text)
         for site in sites(path, text):
             key = (path, site.line)
             if key not in taken and (scope is None or site.line in scope):

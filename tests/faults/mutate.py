@@ -35,6 +35,7 @@ NAMES = {
     "rise": "fall", "fall": "rise",
     "scan_en": "test_mode", "test_mode": "scan_en",
     "clk_adc": "clk_fft", "clk_fft": "clk_host", "clk_host": "clk_adc",
+    "clk_io": "clk_core", "clk_core": "clk_io",
 }
 
 STATUSES = ("drawn", "caught", "equivalent", "not built", "line gone")

@@ -19,6 +19,9 @@ from mutate import RETIRED, Row, builds, read_table, replace_line, write_table
 ROOT = Path(__file__).resolve().parents[2]
 TABLE = Path(__file__).resolve().parent / "table.tsv"
 
+# groups whose faults are in constraints or flow settings
+SETTINGS_GROUPS = ("constraints", "flow", "fec-constraints")
+
 
 @dataclass
 class Outcome:
@@ -197,10 +200,10 @@ def main() -> int:
     # The requirement's minimum: three live faults, one in constraints or flow settings
     if not args.only:
         live = [row for row in rows if row.live]
-        if len(live) < 3 or not any(row.group in ("constraints", "flow") for row in live):
+        settings = sum(row.group in SETTINGS_GROUPS for row in live)
+        if len(live) < 3 or not settings:
             failed += 1
-            print(f"table  FAILED, {len(live)} live rows, "
-                  f"{sum(row.group in ('constraints', 'flow') for row in live)} of them in "
+            print(f"table  FAILED, {len(live)} live rows, {settings} of them in "
                   f"constraints or flow settings; at least 3 and 1 are needed (draw.py --add)")
 
     if args.record and recorded:

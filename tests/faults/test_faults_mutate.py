@@ -82,6 +82,16 @@ def test_tcl_operators():
     assert ("delete-line", "") in found[12]
 
 
+def test_the_fec_blocks_clocks_swap_with_each_other():
+    line = "create_clock -name clk_io -period $io_period [get_ports clk_io]"
+    found = {site.mutated for site in mutate.tcl_sites(line) if site.operator == "swap-name"}
+    assert found == {"create_clock -name clk_core -period $io_period [get_ports clk_io]",
+                     "create_clock -name clk_io -period $io_period [get_ports clk_core]"}
+    # a variable that holds a clock's name is no name
+    assert not [site for site in mutate.tcl_sites("set clk_io_budget $clk_io")
+                if site.operator == "swap-name"]
+
+
 def test_mutants_are_checked_for_building():
     assert mutate.builds("x.py", "x = 1\n")
     assert not mutate.builds("x.py", "if x:\n")

@@ -61,6 +61,18 @@ def test_a_table_below_the_minimum_fails(tmp_path):
     assert "table  FAILED, 1 live rows" in out
 
 
+@pytest.mark.parametrize("group, passes", [("fec-constraints", True), ("flow", True),
+                                           ("constraints", True), ("engine", False)])
+def test_the_minimum_needs_a_row_in_constraints_or_flow_settings(tmp_path, group, passes):
+    rows = [mutate.Row(id=f"F{k:02d}", group=name, file="lib.py", line=2, operator="delete-line",
+                       original="    total = a + b", mutated="    pass", check=CATCHES, status="drawn")
+            for k, name in enumerate(("engine", "engine", group), start=1)]
+    repository, table = small_repository(tmp_path, rows)
+    code, out = run(repository, table, tmp_path)
+    assert (code == 0) == passes, out
+    assert ("table  FAILED, 3 live rows, 0 of them in constraints or flow settings" in out) != passes
+
+
 def test_a_check_that_always_passes_fails_the_run(tmp_path):
     repository, table = small_repository(tmp_path, [
         row("F01", 2, "    total = a + b", "    pass", "true"),
@@ -127,13 +139,13 @@ def test_the_draw_is_seeded_and_only_adds():
            [(r.file, r.line, r.operator, r.mutated) for r in second]
     quotas = {group: quota for group, (quota, _) in draw.GROUPS.items()}
     count = len(first)
-    assert count == sum(quotas.values()) == 12
+    assert count == sum(quotas.values()) == 22
     assert {r.group for r in first} == set(quotas)
     for r in first:
         text = (ROOT / r.file).read_text()
         assert text.split("\n")[r.line - 1] == r.original
         assert mutate.builds(r.file, mutate.replace_line(text, r.line, r.mutated))
-        scope = draw.scope_lines(r.file, text)
+        scope = draw.scope_lines(r.group, r.file, text)
         assert scope is None or r.line in scope
 
     first[0].status = "equivalent: shown by hand"
@@ -146,10 +158,14 @@ def test_the_draw_is_seeded_and_only_adds():
 
 def test_a_scope_keeps_to_its_functions_and_fails_on_a_missing_one(monkeypatch):
     text = "LIMIT = 3\n\n\ndef kept(a):\n    return a < LIMIT\n\n\ndef other(a):\n    return a > 1\n"
-    monkeypatch.setitem(draw.SCOPES, "lib.py", ("LIMIT", "kept"))
-    assert draw.scope_lines("lib.py", text) == {1, 4, 5}
-    assert draw.scope_lines("other.py", text) is None
+    monkeypatch.setitem(draw.SCOPES, "narrow", {"lib.py": ("LIMIT", "kept")})
+    monkeypatch.setitem(draw.SCOPES, "wide", {"other.py": ("other",)})
+    assert draw.scope_lines("narrow", "lib.py", text) == {1, 4, 5}
+    assert draw.scope_lines("narrow", "other.py", text) is None
+    # a scope holds for its own group only
+    assert draw.scope_lines("wide", "lib.py", text) is None
+    assert draw.scope_lines("wide", "other.py", text) == {8, 9}
 
-    monkeypatch.setitem(draw.SCOPES, "lib.py", ("kept", "renamed"))
+    monkeypatch.setitem(draw.SCOPES, "narrow", {"lib.py": ("kept", "renamed")})
     with pytest.raises(SystemExit, match="defines no renamed"):
-        draw.scope_lines("lib.py", text)
+        draw.scope_lines("narrow", "lib.py", text)
