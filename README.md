@@ -61,7 +61,9 @@ The test command, which CI runs:
 
 It runs the unit tests and the black-box tests, each in two pytest-xdist
 processes, beside three reduced blocks in the tool flow, and plants the
-faults of `tests/faults/table.tsv` once the FFT block has its clock tree.
+faults of `tests/faults/table.tsv` once the FFT block has its clock tree and
+the FEC block has passed its checks, because the constraint checks read both
+stitched databases.
 Each block goes through `flow/ci_flow.py`, which runs the block's bench, the
 tool flow and then the chain checks on the last database that the flow made:
 
