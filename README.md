@@ -127,9 +127,13 @@ The full-size runs are make targets outside CI: `make start`, `make
 baselines`, `make tool`, `make judge-full`, `make compare-full` (the
 reference run, the rerun noise and each bar), or `make full` for all of
 them. `make -j3 full` runs the tool flow and the baselines three at a
-time. A full-size detailed route needs about 16 GB, so `flow/run.py` lets no
-more than two of them run at once on one build folder (a third waits for a
-slot; `BASILISK_ROUTE_SLOTS` sets the number).
+time. `BLOCK` picks the block: `fft` (the default, which also runs baseline1
+as a recorded failure), `fec`, or `fft_r2`, the netlist drop, whose tool flow
+first needs revision 1's tool flow through the tree (`make released`) unless
+`RELEASED_RUN` names a folder holding a release's `scan_reorder` and
+`4_1_reorder_input.odb`. A full-size detailed route needs about 16 GB, so
+`flow/run.py` lets no more than two of them run at once on one build folder
+and block (a third waits for a slot; `BASILISK_ROUTE_SLOTS` sets the number).
 
 ## Status
 
