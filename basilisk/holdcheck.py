@@ -324,7 +324,7 @@ def _seconds_to_ps(value: float) -> float:
     return round(value * 1e12, 3)
 
 
-def time_corner(request: dict) -> dict:
+def time_corner(request: dict, steps) -> dict:
     """Time one corner in this process and return what the parent needs."""
     from openroad import Timing
 
@@ -332,7 +332,7 @@ def time_corner(request: dict) -> dict:
 
     for name, value in request["variables"].items():
         os.environ[name] = value
-    design, block = odbread.load_design(request["db"], request["liberty"])
+    design, block = odbread.load_design(request["db"], request["liberty"], steps)
     for name in request["variables"]:
         design.evalTclString(f"set ::{name} $::env({name})")
     design.evalTclString(_SETUP_TCL)

@@ -155,10 +155,11 @@ def open_database(path: str):
 _sessions = []
 
 
-def load_design(db_path: str, liberty_paths: list[str] = ()):
+def load_design(db_path: str, liberty_paths: list[str] = (), steps=None):
     """Read Liberty into OpenSTA and the database into the running OpenROAD session.
 
-    Returns the openroad.Design, whose evalTclString reaches the timer, and its block."""
+    Returns the openroad.Design, whose evalTclString reaches the timer, and its
+    block. steps (usage.Steps) is charged with the two reads if given."""
     import openroad
 
     for path in list(liberty_paths) + [db_path]:
@@ -167,8 +168,12 @@ def load_design(db_path: str, liberty_paths: list[str] = ()):
     tech = openroad.Tech()
     for path in liberty_paths:
         tech.readLiberty(path)
+    if steps is not None:
+        steps.mark("Liberty")
     design = openroad.Design(tech)
     design.readDb(db_path)
+    if steps is not None:
+        steps.mark("database")
     block = design.getBlock()
     if block is None:
         raise BasiliskError(f"database {db_path} has no block")

@@ -6,6 +6,7 @@ import argparse
 import dataclasses
 import math
 import os
+import sys
 import tempfile
 import time
 from dataclasses import dataclass, field
@@ -673,6 +674,14 @@ def figures_text(figures: list[ChainFigures], margin: float) -> str:
     return "\n".join(lines) + "\n"
 
 
+def print_timer_steps(timer_steps: list[tuple[str, list]]) -> None:
+    # On standard error, so that the summary stays as it was
+    for name, spent in timer_steps:
+        total = sum(seconds for _, seconds in spent)
+        detail = ", ".join(f"{step} {seconds:.1f} s" for step, seconds in spent)
+        print(f"basilisk reorder: timer process {name}: {total:.1f} s ({detail})", file=sys.stderr)
+
+
 def _existing(path: Optional[str], what: str) -> str:
     if not path:
         raise BasiliskError(f"{what} is needed")
@@ -759,6 +768,7 @@ def run(args) -> int:
     with tempfile.TemporaryDirectory(prefix="basilisk-reorder-") as folder:
         answers = timing.run_requests(requests, folder)
     timer_seconds = time.monotonic() - timer_started
+    timer_steps = [(name, answer["steps"]) for name, answer in answers.items()]
     steps.mark("timer")
     buffered = set()
     for chain in current.chains:
@@ -797,6 +807,7 @@ def run(args) -> int:
                 stream.write(changes)
             answers = timing.run_requests(check_requests(requests, result, path), folder)
         timer_seconds += time.monotonic() - check_started
+        timer_steps += [(name, answer["steps"]) for name, answer in answers.items()]
         steps.mark("timer")
         within, short, extra = check_new_hops(answers, current, result, model)
         for f in figures:
@@ -855,10 +866,12 @@ def run(args) -> int:
         for line in steps.lines("timer process"):
             print(f"  {line}")
         print(f"  dry run, nothing written ({steps.total():.1f} s)")
+        print_timer_steps(timer_steps)
         return 0
     _write_folder(args.out, files)
     steps.mark("writing")
     for line in steps.lines("timer process"):
         print(f"  {line}")
     print(f"  written to {args.out} ({steps.total():.1f} s)")
+    print_timer_steps(timer_steps)
     return 0

@@ -9,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 if __name__ == "__main__":
     # OpenROAD runs this file as a script for each corner, so the package root is put on the path by hand
@@ -17,17 +18,26 @@ if __name__ == "__main__":
 from typing import Callable, Optional  # noqa: E402
 
 from basilisk.model import BasiliskError  # noqa: E402
+from basilisk.usage import Steps  # noqa: E402
 
 _SETUP_TCL = r"""
-proc basilisk_timing_setup {rc_script sdc spef} {
+proc basilisk_timing_rc {rc_script} {
   if {$rc_script ne ""} {
     if {[catch {uplevel #0 [list source $rc_script]} message]} {
       return "error\tsourcing the parasitics script $rc_script failed: $message"
     }
   }
+  return done
+}
+
+proc basilisk_timing_sdc {sdc} {
   if {[catch {read_sdc $sdc} message]} {
     return "error\treading the SDC $sdc failed: $message"
   }
+  return done
+}
+
+proc basilisk_timing_parasitics {spef} {
   if {$spef ne ""} {
     if {[catch {read_spef $spef} message]} {
       return "error\treading the SPEF $spef failed: $message"
@@ -130,14 +140,14 @@ def _ps(value: float) -> float:
 
 # Inside the corner's own process
 
-def time_corner(request: dict) -> dict:
+def time_corner(request: dict, steps: Steps) -> dict:
     from openroad import Timing
 
     from basilisk import odbread
 
     for name, value in request["variables"].items():
         os.environ[name] = value
-    design, block = odbread.load_design(request["db"], request["liberty"])
+    design, block = odbread.load_design(request["db"], request["liberty"], steps)
     if request.get("changes"):
         # A copy in memory only, to time the hops of a change list before the flow replays it
         library = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tcl", "basilisk.tcl")
@@ -145,21 +155,25 @@ def time_corner(request: dict) -> dict:
         answer = design.evalTclString(f"if {{[catch {{{script}}} message]}} {{set message}} else {{list done}}")
         if answer != "done":
             return {"status": "internal", "message": f"replaying {request['changes']} failed: {answer}"}
+        steps.mark("change list")
     for name in request["variables"]:
         design.evalTclString(f"set ::{name} $::env({name})")
     # Port budgets follow the tree once it is built
     design.evalTclString("set ::clock_tree_built 1")
     design.evalTclString(_SETUP_TCL)
-    answer = design.evalTclString(
-        f"basilisk_timing_setup {tcl_word(request['rc_script'] or '')} {tcl_word(request['sdc'])} "
-        f"{tcl_word(request['spef'] or '')}")
-    if answer != "done":
-        return {"status": "bad input", "message": answer.partition("\t")[2] or answer}
+    for step, command in (("parasitics script", f"basilisk_timing_rc {tcl_word(request['rc_script'] or '')}"),
+                          ("SDC", f"basilisk_timing_sdc {tcl_word(request['sdc'])}"),
+                          ("parasitics", f"basilisk_timing_parasitics {tcl_word(request['spef'] or '')}")):
+        answer = design.evalTclString(command)
+        if answer != "done":
+            return {"status": "bad input", "message": answer.partition("\t")[2] or answer}
+        steps.mark(step)
 
     # A full update comes first, because some queries crash OpenROAD 26Q2 before any search
     timing = Timing(design)
     setup = request["mode"] == "func"
     timing.getWorstSlack(Timing.Max if setup else Timing.Min)
+    steps.mark("full update")
 
     unit = float(design.evalTclString("sta::time_ui_sta 1"))
 
@@ -202,15 +216,19 @@ def time_corner(request: dict) -> dict:
         fields = line.split("\t")
         clocks.append({"name": fields[0], "period": _ps(float(fields[1])), "ports": fields[2:]})
     result["clocks"] = clocks
+    steps.mark("clocks")
 
     if setup:
         names = [f"{instance_name}/{pin}" for instance_name, pin in request["output_pins"]]
         rows = properties(names, ["slack_max"])
         result["setup_slack"] = {name: row[0] for name, row in zip(names, rows)}
+        steps.mark("setup slacks")
         return result
 
     result["clock_pins"] = arrivals(request["clock_pins"])
+    steps.mark("clock pin arrivals")
     result["tree_pins"] = arrivals(request["tree_pins"])
+    steps.mark("tree pin arrivals")
     names = [f"{instance_name}/{pin}" for instance_name, pin in request["hold_pins"]]
     text = ""
     if names:
@@ -227,16 +245,20 @@ def time_corner(request: dict) -> dict:
         hops[endpoint] = {"slack": _ps(float(slack)), "arrival": _ps(float(arrival)),
                           "required": _ps(float(required)), "launch": launch}
     result["hold_ends"] = hops
+    steps.mark("hold paths")
     return result
 
 
-def corner_main(argv: list[str], work: Callable[[dict], dict] = time_corner) -> int:
+def corner_main(argv: list[str], work: Callable[[dict, Steps], dict] = time_corner) -> int:
     with open(argv[0], encoding="utf-8") as stream:
         request = json.load(stream)
+    steps = Steps(request.get("launched"))
+    steps.mark("start-up")
     try:
-        result = work(request)
+        result = work(request, steps)
     except BasiliskError as error:
         result = {"status": "bad input", "message": str(error)}
+    result["steps"] = list(steps.spent.items())
     with open(request["result"], "w", encoding="utf-8") as stream:
         json.dump(result, stream)
     return 0
@@ -271,6 +293,7 @@ def run_requests(requests: dict[str, dict], folder: str, script: str = __file__,
         for name, request in requests.items():
             request_path = os.path.join(folder, f"{name}.request.json")
             request["result"] = os.path.join(folder, f"{name}.result.json")
+            request["launched"] = time.monotonic()
             with open(request_path, "w", encoding="utf-8") as stream:
                 json.dump(request, stream)
             log_path = os.path.join(folder, f"{name}.log")
@@ -279,6 +302,15 @@ def run_requests(requests: dict[str, dict], folder: str, script: str = __file__,
                                         os.path.abspath(script), request_path],
                                        stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
             started[name] = (process, log, log_path)
+
+        # each process's end, within a tenth of a second, for its step times
+        ended = {}
+        while len(ended) < len(started):
+            for name, (process, _, _) in started.items():
+                if name not in ended and process.poll() is not None:
+                    ended[name] = time.monotonic()
+            if len(ended) < len(started):
+                time.sleep(0.1)
 
         answers = {}
         problems = []
@@ -293,6 +325,9 @@ def run_requests(requests: dict[str, dict], folder: str, script: str = __file__,
                 continue
             with open(result_path, encoding="utf-8") as stream:
                 answers[name] = json.load(stream)
+            steps = answers[name].setdefault("steps", [])
+            spent = sum(seconds for _, seconds in steps)
+            steps.append(["answer and exit", ended[name] - requests[name]["launched"] - spent])
     finally:
         # an interrupted run leaves no timer behind
         for process, log, _ in started.values():

@@ -9,8 +9,10 @@ import time
 class Steps:
     """Wall time spent in each named step, and the peak resident memory."""
 
-    def __init__(self):
-        self.started = time.monotonic()
+    def __init__(self, started: float | None = None):
+        # The monotonic clock is shared by every process of the machine, so a
+        # child can be given the moment its parent launched it
+        self.started = time.monotonic() if started is None else started
         self.last = self.started
         self.spent: dict[str, float] = {}
 
