@@ -764,64 +764,76 @@ def run(args) -> int:
     model = TimingModel(args.margin, router_for(netlist.obstacles))
     requests, tree_pins = timing_requests(args, current, netlist, connectivity, liberty, spef, variables, model)
     steps.mark("timer requests")
-    timer_started = time.monotonic()
-    with tempfile.TemporaryDirectory(prefix="basilisk-reorder-") as folder:
-        answers = timing.run_requests(requests, folder)
-    timer_seconds = time.monotonic() - timer_started
-    timer_steps = [(name, answer["steps"]) for name, answer in answers.items()]
-    steps.mark("timer")
-    buffered = set()
-    for chain in current.chains:
-        for a, b in hops(chain):
-            if netlist.instances[b.instance].pins.get(b.si_pin) != netlist.instances[a.instance].pins.get(a.out_pin):
-                buffered.add((a.instance, b.instance))
-    guard = read_timing(answers, current, model, tree_pins, SETUP_GUARD, buffered)
-    steps.mark("hop fit")
+    # Without a SPEF the shift corners' processes stay open to time the change
+    # list, which saves reading the Liberty, the database and the SDC again
+    kept = () if spef["slow"] else tuple(f"{corner} corner" for corner in CORNERS)
+    with tempfile.TemporaryDirectory(prefix="basilisk-reorder-") as folder, \
+            timing.TimerProcesses(folder) as timers:
+        timer_started = time.monotonic()
+        answers = timers.start(requests, kept)
+        timer_seconds = time.monotonic() - timer_started
+        timer_steps = [(name, answer["steps"]) for name, answer in answers.items()]
+        steps.mark("timer")
+        buffered = set()
+        for chain in current.chains:
+            for a, b in hops(chain):
+                if (netlist.instances[b.instance].pins.get(b.si_pin)
+                        != netlist.instances[a.instance].pins.get(a.out_pin)):
+                    buffered.add((a.instance, b.instance))
+        guard = read_timing(answers, current, model, tree_pins, SETUP_GUARD, buffered)
+        steps.mark("hop fit")
 
-    # Reorder, and time the new hops on a copy with the change list replayed. The
-    # current hops may span too few lengths to pin down the fit's slope, so after
-    # a miss the fit is made again over both sets of hops and the reorder redone.
-    fits = 0
-    while True:
-        chains = []
-        figures = []
-        for chain_layout in layouts:
-            chain, changed = reorder_chain(chain_layout, model, args.weight, args.buffer_delay)
-            chains.append(chain)
-            figures.append(chain_figures(chain_layout.chain, chain, changed, model, netlist))
-        result = dataclasses.replace(current, stage="reorder", netlist_digest=netlist_digest(netlist),
-                                     chains=chains)
-        for before, after in zip(current.chains, result.chains):
-            if sorted(c.instance for c in before.cells) != sorted(c.instance for c in after.cells):
-                raise AssertionError(f"chain {before.name} lost or gained cells in the reorder")
-        changes, moved, removed = outputs.render_reorder_changes(result, netlist)
-        steps.mark("ordering")
-        if not moved:
-            for f in figures:
-                f.timer_after = f.timer_short
-            break
-        check_started = time.monotonic()
-        with tempfile.TemporaryDirectory(prefix="basilisk-reorder-") as folder:
-            path = os.path.join(folder, "changes.tcl")
+        # Reorder, and time the new hops on a copy with the change list replayed. The
+        # current hops may span too few lengths to pin down the fit's slope, so after
+        # a miss the fit is made again over both sets of hops and the reorder redone.
+        fits = 0
+        while True:
+            chains = []
+            figures = []
+            for chain_layout in layouts:
+                chain, changed = reorder_chain(chain_layout, model, args.weight, args.buffer_delay)
+                chains.append(chain)
+                figures.append(chain_figures(chain_layout.chain, chain, changed, model, netlist))
+            result = dataclasses.replace(current, stage="reorder", netlist_digest=netlist_digest(netlist),
+                                         chains=chains)
+            for before, after in zip(current.chains, result.chains):
+                if sorted(c.instance for c in before.cells) != sorted(c.instance for c in after.cells):
+                    raise AssertionError(f"chain {before.name} lost or gained cells in the reorder")
+            changes, moved, removed = outputs.render_reorder_changes(result, netlist)
+            steps.mark("ordering")
+            if not moved:
+                for f in figures:
+                    f.timer_after = f.timer_short
+                break
+            check_started = time.monotonic()
+            path = os.path.join(folder, f"changes_{fits + 1}.tcl")
             with open(path, "w", encoding="utf-8") as stream:
                 stream.write(changes)
-            answers = timing.run_requests(check_requests(requests, result, path), folder)
-        timer_seconds += time.monotonic() - check_started
-        timer_steps += [(name, answer["steps"]) for name, answer in answers.items()]
-        steps.mark("timer")
-        within, short, extra = check_new_hops(answers, current, result, model)
-        for f in figures:
-            f.timer_after = short[f.name]
-        fits += 1
-        if within:
-            break
-        if fits == 2:
-            worst = max((c for c in model.corners if c.check_error is not None), key=lambda c: c.check_error)
-            raise BasiliskError(f"{worst.name} corner: the predicted hold slack of {worst.check_hops} new hops "
-                                f"misses the timer by a median of {worst.check_error:.1f} ps, above the "
-                                f"{FIT_LIMIT_PS:g} ps limit, also after a second fit over the new hops")
-        model.fit(model.measured + extra)
-        steps.mark("hop fit")
+            checks = check_requests(requests, result, path)
+            if kept and fits == 0:
+                answers = timers.follow({f"{corner} corner, reordered": (f"{corner} corner",
+                                                                         checks[f"{corner} corner, reordered"])
+                                         for corner in CORNERS})
+                # A second check starts from the database as read, so it gets new processes
+                timers.close()
+            else:
+                answers = timers.start(checks)
+            timer_seconds += time.monotonic() - check_started
+            timer_steps += [(name, answer["steps"]) for name, answer in answers.items()]
+            steps.mark("timer")
+            within, short, extra = check_new_hops(answers, current, result, model)
+            for f in figures:
+                f.timer_after = short[f.name]
+            fits += 1
+            if within:
+                break
+            if fits == 2:
+                worst = max((c for c in model.corners if c.check_error is not None), key=lambda c: c.check_error)
+                raise BasiliskError(f"{worst.name} corner: the predicted hold slack of {worst.check_hops} new "
+                                    f"hops misses the timer by a median of {worst.check_error:.1f} ps, above the "
+                                    f"{FIT_LIMIT_PS:g} ps limit, also after a second fit over the new hops")
+            model.fit(model.measured + extra)
+            steps.mark("hop fit")
 
     files = {
         "changes.tcl": changes,

@@ -45,12 +45,36 @@ proc basilisk_timing_parasitics {spef} {
   } elseif {[catch {estimate_parasitics -placement} message]} {
     return "error\testimating placement parasitics failed: $message"
   }
+  return done
+}
+
+# The clocks that were still ideal are kept, because the placement estimate
+# leaves the nets of an ideal clock without parasitics
+proc basilisk_timing_propagate {} {
+  set ::basilisk_timing_ideal {}
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
+      if {![$clock is_propagated]} {
+        lappend ::basilisk_timing_ideal $clock
+      }
       set_propagated_clock $clock
     }
   }
   return done
+}
+
+# The placement estimate again after an edit, with the clocks that were
+# ideal at the first estimate made ideal for it once more, so that every net
+# gets the parasitics that a fresh session would give it
+proc basilisk_timing_estimate_again {} {
+  foreach clock $::basilisk_timing_ideal {
+    unset_propagated_clock $clock
+  }
+  set answer [basilisk_timing_parasitics {}]
+  foreach clock $::basilisk_timing_ideal {
+    set_propagated_clock $clock
+  }
+  return $answer
 }
 
 # One line for each pin given as INSTANCE/PIN, or a port name, with its
@@ -140,9 +164,21 @@ def _ps(value: float) -> float:
 
 # Inside the corner's own process
 
-def time_corner(request: dict, steps: Steps) -> dict:
-    from openroad import Timing
+# The design that a kept process holds open for its follow-up requests
+_open: dict = {}
 
+
+def _replay(design, changes: str) -> Optional[dict]:
+    """Replay a change list on the design in memory; an answer only if that fails."""
+    library = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tcl", "basilisk.tcl")
+    script = f"source {tcl_word(library)}; basilisk::replay {tcl_word(changes)}"
+    answer = design.evalTclString(f"if {{[catch {{{script}}} message]}} {{set message}} else {{list done}}")
+    if answer != "done":
+        return {"status": "internal", "message": f"replaying {changes} failed: {answer}"}
+    return None
+
+
+def time_corner(request: dict, steps: Steps) -> dict:
     from basilisk import odbread
 
     for name, value in request["variables"].items():
@@ -150,11 +186,9 @@ def time_corner(request: dict, steps: Steps) -> dict:
     design, block = odbread.load_design(request["db"], request["liberty"], steps)
     if request.get("changes"):
         # A copy in memory only, to time the hops of a change list before the flow replays it
-        library = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tcl", "basilisk.tcl")
-        script = f"source {tcl_word(library)}; basilisk::replay {tcl_word(request['changes'])}"
-        answer = design.evalTclString(f"if {{[catch {{{script}}} message]}} {{set message}} else {{list done}}")
-        if answer != "done":
-            return {"status": "internal", "message": f"replaying {request['changes']} failed: {answer}"}
+        failed = _replay(design, request["changes"])
+        if failed:
+            return failed
         steps.mark("change list")
     for name in request["variables"]:
         design.evalTclString(f"set ::{name} $::env({name})")
@@ -163,11 +197,37 @@ def time_corner(request: dict, steps: Steps) -> dict:
     design.evalTclString(_SETUP_TCL)
     for step, command in (("parasitics script", f"basilisk_timing_rc {tcl_word(request['rc_script'] or '')}"),
                           ("SDC", f"basilisk_timing_sdc {tcl_word(request['sdc'])}"),
-                          ("parasitics", f"basilisk_timing_parasitics {tcl_word(request['spef'] or '')}")):
+                          ("parasitics", f"basilisk_timing_parasitics {tcl_word(request['spef'] or '')}"),
+                          ("propagated clocks", "basilisk_timing_propagate")):
         answer = design.evalTclString(command)
         if answer != "done":
             return {"status": "bad input", "message": answer.partition("\t")[2] or answer}
         steps.mark(step)
+    _open["design"] = design
+    return _answer(design, request, steps)
+
+
+def follow_corner(request: dict, steps: Steps) -> dict:
+    """Time a change list on the design that this process opened for its first request.
+
+    The constraints stay as read, because the change list moves only SI
+    connections and removes buffers left without a load, which no constraint
+    of the shift mode depends on. Placement parasitics are estimated again
+    for every net, as a fresh process does after its replay."""
+    design = _open["design"]
+    failed = _replay(design, request["changes"])
+    if failed:
+        return failed
+    steps.mark("change list")
+    answer = design.evalTclString("basilisk_timing_estimate_again")
+    if answer != "done":
+        return {"status": "bad input", "message": answer.partition("\t")[2] or answer}
+    steps.mark("parasitics")
+    return _answer(design, request, steps)
+
+
+def _answer(design, request: dict, steps: Steps) -> dict:
+    from openroad import Timing
 
     # A full update comes first, because some queries crash OpenROAD 26Q2 before any search
     timing = Timing(design)
@@ -249,19 +309,38 @@ def time_corner(request: dict, steps: Steps) -> dict:
     return result
 
 
-def corner_main(argv: list[str], work: Callable[[dict, Steps], dict] = time_corner) -> int:
+def corner_main(argv: list[str], work: Callable[[dict, Steps], dict] = time_corner,
+                follow: Callable[[dict, Steps], dict] = follow_corner) -> int:
     with open(argv[0], encoding="utf-8") as stream:
         request = json.load(stream)
+    keep = request.get("keep", False)
     steps = Steps(request.get("launched"))
     steps.mark("start-up")
+    result = _work(work, request, steps)
+
+    # A kept process answers each request file named on its input, until the input closes
+    while keep and result["status"] == "ok":
+        path = sys.stdin.readline().strip()
+        if not path:
+            break
+        with open(path, encoding="utf-8") as stream:
+            request = json.load(stream)
+        result = _work(follow, request, Steps(request.get("launched")))
+    return 0
+
+
+def _work(work: Callable[[dict, Steps], dict], request: dict, steps: Steps) -> dict:
     try:
         result = work(request, steps)
     except BasiliskError as error:
         result = {"status": "bad input", "message": str(error)}
     result["steps"] = list(steps.spent.items())
-    with open(request["result"], "w", encoding="utf-8") as stream:
+    # The engine reads an answer as soon as its file appears, so it appears whole
+    partial = request["result"] + ".part"
+    with open(partial, "w", encoding="utf-8") as stream:
         json.dump(result, stream)
-    return 0
+    os.replace(partial, request["result"])
+    return result
 
 
 # In the engine's process
@@ -278,73 +357,135 @@ def _log_errors(path: str, last: bool = True) -> str:
     return " ".join(errors[:3]) or (others[-1] if others and last else "")
 
 
-def run_requests(requests: dict[str, dict], folder: str, script: str = __file__,
-                 process_name: str = "the {} timer process", answer_name: str = "{} timing") -> dict[str, dict]:
-    """Start one OpenROAD process for each request, side by side, and collect their answers.
+class TimerProcesses:
+    """OpenROAD processes that answer timing requests side by side.
 
     Each process runs script, which answers the request whose file it is
-    given. Messages name a process and its answer by formatting process_name
-    and answer_name with the request's name."""
-    openroad = shutil.which("openroad")
-    if openroad is None:
-        raise BasiliskError("openroad is not on PATH, so the corners cannot be timed")
-    started = {}
-    try:
-        for name, request in requests.items():
-            request_path = os.path.join(folder, f"{name}.request.json")
-            request["result"] = os.path.join(folder, f"{name}.result.json")
-            request["launched"] = time.monotonic()
-            with open(request_path, "w", encoding="utf-8") as stream:
-                json.dump(request, stream)
-            log_path = os.path.join(folder, f"{name}.log")
-            log = open(log_path, "w", encoding="utf-8")
-            process = subprocess.Popen([openroad, "-python", "-no_init", "-no_splash", "-exit",
-                                        os.path.abspath(script), request_path],
-                                       stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
-            started[name] = (process, log, log_path)
+    given. A process started with keep holds its design open after the first
+    answer and takes follow-up requests until it is closed. Messages name a
+    process and its answer by formatting process_name and answer_name with
+    the request's name. Used as a context manager, it leaves no process
+    behind, whatever happens."""
 
-        # each process's end, within a tenth of a second, for its step times
-        ended = {}
-        while len(ended) < len(started):
-            for name, (process, _, _) in started.items():
-                if name not in ended and process.poll() is not None:
-                    ended[name] = time.monotonic()
-            if len(ended) < len(started):
+    def __init__(self, folder: str, script: str = __file__, process_name: str = "the {} timer process",
+                 answer_name: str = "{} timing"):
+        self.openroad = shutil.which("openroad")
+        if self.openroad is None:
+            raise BasiliskError("openroad is not on PATH, so the corners cannot be timed")
+        self.folder = folder
+        self.script = os.path.abspath(script)
+        self.process_name = process_name
+        self.answer_name = answer_name
+        self.processes: dict[str, tuple[subprocess.Popen, object, str]] = {}
+
+    def __enter__(self) -> "TimerProcesses":
+        return self
+
+    def __exit__(self, kind, value, trace) -> None:
+        self.close(kill=kind is not None)
+
+    def _request_file(self, name: str, request: dict) -> str:
+        path = os.path.join(self.folder, f"{name}.request.json")
+        request["result"] = os.path.join(self.folder, f"{name}.result.json")
+        if os.path.exists(request["result"]):
+            os.remove(request["result"])
+        request["launched"] = time.monotonic()
+        with open(path, "w", encoding="utf-8") as stream:
+            json.dump(request, stream)
+        return path
+
+    def start(self, requests: dict[str, dict], keep: tuple[str, ...] = ()) -> dict[str, dict]:
+        """One new process for each request; the answers, once every process has given its own."""
+        for name, request in requests.items():
+            if name in self.processes:
+                raise RuntimeError(f"{self.process_name.format(name)} is already running")
+            request["keep"] = name in keep
+            path = self._request_file(name, request)
+            log_path = os.path.join(self.folder, f"{name}.log")
+            log = open(log_path, "w", encoding="utf-8")
+            process = subprocess.Popen([self.openroad, "-python", "-no_init", "-no_splash", "-exit",
+                                        self.script, path], stdout=log, stderr=subprocess.STDOUT,
+                                       stdin=subprocess.PIPE if request["keep"] else subprocess.DEVNULL,
+                                       text=True)
+            self.processes[name] = (process, log, log_path)
+        return self._collect({name: (name, request) for name, request in requests.items()})
+
+    def follow(self, requests: dict[str, tuple[str, dict]]) -> dict[str, dict]:
+        """Send each request to the kept process named beside it; the answers under the requests' names."""
+        for name, (process_name, request) in requests.items():
+            process = self.processes[process_name][0]
+            if process.stdin is None or process.poll() is not None:
+                raise RuntimeError(f"{self.process_name.format(process_name)} was not kept open")
+            path = self._request_file(name, request)
+            process.stdin.write(path + "\n")
+            process.stdin.flush()
+        return self._collect(requests)
+
+    def close(self, kill: bool = False) -> None:
+        """End every process: a kept one once its input closes, or at once if kill."""
+        for process, log, _ in self.processes.values():
+            if process.stdin is not None and not process.stdin.closed:
+                try:
+                    process.stdin.close()
+                except OSError:
+                    pass
+            if kill and process.poll() is None:
+                process.kill()
+            try:
+                process.wait(timeout=60)
+            except subprocess.TimeoutExpired:
+                process.kill()
+                process.wait()
+            log.close()
+        self.processes = {}
+
+    def _collect(self, waiting: dict[str, tuple[str, dict]]) -> dict[str, dict]:
+        # A request is answered when its process ends, or for a kept process
+        # when the answer file appears; noted within a tenth of a second for
+        # the step times
+        done: dict[str, float] = {}
+        while len(done) < len(waiting):
+            for name, (process_name, request) in waiting.items():
+                process = self.processes[process_name][0]
+                if name not in done and (process.poll() is not None or (
+                        process.stdin is not None and os.path.isfile(request["result"]))):
+                    done[name] = time.monotonic()
+            if len(done) < len(waiting):
                 time.sleep(0.1)
 
         answers = {}
         problems = []
-        for name, (process, log, log_path) in started.items():
-            status = process.wait()
-            log.close()
-            result_path = requests[name]["result"]
-            if status != 0 or not os.path.isfile(result_path):
-                how = f"signal {-status}" if status < 0 else f"status {status}"
-                problems.append(f"{process_name.format(name)} ended with {how} and no answer "
+        for name, (process_name, request) in waiting.items():
+            process, _, log_path = self.processes[process_name]
+            status = process.poll()
+            if status not in (None, 0) or not os.path.isfile(request["result"]):
+                how = f"signal {-status}" if status and status < 0 else f"status {status}"
+                problems.append(f"{self.process_name.format(process_name)} ended with {how} and no answer "
                                 f"({_log_errors(log_path) or 'an empty log'})")
                 continue
-            with open(result_path, encoding="utf-8") as stream:
+            with open(request["result"], encoding="utf-8") as stream:
                 answers[name] = json.load(stream)
             steps = answers[name].setdefault("steps", [])
             spent = sum(seconds for _, seconds in steps)
-            steps.append(["answer and exit", ended[name] - requests[name]["launched"] - spent])
-    finally:
-        # an interrupted run leaves no timer behind
-        for process, log, _ in started.values():
-            if process.poll() is None:
-                process.kill()
-                process.wait()
-            log.close()
-    if problems:
-        raise RuntimeError("; ".join(problems))
-    for name, answer in answers.items():
-        if answer["status"] == "internal":
-            raise RuntimeError(f"{answer_name.format(name)}: {answer['message']}")
-        if answer["status"] != "ok":
-            detail = _log_errors(os.path.join(folder, f"{name}.log"), last=False)
-            raise BasiliskError(f"{answer_name.format(name)}: {answer['message']}"
-                                + (f" ({detail})" if detail else ""))
-    return answers
+            last = "answer" if status is None else "answer and exit"
+            steps.append([last, done[name] - request["launched"] - spent])
+        if problems:
+            raise RuntimeError("; ".join(problems))
+        for name, answer in answers.items():
+            if answer["status"] == "internal":
+                raise RuntimeError(f"{self.answer_name.format(name)}: {answer['message']}")
+            if answer["status"] != "ok":
+                detail = _log_errors(self.processes[waiting[name][0]][2], last=False)
+                raise BasiliskError(f"{self.answer_name.format(name)}: {answer['message']}"
+                                    + (f" ({detail})" if detail else ""))
+        return answers
+
+
+def run_requests(requests: dict[str, dict], folder: str, script: str = __file__,
+                 process_name: str = "the {} timer process", answer_name: str = "{} timing") -> dict[str, dict]:
+    """Start one OpenROAD process for each request, side by side, and collect their answers."""
+    with TimerProcesses(folder, script, process_name, answer_name) as timers:
+        return timers.start(requests)
 
 
 if __name__ == "__main__":
