@@ -339,16 +339,38 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
-   * - The reorder runs for about seven minutes on the full block, against
-       the aim of a few minutes per block
+   * - The reorder runs for three to four minutes on the full block, most
+       of it reading the SDC, against the aim of a few minutes per block
      - In the release run it took 411.4 s, of which 389.5 s were spent in
-       the timer's two OpenROAD processes (one per corner, run once on the
-       stitched hops and once on the new hops), 13.6 s in the ordering and
-       7.0 s in reading; it peaked at 992 MB beside timer processes of up to
-       917 MB (``runs/2026-12-21-release-1.0``, on a machine running three
-       flows). How the time splits inside the timer processes (reading,
-       parasitics, the queries of each hop) was not measured. The stitch
-       took 17.1 s and 549 MB.
+       the timer's OpenROAD processes, beside three flows. Timing every step
+       of those processes (``runs/2026-12-22-reorder-time``) showed that
+       reading the SDC takes 160 to 170 s of each one's 190 to 200 s, because
+       every port budget of ``fft.sdc`` calls ``at_mean_arrival``, which
+       walks the clock paths of every register (52 calls in the shift mode,
+       51 in the functional mode). The Liberty takes 4 s, the database under
+       1 s, the parasitics 5 s, the full timing update 11 to 16 s and the
+       queries 1 to 6 s. The check of the new hops read everything again in
+       two new processes. It now runs in the two shift-mode processes, which
+       stay open for it and take 26 s instead of 150 to 200 s, with every
+       timer answer and output unchanged. The reorder then took 219 s on the
+       release run's inputs at a load average of 20, the first timing being
+       168 s of it, and its largest timer process 954 MB (917 MB in the
+       release run). Taking ``at_mean_arrival`` once for each clock in
+       ``fft.sdc`` gives the same constraints (``write_sdc`` is equal line
+       for line) and reads in 18 s, which would bring the reorder to about
+       100 s. It is not made because ``fft.sdc`` keys the frozen start and
+       every stage of both flows. ``fec.sdc`` is built the same way. The
+       stitch took 17.1 s and 549 MB.
+   * - The reorder's timer estimates placement parasitics before it
+       propagates the clocks
+     - The estimate gives the nets of an ideal clock no parasitics, so a
+       shift-mode SDC that leaves its clocks ideal is timed without clock
+       wire. The FFT and FEC SDCs propagate every clock while they are read
+       (``at_mean_arrival`` does so once ``clock_tree_built`` is set), so
+       their figures are not affected. The small black-box case's SDC is, and
+       propagating before the estimate would change its figures, so the
+       order is kept until it can be changed with its tests
+       (``runs/2026-12-22-reorder-time``).
    * - The partition keeps only one falling-to-rising segment's classes
        together
      - A fixed segment's two classes stand next to each other on a mixed

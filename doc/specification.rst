@@ -935,6 +935,21 @@ timing also gives the hops short of hold after the reorder by the timer,
 which the summary reports beside the model's figure. When nothing moves,
 this timing is skipped.
 
+Without a SPEF, the first check is made by the two shift-mode processes of
+the first timing, which stay open for it. Each replays the change list on the
+database it holds in memory, estimates the placement parasitics of every net
+again and updates the timing. The clocks that were still ideal when the
+first estimate was made are made ideal again for this one, because the
+estimate gives the nets of an ideal clock no parasitics, and are then
+propagated again. The SDC is not read again. A new read would give the same
+constraints, because the change list only moves SI pins and removes buffers
+left without a load, and the first and last cell of every chain stay where
+they are. A shift-mode SDC must therefore not derive its constraints from
+the SI wiring inside a chain. A second check, and every check with a SPEF,
+is made by new processes that replay the change list before they read the
+SDC. Reading the SDC is most of a timer process's time on the FFT block,
+where every port budget measures the clock arrivals at all the registers.
+
 Hop cost
 ~~~~~~~~
 

@@ -643,7 +643,21 @@ The reorder follows each chain of the chain plan from its scan-in port in the
 database and stops if any chain differs, so it must run on the database that
 the stitch's change list was replayed on, after the tree and before the hold
 repair. It times both corners and the functional mode in OpenROAD processes
-of its own, which is most of its run time.
+of its own, which is most of its run time. After the summary it prints one
+line on standard error for each timer process, with the wall time of each
+step: start-up, Liberty, database, change list, parasitics script, SDC,
+parasitics, propagated clocks, the full timing update, each query and the
+answer. The two shift-mode processes stay open after their first answer and
+time the change list as well, so their second line starts at the change
+list. For example, on the full FFT block:
+
+.. code-block:: text
+
+   basilisk reorder: timer process slow corner: 153.1 s (start-up 0.8 s, Liberty 2.9 s, database 0.3 s, parasitics script 0.0 s, SDC 131.5 s, parasitics 4.9 s, propagated clocks 0.0 s, full update 10.9 s, clocks 0.0 s, clock pin arrivals 0.4 s, tree pin arrivals 0.0 s, hold paths 1.1 s, answer 0.3 s)
+   basilisk reorder: timer process slow corner, reordered: 25.9 s (change list 6.6 s, parasitics 4.5 s, full update 13.6 s, clocks 0.0 s, clock pin arrivals 0.0 s, tree pin arrivals 0.0 s, hold paths 1.1 s, answer 0.2 s)
+
+Most of the first line is the SDC, whose port budgets measure the clock
+arrival at every register once for each budget.
 
 Replaying a change list
 ~~~~~~~~~~~~~~~~~~~~~~~
