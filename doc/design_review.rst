@@ -75,7 +75,8 @@ First review
        3,399 of the repair logs); ``runs/2026-12-21-fft-frozen-runs``
        (baseline2 2,595 within 3,397, baseline3 2,589 within 3,384);
        ``runs/2026-12-21-fft-noise-band`` (baseline4 2,635 within 3,397, the
-       tool flow 928 within 1,726)
+       tool flow 928 within 1,726); ``runs/2026-12-21-release-1.0`` (the
+       release's tool flow 925 within 1,694)
    * - Rerun noise from OR_SEED alone measures only detailed routing, so the
        functional bar passes or fails on noise.
      - high
@@ -84,7 +85,9 @@ First review
      - ``tests/test_flow_compare.py`` (the spread and the bar at its edge);
        ``runs/2026-12-21-fft-noise-band`` (baseline2, baseline3 and
        baseline4 of the frozen start routed and judged; baseline1 stopped in
-       global routing and is kept as a recorded failure)
+       global routing and is kept as a recorded failure). The release run
+       shows that the stock repair's own spread can exceed this band
+       (``runs/2026-12-21-release-1.0``), which the known issues list.
    * - A reorder move empties a one-cell class run, leaving a DHL and a DLL
        in series, which act as a flop and add a shift cycle.
      - medium

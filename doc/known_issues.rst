@@ -8,12 +8,12 @@ this list only when the test or run that shows the fix exists and passes.
 Bars not met or not yet judged
 ------------------------------
 
-From the frozen start of commit f60bce6 (``runs/2026-12-21-fft-start``),
-the tool flow and baseline2 to baseline4 are routed and judged, and the
-noise band comes from the three baselines (``runs/2026-12-21-fft-noise-band``).
-Baseline3 is the reference. Every bar of the specification is met by the
-tool run of commit 54bb0b0; the rows below are what sign-off still fails or
-has not judged.
+Release 1.0's full-size runs (``runs/2026-12-21-release-1.0``) reproduced
+the frozen start and the three complete baselines byte for byte; baseline3
+is the reference and the noise band comes from baseline2 to baseline4. The
+release's tool run meets every bar but the two in the first row below. The
+rows are what the release run misses, what sign-off still fails, and what
+has not been judged.
 
 .. list-table::
    :header-rows: 1
@@ -22,17 +22,35 @@ has not judged.
    * - Check
      - State
    * - Functional setup TNS and violating endpoints in release 1.0's tool run
-     - Missed on the figures so far: -8.421 ns and 68 endpoints at the slow
-       corner against the reference's -7.607 ns and 65 (noise 0.282 ns and
-       2), with the WNS 5.9 ps better (``runs/2026-12-21-release-1.0``). The
-       earlier tool run gave -7.305 ns and 64. The release's baselines and
-       comparison are not finished, and the cause of the tool runs' spread
-       is not found.
+     - Missed: -8.421 ns and 68 endpoints at the slow corner against the
+       reference's -7.607 ns and 65 (noise 0.282 ns and 2), with the WNS
+       5.9 ps better. All of the difference is on the 32 ``data_out``
+       registers of ``u_core.g_stage[3].g_rotator`` (-2.679 ns against
+       -1.342 ns in the earlier tool run and -1.496 to -1.904 ns in the
+       baselines). Their paths start at the stage's position registers,
+       whose QN nets the flow's setup repair split with rebuffer cells in
+       the earlier tool run and left at eight loads in this one (one of them the
+       SI of a chain neighbour under 2 um away). The tool's netlist entered
+       that stock repair with -12.87 ns, less than any baseline (-13.60 to
+       -13.77 ns, and -15.62 ns in baseline1), and the repair's result spread from -6.88 to -8.54 ns
+       over the five runs with no tie to where each started. The cause is
+       the repair's path through its moves, which the engine does not
+       steer, so nothing in the engine was changed for it. A fix would need
+       the tool flow to leave the repair a netlist that it handles the same
+       way whatever the chain order, or a noise band measured over tool runs
+       as well as baselines; neither exists.
+   * - The three-run noise band understates the stock repair's spread
+     - The three baselines' sign-off setup TNS lies within 0.282 ns, while
+       the flow's post-tree repair alone ends 1.7 ns apart across the same
+       runs and the two tool runs (``runs/2026-12-21-release-1.0``). A single
+       tool run can therefore miss or meet the TNS bar by the repair's
+       chance alone. The specification's bar is unchanged.
    * - Sign-off's verdict on the full block
-     - FAIL in every run, on slow-corner functional setup (-206.2 ps in the
-       tool run, -195.0 to -210.4 ps in the baselines), which the start was
-       set to miss and no flow closes. The tool run also misses output setup
-       at out_data[7] by 0.09 ps, inside the noise of the setup WNS.
+     - FAIL in every run, on slow-corner functional setup (-189.1 ps in the
+       release's tool run, -195.0 to -210.4 ps in the baselines), which the
+       start was set to miss and no flow closes. The tool run also misses
+       output setup at three ports by 9.8 ps in all (worst out_data[7],
+       -6.8 ps), and baseline3 at out_data[7] by 3.5 ps.
    * - Fanout in the functional bar
      - Not judged. Neither the kit's Liberty files (``default_fanout_load``
        only) nor the FFT block's SDCs set a fanout limit, so sign-off's
@@ -76,8 +94,11 @@ Not built yet
        block is stitched with its plan, and the full-size plan passes the
        stitch's dry run on the start. The reduced block also passes the tool
        flow with the drop from revision 1's chains, the trace and the shift
-       simulation (``runs/2026-12-21-fft-r2-drop``). Nothing after the start
-       has been run at full size.
+       simulation (``runs/2026-12-21-fft-r2-drop``). Its full-size start was
+       made again from a clean checkout, byte for byte the frozen one, and
+       the released files of release 1.0 that its drop needs are kept
+       (``runs/2026-12-22-release-2-runs``). Nothing after the start has
+       been run at full size.
        Sign-off has its own configuration, with the reset agents' new names
        in the crossing list, but its design check fails on the bench, which
        reads ``status`` inside the design because the first revision's bench
@@ -89,8 +110,10 @@ Not built yet
        (``runs/2026-12-21-fec-start``). The reduced block passes the tool
        flow with the trace, the shift simulation and holdcheck on the routed
        result (``runs/2026-12-22-ci``). CI runs it through its tree only.
-       The baselines, the full-size tool flow and sign-off after routing
-       have not been run.
+       Its full-size baselines and tool flow have been started from a clean
+       checkout with the start reproduced byte for byte
+       (``runs/2026-12-22-release-2-runs``), but none has finished, so
+       nothing of it has been routed at full size or judged.
    * - Shift-mode hold repair across clocks in the flow
      - Both flows repair hold with one SDC in which scan enable and test
        mode are free, so every scan hop inside one clock is repaired, and
@@ -237,11 +260,12 @@ Test blocks and CI
        repair and detailed routing stay short in CI. At 1,360 ps and 70% the
        earlier, larger configuration's detailed routing alone took 36
        minutes (``runs/2026-12-20-reduced-tool``).
-   * - CI takes 28 minutes beside full-size runs, not twenty
+   * - CI takes about half an hour beside full-size runs, not twenty minutes
      - With the reduced FEC block and revision 2 beside the FFT block, CI
-       passed on commit d77725e in 1,655 s, on five cores for the three
-       flows, at a load average of 18 to 35 on 15 cores
-       (``runs/2026-12-22-ci``). The FFT block's own flow is the whole
+       passed on commit d77725e in 1,655 s and on commit 774e33f in 1,839 s,
+       on five cores for the three flows, at load averages of 18 to 35 and
+       about 20 on 15 cores (``runs/2026-12-22-ci``). ``.ci/run`` now gives
+       the flows the cores that the load leaves idle, five to twelve. The FFT block's own flow is the whole
        length: 553 s for its start, of which the macro placer takes 220 s,
        and 680 s in detailed routing on four threads. Everything else ends
        more than ten minutes earlier. On twelve cores and the FFT block

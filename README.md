@@ -139,90 +139,99 @@ and block (a third waits for a slot; `BASILISK_ROUTE_SLOTS` sets the number).
 
 Figures name the run record they come from; the records name their commits.
 
-Release 1.0's full-size runs are under way from a clean checkout of commit
-745ba78 with an empty build folder (`runs/2026-12-21-release-1.0`). Its full-size
-plan adds a fixed segment of 32 configuration-register bits, which the tool
-flow keeps in bit order. The start reproduced the frozen start byte for byte,
-baseline1 failed in global routing as before, and baseline2 matched its
-earlier databases byte for byte through routing. The tool flow routed
-with no violation, and sign-off, the hold-buffer count and the trace judged
-it: shift hold +42.6 / +15.2 ps, 925 hold buffers on scan paths, the fixed
-segment in order, but slow-corner setup TNS -8.421 ns with 68 violating
-endpoints against the reference's -7.607 ns and 65, beyond the noise, so
-those two bars are missed on these figures. Baseline3 and baseline4, the
-rest of the judging and the comparison are not done yet, so the table below
-still comes from the earlier tool run. In the release run the stitch took 17.1 s
-and 549 MB, and the reorder 411.4 s (389.5 s of it in the timer's two
-processes) and 992 MB, with timer processes of up to 917 MB beside it.
+### Release 1.0
 
-The full-size start is frozen at commit f60bce6 (`runs/2026-12-21-fft-start`):
-48,007 cells, 6,094 scan cells in five edge classes, 12 SRAMs, 63.1%
-utilization and a slow-corner setup WNS of -211.1 ps at a 2.5 ns clk_fft
-period (8.4% of it). From it, baseline2, baseline3 and baseline4 are the
-three complete baseline runs and baseline3 is the reference; baseline1
-stops in global routing and is kept as a recorded failure. The tool flow of
-commit 54bb0b0 was routed and judged against them
-(`runs/2026-12-21-fft-noise-band`), and `make compare-full` meets every bar:
+Release 1.0 is commit 9f57245. Its full-size runs were made with `make
+full` from clean checkouts of 745ba78 and then 9f57245, which differ in no
+file the runs are keyed on, in one new, empty build folder
+(`runs/2026-12-21-release-1.0`). The start reproduced the frozen start of
+commit f60bce6 byte for byte: 48,007 cells, 6,094 scan cells in five edge
+classes, 12 SRAMs, 63.1% utilization and a slow-corner setup WNS of
+-211.1 ps at a 2.5 ns clk_fft period (8.4% of it). Baseline2, baseline3 and
+baseline4 reproduced the earlier runs' routed databases byte for byte, and
+baseline1 stopped in global routing again. Baseline3 is the reference. The
+full-size plan has a fixed segment of 32 configuration-register bits, which
+the tool flow keeps in bit order. `make compare-full` on the release's
+judged runs:
 
-| Bar | Tool run | Reference (baseline3) and noise |
-|---|---|---|
-| Shift-mode hold, zero violations | +49.3 ps slow, +15.7 ps fast, a hold check on each of 6,122 scan endpoints | |
-| Chain integrity | 24 chains of 253 to 254 (plan 24, at most 260), 4 lockups, trace equal to SCANDEF, bit-exact shift of the routed netlist | |
-| Hold buffers on scan paths, at least 40% fewer | 928 | 2,589 (64% fewer) |
-| Functional setup WNS, slow / fast | -206.2 / +112.3 ps | -195.0 / +100.5 ps, noise 15.5 / 3.3 ps |
-| Functional hold WNS, slow / fast | +40.0 / +16.1 ps | +40.0 / +13.7 ps, noise 5.1 / 4.8 ps |
-| Functional setup TNS, slow (violating endpoints) | -7.305 ns (64) | -7.607 ns (65), noise 0.282 ns (2) |
-| Functional setup TNS at fast, hold TNS at both corners | 0, no violating endpoint | 0, noise 0 |
-| Pins over the slew and capacitance limits | 0 | 0, noise 1 (slew, slow) and 0 |
-| DRC and router violations | 0 | 0 |
-| Cell area, within 2% | 7,001.3 um2 | 7,117.1 um2 (-1.6%) |
-| Equivalence, scan enable and test mode at 0 | pass | pass |
+| Bar | Reference (baseline3) | Tool | Noise | Met |
+|---|---|---|---|---|
+| Shift-mode hold, slow / fast | +35.1 / +12.8 ps | +42.6 / +15.2 ps, a hold check on each of 6,122 scan endpoints | | yes |
+| Chain integrity | 24 chains of 64 to 283 | 24 chains of 253 to 254 (plan 24, at most 260), 4 lockups, trace and shift simulation pass | | yes |
+| Hold buffers on scan paths, at least 40% fewer | 2,589 | 925 (64% fewer) | 46 | yes |
+| Functional setup WNS, slow / fast | -195.0 / +100.5 ps | -189.1 / +110.6 ps | 15.5 / 3.3 ps | yes |
+| Functional hold WNS, slow / fast | +40.0 / +13.7 ps | +37.5 / +16.5 ps | 5.1 / 4.8 ps | yes |
+| Functional setup TNS, slow | -7.607 ns | -8.421 ns | 0.282 ns | no |
+| Functional setup violating endpoints, slow | 65 | 68 | 2 | no |
+| Setup TNS at fast, hold TNS at both corners, their endpoints | 0 | 0 | 0 | yes |
+| Pins over the slew limit, slow / fast | 0 / 0 | 0 / 0 | 1 / 0 | yes |
+| Pins over the capacitance limit | 0 | 0 | 0 | yes |
+| Pins over the fanout limit | no limit set | no limit set | | not judged |
+| DRC and router violations | 0 | 0 | 0 | yes |
+| Cell area, at most 2% more | 7,117.1 um2 | 6,983.2 um2 (-1.9%) | | yes |
+| Equivalence, scan enable and test mode at 0 | pass | pass | | yes |
 
-The TNS, endpoint and electrical rows come from the comparison of commit
-2ceed06 on the same judged runs (`runs/2026-12-21-fft-functional-totals`).
-Fanout is not judged, because no fanout limit is set. The engine's stitch
-took 24 s and its reorder 428 s in that tool run.
+Two bars are missed: the tool run's slow-corner setup TNS and its number of
+violating endpoints are worse than the reference beyond the three-run
+noise. All of the difference lies on the 32 output registers of one
+rotator, whose launching registers the flow's stock setup repair
+buffered in the earlier tool run and not in this one; the tool's netlist
+entered that repair with less TNS than any baseline, and the repair's own
+result spreads over 1.7 ns between runs (the record's section on the
+cause). Every other bar is met. The stitch took 17.1 s and 549 MB; the
+reorder took 411.4 s and 992 MB, and 219 s with the later engine on the same
+inputs and identical outputs (`runs/2026-12-22-reorder-time`).
+
+### Second release
+
+`basilisk drop` carries released chains onto a new netlist; the flow's
+stitch hook runs it when a block's settings name the released files. Its
+specification, review, unit tests and black-box tests written from the
+specification are in, and CI runs it end to end on the reduced FFT
+block's revision 2 through its tree.
+
 The FEC block's full-size start is frozen at commit cac4e15
 (`runs/2026-12-21-fec-start`): 26,923 cells, 2,067 scan cells in three edge
 classes, 8 SRAMs, 67.4% utilization and a slow-corner setup WNS of
--100.2 ps at a 1,210 ps clk_core period (8.3% of it). Its reduced block
-passes the tool flow with the trace, the shift simulation and holdcheck on
-the routed result (`flow/ci_flow.py --block fec`), and CI runs it through
-its tree (`runs/2026-12-22-ci`). Its baselines and full-size tool flow have
-not been run.
+-100.2 ps at a 1,210 ps clk_core period (8.3% of it). Revision 2 of the FFT
+block, the netlist drop, has its full-size start frozen at commit 5d2e830
+(`runs/2026-12-21-fft-r2-start`): 48,003 cells, 6,096 scan cells, 63.2%
+utilization and -141.4 ps at 2.5 ns (5.7%). Both starts were made again
+from a clean checkout with an empty build folder and came out byte for
+byte the same (`runs/2026-12-22-release-2-runs`), which also records how
+the released files that revision 2's drop needs were recovered from
+release 1.0's tool run. The FEC block's first baselines and its tool flow
+have started; no full-size run of the second release has finished, so its
+bars are not judged.
 
-Revision 2 of the FFT block, the netlist drop, has its full-size start
-frozen at commit 5d2e830 (`runs/2026-12-21-fft-r2-start`), made with the
-frozen block's settings and test plans: 48,003 cells, 6,096 scan cells,
-63.2% utilization and a slow-corner setup WNS of -141.4 ps at the same
-2.5 ns clk_fft period (5.7% of it). Its reduced block stitches to its plan.
-Nothing after the start has been run on it.
+### CI
 
 CI on a clean checkout runs the unit tests, the black-box tests written from
 the specification, the blocks' benches, the three reduced blocks in the tool
-flow with their checks, and the planted faults, every live row caught. It
-passed on commit d77725e in 1,655 s (27.6 minutes), on five cores for the
-flows beside four full-size runs at a load average of 18 to 35 on 15 cores
-(`runs/2026-12-22-ci`), so it misses the twenty-minute aim on such a
-machine. The reduced FFT block's own flow sets that length, and everything
-else ends more than ten minutes before it.
+flow with their checks (the FFT block routed, its revision 2 through the
+drop and its tree, the FEC block through its tree), and the planted faults,
+every live row caught. It passed on commit 774e33f in 1,839 s (30.6
+minutes) with five cores for the flows beside release 1.0's last routes
+(`runs/2026-12-22-ci`), which misses the twenty-minute aim on a shared
+machine; `.ci/run` now gives the flows the cores that the load leaves idle.
 
 Open (reasons in `doc/known_issues.rst`):
-- CI takes about 28 minutes on five cores beside full-size runs, against
-  the aim of twenty, and routes only the FFT block.
+- Release 1.0's tool run misses the slow-corner setup TNS and
+  violating-endpoint bars (-8.421 ns and 68 against -7.607 ns and 65,
+  noise 0.282 ns and 2), from the stock repair's spread, which the
+  three-run noise band understates.
 - Sign-off's verdict is FAIL for every run on slow-corner functional setup,
-  which the start was set to miss; the tool run also misses one output port
-  by 0.09 ps. Coverage and mutants have not been run at full size.
+  which the start was set to miss. Coverage and mutants have not been run
+  at full size.
 - Baseline1's global routing stops on the incremental route after repair,
   whose layer table reads as wrapped usage counters in the router.
+- CI takes about half an hour beside full-size runs, against the aim of
+  twenty minutes, and routes only the FFT block.
 - Revision 2's start misses the output budget at 40 of its 80 clk_host
   output ports (worst `status[2]`, -58.6 ps), where the I/O placer moved
   the pins away from their banks. Sign-off's design check fails on its
   bench, which reads the new `status` port inside the design.
-- `basilisk drop` runs in the flow's stitch hook when a block's settings
-  name a released chain plan. The reduced FFT block's revision 2 passes the
-  tool flow that way, with the trace and the shift simulation
-  (`runs/2026-12-21-fft-r2-drop`), and CI runs it through the drop and its
-  tree; its full-size drop and the FEC block's
-  full-size runs belong to the second release. The FEC start sits at 67.4%
-  utilization, above the 65% that the core is sized for.
+- The second release's full-size runs (revision 2's drop and three
+  baselines, the FEC block's three baselines and tool flow) are not done.
+  The FEC start sits at 67.4% utilization, above the 65% that the core is
+  sized for.

@@ -170,3 +170,15 @@ the Makefile).
 Sign-off, the hold-buffer count and the baselines of any reduced block; CI
 on an idle machine or on more than five cores; the routing of revision 2
 and the FEC block inside CI.
+
+## Commit 774e33f
+
+With the engine's listed faults fixed, the tests written from their
+specification and the planted faults over the second release's code
+merged, `.ci/run` passed again in a fresh clone of commit 774e33f, in
+1,839 s (30.6 minutes), beside release 1.0's two last detailed routes and
+the FEC block's runs, at a load average of about 20: 995 unit tests and
+553 black-box tests passed (none expected to fail now), the three reduced
+blocks passed their checks, and 23 planted faults passed, every live row
+caught. The flows got five cores, the floor that `.ci/run` now keeps when
+the machine is busy.
