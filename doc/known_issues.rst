@@ -264,8 +264,10 @@ Test blocks and CI
      - With the reduced FEC block and revision 2 beside the FFT block, CI
        passed on commit d77725e in 1,655 s and on commit 774e33f in 1,839 s,
        on five cores for the three flows, at load averages of 18 to 35 and
-       about 20 on 15 cores (``runs/2026-12-22-ci``). ``.ci/run`` now gives
-       the flows the cores that the load leaves idle, five to twelve. The FFT block's own flow is the whole
+       about 20 on 15 cores (``runs/2026-12-22-ci``). On the same machine
+       with nothing else running it passed on commit 82df869 in 691 s, with
+       ten cores for the flows, which ``.ci/run`` now takes from the load
+       (five to twelve). The FFT block's own flow is the whole
        length: 553 s for its start, of which the macro placer takes 220 s,
        and 680 s in detailed routing on four threads. Everything else ends
        more than ten minutes earlier. On twelve cores and the FFT block

@@ -210,10 +210,11 @@ CI on a clean checkout runs the unit tests, the black-box tests written from
 the specification, the blocks' benches, the three reduced blocks in the tool
 flow with their checks (the FFT block routed, its revision 2 through the
 drop and its tree, the FEC block through its tree), and the planted faults,
-every live row caught. It passed on commit 774e33f in 1,839 s (30.6
-minutes) with five cores for the flows beside release 1.0's last routes
-(`runs/2026-12-22-ci`), which misses the twenty-minute aim on a shared
-machine; `.ci/run` now gives the flows the cores that the load leaves idle.
+every live row caught. On a machine with nothing else running it passed on
+commit 82df869 in 691 s (11.5 minutes, ten cores for the flows); beside
+release 1.0's last routes it took 1,839 s on commit 774e33f with five
+(`runs/2026-12-22-ci`). `.ci/run` gives the flows the cores that the load
+leaves idle, five to twelve.
 
 Open (reasons in `doc/known_issues.rst`):
 - Release 1.0's tool run misses the slow-corner setup TNS and
@@ -225,8 +226,8 @@ Open (reasons in `doc/known_issues.rst`):
   at full size.
 - Baseline1's global routing stops on the incremental route after repair,
   whose layer table reads as wrapped usage counters in the router.
-- CI takes about half an hour beside full-size runs, against the aim of
-  twenty minutes, and routes only the FFT block.
+- CI takes about half an hour when full-size runs share the machine
+  (11.5 minutes without them), and routes only the FFT block.
 - Revision 2's start misses the output budget at 40 of its 80 clk_host
   output ports (worst `status[2]`, -58.6 ps), where the I/O placer moved
   the pins away from their banks. Sign-off's design check fails on its

@@ -182,3 +182,18 @@ the FEC block's runs, at a load average of about 20: 995 unit tests and
 blocks passed their checks, and 23 planted faults passed, every live row
 caught. The flows got five cores, the floor that `.ci/run` now keeps when
 the machine is busy.
+
+## Commit 82df869, machine otherwise idle
+
+With the full-size runs of other checkouts paused (SIGSTOP) for the whole
+run, `.ci/run` on a fresh clone of commit 82df869 started at a load average
+of 5.4 that fell towards zero, gave the flows ten cores, and passed in
+691 s (11.5 minutes):
+
+    CI: 15 cores, load 5.43, flows on 10
+    1001 passed in 370.32s (0:06:10)      (unit tests)
+    553 passed in 519.50s (0:08:39)       (black-box tests)
+    23 passed, 0 failed                   (planted faults)
+    [ci_flow] fec: all steps passed through cts
+    [ci_flow] fft_r2: all steps passed through cts
+    [ci_flow] fft: all steps passed
