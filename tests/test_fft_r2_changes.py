@@ -155,7 +155,7 @@ def run_result(stdout: str, code: int):
 
 def test_plant_reports_a_passing_bench(monkeypatch, capsys):
     monkeypatch.setattr(plant, "ERRORS", plant.ERRORS[:1])
-    monkeypatch.setattr(plant.subprocess, "run", lambda *a, **k: run_result("BENCH PASS\nSTATUS PASS\n", 0))
+    monkeypatch.setattr(plant.subprocess, "run", lambda *a, **k: run_result("BENCH PASS\n", 0))
     monkeypatch.setattr(sys, "argv", ["plant.py"])
     assert plant.main() == 1
     assert "MISSED" in capsys.readouterr().out

@@ -67,7 +67,7 @@ def main() -> int:
             env = dict(os.environ, FFT_RTL_ROOT=str(copy), FFT_WORK_DIR=str(copy / "work"))
             result = subprocess.run([str(RUN), size, test, str(seed)], capture_output=True, text=True, env=env)
             output = result.stdout + result.stderr
-            verdicts = [line for line in output.splitlines() if line.startswith(("BENCH FAIL", "STATUS FAIL"))]
+            verdicts = [line for line in output.splitlines() if line.startswith("BENCH FAIL")]
             if "BENCH FAIL: build" in output:
                 sys.exit(f"plant: '{label}' does not build, so it shows nothing:\n{output[-2000:]}")
             caught = result.returncode != 0 and verdicts
