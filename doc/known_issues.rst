@@ -100,10 +100,25 @@ Not built yet
        (``runs/2026-12-22-release-2-runs``). Nothing after the start has
        been run at full size.
        Sign-off has its own configuration, with the reset agents' new names
-       in the crossing list, but its design check fails on the bench, which
-       reads ``status`` inside the design because the first revision's bench
-       leaves that port unconnected. The frame count's wrap at 256 is not
-       reached by any test.
+       in the crossing list. Revision 2's testbench is the first revision's
+       with ``status`` connected at the top and compared at every rising edge
+       of ``clk_host`` with a model of the two counts. A run fails unless
+       both counts moved, and in the resets test unless ``rst_host`` cleared
+       one. Sign-off's design and bench checks pass on the RTL with either
+       size's settings, and the bench check fails on a copy whose ``status``
+       swaps the two counts. Sign-off's gatesim fails on the routed reduced
+       block, because sign-off builds the bench once with the design's
+       default parameters, which are the full size, while the reduced
+       netlists have narrower ports and one lane (the first symptom is a
+       window write to the second lane that the netlist counts as rejected).
+       Building the bench with the reduced sizes would override the design's
+       parameters, which the design check forbids. Outside sign-off, with
+       the reduced sizes and no override (a netlist has no parameters), the
+       bench passes all four tests with seeds 1 and 2 on the reduced
+       synthesized and routed netlists with sign-off's cell models, from
+       three random starts and from all ones. Gatesim at full size,
+       coverage and mutants have not been run, and there is no full-size
+       layout yet. The frame count's wrap at 256 is not reached by any test.
    * - The soft-decision FEC decoder test block
      - Second release. Its RTL, bench, constraints, test plans and flow
        settings are written and its full-size start is frozen
