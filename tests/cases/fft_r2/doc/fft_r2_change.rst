@@ -215,7 +215,7 @@ File                           Contents
 ``rename_full.map``,           the rename maps of the drop, generated
 ``rename_reduced.map``
 ``flow/timing_check.tcl``      setup figures of a synthesized netlist before placement
-``bench/fft_r2_tb.sv``         first revision's testbench with the status check around it
+``bench/fft_r2_tb.sv``         first revision's testbench with ``status`` connected and checked
 ``bench/run.sh``               builds and runs the testbench
 ``bench/plant.py``             plants errors in copies of the RTL and expects the bench to fail
 ``plan_full.toml``,            links to the first revision's test plans
@@ -227,31 +227,34 @@ File                           Contents
 Verification
 ------------
 
-``bench/run.sh [full|reduced] [smoke|stalls|resets|workload] [seed]`` runs the first
-revision's testbench unchanged, inside ``fft_r2_tb``. That bench still checks every
-result against its bit-exact copy of the model, and the model's own checks against
-numpy and the twiddle table run first, as in revision 1. ``fft_r2_tb`` adds two things.
-It writes to unmapped addresses (below ``0x800``, lanes that do not exist, words past
-``N/2``) in the gaps between the bench's own writes, from power-up to the end, and none
-of them may change a result. It also keeps the expected counts from the ports and
-compares ``status`` with them at every rising edge of ``clk_host``. A run passes only
-with ``BENCH PASS`` and ``STATUS PASS``, and ``STATUS PASS`` needs at least one
-comparison, one frame and one rejected write, and in the resets test a clear by
-``rst_host``.
+``bench/run.sh [full|reduced] [smoke|stalls|resets|workload] [seed]`` runs
+``fft_r2_tb``, which is the first revision's testbench with ``status`` connected at the
+top. It still checks every result against its bit-exact copy of the model, and the
+model's own checks against numpy and the twiddle table run first, as in revision 1. It
+adds two things. It writes to unmapped addresses (below ``0x800``, lanes that do not
+exist, words past ``N/2``) in the gaps between its other writes, from power-up to the
+end, and none of them may change a result. These writes draw from a random generator of
+their own, so each seed's stimulus is that of revision 1. It also keeps the expected
+counts from the ports and compares ``status`` with them at every rising edge of
+``clk_host``, and a mismatch stops the run with ``BENCH FAIL``. Before it prints
+``BENCH PASS`` a run must have counted at least one frame and one rejected write, and
+the resets test must have seen ``rst_host`` clear a count. ``tests/test_fft_r2_bench.py``
+checks that the bench connects every port of ``fft_engine`` and keeps every line of the
+first revision's bench.
 
 Every test passed at both sizes with seeds 1 and 2 (figures as seed 1 / seed 2):
 
 ======= ======== ======= ================= =============== =============== =========
 Size    Test     Frames  Status checks     Rejected writes Clears by reset Saturated
 ======= ======== ======= ================= =============== =============== =========
-reduced smoke    48 / 48 2,712 / 2,318     247 / 224       0 / 0           no / no
-reduced stalls   48 / 48 3,893 / 3,863     361 / 383       0 / 0           yes / yes
-reduced resets   27 / 28 2,599 / 2,259     223 / 209       2 / 2           no / no
-reduced workload 48 / 48 2,621 / 2,646     144 / 146       0 / 0           no / no
-full    smoke    40 / 40 56,719 / 47,931   6,135 / 5,492   0 / 0           yes / yes
-full    stalls   40 / 40 94,572 / 92,291   10,566 / 11,017 0 / 0           yes / yes
-full    resets   22 / 22 53,020 / 44,923   5,699 / 5,118   2 / 2           yes / yes
-full    workload 40 / 40 108,946 / 108,953 5,992 / 5,996   0 / 0           yes / yes
+reduced smoke    48 / 48 2,714 / 2,320     247 / 224       0 / 0           no / no
+reduced stalls   48 / 48 3,895 / 3,865     361 / 383       0 / 0           yes / yes
+reduced resets   27 / 28 2,591 / 2,261     222 / 209       2 / 2           no / no
+reduced workload 48 / 48 2,605 / 2,614     143 / 144       0 / 0           no / no
+full    smoke    40 / 40 56,721 / 47,933   6,135 / 5,492   0 / 0           yes / yes
+full    stalls   40 / 40 94,574 / 92,293   10,566 / 11,017 0 / 0           yes / yes
+full    resets   22 / 22 53,014 / 44,925   5,698 / 5,118   2 / 2           yes / yes
+full    workload 40 / 40 108,948 / 108,955 5,992 / 5,996   0 / 0           yes / yes
 ======= ======== ======= ================= =============== =============== =========
 
 Frames are those the first revision's bench checked (the resets test drops the frames
@@ -284,15 +287,10 @@ differs outside the reorder point are all errors. It then writes the section bel
 Not covered yet:
 
 - The frame count's wrap at 256, because no test delivers that many frames.
-- The flow after the start, apart from the reduced block's stitch, and sign-off after
-  routing, so its crossings check has not yet seen the reset agents' new names.
-- A gate-level run of revision 2.
-- Sign-off's design check fails on the testbench, because ``fft_r2_tb`` reads
-  ``status`` as ``bench.dut.status``: the first revision's bench leaves that port
-  unconnected, and sign-off allows no reference inside the design. Its bench check
-  passes both runs, but it reads only ``BENCH PASS``, which comes before the status
-  verdict. A status mismatch stops the run with ``BENCH FAIL``, whereas a run that
-  never exercised a count prints only ``STATUS FAIL``, which sign-off does not read.
+- Sign-off's gatesim on the reduced block. Sign-off builds the testbench once with the
+  design's default parameters, which are the full size, so the reduced netlists (one
+  lane, narrower ports) fail it. Outside sign-off, built with the reduced sizes, the
+  testbench passes the reduced synthesized and routed netlists.
 
 Flop changes
 ------------
