@@ -39,7 +39,7 @@ passed on all four runs (13 checks each). Baseline4 is the reference.
 
 | Bar | Reference (baseline4) | Tool | Noise | Met |
 |---|---|---|---|---|
-| Shift-mode hold, slow / fast | closed | +51.9 / +18.0 ps on 549 scan endpoints | | yes |
+| Shift-mode hold, slow / fast | +48.8 / +19.0 ps on 547 scan endpoints | +51.9 / +18.0 ps on 549 scan endpoints | | yes |
 | Chain integrity | 4 chains from the stock stitch | 4 chains of 135 to 136 (plan 4, at most 144), trace and shift simulation pass | | yes |
 | Hold buffers on scan paths, at least 40% fewer | 231 | 55 (76% fewer) | | yes |
 | Functional setup WNS, slow / fast | +39.0 / +190.1 ps | +42.9 / +200.2 ps | 1.1 / 1.8 ps | yes |
