@@ -198,11 +198,19 @@ block, the netlist drop, has its full-size start frozen at commit 5d2e830
 (`runs/2026-12-21-fft-r2-start`): 48,003 cells, 6,096 scan cells, 63.2%
 utilization and -141.4 ps at 2.5 ns (5.7%). Both starts were made again
 from a clean checkout with an empty build folder and came out byte for
-byte the same (`runs/2026-12-22-release-2-runs`), which also records how
-the released files that revision 2's drop needs were recovered from
-release 1.0's tool run. The FEC block's first baselines and its tool flow
-have started; no full-size run of the second release has finished, so its
-bars are not judged.
+byte the same (`runs/2026-12-22-release-2-runs`).
+
+At full size, revision 2's drop kept 5,550 of the 6,062 scan cells that
+both revisions share on their chain and in their place (91.6%), moved 475
+along their chain and 37 to another, added 34 and removed 32, and the
+flow's repair then inserted 1,610 hold buffers against 3,283 to 3,386 in
+the three baselines (`runs/2026-12-22-release-2-runs`). Every full-size
+run of the second release has finished its tree and global routing except
+the FEC block's baseline4; none has finished detailed routing, so no
+second-release bar is judged at full size. On the reduced FEC block the
+whole chain of tool flow, three baselines, judge and comparison ran, and
+every bar is met there, with 55 hold buffers on scan paths against 231
+(`runs/2026-12-22-fec-reduced-judged`).
 
 ### CI
 
@@ -230,9 +238,14 @@ Open (reasons in `doc/known_issues.rst`):
   (11.5 minutes without them), and routes only the FFT block.
 - Revision 2's start misses the output budget at 40 of its 80 clk_host
   output ports (worst `status[2]`, -58.6 ps), where the I/O placer moved
-  the pins away from their banks. Sign-off's design check fails on its
-  bench, which reads the new `status` port inside the design.
-- The second release's full-size runs (revision 2's drop and three
-  baselines, the FEC block's three baselines and tool flow) are not done.
-  The FEC start sits at 67.4% utilization, above the 65% that the core is
-  sized for.
+  the pins away from their banks. Sign-off's gatesim cannot judge either
+  new block's reduced configuration, since it builds the testbench at the
+  full-size parameters.
+- The second release's full-size runs are not done: detailed routing,
+  judging and comparison of revision 2's drop and three baselines and of
+  the FEC block's tool flow and three baselines, whose baseline4 is still
+  in global routing. The FEC start sits at 67.4% utilization, above the
+  65% that the core is sized for.
+- The reorder's hop model is optimistic on both new blocks: the timer
+  finds 591 hops short of hold after revision 2's reorder where the model
+  finds 150, and 282 against 98 on the FEC block.

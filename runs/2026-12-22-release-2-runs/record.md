@@ -49,11 +49,89 @@ names for revision 2's runs. The reorder of the current engine, run by hand
 on this database and the release's stitched chains, writes all five of its
 files byte for byte as the release wrote them (`runs/2026-12-22-reorder-time`).
 
-## Runs under way
+## The runs
 
 The FEC block's baseline2 and baseline3 (`make -j2 baseline2 baseline3
 BLOCK=fec CORES=4`) and its tool flow (`make tool BLOCK=fec CORES=4`) were
-started at low priority beside release 1.0's last two routes, and stopped
-(SIGSTOP) while those routes finished. None of them has finished; their
-completed stages are kept. The FEC block's baseline4 and every run of
-revision 2 after its start have not been started.
+started from the first two clones at low priority beside release 1.0's last
+two routes, and stopped (SIGSTOP) while those routes finished, so their tree
+and global-route times below are not those of an undisturbed run. A clean
+clone of d6775a9, linked to the same build folder, then ran
+
+    make -j4 -O tool baseline2 baseline3 baseline4 BLOCK=fec CORES=4
+    RELEASED_RUN=/var/cache/basilisk-rel2/released/fft_full_tool \
+        make -j4 -O tool baseline2 baseline3 baseline4 BLOCK=fft_r2 CORES=4
+
+side by side. `flow/run.py` found the FEC runs' finished stages up to date
+(their keyed files are the same at e6cf26b, ba386ab and d6775a9) and went on
+with their detailed routes. Eight flows on 15 cores ran at a load of about
+32, and three FEC routes (up to 9 GB each) beside a revision 2 route (15 GB)
+left the 47 GB machine with 3 GB to spare, so a 16 GB swap file was added
+as a guard while they ran. Revision 2's route slots were held by hand so
+that its tool flow routed first and its baselines waited after global
+routing.
+
+| Stage time (h:mm) | FEC tool | FEC b2 | FEC b3 | FEC b4 | r2 tool | r2 b2 | r2 b3 | r2 b4 |
+|---|---|---|---|---|---|---|---|---|
+| stitch or drop, and resize | 0:01 | 0:01 | 0:01 | 0:01 | 0:01 | 0:01 | 0:01 | 0:01 |
+| tree and post-tree repair | 1:19 | 0:56 | 0:48 | 1:04 | 0:55 | 0:41 | 0:36 | 0:37 |
+| global route and its repair | 0:45 | 0:55 | 1:23 | | 0:59 | 1:39 | 1:11 | 1:10 |
+
+### Revision 2's drop
+
+The drop carried release 1.0's chains onto revision 2's start in the stitch
+hook, from the flow's log:
+
+    basilisk drop: fft_engine, 6096 scan cells on 24 chains of 254 to 254
+      scan cells on the released chains          6094
+      scan cells on the new chains               6096
+      in place                                   5550
+      moved on their chain                       475
+      moved to another chain                     37
+      added                                      34
+      removed                                    32
+      renamed                                    169
+      lockup latches kept                        2
+      lockup latches added                       1
+      lockup latches removed                     2
+      cells transferred by the balance           33
+      scan wire, released order                  87880.4 um
+      scan wire, new chains                      60990.2 um
+      scan wire, stitch from nothing             28681.6 um
+      run time            40.2 s (reading 20.1 s, extraction 1.6 s, stitch from nothing 0.9 s, drop 16.2 s, rendering 1.4 s, writing 0.0 s)
+
+Of the 6,062 scan cells that both revisions have, 5,550 (91.6%) kept their
+chain and place, 475 moved on their chain and 37 to another one, and 169
+were matched through the rename map. The drop's chains need
+twice the scan wire of a stitch from nothing (61.0 against 28.7 mm),
+because revision 2's start was placed afresh and the released order no
+longer follows the cells. The reorder after the tree then shortened the
+wire to 27.7 mm:
+
+    basilisk reorder: fft_engine, 6096 scan cells on 24 chains
+      hops short of hold  618 before, 150 after by the model, 698 before, 591 after by the timer, of 6069 hops between scan cells (worse corner, margin 20 ps)
+      scan wire           52267.2 um before, 27726.2 um after
+      change list         5157 SI pins moved, 3 cells left without a load removed
+      run time            281.4 s (reading 6.2 s, timer requests 0.3 s, timer 220.1 s, hop fit 0.2 s, ordering 53.9 s, writing 0.6 s)
+
+The timer found 591 hops still short of hold where the model predicted 150,
+the widest gap yet between the two (release 1.0's FFT tool run: 543 against
+358; the FEC tool run below: 282 against 98). The flow's post-tree repair
+then inserted 1,217 hold buffers and its global-route repair 393, against
+2,940 to 3,060 and 306 to 343 in the three baselines.
+
+### The FEC tool flow
+
+    basilisk stitch: fec_decoder, 2067 scan cells
+      chains            8, lengths 258 to 259
+      edge classes      3 (clk_core:rise, clk_io:fall, clk_io:rise), 1 mixed chains
+      lockup latches    2
+    basilisk reorder: fec_decoder, 2067 scan cells on 8 chains
+      hops short of hold  316 before, 98 after by the model, 336 before, 282 after by the timer, of 2057 hops between scan cells (worse corner, margin 20 ps)
+      run time            65.9 s (reading 3.3 s, timer requests 0.1 s, timer 53.2 s, hop fit 0.1 s, ordering 9.1 s, writing 0.1 s)
+
+Every FEC run's post-tree hold repair stops at the SRAMs' address and data
+inputs (`RSZ-0064`, -61 to -43 ps left at `u_survivors` macro pins), and the
+number of buffers it keeps varies widely: 110 and 44 in baseline2 and
+baseline3, 1,306 in baseline4, 2 in the tool run, whose global-route
+repair then inserted 369 (51 and 60 in baseline2 and baseline3).
