@@ -29,12 +29,19 @@ ports that match --scan-out (a glob such as 'scan_out*'), and the D pin of a
 latch whose output reaches a chained SI pin through buffers and inverters is
 a lockup input. Chains are then named by their scan-out port.
 
-The count may not exceed the hold buffers that the repair logs report
-("Inserted N hold buffers."). Every --repair-log must hold at least one hold
-repair line ("Inserted N hold buffers." or "No hold violations found.").
+The count may not exceed the hold buffers that the repair inserted: the
+larger of the sum that the repair logs report ("Inserted N hold buffers.")
+and the number of buffers and delay cells of the final netlist that the
+stitched netlist lacks and whose names start with "hold", the name that
+OpenROAD's hold repair gives them. OpenROAD 26Q2's closing line reports only
+the repair's last pass, so the logs alone can fall short. Every --repair-log
+must hold at least one hold repair line ("Inserted N hold buffers." or "No
+hold violations found.").
 """
 
 _INSERTED = re.compile(r"Inserted (\d+) hold buffers\.")
+# The instance-name prefix of the buffers that OpenROAD's repair_timing -hold inserts
+HOLD_REPAIR_PREFIX = "hold"
 _NONE_FOUND = re.compile(r"No hold violations found\.")
 
 
@@ -112,6 +119,13 @@ def repair_total(paths: list[str]) -> tuple[int, list[dict]]:
         logs.append({"path": path, "inserted": sum(inserted),
                      "repair_lines": len(inserted) + clean})
     return total, logs
+
+
+def repair_cells(final: Netlist, stitched: Netlist) -> int:
+    """Buffers and delay cells that the hold repair added after stitching, by their names."""
+    return sum(1 for name, instance in final.instances.items()
+               if name.startswith(HOLD_REPAIR_PREFIX) and name not in stitched.instances
+               and final.masters[instance.master].kind == "buffer")
 
 
 def scan_inputs_from_chains(path: str, netlist: Netlist) -> ScanInputs:
@@ -405,6 +419,8 @@ def run(args) -> int:
         inputs = scan_inputs_from_structure(final, args.scan_out)
     repaired, logs = repair_total(args.repair_logs)
     count = count_hold_buffers(final, stitched, inputs)
+    cells = repair_cells(final, stitched)
+    bound = max(repaired, cells)
 
     report = {
         "format": "basilisk-hold-buffers",
@@ -416,19 +432,23 @@ def run(args) -> int:
         "scan_inputs": len(inputs.pins) + len(inputs.ports),
         "total": count.total,
         "repair_total": repaired,
+        "repair_cells": cells,
+        "repair_bound": bound,
         "repair_logs": logs,
         "chains": count.per_chain,
         "cells": count.cells,
         "left_out": count.left_out,
     }
     print(f"hold buffers on scan paths: {count.total} "
-          f"(repair logs: {repaired} hold buffers inserted; "
+          f"(repair logs: {repaired} hold buffers inserted; {cells} hold repair cells "
+          f"added since stitching; "
           f"{len(inputs.pins) + len(inputs.ports)} scan inputs from {inputs.source})")
-    if count.total > repaired:
+    if count.total > bound:
         if args.out and not args.dry_run:
             _write_json(args.out, report)
         raise CheckFailed(f"{count.total} buffers counted on scan paths but the repair logs "
-                          f"report only {repaired} hold buffers")
+                          f"report only {repaired} hold buffers and the final netlist has "
+                          f"only {cells} hold repair cells that the stitched one lacks")
     if args.dry_run:
         print("dry run: nothing written")
         return 0

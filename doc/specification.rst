@@ -160,7 +160,7 @@ Exit codes are the same for every command.
        found an open path with no written reason, a chained cell with no
        clock arrival or a scan endpoint with no hold check, or
        ``count-hold-buffers`` counted more buffers on scan paths than the
-       repair logs report
+       hold repair inserted
    * - 2
      - bad or unsupported input, an option that the command line refuses, or
        a command that is not built yet; one message on standard error names
@@ -1717,12 +1717,21 @@ because the flow's port buffering puts it there in both flows. Every cell on
 a walked path is counted once, so a run of three buffers in front of one SI
 counts three. Inverters end the walk.
 
-The total is checked against the hold repair's own log lines: the count on
-scan paths may not exceed the sum of ``Inserted N hold buffers.`` over the
-logs given, a log that says ``No hold violations found.`` counts as zero, and
-the command fails when a log holds neither line. The baseline's chains are not
-in a chain report, so ``--scan-out GLOB`` takes the chained SI pins from the
-structure instead (every SI pin of a scan flop on a net that is not a
+The total is checked against what the hold repair inserted. The count on scan
+paths may not exceed the larger of two figures: the sum of ``Inserted N hold
+buffers.`` over the logs given, where a log that says ``No hold violations
+found.`` counts as zero, and the number of buffers and delay cells in the
+final netlist that the stitched netlist lacks and whose instance names start
+with ``hold``, the name that OpenROAD's hold repair gives the buffers it
+inserts. The second figure is needed because OpenROAD 26Q2's closing line
+counts only the repair's last pass: when the repair starts a new pass, the
+verbose table's buffer column starts again from zero, and the buffers of the
+earlier passes are left out of the closing line. Both figures and the larger
+one are in the report (``repair_total``, ``repair_cells`` and
+``repair_bound``). The command fails when a log holds neither line, so a run
+whose repair did not run cannot pass on names alone. The baseline's chains are
+not in a chain report, so ``--scan-out GLOB`` takes the chained SI pins from
+the structure instead (every SI pin of a scan flop on a net that is not a
 constant).
 
 
@@ -2133,9 +2142,10 @@ Counting hold buffers
        buffers.`` nor ``No hold violations found.``
      - the log
      - 2
-   * - more buffers counted on scan paths than the repair logs report
-       inserted (the JSON report is still written)
-     - both figures
+   * - more buffers counted on scan paths than the larger of the repair
+       logs' sum and the hold repair cells added since stitching (the JSON
+       report is still written)
+     - all three figures
      - 1
 
 Change-list replay

@@ -176,7 +176,10 @@ def read_run(judge: Path, results: Path, run: str) -> dict:
         "shift_hold_ff_ns": _figure(figures, "hold_slack_shift_FF_ns", run),
         "shift_hold_items": shift_items,
         "hold_buffers": int(hold["total"]),
-        "repair_hold_buffers": int(hold["repair_total"]),
+        # The hold repair's own total: the larger of its logs' sum and the
+        # hold repair cells that the netlist gained after stitching (reports
+        # of the current counter); an older report has the logs' sum alone
+        "repair_hold_buffers": int(hold.get("repair_bound", hold["repair_total"])),
         "cell_area_um2": _figure(figures, "cell_area_um2", run),
         "placed_cells": int(_figure(figures, "placed_cells", run)),
         "utilisation_pct": _figure(figures, "utilisation_pct", run),
@@ -284,7 +287,7 @@ def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | N
     row("Shift hold, slow (ps)", "shift_hold_ss_ns", lambda v: f"{v * 1000:.1f}", False)
     row("Shift hold, fast (ps)", "shift_hold_ff_ns", lambda v: f"{v * 1000:.1f}", False)
     row("Hold buffers on scan paths", "hold_buffers", str)
-    row("Hold buffers inserted (repair logs)", "repair_hold_buffers", str, False)
+    row("Hold buffers inserted by the repair", "repair_hold_buffers", str, False)
     row("Functional setup WNS, slow (ps)", "func_setup_ss_ns", lambda v: f"{v * 1000:.1f}")
     row("Functional setup WNS, fast (ps)", "func_setup_ff_ns", lambda v: f"{v * 1000:.1f}")
     row("Functional hold WNS, slow (ps)", "func_hold_ss_ns", lambda v: f"{v * 1000:.1f}")

@@ -3,6 +3,7 @@
 from __future__ import annotations
 
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -88,12 +89,46 @@ def test_structure_needs_a_scan_out_pattern(liberty, tmp_path):
         holdbuf.run(arguments(liberty, tmp_path, scandef=None, scan_out="so_*"))
 
 
+def renamed_final(tmp_path) -> str:
+    """The final case with its hold buffers under names that the hold repair does not give."""
+    path = tmp_path / "renamed_final.v"
+    path.write_text(re.sub(r"\bhold(\d+) \(", r"late\1 (", FINAL.read_text()))
+    return str(path)
+
+
 def test_more_than_the_repair_inserted_fails(liberty, tmp_path):
     log = tmp_path / "small.log"
     log.write_text("[INFO RSZ-0032] Inserted 2 hold buffers.\n"
                    "[INFO RSZ-0032] Inserted 3 hold buffers.\n")
-    with pytest.raises(CheckFailed, match="6 buffers counted .* only 5 hold buffers"):
-        holdbuf.run(arguments(liberty, tmp_path, repair_logs=[str(log)]))
+    args = arguments(liberty, tmp_path, repair_logs=[str(log)], netlist=renamed_final(tmp_path))
+    with pytest.raises(CheckFailed, match="6 buffers counted .* only 5 hold buffers .* only 0 "
+                                          "hold repair cells"):
+        holdbuf.run(args)
+    report = json.loads((tmp_path / "holdbuf.json").read_text())
+    assert (report["repair_total"], report["repair_cells"], report["repair_bound"]) == (5, 0, 5)
+
+
+def test_hold_repair_cells_make_up_for_a_short_log(liberty, tmp_path):
+    # OpenROAD 26Q2 reports only the last pass of its hold repair
+    log = tmp_path / "4_1_cts.log"
+    log.write_text("[INFO RSZ-0032] Inserted 2 hold buffers.\n")
+    assert holdbuf.run(arguments(liberty, tmp_path, repair_logs=[str(log)])) == 0
+    report = json.loads((tmp_path / "holdbuf.json").read_text())
+    assert report["total"] == 6
+    assert (report["repair_total"], report["repair_cells"], report["repair_bound"]) == (2, 6, 6)
+
+
+def test_hold_repair_cells_need_to_be_new(liberty, tmp_path):
+    stitched = tmp_path / "stitched.v"
+    text = STITCHED.read_text()
+    stitched.write_text(text[:text.rindex("endmodule")]
+                        + "  BUFx2_ASAP7_75t_R hold1 (.A(d_in), .Y());\nendmodule\n")
+    log = tmp_path / "4_1_cts.log"
+    log.write_text("[INFO RSZ-0032] Inserted 2 hold buffers.\n")
+    args = arguments(liberty, tmp_path, repair_logs=[str(log)], since=str(stitched))
+    assert holdbuf.run(args) == 0
+    report = json.loads((tmp_path / "holdbuf.json").read_text())
+    assert (report["total"], report["repair_cells"], report["repair_bound"]) == (5, 5, 5)
 
 
 def test_logs_add_up(liberty, tmp_path):
@@ -143,6 +178,7 @@ def test_command_line(liberty, tmp_path):
 
     out.unlink()
     log.write_text("[INFO RSZ-0032] Inserted 1 hold buffers.\n")
+    command[command.index(str(FINAL))] = renamed_final(tmp_path)
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     assert result.returncode == 1, result.stderr
     assert "check failed" in result.stderr
