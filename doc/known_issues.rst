@@ -39,6 +39,37 @@ has not been judged.
        the tool flow to leave the repair a netlist that it handles the same
        way whatever the chain order, or a noise band measured over tool runs
        as well as baselines; neither exists.
+   * - Functional setup TNS and violating endpoints in the FEC block's
+       full-size tool run
+     - Missed: -106.85 ns and 1,500 endpoints at the slow corner against
+       the reference's -62.05 ns and 1,292 (noise 39.33 ns and 130), with
+       every other bar met and 401 hold buffers on scan paths against 984
+       (``runs/2026-12-22-fec-full``). Nearly all of the TNS lies on the
+       ACS array's path-metric registers, where the tool run (-91.53 ns) is
+       as good as baseline2 (-91.86 ns) and baseline3 (-89.32 ns), and the
+       reference, baseline4, came out of the stock setup repair 35 ns
+       better (-54.71 ns). Baseline4 is the reference because it is the only
+       baseline that closes shift hold. The tool run loses 5 ns on the
+       SRAMs' inputs. As for release 1.0, the cause is the spread of the
+       stock repair on a block set to miss its clock, which three baselines
+       do not measure; nothing in the engine was changed for it.
+   * - Hold at the FEC block's SRAM write-data pins in two baselines
+     - Baseline2 and baseline3 miss hold at the fast corner on 12 and 20
+       ``wd_in`` pins of the survivor memories (worst -17.2 and -28.5 ps),
+       in both the functional and shift modes, where the flow's post-tree
+       repair stopped with ``RSZ-0064``. The tool run and baseline4 close
+       them. These are not scan paths, so the runs close no shift-mode hold
+       bar and cannot be the reference.
+   * - Revision 2 of the FFT block at full size
+     - Its tool flow (the drop from release 1.0's chains, the reorder, the
+       repair and routing) is routed and judged: shift hold +41.7 / +10.0
+       ps at the slow and fast corners with a hold check on each of 6,123
+       scan endpoints, trace and shift simulation pass, 1,014 hold buffers
+       on scan paths, and sign-off's slack fails on slow-corner setup
+       (-204.9 ps, 80 endpoints, -10.98 ns) and on output setup at 32
+       ``status`` ports (``runs/2026-12-22-release-2-runs``). Its three
+       baselines were still in detailed routing when the session's runs
+       ended, so no bar of revision 2 is judged.
    * - The three-run noise band understates the stock repair's spread
      - The three baselines' sign-off setup TNS lies within 0.282 ns, while
        the flow's post-tree repair alone ends 1.7 ns apart across the same
@@ -77,8 +108,10 @@ Not built yet
        the shift simulation passing on the routed result
        (``runs/2026-12-21-fft-r2-drop``). The command's black-box tests,
        written from the specification alone, pass on the small ``drop_*``
-       cases. The full-size revision 2 has not been dropped, routed or
-       judged. CI runs the reduced revision 2 with the drop through its
+       cases. The full-size revision 2 was dropped from release 1.0's
+       chains, routed and its tool run judged
+       (``runs/2026-12-22-release-2-runs``), but its baselines are not
+       judged, so its bars are open. CI runs the reduced revision 2 with the drop through its
        tree and checks it there, but does not route it. The released files
        are build files of revision 1's run, so that run must exist in the
        same build folder (or ``RELEASED_RUN`` names a kept copy), and CI
@@ -96,9 +129,8 @@ Not built yet
        flow with the drop from revision 1's chains, the trace and the shift
        simulation (``runs/2026-12-21-fft-r2-drop``). Its full-size start was
        made again from a clean checkout, byte for byte the frozen one, and
-       the released files of release 1.0 that its drop needs are kept
-       (``runs/2026-12-22-release-2-runs``). Nothing after the start has
-       been run at full size.
+       its tool flow is routed and judged (``runs/2026-12-22-release-2-runs``,
+       and the row on revision 2 among the bars above).
        Sign-off has its own configuration, with the reset agents' new names
        in the crossing list. Revision 2's testbench is the first revision's
        with ``status`` connected at the top and compared at every rising edge
@@ -117,8 +149,7 @@ Not built yet
        bench passes all four tests with seeds 1 and 2 on the reduced
        synthesized and routed netlists with sign-off's cell models, from
        three random starts and from all ones. Gatesim at full size,
-       coverage and mutants have not been run, and there is no full-size
-       layout yet. The frame count's wrap at 256 is not reached by any test.
+       coverage and mutants have not been run on revision 2. The frame count's wrap at 256 is not reached by any test.
    * - The soft-decision FEC decoder test block
      - Second release. Its RTL, bench, constraints, test plans and flow
        settings are written and its full-size start is frozen
@@ -126,9 +157,9 @@ Not built yet
        flow with the trace, the shift simulation and holdcheck on the routed
        result (``runs/2026-12-22-ci``). CI runs it through its tree only.
        Its full-size baselines and tool flow have been started from a clean
-       checkout with the start reproduced byte for byte
-       (``runs/2026-12-22-release-2-runs``), but none has finished, so
-       nothing of it has been routed at full size or judged.
+       checkout with the start reproduced byte for byte, routed, judged and
+       compared (``runs/2026-12-22-fec-full``): every bar is met but the
+       slow corner's setup TNS and violating endpoints, in the rows above.
    * - Shift-mode hold repair across clocks in the flow
      - Both flows repair hold with one SDC in which scan enable and test
        mode are free, so every scan hop inside one clock is repaired, and
@@ -394,6 +425,18 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
+   * - OpenROAD 26Q2's hold repair reports only its last pass
+     - ``repair_timing`` restarts its buffer count at each new hold pass,
+       and its closing ``RSZ-0032`` line counts the last pass only: on the
+       full-size FEC block the post-tree repair's line read 110 and 2 where
+       the databases gained 1,327 and 848 hold buffers
+       (``runs/2026-12-22-fec-full``). ``count-hold-buffers`` therefore
+       bounds its count by the larger of the logs' sum and the buffers named
+       ``hold*`` that the netlist gained after stitching. That bound rests on
+       the repair's naming. The "hold buffers inserted" figures of the
+       earlier FFT records are the logs' lines and were not checked against
+       their databases, which are gone. On revision 2's tool run the two
+       agree (1,610).
    * - The reorder runs for three to four minutes on the full block, most
        of it reading the SDC, against the aim of a few minutes per block
      - In the release run it took 411.4 s, of which 389.5 s were spent in
@@ -476,7 +519,10 @@ Weaknesses found
        list, counted 557 (``runs/2026-12-21-fft-frozen-runs``; 543 from the
        start of commit aadd0ee), though the median error of the new hops
        was 1.65 ps at the slow corner. The second tool run from that start
-       gave 358 against 540 (``runs/2026-12-21-fft-noise-band``). A margin
+       gave 358 against 540 (``runs/2026-12-21-fft-noise-band``). The gap is
+       wider on the second release's blocks: 591 against 150 after revision
+       2's reorder and 281 against 99 on the full-size FEC block
+       (``runs/2026-12-22-release-2-runs``). A margin
        on the model's side, or a second pass on the timer's own slacks, is
        not tried.
    * - The reduced block's hand-stitched cells are dont-touch only in the

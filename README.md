@@ -190,27 +190,49 @@ specification, review, unit tests and black-box tests written from the
 specification are in, and CI runs it end to end on the reduced FFT
 block's revision 2 through its tree.
 
-The FEC block's full-size start is frozen at commit cac4e15
-(`runs/2026-12-21-fec-start`): 26,923 cells, 2,067 scan cells in three edge
-classes, 8 SRAMs, 67.4% utilization and a slow-corner setup WNS of
--100.2 ps at a 1,210 ps clk_core period (8.3% of it). Revision 2 of the FFT
-block, the netlist drop, has its full-size start frozen at commit 5d2e830
-(`runs/2026-12-21-fft-r2-start`): 48,003 cells, 6,096 scan cells, 63.2%
-utilization and -141.4 ps at 2.5 ns (5.7%). Both starts were made again
-from a clean checkout with an empty build folder and came out byte for
-byte the same (`runs/2026-12-22-release-2-runs`).
+The second release's full-size runs were made with `make full BLOCK=fec`
+and `make full BLOCK=fft_r2` from a clean checkout of commit de8864b in a
+new, empty build folder, with some runs restarted by hand for memory
+(`runs/2026-12-22-release-2-runs`). The later commits change the hold-buffer
+count's bound and the documents, and no file that the runs are keyed on.
+All three starts came out byte for byte the frozen ones: the FEC block's
+(commit cac4e15, `runs/2026-12-21-fec-start`: 26,923 cells, 2,067 scan
+cells in three edge classes, 8 SRAMs, 67.4% utilization, -100.2 ps at a
+1,210 ps clk_core period, 8.3% of it) and revision 2's (commit 5d2e830,
+`runs/2026-12-21-fft-r2-start`: 48,003 cells, 6,096 scan cells, 63.2%,
+-141.4 ps at 2.5 ns, 5.7%).
 
-At full size, revision 2's drop kept 5,550 of the 6,062 scan cells that
-both revisions share on their chain and in their place (91.6%), moved 475
-along their chain and 37 to another, added 34 and removed 32, and the
-flow's repair then inserted 1,610 hold buffers against 3,283 to 3,386 in
-the three baselines (`runs/2026-12-22-release-2-runs`). Every full-size
-run of the second release has finished its tree and global routing except
-the FEC block's baseline4; none has finished detailed routing, so no
-second-release bar is judged at full size. On the reduced FEC block the
-whole chain of tool flow, three baselines, judge and comparison ran, and
-every bar is met there, with 55 hold buffers on scan paths against 231
-(`runs/2026-12-22-fec-reduced-judged`).
+The FEC block's tool flow and three baselines were routed, judged and
+compared (`runs/2026-12-22-fec-full`). Baseline4, the only baseline that
+closes shift hold, is the reference:
+
+| Bar | Reference (baseline4) | Tool | Noise | Met |
+|---|---|---|---|---|
+| Shift-mode hold, slow / fast | +53.0 / +19.2 ps | +50.9 / +17.1 ps, a hold check on each of 2,077 scan endpoints | | yes |
+| Chain integrity | 8 chains of 26 to 323 | 8 chains of 258 to 259 (plan 8, at most 272), 2 lockups, 2 fixed segments, trace and shift simulation pass | | yes |
+| Hold buffers on scan paths, at least 40% fewer | 984 | 401 (59% fewer) | 163 | yes |
+| Functional setup WNS, slow / fast | -109.2 / +171.7 ps | -143.0 / +180.4 ps | 39.8 / 4.4 ps | yes |
+| Functional hold WNS, slow / fast | +47.1 / +25.3 ps | +60.7 / +22.4 ps | 19.3 / 53.7 ps | yes |
+| Functional setup TNS, slow | -62.05 ns | -106.85 ns | 39.33 ns | no |
+| Functional setup violating endpoints, slow | 1,292 | 1,500 | 130 | no |
+| Setup TNS at fast, hold TNS at both corners, their endpoints | 0 | 0 | | yes |
+| Slew, capacitance, DRC, router violations | 0 | 0 | 0 | yes |
+| Pins over the fanout limit | no limit set | no limit set | | not judged |
+| Cell area, at most 2% more | 3,705.9 um2 | 3,702.5 um2 (-0.1%) | | yes |
+| Equivalence, scan enable and test mode at 0 | pass | pass | | yes |
+
+The TNS miss lies on the ACS path-metric registers, where the tool run is
+as good as baseline2 and baseline3 and the reference came out of the stock
+setup repair 35 ns better than either.
+
+Revision 2's drop kept 5,550 of the 6,062 scan cells that both revisions
+share on their chain and in their place (91.6%), moved 475 along their
+chain and 37 to another, added 34 and removed 32. Its tool flow is routed
+and judged: shift hold +41.7 / +10.0 ps, trace and shift simulation pass,
+1,014 hold buffers on scan paths, and 1,610 hold buffers from the repair
+(`runs/2026-12-22-release-2-runs`). Its three baselines had not finished
+detailed routing when the runs were stopped, so no bar of revision 2 is
+judged.
 
 ### CI
 
@@ -238,14 +260,20 @@ Open (reasons in `doc/known_issues.rst`):
   (11.5 minutes without them), and routes only the FFT block.
 - Revision 2's start misses the output budget at 40 of its 80 clk_host
   output ports (worst `status[2]`, -58.6 ps), where the I/O placer moved
-  the pins away from their banks. Sign-off's gatesim cannot judge either
-  new block's reduced configuration, since it builds the testbench at the
-  full-size parameters.
-- The second release's full-size runs are not done: detailed routing,
-  judging and comparison of revision 2's drop and three baselines and of
-  the FEC block's tool flow and three baselines, whose baseline4 is still
-  in global routing. The FEC start sits at 67.4% utilization, above the
-  65% that the core is sized for.
+  the pins away from their banks, and its routed tool run at 32.
+  Sign-off's gatesim cannot judge either new block's reduced
+  configuration, since it builds the testbench at the full-size
+  parameters.
+- The FEC block's tool run misses the slow-corner setup TNS and
+  violating-endpoint bars (-106.85 ns and 1,500 against -62.05 ns and
+  1,292, noise 39.33 ns and 130). Baseline2 and baseline3 miss hold on the
+  SRAMs' write data at the fast corner. The FEC start sits at 67.4%
+  utilization, above the 65% that the core is sized for.
+- Revision 2's bars at full size are not judged: its three baselines are
+  not routed.
 - The reorder's hop model is optimistic on both new blocks: the timer
   finds 591 hops short of hold after revision 2's reorder where the model
-  finds 150, and 282 against 98 on the FEC block.
+  finds 150, and 281 against 99 on the FEC block.
+- OpenROAD 26Q2's hold repair reports only its last pass in its closing
+  line, so the hold-buffer count's bound also reads the repair's cell
+  names.

@@ -1,4 +1,4 @@
-# Second release: the full-size runs begun
+# Second release: the full-size runs
 
 The second release's full-size runs use their own build folder
 (`/var/cache/basilisk-rel2/build`), new and empty, and clean clones of
@@ -49,38 +49,62 @@ names for revision 2's runs. The reorder of the current engine, run by hand
 on this database and the release's stitched chains, writes all five of its
 files byte for byte as the release wrote them (`runs/2026-12-22-reorder-time`).
 
-## The runs
+## The first set, lost
 
 The FEC block's baseline2 and baseline3 (`make -j2 baseline2 baseline3
 BLOCK=fec CORES=4`) and its tool flow (`make tool BLOCK=fec CORES=4`) were
 started from the first two clones at low priority beside release 1.0's last
-two routes, and stopped (SIGSTOP) while those routes finished, so their tree
-and global-route times below are not those of an undisturbed run. A clean
-clone of d6775a9, linked to the same build folder, then ran
+two routes. A clean clone of d6775a9, linked to the same build folder, then
+ran
 
     make -j4 -O tool baseline2 baseline3 baseline4 BLOCK=fec CORES=4
     RELEASED_RUN=/var/cache/basilisk-rel2/released/fft_full_tool \
         make -j4 -O tool baseline2 baseline3 baseline4 BLOCK=fft_r2 CORES=4
 
-side by side. `flow/run.py` found the FEC runs' finished stages up to date
-(their keyed files are the same at e6cf26b, ba386ab and d6775a9) and went on
-with their detailed routes. Eight flows on 15 cores ran at a load of about
-32, and three FEC routes (up to 9 GB each) beside a revision 2 route (15 GB)
-left the 47 GB machine with 3 GB to spare, so a 16 GB swap file was added
-as a guard while they ran. Revision 2's route slots were held by hand so
-that its tool flow routed first and its baselines waited after global
-routing.
+side by side, eight flows on 15 cores at a load of about 32. Every run
+finished its global routing but the FEC block's baseline4, and none its
+detailed routing, before the machine was replaced and the build folder,
+with the released files above, was lost. What these runs showed of the drop
+and the reorder is below, together with the second set, which gave the same
+figures.
+
+## The second set
+
+A clean clone of de8864b with a new, empty build folder ran
+
+    BASILISK_ROUTE_SLOTS=4 make -j4 -O full BLOCK=fec CORES=4
+    BASILISK_ROUTE_SLOTS=2 make -j5 -O full BLOCK=fft_r2 CORES=3
+
+side by side, the second at low priority. Without `RELEASED_RUN`, `make
+released` ran release 1.0's tool flow through its tree in the same build
+folder (its start byte for byte the frozen one, SHA-256 b1180fe5eb76bb83...),
+and revision 2's drop read that run's files. All three starts came out byte
+for byte the frozen ones. A 16 GB swap file guarded the machine's 47 GB.
+
+Route slots and memory were managed by hand, which is why some runs were
+started again with their own commands. Revision 2's tool flow was stopped
+while it waited for a route slot and run again with `flow/run.py fft_r2 full
+tool --cores 8`, which found every stage up to its global route up to date
+and routed in 32 minutes. Its baseline4 and baseline2 were run again the same
+way with `BASILISK_ROUTE_SLOTS=4`, baseline2 after its first route attempt
+was killed ten minutes in, when four FFT routes and an FEC route filled the
+memory and swapping slowed the FEC route.
 
 | Stage time (h:mm) | FEC tool | FEC b2 | FEC b3 | FEC b4 | r2 tool | r2 b2 | r2 b3 | r2 b4 |
 |---|---|---|---|---|---|---|---|---|
-| stitch or drop, and resize | 0:01 | 0:01 | 0:01 | 0:01 | 0:01 | 0:01 | 0:01 | 0:01 |
-| tree and post-tree repair | 1:19 | 0:56 | 0:48 | 1:04 | 0:55 | 0:41 | 0:36 | 0:37 |
-| global route and its repair | 0:45 | 0:55 | 1:23 | | 0:59 | 1:39 | 1:11 | 1:10 |
+| tree and post-tree repair | 0:13 | 0:16 | 0:14 | 0:10 | 0:24 | 0:26 | 0:23 | 0:22 |
+| global route and its repair | 0:20 | 0:18 | 0:28 | 0:17 | 0:18 | 1:59 | 1:28 | 1:27 |
+| detailed route | 1:14 | 2:10 | 1:34 | 1:24 | 0:32 | | | |
 
-### Revision 2's drop
+Revision 2's baselines ran at low priority, so their times are not those of
+an undisturbed run. The FEC block's runs are judged in
+`runs/2026-12-22-fec-full`.
+
+## Revision 2's drop
 
 The drop carried release 1.0's chains onto revision 2's start in the stitch
-hook, from the flow's log:
+hook, from the second set's log (the first set's gave the same figures and
+took 40.2 s at full priority):
 
     basilisk drop: fft_engine, 6096 scan cells on 24 chains of 254 to 254
       scan cells on the released chains          6094
@@ -98,40 +122,37 @@ hook, from the flow's log:
       scan wire, released order                  87880.4 um
       scan wire, new chains                      60990.2 um
       scan wire, stitch from nothing             28681.6 um
-      run time            40.2 s (reading 20.1 s, extraction 1.6 s, stitch from nothing 0.9 s, drop 16.2 s, rendering 1.4 s, writing 0.0 s)
+      run time            426.5 s (reading 199.8 s, extraction 28.5 s, stitch from nothing 18.9 s, drop 157.8 s, rendering 21.3 s, writing 0.3 s)
 
 Of the 6,062 scan cells that both revisions have, 5,550 (91.6%) kept their
 chain and place, 475 moved on their chain and 37 to another one, and 169
-were matched through the rename map. The drop's chains need
-twice the scan wire of a stitch from nothing (61.0 against 28.7 mm),
-because revision 2's start was placed afresh and the released order no
-longer follows the cells. The reorder after the tree then shortened the
-wire to 27.7 mm:
+were matched through the rename map. The drop's chains need twice the scan
+wire of a stitch from nothing (61.0 against 28.7 mm), because revision 2's
+start was placed afresh and the released order no longer follows the cells.
+The reorder after the tree then shortened the wire to 27.7 mm, with the same
+figures in both sets:
 
     basilisk reorder: fft_engine, 6096 scan cells on 24 chains
       hops short of hold  618 before, 150 after by the model, 698 before, 591 after by the timer, of 6069 hops between scan cells (worse corner, margin 20 ps)
       scan wire           52267.2 um before, 27726.2 um after
       change list         5157 SI pins moved, 3 cells left without a load removed
-      run time            281.4 s (reading 6.2 s, timer requests 0.3 s, timer 220.1 s, hop fit 0.2 s, ordering 53.9 s, writing 0.6 s)
+      run time            140.0 s (reading 3.0 s, timer requests 0.2 s, timer 116.2 s, hop fit 0.1 s, ordering 20.3 s, writing 0.3 s)
 
 The timer found 591 hops still short of hold where the model predicted 150,
 the widest gap yet between the two (release 1.0's FFT tool run: 543 against
-358; the FEC tool run below: 282 against 98). The flow's post-tree repair
-then inserted 1,217 hold buffers and its global-route repair 393, against
-2,940 to 3,060 and 306 to 343 in the three baselines.
+358; the FEC tool run: 281 against 99). The flow's repair then inserted
+1,610 hold buffers (1,217 after the tree, 393 after global routing), and
+the final database has 1,610 cells named `hold*`, so here the repair's log
+lines are complete.
 
-### The FEC tool flow
+## A correction
 
-    basilisk stitch: fec_decoder, 2067 scan cells
-      chains            8, lengths 258 to 259
-      edge classes      3 (clk_core:rise, clk_io:fall, clk_io:rise), 1 mixed chains
-      lockup latches    2
-    basilisk reorder: fec_decoder, 2067 scan cells on 8 chains
-      hops short of hold  316 before, 98 after by the model, 336 before, 282 after by the timer, of 2057 hops between scan cells (worse corner, margin 20 ps)
-      run time            65.9 s (reading 3.3 s, timer requests 0.1 s, timer 53.2 s, hop fit 0.1 s, ordering 9.1 s, writing 0.1 s)
-
-Every FEC run's post-tree hold repair stops at the SRAMs' address and data
-inputs (`RSZ-0064`, -61 to -43 ps left at `u_survivors` macro pins), and the
-number of buffers it keeps varies widely: 110 and 44 in baseline2 and
-baseline3, 1,306 in baseline4, 2 in the tool run, whose global-route
-repair then inserted 369 (51 and 60 in baseline2 and baseline3).
+The first set's logs were read as showing a wide spread in the FEC block's
+post-tree hold repair (110 and 44 buffers in baseline2 and baseline3, 1,306
+in baseline4, 2 in the tool run). Those were the repair's closing `RSZ-0032`
+lines, which in OpenROAD 26Q2 count only the repair's last pass. In the
+second set the databases after the tree hold 1,327, 1,352 and 848 cells
+named `hold*` in baseline2, baseline4 and the tool run, where the same lines
+read 110, 1,306 and 2 (`runs/2026-12-22-fec-full`). The post-tree repair
+does stop on the SRAMs' address and write-data inputs in every FEC run
+(`RSZ-0064`).
