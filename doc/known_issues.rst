@@ -425,6 +425,13 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
+   * - Revision 2's testbench is a copy of the first revision's
+     - Sign-off's design check forbids a bench that reads a second design,
+       so ``fft_r2_tb.sv`` repeats the first revision's bench (about 420
+       lines in one run) with ``status`` and its count model added.
+       ``tests/test_fft_r2_bench.py`` fails when a line of the first bench
+       is lost or changed in the copy, so a fix to one bench has to be made
+       in both by hand.
    * - OpenROAD 26Q2's hold repair reports only its last pass
      - ``repair_timing`` restarts its buffer count at each new hold pass,
        and its closing ``RSZ-0032`` line counts the last pass only: on the
