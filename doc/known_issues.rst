@@ -60,16 +60,16 @@ has not been judged.
        repair stopped with ``RSZ-0064``. The tool run and baseline4 close
        them. These are not scan paths, so the runs close no shift-mode hold
        bar and cannot be the reference.
-   * - Revision 2 of the FFT block at full size
-     - Its tool flow (the drop from release 1.0's chains, the reorder, the
-       repair and routing) is routed and judged: shift hold +41.7 / +10.0
-       ps at the slow and fast corners with a hold check on each of 6,123
-       scan endpoints, trace and shift simulation pass, 1,014 hold buffers
-       on scan paths, and sign-off's slack fails on slow-corner setup
-       (-204.9 ps, 80 endpoints, -10.98 ns) and on output setup at 32
-       ``status`` ports (``runs/2026-12-22-release-2-runs``). Its three
-       baselines were still in detailed routing when the session's runs
-       ended, so no bar of revision 2 is judged.
+   * - Functional hold WNS at the fast corner in revision 2's tool run
+     - Missed: +12.6 ps against the reference's +15.5 ps (baseline3, noise
+       2.3 ps), with every other bar met and 1,014 hold buffers on scan
+       paths against 2,619 (``runs/2026-12-22-release-2-runs``). The slack
+       is met. The tool run's worst hold is a functional register hop
+       inside a delay line (``g_stage[3].u_stage.g_lane[1].u_delay``), which
+       the scan order does not touch, and baseline4's worst is the same
+       kind of hop at +13.2 ps, so the three baselines' spread of 2.3 ps
+       understates how such hops land after the stock hold repair. Nothing
+       in the engine was changed for it.
    * - The three-run noise band understates the stock repair's spread
      - The three baselines' sign-off setup TNS lies within 0.282 ns, while
        the flow's post-tree repair alone ends 1.7 ns apart across the same
@@ -109,9 +109,8 @@ Not built yet
        (``runs/2026-12-21-fft-r2-drop``). The command's black-box tests,
        written from the specification alone, pass on the small ``drop_*``
        cases. The full-size revision 2 was dropped from release 1.0's
-       chains, routed and its tool run judged
-       (``runs/2026-12-22-release-2-runs``), but its baselines are not
-       judged, so its bars are open. CI runs the reduced revision 2 with the drop through its
+       chains, routed, judged and compared with three baselines
+       (``runs/2026-12-22-release-2-runs``). CI runs the reduced revision 2 with the drop through its
        tree and checks it there, but does not route it. The released files
        are build files of revision 1's run, so that run must exist in the
        same build folder (or ``RELEASED_RUN`` names a kept copy), and CI
@@ -129,8 +128,9 @@ Not built yet
        flow with the drop from revision 1's chains, the trace and the shift
        simulation (``runs/2026-12-21-fft-r2-drop``). Its full-size start was
        made again from a clean checkout, byte for byte the frozen one, and
-       its tool flow is routed and judged (``runs/2026-12-22-release-2-runs``,
-       and the row on revision 2 among the bars above).
+       its tool flow and three baselines are routed, judged and compared
+       (``runs/2026-12-22-release-2-runs``, and the row among the bars
+       above).
        Sign-off has its own configuration, with the reset agents' new names
        in the crossing list. Revision 2's testbench is the first revision's
        with ``status`` connected at the top and compared at every rising edge
@@ -442,8 +442,8 @@ Weaknesses found
        ``hold*`` that the netlist gained after stitching. That bound rests on
        the repair's naming. The "hold buffers inserted" figures of the
        earlier FFT records are the logs' lines and were not checked against
-       their databases, which are gone. On revision 2's tool run the two
-       agree (1,610).
+       their databases, which are gone. On revision 2's four runs the two
+       agree (1,610 to 3,386).
    * - The reorder runs for three to four minutes on the full block, most
        of it reading the SDC, against the aim of a few minutes per block
      - In the release run it took 411.4 s, of which 389.5 s were spent in

@@ -227,12 +227,28 @@ setup repair 35 ns better than either.
 
 Revision 2's drop kept 5,550 of the 6,062 scan cells that both revisions
 share on their chain and in their place (91.6%), moved 475 along their
-chain and 37 to another, added 34 and removed 32. Its tool flow is routed
-and judged: shift hold +41.7 / +10.0 ps, trace and shift simulation pass,
-1,014 hold buffers on scan paths, and 1,610 hold buffers from the repair
-(`runs/2026-12-22-release-2-runs`). Its three baselines had not finished
-detailed routing when the runs were stopped, so no bar of revision 2 is
-judged.
+chain and 37 to another, added 34 and removed 32. Its tool flow and three
+baselines were routed, judged and compared
+(`runs/2026-12-22-release-2-runs`), with baseline3 as the reference:
+
+| Bar | Reference (baseline3) | Tool | Noise | Met |
+|---|---|---|---|---|
+| Shift-mode hold, slow / fast | +49.2 / +14.9 ps | +41.7 / +10.0 ps, a hold check on each of 6,123 scan endpoints | | yes |
+| Chain integrity | 24 chains of 64 to 281 | 24 chains of 254 (plan 24, at most 260), 3 lockups, fixed segment kept, trace and shift simulation pass | | yes |
+| Hold buffers on scan paths, at least 40% fewer | 2,619 | 1,014 (61% fewer) | 36 | yes |
+| Functional setup WNS, slow / fast | -210.0 / +79.6 ps | -204.9 / +72.3 ps | 12.0 / 12.1 ps | yes |
+| Functional hold WNS, slow / fast | +35.6 / +15.5 ps | +33.6 / +12.6 ps | 7.8 / 2.3 ps | slow yes, fast no |
+| Functional setup TNS, slow | -10.88 ns | -11.51 ns | 0.75 ns | yes |
+| Functional setup violating endpoints, slow | 102 | 112 | 23 | yes |
+| Setup TNS at fast, hold TNS at both corners, their endpoints | 0 | 0 | 0 | yes |
+| Slew, capacitance, DRC, router violations | 0 | 0 | 0 | yes |
+| Pins over the fanout limit | no limit set | no limit set | | not judged |
+| Cell area, at most 2% more | 7,149.0 um2 | 7,022.7 um2 (-1.8%) | | yes |
+| Equivalence, scan enable and test mode at 0 | pass | pass | | yes |
+
+The missed bar is a met hold slack: the tool run's worst fast-corner hold
+is +12.6 ps on a functional hop inside a delay line, which the scan order
+does not touch, and baseline4's worst is the same kind of hop at +13.2 ps.
 
 ### CI
 
@@ -269,8 +285,10 @@ Open (reasons in `doc/known_issues.rst`):
   1,292, noise 39.33 ns and 130). Baseline2 and baseline3 miss hold on the
   SRAMs' write data at the fast corner. The FEC start sits at 67.4%
   utilization, above the 65% that the core is sized for.
-- Revision 2's bars at full size are not judged: its three baselines are
-  not routed.
+- Revision 2's tool run misses the fast-corner functional hold WNS bar
+  (+12.6 ps against +15.5 ps, noise 2.3 ps) on a delay-line hop that scan
+  does not touch. Its baselines fail sign-off's crossings check, since the
+  stock stitch ends a chain on a synchronizer's first stage.
 - The reorder's hop model is optimistic on both new blocks: the timer
   finds 591 hops short of hold after revision 2's reorder where the model
   finds 150, and 281 against 99 on the FEC block.

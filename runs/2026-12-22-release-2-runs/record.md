@@ -94,11 +94,15 @@ memory and swapping slowed the FEC route.
 |---|---|---|---|---|---|---|---|---|
 | tree and post-tree repair | 0:13 | 0:16 | 0:14 | 0:10 | 0:24 | 0:26 | 0:23 | 0:22 |
 | global route and its repair | 0:20 | 0:18 | 0:28 | 0:17 | 0:18 | 1:59 | 1:28 | 1:27 |
-| detailed route | 1:14 | 2:10 | 1:34 | 1:24 | 0:32 | | | |
+| detailed route | 1:14 | 2:10 | 1:34 | 1:24 | 0:32 | 1:16 | 1:57 | 1:40 |
 
 Revision 2's baselines ran at low priority, so their times are not those of
-an undisturbed run. The FEC block's runs are judged in
-`runs/2026-12-22-fec-full`.
+an undisturbed run; baseline2's route is its second attempt. The FEC
+block's runs are judged in `runs/2026-12-22-fec-full`. Revision 2's four
+runs were judged with `flow/judge.py fft_r2 full RUN` (the tool run's
+hold-buffer count again after commit 279006a, with `--skip-signoff`) and
+compared with `flow/compare.py fft_r2 full --baselines baseline2 baseline3
+baseline4`.
 
 ## Revision 2's drop
 
@@ -156,3 +160,45 @@ named `hold*` in baseline2, baseline4 and the tool run, where the same lines
 read 110, 1,306 and 2 (`runs/2026-12-22-fec-full`). The post-tree repair
 does stop on the SRAMs' address and write-data inputs in every FEC run
 (`RSZ-0064`).
+
+## Revision 2 judged
+
+Baseline3 is the reference. Every bar is met but the fast corner's
+functional hold WNS.
+
+| Bar | Reference (baseline3) | Tool | Noise | Met |
+|---|---|---|---|---|
+| Shift-mode hold, slow / fast | +49.2 / +14.9 ps | +41.7 / +10.0 ps, a hold check on each of 6,123 scan endpoints | | yes |
+| Chain integrity | 24 chains of 64 to 281 | 24 chains of 254 (plan 24, at most 260), 3 lockups, the fixed segment in bit order, trace and shift simulation pass | | yes |
+| Hold buffers on scan paths, at least 40% fewer | 2,619 | 1,014 (61% fewer) | 36 | yes |
+| Functional setup WNS, slow / fast | -210.0 / +79.6 ps | -204.9 / +72.3 ps | 12.0 / 12.1 ps | yes |
+| Functional hold WNS, slow / fast | +35.6 / +15.5 ps | +33.6 / +12.6 ps | 7.8 / 2.3 ps | slow yes, fast no |
+| Functional setup TNS, slow | -10.88 ns | -11.51 ns | 0.75 ns | yes |
+| Functional setup violating endpoints, slow | 102 | 112 | 23 | yes |
+| Setup TNS at fast, hold TNS at both corners, their endpoints | 0 | 0 | 0 | yes |
+| Slew, capacitance, DRC, router violations | 0 | 0 | 0 | yes |
+| Pins over the fanout limit | no limit set | no limit set | | not judged |
+| Cell area, at most 2% more | 7,149.0 um2 | 7,022.7 um2 (-1.8%) | | yes |
+| Equivalence, scan enable and test mode at 0 | pass | pass | | yes |
+
+The baselines put 2,624, 2,619 and 2,655 hold buffers on scan paths, and
+their repair inserted 3,386, 3,283 and 3,316 (the databases' `hold*` cells
+agree with the logs on all four runs).
+
+The missed bar is a hold slack that is met. The tool run's worst fast-corner
+hold is +12.6 ps on a register-to-register hop inside a delay line
+(`u_core.g_stage[3].u_stage.g_lane[1].u_delay.g_flops.taps[152]` to
+`taps[184]`), a functional path that the scan order does not touch.
+Baseline4's worst is the same kind of hop in another delay line at +13.2 ps,
+and the reference's worst is an SRAM enable at +15.5 ps, so the bar's
+2.3 ps of noise is narrower than the spread of such hops; the tool run
+misses it by 0.6 ps.
+
+Sign-off's crossings check fails on all three baselines, because the stock
+stitch ends a chain on a synchronizer's first stage
+(`u_out_fifo.write_gray_meta[3]`), as it did on the first revision. The tool
+run passes crossings. Every run fails slack on the slow corner's setup,
+which the start was set to miss, and on output setup at 29 to 38 `status`
+ports (32 in the tool run, worst `status[5]`, -39.3 ps).
+
+`placement.png` shows the routed tool run with its 24 chains.
