@@ -148,8 +148,10 @@ Not built yet
        the reduced sizes and no override (a netlist has no parameters), the
        bench passes all four tests with seeds 1 and 2 on the reduced
        synthesized and routed netlists with sign-off's cell models, from
-       three random starts and from all ones. Gatesim at full size,
-       coverage and mutants have not been run on revision 2. The frame count's wrap at 256 is not reached by any test.
+       three random starts and from all ones. Gatesim at full size
+       passes on the routed tool run and on baseline3
+       (``runs/2026-12-22-release-2-runs``); coverage and mutants have not
+       been run on revision 2. The frame count's wrap at 256 is not reached by any test.
    * - The soft-decision FEC decoder test block
      - Second release. Its RTL, bench, constraints, test plans and flow
        settings are written and its full-size start is frozen

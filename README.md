@@ -182,7 +182,10 @@ cause). Every other bar is met. The stitch took 17.1 s and 549 MB; the
 reorder took 411.4 s and 992 MB, and 219 s with the later engine on the same
 inputs and identical outputs (`runs/2026-12-22-reorder-time`).
 
-### Second release
+### Release 2
+
+Release 2's code is that of commit 279006a; the commits after it change
+tests, documents and run records only. Its figures come from the runs below.
 
 `basilisk drop` carries released chains onto a new netlist; the flow's
 stitch hook runs it when a block's settings name the released files. Its

@@ -201,4 +201,12 @@ run passes crossings. Every run fails slack on the slow corner's setup,
 which the start was set to miss, and on output setup at 29 to 38 `status`
 ports (32 in the tool run, worst `status[5]`, -39.3 ps).
 
-`placement.png` shows the routed tool run with its 24 chains.
+The groups that the judge leaves out (`signoff run signoff/fft_r2.toml -D
+size=full -D run=RUN -D stitch=... --only
+macros,grid,lvs,structure,design,bench,gatesim,power,ir`, each with its own
+`--out`) all pass on the tool run (power 22.30 mW on the bench's workload).
+On baseline3 eight pass (22.32 mW) and structure fails, since the stock
+flow leaves `test_mode` unread. Coverage and mutants were not run.
+
+`placement.png` shows the routed tool run with its 24 chains, drawn as
+straight lines from cell to cell.
