@@ -27,6 +27,10 @@ DEFAULT_BUFFER_DELAY_PS = 15.0
 FIT_SAMPLE = 200
 FIT_LIMIT_PS = 5.0
 SETUP_GUARD = 0.10
+DEFAULT_SETUP_WEIGHT = 1.0
+MAX_ROUNDS = 4
+# share of the model's optimism on newly timed pairs that the next round allows for
+TAIL_QUANTILE = 0.90
 # More candidates than the stitch looks at, because a hop to a cell a little
 # further away can be the one whose clock arrives in time
 NEIGHBOURS = 24
@@ -39,9 +43,12 @@ synthesis, so that scan hops which the hold repair would buffer become hops
 with enough hold slack. The first and last element of each run, the lockup
 latches, the ports and the lengths stay. Timing comes from one OpenROAD
 process for each corner (and one for the functional mode at the slow
-corner), each with only that corner's Liberty loaded. The database is never
-edited: the outputs are the five files of the stitch with stage reorder,
-and the change list is replayed in the flow's own session.
+corner), each with only that corner's Liberty loaded. The reorder works in
+up to four rounds: each round's order is timed at both corners, later rounds
+price every pair already timed by the timer's slack, and the order that
+needs the fewest repair buffers by the timer is written. The database is
+never edited: the outputs are the five files of the stitch with stage
+reorder, and the change list is replayed in the flow's own session.
 """
 
 
@@ -72,6 +79,10 @@ def add_arguments(parser) -> None:
                         default=DEFAULT_BUFFER_DELAY_PS,
                         help=f"hold delay of one repair buffer in ps "
                              f"(default {DEFAULT_BUFFER_DELAY_PS:g})")
+    parser.add_argument("--setup-weight", dest="setup_weight", type=float, default=DEFAULT_SETUP_WEIGHT,
+                        help=f"extra weight of the hop length of a setup-critical cell, whose functional setup "
+                             f"slack is below {SETUP_GUARD * 100:.0f}%% of its clock's period "
+                             f"(default {DEFAULT_SETUP_WEIGHT:g}, so its hop counts twice)")
     parser.add_argument("--halo", type=float, default=None, help=HALO_HELP)
     parser.add_argument("--out", help="output folder (required unless --dry-run)")
 
@@ -341,6 +352,9 @@ class TimingModel:
         self.measured: list[tuple[str, float, list[float]]] = []     # hops the fit is made on
         self.critical: set[str] = set()
         self._crpr: dict[tuple[str, str], tuple[float, ...]] = {}
+        # the timer's hold slack of every pair timed so far, and the allowance for the others
+        self.timed: dict[tuple[str, str], tuple[float, ...]] = {}
+        self.allowance: list[float] = []
 
     def length(self, a: ScanCell, b: ScanCell) -> float:
         return self.router.distance(a.x, a.y, b.x, b.y)
@@ -361,9 +375,9 @@ class TimingModel:
             self._crpr[key] = found
         return found
 
-    def fit(self, measured: list[tuple[str, float, list[float]]]) -> None:
+    def fit(self, measured: list[tuple[str, float, list[float]]], check: bool = True) -> None:
         """Least squares at each corner over (driver, length, delay at each corner), checked on
-        hops evenly along the list."""
+        hops evenly along the list unless told not to."""
         if not measured:
             return
         columns = np.column_stack([np.ones(len(measured)), [length for _, length, _ in measured],
@@ -376,7 +390,7 @@ class TimingModel:
             data.fit = tuple(float(value) for value in solution)
             data.fit_error = float(np.median(np.abs(columns[sample] @ solution - delays[sample])))
             data.fit_hops = len(sample)
-            if data.fit_error > FIT_LIMIT_PS:
+            if check and data.fit_error > FIT_LIMIT_PS:
                 raise BasiliskError(
                     f"{data.name} corner: the hop delay model ({data.fit[0]:.1f} ps + {data.fit[1]:.3f} ps/um "
                     f"+ {data.fit[2]:.2f} ps/load) misses the timer by a median of {data.fit_error:.1f} ps on "
@@ -392,14 +406,21 @@ class TimingModel:
         return (corner.early[a] + self.delay(corner, a, length)
                 - (corner.late[b] + corner.hold[b] - self.crpr(a, b)[index]))
 
-    def shortfall(self, a: str, b: str, length: float) -> float:
-        """The larger of the two corners' shortfalls of a hop from cell a to cell b, in ps."""
+    def predicted(self, index: int, a: str, b: str, length: float) -> float:
+        """Hold slack of a hop as the cost sees it: the timer's for a timed pair, else the model's less
+        the allowance."""
+        known = self.timed.get((a, b))
+        if known is not None:
+            return known[index]
+        return self.slack(index, a, b, length) - (self.allowance[index] if self.allowance else 0.0)
+
+    def shortfall(self, a: str, b: str, length: float, raw: bool = False) -> float:
+        """The larger of the two corners' shortfalls of a hop from cell a to cell b, in ps; raw is the
+        model alone."""
         worst = 0.0
-        for corner, crpr in zip(self.corners, self.crpr(a, b)):
-            short = (self.margin + corner.hold[b] + corner.late[b] - corner.early[a] - crpr
-                     - self.delay(corner, a, length))
-            if short > worst:
-                worst = short
+        for index in range(len(self.corners)):
+            slack = self.slack(index, a, b, length) if raw else self.predicted(index, a, b, length)
+            worst = max(worst, self.margin - slack)
         return worst
 
 
@@ -442,57 +463,42 @@ def timing_requests(args, plan: ChainPlan, netlist: Netlist, connectivity: Conne
     return requests, tree_pins
 
 
-def check_requests(requests: dict, plan: ChainPlan, changes: str) -> dict:
-    """Shift mode at both corners on a copy of the database with the change list replayed."""
+def round_requests(requests: dict, plan: ChainPlan, changes: str, number: int) -> dict:
+    """Shift mode at both corners on a copy of the database with a round's change list replayed."""
     hold_pins = sorted({(b.instance, b.si_pin) for chain in plan.chains for _, b in hops(chain)})
     checks = {}
     for corner in CORNERS:
         request = dict(requests[f"{corner} corner"], changes=changes, clock_pins=[], tree_pins=[],
                        output_pins=[], hold_pins=hold_pins)
-        checks[f"{corner} corner, reordered"] = request
+        checks[f"{corner} corner, round {number}"] = request
     return checks
 
 
-def check_new_hops(answers: dict, before: ChainPlan, after: ChainPlan,
-                   model: TimingModel) -> tuple[bool, dict[str, int], list]:
-    """Compare the predicted hold slack of the new hops with the timer's on a copy with the change
-    list replayed. Returns whether every corner is within the limit, the hops of each reordered
-    chain that the timer puts below the margin, and the new hops' delays for a second fit."""
-    old = {(a.instance, b.instance) for chain in before.chains for a, b in hops(chain)}
-    new = [(a, b) for chain in after.chains for a, b in hops(chain) if (a.instance, b.instance) not in old]
-    sample = []
-    if new:
-        count = min(FIT_SAMPLE, len(new))
-        sample = [new[k] for k in np.unique(np.linspace(0, len(new) - 1, count).round().astype(int))]
-    worst: dict[tuple[str, str], float] = {}
-    delays: dict[tuple[str, str], list[float]] = {(a.instance, b.instance): [] for a, b in new}
-    within = True
+# slack given to a new pair that the timer could not time, so that no later order keeps it
+UNTIMED_SLACK = -1e6
+
+
+def timed_hops(answers: dict, plan: ChainPlan, model: TimingModel,
+               number: int) -> tuple[dict[tuple[str, str], tuple[tuple[float, ...], tuple[float, ...]]], list[str]]:
+    """The timer's hold slack and early delay at each corner of every hop of a round's order, and the
+    hops it could not time, which get UNTIMED_SLACK."""
+    found: dict[tuple[str, str], tuple[list[float], list[float]]] = {}
+    untimed = []
     for index, data in enumerate(model.corners):
-        ends = answers[f"{data.name} corner, reordered"]["hold_ends"]
-        for a, b in new:
-            end = ends.get(f"{b.instance}/{b.si_pin}")
-            if end is None or end["launch"] != a.instance:
-                raise RuntimeError(f"{data.name} corner: the replayed change list leaves no hold path from "
-                                   f"{a.instance} into {b.instance}/{b.si_pin}")
-            delays[(a.instance, b.instance)].append(end["arrival"] - data.early[a.instance])
-        errors = [abs(model.slack(index, a.instance, b.instance, model.length(a, b))
-                      - ends[f"{b.instance}/{b.si_pin}"]["slack"]) for a, b in sample]
-        data.check_hops = len(errors)
-        data.check_error = float(np.median(errors)) if errors else None
-        within = within and (not errors or data.check_error <= FIT_LIMIT_PS)
-        for chain in after.chains:
+        ends = answers[f"{data.name} corner, round {number}"]["hold_ends"]
+        for chain in plan.chains:
             for a, b in hops(chain):
                 end = ends.get(f"{b.instance}/{b.si_pin}")
-                if end is None:
-                    raise RuntimeError(f"{data.name} corner: {b.instance}/{b.si_pin} has no hold check after "
-                                       f"the change list")
-                key = (chain.name, b.instance)
-                worst[key] = min(worst.get(key, math.inf), end["slack"])
-    short: dict[str, int] = {chain.name: 0 for chain in after.chains}
-    for (name, _), slack in worst.items():
-        short[name] += slack < model.margin
-    extra = [(a.instance, model.length(a, b), delays[(a.instance, b.instance)]) for a, b in new]
-    return within, short, extra
+                slacks, delays = found.setdefault((a.instance, b.instance), ([], []))
+                if end is None or end["launch"] != a.instance:
+                    why = "no hold check" if end is None else f"a worst hold path from {end['launch']}"
+                    untimed.append(f"{a.instance} to {b.instance}/{b.si_pin} ({data.name} corner, {why})")
+                    slacks.append(UNTIMED_SLACK)
+                    delays.append(math.nan)
+                else:
+                    slacks.append(end["slack"])
+                    delays.append(end["arrival"] - data.early[a.instance])
+    return {pair: (tuple(slacks), tuple(delays)) for pair, (slacks, delays) in found.items()}, untimed
 
 
 def read_timing(answers: dict, plan: ChainPlan, model: TimingModel, tree_pins: list[tuple],
@@ -548,6 +554,11 @@ def read_timing(answers: dict, plan: ChainPlan, model: TimingModel, tree_pins: l
     # hop delay model, fitted at each corner and checked on hops evenly along the chains
     model.fit(measured)
 
+    # every current hop has been timed
+    for chain in plan.chains:
+        for a, b in hops(chain):
+            model.timed[(a.instance, b.instance)] = tuple(corner.slack[b.instance] for corner in model.corners)
+
     # functional setup guard
     functional = answers["slow corner, functional mode"]
     periods: dict[str, float] = {}
@@ -586,8 +597,20 @@ class ChainFigures:
     reordered: bool = False
 
 
-def reorder_chain(chain_layout: Layout, model: TimingModel, weight: float,
-                  buffer_delay: float) -> tuple[Chain, bool]:
+def stitched_reach(layouts: list[Layout], model: TimingModel) -> dict[str, float]:
+    """Length of the hop that each cell drives inside its class run in the stitched order."""
+    reach = {}
+    for chain_layout in layouts:
+        for run in chain_layout.runs:
+            units = [chain_layout.items[k] for k in run]
+            for before, after in zip(units, units[1:]):
+                a, b = before.segment.exit, after.segment.entry
+                reach[a.instance] = model.length(a, b)
+    return reach
+
+
+def reorder_chain(chain_layout: Layout, model: TimingModel, weight: float, buffer_delay: float,
+                  setup_weight: float, reach: dict[str, float]) -> tuple[Chain, bool]:
     """The chain in its new order, and whether it changed; an unchanged chain is the input itself."""
     items = list(chain_layout.items)
     before_total = 0.0
@@ -597,21 +620,19 @@ def reorder_chain(chain_layout: Layout, model: TimingModel, weight: float,
             continue
         units = [items[k] for k in run]
         first, inner, last = units[0], units[1:-1], units[-1]
-        # first successor of every exit cell in the stitched order, for the setup guard
-        reach = {}
-        for before, after in zip(units, units[1:]):
-            a, b = before.segment.exit, after.segment.entry
-            reach[a.instance] = model.length(a, b)
         exits = [u.segment.exit.instance for u in inner] + [first.segment.exit.instance, None]
         entries = [u.segment.entry.instance for u in inner] + [None, last.segment.entry.instance]
 
-        def cost(a: int, b: int, length: float, exits=exits, entries=entries, reach=reach) -> float:
+        def cost(a: int, b: int, length: float, exits=exits, entries=entries) -> float:
             launch = exits[a]
-            if launch in model.critical and length > reach[launch] + 1e-6:
-                return FORBIDDEN
+            factor = 1.0
+            if launch in model.critical:
+                if length > reach[launch] + 1e-6:
+                    return FORBIDDEN
+                factor += setup_weight
             # the repair buffers a hop short by 1 ps as it does one short by a whole buffer
             buffers = math.ceil(model.shortfall(launch, entries[b], length) / buffer_delay - 1e-9)
-            return length + weight * buffers
+            return factor * length + weight * buffers
 
         start = (first.segment.exit.x, first.segment.exit.y)
         end = (last.segment.entry.x, last.segment.entry.y)
@@ -635,10 +656,15 @@ def reorder_chain(chain_layout: Layout, model: TimingModel, weight: float,
                  elements), True
 
 
-def chain_figures(before: Chain, after: Chain, changed: bool, model: TimingModel, netlist: Netlist) -> ChainFigures:
-    figures = ChainFigures(before.name, reordered=changed)
+def _order(chain: Chain) -> list[str]:
+    return [e.cell.instance if e.kind == "cell" else e.lockup.instance for e in chain.elements]
+
+
+def chain_figures(before: Chain, after: Chain, model: TimingModel, netlist: Netlist) -> ChainFigures:
+    """Figures of one chain against its stitched order, by the cost's view of the hops at the time."""
+    figures = ChainFigures(before.name, reordered=_order(before) != _order(after))
     for a, b in hops(before):
-        short = model.shortfall(a.instance, b.instance, model.length(a, b))
+        short = model.shortfall(a.instance, b.instance, model.length(a, b), raw=True)
         figures.hops += 1
         figures.short_before += short > 0
         figures.sum_before += short
@@ -651,6 +677,87 @@ def chain_figures(before: Chain, after: Chain, changed: bool, model: TimingModel
     figures.wire_before = scan_wire(before, netlist, model.router)
     figures.wire_after = scan_wire(after, netlist, model.router)
     return figures
+
+
+@dataclass
+class Round:
+    number: int
+    chains: list[Chain]
+    figures: list[ChainFigures]
+    model_count: int
+    timer_count: int
+    bound: Optional[int]                 # none for the stitched order, which the timer counted itself
+    buffers: int = 0                     # sum of ceil(shortfall / D) by the timer
+    wire: float = 0.0
+    unsure: int = 0                      # new pairs that the cost called not short
+    rate: float = 0.0                    # rate at which such pairs turned out short before
+    untimed: list[str] = field(default_factory=list)
+    changes: str = ""
+    moved: int = 0
+    removed: int = 0
+
+    @property
+    def within(self) -> bool:
+        return self.bound is None or self.timer_count <= self.bound
+
+    @property
+    def rank(self) -> tuple:
+        return (self.buffers, self.timer_count, round(self.wire, 3))
+
+
+def changeable(layouts: list["Layout"]) -> set[tuple[str, str]]:
+    """Hops that the moves can change: from a segment's exit to the next segment's entry inside a run
+    of four units or more."""
+    found = set()
+    for chain_layout in layouts:
+        for run in chain_layout.runs:
+            if len(run) < 4:
+                continue
+            units = [chain_layout.items[k] for k in run]
+            for before, after in zip(units, units[1:]):
+                found.add((before.segment.exit.instance, after.segment.entry.instance))
+    return found
+
+
+def first_counts(plan: ChainPlan, model: TimingModel, buffered: set[tuple[str, str]],
+                 movable: set[tuple[str, str]]) -> tuple[int, int]:
+    """Current plain hops that the moves can change and the fit calls not short, and how many of them
+    the timer finds short."""
+    unsure = 0
+    turned = 0
+    for chain in plan.chains:
+        for a, b in hops(chain):
+            pair = (a.instance, b.instance)
+            if pair in buffered or pair not in movable:
+                continue
+            if model.shortfall(a.instance, b.instance, model.length(a, b), raw=True) <= 0:
+                unsure += 1
+                turned += min(corner.slack[b.instance] for corner in model.corners) < model.margin
+    return unsure, turned
+
+
+def timer_buffers(chains: list[Chain], model: TimingModel, buffer_delay: float) -> int:
+    """Repair buffers that the timed slack of every hop asks for, as the cost counts them."""
+    total = 0
+    for chain in chains:
+        for a, b in hops(chain):
+            slacks = model.timed[(a.instance, b.instance)]
+            total += math.ceil(max(0.0, model.margin - min(slacks)) / buffer_delay - 1e-9)
+    return total
+
+
+def short_rate(turned: int, seen: int) -> float:
+    # smoothed, so that a rate drawn from few pairs is never exactly 0 or 1
+    return (turned + 1) / (seen + 2)
+
+
+def tail_bound(model_count: int, unsure: int, turned: int, seen: int) -> int:
+    """The model's count plus the pairs expected to turn short among those it calls safe, with three
+    standard deviations of that number and of the rate it rests on."""
+    rate = short_rate(turned, seen)
+    expected = rate * unsure
+    variance = expected * (1 - rate) + rate * (1 - rate) * unsure * unsure / (seen + 2)
+    return model_count + math.ceil(expected + 3.0 * math.sqrt(variance) - 1e-9)
 
 
 # Outputs
@@ -724,6 +831,8 @@ def run(args) -> int:
         raise BasiliskError(f"--margin {args.margin} must be a number of ps, not negative")
     if not math.isfinite(args.weight) or args.weight < 0:
         raise BasiliskError(f"--weight {args.weight} must be a number of microns per buffer, not negative")
+    if not math.isfinite(args.setup_weight) or args.setup_weight < 0:
+        raise BasiliskError(f"--setup-weight {args.setup_weight} must be a number, not negative")
     if not math.isfinite(args.buffer_delay) or args.buffer_delay <= 0:
         raise BasiliskError(f"--buffer-delay {args.buffer_delay} must be a positive number of ps")
     halo = odbread.DEFAULT_HALO_UM if args.halo is None else args.halo
@@ -781,59 +890,146 @@ def run(args) -> int:
                         != netlist.instances[a.instance].pins.get(a.out_pin)):
                     buffered.add((a.instance, b.instance))
         guard = read_timing(answers, current, model, tree_pins, SETUP_GUARD, buffered)
+        first_fit_hops = len(model.measured)
+        first_fits = [(corner.fit, corner.fit_error, corner.fit_hops) for corner in model.corners]
+        refitted = False
         steps.mark("hop fit")
 
-        # Reorder, and time the new hops on a copy with the change list replayed. The
-        # current hops may span too few lengths to pin down the fit's slope, so after
-        # a miss the fit is made again over both sets of hops and the reorder redone.
-        fits = 0
-        while True:
+        # Timer rounds: each round orders from the best order so far with what the timer has
+        # said, and the timer then times the whole new order
+        reach = stitched_reach(layouts, model)
+        movable = changeable(layouts)
+        stitched_figures = [chain_figures(chain, chain, model, netlist) for chain in current.chains]
+        for f in stitched_figures:
+            f.timer_after = f.timer_short
+        best = Round(0, current.chains, stitched_figures, model_count=sum(f.short_after for f in stitched_figures),
+                     timer_count=sum(f.timer_short for f in stitched_figures), bound=None,
+                     buffers=timer_buffers(current.chains, model, args.buffer_delay),
+                     wire=sum(f.wire_after for f in stitched_figures))
+        stitched_round = best
+        rounds: list[Round] = []
+        first_seen, first_turned = first_counts(current, model, buffered, movable)
+        pooled_seen, pooled_turned = 0, 0
+        optimism: list[list[float]] = [[] for _ in model.corners]
+        plain_new: dict[tuple[str, str], tuple[float, list[float]]] = {}
+        # the median check is made in the first round, and once more after a miss
+        checks_left = 1
+        for number in range(1, MAX_ROUNDS + 1):
             chains = []
-            figures = []
-            for chain_layout in layouts:
-                chain, changed = reorder_chain(chain_layout, model, args.weight, args.buffer_delay)
+            for chain in best.chains:
+                chain, _ = reorder_chain(layout(chain, pairs), model, args.weight, args.buffer_delay,
+                                         args.setup_weight, reach)
                 chains.append(chain)
-                figures.append(chain_figures(chain_layout.chain, chain, changed, model, netlist))
+            steps.mark("ordering")
+            if all(_order(a) == _order(b) for a, b in zip(chains, best.chains)):
+                break
             result = dataclasses.replace(current, stage="reorder", netlist_digest=netlist_digest(netlist),
                                          chains=chains)
             for before, after in zip(current.chains, result.chains):
                 if sorted(c.instance for c in before.cells) != sorted(c.instance for c in after.cells):
                     raise AssertionError(f"chain {before.name} lost or gained cells in the reorder")
             changes, moved, removed = outputs.render_reorder_changes(result, netlist)
-            steps.mark("ordering")
-            if not moved:
-                for f in figures:
-                    f.timer_after = f.timer_short
-                break
+
+            # what the cost expects, before the timer is asked
+            figures = [chain_figures(before, after, model, netlist)
+                       for before, after in zip(current.chains, result.chains)]
+            new_pairs = [(a, b) for chain in result.chains for a, b in hops(chain)
+                         if (a.instance, b.instance) not in model.timed]
+            unsure = [(a, b) for a, b in new_pairs if model.shortfall(a.instance, b.instance, model.length(a, b)) <= 0]
+            model_count = sum(f.short_after for f in figures)
+            seen, turned_before = (first_seen, first_turned) if number == 1 else (pooled_seen, pooled_turned)
+            bound = tail_bound(model_count, len(unsure), turned_before, seen)
+
+            # the round's order, timed at both corners
             check_started = time.monotonic()
-            path = os.path.join(folder, f"changes_{fits + 1}.tcl")
+            path = os.path.join(folder, f"changes_{number}.tcl")
             with open(path, "w", encoding="utf-8") as stream:
                 stream.write(changes)
-            checks = check_requests(requests, result, path)
-            if kept and fits == 0:
-                answers = timers.follow({f"{corner} corner, reordered": (f"{corner} corner",
-                                                                         checks[f"{corner} corner, reordered"])
-                                         for corner in CORNERS})
-                # A second check starts from the database as read, so it gets new processes
-                timers.close()
+            checks = round_requests(requests, result, path, number)
+            if kept:
+                answers = timers.follow({name: (name.split(",")[0], request) for name, request in checks.items()})
             else:
                 answers = timers.start(checks)
             timer_seconds += time.monotonic() - check_started
             timer_steps += [(name, answer["steps"]) for name, answer in answers.items()]
             steps.mark("timer")
-            within, short, extra = check_new_hops(answers, current, result, model)
-            for f in figures:
-                f.timer_after = short[f.name]
-            fits += 1
-            if within:
-                break
-            if fits == 2:
-                worst = max((c for c in model.corners if c.check_error is not None), key=lambda c: c.check_error)
-                raise BasiliskError(f"{worst.name} corner: the predicted hold slack of {worst.check_hops} new "
-                                    f"hops misses the timer by a median of {worst.check_error:.1f} ps, above the "
-                                    f"{FIT_LIMIT_PS:g} ps limit, also after a second fit over the new hops")
-            model.fit(model.measured + extra)
+            timed, untimed = timed_hops(answers, result, model, number)
+
+            # the model alone against the timer on the pairs timed for the first time
+            errors: list[list[float]] = [[] for _ in model.corners]
+            checked = [(a, b) for a, b in new_pairs if min(timed[(a.instance, b.instance)][0]) > UNTIMED_SLACK]
+            for a, b in checked:
+                slacks = timed[(a.instance, b.instance)][0]
+                for index in range(len(model.corners)):
+                    errors[index].append(model.slack(index, a.instance, b.instance, model.length(a, b))
+                                         - slacks[index])
+            within = True
+            if checks_left >= 0:
+                sample = (np.unique(np.linspace(0, len(checked) - 1, min(FIT_SAMPLE, len(checked))).round()
+                                    .astype(int)) if checked else np.array([], dtype=int))
+                for index, data in enumerate(model.corners):
+                    misses = [abs(errors[index][k]) for k in sample]
+                    data.check_hops = len(misses)
+                    data.check_error = float(np.median(misses)) if misses else None
+                    within = within and (not misses or data.check_error <= FIT_LIMIT_PS)
+            turned = sum(min(timed[(a.instance, b.instance)][0]) < model.margin for a, b in unsure)
+            for chain_figure, chain in zip(figures, result.chains):
+                chain_figure.timer_after = sum(min(timed[(a.instance, b.instance)][0]) < model.margin
+                                               for a, b in hops(chain))
+            done = Round(number, result.chains, figures, model_count, sum(f.timer_after for f in figures), bound,
+                         unsure=len(unsure), rate=short_rate(turned_before, seen), untimed=untimed,
+                         changes=changes, moved=moved, removed=removed)
+
+            # What the next round knows: every pair of this order, the model's optimism on the
+            # pairs new to it (measured before they joined the fit), and a fit over every plain
+            # hop timed so far
+            for pair, (slacks, _) in timed.items():
+                model.timed[pair] = slacks
+            done.buffers = timer_buffers(result.chains, model, args.buffer_delay)
+            done.wire = sum(f.wire_after for f in figures)
+            rounds.append(done)
+            pooled_seen += len(unsure)
+            pooled_turned += turned
+            for index, values in enumerate(errors):
+                optimism[index].extend(values)
+            model.allowance = [max(model.allowance[index] if model.allowance else 0.0,
+                                   float(np.quantile(values, TAIL_QUANTILE)) if values else 0.0)
+                               for index, values in enumerate(optimism)]
+            for a, b in checked:
+                plain_new[(a.instance, b.instance)] = (model.length(a, b), list(timed[(a.instance, b.instance)][1]))
+            if checks_left >= 0 and not within:
+                if checks_left == 0:
+                    worst = max((c for c in model.corners if c.check_error is not None),
+                                key=lambda c: c.check_error)
+                    raise BasiliskError(f"{worst.name} corner: the predicted hold slack of {worst.check_hops} new "
+                                        f"hops misses the timer by a median of {worst.check_error:.1f} ps, above "
+                                        f"the {FIT_LIMIT_PS:g} ps limit, also after a second fit over the new hops")
+                refitted = True
+            else:
+                checks_left = -1
+            checks_left -= 1
+            model.fit(model.measured[:first_fit_hops]
+                      + [(pair[0], length, delays) for pair, (length, delays) in plain_new.items()], check=False)
             steps.mark("hop fit")
+
+            improved = done.rank < best.rank
+            if improved:
+                best = done
+            if not improved and best.within:
+                break
+
+    # the figures before the reorder are those of the first fit
+    for written, stitched_figure in zip(best.figures, stitched_round.figures):
+        written.short_before, written.sum_before = stitched_figure.short_before, stitched_figure.sum_before
+    if best.number == 0:
+        result = dataclasses.replace(current, stage="reorder", netlist_digest=netlist_digest(netlist),
+                                     chains=current.chains)
+        changes, moved, removed = outputs.render_reorder_changes(result, netlist)
+    else:
+        result = dataclasses.replace(current, stage="reorder", netlist_digest=netlist_digest(netlist),
+                                     chains=best.chains)
+        changes, moved, removed = best.changes, best.moved, best.removed
+    figures = best.figures
 
     files = {
         "changes.tcl": changes,
@@ -853,23 +1049,41 @@ def run(args) -> int:
                                                  else "placement estimates, no --rc-script")
     print(f"basilisk reorder: {netlist.design}, {cells} scan cells on {len(result.chains)} chains")
     print(f"  timing              slow and fast corners, {parasitics}, {timer_seconds:.0f} s")
-    for corner in model.corners:
-        a, b, c = corner.fit
-        fit = (f"{a:.1f} ps + {b:.3f} ps/um + {c:.2f} ps/load, median error {corner.fit_error:.2f} ps on "
-               f"{corner.fit_hops} hops" if corner.fit_error is not None else "no plain hop to fit")
+    for corner, (first_fit, fit_error, fit_hops) in zip(model.corners, first_fits):
+        a, b, c = first_fit
+        fit = (f"{a:.1f} ps + {b:.3f} ps/um + {c:.2f} ps/load, median error {fit_error:.2f} ps on "
+               f"{fit_hops} hops" if fit_error is not None else "no plain hop to fit")
         check = (f"new hops' hold slack within {corner.check_error:.2f} ps of the timer (median of "
                  f"{corner.check_hops})" if corner.check_error is not None else "no new hop to check")
         print(f"  hop delay, {corner.name:<5}    {fit}; {check}")
     if guard["buffered"]:
         print(f"  buffered hops       {guard['buffered']}, left out of the fit, since a new hop is a plain wire")
-    if fits == 2:
+    if refitted:
         print("  second fit          over the current and the new hops, after the first missed the new ones")
-    print(f"  setup guard         {guard['guarded']} cells below {SETUP_GUARD:.0%} of their clock's period")
+    print(f"  setup guard         {guard['guarded']} cells below {SETUP_GUARD:.0%} of their clock's period, "
+          f"their hops weighted {1 + args.setup_weight:g} times")
     print(f"  chains reordered    {sum(f.reordered for f in figures)} of {len(figures)}")
+    for done in [stitched_round] + rounds:
+        mark = "written" if done is best else ""
+        if done.number == 0:
+            print(f"  round 0  {mark:<7}    stitched order, {done.timer_count} short by the timer, "
+                  f"{done.buffers} buffers by the timer, scan wire {done.wire:.1f} um")
+            continue
+        print(f"  round {done.number}  {mark:<7}    {done.model_count} short by the model, {done.timer_count} by the "
+              f"timer, tail bound {done.bound} ({done.unsure} new pairs called safe, {done.rate:.1%} turned short "
+              f"before), {done.buffers} buffers by the timer, scan wire {done.wire:.1f} um")
+    for done in rounds:
+        for text in done.untimed[:5]:
+            print(f"  warning: round {done.number} could not time the hop from {text}")
+        if len(done.untimed) > 5:
+            print(f"  warning: round {done.number} could not time {len(done.untimed) - 5} more hops")
+    if not best.within:
+        print(f"  warning: the written order has {best.timer_count} hops short of hold by the timer, above its tail "
+              f"bound of {best.bound}, so the hop model misjudges more new pairs than its record predicts")
     timer_after = sum(f.timer_after for f in figures)
     print(f"  hops short of hold  {total.short_before} before, {total.short_after} after by the model, "
           f"{total.timer_short} before, {timer_after} after by the timer"
-          f"{'' if fits else ' (nothing moved)'}, of {total.hops} hops between scan cells "
+          f"{'' if rounds else ' (nothing moved)'}, of {total.hops} hops between scan cells "
           f"(worse corner, margin {args.margin:g} ps)")
     print(f"  shortfall sum       {total.sum_before:.1f} ps before, {total.sum_after:.1f} ps after")
     print(f"  scan wire           {total.wire_before:.1f} um before, {total.wire_after:.1f} um after")

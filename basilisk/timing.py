@@ -168,10 +168,13 @@ def _ps(value: float) -> float:
 _open: dict = {}
 
 
-def _replay(design, changes: str) -> Optional[dict]:
+def _replay(design, changes: str, keep_undo: bool = False, take_back: bool = False) -> Optional[dict]:
     """Replay a change list on the design in memory; an answer only if that fails."""
     library = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tcl", "basilisk.tcl")
-    script = f"source {tcl_word(library)}; basilisk::replay {tcl_word(changes)}"
+    script = f"source {tcl_word(library)}; "
+    if take_back:
+        script += "basilisk::take_back; "
+    script += f"basilisk::replay {tcl_word(changes)}" + (" -keep_undo" if keep_undo else "")
     answer = design.evalTclString(f"if {{[catch {{{script}}} message]}} {{set message}} else {{list done}}")
     if answer != "done":
         return {"status": "internal", "message": f"replaying {changes} failed: {answer}"}
@@ -213,11 +216,14 @@ def follow_corner(request: dict, steps: Steps) -> dict:
     The constraints stay as read, because the change list moves only SI
     connections and removes buffers left without a load, which no constraint
     of the shift mode depends on. Placement parasitics are estimated again
-    for every net, as a fresh process does after its replay."""
+    for every net, as a fresh process does after its replay. A later request
+    takes back the list of the one before, so every list applies to the
+    database as read."""
     design = _open["design"]
-    failed = _replay(design, request["changes"])
+    failed = _replay(design, request["changes"], keep_undo=True, take_back=_open.get("replayed", False))
     if failed:
         return failed
+    _open["replayed"] = True
     steps.mark("change list")
     answer = design.evalTclString("basilisk_timing_estimate_again")
     if answer != "done":

@@ -96,7 +96,8 @@ writes to an input.
        ``--sdc-var NAME=VALUE``, ``--rc-script`` Tcl for placement
        parasitics, ``--spef-slow`` and ``--spef-fast`` (both or neither),
        ``--margin`` ps, ``--weight`` microns per buffer, ``--buffer-delay``
-       ps, ``--halo`` as for the stitch
+       ps, ``--setup-weight`` the extra weight of a setup-critical cell's
+       hop, ``--halo`` as for the stitch
      - ``--out DIR``: the same five files, for the reordered chains
    * - ``trace``
      - ``--db`` or ``--netlist``, ``--liberty``, ``--plan``, and
@@ -616,6 +617,16 @@ the change and what was found. Nothing is edited then. Only when all changes
 hold does the second pass edit the database. ``basilisk::replay FILE`` does
 both passes; ``basilisk::replay FILE -dry_run`` does only the first.
 
+The second pass logs how to undo each edit, and an edit that fails there
+undoes the ones before it. ``basilisk::replay FILE -keep_undo`` keeps that
+log once the list has applied, and ``basilisk::take_back`` then undoes the
+whole list: removed nets and instances come back with their names, masters,
+orientations, locations and placement status, and every pin goes back to
+its net. The reorder's timer uses this to try one order after another on
+the database as read. A replay refuses to start while a kept list has not
+been taken back, and the ``begin`` line of the next list checks the netlist
+digest again, so a take-back that left the netlist changed stops it.
+
 
 SCANDEF
 -------
@@ -923,32 +934,121 @@ That check cannot see an error in the CRPR or the hold requirement: the hold
 requirement is derived from the current hop's own path, so an error in either
 cancels there, and only a hop between a new pair of cells shows it. Nor can
 it see a slope that the current hops do not fix, which happens when they all
-have about the same length. So the new hops are checked as well. Each shift
-corner is timed again on a copy of the database in memory with the change
-list replayed, and the predicted hold slack of 200 new hops chosen evenly
-along the chains (every one when there are fewer) must match the timer's
-within a median of 5 ps at both corners. After a first miss the fit is made
-again over the current and the new hops together, the chains are reordered
-again from the stitched order, and the check is repeated; a second miss
-stops reorder with exit code 2, naming the corner and the error. The last
-timing also gives the hops short of hold after the reorder by the timer,
-which the summary reports beside the model's figure. When nothing moves,
-this timing is skipped.
+have about the same length. Above all, it cannot see the error that the
+moves themselves pick out. Among the many pairs that a cell could drive, the
+moves keep those that the model judges best, so where the model errs they
+keep the pairs on which it errs on the optimistic side, and a small median
+error leaves a tail of new hops that the timer finds short. On the full-size
+blocks that tail held a third to three quarters of the hops short of hold
+after the first reorder. The reorder therefore times its own result and
+orders again with what the timer said, in rounds.
 
-Without a SPEF, the first check is made by the two shift-mode processes of
-the first timing, which stay open for it. Each replays the change list on the
-database it holds in memory, estimates the placement parasitics of every net
-again and updates the timing. The clocks that were still ideal when the
-first estimate was made are made ideal again for this one, because the
-estimate gives the nets of an ideal clock no parasitics, and are then
-propagated again. The SDC is not read again. A new read would give the same
-constraints, because the change list only moves SI pins and removes buffers
-left without a load, and the first and last cell of every chain stay where
-they are. A shift-mode SDC must therefore not derive its constraints from
-the SI wiring inside a chain. A second check, and every check with a SPEF,
-is made by new processes that replay the change list before they read the
-SDC. Reading the SDC is most of a timer process's time on the FFT block,
-where every port budget measures the clock arrivals at all the registers.
+Timer rounds
+~~~~~~~~~~~~
+
+A pair of cells A and B is timed once an order has put B's SI on A's output,
+and its timer slack at each corner is kept for the rest of the run. The
+first timing times every current pair. That slack belongs to the pair and
+not to the order around it: A's output drives exactly one SI pin in every
+order, its other loads do not change, a repair buffer on the hop is kept
+exactly when the pair is kept, and the clock arrivals, the CRPR and B's hold
+check depend only on the two cells and the wire between them. This holds for
+placement parasitics. With a SPEF it does not, because the nets that a
+change list alters have no extracted parasitics.
+
+The cost of a hop takes its slack at each corner from the timer for a pair
+that has been timed, and from the model for one that has not, lowered by the
+tail allowance of the corner. The allowance is the 90th percentile of the
+model's slack less the timer's over every pair that a round has timed for
+the first time, each error taken with the fit that predicted it, and it
+never falls from one round to the next. It is zero in the first round. It
+keeps the moves from trading a hop that the timer has passed for a new one
+that the model merely believes in. A new pair whose SI pin has no hold check
+after the change list, or whose worst hold path starts at another cell,
+gets no timer slack. It counts as short by the timer, with a slack so low
+that no later order keeps it, stays out of the fit and the median check, and
+the summary names it on a warning line.
+
+Each round starts from the best order so far (the stitched order, round 0,
+before the first), reorders every chain with the moves below, renders the
+change list against the database as read, and times it at both shift
+corners. The fit is then made again over the current plain hops and every
+new pair timed so far. Orders are ranked by the repair buffers that their
+timed slacks ask for, the sum over hops of ``ceil(S / D)`` as in the hop
+cost, then by the hops short of hold, then by scan wire, and the best one is
+written. The rounds end when a round moves nothing, when a round does not
+rank above the best order while the best order meets its tail bound, or
+after four rounds.
+
+The median check stays. It is made in the first round on 200 of the pairs
+timed for the first time, chosen evenly along the chains (every one when
+there are fewer), with the model's own predictions and no allowance, and
+must be within 5 ps at both corners. After a miss it is made once more in
+the second round, with the second fit, and a miss there stops the reorder
+with exit code 2, naming the corner and the error. Later rounds time only
+the few pairs that the moves chose for their predicted slack, which would
+make the check read the choice and not the fit.
+
+A class run of two or three units has no element that can move, since its
+first and last stay. Its hops, and the hops inside a fixed segment, are
+timed by the first timing and never change.
+
+Tail bound
+~~~~~~~~~~
+
+The model's count of a round is the number of its hops that the round's
+cost calls short of hold before the round is timed, and the timer's count is
+the number that the timing finds below the margin at the worse corner. The
+two can differ only on the round's new pairs, the pairs that no order before
+has timed, because a timed pair's slack is the timer's own. Let U be the
+number of new pairs that the cost calls not short, and let k of n such pairs
+have turned out short before: in the first round, the current plain hops
+that the moves can change (a segment's exit to the next segment's entry in a
+run of four units or more) and that the first fit calls not short, and in a
+later round, the new pairs called not short in every round before. With the
+rate ``q = (k + 1) / (n + 2)``, which is never exactly 0 or 1, about qU of
+the U pairs turn out short, and the bound on the timer's count is
+
+.. code-block:: text
+
+   bound = model count + ceil(qU + 3 * sqrt(qU(1 - q) + q(1 - q) U^2 / (n + 2)))
+
+The root is the standard deviation of a binomial count of U pairs at rate q
+together with that of the rate itself, drawn from n pairs. The first round
+nearly always misses its bound, since q from the current hops knows nothing
+of the pairs that the moves pick out, and a missed bound keeps the rounds
+going: the fit is made again and the chains are reordered. When the rounds
+end with a written order above its own bound, the summary says so on a
+warning line and the reorder still writes it with exit code 0, because its
+timer count is a measurement and the stitched order is written instead
+whenever no round ranks above it.
+
+The summary gives, for every round, the model's count, the timer's count,
+the bound, the buffers that the timer's slacks ask for and the scan wire,
+and marks the round that was written.
+
+Kept timer processes
+~~~~~~~~~~~~~~~~~~~~
+
+Without a SPEF, the rounds are timed by the two shift-mode processes of the
+first timing, which stay open for them. Each replays the round's change
+list on the database it holds in memory, estimates the placement parasitics
+of every net again and updates the timing. Before a round's change list is
+replayed, the previous round's edits are taken back from the change-list
+library's undo log, so every round's list applies to the database as read,
+which is the one that its netlist digest names. The clocks that were still
+ideal when the first estimate was made are made ideal again for each new
+estimate, because the estimate gives the nets of an ideal clock no
+parasitics, and are then propagated again. The SDC is not read again. A new
+read would give the same constraints, because the change list only moves SI
+pins and removes buffers left without a load, and the first and last cell
+of every chain stay where they are. A shift-mode SDC must therefore not
+derive its constraints from the SI wiring inside a chain. With a SPEF,
+every round is timed by two new processes that replay the change list before
+they read the SDC. Reading the SDC is most of a timer process's time on the
+FFT block (about three minutes), where every port budget measures the clock
+arrivals at all the registers, so four rounds with a SPEF take about twelve
+minutes more than without.
 
 Hop cost
 ~~~~~~~~
@@ -985,12 +1085,21 @@ last element stay where they are, because they face a port or a lockup latch
 and carry the rule on synchronizer stages. The elements between them are
 reordered as segments, each still traversed from entry to exit, by the moves
 of the stitch (Or-opt of one to three segments and 2-opt) on the hop cost,
-starting from the stitched order. A cell whose output has functional setup
-slack below 10% of its clock's period at the slow corner must not drive a
-longer hop than it did, because the extra scan wire loads a path that is
-already short. The period is that of the functional clock on the cell's
-clock port (the shortest, if there are several). A chain whose total cost
-does not fall keeps its order exactly.
+starting from the order that the round starts from. A cell whose output has
+functional setup slack below 10% of its clock's period at the slow corner is
+setup-critical. It must not drive a longer hop than it did in the stitched
+order, because the extra scan wire loads a path that is already short, and
+the length of its hop counts ``1 + G`` times in the cost, with ``G``
+(``--setup-weight``, 1 by default) the extra weight of scan wire on such a
+net, so that the moves also shorten its hop where the hold cost allows. The
+length is the router's distance between the two cells, as for any hop. With
+the default, a setup-critical cell accepts half the detour that another cell
+accepts to save one repair buffer (12.5 um against 25 um). That is a choice
+and not a derivation: the wire's delay at the driver is small beside the SI
+pin it feeds, which every scan cell drives whatever the order. The period is
+that of the functional clock on the cell's clock port (the shortest, if
+there are several). A chain whose total cost does not fall keeps its order
+exactly.
 
 The segments are those of the stitch, found again from the chain plan and the
 test plan: a plan's fixed segment, the stages of a synchronizer, and a
@@ -1017,9 +1126,10 @@ new driver's output. A buffer (or inverter) that repair had put on a scan net
 and that is left with no load is removed with its output net, and so is the
 one before it if that too is left without a load. The summary names, over
 all chains and at the worse corner, the hops with a shortfall before and
-after (by the model, and by the timer from the check above), the sum of the
-shortfalls, and the scan wire, and the chain report's text gives the same
-figures for each chain. The hops counted are those between two scan cells
+after (by the model, and by the timer from the round that was written), the
+sum of the shortfalls, and the scan wire, with one line for each round (see
+Tail bound), and the chain report's text gives the same figures for each
+chain. The hops counted are those between two scan cells
 with no lockup latch between them, because no other hop can change.
 
 The engine moves no cell between chains. The architecture allows moves
@@ -2007,8 +2117,9 @@ Reorder
    * - Case
      - Message names
      - Exit
-   * - ``--margin`` or ``--weight`` negative, ``--buffer-delay`` not
-       positive, or ``--halo`` negative (``stitch`` too)
+   * - ``--margin``, ``--weight`` or ``--setup-weight`` negative,
+       ``--buffer-delay`` not positive, or ``--halo`` negative (``--halo``
+       for ``stitch`` too)
      - the option and its value
      - 2
    * - a ``--chains`` that is a chain report rather than a chain plan
@@ -2033,15 +2144,17 @@ Reorder
    * - chained clock pins with no arrival of the edge they work on
      - the corner, their number and the first of them
      - 2
-   * - a hop whose SI pin has no hold check in shift mode, or whose worst
-       hold path does not start at its chain predecessor
+   * - a current hop whose SI pin has no hold check in shift mode, or
+       whose worst hold path does not start at its chain predecessor, in
+       the first timing (a new pair in a round gets a warning instead)
      - the corner, the SI pin and the launching cell
      - 2
    * - a scan cell's clock port with no clock in the functional SDC
      - the port, the clock and the cell
      - 2
    * - a hop delay model that misses the timer by a median of more than
-       5 ps, on the current hops or on the new hops after the second fit
+       5 ps, on the current hops or on the new hops of the second round
+       after a miss in the first
      - the corner, the fit and the error
      - 2
 

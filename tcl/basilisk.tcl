@@ -24,6 +24,13 @@ namespace eval ::basilisk {
     variable where {}
     variable replaying 0
     variable library [file normalize [info script]]
+    # Undo log of a list replayed with -keep_undo, until take_back. Sourcing
+    # the library again must not lose it.
+    variable kept
+    if {![info exists kept]} {
+        set kept {}
+    }
+    variable undo {}
 }
 
 # Recording
@@ -125,12 +132,15 @@ proc ::basilisk::replay {args} {
     variable where
     variable replaying
 
-    set usage "usage: basilisk::replay FILE ?-dry_run?"
+    set usage "usage: basilisk::replay FILE ?-dry_run? ?-keep_undo?"
     set dry_run 0
+    set keep_undo 0
     set path ""
     foreach word $args {
         if {$word eq "-dry_run"} {
             set dry_run 1
+        } elseif {$word eq "-keep_undo"} {
+            set keep_undo 1
         } elseif {[string match -* $word]} {
             error "basilisk::replay: unknown option $word; $usage"
         } elseif {$path eq ""} {
@@ -174,8 +184,29 @@ proc ::basilisk::replay {args} {
             the database (dry run, nothing edited)"
         return
     }
-    apply_changes $pending
+    variable kept
+    if {[llength $kept] > 0} {
+        error "basilisk::replay: the edits of an earlier list replayed with -keep_undo\
+            were never taken back"
+    }
+    apply_changes $pending $keep_undo
     puts "basilisk: $name applied, [expr {[llength $pending] - 2}] changes"
+}
+
+# Takes back the edits of the last list replayed with -keep_undo, so that the
+# reorder's timer can try one order after another on the database as read.
+proc ::basilisk::take_back {} {
+    variable kept
+    variable undo
+    if {[llength $kept] == 0} {
+        error "basilisk::take_back: no list replayed with -keep_undo is in place"
+    }
+    set undo $kept
+    set kept {}
+    set reverted [revert]
+    if {$reverted ne "every earlier edit was undone"} {
+        error "basilisk::take_back: $reverted"
+    }
 }
 
 # The list runs in an interpreter that knows only the change-list commands,
@@ -625,8 +656,9 @@ proc ::basilisk::check_place_inst {given} {
 
 # Apply pass
 
-proc ::basilisk::apply_changes {changes} {
+proc ::basilisk::apply_changes {changes {keep_undo 0}} {
     variable undo
+    variable kept
     set undo {}
     foreach change $changes {
         lassign $change file line verb given text
@@ -635,6 +667,9 @@ proc ::basilisk::apply_changes {changes} {
             error "basilisk: $file line $line: $text: the edit failed ($message)\
                 after the check pass; $reverted"
         }
+    }
+    if {$keep_undo} {
+        set kept $undo
     }
     set undo {}
 }
