@@ -178,16 +178,16 @@ proc ::basilisk::replay {args} {
         return -options $options $message
     }
 
+    variable kept
+    if {[llength $kept] > 0} {
+        error "basilisk::replay: the edits of an earlier list replayed with -keep_undo\
+            were never taken back"
+    }
     check_changes $pending
     if {$dry_run} {
         puts "basilisk: $name holds [expr {[llength $pending] - 2}] changes that match\
             the database (dry run, nothing edited)"
         return
-    }
-    variable kept
-    if {[llength $kept] > 0} {
-        error "basilisk::replay: the edits of an earlier list replayed with -keep_undo\
-            were never taken back"
     }
     apply_changes $pending $keep_undo
     puts "basilisk: $name applied, [expr {[llength $pending] - 2}] changes"
