@@ -37,6 +37,9 @@ OpenROAD's hold repair gives them. OpenROAD 26Q2's closing line reports only
 the repair's last pass, so the logs alone can fall short. Every --repair-log
 must hold at least one hold repair line ("Inserted N hold buffers." or "No
 hold violations found.").
+
+The reorder's isolation buffers (names starting with "bsk_iso") stand on scan
+paths and are counted like any other buffer there, so the bound adds them.
 """
 
 _INSERTED = re.compile(r"Inserted (\d+) hold buffers\.")
@@ -125,6 +128,15 @@ def repair_cells(final: Netlist, stitched: Netlist) -> int:
     """Buffers and delay cells that the hold repair added after stitching, by their names."""
     return sum(1 for name, instance in final.instances.items()
                if name.startswith(HOLD_REPAIR_PREFIX) and name not in stitched.instances
+               and final.masters[instance.master].kind == "buffer")
+
+
+def isolation_cells(final: Netlist, stitched: Netlist) -> int:
+    """Buffers that the reorder put beside setup-critical cells on their long scan hops."""
+    from basilisk.outputs import ISOLATION_PREFIX
+
+    return sum(1 for name, instance in final.instances.items()
+               if name.startswith(ISOLATION_PREFIX) and name not in stitched.instances
                and final.masters[instance.master].kind == "buffer")
 
 
@@ -420,7 +432,8 @@ def run(args) -> int:
     repaired, logs = repair_total(args.repair_logs)
     count = count_hold_buffers(final, stitched, inputs)
     cells = repair_cells(final, stitched)
-    bound = max(repaired, cells)
+    isolation = isolation_cells(final, stitched)
+    bound = max(repaired, cells) + isolation
 
     report = {
         "format": "basilisk-hold-buffers",
@@ -433,6 +446,7 @@ def run(args) -> int:
         "total": count.total,
         "repair_total": repaired,
         "repair_cells": cells,
+        "isolation_cells": isolation,
         "repair_bound": bound,
         "repair_logs": logs,
         "chains": count.per_chain,
@@ -441,14 +455,15 @@ def run(args) -> int:
     }
     print(f"hold buffers on scan paths: {count.total} "
           f"(repair logs: {repaired} hold buffers inserted; {cells} hold repair cells "
-          f"added since stitching; "
+          f"added since stitching; {isolation} isolation buffers of the reorder; "
           f"{len(inputs.pins) + len(inputs.ports)} scan inputs from {inputs.source})")
     if count.total > bound:
         if args.out and not args.dry_run:
             _write_json(args.out, report)
         raise CheckFailed(f"{count.total} buffers counted on scan paths but the repair logs "
                           f"report only {repaired} hold buffers and the final netlist has "
-                          f"only {cells} hold repair cells that the stitched one lacks")
+                          f"only {cells} hold repair cells and {isolation} isolation buffers "
+                          f"that the stitched one lacks")
     if args.dry_run:
         print("dry run: nothing written")
         return 0

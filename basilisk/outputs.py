@@ -582,41 +582,74 @@ def _remove_orphan_ties(edits: _Edits, netlist: Netlist):
         edits.remove_net(net)
 
 
-def render_reorder_changes(plan: ChainPlan, netlist: Netlist) -> tuple[str, int, int]:
+ISOLATION_PREFIX = "bsk_iso"
+
+
+def render_reorder_changes(plan: ChainPlan, netlist: Netlist, isolate: frozenset = frozenset(),
+                           buffer_master: Optional[str] = None) -> tuple[str, int, int]:
     """The change list that puts a reordered plan into the netlist it was planned on.
 
     Every SI pin that its chain predecessor does not already reach through
-    buffers moves onto the predecessor's output net. A buffer or inverter left
-    without a load is taken out with its output net, and so is the one before
-    it. Returns the list, the SI pins moved and the cells removed."""
+    buffers moves onto the predecessor's output net. A pair (driver, receiver)
+    in isolate gets a buffer of its own beside the driver instead, unless a
+    buffer already stands between them. A buffer or inverter left without a
+    load is taken out with its output net, and so is the one before it.
+    Returns the list, the SI pins moved and the cells removed."""
     edits = _Edits(netlist)
     edits.emit("begin", design=plan.design, stage=plan.stage,
                netlist_digest=plan.netlist_digest, plan_digest=plan.plan_digest)
     connectivity = Connectivity(netlist)
     moved = 0
+    isolated = 0
     left: list[str] = []
     for chain in plan.chains:
         driver_net = None
+        driver = None
         for element in chain.elements:
             if element.kind == "lockup":
                 latch = element.lockup
                 driver_net = edits.net_of(latch.instance, latch.out_pin)
+                driver = None
                 continue
             cell = element.cell
             current = edits.net_of(cell.instance, cell.si_pin)
             if driver_net is not None:
                 root, inverted = connectivity.through_buffers(current, inverters=True)
-                if root != driver_net or inverted:
+                behind_buffer = root == driver_net and not inverted and current != driver_net
+                if driver is not None and (driver.instance, cell.instance) in isolate and not behind_buffer:
+                    net = _isolate_hop(edits, netlist, driver, cell, driver_net, buffer_master, isolated)
+                    isolated += 1
+                    moved += 1
+                    if current is not None and current != driver_net:
+                        left.append(current)
+                elif root != driver_net or inverted:
                     _rewire_si(edits, cell, driver_net)
                     moved += 1
                     if current is not None:
                         left.append(current)
             driver_net = edits.net_of(cell.instance, cell.out_pin)
+            driver = cell
             if driver_net is None:
                 raise BasiliskError(f"scan cell {cell.instance} has no net on {cell.out_pin}")
     removed = _remove_unloaded(edits, netlist, left)
     edits.emit("commit")
     return "\n".join(edits.lines) + "\n", moved, removed
+
+
+def _isolate_hop(edits: _Edits, netlist: Netlist, driver: ScanCell, cell: ScanCell, driver_net: str,
+                 buffer_master: Optional[str], number: int) -> str:
+    # The buffer stands on the driver's own site, and the flow's detailed placement legalizes it
+    if buffer_master is None:
+        raise AssertionError("a hop to isolate needs a buffer master")
+    master = _buffer(netlist, buffer_master)
+    name = f"{ISOLATION_PREFIX}_{number}"
+    net = edits.fresh_net(f"{name}_y")
+    edits.add_net(net)
+    edits.add_inst(name, buffer_master, driver.x - master.width / 2, driver.y - master.height / 2)
+    edits.connect(name, master.input_pin, driver_net)
+    edits.connect(name, _output_pin(netlist, buffer_master), net)
+    _rewire_si(edits, cell, net)
+    return net
 
 
 def _remove_unloaded(edits: _Edits, netlist: Netlist, nets: list[str]) -> int:

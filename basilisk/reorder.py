@@ -28,6 +28,7 @@ FIT_SAMPLE = 200
 FIT_LIMIT_PS = 5.0
 SETUP_GUARD = 0.10
 DEFAULT_SETUP_WEIGHT = 1.0
+DEFAULT_ISOLATE_UM = 10.0
 MAX_ROUNDS = 4
 # share of the model's optimism on newly timed pairs that the next round allows for
 TAIL_QUANTILE = 0.90
@@ -83,6 +84,10 @@ def add_arguments(parser) -> None:
                         help=f"extra weight of the hop length of a setup-critical cell, whose functional setup "
                              f"slack is below {SETUP_GUARD * 100:.0f}%% of its clock's period "
                              f"(default {DEFAULT_SETUP_WEIGHT:g}, so its hop counts twice)")
+    parser.add_argument("--isolate-length", dest="isolate_length", type=float, default=DEFAULT_ISOLATE_UM,
+                        help=f"a hop longer than this many microns from a setup-critical cell gets a buffer "
+                             f"beside the cell, so that its wire does not load the cell's functional paths "
+                             f"(default {DEFAULT_ISOLATE_UM:g})")
     parser.add_argument("--halo", type=float, default=None, help=HALO_HELP)
     parser.add_argument("--out", help="output folder (required unless --dry-run)")
 
@@ -692,6 +697,7 @@ class Round:
     unsure: int = 0                      # new pairs that the cost called not short
     rate: float = 0.0                    # rate at which such pairs turned out short before
     untimed: list[str] = field(default_factory=list)
+    isolated: int = 0
     changes: str = ""
     moved: int = 0
     removed: int = 0
@@ -744,6 +750,12 @@ def timer_buffers(chains: list[Chain], model: TimingModel, buffer_delay: float) 
             slacks = model.timed[(a.instance, b.instance)]
             total += math.ceil(max(0.0, model.margin - min(slacks)) / buffer_delay - 1e-9)
     return total
+
+
+def isolated_pairs(chains: list[Chain], model: TimingModel, length: float) -> frozenset:
+    """Hops between two scan cells that leave a setup-critical cell over more than length microns."""
+    return frozenset((a.instance, b.instance) for chain in chains for a, b in hops(chain)
+                     if a.instance in model.critical and model.length(a, b) > length)
 
 
 def short_rate(turned: int, seen: int) -> float:
@@ -831,6 +843,8 @@ def run(args) -> int:
         raise BasiliskError(f"--margin {args.margin} must be a number of ps, not negative")
     if not math.isfinite(args.weight) or args.weight < 0:
         raise BasiliskError(f"--weight {args.weight} must be a number of microns per buffer, not negative")
+    if not math.isfinite(args.isolate_length) or args.isolate_length < 0:
+        raise BasiliskError(f"--isolate-length {args.isolate_length} must be a number of microns, not negative")
     if not math.isfinite(args.setup_weight) or args.setup_weight < 0:
         raise BasiliskError(f"--setup-weight {args.setup_weight} must be a number, not negative")
     if not math.isfinite(args.buffer_delay) or args.buffer_delay <= 0:
@@ -928,7 +942,8 @@ def run(args) -> int:
             for before, after in zip(current.chains, result.chains):
                 if sorted(c.instance for c in before.cells) != sorted(c.instance for c in after.cells):
                     raise AssertionError(f"chain {before.name} lost or gained cells in the reorder")
-            changes, moved, removed = outputs.render_reorder_changes(result, netlist)
+            isolate = isolated_pairs(result.chains, model, args.isolate_length)
+            changes, moved, removed = outputs.render_reorder_changes(result, netlist, isolate, test_plan.buffer)
 
             # what the cost expects, before the timer is asked
             figures = [chain_figures(before, after, model, netlist)
@@ -978,7 +993,7 @@ def run(args) -> int:
                                                for a, b in hops(chain))
             done = Round(number, result.chains, figures, model_count, sum(f.timer_after for f in figures), bound,
                          unsure=len(unsure), rate=short_rate(turned_before, seen), untimed=untimed,
-                         changes=changes, moved=moved, removed=removed)
+                         changes=changes, moved=moved, removed=removed, isolated=len(isolate))
 
             # What the next round knows: every pair of this order, the model's optimism on the
             # pairs new to it (measured before they joined the fit), and a fit over every plain
@@ -996,7 +1011,9 @@ def run(args) -> int:
                                    float(np.quantile(values, TAIL_QUANTILE)) if values else 0.0)
                                for index, values in enumerate(optimism)]
             for a, b in checked:
-                plain_new[(a.instance, b.instance)] = (model.length(a, b), list(timed[(a.instance, b.instance)][1]))
+                if (a.instance, b.instance) not in isolate:
+                    plain_new[(a.instance, b.instance)] = (model.length(a, b),
+                                                           list(timed[(a.instance, b.instance)][1]))
             if checks_left >= 0 and not within:
                 if checks_left == 0:
                     worst = max((c for c in model.corners if c.check_error is not None),
@@ -1024,7 +1041,9 @@ def run(args) -> int:
     if best.number == 0:
         result = dataclasses.replace(current, stage="reorder", netlist_digest=netlist_digest(netlist),
                                      chains=current.chains)
-        changes, moved, removed = outputs.render_reorder_changes(result, netlist)
+        isolate = isolated_pairs(result.chains, model, args.isolate_length)
+        changes, moved, removed = outputs.render_reorder_changes(result, netlist, isolate, test_plan.buffer)
+        best.isolated = len(isolate)
     else:
         result = dataclasses.replace(current, stage="reorder", netlist_digest=netlist_digest(netlist),
                                      chains=best.chains)
@@ -1087,7 +1106,8 @@ def run(args) -> int:
           f"(worse corner, margin {args.margin:g} ps)")
     print(f"  shortfall sum       {total.sum_before:.1f} ps before, {total.sum_after:.1f} ps after")
     print(f"  scan wire           {total.wire_before:.1f} um before, {total.wire_after:.1f} um after")
-    print(f"  change list         {moved} SI pins moved, {removed} cells left without a load removed")
+    print(f"  change list         {moved} SI pins moved, {removed} cells left without a load removed, "
+          f"{best.isolated} buffers on hops over {args.isolate_length:g} um from setup-critical cells")
     if args.dry_run:
         for line in steps.lines("timer process"):
             print(f"  {line}")

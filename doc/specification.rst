@@ -97,7 +97,7 @@ writes to an input.
        parasitics, ``--spef-slow`` and ``--spef-fast`` (both or neither),
        ``--margin`` ps, ``--weight`` microns per buffer, ``--buffer-delay``
        ps, ``--setup-weight`` the extra weight of a setup-critical cell's
-       hop, ``--halo`` as for the stitch
+       hop, ``--isolate-length`` microns, ``--halo`` as for the stitch
      - ``--out DIR``: the same five files, for the reordered chains
    * - ``trace``
      - ``--db`` or ``--netlist``, ``--liberty``, ``--plan``, and
@@ -967,7 +967,10 @@ that the model merely believes in. A new pair whose SI pin has no hold check
 after the change list, or whose worst hold path starts at another cell,
 gets no timer slack. It counts as short by the timer, with a slack so low
 that no later order keeps it, stays out of the fit and the median check, and
-the summary names it on a warning line.
+the summary names it on a warning line. A pair from a setup-critical
+cell over more than ``L`` microns is always timed with the isolation buffer
+that the change list gives it (see Moves), so its slack is that of the
+buffered hop whatever the order.
 
 Each round starts from the best order so far (the stitched order, round 0,
 before the first), reorders every chain with the moves below, renders the
@@ -1100,6 +1103,27 @@ pin it feeds, which every scan cell drives whatever the order. The period is
 that of the functional clock on the cell's clock port (the shortest, if
 there are several). A chain whose total cost does not fall keeps its order
 exactly.
+
+A hop between two scan cells that leaves a setup-critical cell over more
+than ``L`` microns (``--isolate-length``, 10 by default) gets a buffer of the
+plan's ``[cells]`` table beside the driving cell, named ``bsk_iso_N`` on net
+``bsk_iso_N_y`` in the order of the chains, and the receiving SI pin moves
+onto the buffer's output. A hop that already runs through a buffer that
+repair put on the scan net is left as it is. The scan wire then loads the
+buffer and not the critical net, whose functional paths see only the
+buffer's input (0.51 fF for BUFx2 at the slow corner, against 0.54 fF for
+an SDFHx1 SI pin). Ten microns of wire is about 1.7 fF at the placement
+estimate, so the buffer takes off about as much load as a typical SDFHx1
+output already drives. Such hops are few, because the moves keep hops short,
+but a fixed segment can force them: on the full-size FEC block the plan's
+``symbol_capture`` segment runs in bit order between the two clusters of the
+soft-decision registers, whose outputs feed the whole ACS array, and its two
+18 um hops more than doubled the load on two of those outputs. Every round
+renders its change list with these buffers, so the timer's slack of such a
+pair is that of the buffered hop, and such a pair stays out of the fit,
+which is for plain wires. The stitched order, when it is written, gets them
+too. ``count-hold-buffers`` counts them as buffers on scan paths (see
+Counting hold buffers on scan paths).
 
 The segments are those of the stitch, found again from the chain plan and the
 test plan: a plan's fixed segment, the stages of a synchronizer, and a
@@ -1833,7 +1857,9 @@ buffers.`` over the logs given, where a log that says ``No hold violations
 found.`` counts as zero, and the number of buffers and delay cells in the
 final netlist that the stitched netlist lacks and whose instance names start
 with ``hold``, the name that OpenROAD's hold repair gives the buffers it
-inserts. The second figure is needed because OpenROAD 26Q2's closing line
+inserts, plus the number of the reorder's isolation buffers (``bsk_iso_N``)
+in the final netlist, which stand on scan paths and are counted with the
+rest (``isolation_cells`` in the report). The second figure is needed because OpenROAD 26Q2's closing line
 counts only the repair's last pass: when the repair starts a new pass, the
 verbose table's buffer column starts again from zero, and the buffers of the
 earlier passes are left out of the closing line. Both figures and the larger
@@ -2117,7 +2143,7 @@ Reorder
    * - Case
      - Message names
      - Exit
-   * - ``--margin``, ``--weight`` or ``--setup-weight`` negative,
+   * - ``--margin``, ``--weight``, ``--setup-weight`` or ``--isolate-length`` negative,
        ``--buffer-delay`` not positive, or ``--halo`` negative (``--halo``
        for ``stitch`` too)
      - the option and its value
