@@ -37,13 +37,7 @@ def build_parser() -> argparse.ArgumentParser:
         command = sub.add_parser(name)
         command.add_argument("--dry-run", action="store_true",
                              help="read and check every input, print a summary, write nothing")
-        try:
-            module = importlib.import_module(module_name)
-        except ModuleNotFoundError as missing:
-            if missing.name != module_name:
-                raise
-            command.set_defaults(module=None)
-            continue
+        module = importlib.import_module(module_name)
         module.add_arguments(command)
         command.set_defaults(module=module)
     return parser
@@ -52,8 +46,6 @@ def build_parser() -> argparse.ArgumentParser:
 def main(argv: list[str]) -> int:
     try:
         args = build_parser().parse_args(argv)
-        if args.module is None:
-            raise BasiliskError(f"basilisk {args.command} is not built yet")
         return args.module.run(args)
     except BasiliskError as error:
         print(f"basilisk: error: {error}", file=sys.stderr)

@@ -92,8 +92,8 @@ has not been judged.
        lvs and structure were run on the tool run and on baseline3; antenna
        does not apply to the kit.
 
-Not built yet
--------------
+Not tested yet
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -101,75 +101,10 @@ Not built yet
 
    * - Part
      - State
-   * - ``basilisk drop`` at full size
-     - Second release. The stitch hook runs the drop when the block's
-       settings name a released chain plan, and the reduced FFT block's
-       revision 2 went through the tool flow that way, with the trace and
-       the shift simulation passing on the routed result
-       (``runs/2026-12-21-fft-r2-drop``). The command's black-box tests,
-       written from the specification alone, pass on the small ``drop_*``
-       cases. The full-size revision 2 was dropped from release 1.0's
-       chains, routed, judged and compared with three baselines
-       (``runs/2026-12-22-release-2-runs``). CI runs the reduced revision 2 with the drop through its
-       tree and checks it there, but does not route it. The released files
-       are build files of revision 1's run, so that run must exist in the
-       same build folder (or ``RELEASED_RUN`` names a kept copy), and CI
-       starts the drop only when revision 1's reduced run has its tree.
    * - The drop's move past an added cell
      - The rule that such a move leaves a cell in place, and so costs
        nothing, is tested on the report's place rule alone. The placing puts
        an added cell where the move never pays, so no small drop makes it.
-   * - Flow and sign-off of the FFT block's revision 2
-     - Revision 2 (``tests/cases/fft_r2``) is simulated at both sizes and
-       its full-size start is frozen (``runs/2026-12-21-fft-r2-start``), with
-       the first revision's settings and test plans by link. The reduced
-       block is stitched with its plan, and the full-size plan passes the
-       stitch's dry run on the start. The reduced block also passes the tool
-       flow with the drop from revision 1's chains, the trace and the shift
-       simulation (``runs/2026-12-21-fft-r2-drop``). Its full-size start was
-       made again from a clean checkout, byte for byte the frozen one, and
-       its tool flow and three baselines are routed, judged and compared
-       (``runs/2026-12-22-release-2-runs``, and the row among the bars
-       above).
-       Sign-off has its own configuration, with the reset agents' new names
-       in the crossing list. Revision 2's testbench is the first revision's
-       with ``status`` connected at the top and compared at every rising edge
-       of ``clk_host`` with a model of the two counts. A run fails unless
-       both counts moved, and in the resets test unless ``rst_host`` cleared
-       one. Sign-off's design and bench checks pass on the RTL with either
-       size's settings, and the bench check fails on a copy whose ``status``
-       swaps the two counts. Sign-off's gatesim fails on the routed reduced
-       block, because sign-off builds the bench once with the design's
-       default parameters, which are the full size, while the reduced
-       netlists have narrower ports and one lane (the first symptom is a
-       window write to the second lane that the netlist counts as rejected).
-       Building the bench with the reduced sizes would override the design's
-       parameters, which the design check forbids. Outside sign-off, with
-       the reduced sizes and no override (a netlist has no parameters), the
-       bench passes all four tests with seeds 1 and 2 on the reduced
-       synthesized and routed netlists with sign-off's cell models, from
-       three random starts and from all ones. Gatesim at full size
-       passes on the routed tool run and on baseline3
-       (``runs/2026-12-22-release-2-runs``); coverage and mutants have not
-       been run on revision 2. The frame count's wrap at 256 is not reached by any test.
-   * - The soft-decision FEC decoder test block
-     - Second release. Its RTL, bench, constraints, test plans and flow
-       settings are written and its full-size start is frozen
-       (``runs/2026-12-21-fec-start``). The reduced block passes the tool
-       flow with the trace, the shift simulation and holdcheck on the routed
-       result (``runs/2026-12-22-ci``). CI runs it through its tree only.
-       Its full-size baselines and tool flow have been started from a clean
-       checkout with the start reproduced byte for byte, routed, judged and
-       compared (``runs/2026-12-22-fec-full``): every bar is met but the
-       slow corner's setup TNS and violating endpoints, in the rows above.
-   * - Shift-mode hold repair across clocks in the flow
-     - Both flows repair hold with one SDC in which scan enable and test
-       mode are free, so every scan hop inside one clock is repaired, and
-       the scan ports are budgeted on the clock at their end of the chain.
-       A hop between clocks (lockup latch to the next cell) is not timed for
-       hold in that SDC, because the functional crossings carry a hold false
-       path; the lockup latch gives it half a shift period of margin
-       instead.
 
 Baseline
 --------
@@ -292,6 +227,15 @@ Flow and start
        The flow settings are now split: ``config.mk`` holds what the start
        reads, ``size_full.mk`` and ``size_reduced.mk`` the sizes, and
        ``variant.mk`` the stages after the start, each keyed on its own.
+   * - Shift-mode hold repair across clocks in the flow
+     - Both flows repair hold with one SDC in which scan enable and test
+       mode are free, so every scan hop inside one clock is repaired, and
+       the scan ports are budgeted on the clock at their end of the chain.
+       A hop between clocks (lockup latch to the next cell) is not timed for
+       hold in that SDC, because the functional crossings carry a hold false
+       path; the lockup latch gives it half a shift period of margin
+       instead.
+
 
 Test blocks and CI
 ------------------
@@ -321,6 +265,63 @@ Test blocks and CI
        more than ten minutes earlier. On twelve cores and the FFT block
        alone, CI took 892 to 1,302 s (``runs/2026-12-21-ci``). CI has not
        been timed on an idle machine with the three blocks.
+   * - The netlist drop at full size runs outside CI only
+     - The stitch hook runs the drop when the block's
+       settings name a released chain plan, and the reduced FFT block's
+       revision 2 went through the tool flow that way, with the trace and
+       the shift simulation passing on the routed result
+       (``runs/2026-12-21-fft-r2-drop``). The command's black-box tests,
+       written from the specification alone, pass on the small ``drop_*``
+       cases. The full-size revision 2 was dropped from release 1.0's
+       chains, routed, judged and compared with three baselines
+       (``runs/2026-12-22-release-2-runs``). CI runs the reduced revision 2 with the drop through its
+       tree and checks it there, but does not route it. The released files
+       are build files of revision 1's run, so that run must exist in the
+       same build folder (or ``RELEASED_RUN`` names a kept copy), and CI
+       starts the drop only when revision 1's reduced run has its tree.
+   * - The FFT block's revision 2: what its runs leave open
+     - Revision 2 (``tests/cases/fft_r2``) is simulated at both sizes and
+       its full-size start is frozen (``runs/2026-12-21-fft-r2-start``), with
+       the first revision's settings and test plans by link. The reduced
+       block is stitched with its plan, and the full-size plan passes the
+       stitch's dry run on the start. The reduced block also passes the tool
+       flow with the drop from revision 1's chains, the trace and the shift
+       simulation (``runs/2026-12-21-fft-r2-drop``). Its full-size start was
+       made again from a clean checkout, byte for byte the frozen one, and
+       its tool flow and three baselines are routed, judged and compared
+       (``runs/2026-12-22-release-2-runs``, and the row among the bars
+       above).
+       Sign-off has its own configuration, with the reset agents' new names
+       in the crossing list. Revision 2's testbench is the first revision's
+       with ``status`` connected at the top and compared at every rising edge
+       of ``clk_host`` with a model of the two counts. A run fails unless
+       both counts moved, and in the resets test unless ``rst_host`` cleared
+       one. Sign-off's design and bench checks pass on the RTL with either
+       size's settings, and the bench check fails on a copy whose ``status``
+       swaps the two counts. Sign-off's gatesim fails on the routed reduced
+       block, because sign-off builds the bench once with the design's
+       default parameters, which are the full size, while the reduced
+       netlists have narrower ports and one lane (the first symptom is a
+       window write to the second lane that the netlist counts as rejected).
+       Building the bench with the reduced sizes would override the design's
+       parameters, which the design check forbids. Outside sign-off, with
+       the reduced sizes and no override (a netlist has no parameters), the
+       bench passes all four tests with seeds 1 and 2 on the reduced
+       synthesized and routed netlists with sign-off's cell models, from
+       three random starts and from all ones. Gatesim at full size
+       passes on the routed tool run and on baseline3
+       (``runs/2026-12-22-release-2-runs``); coverage and mutants have not
+       been run on revision 2. The frame count's wrap at 256 is not reached by any test.
+   * - The FEC block runs through its tree only in CI
+     - Its RTL, bench, constraints, test plans and flow
+       settings are written and its full-size start is frozen
+       (``runs/2026-12-21-fec-start``). The reduced block passes the tool
+       flow with the trace, the shift simulation and holdcheck on the routed
+       result (``runs/2026-12-22-ci``). CI runs it through its tree only.
+       Its full-size baselines and tool flow have been started from a clean
+       checkout with the start reproduced byte for byte, routed, judged and
+       compared (``runs/2026-12-22-fec-full``): every bar is met but the
+       slow corner's setup TNS and violating endpoints, in the rows above.
    * - CI routes only the FFT block
      - Revision 2 and the FEC block stop after their trees in CI, so their
        routing, holdcheck and the shift simulation of their routed netlists

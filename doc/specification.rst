@@ -163,8 +163,8 @@ Exit codes are the same for every command.
        ``count-hold-buffers`` counted more buffers on scan paths than the
        hold repair inserted
    * - 2
-     - bad or unsupported input, an option that the command line refuses, or
-       a command that is not built yet; one message on standard error names
+     - bad or unsupported input, or an option that the command line
+       refuses; one message on standard error names
        the object at fault, and nothing was written
    * - 3
      - an internal error (a bug), or a timer process of ``reorder`` or
@@ -1895,9 +1895,6 @@ Command line and input files
    * - an option that the command line refuses: unknown, a required one
        missing, or a value of the wrong type
      - the option
-     - 2
-   * - a command that is not built yet (``drop``)
-     - the command
      - 2
    * - no ``--out`` without ``--dry-run``, or an ``--out`` of ``stitch`` or
        ``reorder`` that exists and is not a folder
