@@ -662,7 +662,8 @@ def _remove_unloaded(edits: _Edits, netlist: Netlist, nets: list[str]) -> int:
             continue
         pins = edits.pins_of(net)
         drivers = [(i, p) for i, p in pins
-                   if netlist.masters[netlist.instances[i].master].pins[p].direction == OUTPUT]
+                   if netlist.masters[edits.instances.get(i) or netlist.instances[i].master].pins[p].direction
+                   == OUTPUT]
         if len(drivers) != 1 or len(pins) != 1:
             continue
         instance, pin = drivers[0]

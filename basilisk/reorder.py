@@ -753,9 +753,10 @@ def timer_buffers(chains: list[Chain], model: TimingModel, buffer_delay: float) 
 
 
 def isolated_pairs(chains: list[Chain], model: TimingModel, length: float) -> frozenset:
-    """Hops between two scan cells that leave a setup-critical cell over more than length microns."""
+    """Hops between two scan cells that leave a setup-critical cell over more than length microns,
+    except into a dont-touch cell, whose SI pin stays where it is."""
     return frozenset((a.instance, b.instance) for chain in chains for a, b in hops(chain)
-                     if a.instance in model.critical and model.length(a, b) > length)
+                     if a.instance in model.critical and not b.dont_touch and model.length(a, b) > length)
 
 
 def short_rate(turned: int, seen: int) -> float:

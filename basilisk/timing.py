@@ -214,8 +214,8 @@ def follow_corner(request: dict, steps: Steps) -> dict:
     """Time a change list on the design that this process opened for its first request.
 
     The constraints stay as read, because the change list moves only SI
-    connections and removes buffers left without a load, which no constraint
-    of the shift mode depends on. Placement parasitics are estimated again
+    connections, removes buffers left without a load and adds isolation
+    buffers on scan hops, which no constraint of the shift mode depends on. Placement parasitics are estimated again
     for every net, as a fresh process does after its replay. A later request
     takes back the list of the one before, so every list applies to the
     database as read."""

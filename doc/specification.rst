@@ -949,8 +949,8 @@ Timer rounds
 A pair of cells A and B is timed once an order has put B's SI on A's output,
 and its timer slack at each corner is kept for the rest of the run. The
 first timing times every current pair. That slack belongs to the pair and
-not to the order around it: A's output drives exactly one SI pin in every
-order, its other loads do not change, a repair buffer on the hop is kept
+not to the order around it: A's output drives exactly one SI pin (or the
+isolation buffer in front of it, below) in every order, its other loads do not change, a repair buffer on the hop is kept
 exactly when the pair is kept, and the clock arrivals, the CRPR and B's hold
 check depend only on the two cells and the wire between them. This holds for
 placement parasitics. With a SPEF it does not, because the nets that a
@@ -968,7 +968,7 @@ after the change list, or whose worst hold path starts at another cell,
 gets no timer slack. It counts as short by the timer, with a slack so low
 that no later order keeps it, stays out of the fit and the median check, and
 the summary names it on a warning line. A pair from a setup-critical
-cell over more than ``L`` microns is always timed with the isolation buffer
+cell over more than ``L_iso`` microns is timed in every round with the isolation buffer
 that the change list gives it (see Moves), so its slack is that of the
 buffered hop whatever the order.
 
@@ -1044,7 +1044,8 @@ ideal when the first estimate was made are made ideal again for each new
 estimate, because the estimate gives the nets of an ideal clock no
 parasitics, and are then propagated again. The SDC is not read again. A new
 read would give the same constraints, because the change list only moves SI
-pins and removes buffers left without a load, and the first and last cell
+pins, removes buffers left without a load and adds isolation buffers on scan
+hops, and the first and last cell
 of every chain stay where they are. A shift-mode SDC must therefore not
 derive its constraints from the SI wiring inside a chain. With a SPEF,
 every round is timed by two new processes that replay the change list before
@@ -1105,11 +1106,13 @@ there are several). A chain whose total cost does not fall keeps its order
 exactly.
 
 A hop between two scan cells that leaves a setup-critical cell over more
-than ``L`` microns (``--isolate-length``, 10 by default) gets a buffer of the
-plan's ``[cells]`` table beside the driving cell, named ``bsk_iso_N`` on net
-``bsk_iso_N_y`` in the order of the chains, and the receiving SI pin moves
-onto the buffer's output. A hop that already runs through a buffer that
-repair put on the scan net is left as it is. The scan wire then loads the
+than ``L_iso`` microns (``--isolate-length``, 10 by default) gets a buffer of
+the plan's ``[cells]`` table placed on the driving cell's own site, named
+``bsk_iso_N`` on net ``bsk_iso_N_y`` with N counted from 0 in the order of
+the chains, and the receiving SI pin moves onto the buffer's output. The
+flow's detailed placement after repair legalizes it. A hop that already runs
+through a buffer that repair put on the scan net is left as it is, and so
+is a hop into a dont-touch cell, whose SI pin the engine never moves. The scan wire then loads the
 buffer and not the critical net, whose functional paths see only the
 buffer's input (0.51 fF for BUFx2 at the slow corner, against 0.54 fF for
 an SDFHx1 SI pin). Ten microns of wire is about 1.7 fF at the placement
