@@ -759,6 +759,13 @@ def isolated_pairs(chains: list[Chain], model: TimingModel, length: float) -> fr
                      if a.instance in model.critical and not b.dont_touch and model.length(a, b) > length)
 
 
+def isolation_count(changes: str) -> int:
+    """Isolation buffers that a change list adds; a pair whose hop runs through a repair buffer gets none."""
+    from basilisk.outputs import ISOLATION_PREFIX
+
+    return changes.count(f"basilisk::add_inst -inst {ISOLATION_PREFIX}_")
+
+
 def short_rate(turned: int, seen: int) -> float:
     # smoothed, so that a rate drawn from few pairs is never exactly 0 or 1
     return (turned + 1) / (seen + 2)
@@ -994,7 +1001,7 @@ def run(args) -> int:
                                                for a, b in hops(chain))
             done = Round(number, result.chains, figures, model_count, sum(f.timer_after for f in figures), bound,
                          unsure=len(unsure), rate=short_rate(turned_before, seen), untimed=untimed,
-                         changes=changes, moved=moved, removed=removed, isolated=len(isolate))
+                         changes=changes, moved=moved, removed=removed, isolated=isolation_count(changes))
 
             # What the next round knows: every pair of this order, the model's optimism on the
             # pairs new to it (measured before they joined the fit), and a fit over every plain
@@ -1030,10 +1037,12 @@ def run(args) -> int:
                       + [(pair[0], length, delays) for pair, (length, delays) in plain_new.items()], check=False)
             steps.mark("hop fit")
 
+            # A round that the model misjudged taught the next one something, so only a round
+            # that neither ranks above the best nor missed its own bound ends the rounds
             improved = done.rank < best.rank
             if improved:
                 best = done
-            if not improved and best.within:
+            elif done.within:
                 break
 
     # the figures before the reorder are those of the first fit
@@ -1044,7 +1053,7 @@ def run(args) -> int:
                                      chains=current.chains)
         isolate = isolated_pairs(result.chains, model, args.isolate_length)
         changes, moved, removed = outputs.render_reorder_changes(result, netlist, isolate, test_plan.buffer)
-        best.isolated = len(isolate)
+        best.isolated = isolation_count(changes)
     else:
         result = dataclasses.replace(current, stage="reorder", netlist_digest=netlist_digest(netlist),
                                      chains=best.chains)

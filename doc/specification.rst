@@ -979,9 +979,10 @@ corners. The fit is then made again over the current plain hops and every
 new pair timed so far. Orders are ranked by the repair buffers that their
 timed slacks ask for, the sum over hops of ``ceil(S / D)`` as in the hop
 cost, then by the hops short of hold, then by scan wire, and the best one is
-written. The rounds end when a round moves nothing, when a round does not
-rank above the best order while the best order meets its tail bound, or
-after four rounds.
+written. The rounds end when a round moves nothing, when a round neither
+ranks above the best order nor misses its own tail bound, or after four
+rounds. A round that misses its bound has shown the model wrong on pairs
+that the next round then knows, so it never ends the rounds by itself.
 
 The median check stays. It is made in the first round on 200 of the pairs
 timed for the first time, chosen evenly along the chains (every one when
@@ -1860,9 +1861,11 @@ buffers.`` over the logs given, where a log that says ``No hold violations
 found.`` counts as zero, and the number of buffers and delay cells in the
 final netlist that the stitched netlist lacks and whose instance names start
 with ``hold``, the name that OpenROAD's hold repair gives the buffers it
-inserts, plus the number of the reorder's isolation buffers (``bsk_iso_N``)
-in the final netlist, which stand on scan paths and are counted with the
-rest (``isolation_cells`` in the report). The second figure is needed because OpenROAD 26Q2's closing line
+inserts. The bound is the larger of these two figures plus the number of
+the reorder's isolation buffers (``bsk_iso_N``) in the final netlist that
+the stitched netlist lacks, because those stand on scan paths and are
+counted with the rest, while neither figure includes them
+(``isolation_cells`` in the report). The second figure is needed because OpenROAD 26Q2's closing line
 counts only the repair's last pass: when the repair starts a new pass, the
 verbose table's buffer column starts again from zero, and the buffers of the
 earlier passes are left out of the closing line. Both figures and the larger

@@ -73,6 +73,9 @@ GROUPS = {
     "ci-flow": (2, {
         "flow/ci_flow.py": f"{PYTEST} tests/test_flow_ci_blocks.py tests/test_flow_ci_drop_check.py",
     }),
+    "rounds": (1, {
+        "basilisk/reorder.py": f"{PYTEST} tests/test_reorder_rounds.py tests/test_reorder_isolation.py",
+    }),
 }
 
 # Files of which a group draws only from some top-level functions and tables
@@ -88,6 +91,8 @@ SCOPES = {
                        "basilisk/trace.py": ("check_blockages",)},
     "ci-flow": {"flow/ci_flow.py": ("BLOCKAGES", "CHECKPOINTS", "RESULT_NAMES", "scan_folder",
                                     "check_drop", "blockage_count", "has_dont_touch")},
+    "rounds": {"basilisk/reorder.py": ("changeable", "first_counts", "timer_buffers", "isolated_pairs",
+                                       "isolation_count", "short_rate", "tail_bound", "Round")},
 }
 
 
