@@ -333,3 +333,198 @@ beside the unit tests where they pass.
        on a small mixed chain (two latches removed, one added, T = 1). The
        full block's figures need a drop of the full block, which the known
        issues keep open with the drop in the flow
+
+
+Review of the timer rounds
+--------------------------
+
+The timer rounds were reviewed from the requirements and the specification
+alone, with the change to the specification beside them, by working the
+cases below through the method as written. The method was changed before the
+full-size runs wherever the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A new pair whose SI pin has no hold check after a round's change list,
+       or whose worst hold path starts elsewhere, stopped the run with exit
+       code 2 after a clean first timing, and a path from elsewhere would
+       have been kept as the pair's slack.
+     - high
+     - Exit code 2 stays for the current hops of the first timing. A new
+       pair that cannot be timed counts as short with a slack so low that no
+       later order keeps it, stays out of the fit and the median check, and
+       the summary names it on a warning line.
+     - Not covered by a test: no small case makes such a pair. The full-size
+       runs' summaries show no such warning (``runs/2026-12-23-rounds-full-size``).
+   * - With every hop short at a corner, every order has the same count of
+       short hops, and a rank by that count keeps the earliest order and
+       loses any cut in buffers.
+     - high
+     - Orders rank by the repair buffers that their timed slacks ask for,
+       then by hops short, then by scan wire. The stitched order is round 0,
+       can be written, and meets its bound by definition.
+     - ``tests/test_reorder_rounds.py``
+       (``test_orders_rank_by_buffers_then_short_hops_then_wire``,
+       ``test_timer_buffers_count_ceil_of_the_worse_shortfall``); black-box
+       ``test_written_round_ranks_best``
+   * - An allowance drawn from the previous round alone swings from round
+       to round, and round 1, which nearly always misses its bound, ended the
+       run with exit code 2 when no later round beat it.
+     - high
+     - The allowance is pooled over every pair timed for the first time and
+       never falls. The rounds end when nothing moves, when a round does not
+       rank above the best while the best meets its bound, or after four. A
+       written order above its bound gets a warning and exit code 0, since
+       its count is the timer's own.
+     - ``test_allowance_keeps_a_timed_order_against_new_pairs``; black-box
+       ``test_rounds_stop_once_the_best_meets_its_bound`` and
+       ``test_warning_when_the_written_order_misses_its_bound``
+   * - Class runs of two or three units, and hops inside fixed segments,
+       can never change but entered the first round's rate and median
+       sample.
+     - low
+     - The first round's rate and the median sample are taken over hops
+       that the moves can change, in runs of four units or more.
+     - ``test_changeable_hops_are_those_between_units_of_long_runs``,
+       ``test_runs_of_four_units_count_and_runs_of_three_do_not``,
+       ``test_short_runs_and_fixed_segments_never_change``,
+       ``test_first_round_rate_counts_changeable_plain_hops_the_fit_calls_safe``
+   * - The tail bound took the rate from the previous round alone, with no
+       allowance for the error of the rate itself and no tolerance when the
+       rate or the number of pairs was zero.
+     - medium
+     - The rate is (k + 1) / (n + 2) over every pair called safe before, and
+       the bound's spread adds the variance of the rate, drawn from n pairs.
+     - ``test_tail_bound_follows_the_formula``,
+       ``test_tail_bound_is_never_below_the_model_count``
+   * - Later rounds time a handful of pairs picked for their predicted
+       slack, so a median check there reads the choice, and a second miss
+       stopped the run.
+     - medium
+     - The check is made in the first round, and once more in the second
+       after a miss there. The fit is made again after every round over
+       every plain pair timed so far, and the allowance is taken from each
+       pair's error against the fit that predicted it.
+     - Black-box ``test_margin_of_35_ps_times_several_rounds`` runs four
+       rounds; the full-size summaries print the first round's check
+   * - ``S`` named both the larger shortfall and the setup weight.
+     - low
+     - The setup weight is ``G``.
+     - The specification
+   * - The undo of a replayed list was not specified, and a take-back that
+       left the netlist changed would go unnoticed.
+     - medium
+     - The change-list section gives ``-keep_undo`` and
+       ``basilisk::take_back``. A replay, dry or not, is refused while a kept
+       list stands, and the next list's ``begin`` line checks the digest.
+     - ``tests/test_changes_take_back.py`` (every test); black-box
+       ``test_written_order_times_as_reported`` compares the kept
+       processes' count with a fresh timing
+   * - With a SPEF, the nets that a change list alters have no extracted
+       parasitics, so a pair's slack depends on which nets the round touched,
+       and four rounds read the SDC eight times.
+     - medium
+     - The specification says so and gives the cost. The flow gives no SPEF
+       to the reorder.
+     - Not covered: listed in the known issues
+   * - A setup-critical cell below the 10% line may not lengthen its hop at
+       all, one just above it may take any detour that the buffer weight
+       pays for, and a block where every cell is critical barely reorders.
+     - medium
+     - Not changed. The summary gives the number of setup-critical cells.
+       A length budget from each cell's slack is not built.
+     - Not covered: listed in the known issues
+   * - The 1 ps/um given for the wire's delay is the hop fit's slope, which
+       is mostly the driver's clock-to-output, and the default of ``G`` had
+       no derivation.
+     - low
+     - The specification says what the default does (half the detour to
+       save a buffer) and that it is a choice.
+     - The specification
+   * - A pair's slack was claimed to be independent of the order round it,
+       which needs a repair buffer on the hop to go with the pair.
+     - low
+     - A repair buffer is kept exactly when its pair is kept, which the
+       specification now says.
+     - ``test_written_order_times_as_reported`` and
+       ``test_stitched_order_times_as_reported`` (a fresh timing gives the
+       written round's figures exactly)
+
+
+Review of the isolation buffers
+-------------------------------
+
+The isolation buffers were reviewed in the same way, from the requirements,
+the specification and its change. The full-size runs of commit 14f6f35 were
+already under way, so the rows say which fixes came after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A hop into a dont-touch cell got a buffer, which moves a
+       hand-stitched SI pin that the stitch refuses to move and the trace
+       checks.
+     - high
+     - No isolation buffer into a dont-touch cell (commit 5bfce8d, after
+       the FFT and FEC runs, which have no dont-touch cells).
+     - The reduced FFT block's CI run, whose hand-stitched segment the trace
+       checks on the routed database
+   * - The first timing times the current hops without their isolation
+       buffers, so a current critical hop over the length keeps an
+       unbuffered, pessimistic slack until a round times it, and round 0
+       is ranked on it.
+     - medium
+     - Not changed. The error is on the safe side for hold, since a buffer
+       only adds delay.
+     - Not covered: listed in the known issues
+   * - An untimed isolated pair is costed as a plain wire, and orders are
+       ranked on repair buffers without the isolation buffers, which the
+       hold-buffer bar counts.
+     - low
+     - Not changed. The full-size blocks get 0 to 4 such buffers.
+     - The full-size runs' summaries (``runs/2026-12-23-rounds-full-size``)
+   * - A block where most cells are setup-critical could get many buffers
+       against the 2% area bar.
+     - medium
+     - Not changed; the summary gives the number of buffers.
+     - Not covered: listed in the known issues
+   * - A critical last cell of a chain drives the scan-out port's buffer
+       over any distance, and the rule covers only hops between two scan
+       cells.
+     - low
+     - Not changed.
+     - Not covered: listed in the known issues
+   * - The chain plan, SCANDEF and the chain report do not name the
+       isolation buffers.
+     - low
+     - As for repair's buffers on scan nets, the trace and the shift
+       simulation pass through them, and a netlist drop reads the database
+       from before the reorder.
+     - The trace and shift simulation of the routed full-size FEC block
+       (``runs/2026-12-23-rounds-full-size``)
+   * - The count's bound grew by the isolation buffers, which cannot hide
+       an overcount, but a walk that skipped them would go unseen.
+     - low
+     - Not changed: the walk has no rule for names.
+     - ``tests/test_holdbuf_isolation.py``
+   * - Length alone decides, though the gain depends on the driver's own
+       load; placement on the driver's site leaves the distance to the
+       legalizer.
+     - low
+     - Not changed.
+     - Not covered: listed in the known issues
+   * - ``L`` named two other things in the specification.
+     - low
+     - The length is ``L_iso``, and the numbering of the buffers is defined.
+     - The specification

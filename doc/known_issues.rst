@@ -522,19 +522,57 @@ Weaknesses found
      - The reorder reads its arrivals from the timer's pin properties in
        Tcl instead. ``holdcheck`` uses it only to see that an arrival
        exists, which is unaffected.
-   * - The reorder's hop model is optimistic on the hops it picks
-     - The moves favour the hops that the fitted model judges best, and so
-       its errors near the repair's margin: from the frozen start the
-       model left 366 hops short of hold where the timer, after the change
-       list, counted 557 (``runs/2026-12-21-fft-frozen-runs``; 543 from the
-       start of commit aadd0ee), though the median error of the new hops
-       was 1.65 ps at the slow corner. The second tool run from that start
-       gave 358 against 540 (``runs/2026-12-21-fft-noise-band``). The gap is
-       wider on the second release's blocks: 591 against 150 after revision
-       2's reorder and 281 against 99 on the full-size FEC block
-       (``runs/2026-12-22-release-2-runs``). A margin
-       on the model's side, or a second pass on the timer's own slacks, is
-       not tried.
+   * - The reorder's hop model is still a little optimistic on the pairs it
+       has not timed
+     - The moves pack new hops just above the repair's 20 ps margin, where
+       a fit error of 1 ps and an SI hold requirement that follows the new
+       hop's sharper slew push many of them short
+       (``runs/2026-12-22-hop-model-cause``). The timer rounds now time
+       every order and price each timed pair by the timer's own slack. On
+       the kept full-size inputs the written orders' model and timer counts
+       then differ by 1 hop on the FEC block, 9 on the FFT block and 23 on
+       revision 2, and the FFT block's and revision 2's written orders miss
+       their tail bounds by 4 and 6, with a warning. The model itself still
+       counts loads instead of capacitance and keeps each receiver's old
+       hold requirement; the terms that would fix both were tried on copies
+       and are not in the engine.
+   * - The FFT block keeps more short hops than a third fewer than 543
+     - After four rounds the timer counts 372 hops short of hold on the
+       FFT block's kept inputs, against 362 for a third fewer than release
+       1.0's 543. Eight rounds gave 368, a weight of 40 um per buffer 369,
+       and no setup weight 369, so the rest is what the moves inside class
+       runs cannot reach; moves between chains are not built.
+   * - The reorder's timer and SPEF
+     - With a SPEF, the nets that a round's change list alters have no
+       extracted parasitics, so a pair's slack depends on the round, and
+       four rounds read the SDC eight times (about twelve minutes on the
+       FFT block). The flow gives the reorder no SPEF.
+   * - The reorder's timer estimates clock nets only for clocks that the
+       SDC propagates
+     - The timer estimates placement parasitics before it propagates the
+       clocks, so the nets of a clock that the SDC leaves ideal get no wire
+       parasitics. The test blocks' SDCs propagate every clock once the tree
+       is built, through the port-budget helper, so their reorder sees the
+       same clock nets as the flow's repair. On the black-box small case,
+       whose SDC does not, a timing that propagates first sees more skew
+       (-49.2 ps against -27.7 ps on one hop).
+   * - The setup-critical line is a cliff
+     - A cell below 10% of its period may not lengthen its hop at all, one
+       just above may take any detour that the buffer weight pays for, and
+       on a block where every cell is critical the reorder barely moves. A
+       length budget from each cell's slack is not built. The summary gives
+       the number of critical cells (92 on the FEC block, 124 and 384 on
+       the FFT block and revision 2).
+   * - Isolation buffers: what the rule leaves out
+     - The rule looks at length alone, not at the driver's own load; it
+       leaves out a critical chain end that drives the scan-out port's
+       buffer; the buffer is placed on the driver's site and the flow's
+       legalizer may move it away in a full row; the first timing times
+       current critical hops without their buffers, which only makes
+       round 0 look worse for hold; and an untimed isolated pair is costed
+       as a plain wire. A block with most cells critical and long hops
+       would get many buffers against the 2% area bar; the full-size
+       blocks get 0 to 4.
    * - The reduced block's hand-stitched cells are dont-touch only in the
        test plan, which the stock repair does not read
      - The clock tree builder stops (ODB-0370) on a flop flagged dont-touch
