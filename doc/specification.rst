@@ -950,9 +950,10 @@ A pair of cells A and B is timed once an order has put B's SI on A's output,
 and its timer slack at each corner is kept for the rest of the run. The
 first timing times every current pair. That slack belongs to the pair and
 not to the order around it: A's output drives exactly one SI pin (or the
-isolation buffer in front of it, below) in every order, its other loads do not change, a repair buffer on the hop is kept
-exactly when the pair is kept, and the clock arrivals, the CRPR and B's hold
-check depend only on the two cells and the wire between them. This holds for
+isolation buffer in front of it, below) in every order, its other loads do
+not change, a repair buffer on the hop is kept exactly when the pair is
+kept, and the clock arrivals, the CRPR and B's hold check depend only on the
+two cells and the wire between them. This holds for
 placement parasitics. With a SPEF it does not, because the nets that a
 change list alters have no extracted parasitics.
 
@@ -967,10 +968,10 @@ that the model merely believes in. A new pair whose SI pin has no hold check
 after the change list, or whose worst hold path starts at another cell,
 gets no timer slack. It counts as short by the timer, with a slack so low
 that no later order keeps it, stays out of the fit and the median check, and
-the summary names it on a warning line. A pair from a setup-critical
-cell over more than ``L_iso`` microns is timed in every round with the isolation buffer
-that the change list gives it (see Moves), so its slack is that of the
-buffered hop whatever the order.
+the summary names it on a warning line. A pair from a setup-critical cell
+over more than ``L_iso`` microns is timed in every round with the isolation
+buffer that the change list gives it (see Moves), so its slack is that of
+the buffered hop whatever the order.
 
 Each round starts from the best order so far (the stitched order, round 0,
 before the first), reorders every chain with the moves below, renders the
