@@ -22,37 +22,28 @@ has not been judged.
    * - Check
      - State
    * - Functional setup TNS and violating endpoints in release 1.0's tool run
-     - Missed: -8.421 ns and 68 endpoints at the slow corner against the
-       reference's -7.607 ns and 65 (noise 0.282 ns and 2), with the WNS
-       5.9 ps better. All of the difference is on the 32 ``data_out``
-       registers of ``u_core.g_stage[3].g_rotator`` (-2.679 ns against
-       -1.342 ns in the earlier tool run and -1.496 to -1.904 ns in the
-       baselines). Their paths start at the stage's position registers,
-       whose QN nets the flow's setup repair split with rebuffer cells in
-       the earlier tool run and left at eight loads in this one (one of them the
-       SI of a chain neighbour under 2 um away). The tool's netlist entered
-       that stock repair with -12.87 ns, less than any baseline (-13.60 to
-       -13.77 ns, and -15.62 ns in baseline1), and the repair's result spread from -6.88 to -8.54 ns
-       over the five runs with no tie to where each started. The cause is
-       the repair's path through its moves, which the engine does not
-       steer, so nothing in the engine was changed for it. A fix would need
-       the tool flow to leave the repair a netlist that it handles the same
-       way whatever the chain order, or a noise band measured over tool runs
-       as well as baselines; neither exists.
-   * - Functional setup TNS and violating endpoints in the FEC block's
-       full-size tool run
-     - Missed: -106.85 ns and 1,500 endpoints at the slow corner against
-       the reference's -62.05 ns and 1,292 (noise 39.33 ns and 130), with
-       every other bar met and 401 hold buffers on scan paths against 984
-       (``runs/2026-12-22-fec-full``). Nearly all of the TNS lies on the
-       ACS array's path-metric registers, where the tool run (-91.53 ns) is
-       as good as baseline2 (-91.86 ns) and baseline3 (-89.32 ns), and the
-       reference, baseline4, came out of the stock setup repair 35 ns
-       better (-54.71 ns). Baseline4 is the reference because it is the only
-       baseline that closes shift hold. The tool run loses 5 ns on the
-       SRAMs' inputs. As for release 1.0, the cause is the spread of the
-       stock repair on a block set to miss its clock, which three baselines
-       do not measure; nothing in the engine was changed for it.
+     - Missed in release 1.0's run (-8.421 ns and 68 endpoints against the
+       reference's -7.607 ns and 65, noise 0.282 ns and 2), on the 32
+       ``data_out`` registers of ``u_core.g_stage[3].g_rotator`` whose
+       position registers the stock repair did not split. The tool flow of
+       commit 14f6f35, with the timer rounds, meets both (-7.671 ns and 63,
+       ``runs/2026-12-23-rounds-full-size``); release 1.0's figures stand for
+       release 1.0.
+   * - Functional setup violating endpoints in the FEC block's full-size
+       tool run
+     - Missed: 1,488 endpoints at the slow corner against the reference's
+       1,292 (noise 130), with the setup TNS now met (-99.91 ns against
+       -62.05 ns, noise 39.33 ns) and every other bar met
+       (``runs/2026-12-23-rounds-full-size``, commit 14f6f35). The second
+       release's run missed both (-106.85 ns, 1,500). The TNS came back once
+       the reorder put isolation buffers on the two 18 um scan hops that the
+       plan's fixed segment hangs on the soft-decision registers
+       (``runs/2026-12-22-functional-causes``). The endpoints left over are
+       on the SRAMs' inputs (287 against 194 to 221 in the baselines), on
+       paths from ``rst_core`` through the hold buffers that the stock
+       repair puts there for the SRAMs' 50 ps hold, whose clock the stock
+       tree lands later than in the reference. One of the three attempts
+       that this bar gets before it counts as final has been made.
    * - Hold at the FEC block's SRAM write-data pins in two baselines
      - Baseline2 and baseline3 miss hold at the fast corner on 12 and 20
        ``wd_in`` pins of the survivor memories (worst -17.2 and -28.5 ps),
@@ -61,15 +52,11 @@ has not been judged.
        them. These are not scan paths, so the runs close no shift-mode hold
        bar and cannot be the reference.
    * - Functional hold WNS at the fast corner in revision 2's tool run
-     - Missed: +12.6 ps against the reference's +15.5 ps (baseline3, noise
-       2.3 ps), with every other bar met and 1,014 hold buffers on scan
-       paths against 2,619 (``runs/2026-12-22-release-2-runs``). The slack
-       is met. The tool run's worst hold is a functional register hop
-       inside a delay line (``g_stage[3].u_stage.g_lane[1].u_delay``), which
-       the scan order does not touch, and baseline4's worst is the same
-       kind of hop at +13.2 ps, so the three baselines' spread of 2.3 ps
-       understates how such hops land after the stock hold repair. Nothing
-       in the engine was changed for it.
+     - Missed in the second release's run (+12.6 ps against +15.5 ps, noise
+       2.3 ps) on a delay-line hop that scan does not touch. The tool run of
+       commit 5bfce8d meets it (+14.8 ps) and every other bar
+       (``runs/2026-12-23-rounds-full-size``); the earlier figure stands for
+       the second release.
    * - The three-run noise band understates the stock repair's spread
      - The three baselines' sign-off setup TNS lies within 0.282 ns, while
        the flow's post-tree repair alone ends 1.7 ns apart across the same

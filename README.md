@@ -253,6 +253,31 @@ The missed bar is a met hold slack: the tool run's worst fast-corner hold
 is +12.6 ps on a functional hop inside a delay line, which the scan order
 does not touch, and baseline4's worst is the same kind of hop at +13.2 ps.
 
+### Timer rounds and isolation buffers
+
+Since release 2 the reorder times its own result in up to four rounds and
+prices every pair that the timer has timed by the timer's slack, and a scan
+hop longer than 10 um from a setup-critical cell gets a buffer beside the
+cell. The full-size tool flows of commits 14f6f35 (FFT and FEC blocks) and
+5bfce8d (revision 2), judged with commit cb18100 against the same judged
+baselines, give (`runs/2026-12-23-rounds-full-size`; the starts were copied
+from the frozen ones and the FFT baselines run again with release 1.0's
+figures, so this is not a release from an empty build folder):
+
+| Bar | FFT | revision 2 | FEC |
+|---|---|---|---|
+| Hops short of hold after the reorder, by the timer | 372 (release 1.0: 543) | 224 (591) | 146 (281) |
+| Hold buffers on scan paths | 813 against 2,589 (69% fewer; release 1.0: 925) | 713 against 2,619 (73%; 1,014) | 263 against 984 (73%; 401) |
+| Shift hold, slow / fast | +43.7 / +10.2 ps | +39.6 / +10.4 ps | +50.1 / +16.4 ps |
+| Setup TNS, slow, against reference and noise | -7.671 ns, -7.607 ns, 0.282 ns: met | -11.16 ns, -10.88 ns, 0.75 ns: met | -99.91 ns, -62.05 ns, 39.33 ns: met |
+| Setup violating endpoints, slow | 63 against 65: met | 107 against 102, noise 23: met | 1,488 against 1,292, noise 130: missed |
+| Hold WNS, fast | +10.2 ps against +13.7 ps, noise 4.8 ps: met | +14.8 ps against +15.5 ps, noise 2.3 ps: met | +22.4 ps against +25.3 ps: met |
+| Every other bar | met | met | met |
+
+The reorder took 174 s and 992 MB on the FFT block, 200 s on revision 2 and
+62 s on the FEC block. The causes behind both changes are in
+`runs/2026-12-22-hop-model-cause` and `runs/2026-12-22-functional-causes`.
+
 ### CI
 
 CI on a clean checkout runs the unit tests, the black-box tests written from
@@ -266,13 +291,21 @@ release 1.0's last routes it took 1,839 s on commit 774e33f with five
 leaves idle, five to twelve.
 
 Open (reasons in `doc/known_issues.rst`):
-- Release 1.0's tool run misses the slow-corner setup TNS and
-  violating-endpoint bars (-8.421 ns and 68 against -7.607 ns and 65,
-  noise 0.282 ns and 2), from the stock repair's spread, which the
-  three-run noise band understates.
+- The FEC block's tool run misses the slow-corner violating-endpoint bar
+  (1,488 against 1,292, noise 130) on the SRAMs' inputs; its setup TNS bar
+  is now met. Baseline2 and baseline3 miss hold on the SRAMs' write data at
+  the fast corner. The FEC start sits at 67.4% utilization, above the 65%
+  that the core is sized for.
+- The FFT block's reorder leaves 372 hops short of hold by the timer, 10
+  more than a third fewer than release 1.0's 543.
+- Release 1.0's own tool run misses the slow-corner setup TNS and
+  violating-endpoint bars, and revision 2's second-release run the
+  fast-corner hold WNS bar; the runs of the timer rounds meet them.
+- No release has been made of the timer rounds from a clean checkout with
+  an empty build folder, and their tool runs were made once each.
 - Sign-off's verdict is FAIL for every run on slow-corner functional setup,
   which the start was set to miss. Coverage and mutants have not been run
-  at full size.
+  at full size, and the extra sign-off groups not on the timer rounds' runs.
 - Baseline1's global routing stops on the incremental route after repair,
   whose layer table reads as wrapped usage counters in the router.
 - CI takes about half an hour when full-size runs share the machine
@@ -282,19 +315,8 @@ Open (reasons in `doc/known_issues.rst`):
   the pins away from their banks, and its routed tool run at 32.
   Sign-off's gatesim cannot judge either new block's reduced
   configuration, since it builds the testbench at the full-size
-  parameters.
-- The FEC block's tool run misses the slow-corner setup TNS and
-  violating-endpoint bars (-106.85 ns and 1,500 against -62.05 ns and
-  1,292, noise 39.33 ns and 130). Baseline2 and baseline3 miss hold on the
-  SRAMs' write data at the fast corner. The FEC start sits at 67.4%
-  utilization, above the 65% that the core is sized for.
-- Revision 2's tool run misses the fast-corner functional hold WNS bar
-  (+12.6 ps against +15.5 ps, noise 2.3 ps) on a delay-line hop that scan
-  does not touch. Its baselines fail sign-off's crossings check, since the
+  parameters. Its baselines fail sign-off's crossings check, since the
   stock stitch ends a chain on a synchronizer's first stage.
-- The reorder's hop model is optimistic on both new blocks: the timer
-  finds 591 hops short of hold after revision 2's reorder where the model
-  finds 150, and 281 against 99 on the FEC block.
 - OpenROAD 26Q2's hold repair reports only its last pass in its closing
   line, so the hold-buffer count's bound also reads the repair's cell
   names.
