@@ -12,6 +12,8 @@ from basilisk.model import Chain, ChainElement, Netlist, Rect, Segment
 
 NEIGHBOURS = 8
 IMPROVE_ROUNDS = 4
+# longest run of segments that one Or-opt move carries
+OR_OPT_SEGMENTS = 3
 # Cost of a hop between cells behind different clock gates, in microns of
 # wire: about the length at which the wire's own delay covers the skew between
 # two gated branches of the stock tree at the fast corner.
@@ -392,9 +394,13 @@ class ChainPath:
 
     def __init__(self, runs: list[list[Segment]], pinned: list[list[Segment]],
                  start: tuple[float, float], end: tuple[float, float], router: Router,
-                 hop_cost: Optional[HopCost] = None, neighbour_count: int = NEIGHBOURS):
+                 hop_cost: Optional[HopCost] = None, neighbour_count: int = NEIGHBOURS,
+                 or_opt_segments: int = OR_OPT_SEGMENTS):
+        if or_opt_segments < 1:
+            raise ValueError("an Or-opt move carries at least one segment")
         self.router = router
         self.neighbour_count = neighbour_count
+        self.or_opt_segments = or_opt_segments
         segments: list[Segment] = []
         self.run_of: list[int] = []
         self.members: list[list[int]] = []
@@ -680,7 +686,7 @@ class ChainPath:
         d = self.d
         i = pos[s]
         low, high = self.span_of(i)
-        for length in (1, 2, 3):
+        for length in range(1, self.or_opt_segments + 1):
             last = i + length - 1
             if last >= high:
                 break
@@ -781,7 +787,8 @@ def order_chain(runs: list[list[Segment]], start: tuple[float, float], end: tupl
                 router: Router, pinned: Optional[list[list[Segment]]] = None,
                 improve: bool = True, initial: Optional[list[Segment]] = None,
                 hop_cost: Optional[HopCost] = None,
-                neighbour_count: int = NEIGHBOURS) -> OrderedChain:
+                neighbour_count: int = NEIGHBOURS,
+                or_opt_segments: int = OR_OPT_SEGMENTS) -> OrderedChain:
     """Order a chain from its scan-in point to its scan-out point.
 
     runs holds the movable segments of each class run in chain order; pinned holds
@@ -797,7 +804,7 @@ def order_chain(runs: list[list[Segment]], start: tuple[float, float], end: tupl
     """
     if pinned is None:
         pinned = [[] for _ in runs]
-    path = ChainPath(runs, pinned, start, end, router, hop_cost, neighbour_count)
+    path = ChainPath(runs, pinned, start, end, router, hop_cost, neighbour_count, or_opt_segments)
     if initial is None:
         path.nearest_neighbour()
     else:

@@ -35,6 +35,9 @@ TAIL_QUANTILE = 0.90
 # More candidates than the stitch looks at, because a hop to a cell a little
 # further away can be the one whose clock arrives in time
 NEIGHBOURS = 24
+# Mending a short hop hands its receiver a safe driver, whose own receiver then needs another,
+# so a move must carry long stretches of a run
+OR_OPT_SEGMENTS = 32
 # cost of a hop that the setup guard forbids; finite, so that cost sums stay numbers
 FORBIDDEN = 1e9
 
@@ -645,7 +648,7 @@ def reorder_chain(chain_layout: Layout, model: TimingModel, weight: float, buffe
         stitched = order_chain([segments], start, end, model.router, improve=False,
                                initial=segments, hop_cost=cost, neighbour_count=NEIGHBOURS)
         improved = order_chain([segments], start, end, model.router, initial=segments,
-                               hop_cost=cost, neighbour_count=NEIGHBOURS)
+                               hop_cost=cost, neighbour_count=NEIGHBOURS, or_opt_segments=OR_OPT_SEGMENTS)
         before_total += stitched.cost
         after_total += min(improved.cost, stitched.cost)
         if improved.cost < stitched.cost - 1e-6:
@@ -936,6 +939,7 @@ def run(args) -> int:
         plain_new: dict[tuple[str, str], tuple[float, list[float]]] = {}
         # the median check is made in the first round, and once more after a miss
         checks_left = 1
+        model_missed = None
         for number in range(1, MAX_ROUNDS + 1):
             chains = []
             for chain in best.chains:
@@ -1022,13 +1026,11 @@ def run(args) -> int:
                 if (a.instance, b.instance) not in isolate:
                     plain_new[(a.instance, b.instance)] = (model.length(a, b),
                                                            list(timed[(a.instance, b.instance)][1]))
+            missed = None
             if checks_left >= 0 and not within:
                 if checks_left == 0:
-                    worst = max((c for c in model.corners if c.check_error is not None),
-                                key=lambda c: c.check_error)
-                    raise BasiliskError(f"{worst.name} corner: the predicted hold slack of {worst.check_hops} new "
-                                        f"hops misses the timer by a median of {worst.check_error:.1f} ps, above "
-                                        f"the {FIT_LIMIT_PS:g} ps limit, also after a second fit over the new hops")
+                    missed = max((c for c in model.corners if c.check_error is not None),
+                                 key=lambda c: c.check_error)
                 refitted = True
             else:
                 checks_left = -1
@@ -1042,7 +1044,13 @@ def run(args) -> int:
             improved = done.rank < best.rank
             if improved:
                 best = done
-            elif done.within:
+
+            # Every order is timed in full, so a model that the second fit cannot mend only
+            # stops the search; the best timed order is still written
+            if missed is not None:
+                model_missed = (done.number, missed.name, missed.check_hops, missed.check_error)
+                break
+            if not improved and done.within:
                 break
 
     # the figures before the reorder are those of the first fit
@@ -1106,6 +1114,11 @@ def run(args) -> int:
             print(f"  warning: round {done.number} could not time the hop from {text}")
         if len(done.untimed) > 5:
             print(f"  warning: round {done.number} could not time {len(done.untimed) - 5} more hops")
+    if model_missed is not None:
+        number, corner, count, error = model_missed
+        print(f"  warning: round {number} stopped the rounds, since the hold slack of its {count} new hops misses "
+              f"the timer by a median of {error:.1f} ps at the {corner} corner, above the {FIT_LIMIT_PS:g} ps "
+              f"limit, also after a second fit")
     if not best.within:
         print(f"  warning: the written order has {best.timer_count} hops short of hold by the timer, above its tail "
               f"bound of {best.bound}, so the hop model misjudges more new pairs than its record predicts")

@@ -989,8 +989,13 @@ The median check stays. It is made in the first round on 200 of the pairs
 timed for the first time, chosen evenly along the chains (every one when
 there are fewer), with the model's own predictions and no allowance, and
 must be within 5 ps at both corners. After a miss it is made once more in
-the second round, with the second fit, and a miss there stops the reorder
-with exit code 2, naming the corner and the error. Later rounds time only
+the second round, with the second fit. A miss there ends the rounds after
+that round is ranked, and the summary warns with the corner and the error.
+The reorder still writes the best order, because every order that a round
+ranks has been timed in full, and the model only chooses which orders are
+tried. On a small case with scan buffers on its chains, the second fit
+missed the three new hops of round 2 by a median of 5.7 ps, after round 1
+had cut the hops short by the timer from 5 to 2. Later rounds time only
 the few pairs that the moves chose for their predicted slack, which would
 make the check read the choice and not the fit.
 
@@ -1089,22 +1094,55 @@ Cells stay in their chain, and each chain keeps its class runs, its lockup
 latches, its ports and its length. Inside each class run, the first and the
 last element stay where they are, because they face a port or a lockup latch
 and carry the rule on synchronizer stages. The elements between them are
-reordered as segments, each still traversed from entry to exit, by the moves
-of the stitch (Or-opt of one to three segments and 2-opt) on the hop cost,
-starting from the order that the round starts from. A cell whose output has
-functional setup slack below 10% of its clock's period at the slow corner is
-setup-critical. It must not drive a longer hop than it did in the stitched
-order, because the extra scan wire loads a path that is already short, and
-the length of its hop counts ``1 + G`` times in the cost, with ``G``
-(``--setup-weight``, 1 by default) the extra weight of scan wire on such a
-net, so that the moves also shorten its hop where the hold cost allows. The
-length is the router's distance between the two cells, as for any hop. With
-the default, a setup-critical cell accepts half the detour that another cell
-accepts to save one repair buffer (12.5 um against 25 um). That is a choice
-and not a derivation: the wire's delay at the driver is small beside the SI
-pin it feeds, which every scan cell drives whatever the order. The period is
-that of the functional clock on the cell's clock port (the shortest, if
-there are several). A chain whose total cost does not fall keeps its order
+reordered as segments, each still traversed from entry to exit, by the
+stitch's Or-opt and 2-opt moves on the hop cost, starting from the order that
+the round starts from. Here an Or-opt move carries a stretch of up to 32
+segments, where the stitch's carries three. Mending a short hop gives its
+receiver a driver that is safe for it, and that driver's old receiver then
+needs a driver of its own, so the exchanges that mend hops are long ones. On
+the full FFT block's kept reorder input, every one of the 371 hops that four
+rounds with stretches of three left short had a safe driver in its own class
+run, at a median of 0.2 microns more wire, and the moves could not reach it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Longest stretch
+     - Hops short by the timer
+     - Scan wire (um)
+     - Ordering (s)
+   * - 3
+     - 372
+     - 17,518
+     - 18
+   * - 16
+     - 148
+     - 18,653
+     - 24
+   * - 32
+     - 104
+     - 18,959
+     - 34
+   * - 64
+     - 101
+     - 19,017
+     - 52
+
+Beyond 32 the count hardly falls while the ordering time keeps growing.
+
+A cell whose output has functional setup slack below 10% of its clock's period
+at the slow corner is setup-critical. It must not drive a longer hop than it
+did in the stitched order, because the extra scan wire loads a path that is
+already short, and the length of its hop counts ``1 + G`` times in the cost,
+with ``G`` (``--setup-weight``, 1 by default) the extra weight of scan wire on
+such a net, so that the moves also shorten its hop where the hold cost allows.
+The length is the router's distance between the two cells, as for any hop.
+With the default, a setup-critical cell accepts half the detour that another
+cell accepts to save one repair buffer (12.5 um against 25 um). That is a
+choice and not a derivation: the wire's delay at the driver is small beside
+the SI pin it feeds, which every scan cell drives whatever the order. The
+period is that of the functional clock on the cell's clock port (the shortest,
+if there are several). A chain whose total cost does not fall keeps its order
 exactly.
 
 A hop between two scan cells that leaves a setup-critical cell over more
@@ -2183,8 +2221,7 @@ Reorder
      - the port, the clock and the cell
      - 2
    * - a hop delay model that misses the timer by a median of more than
-       5 ps, on the current hops or on the new hops of the second round
-       after a miss in the first
+       5 ps on the current hops
      - the corner, the fit and the error
      - 2
 

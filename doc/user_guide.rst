@@ -1652,8 +1652,7 @@ Reordering
    * - ``the functional SDC defines no clock on port P``
      - ``--sdc-func`` lacks a clock that a scan cell uses
      - give the block's functional-mode SDC
-   * - ``the hop delay model ... misses the timer by a median of E ps``, or
-       ``the predicted hold slack of N new hops misses the timer``
+   * - ``the hop delay model ... misses the timer by a median of E ps``
      - the fitted delays do not follow the timer, usually because the
        parasitics differ from the flow's
      - give the flow's ``--rc-script``, or the SPEF of both corners
