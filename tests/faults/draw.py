@@ -76,6 +76,9 @@ GROUPS = {
     "rounds": (1, {
         "basilisk/reorder.py": f"{PYTEST} tests/test_reorder_rounds.py tests/test_reorder_isolation.py",
     }),
+    "search": (1, {
+        "basilisk/order.py": f"{PYTEST} tests/test_order_*.py",
+    }),
 }
 
 # Files of which a group draws only from some top-level functions and tables
@@ -93,6 +96,7 @@ SCOPES = {
                                     "check_drop", "blockage_count", "has_dont_touch")},
     "rounds": {"basilisk/reorder.py": ("changeable", "first_counts", "timer_buffers", "isolated_pairs",
                                        "isolation_count", "short_rate", "tail_bound", "Round")},
+    "search": {"basilisk/order.py": ("OR_OPT_SEGMENTS", "ChainPath")},
 }
 
 

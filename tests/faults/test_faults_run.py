@@ -139,7 +139,7 @@ def test_the_draw_is_seeded_and_only_adds():
            [(r.file, r.line, r.operator, r.mutated) for r in second]
     quotas = {group: quota for group, (quota, _) in draw.GROUPS.items()}
     count = len(first)
-    assert count == sum(quotas.values()) == 23
+    assert count == sum(quotas.values()) == 24
     assert {r.group for r in first} == set(quotas)
     for r in first:
         text = (ROOT / r.file).read_text()

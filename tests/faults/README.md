@@ -19,6 +19,7 @@ CI plants faults in copies of the repository and fails unless a check catches ea
 | blockage-table | `basilisk/blockages.py` (the spanning hops and their table), `trace.py` (its blockage check) | 2 | `tests/test_trace_blockages.py`, then the black-box `test_trace_blockage_report.py` |
 | ci-flow | `flow/ci_flow.py` (the block rules) | 2 | `tests/test_flow_ci_blocks.py` and `test_flow_ci_drop_check.py` |
 | rounds | `basilisk/reorder.py` (the timer rounds' counts, rates and bound, and the isolation set) | 1 | `tests/test_reorder_rounds.py` and `test_reorder_isolation.py` |
+| search | `basilisk/order.py` (the ordering moves, their stretch limit included) | 1 | every `tests/test_order_*.py` |
 
 A live row is one whose status is `drawn` or `caught`. The constraints, flow and fec-constraints groups are the ones in constraints or flow settings.
 
@@ -35,6 +36,7 @@ Some groups draw only from listed top-level functions, classes and tables of a f
 | blockage-table | `basilisk/trace.py` | `check_blockages` |
 | ci-flow | `flow/ci_flow.py` | `BLOCKAGES`, `CHECKPOINTS`, `RESULT_NAMES`, `scan_folder`, `check_drop`, `blockage_count`, `has_dont_touch` |
 | rounds | `basilisk/reorder.py` | `changeable`, `first_counts`, `timer_buffers`, `isolated_pairs`, `isolation_count`, `short_rate`, `tail_bound`, `Round` |
+| search | `basilisk/order.py` | `OR_OPT_SEGMENTS`, `ChainPath` |
 
 The scopes are listed in `draw.py`, which stops if a listed name is no longer defined. The `main` of `flow/ci_flow.py` is left out, because only a run of the reduced flow exercises it.
 
