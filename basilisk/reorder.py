@@ -664,6 +664,28 @@ def reorder_chain(chain_layout: Layout, model: TimingModel, weight: float, buffe
                  elements), True
 
 
+def _worst_check(model: TimingModel) -> tuple[str, int, float]:
+    worst = max(model.corners, key=lambda corner: corner.check_error)
+    return worst.name, worst.check_hops, worst.check_error
+
+
+def _model_warning(number: Optional[int], first: Optional[tuple], second: Optional[tuple]) -> str:
+    """The summary's warning when the median check of the new pairs is not settled."""
+    if first is None:
+        opening = "round 1 made no new hop that the timer timed, so its fit went unchecked"
+    else:
+        corner, count, error = first
+        opening = (f"the hold slack of {count} sampled new hops of round 1 misses the timer by a median of "
+                   f"{error:.1f} ps at the {corner} corner, above the {FIT_LIMIT_PS:g} ps limit")
+    if number is None:
+        return f"{opening}, and the rounds ended before the second fit was checked"
+    if second is None:
+        return f"{opening}, and round {number} made no new hop that the timer timed, so the rounds stop there"
+    corner, count, error = second
+    return (f"{opening}, and after the second fit {count} sampled new hops of round {number} miss it by "
+            f"{error:.1f} ps at the {corner} corner, so the rounds stop there")
+
+
 def _order(chain: Chain) -> list[str]:
     return [e.cell.instance if e.kind == "cell" else e.lockup.instance for e in chain.elements]
 
@@ -938,8 +960,9 @@ def run(args) -> int:
         optimism: list[list[float]] = [[] for _ in model.corners]
         plain_new: dict[tuple[str, str], tuple[float, list[float]]] = {}
         # the median check is made in the first round, and once more after a miss
-        checks_left = 1
-        model_missed = None
+        check_stage = "first"
+        first_miss: Optional[tuple] = None
+        model_missed: Optional[str] = None
         for number in range(1, MAX_ROUNDS + 1):
             chains = []
             for chain in best.chains:
@@ -990,15 +1013,18 @@ def run(args) -> int:
                 for index in range(len(model.corners)):
                     errors[index].append(model.slack(index, a.instance, b.instance, model.length(a, b))
                                          - slacks[index])
+            # a round with no new pair that the timer timed makes no check
+            made = False
             within = True
-            if checks_left >= 0:
-                sample = (np.unique(np.linspace(0, len(checked) - 1, min(FIT_SAMPLE, len(checked))).round()
-                                    .astype(int)) if checked else np.array([], dtype=int))
+            if check_stage != "done" and checked:
+                made = True
+                sample = np.unique(np.linspace(0, len(checked) - 1, min(FIT_SAMPLE, len(checked))).round()
+                                   .astype(int))
                 for index, data in enumerate(model.corners):
                     misses = [abs(errors[index][k]) for k in sample]
                     data.check_hops = len(misses)
-                    data.check_error = float(np.median(misses)) if misses else None
-                    within = within and (not misses or data.check_error <= FIT_LIMIT_PS)
+                    data.check_error = float(np.median(misses))
+                    within = within and data.check_error <= FIT_LIMIT_PS
             turned = sum(min(timed[(a.instance, b.instance)][0]) < model.margin for a, b in unsure)
             for chain_figure, chain in zip(figures, result.chains):
                 chain_figure.timer_after = sum(min(timed[(a.instance, b.instance)][0]) < model.margin
@@ -1026,15 +1052,19 @@ def run(args) -> int:
                 if (a.instance, b.instance) not in isolate:
                     plain_new[(a.instance, b.instance)] = (model.length(a, b),
                                                            list(timed[(a.instance, b.instance)][1]))
-            missed = None
-            if checks_left >= 0 and not within:
-                if checks_left == 0:
-                    missed = max((c for c in model.corners if c.check_error is not None),
-                                 key=lambda c: c.check_error)
-                refitted = True
-            else:
-                checks_left = -1
-            checks_left -= 1
+            stop = False
+            if check_stage == "first":
+                if made and within:
+                    check_stage = "done"
+                else:
+                    first_miss = _worst_check(model) if made else None
+                    refitted = True
+                    check_stage = "second"
+            elif check_stage == "second":
+                check_stage = "done"
+                if not (made and within):
+                    model_missed = _model_warning(number, first_miss, _worst_check(model) if made else None)
+                    stop = True
             model.fit(model.measured[:first_fit_hops]
                       + [(pair[0], length, delays) for pair, (length, delays) in plain_new.items()], check=False)
             steps.mark("hop fit")
@@ -1045,13 +1075,14 @@ def run(args) -> int:
             if improved:
                 best = done
 
-            # Every order is timed in full, so a model that the second fit cannot mend only
-            # stops the search; the best timed order is still written
-            if missed is not None:
-                model_missed = (done.number, missed.name, missed.check_hops, missed.check_error)
+            # The timer judges every order that is ranked, so a model that the second fit
+            # cannot mend only stops the search; the best order is still written
+            if stop:
                 break
             if not improved and done.within:
                 break
+        if check_stage == "second":
+            model_missed = _model_warning(None, first_miss, None)
 
     # the figures before the reorder are those of the first fit
     for written, stitched_figure in zip(best.figures, stitched_round.figures):
@@ -1115,10 +1146,7 @@ def run(args) -> int:
         if len(done.untimed) > 5:
             print(f"  warning: round {done.number} could not time {len(done.untimed) - 5} more hops")
     if model_missed is not None:
-        number, corner, count, error = model_missed
-        print(f"  warning: round {number} stopped the rounds, since the hold slack of its {count} new hops misses "
-              f"the timer by a median of {error:.1f} ps at the {corner} corner, above the {FIT_LIMIT_PS:g} ps "
-              f"limit, also after a second fit")
+        print(f"  warning: {model_missed}")
     if not best.within:
         print(f"  warning: the written order has {best.timer_count} hops short of hold by the timer, above its tail "
               f"bound of {best.bound}, so the hop model misjudges more new pairs than its record predicts")

@@ -985,19 +985,27 @@ ranks above the best order nor misses its own tail bound, or after four
 rounds. A round that misses its bound has shown the model wrong on pairs
 that the next round then knows, so it never ends the rounds by itself.
 
-The median check stays. It is made in the first round on 200 of the pairs
-timed for the first time, chosen evenly along the chains (every one when
-there are fewer), with the model's own predictions and no allowance, and
-must be within 5 ps at both corners. After a miss it is made once more in
-the second round, with the second fit. A miss there ends the rounds after
-that round is ranked, and the summary warns with the corner and the error.
-The reorder still writes the best order, because every order that a round
-ranks has been timed in full, and the model only chooses which orders are
-tried. On a small case with scan buffers on its chains, the second fit
-missed the three new hops of round 2 by a median of 5.7 ps, after round 1
-had cut the hops short by the timer from 5 to 2. Later rounds time only
-the few pairs that the moves chose for their predicted slack, which would
-make the check read the choice and not the fit.
+The median check stays, as a rule that stops the search. It is made in the
+first round on 200 of the pairs timed for the first time, chosen evenly
+along the chains (every one when there are fewer), with the model's own
+predictions and no allowance, and it passes when the median error is within
+5 ps at both corners. After a miss, or when the first round has no new pair
+that the timer timed, it is made once more in the second round, with the
+second fit. A second miss, a second round with no new timed pair, or rounds
+that end before the second check, end the rounds and put a warning in the
+summary with the rounds, corners, sample sizes and errors. The reorder
+still writes the best order. The model only chooses which orders are tried,
+and the timer has timed every order that the rounds rank: the stitched order
+in the first timing (without the isolation buffers that a written order may
+gain, which only add delay to a hop) and every round's order in full. A
+model that fails this rule therefore costs the search its later rounds, not
+the written order its figures, and the run is not failed. On a small case
+with scan buffers on its chains, the second fit missed the three new hops
+of round 2 by a median of 5.7 ps, after round 1 had cut the hops short by
+the timer from 5 to 2. Later rounds time only the few pairs that the moves
+chose for their predicted slack, which would make the check read the choice
+and not the fit. The fit over the current hops in the first timing is a
+check of the inputs and fails the run (see Errors).
 
 A class run of two or three units has no element that can move, since its
 first and last stay. Its hops, and the hops inside a fixed segment, are
@@ -1100,9 +1108,11 @@ the round starts from. Here an Or-opt move carries a stretch of up to 32
 segments, where the stitch's carries three. Mending a short hop gives its
 receiver a driver that is safe for it, and that driver's old receiver then
 needs a driver of its own, so the exchanges that mend hops are long ones. On
-the full FFT block's kept reorder input, every one of the 371 hops that four
-rounds with stretches of three left short had a safe driver in its own class
-run, at a median of 0.2 microns more wire, and the moves could not reach it:
+the full FFT block's kept reorder input, four rounds with stretches of three
+left 372 hops short by the timer. One lies inside a fixed segment, and each
+of the other 371 had a driver in its own class run that is safe for it, at a
+median of 0.2 microns more wire than its own, which the moves could not
+reach:
 
 .. list-table::
    :header-rows: 1
@@ -1128,7 +1138,12 @@ run, at a median of 0.2 microns more wire, and the moves could not reach it:
      - 19,017
      - 52
 
-Beyond 32 the count hardly falls while the ordering time keeps growing.
+The ordering time is the whole reorder's, over its four rounds. Beyond 32
+the count hardly falls while that time keeps growing. A move's search grows
+linearly with the longest stretch, and more so where many hops are short,
+because a neighbour can only be passed over when it is further away than
+what the move saves, and a short hop's buffer weight makes that saving
+large.
 
 A cell whose output has functional setup slack below 10% of its clock's period
 at the slow corner is setup-critical. It must not drive a longer hop than it
