@@ -921,56 +921,58 @@ under the plan's 160. Two chains hold a single class and two are mixed, with
 a lockup latch at each of their four class changes. The 25 clock gates had
 SE tied low, and their SE pins now hang on the test-mode port's buffer. The
 last line is the replay in the flow's session. After the tree, the reorder
-runs in the same way, just before repair. These lines are from the CI run of
-commit 4e9f871, on the same start and plan:
+runs in the same way, just before repair. These lines are from the tool flow
+of commit 52c24ff through the tree (``make ci-fft-tree``), on the same start
+and plan:
 
 .. code-block:: text
 
    basilisk reorder: fft_engine, 612 scan cells on 4 chains
-     timing              slow and fast corners, placement estimates after /tmp/ci_a/build/fft_reduced/results/asap7/fft/tool/4_1_reorder_rc.tcl, 17 s
-     hop delay, slow     68.1 ps + 1.151 ps/um + 4.58 ps/load, median error 2.53 ps on 200 hops; new hops' hold slack within 1.78 ps of the timer (median of 200)
-     hop delay, fast     31.3 ps + 0.588 ps/um + 2.29 ps/load, median error 1.12 ps on 200 hops; new hops' hold slack within 1.10 ps of the timer (median of 200)
+     timing              slow and fast corners, placement estimates after /tmp/ci_guide/build/fft_reduced/results/asap7/fft/tool/4_1_reorder_rc.tcl, 11 s
+     hop delay, slow     68.1 ps + 1.151 ps/um + 4.58 ps/load, median error 2.53 ps on 200 hops; new hops' hold slack within 2.13 ps of the timer (median of 200)
+     hop delay, fast     31.3 ps + 0.588 ps/um + 2.29 ps/load, median error 1.12 ps on 200 hops; new hops' hold slack within 1.17 ps of the timer (median of 200)
      setup guard         21 cells below 10% of their clock's period, their hops weighted 2 times
      chains reordered    4 of 4
      round 0             stitched order, 118 short by the timer, 121 buffers by the timer, scan wire 2145.1 um
-     round 1             30 short by the model, 57 by the timer, tail bound 36 (260 new pairs called safe, 0.5% turned short before), 57 buffers by the timer, scan wire 2379.1 um
-     round 2             34 short by the model, 38 by the timer, tail bound 61 (126 new pairs called safe, 10.7% turned short before), 38 buffers by the timer, scan wire 2409.3 um
-     round 3             34 short by the model, 37 by the timer, tail bound 39 (16 new pairs called safe, 8.2% turned short before), 37 buffers by the timer, scan wire 2416.0 um
-     round 4  written    36 short by the model, 37 by the timer, tail bound 43 (26 new pairs called safe, 8.7% turned short before), 37 buffers by the timer, scan wire 2413.4 um
-     hops short of hold  118 before, 36 after by the model, 118 before, 37 after by the timer, of 604 hops between scan cells (worse corner, margin 20 ps)
-     shortfall sum       494.9 ps before, 174.4 ps after
-     scan wire           2145.1 um before, 2413.4 um after
-     change list         299 SI pins moved, 0 cells left without a load removed, 1 buffers on hops over 10 um from setup-critical cells
+     round 1             17 short by the model, 47 by the timer, tail bound 24 (331 new pairs called safe, 0.5% turned short before), 47 buffers by the timer, scan wire 2384.0 um
+     round 2  written    19 short by the model, 23 by the timer, tail bound 41 (117 new pairs called safe, 9.3% turned short before), 23 buffers by the timer, scan wire 2420.2 um
+     round 3             20 short by the model, 23 by the timer, tail bound 24 (9 new pairs called safe, 7.8% turned short before), 23 buffers by the timer, scan wire 2422.1 um
+     hops short of hold  118 before, 19 after by the model, 118 before, 23 after by the timer, of 604 hops between scan cells (worse corner, margin 20 ps)
+     shortfall sum       494.9 ps before, 90.2 ps after
+     scan wire           2145.1 um before, 2420.2 um after
+     change list         319 SI pins moved, 0 cells left without a load removed, 1 buffers on hops over 10 um from setup-critical cells
    ...
-   basilisk: changes.tcl applied, 602 changes
+   basilisk: changes.tcl applied, 642 changes
    ...
-   [INFO RSZ-0032] Inserted 138 hold buffers.
+   [INFO RSZ-0032] Inserted 126 hold buffers.
 
 Of the 604 hops between two scan cells of one class, the timer found 118
 short of the repair's 20 ps hold margin before the reorder. Each round line
 gives what the round's order looked like before the timer was asked (short
 by the model), what the timer then found (short by the timer), the tail
-bound that the timer's count should stay within, the repair buffers that
-the timed slacks ask for, and the scan wire. The first round trusted the
-fitted model and was wrong on 27 hops, all of them new pairs that the model
-put just above the margin. The second round knew the timer's slack of every
-pair that the first had made, and came within 4 hops of its own prediction.
-The rounds stop once a round gains nothing and the model got it right, or
-after four, and the best order by the timer is written (round 4 here, 37
-short, 269 um more scan wire than the stitch). When the written order's
-timer count is above its bound, a warning line says so, and the order is
-still written because its count is the timer's own. The setup guard found 21
-cells within 10% of their period, whose hops count twice in the cost and
-may not grow, and one of them drove a hop longer than 10 um, which got an
-isolation buffer (``bsk_iso_0``) beside it. The stitch summary above comes from an
-earlier run, whose stitch counted only the hops between segments
-(1,624 um). The stitch of the CI run counts every hop, as the reorder does,
-and gives 2,172.8 um on the same start and plan, measured on the global
-placement. The reorder's 2,145 um before its moves is measured after
-detailed placement, which moves the cells a little.
-The post-tree repair then inserted 138 hold buffers, scan and functional
-paths together, and global routing's repair 11 more. The run ends with the
-checks on the routed block:
+bound that the timer's count should stay within, the repair buffers that the
+timed slacks ask for, and the scan wire. The first round trusted the fitted
+model and was wrong on 30 hops (47 short by the timer against 17 by the
+model). The second round knew the timer's slack of every pair that the first
+had made, and came within 4 hops of its own prediction. The rounds stop once
+a round gains nothing and the model got it right, or after four. Here round
+3 ranked no better than round 2 and stayed within its bound, so round 2's
+order is written (23 short, 275 um more scan wire than the stitch). When the
+written order's timer count is above its bound, a warning line says so, and
+the order is still written because its count is the timer's own. The setup
+guard found 21 cells within 10% of their period, whose hops count twice in
+the cost and may not grow, and one of them drove a hop longer than 10 um,
+which got an isolation buffer (``bsk_iso_0``) beside it. The stitch summary
+above comes from an earlier run, whose stitch counted only the hops between
+segments (1,624 um). The stitch of this run counts every hop, as the reorder
+does, and gives 2,172.8 um on the same start and plan, measured on the
+global placement. The reorder's 2,145 um before its moves is measured after
+detailed placement, which moves the cells a little. The post-tree repair
+then inserted 126 hold buffers, scan and functional paths together. The CI
+run of commit 4e9f871, whose moves carried at most three segments, wrote an
+order with 37 hops short by the timer, its repair inserted 138 hold buffers
+and global routing's repair 11 more, and it ended with these checks on the
+routed block:
 
 .. code-block:: text
 
