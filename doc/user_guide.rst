@@ -959,14 +959,17 @@ a round gains nothing and the model got it right, or after four. Here round
 3 ranked no better than round 2 and stayed within its bound, so round 2's
 order is written (23 short, 275 um more scan wire than the stitch). When the
 written order's timer count is above its bound, a warning line says so, and
-the order is still written because its count is the timer's own. The setup
-guard found 21 cells within 10% of their period, whose hops count twice in
-the cost and may not grow, and one of them drove a hop longer than 10 um,
-which got an isolation buffer (``bsk_iso_0``) beside it. The stitch summary
-above comes from an earlier run, whose stitch counted only the hops between
-segments (1,624 um). The stitch of this run counts every hop, as the reorder
-does, and gives 2,172.8 um on the same start and plan, measured on the
-global placement. The reorder's 2,145 um before its moves is measured after
+the order is still written because its count is the timer's own. When the
+fitted model misses the timer by more than 5 ps on the new hops of the first
+round and again after its second fit, a warning line gives both misses and
+the rounds stop, with the best order so far written. The setup guard found
+21 cells within 10% of their period, whose hops count twice in the cost and
+may not grow, and one of them drove a hop longer than 10 um, which got an
+isolation buffer (``bsk_iso_0``) beside it. The stitch summary above comes
+from an earlier run, whose stitch counted only the hops between segments
+(1,624 um). The stitch of this run counts every hop, as the reorder does,
+and gives 2,172.8 um on the same start and plan, measured on the global
+placement. The reorder's 2,145 um before its moves is measured after
 detailed placement, which moves the cells a little. The post-tree repair
 then inserted 126 hold buffers, scan and functional paths together. The CI
 run of commit 4e9f871, whose moves carried at most three segments, wrote an
