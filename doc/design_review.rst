@@ -528,3 +528,74 @@ already under way, so the rows say which fixes came after them.
      - low
      - The length is ``L_iso``, and the numbering of the buffers is defined.
      - The specification
+
+Review of the longer moves and the median check's stop rule
+-----------------------------------------------------------
+
+The reorder's Or-opt moves were given stretches of up to 32 segments, and a
+second miss of the median check was turned from an error into the end of
+the rounds. Both were reviewed from the requirements, the specification
+and the change, with the cases worked by hand and on small random
+instances of the ordering. The full-size tool flows of commit 52c24ff were
+already under way, so the rows say which fixes came after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The second check could be skipped and read as a pass: round 1
+       misses and the rounds end before round 2, round 2 moves nothing, or
+       round 2 makes no new pair that the timer timed, which left the check
+       empty and the summary saying there was no new hop to check.
+     - medium
+     - A first round without a timed new pair asks for the second check,
+       an empty second check is not a pass, and each of the three endings
+       gives a warning with the rounds, corners, sample sizes and errors
+       (commit 057782d, after the full-size runs, whose first checks
+       passed).
+     - ``tests/blackbox/test_reorder_model_miss.py`` (a second miss); the
+       other two endings are not covered by a test. On that test's case the
+       round that missed ties the best round on buffers and short hops and
+       stays within its bound, so writing round 1 whatever its rank, or
+       going on after the second miss, is not told apart there
+   * - After the change the new-pair check can no longer fail a run, so it
+       reads as a check that cannot fail.
+     - medium
+     - The specification calls it a stop rule and says why: the timer has
+       timed every order that the rounds rank, so a bad model costs the
+       search its later rounds and not the written order its figures. The
+       fit over the current hops in the first timing still fails the run.
+     - ``tests/blackbox/test_reorder_model_miss.py``; the first fit's
+       error by the existing error tests
+   * - The specification gave 371 and 372 for one count.
+     - medium
+     - 372 hops were short by the timer; one lies inside a fixed segment,
+       and the other 371 had a safe driver in their own class run.
+     - The specification
+   * - A stretch limit needs tests of its own: a block that only a long
+       stretch can move, the stitch keeping three, runs and closing
+       segments kept with long stretches, and every accepted move lowering
+       the cost.
+     - low
+     - Written from the specification.
+     - ``tests/test_order_stretch.py``; planted fault F26 in the moves,
+       caught by the order tests
+   * - The ordering time grows linearly with the stretch and more where
+       many hops are short, because the neighbour search prunes on the
+       move's saving, which a buffer weight makes large; the table did not
+       say what its seconds cover.
+     - low
+     - The specification says both, and that the seconds are the whole
+       reorder's ordering time over its rounds.
+     - The full-size runs' summaries give the ordering time
+   * - "Every order that a round ranks has been timed in full" does not
+       hold for the stitched order, which may be written with isolation
+       buffers that were timed without them; the warning called a sample
+       of new hops all of the round's new hops.
+     - low
+     - Both reworded; a buffer only adds delay to a hop.
+     - The specification and the summary text

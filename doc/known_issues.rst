@@ -523,12 +523,21 @@ Weaknesses found
        counts loads instead of capacitance and keeps each receiver's old
        hold requirement; the terms that would fix both were tried on copies
        and are not in the engine.
-   * - The FFT block keeps more short hops than a third fewer than 543
-     - After four rounds the timer counts 372 hops short of hold on the
-       FFT block's kept inputs, against 362 for a third fewer than release
-       1.0's 543. Eight rounds gave 368, a weight of 40 um per buffer 369,
-       and no setup weight 369, so the rest is what the moves inside class
-       runs cannot reach; moves between chains are not built.
+   * - The longer moves put their extra scan wire on cells just above the
+       setup line
+     - With stretches of up to 32 segments the written FFT order has
+       2,833 um more scan wire than the stitched order, against 1,391 um
+       with stretches of three. 825 um of the extra lies on the 679 cells
+       (11% of the scan cells) whose functional setup slack is 10 to 20% of
+       their period, whose hops may grow since they are not
+       setup-critical. The line at
+       10% is a cliff, not a weight that fades with slack. The full-size
+       runs of commit 52c24ff judge what this costs.
+   * - The ordering time grows with the longest stretch
+     - A move's search grows linearly with the stretch and more where many
+       hops are short. The FFT block's ordering took 43 s of a 215 s
+       reorder in the flow, beside three other full-size runs; a block with
+       most hops short would take longer.
    * - The reorder's timer and SPEF
      - With a SPEF, the nets that a round's change list alters have no
        extracted parasitics, so a pair's slack depends on the round, and
