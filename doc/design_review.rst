@@ -537,7 +537,9 @@ second miss of the median check was turned from an error into the end of
 the rounds. Both were reviewed from the requirements, the specification
 and the change, with the cases worked by hand and on small random
 instances of the ordering. The full-size tool flows of commit 52c24ff were
-already under way, so the rows say which fixes came after them.
+already under way, so the rows say which fixes came after them. The
+stretch itself is tested in ``tests/test_order_stretch.py``, and planted
+fault F26 lies in the moves.
 
 .. list-table::
    :header-rows: 1
@@ -576,14 +578,6 @@ already under way, so the rows say which fixes came after them.
      - 372 hops were short by the timer; one lies inside a fixed segment,
        and the other 371 had a safe driver in their own class run.
      - The specification
-   * - A stretch limit needs tests of its own: a block that only a long
-       stretch can move, the stitch keeping three, runs and closing
-       segments kept with long stretches, and every accepted move lowering
-       the cost.
-     - low
-     - Written from the specification.
-     - ``tests/test_order_stretch.py``; planted fault F26 in the moves,
-       caught by the order tests
    * - The ordering time grows linearly with the stretch and more where
        many hops are short, because the neighbour search prunes on the
        move's saving, which a buffer weight makes large; the table did not
