@@ -41,9 +41,31 @@ has not been judged.
        (``runs/2026-12-22-functional-causes``). The endpoints left over are
        on the SRAMs' inputs (287 against 194 to 221 in the baselines), on
        paths from ``rst_core`` through the hold buffers that the stock
-       repair puts there for the SRAMs' 50 ps hold, whose clock the stock
-       tree lands later than in the reference. One of the three attempts
-       that this bar gets before it counts as final has been made.
+       repair puts there for the SRAMs' 50 ps hold
+       (``runs/2026-12-23-fec-sram-inputs``). In the tool run of commit
+       a5a5301 the stock tree clocks four of the eight SRAMs 43 to 73 ps
+       later at the fast corner than in the reference, on the same SRAM
+       places, with each clock gate within 0.7 um of its place there; the
+       post-tree hold repair then stops on the SRAMs' address pins
+       (``RSZ-0064``, -61.3 ps) and leaves them to the repair after global
+       routing, which inserts 251 hold buffers where the reference's
+       inserts 26 (``runs/2026-12-23-longer-moves-full-size``). That run
+       has 1,485 violating endpoints and misses the setup TNS bar as well
+       (-105.73 ns against at most -101.38 ns), with a noise band taken
+       from the earlier judging, since its baselines were not rebuilt. The tool's
+       steps touch neither the tree nor these paths, so no fix in the
+       stitch or the reorder follows from this cause yet. One of the three
+       attempts that this bar gets before it counts as final has been made;
+       the run of commit a5a5301 changed the reorder for the hops short of
+       hold and is not counted as one.
+   * - The longer moves' FFT run and every noise band since the machine
+       was replaced
+     - Not judged. The FFT block's tool run of commit a5a5301 and its
+       baseline3 did not finish detailed routing before the runs were
+       ended, and the six noise baselines of the three blocks other than the
+       references were stopped in their tree stage. Revision 2 is compared
+       against its baseline3 alone and the FEC block against the earlier
+       judging of its baseline4 (``runs/2026-12-23-longer-moves-full-size``).
    * - Hold at the FEC block's SRAM write-data pins in two baselines
      - Baseline2 and baseline3 miss hold at the fast corner on 12 and 20
        ``wd_in`` pins of the survivor memories (worst -17.2 and -28.5 ps),
@@ -222,6 +244,15 @@ Flow and start
        hold in that SDC, because the functional crossings carry a hold false
        path; the lockup latch gives it half a shift period of margin
        instead.
+   * - Route slots are counted for each block, not for the build folder
+     - ``flow/run.py`` keeps its route slots in each block's own work
+       folder, so the runs of three blocks side by side route up to three
+       times ``BASILISK_ROUTE_SLOTS`` at once. With three slots, five
+       full-size detailed routes started together and filled the 47 GB and
+       part of the swap (revision 2's baseline3 at 14.1 GB, its tool run at
+       12.9 GB, each FEC route at about 8.7 GB); two routes were stopped by
+       hand (``runs/2026-12-23-longer-moves-full-size``). Run one block at
+       a time, or hold the other blocks' slots.
 
 
 Test blocks and CI
@@ -531,8 +562,12 @@ Weaknesses found
        (11% of the scan cells) whose functional setup slack is 10 to 20% of
        their period, whose hops may grow since they are not
        setup-critical. The line at
-       10% is a cliff, not a weight that fades with slack. The full-size
-       runs of commit 52c24ff judge what this costs.
+       10% is a cliff, not a weight that fades with slack. In the routed
+       FEC run of commit a5a5301 the ACS path metrics lost 6.3 ns of setup
+       TNS against the timer rounds' run and the block missed its TNS bar
+       (-105.73 ns against at most -101.38 ns); whether the extra wire or
+       the stock repair's spread did it was not measured. Revision 2 met
+       its TNS bar (``runs/2026-12-23-longer-moves-full-size``).
    * - The ordering time grows with the longest stretch
      - A move's search grows linearly with the stretch and more where many
        hops are short. The FFT block's ordering took 43 s of a 215 s

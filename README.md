@@ -278,6 +278,38 @@ The reorder took 174 s and 992 MB on the FFT block, 200 s on revision 2 and
 62 s on the FEC block. The causes behind both changes are in
 `runs/2026-12-22-hop-model-cause` and `runs/2026-12-22-functional-causes`.
 
+### Longer moves
+
+Since the timer rounds the reorder's Or-opt moves carry stretches of up to
+32 segments, and a second miss of the median check ends the rounds with a
+warning. The full-size tool flows of commit a5a5301 ran from a new, empty
+build folder on a replaced machine, with each block's reference baseline
+(`runs/2026-12-23-longer-moves-full-size`); the starts came out byte for
+byte the frozen ones. Hops short of hold after the reorder, by the timer:
+104 on the FFT block (release 1.0: 543, the timer rounds: 372), 120 on
+revision 2 (591, 224) and 59 on the FEC block (281, 146), each at least a
+third fewer than the release runs. The reorder took 360 s, 452 s and 127 s
+beside eleven other runs, and under 1 GB.
+
+Routed and judged, against the reference baseline alone since the other
+noise baselines were not rebuilt:
+
+| Bar | revision 2 | FEC |
+|---|---|---|
+| Hold buffers on scan paths | 471 against 2,619 (82% fewer; timer rounds: 713) | 153 against 984 (84%; 263) |
+| Shift hold, slow / fast | +42.1 / +14.8 ps | +51.2 / +18.0 ps |
+| Setup TNS, slow | -10.75 ns against -10.88 ns: met | -105.73 ns against -62.05 ns, noise 39.33 ns: missed |
+| Setup violating endpoints, slow | 101 against 102: met | 1,485 against 1,292, noise 130: missed |
+| Fast-corner setup and hold WNS | 2.5 and 1.4 ps below the reference, within the earlier noise band | met |
+| Every other bar | met | met |
+
+The revision 2 reference came out with its earlier figures; the FEC
+reference figures and every noise band are those of the earlier judging.
+The FFT block's routes did not finish before the runs were ended. In the
+FEC tool run the stock tree clocks four of the eight SRAMs 43 to 73 ps later
+than in the reference, and the post-tree hold repair stops on their address
+pins.
+
 ### CI
 
 CI on a clean checkout runs the unit tests, the black-box tests written from
@@ -292,17 +324,23 @@ leaves idle, five to twelve.
 
 Open (reasons in `doc/known_issues.rst`):
 - The FEC block's tool run misses the slow-corner violating-endpoint bar
-  (1,488 against 1,292, noise 130) on the SRAMs' inputs; its setup TNS bar
-  is now met. Baseline2 and baseline3 miss hold on the SRAMs' write data at
+  (1,488 against 1,292, noise 130, timer rounds; 1,485 with the longer
+  moves) on the SRAMs' inputs, and with the longer moves the setup TNS bar
+  again (-105.73 ns against at most -101.38 ns). Baseline2 and baseline3 miss hold on the SRAMs' write data at
   the fast corner. The FEC start sits at 67.4% utilization, above the 65%
   that the core is sized for.
-- The FFT block's reorder leaves 372 hops short of hold by the timer, 10
-  more than a third fewer than release 1.0's 543.
+- The longer moves' FFT tool run and its baseline3 were not routed before
+  the runs were ended. Revision 2 is compared against its reference
+  baseline alone and the FEC block against the earlier judging of its
+  reference, since the other six noise baselines were not rebuilt after the
+  machine was replaced (`runs/2026-12-23-longer-moves-full-size`).
 - Release 1.0's own tool run misses the slow-corner setup TNS and
   violating-endpoint bars, and revision 2's second-release run the
   fast-corner hold WNS bar; the runs of the timer rounds meet them.
-- No release has been made of the timer rounds from a clean checkout with
-  an empty build folder, and their tool runs were made once each.
+- No release has been made of the timer rounds or the longer moves from a
+  clean checkout with an empty build folder and every baseline, and their
+  tool runs were made once each. `flow/run.py` counts route slots for each
+  block, so three blocks side by side route three times as many at once.
 - Sign-off's verdict is FAIL for every run on slow-corner functional setup,
   which the start was set to miss. Coverage and mutants have not been run
   at full size, and the extra sign-off groups not on the timer rounds' runs.
