@@ -244,15 +244,6 @@ Flow and start
        hold in that SDC, because the functional crossings carry a hold false
        path; the lockup latch gives it half a shift period of margin
        instead.
-   * - Route slots are counted for each block, not for the build folder
-     - ``flow/run.py`` keeps its route slots in each block's own work
-       folder, so the runs of three blocks side by side route up to three
-       times ``BASILISK_ROUTE_SLOTS`` at once. With three slots, five
-       full-size detailed routes started together and filled the 47 GB and
-       part of the swap (revision 2's baseline3 at 14.1 GB, its tool run at
-       12.9 GB, each FEC route at about 8.7 GB); two routes were stopped by
-       hand (``runs/2026-12-23-longer-moves-full-size``). Run one block at
-       a time, or hold the other blocks' slots.
 
 
 Test blocks and CI

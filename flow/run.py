@@ -95,7 +95,8 @@ STITCH_BLOCK_INPUTS = {"basilisk": ["tests/cases/{block}/constraints",
                                      "tests/cases/{block}/plan_{size}.toml"], "stock": []}
 
 # A full-size detailed route takes about 16 GB, so no more than this many run
-# at once on one build folder, however many runs make starts side by side
+# at once on one build folder, whatever blocks and runs make starts side by
+# side: the lock files lie in build/route_slots, which every block shares
 ROUTE_STAGES = {"route"}
 ROUTE_SLOTS = int(os.environ.get("BASILISK_ROUTE_SLOTS", "2"))
 
@@ -347,7 +348,7 @@ class Flow:
                 continue
             started = time.time()
             if name in ROUTE_STAGES and self.size == "full":
-                with RouteSlot(self.work / "route_slots", variant):
+                with RouteSlot(ROOT / "build" / "route_slots", variant):
                     self.make(variant, targets, settings)
             else:
                 self.make(variant, targets, settings)

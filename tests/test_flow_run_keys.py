@@ -17,6 +17,8 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 BLOCK = "fft"
+# blocks whose full-size routes share the build folder's slots with the first
+OTHER_BLOCKS = ["fec", "fft_r2"]
 START = ["synth", "floorplan", "place_gp"]
 VARIANT = ["stitch_resize", "detail_place", "cts", "grt", "route", "final"]
 
@@ -36,7 +38,8 @@ STAT = """
 
 @pytest.fixture
 def copy(tmp_path, monkeypatch):
-    for name in ["flow", "tcl", "bin", "basilisk", f"tests/cases/{BLOCK}"]:
+    cases = [f"tests/cases/{block}" for block in [BLOCK] + OTHER_BLOCKS]
+    for name in ["flow", "tcl", "bin", "basilisk"] + cases:
         shutil.copytree(ROOT / name, tmp_path / name, ignore=shutil.ignore_patterns("__pycache__"))
     (tmp_path / f"tests/cases/{BLOCK}/plan_full.toml").write_text(
         (ROOT / f"tests/cases/{BLOCK}/plan_full.toml").read_text() + EXCLUDE)
@@ -51,14 +54,15 @@ class Runner:
     the route slots are the real ones.
     """
 
-    def __init__(self, copy: Path, size: str = "full", fail: dict | None = None):
+    def __init__(self, copy: Path, size: str = "full", fail: dict | None = None, block: str = BLOCK):
         spec = importlib.util.spec_from_file_location("run_of_copy", copy / "flow" / "run.py")
         self.run = importlib.util.module_from_spec(spec)
         spec.loader.exec_module(self.run)
         assert self.run.ROOT == copy
         self.copy = copy
         self.size = size
-        self.work = copy / "build" / f"{BLOCK}_{size}"
+        self.block = block
+        self.work = copy / "build" / f"{block}_{size}"
         self.made: list[tuple[str, str]] = []
         self.makefiles: list[tuple[str, list[str]]] = []
         self.held: dict[tuple[str, str], int] = {}
@@ -97,10 +101,9 @@ class Runner:
             raise failure
         if failure:
             return subprocess.CompletedProcess(command, failure)
-        results = self.work / "results" / "asap7" / BLOCK / variant
-        (results / product).write_text("")
+        (self.results(variant) / product).write_text("")
         if name == "synth":
-            stat = self.work / "reports" / "asap7" / BLOCK / "start" / "synth_stat.txt"
+            stat = self.work / "reports" / "asap7" / self.block / "start" / "synth_stat.txt"
             stat.parent.mkdir(parents=True, exist_ok=True)
             stat.write_text(STAT.format(area=self.area))
         return subprocess.CompletedProcess(command, 0)
@@ -114,27 +117,31 @@ class Runner:
 
     # as make's targets call it
     def main(self, target: str, through: str | None = None, monkeypatch=None) -> int:
-        argv = ["run.py", BLOCK, self.size, target, "--cores", "1"]
+        argv = ["run.py", self.block, self.size, target, "--cores", "1"]
         if through:
             argv += ["--through", through]
         monkeypatch.setattr(sys, "argv", argv)
         return self.run.main()
 
     def results(self, variant: str) -> Path:
-        return self.work / "results" / "asap7" / BLOCK / variant
+        return self.work / "results" / "asap7" / self.block / variant
 
     def keys(self, variant: str) -> dict[str, str]:
         stamps = sorted(self.results(variant).glob(".stage_*"))
         return {stamp.name[len(".stage_"):]: stamp.read_text().strip() for stamp in stamps}
 
     def plan(self) -> Path:
-        return self.copy / "tests" / "cases" / BLOCK / f"plan_{self.size}.toml"
+        return self.copy / "tests" / "cases" / self.block / f"plan_{self.size}.toml"
+
+
+def slot_folder(copy: Path) -> Path:
+    return copy / "build" / "route_slots"
 
 
 def held_slots(copy: Path) -> list[Path]:
-    """Lock files under any size's route_slots folder that someone holds."""
+    """Lock files in the build folder's route slots that someone holds."""
     held = []
-    for path in sorted((copy / "build").glob("*/route_slots/*")):
+    for path in sorted(slot_folder(copy).glob("*")):
         with open(path, "a") as handle:
             try:
                 fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
@@ -433,8 +440,8 @@ def test_a_full_route_holds_one_slot_while_its_make_runs(copy, monkeypatch):
 
     assert [name for _, name in runner.made] == START + VARIANT
     assert {stage: count for stage, count in runner.held.items() if count} == {("baseline2", "route"): 1}
-    slots = sorted((copy / "build" / f"{BLOCK}_full" / "route_slots").iterdir())
-    assert len(slots) == 1
+    assert len(list(slot_folder(copy).iterdir())) == 1
+    assert not list((copy / "build").glob("*/route_slots"))
     assert held_slots(copy) == []
     assert runner.sleeps == []
 
@@ -445,20 +452,31 @@ def test_a_reduced_route_takes_no_slot(copy, monkeypatch):
 
     assert ("baseline2", "route") in runner.made
     assert all(count == 0 for count in runner.held.values()), runner.held
-    assert not (copy / "build" / f"{BLOCK}_reduced" / "route_slots").exists()
+    assert not list((copy / "build").glob("**/route_slots"))
 
 
 def test_a_reduced_route_does_not_wait_when_every_slot_is_taken(copy, monkeypatch):
-    handles = [hold(copy / "build" / f"{BLOCK}_{size}" / "route_slots", 2) for size in ("full", "reduced")]
+    handles = hold(slot_folder(copy), 2)
     runner = Runner(copy, "reduced")
+    full = Runner(copy)
+
+    def release(polls):
+        for handle in handles:
+            handle.close()
+
+    full.on_sleep = release
     try:
         runner.main("baseline2", monkeypatch=monkeypatch)
+        full.main("baseline2", through="route", monkeypatch=monkeypatch)
     finally:
-        for handle in sum(handles, []):
-            handle.close()
+        release(0)
 
     assert ("baseline2", "route") in runner.made
     assert runner.sleeps == []
+
+    # The same slots stop a full-size route
+    assert full.sleeps == [60]
+    assert full.held[("baseline2", "route")] == 1
 
 
 HOLDER = """
@@ -472,7 +490,7 @@ sys.stdin.read()
 
 
 def test_a_third_route_waits_for_a_slot_held_by_another_process(copy, monkeypatch):
-    folder = copy / "build" / f"{BLOCK}_full" / "route_slots"
+    folder = slot_folder(copy)
     folder.mkdir(parents=True)
     holder = subprocess.Popen([sys.executable, "-c", HOLDER] + [str(folder / f"route_slot_{slot}.lock")
                                                                 for slot in range(2)],
@@ -511,7 +529,7 @@ SLOT_SETTINGS = [(None, 1, False), (None, 2, True), ("3", 2, False), ("1", 1, Tr
 def test_the_number_of_slots_follows_the_setting(copy, monkeypatch, setting, taken, waits):
     if setting is not None:
         monkeypatch.setenv("BASILISK_ROUTE_SLOTS", setting)
-    handles = hold(copy / "build" / f"{BLOCK}_full" / "route_slots", taken)
+    handles = hold(slot_folder(copy), taken)
     runner = Runner(copy)
     waited = []
 
@@ -560,9 +578,79 @@ def test_a_failing_route_releases_its_slot(copy, monkeypatch, failure):
     assert "route" not in runner.keys("baseline2")
 
     # Both slots are free again for two routes of other runs
-    handles = hold(copy / "build" / f"{BLOCK}_full" / "route_slots", 2)
+    handles = hold(slot_folder(copy), 2)
     for handle in handles:
         handle.close()
+
+
+# Full-size routes of the first block, in another process, each stopped in its
+# make until its stdin closes
+FIRST_BLOCK_ROUTES = """
+import importlib.util, sys
+from pathlib import Path
+import pytest
+
+spec = importlib.util.spec_from_file_location("flow_run_keys", sys.argv[1])
+keys = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(keys)
+runner = keys.Runner(Path(sys.argv[2]), block=sys.argv[3])
+
+def route(variant, name):
+    if name == "route":
+        print("routing", flush=True)
+        sys.stdin.read()
+
+runner.on_make = route
+runner.main(sys.argv[4], through="route", monkeypatch=pytest.MonkeyPatch())
+"""
+
+
+@pytest.mark.parametrize("block", OTHER_BLOCKS)
+def test_a_route_of_another_block_waits_while_the_first_blocks_routes_hold_every_slot(copy, monkeypatch,
+                                                                                      block):
+    Runner(copy).main("start", monkeypatch=monkeypatch)
+    holders = [subprocess.Popen([sys.executable, "-c", FIRST_BLOCK_ROUTES, __file__, str(copy), BLOCK, target],
+                                stdin=subprocess.PIPE, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True)
+               for target in ("baseline2", "baseline3")]
+    try:
+        for holder in holders:
+            lines = []
+            for line in holder.stdout:
+                lines.append(line.strip())
+                if lines[-1] == "routing":
+                    break
+            assert lines[-1:] == ["routing"], lines + [holder.stderr.read()]
+        runner = Runner(copy, block=block)
+        waited = {}
+
+        def release(polls):
+            if polls == 2:
+                for holder in holders:
+                    holder.stdin.close()
+                for holder in holders:
+                    holder.wait(timeout=30)
+
+        def record(variant, name):
+            waited[name] = len(runner.sleeps)
+
+        runner.on_sleep = release
+        runner.on_make = record
+        runner.main("baseline2", through="route", monkeypatch=monkeypatch)
+    finally:
+        for holder in holders:
+            holder.kill()
+            holder.wait()
+
+    assert waited == {name: 0 for name in START + VARIANT[:4]} | {"route": 2}
+    assert runner.sleeps == [60, 60]
+    assert runner.held[("baseline2", "route")] == 1
+
+    assert [holder.returncode for holder in holders] == [0, 0], [holder.stderr.read() for holder in holders]
+    first = Runner(copy)
+    assert all("route" in first.keys(variant) for variant in ("baseline2", "baseline3"))
+    assert sorted(path.name for path in slot_folder(copy).iterdir()) == ["route_slot_0.lock", "route_slot_1.lock"]
+    assert not list((copy / "build").glob("*/route_slots"))
+    assert held_slots(copy) == []
 
 
 # Floorplan size file

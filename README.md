@@ -132,8 +132,9 @@ as a recorded failure), `fec`, or `fft_r2`, the netlist drop, whose tool flow
 first needs revision 1's tool flow through the tree (`make released`) unless
 `RELEASED_RUN` names a folder holding a release's `scan_reorder` and
 `4_1_reorder_input.odb`. A full-size detailed route needs about 16 GB, so
-`flow/run.py` lets no more than two of them run at once on one build folder
-and block (a third waits for a slot; `BASILISK_ROUTE_SLOTS` sets the number).
+`flow/run.py` lets no more than two of them run at once on one build folder,
+whatever the blocks (a third waits for a slot in `build/route_slots`;
+`BASILISK_ROUTE_SLOTS` sets the number).
 
 ## Status
 
@@ -339,8 +340,7 @@ Open (reasons in `doc/known_issues.rst`):
   fast-corner hold WNS bar; the runs of the timer rounds meet them.
 - No release has been made of the timer rounds or the longer moves from a
   clean checkout with an empty build folder and every baseline, and their
-  tool runs were made once each. `flow/run.py` counts route slots for each
-  block, so three blocks side by side route three times as many at once.
+  tool runs were made once each.
 - Sign-off's verdict is FAIL for every run on slow-corner functional setup,
   which the start was set to miss. Coverage and mutants have not been run
   at full size, and the extra sign-off groups not on the timer rounds' runs.
