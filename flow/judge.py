@@ -4,6 +4,7 @@
 from __future__ import annotations
 
 import argparse
+import hashlib
 import json
 import re
 import subprocess
@@ -26,6 +27,33 @@ def scan_folder(results: Path) -> Path:
     return reordered if (reordered / "chains.json").exists() else results / "scan_stitch"
 
 
+# A judge run is redone only when what it reads changes: the run's layout,
+# netlists, chains and repair logs, the checks' own files and the tools
+JUDGE_FILES = ["flow/judge.py", "signoff", "basilisk", "bin", "tests/shiftsim"]
+TOOL_VERSIONS = [["signoff", "--version"], ["openroad", "-version"]]
+
+
+def judge_key(block: str, size: str, run: str, inputs: list[Path]) -> str:
+    hasher = hashlib.sha256(f"{block} {size} {run}".encode())
+    files = []
+    for path in inputs + [ROOT / name for name in JUDGE_FILES] + [ROOT / "tests" / "cases" / block]:
+        if path.is_dir():
+            files += sorted(p for p in path.rglob("*") if p.is_file() and "__pycache__" not in p.parts)
+        elif path.exists():
+            files.append(path)
+        else:
+            hasher.update(f"missing {path}".encode())
+    for file in files:
+        hasher.update(str(file.relative_to(ROOT) if file.is_relative_to(ROOT) else file).encode())
+        with file.open("rb") as handle:
+            for chunk in iter(lambda: handle.read(1 << 20), b""):
+                hasher.update(chunk)
+    for command in TOOL_VERSIONS:
+        result = subprocess.run(command, capture_output=True, text=True)
+        hasher.update(f"{command} {result.returncode} {result.stdout} {result.stderr}".encode())
+    return hasher.hexdigest()[:16]
+
+
 def step(name: str, command: list[str], log: Path, env: dict | None = None) -> int:
     started = time.time()
     with log.open("w") as handle:
@@ -43,6 +71,8 @@ def main() -> int:
     parser.add_argument("--cores", type=int, default=8)
     parser.add_argument("--skip-signoff", action="store_true",
                         help="reuse the sign-off folder of an earlier judge run")
+    parser.add_argument("--force", action="store_true",
+                        help="judge again even when nothing that the judge reads has changed")
     args = parser.parse_args()
 
     import os
@@ -63,6 +93,20 @@ def main() -> int:
     if not (results / "6_final.odb").exists():
         sys.exit(f"judge.py: {results / '6_final.odb'} does not exist")
 
+    # Nothing changed since the last complete judge run
+    repair_logs = [p for p in (logs / "4_1_cts.log", logs / "5_1_grt.log") if p.exists()]
+    inputs = [results / name for name in ("6_final.odb", "6_final.gds", "6_final.v", "3_4_stitched.v")]
+    inputs += [work / "results" / "asap7" / args.block / "start" / "1_2_yosys.v", scan] + repair_logs
+    inputs += [Path(name) for corner in ("TT", "SS", "FF") for name in liberty(corner)]
+    key = judge_key(args.block, args.size, args.run, inputs)
+    stamp = out / "judge_key"
+    if not args.force and not args.skip_signoff and stamp.exists() and stamp.read_text().strip() == key \
+            and (out / "summary.json").exists():
+        print(f"[judge] {args.block} {args.size} {args.run} is up to date ({key}), "
+              f"summary {out / 'summary.json'}", flush=True)
+        return 0
+    stamp.unlink(missing_ok=True)
+
     # Sign-off in a fresh process, its own folder
     signoff_out = out / "signoff"
     if not args.skip_signoff:
@@ -79,11 +123,10 @@ def main() -> int:
         summary["signoff_figures"] = data.get("figures")
 
     # Hold buffers on scan paths
-    repair_logs = [str(p) for p in (logs / "4_1_cts.log", logs / "5_1_grt.log") if p.exists()]
     count = ["bin/basilisk", "count-hold-buffers", "--netlist", str(results / "6_final.v"),
              "--since", str(results / "3_4_stitched.v"), "--out", str(out / "hold_buffers.json")]
     count += [arg for lib in liberty("TT") for arg in ("--liberty", lib)]
-    count += [arg for log in repair_logs for arg in ("--repair-log", log)]
+    count += [arg for log in repair_logs for arg in ("--repair-log", str(log))]
     if tool:
         count += ["--chains", str(scan / "chains.json")]
     else:
@@ -120,6 +163,8 @@ def main() -> int:
     summary["holdcheck_parasitics"] = {k: str(v) if v else None for k, v in spef.items()}
 
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    if not args.skip_signoff:
+        stamp.write_text(key + "\n")
     print(json.dumps({k: v for k, v in summary.items() if k != "signoff_figures"}, indent=1))
     return 0
 

@@ -135,6 +135,10 @@ first needs revision 1's tool flow through the tree (`make released`) unless
 `flow/run.py` lets no more than two of them run at once on one build folder,
 whatever the blocks (a third waits for a slot in `build/route_slots`;
 `BASILISK_ROUTE_SLOTS` sets the number).
+`flow/judge.py` judges a run again only when something that it reads has
+changed (the run's layout, netlists, chains and repair logs, the Liberty
+files, the checks, the sign-off configuration, the block's case files or the
+tools' versions); `--force` judges it again regardless.
 
 ## Status
 
