@@ -27,8 +27,10 @@ has not been judged.
        ``data_out`` registers of ``u_core.g_stage[3].g_rotator`` whose
        position registers the stock repair did not split. The tool flow of
        commit 14f6f35, with the timer rounds, meets both (-7.671 ns and 63,
-       ``runs/2026-12-23-rounds-full-size``); release 1.0's figures stand for
-       release 1.0.
+       ``runs/2026-12-23-rounds-full-size``), and so does that of commit
+       a5a5301, with the longer moves (-7.650 ns and 65,
+       ``runs/2026-12-23-longer-moves-fft``); release 1.0's figures stand
+       for release 1.0.
    * - Functional setup violating endpoints in the FEC block's full-size
        tool run
      - Missed: 1,488 endpoints at the slow corner against the reference's
@@ -54,18 +56,29 @@ has not been judged.
        (-105.73 ns against at most -101.38 ns), with a noise band taken
        from the earlier judging, since its baselines were not rebuilt. The tool's
        steps touch neither the tree nor these paths, so no fix in the
-       stitch or the reorder follows from this cause yet. One of the three
-       attempts that this bar gets before it counts as final has been made;
-       the run of commit a5a5301 changed the reorder for the hops short of
-       hold and is not counted as one.
-   * - The longer moves' FFT run and every noise band since the machine
-       was replaced
-     - Not judged. The FFT block's tool run of commit a5a5301 and its
-       baseline3 did not finish detailed routing before the runs were
-       ended, and the six noise baselines of the three blocks other than the
-       references were stopped in their tree stage. Revision 2 is compared
+       stitch or the reorder follows from this cause yet.
+       Baseline2 and baseline3, rebuilt in the same build folder, show that
+       the tree is the reference's and not the tool's: the tool run and
+       those two baselines get nearly the same tree (every group of
+       registers within 9 ps) and enter the post-tree repair at -135.98,
+       -135.24 and -134.83 ns of endpoint TNS, while baseline4's tree clocks
+       four of the eight ACS groups 36 to 52 ps later and the SRAMs 20 ps
+       earlier, and enters it at -103.08 ns
+       (``runs/2026-12-23-fec-reference-tree``). The tool run leaves that
+       repair 5.7 to 8.0 ns better than baseline2 and baseline3; the stock
+       repair after global routing then recovers 6.4 ns on its netlist
+       against 20.8 to 31.7 ns on theirs, for reasons not traced, and closes
+       the SRAMs' write-data hold with 251 buffers, which those two leave
+       short. One of the three attempts that this bar gets before it counts
+       as final has been made; the run of commit a5a5301 changed the reorder
+       for the hops short of hold and is not counted as one.
+   * - The noise bands of the longer moves' runs
+     - Not judged again. The FFT block's tool run of commit a5a5301 is
+       compared against its baseline3 alone (every bar met within release
+       1.0's band, ``runs/2026-12-23-longer-moves-fft``), revision 2
        against its baseline3 alone and the FEC block against the earlier
-       judging of its baseline4 (``runs/2026-12-23-longer-moves-full-size``).
+       judging of its baseline4. The six noise baselines other than the
+       references have not been routed in this build folder.
    * - Hold at the FEC block's SRAM write-data pins in two baselines
      - Baseline2 and baseline3 miss hold at the fast corner on 12 and 20
        ``wd_in`` pins of the survivor memories (worst -17.2 and -28.5 ps),

@@ -296,24 +296,31 @@ revision 2 (591, 224) and 59 on the FEC block (281, 146), each at least a
 third fewer than the release runs. The reorder took 360 s, 452 s and 127 s
 beside eleven other runs, and under 1 GB.
 
-Routed and judged, against the reference baseline alone since the other
-noise baselines were not rebuilt:
+Routed and judged, against each block's reference baseline alone, with the
+noise bands of the earlier judging, since the other noise baselines have not
+been routed in this build folder (`runs/2026-12-23-longer-moves-fft` for the
+FFT block):
 
-| Bar | revision 2 | FEC |
-|---|---|---|
-| Hold buffers on scan paths | 471 against 2,619 (82% fewer; timer rounds: 713) | 153 against 984 (84%; 263) |
-| Shift hold, slow / fast | +42.1 / +14.8 ps | +51.2 / +18.0 ps |
-| Setup TNS, slow | -10.75 ns against -10.88 ns: met | -105.73 ns against -62.05 ns, noise 39.33 ns: missed |
-| Setup violating endpoints, slow | 101 against 102: met | 1,485 against 1,292, noise 130: missed |
-| Fast-corner setup and hold WNS | 2.5 and 1.4 ps below the reference, within the earlier noise band | met |
-| Every other bar | met | met |
+| Bar | FFT | revision 2 | FEC |
+|---|---|---|---|
+| Hold buffers on scan paths | 408 against 2,589 (84% fewer; release 1.0: 925, timer rounds: 813) | 471 against 2,619 (82%; 1,014, 713) | 153 against 984 (84%; 401, 263) |
+| Shift hold, slow / fast | +41.5 / +11.7 ps | +42.1 / +14.8 ps | +51.2 / +18.0 ps |
+| Setup TNS, slow | -7.650 ns against -7.607 ns, noise 0.282 ns: met | -10.75 ns against -10.88 ns: met | -105.73 ns against -62.05 ns, noise 39.33 ns: missed |
+| Setup violating endpoints, slow | 65 against 65: met | 101 against 102: met | 1,485 against 1,292, noise 130: missed |
+| Setup and hold WNS | within the earlier noise band (at most 3.1 ps below the reference) | within the earlier noise band (2.5 and 1.4 ps below at the fast corner) | met |
+| Every other bar | met | met | met |
 
-The revision 2 reference came out with its earlier figures; the FEC
-reference figures and every noise band are those of the earlier judging.
-The FFT block's routes did not finish before the runs were ended. In the
-FEC tool run the stock tree clocks four of the eight SRAMs 43 to 73 ps later
-than in the reference, and the post-tree hold repair stops on their address
-pins.
+Each reference came out with the figures of its earlier judging. On the FFT
+block every bar is met, so release 1.0's two misses do not come back. The
+FEC block's misses come from its reference's clock tree: the tool run,
+baseline2 and baseline3 get nearly the same tree and enter the post-tree
+repair within 1.2 ns of each other, while baseline4's tree clocks four of
+the eight ACS groups 36 to 52 ps later and enters it 32 ns better
+(`runs/2026-12-23-fec-reference-tree`). After that repair the tool run is
+5.7 to 8.0 ns better than baseline2 and baseline3; the stock repair after
+global routing then recovers less setup on the tool's netlist (6.4 ns
+against 20.8 to 31.7 ns) and closes the SRAMs' write-data hold, which those
+two baselines leave short.
 
 ### CI
 
@@ -327,21 +334,25 @@ release 1.0's last routes it took 1,839 s on commit 774e33f with five
 (`runs/2026-12-22-ci`). `.ci/run` gives the flows the cores that the load
 leaves idle, five to twelve.
 
-Open (reasons in `doc/known_issues.rst`):
+Open (reasons in the known issues):
 - The FEC block's tool run misses the slow-corner violating-endpoint bar
   (1,488 against 1,292, noise 130, timer rounds; 1,485 with the longer
   moves) on the SRAMs' inputs, and with the longer moves the setup TNS bar
-  again (-105.73 ns against at most -101.38 ns). Baseline2 and baseline3 miss hold on the SRAMs' write data at
-  the fast corner. The FEC start sits at 67.4% utilization, above the 65%
+  again (-105.73 ns against at most -101.38 ns). The reference's clock
+  tree gives it 32 ns of TNS at the start of the post-tree repair that the
+  tool run and the other two baselines do not get, and no step of the tool
+  reaches the tree (`runs/2026-12-23-fec-reference-tree`). Baseline2 and
+  baseline3 miss hold on the SRAMs' write data at the fast corner. The FEC start sits at 67.4% utilization, above the 65%
   that the core is sized for.
-- The longer moves' FFT tool run and its baseline3 were not routed before
-  the runs were ended. Revision 2 is compared against its reference
-  baseline alone and the FEC block against the earlier judging of its
-  reference, since the other six noise baselines were not rebuilt after the
-  machine was replaced (`runs/2026-12-23-longer-moves-full-size`).
+- The longer moves' runs are compared against each block's reference
+  baseline alone, with the noise bands of the earlier judging, since the
+  other six noise baselines have not been routed in this build folder
+  (baseline2 and baseline3 of the FEC block are routing; those of the FFT
+  block and revision 2 stand after global routing).
 - Release 1.0's own tool run misses the slow-corner setup TNS and
   violating-endpoint bars, and revision 2's second-release run the
-  fast-corner hold WNS bar; the runs of the timer rounds meet them.
+  fast-corner hold WNS bar; the runs of the timer rounds and of the longer
+  moves meet them.
 - No release has been made of the timer rounds or the longer moves from a
   clean checkout with an empty build folder and every baseline, and their
   tool runs were made once each.
