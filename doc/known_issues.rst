@@ -78,7 +78,9 @@ has not been judged.
        1.0's band, ``runs/2026-12-23-longer-moves-fft``), revision 2
        against its baseline3 alone and the FEC block against the earlier
        judging of its baseline4. The six noise baselines other than the
-       references have not been routed in this build folder.
+       references have not been routed in this build folder: baseline2 and
+       baseline3 of the FEC block were in detailed routing at the last
+       record's commit, the four others in or after global routing.
    * - Hold at the FEC block's SRAM write-data pins in two baselines
      - Baseline2 and baseline3 miss hold at the fast corner on 12 and 20
        ``wd_in`` pins of the survivor memories (worst -17.2 and -28.5 ps),

@@ -347,8 +347,9 @@ Open (reasons in the known issues):
 - The longer moves' runs are compared against each block's reference
   baseline alone, with the noise bands of the earlier judging, since the
   other six noise baselines have not been routed in this build folder
-  (baseline2 and baseline3 of the FEC block are routing; those of the FFT
-  block and revision 2 stand after global routing).
+  (baseline2 and baseline3 of the FEC block were in detailed routing at
+  this commit, baseline2 and baseline4 of the FFT block and revision 2 in
+  or after global routing), and no release 3 has been made.
 - Release 1.0's own tool run misses the slow-corner setup TNS and
   violating-endpoint bars, and revision 2's second-release run the
   fast-corner hold WNS bar; the runs of the timer rounds and of the longer

@@ -109,6 +109,11 @@ Sign-off's slow-corner functional setup misses by endpoint group
 
 ## What failed or was not checked
 
+- Baseline2 and baseline3 were in detailed routing when this record was
+  written, so the sign-off table has the tool run and baseline4 only. Their
+  earlier judging (`runs/2026-12-22-functional-causes`) gave -101.38 and
+  -100.18 ns, from the same start and the same flow, and the first line of
+  their post-tree repair here equals that record's to the digits it gives.
 - The clock arrivals are the flow's placement estimate after the tree, not
   sign-off's; sign-off's own sink arrivals of the tool run and baseline4
   (`sink` rows of `sta.tsv`) show the same pattern (ACS states 80-95: 365
