@@ -31,56 +31,47 @@ has not been judged.
        a5a5301, with the longer moves (-7.650 ns and 65,
        ``runs/2026-12-23-longer-moves-fft``); release 1.0's figures stand
        for release 1.0.
-   * - Functional setup violating endpoints in the FEC block's full-size
-       tool run
-     - Missed: 1,488 endpoints at the slow corner against the reference's
-       1,292 (noise 130), with the setup TNS now met (-99.91 ns against
-       -62.05 ns, noise 39.33 ns) and every other bar met
-       (``runs/2026-12-23-rounds-full-size``, commit 14f6f35). The second
-       release's run missed both (-106.85 ns, 1,500). The TNS came back once
-       the reorder put isolation buffers on the two 18 um scan hops that the
-       plan's fixed segment hangs on the soft-decision registers
-       (``runs/2026-12-22-functional-causes``). The endpoints left over are
-       on the SRAMs' inputs (287 against 194 to 221 in the baselines), on
-       paths from ``rst_core`` through the hold buffers that the stock
-       repair puts there for the SRAMs' 50 ps hold
-       (``runs/2026-12-23-fec-sram-inputs``). In the tool run of commit
-       a5a5301 the stock tree clocks four of the eight SRAMs 43 to 73 ps
-       later at the fast corner than in the reference, on the same SRAM
-       places, with each clock gate within 0.7 um of its place there; the
-       post-tree hold repair then stops on the SRAMs' address pins
-       (``RSZ-0064``, -61.3 ps) and leaves them to the repair after global
-       routing, which inserts 251 hold buffers where the reference's
-       inserts 26 (``runs/2026-12-23-longer-moves-full-size``). That run
-       has 1,485 violating endpoints and misses the setup TNS bar as well
-       (-105.73 ns against at most -101.38 ns), with a noise band taken
-       from the earlier judging, since its baselines were not rebuilt. The tool's
-       steps touch neither the tree nor these paths, so no fix in the
-       stitch or the reorder follows from this cause yet.
-       Baseline2 and baseline3, rebuilt in the same build folder, show that
-       the tree is the reference's and not the tool's: the tool run and
-       those two baselines get nearly the same tree (every group of
-       registers within 9 ps) and enter the post-tree repair at -135.98,
-       -135.24 and -134.83 ns of endpoint TNS, while baseline4's tree clocks
-       four of the eight ACS groups 36 to 52 ps later and the SRAMs 20 ps
-       earlier, and enters it at -103.08 ns
-       (``runs/2026-12-23-fec-reference-tree``). The tool run leaves that
-       repair 5.7 to 8.0 ns better than baseline2 and baseline3; the stock
-       repair after global routing then recovers 6.4 ns on its netlist
-       against 20.8 to 31.7 ns on theirs, for reasons not traced, and closes
-       the SRAMs' write-data hold with 251 buffers, which those two leave
-       short. One of the three attempts that this bar gets before it counts
-       as final has been made; the run of commit a5a5301 changed the reorder
-       for the hops short of hold and is not counted as one.
+   * - Functional setup TNS and violating endpoints in the FEC block's
+       full-size tool run
+     - Missed by the tool run of commit a5a5301: -105.73 ns and 1,485 endpoints
+       at the slow corner against the reference's -62.05 ns and 1,292
+       (noise 38.13 ns and 130 from baseline3 and baseline4, judged in its
+       build folder; 39.33 ns and 130 with baseline2's earlier figure). The
+       timer-rounds run of commit 14f6f35 met the TNS (-99.91 ns) and
+       missed the endpoints (1,488, ``runs/2026-12-23-rounds-full-size``);
+       the second release's run missed both (-106.85 ns, 1,500). The gap to
+       the reference comes from its clock tree: the tool run, baseline2 and
+       baseline3 get nearly the same stock tree and enter the post-tree
+       repair within 1.2 ns of each other, while baseline4's tree clocks
+       four of the eight ACS groups 36 to 52 ps later and enters it 32 ns
+       better (``runs/2026-12-23-fec-reference-tree``). The gap to baseline2
+       and baseline3 comes from the stock repair after global routing, which
+       works through the violating endpoints worst first and stops on its
+       TNS fix-rate rule: in the tool run it stopped on the 45th of 1,519,
+       while the first SRAM address or enable pin ranked 140th, so the reset
+       cone that feeds those pins kept its synthesis sizes; in baseline2 such
+       a pin ranked 33rd, one resize there gained 2.4 ns, and the repair
+       went on (``runs/2026-12-23-fec-grt-repair``). The tool run's SRAM
+       paths entered that repair 20 ps better than baseline2's, which is
+       what put them out of its reach. The isolation buffers of commit
+       14f6f35 on the plan's fixed-segment hops were the one attempt so far
+       (``runs/2026-12-22-functional-causes``); the run of commit a5a5301
+       changed the reorder for the hops short of hold and is not counted as
+       one. Both causes lie in stock steps after the tool's, which the bars
+       keep as the baselines run them, and no cause within the stitch or the
+       reorder has been found for a second attempt.
    * - The noise bands of the longer moves' runs
-     - Not judged again. The FFT block's tool run of commit a5a5301 is
-       compared against its baseline3 alone (every bar met within release
-       1.0's band, ``runs/2026-12-23-longer-moves-fft``), revision 2
-       against its baseline3 alone and the FEC block against the earlier
-       judging of its baseline4. The six noise baselines other than the
-       references have not been routed in this build folder: baseline2 and
-       baseline3 of the FEC block were in detailed routing at the last
-       record's commit, the four others in or after global routing.
+     - Partly judged. The FEC block's baseline3 and baseline4 are judged in
+       the build folder of the longer moves' runs, with the figures of their
+       earlier judging (``runs/2026-12-23-noise-baselines``). Revision 2's
+       baseline4 is judged too, with the second release's figures, so
+       revision 2 is compared against baseline3 and baseline4 (every bar
+       met, provisional). The FFT block's baseline2 and baseline4 have
+       finished global routing and wait for their detailed routes, revision
+       2's baseline2 is routed and was being judged at this commit, and the
+       FEC block's baseline2 was still in detailed routing. So the FFT
+       block's tool run is still compared against its baseline3 alone with
+       release 1.0's band, and no release 3 has been made.
    * - Hold at the FEC block's SRAM write-data pins in two baselines
      - Baseline2 and baseline3 miss hold at the fast corner on 12 and 20
        ``wd_in`` pins of the survivor memories (worst -17.2 and -28.5 ps),
@@ -452,6 +443,18 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
+   * - A judge run keys a sign-off check that could not run
+     - ``flow/judge.py`` writes its judge key once sign-off has run, whatever
+       the state of its checks, so a check that timed out is kept as judged
+       until something that the key covers changes. A judging of the FEC
+       block's tool run at the lowest priority beside three detailed routes
+       left sign-off's routing rules check with "openroad had not finished
+       after 30 minutes" and no router-violation figure; ``flow/compare.py``
+       then stopped with "sign-off gives no figure router_violations"
+       (exit 2), so no bar was judged on it, and the run was judged again
+       with ``--force`` (``runs/2026-12-23-noise-baselines``). The key should
+       be written only when every sign-off check has a verdict; that change
+       alters every judge key, and was left for the next full judging.
    * - Revision 2's testbench is a copy of the first revision's
      - Sign-off's design check forbids a bench that reads a second design,
        so ``fft_r2_tb.sv`` repeats the first revision's bench (about 420

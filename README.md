@@ -320,7 +320,20 @@ the eight ACS groups 36 to 52 ps later and enters it 32 ns better
 5.7 to 8.0 ns better than baseline2 and baseline3; the stock repair after
 global routing then recovers less setup on the tool's netlist (6.4 ns
 against 20.8 to 31.7 ns) and closes the SRAMs' write-data hold, which those
-two baselines leave short.
+two baselines leave short. That repair works through the violating
+endpoints worst first and stops on its TNS fix-rate rule: on the tool's
+netlist after the worst 45 of 1,519, before the first SRAM address or
+enable pin (140th), whose reset cone the repair upsizes in baseline2, where
+such a pin ranks 33rd (`runs/2026-12-23-fec-grt-repair`).
+
+Since then the FEC block's baseline3 and revision 2's baseline4 have been
+routed and judged in the same build folder, with the figures of their
+earlier judging (`runs/2026-12-23-noise-baselines`). Against the FEC
+block's baseline3 and baseline4 the tool run misses the same two bars
+(noise 38.13 ns and 130, provisional; baseline2 was still routing). Revision 2's tool run meets every bar
+against baseline3 and baseline4 (provisional, two baselines). The FFT
+block's baseline2 and baseline4 and revision 2's baseline2 have not been
+judged.
 
 ### CI
 
@@ -335,21 +348,25 @@ release 1.0's last routes it took 1,839 s on commit 774e33f with five
 leaves idle, five to twelve.
 
 Open (reasons in the known issues):
-- The FEC block's tool run misses the slow-corner violating-endpoint bar
-  (1,488 against 1,292, noise 130, timer rounds; 1,485 with the longer
-  moves) on the SRAMs' inputs, and with the longer moves the setup TNS bar
-  again (-105.73 ns against at most -101.38 ns). The reference's clock
-  tree gives it 32 ns of TNS at the start of the post-tree repair that the
-  tool run and the other two baselines do not get, and no step of the tool
-  reaches the tree (`runs/2026-12-23-fec-reference-tree`). Baseline2 and
-  baseline3 miss hold on the SRAMs' write data at the fast corner. The FEC start sits at 67.4% utilization, above the 65%
-  that the core is sized for.
-- The longer moves' runs are compared against each block's reference
-  baseline alone, with the noise bands of the earlier judging, since the
-  other six noise baselines have not been routed in this build folder
-  (baseline2 and baseline3 of the FEC block were in detailed routing at
-  this commit, baseline2 and baseline4 of the FFT block and revision 2 in
-  or after global routing), and no release 3 has been made.
+- The FEC block's tool run of the longer moves misses the slow-corner
+  setup TNS and violating-endpoint bars (-105.73 ns and 1,485 endpoints against -62.05 ns and 1,292,
+  noise 38.13 ns and 130 from baseline3 and baseline4). The reference's
+  clock tree gives it 32 ns of TNS at the start of the post-tree repair that
+  the tool run and the other two baselines do not get
+  (`runs/2026-12-23-fec-reference-tree`), and the stock repair after global
+  routing stops before it reaches the SRAM pins that it repairs in
+  baseline2 (`runs/2026-12-23-fec-grt-repair`); neither is a step of the
+  tool. Baseline2 and baseline3 miss hold on the SRAMs' write data at the
+  fast corner. The FEC start sits at 67.4% utilization, above the 65% that
+  the core is sized for.
+- The FFT block's tool run of the longer moves is compared against its
+  baseline3 alone, with release 1.0's band, and revision 2's against
+  baseline3 and baseline4: the FFT block's baseline2 and baseline4 have
+  finished global routing, revision 2's baseline2 is routed and not judged,
+  the FEC block's baseline2 was still routing, and no release 3 has been
+  made.
+- `flow/judge.py` keys a judge run whose sign-off check timed out, so such
+  a run is not judged again until something that the key covers changes.
 - Release 1.0's own tool run misses the slow-corner setup TNS and
   violating-endpoint bars, and revision 2's second-release run the
   fast-corner hold WNS bar; the runs of the timer rounds and of the longer

@@ -26,18 +26,53 @@ found up to date was reused and the rest ran from committed files.
 with `BASILISK_ROUTE_SLOTS=3`, so that three detailed routes ran at once,
 beside two replays of the FEC block's repair (`runs/2026-12-23-fec-grt-repair`)
 and the judging, on 15 cores at a load of 27 to 36. Revision 2's baseline4
-took 9,191 s to route (14.8 GB at its peak), the FEC block's baseline2 and
-baseline3 FEC_ROUTE_TIME.
+took 9,191 s to route (14.8 GB at its peak), the FEC block's baseline3
+about 4 hours 10 minutes, from a start at 17:58 to its end at 22:14.
 
 The FFT block's baseline2 and baseline4 finished their global routes and
 were stopped while they waited for a route slot, since their detailed
-routes (about two and a half hours each here) could not end before the
-session's stop; their global routes are kept. Revision 2's baseline2
-R2B2_STATE. The FFT block's baseline1, the recorded failure, R1_STATE.
+routes (about two and a half hours each here) could not end before this
+record was written; their global routes are kept. Revision 2's baseline2
+was routed (its flow ended at 22:50) and was being judged at this record's
+commit. The FEC block's baseline2 was still in the detailed router's
+stubborn-tile passes, with 13 violations left, after almost five hours. The
+FFT block's baseline1, the recorded failure, was in its global-route stage.
 
 ## FEC block: the three-baseline band
 
-FEC_TABLE
+Baseline3 came out with the figures of its earlier judging
+(`runs/2026-12-22-functional-causes`: -100.18 ns and 1,422 endpoints of
+slow-corner setup, and -28.5 ps of fast-corner hold on 20 SRAM write-data
+pins), and baseline4, judged again with judge keys, with its own (984 hold
+buffers on scan paths, -62.05 ns, 1,292 endpoints). The tool run, judged
+again with `--force` (see below), gave its earlier figures too. Baseline2
+had not finished routing, so `flow/compare.py` ran on baseline3 and
+baseline4, calls the result provisional and exits 1:
+
+| Bar | Reference (baseline4) | Tool, a5a5301 | Noise (baseline3, baseline4) | Met |
+|---|---|---|---|---|
+| Shift-mode hold, slow / fast | +53.0 / +19.2 ps | +51.2 / +18.0 ps; holdcheck, trace and shift simulation pass | | yes |
+| Hold buffers on scan paths | 984 | 153 (84% fewer) | 143 | yes |
+| Functional setup WNS, slow / fast | -109.2 / +171.7 ps | -137.4 / +188.0 ps | 28.9 / 3.4 ps | yes |
+| Functional hold WNS, slow / fast | +47.1 / +25.3 ps | +53.0 / +20.5 ps | 15.9 / 53.7 ps | yes |
+| Functional setup TNS, slow | -62.05 ns | -105.73 ns | 38.13 ns | no |
+| Functional setup violating endpoints, slow | 1,292 | 1,485 | 130 | no |
+| Cell area | 3,705.9 um2 | 3,671.5 um2 (-0.9%) | | yes |
+| Every other bar | | met | | yes |
+
+With baseline2's earlier sign-off figure (-101.38 ns, 1,410 endpoints) the
+band would be 39.33 ns and 130, as in the earlier judging, and both bars
+would still be missed, by 4.35 ns and 63 endpoints. The causes are in
+`runs/2026-12-23-fec-reference-tree` and `runs/2026-12-23-fec-grt-repair`.
+
+The first judging of the tool run for this record ran at the lowest
+priority beside three detailed routes; sign-off's routing rules check
+stopped after 30 minutes with "openroad had not finished", so the report
+had no router-violation figure, and `flow/compare.py` stopped with
+"sign-off gives no figure router_violations" (exit 2) and judged nothing.
+`flow/judge.py` had still written its judge key (Known issues, Weaknesses
+found). The run was judged again with `--force` at normal priority, which
+passed the check (0 violations).
 
 ## Revision 2: baseline4
 
@@ -64,7 +99,8 @@ The fast-corner hold WNS, the bar that the second release's run missed, is
 
 ## What failed or was not checked
 
-- The FFT block's baseline2 and baseline4 and revision 2's baseline2 were
-  not judged, so neither of the two FFT configurations has its three-run
-  band in this build folder, and no release has been made from it.
+- The FFT block's baseline2 and baseline4 were not routed and revision 2's
+  baseline2 not judged, and the FEC block's baseline2 had not finished
+  routing, so no block has its three-run band from this build folder and
+  no release has been made from it.
 - The route times were taken on a loaded machine.
