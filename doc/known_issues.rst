@@ -50,7 +50,7 @@ has not been judged.
        TNS fix-rate rule: in the tool run it stopped on the 45th of 1,519,
        while the first SRAM address or enable pin ranked 140th, so the reset
        cone that feeds those pins kept its synthesis sizes; in baseline2 such
-       a pin ranked 33rd, one resize there gained 2.4 ns, and the repair
+       a pin ranked 33rd, one resize there gained 2.2 ns, and the repair
        went on (``runs/2026-12-23-fec-grt-repair``). The tool run's SRAM
        paths entered that repair 20 ps better than baseline2's, which is
        what put them out of its reach. The isolation buffers of commit
