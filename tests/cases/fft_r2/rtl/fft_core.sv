@@ -160,6 +160,7 @@ module fft_core #(
 
   // Sample and window registers
   logic [2*DW-1:0]  sample_q, windowed_q, windowed, head_lane;
+  logic             sample_window_q;
   logic [LOG2N-2:0] window_address;
   logic [15:0]      coefficient, coefficient_q;
   logic [31:0]      window_data [LANES];
@@ -174,9 +175,13 @@ module fft_core #(
     .gated_clk (sample_clk)
   );
 
+  // window_enable is taken once per sample, at the step that takes its first
+  // lane, and goes with the sample, so that a CTRL write while the input
+  // waits reaches no lane of a sample taken before it
   always_ff @(posedge sample_clk) begin
     sample_q   <= take_real ? head_lane : '0;
-    windowed_q <= window_enable ? windowed : sample_q;
+    if (lane[0] == '0) sample_window_q <= window_enable;
+    windowed_q <= sample_window_q ? windowed : sample_q;
   end
 
   // The window is symmetric, so samples n and N-1-n share one word
