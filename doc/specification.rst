@@ -2543,18 +2543,38 @@ in a fresh process.
 Baseline runs and the reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three complete baseline runs are made from the start; they differ in the
-stock stitch's chain-to-port assignment and in ``OR_SEED``. A baseline that
-the stock flow cannot take to the routed block is kept as a recorded failure
-and replaced by one more seed; on the FFT block baseline4 replaces baseline1,
-whose global routing stops. The reference
-run is fixed by this rule before any tool result exists: among the runs that
-close shift hold, the one with the fewest hold buffers on scan paths, and on a
-tie the one with the better functional setup WNS at the slow corner. The
-hold-buffer bar is judged against the reference run. For the functional bars,
-the rerun noise of a figure is the spread (largest less smallest) of that
-figure over the three runs, and the tool's figure may be worse than the
-reference's by at most that spread.
+Three complete baseline runs give the rerun noise. They are made from the
+start and differ in the stock stitch's chain-to-port assignment and in
+``OR_SEED``: baseline N has seed N and turns the assignment by N - 1 ports,
+for N from 1 to 6. A baseline gives no noise and cannot be the reference when
+
+* the stock flow cannot take it to the routed block; it is kept as a recorded
+  failure (on the FFT block, baseline1, whose global routing stops);
+* its repair stopped on an error: a line of its post-tree or global-route
+  log (``4_1_cts.log``, ``5_1_grt.log``) begins with ``[ERROR`` or holds
+  ``RSZ-0064``, with which the hold repair gives up on endpoints that it
+  could not bring to their hold margin;
+* it leaves a functional violation that the reference does not have: a
+  counted figure of the functional table below (setup or hold violating
+  endpoints at either corner, DRC or router violations, pins over the slew,
+  capacitance or fanout limit at either corner) is above 0 where the
+  reference's is 0.
+
+Each such baseline is replaced by one more seed. The spread of a repair that
+stopped early, or of a violation that the reference closed, measures a failed
+run, not rerun noise. The reference run is fixed before any tool result
+exists: among the baselines whose repair did not stop on an error and that
+close shift hold, the one with the fewest hold buffers on scan paths, and on
+a tie the one with the better functional setup WNS at the slow corner. The
+noise band is the reference and the other baselines that give noise, taken
+in the order named, three runs in all; a further baseline is not read for the
+band. The hold-buffer bar is judged against the reference run. For the
+functional bars, the rerun noise of a figure is the spread (largest less
+smallest) of that figure over the band's three runs, and the tool's figure may
+be worse than the reference's by at most that spread. Whatever the band, a
+tool run with a functional hold violation at a corner (a hold endpoint with a
+negative slack, as counted below) misses that corner's functional hold WNS,
+TNS and violating-endpoint bars.
 
 ``flow/compare.py BLOCK SIZE`` applies this rule to runs that
 ``flow/judge.py`` has judged. A run closes shift hold when sign-off's shift
@@ -2564,9 +2584,31 @@ hold item of its slack check passes, hold at the scan-out ports included; the to
 check. Cell area passes up to exactly 2% above the reference. The command
 prints the figures of every run with the spread, the reference, and each bar
 of the table below with the figures that decide it.
-It exits 0 only when every bar is met, 1 when a bar is unmet, no baseline run
-closes shift hold or the tool run is not judged, and 2 when a judged run lacks
-a file, section or figure that it needs or holds one that does not parse.
+It also prints each baseline that gives no noise with its reason (the log line,
+or the figure with its value and the reference's), and the runs of the band.
+It exits 0 only when every bar is met; 1 when a bar is unmet, no baseline run
+closes shift hold, the tool run is not judged, or fewer than three baselines
+give noise (the functional bars are then provisional); and 2 when a judged
+run lacks a file, section or figure that it needs or holds one that does not
+parse. A baseline judged before ``flow/judge.py`` recorded its repair log
+lines (``repair_stops`` in its summary, below) is such a run.
+
+``flow/judge.py BLOCK SIZE RUN`` judges a routed run in fresh processes:
+sign-off's timing, placement, routing, drc, equiv and crossings groups, the
+hold-buffer count, and for the tool run the trace and the shift simulation,
+then ``basilisk holdcheck`` on sign-off's parasitics. Its summary
+(``judge/RUN/summary.json`` under the block's build folder) records under
+``repair_stops`` every line of the run's post-tree and global-route logs that
+stops a repair as above, as ``LOG: LINE``, an empty list when there is none,
+and ``null`` when either log is missing. It then reads the run as the
+comparison does. The judge run is keyed on what it reads (the run's layout,
+netlists, chains and repair logs, the Liberty files, the checks, the
+sign-off configuration, the block's case files and the tools' versions), and
+a keyed run is not judged again until the key changes. The key is written
+only when sign-off wrote its report, no check in it has a status other than
+pass or fail, and the comparison's reading of the run found every file,
+section and figure that it needs; otherwise ``flow/judge.py`` names what is
+missing and exits 1, so a check that could not run is never kept as judged.
 
 .. list-table::
    :header-rows: 1
@@ -2682,9 +2724,11 @@ and the file, line or item, when any of these holds for a run that it reads:
 * some compared runs have a fanout item at a corner and others do not.
 
 The JSON output of ``--out`` holds every run's figures under the names above,
-the reference, the noise of each judged figure, the number of baseline runs
-in the band, the bars (name, met, and the figures that decide it) and the
-list ``not_judged``.
+the reference, the runs of the band (``band``), each baseline that gives no
+noise with its reasons (``no_noise``: a list of objects with ``run`` and
+``reasons``), the noise of each judged figure, the number of baseline runs
+in the band (``noise_runs``), the bars (name, met, and the figures that
+decide it) and the list ``not_judged``.
 
 Sizes and margins
 -----------------
