@@ -92,6 +92,10 @@ must hold them stable around the falling edge of ``clk_io`` in the cycle in whic
 copy the head of the output FIFO half a cycle after the rising edge that advanced it,
 so they are stable at the rising edge where ``out_valid`` and ``out_ready`` are sampled.
 
+``in_valid`` may fall before its symbol is taken. Once ``out_valid`` is high, it,
+``out_data`` and ``out_last`` hold until the word is taken or a reset reaches the
+output side.
+
 Frames, symbols and words
 -------------------------
 
@@ -166,13 +170,15 @@ far less than its traceback, and the output side delivers at most one word per
 ``clk_io`` cycle. The input side takes at most one symbol per ``clk_io`` cycle, so
 ``clk_core`` must run a little faster than the symbol rate to keep up. When it does
 not, or when ``out_ready`` is held low, the FIFOs, the word buffer and the banks fill
-in turn and ``in_ready`` falls. The first word of a frame leaves about ``L`` core
-cycles after its last symbol, plus the two crossings.
+in turn and ``in_ready`` falls. With the banks, the word buffer and the output free,
+the first word of a frame is offered within ``L + 6`` ``clk_core`` cycles and 3
+``clk_io`` cycles after the frame's last symbol is taken.
 
 Clocks and crossings
 --------------------
 
-The two clocks are unrelated. Every synchronizer is two plain flops in series, named
+The two clocks are unrelated, and either may stop and restart while no reset is in
+progress. Every synchronizer is two plain flops in series, named
 ``*_meta`` (first stage, which feeds only the second) and ``*_sync``, each fed by a
 flop in the source domain. Hierarchical names below are as Yosys flattens them.
 
@@ -222,9 +228,11 @@ reset agent in ``clk_io``:
 ``io_reset_active`` is high from the cycle the reset reaches ``clk_io`` until that
 side is released. While it is high, ``in_ready`` and ``out_valid`` are low, so no port
 accepts a transfer while the logic behind it is in reset. ``rst_io`` forces both low
-in the same cycle. ``rst_core`` reaches the ports a few ``clk_io`` cycles later, after
-``hub_reset`` has passed its synchronizer. Symbols accepted in between are dropped with
-the rest, and words already in the output FIFO may still be delivered.
+in the same cycle. ``rst_core`` reaches the ports after ``hub_reset`` has passed its
+synchronizer, within one ``clk_core`` cycle and three ``clk_io`` cycles. Symbols
+accepted in between are dropped with the rest, and words already in the output FIFO
+may still be delivered. A reset that arrives while the block is still leaving an
+earlier one waits for that to finish.
 
 A reset of one domain alone has the same effect whichever domain it is, because the
 block keeps no configuration.

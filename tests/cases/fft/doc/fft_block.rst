@@ -80,6 +80,10 @@ high. ``out_data`` and ``out_last`` come from falling-edge flops that copy the h
 the output FIFO half a cycle after the rising edge that advanced it, so they are stable
 at the rising edge where ``out_valid`` and ``out_ready`` are sampled.
 
+``in_valid`` may fall before its sample is taken. Once ``out_valid`` is high, it,
+``out_data`` and ``out_last`` hold until the result is taken or a reset reaches the
+output side.
+
 Configuration registers
 -----------------------
 
@@ -94,10 +98,16 @@ Address                                 Name      Contents
 ``0x800 + 0x100*lane + n``, ``n < N/2`` WINDOW    bits 15:0 coefficient ``n`` of ``lane``
 ======================================= ========= ============================================
 
-Writes to any other address are ignored. The window is symmetric, so sample ``n`` of a
-frame and sample ``N-1-n`` share coefficient ``n``. A window write takes the RAMs for
-one cycle, and the pipeline holds for that cycle. Coefficients and CTRL should be
-changed between frames, because a change takes effect at the next sample.
+Writes to any other address are ignored, and so are the other bits. The window is
+symmetric, so sample ``n`` of a frame and sample ``N-1-n`` share coefficient ``n``. A
+window write takes the RAMs for one cycle, and the pipeline holds for that cycle.
+
+A write applies from the first sample that ``clk_fft`` takes after the write
+completes, in every lane of that sample. Because samples wait in the 8-entry input
+FIFO, that sample may have been accepted at the input up to 8 samples before the
+write was accepted, and it is never later than the first sample accepted after
+``cfg_ready`` returns. Coefficients and CTRL should therefore be changed between
+frames.
 
 Datapath and fixed-point rules
 ------------------------------
@@ -127,7 +137,9 @@ clamps to ``[-2**(DW-1), 2**(DW-1)-1]``. The reference model in
    saturated. For ``D = 2`` only powers of ``W8`` occur. ``W8**0`` passes, ``W8**2`` is
    the exact ``-j`` of rule 3, and ``W8`` and ``W8**3`` use one constant ``C`` (the
    cosine code of pi/4) as ``(C*(re+im), C*(im-re))`` and ``(C*(im-re), -C*(re+im))``
-   with the rounding above. These equal the general formula with the table codes.
+   with the rounding above. The ``W8`` and ``W8**3`` forms equal the general formula
+   with the table codes. For ``D >= 4`` every power, ``W**0`` included, is multiplied by
+   its table codes.
 5. Twiddle codes. The generated table holds 16-bit codes ``min(floor(v*2**15 + 1/2),
    2**15-1)`` of ``cos`` and ``sin`` for the 65 angles ``2*pi*k/512``, ``k = 0 .. 64``.
    A ``TW``-bit code is ``min((code + 2**(15-TW)) >> (16-TW), 2**(TW-1)-1)``, worked out
@@ -152,12 +164,20 @@ frame after next enters. When the input has been empty at a frame boundary for 6
 ``clk_fft`` cycles while real frames are still inside, the core steps whole flush
 frames through the pipeline until every real frame has come out. Flush frames never
 reach the output. A frame whose input stopped part way stays inside until it is
-completed.
+completed, and so do the two frames before it.
+
+A slow source meets back-pressure too. When its samples come so far apart that the
+input is empty at a frame boundary for 64 ``clk_fft`` cycles, flush frames start at
+every boundary, and ``in_ready`` can then stay low for up to two frame times
+(``2*LANES*N`` ``clk_fft`` cycles) while they pass. For example, with ``clk_fft`` at
+700 ps and one sample every 100 ``clk_fft`` cycles, ``in_ready`` is low for 4 sample
+periods at every frame boundary after the first, and the data stays correct.
 
 Clocks and crossings
 --------------------
 
-The three clocks are unrelated. Every synchronizer is two plain flops in series, named
+The three clocks are unrelated, and any of them may stop and restart while no reset
+is in progress. Every synchronizer is two plain flops in series, named
 ``*_meta`` (first stage, which feeds only the second) and ``*_sync``, each fed by a
 flop in the source domain. Hierarchical names below are as Yosys flattens them.
 
@@ -213,9 +233,15 @@ reset agent in each of the other two domains:
 ``in_reset_active`` and ``out_reset_active`` are high from the cycle the reset reaches
 that side until the side is released. While they are high, ``in_ready``,
 ``out_valid`` and ``cfg_ready`` are low. A domain's own reset forces its port low in
-the same cycle. A reset of another domain reaches the port a few cycles later, after
-its request and ``hub_reset`` have passed their synchronizers, and samples accepted in
-between are dropped with the rest.
+the same cycle. A reset of another domain reaches the port after its request and
+``hub_reset`` have passed their synchronizers, within one cycle of the resetting
+domain's clock, three ``clk_fft`` cycles and three cycles of the port's clock, and
+samples accepted in between are dropped with the rest. A reset that arrives while the
+block is still leaving an earlier one waits for that to finish.
+
+In the first cycle after ``in_reset_active`` falls, ``in_ready`` is high. In the first
+cycle after ``out_reset_active`` falls, ``out_valid`` is low, and ``cfg_ready`` is high
+unless a write accepted before the reset is still to be performed.
 
 ================================ ============== ============== ==============
 Effect                           ``rst_adc``    ``rst_fft``    ``rst_host``

@@ -59,7 +59,8 @@ The window decode is the core's: ``0x800 + 0x100*lane + n`` is a window word whe
 ``lane < LANES`` and ``n < N/2``. A rejected write still crosses to ``clk_fft`` and is
 ignored there, as in revision 1, so ``cfg_ready`` behaves as before.
 
-Only ``rst_host`` clears the counts. A reset of another domain, and the hub's reset of
+Only ``rst_host`` clears the counts. When it is high at rising edge k, both counts are
+cleared there, so ``status`` reads 0 from edge k+1. A reset of another domain, and the hub's reset of
 the host side that follows it, leave them alone, so the counts carry across the stream
 resets. The reset table of the test block page gains one row:
 
