@@ -36,6 +36,10 @@ module fft_tb;
   localparam int N = 1 << LOG2N;
   localparam int WIDTH = LANES * 2 * DW;
 
+  // CTRL tests: entries of the input FIFO, and writes in each test
+  localparam int INPUT_FIFO_DEPTH = 8;
+  localparam int CTRL_ROUNDS = 8;
+
   // Clocks, started once the main sequence has set their periods
   logic clk_adc = 1'b0, clk_fft = 1'b0, clk_host = 1'b0;
   int   adc_half, fft_half, host_half;
@@ -130,7 +134,7 @@ module fft_tb;
   longint           twiddle_re [TABLE_SIZE], twiddle_im [TABLE_SIZE];
   longint           eighth_cosine;
   longint           lane_re [N], lane_im [N];
-  logic [WIDTH-1:0] model_plain [N], model_window [N];
+  logic [WIDTH-1:0] model_plain [N], model_window [N], model_switched [N];
 
   // The model's loop bounds are variables set by the main sequence. Verilator
   // unrolls loops with constant bounds and inlines every task, and the unrolled
@@ -253,29 +257,51 @@ module fft_tb;
     end
   endtask
 
+  // One lane of one frame, transformed in lane_re and lane_im, with the window on
+  // samples window_from to window_to - 1. The window is symmetric, so sample n takes
+  // word n or N-1-n of the lane's N/2.
+  task automatic model_lane(input int frame, input int lane, input int window_from, input int window_to);
+    for (int n = 0; n < sample_count; n++) begin
+      longint re, im, weight;
+      bit     windowed;
+      re = longint'($signed(stimulus[frame*N+n][lane*2*DW +: DW]));
+      im = longint'($signed(stimulus[frame*N+n][lane*2*DW+DW +: DW]));
+      weight = longint'(window_words[lane*N/2 + (n < N / 2 ? n : N - 1 - n)]);
+      windowed = n >= window_from && n < window_to;
+      lane_re[n] = windowed ? (re * weight + (longint'(1) << 15)) >>> 16 : re;
+      lane_im[n] = windowed ? (im * weight + (longint'(1) << 15)) >>> 16 : im;
+    end
+    transform();
+  endtask
+
+  // Bin k of the lane just transformed, which sits at the bit-reversed index
+  function automatic logic [2*DW-1:0] lane_bin(input int k);
+    logic [LOG2N-1:0] position, reversed;
+    position = LOG2N'(k);
+    reversed = {<<{position}};
+    return {lane_im[reversed][DW-1:0], lane_re[reversed][DW-1:0]};
+  endfunction
+
   // Both results of one frame, with the window off and on, into model_plain and
-  // model_window. The window is symmetric, so sample n takes word n or N-1-n of the
-  // lane's N/2.
+  // model_window
   task automatic model_frame(input int frame);
     for (int pass = 0; pass < 2 * lane_count; pass++) begin
       int lane;
       lane = pass / 2;
-      for (int n = 0; n < sample_count; n++) begin
-        longint re, im, weight;
-        re = longint'($signed(stimulus[frame*N+n][lane*2*DW +: DW]));
-        im = longint'($signed(stimulus[frame*N+n][lane*2*DW+DW +: DW]));
-        weight = longint'(window_words[lane*N/2 + (n < N / 2 ? n : N - 1 - n)]);
-        lane_re[n] = pass % 2 ? (re * weight + (longint'(1) << 15)) >>> 16 : re;
-        lane_im[n] = pass % 2 ? (im * weight + (longint'(1) << 15)) >>> 16 : im;
-      end
-      transform();
+      model_lane(frame, lane, pass % 2 ? 0 : sample_count, sample_count);
       for (int k = 0; k < sample_count; k++) begin
-        logic [LOG2N-1:0] position, reversed;
-        position = LOG2N'(k);
-        reversed = {<<{position}};
-        if (pass % 2) model_window[k][lane*2*DW +: 2*DW] = {lane_im[reversed][DW-1:0], lane_re[reversed][DW-1:0]};
-        else          model_plain[k][lane*2*DW +: 2*DW] = {lane_im[reversed][DW-1:0], lane_re[reversed][DW-1:0]};
+        if (pass % 2) model_window[k][lane*2*DW +: 2*DW] = lane_bin(k);
+        else          model_plain[k][lane*2*DW +: 2*DW] = lane_bin(k);
       end
+    end
+  endtask
+
+  // A frame whose samples from switch_sample on take the window setting window and
+  // whose earlier samples take the other, in every lane, into model_switched
+  task automatic model_switch(input int frame, input int switch_sample, input bit window);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      model_lane(frame, lane, window ? switch_sample : 0, window ? sample_count : switch_sample);
+      for (int k = 0; k < sample_count; k++) model_switched[k][lane*2*DW +: 2*DW] = lane_bin(k);
     end
   endtask
 
@@ -343,9 +369,13 @@ module fft_tb;
         ? 16'($floor(65535.0 * (0.5 - 0.5 * $cos(2.0 * PI * (word + 0.5) / N)) + 0.5))
         : 16'(random_below(1 << 16));
     end
+    make_frames(1'b0);
+  endtask
+
+  task automatic make_frames(input bit full_scale_only);
     for (int frame = 0; frame < frame_count; frame++) begin
       for (int lane = 0; lane < lane_count; lane++) begin
-        make_lane(frame < 2 ? 6 * frame : int'(random_below(7)));
+        make_lane(full_scale_only ? 0 : frame < 2 ? 6 * frame : int'(random_below(7)));
         for (int n = 0; n < sample_count; n++) stimulus[frame*N+n][lane*2*DW +: 2*DW] = {lane_im[n][DW-1:0], lane_re[n][DW-1:0]};
       end
     end
@@ -380,10 +410,15 @@ module fft_tb;
   endtask
 
   // Test state shared by the domain processes
+  // A frame is sent with the window setting of its last sample. When a CTRL write
+  // fell inside it, its earlier samples have the other setting, and the first sample
+  // with this one lies from switch_first to switch_last (both 0 otherwise).
   typedef struct {
     int epoch;
     int frame;
     bit window;
+    int switch_first;
+    int switch_last;
   } sent_frame_t;
 
   sent_frame_t sent_frames [$];
@@ -404,6 +439,15 @@ module fft_tb;
   int          attempts_done = 0;
   logic [43:0] cfg_queue [$];
   bit          cfg_busy = 1'b0;
+  int          hold_sample = -1;
+  int          switch_earliest = 0, switch_latest = 0;
+  int          switched_frames = 0;
+  logic [WIDTH-1:0] received [N];
+
+  // A sample number of the whole stream, counted in the frame being sent (0 to N)
+  function automatic int frame_sample(input int sample);
+    return sample < next_frame * N ? 0 : sample > next_frame * N + N ? N : sample - next_frame * N;
+  endfunction
 
   // clk_adc: reset pulses, input stream, input-side checks
   int adc_reset_left = 0;
@@ -427,7 +471,9 @@ module fft_tb;
     if (in_valid && in_ready) begin
       send_sample++;
       if (send_sample == N) begin
-        sent_frames.push_back('{epoch: in_epoch, frame: next_frame, window: window_on});
+        sent_frames.push_back('{epoch: in_epoch, frame: next_frame, window: window_on,
+                                switch_first: frame_sample(switch_earliest),
+                                switch_last: frame_sample(switch_latest)});
         next_frame++;
         send_sample = 0;
       end
@@ -449,7 +495,8 @@ module fft_tb;
     end
 
     // Valid stays up until the transfer; the attempt after a reset is forced
-    if (next_frame < FRAMES && (sending || send_sample != 0 || attempt_in)) begin
+    if (next_frame < FRAMES && next_frame * N + send_sample != hold_sample &&
+        (sending || send_sample != 0 || attempt_in)) begin
       if (!(in_valid && !in_ready)) begin
         in_valid <= attempt_in || random_below(100) >= stall_percent;
       end
@@ -517,7 +564,9 @@ module fft_tb;
       if (sent_frames.size() == 0 || sent_frames[0].epoch != out_epoch) fail("output sample with no frame sent");
       expected = sent_frames[0].window ? expected_window[sent_frames[0].frame*N + receive_sample]
                                        : expected_plain[sent_frames[0].frame*N + receive_sample];
-      if (out_data !== expected) begin
+      if (sent_frames[0].switch_last > 0) begin
+        received[receive_sample] = out_data;
+      end else if (out_data !== expected) begin
         $display("frame %0d sample %0d window %0d: got %h expected %h", sent_frames[0].frame,
                  receive_sample, sent_frames[0].window, out_data, expected);
         fail("output data mismatch");
@@ -526,6 +575,7 @@ module fft_tb;
       samples_checked++;
       receive_sample++;
       if (receive_sample == N) begin
+        if (sent_frames[0].switch_last > 0) check_switched(sent_frames[0]);
         void'(sent_frames.pop_front());
         frames_checked++;
         receive_sample = 0;
@@ -630,6 +680,69 @@ module fft_tb;
     while (samples_checked < target && next_frame < FRAMES) @(posedge clk_host);
   endtask
 
+  // A frame with a CTRL write inside it must equal, bin by bin and lane by lane, the
+  // model with one switch sample for every lane, from switch_first to switch_last
+  task automatic check_switched(input sent_frame_t sent);
+    string matching;
+    matching = "";
+    for (int switch_sample = sent.switch_first; switch_sample <= sent.switch_last; switch_sample++) begin
+      int lanes_matched;
+      lanes_matched = 0;
+      model_switch(sent.frame, switch_sample, sent.window);
+      for (int lane = 0; lane < lane_count; lane++) begin
+        int wrong_bins, first_wrong;
+        wrong_bins = 0;
+        first_wrong = 0;
+        for (int k = 0; k < sample_count; k++) begin
+          if (received[k][lane*2*DW +: 2*DW] !== model_switched[k][lane*2*DW +: 2*DW]) begin
+            if (wrong_bins == 0) first_wrong = k;
+            wrong_bins++;
+          end
+        end
+        if (wrong_bins == 0) begin
+          lanes_matched++;
+          matching = {matching, $sformatf(" lane %0d from sample %0d,", lane, switch_sample)};
+        end else if (sent.switch_first == sent.switch_last) begin
+          $display("frame %0d lane %0d, window %0d from sample %0d: %0d bins differ, bin %0d got %h expected %h",
+                   sent.frame, lane, sent.window, switch_sample, wrong_bins, first_wrong,
+                   received[first_wrong][lane*2*DW +: 2*DW], model_switched[first_wrong][lane*2*DW +: 2*DW]);
+        end
+      end
+      if (lanes_matched == lane_count) begin
+        $display("fft_tb: frame %0d takes window %0d from sample %0d in every lane (allowed %0d to %0d)",
+                 sent.frame, sent.window, switch_sample, sent.switch_first, sent.switch_last);
+        switched_frames++;
+        return;
+      end
+    end
+    $display("frame %0d, window %0d from a sample in %0d..%0d, lanes matching one:%s", sent.frame,
+             sent.window, sent.switch_first, sent.switch_last, matching == "" ? " none" : matching);
+    fail("frame with a CTRL write differs from the model");
+  endtask
+
+  // Flip window_enable now. Of the samples accepted before the write is issued, all
+  // but the last waiting ones have been taken and keep the old setting. Every
+  // sample accepted after cfg_ready returns takes the new one.
+  task automatic flip_window(input int waiting);
+    int earliest;
+    earliest = next_frame * N + send_sample - waiting;
+    configure(12'h000, {31'h0, !window_on});
+    wait_configured();
+    switch_earliest = earliest;
+    switch_latest = next_frame * N + send_sample;
+    window_on = !window_on;
+  endtask
+
+  // Send the next frame whole, then hold the input
+  task automatic send_frame();
+    int frame;
+    frame = next_frame;
+    sending = 1'b1;
+    while (next_frame == frame && send_sample == 0) @(posedge clk_adc);
+    sending = 1'b0;
+    while (next_frame == frame) @(posedge clk_adc);
+  endtask
+
   task automatic finish_traffic();
     sending = 1'b1;
     while (next_frame < FRAMES) @(posedge clk_adc);
@@ -645,6 +758,7 @@ module fft_tb;
     int    seed;
     int    order [3];
     real   fft_period_ns;
+    bit    ctrl_test;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -656,6 +770,7 @@ module fft_tb;
     random_state = 64'h9e3779b97f4a7c15 ^ longint'(seed);
     void'(random_below(2));
 
+    ctrl_test = test_name == "ctrl_between" || test_name == "ctrl_paused" || test_name == "ctrl_streaming";
     if (test_name == "workload") begin
       // The block's own periods (clk_fft's may be given as period_ns), and neither
       // side stalls
@@ -664,6 +779,14 @@ module fft_tb;
       host_half = 550;
       fft_half  = int'(fft_period_ns * 500.0);
       stall_percent = 0;
+      out_stall_percent = 0;
+    end else if (ctrl_test) begin
+      // clk_fft takes LANES lanes in less than one clk_adc period, so the input FIFO
+      // empties soon after the input holds. The input still stalls at random, and
+      // out_ready stays high.
+      adc_half  = 2700;
+      host_half = 1500;
+      fft_half  = 1250;
       out_stall_percent = 0;
     end else begin
       // Unrelated periods, picked from the seed
@@ -685,6 +808,12 @@ module fft_tb;
       expect_frames(1'b1);
     end else begin
       make_vectors();
+      expect_frames(1'b0);
+    end
+    if (ctrl_test) begin
+      // Full-scale random frames on every lane, so that the window changes almost
+      // every sample, and their results from the bench's model checked above
+      make_frames(1'b1);
       expect_frames(1'b0);
     end
 
@@ -758,6 +887,58 @@ module fft_tb;
         finish_traffic();
         if (attempts_done < 18) fail($sformatf("only %0d port accesses after resets", attempts_done));
       end
+      "ctrl_between": begin
+        // The window flips between frames, 12 to 41 clk_fft cycles after a frame's
+        // last sample, so the write lands inside the flush time-out while the core
+        // waits for the next frame. That frame takes the new setting, and every
+        // sample before it the old one.
+        set_window(1'b1);
+        for (int round = 0; round < CTRL_ROUNDS; round++) begin
+          send_frame();
+          repeat (12 + int'(random_below(30))) @(posedge clk_fft);
+          flip_window(0);
+        end
+        finish_traffic();
+      end
+      "ctrl_paused": begin
+        // The input holds inside a frame, at a sample picked from the seed, for one
+        // to three frame times (2.6 to 7.7 us at the full size) while the window
+        // flips. The samples before the hold keep the old setting in every lane, and
+        // the rest of the frame takes the new one.
+        set_window(1'b1);
+        for (int round = 0; round < CTRL_ROUNDS; round++) begin
+          hold_sample = next_frame * N + 1 + int'(random_below(N - 1));
+          sending = 1'b1;
+          while (next_frame * N + send_sample != hold_sample || in_valid) @(posedge clk_adc);
+          sending = 1'b0;
+          repeat (N * LANES + int'(random_below(2 * N * LANES))) @(posedge clk_fft);
+          flip_window(0);
+          hold_sample = -1;
+          while (send_sample != 0) @(posedge clk_adc);
+        end
+        finish_traffic();
+        if (switched_frames != CTRL_ROUNDS) fail("a frame with a CTRL write was not checked");
+      end
+      "ctrl_streaming": begin
+        // The window flips while samples flow, early in each of several frames. Up
+        // to INPUT_FIFO_DEPTH samples accepted before the write may still wait in
+        // the input FIFO, so the first sample with the new setting is only known
+        // to lie from there to the first sample accepted after the write. Every
+        // lane must switch at that one sample.
+        if (N < 64) fail("ctrl_streaming needs frames of 64 samples or more, so that a write ends in its frame");
+        set_window(1'b1);
+        sending = 1'b1;
+        for (int round = 0; round < CTRL_ROUNDS; round++) begin
+          int frame, position;
+          frame = next_frame + 1;
+          position = INPUT_FIFO_DEPTH + int'(random_below(N / 8));
+          while (next_frame < frame || send_sample < position) @(posedge clk_adc);
+          flip_window(INPUT_FIFO_DEPTH);
+          if (next_frame != frame) fail("a CTRL write outlasted the frame it was issued in");
+        end
+        finish_traffic();
+        if (switched_frames != CTRL_ROUNDS) fail("a frame with a CTRL write was not checked");
+      end
       default: fail({"unknown test ", test_name});
     endcase
 
@@ -767,6 +948,7 @@ module fft_tb;
     $display("fft_tb: %0d frames checked (%0d samples), %0d cut by resets, %0d port accesses after resets",
              frames_checked, samples_checked, frames_cut, attempts_done);
     $display("fft_tb: input held by a full FIFO for %0d clk_adc cycles", input_held);
+    if (ctrl_test) $display("fft_tb: %0d CTRL writes, %0d frames with a CTRL write inside checked", CTRL_ROUNDS, switched_frames);
     $display("BENCH PASS");
     $finish;
   end

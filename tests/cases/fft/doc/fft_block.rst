@@ -321,7 +321,7 @@ on the reduced configuration gives the reasons and the checks.
 Verification
 ------------
 
-``bench/run.sh [full|reduced] [smoke|stalls|resets|workload] [seed]`` checks the generated
+``bench/run.sh [full|reduced] TEST [seed]`` checks the generated
 table against its generator, checks the model against numpy, generates vectors for
 the seed under ``build/rtl_work/``, builds the testbench with Verilator and runs it.
 Vectors are never committed. Frame 0 is random at full scale, and frame 1 holds the
@@ -340,17 +340,32 @@ keeps its own parameter defaults, which are the full configuration, so no parame
 is overridden. The check that ``scan_out`` is tied low needs ``FFT_SCAN_OUT_TIED``,
 which ``run.sh`` sets, because a stitched netlist drives ``scan_out`` from its chains.
 
-================ ==============================================================================
-Test             What it does
-================ ==============================================================================
-``smoke``        plain frames, windowed frames, then plain again, with random stalls
-``stalls``       a slow consumer, so both FIFOs fill and ``in_ready`` falls
-``resets``       each domain reset alone in mid-traffic, twice, in a seeded order, each followed
-                 by a transfer attempt on every port in the first cycle after the reset ends
-``workload``     windowed frames back to back with neither side stalling, every clock at the
-                 block's own period (clk_adc 1.0 ns, clk_fft 2.5 ns or ``+period_ns``,
-                 clk_host 1.1 ns); sign-off's power and ir checks take its activity
-================ ==============================================================================
+==================== ==============================================================================
+Test                 What it does
+==================== ==============================================================================
+``smoke``            plain frames, windowed frames, then plain again, with random stalls
+``stalls``           a slow consumer, so both FIFOs fill and ``in_ready`` falls
+``resets``           each domain reset alone in mid-traffic, twice, in a seeded order, each followed
+                     by a transfer attempt on every port in the first cycle after the reset ends
+``workload``         windowed frames back to back with neither side stalling, every clock at the
+                     block's own period (clk_adc 1.0 ns, clk_fft 2.5 ns or ``+period_ns``,
+                     clk_host 1.1 ns); sign-off's power and ir checks take its activity
+``ctrl_between``     a whole frame, then CTRL flipped while the input waits inside the flush time-out
+                     (12 to 41 ``clk_fft`` cycles after the last sample), eight times; the frame
+                     before each write must come out with the old setting in every lane and the
+                     frame after it with the new
+``ctrl_paused``      the input held at a random sample of a frame for 1,024 to 3,071 ``clk_fft``
+                     cycles, CTRL flipped, then the rest of the frame, eight times; every lane must
+                     switch exactly at the held sample
+``ctrl_streaming``   CTRL flipped while samples stream with random input stalls, eight times;
+                     every lane must switch at the same sample, within the range that the input
+                     FIFO's 8 entries leave open
+==================== ==============================================================================
+
+The three CTRL tests run at the full size only (at least two lanes, and
+``ctrl_streaming`` needs ``N >= 64``), with ``clk_adc`` at 5.4 ns, ``clk_fft`` at
+2.5 ns and ``clk_host`` at 3.0 ns, and compare every bin of every lane with the
+model, the window applied per sample as the configuration rule says.
 
 The resets test checks that no port accepts a transfer while its side is in reset,
 that results before a reset are correct as far as they go, and that every frame

@@ -228,9 +228,9 @@ File                           Contents
 Verification
 ------------
 
-``bench/run.sh [full|reduced] [smoke|stalls|resets|workload] [seed]`` runs
-``fft_r2_tb``, which is the first revision's testbench with ``status`` connected at the
-top. It still checks every result against its bit-exact copy of the model, and the
+``bench/run.sh [full|reduced] TEST [seed]`` runs ``fft_r2_tb`` with the tests of the
+first revision's page. The bench is the first revision's testbench with ``status``
+connected at the top. It still checks every result against its bit-exact copy of the model, and the
 model's own checks against numpy and the twiddle table run first, as in revision 1. It
 adds two things. It writes to unmapped addresses (below ``0x800``, lanes that do not
 exist, words past ``N/2``) in the gaps between its other writes, from power-up to the
