@@ -163,6 +163,9 @@ def read_cells(path: Path, stat: Path) -> tuple[dict[str, str], set[str], int]:
     return flops, gates, srams
 
 
+PLAIN_FLOP = "$_DFF_P_"
+
+
 def split(name: str) -> tuple[str, str]:
     """Register bit and Yosys's cell-type suffix of an instance name."""
     base, _, suffix = name.partition("$")
@@ -219,7 +222,11 @@ def compare(size: str) -> dict:
             continue
         for name, index in old_bits.items():
             new = new_bits[index]
-            if split(name)[1] != split(new)[1] and index // width not in rules["retimed_elements"]:
+            # Yosys may build a counter bit's reset and enable in logic ahead of a
+            # plain flop in one revision and fold them into the flop in the other,
+            # so a plain flop shows no reset value to compare
+            types = {split(name)[1], split(new)[1]}
+            if len(types) > 1 and PLAIN_FLOP not in types and index // width not in rules["retimed_elements"]:
                 problems.append(f"{register} bit {index}: {name} pairs with {new}, "
                                 f"whose reset or enable differs")
             paired.add(name)
