@@ -3,7 +3,7 @@
 PYTHON ?= /usr/bin/python3
 CORES ?= $(shell nproc)
 BLOCK ?= fft
-BASELINES = baseline1 baseline2 baseline3 baseline4
+BASELINES = baseline1 baseline2 baseline3 baseline4 baseline5 baseline6
 
 .PHONY: test unit blackbox ci-flow ci-fft ci-fft-tree ci-fft-r2 ci-fft-r2-start ci-fec faults \
 	full start baselines $(BASELINES) tool released judge-full compare-full
@@ -59,18 +59,29 @@ ci-fec:
 start:
 	$(PYTHON) flow/run.py $(BLOCK) full start --cores $(CORES)
 
+# The reference and the noise band come from three baselines that give
+# noise, taken in the order named. A baseline that gives none (its repair
+# stopped on an error, or it leaves a functional violation that the
+# reference does not) stays in its list, followed by the seed that replaces
+# it, so that the comparison shows why it was left out.
+NOISE_BASELINES_fft = baseline2 baseline3 baseline4
+NOISE_BASELINES_fft_r2 = baseline2 baseline3 baseline4
+NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6
+NOISE_BASELINES = $(NOISE_BASELINES_$(BLOCK))
+
 # Each baseline is a target of its own, so that make -j3 full runs them side
 # by side; flow/run.py lets no more than two detailed routes run at once.
-# baseline1 stops in global routing (GRT-0116) and is kept as a recorded
-# failure, so its error does not stop the others; baseline4 takes its place
-# in the noise band.
+# The FFT block's baseline1 stops in global routing (GRT-0116) and is kept as
+# a recorded failure, so its error does not stop the others; baseline4 takes
+# its place in the noise band.
+BLOCK_BASELINES = $(if $(filter fft,$(BLOCK)),baseline1) $(NOISE_BASELINES)
 
-baselines: $(BASELINES)
+baselines: $(BLOCK_BASELINES)
 
 baseline1: start
 	-$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
 
-baseline2 baseline3 baseline4: start
+baseline2 baseline3 baseline4 baseline5 baseline6: start
 	$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
 
 # A block that is a netlist drop (its flow folder has drop.mk) carries the
@@ -84,8 +95,6 @@ tool: start $(if $(RELEASED_FROM),released)
 released:
 	$(if $(RELEASED_RUN),,$(PYTHON) flow/run.py $(RELEASED_FROM) full tool --through cts --cores $(CORES))
 
-# The noise band and the reference come from three complete baselines
-NOISE_BASELINES = baseline2 baseline3 baseline4
 
 JUDGED = $(addprefix judge-,$(NOISE_BASELINES) tool)
 .PHONY: $(JUDGED)
@@ -104,7 +113,7 @@ compare-full:
 # baselines and the tool flow, the judging of each and the comparison. With
 # make -j3 the tool flow goes first. The FFT block also runs baseline1, whose
 # failure in global routing is kept on record.
-FULL_RUNS = tool baseline2 $(if $(filter fft,$(BLOCK)),baseline1) baseline3 baseline4
+FULL_RUNS = tool $(BLOCK_BASELINES)
 
 full: $(FULL_RUNS)
 	$(MAKE) judge-full

@@ -2605,8 +2605,10 @@ comparison does. The judge run is keyed on what it reads (the run's layout,
 netlists, chains and repair logs, the Liberty files, the checks, the
 sign-off configuration, the block's case files and the tools' versions), and
 a keyed run is not judged again until the key changes. The key is written
-only when sign-off wrote its report, no check in it has a status other than
-pass or fail, and the comparison's reading of the run found every file,
+only when sign-off wrote its report, every check in it has one of sign-off's
+verdicts (pass, fail, open for a miss on the pending list, or n/a for a check
+with nothing to judge) and none has the status error, with which sign-off marks
+a check that could not run, and the comparison's reading of the run found every file,
 section and figure that it needs; otherwise ``flow/judge.py`` names what is
 missing and exits 1, so a check that could not run is never kept as judged.
 

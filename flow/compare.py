@@ -12,7 +12,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BASELINES = ("baseline1", "baseline2", "baseline3", "baseline4")
+BASELINES = tuple(f"baseline{seed}" for seed in range(1, 7))
 # The noise band needs this many complete baseline runs
 NOISE_RUNS = 3
 HOLD_BUFFER_CUT = 0.40
@@ -32,6 +32,15 @@ FUNCTIONAL = [
     ("capacitance_violations_ss", -1), ("capacitance_violations_ff", -1),
 ]
 FANOUT = [("fanout_violations_ss", -1), ("fanout_violations_ff", -1)]
+
+# Counts that a baseline may not have above 0 where the reference has 0
+COUNTED = ["func_setup_violating_ss", "func_setup_violating_ff", "func_hold_violating_ss", "func_hold_violating_ff",
+           "drc_violations", "router_violations", "slew_violations_ss", "slew_violations_ff",
+           "capacitance_violations_ss", "capacitance_violations_ff", "fanout_violations_ss", "fanout_violations_ff"]
+
+# The tool run's hold bars of each corner, unmet whenever a hold endpoint fails there
+HOLD_BARS = {corner: (f"func_hold_{corner}_ns", f"func_hold_tns_{corner}_ns", f"func_hold_violating_{corner}")
+             for corner in ("ss", "ff")}
 
 # Sign-off's figures behind the WNS and violation counts
 SIGNOFF_FIGURES = {
@@ -148,6 +157,15 @@ def read_run(judge: Path, results: Path, run: str) -> dict:
     if not summary_file.exists():
         raise Unjudged(f"{run}: {summary_file} does not exist; run flow/judge.py first")
     summary = json.loads(summary_file.read_text())
+    # A baseline whose repair stopped on an error gives no noise, so its
+    # summary must say whether it did
+    stops = summary.get("repair_stops")
+    if run != "tool":
+        if stops is None:
+            raise Unjudged(f"{run}: {summary_file} gives no repair_stops, because the run was judged before "
+                           f"flow/judge.py recorded them or a repair log is missing; judge {run} again")
+        if not isinstance(stops, list) or not all(isinstance(line, str) for line in stops):
+            raise Unjudged(f"{run}: repair_stops of {summary_file} is not a list of log lines")
     # The judge folder comes first, because the summary holds the path it was
     # judged under, which a build folder read elsewhere does not share
     report_file = judge / run / "signoff" / "report.json"
@@ -189,6 +207,7 @@ def read_run(judge: Path, results: Path, run: str) -> dict:
         "shiftsim_exit": summary.get("shiftsim_exit"),
         "holdcheck_exit": summary.get("holdcheck_exit"),
         "checks": {name: check.get("status") for name, check in checks.items()},
+        "repair_stops": stops,
     }
     for name, source in SIGNOFF_FIGURES.items():
         found[name] = _figure(figures, source, run)
@@ -200,8 +219,9 @@ def read_run(judge: Path, results: Path, run: str) -> dict:
 
 
 def pick_reference(baselines: list[dict]) -> dict | None:
-    """Fewest scan hold buffers among the runs that close shift hold; ties to the better setup WNS."""
-    closed = [run for run in baselines if run["shift_hold_closed"]]
+    """Fewest scan hold buffers among the runs that close shift hold with no repair stop; ties to the better
+    setup WNS."""
+    closed = [run for run in baselines if run["shift_hold_closed"] and not run["repair_stops"]]
     if not closed:
         return None
     return min(closed, key=lambda run: (run["hold_buffers"], -run["func_setup_ss_ns"]))
@@ -224,8 +244,31 @@ def fanout_judged(runs: list[dict]) -> tuple[list[tuple[str, int]], list[str]]:
     return judged, unlimited
 
 
-def noise_band(baselines: list[dict], judged: list[tuple[str, int]]) -> dict:
-    return {name: max(run[name] for run in baselines) - min(run[name] for run in baselines)
+def no_noise(baselines: list[dict], reference: dict | None, judged: list[tuple[str, int]]) -> list[dict]:
+    """Each baseline that gives no noise, with its repair stops and the counts that the reference closed."""
+    counted = [name for name, _ in judged if name in COUNTED]
+    found = []
+    for run in baselines:
+        reasons = list(run["repair_stops"])
+        if reference is not None and run is not reference:
+            reasons += [f"{name} is {run[name]:g} where the reference {reference['run']} has 0"
+                        for name in counted if run[name] > 0 and reference[name] == 0]
+        if reasons:
+            found.append({"run": run["run"], "reasons": reasons})
+    return found
+
+
+def pick_band(baselines: list[dict], reference: dict | None, silent: list[dict]) -> list[dict]:
+    """The reference and the first other baselines that give noise, three runs in all, in the order named."""
+    silent_names = {entry["run"] for entry in silent}
+    others = [run for run in baselines if run is not reference and run["run"] not in silent_names]
+    taken = ([reference] if reference else []) + others
+    names = {run["run"] for run in taken[:NOISE_RUNS]}
+    return [run for run in baselines if run["run"] in names]
+
+
+def noise_band(band: list[dict], judged: list[tuple[str, int]]) -> dict:
+    return {name: max(run[name] for run in band) - min(run[name] for run in band)
             for name, _ in judged + [("cell_area_um2", -1), ("hold_buffers", -1)]}
 
 
@@ -256,8 +299,15 @@ def judge_tool(tool: dict, reference: dict, noise: dict, plan: dict,
 
     for name, sign in judged:
         worse = (reference[name] - tool[name]) * sign
-        bars.append((name, worse <= noise[name] + 1e-12,
-                     f"{tool[name]:g} against {reference[name]:g}, noise {noise[name]:g}"))
+        met = worse <= noise[name] + 1e-12
+        detail = f"{tool[name]:g} against {reference[name]:g}, noise {noise[name]:g}"
+        for corner, names in HOLD_BARS.items():
+            failing = tool[f"func_hold_violating_{corner}"]
+            if name in names and failing > 0:
+                met = False
+                detail += (f"; the tool run fails functional hold at {corner.upper()} ({failing} endpoints), "
+                           f"so this bar is unmet whatever the noise")
+        bars.append((name, met, detail))
 
     area_ratio = tool["cell_area_um2"] / reference["cell_area_um2"] - 1
     area_met = tool["cell_area_um2"] <= reference["cell_area_um2"] * (1 + AREA_MARGIN) + 1e-9
@@ -275,8 +325,8 @@ def table(rows: list[list[str]]) -> str:
     return "\n".join(lines)
 
 
-def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | None,
-           noise_runs: int, unlimited: list[str]) -> str:
+def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | None, band: list[dict],
+           silent: list[dict], shortfall: str, unlimited: list[str]) -> str:
     names = [run["run"] for run in runs]
     rows = [["Figure", *names, "Noise"]]
 
@@ -314,18 +364,23 @@ def render(runs: list[dict], reference: dict | None, noise: dict, bars: list | N
     row("Equivalence", "equiv", str, False)
     row("Sign-off verdict", "verdict", str, False)
     text = [table(rows), ""]
-    if noise_runs < NOISE_RUNS:
-        text.append(f"The noise band comes from {noise_runs} of the {NOISE_RUNS} baseline runs, "
-                    f"so the functional bars are provisional.")
+    if reference is None:
+        text.append("No baseline run closes shift hold without a repair that stopped on an error, "
+                    "so there is no reference run.")
+    else:
+        text.append(f"Reference run: {reference['run']} (fewest hold buffers on scan paths among the "
+                    f"runs that close shift hold and whose repair did not stop on an error).")
+    for entry in silent:
+        text.append(f"{entry['run']} gives no noise:")
+        text += [f"  {reason}" for reason in entry["reasons"]]
+    text.append(f"Noise band: {', '.join(run['run'] for run in band) or 'no run'}.")
+    if len(band) < NOISE_RUNS:
+        text.append(f"The noise band comes from {len(band)} of the {NOISE_RUNS} baseline runs, "
+                    f"so the functional bars are provisional: {shortfall}.")
     if unlimited:
         corners = " and ".join(name[-2:].upper() for name in unlimited)
         text.append(f"Fanout is not judged at the {corners} {'corners' if len(unlimited) > 1 else 'corner'}, "
                     f"because {FANOUT_REASON}.")
-    if reference is None:
-        text.append("No baseline run closes shift hold, so there is no reference run.")
-    else:
-        text.append(f"Reference run: {reference['run']} (fewest hold buffers on scan paths among the "
-                    f"runs that close shift hold).")
     if bars:
         text += ["", table([["Bar", "Met", "Figures"]]
                            + [[name, "yes" if met else "no", detail] for name, met, detail in bars]
@@ -342,8 +397,9 @@ def main() -> int:
     parser.add_argument("--plan", type=Path, help="test plan (default: the block's plan of that size)")
     parser.add_argument("--out", type=Path, help="write the figures and bars as JSON here")
     parser.add_argument("--baselines", nargs="+", choices=BASELINES, default=list(BASELINES[:NOISE_RUNS]),
-                        help="the baseline runs to judge against (default: the first three); with "
-                             "fewer than three the result is provisional and the exit status is 1")
+                        help="the baseline runs to judge against, in the order that fills the noise band "
+                             "(default: the first three); with fewer than three that give noise the "
+                             "result is provisional and the exit status is 1")
     args = parser.parse_args()
 
     if len(set(args.baselines)) != len(args.baselines):
@@ -366,14 +422,24 @@ def main() -> int:
 
     reference = pick_reference(baselines)
     judged = FUNCTIONAL + fanout
-    noise = noise_band(baselines, judged)
+    silent = no_noise(baselines, reference, judged)
+    band = pick_band(baselines, reference, silent)
+    noise = noise_band(band, judged) if band else {}
     bars = judge_tool(tool, reference, noise, plan, judged) if tool and reference else None
+
+    # Why the band is short
+    shortfall = f"{len(baselines)} baseline{'s are' if len(baselines) > 1 else ' is'} named"
+    if silent:
+        shortfall += (f" and {', '.join(entry['run'] for entry in silent)} "
+                      f"{'give' if len(silent) > 1 else 'gives'} no noise")
+
     runs = baselines + ([tool] if tool else [])
-    print(render(runs, reference, noise, bars, len(baselines), unlimited), end="")
+    print(render(runs, reference, noise, bars, band, silent, shortfall, unlimited), end="")
     if args.out:
         args.out.write_text(json.dumps({
-            "runs": runs, "reference": reference["run"] if reference else None, "noise": noise,
-            "noise_runs": len(baselines),
+            "runs": runs, "reference": reference["run"] if reference else None,
+            "band": [run["run"] for run in band], "no_noise": silent, "noise": noise,
+            "noise_runs": len(band),
             "bars": [{"bar": name, "met": met, "figures": detail} for name, met, detail in bars or []],
             "not_judged": [{"figure": name, "reason": FANOUT_REASON} for name in unlimited],
         }, indent=1) + "\n")
@@ -382,8 +448,9 @@ def main() -> int:
         return 1
     if reference is None:
         return 1
-    if len(baselines) < NOISE_RUNS:
-        print(f"compare.py: provisional, {len(baselines)} of {NOISE_RUNS} baselines judged", file=sys.stderr)
+    if len(band) < NOISE_RUNS:
+        print(f"compare.py: provisional, {len(band)} of {NOISE_RUNS} baselines give noise ({shortfall})",
+              file=sys.stderr)
         return 1
     return 0 if all(met for _, met, _ in bars) else 1
 

@@ -5,6 +5,7 @@ from __future__ import annotations
 
 import argparse
 import hashlib
+import importlib.util
 import json
 import re
 import subprocess
@@ -54,6 +55,40 @@ def judge_key(block: str, size: str, run: str, inputs: list[Path]) -> str:
     return hasher.hexdigest()[:16]
 
 
+def repair_stops(logs: list[Path]) -> list[str]:
+    """Lines with which the resizer's repair stopped: errors, and hold endpoints given up (RSZ-0064)."""
+    found = []
+    for log in logs:
+        with log.open(errors="replace") as handle:
+            found += [f"{log.name}: {line.strip()}" for line in handle
+                      if line.startswith("[ERROR") or "RSZ-0064" in line]
+    return found
+
+
+def unkeyed(report: Path, work: Path, block: str, run: str) -> list[str]:
+    """What keeps a judged run from its key: no sign-off report, a check that did not run to a verdict,
+    or a file, section or figure that the comparison cannot read."""
+    if not report.exists():
+        return [f"sign-off wrote no report {report}"]
+    missing = []
+    checks = json.loads(report.read_text()).get("checks") or {}
+    for name, check in checks.items():
+        status = check.get("status") if isinstance(check, dict) else None
+        if status not in ("pass", "fail", "open", "n/a"):
+            missing.append(f"sign-off's {name} check has the status {status}")
+
+    # The comparison's own reading, from the compare.py beside this file
+    spec = importlib.util.spec_from_file_location("compare", Path(__file__).with_name("compare.py"))
+    compare = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(compare)
+    try:
+        compare.read_run(work / "judge", work / "results" / "asap7" / block, run)
+    except (compare.Unjudged, OSError, KeyError, TypeError, ValueError, AttributeError) as error:
+        detail = str(error) if isinstance(error, compare.Unjudged) else repr(error)
+        missing.append(f"compare.py cannot read the run: {detail}")
+    return missing
+
+
 def step(name: str, command: list[str], log: Path, env: dict | None = None) -> int:
     started = time.time()
     with log.open("w") as handle:
@@ -67,7 +102,7 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("block")
     parser.add_argument("size", choices=["full", "reduced"])
-    parser.add_argument("run", help="baseline1 to baseline4 or tool")
+    parser.add_argument("run", help="baseline1 to baseline6 or tool")
     parser.add_argument("--cores", type=int, default=8)
     parser.add_argument("--skip-signoff", action="store_true",
                         help="reuse the sign-off folder of an earlier judge run")
@@ -162,10 +197,21 @@ def main() -> int:
     summary["holdcheck_exit"] = step("holdcheck", hold, out / "holdcheck.log", env)
     summary["holdcheck_parasitics"] = {k: str(v) if v else None for k, v in spef.items()}
 
+    # Repair log lines that keep a baseline out of the noise band
+    summary["repair_stops"] = repair_stops(repair_logs) if len(repair_logs) == 2 else None
+
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    print(json.dumps({k: v for k, v in summary.items() if k != "signoff_figures"}, indent=1))
+
+    # A run keyed with a check that could not run would never be judged again
+    missing = unkeyed(report, work, args.block, args.run)
+    if missing:
+        print(f"judge.py: {args.run} is not keyed, because", file=sys.stderr)
+        for reason in missing:
+            print(f"  {reason}", file=sys.stderr)
+        return 1
     if not args.skip_signoff:
         stamp.write_text(key + "\n")
-    print(json.dumps({k: v for k, v in summary.items() if k != "signoff_figures"}, indent=1))
     return 0
 
 

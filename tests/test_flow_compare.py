@@ -17,14 +17,16 @@ SIZE = "full"
 # Made-up figures, in the units of the sign-off report. baseline2 closes shift
 # hold with the fewest hold buffers, so it is the reference. It is the best
 # baseline on no functional figure, so that a bar measured from the best run
-# instead of the reference gives a different answer.
+# instead of the reference gives a different answer. Its hold slacks stay
+# above 0 even at the edge of the noise, because a tool run with a failing
+# hold endpoint misses the hold bars whatever the noise.
 BASELINES = {
     "baseline1": {"hold_buffers": 1250, "setup_SS": -0.045, "setup_FF": 0.031, "hold_SS": 0.012,
-                  "hold_FF": 0.006, "drc": 3, "router": 0, "area": 5021.5},
+                  "hold_FF": 0.011, "drc": 3, "router": 0, "area": 5021.5},
     "baseline2": {"hold_buffers": 1000, "setup_SS": -0.052, "setup_FF": 0.024, "hold_SS": 0.010,
-                  "hold_FF": 0.004, "drc": 4, "router": 2, "area": 5000.0},
+                  "hold_FF": 0.009, "drc": 4, "router": 2, "area": 5000.0},
     "baseline3": {"hold_buffers": 1100, "setup_SS": -0.063, "setup_FF": 0.019, "hold_SS": 0.009,
-                  "hold_FF": 0.001, "drc": 5, "router": 5, "area": 4987.25},
+                  "hold_FF": 0.006, "drc": 5, "router": 5, "area": 4987.25},
 }
 
 # Spread over the three baselines, and the figure in the report each comes from
@@ -47,12 +49,12 @@ PLAN = '[chains]\ncount = 3\nmax_length = 10\nscan_in = "scan_in[{index}]"\nscan
 
 def run(**changes) -> dict:
     """One run's inputs to the judge's files, every check passing unless changed."""
-    values = {"hold_buffers": 500, "setup_SS": -0.052, "setup_FF": 0.024, "hold_SS": 0.010, "hold_FF": 0.004,
+    values = {"hold_buffers": 500, "setup_SS": -0.052, "setup_FF": 0.024, "hold_SS": 0.010, "hold_FF": 0.009,
               "drc": 4, "router": 2, "area": 5050.0, "shift_SS": 0.008, "shift_FF": 0.002,
               "shift_items": {"SS": "pass", "FF": "pass", "TT": "pass"},
               "output_hold_items": {"SS": "pass", "FF": "pass", "TT": "pass"}, "equiv": "pass",
               "chains": [10, 10, 9], "stock": False, "trace_exit": 0, "shiftsim_exit": 0,
-              "endpoints": ENDPOINTS, "electrical": {}}
+              "endpoints": ENDPOINTS, "electrical": {}, "repair_stops": []}
     values.update(changes)
     return values
 
@@ -64,11 +66,32 @@ def runs(**tool_changes) -> dict:
     return found
 
 
+# repair_stops left out of a summary, as judged before the judge recorded it
+UNRECORDED = "unrecorded"
+REPAIR_LOGS = ("4_1_cts.log", "5_1_grt.log")
+
+
+def write_repair_logs(logs: Path, stops) -> None:
+    """The post-tree and global-route logs behind a summary's repair_stops.
+
+    null leaves out the global-route log, as the judge records it then."""
+    logs.mkdir(parents=True)
+    lines = {log: ["[INFO RSZ-0032] Inserted 12 hold buffers."] for log in REPAIR_LOGS}
+    for stop in stops if isinstance(stops, list) else []:
+        log, line = stop.split(": ", 1)
+        lines[log].append(line)
+    for log, text in lines.items():
+        if stops is None and log == "5_1_grt.log":
+            continue
+        (logs / log).write_text("\n".join(text) + "\n")
+
+
 def write_run(build: Path, name: str, values: dict) -> None:
     judge = build / f"{BLOCK}_{SIZE}" / "judge" / name
     results = build / f"{BLOCK}_{SIZE}" / "results" / "asap7" / BLOCK / name
     (judge / "signoff").mkdir(parents=True)
     results.mkdir(parents=True)
+    write_repair_logs(build / f"{BLOCK}_{SIZE}" / "logs" / "asap7" / BLOCK / name, values["repair_stops"])
 
     figures = {
         "hold_slack_shift_SS_ns": values["shift_SS"], "hold_slack_shift_FF_ns": values["shift_FF"],
@@ -110,6 +133,8 @@ def write_run(build: Path, name: str, values: dict) -> None:
     for key in ("trace_exit", "shiftsim_exit"):
         if values[key] is not None:
             summary[key] = values[key]
+    if values["repair_stops"] != UNRECORDED:
+        summary["repair_stops"] = values["repair_stops"]
     (judge / "summary.json").write_text(json.dumps(summary))
     (judge / "hold_buffers.json").write_text(json.dumps({"total": values["hold_buffers"],
                                                           "repair_total": values["hold_buffers"] + 40}))
@@ -221,8 +246,10 @@ def test_a_failing_output_hold_item_keeps_a_run_from_the_reference(tmp_path):
 
 
 def test_a_shift_hold_slack_of_exactly_zero_closes(tmp_path):
+    # baseline1 gets router violations, or baseline2 and baseline3 would have
+    # them where the new reference has none and give no noise
     all_runs = runs(hold_buffers=420)
-    all_runs["baseline1"].update(hold_buffers=700, shift_SS=0.0, shift_FF=0.0)
+    all_runs["baseline1"].update(hold_buffers=700, shift_SS=0.0, shift_FF=0.0, router=2)
     result, figures = compare(tmp_path, all_runs)
     assert figures["reference"] == "baseline1"
     assert result.returncode == 0, result.stdout + result.stderr
@@ -537,7 +564,7 @@ def test_a_missing_judge_folder_of_a_named_baseline_exits_2(tmp_path):
     assert "baseline3" in result.stderr
 
 
-@pytest.mark.parametrize("names", [["baseline5"], ["baseline2", "tool"], []])
+@pytest.mark.parametrize("names", [["baseline7"], ["baseline0"], ["baseline2", "tool"], []])
 def test_an_unknown_or_missing_baseline_name_is_refused(tmp_path, names):
     result, figures = compare_with(tmp_path, runs(), "--baselines", *names)
     assert result.returncode == 2, result.stdout + result.stderr

@@ -14,24 +14,28 @@ BASELINE_NAMES = ("baseline1", "baseline2", "baseline3")
 CORNERS = ("SS", "FF")
 
 # Failing endpoint slacks (ns) of each baseline. baseline2 has the fewest hold
-# buffers, so it is the reference, and the tool run copies it unless a test
-# changes it. The totals, with the reference, the noise and the worst figure
-# that still passes:
+# buffers, so it is the reference, and the tool run copies its failing setup
+# endpoints unless a test changes them. The tool run has no failing hold
+# endpoint unless a test gives it some, because one failing hold endpoint at a
+# corner misses that corner's three hold bars whatever the noise. No baseline
+# has a counted figure above 0 where the reference has 0, so all three give
+# noise. The totals, with the reference, the noise and the worst figure that
+# still passes:
 #
 #   figure                    baseline1  baseline2  baseline3  noise  worst passing
 #   func_setup_tns_ss_ns        -0.090     -0.072     -0.100   0.028     -0.100
 #   func_setup_violating_ss          3          2          4       2          4
 #   func_setup_tns_ff_ns        -0.006     -0.006     -0.001   0.005     -0.011
 #   func_setup_violating_ff          1          2          1       1          3
-#   func_hold_tns_ss_ns         -0.002     -0.004      0       0.004     -0.008
-#   func_hold_violating_ss           1          2          0       2          4
-#   func_hold_tns_ff_ns         -0.006     -0.003     -0.001   0.005     -0.008
-#   func_hold_violating_ff           2          1          1       1          2
+#   func_hold_tns_ss_ns         -0.002     -0.004      0       0.004      (0)
+#   func_hold_violating_ss           1          2          0       2        (0)
+#   func_hold_tns_ff_ns         -0.006     -0.003     -0.001   0.005      (0)
+#   func_hold_violating_ff           2          1          1       1        (0)
 #
 # The WNS figures of report.json are the worst slack of the same rows, so the
 # WNS bars pass as long as a test keeps the worst slack within its own band
-# (slow setup down to -0.070, fast setup -0.009, slow hold -0.026, fast hold
-# -0.006).
+# (slow setup down to -0.070, fast setup -0.009, and for hold no failing
+# endpoint at all).
 FAILING = {
     "baseline1": {"SS": {"setup": [-0.045, -0.030, -0.015], "hold": [-0.002]},
                   "FF": {"setup": [-0.006], "hold": [-0.004, -0.002]}},
@@ -50,19 +54,20 @@ EXPECTED = {
     "func_hold_violating_ss": (1, 2, 0, 2),
     "func_hold_tns_ff_ns": (-0.006, -0.003, -0.001, 0.005),
     "func_hold_violating_ff": (2, 1, 1, 1),
-    "slew_violations_ss": (1, 0, 0, 1),
+    "slew_violations_ss": (2, 1, 1, 1),
     "slew_violations_ff": (0, 0, 0, 0),
     "capacitance_violations_ss": (2, 3, 5, 3),
     "capacitance_violations_ff": (0, 0, 0, 0),
 }
 
 # Pins over the limits, 0 where not given. Slow-corner slew has a reference of
-# 0 and a noise of 1, slow-corner capacitance a reference of 3 and a noise of
-# 3, and the fast corner none of either.
+# 1 and a noise of 1, slow-corner capacitance a reference of 3 and a noise of
+# 3, and the fast corner none of either. A baseline with pins over a limit
+# where the reference has none would give no noise.
 ELECTRICAL = {
-    "baseline1": {"slew/SS": 1, "capacitance/SS": 2},
-    "baseline2": {"slew/SS": 0, "capacitance/SS": 3},
-    "baseline3": {"slew/SS": 0, "capacitance/SS": 5},
+    "baseline1": {"slew/SS": 2, "capacitance/SS": 2},
+    "baseline2": {"slew/SS": 1, "capacitance/SS": 3},
+    "baseline3": {"slew/SS": 1, "capacitance/SS": 5},
 }
 
 NO_FANOUT_LIMIT = "neither Liberty nor the SDC limits fanout"
@@ -116,12 +121,13 @@ def scenario(failing: dict | None = None, extra: dict | None = None, electrical:
 
     failing replaces the tool run's failing slacks by (corner, check), extra
     adds rows to its corners, electrical replaces pin counts and timing
-    replaces whole runs' rows."""
+    replaces whole runs' rows. The tool run has the reference's failing setup
+    endpoints and no failing hold endpoint."""
     rows = {}
     for name in BASELINE_NAMES:
         rows[name] = {corner: corner_rows(FAILING[name][corner]["setup"], FAILING[name][corner]["hold"])
                       for corner in CORNERS}
-    tool_failing = {corner: dict(FAILING["baseline2"][corner]) for corner in CORNERS}
+    tool_failing = {corner: {"setup": FAILING["baseline2"][corner]["setup"], "hold": []} for corner in CORNERS}
     for (corner, check), slacks in (failing or {}).items():
         tool_failing[corner][check] = slacks
     rows["tool"] = {corner: corner_rows(tool_failing[corner]["setup"], tool_failing[corner]["hold"])
@@ -204,9 +210,15 @@ def output(result) -> str:
     return result.stdout + result.stderr
 
 
+def hold_bars(corner: str) -> list[str]:
+    """The bars that a failing hold endpoint at the corner misses, sorted."""
+    corner = corner.lower()
+    return sorted([f"func_hold_{corner}_ns", f"func_hold_tns_{corner}_ns", f"func_hold_violating_{corner}"])
+
+
 # The scenario itself: every bar met, the figures and noise as in the table
 
-def test_a_tool_run_equal_to_the_reference_meets_every_bar(tmp_path):
+def test_a_tool_run_equal_to_the_reference_without_its_hold_violations_meets_every_bar(tmp_path):
     result, figures = judge(tmp_path)
     assert result.returncode == 0, output(result)
     assert figures["reference"] == "baseline2"
@@ -214,10 +226,23 @@ def test_a_tool_run_equal_to_the_reference_meets_every_bar(tmp_path):
     for name, (*values, noise) in EXPECTED.items():
         for run_name, value in zip(BASELINE_NAMES, values):
             assert figure(run_entry(figures, run_name), name) == pytest.approx(value, abs=1e-9), (run_name, name)
-        assert figure(run_entry(figures, "tool"), name) == pytest.approx(values[1], abs=1e-9), name
+        tool_value = 0 if name.startswith("func_hold_") else values[1]
+        assert figure(run_entry(figures, "tool"), name) == pytest.approx(tool_value, abs=1e-9), name
         assert figures["noise"][name] == pytest.approx(noise, abs=1e-9), name
         assert bar_named(figures, name)["met"] is True
         assert name in result.stdout
+
+
+def test_a_tool_run_with_the_reference_hold_violations_misses_the_hold_bars(tmp_path):
+    # the reference fails hold at both corners, and a tool run equal to it,
+    # which the noise would pass, misses both corners' hold bars
+    result, figures = judge(tmp_path, failing={("SS", "hold"): FAILING["baseline2"]["SS"]["hold"],
+                                               ("FF", "hold"): FAILING["baseline2"]["FF"]["hold"]})
+    assert result.returncode == 1, output(result)
+    tool = run_entry(figures, "tool")
+    for name in ("func_hold_tns_ss_ns", "func_hold_violating_ss", "func_hold_tns_ff_ns", "func_hold_violating_ff"):
+        assert figure(tool, name) == pytest.approx(figure(run_entry(figures, "baseline2"), name), abs=1e-9), name
+    assert sorted(unmet(figures)) == sorted(hold_bars("SS") + hold_bars("FF"))
 
 
 # One figure worse than the reference beyond the noise, every other equal
@@ -236,31 +261,32 @@ def test_worse_slow_setup_tns_alone_fails_only_its_bar(tmp_path):
     assert "func_setup_tns_ss_ns" in result.stdout
 
 
-@pytest.mark.parametrize("corner, check, slacks, bar", [
-    ("FF", "setup", [-0.006, -0.006], "func_setup_tns_ff_ns"),
-    ("SS", "hold", [-0.005, -0.004], "func_hold_tns_ss_ns"),
-    ("FF", "hold", [-0.005, -0.004], "func_hold_tns_ff_ns"),
+@pytest.mark.parametrize("corner, check, slacks, bars", [
+    ("FF", "setup", [-0.006, -0.006], ["func_setup_tns_ff_ns"]),
+    ("SS", "hold", [-0.005, -0.004], hold_bars("SS")),
+    ("FF", "hold", [-0.005, -0.004], hold_bars("FF")),
 ])
-def test_worse_tns_alone_fails_only_its_bar(tmp_path, corner, check, slacks, bar):
+def test_worse_tns_alone_fails_only_its_bar(tmp_path, corner, check, slacks, bars):
+    # a failing hold endpoint misses the corner's hold WNS and count as well
     result, figures = judge(tmp_path, failing={(corner, check): slacks})
     assert result.returncode == 1, output(result)
-    assert unmet(figures) == [bar]
+    assert sorted(unmet(figures)) == bars
 
 
-@pytest.mark.parametrize("corner, check, slacks, bar", [
-    ("SS", "setup", [-0.040, -0.010, -0.010, -0.010, -0.010], "func_setup_violating_ss"),
-    ("FF", "setup", [-0.002, -0.002, -0.002, -0.002], "func_setup_violating_ff"),
-    ("SS", "hold", [-0.001, -0.001, -0.001, -0.001, -0.001], "func_hold_violating_ss"),
-    ("FF", "hold", [-0.002, -0.002, -0.002], "func_hold_violating_ff"),
+@pytest.mark.parametrize("corner, check, slacks, bars", [
+    ("SS", "setup", [-0.040, -0.010, -0.010, -0.010, -0.010], ["func_setup_violating_ss"]),
+    ("FF", "setup", [-0.002, -0.002, -0.002, -0.002], ["func_setup_violating_ff"]),
+    ("SS", "hold", [-0.001, -0.001, -0.001, -0.001, -0.001], hold_bars("SS")),
+    ("FF", "hold", [-0.002, -0.002, -0.002], hold_bars("FF")),
 ])
-def test_more_violating_endpoints_alone_fail_only_their_bar(tmp_path, corner, check, slacks, bar):
+def test_more_violating_endpoints_alone_fail_only_their_bar(tmp_path, corner, check, slacks, bars):
     result, figures = judge(tmp_path, failing={(corner, check): slacks})
     assert result.returncode == 1, output(result)
-    assert unmet(figures) == [bar]
+    assert sorted(unmet(figures)) == bars
 
 
 @pytest.mark.parametrize("item, count, bar", [
-    ("slew/SS", 2, "slew_violations_ss"),
+    ("slew/SS", 3, "slew_violations_ss"),
     ("slew/FF", 1, "slew_violations_ff"),
     ("capacitance/SS", 7, "capacitance_violations_ss"),
     ("capacitance/FF", 1, "capacitance_violations_ff"),
@@ -274,7 +300,8 @@ def test_more_pins_over_a_limit_alone_fail_only_their_bar(tmp_path, item, count,
 
 def test_one_failing_endpoint_where_no_baseline_fails_has_no_noise(tmp_path):
     # no baseline fails fast hold, so one failing endpoint fails the TNS and
-    # the count; the WNS band (0.006 less its 0.010 spread) still holds it
+    # the count on the noise alone; the WNS band (0.006 less its 0.010 spread)
+    # would hold it, but a failing hold endpoint misses the WNS bar too
     met = {"baseline1": 0.016, "baseline2": 0.006, "baseline3": 0.011}
     timing = {name: {"FF": corner_rows(FAILING[name]["FF"]["setup"], [], hold_met=slack)}
               for name, slack in met.items()}
@@ -283,7 +310,8 @@ def test_one_failing_endpoint_where_no_baseline_fails_has_no_noise(tmp_path):
     assert result.returncode == 1, output(result)
     assert figures["noise"]["func_hold_tns_ff_ns"] == 0
     assert figures["noise"]["func_hold_violating_ff"] == 0
-    assert sorted(unmet(figures)) == ["func_hold_tns_ff_ns", "func_hold_violating_ff"]
+    assert figures["noise"]["func_hold_ff_ns"] == pytest.approx(0.010, abs=1e-9)
+    assert sorted(unmet(figures)) == hold_bars("FF")
 
 
 # Worse within the noise, and better
@@ -293,12 +321,7 @@ def test_one_failing_endpoint_where_no_baseline_fails_has_no_noise(tmp_path):
     ("SS", "setup", [-0.030, -0.010, -0.010, -0.010]),
     ("FF", "setup", [-0.006, -0.005]),
     ("FF", "setup", [-0.002, -0.002, -0.002]),
-    ("SS", "hold", [-0.004, -0.004]),
-    ("SS", "hold", [-0.001, -0.001, -0.001, -0.001]),
-    ("FF", "hold", [-0.005, -0.003]),
-    ("FF", "hold", [-0.002, -0.002]),
-], ids=["setup_tns_ss", "setup_violating_ss", "setup_tns_ff", "setup_violating_ff",
-        "hold_tns_ss", "hold_violating_ss", "hold_tns_ff", "hold_violating_ff"])
+], ids=["setup_tns_ss", "setup_violating_ss", "setup_tns_ff", "setup_violating_ff"])
 def test_worse_by_exactly_the_noise_passes(tmp_path, corner, check, slacks):
     result, figures = judge(tmp_path, failing={(corner, check): slacks})
     assert result.returncode == 0, output(result)
@@ -308,7 +331,6 @@ def test_worse_by_exactly_the_noise_passes(tmp_path, corner, check, slacks):
 @pytest.mark.parametrize("corner, check, slacks", [
     ("SS", "setup", [-0.052, -0.038]),
     ("SS", "setup", [-0.030, -0.020, -0.010]),
-    ("FF", "hold", [-0.003, -0.002]),
 ])
 def test_worse_inside_the_noise_passes(tmp_path, corner, check, slacks):
     result, figures = judge(tmp_path, failing={(corner, check): slacks})
@@ -316,7 +338,29 @@ def test_worse_inside_the_noise_passes(tmp_path, corner, check, slacks):
     assert not unmet(figures)
 
 
-@pytest.mark.parametrize("item, count", [("slew/SS", 1), ("capacitance/SS", 6)])
+@pytest.mark.parametrize("corner, slacks", [
+    ("SS", [-0.004, -0.004]),
+    ("SS", [-0.001, -0.001, -0.001, -0.001]),
+    ("SS", [-0.001]),
+    ("FF", [-0.005, -0.003]),
+    ("FF", [-0.002, -0.002]),
+    ("FF", [-0.003, -0.002]),
+    ("FF", [-0.001]),
+], ids=["tns_ss_at_noise", "violating_ss_at_noise", "better_than_reference_ss", "tns_ff_at_noise",
+        "violating_ff_at_noise", "inside_noise_ff", "better_than_reference_ff"])
+def test_a_failing_hold_endpoint_misses_the_hold_bars_that_the_noise_would_pass(tmp_path, corner, slacks):
+    # within the noise of the reference's own hold violations, or better than
+    # them, on WNS, TNS and count alike; the other corner's hold bars are met
+    result, figures = judge(tmp_path, failing={(corner, "hold"): slacks})
+    assert result.returncode == 1, output(result)
+    tool, reference = run_entry(figures, "tool"), run_entry(figures, "baseline2")
+    name = corner.lower()
+    assert figure(tool, f"func_hold_violating_{name}") == len(slacks)
+    assert len(slacks) <= figure(reference, f"func_hold_violating_{name}") + figures["noise"][f"func_hold_violating_{name}"]
+    assert sorted(unmet(figures)) == hold_bars(corner)
+
+
+@pytest.mark.parametrize("item, count", [("slew/SS", 2), ("capacitance/SS", 6)])
 def test_more_pins_over_a_limit_within_the_noise_pass(tmp_path, item, count):
     result, _ = judge(tmp_path, electrical={item: count})
     assert result.returncode == 0, output(result)
@@ -370,12 +414,20 @@ def test_a_failing_output_port_adds_into_the_register_total(tmp_path):
 
 
 def test_a_failing_output_hold_adds_into_the_hold_total(tmp_path):
-    result, figures = judge(tmp_path, extra={"FF": [hold(-0.006, "dout[1]", port=1)]})
+    result, figures = judge(tmp_path, failing={("FF", "hold"): [-0.003]},
+                            extra={"FF": [hold(-0.006, "dout[1]", port=1)]})
     tool = run_entry(figures, "tool")
     assert figure(tool, "func_hold_tns_ff_ns") == pytest.approx(-0.009, abs=1e-9)
     assert figure(tool, "func_hold_violating_ff") == 2
     assert result.returncode == 1, output(result)
-    assert unmet(figures) == ["func_hold_tns_ff_ns"]
+    assert sorted(unmet(figures)) == hold_bars("FF")
+
+
+def test_a_failing_output_hold_alone_is_a_hold_violation(tmp_path):
+    result, figures = judge(tmp_path, extra={"SS": [hold(-0.001, "dout[1]", port=1)]})
+    assert figure(run_entry(figures, "tool"), "func_hold_violating_ss") == 1
+    assert result.returncode == 1, output(result)
+    assert sorted(unmet(figures)) == hold_bars("SS")
 
 
 def test_an_endpoint_in_two_path_groups_counts_once(tmp_path):
@@ -408,21 +460,24 @@ def test_a_met_endpoint_with_a_failing_second_row_fails_once(tmp_path):
 
 def test_one_endpoint_counts_in_setup_and_in_hold(tmp_path):
     # s0 fails setup, and a hold row at the same pin fails too
-    result, figures = judge(tmp_path, extra={"FF": [hold(-0.002, "u_core/s0_reg/D")]})
+    result, figures = judge(tmp_path, failing={("FF", "hold"): [-0.003]},
+                            extra={"FF": [hold(-0.002, "u_core/s0_reg/D")]})
     tool = run_entry(figures, "tool")
     assert figure(tool, "func_setup_violating_ff") == 2
     assert figure(tool, "func_hold_violating_ff") == 2
     assert figure(tool, "func_hold_tns_ff_ns") == pytest.approx(-0.005, abs=1e-9)
-    assert result.returncode == 0, output(result)
+    assert result.returncode == 1, output(result)
+    assert sorted(unmet(figures)) == hold_bars("FF")
 
 
 @pytest.mark.parametrize("zero", ["0.000000", "-0.000000"])
 def test_a_slack_of_exactly_zero_is_met(tmp_path, zero):
+    # a hold slack of 0 is no hold violation, so the hold bars are still met
     result, figures = judge(tmp_path, extra={"SS": [setup(zero, "u_core/edge_reg/D"), hold(zero, "dout[2]", port=1)]})
     assert result.returncode == 0, output(result)
     tool = run_entry(figures, "tool")
     assert figure(tool, "func_setup_violating_ss") == 2
-    assert figure(tool, "func_hold_violating_ss") == 2
+    assert figure(tool, "func_hold_violating_ss") == 0
     assert figure(tool, "func_setup_tns_ss_ns") == pytest.approx(-0.072, abs=1e-9)
 
 
@@ -471,7 +526,7 @@ def test_the_signoff_folder_comes_before_the_summary_report(tmp_path):
     summary.write_text(json.dumps(values))
     result, figures = run_compare(tmp_path, build)
     assert result.returncode == 0, output(result)
-    assert figure(run_entry(figures, "tool"), "slew_violations_ss") == 0
+    assert figure(run_entry(figures, "tool"), "slew_violations_ss") == 1
 
 
 def test_the_summary_report_is_read_when_the_folder_has_none(tmp_path):

@@ -33,9 +33,9 @@ RUN_FILES = {
     RESULTS / "6_final.gds": "final layout\n",
     RESULTS / "6_final.v": "module fft_engine (); endmodule\n",
     RESULTS / "3_4_stitched.v": "module fft_engine (); endmodule // stitched\n",
-    RESULTS / "scan_stitch" / "chains.json": '{"chains": [{"name": "chain_0", "cells": ["a_reg"]}]}\n',
+    RESULTS / "scan_stitch" / "chains.json": '{"chains": [{"name": "chain_0", "length": 1, "cells": ["a_reg"]}]}\n',
     RESULTS / "scan_stitch" / "chains.scandef": "VERSION 5.8 ;\n",
-    RESULTS / "scan_reorder" / "chains.json": '{"chains": [{"name": "chain_0", "cells": ["b_reg"]}]}\n',
+    RESULTS / "scan_reorder" / "chains.json": '{"chains": [{"name": "chain_0", "length": 1, "cells": ["b_reg"]}]}\n',
     RESULTS / "scan_reorder" / "chains.scandef": "VERSION 5.8 ;\nSCANCHAINS 1 ;\n",
     LOGS / "4_1_cts.log": "[INFO RSZ-0032] Inserted 120 hold buffers.\n",
     LOGS / "5_1_grt.log": "[INFO RSZ-0032] Inserted 4 hold buffers.\n",
@@ -72,6 +72,39 @@ INPUTS = {
 
 VERSIONS = {"signoff": "signoff 1.4.2\n", "openroad": "OpenROAD v2.0-17598-g1c4f2a7\n"}
 
+NO_FANOUT_LIMIT = "neither Liberty nor the SDC limits fanout"
+
+
+def signoff_report() -> dict:
+    """A sign-off report with every figure and item that the comparison reads, every check passing."""
+    figures = {"hold_slack_shift_SS_ns": 0.004, "hold_slack_shift_FF_ns": 0.002,
+               "setup_slack_func_SS_ns": -0.052, "setup_slack_func_FF_ns": 0.024,
+               "hold_slack_func_SS_ns": 0.010, "hold_slack_func_FF_ns": 0.009,
+               "drc_violations": 0, "router_violations": 0, "cell_area_um2": 5050.0,
+               "placed_cells": 48000, "utilisation_pct": 64.8}
+    slack = [{"name": f"{kind}/shift/{corner}", "status": "pass", "text": f"{corner} shift hold met"}
+             for kind in ("hold", "output_hold") for corner in ("SS", "FF", "TT")]
+    electrical = [{"name": f"{kind}/func/{corner}", "status": "pass", "text": "0 pins over; worst u_core/a_reg/QN"}
+                  for kind in ("slew", "capacitance") for corner in ("SS", "FF", "TT")]
+    checks = {"slack": {"status": "pass", "items": slack},
+              "electrical": {"status": "pass", "items": electrical, "notes": [NO_FANOUT_LIMIT]}}
+    for name in ("placement", "routing", "drc", "equiv", "crossings"):
+        checks[name] = {"status": "pass", "items": []}
+    return {"verdict": "pass", "figures": figures, "checks": checks}
+
+
+def write_signoff(folder: Path, report: dict) -> None:
+    """report.json and the functional timer files, as sign-off leaves them."""
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "report.json").write_text(json.dumps(report))
+    slacks = {"SS": (-0.052, 0.010), "FF": (0.024, 0.009)}
+    for corner, (setup, hold) in slacks.items():
+        timing = folder / "timing" / "func" / corner
+        timing.mkdir(parents=True, exist_ok=True)
+        rows = [f"slack\tmax\tsetup\t0\t{setup:.6f}\tu_core/b_reg/D\tu_core/a_reg/QN",
+                f"slack\tmin\thold\t0\t{hold:.6f}\tu_core/b_reg/D\tu_core/a_reg/QN", "end"]
+        (timing / "sta.tsv").write_text("\n".join(rows) + "\n")
+
 
 @pytest.fixture
 def copy(tmp_path):
@@ -87,7 +120,8 @@ class Judge:
     """judge.py loaded from a copy, with every process it starts replaced by a stub.
 
     The stub answers the version queries with fixed text and leaves each
-    step's report where the judge looks for it.
+    step's report where the judge looks for it. Sign-off writes report, or
+    nothing when it is None.
     """
 
     def __init__(self, copy: Path, monkeypatch):
@@ -103,6 +137,8 @@ class Judge:
         self.copy = copy
         self.versions = dict(VERSIONS)
         self.steps: list[str] = []
+        self.run = RUN
+        self.report: dict | None = signoff_report()
 
     def process(self, command, *args, **kwargs):
         command = [str(word) for word in command]
@@ -126,10 +162,13 @@ class Judge:
         # reports that the judge reads back
         out = Path(command[command.index("--out") + 1]) if "--out" in command else None
         if name == "signoff":
-            out.mkdir(parents=True, exist_ok=True)
-            (out / "report.json").write_text(json.dumps({"verdict": "pass", "figures": {}}))
+            # sign-off empties its folder first
+            shutil.rmtree(out, ignore_errors=True)
+            out.mkdir(parents=True)
+            if self.report is not None:
+                write_signoff(out, self.report)
         elif name == "count-hold-buffers":
-            out.write_text(json.dumps({"total": 925}))
+            out.write_text(json.dumps({"total": 925, "repair_total": 940}))
         elif out is not None:
             out.write_text(f"{name} passed\n")
         if hasattr(kwargs.get("stdout"), "write"):
@@ -138,15 +177,15 @@ class Judge:
 
     def __call__(self, *options: str) -> int:
         self.steps = []
-        self.monkeypatch.setattr(sys, "argv", ["judge.py", BLOCK, SIZE, RUN, "--cores", "1", *options])
+        self.monkeypatch.setattr(sys, "argv", ["judge.py", BLOCK, SIZE, self.run, "--cores", "1", *options])
         return self.module.main()
 
     def key(self) -> str | None:
-        stamp = self.copy / OUT / "judge_key"
+        stamp = self.copy / WORK / "judge" / self.run / "judge_key"
         return stamp.read_text() if stamp.exists() else None
 
     def summary(self) -> Path:
-        return self.copy / OUT / "summary.json"
+        return self.copy / WORK / "judge" / self.run / "summary.json"
 
 
 @pytest.fixture
@@ -155,10 +194,17 @@ def judge(copy, monkeypatch):
 
 
 def edit(path: Path) -> None:
-    """Changes one byte and keeps the file's size and dates."""
+    """Changes one byte and keeps the file's size and dates.
+
+    A chain report keeps parsing, since the judge reads the run as the
+    comparison does and must find its chains."""
     data = path.read_bytes()
     dates = path.stat()
-    path.write_bytes(data[:-1] + bytes([data[-1] ^ 1]))
+    if path.suffix == ".json":
+        assert b'_reg"' in data
+        path.write_bytes(data.replace(b'_reg"', b'_rog"', 1))
+    else:
+        path.write_bytes(data[:-1] + bytes([data[-1] ^ 1]))
     os.utime(path, ns=(dates.st_atime_ns, dates.st_mtime_ns))
 
 
@@ -289,6 +335,8 @@ def test_a_missing_routed_database_stops_with_an_error(judge, capsys):
 
 
 def test_skip_signoff_neither_skips_nor_stores_a_key(judge, capsys):
+    # the sign-off folder of an earlier judge run, without its key
+    write_signoff(judge.copy / OUT / "signoff", signoff_report())
     for _ in range(2):
         assert judge("--skip-signoff") == 0
 
