@@ -20,7 +20,7 @@ uncertainty_ns = [0.005, 0.02]
 
 [[timing.clock]]
 name = "clk_fft"
-period_ns = 2.5
+period_ns = 2.56
 uncertainty_ns = [0.005, 0.02]
 
 [[timing.clock]]

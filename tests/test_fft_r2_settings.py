@@ -1,4 +1,4 @@
-"""Revision 2 of the FFT block starts from the frozen block's settings, periods and test plans."""
+"""Revision 2 of the FFT block starts from the frozen block's settings, periods and test plans, with a clk_fft period of its own."""
 
 from __future__ import annotations
 
@@ -21,7 +21,7 @@ FROZEN = "tests/cases/fft"
 REVISION = "tests/cases/fft_r2"
 
 # Files that revision 2 takes from the frozen block by path, as links
-TAKEN = ["constraints/periods_full.tcl", "constraints/periods_reduced.tcl", "flow/size_full.mk",
+TAKEN = ["constraints/periods_reduced.tcl", "flow/size_full.mk",
          "flow/size_reduced.mk", "flow/variant.mk", "plan_full.toml", "plan_reduced.toml"]
 
 
@@ -79,9 +79,22 @@ def test_a_plan_of_its_own_that_differs_is_found(copy):
 
 
 def test_a_missing_link_is_found(copy):
-    (copy / REVISION / "constraints/periods_full.tcl").unlink()
+    (copy / REVISION / "constraints/periods_reduced.tcl").unlink()
 
-    assert differences(copy) == ["constraints/periods_full.tcl: missing"]
+    assert differences(copy) == ["constraints/periods_reduced.tcl: missing"]
+
+
+def periods(path: Path) -> dict[str, int]:
+    found = dict(re.findall(r"^set (\w+_period) (\d+)$", path.read_text(), re.M))
+    assert sorted(found) == ["adc_period", "fft_period", "host_period", "shift_period"]
+    return {name: int(value) for name, value in found.items()}
+
+
+def test_only_clk_fft_has_a_full_size_period_of_its_own():
+    revision = periods(ROOT / REVISION / "constraints/periods_full.tcl")
+    frozen = periods(ROOT / FROZEN / "constraints/periods_full.tcl")
+
+    assert {name for name in revision if revision[name] != frozen[name]} == {"fft_period"}
 
 
 @pytest.mark.parametrize("size", ["full", "reduced"])

@@ -32,6 +32,11 @@ set sdc_dir [file dirname [file normalize [info script]]]
 if {![file exists [file join $sdc_dir periods_$size.tcl]] && [info exists ::env(PROJECT_ROOT)]} {
   set sdc_dir [file join $::env(PROJECT_ROOT) tests cases fft constraints]
 }
+# A revision with periods of its own names their folder, for this read only
+if {[info exists fft_periods_dir]} {
+  set sdc_dir $fft_periods_dir
+  unset fft_periods_dir
+}
 source [file join $sdc_dir periods_$size.tcl]
 
 # Clocks

@@ -348,8 +348,9 @@ Test                 What it does
 ``resets``           each domain reset alone in mid-traffic, twice, in a seeded order, each followed
                      by a transfer attempt on every port in the first cycle after the reset ends
 ``workload``         windowed frames back to back with neither side stalling, every clock at the
-                     block's own period (clk_adc 1.0 ns, clk_fft 2.5 ns or ``+period_ns``,
-                     clk_host 1.1 ns); sign-off's power and ir checks take its activity
+                     block's own period (clk_adc 1.0 ns, clk_host 1.1 ns, and clk_fft from
+                     ``+period_ns``, which ``run.sh`` and sign-off pass at the full size, or
+                     2.5 ns); sign-off's power and ir checks take its activity
 ``ctrl_between``     a whole frame, then CTRL flipped while the input waits inside the flush time-out
                      (12 to 41 ``clk_fft`` cycles after the last sample), eight times; the frame
                      before each write must come out with the old setting in every lane and the

@@ -46,9 +46,17 @@ verilator --binary --timing -j 4 -O2 --top-module fft_r2_tb -Wno-fatal -Wno-lint
   --Mdir "$build" -o fft_r2_tb "${defines[@]}" "${sources[@]}" > "$work/build.log" 2>&1 \
   || { tail -30 "$work/build.log"; echo "BENCH FAIL: build"; exit 1; }
 
+# The full size runs clk_fft at the block's own period, as sign-off does
+period=()
+if [ "$config" = full ]; then
+  ps=$(sed -n 's/^set fft_period \([0-9]*\)$/\1/p' "$block/constraints/periods_full.tcl")
+  [ -n "$ps" ] || { echo "run.sh: no fft_period in $block/constraints/periods_full.tcl" >&2; exit 2; }
+  period=("+period_ns=$(python3 -c "print($ps / 1000)")")
+fi
+
 log=$work/${test}_s$seed.log
 set +e
-"$build/fft_r2_tb" +verilator+quiet "+test=$test" "+seed=$seed" "+vectors=$vectors" 2>&1 \
+"$build/fft_r2_tb" +verilator+quiet "+test=$test" "+seed=$seed" "+vectors=$vectors" "${period[@]}" 2>&1 \
   | sed '/: Verilog \$finish$/d' | tee "$log"
 status=${PIPESTATUS[0]}
 set -e
