@@ -2735,14 +2735,14 @@ decide it) and the list ``not_judged``.
 Sizes and margins
 -----------------
 
-The FFT block has 6,094 scan cells after the swap (5,965 rising-edge, 129
+The FFT block has 6,095 scan cells after the swap (5,966 rising-edge, 129
 falling-edge) and 24 scan ports, so every chain holds 253 or 254 cells. The
 plan's ``max_length`` of 260 leaves room for a netlist drop that adds up to
 about 140 flops before a port must be added. The reduced configuration has
-612 scan cells on 4 ports: 153 each, against a ``max_length`` of 160.
+613 scan cells on 4 ports: 153 or 154 each, against a ``max_length`` of 160.
 
 The shift period is 4 ns, longer than any functional period (the longest is
-clk_fft's 2.5 ns), so shift setup has margin everywhere and shift hold is the
+revision 2's clk_fft at 2.56 ns), so shift setup has margin everywhere and shift hold is the
 only closure problem. A lockup latch holds its output for half a shift period
 after the receiving cell's capture edge, which gives 2 ns of hold margin
 against the skew between two clock trees; the trees of this block differ by
@@ -2790,11 +2790,12 @@ and holdcheck times its shift mode at both corners.
      - the reduced size's hook after the power grid (``POST_PDN_TCL``)
      - the trace with ``--blockages 1``
 
-The write_data bits are spread over the core, so the segment holds the
-engine to an order that it would never choose. In the global placement of
-the reduced block they span 36 by 55 um, and their hops in bit order add up
-to 425 um, where the median distance from a scan cell to its nearest scan
-neighbour is 0.68 um.
+Where the write_data bits lie depends on the placement. In the reduced
+block's first start they spanned 36 by 55 um and their hops in bit order
+added up to 425 um, so the segment held the engine to an order that it would
+never choose. Since the window-enable mend the placer puts them in a narrow
+column, with 56 um of hops in bit order, so the segment now checks mainly
+that its order and place are kept.
 
 The hand-stitched cells are marked for the engine through the plan's
 ``[[dont_touch]]`` table and not through the database's dont-touch flag. The

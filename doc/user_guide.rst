@@ -691,9 +691,9 @@ Each line of a list is one change with the state it expects:
 
 .. code-block:: tcl
 
-   basilisk::add_inst -inst bsk_lockup_2_0 -master DHLx1_ASAP7_75t_R -location {4.793 16.756}
-   basilisk::connect -inst bsk_lockup_2_0 -pin CLK -net clk_adc
-   basilisk::connect -inst bsk_lockup_2_0 -pin D -net _0500_
+   basilisk::add_inst -inst bsk_lockup_3_0 -master DHLx1_ASAP7_75t_R -location {67.298 14.409}
+   basilisk::connect -inst bsk_lockup_3_0 -pin CLK -net clk_adc
+   basilisk::connect -inst bsk_lockup_3_0 -pin D -net _0496_
 
 The specification lists every command of the library with what it expects.
 
@@ -842,8 +842,12 @@ and scan-out port it walks back through buffers, and counts each cell that is
 not in the stitched netlist (``--since``) and whose whole fanout reaches only
 scan inputs. The buffer that drives a scan-out port is never counted. The
 chained pins come from ``--chains``, ``--scandef`` or, for the baseline,
-``--scan-out GLOB``. The total may not exceed the sum of ``Inserted N hold
-buffers.`` over the ``--repair-log`` files, and each log must hold a hold
+``--scan-out GLOB``. The total may not exceed the hold buffers that repair
+inserted, taken as the larger of the sum of ``Inserted N hold buffers.`` over
+the ``--repair-log`` files and the number of buffers named ``hold*`` that the
+netlist gained after stitching, plus the reorder's isolation buffers
+(``bsk_iso*``). The netlist's figure is needed because OpenROAD's closing
+repair line counts only the repair's last pass. Each log must hold a hold
 repair line. In the flow these are ``4_1_cts.log`` and ``5_1_grt.log``. The JSON
 report (``--out``) gives the total, the figure for each chain and every cell
 counted.
@@ -858,9 +862,11 @@ clocks, both clock edges, 25 clock gates and three SRAMs. Its test plan
 begins with the tables shown in the test plan section and adds a fixed
 segment and a dont-touch table, and its floorplan holds a hard placement
 blockage. The last part of this example shows those three. The excerpts
-below come from running these commands in a clean checkout whose build
-folder was empty, on four cores of a machine that full-size runs were
-sharing. Liberty warnings of the kit (STA-1212) are left out.
+below come from the test command (``make test``) run on commit dbf38d0 in a
+fresh clone whose build folder was empty, on a machine that full-size runs
+were sharing. The FFT block's flow had one core up to its clock tree and two
+after it. The commands by hand were then run on copies of that run's files.
+Liberty warnings of the kit (STA-1212) are left out.
 
 The flow
 ~~~~~~~~
@@ -882,119 +888,127 @@ such shell shares, so write a name of your own in its place.
 ``flow/ci_flow.py`` runs the block's four bench tests (smoke, stalls, resets
 and workload), then the tool flow from synthesis to the routed block through
 ``flow/run.py``, then the trace and the shift simulation of the routed
-netlist. Since this run it also runs holdcheck on the routed block, as in
-Checks on the routed block below. ``make ci-flow`` runs it for this block
-beside the reduced FEC block and revision 2, which stop after their clock
-trees, and shares ``CORES`` between them, as the README describes. The run
-took 1,663 s (28 minutes), 865 s of it in detailed routing, with the
-machine's load average near 22 on its 15 cores. Each stage is kept in ``build/fft_reduced`` under a key of the
-content it reads, so a second run redoes only the stages whose inputs
-changed.
+netlist, and holdcheck on the routed block, as in Checks on the routed block
+below. ``make ci-flow`` runs it for this block beside the reduced FEC block
+and revision 2, which stop after their clock trees, and shares ``CORES``
+between them, as the README describes. There ``make ci-fft-tree`` first
+takes the block through its tree with ``flow/run.py``, and
+``flow/ci_flow.py`` then finds those stages up to date and goes on from
+global routing. Each stage is kept in ``build/fft_reduced`` under a key of
+the content it reads, so a second run redoes only the stages whose inputs
+changed. The tree run printed these lines among its stage logs:
 
 .. code-block:: text
 
-   [ci_flow] ok bench workload (2 s)
-   [ci_flow] tool flow: /usr/bin/python3 flow/run.py fft reduced tool --cores 4
    [run.py] start: make do-yosys-canonicalize do-yosys do-1_synth
    ...
-   scan swap: 612 flops swapped, 612 scan flops, 0 excluded by the test plan, 612 flops in all
+   scan swap: 613 flops swapped, 613 scan flops, 0 excluded by the test plan, 613 flops in all
    ...
    [run.py] tool: make do-3_4_place_resized
    ...
-   basilisk stitch: fft_engine, 612 scan cells
-     chains            4, lengths 153 to 153
+   basilisk stitch: fft_engine, 613 scan cells
+     chains            4, lengths 153 to 154
      edge classes      5 (clk_adc:fall, clk_adc:rise, clk_fft:rise, clk_host:fall, clk_host:rise), 2 mixed chains
      lockup latches    4
      clock gates tied  25
      not stitched      0
-     scan wire length  1624.4 um (estimated, routed around obstacles)
-     clock-gate changes 124 (hops between cells behind different gates)
-     run time            9.2 s (reading 8.6 s, extraction 0.2 s, ordering 0.2 s, rendering 0.1 s, writing 0.0 s)
-     peak memory         294 MB in this process
-     written to /var/cache/basilisk-newuser/src/build/fft_reduced/results/asap7/fft/tool/scan_stitch (9.2 s)
-   basilisk stitch took 10.897 s
-   basilisk: changes.tcl applied, 786 changes
+     scan wire length  1751.4 um (estimated, routed around obstacles)
+     clock-gate changes 115 (hops between cells behind different gates)
+     run time            9.6 s (reading 8.6 s, extraction 0.3 s, ordering 0.4 s, rendering 0.2 s, writing 0.0 s)
+     peak memory         295 MB in this process
+     written to /var/cache/basilisk-rel4/ci1/build/fft_reduced/results/asap7/fft/tool/scan_stitch (9.6 s)
+   basilisk stitch took 11.535 s
+   basilisk: changes.tcl applied, 787 changes
 
-The swap found a scan master for every flop. The stitch put the 612 scan
-cells in five edge classes on four chains of 153, which is ceil(612/4), well
-under the plan's 160. Two chains hold a single class and two are mixed, with
-a lockup latch at each of their four class changes. The 25 clock gates had
-SE tied low, and their SE pins now hang on the test-mode port's buffer. The
-last line is the replay in the flow's session. After the tree, the reorder
-runs in the same way, just before repair. These lines are from the tool flow
-of commit 52c24ff through the tree (``make ci-fft-tree``), on the same start
-and plan:
+The swap found a scan master for every flop. The stitch put the 613 scan
+cells in five edge classes on four chains, three of 153 and one of 154, which
+are floor(613/4) and ceil(613/4), well under the plan's 160. Two chains hold
+a single class and two are mixed, with a lockup latch at each of their four
+class changes. The 25 clock gates had SE tied low, and their SE pins now hang
+on the test-mode port's buffer. The last line is the replay in the flow's
+session. After the tree, the reorder runs in the same way, just before
+repair, and printed:
 
 .. code-block:: text
 
-   basilisk reorder: fft_engine, 612 scan cells on 4 chains
-     timing              slow and fast corners, placement estimates after /tmp/ci_guide/build/fft_reduced/results/asap7/fft/tool/4_1_reorder_rc.tcl, 11 s
-     hop delay, slow     68.1 ps + 1.151 ps/um + 4.58 ps/load, median error 2.53 ps on 200 hops; new hops' hold slack within 2.13 ps of the timer (median of 200)
-     hop delay, fast     31.3 ps + 0.588 ps/um + 2.29 ps/load, median error 1.12 ps on 200 hops; new hops' hold slack within 1.17 ps of the timer (median of 200)
-     setup guard         21 cells below 10% of their clock's period, their hops weighted 2 times
+   basilisk reorder: fft_engine, 613 scan cells on 4 chains
+     timing              slow and fast corners, placement estimates after /var/cache/basilisk-rel4/ci1/build/fft_reduced/results/asap7/fft/tool/4_1_reorder_rc.tcl, 30 s
+     hop delay, slow     66.3 ps + 1.241 ps/um + 4.95 ps/load, median error 1.75 ps on 200 hops; new hops' hold slack within 2.23 ps of the timer (median of 200)
+     hop delay, fast     30.6 ps + 0.597 ps/um + 2.45 ps/load, median error 0.97 ps on 200 hops; new hops' hold slack within 1.15 ps of the timer (median of 200)
+     setup guard         14 cells below 10% of their clock's period, their hops weighted 2 times
      chains reordered    4 of 4
-     round 0             stitched order, 118 short by the timer, 121 buffers by the timer, scan wire 2145.1 um
-     round 1             17 short by the model, 47 by the timer, tail bound 24 (331 new pairs called safe, 0.5% turned short before), 47 buffers by the timer, scan wire 2384.0 um
-     round 2  written    19 short by the model, 23 by the timer, tail bound 41 (117 new pairs called safe, 9.3% turned short before), 23 buffers by the timer, scan wire 2420.2 um
-     round 3             20 short by the model, 23 by the timer, tail bound 24 (9 new pairs called safe, 7.8% turned short before), 23 buffers by the timer, scan wire 2422.1 um
-     hops short of hold  118 before, 19 after by the model, 118 before, 23 after by the timer, of 604 hops between scan cells (worse corner, margin 20 ps)
-     shortfall sum       494.9 ps before, 90.2 ps after
-     scan wire           2145.1 um before, 2420.2 um after
-     change list         319 SI pins moved, 0 cells left without a load removed, 1 buffers on hops over 10 um from setup-critical cells
+     round 0             stitched order, 110 short by the timer, 110 buffers by the timer, scan wire 1724.3 um
+     round 1             16 short by the model, 43 by the timer, tail bound 22 (278 new pairs called safe, 0.5% turned short before), 43 buffers by the timer, scan wire 1941.7 um
+     round 2             17 short by the model, 21 by the timer, tail bound 41 (116 new pairs called safe, 10.0% turned short before), 21 buffers by the timer, scan wire 2011.5 um
+     round 3             17 short by the model, 20 by the timer, tail bound 22 (15 new pairs called safe, 8.1% turned short before), 20 buffers by the timer, scan wire 2011.8 um
+     round 4  written    17 short by the model, 19 by the timer, tail bound 21 (8 new pairs called safe, 8.5% turned short before), 19 buffers by the timer, scan wire 2028.2 um
+     hops short of hold  119 before, 17 after by the model, 110 before, 19 after by the timer, of 605 hops between scan cells (worse corner, margin 20 ps)
+     shortfall sum       431.2 ps before, 81.7 ps after
+     scan wire           1724.3 um before, 2028.2 um after
+     change list         287 SI pins moved, 0 cells left without a load removed, 1 buffers on hops over 10 um from setup-critical cells
    ...
-   basilisk: changes.tcl applied, 642 changes
+   basilisk: changes.tcl applied, 578 changes
    ...
-   [INFO RSZ-0032] Inserted 126 hold buffers.
+   [INFO RSZ-0032] Inserted 123 hold buffers.
 
-Of the 604 hops between two scan cells of one class, the timer found 118
+Of the 605 hops between two scan cells of one class, the timer found 110
 short of the repair's 20 ps hold margin before the reorder. Each round line
 gives what the round's order looked like before the timer was asked (short
 by the model), what the timer then found (short by the timer), the tail
 bound that the timer's count should stay within, the repair buffers that the
 timed slacks ask for, and the scan wire. The first round trusted the fitted
-model and was wrong on 30 hops (47 short by the timer against 17 by the
+model and was wrong on 27 hops (43 short by the timer against 16 by the
 model). The second round knew the timer's slack of every pair that the first
-had made, and came within 4 hops of its own prediction. The rounds stop once
-a round gains nothing and the model got it right, or after four. Here round
-3 ranked no better than round 2 and stayed within its bound, so round 2's
-order is written (23 short, 275 um more scan wire than the stitch). When the
-written order's timer count is above its bound, a warning line says so, and
-the order is still written because its count is the timer's own. When the
+had made, and came within 4 hops of its own prediction (21 against 17). The
+rounds stop once a round gains nothing and the model got it right, or after
+four. Here each round needed fewer buffers by the timer than the one before,
+so all four ran and round 4's order is written (19 short, 304 um more scan
+wire than the stitched order). When the written order's timer count is above
+its bound, a warning line says so, and the order is still written because
+its count is the timer's own. When the
 fitted model misses the timer by more than 5 ps on the new hops of the first
 round and again after its second fit, a warning line gives both misses and
 the rounds stop, with the best order so far written. The setup guard found
-21 cells within 10% of their period, whose hops count twice in the cost and
+14 cells within 10% of their period, whose hops count twice in the cost and
 may not grow, and one of them drove a hop longer than 10 um, which got an
-isolation buffer (``bsk_iso_0``) beside it. The stitch summary above comes
-from an earlier run, whose stitch counted only the hops between segments
-(1,624 um). The stitch of this run counts every hop, as the reorder does,
-and gives 2,172.8 um on the same start and plan, measured on the global
-placement. The reorder's 2,145 um before its moves is measured after
-detailed placement, which moves the cells a little. The post-tree repair
-then inserted 126 hold buffers, scan and functional paths together. The CI
-run of commit 4e9f871, whose moves carried at most three segments, wrote an
-order with 37 hops short by the timer, its repair inserted 138 hold buffers
-and global routing's repair 11 more, and it ended with these checks on the
-routed block:
+isolation buffer (``bsk_iso_0``) beside it. The stitch counts every hop, as
+the reorder does. Its 1,751.4 um is measured on the global placement, and
+the reorder's 1,724.3 um before its moves after detailed placement, which
+moves the cells a little. The post-tree repair then inserted 123 hold
+buffers, scan and functional paths together, and global routing's repair 3
+more. ``flow/ci_flow.py`` took the block from there and ended with these
+checks on the routed block:
 
 .. code-block:: text
 
-   [ci_flow] ok tool flow (1603 s)
-   [ci_flow] trace on the routed database: bin/basilisk trace --db .../6_final.odb --scandef .../scan_reorder/chains.scandef --chains .../scan_reorder/chains.json --plan .../plan_reduced.toml --before .../3_3_place_gp.odb --blockages 1 --out .../trace.txt --liberty ...
-   traced 4 chains, lengths 153 to 153, 4 lockups: PASS
-   fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
-   dont-touch u_core.sample_q[1]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0089_, chain_2 position 142
+   [ci_flow] tool flow: /usr/bin/python3 flow/run.py fft reduced tool --cores 2 --through final
    ...
-   620 hops checked against 1 hard placement blockages
-   blockage (17.000, 2.160) to (19.000, 14.000): 19 hops span it, 11 of them go round it, 41.5 um longer in all
-   [ci_flow] ok trace on the routed database (5 s)
+   [run.py] tool: cts is up to date (f159e241dad268a7)
+   [run.py] tool: make do-5_1_grt
+   ...
+   [ci_flow] ok tool flow (898 s)
+   [ci_flow] trace on the routed database: bin/basilisk trace --db .../6_final.odb --scandef .../scan_reorder/chains.scandef --chains .../scan_reorder/chains.json --plan .../plan_reduced.toml --out .../trace.txt --before .../3_3_place_gp.odb --blockages 1 --liberty ...
+   traced 4 chains, lengths 153 to 154, 4 lockups: PASS
+   fixed segment cfg_write_data: chain_1, positions 102 to 133 (32 cells), as in SCANDEF and chain report
+   dont-touch u_core.sample_q[1]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0090_, chain_0 position 9
+   ...
+   621 hops checked against 1 hard placement blockages
+   blockage (17.000, 2.160) to (19.000, 14.000): 3 hops span it, 0 of them go round it, 0.0 um longer in all
+   [ci_flow] ok trace on the routed database (3 s)
    [ci_flow] shift simulation of the routed netlist: ...
-   SHIFT PASS 4 chains, 306 cycles
-   [ci_flow] ok shift simulation of the routed netlist (30 s)
-   [ci_flow] all steps passed
+   SHIFT PASS 4 chains, 308 cycles
+   [ci_flow] ok shift simulation of the routed netlist (15 s)
+   [ci_flow] shift hold on the routed database: bin/basilisk holdcheck --db .../6_final.odb --sdc .../fft_shift.sdc --sdc-var BLOCK_SIZE=reduced --sdc-var clock_tree_built=1 --chains .../scan_reorder/chains.json ...
+   slow: 621 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 47.14 ps, 0 non-scan violations
+   fast: 621 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 17.17 ps, 0 non-scan violations
+   PASS
+   [ci_flow] ok shift hold on the routed database (9 s)
+   [ci_flow] fft: all steps passed
 
-The shift simulation shifted two patterns of 153 bits through every chain of
-the routed netlist and compared every bit at scan-out.
+The tool flow's 898 s count from global routing on, and 687 s of them went
+to detailed routing. The shift simulation shifted two patterns of 154 bits,
+the length of the longest chain, through every chain of the routed netlist
+and compared every bit at scan-out.
 
 The chains
 ~~~~~~~~~~
@@ -1009,13 +1023,14 @@ chain table of ``scan_reorder/chains.txt``:
    -------  ----------  -----------  ------  ----------------------------------------------------  -------  -----------------
    chain_0  scan_in[0]  scan_out[0]  153     clk_fft:rise                                          0        yes
    chain_1  scan_in[1]  scan_out[1]  153     clk_fft:rise clk_host:rise                            1        yes
-   chain_2  scan_in[2]  scan_out[2]  153     clk_fft:rise                                          0        yes
+   chain_2  scan_in[2]  scan_out[2]  154     clk_fft:rise                                          0        no
    chain_3  scan_in[3]  scan_out[3]  153     clk_adc:fall clk_host:fall clk_adc:rise clk_fft:rise  3        yes
 
 Chain 3 shows the ordering rule: both falling-edge classes come first and the
 rising-edge classes after them, with one latch at each of the three class
-changes. Every chain has 153 cells, an odd number, so every one shows its
-bits inverted at scan-out. The first latch of chain 3 joins two falling-edge
+changes. Chains 0, 1 and 3 have 153 cells, an odd number, so they show their
+bits inverted at scan-out. Chain 2 has 154, an even number, and shows them
+as they were applied. The first latch of chain 3 joins two falling-edge
 classes of different clocks, so it is open while its clock is high (DHL). In
 SCANDEF it stands in its place with ``BITS 0``:
 
@@ -1025,9 +1040,9 @@ SCANDEF it stands in its place with ``BITS 0``:
      + PARTITION clk_adc_fall__clk_host_fall__clk_adc_rise__clk_fft_rise MAXBITS 160
      + START PIN scan_in[3]
      + ORDERED
-       in_capture\[11\]$_DFF_N_ ( IN SI ) ( OUT QN )
+       in_capture\[3\]$_DFF_N_ ( IN SI ) ( OUT QN )
        ...
-       in_capture\[9\]$_DFF_N_ ( IN SI ) ( OUT QN )
+       in_capture\[10\]$_DFF_N_ ( IN SI ) ( OUT QN )
        bsk_lockup_3_0 ( IN D ) ( OUT Q ) ( BITS 0 )
        out_last$_DFF_N_ ( IN SI ) ( OUT QN )
 
@@ -1036,7 +1051,7 @@ reorder on the leaf net of the built tree:
 
 .. code-block:: text
 
-   {"kind": "cell", "instance": "in_capture\\[9\\]$_DFF_N_", "master": "SDFLx1_ASAP7_75t_R", "in": "SI", "out": "QN", "clock": "clk_adc", "edge": "fall", "position": 11, "inverted": true}
+   {"kind": "cell", "instance": "in_capture\\[10\\]$_DFF_N_", "master": "SDFLx1_ASAP7_75t_R", "in": "SI", "out": "QN", "clock": "clk_adc", "edge": "fall", "position": 11, "inverted": true}
    {"kind": "lockup", "instance": "bsk_lockup_3_0", "master": "DHLx1_ASAP7_75t_R", "in": "D", "out": "Q", "clock": "clk_adc", "clock_net": "clknet_2_3__leaf_clk_adc_regs", "open": "high"}
    {"kind": "cell", "instance": "out_last$_DFF_N_", "master": "SDFLx1_ASAP7_75t_R", "in": "SI", "out": "QN", "clock": "clk_host", "edge": "fall", "position": 12, "inverted": false}
 
@@ -1049,10 +1064,10 @@ figures for each chain to ``chains.txt``:
 
    chain    hops  short before  short after  timer before  timer after  shortfall before (ps)  shortfall after (ps)  wire before (um)  wire after (um)  reordered
    -------  ----  ------------  -----------  ------------  -----------  ---------------------  --------------------  ----------------  ---------------  ---------
-   chain_0  152   12            6            12            12           86.0                   36.1                  356.5             361.2            yes
-   chain_1  151   51            8            50            16           193.9                  39.8                  815.1             934.7            yes
-   chain_2  152   5             2            5             6            36.0                   29.6                  370.9             355.2            yes
-   chain_3  149   50            15           51            29           179.0                  72.9                  602.7             711.3            yes
+   chain_0  152   22            9            20            10           75.9                   40.8                  447.8             478.3            yes
+   chain_1  151   34            0            34            0            148.4                  0.0                   442.7             566.9            yes
+   chain_2  153   5             0            3             0            6.9                    0.0                   274.7             274.6            yes
+   chain_3  149   58            8            53            9            200.0                  40.9                  559.1             708.4            yes
 
 Stitching and replaying by hand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1080,12 +1095,12 @@ that the lines can be run again in the same shell:
 
 .. code-block:: text
 
-   basilisk stitch: fft_engine, 612 scan cells
-     chains            4, lengths 153 to 153
+   basilisk stitch: fft_engine, 613 scan cells
+     chains            4, lengths 153 to 154
      ...
-     run time            10.5 s (reading 9.8 s, extraction 0.2 s, ordering 0.3 s, rendering 0.2 s, writing 0.0 s)
+     run time            4.1 s (reading 3.8 s, extraction 0.1 s, ordering 0.1 s, rendering 0.1 s, writing 0.0 s)
      peak memory         294 MB in this process
-     written to build/hand/scan_stitch (10.5 s)
+     written to build/hand/scan_stitch (4.1 s)
 
 The five files are byte for byte those of the flow's ``scan_stitch`` (``cmp``
 finds no difference). With ``--dry-run`` instead of ``--out`` it prints the
@@ -1106,9 +1121,9 @@ build/hand/replay.tcl``):
 
 .. code-block:: text
 
-   basilisk: changes.tcl holds 786 changes that match the database (dry run, nothing edited)
-   basilisk: changes.tcl applied, 786 changes
-   Error: replay.tcl, 7 basilisk: changes.tcl line 1: begin -design fft_engine -stage stitch -netlist_digest abc4330f83d1065be448737ccc5719c16df3e1ef8a850a2c6e7adf751c6bb3e3 -plan_digest df03d868b81c6733f3077d4fe94efb2b7a25cc1f193b7c48d9845ccb701fb7e5: the netlist digest of the database is e1fdef0913e0709bd730fc525f616006d7673a99d2382e34889ecd41467ec52c; nothing was edited
+   basilisk: changes.tcl holds 787 changes that match the database (dry run, nothing edited)
+   basilisk: changes.tcl applied, 787 changes
+   Error: replay.tcl, 7 basilisk: changes.tcl line 1: begin -design fft_engine -stage stitch -netlist_digest c33ec1e0ab51af71522fcd35abe04ddb7e4c1b79264d1dd8669f82d92afa10c0 -plan_digest 7c11494510c5ec267310616c06d366f5ec763a93c022d5e61bd53f507e84b8d5: the netlist digest of the database is 6a09167ecae1ed0ff2d42b57cc09ed5d94e1a9ce4d99c7e58c36d6f60303ebbf; nothing was edited
 
 The stitched netlist is the same as the flow's ``3_4_stitched.v``. The second
 replay of the same list is refused, since the database is stitched now and
@@ -1119,7 +1134,7 @@ A plan that cannot be met stops before anything is written. With
 
 .. code-block:: text
 
-   basilisk: error: the plan cannot balance: 612 scan cells in 4 chains need chains of 153 cells, above max_length 150
+   basilisk: error: the plan cannot balance: 613 scan cells in 4 chains need chains of 154 cells, above max_length 150
 
 The command exits with code 2 and no output folder exists. A name pattern
 written without the backslashes that Yosys puts in bus names matches nothing:
@@ -1167,8 +1182,8 @@ changed the chains, here the reorder:
 
 .. code-block:: text
 
-   traced 4 chains, lengths 153 to 153, 4 lockups: PASS
-   fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
+   traced 4 chains, lengths 153 to 154, 4 lockups: PASS
+   fixed segment cfg_write_data: chain_1, positions 102 to 133 (32 cells), as in SCANDEF and chain report
 
 ``trace.txt`` holds a table of the traced chains with their cell and cycle
 counts, which agree for every chain. The dont-touch and blockage checks need
@@ -1178,23 +1193,19 @@ fails (exit code 1), because the reorder changed the order:
 
 .. code-block:: text
 
-   traced 4 chains, lengths 153 to 153, 4 lockups: FAIL, 1096 differences
-   fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
-     SCANDEF chain chain_0 element 1: cell u_core.g_stage\[2\].u_stage.g_lane\[0\].u_delay.data_out\[3\]$_DFF_P_; the netlist has cell u_core.g_stage\[1\].g_rotator.u_rotator.data_out\[9\]$_DFF_P_
+   traced 4 chains, lengths 153 to 154, 4 lockups: FAIL, 1044 differences
+   fixed segment cfg_write_data: chain_1, positions 102 to 133 (32 cells), as in SCANDEF and chain report
+     SCANDEF chain chain_0 element 1: cell u_core.g_stage\[2\].u_stage.g_lane\[0\].u_delay.g_flops.taps\[4\]$_DFF_P_; the netlist has cell u_core.idle_count\[4\]$_SDFFE_PP0P_
      ...
-     ... and 1086 more in build/hand/trace_stitch.txt
-   basilisk: check failed: trace found 1096 differences (listed in build/hand/trace_stitch.txt)
+     ... and 1034 more in build/hand/trace_stitch.txt
+   basilisk: check failed: trace found 1044 differences (listed in build/hand/trace_stitch.txt)
 
-Note that the segment's line names SCANDEF and the chain report here too,
-although the stitch's files put the segment at positions 111 to 142. That
-line names the files that were compared, not a match. The position
-difference is counted among the 1096, and ``trace_stitch.txt`` lists it at
-its end:
-
-.. code-block:: text
-
-   fixed segment cfg_write_data: SCANDEF puts u_cfg_bridge.write_data[0]$_DFFE_PP_ at position 111, the netlist at 110
-   fixed segment cfg_write_data: chain report puts u_cfg_bridge.write_data[0]$_DFFE_PP_ at position 111, the netlist at 110
+The segment's line names only the files that put the segment where the
+netlist has it. Here both still do, since the reorder left the segment at
+the positions 102 to 133 that the stitch gave it. A file that puts a segment
+elsewhere is left out of that line, and the difference is counted with the
+others and listed at the end of the ``--out`` file in a line such as
+``fixed segment S: SCANDEF puts X at position P, the netlist at Q``.
 
 The hold buffers on scan paths are counted against the two repair logs:
 
@@ -1207,18 +1218,16 @@ The hold buffers on scan paths are counted against the two repair logs:
 
 .. code-block:: text
 
-   hold buffers on scan paths: 69 (repair logs: 174 hold buffers inserted; 620 scan inputs from chains)
+   hold buffers on scan paths: 23 (repair logs: 126 hold buffers inserted; 126 hold repair cells added since stitching; 1 isolation buffers of the reorder; 621 scan inputs from chains)
 
-The 620 scan inputs are the 612 SI pins, the four lockup D pins and the four
-scan-out ports. Of the 174 hold buffers that repair inserted, 69 sit on scan
-paths (11, 19, 7 and 32 on chains 0 to 3, in ``hold_buffers.json``, which
-also lists the eight port buffers that were left out and why). Given only
-``5_1_grt.log``, the count fails, because 69 buffers cannot come from a log
-of 10:
-
-.. code-block:: text
-
-   basilisk: check failed: 69 buffers counted on scan paths but the repair logs report only 10 hold buffers
+The 621 scan inputs are the 613 SI pins, the four lockup D pins and the four
+scan-out ports. The count holds 22 of the 126 hold buffers that repair
+inserted and the reorder's isolation buffer (12, 0, 1 and 10 on chains 0 to
+3, in ``hold_buffers.json``, which also lists the eight port buffers that
+were left out and why). Given only ``5_1_grt.log``, whose repair inserted 3,
+the count still passes with the same 23, because the bound takes the
+netlist's 126 cells named ``hold*`` in place of the log's 3 and adds the
+isolation buffer, 127 in all.
 
 Holdcheck times the routed block in shift mode. The flow writes one SPEF
 (``6_final.spef``, from the platform's extraction rules), which is given here
@@ -1235,8 +1244,8 @@ judged on those:
 
 .. code-block:: text
 
-   slow: 620 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 49.50 ps, 0 non-scan violations
-   fast: 620 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 18.93 ps, 0 non-scan violations
+   slow: 621 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 47.14 ps, 0 non-scan violations
+   fast: 621 scan endpoints, 0 without a hold check, 0 unclocked, 0 scan violations, worst scan slack 17.17 ps, 0 non-scan violations
    PASS
 
 No path is open, so no reason is needed. ``holdcheck.txt`` lists the
@@ -1244,13 +1253,13 @@ database, the SDC and its variables, the parasitics of each corner and the
 figures above, then every open path under its reason. Without
 ``--sdc-var clock_tree_built=1`` the same command fails (exit code 1) with
 three scan violations at each corner, on the first cell behind three scan-in
-ports, and 26 and 8 on functional endpoints, because the clocks are then
+ports, and 15 and 5 on functional endpoints, because the clocks are then
 ideal (see Holdcheck above):
 
 .. code-block:: text
 
-   slow: 620 scan endpoints, 0 without a hold check, 0 unclocked, 3 scan violations, worst scan slack -125.48 ps, 26 non-scan violations
-   fast: 620 scan endpoints, 0 without a hold check, 0 unclocked, 3 scan violations, worst scan slack -43.00 ps, 8 non-scan violations
+   slow: 621 scan endpoints, 0 without a hold check, 0 unclocked, 3 scan violations, worst scan slack -123.57 ps, 15 non-scan violations
+   fast: 621 scan endpoints, 0 without a hold check, 0 unclocked, 3 scan violations, worst scan slack -36.83 ps, 5 non-scan violations
    FAIL, 2 problems
 
 Fixed segments, dont-touch cells and blockages
@@ -1294,84 +1303,83 @@ one line each, in the start's ``2_4_floorplan_pdn.log`` and
 
 The stitch summary shown with the flow above has no line for the segments.
 Its ``not stitched 0`` says that the hand-stitched run went onto a chain
-rather than out of it. The 31 hops inside ``write_data`` (425 um from cell
-centre to cell centre on this placement, since its bits are spread over the
-core) and the 11 inside the sample register (46 um) are fixed, and the scan
-wire length counts them with the others. The segments show in ``chains.txt``
-as runs of consecutive positions, here in the reorder's file:
+rather than out of it. The 31 hops inside ``write_data`` (56 um from cell
+centre to cell centre on this placement, where its bits sit close together
+in the channel between two SRAMs) and the 11 inside the sample register
+(40 um) are fixed, and the scan wire length counts them with the others. The
+segments show in ``chains.txt`` as runs of consecutive positions, here in
+the reorder's file:
 
 .. code-block:: text
 
    chain    position  instance                                                                          class          inverted
-   chain_1  109       u_cfg_bridge.host_request$_SDFFE_PP0P_                                            clk_host:rise  yes
-   chain_1  110       u_cfg_bridge.write_data\[0\]$_DFFE_PP_                                            clk_host:rise  no
-   chain_1  111       u_cfg_bridge.write_data\[1\]$_DFFE_PP_                                            clk_host:rise  yes
+   chain_0  7         u_core.idle_count\[1\]$_SDFFE_PP0P_                                               clk_fft:rise   yes
+   chain_0  8         u_core.sample_q\[0\]$_SDFF_PN0_                                                   clk_fft:rise   no
+   chain_0  9         u_core.sample_q\[1\]$_SDFF_PN0_                                                   clk_fft:rise   yes
    ...
-   chain_1  141       u_cfg_bridge.write_data\[31\]$_DFFE_PP_                                           clk_host:rise  yes
-   chain_1  142       u_host_reset.held_reset$_DFF_P_                                                   clk_host:rise  no
+   chain_0  19        u_core.sample_q\[11\]$_SDFF_PN0_                                                  clk_fft:rise   yes
+   chain_0  20        u_core.coefficient_q\[14\]$_DFF_P_                                                clk_fft:rise   no
    ...
-   chain_2  140       u_reset_hub.state\[0\]$_SDFF_PP1_                                                 clk_fft:rise   no
-   chain_2  141       u_core.sample_q\[0\]$_SDFF_PN0_                                                   clk_fft:rise   yes
-   chain_2  142       u_core.sample_q\[1\]$_SDFF_PN0_                                                   clk_fft:rise   no
+   chain_1  101       u_cfg_bridge.write_address\[11\]$_DFFE_PP_                                        clk_host:rise  yes
+   chain_1  102       u_cfg_bridge.write_data\[0\]$_DFFE_PP_                                            clk_host:rise  no
+   chain_1  103       u_cfg_bridge.write_data\[1\]$_DFFE_PP_                                            clk_host:rise  yes
    ...
-   chain_2  152       u_core.sample_q\[11\]$_SDFF_PN0_                                                  clk_fft:rise   no
+   chain_1  133       u_cfg_bridge.write_data\[31\]$_DFFE_PP_                                           clk_host:rise  yes
+   chain_1  134       u_cfg_bridge.write_address\[2\]$_DFFE_PP_                                         clk_host:rise  no
 
-The stitch had put ``write_data`` at positions 111 to 142 of chain 1. The
-reorder moved one cell of the same class run (``u_host_reset.request``) from
-ahead of the segment to behind it and left the segment's inside as it was,
-so the segment now starts at 110. A pattern generator loads bit i of the word
-in shift cycle 153 - 1 - (110 + i) = 42 - i of chain 1, from bit 31 in cycle
-11 to bit 0 in cycle 42, and inverts the bits whose ``inverted`` is true
-(bit 0 is not, bit 31 is). The sample register ends chain 2, from bit 0 at
-position 141 to bit 11 at 152, next to scan-out.
+The stitch had put the sample register at positions 135 to 146 of chain 0.
+The reorder moved it as one unit to positions 8 to 19, near scan-in, and
+left its inside as it was. It left the ``clk_host`` run of chain 1 as the
+stitch had ordered it, so ``write_data`` stays at positions 102 to 133. A
+pattern generator loads bit i of the word in shift cycle
+153 - 1 - (102 + i) = 50 - i of chain 1, from bit 31 in cycle 19 to bit 0 in
+cycle 50, and inverts the bits whose ``inverted`` is true (bit 0 is not,
+bit 31 is).
 
 The trace in CI checks all three. Its lines, from the run above:
 
 .. code-block:: text
 
-   fixed segment cfg_write_data: chain_1, positions 110 to 141 (32 cells), as in SCANDEF and chain report
-   dont-touch u_core.sample_q[1]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0089_, chain_2 position 142
-   dont-touch u_core.sample_q[2]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0090_, chain_2 position 143
+   fixed segment cfg_write_data: chain_1, positions 102 to 133 (32 cells), as in SCANDEF and chain report
+   dont-touch u_core.sample_q[1]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0090_, chain_0 position 9
+   dont-touch u_core.sample_q[2]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0091_, chain_0 position 10
    ...
-   dont-touch u_core.sample_q[11]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0099_, chain_2 position 152
-   620 hops checked against 1 hard placement blockages
-   blockage (17.000, 2.160) to (19.000, 14.000): 19 hops span it, 11 of them go round it, 41.5 um longer in all
+   dont-touch u_core.sample_q[11]$_SDFF_PN0_: 5 pins unchanged, SI kept on net _0100_, chain_0 position 19
+   621 hops checked against 1 hard placement blockages
+   blockage (17.000, 2.160) to (19.000, 14.000): 3 hops span it, 0 of them go round it, 0.0 um longer in all
 
 The segment's line says that the 32 cells sit in plan order at consecutive
 positions of one chain in the routed database. Each dont-touch line says that
 the cell's five pins (D, SI, SE, CLK and QN) have the same sources, and at
 least the same loads, as in the global placement database once the tree's
 buffers are passed, and that its SI pin is still on the previous bit's net
-with no cell between. The 620 hops run from each scan-in port through every
-cell and latch to its scan-out port. The boxes of 19 of them reach into the
-bar. For 11 of those the shortest route clear of it is longer than the
-Manhattan distance, by 41.5 um in all, and no hop's route estimate was
-shorter than its route clear of the bar, or the trace would have failed.
-The report (``trace.txt``) names each of the 19 hops in a table, with its
-chain, its two ends, the three distances and whether it goes round the bar
-or passes by. Run again with this engine on the same routed database, it
-gives for instance:
+with no cell between. The 621 hops run from each scan-in port through every
+cell and latch to its scan-out port. The boxes of 3 of them reach into the
+bar. For none of those is the shortest route clear of it longer than the
+Manhattan distance, and no hop's route estimate was shorter than its route
+clear of the bar, or the trace would have failed. The report
+(``trace.txt``) names each of the 3 hops in a table, with its chain, its two
+ends, the three distances and whether it goes round the bar or passes by:
 
 .. code-block:: text
 
-   chain    from                                           to                                                                     blockage                             manhattan  estimate  clear route  route
-   ...
-   chain_1  u_cfg_bridge.write_data\[5\]$_DFFE_PP_         u_cfg_bridge.write_data\[6\]$_DFFE_PP_                                 (17.000, 2.160) to (19.000, 14.000)     63.990    63.990       63.990  passes by
-   chain_1  u_cfg_bridge.write_data\[8\]$_DFFE_PP_         u_cfg_bridge.write_data\[9\]$_DFFE_PP_                                 (17.000, 2.160) to (19.000, 14.000)      5.346    11.476       11.476  goes round
-   chain_2  u_core.sample_q\[0\]$_SDFF_PN0_                u_core.sample_q\[1\]$_SDFF_PN0_                                        (17.000, 2.160) to (19.000, 14.000)      5.022    15.012       15.012  goes round
-   ...
+   chain    from        to                                                                     blockage                             manhattan  estimate  clear route  route
+   chain_0  scan_in[0]  u_core.g_stage\[2\].u_stage.g_lane\[0\].u_delay.data_out\[3\]$_DFF_P_  (17.000, 2.160) to (19.000, 14.000)     38.274    38.274       38.274  passes by
+   chain_1  scan_in[1]  u_out_fifo.g_entry\[2\].entry_q\[8\]$_DFF_P_                           (17.000, 2.160) to (19.000, 14.000)     92.394    92.394       92.394  passes by
+   chain_3  scan_in[3]  in_capture\[3\]$_DFF_N_                                                (17.000, 2.160) to (19.000, 14.000)     60.720    60.720       60.720  passes by
 
-The short hops between neighbouring bits of ``write_data`` and of the
-sample register go round the bar, while most of the long hops pass by it,
-because a route of Manhattan length fits beside it. A trace by hand with
-``--before $run/start/3_3_place_gp.odb --blockages 1`` added to the trace
-command above prints the same lines.
+All three are hops from a scan-in port to the first cell of its chain, and
+each passes by the bar, because a route of Manhattan length fits beside it.
+On this placement no hop inside ``write_data`` or the sample register
+reaches into the bar, so none of them has to go round it. A trace by hand
+with ``--before $run/start/3_3_place_gp.odb --blockages 1`` added to the
+trace command above prints the same lines.
 
 The repair could not buffer the hand-stitched hops, since their nets are
-dont-touch: ``hold_buffers.json`` lists no buffer in front of a
-``sample_q`` SI pin, but two inside ``write_data`` (in front of bits 12 and
-22). Holdcheck above times all 11 of those SI pins with the rest and finds
-no violation at either corner.
+dont-touch, and ``hold_buffers.json`` lists no buffer in front of a
+``sample_q`` SI pin. It lists none inside ``write_data`` either, whose hops
+repair was free to buffer. Holdcheck above times all 11 hand-stitched SI
+pins with the rest and finds no violation at either corner.
 
 A plan that breaks these rules stops the stitch with exit code 2. With
 bit 0 excluded in a copy of the plan (reason "kept out of the chains"), the
@@ -1393,7 +1401,7 @@ Bit 0 keeps its open SI, so the whole run of 12 stays off the chains, each
 cell with the reason ``dont-touch, not stitched``. The stitch warns on
 standard error with the count and the first five names, and the summary
 shows ``not stitched 12 (12 dont-touch, see the warning)`` and chains of
-150.
+150 and 151.
 
 
 Errors and exit codes

@@ -274,13 +274,13 @@ is a ``DFFHQNx1`` or ``DFFLQNx1``.
 ==================================== =========== ==========
 Cells and flops                      Full        Reduced
 ==================================== =========== ==========
-Standard cells after synthesis       44,837      4,947
+Standard cells after synthesis       44,881      5,062
 ICGx1 clock gates                    43          25
 fakeram7_256x32 macros               12          3
 clk_adc, falling edge                64          12
 clk_adc, rising edge, gated          512         96
 clk_adc, rising edge, not gated      20          20
-clk_fft, rising edge, gated          5,064       272
+clk_fft, rising edge, gated          5,065       273
 clk_fft, rising edge, not gated      302         132
 clk_host, falling edge               65          13
 clk_host, rising edge, not gated     67          67
