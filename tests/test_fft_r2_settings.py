@@ -21,7 +21,7 @@ FROZEN = "tests/cases/fft"
 REVISION = "tests/cases/fft_r2"
 
 # Files that revision 2 takes from the frozen block by path, as links
-TAKEN = ["constraints/periods_reduced.tcl", "flow/size_full.mk",
+TAKEN = ["constraints/periods_reduced.tcl", "constraints/fft_shift_scope.tcl", "flow/size_full.mk",
          "flow/size_reduced.mk", "flow/variant.mk", "plan_full.toml", "plan_reduced.toml"]
 
 

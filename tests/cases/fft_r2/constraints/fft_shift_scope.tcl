@@ -1,0 +1,1 @@
+../../fft/constraints/fft_shift_scope.tcl
