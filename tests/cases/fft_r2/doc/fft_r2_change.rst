@@ -92,7 +92,8 @@ in the RTL, so that the other stages keep the instance names of revision 1, and
 synthesis removes both in the last stage because nothing reads them.
 
 The timing allows it. Before placement, at the slow corner with the flow's constraints
-(``flow/timing_check.tcl`` on each revision's synthesized netlist):
+and clk_fft at the 2.5 ns of the first starts (``flow/timing_check.tcl`` on each
+revision's synthesized netlist before the window-enable mend):
 
 ===================================================== ============ ============
 Setup slack (ps)                                      Revision 1   Revision 2
@@ -166,31 +167,32 @@ make stops if the two values ever differ. The test plans fit revision 2 as they 
 the fixed segment ``cfg_write_data`` and the reduced plan's hand-stitched cells keep
 their names, and 6,096 cells make 24 chains of 254 against a maximum of 260.
 
-The full-size start was made from commit 5d2e830, and revision 2's sources,
-constraints, flow settings and test plans are frozen from that commit on. Its figures,
-beside the first revision's frozen start (slow corner, functional mode, placement
-parasitics):
+The full-size starts of both revisions were made again after the window-enable mend,
+and revision 2's sources, constraints, flow settings and test plans are frozen from
+commit 3276239 on. Revision 2 runs clk_fft at 2,560 ps and revision 1 at 2,375 ps,
+each set so that its start misses setup by 5% to 10% of its period. With one period
+for both, no value met that for both revisions, because the placer's spread on the
+rotator paths is wider than the window. Revision 2's periods file is therefore its
+own, and ``fft_r2.sdc`` points ``fft.sdc`` at it. The figures, slow corner, functional
+mode, placement parasitics:
 
 ============================================== ===================== =====================
 Figure                                         Revision 1            Revision 2
 ============================================== ===================== =====================
-Cells (no taps or fill)                        48,007                48,003
-Scan cells                                     6,094                 6,096
-clk_fft:rise / clk_host:fall / clk_host:rise   5,366 / 65 / 67       5,334 / 81 / 85
-Utilization (cells over the core left free)    63.1%                 63.2%
-Setup WNS (share of clk_fft's 2.5 ns)          -211.1 ps (8.4%)      -141.4 ps (5.7%)
-Worst clk_host port                            ``out_data[10]``,     ``status[2]``,
-                                               -6.1 ps               -58.6 ps
-Output ports that miss their budget            2 of 64               40 of 80
+Cells (no taps or fill)                        48,673                48,452
+Scan cells                                     6,095                 6,097
+clk_fft:rise / clk_host:fall / clk_host:rise   5,367 / 65 / 67       5,335 / 81 / 85
+Utilization (cells over the core left free)    63.6%                 63.5%
+clk_fft period                                 2,375 ps              2,560 ps
+Setup WNS (share of the period)                -202.5 ps (8.5%)      -156.5 ps (6.1%)
+Worst clk_host port                            ``out_data[47]``,     ``out_data[25]``,
+                                               -5.5 ps               -29.3 ps
+clk_host output ports that miss their budget   6 of 68               13 of 84
 ============================================== ===================== =====================
 
-The setup WNS lies inside the specification's window of 5% to 10% of the period, on
-the same path as before, from a position counter into the stage-1 rotator's output
-register. Nothing was adjusted to move it. The I/O placer put the ``out_data`` pins on
-the top edge, where revision 1 had them on the bottom, and the ``status`` pins on the
-right edge, so the falling-edge output banks now drive their ports over up to 60 um of
-wire. Both of this revision's flows share that start, and the run record of the start
-has the details.
+Both worst paths end on a twiddle rotator's output register, after stage 3 in revision
+1 and after stage 1 in revision 2. Both of this revision's flows share its start, and
+the run record of the starts has the details.
 
 Files
 -----
