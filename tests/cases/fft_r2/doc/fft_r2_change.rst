@@ -24,8 +24,8 @@ Item  Change                                                  Flops at full size
 3     The reset agents and the gather register are renamed    42 renamed
 ====  ======================================================  ============================
 
-Synthesis renames a further 127 flops of the pipeline points' counters as a side
-effect of item 2 (see below). The lists at the end give every flop name.
+Synthesis renames a further 18 flops of the pipeline points' counters as a side
+effect (see below). The lists at the end give every flop name.
 
 Item 1: status bank
 ~~~~~~~~~~~~~~~~~~~
@@ -129,23 +129,23 @@ Renames that synthesis adds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``position`` and ``lane`` are unpacked arrays with one element per pipeline point.
-Yosys names their flops by chunks of the flattened bits, and its chunks differ between
-the revisions. At full size ``position`` is named in chunks of 18 bits in revision 1 and
-of 72 bits in revision 2, so 127 of the 160 flops change names although every register
-bit is the same. A few instance names even stay in use for another bit
-(``u_core.position[1][10]$_SDFFCE_PN1P_`` is bit 1 of point 3 in revision 1 and bit 1 of
-point 9 in revision 2), so a drop must not match these flops by name alone.
-``flop_changes.py`` pairs them by their flat bit index and checks that every pair keeps
-its reset value. The exception is the reorder point (point 15 at full size), whose
-counters now start one step later, so some of its flops change their reset value and
-with it Yosys's type suffix.
+Yosys names their flops by chunks of the flattened bits, and its chunks can differ
+between the revisions. At full size ``lane`` is named bit by bit in revision 1 and in
+chunks of four bits in revision 2, so its 16 flops change names although every register
+bit is the same, and some of revision 1's are plain flops whose reset and enable Yosys
+built in logic. A name can even stay in use for another bit when the chunks differ, so a
+drop must not match these flops by name alone. ``flop_changes.py`` pairs them by their
+flat bit index and checks that every pair keeps its reset value where both names show
+it. The exception is the reorder point (point 15 at full size), whose counters now start
+one step later, so two of its flops change their reset value and with it Yosys's type
+suffix.
 
 Effect on the chains
 ~~~~~~~~~~~~~~~~~~~~
 
-At full size the block goes from 6,094 to 6,096 flops. The chains of the first
+At full size the block goes from 6,095 to 6,097 flops. The chains of the first
 revision's full-size tool run (24 chains of 253 and 254 cells) hold the 32 removed flops
-in two chains and the renamed ones in sixteen (table below). The 34 new flops are all on
+in two chains and the renamed ones in fifteen (table below). The 34 new flops are all on
 ``clk_host``, whose cells sat in a single mixed chain in that run, and that chain would
 reach 287 cells if it took them all, above the plan's maximum of 260. Carrying the
 chains over therefore changes the length of several chains, and balancing them to
@@ -157,15 +157,16 @@ Frozen start
 ------------
 
 Revision 2 runs through the flow as a block of its own (``flow/run.py fft_r2 full
-start``) with the first revision's flow settings, periods, macro halos, utilization
-target and test plans. ``flow/config.mk`` includes the first revision's and sets only
-this revision's file list and constraints. The periods, the size and stage settings
-and both test plans are links to the first revision's files, so the stage keys of
+start``) with the first revision's flow settings, periods other than clk_fft's, macro
+halos, utilization target and test plans. ``flow/config.mk`` includes the first
+revision's and sets only this revision's file list and constraints. The reduced
+periods, the shift-mode scope, the size and stage settings and both test plans are
+links to the first revision's files, so the stage keys of
 ``flow/run.py`` follow their content. ``flow/run.py`` sizes the core from the halo
 written in the block's own ``config.mk``, so the 6 by 4 um halo is repeated there, and
 make stops if the two values ever differ. The test plans fit revision 2 as they stand:
 the fixed segment ``cfg_write_data`` and the reduced plan's hand-stitched cells keep
-their names, and 6,096 cells make 24 chains of 254 against a maximum of 260.
+their names, and 6,097 cells make 24 chains of 254 against a maximum of 260.
 
 The full-size starts of both revisions were made again after the window-enable mend,
 and revision 2's sources, constraints, flow settings and test plans are frozen from
@@ -308,13 +309,13 @@ of both revisions and from a chain report of revision 1.
 ========================================== ======= ======= ========== ==========
 Count                                      Full r1 Full r2 Reduced r1 Reduced r2
 ========================================== ======= ======= ========== ==========
-Flops                                      6,094   6,096   612        634
-Kept under the same name                   5,893           556
-Renamed                                            169                44
+Flops                                      6,095   6,097   613        635
+Kept under the same name                   6,003           590
+Renamed                                            60                 11
 Removed                                    32              12
 Added                                              34                 34
-Renamed in the position and lane arrays            127                34
-Names that revision 2 gives to another bit         6                  1
+Renamed in the position and lane arrays            18                 1
+Names that revision 2 gives to another bit         0                  0
 Clock gates                                43      43      25         25
 SRAM macros                                12      12      3          3
 ========================================== ======= ======= ========== ==========
@@ -337,38 +338,33 @@ bit in its range, so ``data_out[31:0]$_DFF_P_`` names the 32 instances
 Renamed flops (full size)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====================================================== ======================================================= =====
-Revision 1                                             Revision 2                                              Flops
-====================================================== ======================================================= =====
-``u_adc_reset.acknowledge$_DFF_P_``                    ``u_adc_agent.acknowledge$_DFF_P_``                     1
-``u_adc_reset.held_reset$_DFF_P_``                     ``u_adc_agent.held_reset$_DFF_P_``                      1
-``u_adc_reset.hub_reset_meta$_DFF_P_``                 ``u_adc_agent.hub_reset_meta$_DFF_P_``                  1
-``u_adc_reset.hub_reset_sync$_DFF_P_``                 ``u_adc_agent.hub_reset_sync$_DFF_P_``                  1
-``u_adc_reset.request$_DFF_P_``                        ``u_adc_agent.request$_DFF_P_``                         1
-``u_core.g_gather[0].held[31:0]$_DFF_P_``              ``u_core.g_gather[0].lane_result[31:0]$_DFF_P_``        32
-``u_core.lane[15]$_DFFE_PP_``                          ``u_core.lane[15]$_SDFFCE_PP0P_``                       1
-``u_core.position[1][16:10,8:0]$_SDFFCE_PN1P_``        ``u_core.position[0][34:28,26:18]$_SDFFCE_PN1P_``       16
-``u_core.position[1][17,9]$_SDFFCE_PN0P_``             ``u_core.position[0][35,27]$_SDFFCE_PN0P_``             2
-``u_core.position[2][15:11,9,6:1]$_SDFFCE_PN1P_``      ``u_core.position[0][51:47,45,42:37]$_SDFFCE_PN1P_``    12
-``u_core.position[2][17:16,10,8:7,0]$_SDFFCE_PN0P_``   ``u_core.position[0][53:52,46,44:43,36]$_SDFFCE_PN0P_`` 6
-``u_core.position[3][13:11,5:2,0]$_SDFFCE_PN1P_``      ``u_core.position[0][67:65,59:56,54]$_SDFFCE_PN1P_``    8
-``u_core.position[3][17:14,10:6,1]$_SDFFCE_PN0P_``     ``u_core.position[0][71:68,64:60,55]$_SDFFCE_PN0P_``    10
-``u_core.position[4][12,10:9,4:2]$_SDFFCE_PN1P_``      ``u_core.position[1][12,10:9,4:2]$_SDFFCE_PN1P_``       6
-``u_core.position[4][17:13,11,8:5,1:0]$_SDFFCE_PN0P_`` ``u_core.position[1][17:13,11,8:5,1:0]$_SDFFCE_PN0P_``  12
-``u_core.position[5][10,1:0]$_SDFFCE_PP1P_``           ``u_core.position[1][28,19:18]$_SDFFCE_PP1P_``          3
-``u_core.position[5][17:11,9:2]$_SDFFCE_PP0P_``        ``u_core.position[1][35:29,27:20]$_SDFFCE_PP0P_``       15
-``u_core.position[6][11,0]$_SDFFCE_PP0P_``             ``u_core.position[1][47,36]$_SDFFCE_PP0P_``             2
-``u_core.position[6][17:12,10:1]$_SDFFCE_PP1P_``       ``u_core.position[1][53:48,46:37]$_SDFFCE_PP1P_``       16
-``u_core.position[7][9]$_SDFFCE_PP1P_``                ``u_core.position[1][63]$_SDFFCE_PP0P_``                1
-``u_core.position[7][10]$_SDFFCE_PP0P_``               ``u_core.position[1][64]$_SDFFCE_PP1P_``                1
-``u_core.position[7][11,2]$_SDFFCE_PP0P_``             ``u_core.position[1][65,56]$_SDFFCE_PP0P_``             2
-``u_core.position[7][17:12,8:3,1:0]$_SDFFCE_PP1P_``    ``u_core.position[1][71:66,62:57,55:54]$_SDFFCE_PP1P_`` 14
-``u_host_reset.acknowledge$_DFF_P_``                   ``u_host_agent.acknowledge$_DFF_P_``                    1
-``u_host_reset.held_reset$_DFF_P_``                    ``u_host_agent.held_reset$_DFF_P_``                     1
-``u_host_reset.hub_reset_meta$_DFF_P_``                ``u_host_agent.hub_reset_meta$_DFF_P_``                 1
-``u_host_reset.hub_reset_sync$_DFF_P_``                ``u_host_agent.hub_reset_sync$_DFF_P_``                 1
-``u_host_reset.request$_DFF_P_``                       ``u_host_agent.request$_DFF_P_``                        1
-====================================================== ======================================================= =====
+========================================= ================================================ =====
+Revision 1                                Revision 2                                       Flops
+========================================= ================================================ =====
+``u_adc_reset.acknowledge$_DFF_P_``       ``u_adc_agent.acknowledge$_DFF_P_``              1
+``u_adc_reset.held_reset$_DFF_P_``        ``u_adc_agent.held_reset$_DFF_P_``               1
+``u_adc_reset.hub_reset_meta$_DFF_P_``    ``u_adc_agent.hub_reset_meta$_DFF_P_``           1
+``u_adc_reset.hub_reset_sync$_DFF_P_``    ``u_adc_agent.hub_reset_sync$_DFF_P_``           1
+``u_adc_reset.request$_DFF_P_``           ``u_adc_agent.request$_DFF_P_``                  1
+``u_core.g_gather[0].held[31:0]$_DFF_P_`` ``u_core.g_gather[0].lane_result[31:0]$_DFF_P_`` 32
+``u_core.lane[2,0]$_SDFFCE_PN0P_``        ``u_core.lane[0][2,0]$_SDFFCE_PN0P_``            2
+``u_core.lane[3,1]$_DFF_P_``              ``u_core.lane[0][3,1]$_SDFFCE_PN1P_``            2
+``u_core.lane[6,4]$_SDFFCE_PN0P_``        ``u_core.lane[1][2,0]$_SDFFCE_PN0P_``            2
+``u_core.lane[7,5]$_DFF_P_``              ``u_core.lane[1][3,1]$_SDFFCE_PN1P_``            2
+``u_core.lane[8]$_SDFFCE_PN0P_``          ``u_core.lane[2][0]$_SDFFCE_PN0P_``              1
+``u_core.lane[10]$_SDFFCE_PP0P_``         ``u_core.lane[2][2]$_SDFFCE_PP0P_``              1
+``u_core.lane[11,9]$_DFFE_PP_``           ``u_core.lane[2][3,1]$_DFFE_PP_``                2
+``u_core.lane[13]$_DFFE_PP_``             ``u_core.lane[3][1]$_DFFE_PP_``                  1
+``u_core.lane[14,12]$_SDFFCE_PP0P_``      ``u_core.lane[3][2,0]$_SDFFCE_PP0P_``            2
+``u_core.lane[15]$_DFFE_PP_``             ``u_core.lane[3][3]$_SDFFCE_PP0P_``              1
+``u_core.position[15][0]$_SDFFCE_PP1P_``  ``u_core.position[15][0]$_SDFFCE_PP0P_``         1
+``u_core.position[15][1]$_SDFFCE_PP0P_``  ``u_core.position[15][1]$_SDFFCE_PP1P_``         1
+``u_host_reset.acknowledge$_DFF_P_``      ``u_host_agent.acknowledge$_DFF_P_``             1
+``u_host_reset.held_reset$_DFF_P_``       ``u_host_agent.held_reset$_DFF_P_``              1
+``u_host_reset.hub_reset_meta$_DFF_P_``   ``u_host_agent.hub_reset_meta$_DFF_P_``          1
+``u_host_reset.hub_reset_sync$_DFF_P_``   ``u_host_agent.hub_reset_sync$_DFF_P_``          1
+``u_host_reset.request$_DFF_P_``          ``u_host_agent.request$_DFF_P_``                 1
+========================================= ================================================ =====
 
 Removed flops (full size)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,28 +402,27 @@ Chains of the first revision (full size)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cells of each chain of the first revision's full-size tool run (chain report of
-netlist digest ``288ad3fde6a8d8b7``) that revision 2 removes or renames. Chains
+netlist digest ``a40d4c5d176de939``) that revision 2 removes or renames. Chains
 not listed keep every cell under its name.
 
 ======== ================================================================== ====== ======= ======= ====
 Chain    Classes                                                            Length Removed Renamed Left
 ======== ================================================================== ====== ======= ======= ====
-chain_1  clk_fft:rise                                                       254    0       7       254
-chain_2  clk_adc:fall clk_host:fall clk_adc:rise clk_fft:rise clk_host:rise 253    0       5       253
-chain_3  clk_fft:rise                                                       254    0       8       254
-chain_5  clk_fft:rise                                                       254    0       9       254
-chain_6  clk_adc:rise                                                       254    0       5       254
-chain_7  clk_fft:rise                                                       254    0       3       254
-chain_8  clk_fft:rise                                                       254    0       3       254
-chain_9  clk_fft:rise                                                       254    0       13      254
-chain_13 clk_fft:rise                                                       254    0       16      254
-chain_16 clk_fft:rise                                                       254    0       21      254
-chain_17 clk_fft:rise                                                       254    0       3       254
-chain_18 clk_fft:rise                                                       254    14      11      240
-chain_19 clk_fft:rise                                                       254    0       31      254
-chain_21 clk_fft:rise                                                       254    0       14      254
-chain_22 clk_fft:rise                                                       254    0       5       254
-chain_23 clk_fft:rise                                                       254    18      15      236
+chain_1  clk_fft:rise                                                       254    0       1       254
+chain_2  clk_fft:rise                                                       254    0       1       254
+chain_4  clk_fft:rise                                                       254    0       2       254
+chain_5  clk_fft:rise                                                       254    0       23      254
+chain_6  clk_adc:fall clk_host:fall clk_adc:rise clk_fft:rise clk_host:rise 253    0       5       253
+chain_11 clk_fft:rise                                                       254    0       3       254
+chain_14 clk_fft:rise                                                       254    0       1       254
+chain_15 clk_fft:rise                                                       254    0       1       254
+chain_16 clk_adc:rise                                                       254    0       5       254
+chain_17 clk_fft:rise                                                       254    0       1       254
+chain_18 clk_fft:rise                                                       254    21      3       233
+chain_19 clk_fft:rise                                                       254    0       2       254
+chain_20 clk_fft:rise                                                       254    0       1       254
+chain_22 clk_fft:rise                                                       254    0       1       254
+chain_23 clk_fft:rise                                                       254    11      10      243
 ======== ================================================================== ====== ======= ======= ====
 
 .. flop changes end
