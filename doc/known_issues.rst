@@ -227,15 +227,15 @@ Flow and start
        start had begun without it. The full block has 104 root nets with a
        rule, 66 of them spanning less than 20 um; what the hook would gain
        there is not measured, and nor is its effect on timing.
-   * - Revision 2's clk_host output ports miss their budget at the start
-     - The I/O placer put revision 2's ``out_data`` pins on the top edge and
-       its ``status`` pins on the right, up to 60 um from their falling-edge
-       banks. After global placement 15 of the 16 ``status`` bits and 25 of
-       the 64 ``out_data`` bits miss their output budget, the worst
-       (``status[2]``) by 58.6 ps, where the first revision's start missed
-       two bits by up to 6.1 ps (``runs/2026-12-21-fft-r2-start``). The start
-       is frozen with them, so sign-off after routing is likely to fail
-       these ports in both of revision 2's flows.
+   * - clk_host output ports miss their budget at the FFT block's starts
+     - After global placement 13 of revision 2's 84 clk_host output ports
+       miss their output budget, the worst (``out_data[25]``) by 29.3 ps,
+       and 6 of the first revision's 68 by up to 5.5 ps
+       (``runs/2026-12-24-fft-starts``). The I/O placer puts the
+       ``out_data`` pins up to tens of micrometres from their falling-edge
+       bank. The starts are frozen with them, so sign-off after routing may
+       fail these ports in every flow. Revision 2's first start missed 40 of
+       80, the worst ``status[2]`` by 58.6 ps.
    * - The reduced parameters shared the file of the full start's settings
      - The smaller reduced block (commit 4b113b0) changed the first full
        start's content key, though not a line that the full size reads.
@@ -346,10 +346,19 @@ Test blocks and CI
        ``flow/ci_flow.py``, holdcheck included, on their routed results
        outside CI (``runs/2026-12-22-ci``).
    * - The full block's critical path is a single-cycle complex multiply
-     - The twiddle rotator is not pipelined, so clk_fft runs at 2.5 ns at
-       the slow RVT corner. The block is still near its own limit (the start
-       is 8.4% short, ``runs/2026-12-21-release-1.0``), which is what the bars need, but it is slower than a
-       production FFT of this size would be.
+     - The twiddle rotator is not pipelined, so clk_fft runs at 2.375 ns at
+       the slow RVT corner (2.56 ns in revision 2). The block is still near
+       its own limit (the start is 8.5% short, revision 2's 6.1%,
+       ``runs/2026-12-24-fft-starts``), which is what the bars need, but it
+       is slower than a production FFT of this size would be.
+   * - A start's setup WNS moves further than the 5 to 10% window is wide
+     - The one flop of the window-enable mend moved the first revision's
+       start from -211.1 to -64.0 ps at 2.5 ns, and revision 2's from -141.4
+       to -256.4 ps, on rotator paths that the mend does not touch
+       (``runs/2026-12-24-fft-starts``). The placer's spread on those paths
+       is wider than the window, so the periods were set again, each
+       revision's on its own, and any later change to the RTL or to the
+       start's settings may need the same.
    * - The FEC start is at 67.4% utilization, not 65%
      - ``flow/run.py`` sizes every core with a 7% allowance for growth
        during placement, measured on the reduced FFT block. The FEC block
@@ -392,8 +401,10 @@ Faults in files that key the full-size runs
 
 The floorplan stage of the start is keyed on ``tcl/hooks/scan_swap.tcl`` and
 ``flow/plan_tcl.py``, and the FFT block's full-size runs also on
-``flow/run.py``. Changing any of them would build the frozen starts again,
-so the faults below stay until those starts are rebuilt.
+``flow/run.py``. Changing any of them would build the frozen starts again.
+Both FFT starts were built again for the window-enable mend, which asked for
+no other change, so the faults below stay until a change that may rebuild
+every start mends them.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +440,13 @@ so the faults below stay until those starts are rebuilt.
      - ``flow/run.py`` keys a block's synthesis on the files under its own
        ``tests/cases`` folder. Revision 2 also reads, through its file list
        and its included settings, the first revision's unchanged RTL,
-       ``config.mk`` and constraints, so a change to them would leave
-       revision 2's start up to date. Both blocks are frozen, so no run is
-       affected. A fix needs ``flow/run.py`` to key the files that a file
-       list names and the settings that a configuration includes.
+       ``config.mk`` and constraints (``fft.sdc`` among them, which also reads
+       revision 2's own periods), so a change to them would leave revision
+       2's start up to date in a build folder that already holds it. The
+       starts of the window-enable mend were built in an empty build folder,
+       so no run is affected. A fix needs ``flow/run.py`` to key the files
+       that a file list names and the settings that a configuration
+       includes.
 
 Weaknesses found
 ----------------
@@ -443,18 +457,6 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
-   * - A judge run keys a sign-off check that could not run
-     - ``flow/judge.py`` writes its judge key once sign-off has run, whatever
-       the state of its checks, so a check that timed out is kept as judged
-       until something that the key covers changes. A judging of the FEC
-       block's tool run at the lowest priority beside three detailed routes
-       left sign-off's routing rules check with "openroad had not finished
-       after 30 minutes" and no router-violation figure; ``flow/compare.py``
-       then stopped with "sign-off gives no figure router_violations"
-       (exit 2), so no bar was judged on it, and the run was judged again
-       with ``--force`` (``runs/2026-12-23-noise-baselines``). The key should
-       be written only when every sign-off check has a verdict; that change
-       alters every judge key, and was left for the next full judging.
    * - Revision 2's testbench is a copy of the first revision's
      - Sign-off's design check forbids a bench that reads a second design,
        so ``fft_r2_tb.sv`` repeats the first revision's bench (about 420

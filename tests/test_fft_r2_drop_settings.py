@@ -2,6 +2,7 @@
 
 from __future__ import annotations
 
+import re
 import sys
 from pathlib import Path
 
@@ -16,6 +17,7 @@ from basilisk.drop import read_rename_map  # noqa: E402
 from basilisk.model import BasiliskError  # noqa: E402
 
 CONFIG = ROOT / "tests" / "cases" / "fft_r2" / "flow" / "config.mk"
+NOTE = ROOT / "tests" / "cases" / "fft_r2" / "doc" / "fft_r2_change.rst"
 
 
 def settings(block: str, size: str, variant: str = "tool") -> dict[str, str]:
@@ -54,20 +56,39 @@ def map_names(path: Path) -> tuple[set[str], set[str]]:
     return released, new
 
 
-# renames of the change note at each size, and the gather register's at full size
-RENAMES = {"reduced": (44, 0), "full": (169, 32)}
+def note_counts() -> dict[str, dict[str, str]]:
+    """The change note's generated count table, as figures by row and column heading."""
+    lines = NOTE.read_text().splitlines()
+    section = lines[lines.index(".. flop changes begin"):lines.index(".. flop changes end")]
+    borders = [index for index, line in enumerate(section) if re.fullmatch(r"=+( +=+)+", line)]
+    for top, middle, bottom in zip(borders[::3], borders[1::3], borders[2::3]):
+        spans = [match.span() for match in re.finditer(r"=+", section[top])]
+        spans[-1] = (spans[-1][0], None)
+        heading = [section[top + 1][start:end].strip() for start, end in spans]
+        if heading[0] == "Count":
+            rows = [[line[start:end].strip() for start, end in spans] for line in section[middle + 1:bottom]]
+            return {row[0]: dict(zip(heading[1:], row[1:])) for row in rows}
+    raise AssertionError(f"no count table between the flop change markers of {NOTE}")
 
 
-@pytest.mark.parametrize("size", sorted(RENAMES))
+# The gather register has 32 flops at full size and none at the reduced size,
+# which has one lane
+GATHERED = {"reduced": 0, "full": 32}
+
+
+@pytest.mark.parametrize("size", sorted(GATHERED))
 def test_each_map_is_one_to_one_with_the_change_notes_renames(size):
     path = ROOT / "tests" / "cases" / "fft_r2" / f"rename_{size}.map"
     released, new = map_names(path)
     mapping = read_rename_map(str(path), released, new)
-    renames, gathered = RENAMES[size]
-    assert mapping.renames == renames
+    counts = note_counts()
+    column = f"{size.capitalize()} r2"
+    assert mapping.renames == int(counts["Renamed"][column].replace(",", ""))
     # the reset agents' ten flops, the gather register and the position and lane counters
     assert sum(name.startswith(("u_adc_reset.", "u_host_reset.")) for name in mapping.pairs) == 10
-    assert sum(".held\\[" in name for name in mapping.pairs) == gathered
+    assert sum(".held\\[" in name for name in mapping.pairs) == GATHERED[size]
+    assert sum(name.startswith(("u_core.position\\[", "u_core.lane\\[")) for name in mapping.pairs) == \
+        int(counts["Renamed in the position and lane arrays"][column].replace(",", ""))
     assert all(name.startswith(("u_adc_reset.", "u_host_reset.", "u_core.position\\[", "u_core.lane\\[",
                                 "u_core.g_gather\\["))
                for name in mapping.pairs)

@@ -690,6 +690,37 @@ def test_the_floorplan_size_is_written_only_when_its_content_changes(copy, monke
 
 # Full-size make targets
 
+# Each block's noise baselines in the order that the comparison names them.
+# The FFT block alone also runs baseline1, which stops in global routing and
+# is kept as a recorded failure.
+NOISE_BASELINES = {
+    "fft": ["baseline2", "baseline3", "baseline4"],
+    "fft_r2": ["baseline2", "baseline3", "baseline4"],
+    "fec": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6"],
+}
+RECORDED_FAILURES = {"fft": ["baseline1"]}
+BLOCKS = sorted(NOISE_BASELINES)
+DROP_BLOCK = "fft_r2"
+RELEASED_FLOW = "fft full tool --through cts"
+
+
+def block_baselines(block: str) -> list[str]:
+    return RECORDED_FAILURES.get(block, []) + NOISE_BASELINES[block]
+
+
+def judged(block: str) -> list[str]:
+    return NOISE_BASELINES[block] + ["tool"]
+
+
+def full_runs(block: str) -> list[str]:
+    """The block's own runs in make full, in the order of its prerequisites."""
+    return [f"{block} full {target}" for target in ["start", "tool"] + block_baselines(block)]
+
+
+def released_runs(block: str) -> list[str]:
+    return [RELEASED_FLOW] if block == DROP_BLOCK else []
+
+
 def make_env() -> dict:
     env = dict(os.environ)
     # a kept release named in the caller's shell would change what a drop block runs
@@ -705,26 +736,43 @@ def dry_run(target: str, *settings: str, env: dict | None = None) -> list[str]:
     return result.stdout.splitlines()
 
 
-def run_targets(lines: list[str]) -> list[str]:
-    return [line.split()[4] for line in lines if "flow/run.py" in line]
+def calls(lines: list[str], script: str) -> list[str]:
+    """The arguments of each call of a flow script in make's dry run, without --cores."""
+    found = []
+    for line in lines:
+        words = line.rstrip("\\").split()
+        if len(words) < 2 or words[1] != f"flow/{script}":
+            continue
+        if "--cores" in words:
+            at = words.index("--cores")
+            del words[at:at + 2]
+        found.append(" ".join(words[2:]))
+    return found
 
 
-def test_full_runs_the_tool_flow_and_the_baselines_in_order_before_judging():
-    lines = dry_run("full")
+@pytest.mark.parametrize("block", BLOCKS)
+def test_full_runs_the_tool_flow_and_the_baselines_in_order_before_judging(block):
+    lines = dry_run("full", f"BLOCK={block}")
     runs = [index for index, line in enumerate(lines) if "flow/run.py" in line]
-    judged = [index for index, line in enumerate(lines) if "flow/judge.py" in line or "flow/compare.py" in line]
+    judging = [index for index, line in enumerate(lines) if "flow/judge.py" in line or "flow/compare.py" in line]
 
-    assert run_targets(lines) == ["start", "tool", "baseline2", "baseline1", "baseline3", "baseline4"]
-    assert len(judged) == 5 and min(judged) > max(runs)
-
-
-@pytest.mark.parametrize("baseline", ["baseline1", "baseline2", "baseline3", "baseline4"])
-def test_each_baseline_is_a_target_after_the_start(baseline):
-    assert run_targets(dry_run(baseline)) == ["start", baseline]
+    expected = full_runs(block)
+    expected[1:1] = released_runs(block)
+    assert calls(lines, "run.py") == expected
+    assert len(judging) == len(judged(block)) + 1 and min(judging) > max(runs)
 
 
-def test_baselines_names_all_four():
-    assert run_targets(dry_run("baselines")) == ["start", "baseline1", "baseline2", "baseline3", "baseline4"]
+@pytest.mark.parametrize("block", BLOCKS)
+@pytest.mark.parametrize("baseline", [f"baseline{seed}" for seed in range(1, 7)])
+def test_each_baseline_is_a_target_after_the_start(block, baseline):
+    runs = calls(dry_run(baseline, f"BLOCK={block}"), "run.py")
+    assert runs == [f"{block} full start", f"{block} full {baseline}"]
+
+
+@pytest.mark.parametrize("block", BLOCKS)
+def test_baselines_runs_the_blocks_own_baselines(block):
+    runs = calls(dry_run("baselines", f"BLOCK={block}"), "run.py")
+    assert runs == [f"{block} full {target}" for target in ["start"] + block_baselines(block)]
 
 
 FAKE_PYTHON = """#!/bin/sh
@@ -735,7 +783,7 @@ echo "end $4" >> "$FAKE_LOG"
 """
 
 
-def fake_make(tmp_path: Path, target: str, failing: str) -> tuple[int, list[str]]:
+def fake_make(tmp_path: Path, target: str, failing: str, block: str = "fft") -> tuple[int, list[str]]:
     shutil.copy2(ROOT / "Makefile", tmp_path / "Makefile")
     python = tmp_path / "fake_python"
     python.write_text(FAKE_PYTHON)
@@ -743,20 +791,21 @@ def fake_make(tmp_path: Path, target: str, failing: str) -> tuple[int, list[str]
     log = tmp_path / "make.log"
     env = make_env() | {"FAKE_LOG": str(log), "FAKE_FAIL": failing}
     result = subprocess.run(["make", "-j3", "--no-print-directory", "-C", str(tmp_path), target,
-                             f"PYTHON={python}", "CORES=1"], capture_output=True, text=True, env=env,
-                            timeout=120)
+                             f"BLOCK={block}", f"PYTHON={python}", "CORES=1"], capture_output=True,
+                            text=True, env=env, timeout=120)
     return result.returncode, log.read_text().splitlines()
 
 
-def test_make_j3_runs_the_baselines_side_by_side_after_the_start(tmp_path):
-    status, log = fake_make(tmp_path, "baselines", "none")
+@pytest.mark.parametrize("block", BLOCKS)
+def test_make_j3_runs_the_baselines_side_by_side_after_the_start(tmp_path, block):
+    status, log = fake_make(tmp_path, "baselines", "none", block)
 
     assert status == 0
     assert log[:2] == ["begin start", "end start"]
     first_end = next(index for index, line in enumerate(log) if index > 1 and line.startswith("end"))
-    assert sorted(log[2:first_end]) == ["begin baseline1", "begin baseline2", "begin baseline3"]
+    assert sorted(log[2:first_end]) == sorted(f"begin {baseline}" for baseline in block_baselines(block)[:3])
     assert sorted(log) == sorted(f"{step} {target}" for step in ("begin", "end")
-                                 for target in ("start", "baseline1", "baseline2", "baseline3", "baseline4"))
+                                 for target in ["start"] + block_baselines(block))
 
 
 def test_make_j3_full_starts_the_tool_flow_beside_baseline2_and_baseline1(tmp_path):
@@ -774,9 +823,14 @@ def test_baseline1_error_is_ignored(tmp_path):
     assert {"end baseline1", "end baseline2", "end baseline3", "end baseline4"} <= set(log)
 
 
-@pytest.mark.parametrize("baseline", ["baseline2", "baseline3", "baseline4", "start"])
-def test_other_errors_stop_make(tmp_path, baseline):
-    status, log = fake_make(tmp_path, "baselines", baseline)
+# the FEC block's fifth and sixth seeds stop make as the FFT block's do
+STOPPING = [("fft", target) for target in ("baseline2", "baseline3", "baseline4", "start")] + \
+    [("fec", "baseline5"), ("fec", "baseline6")]
+
+
+@pytest.mark.parametrize(("block", "baseline"), STOPPING)
+def test_other_errors_stop_make(tmp_path, block, baseline):
+    status, log = fake_make(tmp_path, "baselines", baseline, block)
 
     assert status != 0
     assert f"end {baseline}" in log
@@ -784,41 +838,15 @@ def test_other_errors_stop_make(tmp_path, baseline):
 
 # Full-size targets of any block
 
-# the blocks, and whether make full runs baseline1 beside the three noise baselines
-FULL_BLOCKS = {"fft": True, "fec": False}
-NOISE_BASELINES = ["baseline2", "baseline3", "baseline4"]
-JUDGED = NOISE_BASELINES + ["tool"]
-RELEASED_FLOW = "fft full tool --through cts"
-
-
-def calls(lines: list[str], script: str) -> list[str]:
-    """The arguments of each call of a flow script in make's dry run, without --cores."""
-    found = []
-    for line in lines:
-        words = line.rstrip("\\").split()
-        if len(words) < 2 or words[1] != f"flow/{script}":
-            continue
-        if "--cores" in words:
-            at = words.index("--cores")
-            del words[at:at + 2]
-        found.append(" ".join(words[2:]))
-    return found
-
-
-def full_runs(block: str) -> list[str]:
-    targets = ["start", "tool"] + NOISE_BASELINES + (["baseline1"] if FULL_BLOCKS[block] else [])
-    return [f"{block} full {target}" for target in targets]
-
-
-@pytest.mark.parametrize("block", sorted(FULL_BLOCKS))
+@pytest.mark.parametrize("block", BLOCKS)
 def test_full_runs_judges_and_compares_the_blocks_own_runs(block):
     lines = dry_run("full", f"BLOCK={block}")
 
     runs = calls(lines, "run.py")
-    assert sorted(runs) == sorted(full_runs(block))
+    assert sorted(runs) == sorted(full_runs(block) + released_runs(block))
     assert runs[0] == f"{block} full start"
-    assert sorted(calls(lines, "judge.py")) == sorted(f"{block} full {variant}" for variant in JUDGED)
-    assert calls(lines, "compare.py") == [f"{block} full --baselines {' '.join(NOISE_BASELINES)}"]
+    assert sorted(calls(lines, "judge.py")) == sorted(f"{block} full {variant}" for variant in judged(block))
+    assert calls(lines, "compare.py") == [f"{block} full --baselines {' '.join(NOISE_BASELINES[block])}"]
     assert f"--out build/{block}_full/judge/compare.json" in "\n".join(lines)
 
     def where(script):
@@ -828,17 +856,17 @@ def test_full_runs_judges_and_compares_the_blocks_own_runs(block):
     assert max(where("judge.py")) < min(where("compare.py"))
 
 
-@pytest.mark.parametrize("block", sorted(FULL_BLOCKS) + ["fft_r2"])
+@pytest.mark.parametrize("block", BLOCKS)
 def test_judge_full_judges_the_noise_baselines_and_the_tool_run(block):
     lines = dry_run("judge-full", f"BLOCK={block}")
 
-    assert sorted(calls(lines, "judge.py")) == sorted(f"{block} full {variant}" for variant in JUDGED)
+    assert sorted(calls(lines, "judge.py")) == sorted(f"{block} full {variant}" for variant in judged(block))
     assert calls(lines, "run.py") == [] and calls(lines, "compare.py") == []
 
 
 # A netlist drop's released run
 
-@pytest.mark.parametrize("block", sorted(FULL_BLOCKS) + ["fft_r2"])
+@pytest.mark.parametrize("block", BLOCKS)
 def test_only_a_drop_blocks_tool_flow_makes_the_released_run(block):
     runs = calls(dry_run("tool", f"BLOCK={block}"), "run.py")
 
@@ -849,7 +877,7 @@ def test_only_a_drop_blocks_tool_flow_makes_the_released_run(block):
     assert runs[-1] == f"{block} full tool"
 
 
-@pytest.mark.parametrize("baseline", NOISE_BASELINES)
+@pytest.mark.parametrize("baseline", NOISE_BASELINES["fft_r2"])
 def test_a_drop_blocks_baselines_do_not_make_the_released_run(baseline):
     runs = calls(dry_run(baseline, "BLOCK=fft_r2"), "run.py")
     assert runs == ["fft_r2 full start", f"fft_r2 full {baseline}"]
@@ -860,10 +888,10 @@ def test_full_of_a_drop_block_makes_the_released_run_once_before_its_tool_flow()
     runs = calls(lines, "run.py")
 
     assert [run for run in runs if not run.startswith("fft_r2 ")] == [RELEASED_FLOW]
-    assert {f"fft_r2 full {target}" for target in ["start", "tool"] + NOISE_BASELINES} <= set(runs)
+    assert {f"fft_r2 full {target}" for target in ["start", "tool"] + NOISE_BASELINES["fft_r2"]} <= set(runs)
     assert runs.index(RELEASED_FLOW) < runs.index("fft_r2 full tool")
-    assert sorted(calls(lines, "judge.py")) == sorted(f"fft_r2 full {variant}" for variant in JUDGED)
-    assert calls(lines, "compare.py") == [f"fft_r2 full --baselines {' '.join(NOISE_BASELINES)}"]
+    assert sorted(calls(lines, "judge.py")) == sorted(f"fft_r2 full {variant}" for variant in judged("fft_r2"))
+    assert calls(lines, "compare.py") == [f"fft_r2 full --baselines {' '.join(NOISE_BASELINES['fft_r2'])}"]
 
 
 def test_a_released_run_named_in_the_environment_is_not_made(tmp_path):
@@ -873,7 +901,7 @@ def test_a_released_run_named_in_the_environment_is_not_made(tmp_path):
 
     runs = calls(dry_run("full", "BLOCK=fft_r2", env=kept), "run.py")
     assert all(run.startswith("fft_r2 full ") for run in runs)
-    assert {f"fft_r2 full {target}" for target in ["start", "tool"] + NOISE_BASELINES} <= set(runs)
+    assert {f"fft_r2 full {target}" for target in ["start", "tool"] + NOISE_BASELINES["fft_r2"]} <= set(runs)
 
 
 def tree_flow(block: str):
@@ -948,15 +976,16 @@ def position(log: list[str], line: str) -> int:
     return log.index(line)
 
 
-@pytest.mark.parametrize("block", sorted(FULL_BLOCKS))
+@pytest.mark.parametrize("block", BLOCKS)
 def test_make_j3_full_judges_every_run_side_by_side_and_then_compares(tmp_path, block):
     status, log = fake_flow(tmp_path, "full", block)
 
     assert status == 0
     runs = [f"run {block} {run.split()[-1]}" for run in full_runs(block)]
+    runs += [RELEASED_STEP] if released_runs(block) else []
     assert sorted(line for line in log if line.startswith("end run ")) == sorted(f"end {run}" for run in runs)
 
-    judges = [f"judge {block} {variant}" for variant in JUDGED]
+    judges = [f"judge {block} {variant}" for variant in judged(block)]
     first_judge = min(position(log, f"begin {judge}") for judge in judges)
     assert all(position(log, f"end {run}") < first_judge for run in runs)
     first_end = min(position(log, f"end {judge}") for judge in judges)
@@ -967,7 +996,7 @@ def test_make_j3_full_judges_every_run_side_by_side_and_then_compares(tmp_path, 
     assert log[-1] == f"end compare {block} --baselines"
 
 
-@pytest.mark.parametrize("variant", JUDGED)
+@pytest.mark.parametrize("variant", judged("fft"))
 def test_a_failing_judge_stops_make_before_the_comparison(tmp_path, variant):
     for target in ("full", "judge-full"):
         status, log = fake_flow(tmp_path / target, target, "fft", fail=f"judge fft {variant}")
@@ -992,9 +1021,9 @@ def test_make_j3_full_of_a_drop_block_holds_only_its_tool_flow_for_the_released_
     assert log.count(f"begin {RELEASED_STEP}") == 1
     released = position(log, f"end {RELEASED_STEP}")
     assert position(log, "begin run fft_r2 tool") > released
-    assert any(position(log, f"begin run fft_r2 {baseline}") < released for baseline in NOISE_BASELINES)
+    assert any(position(log, f"begin run fft_r2 {baseline}") < released for baseline in NOISE_BASELINES["fft_r2"])
     assert all(position(log, f"begin run fft_r2 {baseline}") > position(log, "end run fft_r2 start")
-               for baseline in NOISE_BASELINES)
+               for baseline in NOISE_BASELINES["fft_r2"])
     assert log[-1] == "end compare fft_r2 --baselines"
 
 
