@@ -3,7 +3,7 @@
 PYTHON ?= /usr/bin/python3
 CORES ?= $(shell nproc)
 BLOCK ?= fft
-BASELINES = baseline1 baseline2 baseline3 baseline4 baseline5 baseline6
+BASELINES = baseline1 baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8
 
 .PHONY: test unit blackbox ci-flow ci-fft ci-fft-tree ci-fft-r2 ci-fft-r2-start ci-fec faults \
 	full start baselines $(BASELINES) tool released judge-full compare-full
@@ -66,7 +66,7 @@ start:
 # it, so that the comparison shows why it was left out.
 NOISE_BASELINES_fft = baseline2 baseline3 baseline4
 NOISE_BASELINES_fft_r2 = baseline2 baseline3 baseline4
-NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6
+NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6 baseline7
 NOISE_BASELINES = $(NOISE_BASELINES_$(BLOCK))
 
 # Each baseline is a target of its own, so that make -j3 full runs them side
@@ -81,7 +81,7 @@ baselines: $(BLOCK_BASELINES)
 baseline1: start
 	-$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
 
-baseline2 baseline3 baseline4 baseline5 baseline6: start
+baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8: start
 	$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
 
 # A block that is a netlist drop (its flow folder has drop.mk) carries the

@@ -2546,14 +2546,18 @@ Baseline runs and the reference
 Three complete baseline runs give the rerun noise. They are made from the
 start and differ in the stock stitch's chain-to-port assignment and in
 ``OR_SEED``: baseline N has seed N and turns the assignment by N - 1 ports,
-for N from 1 to 6. A baseline gives no noise and cannot be the reference when
+for N from 1 to 8. A baseline gives no noise and cannot be the reference when
 
 * the stock flow cannot take it to the routed block; it is kept as a recorded
   failure (on the FFT block, baseline1, whose global routing stops);
 * its repair stopped on an error: a line of its post-tree or global-route
-  log (``4_1_cts.log``, ``5_1_grt.log``) begins with ``[ERROR`` or holds
-  ``RSZ-0064``, with which the hold repair gives up on endpoints that it
-  could not bring to their hold margin;
+  log (``4_1_cts.log``, ``5_1_grt.log``) begins with ``[ERROR``, or a line
+  of the global-route log holds ``RSZ-0064``, with which the last hold
+  repair gives up on endpoints that it could not bring to their hold margin.
+  The post-tree repair's ``RSZ-0064`` does not count, because the repair
+  after global routing takes up the endpoints that it left, in the tool
+  flow as in the baselines; on the FEC block it ends the post-tree repair
+  of the tool run and of four of its first five baselines;
 * it leaves a functional violation that the reference does not have: a
   counted figure of the functional table below (setup or hold violating
   endpoints at either corner, DRC or router violations, pins over the slew,

@@ -56,12 +56,14 @@ def judge_key(block: str, size: str, run: str, inputs: list[Path]) -> str:
 
 
 def repair_stops(logs: list[Path]) -> list[str]:
-    """Lines with which the resizer's repair stopped: errors, and hold endpoints given up (RSZ-0064)."""
+    """Lines with which the resizer's repair stopped: errors, and hold endpoints that the last repair
+    gave up (RSZ-0064 after global routing)."""
     found = []
     for log in logs:
+        last = log.name == "5_1_grt.log"
         with log.open(errors="replace") as handle:
             found += [f"{log.name}: {line.strip()}" for line in handle
-                      if line.startswith("[ERROR") or "RSZ-0064" in line]
+                      if line.startswith("[ERROR") or (last and "RSZ-0064" in line)]
     return found
 
 
@@ -102,7 +104,7 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("block")
     parser.add_argument("size", choices=["full", "reduced"])
-    parser.add_argument("run", help="baseline1 to baseline6 or tool")
+    parser.add_argument("run", help="baseline1 to baseline8 or tool")
     parser.add_argument("--cores", type=int, default=8)
     parser.add_argument("--skip-signoff", action="store_true",
                         help="reuse the sign-off folder of an earlier judge run")

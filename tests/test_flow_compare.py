@@ -564,7 +564,18 @@ def test_a_missing_judge_folder_of_a_named_baseline_exits_2(tmp_path):
     assert "baseline3" in result.stderr
 
 
-@pytest.mark.parametrize("names", [["baseline7"], ["baseline0"], ["baseline2", "tool"], []])
+def test_the_eighth_seed_can_be_named(tmp_path):
+    all_runs = runs()
+    all_runs["baseline8"] = all_runs.pop("baseline3")
+    result, figures = compare_with(tmp_path, all_runs, "--baselines", "baseline1", "baseline2", "baseline8")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert [entry["run"] for entry in figures["runs"]] == ["baseline1", "baseline2", "baseline8", "tool"]
+    assert figures["noise_runs"] == 3
+    assert figures["noise"]["func_setup_ss_ns"] == pytest.approx(0.018, abs=1e-9)
+
+
+@pytest.mark.parametrize("names", [["baseline9"], ["baseline0"], ["baseline2", "baseline9"],
+                                   ["baseline2", "tool"], []])
 def test_an_unknown_or_missing_baseline_name_is_refused(tmp_path, names):
     result, figures = compare_with(tmp_path, runs(), "--baselines", *names)
     assert result.returncode == 2, result.stdout + result.stderr

@@ -29,7 +29,6 @@ SIX = tuple(f"baseline{n}" for n in range(1, 7))
 RSZ_0064 = "5_1_grt.log: [WARNING RSZ-0064] Unable to repair all hold checks within margin."
 STOPS = [
     RSZ_0064,
-    "4_1_cts.log: [WARNING RSZ-0064] Unable to repair all hold checks within margin.",
     "5_1_grt.log: [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.",
     "4_1_cts.log: [ERROR CTS-0083] No clock nets have been found.",
 ]

@@ -12,6 +12,7 @@ import pytest
 from test_flow_judge_key import BLOCK, LOGS, OUT, STEPS, WORK, copy, edit, judge, judged_once, signoff_report  # noqa: F401
 
 RSZ_0064 = "[WARNING RSZ-0064] Unable to repair all hold checks within margin."
+RSZ_0064_ERROR = "[ERROR RSZ-0064] Unable to repair all hold checks within margin."
 GRT_ERROR = "[ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer."
 CTS_ERROR = "[ERROR CTS-0083] No clock nets have been found."
 
@@ -66,15 +67,22 @@ def after_step(judge, monkeypatch, step: str, change) -> None:
 
 # Repair stops in the summary
 
+# An RSZ-0064 in the post-tree log alone is no stop, because the repair after
+# global routing takes up the endpoints that it gave up
 @pytest.mark.parametrize("cts, grt, stops", [
     (CTS_LINES, GRT_LINES, []),
     (CTS_LINES[:2] + [CTS_ERROR] + CTS_LINES[2:], GRT_LINES, [f"4_1_cts.log: {CTS_ERROR}"]),
     (CTS_LINES, GRT_LINES[:1] + [RSZ_0064] + GRT_LINES[1:], [f"5_1_grt.log: {RSZ_0064}"]),
-    (CTS_LINES[:3] + [RSZ_0064] + CTS_LINES[3:], [GRT_ERROR] + GRT_LINES,
-     [f"4_1_cts.log: {RSZ_0064}", f"5_1_grt.log: {GRT_ERROR}"]),
-    (CTS_LINES + ["[ERROR RSZ-0064] Unable to repair all hold checks within margin."], GRT_LINES,
-     ["4_1_cts.log: [ERROR RSZ-0064] Unable to repair all hold checks within margin."]),
-], ids=["none", "error in the tree log", "RSZ-0064 in the route log", "both logs", "error and RSZ-0064 once"])
+    (CTS_LINES[:3] + [RSZ_0064] + CTS_LINES[3:], GRT_LINES, []),
+    (CTS_LINES[:3] + [RSZ_0064] + CTS_LINES[3:], [GRT_ERROR] + GRT_LINES, [f"5_1_grt.log: {GRT_ERROR}"]),
+    (CTS_LINES + [RSZ_0064], GRT_LINES + [RSZ_0064], [f"5_1_grt.log: {RSZ_0064}"]),
+    (CTS_LINES + [CTS_ERROR], GRT_LINES[:2] + [GRT_ERROR] + GRT_LINES[2:],
+     [f"4_1_cts.log: {CTS_ERROR}", f"5_1_grt.log: {GRT_ERROR}"]),
+    (CTS_LINES + [RSZ_0064_ERROR], GRT_LINES, [f"4_1_cts.log: {RSZ_0064_ERROR}"]),
+    (CTS_LINES, GRT_LINES + [RSZ_0064_ERROR], [f"5_1_grt.log: {RSZ_0064_ERROR}"]),
+], ids=["none", "error in the tree log", "RSZ-0064 in the route log", "RSZ-0064 in the tree log alone",
+        "tree RSZ-0064 and route error", "RSZ-0064 in both logs", "error in both logs",
+        "RSZ-0064 error in the tree log", "error and RSZ-0064 once in the route log"])
 def test_the_repair_stops_come_from_the_logs(judge, capsys, cts, grt, stops):
     write_logs(judge, cts, grt)
     status, text = outcome(judge, capsys)

@@ -65,6 +65,7 @@ class Runner:
         self.work = copy / "build" / f"{block}_{size}"
         self.made: list[tuple[str, str]] = []
         self.makefiles: list[tuple[str, list[str]]] = []
+        self.settings: list[dict[str, str]] = []
         self.held: dict[tuple[str, str], int] = {}
         self.sleeps: list[float] = []
         self.fail = fail or {}
@@ -89,6 +90,7 @@ class Runner:
         if all(target.startswith("print-") for target in targets):
             return subprocess.run(command, *args, **kwargs)
         self.makefiles.append((settings["FLOW_VARIANT"], makefiles))
+        self.settings.append(settings)
         name, product = self.products[targets]
         variant = settings["FLOW_VARIANT"]
         assert settings["WORK_HOME"] == str(self.work)
@@ -432,6 +434,28 @@ def test_a_missing_released_file_stops_the_tool_flow_before_make(copy, monkeypat
     assert runner.made[-1] == ("baseline2", "stitch_resize")
 
 
+# Seeds of the stock flow
+
+@pytest.mark.parametrize("seed", [1, 7, 8])
+def test_a_baseline_has_its_own_seed_and_port_turn(copy, monkeypatch, seed):
+    runner = Runner(copy)
+    runner.main(f"baseline{seed}", through="stitch_resize", monkeypatch=monkeypatch)
+
+    assert runner.made[-1] == (f"baseline{seed}", "stitch_resize")
+    settings = {name: runner.settings[-1][name] for name in ("STITCH", "OR_SEED", "STOCK_PORT_SHIFT")}
+    assert settings == {"STITCH": "stock", "OR_SEED": str(seed), "STOCK_PORT_SHIFT": str(seed - 1)}
+
+
+@pytest.mark.parametrize("target", ["baseline0", "baseline9"])
+def test_a_seed_outside_one_to_eight_is_refused(copy, monkeypatch, target):
+    runner = Runner(copy)
+    with pytest.raises(SystemExit) as stop:
+        runner.main(target, monkeypatch=monkeypatch)
+
+    assert stop.value.code == 2
+    assert runner.made == []
+
+
 # Route slots
 
 def test_a_full_route_holds_one_slot_while_its_make_runs(copy, monkeypatch):
@@ -696,7 +720,7 @@ def test_the_floorplan_size_is_written_only_when_its_content_changes(copy, monke
 NOISE_BASELINES = {
     "fft": ["baseline2", "baseline3", "baseline4"],
     "fft_r2": ["baseline2", "baseline3", "baseline4"],
-    "fec": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6"],
+    "fec": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6", "baseline7"],
 }
 RECORDED_FAILURES = {"fft": ["baseline1"]}
 BLOCKS = sorted(NOISE_BASELINES)
@@ -763,7 +787,7 @@ def test_full_runs_the_tool_flow_and_the_baselines_in_order_before_judging(block
 
 
 @pytest.mark.parametrize("block", BLOCKS)
-@pytest.mark.parametrize("baseline", [f"baseline{seed}" for seed in range(1, 7)])
+@pytest.mark.parametrize("baseline", [f"baseline{seed}" for seed in range(1, 9)])
 def test_each_baseline_is_a_target_after_the_start(block, baseline):
     runs = calls(dry_run(baseline, f"BLOCK={block}"), "run.py")
     assert runs == [f"{block} full start", f"{block} full {baseline}"]
@@ -823,9 +847,9 @@ def test_baseline1_error_is_ignored(tmp_path):
     assert {"end baseline1", "end baseline2", "end baseline3", "end baseline4"} <= set(log)
 
 
-# the FEC block's fifth and sixth seeds stop make as the FFT block's do
+# the FEC block's fifth to seventh seeds stop make as the FFT block's do
 STOPPING = [("fft", target) for target in ("baseline2", "baseline3", "baseline4", "start")] + \
-    [("fec", "baseline5"), ("fec", "baseline6")]
+    [("fec", "baseline5"), ("fec", "baseline6"), ("fec", "baseline7")]
 
 
 @pytest.mark.parametrize(("block", "baseline"), STOPPING)
