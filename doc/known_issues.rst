@@ -8,12 +8,16 @@ this list only when the test or run that shows the fix exists and passes.
 Bars not met or not yet judged
 ------------------------------
 
-Release 1.0's full-size runs (``runs/2026-12-21-release-1.0``) reproduced
-the frozen start and the three complete baselines byte for byte; baseline3
-is the reference and the noise band comes from baseline2 to baseline4. The
-release's tool run meets every bar but the two in the first row below. The
-rows are what the release run misses, what sign-off still fails, and what
-has not been judged.
+At this commit the FFT block of both revisions has new RTL and new starts
+(the window-enable mend, ``runs/2026-12-24-fft-starts``), and the comparison
+leaves out of the noise band every baseline whose last hold repair gave up or
+that leaves a functional violation that the reference does not have. No
+block has yet been judged under both against a full band
+(``runs/2026-12-24-mend-runs`` gives the state of the runs). The rows below
+are the misses of the earlier runs, what the current rule does to their
+bands, what sign-off still fails, and what has not been judged. Release
+1.0's full-size runs (``runs/2026-12-21-release-1.0``) had baseline3 as the
+reference and the band from baseline2 to baseline4.
 
 .. list-table::
    :header-rows: 1
@@ -60,25 +64,32 @@ has not been judged.
        one. Both causes lie in stock steps after the tool's, which the bars
        keep as the baselines run them, and no cause within the stitch or the
        reorder has been found for a second attempt.
-   * - The noise bands of the longer moves' runs
-     - Partly judged. The FEC block's baseline3 and baseline4 are judged in
-       the build folder of the longer moves' runs, with the figures of their
-       earlier judging (``runs/2026-12-23-noise-baselines``). Revision 2's
-       baseline4 is judged too, with the second release's figures, so
-       revision 2 is compared against baseline3 and baseline4 (every bar
-       met, provisional). The FFT block's baseline2 and baseline4 have
-       finished global routing and wait for their detailed routes, revision
-       2's baseline2 is routed and was being judged at this commit, and the
-       FEC block's baseline2 was still in detailed routing. So the FFT
-       block's tool run is still compared against its baseline3 alone with
-       release 1.0's band, and no release 3 has been made.
-   * - Hold at the FEC block's SRAM write-data pins in two baselines
-     - Baseline2 and baseline3 miss hold at the fast corner on 12 and 20
-       ``wd_in`` pins of the survivor memories (worst -17.2 and -28.5 ps),
-       in both the functional and shift modes, where the flow's post-tree
-       repair stopped with ``RSZ-0064``. The tool run and baseline4 close
-       them. These are not scan paths, so the runs close no shift-mode hold
-       bar and cannot be the reference.
+   * - Full-size bars at this commit
+     - Not judged in full. Every full-size run of the FFT block and of
+       revision 2 was made again on the new starts, and the FEC block's from
+       an empty build folder. The state at this commit, and the figures
+       judged so far, are in ``runs/2026-12-24-mend-runs``. The FFT block's
+       baseline2 and baseline4, revision 2's baseline2 and baseline4 and the
+       FEC block's baseline7 were taken only as far as global routing.
+   * - The FEC block's noise band
+     - Not complete. Of the FEC block's stock runs, baseline2 and baseline3
+       leave fast-corner hold violations on 12 and 20 ``wd_in`` pins of the
+       survivor SRAMs (worst -17.2 and -28.5 ps) that baseline4, the
+       reference, closes (``runs/2026-12-22-fec-full``), and baseline6's
+       repair after global routing ends with ``RSZ-0064``
+       (``runs/2026-12-24-mend-runs``), so none of the three gives noise.
+       The FEC block's post-tree hold repair stops with ``RSZ-0064`` on the
+       SRAM address and write-data pins in the tool run and in four of the
+       first five baselines, because a buffer there would break the pins'
+       setup. Baseline7 follows in the block's list, and baseline8 is there
+       if a further seed is needed.
+   * - The FEC block's earlier functional verdicts
+     - Superseded. The FEC tables of release 2, the timer rounds and the
+       longer moves took every functional band from baseline2 to baseline4,
+       so from two runs that the current rule leaves out, and their misses of
+       the setup TNS and violating-endpoint bars (the first row above) and
+       their met bars alike were judged against a band that no longer
+       stands.
    * - Functional hold WNS at the fast corner in revision 2's tool run
      - Missed in the second release's run (+12.6 ps against +15.5 ps, noise
        2.3 ps) on a delay-line hop that scan does not touch. The tool run of

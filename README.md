@@ -128,7 +128,8 @@ baselines`, `make tool`, `make judge-full`, `make compare-full` (the
 reference run, the rerun noise and each bar), or `make full` for all of
 them. `make -j3 full` runs the tool flow and the baselines three at a
 time. `BLOCK` picks the block: `fft` (the default, which also runs baseline1
-as a recorded failure), `fec`, or `fft_r2`, the netlist drop, whose tool flow
+as a recorded failure), `fec`, whose baseline2 and baseline3 gave no noise
+in the earlier runs and are followed by baseline5 and baseline6, or `fft_r2`, the netlist drop, whose tool flow
 first needs revision 1's tool flow through the tree (`make released`) unless
 `RELEASED_RUN` names a folder holding a release's `scan_reorder` and
 `4_1_reorder_input.odb`. A full-size detailed route needs about 16 GB, so
@@ -138,11 +139,79 @@ whatever the blocks (a third waits for a slot in `build/route_slots`;
 `flow/judge.py` judges a run again only when something that it reads has
 changed (the run's layout, netlists, chains and repair logs, the Liberty
 files, the checks, the sign-off configuration, the block's case files or the
-tools' versions); `--force` judges it again regardless.
+tools' versions); `--force` judges it again regardless. It keys a run only
+when no sign-off check ended in error and `flow/compare.py` can read every
+figure of it, and exits 1 otherwise. `flow/compare.py` leaves out of the
+noise band every baseline whose repair stopped on an error or that leaves a
+functional violation that the reference does not have, and takes the next
+baseline named in its place.
 
 ## Status
 
 Figures name the run record they come from; the records name their commits.
+
+### At this commit
+
+Three changes since the longer moves reach the full-size results.
+
+- The FFT block's core, in both revisions, takes `window_enable` once per
+  sample, at the step that takes its first lane, so a CTRL write no longer
+  reaches lanes 1 and up of a sample taken before it. The testbench's three
+  CTRL tests (`ctrl_between`, `ctrl_paused`, `ctrl_streaming`) fail on the
+  RTL before the mend and pass after it, in both revisions.
+- The mend adds one flop, and the starts moved with it: at 2,500 ps the
+  first revision's start missed setup by 2.6% of the period and revision
+  2's by 10.3%, outside the 5 to 10% that the hold-buffer bar starts from.
+  clk_fft is now 2,375 ps in the first revision and 2,560 ps in revision
+  2, whose starts miss by 8.5% and 6.1% (`runs/2026-12-24-fft-starts`).
+  The RTL before the mend still gives release 1.0's start byte for byte.
+- The comparison leaves out of the noise band every baseline whose last
+  hold repair gave up (`RSZ-0064` after global routing) or whose repair
+  logged an error, and every baseline that leaves a functional violation
+  that the reference does not have, and it takes the next seed named in
+  its place. A tool run with a functional hold violation misses the hold
+  bars whatever the band. `flow/judge.py` keys a run only when no sign-off
+  check ended in error and the comparison can read the run.
+
+The full-size runs of this commit (made from commits 8ddab93 to 625cb51,
+whose differences no stage reads) started from an empty build folder and
+were not finished when it was made, so no bar is judged at this commit
+(`runs/2026-12-24-mend-runs`). The tool flows' reorders left 143 hops short
+of hold by the timer on the FFT block (the longer moves' run: 104), 82 on
+revision 2 (120) and 58 on the FEC block (59); on the FFT block that is 3
+above the reorder's tail bound, so the reorder warned. The post-tree hold
+repair's closing line gives 990 buffers in the FFT tool run against 3,435
+to 3,531 in its three baselines, and 612 in revision 2's against 2,861 to
+2,982. Of the FEC block's seeds, baseline2 and baseline3 (by their earlier
+runs) and baseline6 (its last hold repair ends with `RSZ-0064`) give no
+noise, and baseline7 follows in its list.
+
+### Earlier runs under the current judging rule
+
+The sections from release 1.0 to the longer moves below were judged on the
+RTL before the window-enable mend, on the starts before it, and with the
+former comparison, in which every named baseline gave noise. Their tables
+show every row's noise, and the rows of fixed bars (shift hold, chains,
+area, equivalence) take none. Under the current rule their functional
+verdicts no longer stand as published:
+
+- FEC block (release 2 and the later tool runs): baseline2 and baseline3
+  leave fast-corner hold violations on the survivor SRAMs' `wd_in` pins
+  that the reference (baseline4) does not have, so they give no noise, and
+  baseline4 alone is left. Every functional band of those FEC tables (the
+  setup TNS band of 39.33 ns and the fast hold WNS band of 53.7 ps among
+  them) came from those two runs, so the FEC block's functional bars of
+  those runs are not judged under the current rule.
+- FFT block (release 1.0 and the later tool runs): one of baseline2 and
+  baseline4 had one slow-corner pin over the slew limit where the reference
+  had none (the band's 1 in that row), so it gives no noise and the band is
+  two runs. Which one, and whether any FFT or revision 2 baseline's repair
+  after global routing ended with `RSZ-0064`, was not recorded.
+- Revision 2 (release 2): no counted figure differs from the reference's in
+  the recorded band; the repair logs were not recorded either.
+
+None of the published tool runs had a functional hold violation, so the
+new hold rule changes none of their hold verdicts.
 
 ### Release 1.0
 
@@ -161,8 +230,8 @@ judged runs:
 
 | Bar | Reference (baseline3) | Tool | Noise | Met |
 |---|---|---|---|---|
-| Shift-mode hold, slow / fast | +35.1 / +12.8 ps | +42.6 / +15.2 ps, a hold check on each of 6,122 scan endpoints | | yes |
-| Chain integrity | 24 chains of 64 to 283 | 24 chains of 253 to 254 (plan 24, at most 260), 4 lockups, trace and shift simulation pass | | yes |
+| Shift-mode hold, slow / fast | +35.1 / +12.8 ps | +42.6 / +15.2 ps, a hold check on each of 6,122 scan endpoints | fixed bar, no noise | yes |
+| Chain integrity | 24 chains of 64 to 283 | 24 chains of 253 to 254 (plan 24, at most 260), 4 lockups, trace and shift simulation pass | fixed bar, no noise | yes |
 | Hold buffers on scan paths, at least 40% fewer | 2,589 | 925 (64% fewer) | 46 | yes |
 | Functional setup WNS, slow / fast | -195.0 / +100.5 ps | -189.1 / +110.6 ps | 15.5 / 3.3 ps | yes |
 | Functional hold WNS, slow / fast | +40.0 / +13.7 ps | +37.5 / +16.5 ps | 5.1 / 4.8 ps | yes |
@@ -171,10 +240,10 @@ judged runs:
 | Setup TNS at fast, hold TNS at both corners, their endpoints | 0 | 0 | 0 | yes |
 | Pins over the slew limit, slow / fast | 0 / 0 | 0 / 0 | 1 / 0 | yes |
 | Pins over the capacitance limit | 0 | 0 | 0 | yes |
-| Pins over the fanout limit | no limit set | no limit set | | not judged |
+| Pins over the fanout limit | no limit set | no limit set | none | not judged |
 | DRC and router violations | 0 | 0 | 0 | yes |
-| Cell area, at most 2% more | 7,117.1 um2 | 6,983.2 um2 (-1.9%) | | yes |
-| Equivalence, scan enable and test mode at 0 | pass | pass | | yes |
+| Cell area, at most 2% more | 7,117.1 um2 | 6,983.2 um2 (-1.9%) | fixed bar, no noise | yes |
+| Equivalence, scan enable and test mode at 0 | pass | pass | fixed bar, no noise | yes |
 
 Two bars are missed: the tool run's slow-corner setup TNS and its number of
 violating endpoints are worse than the reference beyond the three-run
@@ -216,18 +285,18 @@ closes shift hold, is the reference:
 
 | Bar | Reference (baseline4) | Tool | Noise | Met |
 |---|---|---|---|---|
-| Shift-mode hold, slow / fast | +53.0 / +19.2 ps | +50.9 / +17.1 ps, a hold check on each of 2,077 scan endpoints | | yes |
-| Chain integrity | 8 chains of 26 to 323 | 8 chains of 258 to 259 (plan 8, at most 272), 2 lockups, 2 fixed segments, trace and shift simulation pass | | yes |
+| Shift-mode hold, slow / fast | +53.0 / +19.2 ps | +50.9 / +17.1 ps, a hold check on each of 2,077 scan endpoints | fixed bar, no noise | yes |
+| Chain integrity | 8 chains of 26 to 323 | 8 chains of 258 to 259 (plan 8, at most 272), 2 lockups, 2 fixed segments, trace and shift simulation pass | fixed bar, no noise | yes |
 | Hold buffers on scan paths, at least 40% fewer | 984 | 401 (59% fewer) | 163 | yes |
 | Functional setup WNS, slow / fast | -109.2 / +171.7 ps | -143.0 / +180.4 ps | 39.8 / 4.4 ps | yes |
 | Functional hold WNS, slow / fast | +47.1 / +25.3 ps | +60.7 / +22.4 ps | 19.3 / 53.7 ps | yes |
 | Functional setup TNS, slow | -62.05 ns | -106.85 ns | 39.33 ns | no |
 | Functional setup violating endpoints, slow | 1,292 | 1,500 | 130 | no |
-| Setup TNS at fast, hold TNS at both corners, their endpoints | 0 | 0 | | yes |
+| Setup TNS at fast, hold TNS at both corners, their endpoints | 0 | 0 | setup 0; hold 0 / 0.197 ns and 0 / 20 endpoints (slow / fast), all from baseline2 and baseline3 | yes |
 | Slew, capacitance, DRC, router violations | 0 | 0 | 0 | yes |
-| Pins over the fanout limit | no limit set | no limit set | | not judged |
-| Cell area, at most 2% more | 3,705.9 um2 | 3,702.5 um2 (-0.1%) | | yes |
-| Equivalence, scan enable and test mode at 0 | pass | pass | | yes |
+| Pins over the fanout limit | no limit set | no limit set | none | not judged |
+| Cell area, at most 2% more | 3,705.9 um2 | 3,702.5 um2 (-0.1%) | fixed bar, no noise | yes |
+| Equivalence, scan enable and test mode at 0 | pass | pass | fixed bar, no noise | yes |
 
 The TNS miss lies on the ACS path-metric registers, where the tool run is
 as good as baseline2 and baseline3 and the reference came out of the stock
@@ -241,8 +310,8 @@ baselines were routed, judged and compared
 
 | Bar | Reference (baseline3) | Tool | Noise | Met |
 |---|---|---|---|---|
-| Shift-mode hold, slow / fast | +49.2 / +14.9 ps | +41.7 / +10.0 ps, a hold check on each of 6,123 scan endpoints | | yes |
-| Chain integrity | 24 chains of 64 to 281 | 24 chains of 254 (plan 24, at most 260), 3 lockups, fixed segment kept, trace and shift simulation pass | | yes |
+| Shift-mode hold, slow / fast | +49.2 / +14.9 ps | +41.7 / +10.0 ps, a hold check on each of 6,123 scan endpoints | fixed bar, no noise | yes |
+| Chain integrity | 24 chains of 64 to 281 | 24 chains of 254 (plan 24, at most 260), 3 lockups, fixed segment kept, trace and shift simulation pass | fixed bar, no noise | yes |
 | Hold buffers on scan paths, at least 40% fewer | 2,619 | 1,014 (61% fewer) | 36 | yes |
 | Functional setup WNS, slow / fast | -210.0 / +79.6 ps | -204.9 / +72.3 ps | 12.0 / 12.1 ps | yes |
 | Functional hold WNS, slow / fast | +35.6 / +15.5 ps | +33.6 / +12.6 ps | 7.8 / 2.3 ps | slow yes, fast no |
@@ -250,9 +319,9 @@ baselines were routed, judged and compared
 | Functional setup violating endpoints, slow | 102 | 112 | 23 | yes |
 | Setup TNS at fast, hold TNS at both corners, their endpoints | 0 | 0 | 0 | yes |
 | Slew, capacitance, DRC, router violations | 0 | 0 | 0 | yes |
-| Pins over the fanout limit | no limit set | no limit set | | not judged |
-| Cell area, at most 2% more | 7,149.0 um2 | 7,022.7 um2 (-1.8%) | | yes |
-| Equivalence, scan enable and test mode at 0 | pass | pass | | yes |
+| Pins over the fanout limit | no limit set | no limit set | none | not judged |
+| Cell area, at most 2% more | 7,149.0 um2 | 7,022.7 um2 (-1.8%) | fixed bar, no noise | yes |
+| Equivalence, scan enable and test mode at 0 | pass | pass | fixed bar, no noise | yes |
 
 The missed bar is a met hold slack: the tool run's worst fast-corner hold
 is +12.6 ps on a functional hop inside a delay line, which the scan order
@@ -348,46 +417,40 @@ release 1.0's last routes it took 1,839 s on commit 774e33f with five
 leaves idle, five to twelve.
 
 Open (reasons in the known issues):
-- The FEC block's tool run of the longer moves misses the slow-corner
-  setup TNS and violating-endpoint bars (-105.73 ns and 1,485 endpoints against -62.05 ns and 1,292,
-  noise 38.13 ns and 130 from baseline3 and baseline4). The reference's
-  clock tree gives it 32 ns of TNS at the start of the post-tree repair that
-  the tool run and the other two baselines do not get
-  (`runs/2026-12-23-fec-reference-tree`), and the stock repair after global
-  routing stops before it reaches the SRAM pins that it repairs in
-  baseline2 (`runs/2026-12-23-fec-grt-repair`); neither is a step of the
-  tool. Baseline2 and baseline3 miss hold on the SRAMs' write data at the
-  fast corner. The FEC start sits at 67.4% utilization, above the 65% that
-  the core is sized for.
-- The FFT block's tool run of the longer moves is compared against its
-  baseline3 alone, with release 1.0's band, and revision 2's against
-  baseline3 and baseline4: the FFT block's baseline2 and baseline4 have
-  finished global routing, revision 2's baseline2 is routed and not judged,
-  the FEC block's baseline2 was still routing, and no release 3 has been
-  made.
-- `flow/judge.py` keys a judge run whose sign-off check timed out, so such
-  a run is not judged again until something that the key covers changes.
+- No bar is judged at this commit. The full-size runs of the mended FFT
+  block, of revision 2 and of the FEC block were in detailed routing or
+  earlier when it was made (`runs/2026-12-24-mend-runs`), and no release
+  has been made of the timer rounds, the longer moves or this commit.
+- The FEC block's noise band is not complete: baseline2, baseline3 and
+  baseline6 give no noise, baseline4 is the only one judged in earlier
+  runs, and baseline5 and baseline7 are still to be judged. Its post-tree
+  hold repair gives up on the SRAM pins in the tool run and in four of its
+  first five baselines. The FEC verdicts of the earlier runs, the misses of
+  setup TNS and violating endpoints among them, were judged against a band
+  that the current rule does not allow.
+- Under the current rule the FFT block's earlier band lost the baseline
+  with a slew pin over the limit, so release 1.0's verdicts and those of
+  the later FFT runs rest on two baselines.
+- The starts' setup WNS moves further than the 5 to 10% window is wide
+  when the RTL changes, so the FFT periods were set again for each revision
+  (`runs/2026-12-24-fft-starts`).
 - Release 1.0's own tool run misses the slow-corner setup TNS and
   violating-endpoint bars, and revision 2's second-release run the
   fast-corner hold WNS bar; the runs of the timer rounds and of the longer
   moves meet them.
-- No release has been made of the timer rounds or the longer moves from a
-  clean checkout with an empty build folder and every baseline, and their
-  tool runs were made once each.
 - Sign-off's verdict is FAIL for every run on slow-corner functional setup,
   which the start was set to miss. Coverage and mutants have not been run
-  at full size, and the extra sign-off groups not on the timer rounds' runs.
+  at full size.
 - Baseline1's global routing stops on the incremental route after repair,
   whose layer table reads as wrapped usage counters in the router.
 - CI takes about half an hour when full-size runs share the machine
   (11.5 minutes without them), and routes only the FFT block.
-- Revision 2's start misses the output budget at 40 of its 80 clk_host
-  output ports (worst `status[2]`, -58.6 ps), where the I/O placer moved
-  the pins away from their banks, and its routed tool run at 32.
+- At the new starts 6 of the first revision's 68 clk_host output ports and
+  13 of revision 2's 84 miss their budget (worst `out_data[25]`, -29.3 ps).
   Sign-off's gatesim cannot judge either new block's reduced
   configuration, since it builds the testbench at the full-size
-  parameters. Its baselines fail sign-off's crossings check, since the
-  stock stitch ends a chain on a synchronizer's first stage.
+  parameters. Revision 2's baselines fail sign-off's crossings check, since
+  the stock stitch ends a chain on a synchronizer's first stage.
 - OpenROAD 26Q2's hold repair reports only its last pass in its closing
   line, so the hold-buffer count's bound also reads the repair's cell
   names.
