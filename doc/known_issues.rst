@@ -68,9 +68,18 @@ reference and the band from baseline2 to baseline4.
      - Not judged in full. Every full-size run of the FFT block and of
        revision 2 was made again on the new starts, and the FEC block's from
        an empty build folder. The state at this commit, and the figures
-       judged so far, are in ``runs/2026-12-24-mend-runs``. The FFT block's
+       judged so far (the FFT tool run and the FEC block's baseline4, which
+       came out with its earlier figures), are in
+       ``runs/2026-12-24-mend-runs``. The FFT block's
        baseline2 and baseline4, revision 2's baseline2 and baseline4 and the
        FEC block's baseline7 were taken only as far as global routing.
+   * - Clock slew at the typical corner in the FFT tool run
+     - Sign-off's clocks check fails on one clock pin of 6,099 in both
+       modes: ``taps[300]`` of the stage-3 delay line's first lane sees
+       68.6 ps against the limit of 60 ps at the typical corner
+       (``runs/2026-12-24-mend-runs``). The stock tree builds that clock
+       net; the cause was not looked into, and no baseline of the new start
+       has been judged to show whether it shares the miss.
    * - The FEC block's noise band
      - Not complete. Of the FEC block's stock runs, baseline2 and baseline3
        leave fast-corner hold violations on 12 and 20 ``wd_in`` pins of the

@@ -176,7 +176,15 @@ Three changes since the longer moves reach the full-size results.
 The full-size runs of this commit (made from commits 8ddab93 to 625cb51,
 whose differences no stage reads) started from an empty build folder and
 were not finished when it was made, so no bar is judged at this commit
-(`runs/2026-12-24-mend-runs`). The tool flows' reorders left 143 hops short
+(`runs/2026-12-24-mend-runs`). Two are judged. The FEC block's baseline4
+came out with every figure of its earlier judging (984 hold buffers on
+scan paths, -62.05 ns of slow-corner setup TNS on 1,292 endpoints) and
+gives noise under the current rule. The FFT tool run has 494 hold buffers
+on scan paths, shift hold of +43.6 / +13.2 ps with a hold check on every
+scan endpoint, its 24 chains traced and shift-simulated, slow-corner setup
+at -211.0 ps and -10.27 ns on 76 endpoints, and no functional hold
+violation; no baseline of its start is judged yet, so none of its bars is
+decided. The tool flows' reorders left 143 hops short
 of hold by the timer on the FFT block (the longer moves' run: 104), 82 on
 revision 2 (120) and 58 on the FEC block (59); on the FFT block that is 3
 above the reorder's tail bound, so the reorder warned. The post-tree hold
@@ -417,10 +425,13 @@ release 1.0's last routes it took 1,839 s on commit 774e33f with five
 leaves idle, five to twelve.
 
 Open (reasons in the known issues):
-- No bar is judged at this commit. The full-size runs of the mended FFT
-  block, of revision 2 and of the FEC block were in detailed routing or
-  earlier when it was made (`runs/2026-12-24-mend-runs`), and no release
+- No bar is judged at this commit. Of the full-size runs of the mended FFT
+  block, of revision 2 and of the FEC block, only the FFT tool run and the
+  FEC block's baseline4 were judged when it was made; the others were in
+  detailed routing or earlier (`runs/2026-12-24-mend-runs`), and no release
   has been made of the timer rounds, the longer moves or this commit.
+- Sign-off fails the FFT tool run's clock slew at the typical corner on
+  one of 6,099 clock pins (68.6 ps against 60).
 - The FEC block's noise band is not complete: baseline2, baseline3 and
   baseline6 give no noise, baseline4 is the only one judged in earlier
   runs, and baseline5 and baseline7 are still to be judged. Its post-tree

@@ -62,13 +62,14 @@ FEC block would have had one baseline out of five to give noise.
 
 | Run | Last stage done | Note |
 |---|---|---|
-| FFT tool | global route | in detailed routing |
+| FFT tool | final | judged |
 | FFT baseline3 (reference of the earlier runs) | global route | its detailed route was stopped to free memory for the FEC runs |
 | FFT baseline2, baseline4 | detailed placement, tree | in the tree and in global routing, taken only as far as global routing, at low priority |
 | Revision 2 tool | global route | its detailed route was stopped to free memory and a route slot |
 | Revision 2 baseline3 | tree | in global routing |
 | Revision 2 baseline2, baseline4 | tree, global route | taken only as far as global routing, at low priority |
-| FEC tool, baseline4, baseline5 | global route | in detailed routing |
+| FEC baseline4 | final | judged |
+| FEC tool, baseline5 | global route | in detailed routing |
 | FEC baseline6 | global route | its detailed route was stopped: it gives no noise whatever its routed figures |
 | FEC baseline7 | tree | in global routing, at low priority |
 
@@ -79,8 +80,45 @@ about 1,100 violations after its fifth pass, two and a half hours in.
 `placement.png` shows the FFT tool run after the tree, with every reordered
 chain drawn as straight lines from cell to cell.
 
+## Judged
+
+Two runs were routed and judged (`flow/judge.py`, both keyed, exit 0):
+FEC baseline4 after 10,900 s of detailed routing and the FFT tool run after
+5,078 s.
+
+FEC baseline4 came out with every figure of its judging in
+`runs/2026-12-22-fec-full`: 984 hold buffers on scan paths, shift hold
++53.0 / +19.2 ps, slow-corner setup WNS -109.2 ps, TNS -62.05 ns on 1,292
+endpoints, fast-corner hold WNS +25.3 ps with no hold violation, 3,705.9
+um2, equivalence passes. Its repair logs hold no stop (`repair_stops` is
+empty), so it gives noise under the current rule. `flow/compare.py fec full
+--baselines baseline4` makes it the reference with a band of one run.
+
+The FFT tool run on the new start:
+
+| Figure | FFT tool run |
+|---|---|
+| Hold buffers on scan paths | 494 (1,286 hold repair cells in all, 6,123 scan inputs) |
+| Shift hold, slow / fast | +43.6 / +13.2 ps; holdcheck passes at both corners |
+| Chains | 24 of 253 to 254, trace passes, fixed segment on chain_6 at 192 to 223, shift simulation passes (508 cycles) |
+| Functional setup WNS, slow / fast | -211.0 ps (8.9% of 2,375 ps) / +100.3 ps |
+| Functional setup TNS, slow | -10.27 ns on 76 endpoints (67 registers, 9 output ports) |
+| Functional hold WNS, slow / fast | +43.2 / +13.4 ps, no hold violation |
+| DRC, router violations | 0, 0 |
+| Cell area, placed cells | 7,056.0 um2, 51,368 |
+| Sign-off | FAIL on slow-corner setup (started so) and on clock slew at the typical corner: `taps[300]` of the stage-3 delay line's first lane sees 68.6 ps against 60, 1 of 6,099 clock pins |
+
+    hold buffers on scan paths: 494 (repair logs: 1286 hold buffers inserted; 1286 hold repair cells added since stitching; 0 isolation buffers of the reorder; 6123 scan inputs from chains)
+    SHIFT PASS 24 chains, 508 cycles
+
+No baseline of the new FFT start was judged, so none of the FFT block's
+bars is decided; release 1.0's reference (2,589 hold buffers) was made on
+the former RTL, start and period and is not the reference of this run.
+
 ## Not run
 
-No run of this record was judged, so no bar is decided by it; the FEC
-block's baseline2 and baseline3 were not run again (their earlier figures
-are in `runs/2026-12-22-fec-full`), nor the FFT block's baseline1.
+The FEC tool run and baseline5 were still routing when this record was
+written. The FEC block's baseline2 and baseline3 were not run again (their
+earlier figures are in `runs/2026-12-22-fec-full`), nor the FFT block's
+baseline1. Sign-off's clock slew at the typical corner was not looked into
+beyond its item.
