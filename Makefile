@@ -65,24 +65,25 @@ start:
 # reference does not) stays in its list, followed by the seed that replaces
 # it, so that the comparison shows why it was left out.
 NOISE_BASELINES_fft = baseline2 baseline3 baseline4
-NOISE_BASELINES_fft_r2 = baseline2 baseline3 baseline4
-NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6 baseline7
+NOISE_BASELINES_fft_r2 = baseline2 baseline4 baseline5
+NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8
 NOISE_BASELINES = $(NOISE_BASELINES_$(BLOCK))
 
 # Each baseline is a target of its own, so that make -j3 full runs them side
 # by side; flow/run.py lets no more than two detailed routes run at once.
-# The FFT block's baseline1 stops in global routing (GRT-0116) and is kept as
-# a recorded failure, so its error does not stop the others; baseline4 takes
-# its place in the noise band.
-BLOCK_BASELINES = $(if $(filter fft,$(BLOCK)),baseline1) $(NOISE_BASELINES)
+# A baseline that the stock flow cannot take to the routed block is kept as
+# a recorded failure, so its error does not stop the others, and the next
+# seed takes its place in the noise band: the FFT block's baseline1 and
+# revision 2's baseline3 stop in global routing (GRT-0116, congestion).
+RECORDED_FAILURES_fft = baseline1
+RECORDED_FAILURES_fft_r2 = baseline3
+RECORDED_FAILURES = $(RECORDED_FAILURES_$(BLOCK))
+BLOCK_BASELINES = $(RECORDED_FAILURES) $(NOISE_BASELINES)
 
 baselines: $(BLOCK_BASELINES)
 
-baseline1: start
-	-$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
-
-baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8: start
-	$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
+baseline1 baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8: start
+	$(if $(filter $@,$(RECORDED_FAILURES)),-)$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
 
 # A block that is a netlist drop (its flow folder has drop.mk) carries the
 # chains of a released tool run. Unless RELEASED_RUN names that run's folder,
@@ -111,8 +112,7 @@ compare-full:
 
 # Every full-size result of a block from committed files: the start, the
 # baselines and the tool flow, the judging of each and the comparison. With
-# make -j3 the tool flow goes first. The FFT block also runs baseline1, whose
-# failure in global routing is kept on record.
+# make -j3 the tool flow goes first. The recorded failures above run too.
 FULL_RUNS = tool $(BLOCK_BASELINES)
 
 full: $(FULL_RUNS)

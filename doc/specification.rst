@@ -2549,7 +2549,8 @@ start and differ in the stock stitch's chain-to-port assignment and in
 for N from 1 to 8. A baseline gives no noise and cannot be the reference when
 
 * the stock flow cannot take it to the routed block; it is kept as a recorded
-  failure (on the FFT block, baseline1, whose global routing stops);
+  failure (on the FFT block, baseline1, and on revision 2, baseline3, whose
+  global routing stops with congestion, GRT-0116);
 * its repair stopped on an error: a line of its post-tree or global-route
   log (``4_1_cts.log``, ``5_1_grt.log``) begins with ``[ERROR``, or a line
   of the global-route log holds ``RSZ-0064``, with which the last hold

@@ -715,14 +715,14 @@ def test_the_floorplan_size_is_written_only_when_its_content_changes(copy, monke
 # Full-size make targets
 
 # Each block's noise baselines in the order that the comparison names them.
-# The FFT block alone also runs baseline1, which stops in global routing and
-# is kept as a recorded failure.
+# The FFT block's baseline1 and revision 2's baseline3 stop in global routing
+# and are kept as recorded failures.
 NOISE_BASELINES = {
     "fft": ["baseline2", "baseline3", "baseline4"],
-    "fft_r2": ["baseline2", "baseline3", "baseline4"],
-    "fec": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6", "baseline7"],
+    "fft_r2": ["baseline2", "baseline4", "baseline5"],
+    "fec": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6", "baseline7", "baseline8"],
 }
-RECORDED_FAILURES = {"fft": ["baseline1"]}
+RECORDED_FAILURES = {"fft": ["baseline1"], "fft_r2": ["baseline3"]}
 BLOCKS = sorted(NOISE_BASELINES)
 DROP_BLOCK = "fft_r2"
 RELEASED_FLOW = "fft full tool --through cts"
@@ -840,16 +840,19 @@ def test_make_j3_full_starts_the_tool_flow_beside_baseline2_and_baseline1(tmp_pa
     assert sorted(log[2:5]) == ["begin baseline1", "begin baseline2", "begin tool"]
 
 
-def test_baseline1_error_is_ignored(tmp_path):
-    status, log = fake_make(tmp_path, "baselines", "baseline1")
+@pytest.mark.parametrize("block", sorted(RECORDED_FAILURES))
+def test_a_recorded_failures_error_is_ignored(tmp_path, block):
+    failing = RECORDED_FAILURES[block][0]
+    status, log = fake_make(tmp_path, "baselines", failing, block)
 
     assert status == 0
-    assert {"end baseline1", "end baseline2", "end baseline3", "end baseline4"} <= set(log)
+    assert {f"end {target}" for target in block_baselines(block)} <= set(log)
 
 
-# the FEC block's fifth to seventh seeds stop make as the FFT block's do
+# a seed that is a recorded failure of one block stops make on the others
 STOPPING = [("fft", target) for target in ("baseline2", "baseline3", "baseline4", "start")] + \
-    [("fec", "baseline5"), ("fec", "baseline6"), ("fec", "baseline7")]
+    [("fec", f"baseline{seed}") for seed in (3, 5, 6, 7, 8)] + \
+    [("fft_r2", target) for target in ("baseline2", "baseline4", "baseline5")]
 
 
 @pytest.mark.parametrize(("block", "baseline"), STOPPING)
