@@ -64,7 +64,7 @@ start:
 # stopped on an error, or it leaves a functional violation that the
 # reference does not) stays in its list, followed by the seed that replaces
 # it, so that the comparison shows why it was left out.
-NOISE_BASELINES_fft = baseline2 baseline3 baseline4 baseline5
+NOISE_BASELINES_fft = baseline2 baseline3 baseline4 baseline5 baseline6
 NOISE_BASELINES_fft_r2 = baseline2 baseline4 baseline5
 NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8
 NOISE_BASELINES = $(NOISE_BASELINES_$(BLOCK))

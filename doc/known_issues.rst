@@ -11,13 +11,14 @@ Bars not met or not yet judged
 At this commit the FFT block of both revisions has new RTL and new starts
 (the window-enable mend, ``runs/2026-12-24-fft-starts``), and the comparison
 leaves out of the noise band every baseline whose last hold repair gave up or
-that leaves a functional violation that the reference does not have. No
-block has yet been judged under both against a full band
-(``runs/2026-12-24-mend-runs`` gives the state of the runs). The rows below
-are the misses of the earlier runs, what the current rule does to their
-bands, what sign-off still fails, and what has not been judged. Release
-1.0's full-size runs (``runs/2026-12-21-release-1.0``) had baseline3 as the
-reference and the band from baseline2 to baseline4.
+that leaves a functional violation that the reference does not have. Each
+block's tool run and baselines were routed and judged on those starts
+(``runs/2026-12-24-full-bands``): revision 2 against a full band, the FFT
+and FEC blocks against their reference alone. The rows below are the misses
+of those runs and of the earlier ones, what the current rule does to the
+earlier bands, what sign-off still fails, and what has not been judged.
+Release 1.0's full-size runs (``runs/2026-12-21-release-1.0``) had baseline3
+as the reference and the band from baseline2 to baseline4.
 
 .. list-table::
    :header-rows: 1
@@ -64,34 +65,58 @@ reference and the band from baseline2 to baseline4.
        one. Both causes lie in stock steps after the tool's, which the bars
        keep as the baselines run them, and no cause within the stitch or the
        reorder has been found for a second attempt.
-   * - Full-size bars at this commit
-     - Not judged in full. Every full-size run of the FFT block and of
-       revision 2 was made again on the new starts, and the FEC block's from
-       an empty build folder. The state at this commit, and the figures
-       judged so far (the FFT tool run and the FEC block's baseline4, which
-       came out with its earlier figures), are in
-       ``runs/2026-12-24-mend-runs``. The FFT block's
-       baseline2 and baseline4, revision 2's baseline2 and baseline4 and the
-       FEC block's baseline7 were taken only as far as global routing.
+   * - Slow-corner slew in revision 2's tool run
+     - Missed: one pin over the limit where the reference (baseline4) and
+       the band (baseline2, baseline4, baseline5) have none. The SI pin of
+       ``u_core.g_stage[1].u_stage.g_lane[0].u_delay.g_sram.address[3]``
+       sees 0.3288 ns against 0.32 ns in both modes. Its driver is the QN of
+       an SDFHx1 delay-line flop 106.6 um of routed wire away, which also
+       drives functional logic, and the reorder buffers such a hop only when
+       the driving cell is setup-critical (the weakness below). Every other
+       bar of revision 2 is met (``runs/2026-12-24-full-bands``).
+   * - The FFT block's functional bars at this commit
+     - Provisional. Baseline3 is the reference; baseline2 and baseline4
+       leave one slow-corner slew pin each on the stock stitch's scan-out
+       buffer (0.3317 and 0.3381 ns), so they give no noise and the band is
+       baseline3 alone. Against it the tool run misses slow-corner setup WNS
+       (-211.0 ps against -210.2 ps) and TNS (-10.27 ns against -9.95 ns)
+       with no noise, and meets every other bar, the hold-buffer bar with
+       494 against 2,946. Baseline5 and baseline6 follow in the block's list
+       and had not reached detailed routing (``runs/2026-12-24-full-bands``).
+   * - The FEC block's functional bars at this commit
+     - Provisional. Baseline4, the reference, is the only seed of seven that
+       gives noise (next row). Against it alone the tool run misses
+       slow-corner setup WNS (-144.7 ps against -109.2 ps), TNS (-103.63 ns
+       against -62.05 ns) and violating endpoints (1,454 against 1,292), and
+       fast-corner hold WNS (+21.1 ps against +25.3 ps, with no hold
+       violation), and meets every other bar, the hold-buffer bar with 152
+       against 984 (``runs/2026-12-24-full-bands``).
    * - Clock slew at the typical corner in the FFT tool run
      - Sign-off's clocks check fails on one clock pin of 6,099 in both
        modes: ``taps[300]`` of the stage-3 delay line's first lane sees
        68.6 ps against the limit of 60 ps at the typical corner
-       (``runs/2026-12-24-mend-runs``). The stock tree builds that clock
-       net; the cause was not looked into, and no baseline of the new start
-       has been judged to show whether it shares the miss.
+       (``runs/2026-12-24-mend-runs``), and no FFT baseline fails the check.
+       The stock tree builder put that flop on a leaf whose BUFx24 stands
+       about 80 um above it, with 12 sinks over 104 um and 127.4 um of wire
+       (``runs/2026-12-24-full-bands``). Both flows build the tree with the
+       same settings, so this is the builder's clustering on the tool flow's
+       placement; neither the reorder nor the repairs rebuild the leaves.
    * - The FEC block's noise band
-     - Not complete. Of the FEC block's stock runs, baseline2 and baseline3
-       leave fast-corner hold violations on 12 and 20 ``wd_in`` pins of the
-       survivor SRAMs (worst -17.2 and -28.5 ps) that baseline4, the
-       reference, closes (``runs/2026-12-22-fec-full``), and baseline6's
-       repair after global routing ends with ``RSZ-0064``
-       (``runs/2026-12-24-mend-runs``), so none of the three gives noise.
-       The FEC block's post-tree hold repair stops with ``RSZ-0064`` on the
-       SRAM address and write-data pins in the tool run and in four of the
-       first five baselines, because a buffer there would break the pins'
-       setup. Baseline7 follows in the block's list, and baseline8 is there
-       if a further seed is needed.
+     - Not complete. Baseline2 and baseline3 leave fast-corner hold
+       violations on 12 and 20 ``wd_in`` pins of the survivor SRAMs (worst
+       -17.2 and -28.5 ps) that baseline4, the reference, closes
+       (``runs/2026-12-22-fec-full``), and baseline5, baseline6 and
+       baseline7 end their repair after global routing with ``RSZ-0064`` on
+       the same pins (``runs/2026-12-24-full-bands``), so none of the five
+       gives noise. Baseline8 follows in the block's list and had not
+       finished its global routing; further seeds are outside the
+       specification's list of baselines, which ends at baseline8.
+   * - Revision 2's clock target
+     - Sign-off's sdc check fails every revision 2 run: clk_fft's period of
+       2.56 ns, set for the new start, is above the design file's
+       ``target_ns`` of 2.5 ns, which was left as it was. The new periods of
+       both revisions change the blocks' constraints and await acceptance;
+       the check is not waived.
    * - The FEC block's earlier functional verdicts
      - Superseded. The FEC tables of release 2, the timer rounds and the
        longer moves took every functional band from baseline2 to baseline4,
@@ -175,6 +200,25 @@ Baseline
        around it: baseline1 is a recorded failure, and baseline4 takes its
        place in the noise band. ``make baselines`` still runs it and goes on
        past its error.
+   * - Revision 2's baseline3 stops in global routing
+     - Its incremental global route after the repair reports congestion
+       (``[ERROR GRT-0116]``, after 403 hold buffers), as the FFT block's
+       baseline1 does (``runs/2026-12-24-full-bands``). It is a recorded
+       failure: ``make baselines BLOCK=fft_r2`` runs it and goes on past its
+       error, and baseline5 takes its place in the noise band. Its layer
+       table was not read.
+   * - The stock hold repair gives up on the FEC block's SRAM write-data pins
+     - Baseline5, baseline6 and baseline7 end their repair after global
+       routing with ``RSZ-0064``, the repair's own table ending at -46.7,
+       -50.1 and -42.9 ps on write-data pins of the first survivor SRAM, and
+       baseline2 and baseline3 left such pins violating at sign-off
+       (``runs/2026-12-22-fec-full``). Of the seven FEC seeds run, baseline4
+       alone gives noise (``runs/2026-12-24-full-bands``). Why the repair
+       gives up was not traced; the SRAM's Liberty view asks 50 ps of hold
+       on its inputs, and its LEF puts their pins on its left edge. The floorplan is frozen
+       with the block and is not changed around it, so the FEC block's
+       functional bars stay provisional until seeds that give noise are
+       found.
    * - The stock stitch can end a chain on a synchronizer's first stage
      - Baseline2, baseline3 and baseline4 of the frozen start end a chain (on
        scan_out[21], scan_out[22] and scan_out[23]) on u_in_fifo.write_gray_meta[0], the first stage of a two-flop
@@ -185,7 +229,10 @@ Baseline
        the 0.32 ns limit, at the slow corner in both modes, so baseline1
        fails sign-off's electrical check (``runs/2026-12-20-fft-baseline1``).
        The flow's repair left it over the limit. Baseline2 of the frozen
-       start fails the same way at ``stock_scan_out_buf_10`` (0.3413 ns).
+       start fails the same way at ``stock_scan_out_buf_10`` (0.3413 ns),
+       and baseline4 of the FFT block's current start at
+       ``stock_scan_out_buf_11`` (0.3381 ns), so that baseline gives no
+       noise and baseline5 follows it (``runs/2026-12-24-full-bands``).
    * - The stock flow leaves test mode unread
      - The stock method ties the clock gates' test enable, so test_mode
        drives nothing and sign-off's structure check fails baseline2,
@@ -477,6 +524,15 @@ Weaknesses found
 
    * - Weakness
      - Where it shows
+   * - A long scan hop on an x1 output gets no buffer unless its cell is setup-critical
+     - The reorder puts an isolation buffer only on a hop longer than 10 um
+       from a setup-critical cell. Revision 2's tool run kept a 106.6 um hop
+       from the QN of an SDFHx1 delay-line flop that also drives functional
+       logic, and sign-off reads 0.3288 ns of slew at its SI pin against
+       0.32 ns at the slow corner, which misses the slew bar
+       (``runs/2026-12-24-full-bands``). The hop model prices hold, not
+       slew, and the flow's repair after global routing did not buffer the
+       net. 28 of that run's 6,077 hops are longer than 50 um.
    * - Revision 2's testbench is a copy of the first revision's
      - Sign-off's design check forbids a bench that reads a second design,
        so ``fft_r2_tb.sv`` repeats the first revision's bench (about 420

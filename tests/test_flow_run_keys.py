@@ -718,7 +718,7 @@ def test_the_floorplan_size_is_written_only_when_its_content_changes(copy, monke
 # The FFT block's baseline1 and revision 2's baseline3 stop in global routing
 # and are kept as recorded failures.
 NOISE_BASELINES = {
-    "fft": ["baseline2", "baseline3", "baseline4", "baseline5"],
+    "fft": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6"],
     "fft_r2": ["baseline2", "baseline4", "baseline5"],
     "fec": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6", "baseline7", "baseline8"],
 }

@@ -127,10 +127,12 @@ The full-size runs are make targets outside CI: `make start`, `make
 baselines`, `make tool`, `make judge-full`, `make compare-full` (the
 reference run, the rerun noise and each bar), or `make full` for all of
 them. `make -j3 full` runs the tool flow and the baselines three at a
-time. `BLOCK` picks the block: `fft` (the default, which also runs baseline1
-as a recorded failure), `fec`, whose baseline2 and baseline3 gave no noise
-in the earlier runs and are followed by baseline5 and baseline6, or `fft_r2`, the netlist drop, whose tool flow
-first needs revision 1's tool flow through the tree (`make released`) unless
+time. `BLOCK` picks the block: `fft` (the default; baseline1 runs as a
+recorded failure, and baseline5 and baseline6 follow because baseline2 and
+baseline4 give no noise),
+`fec`, whose list runs from baseline2 to baseline8 because most of its
+seeds give no noise, or `fft_r2`, the netlist drop (baseline3 runs as a
+recorded failure and baseline5 takes its place), whose tool flow first needs revision 1's tool flow through the tree (`make released`) unless
 `RELEASED_RUN` names a folder holding a release's `scan_reorder` and
 `4_1_reorder_input.odb`. A full-size detailed route needs about 16 GB, so
 `flow/run.py` lets no more than two of them run at once on one build folder,
@@ -173,26 +175,50 @@ Three changes since the longer moves reach the full-size results.
   bars whatever the band. `flow/judge.py` keys a run only when no sign-off
   check ended in error and the comparison can read the run.
 
-The full-size runs of this commit (made from commits 8ddab93 to 625cb51,
-whose differences no stage reads) started from an empty build folder and
-were not finished when it was made, so no bar is judged at this commit
-(`runs/2026-12-24-mend-runs`). Two are judged. The FEC block's baseline4
-came out with every figure of its earlier judging (984 hold buffers on
-scan paths, -62.05 ns of slow-corner setup TNS on 1,292 endpoints) and
-gives noise under the current rule. The FFT tool run has 494 hold buffers
-on scan paths, shift hold of +43.6 / +13.2 ps with a hold check on every
-scan endpoint, its 24 chains traced and shift-simulated, slow-corner setup
-at -211.0 ps and -10.27 ns on 76 endpoints, and no functional hold
-violation; no baseline of its start is judged yet, so none of its bars is
-decided. The tool flows' reorders left 143 hops short
-of hold by the timer on the FFT block (the longer moves' run: 104), 82 on
-revision 2 (120) and 58 on the FEC block (59); on the FFT block that is 3
-above the reorder's tail bound, so the reorder warned. The post-tree hold
-repair's closing line gives 990 buffers in the FFT tool run against 3,435
-to 3,531 in its three baselines, and 612 in revision 2's against 2,861 to
-2,982. Of the FEC block's seeds, baseline2 and baseline3 (by their earlier
-runs) and baseline6 (its last hold repair ends with `RSZ-0064`) give no
-noise, and baseline7 follows in its list.
+The full-size runs of this commit were made from commits 8ddab93 to
+83a9de4, whose differences no stage or judging reads, in one build folder
+that started empty, and judged with `flow/judge.py` and `flow/compare.py`
+(`runs/2026-12-24-mend-runs` for the runs' start and the reorders,
+`runs/2026-12-24-full-bands` for the judging). The tool flows' reorders
+left 143 hops short of hold by the timer on the FFT block (3 above the
+reorder's tail bound, so it warned), 82 on revision 2 and 58 on the FEC
+block. Revision 2 is judged against a full band; the FFT and FEC blocks'
+bands are short, because most of their seeds give no noise under the
+current rule, so their functional bars are provisional:
+
+| Bar | FFT | Revision 2 | FEC |
+|---|---|---|---|
+| Reference; noise band | baseline3; baseline3 alone (baseline2 and baseline4 leave a slow-corner slew pin on the stock stitch's scan-out buffer) | baseline4; baseline2, baseline4, baseline5 (baseline3 stops in global routing) | baseline4; baseline4 alone (baseline5, baseline6 and baseline7 end their last hold repair with `RSZ-0064`; baseline2 and baseline3 by their earlier runs) |
+| Shift-mode hold, slow / fast | +43.6 / +13.2 ps, a hold check on each of 6,123 scan endpoints: met | +48.5 / +12.3 ps, 6,125 endpoints: met | +51.1 / +15.8 ps, 2,077 endpoints: met |
+| Chain integrity | 24 chains of 253 to 254 (plan at most 260), 4 lockups, trace and shift simulation pass: met | 24 of 254 to 255, 4 lockups: met | 8 of 258 to 259 (at most 272), 2 lockups, both fixed segments: met |
+| Hold buffers on scan paths, at least 40% fewer | 494 against 2,946 (83% fewer): met | 428 against 2,805 (85%): met | 152 against 984 (85%): met |
+| Functional setup WNS, slow / fast | -211.0 / +100.3 ps against -210.2 / +78.5 ps, noise 0: slow missed (provisional) | -182.2 / +102.0 ps against -208.2 / +98.2 ps, noise 19.5 / 2.5 ps: met | -144.7 / +188.6 ps against -109.2 / +171.7 ps, noise 0: slow missed (provisional) |
+| Functional hold WNS, slow / fast | +43.2 / +13.4 ps against +43.1 / +12.6 ps: met | +44.0 / +13.4 ps against +41.5 / +14.1 ps, noise 3.0 / 1.9 ps: met | +52.6 / +21.1 ps against +47.1 / +25.3 ps, noise 0: fast missed (provisional) |
+| Functional setup TNS, slow | -10.27 ns against -9.95 ns, noise 0: missed (provisional) | -7.14 ns against -7.95 ns, noise 1.04 ns: met | -103.63 ns against -62.05 ns, noise 0: missed (provisional) |
+| Functional setup violating endpoints, slow | 76 against 89, noise 0: met | 71 against 73, noise 14: met | 1,454 against 1,292, noise 0: missed (provisional) |
+| Setup TNS at fast, hold TNS and violating endpoints at both corners | 0 against 0, noise 0: met | 0 against 0, noise 0: met | 0 against 0, noise 0: met |
+| Pins over the slew limit, slow / fast | 0 / 0 against 0 / 0, noise 0: met | 1 / 0 against 0 / 0, noise 0: slow missed | 0 / 0 against 0 / 0, noise 0: met |
+| Pins over the capacitance limit, DRC and router violations | 0 against 0, noise 0: met | 0 against 0, noise 0: met | 0 against 0, noise 0: met |
+| Pins over the fanout limit | no limit set: not judged | no limit set: not judged | no limit set: not judged |
+| Cell area, at most 2% more (fixed bar, no noise) | 7,056.0 against 7,214.8 um2 (-2.2%): met | 7,005.8 against 7,177.0 um2 (-2.4%): met | 3,723.0 against 3,705.9 um2 (+0.5%): met |
+| Equivalence, scan enable and test mode at 0 (fixed bar) | pass: met | pass: met | pass: met |
+
+No tool run has a functional hold violation. Revision 2's one miss is a
+single SI pin at 0.3288 ns of slew against 0.32 ns at the slow corner, at
+the end of a 106.6 um scan hop driven by an x1 flop output, which the
+reorder does not buffer unless the driving cell is setup-critical. The FFT
+block's two provisional misses (0.8 ps of WNS, 0.32 ns of TNS) are smaller
+than the spread of its three judged stock runs (2.6 ps, 2.38 ns), which the
+rule does not count as noise because two of them leave a slew pin that the
+reference closed. The FEC block's
+setup gap has the cause found before: the reference's own clock tree.
+Sign-off also fails the FFT tool run's clock slew at the typical corner on
+one clock pin (68.6 ps against 60 ps), which no FFT baseline fails: the
+stock tree builder hung that flop on a leaf whose buffer stands about
+80 um above it.
+Every run fails sign-off on slow-corner setup, which the starts were set
+to miss, and every revision 2 run fails its sdc check on the clock target,
+since the period of 2.56 ns is above the design file's target of 2.5 ns.
 
 ### Earlier runs under the current judging rule
 
@@ -425,23 +451,27 @@ release 1.0's last routes it took 1,839 s on commit 774e33f with five
 leaves idle, five to twelve.
 
 Open (reasons in the known issues):
-- No bar is judged at this commit. Of the full-size runs of the mended FFT
-  block, of revision 2 and of the FEC block, only the FFT tool run and the
-  FEC block's baseline4 were judged when it was made; the others were in
-  detailed routing or earlier (`runs/2026-12-24-mend-runs`), and no release
-  has been made of the timer rounds, the longer moves or this commit.
+- Revision 2's tool run misses the slow-corner slew bar on one SI pin at
+  the end of a 106.6 um scan hop (0.3288 ns against 0.32 ns); every other
+  bar of revision 2 is met against a full band.
+- The FFT and FEC blocks' functional bars are provisional: each band is
+  its reference alone, since the FFT block's baseline2 and baseline4 leave
+  a slew pin on the stock stitch's scan-out buffer and five of the FEC
+  block's seven seeds end their hold repair short of the SRAMs' write-data
+  pins. Against those references the FFT tool run misses slow-corner setup
+  WNS and TNS, and the FEC tool run slow-corner setup WNS, TNS and
+  violating endpoints and fast-corner hold WNS. FFT baseline5 and
+  baseline6 and FEC baseline8 had not reached detailed routing.
 - Sign-off fails the FFT tool run's clock slew at the typical corner on
-  one of 6,099 clock pins (68.6 ps against 60).
-- The FEC block's noise band is not complete: baseline2, baseline3 and
-  baseline6 give no noise, baseline4 is the only one judged in earlier
-  runs, and baseline5 and baseline7 are still to be judged. Its post-tree
-  hold repair gives up on the SRAM pins in the tool run and in four of its
-  first five baselines. The FEC verdicts of the earlier runs, the misses of
-  setup TNS and violating endpoints among them, were judged against a band
-  that the current rule does not allow.
-- Under the current rule the FFT block's earlier band lost the baseline
-  with a slew pin over the limit, so release 1.0's verdicts and those of
-  the later FFT runs rest on two baselines.
+  one of 6,099 clock pins (68.6 ps against 60), which no FFT baseline fails.
+- Revision 2's clk_fft period (2.56 ns) is above its design file's target
+  of 2.5 ns, so sign-off's sdc check fails every revision 2 run. The new
+  periods of both revisions await acceptance, and no release has been made
+  of the timer rounds, the longer moves or this commit.
+- The FEC verdicts of the earlier runs were judged against a band that the
+  current rule does not allow, and under the current rule the FFT block's
+  earlier band lost the baseline with a slew pin over the limit, so release
+  1.0's verdicts and those of the later FFT runs rest on two baselines.
 - The starts' setup WNS moves further than the 5 to 10% window is wide
   when the RTL changes, so the FFT periods were set again for each revision
   (`runs/2026-12-24-fft-starts`).
@@ -460,8 +490,8 @@ Open (reasons in the known issues):
   13 of revision 2's 84 miss their budget (worst `out_data[25]`, -29.3 ps).
   Sign-off's gatesim cannot judge either new block's reduced
   configuration, since it builds the testbench at the full-size
-  parameters. Revision 2's baselines fail sign-off's crossings check, since
-  the stock stitch ends a chain on a synchronizer's first stage.
+  parameters. The FFT block's baselines fail sign-off's crossings check,
+  since the stock stitch ends a chain on a synchronizer's first stage.
 - OpenROAD 26Q2's hold repair reports only its last pass in its closing
   line, so the hold-buffer count's bound also reads the repair's cell
   names.
