@@ -532,7 +532,10 @@ Weaknesses found
        0.32 ns at the slow corner, which misses the slew bar
        (``runs/2026-12-24-full-bands``). The hop model prices hold, not
        slew, and the flow's repair after global routing did not buffer the
-       net. 28 of that run's 6,077 hops are longer than 50 um.
+       net. The post-tree reorder made that hop (the drop's order had a
+       short one there); it cut the hops longer than 50 um from 88 in the
+       drop's order to 28, measured on the routed placement, but sets no
+       bound on any one hop's length.
    * - Revision 2's testbench is a copy of the first revision's
      - Sign-off's design check forbids a bench that reads a second design,
        so ``fft_r2_tb.sv`` repeats the first revision's bench (about 420

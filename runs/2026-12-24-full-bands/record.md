@@ -150,9 +150,12 @@ miss is the slew bar at the slow corner: the SI pin of
 SDFHx1 at (65.8, 30.0) um, which also drives an inverter beside it, and the
 scan hop runs to (24.1, 93.2) um: the net has 106.6 um of routed wire on
 an x1 output.
-Of revision 2's 6,077 hops, 28 are longer than 50 um and 11 longer than
-80 um (the FFT tool run: 14 and 8), measured cell centre to cell centre
-on the routed database. The flow's repair after global routing did not
+The post-tree reorder made that hop: in the drop's order the pin follows
+`address[4]` of the same register. Measured cell centre to cell centre on
+the routed database, the drop's order has 88 hops longer than 50 um and 21
+longer than 80 um, the reorder's 28 and 11 (the FFT tool run: 13 and 9 in
+the stitch's order, 14 and 8 in the reorder's), so the reorder shortens
+the chains as a whole but bounds no single hop. The flow's repair after global routing did not
 buffer it; the routed wire is over the limit by 8.8 ps.
 
 Sign-off also fails every revision 2 run's sdc check on the clock target:
