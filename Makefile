@@ -66,7 +66,7 @@ start:
 # it, so that the comparison shows why it was left out.
 NOISE_BASELINES_fft = baseline2 baseline3 baseline4 baseline5 baseline6
 NOISE_BASELINES_fft_r2 = baseline2 baseline4 baseline5
-NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8
+NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8 baseline1
 NOISE_BASELINES = $(NOISE_BASELINES_$(BLOCK))
 
 # Each baseline is a target of its own, so that make -j3 full runs them side

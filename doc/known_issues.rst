@@ -85,7 +85,7 @@ as the reference and the band from baseline2 to baseline4.
        and had not reached detailed routing (``runs/2026-12-24-full-bands``).
    * - The FEC block's functional bars at this commit
      - Provisional. Baseline4, the reference, is the only seed of seven that
-       gives noise (next row). Against it alone the tool run misses
+       gives noise (the noise band's row below). Against it alone the tool run misses
        slow-corner setup WNS (-144.7 ps against -109.2 ps), TNS (-103.63 ns
        against -62.05 ns) and violating endpoints (1,454 against 1,292), and
        fast-corner hold WNS (+21.1 ps against +25.3 ps, with no hold
@@ -105,12 +105,13 @@ as the reference and the band from baseline2 to baseline4.
      - Not complete. Baseline2 and baseline3 leave fast-corner hold
        violations on 12 and 20 ``wd_in`` pins of the survivor SRAMs (worst
        -17.2 and -28.5 ps) that baseline4, the reference, closes
-       (``runs/2026-12-22-fec-full``), and baseline5, baseline6 and
-       baseline7 end their repair after global routing with ``RSZ-0064`` on
-       the same pins (``runs/2026-12-24-full-bands``), so none of the five
-       gives noise. Baseline8 follows in the block's list and had not
-       finished its global routing; further seeds are outside the
-       specification's list of baselines, which ends at baseline8.
+       (``runs/2026-12-22-fec-full``), and baseline5 to baseline8 end their
+       repair after global routing with ``RSZ-0064`` on the same pins
+       (``runs/2026-12-24-full-bands``), so none of the six gives noise. Baseline1 follows in the block's
+       list; it had not reached global routing. It is the last seed of the
+       specification's list, which runs from baseline1 to baseline8, so if
+       it too gives no noise the FEC block's band cannot be filled under the
+       current rule.
    * - Revision 2's clock target
      - Sign-off's sdc check fails every revision 2 run: clk_fft's period of
        2.56 ns, set for the new start, is above the design file's
@@ -208,9 +209,10 @@ Baseline
        error, and baseline5 takes its place in the noise band. Its layer
        table was not read.
    * - The stock hold repair gives up on the FEC block's SRAM write-data pins
-     - Baseline5, baseline6 and baseline7 end their repair after global
-       routing with ``RSZ-0064``, the repair's own table ending at -46.7,
-       -50.1 and -42.9 ps on write-data pins of the first survivor SRAM, and
+     - Baseline5, baseline6, baseline7 and baseline8 end their repair after
+       global routing with ``RSZ-0064``, the repair's own table ending at
+       -46.7, -50.1, -42.9 and -42.0 ps on write-data pins of the first
+       survivor SRAM, and
        baseline2 and baseline3 left such pins violating at sign-off
        (``runs/2026-12-22-fec-full``). Of the seven FEC seeds run, baseline4
        alone gives noise (``runs/2026-12-24-full-bands``). Why the repair

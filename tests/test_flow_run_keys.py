@@ -720,7 +720,8 @@ def test_the_floorplan_size_is_written_only_when_its_content_changes(copy, monke
 NOISE_BASELINES = {
     "fft": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6"],
     "fft_r2": ["baseline2", "baseline4", "baseline5"],
-    "fec": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6", "baseline7", "baseline8"],
+    "fec": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6", "baseline7", "baseline8",
+            "baseline1"],
 }
 RECORDED_FAILURES = {"fft": ["baseline1"], "fft_r2": ["baseline3"]}
 BLOCKS = sorted(NOISE_BASELINES)
@@ -851,7 +852,7 @@ def test_a_recorded_failures_error_is_ignored(tmp_path, block):
 
 # a seed that is a recorded failure of one block stops make on the others
 STOPPING = [("fft", target) for target in ("baseline2", "baseline3", "baseline4", "start")] + \
-    [("fec", f"baseline{seed}") for seed in (3, 5, 6, 7, 8)] + \
+    [("fec", f"baseline{seed}") for seed in (1, 3, 5, 6, 7, 8)] + \
     [("fft_r2", target) for target in ("baseline2", "baseline4", "baseline5")]
 
 

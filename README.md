@@ -130,8 +130,8 @@ them. `make -j3 full` runs the tool flow and the baselines three at a
 time. `BLOCK` picks the block: `fft` (the default; baseline1 runs as a
 recorded failure, and baseline5 and baseline6 follow because baseline2 and
 baseline4 give no noise),
-`fec`, whose list runs from baseline2 to baseline8 because most of its
-seeds give no noise, or `fft_r2`, the netlist drop (baseline3 runs as a
+`fec`, whose list runs from baseline2 to baseline8 and then baseline1,
+because most of its seeds give no noise, or `fft_r2`, the netlist drop (baseline3 runs as a
 recorded failure and baseline5 takes its place), whose tool flow first needs revision 1's tool flow through the tree (`make released`) unless
 `RELEASED_RUN` names a folder holding a release's `scan_reorder` and
 `4_1_reorder_input.odb`. A full-size detailed route needs about 16 GB, so
@@ -188,7 +188,7 @@ current rule, so their functional bars are provisional:
 
 | Bar | FFT | Revision 2 | FEC |
 |---|---|---|---|
-| Reference; noise band | baseline3; baseline3 alone (baseline2 and baseline4 leave a slow-corner slew pin on the stock stitch's scan-out buffer) | baseline4; baseline2, baseline4, baseline5 (baseline3 stops in global routing) | baseline4; baseline4 alone (baseline5, baseline6 and baseline7 end their last hold repair with `RSZ-0064`; baseline2 and baseline3 by their earlier runs) |
+| Reference; noise band | baseline3; baseline3 alone (baseline2 and baseline4 leave a slow-corner slew pin on the stock stitch's scan-out buffer) | baseline4; baseline2, baseline4, baseline5 (baseline3 stops in global routing) | baseline4; baseline4 alone (baseline5 to baseline8 end their last hold repair with `RSZ-0064`; baseline2 and baseline3 leave such pins violating by their earlier runs) |
 | Shift-mode hold, slow / fast | +43.6 / +13.2 ps, a hold check on each of 6,123 scan endpoints: met | +48.5 / +12.3 ps, 6,125 endpoints: met | +51.1 / +15.8 ps, 2,077 endpoints: met |
 | Chain integrity | 24 chains of 253 to 254 (plan at most 260), 4 lockups, trace and shift simulation pass: met | 24 of 254 to 255, 4 lockups: met | 8 of 258 to 259 (at most 272), 2 lockups, both fixed segments: met |
 | Hold buffers on scan paths, at least 40% fewer | 494 against 2,946 (83% fewer): met | 428 against 2,805 (85%): met | 152 against 984 (85%): met |
@@ -456,12 +456,14 @@ Open (reasons in the known issues):
   bar of revision 2 is met against a full band.
 - The FFT and FEC blocks' functional bars are provisional: each band is
   its reference alone, since the FFT block's baseline2 and baseline4 leave
-  a slew pin on the stock stitch's scan-out buffer and five of the FEC
+  a slew pin on the stock stitch's scan-out buffer and six of the FEC
   block's seven seeds end their hold repair short of the SRAMs' write-data
   pins. Against those references the FFT tool run misses slow-corner setup
   WNS and TNS, and the FEC tool run slow-corner setup WNS, TNS and
   violating endpoints and fast-corner hold WNS. FFT baseline5 and
-  baseline6 and FEC baseline8 had not reached detailed routing.
+  baseline6 had not reached detailed routing. FEC baseline8 ends its last
+  hold repair with `RSZ-0064` too, so baseline1, the last seed of the
+  specification's list, is the FEC block's one seed left untried.
 - Sign-off fails the FFT tool run's clock slew at the typical corner on
   one of 6,099 clock pins (68.6 ps against 60), which no FFT baseline fails.
 - Revision 2's clk_fft period (2.56 ns) is above its design file's target

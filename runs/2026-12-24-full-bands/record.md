@@ -24,19 +24,23 @@ the reference).
 | FEC tool | 1, `RSZ-0064` | 239 |
 | FEC baseline4 | 1,306 | 26 |
 | FEC baseline5 / baseline6 / baseline7 | 14 / 5 / 50, each `RSZ-0064` | 10 / 55 / 35, each `RSZ-0064` |
-| FEC baseline8 | 17, `RSZ-0064` | not finished |
+| FEC baseline8 | 17, `RSZ-0064` | 49, `RSZ-0064` |
 
 The last line of each FEC repair table that gave up, after global routing
-(baseline5, baseline6, baseline7):
+(baseline5, baseline6, baseline7, baseline8):
 
     final |       0 |      10 |            0 |    +0.4% | -46.677 | -1012.374 | u_core.u_survivors.g_bank[0].g_macro[0].u_macro/wd_in[15]
     final |       0 |      55 |            0 |    +0.5% | -50.064 | -924.486 | u_core.u_survivors.g_bank[0].g_macro[0].u_macro/wd_in[31]
     final |       0 |      35 |            0 |    +0.4% | -42.851 | -855.157 | u_core.u_survivors.g_bank[0].g_macro[0].u_macro/wd_in[0]
+    final |       0 |      49 |            0 |    +0.4% | -42.044 | -517.561 | u_core.u_survivors.g_bank[0].g_macro[0].u_macro/wd_in[31]
 
-So three more FEC seeds end on the first survivor SRAM's write-data pins,
+So four more FEC seeds end on the first survivor SRAM's write-data pins,
 as baseline2 and baseline3 did in `runs/2026-12-22-fec-full`; of the seven
-FEC seeds run so far, baseline4 alone gives noise. Baseline5 and baseline7
-were not routed, since no routed figure of theirs could enter the band.
+FEC seeds run so far (baseline2 to baseline8), baseline4 alone gives noise.
+Baseline5, baseline7 and baseline8 were not routed, since no routed figure
+of theirs could enter the band. Baseline1, the one seed of the
+specification's list left, was started last and is now the FEC block's
+list's last entry.
 Revision 2's baseline3 stops in global routing with congestion after its
 repair, as the FFT block's baseline1 does, and is a recorded failure.
 
@@ -178,9 +182,9 @@ the reorder or the repairs rebuilds it.
 ## Not run
 
 FEC baseline2 and baseline3 were not run again (their earlier figures are in
-`runs/2026-12-22-fec-full`); FEC baseline5 and baseline7 were not routed;
-FEC baseline8, FFT baseline5 and FFT baseline6 were still in their trees
-or global routing at this record. The FFT block's baseline1 was not run. Sign-off's coverage,
+`runs/2026-12-22-fec-full`); FEC baseline5, baseline7 and baseline8 were not routed;
+FEC baseline1, FFT baseline5 and FFT baseline6 were still in placement, their
+trees or global routing at this record. The FFT block's baseline1 was not run. Sign-off's coverage,
 mutants and the other groups outside the judging were not run.
 
 `placement.png` shows the FEC tool run after routing, with its eight
