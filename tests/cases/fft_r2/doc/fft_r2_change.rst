@@ -173,7 +173,9 @@ and revision 2's sources, constraints, flow settings and test plans are frozen f
 commit 3276239 on. Revision 2 runs clk_fft at 2,560 ps and revision 1 at 2,375 ps,
 each set so that its start misses setup by 5% to 10% of its period. With one period
 for both, no value met that for both revisions, because the placer's spread on the
-rotator paths is wider than the window. Revision 2's periods file is therefore its
+rotator paths is wider than the window. At 2,500 ps revision 2's start misses by
+256.4 ps, 10.3% of the period, outside the window; at 2,560 ps it misses by 156.5 ps,
+6.1%. The design file's clk_fft target is its period, 2.56 ns. Revision 2's periods file is therefore its
 own, and ``fft_r2.sdc`` points ``fft.sdc`` at it. The figures, slow corner, functional
 mode, placement parasitics:
 
