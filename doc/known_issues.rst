@@ -13,8 +13,9 @@ At this commit the FFT block of both revisions has new RTL and new starts
 leaves out of the noise band every baseline whose last hold repair gave up or
 that leaves a functional violation that the reference does not have. Each
 block's tool run and baselines were routed and judged on those starts
-(``runs/2026-12-24-full-bands``): revision 2 against a full band, the FFT
-and FEC blocks against their reference alone. The rows below are the misses
+(``runs/2026-12-24-full-bands``, ``runs/2026-12-25-bands``): revision 2 and
+the FFT block against full bands, the FEC block against its reference
+alone. The rows below are the misses
 of those runs and of the earlier ones, what the current rule does to the
 earlier bands, what sign-off still fails, and what has not been judged.
 Release 1.0's full-size runs (``runs/2026-12-21-release-1.0``) had baseline3
@@ -74,17 +75,8 @@ as the reference and the band from baseline2 to baseline4.
        drives functional logic, and the reorder buffers such a hop only when
        the driving cell is setup-critical (the weakness below). Every other
        bar of revision 2 is met (``runs/2026-12-24-full-bands``).
-   * - The FFT block's functional bars at this commit
-     - Provisional. Baseline3 is the reference; baseline2 and baseline4
-       leave one slow-corner slew pin each on the stock stitch's scan-out
-       buffer (0.3317 and 0.3381 ns), so they give no noise and the band is
-       baseline3 alone. Against it the tool run misses slow-corner setup WNS
-       (-211.0 ps against -210.2 ps) and TNS (-10.27 ns against -9.95 ns)
-       with no noise, and meets every other bar, the hold-buffer bar with
-       494 against 2,946. Baseline5 and baseline6 follow in the block's list
-       and had not reached detailed routing (``runs/2026-12-24-full-bands``).
    * - The FEC block's functional bars at this commit
-     - Provisional. Baseline4, the reference, is the only seed of seven that
+     - Provisional. Baseline4, the reference, is the only seed of eight that
        gives noise (the noise band's row below). Against it alone the tool run misses
        slow-corner setup WNS (-144.7 ps against -109.2 ps), TNS (-103.63 ns
        against -62.05 ns) and violating endpoints (1,454 against 1,292), and
@@ -107,17 +99,11 @@ as the reference and the band from baseline2 to baseline4.
        -17.2 and -28.5 ps) that baseline4, the reference, closes
        (``runs/2026-12-22-fec-full``), and baseline5 to baseline8 end their
        repair after global routing with ``RSZ-0064`` on the same pins
-       (``runs/2026-12-24-full-bands``), so none of the six gives noise. Baseline1 follows in the block's
-       list; it had not reached global routing. It is the last seed of the
-       specification's list, which runs from baseline1 to baseline8, so if
-       it too gives no noise the FEC block's band cannot be filled under the
-       current rule.
-   * - Revision 2's clock target
-     - Sign-off's sdc check fails every revision 2 run: clk_fft's period of
-       2.56 ns, set for the new start, is above the design file's
-       ``target_ns`` of 2.5 ns, which was left as it was. The new periods of
-       both revisions change the blocks' constraints and await acceptance;
-       the check is not waived.
+       (``runs/2026-12-24-full-bands``), and so does baseline1, whose
+       repair found 140 endpoints with hold violations and ends at -54.3 ps
+       on an address pin of the same SRAM (``runs/2026-12-25-bands``), so
+       none of the seven gives noise. The specification's seeds now run from baseline1 to
+       baseline16, and baseline9 to baseline12 follow in the block's list.
    * - The FEC block's earlier functional verdicts
      - Superseded. The FEC tables of release 2, the timer rounds and the
        longer moves took every functional band from baseline2 to baseline4,
@@ -214,8 +200,10 @@ Baseline
        -46.7, -50.1, -42.9 and -42.0 ps on write-data pins of the first
        survivor SRAM, and
        baseline2 and baseline3 left such pins violating at sign-off
-       (``runs/2026-12-22-fec-full``). Of the seven FEC seeds run, baseline4
-       alone gives noise (``runs/2026-12-24-full-bands``). Why the repair
+       (``runs/2026-12-22-fec-full``), and baseline1 gives up at -54.3 ps
+       on an address pin of the same SRAM. Of the eight FEC seeds run,
+       baseline4 alone gives noise (``runs/2026-12-24-full-bands``,
+       ``runs/2026-12-25-bands``). Why the repair
        gives up was not traced; the SRAM's Liberty view asks 50 ps of hold
        on its inputs, and its LEF puts their pins on its left edge. The floorplan is frozen
        with the block and is not changed around it, so the FEC block's
@@ -232,9 +220,15 @@ Baseline
        fails sign-off's electrical check (``runs/2026-12-20-fft-baseline1``).
        The flow's repair left it over the limit. Baseline2 of the frozen
        start fails the same way at ``stock_scan_out_buf_10`` (0.3413 ns),
-       and baseline4 of the FFT block's current start at
-       ``stock_scan_out_buf_11`` (0.3381 ns), so that baseline gives no
-       noise and baseline5 follows it (``runs/2026-12-24-full-bands``).
+       and four of the five FFT baselines of the current start miss it too:
+       baseline2 at ``stock_scan_out_buf_8`` (0.3317 ns), baseline4 and
+       baseline5 at ``stock_scan_out_buf_11`` (0.3381 and 0.3574 ns) and
+       baseline6 at ``stock_scan_out_buf_14`` (0.3301 ns)
+       (``runs/2026-12-24-full-bands``, ``runs/2026-12-25-bands``).
+       Baseline5, the reference, is one of them, so the FFT block's slow
+       slew bar would let a tool run leave two pins over the limit (the
+       reference's one and the band's spread of one); the judged tool run
+       leaves none.
    * - The stock flow leaves test mode unread
      - The stock method ties the clock gates' test enable, so test_mode
        drives nothing and sign-off's structure check fails baseline2,

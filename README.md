@@ -128,10 +128,9 @@ baselines`, `make tool`, `make judge-full`, `make compare-full` (the
 reference run, the rerun noise and each bar), or `make full` for all of
 them. `make -j3 full` runs the tool flow and the baselines three at a
 time. `BLOCK` picks the block: `fft` (the default; baseline1 runs as a
-recorded failure, and baseline5 and baseline6 follow because baseline2 and
-baseline4 give no noise),
-`fec`, whose list runs from baseline2 to baseline8 and then baseline1,
-because most of its seeds give no noise, or `fft_r2`, the netlist drop (baseline3 runs as a
+recorded failure and the list runs from baseline2 to baseline6),
+`fec`, whose list runs from baseline2 to baseline8, then baseline1 and
+baseline9 to baseline12, because most of its seeds give no noise, or `fft_r2`, the netlist drop (baseline3 runs as a
 recorded failure and baseline5 takes its place), whose tool flow first needs revision 1's tool flow through the tree (`make released`) unless
 `RELEASED_RUN` names a folder holding a release's `scan_reorder` and
 `4_1_reorder_input.odb`. A full-size detailed route needs about 16 GB, so
@@ -179,46 +178,47 @@ The full-size runs of this commit were made from commits 8ddab93 to
 83a9de4, whose differences no stage or judging reads, in one build folder
 that started empty, and judged with `flow/judge.py` and `flow/compare.py`
 (`runs/2026-12-24-mend-runs` for the runs' start and the reorders,
-`runs/2026-12-24-full-bands` for the judging). The tool flows' reorders
+`runs/2026-12-24-full-bands` and `runs/2026-12-25-bands` for the judging;
+revision 2's runs were judged again at commit d845fd4, whose design file
+gives clk_fft its period as the target, with the same figures). The tool flows' reorders
 left 143 hops short of hold by the timer on the FFT block (3 above the
 reorder's tail bound, so it warned), 82 on revision 2 and 58 on the FEC
-block. Revision 2 is judged against a full band; the FFT and FEC blocks'
-bands are short, because most of their seeds give no noise under the
-current rule, so their functional bars are provisional:
+block. Revision 2 and the FFT block are judged against full bands; the FEC
+block's band is short, because most of its seeds give no noise under the
+current rule, so its functional bars are provisional:
 
 | Bar | FFT | Revision 2 | FEC |
 |---|---|---|---|
-| Reference; noise band | baseline3; baseline3 alone (baseline2 and baseline4 leave a slow-corner slew pin on the stock stitch's scan-out buffer) | baseline4; baseline2, baseline4, baseline5 (baseline3 stops in global routing) | baseline4; baseline4 alone (baseline5 to baseline8 end their last hold repair with `RSZ-0064`; baseline2 and baseline3 leave such pins violating by their earlier runs) |
+| Reference; noise band | baseline5; baseline2, baseline3, baseline5 (baseline6 is not read) | baseline4; baseline2, baseline4, baseline5 (baseline3 stops in global routing) | baseline4; baseline4 alone (baseline5 to baseline8 end their last hold repair with `RSZ-0064`; baseline2 and baseline3 leave such pins violating by their earlier runs) |
 | Shift-mode hold, slow / fast | +43.6 / +13.2 ps, a hold check on each of 6,123 scan endpoints: met | +48.5 / +12.3 ps, 6,125 endpoints: met | +51.1 / +15.8 ps, 2,077 endpoints: met |
 | Chain integrity | 24 chains of 253 to 254 (plan at most 260), 4 lockups, trace and shift simulation pass: met | 24 of 254 to 255, 4 lockups: met | 8 of 258 to 259 (at most 272), 2 lockups, both fixed segments: met |
-| Hold buffers on scan paths, at least 40% fewer | 494 against 2,946 (83% fewer): met | 428 against 2,805 (85%): met | 152 against 984 (85%): met |
-| Functional setup WNS, slow / fast | -211.0 / +100.3 ps against -210.2 / +78.5 ps, noise 0: slow missed (provisional) | -182.2 / +102.0 ps against -208.2 / +98.2 ps, noise 19.5 / 2.5 ps: met | -144.7 / +188.6 ps against -109.2 / +171.7 ps, noise 0: slow missed (provisional) |
-| Functional hold WNS, slow / fast | +43.2 / +13.4 ps against +43.1 / +12.6 ps: met | +44.0 / +13.4 ps against +41.5 / +14.1 ps, noise 3.0 / 1.9 ps: met | +52.6 / +21.1 ps against +47.1 / +25.3 ps, noise 0: fast missed (provisional) |
-| Functional setup TNS, slow | -10.27 ns against -9.95 ns, noise 0: missed (provisional) | -7.14 ns against -7.95 ns, noise 1.04 ns: met | -103.63 ns against -62.05 ns, noise 0: missed (provisional) |
-| Functional setup violating endpoints, slow | 76 against 89, noise 0: met | 71 against 73, noise 14: met | 1,454 against 1,292, noise 0: missed (provisional) |
+| Hold buffers on scan paths, at least 40% fewer | 494 against 2,899 (83% fewer): met | 428 against 2,805 (85%): met | 152 against 984 (85%): met |
+| Functional setup WNS, slow / fast | -211.0 / +100.3 ps against -219.7 / +39.4 ps, noise 12.2 / 39.1 ps: met | -182.2 / +102.0 ps against -208.2 / +98.2 ps, noise 19.5 / 2.5 ps: met | -144.7 / +188.6 ps against -109.2 / +171.7 ps, noise 0: slow missed (provisional) |
+| Functional hold WNS, slow / fast | +43.2 / +13.4 ps against +48.8 / +16.1 ps, noise 5.8 / 3.5 ps: met | +44.0 / +13.4 ps against +41.5 / +14.1 ps, noise 3.0 / 1.9 ps: met | +52.6 / +21.1 ps against +47.1 / +25.3 ps, noise 0: fast missed (provisional) |
+| Functional setup TNS, slow | -10.27 ns against -10.33 ns, noise 1.12 ns: met | -7.14 ns against -7.95 ns, noise 1.04 ns: met | -103.63 ns against -62.05 ns, noise 0: missed (provisional) |
+| Functional setup violating endpoints, slow | 76 against 77, noise 12: met | 71 against 73, noise 14: met | 1,454 against 1,292, noise 0: missed (provisional) |
 | Setup TNS at fast, hold TNS and violating endpoints at both corners | 0 against 0, noise 0: met | 0 against 0, noise 0: met | 0 against 0, noise 0: met |
-| Pins over the slew limit, slow / fast | 0 / 0 against 0 / 0, noise 0: met | 1 / 0 against 0 / 0, noise 0: slow missed | 0 / 0 against 0 / 0, noise 0: met |
+| Pins over the slew limit, slow / fast | 0 / 0 against 1 / 0, noise 1 / 0: met | 1 / 0 against 0 / 0, noise 0: slow missed | 0 / 0 against 0 / 0, noise 0: met |
 | Pins over the capacitance limit, DRC and router violations | 0 against 0, noise 0: met | 0 against 0, noise 0: met | 0 against 0, noise 0: met |
 | Pins over the fanout limit | no limit set: not judged | no limit set: not judged | no limit set: not judged |
-| Cell area, at most 2% more (fixed bar, no noise) | 7,056.0 against 7,214.8 um2 (-2.2%): met | 7,005.8 against 7,177.0 um2 (-2.4%): met | 3,723.0 against 3,705.9 um2 (+0.5%): met |
+| Cell area, at most 2% more (fixed bar, no noise) | 7,056.0 against 7,215.1 um2 (-2.2%): met | 7,005.8 against 7,177.0 um2 (-2.4%): met | 3,723.0 against 3,705.9 um2 (+0.5%): met |
 | Equivalence, scan enable and test mode at 0 (fixed bar) | pass: met | pass: met | pass: met |
 
 No tool run has a functional hold violation. Revision 2's one miss is a
 single SI pin at 0.3288 ns of slew against 0.32 ns at the slow corner, at
 the end of a 106.6 um scan hop driven by an x1 flop output, which the
 reorder does not buffer unless the driving cell is setup-critical. The FFT
-block's two provisional misses (0.8 ps of WNS, 0.32 ns of TNS) are smaller
-than the spread of its three judged stock runs (2.6 ps, 2.38 ns), which the
-rule does not count as noise because two of them leave a slew pin that the
-reference closed. The FEC block's
+block's reference, baseline5, leaves one slow-corner slew pin on the stock
+stitch's scan-out buffer (0.3574 ns), as baseline2, baseline4 and baseline6
+do, so those runs give noise; the record tells how the reference moved from
+baseline3 when baseline5 was judged. The FEC block's
 setup gap has the cause found before: the reference's own clock tree.
 Sign-off also fails the FFT tool run's clock slew at the typical corner on
 one clock pin (68.6 ps against 60 ps), which no FFT baseline fails: the
 stock tree builder hung that flop on a leaf whose buffer stands about
 80 um above it.
 Every run fails sign-off on slow-corner setup, which the starts were set
-to miss, and every revision 2 run fails its sdc check on the clock target,
-since the period of 2.56 ns is above the design file's target of 2.5 ns.
+to miss.
 
 ### Earlier runs under the current judging rule
 
@@ -454,22 +454,18 @@ Open (reasons in the known issues):
 - Revision 2's tool run misses the slow-corner slew bar on one SI pin at
   the end of a 106.6 um scan hop (0.3288 ns against 0.32 ns); every other
   bar of revision 2 is met against a full band.
-- The FFT and FEC blocks' functional bars are provisional: each band is
-  its reference alone, since the FFT block's baseline2 and baseline4 leave
-  a slew pin on the stock stitch's scan-out buffer and six of the FEC
-  block's seven seeds end their hold repair short of the SRAMs' write-data
-  pins. Against those references the FFT tool run misses slow-corner setup
-  WNS and TNS, and the FEC tool run slow-corner setup WNS, TNS and
-  violating endpoints and fast-corner hold WNS. FFT baseline5 and
-  baseline6 had not reached detailed routing. FEC baseline8 ends its last
-  hold repair with `RSZ-0064` too, so baseline1, the last seed of the
-  specification's list, is the FEC block's one seed left untried.
+- The FEC block's functional bars are provisional: its band is its
+  reference alone, since seven of its eight first seeds end their hold
+  repair short of the SRAMs' inputs. Against baseline4 alone the FEC tool
+  run misses slow-corner setup WNS, TNS and violating endpoints and
+  fast-corner hold WNS. Baseline1 ends its last
+  hold repair with `RSZ-0064` too, and the seeds now run to 16;
+  baseline9 to baseline12 follow in the FEC list and have not been
+  judged.
 - Sign-off fails the FFT tool run's clock slew at the typical corner on
   one of 6,099 clock pins (68.6 ps against 60), which no FFT baseline fails.
-- Revision 2's clk_fft period (2.56 ns) is above its design file's target
-  of 2.5 ns, so sign-off's sdc check fails every revision 2 run. The new
-  periods of both revisions await acceptance, and no release has been made
-  of the timer rounds, the longer moves or this commit.
+- No release has been made of the timer rounds, the longer moves or this
+  commit.
 - The FEC verdicts of the earlier runs were judged against a band that the
   current rule does not allow, and under the current rule the FFT block's
   earlier band lost the baseline with a slew pin over the limit, so release

@@ -1,0 +1,92 @@
+# Bands on the mended starts: the FFT block's full band, revision 2's clock target, the FEC seeds
+
+The full-size runs of `runs/2026-12-24-full-bands` went on in the same build
+folder. FFT baseline5 and baseline6, routed there from a clone of commit
+83a9de4, were judged with `flow/judge.py fft full RUN --cores 7` (the judge
+key of 366b231 is the same: no file that it reads changed). The other runs
+of this record were made from clones of the commits named in their sections.
+
+## FFT block
+
+Both seeds end their hold repairs without `RSZ-0064` or an error (post-tree
+repair 3,470 and 3,507 hold buffers, repair after global routing 267 and
+294), route with no violation and close shift hold (holdcheck passes on
+all 6,119 scan endpoints of each). Each leaves one slow-corner slew pin on
+the stock stitch's scan-out buffer, as baseline2 and baseline4 do:
+`stock_scan_out_buf_11/Y` at 0.3574 ns in baseline5 and
+`stock_scan_out_buf_14/Y` at 0.3301 ns in baseline6, against 0.32 ns.
+
+Baseline5 closes shift hold with the fewest hold buffers on scan paths
+(2,899 against baseline3's 2,946), so under the rule of the specification
+(Baseline runs and the reference) it is the reference. Since the reference
+now has a slew pin over the limit, baseline2 and baseline4 leave no
+violation that the reference lacks and give noise again, and the band is
+the reference and the first two others named: baseline2 and baseline3.
+`flow/compare.py fft full --baselines baseline2 baseline3 baseline4
+baseline5 baseline6` exits 0:
+
+    Reference run: baseline5 (fewest hold buffers on scan paths among the runs that close shift hold and whose repair did not stop on an error).
+    Noise band: baseline2, baseline3, baseline5.
+    | hold buffers on scan paths                  | yes        | 494 against 2899 (83% fewer, at least 40% needed)                                     |
+    | func_setup_ss_ns                            | yes        | -0.211031 against -0.219732, noise 0.012178                                           |
+    | func_setup_tns_ss_ns                        | yes        | -10.2653 against -10.329, noise 1.11617                                               |
+    | slew_violations_ss                          | yes        | 0 against 1, noise 1                                                                  |
+
+| Figure | baseline2 | baseline3 | baseline4 | baseline5 (reference) | baseline6 | tool | Noise |
+|---|---|---|---|---|---|---|---|
+| Hold buffers on scan paths | 2,980 | 2,946 | 3,229 | 2,899 | 2,911 | 494 (83% fewer) | |
+| Shift hold, slow / fast (ps) | +44.5 / +11.0 | +46.7 / +13.7 | +41.4 / +14.5 | +39.3 / +14.6 | +45.2 / +11.1 | +43.6 / +13.2 | fixed bar |
+| Setup WNS, slow / fast (ps) | -207.6 / +71.0 | -210.2 / +78.5 | -207.7 / +72.4 | -219.7 / +39.4 | -209.4 / +67.4 | -211.0 / +100.3 | 12.2 / 39.1 |
+| Hold WNS, slow / fast (ps) | +46.0 / +13.1 | +43.1 / +12.6 | +46.6 / +16.2 | +48.8 / +16.1 | +45.2 / +16.5 | +43.2 / +13.4 | 5.8 / 3.5 |
+| Setup TNS, slow (ns), and endpoints | -11.07, 86 | -9.95, 89 | -12.33, 116 | -10.33, 77 | -10.07, 77 | -10.27, 76 | 1.12, 12 |
+| Hold TNS and endpoints, setup at fast, DRC, router, capacitance | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Pins over the slew limit, slow | 1 | 0 | 1 | 1 | 1 | 0 | 1 |
+| Cell area (um2) | 7,227.2 | 7,214.8 | 7,211.4 | 7,215.1 | 7,235.2 | 7,056.0 (-2.2%) | fixed bar |
+| Equivalence | pass | pass | pass | pass | pass | pass | fixed bar |
+
+Every bar is met against a full band. Against baseline3 alone, the
+reference before baseline5 was judged, the tool run's slow-corner setup WNS
+and TNS were 0.8 ps and 0.32 ns worse and provisionally missed
+(`runs/2026-12-24-full-bands`); the reference moved by the rule's own
+choice, the fewest hold buffers on scan paths, and the tool run was not
+changed. Baseline6 is named after the band is full and is not read for it.
+
+Sign-off fails baseline5 and baseline6 on slow-corner setup (which the
+start was set to miss), on the slew pin above, and on the crossings check:
+the stock stitch ends a chain on `u_reset_hub.adc_acknowledge_meta`, the
+first stage of a synchronizer (on scan_out[1] and scan_out[2]), as in the
+other FFT baselines.
+
+## Revision 2's clock target
+
+Commit d845fd4 sets the design file's clk_fft `target_ns` to the period,
+2.56 ns. No stage reads the design file, so no layout changed; the file
+lies in the block's case folder, which the judge key reads, so the tool
+run, baseline2, baseline4 and baseline5 were judged again from a clone of
+d845fd4 (`flow/judge.py fft_r2 full RUN --cores 3`, four at once, sign-off
+1,317 to 1,370 s each). Every figure of every sign-off report is the same
+as in `runs/2026-12-24-full-bands`; the one change is the sdc check, which
+failed in all four runs and now passes. Sign-off fails the baselines on
+slow-corner setup alone and the tool run on slow-corner setup and the
+slew pin of that record. `flow/compare.py fft_r2 full --baselines
+baseline2 baseline4 baseline5` gives the same table as before and exits
+1 on that one bar:
+
+    Noise band: baseline2, baseline4, baseline5.
+    | slew_violations_ss                          | no         | 1 against 0, noise 0                                                                  |
+
+## FEC block
+
+Baseline1, routed to the end of global routing from the clone of 83a9de4,
+ends both hold repairs with `RSZ-0064`: the post-tree repair after 16 hold
+buffers, and the repair after global routing, which found 140 endpoints
+with hold violations, after 4 (its last pass; the table's first and last
+lines):
+
+        0 |       0 |       0 |            0 |    +0.0% | -56.596 | -1458.965 | u_core.u_survivors.g_bank[0].g_macro[0].u_macro/addr_in[4]
+    final |       0 |       4 |            0 |    +0.4% | -54.344 | -847.533 | u_core.u_survivors.g_bank[0].g_macro[0].u_macro/addr_in[7]
+
+So it gives no noise and was not routed. Of the eight seeds of the former
+list, baseline4 alone gives noise. Commit 025c9d6 lets the seeds run to 16,
+and baseline9 to baseline12 were started from a clone of it
+(`flow/run.py fec full RUN --through grt --cores 3`, four at once).
