@@ -203,9 +203,15 @@ Baseline
        (``runs/2026-12-22-fec-full``), and baseline1 gives up at -54.3 ps
        on an address pin of the same SRAM. Of the eight FEC seeds run,
        baseline4 alone gives noise (``runs/2026-12-24-full-bands``,
-       ``runs/2026-12-25-bands``). Why the repair
-       gives up was not traced; the SRAM's Liberty view asks 50 ps of hold
-       on its inputs, and its LEF puts their pins on its left edge. The floorplan is frozen
+       ``runs/2026-12-25-bands``). In baseline1's global-routed database,
+       timed again with placement parasitics, the worst pin,
+       ``addr_in[7]``, misses hold by 99.3 ps at the fast corner, where the
+       SRAM's clock arrives 225.4 ps after that of the launching register,
+       and has 85.9 ps of setup slack at the slow corner on its path from
+       the ``rst_core`` port. A delay at the pin that meets the repair's
+       20 ps hold margin would fail setup, so the repair, which keeps setup,
+       gives up; the SRAM's Liberty view asks 50 ps of hold on its inputs.
+       The same was not measured on the other seeds. The floorplan is frozen
        with the block and is not changed around it, so the FEC block's
        functional bars stay provisional until seeds that give noise are
        found.

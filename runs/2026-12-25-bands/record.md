@@ -90,3 +90,31 @@ So it gives no noise and was not routed. Of the eight seeds of the former
 list, baseline4 alone gives noise. Commit 025c9d6 lets the seeds run to 16,
 and baseline9 to baseline12 were started from a clone of it
 (`flow/run.py fec full RUN --through grt --cores 3`, four at once).
+
+Why the repair gives up was measured on baseline1 alone, with
+`sram_pin_probe.tcl` (OpenROAD on its `5_1_grt.odb` and `5_1_grt.sdc`, the
+kit's Liberty files at the slow and fast corners, placement parasitics,
+since the database keeps no global-route parasitics). On `addr_in[7]` of
+the first survivor SRAM, the repair table's last endpoint:
+
+| | Fast corner, hold | Slow corner, setup |
+|---|---|---|
+| Launch | `u_core.step[7]` register, clock at 269.9 ps | `rst_core` port, clock 512.2 ps and 363.0 ps of input delay |
+| SRAM clock | 495.4 ps (+5 ps uncertainty, 50 ps of hold) | 1,818.6 ps with the period (50 ps of setup) |
+| Slack | -99.3 ps | +85.9 ps |
+
+The script's lines for the SRAM's pins (slacks in ps, hold at the fast
+corner, setup at the slow):
+
+    PIN addr_in[7] hold_slack_rise -91.2 hold_fall -99.3 setup_rise 85.9 setup_fall 102.1
+    PIN addr_in[4] hold_slack_rise -79.7 hold_fall -87.8 setup_rise 65.1 setup_fall 75.5
+    PIN wd_in[0] hold_slack_rise -50.0 hold_fall -57.4 setup_rise 87.6 setup_fall 94.2
+    PIN wd_in[15] hold_slack_rise -56.6 hold_fall -70.9 setup_rise 81.4 setup_fall 106.1
+    PIN wd_in[31] hold_slack_rise -38.6 hold_fall -35.2 setup_rise 48.5 setup_fall 52.8
+
+Meeting the repair's 20 ps hold margin at the pin needs 119.3 ps more
+delay there, and the pin's setup path has 85.9 ps to give, so the repair,
+which keeps setup, cannot close it. The late SRAM clock (225.4 ps after the
+launching register's at the fast corner) is the stock tree's; the tree was
+not traced further and no other seed was timed this way. `addr_in[4]` is
+short in the same way (107.8 ps needed, 65.1 ps of setup slack).
