@@ -3,7 +3,7 @@
 PYTHON ?= /usr/bin/python3
 CORES ?= $(shell nproc)
 BLOCK ?= fft
-BASELINES = $(addprefix baseline,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16)
+BASELINES = baseline1 baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8
 
 .PHONY: test unit blackbox ci-flow ci-fft ci-fft-tree ci-fft-r2 ci-fft-r2-start ci-fec faults \
 	full start baselines $(BASELINES) tool released judge-full compare-full
@@ -66,8 +66,7 @@ start:
 # it, so that the comparison shows why it was left out.
 NOISE_BASELINES_fft = baseline2 baseline3 baseline4 baseline5 baseline6
 NOISE_BASELINES_fft_r2 = baseline2 baseline4 baseline5
-NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8 baseline1 \
-	baseline9 baseline10 baseline11 baseline12
+NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8 baseline1
 NOISE_BASELINES = $(NOISE_BASELINES_$(BLOCK))
 
 # Each baseline is a target of its own, so that make -j3 full runs them side
@@ -83,7 +82,7 @@ BLOCK_BASELINES = $(RECORDED_FAILURES) $(NOISE_BASELINES)
 
 baselines: $(BLOCK_BASELINES)
 
-$(BASELINES): start
+baseline1 baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8: start
 	$(if $(filter $@,$(RECORDED_FAILURES)),-)$(PYTHON) flow/run.py $(BLOCK) full $@ --cores $(CORES)
 
 # A block that is a netlist drop (its flow folder has drop.mk) carries the

@@ -2546,7 +2546,7 @@ Baseline runs and the reference
 Three complete baseline runs give the rerun noise. They are made from the
 start and differ in the stock stitch's chain-to-port assignment and in
 ``OR_SEED``: baseline N has seed N and turns the assignment by N - 1 ports,
-for N from 1 to 16. A baseline gives no noise and cannot be the reference when
+for N from 1 to 8. A baseline gives no noise and cannot be the reference when
 
 * the stock flow cannot take it to the routed block; it is kept as a recorded
   failure (on the FFT block, baseline1, and on revision 2, baseline3, whose

@@ -12,7 +12,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BASELINES = tuple(f"baseline{seed}" for seed in range(1, 17))
+BASELINES = tuple(f"baseline{seed}" for seed in range(1, 9))
 # The noise band needs this many complete baseline runs
 NOISE_RUNS = 3
 HOLD_BUFFER_CUT = 0.40

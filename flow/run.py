@@ -409,7 +409,7 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("block")
     parser.add_argument("size", choices=["full", "reduced"])
-    parser.add_argument("target", help="start, baseline1 to baseline16 or tool")
+    parser.add_argument("target", help="start, baseline1 to baseline8 or tool")
     parser.add_argument("--cores", type=int, default=os.cpu_count() or 4)
     parser.add_argument("--through", choices=[name for name, _, _ in VARIANT_STAGES],
                         help="stop a run after this stage; its databases are kept, and a "
@@ -422,7 +422,7 @@ def main() -> int:
     # stitching onward. A baseline that cannot give the noise (the FFT
     # block's baseline1 stops in global routing, GRT-0116) is replaced by the
     # next seed, so there are seeds beyond the three that the band needs.
-    variants = {f"baseline{seed}": ("stock", seed, seed - 1) for seed in range(1, 17)}
+    variants = {f"baseline{seed}": ("stock", seed, seed - 1) for seed in range(1, 9)}
     variants["tool"] = ("basilisk", 1, 0)
     if args.target == "start":
         flow.start()

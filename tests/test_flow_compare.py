@@ -574,7 +574,7 @@ def test_the_eighth_seed_can_be_named(tmp_path):
     assert figures["noise"]["func_setup_ss_ns"] == pytest.approx(0.018, abs=1e-9)
 
 
-@pytest.mark.parametrize("names", [["baseline17"], ["baseline0"], ["baseline2", "baseline17"],
+@pytest.mark.parametrize("names", [["baseline9"], ["baseline0"], ["baseline2", "baseline9"],
                                    ["baseline2", "tool"], []])
 def test_an_unknown_or_missing_baseline_name_is_refused(tmp_path, names):
     result, figures = compare_with(tmp_path, runs(), "--baselines", *names)

@@ -436,7 +436,7 @@ def test_a_missing_released_file_stops_the_tool_flow_before_make(copy, monkeypat
 
 # Seeds of the stock flow
 
-@pytest.mark.parametrize("seed", [1, 7, 8, 9, 16])
+@pytest.mark.parametrize("seed", [1, 7, 8])
 def test_a_baseline_has_its_own_seed_and_port_turn(copy, monkeypatch, seed):
     runner = Runner(copy)
     runner.main(f"baseline{seed}", through="stitch_resize", monkeypatch=monkeypatch)
@@ -446,8 +446,8 @@ def test_a_baseline_has_its_own_seed_and_port_turn(copy, monkeypatch, seed):
     assert settings == {"STITCH": "stock", "OR_SEED": str(seed), "STOCK_PORT_SHIFT": str(seed - 1)}
 
 
-@pytest.mark.parametrize("target", ["baseline0", "baseline17"])
-def test_a_seed_outside_one_to_sixteen_is_refused(copy, monkeypatch, target):
+@pytest.mark.parametrize("target", ["baseline0", "baseline9"])
+def test_a_seed_outside_one_to_eight_is_refused(copy, monkeypatch, target):
     runner = Runner(copy)
     with pytest.raises(SystemExit) as stop:
         runner.main(target, monkeypatch=monkeypatch)
@@ -721,7 +721,7 @@ NOISE_BASELINES = {
     "fft": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6"],
     "fft_r2": ["baseline2", "baseline4", "baseline5"],
     "fec": ["baseline2", "baseline3", "baseline4", "baseline5", "baseline6", "baseline7", "baseline8",
-            "baseline1", "baseline9", "baseline10", "baseline11", "baseline12"],
+            "baseline1"],
 }
 RECORDED_FAILURES = {"fft": ["baseline1"], "fft_r2": ["baseline3"]}
 BLOCKS = sorted(NOISE_BASELINES)
@@ -788,7 +788,7 @@ def test_full_runs_the_tool_flow_and_the_baselines_in_order_before_judging(block
 
 
 @pytest.mark.parametrize("block", BLOCKS)
-@pytest.mark.parametrize("baseline", [f"baseline{seed}" for seed in range(1, 17)])
+@pytest.mark.parametrize("baseline", [f"baseline{seed}" for seed in range(1, 9)])
 def test_each_baseline_is_a_target_after_the_start(block, baseline):
     runs = calls(dry_run(baseline, f"BLOCK={block}"), "run.py")
     assert runs == [f"{block} full start", f"{block} full {baseline}"]
