@@ -102,8 +102,13 @@ as the reference and the band from baseline2 to baseline4.
        (``runs/2026-12-24-full-bands``), and so does baseline1, whose
        repair found 140 endpoints with hold violations and ends at -54.3 ps
        on an address pin of the same SRAM (``runs/2026-12-25-bands``), so
-       none of the seven gives noise. The specification's seeds now run from baseline1 to
-       baseline16, and baseline9 to baseline12 follow in the block's list.
+       none of the seven gives noise. The block's eight scan ports give it
+       eight chain-to-port assignments, and ``OR_SEED`` reaches only the
+       detailed router, so a further seed repeats one of the eight up to
+       routing: baseline9 to baseline12 repeated baseline1 to baseline4
+       through the tree byte for byte (``runs/2026-12-25-bands``). The
+       FEC block's band cannot be filled under the current rule and recipe;
+       that needs a change to one of them.
    * - The FEC block's earlier functional verdicts
      - Superseded. The FEC tables of release 2, the timer rounds and the
        longer moves took every functional band from baseline2 to baseline4,
@@ -213,8 +218,7 @@ Baseline
        gives up; the SRAM's Liberty view asks 50 ps of hold on its inputs.
        The same was not measured on the other seeds. The floorplan is frozen
        with the block and is not changed around it, so the FEC block's
-       functional bars stay provisional until seeds that give noise are
-       found.
+       functional bars stay provisional (the noise band's row above).
    * - The stock stitch can end a chain on a synchronizer's first stage
      - Baseline2, baseline3 and baseline4 of the frozen start end a chain (on
        scan_out[21], scan_out[22] and scan_out[23]) on u_in_fifo.write_gray_meta[0], the first stage of a two-flop

@@ -2546,7 +2546,12 @@ Baseline runs and the reference
 Three complete baseline runs give the rerun noise. They are made from the
 start and differ in the stock stitch's chain-to-port assignment and in
 ``OR_SEED``: baseline N has seed N and turns the assignment by N - 1 ports,
-for N from 1 to 8. A baseline gives no noise and cannot be the reference when
+for N from 1 to 8. ``OR_SEED`` reaches only the detailed router in this flow
+(the flow's detailed-route script passes it on as ``-or_seed``), so before
+routing two baselines differ only in their turns of the assignment, and on a
+block with P scan ports baselines N and N + P would be the same run up to
+routing. The FEC block's eight ports give it eight distinct baselines.
+A baseline gives no noise and cannot be the reference when
 
 * the stock flow cannot take it to the routed block; it is kept as a recorded
   failure (on the FFT block, baseline1, and on revision 2, baseline3, whose

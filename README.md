@@ -129,8 +129,8 @@ reference run, the rerun noise and each bar), or `make full` for all of
 them. `make -j3 full` runs the tool flow and the baselines three at a
 time. `BLOCK` picks the block: `fft` (the default; baseline1 runs as a
 recorded failure and the list runs from baseline2 to baseline6),
-`fec`, whose list runs from baseline2 to baseline8, then baseline1 and
-baseline9 to baseline12, because most of its seeds give no noise, or `fft_r2`, the netlist drop (baseline3 runs as a
+`fec`, whose list runs from baseline2 to baseline8 and then baseline1,
+because most of its seeds give no noise, or `fft_r2`, the netlist drop (baseline3 runs as a
 recorded failure and baseline5 takes its place), whose tool flow first needs revision 1's tool flow through the tree (`make released`) unless
 `RELEASED_RUN` names a folder holding a release's `scan_reorder` and
 `4_1_reorder_input.odb`. A full-size detailed route needs about 16 GB, so
@@ -189,7 +189,7 @@ current rule, so its functional bars are provisional:
 
 | Bar | FFT | Revision 2 | FEC |
 |---|---|---|---|
-| Reference; noise band | baseline5; baseline2, baseline3, baseline5 (baseline6 is not read) | baseline4; baseline2, baseline4, baseline5 (baseline3 stops in global routing) | baseline4; baseline4 alone (baseline5 to baseline8 end their last hold repair with `RSZ-0064`; baseline2 and baseline3 leave such pins violating by their earlier runs) |
+| Reference; noise band | baseline5; baseline2, baseline3, baseline5 (baseline6 is not read) | baseline4; baseline2, baseline4, baseline5 (baseline3 stops in global routing) | baseline4; baseline4 alone (baseline1 and baseline5 to baseline8 end their last hold repair with `RSZ-0064`; baseline2 and baseline3 leave such pins violating by their earlier runs) |
 | Shift-mode hold, slow / fast | +43.6 / +13.2 ps, a hold check on each of 6,123 scan endpoints: met | +48.5 / +12.3 ps, 6,125 endpoints: met | +51.1 / +15.8 ps, 2,077 endpoints: met |
 | Chain integrity | 24 chains of 253 to 254 (plan at most 260), 4 lockups, trace and shift simulation pass: met | 24 of 254 to 255, 4 lockups: met | 8 of 258 to 259 (at most 272), 2 lockups, both fixed segments: met |
 | Hold buffers on scan paths, at least 40% fewer | 494 against 2,899 (83% fewer): met | 428 against 2,805 (85%): met | 152 against 984 (85%): met |
@@ -455,13 +455,13 @@ Open (reasons in the known issues):
   the end of a 106.6 um scan hop (0.3288 ns against 0.32 ns); every other
   bar of revision 2 is met against a full band.
 - The FEC block's functional bars are provisional: its band is its
-  reference alone, since seven of its eight first seeds end their hold
+  reference alone, since seven of its eight seeds end their hold
   repair short of the SRAMs' inputs. Against baseline4 alone the FEC tool
   run misses slow-corner setup WNS, TNS and violating endpoints and
   fast-corner hold WNS. Baseline1 ends its last
-  hold repair with `RSZ-0064` too, and the seeds now run to 16;
-  baseline9 to baseline12 follow in the FEC list and have not been
-  judged.
+  hold repair with `RSZ-0064` too. The block's eight scan ports allow
+  eight distinct baselines, since a seed reaches only the detailed
+  router, so the band cannot be filled under the current rule and recipe.
 - Sign-off fails the FFT tool run's clock slew at the typical corner on
   one of 6,099 clock pins (68.6 ps against 60), which no FFT baseline fails.
 - No release has been made of the timer rounds, the longer moves or this

@@ -86,10 +86,24 @@ lines):
         0 |       0 |       0 |            0 |    +0.0% | -56.596 | -1458.965 | u_core.u_survivors.g_bank[0].g_macro[0].u_macro/addr_in[4]
     final |       0 |       4 |            0 |    +0.4% | -54.344 | -847.533 | u_core.u_survivors.g_bank[0].g_macro[0].u_macro/addr_in[7]
 
-So it gives no noise and was not routed. Of the eight seeds of the former
-list, baseline4 alone gives noise. Commit 025c9d6 lets the seeds run to 16,
-and baseline9 to baseline12 were started from a clone of it
-(`flow/run.py fec full RUN --through grt --cores 3`, four at once).
+So it gives no noise and was not routed. Of the eight seeds, baseline4
+alone gives noise.
+
+Seeds beyond 8 were tried and dropped. With the seeds allowed to run to 16
+(a commit that the next one reverted), baseline9 to baseline16 were started
+through global routing (`flow/run.py fec full RUN --through grt`).
+Baseline12 ended its repair after global routing without `RSZ-0064`, with
+1,306 and 26 hold buffers, baseline4's figures. Its stitched and tree
+databases (`3_4_place_resized.odb`, `4_cts.odb`) have the same SHA-1 as
+baseline4's, baseline9's as baseline1's, and baseline12's global-route log
+differs from baseline4's only in the thread count and the stage's time.
+`OR_SEED` reaches only the detailed router in this flow (the flow's
+`detail_route.tcl` passes it as `-or_seed`; no other stage script reads
+it), and the port turn N - 1 is taken modulo the FEC block's eight ports,
+so baseline N + 8 is baseline N up to routing. Every run of baseline9 to
+baseline16 was stopped and its files removed from the build folder; none
+was routed or judged. The FEC block's eight seeds are all the distinct
+baselines that the current recipe gives.
 
 Why the repair gives up was measured on baseline1 alone, with
 `sram_pin_probe.tcl` (OpenROAD on its `5_1_grt.odb` and `5_1_grt.sdc`, the
