@@ -82,7 +82,14 @@ as the reference and the band from baseline2 to baseline4.
        against -62.05 ns) and violating endpoints (1,454 against 1,292), and
        fast-corner hold WNS (+21.1 ps against +25.3 ps, with no hold
        violation), and meets every other bar, the hold-buffer bar with 152
-       against 984 (``runs/2026-12-24-full-bands``).
+       against 984 (``runs/2026-12-24-full-bands``). The setup gap has the
+       cause in the first row. The hold gap lies on the survivor SRAMs'
+       inputs: the tool run's five worst fast-corner hold paths in sign-off's
+       report end on SRAM inputs at +21.1 to +24.8 ps, just above the
+       repair's 20 ps margin, with the SRAM clock behind the stock macro
+       tree's delay buffers, while baseline4's five worst end on registers
+       at +25.3 to +26.0 ps (``runs/2026-12-25-bands``). Why baseline4's
+       SRAM inputs end with more slack was not traced.
    * - Clock slew at the typical corner in the FFT tool run
      - Sign-off's clocks check fails on one clock pin of 6,099 in both
        modes: ``taps[300]`` of the stage-3 delay line's first lane sees

@@ -132,3 +132,16 @@ which keeps setup, cannot close it. The late SRAM clock (225.4 ps after the
 launching register's at the fast corner) is the stock tree's; the tree was
 not traced further and no other seed was timed this way. `addr_in[4]` is
 short in the same way (107.8 ps needed, 65.1 ps of setup slack).
+
+The FEC tool run's fast-corner functional hold WNS (+21.1 ps against
+baseline4's +25.3 ps, a provisional miss) was read in sign-off's hold
+reports of both judged runs (`timing/func/FF/hold.rpt`, five worst paths
+of each group): the tool run's five worst end on survivor SRAM inputs
+(`g_bank[0].g_macro[0]` `wd_in[18]` at +21.1 ps, then three pins of
+`g_bank[1]` macros and another of `g_bank[0].g_macro[0]` up to +24.8 ps),
+just above the repair's 20 ps hold margin; that SRAM's clock passes five
+`delaybuf_*_clk_core` buffers of the stock macro tree and arrives at
+327.0 ps at the fast corner, against 196.7 ps at the launching register's
+clock pin (`u_core.u_acs.g_state[37].metric_q[7]`). Baseline4's five worst end on registers (`u_reset_hub.hub_reset`
+at +25.3 ps, then ACS path metrics to +26.0 ps), so its SRAM inputs have
+more than +25.3 ps. Why they end with more slack was not traced.
