@@ -164,7 +164,8 @@ Three changes since the longer moves reach the full-size results.
   first revision's start missed setup by 2.6% of the period and revision
   2's by 10.3%, outside the 5 to 10% that the hold-buffer bar starts from.
   clk_fft is now 2,375 ps in the first revision and 2,560 ps in revision
-  2, whose starts miss by 8.5% and 6.1% (`runs/2026-12-24-fft-starts`).
+  2, whose starts miss by 8.5% and 6.1% (`runs/2026-12-24-fft-starts`);
+  revision 2's design file gives clk_fft its period, 2.56 ns, as target.
   The RTL before the mend still gives release 1.0's start byte for byte.
 - The comparison leaves out of the noise band every baseline whose last
   hold repair gave up (`RSZ-0064` after global routing) or whose repair
@@ -184,8 +185,9 @@ gives clk_fft its period as the target, with the same figures). The tool flows' 
 left 143 hops short of hold by the timer on the FFT block (3 above the
 reorder's tail bound, so it warned), 82 on revision 2 and 58 on the FEC
 block. Revision 2 and the FFT block are judged against full bands; the FEC
-block's band is short, because most of its seeds give no noise under the
-current rule, so its functional bars are provisional:
+block's band is short, because seven of its eight seeds give no noise under
+the current rule and its eight scan ports allow no other distinct seed, so
+its functional bars are provisional:
 
 | Bar | FFT | Revision 2 | FEC |
 |---|---|---|---|
@@ -212,7 +214,9 @@ block's reference, baseline5, leaves one slow-corner slew pin on the stock
 stitch's scan-out buffer (0.3574 ns), as baseline2, baseline4 and baseline6
 do, so those runs give noise; the record tells how the reference moved from
 baseline3 when baseline5 was judged. The FEC block's
-setup gap has the cause found before: the reference's own clock tree.
+setup gap has the cause found before: the reference's own clock tree. Its
+fast hold gap lies on survivor SRAM inputs that the tool run's repair closed
+just above its 20 ps margin.
 Sign-off also fails the FFT tool run's clock slew at the typical corner on
 one clock pin (68.6 ps against 60 ps), which no FFT baseline fails: the
 stock tree builder hung that flop on a leaf whose buffer stands about
