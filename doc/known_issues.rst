@@ -115,7 +115,11 @@ as the reference and the band from baseline2 to baseline4.
        routing: baseline9 to baseline12 repeated baseline1 to baseline4
        through the tree byte for byte (``runs/2026-12-25-bands``). The
        FEC block's band cannot be filled under the current rule and recipe;
-       that needs a change to one of them.
+       that needs a change to one of them. A rule that read sign-off's hold
+       instead of the repair log would not fill it either: baseline5 to baseline8, routed and
+       judged, each leave 3 to 16 fast-corner hold violations on the same
+       SRAM's write-data pins at sign-off (worst -7.2 to -18.3 ps), in both
+       modes, so none closes shift hold (``runs/2026-12-25-bands``).
    * - The FEC block's earlier functional verdicts
      - Superseded. The FEC tables of release 2, the timer rounds and the
        longer moves took every functional band from baseline2 to baseline4,

@@ -181,7 +181,9 @@ that started empty, and judged with `flow/judge.py` and `flow/compare.py`
 (`runs/2026-12-24-mend-runs` for the runs' start and the reorders,
 `runs/2026-12-24-full-bands` and `runs/2026-12-25-bands` for the judging;
 revision 2's runs were judged again at commit d845fd4, whose design file
-gives clk_fft its period as the target, with the same figures). The tool flows' reorders
+gives clk_fft its period as the target, with the same figures; FEC baseline5
+to baseline8 were routed from their global routes at commit b6db209, whose
+differences from 83a9de4 no stage reads). The tool flows' reorders
 left 143 hops short of hold by the timer on the FFT block (3 above the
 reorder's tail bound, so it warned), 82 on revision 2 and 58 on the FEC
 block. Revision 2 and the FFT block are judged against full bands; the FEC
@@ -466,6 +468,10 @@ Open (reasons in the known issues):
   hold repair with `RSZ-0064` too. The block's eight scan ports allow
   eight distinct baselines, since a seed reaches only the detailed
   router, so the band cannot be filled under the current rule and recipe.
+  Baseline5 to baseline8, routed and judged, each leave fast-corner hold
+  violations at sign-off on an SRAM's write-data pins (3 to 16 endpoints),
+  so a rule that read sign-off instead of the repair log would not fill it
+  either.
 - Sign-off fails the FFT tool run's clock slew at the typical corner on
   one of 6,099 clock pins (68.6 ps against 60), which no FFT baseline fails.
 - No release has been made of the timer rounds, the longer moves or this

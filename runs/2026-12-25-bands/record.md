@@ -145,3 +145,48 @@ just above the repair's 20 ps hold margin; that SRAM's clock passes five
 clock pin (`u_core.u_acs.g_state[37].metric_q[7]`). Baseline4's five worst end on registers (`u_reset_hub.hub_reset`
 at +25.3 ps, then ACS path metrics to +26.0 ps), so its SRAM inputs have
 more than +25.3 ps. Why they end with more slack was not traced.
+
+### Whether the seeds that give up leave violations at sign-off
+
+To see whether a rule that read sign-off's hold instead of the repair log
+would let any more FEC seeds give noise, baseline5 to baseline8 were routed
+from their global-routed databases (clone of commit b6db209, which differs
+from 83a9de4 in no file that a stage reads; four routes at once, three
+cores each) and judged as they finished (`flow/judge.py fec full RUN
+--cores 4`, baseline5 with `--cores 12`). `flow/compare.py fec full
+--baselines baseline4 baseline5 baseline6 baseline7 baseline8` exits 1,
+provisional:
+
+    | Figure                                     | baseline4    | baseline5    | baseline6    | baseline7    | baseline8    | tool          | Noise  |
+    | Shift hold, fast (ps)                      | 19.2         | -17.6        | -7.2         | -11.2        | -18.3        | 15.8          |        |
+    | Hold buffers on scan paths                 | 984          | 808          | 812          | 827          | 816          | 152           | 0      |
+    | Functional hold WNS, fast (ps)             | 25.3         | -17.6        | -7.2         | -11.2        | -18.3        | 21.1          | 0.0    |
+    | Functional hold violating endpoints, fast  | 0            | 12           | 3            | 6            | 16           | 0             | 0      |
+    baseline5 gives no noise:
+      5_1_grt.log: [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+      func_hold_violating_ff is 12 where the reference baseline4 has 0
+    baseline7 gives no noise:
+      5_1_grt.log: [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+      func_hold_violating_ff is 6 where the reference baseline4 has 0
+      slew_violations_ss is 1 where the reference baseline4 has 0
+    compare.py: provisional, 1 of 3 baselines give noise (5 baselines are named and baseline5, baseline6, baseline7, baseline8 give no noise)
+
+Each leaves fast-corner hold violations at sign-off on write-data pins of
+the first survivor SRAM (baseline5: 12 endpoints, worst `wd_in[15]` at
+-17.6 ps; baseline6: 3, worst `wd_in[31]` at -7.2 ps; baseline7: 6,
+worst `wd_in[29]` at -11.2 ps; baseline8: 16, worst `wd_in[15]` at
+-18.3 ps), in both modes, so none closes functional or shift hold, and
+none could give noise or be the reference under a rule that read sign-off
+alone. Their detailed routes took 2:55:13, 2:17:18, 2:36:05 and 1:57:09,
+each ending with 0 router violations.
+
+## Not run
+
+Baseline1 of the FEC block was not routed. FEC baseline2 and baseline3 were
+not run on this start (their earlier figures are in
+`runs/2026-12-22-fec-full`). No tool flow was run again, and no figure of
+a tool run changed in this record. Sign-off's coverage, mutants and the
+other groups outside the judging were not run.
+
+`placement.png` shows the FFT block's baseline5, the new reference, after
+routing, without its chains.
