@@ -98,11 +98,13 @@ databases (`3_4_place_resized.odb`, `4_cts.odb`) have the same SHA-1 as
 baseline4's, baseline9's as baseline1's, and baseline12's global-route log
 differs from baseline4's only in the thread count and the stage's time.
 `OR_SEED` reaches only the detailed router in this flow (the flow's
-`detail_route.tcl` passes it as `-or_seed`; no other stage script reads
-it), and the port turn N - 1 is taken modulo the FEC block's eight ports,
-so baseline N + 8 is baseline N up to routing. Every run of baseline9 to
-baseline16 was stopped and its files removed from the build folder; none
-was routed or judged. The FEC block's eight seeds are all the distinct
+`detail_route.tcl` passes it as `-or_seed`, and no other script in the
+flow's `scripts` folder names it), and the port turn N - 1 is taken modulo the FEC block's eight ports,
+so baseline N + 8 is baseline N up to routing. Baseline10 and baseline11
+had ended global routing with `RSZ-0064`; the runs of baseline9 and
+baseline13 to baseline16 were stopped in their trees or global routing;
+the files of all eight were removed from the build folder, and none was
+routed or judged. The FEC block's eight seeds are all the distinct
 baselines that the current recipe gives.
 
 Why the repair gives up was measured on baseline1 alone, with
