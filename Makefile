@@ -63,7 +63,9 @@ start:
 # noise, taken in the order named. A baseline that gives none (its repair
 # stopped on an error, or it leaves a functional violation that the
 # reference does not) stays in its list, followed by the seed that replaces
-# it, so that the comparison shows why it was left out.
+# it, so that the comparison shows why it was left out. The FEC block's list
+# holds all eight of its distinct baselines, and only baseline4 gives noise,
+# so its band is baseline4 alone.
 NOISE_BASELINES_fft = baseline2 baseline3 baseline4 baseline5 baseline6
 NOISE_BASELINES_fft_r2 = baseline2 baseline4 baseline5
 NOISE_BASELINES_fec = baseline2 baseline3 baseline4 baseline5 baseline6 baseline7 baseline8 baseline1

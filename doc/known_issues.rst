@@ -76,10 +76,11 @@ as the reference and the band from baseline2 to baseline4.
        the driving cell is setup-critical (the weakness below). Every other
        bar of revision 2 is met (``runs/2026-12-24-full-bands``).
    * - The FEC block's functional bars at this commit
-     - Provisional. Baseline4, the reference, is the only seed of eight that
-       gives noise (the noise band's row below). Against it alone the tool run misses
-       slow-corner setup WNS (-144.7 ps against -109.2 ps), TNS (-103.63 ns
-       against -62.05 ns) and violating endpoints (1,454 against 1,292), and
+     - Not met. Baseline4, the reference, is the only one of the block's
+       eight distinct baselines that gives noise, so the bars are judged
+       against it with no noise (the noise band's row below). The tool run
+       misses slow-corner setup WNS (-144.7 ps against -109.2 ps), TNS
+       (-103.63 ns against -62.05 ns) and violating endpoints (1,454 against 1,292), and
        fast-corner hold WNS (+21.1 ps against +25.3 ps, with no hold
        violation), and meets every other bar, the hold-buffer bar with 152
        against 984 (``runs/2026-12-24-full-bands``). The setup gap has the
@@ -89,7 +90,11 @@ as the reference and the band from baseline2 to baseline4.
        repair's 20 ps margin, with the SRAM clock behind the stock macro
        tree's delay buffers, while baseline4's five worst end on registers
        at +25.3 to +26.0 ps (``runs/2026-12-25-bands``). Why baseline4's
-       SRAM inputs end with more slack was not traced.
+       SRAM inputs end with more slack was not traced. ``flow/compare.py``
+       does not know whether a distinct seed is left, so on this block it
+       still reports that the band is short and calls the functional bars
+       provisional; under the specification's rule (Baseline runs and the
+       reference) these verdicts are final.
    * - Clock slew at the typical corner in the FFT tool run
      - Sign-off's clocks check fails on one clock pin of 6,099 in both
        modes: ``taps[300]`` of the stage-3 delay line's first lane sees
@@ -100,26 +105,20 @@ as the reference and the band from baseline2 to baseline4.
        (``runs/2026-12-24-full-bands``). Both flows build the tree with the
        same settings, so this is the builder's clustering on the tool flow's
        placement; neither the reorder nor the repairs rebuild the leaves.
-   * - The FEC block's noise band
-     - Not complete. Baseline2 and baseline3 leave fast-corner hold
-       violations on 12 and 20 ``wd_in`` pins of the survivor SRAMs (worst
-       -17.2 and -28.5 ps) that baseline4, the reference, closes
-       (``runs/2026-12-22-fec-full``), and baseline5 to baseline8 end their
-       repair after global routing with ``RSZ-0064`` on the same pins
-       (``runs/2026-12-24-full-bands``), and so does baseline1, whose
-       repair found 140 endpoints with hold violations and ends at -54.3 ps
-       on an address pin of the same SRAM (``runs/2026-12-25-bands``), so
-       none of the seven gives noise. The block's eight scan ports give it
-       eight chain-to-port assignments, and ``OR_SEED`` reaches only the
-       detailed router, so a further seed repeats one of the eight up to
-       routing: baseline9 to baseline12 repeated baseline1 to baseline4
-       through the tree byte for byte (``runs/2026-12-25-bands``). The
-       FEC block's band cannot be filled under the current rule and recipe;
-       that needs a change to one of them. A rule that read sign-off's hold
-       instead of the repair log would not fill it either: baseline5 to baseline8, routed and
-       judged, each leave 3 to 16 fast-corner hold violations on the same
-       SRAM's write-data pins at sign-off (worst -7.2 to -18.3 ps), in both
-       modes, so none closes shift hold (``runs/2026-12-25-bands``).
+   * - The FEC block's noise band is its reference alone
+     - Baseline2 and baseline3 leave fast-corner hold violations on 12 and
+       20 ``wd_in`` pins of the survivor SRAMs (worst -17.2 and -28.5 ps)
+       that baseline4, the reference, closes (``runs/2026-12-22-fec-full``),
+       and baseline1 and baseline5 to baseline8 end their last hold repair
+       with ``RSZ-0064`` on the first survivor SRAM's inputs (the stock hold
+       repair's row under Baseline), so none of the seven gives noise. The
+       block's eight scan ports give it eight chain-to-port assignments and
+       ``OR_SEED`` reaches only the detailed router, so these eight are every
+       distinct baseline that the recipe gives, and all eight have been run.
+       Under the specification's rule (Baseline runs and the reference) the
+       band is baseline4 alone. A band of one run has no spread, so the FEC
+       block's functional bars allow the tool run no difference from
+       baseline4 at all.
    * - The FEC block's earlier functional verdicts
      - Superseded. The FEC tables of release 2, the timer rounds and the
        longer moves took every functional band from baseline2 to baseline4,
@@ -215,11 +214,13 @@ Baseline
        global routing with ``RSZ-0064``, the repair's own table ending at
        -46.7, -50.1, -42.9 and -42.0 ps on write-data pins of the first
        survivor SRAM, and
-       baseline2 and baseline3 left such pins violating at sign-off
-       (``runs/2026-12-22-fec-full``), and baseline1 gives up at -54.3 ps
-       on an address pin of the same SRAM. Of the eight FEC seeds run,
-       baseline4 alone gives noise (``runs/2026-12-24-full-bands``,
-       ``runs/2026-12-25-bands``). In baseline1's global-routed database,
+       baseline1's repair, which found 140 endpoints with hold violations,
+       gives up at -54.3 ps on an address pin of the same SRAM
+       (``runs/2026-12-24-full-bands``, ``runs/2026-12-25-bands``). Routed
+       and judged, baseline5 to baseline8 each leave 3 to 16 fast-corner
+       hold violations on that SRAM's write-data pins at sign-off (worst
+       -7.2 to -18.3 ps), in both modes, so none closes shift hold
+       (``runs/2026-12-25-bands``). In baseline1's global-routed database,
        timed again with placement parasitics, the worst pin,
        ``addr_in[7]``, misses hold by 99.3 ps at the fast corner, where the
        SRAM's clock arrives 225.4 ps after that of the launching register,
@@ -228,8 +229,8 @@ Baseline
        20 ps hold margin would fail setup, so the repair, which keeps setup,
        gives up; the SRAM's Liberty view asks 50 ps of hold on its inputs.
        The same was not measured on the other seeds. The floorplan is frozen
-       with the block and is not changed around it, so the FEC block's
-       functional bars stay provisional (the noise band's row above).
+       with the block and is not changed around it, so the FEC block's band
+       is its reference alone (the noise band's row above).
    * - The stock stitch can end a chain on a synchronizer's first stage
      - Baseline2, baseline3 and baseline4 of the frozen start end a chain (on
        scan_out[21], scan_out[22] and scan_out[23]) on u_in_fifo.write_gray_meta[0], the first stage of a two-flop

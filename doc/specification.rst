@@ -2570,7 +2570,9 @@ A baseline gives no noise and cannot be the reference when
   capacitance or fanout limit at either corner) is above 0 where the
   reference's is 0.
 
-Each such baseline is replaced by one more seed. The spread of a repair that
+Each such baseline is replaced by one more seed. When no distinct seed is
+left, as on the FEC block, the bars are judged against the baselines that
+give noise, and a bar missed there is not met. The spread of a repair that
 stopped early, or of a violation that the reference closed, measures a failed
 run, not rerun noise. The reference run is fixed before any tool result
 exists: among the baselines whose repair did not stop on an error and that
@@ -2598,9 +2600,9 @@ It also prints each baseline that gives no noise with its reason (the log line,
 or the figure with its value and the reference's), and the runs of the band.
 It exits 0 only when every bar is met; 1 when a bar is unmet, no baseline run
 closes shift hold, the tool run is not judged, or fewer than three baselines
-give noise (the functional bars are then provisional); and 2 when a judged
-run lacks a file, section or figure that it needs or holds one that does not
-parse. A baseline judged before ``flow/judge.py`` recorded its repair log
+give noise (the functional bars are then provisional while a distinct seed
+is left); and 2 when a judged run lacks a file, section or figure that it
+needs or holds one that does not parse. A baseline judged before ``flow/judge.py`` recorded its repair log
 lines (``repair_stops`` in its summary, below) is such a run.
 
 ``flow/judge.py BLOCK SIZE RUN`` judges a routed run in fresh processes:

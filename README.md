@@ -186,21 +186,21 @@ to baseline8 were routed from their global routes at commit b6db209, whose
 differences from 83a9de4 no stage reads). The tool flows' reorders
 left 143 hops short of hold by the timer on the FFT block (3 above the
 reorder's tail bound, so it warned), 82 on revision 2 and 58 on the FEC
-block. Revision 2 and the FFT block are judged against full bands; the FEC
-block's band is short, because seven of its eight seeds give no noise under
-the current rule and its eight scan ports allow no other distinct seed, so
-its functional bars are provisional:
+block. Revision 2 and the FFT block are judged against full bands. The FEC
+block's eight baselines are all the distinct baselines that its eight scan
+ports allow, and baseline4 alone gives noise, so its bars are judged against
+baseline4 with no noise:
 
 | Bar | FFT | Revision 2 | FEC |
 |---|---|---|---|
-| Reference; noise band | baseline5; baseline2, baseline3, baseline5 (baseline6 is not read) | baseline4; baseline2, baseline4, baseline5 (baseline3 stops in global routing) | baseline4; baseline4 alone (baseline1 and baseline5 to baseline8 end their last hold repair with `RSZ-0064`; baseline2 and baseline3 leave such pins violating by their earlier runs) |
+| Reference; noise band | baseline5; baseline2, baseline3, baseline5 (baseline6 is not read) | baseline4; baseline2, baseline4, baseline5 (baseline3 stops in global routing) | baseline4; baseline4 alone, no distinct seed left (baseline1 and baseline5 to baseline8 end their last hold repair with `RSZ-0064`; baseline2 and baseline3 leave such pins violating by their earlier runs) |
 | Shift-mode hold, slow / fast | +43.6 / +13.2 ps, a hold check on each of 6,123 scan endpoints: met | +48.5 / +12.3 ps, 6,125 endpoints: met | +51.1 / +15.8 ps, 2,077 endpoints: met |
 | Chain integrity | 24 chains of 253 to 254 (plan at most 260), 4 lockups, trace and shift simulation pass: met | 24 of 254 to 255, 4 lockups: met | 8 of 258 to 259 (at most 272), 2 lockups, both fixed segments: met |
 | Hold buffers on scan paths, at least 40% fewer | 494 against 2,899 (83% fewer): met | 428 against 2,805 (85%): met | 152 against 984 (85%): met |
-| Functional setup WNS, slow / fast | -211.0 / +100.3 ps against -219.7 / +39.4 ps, noise 12.2 / 39.1 ps: met | -182.2 / +102.0 ps against -208.2 / +98.2 ps, noise 19.5 / 2.5 ps: met | -144.7 / +188.6 ps against -109.2 / +171.7 ps, noise 0: slow missed (provisional) |
-| Functional hold WNS, slow / fast | +43.2 / +13.4 ps against +48.8 / +16.1 ps, noise 5.8 / 3.5 ps: met | +44.0 / +13.4 ps against +41.5 / +14.1 ps, noise 3.0 / 1.9 ps: met | +52.6 / +21.1 ps against +47.1 / +25.3 ps, noise 0: fast missed (provisional) |
-| Functional setup TNS, slow | -10.27 ns against -10.33 ns, noise 1.12 ns: met | -7.14 ns against -7.95 ns, noise 1.04 ns: met | -103.63 ns against -62.05 ns, noise 0: missed (provisional) |
-| Functional setup violating endpoints, slow | 76 against 77, noise 12: met | 71 against 73, noise 14: met | 1,454 against 1,292, noise 0: missed (provisional) |
+| Functional setup WNS, slow / fast | -211.0 / +100.3 ps against -219.7 / +39.4 ps, noise 12.2 / 39.1 ps: met | -182.2 / +102.0 ps against -208.2 / +98.2 ps, noise 19.5 / 2.5 ps: met | -144.7 / +188.6 ps against -109.2 / +171.7 ps, noise 0: slow not met |
+| Functional hold WNS, slow / fast | +43.2 / +13.4 ps against +48.8 / +16.1 ps, noise 5.8 / 3.5 ps: met | +44.0 / +13.4 ps against +41.5 / +14.1 ps, noise 3.0 / 1.9 ps: met | +52.6 / +21.1 ps against +47.1 / +25.3 ps, noise 0: fast not met |
+| Functional setup TNS, slow | -10.27 ns against -10.33 ns, noise 1.12 ns: met | -7.14 ns against -7.95 ns, noise 1.04 ns: met | -103.63 ns against -62.05 ns, noise 0: not met |
+| Functional setup violating endpoints, slow | 76 against 77, noise 12: met | 71 against 73, noise 14: met | 1,454 against 1,292, noise 0: not met |
 | Setup TNS at fast, hold TNS and violating endpoints at both corners | 0 against 0, noise 0: met | 0 against 0, noise 0: met | 0 against 0, noise 0: met |
 | Pins over the slew limit, slow / fast | 0 / 0 against 1 / 0, noise 1 / 0: met | 1 / 0 against 0 / 0, noise 0: slow missed | 0 / 0 against 0 / 0, noise 0: met |
 | Pins over the capacitance limit, DRC and router violations | 0 against 0, noise 0: met | 0 against 0, noise 0: met | 0 against 0, noise 0: met |
@@ -215,10 +215,12 @@ reorder does not buffer unless the driving cell is setup-critical. The FFT
 block's reference, baseline5, leaves one slow-corner slew pin on the stock
 stitch's scan-out buffer (0.3574 ns), as baseline2, baseline4 and baseline6
 do, so those runs give noise; the record tells how the reference moved from
-baseline3 when baseline5 was judged. The FEC block's
-setup gap has the cause found before: the reference's own clock tree. Its
-fast hold gap lies on survivor SRAM inputs that the tool run's repair closed
-just above its 20 ps margin.
+baseline3 when baseline5 was judged. The FEC block's functional bar is not
+met: its slow-corner setup WNS, TNS and violating endpoints and its
+fast-corner hold WNS are worse than baseline4's. The setup gap has the cause
+found before: the reference's own clock tree. The fast hold gap lies on
+survivor SRAM inputs that the tool run's repair closed just above its 20 ps
+margin.
 Sign-off also fails the FFT tool run's clock slew at the typical corner on
 one clock pin (68.6 ps against 60 ps), which no FFT baseline fails: the
 stock tree builder hung that flop on a leaf whose buffer stands about
@@ -240,8 +242,9 @@ verdicts no longer stand as published:
   that the reference (baseline4) does not have, so they give no noise, and
   baseline4 alone is left. Every functional band of those FEC tables (the
   setup TNS band of 39.33 ns and the fast hold WNS band of 53.7 ps among
-  them) came from those two runs, so the FEC block's functional bars of
-  those runs are not judged under the current rule.
+  them) came from those two runs, so the FEC block's functional verdicts of
+  those runs do not stand; they were not judged again against baseline4
+  alone.
 - FFT block (release 1.0 and the later tool runs): one of baseline2 and
   baseline4 had one slow-corner pin over the slew limit where the reference
   had none (the band's 1 in that row), so it gives no noise and the band is
@@ -460,18 +463,12 @@ Open (reasons in the known issues):
 - Revision 2's tool run misses the slow-corner slew bar on one SI pin at
   the end of a 106.6 um scan hop (0.3288 ns against 0.32 ns); every other
   bar of revision 2 is met against a full band.
-- The FEC block's functional bars are provisional: its band is its
-  reference alone, since seven of its eight seeds end their hold
-  repair short of the SRAMs' inputs. Against baseline4 alone the FEC tool
-  run misses slow-corner setup WNS, TNS and violating endpoints and
-  fast-corner hold WNS. Baseline1 ends its last
-  hold repair with `RSZ-0064` too. The block's eight scan ports allow
-  eight distinct baselines, since a seed reaches only the detailed
-  router, so the band cannot be filled under the current rule and recipe.
-  Baseline5 to baseline8, routed and judged, each leave fast-corner hold
-  violations at sign-off on an SRAM's write-data pins (3 to 16 endpoints),
-  so a rule that read sign-off instead of the repair log would not fill it
-  either.
+- The FEC block's functional bar is not met. Judged against baseline4, the
+  one of its eight distinct baselines that gives noise, with no noise, the
+  FEC tool run misses four bars: slow-corner setup WNS (-144.7 against
+  -109.2 ps), TNS (-103.63 against -62.05 ns) and violating endpoints
+  (1,454 against 1,292), and fast-corner hold WNS (+21.1 against
+  +25.3 ps, with no hold violation). Every other FEC bar is met.
 - Sign-off fails the FFT tool run's clock slew at the typical corner on
   one of 6,099 clock pins (68.6 ps against 60), which no FFT baseline fails.
 - No release has been made of the timer rounds, the longer moves or this

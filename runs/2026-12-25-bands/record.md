@@ -182,6 +182,19 @@ none could give noise or be the reference under a rule that read sign-off
 alone. Their detailed routes took 2:55:13, 2:17:18, 2:36:05 and 1:57:09,
 each ending with 0 router violations.
 
+## The FEC verdicts
+
+The eight FEC baselines are every distinct baseline that the recipe gives,
+and all eight have been run, so no seed is left to fill the band. The
+specification's rule (Baseline runs and the reference) now judges the bars
+against the baselines that give noise when no distinct seed is left, and
+calls a bar missed there not met. Against baseline4 alone, with no noise,
+the tool run's four misses in `runs/2026-12-24-full-bands` (slow-corner
+setup WNS -144.7 against -109.2 ps, TNS -103.63 against -62.05 ns,
+violating endpoints 1,454 against 1,292, fast-corner hold WNS +21.1 against
++25.3 ps) are not met, and its other bars are met. `flow/compare.py` was not changed: it still prints
+`provisional` for this block and exits 1. No run was made for this section.
+
 ## Not run
 
 Baseline1 of the FEC block was not routed. FEC baseline2 and baseline3 were
